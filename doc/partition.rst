@@ -1,0 +1,332 @@
+Partition interface
+===================
+
+``l0tp_part`` holds three links, each with a parser, a tracking table, a time
+buffer and a window matcher, plus the partition's reference merge, frontier
+and configuration relay. The top instantiates it four times (``u_part0`` to
+``u_part3``). Every partition port is registered inside the partition, on
+both inputs and outputs. All ports are in the ``core_clk`` domain.
+
+Bins are numbered internally as ``{frame[25:0], bin[5:0]}`` (32 bits).
+Frames and bins are compared modulo 2^26 and 2^32 by signed difference, which
+is valid because every live value lies within 256 frames of every other.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     - Core clock.
+   * - ``rst_n``
+     - in
+     - 1
+     - Synchronous reset, active low, registered in the top.
+   * - ``link_valid``, ``link_sop``, ``link_eop``
+     - in
+     - 3 each
+     - The partition's three links.
+   * - ``link_tag``
+     - in
+     - 12
+     - Tags, 4 bits a link.
+   * - ``link_data``
+     - in
+     - 96
+     - Data, 32 bits a link.
+   * - ``ref_valid``
+     - out
+     - 1
+     - A reference is sent.
+   * - ``ref_bin``
+     - out
+     - 32
+     - Internal bin of the reference.
+   * - ``ref_fine``
+     - out
+     - 8
+     - Fine time.
+   * - ``ref_link``
+     - out
+     - 2
+     - Local link of the reference (0 to 2).
+   * - ``ref_watermark``
+     - out
+     - 32
+     - Every reference below this bin has been sent (or dropped). Valid every cycle.
+   * - ``ref_credit``
+     - in
+     - 1
+     - One entry freed in the top's queue for this partition.
+   * - ``front_oldest``
+     - out
+     - 26
+     - Oldest incomplete frame over the three links.
+   * - ``front_newest``
+     - out
+     - 26
+     - Newest frame opened, or passed by timeout, on any of the three links.
+   * - ``front_global``
+     - in
+     - 26
+     - Global oldest incomplete frame, the minimum over the partitions.
+   * - ``srch_valid``
+     - in
+     - 1
+     - A search is broadcast.
+   * - ``srch_bin``
+     - in
+     - 32
+     - Internal bin of the search.
+   * - ``srch_phase``
+     - in
+     - 2
+     - Port phase of the four-cycle schedule.
+   * - ``srch_watermark``
+     - in
+     - 32
+     - Every search below this bin has been broadcast, so its frames may retire.
+   * - ``res_valid``
+     - out
+     - 1
+     - Result of a search.
+   * - ``res_id``
+     - out
+     - 48
+     - ID OR of each link, 16 bits a link.
+   * - ``res_hits``
+     - out
+     - 18
+     - Hit sum of each link, 6 bits a link.
+   * - ``cfg_up_valid``
+     - out
+     - 1
+     - A configuration write from one of the links.
+   * - ``cfg_up_addr``, ``cfg_up_data``
+     - out
+     - 16 each
+     - Address and data.
+   * - ``cfg_up_credit``
+     - in
+     - 1
+     - One entry freed in the top's configuration queue for this partition.
+   * - ``cfg_dn_valid``
+     - in
+     - 1
+     - A configuration write broadcast by the top.
+   * - ``cfg_dn_addr``, ``cfg_dn_data``
+     - in
+     - 16 each
+     - Address and data.
+   * - ``cfg_index``
+     - in
+     - 2
+     - Partition number, tied in the top. Selects this partition's ``REF_LINKS`` bits.
+   * - ``burst_time_valid``
+     - in
+     - 1
+     - The experiment time is valid.
+   * - ``burst_now_frame``
+     - in
+     - 26
+     - Current internal frame (experiment time less offset, plus ``base``).
+   * - ``burst_base``
+     - in
+     - 26
+     - Internal frame of external frame 0.
+   * - ``burst_ts_reset``
+     - in
+     - 1
+     - One-cycle pulse: remap. Every open packet is closed, and ``next`` of each link rises to at least ``burst_base``, which is already the new value in that cycle.
+   * - ``stat_snap``
+     - in
+     - 1
+     - One-cycle pulse: copy every counter to its snapshot and clear the counter.
+   * - ``stat_sel``
+     - in
+     - 5
+     - Counter select: link ``sel / 10``, counter ``sel % 10``; 30 gives ``refs_dropped``.
+   * - ``stat_value``
+     - out
+     - 16
+     - Snapshot of the selected counter, two cycles after ``stat_sel``.
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - Test controls.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - Eight scan chains. ``scan_out`` is tied low in the RTL and driven by the chains after stitching.
+
+Reference stream
+----------------
+
+The partition may send a reference only while it holds a credit. It holds two
+credits after reset and gets one back with each ``ref_credit`` pulse. The top
+queues two entries for each partition, so one partition can keep a search
+every four cycles across the five-cycle round trip. ``ref_watermark`` never
+decreases, and each sent reference has a bin at or above the previous
+watermark. The top's four-way merge sends reference ``r`` only when every
+other partition has a queued head at or past ``r`` or a watermark above ``r``.
+
+Search broadcast and results
+----------------------------
+
+``srch_phase`` counts 0, 1, 2, 3 without stopping. ``srch_valid`` may be high
+only in a cycle where ``srch_phase`` is 3 at the port, so the registered search
+meets port phase 0 inside the partition. Phases 0 and 1 read the window rows,
+phase 2 writes, phase 3 scans. A free phase goes to writes first, then to the
+scan and the scrub. ``res_valid`` follows ``srch_valid`` by exactly
+``RES_LATENCY`` cycles (at the ports), a constant of the partition.
+
+``srch_watermark`` is the bin below which the top has broadcast every search
+and dropped nothing still owed. Frame ``F`` retires once ``srch_watermark``
+reaches ``64(F+1) + W`` and every search below that has had its window read.
+The partition's search frame ``S`` is its oldest unretired frame.
+
+Frontier
+--------
+
+A link's oldest incomplete frame is the smallest of its open packets' frames,
+its ``next`` frame and the frame of its oldest queued write. It follows a
+packet's last word by at most four cycles. ``front_oldest`` is the minimum over
+the three links, and the top sends the minimum over the four partitions back
+as ``front_global``.
+
+Configuration relay
+-------------------
+
+Configuration words from the three links enter one queue of eight entries,
+round-robin. The partition sends a write only while it holds a credit (two
+after reset). A word that finds the queue full is dropped and counted (top
+counter ``cfg_dropped`` through ``stat_sel`` 31). Every partition register
+takes its writes from ``cfg_dn`` only, so writes from all links reach every
+partition in one order.
+
+Start after reset
+-----------------
+
+After ``rst_n`` rises the partition clears all 512 rows of its three time
+buffers. It then waits for ``burst_time_valid`` and sets ``next`` of each link,
+its search frame and its watermark from ``burst_now_frame - 1``. Link words are
+ignored until then.
+
+Link unit
+---------
+
+``l0tp_link`` holds one link's parser, tracking table, time buffer (with its
+write queue, port schedule, scrub and clear) and window matcher with the
+time-ordered scan. ``l0tp_part`` registers every port and instantiates three
+of them. The link unit's ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - Core clock and the partition's registered synchronous reset.
+   * - ``test_mode``
+     - in
+     - 1
+     - Holds clock gates open.
+   * - ``in_valid``, ``in_sop``, ``in_eop``
+     - in
+     - 1
+     - Link word, already registered by the partition.
+   * - ``in_tag``, ``in_data``
+     - in
+     - 4, 32
+     - Tag and data.
+   * - ``clear_done``
+     - out
+     - 1
+     - The time buffer has been cleared since reset.
+   * - ``start``
+     - in
+     - 1
+     - One-cycle pulse from the partition once all three buffers are clear and the time is valid.
+   * - ``start_frame``
+     - in
+     - 26
+     - ``burst_now_frame - 1`` at ``start``: first ``next``, search frame and scan frame.
+   * - ``cfg_window``
+     - in
+     - 1
+     - ``W``.
+   * - ``cfg_timeout``
+     - in
+     - 4
+     - ``T`` in frames, already limited to 1 to 12.
+   * - ``cfg_reference``
+     - in
+     - 1
+     - This link is a reference link.
+   * - ``now_frame``, ``time_valid``
+     - in
+     - 26, 1
+     - Current internal frame. Timeouts stop while ``time_valid`` is low.
+   * - ``base``, ``ts_reset``
+     - in
+     - 26, 1
+     - Frame mapping and the remap pulse.
+   * - ``front_global``
+     - in
+     - 26
+     - Registered global frontier.
+   * - ``oldest``, ``newest``
+     - out
+     - 26 each
+     - The link's oldest incomplete frame and newest opened frame (see Frontier).
+   * - ``phase``
+     - in
+     - 2
+     - Port phase (0 and 1 window, 2 write, 3 scan).
+   * - ``srch_valid``, ``srch_bin``
+     - in
+     - 1, 32
+     - Registered search, present in a phase-0 cycle.
+   * - ``srch_watermark``
+     - in
+     - 32
+     - Registered search watermark.
+   * - ``res_valid``, ``res_id``, ``res_hits``
+     - out
+     - 1, 16, 6
+     - Window result, a fixed number of cycles after ``srch_valid``.
+   * - ``ref_valid``, ``ref_bin``, ``ref_fine``
+     - out
+     - 1, 32, 8
+     - Reference from the scan, held until ``ref_ready``.
+   * - ``ref_ready``
+     - in
+     - 1
+     - The partition merge takes the reference.
+   * - ``ref_watermark``
+     - out
+     - 32
+     - Every reference of this link below this bin has been offered or dropped. A link that is not a reference link gives the scan limit ``64 * front_global - W``.
+   * - ``ref_dropped``
+     - out
+     - 1
+     - Pulse: a reference was dropped behind the span.
+   * - ``cfg_valid``, ``cfg_addr``, ``cfg_data``
+     - out
+     - 1, 16, 16
+     - A configuration write from a configuration packet, one cycle.
+   * - ``stat_snap``, ``stat_sel``, ``stat_value``
+     - in, in, out
+     - 1, 4, 16
+     - Counter snapshot, select (0 to 9) and registered snapshot value.
