@@ -1,0 +1,122 @@
+// Internal frame numbering, experiment time to the partitions and the burst state.
+module l0tp_frame_map (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        exp_ok,
+  input  logic [31:0] ext_time,
+  input  logic        ext_valid,
+  input  logic        remap,
+  input  logic [25:0] newest_max,
+  input  logic        ts_event,
+  input  logic        start_event,
+  input  logic        end_event,
+  input  logic        snap,
+  output logic        burst_time_valid,
+  output logic [25:0] burst_now_frame,
+  output logic [25:0] burst_base,
+  output logic        burst_ts_reset,
+  output logic [25:0] base,
+  output logic [25:0] base_prev,
+  output logic [31:0] time_limit,
+  output logic [15:0] ts_reset_snap
+);
+
+  logic        remap_q;
+  logic [25:0] newest_frame;
+  logic [5:0]  now_bin_low;
+  logic        in_burst;
+  logic [15:0] ts_reset_count;
+  logic        ts_reset_inc;
+
+  // BASE
+  // The new base is two above the newest frame of any link or of the
+  // current time, so internal frames never step back, and a link that opens
+  // the frame after the newest meanwhile stays below the base.
+  function automatic logic precedes(input logic [25:0] a, input logic [25:0] b);
+    return 1'((a - b) >> 25);
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      newest_frame <= '0;
+    end else if (precedes(newest_max, burst_now_frame)) begin
+      newest_frame <= burst_now_frame;
+    end else begin
+      newest_frame <= newest_max;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base <= '0;
+      base_prev <= '0;
+      remap_q <= 1'b0;
+    end else begin
+      if (remap) begin
+        base <= newest_frame + 26'd2;
+        base_prev <= base;
+      end
+      remap_q <= remap;
+    end
+  end
+
+  // PARTITION TIME PORTS
+  // Offset and base enter the frame number one cycle apart, so the time,
+  // the base and the remap pulse change together at the ports. The time
+  // holds its last valid value while the experiment reset is seen.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      burst_time_valid <= 1'b0;
+      burst_now_frame <= '0;
+      now_bin_low <= '0;
+      burst_base <= '0;
+      burst_ts_reset <= 1'b0;
+    end else begin
+      burst_time_valid <= ext_valid;
+      if (ext_valid) begin
+        burst_now_frame <= ext_time[31:6] + base;
+        now_bin_low <= ext_time[5:0];
+      end
+      burst_base <= base;
+      burst_ts_reset <= remap_q;
+    end
+  end
+
+  // TIME LIMIT FOR THE MERGE
+  // References stay four bins behind the time, so a burst event that has
+  // not crossed yet is never overtaken by a later reference.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      time_limit <= '0;
+    end else if (burst_time_valid) begin
+      time_limit <= {burst_now_frame, now_bin_low} - 32'd4;
+    end
+  end
+
+  // BURST STATE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_burst <= 1'b0;
+    end else if (!exp_ok | end_event) begin
+      in_burst <= 1'b0;
+    end else if (start_event) begin
+      in_burst <= 1'b1;
+    end
+  end
+
+  // TIMESTAMP RESETS IN BURST
+  assign ts_reset_inc = ts_event & in_burst & (ts_reset_count != 16'hffff);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ts_reset_count <= '0;
+      ts_reset_snap <= '0;
+    end else if (snap) begin
+      ts_reset_count <= {15'd0, ts_event & in_burst};
+      ts_reset_snap <= ts_reset_count;
+    end else if (ts_reset_inc) begin
+      ts_reset_count <= ts_reset_count + 16'd1;
+    end
+  end
+
+endmodule

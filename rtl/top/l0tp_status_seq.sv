@@ -1,0 +1,174 @@
+// Counter snapshot at burst end and the status words that follow it.
+module l0tp_status_seq (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            snap,
+  input  logic [9:0]      fifo_level,
+  input  logic [15:0]     choked_snap,
+  input  logic [15:0]     ts_reset_snap,
+  input  logic [15:0]     triggers_snap,
+  input  logic [3:0][15:0] stat_value,
+  output logic            stat_snap,
+  output logic [4:0]      stat_sel,
+  output logic            word_valid,
+  output logic [63:0]     word,
+  output logic            done
+);
+
+  import l0tp_pkg::*;
+
+  typedef struct packed {
+    logic       valid;
+    logic       top;
+    logic       last;
+    logic [1:0] part;
+    logic [3:0] link;
+    logic [3:0] index;
+  } status_info_t;
+
+  logic               running;
+  logic [2:0]         wait_count;
+  logic               space;
+  logic               issue;
+  logic               top_phase;
+  logic [3:0]         link_count;
+  logic [1:0]         part_count;
+  logic [3:0]         index_count;
+  logic [4:0]         sel_count;
+  status_info_t       info [5];
+  status_info_t       issue_info;
+  logic [3:0][15:0]   value_q;
+  logic [15:0]        link_value;
+  logic [16:0]        sum_low;
+  logic [16:0]        sum_high;
+  logic [17:0]        sum_all;
+  logic [15:0]        top_value;
+  logic [15:0]        value;
+
+  // SEQUENCE
+  // The first select waits four cycles so that the partitions have copied
+  // their counters. A word is issued only while the output FIFO has room for
+  // every status word in this pipeline.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      space <= 1'b0;
+    end else begin
+      space <= fifo_level < 10'(FIFO_DEPTH - 8);
+    end
+  end
+
+  assign issue = running & (wait_count == 3'd0) & space;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      wait_count <= '0;
+      stat_snap <= 1'b0;
+      top_phase <= 1'b0;
+      link_count <= '0;
+      part_count <= '0;
+      index_count <= '0;
+      sel_count <= '0;
+    end else begin
+      stat_snap <= snap;
+      if (snap) begin
+        running <= 1'b1;
+        wait_count <= 3'd4;
+        top_phase <= 1'b0;
+        link_count <= '0;
+        part_count <= '0;
+        index_count <= '0;
+        sel_count <= '0;
+      end else if (wait_count != 3'd0) begin
+        wait_count <= wait_count - 3'd1;
+      end else if (issue) begin
+        if (top_phase) begin
+          index_count <= index_count + 4'd1;
+          if (index_count == 4'(TOP_COUNTERS - 1)) begin
+            running <= 1'b0;
+          end
+        end else if (index_count == 4'(LINK_COUNTERS - 1)) begin
+          index_count <= '0;
+          link_count <= link_count + 4'd1;
+          if (sel_count == 5'(PART_LINKS * LINK_COUNTERS - 1)) begin
+            sel_count <= '0;
+            part_count <= part_count + 2'd1;
+          end else begin
+            sel_count <= sel_count + 5'd1;
+          end
+          if (link_count == 4'(LINKS - 1)) begin
+            top_phase <= 1'b1;
+            link_count <= '0;
+          end
+        end else begin
+          index_count <= index_count + 4'd1;
+          sel_count <= sel_count + 5'd1;
+        end
+      end
+    end
+  end
+
+  // SELECT AND INFO PIPELINE
+  // The partitions answer two cycles after the select. The values are
+  // captured in the third cycle and summed in the fourth.
+  always_comb begin
+    issue_info.valid = issue;
+    issue_info.top = top_phase;
+    issue_info.last = top_phase & (index_count == 4'(TOP_COUNTERS - 1));
+    issue_info.part = part_count;
+    issue_info.link = top_phase ? 4'd0 : link_count;
+    issue_info.index = index_count;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stat_sel <= '0;
+      for (int s = 0; s < 5; s++) begin
+        info[s] <= '0;
+      end
+    end else begin
+      if (issue) begin
+        if (!top_phase) begin
+          stat_sel <= sel_count;
+        end else if (index_count == 4'(TOP_REFS_DROPPED)) begin
+          stat_sel <= SEL_REFS_DROPPED;
+        end else begin
+          stat_sel <= SEL_CFG_DROPPED;
+        end
+      end
+      info[0] <= issue_info;
+      for (int s = 1; s < 5; s++) begin
+        info[s] <= info[s-1];
+      end
+    end
+  end
+
+  // VALUE CAPTURE
+  always_ff @(posedge clk) begin
+    value_q <= stat_value;
+    link_value <= value_q[info[3].part];
+    sum_low <= {1'b0, value_q[0]} + {1'b0, value_q[1]};
+    sum_high <= {1'b0, value_q[2]} + {1'b0, value_q[3]};
+  end
+
+  // STATUS WORD
+  // The sums over the four partitions saturate at the counter width.
+  assign sum_all = {1'b0, sum_low} + {1'b0, sum_high};
+
+  always_comb begin
+    case (info[4].index)
+      4'(TOP_CHOKED):            top_value = choked_snap;
+      4'(TOP_TS_RESET_IN_BURST): top_value = ts_reset_snap;
+      4'(TOP_TRIGGERS):          top_value = triggers_snap;
+      4'(TOP_REFS_DROPPED),
+      4'(TOP_CFG_DROPPED):       top_value = (sum_all[17:16] != 2'd0) ? 16'hffff : sum_all[15:0];
+      default:                   top_value = '0;
+    endcase
+  end
+
+  assign value = info[4].top ? top_value : link_value;
+  assign word_valid = info[4].valid;
+  assign word = {KIND_STATUS, info[4].top ? 4'd15 : {2'd0, info[4].part}, info[4].link, info[4].index, 32'd0, value};
+  assign done = info[4].valid & info[4].last;
+
+endmodule

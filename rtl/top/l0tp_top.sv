@@ -1,0 +1,507 @@
+// Bunchberry-L0TP block: four partitions under the merge, masks and output.
+module l0tp_top (
+  // LINKS
+  input  logic [11:0]  link_valid,
+  input  logic [11:0]  link_sop,
+  input  logic [11:0]  link_eop,
+  input  logic [47:0]  link_tag,
+  input  logic [383:0] link_data,
+  // EXPERIMENT
+  input  logic         exp_clk,
+  input  logic         exp_rst_n,
+  input  logic         exp_ts_reset,
+  input  logic         exp_burst_start,
+  input  logic         exp_burst_end,
+  // TRIGGER OUTPUT
+  output logic         trig_valid,
+  output logic [63:0]  trig_data,
+  input  logic         trig_ready,
+  input  logic         trig_choke,
+  // CORE
+  input  logic         core_clk,
+  input  logic         core_rst_n,
+  // TEST
+  input  logic         scan_en,
+  input  logic         test_mode,
+  // Chain 8 and the top's own segments are joined after placement
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [8:0]   scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [8:0]   scan_out
+);
+
+  import l0tp_pkg::*;
+
+  // RESETS
+  logic       core_reset_n;
+  logic       exp_reset_n;
+  logic       exp_ok;
+  logic [3:0] part_reset_q;
+  logic       fifo_reset_q;
+
+  l0tp_reset_sync u_core_reset (
+    .clk       (core_clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_reset_n)
+  );
+
+  l0tp_reset_sync u_exp_reset (
+    .clk       (exp_clk),
+    .rst_in_n  (exp_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (exp_reset_n)
+  );
+
+  // The experiment reset seen in the core, asserted without delay
+  l0tp_reset_sync u_exp_seen (
+    .clk       (core_clk),
+    .rst_in_n  (exp_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (exp_ok)
+  );
+
+  // Registered synchronous resets, one next to each partition and the FIFO
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      part_reset_q <= '0;
+      fifo_reset_q <= 1'b0;
+    end else begin
+      part_reset_q <= '1;
+      fifo_reset_q <= 1'b1;
+    end
+  end
+
+  // EXPERIMENT DOMAIN
+  logic [31:0] exp_time_gray;
+  logic [31:0] exp_offset;
+  logic [31:0] exp_start_time;
+  logic [31:0] exp_end_time;
+  logic        exp_ts_toggle;
+  logic        exp_start_toggle;
+  logic        exp_end_toggle;
+
+  l0tp_exp_timer u_exp_timer (
+    .clk          (exp_clk),
+    .rst_n        (exp_reset_n),
+    .ts_reset     (exp_ts_reset),
+    .burst_start  (exp_burst_start),
+    .burst_end    (exp_burst_end),
+    .time_gray    (exp_time_gray),
+    .offset       (exp_offset),
+    .start_time   (exp_start_time),
+    .end_time     (exp_end_time),
+    .ts_toggle    (exp_ts_toggle),
+    .start_toggle (exp_start_toggle),
+    .end_toggle   (exp_end_toggle)
+  );
+
+  // CROSSING AND FRAME NUMBERING
+  logic [31:0] ext_time;
+  logic        ext_valid;
+  logic        remap;
+  logic        ts_event;
+  logic        start_event;
+  logic [31:0] start_ts;
+  logic        end_event;
+  logic [31:0] end_ts;
+  logic        burst_time_valid;
+  logic [25:0] burst_now_frame;
+  logic [25:0] burst_base;
+  logic        burst_ts_reset;
+  logic [25:0] base;
+  logic [25:0] base_prev;
+  logic [31:0] time_limit;
+  logic [15:0] ts_reset_snap;
+  logic [25:0] front_global;
+  logic [25:0] newest_max;
+  logic        snap;
+
+  l0tp_exp_cross u_exp_cross (
+    .clk          (core_clk),
+    .rst_n        (core_reset_n),
+    .exp_ok       (exp_ok),
+    .time_gray    (exp_time_gray),
+    .offset       (exp_offset),
+    .start_time   (exp_start_time),
+    .end_time     (exp_end_time),
+    .ts_toggle    (exp_ts_toggle),
+    .start_toggle (exp_start_toggle),
+    .end_toggle   (exp_end_toggle),
+    .ext_time     (ext_time),
+    .ext_valid    (ext_valid),
+    .remap        (remap),
+    .ts_event     (ts_event),
+    .start_event  (start_event),
+    .start_ts     (start_ts),
+    .end_event    (end_event),
+    .end_ts       (end_ts)
+  );
+
+  l0tp_frame_map u_frame_map (
+    .clk              (core_clk),
+    .rst_n            (core_reset_n),
+    .exp_ok           (exp_ok),
+    .ext_time         (ext_time),
+    .ext_valid        (ext_valid),
+    .remap            (remap),
+    .newest_max       (newest_max),
+    .ts_event         (ts_event),
+    .start_event      (start_event),
+    .end_event        (end_event),
+    .snap             (snap),
+    .burst_time_valid (burst_time_valid),
+    .burst_now_frame  (burst_now_frame),
+    .burst_base       (burst_base),
+    .burst_ts_reset   (burst_ts_reset),
+    .base             (base),
+    .base_prev        (base_prev),
+    .time_limit       (time_limit),
+    .ts_reset_snap    (ts_reset_snap)
+  );
+
+  // PARTITION PORTS
+  logic [3:0]       ref_valid;
+  logic [3:0][31:0] ref_bin;
+  logic [3:0][7:0]  ref_fine;
+  logic [3:0][1:0]  ref_link;
+  logic [3:0][31:0] ref_watermark;
+  logic [3:0]       ref_credit;
+  logic [3:0][25:0] front_oldest;
+  logic [3:0][25:0] front_newest;
+  logic             srch_valid;
+  logic [31:0]      srch_bin;
+  logic [1:0]       srch_phase;
+  logic [31:0]      srch_watermark;
+  logic [3:0]       res_valid;
+  logic [3:0][47:0] res_id;
+  logic [3:0][17:0] res_hits;
+  logic [3:0]       cfg_up_valid;
+  logic [3:0][15:0] cfg_up_addr;
+  logic [3:0][15:0] cfg_up_data;
+  logic [3:0]       cfg_up_credit;
+  logic             cfg_dn_valid;
+  logic [15:0]      cfg_dn_addr;
+  logic [15:0]      cfg_dn_data;
+  logic             stat_snap;
+  logic [4:0]       stat_sel;
+  logic [3:0][15:0] stat_value;
+  logic [3:0][7:0]  part_scan_in;
+  logic [3:0][7:0]  part_scan_out;
+
+  // Chain n runs through the partitions in order
+  assign part_scan_in[0] = scan_in[7:0];
+
+  for (genvar p = 1; p < PARTS; p++) begin : g_scan
+    assign part_scan_in[p] = part_scan_out[p-1];
+  end
+
+  assign scan_out = {1'b0, part_scan_out[3]};
+
+  for (genvar p = 0; p < PARTS; p++) begin : g_part
+    l0tp_part u_part (
+      .core_clk         (core_clk),
+      .rst_n            (part_reset_q[p] | test_mode),
+      .link_valid       (link_valid[3*p +: 3]),
+      .link_sop         (link_sop[3*p +: 3]),
+      .link_eop         (link_eop[3*p +: 3]),
+      .link_tag         (link_tag[12*p +: 12]),
+      .link_data        (link_data[96*p +: 96]),
+      .ref_valid        (ref_valid[p]),
+      .ref_bin          (ref_bin[p]),
+      .ref_fine         (ref_fine[p]),
+      .ref_link         (ref_link[p]),
+      .ref_watermark    (ref_watermark[p]),
+      .ref_credit       (ref_credit[p]),
+      .front_oldest     (front_oldest[p]),
+      .front_newest     (front_newest[p]),
+      .front_global     (front_global),
+      .srch_valid       (srch_valid),
+      .srch_bin         (srch_bin),
+      .srch_phase       (srch_phase),
+      .srch_watermark   (srch_watermark),
+      .res_valid        (res_valid[p]),
+      .res_id           (res_id[p]),
+      .res_hits         (res_hits[p]),
+      .cfg_up_valid     (cfg_up_valid[p]),
+      .cfg_up_addr      (cfg_up_addr[p]),
+      .cfg_up_data      (cfg_up_data[p]),
+      .cfg_up_credit    (cfg_up_credit[p]),
+      .cfg_dn_valid     (cfg_dn_valid),
+      .cfg_dn_addr      (cfg_dn_addr),
+      .cfg_dn_data      (cfg_dn_data),
+      .cfg_index        (2'(p)),
+      .burst_time_valid (burst_time_valid),
+      .burst_now_frame  (burst_now_frame),
+      .burst_base       (burst_base),
+      .burst_ts_reset   (burst_ts_reset),
+      .stat_snap        (stat_snap),
+      .stat_sel         (stat_sel),
+      .stat_value       (stat_value[p]),
+      .scan_en          (scan_en),
+      .test_mode        (test_mode),
+      .scan_in          (part_scan_in[p]),
+      .scan_out         (part_scan_out[p])
+    );
+  end
+
+  // FRONTIER
+  l0tp_frontier u_frontier (
+    .clk          (core_clk),
+    .rst_n        (core_reset_n),
+    .oldest       (front_oldest),
+    .newest       (front_newest),
+    .front_global (front_global),
+    .newest_max   (newest_max)
+  );
+
+  // REFERENCE QUEUES
+  logic [3:0]       head_valid;
+  logic [3:0][41:0] head_data;
+  logic [3:0][31:0] head_bin;
+  logic [3:0][7:0]  head_fine;
+  logic [3:0][1:0]  head_link;
+  logic [3:0]       head_pop;
+  logic [3:0][31:0] watermark_q;
+
+  for (genvar p = 0; p < PARTS; p++) begin : g_ref
+    l0tp_credit_queue #(
+      .WIDTH (42)
+    ) u_queue (
+      .clk        (core_clk),
+      .rst_n      (core_reset_n),
+      .in_valid   (ref_valid[p]),
+      .in_data    ({ref_bin[p], ref_fine[p], ref_link[p]}),
+      .head_valid (head_valid[p]),
+      .head_data  (head_data[p]),
+      .pop        (head_pop[p]),
+      .credit     (ref_credit[p])
+    );
+
+    assign head_bin[p] = head_data[p][41:10];
+    assign head_fine[p] = head_data[p][9:2];
+    assign head_link[p] = head_data[p][1:0];
+  end
+
+  // The watermark is registered with the queue write, so both stay consistent
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      watermark_q <= '0;
+    end else begin
+      watermark_q <= ref_watermark;
+    end
+  end
+
+  // BURST EVENTS
+  logic        burst_valid;
+  logic        burst_end;
+  logic [31:0] burst_bin;
+  logic        burst_pop;
+
+  l0tp_burst_queue u_burst_queue (
+    .clk         (core_clk),
+    .rst_n       (core_reset_n),
+    .start_event (start_event),
+    .start_ts    (start_ts),
+    .end_event   (end_event),
+    .end_ts      (end_ts),
+    .base        (base),
+    .head_valid  (burst_valid),
+    .head_end    (burst_end),
+    .head_bin    (burst_bin),
+    .pop         (burst_pop)
+  );
+
+  // MERGE AND BROADCAST
+  logic [9:0]  fifo_level;
+  logic        track_full;
+  logic        status_done;
+  logic        desc_valid;
+  logic [1:0]  desc_kind;
+  logic [31:0] desc_value;
+  logic [7:0]  desc_fine;
+  logic [3:0]  desc_link;
+
+  l0tp_merge u_merge (
+    .clk            (core_clk),
+    .rst_n          (core_reset_n),
+    .head_valid     (head_valid),
+    .head_bin       (head_bin),
+    .head_fine      (head_fine),
+    .head_link      (head_link),
+    .watermark      (watermark_q),
+    .head_pop       (head_pop),
+    .burst_valid    (burst_valid),
+    .burst_end      (burst_end),
+    .burst_bin      (burst_bin),
+    .burst_pop      (burst_pop),
+    .time_limit     (time_limit),
+    .fifo_level     (fifo_level),
+    .track_full     (track_full),
+    .status_done    (status_done),
+    .srch_valid     (srch_valid),
+    .srch_bin       (srch_bin),
+    .srch_phase     (srch_phase),
+    .srch_watermark (srch_watermark),
+    .desc_valid     (desc_valid),
+    .desc_kind      (desc_kind),
+    .desc_value     (desc_value),
+    .desc_fine      (desc_fine),
+    .desc_link      (desc_link)
+  );
+
+  // RESULTS
+  logic              result_valid;
+  logic [1:0]        result_kind;
+  logic [31:0]       result_value;
+  logic [7:0]        result_fine;
+  logic [3:0]        result_link;
+  logic [11:0][15:0] result_id;
+  logic [11:0][5:0]  result_hits;
+
+  l0tp_search_track u_search_track (
+    .clk        (core_clk),
+    .rst_n      (core_reset_n),
+    .desc_valid (desc_valid),
+    .desc_kind  (desc_kind),
+    .desc_value (desc_value),
+    .desc_fine  (desc_fine),
+    .desc_link  (desc_link),
+    .track_full (track_full),
+    .res_valid  (res_valid),
+    .res_id     (res_id),
+    .res_hits   (res_hits),
+    .out_valid  (result_valid),
+    .out_kind   (result_kind),
+    .out_value  (result_value),
+    .out_fine   (result_fine),
+    .out_link   (result_link),
+    .out_id     (result_id),
+    .out_hits   (result_hits)
+  );
+
+  // CONFIGURATION
+  logic [15:0][11:0][15:0] mask_req;
+  logic [15:0][11:0][15:0] mask_veto;
+  logic [15:0][11:0][5:0]  mask_min;
+  logic [15:0]             mask_enable;
+  logic [15:0][15:0]       downscale;
+
+  l0tp_cfg_relay u_cfg_relay (
+    .clk       (core_clk),
+    .rst_n     (core_reset_n),
+    .up_valid  (cfg_up_valid),
+    .up_addr   (cfg_up_addr),
+    .up_data   (cfg_up_data),
+    .up_credit (cfg_up_credit),
+    .dn_valid  (cfg_dn_valid),
+    .dn_addr   (cfg_dn_addr),
+    .dn_data   (cfg_dn_data)
+  );
+
+  l0tp_cfg_regs u_cfg_regs (
+    .clk         (core_clk),
+    .rst_n       (core_reset_n),
+    .test_mode   (test_mode),
+    .wr_valid    (cfg_dn_valid),
+    .wr_addr     (cfg_dn_addr),
+    .wr_data     (cfg_dn_data),
+    .mask_req    (mask_req),
+    .mask_veto   (mask_veto),
+    .mask_min    (mask_min),
+    .mask_enable (mask_enable),
+    .downscale   (downscale)
+  );
+
+  // MASKS AND DOWNSCALE
+  logic        mask_valid;
+  logic [1:0]  mask_kind;
+  logic [31:0] mask_value;
+  logic [7:0]  mask_fine;
+  logic [3:0]  mask_link;
+  logic [25:0] mask_base;
+  logic [15:0] fired;
+
+  l0tp_mask_eval u_mask_eval (
+    .clk         (core_clk),
+    .rst_n       (core_reset_n),
+    .in_valid    (result_valid),
+    .in_kind     (result_kind),
+    .in_value    (result_value),
+    .in_fine     (result_fine),
+    .in_link     (result_link),
+    .in_id       (result_id),
+    .in_hits     (result_hits),
+    .mask_req    (mask_req),
+    .mask_veto   (mask_veto),
+    .mask_min    (mask_min),
+    .mask_enable (mask_enable),
+    .downscale   (downscale),
+    .base        (base),
+    .base_prev   (base_prev),
+    .out_valid   (mask_valid),
+    .out_kind    (mask_kind),
+    .out_value   (mask_value),
+    .out_fine    (mask_fine),
+    .out_link    (mask_link),
+    .out_base    (mask_base),
+    .fired       (fired)
+  );
+
+  // TRIGGER WORDS AND STATUS
+  logic        status_valid;
+  logic [63:0] status_word;
+  logic        word_valid;
+  logic [63:0] word;
+  logic [15:0] choked_snap;
+  logic [15:0] triggers_snap;
+
+  l0tp_trig_build u_trig_build (
+    .clk           (core_clk),
+    .rst_n         (core_reset_n),
+    .in_valid      (mask_valid),
+    .in_kind       (mask_kind),
+    .in_value      (mask_value),
+    .in_fine       (mask_fine),
+    .in_link       (mask_link),
+    .in_base       (mask_base),
+    .fired         (fired),
+    .status_valid  (status_valid),
+    .status_word   (status_word),
+    .trig_choke    (trig_choke),
+    .word_valid    (word_valid),
+    .word          (word),
+    .snap          (snap),
+    .choked_snap   (choked_snap),
+    .triggers_snap (triggers_snap)
+  );
+
+  l0tp_status_seq u_status_seq (
+    .clk           (core_clk),
+    .rst_n         (core_reset_n),
+    .snap          (snap),
+    .fifo_level    (fifo_level),
+    .choked_snap   (choked_snap),
+    .ts_reset_snap (ts_reset_snap),
+    .triggers_snap (triggers_snap),
+    .stat_value    (stat_value),
+    .stat_snap     (stat_snap),
+    .stat_sel      (stat_sel),
+    .word_valid    (status_valid),
+    .word          (status_word),
+    .done          (status_done)
+  );
+
+  // OUTPUT FIFO
+  l0tp_trig_fifo u_trig_fifo (
+    .clk        (core_clk),
+    .rst_n      (fifo_reset_q | test_mode),
+    .in_valid   (word_valid),
+    .in_data    (word),
+    .level      (fifo_level),
+    .trig_valid (trig_valid),
+    .trig_data  (trig_data),
+    .trig_ready (trig_ready)
+  );
+
+endmodule
