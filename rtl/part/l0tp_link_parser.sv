@@ -1,0 +1,40 @@
+// Link word register with tag check and frame mapping.
+module l0tp_link_parser #(
+  parameter int TRACK_SLOTS = 14
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        enable,
+  input  logic        in_valid,
+  input  logic [3:0]  in_tag,
+  input  logic [31:0] in_data,
+  input  logic [25:0] base,
+  output logic        head_valid,       // word with a tag in range, this cycle
+  output logic        head_count_zero,  // header count field is zero
+  output logic [31:0] word_data,
+  output logic [25:0] word_frame,
+  output logic        tag_error
+);
+
+  logic tag_in_range;
+
+  assign tag_in_range = in_tag < 4'(TRACK_SLOTS);
+  assign head_valid = enable && in_valid && tag_in_range;
+  assign head_count_zero = in_data[15:0] == 16'd0;
+
+  // CONTROL
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_error <= 1'b0;
+    end else begin
+      tag_error <= enable && in_valid && !tag_in_range;
+    end
+  end
+
+  // WORD FIELDS
+  always_ff @(posedge clk) begin
+    word_data <= in_data;
+    word_frame <= in_data[31:6] + base;
+  end
+
+endmodule

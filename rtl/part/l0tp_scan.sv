@@ -1,0 +1,197 @@
+// Time-ordered scan of the buffer for references, with the link watermark.
+module l0tp_scan (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        start,
+  input  logic [25:0] start_frame,
+  input  logic        ready,
+  input  logic        cfg_reference,
+  input  logic        cfg_window,
+  input  logic [25:0] front_global,
+  input  logic [25:0] newest,
+  input  logic [1:0]  phase,
+  output logic        scan_valid,
+  output logic [8:0]  scan_row,
+  output logic [3:0]  scan_gen,
+  input  logic        scan_grant,
+  input  logic [63:0] read_data,
+  output logic        ref_valid,
+  output logic [31:0] ref_bin,
+  output logic [7:0]  ref_fine,
+  input  logic        ref_ready,
+  output logic [31:0] ref_watermark,
+  output logic        ref_dropped
+);
+
+  // SCAN LIMIT
+  // A bin b is complete once b + W lies below the first bin of the global
+  // frontier, so the limit is 64 * front_global - W.
+  logic [25:0] front_less;
+  logic [31:0] limit;
+  logic [31:0] pointer;        // next bin to scan
+  logic [30:0] pointer_up;     // row part of the pointer plus one
+  logic [31:0] limit_diff;
+  logic        can_read;       // pointer below the limit
+  logic        both_bins;      // pointer + 1 below the limit too
+  logic        reference_mode;
+  logic [25:0] newest_less;
+  logic        behind;
+
+  assign limit_diff = limit - pointer;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      front_less <= '0;
+      limit <= '0;
+      can_read <= 1'b0;
+      both_bins <= 1'b0;
+      newest_less <= '0;
+      behind <= 1'b0;
+    end else begin
+      front_less <= front_global - 26'd1;
+      limit <= cfg_window ? {front_less, 6'h3F} : {front_global, 6'h00};
+      can_read <= !limit_diff[31] && limit_diff != 32'd0;
+      both_bins <= !limit_diff[31] && limit_diff[31:1] != 31'd0;
+      newest_less <= newest - 26'd12;
+      behind <= $signed(newest_less - pointer[31:6]) >= 0;
+    end
+  end
+
+  // ISSUE
+  logic        inflight;
+  logic [2:0]  return_stage;
+  logic [31:0] issue_bin;
+  logic [1:0]  issue_use;
+  logic [3:0]  issue_gen;
+  logic        issue_behind;
+  logic [2:0]  queue_count;
+
+  assign scan_valid = reference_mode && ready && phase == 2'd3 && can_read && !inflight && queue_count <= 3'd2;
+  assign scan_row = pointer[9:1];
+  assign scan_gen = pointer[13:10];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pointer <= '0;
+      inflight <= 1'b0;
+      return_stage <= '0;
+    end else begin
+      return_stage <= {return_stage[1:0], scan_grant};
+      if (start) begin
+        pointer <= {start_frame, 6'd0};
+      end else if (scan_grant) begin
+        pointer <= pointer[0] ? {pointer_up, 1'b0} : both_bins ? {pointer_up, 1'b0} : {pointer[31:1], 1'b1};
+      end else if (!reference_mode && !cfg_reference && can_read) begin
+        pointer <= limit;
+      end
+      if (scan_grant) begin
+        inflight <= 1'b1;
+      end else if (return_stage[2]) begin
+        inflight <= 1'b0;
+      end
+    end
+  end
+
+  // The pointer moves at most once in four cycles while scanning, and
+  // never in the cycle before reference mode begins, so the registered
+  // limit flags and the increment are always of the current pointer.
+  always_ff @(posedge clk) begin
+    pointer_up <= pointer[31:1] + 31'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (scan_grant) begin
+      issue_bin <= pointer;
+      issue_use <= {pointer[0] || both_bins, !pointer[0]};
+      issue_gen <= pointer[13:10];
+      issue_behind <= behind;
+    end
+  end
+
+  // DECODE
+  logic        found_low;
+  logic        found_high;
+  logic        keep_low;
+  logic        keep_high;
+  logic        drop_pending;
+
+  assign found_low = return_stage[2] && issue_use[0] && read_data[15:12] != 4'd0 && read_data[3:0] == issue_gen;
+  assign found_high = return_stage[2] && issue_use[1] && read_data[47:44] != 4'd0 && read_data[35:32] == issue_gen;
+  assign keep_low = found_low && !issue_behind;
+  assign keep_high = found_high && !issue_behind;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ref_dropped <= 1'b0;
+      drop_pending <= 1'b0;
+    end else begin
+      ref_dropped <= (issue_behind && (found_low || found_high)) || drop_pending;
+      drop_pending <= issue_behind && found_low && found_high;
+    end
+  end
+
+  // REFERENCE QUEUE
+  logic [31:0] queue_bin [4];
+  logic [7:0]  queue_fine [4];
+  logic [1:0]  queue_read;
+  logic [1:0]  queue_write;
+  logic        queue_pop;
+  logic [2:0]  queue_pushes;
+
+  assign queue_pop = ref_valid && ref_ready;
+  assign queue_pushes = {2'd0, keep_low} + {2'd0, keep_high};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_read <= '0;
+      queue_write <= '0;
+      queue_count <= '0;
+      for (int i = 0; i < 4; i++) begin
+        queue_bin[i] <= '0;
+        queue_fine[i] <= '0;
+      end
+    end else begin
+      if (keep_low) begin
+        queue_bin[queue_write] <= {issue_bin[31:1], 1'b0};
+        queue_fine[queue_write] <= read_data[11:4];
+      end
+      if (keep_high) begin
+        queue_bin[queue_write + {1'b0, keep_low}] <= {issue_bin[31:1], 1'b1};
+        queue_fine[queue_write + {1'b0, keep_low}] <= read_data[43:36];
+      end
+      queue_write <= queue_write + queue_pushes[1:0];
+      if (queue_pop) begin
+        queue_read <= queue_read + 2'd1;
+      end
+      queue_count <= queue_count + queue_pushes - {2'd0, queue_pop};
+    end
+  end
+
+  assign ref_valid = queue_count != 3'd0;
+  assign ref_bin = queue_bin[queue_read];
+  assign ref_fine = queue_fine[queue_read];
+
+  // MODE AND WATERMARK
+  // A link leaves reference mode only when nothing of its scan is pending,
+  // so that the watermark never falls.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reference_mode <= 1'b0;
+      ref_watermark <= '0;
+    end else begin
+      if (cfg_reference) begin
+        reference_mode <= 1'b1;
+      end else if (!inflight && !ref_valid) begin
+        reference_mode <= 1'b0;
+      end
+      if (ref_valid) begin
+        ref_watermark <= ref_bin;
+      end else if (inflight) begin
+        ref_watermark <= issue_bin;
+      end else begin
+        ref_watermark <= pointer;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,774 @@
+// Tracking slots by tag, packet checks, frontier and link error counters.
+module l0tp_track_table #(
+  parameter int TRACK_SLOTS = 14
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+
+  // CONTROL
+  input  logic        start,
+  input  logic [25:0] start_frame,
+  input  logic        started,
+  input  logic        ready,
+  input  logic        cfg_window,
+  input  logic [3:0]  cfg_timeout,
+  input  logic [25:0] now_frame,
+  input  logic        time_valid,
+  input  logic [25:0] base,
+  input  logic        ts_reset,
+  input  logic [31:0] srch_watermark,
+  input  logic        window_busy,
+
+  // WORD IN ITS ARRIVAL CYCLE
+  input  logic        head_valid,
+  input  logic        head_sop,
+  input  logic        head_eop,
+  input  logic [3:0]  head_tag,
+  input  logic        head_count_zero,
+
+  // WORD ONE CYCLE LATER
+  input  logic [31:0] word_data,
+  input  logic [25:0] word_frame,
+  input  logic        tag_error,
+
+  // WRITE QUEUE
+  output logic        push_valid,
+  output logic [8:0]  push_row,
+  output logic        push_half,
+  output logic [31:0] push_data,
+  output logic [25:0] push_stamp,
+  input  logic        queue_room,
+  input  logic        floor_valid,
+  input  logic [25:0] floor_frame,
+
+  // FRONTIER
+  output logic [25:0] oldest,
+  output logic [25:0] newest,
+  output logic [3:0]  search_index,
+  output logic [4:0]  live_frames,
+
+  // CONFIGURATION WRITES
+  output logic        cfg_valid,
+  output logic [15:0] cfg_addr,
+  output logic [15:0] cfg_data,
+
+  // COUNTERS
+  input  logic        stat_snap,
+  input  logic [3:0]  stat_sel,
+  output logic [15:0] stat_value,
+
+  // WRITE BEFORE READ CHECK
+  input  logic        probe_valid,
+  input  logic [8:0]  probe_row,
+  input  logic [3:0]  probe_gen
+);
+
+  import l0tp_pkg::*;
+
+  localparam logic [2:0] ST_IDLE = 3'd0;
+  localparam logic [2:0] ST_HEADER = 3'd1;
+  localparam logic [2:0] ST_OPEN = 3'd2;
+  localparam logic [2:0] ST_CONFIG = 3'd3;
+  localparam logic [2:0] ST_DROP = 3'd4;
+
+  localparam int TREE_INPUTS = 16;
+
+  // SLOT STORAGE
+  logic [2:0]  slot_state [TRACK_SLOTS];
+  logic        slot_held_valid [TRACK_SLOTS];
+  logic        slot_touched [TRACK_SLOTS];
+  logic [25:0] slot_frame [TRACK_SLOTS];
+  logic [15:0] slot_remaining [TRACK_SLOTS];
+  logic        slot_last_due [TRACK_SLOTS];
+  logic        slot_sop_counted [TRACK_SLOTS];
+  logic [5:0]  slot_held_bin [TRACK_SLOTS];
+  logic [15:0] slot_held_id [TRACK_SLOTS];
+  logic [3:0]  slot_held_hits [TRACK_SLOTS];
+  logic [7:0]  slot_held_fine [TRACK_SLOTS];
+
+  // FRAME STATE
+  logic [25:0] next_frame;
+  logic [25:0] search_frame;
+  logic [25:0] search_next;
+  logic [25:0] span_limit;
+  logic [25:0] now_less;
+  logic        base_pending;
+  logic [25:0] base_frame;
+
+  // ARRIVAL CYCLE: SLOT READ
+  // The flush of a closed slot shares the read multiplexer in cycles
+  // without a word.
+  logic [TRACK_SLOTS-1:0] head_sel;
+  logic [TRACK_SLOTS-1:0] read_sel;
+  logic [TRACK_SLOTS-1:0] flush_pick;
+  logic [2:0]  read_state;
+  logic        read_held_valid;
+  logic        read_last_due;
+  logic        read_sop_counted;
+  logic [25:0] read_frame;
+  logic [15:0] read_remaining;
+  logic [5:0]  read_held_bin;
+  logic [15:0] read_held_id;
+  logic [3:0]  read_held_hits;
+  logic [7:0]  read_held_fine;
+  logic        head_busy;
+  logic        head_close;
+
+  always_comb begin
+    read_state = ST_IDLE;
+    read_held_valid = 1'b0;
+    read_last_due = 1'b0;
+    read_sop_counted = 1'b0;
+    read_frame = '0;
+    read_remaining = '0;
+    read_held_bin = '0;
+    read_held_id = '0;
+    read_held_hits = '0;
+    read_held_fine = '0;
+    for (int k = 0; k < TRACK_SLOTS; k++) begin
+      head_sel[k] = head_valid && head_tag == 4'(k);
+    end
+    read_sel = head_valid ? head_sel : flush_pick;
+    for (int k = 0; k < TRACK_SLOTS; k++) begin
+      read_state = read_state | ({3{read_sel[k]}} & slot_state[k]);
+      read_held_valid = read_held_valid | (read_sel[k] & slot_held_valid[k]);
+      read_last_due = read_last_due | (read_sel[k] & slot_last_due[k]);
+      read_sop_counted = read_sop_counted | (read_sel[k] & slot_sop_counted[k]);
+      read_frame = read_frame | ({26{read_sel[k]}} & slot_frame[k]);
+      read_remaining = read_remaining | ({16{read_sel[k]}} & slot_remaining[k]);
+      read_held_bin = read_held_bin | ({6{read_sel[k]}} & slot_held_bin[k]);
+      read_held_id = read_held_id | ({16{read_sel[k]}} & slot_held_id[k]);
+      read_held_hits = read_held_hits | ({4{read_sel[k]}} & slot_held_hits[k]);
+      read_held_fine = read_held_fine | ({8{read_sel[k]}} & slot_held_fine[k]);
+    end
+  end
+
+  // A word that ends its packet closes the slot at once, so the frontier
+  // moves within four cycles. A last bin stays in the slot until flushed.
+  assign head_busy = read_state != ST_IDLE;
+  assign head_close = head_busy && !head_sop && (head_eop || (read_state == ST_HEADER ? head_count_zero : read_last_due));
+
+  // STAGE 1 REGISTERS
+  logic        s1_valid;
+  logic [TRACK_SLOTS-1:0] s1_sel;
+  logic        s1_sop;
+  logic        s1_eop;
+  logic        s1_busy;
+  logic        s1_close;
+  logic        s1_kill;
+  logic        s1_count_zero;
+  logic [2:0]  s1_state;
+  logic        s1_held_valid;
+  logic        s1_last_due;
+  logic        s1_sop_counted;
+  logic [25:0] s1_frame;
+  logic [15:0] s1_remaining;
+  logic [5:0]  s1_held_bin;
+  logic [15:0] s1_held_id;
+  logic [3:0]  s1_held_hits;
+  logic [7:0]  s1_held_fine;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+      s1_sel <= '0;
+      s1_kill <= 1'b0;
+    end else begin
+      s1_valid <= head_valid;
+      s1_sel <= head_sel;
+      s1_kill <= ts_reset && !head_sop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s1_sop <= head_sop;
+    s1_eop <= head_eop;
+    s1_busy <= head_busy;
+    s1_close <= head_close;
+    s1_count_zero <= head_count_zero;
+    s1_state <= read_state;
+    s1_held_valid <= read_held_valid;
+    s1_last_due <= read_last_due;
+    s1_sop_counted <= read_sop_counted;
+    s1_frame <= read_frame;
+    s1_remaining <= read_remaining;
+    s1_held_bin <= read_held_bin;
+    s1_held_id <= read_held_id;
+    s1_held_hits <= read_held_hits;
+    s1_held_fine <= read_held_fine;
+  end
+
+  // STAGE 1: CHECKS
+  logic        frame_below_next;
+  logic        frame_above_next;
+  logic        frame_above_span;
+  logic [7:0]  word_bin;
+  logic [15:0] remaining_next;
+  logic        last_due_next;
+  logic        is_header;
+
+  assign is_header = s1_state == ST_HEADER && !s1_sop;
+  assign frame_below_next = $signed(s1_frame - next_frame) < 0;
+  assign frame_above_next = $signed(next_frame - s1_frame) < 0;
+  assign frame_above_span = $signed(span_limit - s1_frame) < 0;
+  assign word_bin = word_data[15:8];
+  assign remaining_next = is_header ? word_data[15:0] : s1_remaining - 16'd1;
+  assign last_due_next = is_header ? word_data[15:0] == 16'd1 : s1_remaining == 16'd2;
+
+  // STAGE 2 REGISTERS
+  logic        s2_valid;
+  logic [TRACK_SLOTS-1:0] s2_sel;
+  logic        s2_sop;
+  logic        s2_eop;
+  logic        s2_busy;
+  logic        s2_close;
+  logic        s2_kill;
+  logic        s2_count_zero;
+  logic [2:0]  s2_state;
+  logic        s2_held_valid;
+  logic        s2_was_due;
+  logic        s2_sop_counted;
+  logic [25:0] s2_frame;
+  logic [25:0] s2_word_frame;
+  logic [25:0] s2_frame_plus;
+  logic [15:0] s2_remaining;
+  logic        s2_last_due;
+  logic        s2_span;
+  logic        s2_searched;
+  logic        s2_skipped;
+  logic [3:0]  s2_type;
+  logic        s2_bin_range;
+  logic        s2_backwards;
+  logic        s2_same;
+  logic [5:0]  s2_held_bin;
+  logic [15:0] s2_held_id;
+  logic [3:0]  s2_held_hits;
+  logic [7:0]  s2_held_fine;
+  logic [5:0]  s2_bin;
+  logic [15:0] s2_id;
+  logic [7:0]  s2_fine;
+  logic [15:0] s2_merged_id;
+  logic [3:0]  s2_merged_hits;
+  logic [7:0]  s2_merged_fine;
+  logic [15:0] s2_cfg_addr;
+  logic [15:0] s2_cfg_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+      s2_sel <= '0;
+      s2_kill <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+      s2_sel <= s1_sel;
+      s2_kill <= s1_kill || ts_reset;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s2_sop <= s1_sop;
+    s2_eop <= s1_eop;
+    s2_busy <= s1_busy;
+    s2_close <= s1_close;
+    s2_count_zero <= s1_count_zero;
+    s2_state <= s1_state;
+    s2_held_valid <= s1_held_valid;
+    s2_was_due <= s1_last_due;
+    s2_sop_counted <= s1_sop_counted;
+    s2_frame <= s1_frame;
+    s2_word_frame <= word_frame;
+    s2_frame_plus <= s1_frame + 26'd1;
+    s2_remaining <= remaining_next;
+    s2_last_due <= last_due_next;
+    s2_span <= frame_above_span;
+    s2_searched <= frame_below_next;
+    s2_skipped <= frame_above_next;
+    s2_type <= word_data[31:28];
+    s2_bin_range <= word_bin[7:6] != 2'd0;
+    s2_backwards <= s1_held_valid && word_bin[5:0] < s1_held_bin;
+    s2_same <= s1_held_valid && word_bin[5:0] == s1_held_bin;
+    s2_held_bin <= s1_held_bin;
+    s2_held_id <= s1_held_id;
+    s2_held_hits <= s1_held_hits;
+    s2_held_fine <= s1_held_fine;
+    s2_bin <= word_bin[5:0];
+    s2_id <= word_data[31:16];
+    s2_fine <= word_data[7:0];
+    s2_merged_id <= s1_held_id | word_data[31:16];
+    s2_merged_hits <= s1_held_hits == 4'd15 ? 4'd15 : s1_held_hits + 4'd1;
+    s2_merged_fine <= word_data[7:0] < s1_held_fine ? word_data[7:0] : s1_held_fine;
+    s2_cfg_addr <= word_data[31:16];
+    s2_cfg_data <= word_data[15:0];
+  end
+
+  // STAGE 2: DECISION
+  logic        wb_enable;
+  logic        header_word;
+  logic        data_word;
+  logic        header_primitives;
+  logic        header_config;
+  logic        header_accept;
+  logic        header_drop;
+  logic        take;
+  logic        new_bin;
+  logic        kill_now;
+  logic [2:0]  wb_state;
+  logic        wb_held_valid;
+  logic [25:0] wb_frame;
+  logic        wb_sop_counted;
+  logic [5:0]  wb_bin;
+  logic [15:0] wb_id;
+  logic [3:0]  wb_hits;
+  logic [7:0]  wb_fine;
+  logic        write_held;
+  logic        count_mismatch;
+
+  assign header_word = s2_valid && s2_state == ST_HEADER && !s2_sop;
+  assign data_word = s2_valid && !s2_sop && (s2_state == ST_OPEN || s2_state == ST_CONFIG || s2_state == ST_DROP);
+  assign header_primitives = header_word && s2_type == PKT_PRIMITIVES;
+  assign header_config = header_word && s2_type == PKT_CONFIG;
+  assign header_drop = header_primitives && (s2_span || s2_searched);
+  assign header_accept = header_primitives && !header_drop;
+  assign take = !s2_bin_range && !(s2_held_valid && s2_backwards);
+  assign new_bin = take && !s2_same;
+  assign kill_now = s2_kill || ts_reset;
+  assign wb_enable = s2_valid && (s2_sop || s2_busy);
+
+  always_comb begin
+    wb_state = s2_state;
+    if (s2_sop) begin
+      wb_state = s2_eop ? ST_IDLE : ST_HEADER;
+    end else if (header_word) begin
+      if (header_accept) begin
+        wb_state = ST_OPEN;
+      end else if (header_config) begin
+        wb_state = ST_CONFIG;
+      end else begin
+        wb_state = ST_DROP;
+      end
+    end
+    if (s2_close || kill_now) begin
+      wb_state = ST_IDLE;
+    end
+  end
+
+  // Bins and primitives of the word
+  // A word writes at most one bin, the held one when it is replaced. The
+  // bin held at the close stays in the slot for the flush.
+  assign write_held = s2_valid && s2_held_valid && (s2_sop || (s2_state == ST_OPEN && new_bin));
+  assign wb_held_valid = !s2_sop && s2_state == ST_OPEN ? s2_held_valid || take : 1'b0;
+  assign wb_frame = s2_sop ? s2_word_frame : s2_frame;
+  assign wb_sop_counted = s2_sop ? s2_busy : s2_sop_counted;
+  assign wb_bin = new_bin ? s2_bin : s2_held_bin;
+  assign wb_id = !take ? s2_held_id : s2_same ? s2_merged_id : s2_id;
+  assign wb_hits = !take ? s2_held_hits : s2_same ? s2_merged_hits : 4'd1;
+  assign wb_fine = !take ? s2_held_fine : s2_same ? s2_merged_fine : s2_fine;
+
+  // Count mismatch, by word kind
+  always_comb begin
+    count_mismatch = 1'b0;
+    if (s2_valid && s2_sop && s2_eop) begin
+      count_mismatch = 1'b1;
+    end else if (header_word) begin
+      if (header_accept || header_config) begin
+        count_mismatch = s2_eop != s2_count_zero;
+      end else if (!header_primitives) begin
+        count_mismatch = 1'b1;
+      end
+    end else if (data_word && s2_state != ST_DROP && s2_close) begin
+      count_mismatch = s2_eop != s2_was_due;
+    end
+  end
+
+  // BIN WRITE OF THE WORD
+  logic [8:0]  held_row;
+  logic [31:0] held_data;
+  logic        word_push;
+
+  assign held_row = {s2_frame[3:0], s2_held_bin[5:1]};
+  assign held_data = {s2_held_id, s2_held_hits, s2_held_fine, s2_frame[7:4]};
+  assign word_push = write_held;
+
+  // FLUSH OF CLOSED SLOTS
+  // Slots closed by a timeout or a timestamp reset keep their last bin. The
+  // flush writes it in a cycle that no word uses, one slot at a time.
+  logic [TRACK_SLOTS-1:0] flush_pending;
+  logic [TRACK_SLOTS-1:0] flush_candidates;
+  logic [TRACK_SLOTS-1:0] flush_fire_sel;
+  logic        flush_fire;
+  logic [8:0]  flush_row;
+  logic        flush_half;
+  logic [31:0] flush_data;
+
+  always_comb begin
+    for (int k = 0; k < TRACK_SLOTS; k++) begin
+      flush_pending[k] = slot_state[k] == ST_IDLE && slot_held_valid[k];
+    end
+    flush_candidates = flush_pending & ~s1_sel & ~s2_sel;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_pick <= '0;
+    end else begin
+      flush_pick <= flush_candidates & (~flush_candidates + 1'b1);
+    end
+  end
+
+  assign flush_fire_sel = flush_pick & flush_pending & ~s1_sel & ~s2_sel;
+  assign flush_fire = flush_fire_sel != '0 && !head_valid && !word_push && queue_room;
+
+  assign flush_row = {read_frame[3:0], read_held_bin[5:1]};
+  assign flush_half = read_held_bin[0];
+  assign flush_data = {read_held_id, read_held_hits, read_held_fine, read_frame[7:4]};
+
+  // QUEUE PUSH
+  // A push happens in the cycle its source slot stops holding the bin, and
+  // the stamp is the frontier of two cycles before, which still counted that
+  // slot. Stamps therefore never exceed their frames and never decrease.
+  assign push_valid = word_push || flush_fire;
+  assign push_row = word_push ? held_row : flush_row;
+  assign push_half = word_push ? s2_held_bin[0] : flush_half;
+  assign push_data = word_push ? held_data : flush_data;
+  assign push_stamp = oldest;
+
+  // TIMEOUTS
+  logic [3:0]  check_index;
+  logic [3:0]  check_index_b;
+  logic [3:0]  check_index_c;
+  logic        check_open_b;
+  logic [25:0] check_frame_b;
+  logic        check_late_c;
+  logic [TRACK_SLOTS-1:0] check_sel_c;
+  logic        late_close;
+  logic        check_late_b;
+
+  assign check_late_b = $signed(check_frame_b - now_less) < 0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_index <= '0;
+      check_index_b <= '0;
+      check_index_c <= '0;
+      check_open_b <= 1'b0;
+      check_late_c <= 1'b0;
+    end else begin
+      check_index <= check_index == 4'(TRACK_SLOTS - 1) ? 4'd0 : check_index + 4'd1;
+      check_index_b <= check_index;
+      check_index_c <= check_index_b;
+      check_open_b <= 1'b0;
+      for (int k = 0; k < TRACK_SLOTS; k++) begin
+        if (check_index == 4'(k)) begin
+          check_open_b <= slot_state[k] == ST_OPEN;
+        end
+      end
+      check_late_c <= check_open_b && check_late_b && time_valid && started;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    check_frame_b <= '0;
+    for (int k = 0; k < TRACK_SLOTS; k++) begin
+      if (check_index == 4'(k)) begin
+        check_frame_b <= slot_frame[k];
+      end
+    end
+  end
+
+  always_comb begin
+    late_close = 1'b0;
+    for (int k = 0; k < TRACK_SLOTS; k++) begin
+      check_sel_c[k] = check_index_c == 4'(k);
+      if (check_sel_c[k] && slot_state[k] == ST_OPEN && !slot_touched[k]) begin
+        late_close = check_late_c && !ts_reset && !head_sel[k] && !(wb_enable && s2_sel[k]);
+      end
+    end
+  end
+
+  // SLOT CONTROL
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < TRACK_SLOTS; k++) begin
+      if (!rst_n) begin
+        slot_state[k] <= ST_IDLE;
+        slot_held_valid[k] <= 1'b0;
+        slot_touched[k] <= 1'b0;
+      end else begin
+        if (head_sel[k]) begin
+          if (head_sop) begin
+            slot_state[k] <= head_eop ? ST_IDLE : ST_HEADER;
+          end else if (head_close) begin
+            slot_state[k] <= ST_IDLE;
+          end
+        end else if (wb_enable && s2_sel[k]) begin
+          slot_state[k] <= wb_state;
+        end else if (ts_reset) begin
+          slot_state[k] <= ST_IDLE;
+        end else if (late_close && check_sel_c[k]) begin
+          slot_state[k] <= ST_IDLE;
+        end
+
+        if (wb_enable && s2_sel[k]) begin
+          slot_held_valid[k] <= wb_held_valid;
+        end else if (flush_fire && flush_fire_sel[k]) begin
+          slot_held_valid[k] <= 1'b0;
+        end
+
+        if (head_sel[k]) begin
+          slot_touched[k] <= 1'b1;
+        end else if (check_index == 4'(k)) begin
+          slot_touched[k] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // SLOT DATA
+  // Each slot's data registers sit behind one clock gate that opens only
+  // for the write-back of a word on that slot.
+  for (genvar k = 0; k < TRACK_SLOTS; k++) begin : g_slot
+    logic slot_clk;
+    logic slot_write;
+
+    assign slot_write = wb_enable && s2_sel[k];
+
+    l0tp_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (slot_write),
+      .test_mode (test_mode),
+      .gated_clk (slot_clk)
+    );
+
+    logic [25:0] frame;
+    logic [15:0] remaining;
+    logic        last_due;
+    logic        sop_counted;
+    logic [5:0]  held_bin;
+    logic [15:0] held_id;
+    logic [3:0]  held_hits;
+    logic [7:0]  held_fine;
+
+    always_ff @(posedge slot_clk) begin
+      frame <= wb_frame;
+      remaining <= s2_remaining;
+      last_due <= s2_last_due;
+      sop_counted <= wb_sop_counted;
+      held_bin <= wb_bin;
+      held_id <= wb_id;
+      held_hits <= wb_hits;
+      held_fine <= wb_fine;
+    end
+
+    assign slot_frame[k] = frame;
+    assign slot_remaining[k] = remaining;
+    assign slot_last_due[k] = last_due;
+    assign slot_sop_counted[k] = sop_counted;
+    assign slot_held_bin[k] = held_bin;
+    assign slot_held_id[k] = held_id;
+    assign slot_held_hits[k] = held_hits;
+    assign slot_held_fine[k] = held_fine;
+  end
+
+  // NEXT FRAME
+  logic        base_above;
+  logic        timeout_above;
+
+  assign base_above = $signed(next_frame - base_frame) < 0;
+  assign timeout_above = $signed(next_frame - now_less) < 0 && time_valid && started;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_frame <= '0;
+      base_pending <= 1'b0;
+      base_frame <= '0;
+      newest <= '0;
+      now_less <= '0;
+    end else begin
+      now_less <= now_frame - {22'd0, cfg_timeout};
+      newest <= next_frame - 26'd1;
+      if (ts_reset) begin
+        base_pending <= 1'b1;
+        base_frame <= base;
+      end else if (base_pending && !base_above) begin
+        base_pending <= 1'b0;
+      end
+      if (start) begin
+        next_frame <= start_frame;
+      end else if (header_accept) begin
+        next_frame <= s2_frame_plus;
+      end else if (base_pending && base_above) begin
+        next_frame <= base_frame;
+      end else if (timeout_above) begin
+        next_frame <= now_less;
+      end
+    end
+  end
+
+  // SEARCH FRAME
+  logic        retire_reached;
+  logic        retire_due;
+  logic        retired_last;
+  logic [25:0] live_diff;
+
+  assign retire_reached = $signed(srch_watermark - {search_next, 5'd0, cfg_window}) >= 0;
+  assign live_diff = next_frame - search_frame;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      search_frame <= '0;
+      search_next <= 26'd1;
+      span_limit <= 26'd13;
+      retire_due <= 1'b0;
+      retired_last <= 1'b0;
+      live_frames <= '0;
+    end else begin
+      retire_due <= ready && retire_reached;
+      span_limit <= search_frame + 26'd13;
+      live_frames <= live_diff[25:4] == 22'd0 ? {1'b0, live_diff[3:0]} : 5'd16;
+      retired_last <= 1'b0;
+      if (start) begin
+        search_frame <= start_frame;
+        search_next <= start_frame + 26'd1;
+      end else if (retire_due && !retired_last && !window_busy) begin
+        search_frame <= search_next;
+        search_next <= search_next + 26'd1;
+        retired_last <= 1'b1;
+      end
+    end
+  end
+
+  assign search_index = search_frame[3:0];
+
+  // OLDEST INCOMPLETE FRAME
+  // Sixteen inputs, a four-way minimum a cycle over two cycles. Frames are
+  // compared on nine bits, since every live value lies within 256 frames.
+  logic [TREE_INPUTS-1:0] tree_valid;
+  logic [25:0] tree_frame [TREE_INPUTS];
+  logic [3:0]  level_valid;
+  logic [25:0] level_frame [4];
+  logic        final_valid;
+  logic [25:0] final_frame;
+
+  function automatic logic earlier(input logic valid_a, input logic [8:0] frame_a, input logic valid_b, input logic [8:0] frame_b);
+    return valid_a && (!valid_b || $signed(frame_a - frame_b) < 0);
+  endfunction
+
+  always_comb begin
+    for (int k = 0; k < TREE_INPUTS; k++) begin
+      tree_valid[k] = 1'b0;
+      tree_frame[k] = '0;
+    end
+    for (int k = 0; k < TRACK_SLOTS; k++) begin
+      tree_valid[k] = slot_state[k] == ST_OPEN || slot_held_valid[k];
+      tree_frame[k] = slot_frame[k];
+    end
+    tree_valid[TRACK_SLOTS] = 1'b1;
+    tree_frame[TRACK_SLOTS] = next_frame;
+    tree_valid[TRACK_SLOTS + 1] = floor_valid;
+    tree_frame[TRACK_SLOTS + 1] = floor_frame;
+  end
+
+  // Four-way minimum, lowest index wins a tie
+  function automatic logic [26:0] minimum4(input logic [3:0] valid, input logic [25:0] f0, input logic [25:0] f1, input logic [25:0] f2, input logic [25:0] f3);
+    logic [3:0] pick;
+    logic [25:0] frame;
+    pick[0] = valid[0] && !earlier(valid[1], f1[8:0], 1'b1, f0[8:0]) && !earlier(valid[2], f2[8:0], 1'b1, f0[8:0]) && !earlier(valid[3], f3[8:0], 1'b1, f0[8:0]);
+    pick[1] = valid[1] && earlier(valid[1], f1[8:0], valid[0], f0[8:0]) && !earlier(valid[2], f2[8:0], 1'b1, f1[8:0]) && !earlier(valid[3], f3[8:0], 1'b1, f1[8:0]);
+    pick[2] = valid[2] && earlier(valid[2], f2[8:0], valid[0], f0[8:0]) && earlier(valid[2], f2[8:0], valid[1], f1[8:0]) && !earlier(valid[3], f3[8:0], 1'b1, f2[8:0]);
+    pick[3] = valid[3] && earlier(valid[3], f3[8:0], valid[0], f0[8:0]) && earlier(valid[3], f3[8:0], valid[1], f1[8:0]) && earlier(valid[3], f3[8:0], valid[2], f2[8:0]);
+    frame = ({26{pick[0]}} & f0) | ({26{pick[1]}} & f1) | ({26{pick[2]}} & f2) | ({26{pick[3]}} & f3);
+    return {valid != 4'd0, frame};
+  endfunction
+
+  assign {final_valid, final_frame} = minimum4(level_valid, level_frame[0], level_frame[1], level_frame[2], level_frame[3]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      level_valid <= '0;
+      for (int g = 0; g < 4; g++) begin
+        level_frame[g] <= '0;
+      end
+      oldest <= '0;
+    end else begin
+      for (int g = 0; g < 4; g++) begin
+        {level_valid[g], level_frame[g]} <= minimum4(tree_valid[4*g +: 4], tree_frame[4*g], tree_frame[4*g + 1], tree_frame[4*g + 2], tree_frame[4*g + 3]);
+      end
+      oldest <= final_valid ? final_frame : next_frame;
+    end
+  end
+
+  // CONFIGURATION WRITES
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_valid <= 1'b0;
+      cfg_addr <= '0;
+      cfg_data <= '0;
+    end else begin
+      cfg_valid <= data_word && s2_state == ST_CONFIG;
+      if (data_word && s2_state == ST_CONFIG) begin
+        cfg_addr <= s2_cfg_addr;
+        cfg_data <= s2_cfg_data;
+      end
+    end
+  end
+
+  // ERROR COUNTERS
+  logic [LINK_COUNTERS-1:0] error_pulse;
+  logic [LINK_COUNTERS-1:0] error_count_now;
+  logic [15:0] error_count [LINK_COUNTERS];
+  logic [15:0] error_snap [LINK_COUNTERS];
+  logic        frame_errors_counted;
+
+  assign frame_errors_counted = header_primitives && !s2_sop_counted;
+
+  always_comb begin
+    error_count_now = '0;
+    error_count_now[CNT_TAG_RANGE] = tag_error;
+    error_count_now[CNT_SOP_OPEN] = s2_valid && s2_sop && s2_busy;
+    error_count_now[CNT_CLOSED_TAG] = s2_valid && !s2_sop && !s2_busy;
+    error_count_now[CNT_COUNT_MISMATCH] = count_mismatch;
+    error_count_now[CNT_BIN_RANGE] = data_word && s2_state == ST_OPEN && s2_bin_range;
+    error_count_now[CNT_BIN_BACKWARDS] = data_word && s2_state == ST_OPEN && !s2_bin_range && s2_held_valid && s2_backwards;
+    error_count_now[CNT_FRAME_SKIPPED] = frame_errors_counted && !header_drop && s2_skipped;
+    error_count_now[CNT_FRAME_SEARCHED] = frame_errors_counted && !s2_span && s2_searched;
+    error_count_now[CNT_FRAME_SPAN] = frame_errors_counted && s2_span;
+    error_count_now[CNT_LATE_CLOSE] = late_close;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_pulse <= '0;
+      stat_value <= '0;
+      for (int i = 0; i < LINK_COUNTERS; i++) begin
+        error_count[i] <= '0;
+        error_snap[i] <= '0;
+      end
+    end else begin
+      error_pulse <= error_count_now;
+      stat_value <= '0;
+      for (int i = 0; i < LINK_COUNTERS; i++) begin
+        if (stat_snap) begin
+          error_snap[i] <= error_count[i];
+          error_count[i] <= {15'd0, error_pulse[i]};
+        end else if (error_pulse[i] && error_count[i] != 16'hFFFF) begin
+          error_count[i] <= error_count[i] + 16'd1;
+        end
+        if (stat_sel == 4'(i)) begin
+          stat_value <= error_snap[i];
+        end
+      end
+    end
+  end
+
+  // CHECKS
+  // A bin still held in a slot must never be read.
+  always_comb begin
+    for (int k = 0; k < TRACK_SLOTS; k++) begin
+      if (rst_n && probe_valid && slot_held_valid[k]) begin
+        assert (!({slot_frame[k][3:0], slot_held_bin[k][5:1]} == probe_row && slot_frame[k][7:4] == probe_gen))
+          else $error("read of row %0d before its held bin was written", probe_row);
+      end
+    end
+  end
+
+endmodule

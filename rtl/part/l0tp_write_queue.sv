@@ -1,0 +1,140 @@
+// Bin writes waiting for the time buffer port, with their frame floor.
+module l0tp_write_queue #(
+  parameter int DEPTH = 4
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        push_valid,
+  input  logic [8:0]  push_row,
+  input  logic        push_half,
+  input  logic [31:0] push_data,
+  input  logic [25:0] push_stamp,
+  input  logic        pop,
+  output logic        head_valid,
+  output logic [8:0]  head_row,
+  output logic        head_half,
+  output logic [31:0] head_data,
+  output logic        room,         // space for a flush and a word's write
+  output logic        floor_valid,
+  output logic [25:0] floor_frame,
+  input  logic        probe_valid,
+  input  logic [8:0]  probe_row,
+  input  logic [3:0]  probe_gen
+);
+
+  localparam int INDEX_W = $clog2(DEPTH);
+
+  // STORAGE
+  logic [8:0]  entry_row [DEPTH];
+  logic        entry_half [DEPTH];
+  logic [31:0] entry_data [DEPTH];
+  logic [7:0]  entry_stamp [DEPTH];
+  logic [INDEX_W-1:0] write_index;
+  logic [INDEX_W-1:0] read_index;
+  logic [INDEX_W:0]   count;
+
+  logic [INDEX_W-1:0] write_step;
+  logic [INDEX_W-1:0] read_step;
+  logic               take;
+  logic               load_floor;
+
+  assign take = pop && head_valid;
+  assign write_step = write_index == INDEX_W'(DEPTH - 1) ? '0 : write_index + 1'b1;
+  assign read_step = read_index == INDEX_W'(DEPTH - 1) ? '0 : read_index + 1'b1;
+  assign head_valid = count != '0;
+  assign room = count <= (INDEX_W + 1)'(DEPTH - 2);
+  assign load_floor = push_valid && (count == '0 || (count == (INDEX_W + 1)'(1) && take));
+
+  always_ff @(posedge clk) begin
+    if (push_valid) begin
+      entry_row[write_index] <= push_row;
+      entry_half[write_index] <= push_half;
+      entry_data[write_index] <= push_data;
+      entry_stamp[write_index] <= push_stamp[7:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_index <= '0;
+      read_index <= '0;
+      count <= '0;
+    end else begin
+      if (push_valid) begin
+        write_index <= write_step;
+      end
+      if (take) begin
+        read_index <= read_step;
+      end
+      count <= count + (INDEX_W + 1)'(push_valid) - (INDEX_W + 1)'(take);
+    end
+  end
+
+  logic [7:0]  head_stamp;
+
+  always_comb begin
+    head_row = '0;
+    head_half = 1'b0;
+    head_data = '0;
+    head_stamp = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (read_index == INDEX_W'(i)) begin
+        head_row = entry_row[i];
+        head_half = entry_half[i];
+        head_data = entry_data[i];
+        head_stamp = entry_stamp[i];
+      end
+    end
+  end
+
+  // FRAME FLOOR
+  // The floor is the stamp of the head entry. Only its low byte is stored;
+  // the floor follows it upward by the byte difference, every second cycle,
+  // and lags the head, which keeps it at or below every queued frame.
+  logic        floor_phase;
+  logic        delta_valid;
+  logic [7:0]  delta;
+
+  assign floor_valid = head_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      floor_frame <= '0;
+      floor_phase <= 1'b0;
+      delta_valid <= 1'b0;
+      delta <= '0;
+    end else begin
+      floor_phase <= !floor_phase;
+      if (!floor_phase) begin
+        delta <= head_stamp - floor_frame[7:0];
+        delta_valid <= head_valid && !load_floor;
+      end else if (load_floor) begin
+        delta_valid <= 1'b0;
+      end
+      if (load_floor) begin
+        floor_frame <= push_stamp;
+      end else if (floor_phase && delta_valid && head_valid) begin
+        floor_frame <= floor_frame + {18'd0, delta};
+      end
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push_valid && !take && count == (INDEX_W + 1)'(DEPTH)))
+        else $error("write queue overflow");
+    end
+  end
+
+  // A read must never meet a queued write of the same frame and row.
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (rst_n && probe_valid && (INDEX_W + 1)'((i + DEPTH - int'(read_index)) % DEPTH) < count) begin
+        assert (!(entry_row[i] == probe_row && entry_data[i][3:0] == probe_gen))
+          else $error("read of row %0d before its queued write", probe_row);
+      end
+    end
+  end
+
+endmodule
