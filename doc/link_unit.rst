@@ -1,0 +1,298 @@
+Link unit
+=========
+
+``l0tp_link`` takes one link's words, keeps its open packets in a tracking
+table, writes merged bin entries into its time buffer SRAM, and serves the
+window reads of every search and, on a reference link, the time-ordered scan.
+Its ports are listed in the Partition interface document, section Link unit.
+This note gives the microarchitecture behind them. Cycle numbers count from
+the cycle in which a word or a search is present at the unit's inputs, which
+the partition has already registered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Holds
+   * - Parser
+     - ``l0tp_link_parser``
+     - Tag range check, frame mapping (timestamp bits 31:6 plus ``base``)
+   * - Tracking table
+     - ``l0tp_track_table``
+     - ``TRACK_SLOTS`` slots, frame checks, timeouts, ``next``, search frame,
+       frontier, configuration writes, the ten error counters
+   * - Write queue
+     - ``l0tp_write_queue``
+     - Four bin writes with the frame floor that bounds them
+   * - Time buffer
+     - ``l0tp_time_buffer``
+     - The SRAM, its port schedule, the clear after reset and the scrub
+   * - Window matcher
+     - ``l0tp_window_matcher``
+     - Two window reads a search, ID OR and hit sum
+   * - Scan
+     - ``l0tp_scan``
+     - Scan pointer, reference queue and watermark
+
+Bin entries
+-----------
+
+The SRAM row is bin bits 9:1 (frame bits 3:0 and bin bits 5:1), and bin bit 0
+selects the half: even bins in bits 31:0, odd bins in bits 63:32. An entry is
+``{id_or[15:0], hits[3:0], fine[7:0], gen[3:0]}`` with ``gen`` equal to frame
+bits 7:4. An entry reads as empty when its hit count is zero or its
+generation differs from the frame being read. A bin write sets one half
+through the bit mask and leaves the other half as it is, so no write reads
+the row first.
+
+Word pipeline
+-------------
+
+A link word takes three cycles, and the next word on the link cannot come
+before cycle 4, so every slot update is done before the slot can be read
+again and no bypass is needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - 0
+     - Tag decode, read of the slot, decision whether the word ends its
+       packet (``eop``, count reached, or a header with a count of zero). The
+       slot state is closed at the end of this cycle. The parser registers
+       the word and the mapped frame.
+   * - 1
+     - Frame checks against ``next`` and the span limit (26-bit
+       differences), bin checks against the held bin, merge of ID, hits and
+       fine time, remaining count.
+   * - 2
+     - Write-back of the slot, error pulses, ``next`` update on an accepted
+       header, configuration write, push of at most one bin write.
+   * - 3
+     - Error counters incremented, configuration write at the outputs.
+
+Packets are checked at their header word, since only word 1 tells a
+primitive packet from a configuration packet. A slot between its ``sop`` and
+its header holds the mapped frame but does not count for the frontier, which
+``next`` already bounds. A ``sop`` that met ``sop_open`` marks the slot so
+that the frame checks at its header count nothing, as the order of
+conditions in the Interface specification, section Link errors, requires.
+
+Each slot holds one bin. A primitive in the held bin merges into it. A
+primitive in a later bin pushes the held bin to the write queue and becomes
+the held bin. When a packet ends, by its last word, a ``sop`` on its tag, its
+timeout or a timestamp reset, the held bin stays in the slot, which is then
+closed but still holding, and a flush writes it later. The flush shares the
+slot read multiplexer in cycles without a word and takes one slot at a time,
+lowest tag first.
+
+Timeouts are checked round-robin, one slot a cycle, in three stages: read of
+the slot frame, comparison with the current frame less ``T``, and the close.
+A slot that a word reaches during those three cycles is skipped until its
+next turn, so an idle late slot is closed within ``TRACK_SLOTS`` + 3 cycles of
+its timeout. ``next`` follows the current frame less ``T`` one cycle after it
+changes, while ``time_valid`` is high.
+
+Write queue sizing
+------------------
+
+We count the writes owed by a link as the queue entries plus the slots that
+hold a bin. A word changes this count by at most one: a first primitive adds
+a held bin, a later bin pushes one write and holds one, a merge changes
+nothing, and a close moves nothing. The flush moves a held bin into the
+queue, and the port removes one entry each time it writes. The slots thus
+take the one extra write per slot that packets ending together need, and the
+queue has to absorb only the words.
+
+* A word pushes at most one write, at most once in any four cycles.
+* Phase 2 of every four-cycle schedule writes the queue head whenever the
+  queue is not empty, so the queue loses at least one entry in every four
+  cycles that start with it non-empty.
+* The flush pushes only while the queue holds at most ``DEPTH`` - 2 entries.
+
+A word push can therefore find at most ``DEPTH`` - 1 entries, and the queue
+reaches ``DEPTH`` only by a word push, after which the phase-2 write comes
+before the next word push. We chose ``DEPTH`` = 4, two above the bound, so
+that flushes keep moving while a link runs at full rate. An assertion in the
+queue checks that no push meets a full queue.
+
+Frame floor
+-----------
+
+The link's ``oldest`` output is the minimum over the open and holding slots,
+``next``, and a floor for the queue. Each push carries a stamp, the registered
+``oldest`` of that cycle. A push happens in the cycle its source slot stops
+holding the bin, and the registered ``oldest`` still counted that slot, so the
+stamp is at or below the frame of the write. Since ``oldest`` never
+decreases, stamps never decrease in queue order, and the head's stamp bounds
+every entry. The queue stores eight stamp bits a entry. The floor register
+loads the full stamp when an entry enters an empty queue and follows the
+head's stamp upward by the byte difference, applied every second cycle, so it
+lags the head and stays at or below it.
+
+The minimum is a tree of four-way minimums over sixteen inputs, one level a
+cycle, comparing nine-bit differences, which is valid because every live
+frame lies within 256 frames of ``next``. A packet's last word in cycle 0
+closes its slot at the end of cycle 0, and ``oldest`` shows it from cycle 3.
+If the packet still holds a bin, ``oldest`` moves once the flush has pushed it
+and the port has written it, since that bin is a write still owed.
+
+Search frame
+------------
+
+The search frame ``S`` starts at ``start_frame``. ``S`` moves up by one frame
+when ``srch_watermark`` has reached ``64(S+1) + W``, at most once in two
+cycles, and not while a window read of this link is being issued. A packet
+may open for frame ``F`` only if ``next <= F <= S + 13``.
+
+Port schedule
+-------------
+
+The SRAM port is decided a cycle ahead: the choice made in a cycle with port
+phase ``p`` is loaded into the address, data and control flops, the SRAM
+takes it at the next clock edge, and the read data are in the capture flop
+two cycles later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase of the decision
+     - First choice
+     - Then
+   * - 0
+     - Window read of the row of ``r - W``
+     - Write, scrub
+   * - 1
+     - Window read of the row of ``r + W``
+     - Write, scrub
+   * - 2
+     - Write
+     - Scrub
+   * - 3
+     - Scan read
+     - Write, scrub
+   * - 3, every eighth
+     - Scrub
+     - Scan read, write
+
+The scan reads only in phase 3, which gives it 43 or more reads a frame
+against the 32 rows of a frame. During the clear after reset every cycle
+writes zeros to one row, 512 cycles in all, before ``clear_done`` rises and
+before the partition can pulse ``start``.
+
+Window reads and result latency
+-------------------------------
+
+For a search at bin ``r`` the first read takes the row of ``r - W`` and the
+second the row of ``r + W``. The low half of the first row counts when
+``r - W`` is even, its high half when ``r - W`` is odd or ``W`` is 1. The
+second row counts only when it differs from the first, its low half always
+and its high half when ``r + W`` is odd. Each half also needs a nonzero hit
+count and the generation of its own frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - 0
+     - ``srch_valid``; row of ``r - W`` chosen
+   * - 1
+     - Row of ``r + W`` chosen, half enables computed
+   * - 3
+     - First row in the capture flop, its two halves decoded and summed
+   * - 4
+     - Second row in the capture flop, added to the first
+   * - 5
+     - ``res_valid``, ``res_id``, ``res_hits``
+
+``res_valid`` follows ``srch_valid`` by exactly five cycles at the unit's
+ports. Searches are at least four cycles apart, so the stages never overlap.
+
+Scan and references
+-------------------
+
+On a reference link the scan pointer ``p`` is the next bin to look at. A read
+in phase 3 is issued when ``p`` lies below the limit ``64 * front_global - W``
+and the reference queue has room for two entries. If ``p`` is even and
+``p + 1`` is below the limit too, both bins are taken and ``p`` moves by two.
+If only ``p`` is, the upper bin is held back and ``p`` moves to it, so the row
+is read again later. A scan read chosen in cycle 0 returns in cycle 3, where
+the non-empty halves are pushed to the four-entry reference queue, and
+``ref_valid`` rises in cycle 4. A reference is held until ``ref_ready``.
+
+A row whose frame lies more than 11 frames below ``newest`` is read as usual,
+but its references are dropped and each gives one ``ref_dropped`` pulse.
+
+``ref_watermark`` is the bin of the queue head, else the bin of the scan read
+in flight, else ``p``. On a link that is not a reference link the pointer
+follows the limit, so the watermark is the limit, delayed by two cycles. A
+link leaves reference mode only when its queue is empty and no read is in
+flight, which keeps the watermark from falling.
+
+Scrub
+-----
+
+Frames from ``S`` up to ``next - 1`` may be read or may still receive writes.
+Every other row index belongs to a retired frame or to a frame that has not
+been opened, and the next opening of such a frame comes at least three cycles
+after ``next`` passes it, which the scrub sees one cycle later. The scrub
+pointer walks all 512 rows in order and writes zeros to its row whenever its
+row index is outside that range. It waits at a row whose index is inside.
+
+An entry can be mistaken for a live one only if its frame is a multiple of 256
+frames below the frame read. The scrub gets every eighth phase-3 slot, at
+least six rows a frame, and every phase that the window, the writes and the
+scan leave free. A full pass thus takes at most 82 frames of reserved slots
+plus its waits. A wait at one index lasts while a frame of that index is
+between ``S`` and ``next - 1``, at most 14 frames of search progress, and the
+range passes the pointer about once every 16 frames of search progress. In
+normal operation ``next - S`` is two or three frames and a pass ends well
+within 128 frames. If the search lags by the full span for a long time, a
+pass can take longer than 128 frames, but the search frame then advances as
+slowly, and it is the search frame's progress that ages an entry.
+
+Start
+-----
+
+After ``start`` the unit waits 16 cycles before it lets the search frame
+move or the scan read, so that ``front_global`` and ``srch_watermark`` have
+come back through the partition and the top with values based on
+``start_frame``. Link words are ignored until ``start``.
+
+Decisions
+---------
+
+The specification drafts leave these behaviours open, and the unit settles
+them as follows.
+
+* Frame checks and their counters are made at the header word, against
+  ``next`` and ``S`` at that time.
+* A header of an unknown packet type counts ``count_mismatch`` once. The tag
+  stays busy until the packet's ``eop`` or count, and the later words count
+  nothing.
+* A packet of one word (``sop`` with ``eop``) counts ``count_mismatch``.
+* The word that closes a packet on a count mismatch is still used.
+* A timeout closes only accepted primitive packets. A configuration packet,
+  a dropped packet or a packet waiting for its header ends at its ``eop``,
+  its count or the next ``sop`` on its tag.
+* A word in the cycle of ``ts_reset`` is taken as follows. A ``sop`` belongs
+  to the new mapping and opens normally. Any other word finishes its old
+  packet, which is then closed. ``next`` rises to ``base`` within two cycles
+  of ``ts_reset``, before any later header is checked.
+* An error in the cycle of ``stat_snap`` counts toward the new period.
+* ``stat_value`` is registered in the unit, one cycle after ``stat_sel``.
+* The span check for dropped references uses the link's own ``newest``,
+  because the unit has no port for the partition's newest frame. On a
+  reference link that receives packets, its own newest frame is at most the
+  partition's, so a reference is dropped later, never earlier.
+
+Checks
+------
+
+The RTL carries three assertions for simulation. The write queue never takes
+a push while full. No window or scan read meets a queued write of the same
+row and generation, and none meets a bin still held in a slot of the same
+row and generation.
