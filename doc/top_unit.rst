@@ -1,0 +1,355 @@
+Top level microarchitecture
+===========================
+
+The top level ``l0tp_top`` holds the four partitions, the experiment-clock
+domain and its crossing, the frame numbering, the frontier, the four-way
+reference merge with the search broadcast, the result path with the masks and
+downscaling, the trigger words, the status sequence, the configuration relay
+and the output FIFO. Every unit sits in its own module under ``rtl/top``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Function
+   * - ``l0tp_reset_sync``
+     - both
+     - Asynchronous assertion, release through ``l0tp_sync``, held inactive by ``test_mode``.
+   * - ``l0tp_exp_timer``
+     - ``exp_clk``
+     - Input registers, free-running counter with its Gray copy, offset, event times and toggles.
+   * - ``l0tp_exp_cross``
+     - ``core_clk``
+     - Synchronizers, event detection, qualified capture, Gray to binary, external time.
+   * - ``l0tp_frame_map``
+     - ``core_clk``
+     - Base, current internal frame, remap pulse, time limit, burst state, ``ts_reset_in_burst``.
+   * - ``l0tp_frontier``
+     - ``core_clk``
+     - Minimum of ``front_oldest`` and maximum of ``front_newest`` over the partitions.
+   * - ``l0tp_credit_queue``
+     - ``core_clk``
+     - Two-entry queue with a credit per freed entry, for references and configuration writes.
+   * - ``l0tp_burst_queue``
+     - ``core_clk``
+     - Four pending burst events with their internal bins.
+   * - ``l0tp_merge``
+     - ``core_clk``
+     - Four-way merge, burst pseudo-references, search slot, broadcast register, ``srch_watermark``.
+   * - ``l0tp_search_track``
+     - ``core_clk``
+     - Four-entry in-order queue of issued searches and the top result register.
+   * - ``l0tp_mask_eval``
+     - ``core_clk``
+     - Mask match register, mapping select, downscale counters.
+   * - ``l0tp_trig_build``
+     - ``core_clk``
+     - Trigger word register, choke register, ``choked`` and ``triggers``.
+   * - ``l0tp_status_seq``
+     - ``core_clk``
+     - Snapshot pulse, counter selects and status words.
+   * - ``l0tp_cfg_relay``
+     - ``core_clk``
+     - Round-robin over the four configuration queues, ``cfg_dn`` register.
+   * - ``l0tp_cfg_regs``
+     - ``core_clk``
+     - Mask, downscale and enable registers, one clock gate per register.
+   * - ``l0tp_trig_fifo``
+     - ``core_clk``
+     - Output FIFO with its output stage (described with the output stage).
+
+Search pipeline
+---------------
+
+A reference travels from the partition's output register to the trigger output
+as the table shows. Cycle 0 is the cycle in which ``ref_valid`` is seen at the
+partition port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register
+     - Logic before it
+   * - 1
+     - Reference queue entry and watermark register
+     - Queue write only
+   * - 2
+     - Merge register
+     - Every pairwise bin, fine time, watermark and time-limit compare
+   * - 3 to 6
+     - Broadcast register (``srch_*`` ports)
+     - Winner, readiness, slot and stop, field select, pop
+   * - R
+     - Top result register
+     - None (``res_*`` ports)
+   * - R+1
+     - Mask match register
+     - 16 masks over 12 links, mapping select for the timestamp
+   * - R+2
+     - Trigger word register (FIFO input)
+     - Downscale, word kind, choke, external timestamp
+   * - R+3
+     - FIFO output stage (``trig_valid``)
+     - Bypass when the FIFO is empty
+
+The broadcast register loads only in a cycle after which ``srch_phase`` is 3,
+so the wait for the slot is 0 to 3 cycles. ``res_valid`` arrives at
+``RES_LATENCY`` after ``srch_valid``, and R is that cycle plus one. Against
+the latency table of the architecture the top takes its six cycles exactly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Owner
+     - Cycles
+   * - Scan read to capture, bin decode
+     - partition
+     - 2
+   * - Partition merge and output register
+     - partition
+     - 2
+   * - Top queue register, four-way merge
+     - top
+     - 2
+   * - Wait for the search slot
+     - top
+     - 0 to 3
+   * - Broadcast register, partition input register
+     - top and partition
+     - 2
+   * - Two window reads and capture
+     - partition
+     - 3
+   * - OR and sum, partition result register
+     - partition
+     - 2
+   * - Top result register, masks, downscale
+     - top
+     - 3
+   * - Trigger word to the output stage
+     - top
+     - 1
+   * - Total
+     -
+     - 17 to 20
+
+The block therefore meets the 22-cycle limit with two cycles to spare when the
+partition keeps its share of the table (``RES_LATENCY`` of 6). A scratch
+simulation with a partition stand-in of ``RES_LATENCY`` 6 measured 3 cycles
+from ``ref_valid`` to ``srch_valid`` at an aligned phase and 4 cycles from
+``res_valid`` to ``trig_valid``.
+
+The merge register holds only single compares, and the winner is formed after
+it, so no cycle carries more than one 32-bit compare and a few gates. The
+register is one cycle stale after a pop. Emissions are four cycles apart, so
+no decision is taken on stale terms. A valid head changes only when it is
+popped, so the winner's bin, fine time and link are read from the queue
+itself.
+
+Merge rule
+----------
+
+Each partition queue holds two references and the partition's watermark. The
+burst queue holds burst events as pseudo-references. A candidate is emitted
+when these conditions hold:
+
+* no valid head and no pending burst event precedes it (bins compared by the
+  sign of their difference modulo 2^32);
+* every partition with an empty queue has a watermark above its bin;
+* its bin lies below the time limit, four bins behind the current internal
+  time, so that a burst event still in the crossing is never overtaken;
+* the FIFO holds fewer than 352 words, the search queue has room, and no
+  status sequence is pending.
+
+Heads of equal bin are popped together as one search, with the earliest fine
+time and then the lowest link. A burst start is ordered ahead of references of
+its own bin and a burst end after them, so the bin of each event belongs to the
+burst. A burst event takes a search slot with ``srch_valid`` low and enters
+the search queue in order. It leaves that queue as soon as every earlier
+search has its result, so its word follows every earlier physics word.
+
+``srch_watermark`` is the minimum over the partitions of the queue head, or of
+the watermark for an empty queue, registered over three cycles. It lags the
+broadcast, so a search is always at the port before the watermark passes it.
+
+Results
+-------
+
+All four partitions return their results at the same fixed latency, so the
+search queue pops on ``res_valid`` of ``u_part0`` and an assertion checks that
+the four agree. The queue is in order and independent of the latency value,
+and with four entries it throttles searches only for a ``RES_LATENCY`` above
+12.
+
+Mask ``m`` matches when ``MASK_ENABLE`` bit ``m`` is set and every link passes
+its required, veto and minimum-hit tests. The downscale counter of a mask
+counts down from ``DOWNSCALE - 1`` after each firing and fires at zero, which
+gives firings on matches 0, D, 2D. The burst-start entry restarts every
+counter as it passes the mask stage, so the restart applies exactly to the
+searches that follow it. Counters advance on every match, also while
+``trig_choke`` suppresses the word.
+
+Experiment time and crossings
+-----------------------------
+
+The experiment domain counts ``exp_clk`` cycles in a 32-bit counter that only
+``exp_rst_n`` clears, with a Gray copy taken from a register. A timestamp reset
+captures the counter as the offset. The experiment time of a cycle is the
+counter less the offset, so the cycle of a timestamp reset has time 0. Each
+event flips its own toggle in the same cycle as its offset or time register is
+written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Scheme
+     - Core cycles
+   * - ``exp_rst_n``
+     - Reset synchronizer in the core, asynchronous assertion
+     - 0 to assert, 2 to release
+   * - Event toggles
+     - ``l0tp_sync``, edge against a seen register
+     - 2, detect in the third
+   * - Offset and event times
+     - Captured on the detected toggle, stable for at least 8 ``exp_clk`` cycles
+     - 3
+   * - Gray time
+     - ``l0tp_sync``, Gray to binary register, offset subtraction register
+     - 4 to the external time
+
+The experiment reset reaches the core asynchronously and blocks event
+detection before any toggle or Gray bit that it clears can pass a
+synchronizer. For three cycles after the core reset every seen register loads
+its synchronized toggle and nothing is detected, which covers the two stages
+that the core reset clears. A core reset alone therefore raises no event.
+
+The time is valid when the core reset has settled and the experiment reset is
+not seen. While it is invalid, ``burst_now_frame`` keeps its last valid value
+and the offset is cleared. When the time becomes valid again after an
+experiment reset that interrupted a valid time, the core remaps as for a
+timestamp reset. After a core reset, with or without an experiment reset, the
+base is 0 and no remap is made.
+
+Frame numbering
+---------------
+
+A remap sets ``base`` to 2 above the larger of the newest frame of the
+partitions (``front_newest``) and the current internal frame, and keeps the
+previous base. The offset enters the external time one cycle before the base
+enters ``burst_now_frame``, so the time, ``burst_base`` and the
+``burst_ts_reset`` pulse change in one cycle at the ports. The physics and
+burst timestamps are converted when the word is built: an internal bin whose
+frame is at or above the current base uses the current base, and any other bin
+uses the previous one. Burst events carry internal bins through the merge and
+are converted alike.
+
+``ts_reset_in_burst`` counts timestamp resets detected after a burst start and
+before the next burst end, and saturates at 65,535.
+
+Output FIFO level
+-----------------
+
+The merge stops while the FIFO level is 352 or more. A search is in flight for
+``RES_LATENCY`` + 4 cycles after its broadcast before the FIFO counts its word,
+and the stop takes 2 more cycles through the level register and the merge's
+own register. With one search every four cycles, at most 3 searches are in
+flight when the stop takes effect. The worst case then adds 3 physics words,
+one burst word, the burst-end word and 125 status words to 351, which gives
+481 of the 512 words. The status sequence also issues a select only while the
+level is below 504, so its words never find the FIFO full.
+
+Status sequence
+---------------
+
+The burst-end word, as it enters the trigger word register, copies the top
+counters to their snapshots, clears them, and pulses ``stat_snap`` to the
+partitions in the next cycle. From the burst-end emission until the last
+status word the merge emits nothing, so the status words follow the burst-end
+word directly. The sequence waits four cycles, then issues one select a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Words
+     - ``stat_sel``
+     - Partition field
+     - Link field
+     - Index field
+   * - Link ``l`` (0 to 11), counter ``c`` (0 to 9)
+     - ``10 * (l % 3) + c`` to all partitions
+     - ``l / 3``
+     - ``l``
+     - ``c``
+   * - Top counters 0, 2 and 4
+     - not used
+     - 15
+     - 0
+     - counter index
+   * - Top counter 1 (``refs_dropped``)
+     - 30
+     - 15
+     - 0
+     - 1
+   * - Top counter 3 (``cfg_dropped``)
+     - 31
+     - 15
+     - 0
+     - 3
+
+The partition values are captured three cycles after the select, and the sums
+over the four partitions are formed in the next cycle and saturate at 65,535.
+The set is 125 words and takes about 135 cycles when the FIFO has room.
+
+Configuration
+-------------
+
+Each partition's ``cfg_up`` writes enter a two-entry credit queue. A
+round-robin arbiter takes one write a cycle and registers it on ``cfg_dn``,
+which goes to the four partitions and to the top's registers. The top decodes
+``MASK_ENABLE``, ``DOWNSCALE[m]`` and the mask registers. Every register has its
+own ``l0tp_clock_gate``, enabled by its address decode and held open by
+``test_mode``, so the 7,600 configuration flops need no enable multiplexers.
+The core reset clears them.
+
+Resets
+------
+
+Top registers take the synchronized core reset asynchronously. Each partition
+and the output FIFO get a registered synchronous reset of their own, held
+inactive by ``test_mode``. The experiment domain takes the synchronized
+experiment reset.
+
+Decisions
+---------
+
+The specification leaves these points open, and the top settles them so:
+
+* The base after a remap is 2 above the larger of the newest partition frame
+  and the current internal frame, so internal frames never step back and old
+  burst events keep bins below the new mapping.
+* The burst number counts burst starts since the core reset, the first being
+  1. The burst-end word repeats the number of its burst.
+* Status words of the top counters carry partition 15 and link 0. Link counter
+  words carry the block's link number.
+* The sums for ``refs_dropped`` and ``cfg_dropped`` and every top counter
+  saturate at 65,535.
+* The experiment time of an event is that of its cycle, counted after the
+  input register for both the timestamp reset and the burst events.
+* A match advances the downscale counter while ``trig_choke`` is high.
+
+Known limits
+------------
+
+* Four burst events can wait for the merge. A fifth, which needs events closer
+  together than the search lag, is lost.
+* The timestamp conversion keeps two mappings. A third remap while references
+  of the oldest mapping are still searched gives those words a wrong
+  timestamp.
+* A burst end stops the searches for about 135 cycles while its status words
+  are queued.
+* ``srch_watermark`` can step back when a partition's watermark lags its last
+  reference, which stays safe because it never passes an unbroadcast search.
