@@ -42,8 +42,8 @@ module l0tp_burst_queue #(
   end
 
   // SHIFT QUEUE
-  // Entry 0 is the head. A push into a full queue is lost, which needs more
-  // pending events than the search lag can hold at the minimum event spacing.
+  // Entry 0 is the head. A push into a full queue is lost, which takes five
+  // burst events within one search lag.
   assign shifted_valid = pop ? (entry_valid >> 1) : entry_valid;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_write
@@ -83,6 +83,7 @@ module l0tp_burst_queue #(
   assign head_valid = entry_valid[0];
   assign head_end = entry_end[0];
   assign head_bin = entry_bin[0];
+
   // CHECKS
   // Checks start one cycle after reset, when the partitions' outputs are known
   logic checking;

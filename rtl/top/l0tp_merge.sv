@@ -255,6 +255,7 @@ module l0tp_merge (
       srch_watermark <= precedes(lower_pair[0], lower_pair[1]) ? lower_pair[0] : lower_pair[1];
     end
   end
+
   // CHECKS
   // Checks start one cycle after reset, when the partitions' outputs are known
   logic checking;

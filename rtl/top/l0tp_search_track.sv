@@ -114,6 +114,7 @@ module l0tp_search_track #(
       end
     end
   end
+
   // CHECKS
   // Checks start one cycle after reset, when the partitions' outputs are known
   logic checking;
