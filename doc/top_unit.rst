@@ -96,8 +96,8 @@ partition port.
 
 The broadcast register loads only in a cycle after which ``srch_phase`` is 3,
 so the wait for the slot is 0 to 3 cycles. ``res_valid`` arrives at
-``RES_LATENCY`` after ``srch_valid``, and R is that cycle plus one. Against
-the latency table of the architecture the top takes its six cycles exactly:
+``RES_LATENCY`` after ``srch_valid``, and R is that cycle plus one. The
+block's latency budget splits as follows, and the top takes exactly its share:
 
 .. list-table::
    :header-rows: 1
@@ -137,10 +137,11 @@ the latency table of the architecture the top takes its six cycles exactly:
      - 17 to 20
 
 The block therefore meets the 22-cycle limit with two cycles to spare when the
-partition keeps its share of the table (``RES_LATENCY`` of 6). A scratch
-simulation with a partition stand-in of ``RES_LATENCY`` 6 measured 3 cycles
-from ``ref_valid`` to ``srch_valid`` at an aligned phase and 4 cycles from
-``res_valid`` to ``trig_valid``.
+partition keeps its share of the budget (``RES_LATENCY`` of 6). A simulation
+of the top with a simple partition model of ``RES_LATENCY`` 6, which is not
+kept in the repository, measured 3 cycles from ``ref_valid`` to ``srch_valid``
+at an aligned phase and 4 cycles from ``res_valid`` to ``trig_valid``. The
+project's testbench has not yet run on the top.
 
 The merge register holds only single compares, and the winner is formed after
 it, so no cycle carries more than one 32-bit compare and a few gates. The
