@@ -116,10 +116,10 @@ module l0tp_link #(
   logic [8:0]  push_row;
   logic        push_half;
   logic [31:0] push_data;
-  logic [25:0] push_stamp;
+  logic [8:0]  push_stamp;
   logic        queue_room;
   logic        floor_valid;
-  logic [25:0] floor_frame;
+  logic [8:0]  floor_frame;
   logic [3:0]  search_index;
   logic [4:0]  live_frames;
   logic        window_busy;
@@ -188,6 +188,7 @@ module l0tp_link #(
   ) u_queue (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .push_valid  (push_valid),
     .push_row    (push_row),
     .push_half   (push_half),
@@ -238,6 +239,7 @@ module l0tp_link #(
   l0tp_scan u_scan (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .start         (start),
     .start_frame   (start_frame),
     .ready         (ready),

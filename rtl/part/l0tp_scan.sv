@@ -2,6 +2,7 @@
 module l0tp_scan (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        start,
   input  logic [25:0] start_frame,
   input  logic        ready,
@@ -141,24 +142,39 @@ module l0tp_scan (
   assign queue_pop = ref_valid && ref_ready;
   assign queue_pushes = {2'd0, keep_low} + {2'd0, keep_high};
 
+  // Each entry sits behind its own clock gate, open for a push into it
+  for (genvar i = 0; i < 4; i++) begin : g_entry
+    logic entry_clk;
+    logic take_low;
+    logic take_high;
+    logic [31:0] bin;
+    logic [7:0]  fine;
+
+    assign take_low = keep_low && queue_write == 2'(i);
+    assign take_high = keep_high && queue_write + {1'b0, keep_low} == 2'(i);
+
+    l0tp_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (take_low || take_high),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      bin <= {issue_bin[31:1], !take_low};
+      fine <= take_low ? read_data[11:4] : read_data[43:36];
+    end
+
+    assign queue_bin[i] = bin;
+    assign queue_fine[i] = fine;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_read <= '0;
       queue_write <= '0;
       queue_count <= '0;
-      for (int i = 0; i < 4; i++) begin
-        queue_bin[i] <= '0;
-        queue_fine[i] <= '0;
-      end
     end else begin
-      if (keep_low) begin
-        queue_bin[queue_write] <= {issue_bin[31:1], 1'b0};
-        queue_fine[queue_write] <= read_data[11:4];
-      end
-      if (keep_high) begin
-        queue_bin[queue_write + {1'b0, keep_low}] <= {issue_bin[31:1], 1'b1};
-        queue_fine[queue_write + {1'b0, keep_low}] <= read_data[43:36];
-      end
       queue_write <= queue_write + queue_pushes[1:0];
       if (queue_pop) begin
         queue_read <= queue_read + 2'd1;
@@ -168,8 +184,9 @@ module l0tp_scan (
   end
 
   assign ref_valid = queue_count != 3'd0;
-  assign ref_bin = queue_bin[queue_read];
-  assign ref_fine = queue_fine[queue_read];
+  // Entries have no reset, so the outputs are held at zero while empty
+  assign ref_bin = {32{ref_valid}} & queue_bin[queue_read];
+  assign ref_fine = {8{ref_valid}} & queue_fine[queue_read];
 
   // MODE AND WATERMARK
   // A link leaves reference mode only when nothing of its scan is pending,

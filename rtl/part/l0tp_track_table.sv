@@ -37,10 +37,10 @@ module l0tp_track_table #(
   output logic [8:0]  push_row,
   output logic        push_half,
   output logic [31:0] push_data,
-  output logic [25:0] push_stamp,
+  output logic [8:0]  push_stamp,
   input  logic        queue_room,
   input  logic        floor_valid,
-  input  logic [25:0] floor_frame,
+  input  logic [8:0]  floor_frame,
 
   // FRONTIER
   output logic [25:0] oldest,
@@ -431,20 +431,21 @@ module l0tp_track_table #(
   assign push_row = word_push ? held_row : flush_row;
   assign push_half = word_push ? s2_held_bin[0] : flush_half;
   assign push_data = word_push ? held_data : flush_data;
-  assign push_stamp = oldest;
+  assign push_stamp = oldest[8:0];
 
   // TIMEOUTS
   logic [3:0]  check_index;
   logic [3:0]  check_index_b;
   logic [3:0]  check_index_c;
   logic        check_open_b;
-  logic [25:0] check_frame_b;
+  logic [8:0]  check_frame_b;
   logic        check_late_c;
   logic [TRACK_SLOTS-1:0] check_sel_c;
   logic        late_close;
   logic        check_late_b;
 
-  assign check_late_b = $signed(check_frame_b - now_less) < 0;
+  // Open frames lie within 256 frames of the current frame
+  assign check_late_b = $signed(check_frame_b - now_less[8:0]) < 0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -471,7 +472,7 @@ module l0tp_track_table #(
     check_frame_b <= '0;
     for (int k = 0; k < TRACK_SLOTS; k++) begin
       if (check_index == 4'(k)) begin
-        check_frame_b <= slot_frame[k];
+        check_frame_b <= slot_frame[k][8:0];
       end
     end
   end
@@ -572,6 +573,12 @@ module l0tp_track_table #(
   // NEXT FRAME
   logic        base_above;
   logic        timeout_above;
+  logic        next_follow;     // next moved by an opening or a timeout
+  logic        raise_allowed;
+
+  // A header checked against next in stage 1 sets next in stage 2, so next
+  // must not move in between.
+  assign raise_allowed = !s1_valid;
 
   assign base_above = $signed(next_frame - base_frame) < 0;
   assign timeout_above = $signed(next_frame - now_less) < 0 && time_valid && started;
@@ -582,10 +589,14 @@ module l0tp_track_table #(
       base_pending <= 1'b0;
       base_frame <= '0;
       newest <= '0;
+      next_follow <= 1'b0;
       now_less <= '0;
     end else begin
       now_less <= now_frame - {22'd0, cfg_timeout};
-      newest <= next_frame - 26'd1;
+      if (next_follow) begin
+        newest <= next_frame - 26'd1;
+      end
+      next_follow <= start || header_accept || (raise_allowed && timeout_above && !(base_pending && base_above));
       if (ts_reset) begin
         base_pending <= 1'b1;
         base_frame <= base;
@@ -596,9 +607,9 @@ module l0tp_track_table #(
         next_frame <= start_frame;
       end else if (header_accept) begin
         next_frame <= s2_frame_plus;
-      end else if (base_pending && base_above) begin
+      end else if (raise_allowed && base_pending && base_above) begin
         next_frame <= base_frame;
-      end else if (timeout_above) begin
+      end else if (raise_allowed && timeout_above) begin
         next_frame <= now_less;
       end
     end
@@ -640,14 +651,19 @@ module l0tp_track_table #(
   assign search_index = search_frame[3:0];
 
   // OLDEST INCOMPLETE FRAME
-  // Sixteen inputs, a four-way minimum a cycle over two cycles. Frames are
-  // compared on nine bits, since every live value lies within 256 frames.
+  // Sixteen inputs, a four-way minimum a cycle over two cycles, on the low
+  // nine frame bits, since every live value lies within 256 frames of next.
+  // The third cycle restores the upper bits from next, which is never below
+  // the minimum.
   logic [TREE_INPUTS-1:0] tree_valid;
-  logic [25:0] tree_frame [TREE_INPUTS];
+  logic [8:0]  tree_frame [TREE_INPUTS];
   logic [3:0]  level_valid;
-  logic [25:0] level_frame [4];
+  logic [8:0]  level_frame [4];
+  logic [25:0] level_next;
   logic        final_valid;
-  logic [25:0] final_frame;
+  logic [8:0]  final_frame;
+  logic [8:0]  minimum_frame;
+  logic [25:0] minimum_next;
 
   function automatic logic earlier(input logic valid_a, input logic [8:0] frame_a, input logic valid_b, input logic [8:0] frame_b);
     return valid_a && (!valid_b || $signed(frame_a - frame_b) < 0);
@@ -660,41 +676,36 @@ module l0tp_track_table #(
     end
     for (int k = 0; k < TRACK_SLOTS; k++) begin
       tree_valid[k] = slot_state[k] == ST_OPEN || slot_held_valid[k];
-      tree_frame[k] = slot_frame[k];
+      tree_frame[k] = slot_frame[k][8:0];
     end
     tree_valid[TRACK_SLOTS] = 1'b1;
-    tree_frame[TRACK_SLOTS] = next_frame;
+    tree_frame[TRACK_SLOTS] = next_frame[8:0];
     tree_valid[TRACK_SLOTS + 1] = floor_valid;
     tree_frame[TRACK_SLOTS + 1] = floor_frame;
   end
 
   // Four-way minimum, lowest index wins a tie
-  function automatic logic [26:0] minimum4(input logic [3:0] valid, input logic [25:0] f0, input logic [25:0] f1, input logic [25:0] f2, input logic [25:0] f3);
+  function automatic logic [9:0] minimum4(input logic [3:0] valid, input logic [8:0] f0, input logic [8:0] f1, input logic [8:0] f2, input logic [8:0] f3);
     logic [3:0] pick;
-    logic [25:0] frame;
-    pick[0] = valid[0] && !earlier(valid[1], f1[8:0], 1'b1, f0[8:0]) && !earlier(valid[2], f2[8:0], 1'b1, f0[8:0]) && !earlier(valid[3], f3[8:0], 1'b1, f0[8:0]);
-    pick[1] = valid[1] && earlier(valid[1], f1[8:0], valid[0], f0[8:0]) && !earlier(valid[2], f2[8:0], 1'b1, f1[8:0]) && !earlier(valid[3], f3[8:0], 1'b1, f1[8:0]);
-    pick[2] = valid[2] && earlier(valid[2], f2[8:0], valid[0], f0[8:0]) && earlier(valid[2], f2[8:0], valid[1], f1[8:0]) && !earlier(valid[3], f3[8:0], 1'b1, f2[8:0]);
-    pick[3] = valid[3] && earlier(valid[3], f3[8:0], valid[0], f0[8:0]) && earlier(valid[3], f3[8:0], valid[1], f1[8:0]) && earlier(valid[3], f3[8:0], valid[2], f2[8:0]);
-    frame = ({26{pick[0]}} & f0) | ({26{pick[1]}} & f1) | ({26{pick[2]}} & f2) | ({26{pick[3]}} & f3);
+    logic [8:0] frame;
+    pick[0] = valid[0] && !earlier(valid[1], f1, 1'b1, f0) && !earlier(valid[2], f2, 1'b1, f0) && !earlier(valid[3], f3, 1'b1, f0);
+    pick[1] = valid[1] && earlier(valid[1], f1, valid[0], f0) && !earlier(valid[2], f2, 1'b1, f1) && !earlier(valid[3], f3, 1'b1, f1);
+    pick[2] = valid[2] && earlier(valid[2], f2, valid[0], f0) && earlier(valid[2], f2, valid[1], f1) && !earlier(valid[3], f3, 1'b1, f2);
+    pick[3] = valid[3] && earlier(valid[3], f3, valid[0], f0) && earlier(valid[3], f3, valid[1], f1) && earlier(valid[3], f3, valid[2], f2);
+    frame = ({9{pick[0]}} & f0) | ({9{pick[1]}} & f1) | ({9{pick[2]}} & f2) | ({9{pick[3]}} & f3);
     return {valid != 4'd0, frame};
   endfunction
 
   assign {final_valid, final_frame} = minimum4(level_valid, level_frame[0], level_frame[1], level_frame[2], level_frame[3]);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      level_valid <= '0;
-      for (int g = 0; g < 4; g++) begin
-        level_frame[g] <= '0;
-      end
-      oldest <= '0;
-    end else begin
-      for (int g = 0; g < 4; g++) begin
-        {level_valid[g], level_frame[g]} <= minimum4(tree_valid[4*g +: 4], tree_frame[4*g], tree_frame[4*g + 1], tree_frame[4*g + 2], tree_frame[4*g + 3]);
-      end
-      oldest <= final_valid ? final_frame : next_frame;
+    for (int g = 0; g < 4; g++) begin
+      {level_valid[g], level_frame[g]} <= minimum4(tree_valid[4*g +: 4], tree_frame[4*g], tree_frame[4*g + 1], tree_frame[4*g + 2], tree_frame[4*g + 3]);
     end
+    level_next <= next_frame;
+    minimum_frame <= final_valid ? final_frame : level_next[8:0];
+    minimum_next <= level_next;
+    oldest <= {minimum_next[25:9] - {16'd0, minimum_frame > minimum_next[8:0]}, minimum_frame};
   end
 
   // CONFIGURATION WRITES
@@ -705,10 +716,8 @@ module l0tp_track_table #(
       cfg_data <= '0;
     end else begin
       cfg_valid <= data_word && s2_state == ST_CONFIG;
-      if (data_word && s2_state == ST_CONFIG) begin
-        cfg_addr <= s2_cfg_addr;
-        cfg_data <= s2_cfg_data;
-      end
+      cfg_addr <= s2_cfg_addr;
+      cfg_data <= s2_cfg_data;
     end
   end
 
@@ -738,21 +747,63 @@ module l0tp_track_table #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       error_pulse <= '0;
-      stat_value <= '0;
-      for (int i = 0; i < LINK_COUNTERS; i++) begin
-        error_count[i] <= '0;
-        error_snap[i] <= '0;
-      end
     end else begin
       error_pulse <= error_count_now;
+    end
+  end
+
+  // Counters change rarely, so each sits behind a clock gate that opens for
+  // its increment, the snapshot and the reset.
+  for (genvar i = 0; i < LINK_COUNTERS; i++) begin : g_counter
+    logic count_clk;
+
+    l0tp_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (error_pulse[i] || stat_snap || !rst_n),
+      .test_mode (test_mode),
+      .gated_clk (count_clk)
+    );
+
+    logic [15:0] count;
+
+    always_ff @(posedge count_clk) begin
+      if (!rst_n) begin
+        count <= '0;
+      end else if (stat_snap) begin
+        count <= {15'd0, error_pulse[i]};
+      end else if (count != 16'hFFFF) begin
+        count <= count + 16'd1;
+      end
+    end
+
+    assign error_count[i] = count;
+  end
+
+  logic snap_clk;
+
+  l0tp_clock_gate u_snap_gate (
+    .clk       (clk),
+    .enable    (stat_snap || !rst_n),
+    .test_mode (test_mode),
+    .gated_clk (snap_clk)
+  );
+
+  always_ff @(posedge snap_clk) begin
+    for (int i = 0; i < LINK_COUNTERS; i++) begin
+      if (!rst_n) begin
+        error_snap[i] <= '0;
+      end else begin
+        error_snap[i] <= error_count[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stat_value <= '0;
+    end else begin
       stat_value <= '0;
       for (int i = 0; i < LINK_COUNTERS; i++) begin
-        if (stat_snap) begin
-          error_snap[i] <= error_count[i];
-          error_count[i] <= {15'd0, error_pulse[i]};
-        end else if (error_pulse[i] && error_count[i] != 16'hFFFF) begin
-          error_count[i] <= error_count[i] + 16'd1;
-        end
         if (stat_sel == 4'(i)) begin
           stat_value <= error_snap[i];
         end

@@ -4,11 +4,12 @@ module l0tp_write_queue #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        push_valid,
   input  logic [8:0]  push_row,
   input  logic        push_half,
   input  logic [31:0] push_data,
-  input  logic [25:0] push_stamp,
+  input  logic [8:0]  push_stamp,   // low bits of the frontier at the push
   input  logic        pop,
   output logic        head_valid,
   output logic [8:0]  head_row,
@@ -16,7 +17,7 @@ module l0tp_write_queue #(
   output logic [31:0] head_data,
   output logic        room,         // space for a flush and a word's write
   output logic        floor_valid,
-  output logic [25:0] floor_frame,
+  output logic [8:0]  floor_frame,  // low bits of the queue's frame floor
   input  logic        probe_valid,
   input  logic [8:0]  probe_row,
   input  logic [3:0]  probe_gen
@@ -45,13 +46,32 @@ module l0tp_write_queue #(
   assign room = count <= (INDEX_W + 1)'(DEPTH - 2);
   assign load_floor = push_valid && (count == '0 || (count == (INDEX_W + 1)'(1) && take));
 
-  always_ff @(posedge clk) begin
-    if (push_valid) begin
-      entry_row[write_index] <= push_row;
-      entry_half[write_index] <= push_half;
-      entry_data[write_index] <= push_data;
-      entry_stamp[write_index] <= push_stamp[7:0];
+  // Each entry sits behind its own clock gate, open for a push into it
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clk;
+    logic [8:0]  row;
+    logic        half;
+    logic [31:0] data;
+    logic [7:0]  stamp;
+
+    l0tp_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (push_valid && write_index == INDEX_W'(i)),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      row <= push_row;
+      half <= push_half;
+      data <= push_data;
+      stamp <= push_stamp[7:0];
     end
+
+    assign entry_row[i] = row;
+    assign entry_half[i] = half;
+    assign entry_data[i] = data;
+    assign entry_stamp[i] = stamp;
   end
 
   always_ff @(posedge clk) begin
@@ -88,9 +108,10 @@ module l0tp_write_queue #(
   end
 
   // FRAME FLOOR
-  // The floor is the stamp of the head entry. Only its low byte is stored;
-  // the floor follows it upward by the byte difference, every second cycle,
-  // and lags the head, which keeps it at or below every queued frame.
+  // The floor is the stamp of the head entry. Each entry stores the low
+  // byte of its stamp, and the floor follows the head upward by the byte
+  // difference every second cycle, so it lags the head and stays at or below
+  // every queued frame.
   logic        floor_phase;
   logic        delta_valid;
   logic [7:0]  delta;
@@ -114,7 +135,7 @@ module l0tp_write_queue #(
       if (load_floor) begin
         floor_frame <= push_stamp;
       end else if (floor_phase && delta_valid && head_valid) begin
-        floor_frame <= floor_frame + {18'd0, delta};
+        floor_frame <= floor_frame + {1'b0, delta};
       end
     end
   end
