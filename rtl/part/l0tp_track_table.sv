@@ -716,8 +716,8 @@ module l0tp_track_table #(
       cfg_data <= '0;
     end else begin
       cfg_valid <= data_word && s2_state == ST_CONFIG;
-      cfg_addr <= s2_cfg_addr;
-      cfg_data <= s2_cfg_data;
+      cfg_addr <= {16{data_word && s2_state == ST_CONFIG}} & s2_cfg_addr;
+      cfg_data <= {16{data_word && s2_state == ST_CONFIG}} & s2_cfg_data;
     end
   end
 
