@@ -49,7 +49,7 @@ and the output FIFO. Every unit sits in its own module under ``rtl/top``.
    * - ``l0tp_status_seq``
      - ``core_clk``
      - Snapshot pulse, counter selects and status words.
-   * - ``l0tp_cfg_relay``
+   * - ``l0tp_cfg_broadcast``
      - ``core_clk``
      - Round-robin over the four configuration queues, ``cfg_dn`` register.
    * - ``l0tp_cfg_regs``

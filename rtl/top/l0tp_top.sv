@@ -387,7 +387,7 @@ module l0tp_top (
   logic [15:0]             mask_enable;
   logic [15:0][15:0]       downscale;
 
-  l0tp_cfg_relay u_cfg_relay (
+  l0tp_cfg_broadcast u_cfg_broadcast (
     .clk       (core_clk),
     .rst_n     (core_reset_n),
     .up_valid  (cfg_up_valid),

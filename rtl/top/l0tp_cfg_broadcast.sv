@@ -1,5 +1,5 @@
 // Configuration writes from the partitions, taken round-robin and broadcast.
-module l0tp_cfg_relay (
+module l0tp_cfg_broadcast (
   input  logic             clk,
   input  logic             rst_n,
   input  logic [3:0]       up_valid,
