@@ -1,0 +1,143 @@
+# TOOLS
+SYNTH := gatesyn
+PNR := /usr/local/bin/laypnr
+PICTURE := openroad
+PYTHON := $(or $(PYTHON_EXE),python3)
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+export PLATFORM_DIR
+
+# One level alone takes all eight threads, two levels side by side four each.
+THREADS ?= 8
+
+FLOW_DIR := build/flow
+PART_DIR := $(FLOW_DIR)/l0tp_part
+TOP_DIR := $(FLOW_DIR)/l0tp_top
+
+# SOURCES
+COMMON_RTL := rtl/common/l0tp_pkg.sv $(filter-out rtl/common/l0tp_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+PART_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/part/*.sv))
+TOP_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv)) rtl/part/l0tp_part.sv
+PART_SDC ?= constraints/l0tp_part.sdc
+TOP_SDC ?= constraints/l0tp_top.sdc
+
+# CONTENT STAMPS
+# A stamp holds the hash of a stage's inputs and settings and is rewritten
+# only when that hash changes, so that make redoes a stage on new content
+# and never on a new date alone.
+define content_stamp
+$(1): FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.files
+	@{ cat $$@.files; echo '$(3)'; } | sha256sum > $$@.new
+	@rm -f $$@.files
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+PART_FLOW := flow/l0tp_part/config.mk flow/tracks.tcl flow/route_layers.tcl flow/cell_report.py
+TOP_FLOW := flow/l0tp_top/config.mk flow/tracks.tcl flow/route_layers.tcl flow/cell_report.py
+
+$(eval $(call content_stamp,$(PART_DIR)/synth.stamp,tools/synth.tcl $(PART_RTL) $(PART_SDC),$(SYNTH)))
+$(eval $(call content_stamp,$(PART_DIR)/floorplan.stamp,$(PART_FLOW) flow/part_floorplan.tcl flow/part_pdn.tcl flow/scan_insert.tcl $(PART_SDC),floorplan))
+$(eval $(call content_stamp,$(PART_DIR)/place.stamp,$(PART_FLOW) flow/scan_stitch.tcl,place))
+$(eval $(call content_stamp,$(TOP_DIR)/synth.stamp,tools/synth.tcl $(TOP_RTL) $(TOP_SDC) $(wildcard $(PART_DIR)/l0tp_part_slow.lib),$(SYNTH)))
+$(eval $(call content_stamp,$(TOP_DIR)/floorplan.stamp,$(TOP_FLOW) flow/top_floorplan.tcl flow/top_pdn.tcl flow/scan_insert.tcl $(TOP_SDC) $(PART_DIR)/l0tp_part.lef,floorplan))
+$(eval $(call content_stamp,$(TOP_DIR)/place.stamp,$(TOP_FLOW) flow/scan_stitch.tcl,place))
+
+# SYNTHESIS
+# The top takes the partition as a black box, timed by the partition's own
+# view once one has been written from its layout.
+$(PART_DIR)/synth.v: $(PART_DIR)/synth.stamp
+	SYNTH_MACRO_LIBS= $(SYNTH) tools/synth.tcl l0tp_part $(@D) $(THREADS) $(PART_SDC) - $(PART_RTL) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]' $(@D)/synth.log | tee $(@D)/synth.summary.rpt
+	$(PYTHON) flow/cell_report.py $@ | tee $(@D)/synth.cell_report.rpt
+
+$(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp
+	SYNTH_MACRO_LIBS="$(wildcard $(PART_DIR)/l0tp_part_slow.lib)" $(SYNTH) tools/synth.tcl l0tp_top $(@D) $(THREADS) $(TOP_SDC) l0tp_part $(TOP_RTL) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]' $(@D)/synth.log | tee $(@D)/synth.summary.rpt
+	$(PYTHON) flow/cell_report.py $@ | tee $(@D)/synth.cell_report.rpt
+
+# LAYOUT
+# The flow reads our netlist as its synthesis result. Naming both results
+# with -o keeps make from redoing synthesis on their dates.
+orfs_results = $(CURDIR)/$(1)/orfs/results/ihp-sg13g2/$(2)/base
+orfs_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(2)/config.mk WORK_HOME=$(CURDIR)/$(1)/orfs \
+  OPENROAD_EXE=$(PNR) NUM_CORES=$(THREADS) \
+  -o $(call orfs_results,$(1),$(2))/1_2_yosys.v -o $(call orfs_results,$(1),$(2))/1_2_yosys.sdc
+
+# $(1) level folder, $(2) design, $(3) odb, $(4) view stem
+define save_views
+	cp $(call orfs_results,$(1),$(2))/$(3) $(1)/$(4).odb
+	ODB_IN=$(1)/$(4).odb DEF_OUT=$(1)/$(4).def $(PNR) -exit flow/write_def.tcl > $(1)/$(4).def.log 2>&1 || { tail -20 $(1)/$(4).def.log; exit 1; }
+	$(PYTHON) flow/cell_report.py $(1)/$(4).def | tee $(1)/$(4).cell_report.rpt
+endef
+
+# $(1) level folder, $(2) design, $(3) SDC
+define start_layout
+	mkdir -p $(call orfs_results,$(1),$(2))
+	rm -f $(call orfs_results,$(1),$(2))/[1-6]_*
+	cp $(1)/synth.v $(call orfs_results,$(1),$(2))/1_2_yosys.v
+	echo 'source $(CURDIR)/$(3)' > $(call orfs_results,$(1),$(2))/1_2_yosys.sdc
+endef
+
+$(PART_DIR)/floorplan.def: $(PART_DIR)/synth.v $(PART_DIR)/floorplan.stamp
+	$(call start_layout,$(PART_DIR),l0tp_part,$(PART_SDC))
+	SDC_FILE=$(CURDIR)/$(PART_SDC) $(call orfs_make,$(PART_DIR),l0tp_part) floorplan > $(PART_DIR)/floorplan.log 2>&1 || { tail -40 $(PART_DIR)/floorplan.log; exit 1; }
+	$(call save_views,$(PART_DIR),l0tp_part,2_floorplan.odb,floorplan)
+
+$(PART_DIR)/placed.def: $(PART_DIR)/floorplan.def $(PART_DIR)/place.stamp
+	rm -f $(call orfs_results,$(PART_DIR),l0tp_part)/3_*
+	SDC_FILE=$(CURDIR)/$(PART_SDC) $(call orfs_make,$(PART_DIR),l0tp_part) place > $(PART_DIR)/place.log 2>&1 || { tail -40 $(PART_DIR)/place.log; exit 1; }
+	$(call save_views,$(PART_DIR),l0tp_part,3_place.odb,placed)
+
+$(PART_DIR)/l0tp_part.lef: $(PART_DIR)/placed.def flow/part_abstract.tcl
+	for corner in slow fast; do \
+	  CORNER=$$corner ODB_IN=$(PART_DIR)/placed.odb SDC_IN=$(PART_SDC) OUT_DIR=$(PART_DIR) \
+	    $(PNR) -exit flow/part_abstract.tcl > $(PART_DIR)/abstract_$$corner.log 2>&1 || { tail -20 $(PART_DIR)/abstract_$$corner.log; exit 1; }; \
+	done
+
+$(TOP_DIR)/floorplan.def: $(TOP_DIR)/synth.v $(TOP_DIR)/floorplan.stamp $(PART_DIR)/l0tp_part.lef
+	$(call start_layout,$(TOP_DIR),l0tp_top,$(TOP_SDC))
+	SDC_FILE=$(CURDIR)/$(TOP_SDC) $(call orfs_make,$(TOP_DIR),l0tp_top) floorplan > $(TOP_DIR)/floorplan.log 2>&1 || { tail -40 $(TOP_DIR)/floorplan.log; exit 1; }
+	$(call save_views,$(TOP_DIR),l0tp_top,2_floorplan.odb,floorplan)
+
+$(TOP_DIR)/placed.def: $(TOP_DIR)/floorplan.def $(TOP_DIR)/place.stamp
+	rm -f $(call orfs_results,$(TOP_DIR),l0tp_top)/3_*
+	SDC_FILE=$(CURDIR)/$(TOP_SDC) $(call orfs_make,$(TOP_DIR),l0tp_top) place > $(TOP_DIR)/place.log 2>&1 || { tail -40 $(TOP_DIR)/place.log; exit 1; }
+	$(call save_views,$(TOP_DIR),l0tp_top,3_place.odb,placed)
+
+# FLOORPLAN CHECK
+# $(1) level folder, $(2) design
+define check_floorplan
+	LEVEL=$(2) DEF_IN=$(1)/placed.def $(PNR) -exit flow/check_floorplan.tcl > $(1)/check_floorplan.rpt.new 2>&1; \
+	  status=$$?; cat $(1)/check_floorplan.rpt.new; \
+	  if [ $$status -eq 0 ] && grep -q '^floorplan check: PASS' $(1)/check_floorplan.rpt.new; then mv $(1)/check_floorplan.rpt.new $(1)/check_floorplan.rpt; else exit 1; fi
+endef
+
+$(PART_DIR)/check_floorplan.rpt: $(PART_DIR)/placed.def flow/check_floorplan.tcl
+	$(call check_floorplan,$(PART_DIR),l0tp_part)
+
+$(TOP_DIR)/check_floorplan.rpt: $(TOP_DIR)/placed.def flow/check_floorplan.tcl
+	$(call check_floorplan,$(TOP_DIR),l0tp_top)
+
+# TIMING AT PLACEMENT
+# $(1) level folder, $(2) design, $(3) SDC
+define placed_timing
+	ODB_IN=$(1)/placed.odb SDC_IN=$(3) $(PNR) -exit flow/placed_timing.tcl > $(1)/placed_timing.rpt 2>&1 || { tail -20 $(1)/placed_timing.rpt; exit 1; }
+	grep -E '^(wns|tns|worst hold)' $(1)/placed_timing.rpt
+endef
+
+$(PART_DIR)/placed_timing.rpt: $(PART_DIR)/placed.def flow/placed_timing.tcl
+	$(call placed_timing,$(PART_DIR),l0tp_part,$(PART_SDC))
+
+$(TOP_DIR)/placed_timing.rpt: $(TOP_DIR)/placed.def flow/placed_timing.tcl
+	$(call placed_timing,$(TOP_DIR),l0tp_top,$(TOP_SDC))
+
+# PICTURES
+doc/images/%_placed.png: $(FLOW_DIR)/%/placed.def flow/picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF_IN=$< PNG_OUT=$@ $(PICTURE) -no_splash -exit flow/picture.tcl > $(<D)/picture.log 2>&1 || { tail -20 $(<D)/picture.log; exit 1; }
