@@ -1,0 +1,65 @@
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = l0tp_part
+export DESIGN_NICKNAME = l0tp_part
+
+FLOW_REPO := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+PART_BUILD ?= $(FLOW_REPO)/build/flow/l0tp_part
+
+# SYNTHESIS
+# The netlist comes from our own synthesis step, so the flow's own one is skipped.
+export SYNTH_NETLIST_FILES = $(PART_BUILD)/synth.v
+export SDC_FILE ?= $(FLOW_REPO)/constraints/l0tp_part.sdc
+
+# LIBRARIES AND CORNERS
+SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+export CORNERS = slow fast
+
+# FLOORPLAN
+# The outline is derived in part_floorplan.tcl from the area after the scan swap.
+export DIE_AREA = 0 0 790.08 1738.8
+export CORE_AREA = 4.8 3.78 785.28 1735.02
+export MAKE_TRACKS = $(FLOW_REPO)/flow/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_REPO)/flow/route_layers.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export MACRO_PLACEMENT_TCL = $(FLOW_REPO)/flow/part_floorplan.tcl
+export MACRO_PLACE_HALO = 10 10
+
+# SCAN AND GRID
+export PRE_PDN_TCL = $(FLOW_REPO)/flow/scan_insert.tcl
+export PDN_TCL = $(FLOW_REPO)/flow/part_pdn.tcl
+export SCAN_CHAINS = 8
+
+# PLACEMENT
+# Timing-driven global placement stays off while the scan swap rewires the flops.
+export PLACE_DENSITY = 0.68
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal4
+export POST_GLOBAL_PLACE_TCL = $(FLOW_REPO)/flow/scan_stitch.tcl
+
+# CLOCK TREE
+# IHP's fanout limit of 8 binds the clock tree too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(FLOW_REPO)/flow/sram_clock_detach.tcl
+export POST_CTS_TCL = $(FLOW_REPO)/flow/sram_clock_attach.tcl
+export SRAM_CLOCK_LEAD_NS = 0.8
+# Repair runs in the clock hook once the SRAM clocks hang on the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC = $(SDC_FILE)
+
+# REPAIR
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+export TNS_END_PERCENT = 100
+
+# ABSTRACT
+export ABSTRACT_SOURCE = 3_place

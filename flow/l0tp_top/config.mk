@@ -1,0 +1,67 @@
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = l0tp_top
+export DESIGN_NICKNAME = l0tp_top
+
+FLOW_REPO := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_BUILD ?= $(FLOW_REPO)/build/flow/l0tp_top
+PART_BUILD ?= $(FLOW_REPO)/build/flow/l0tp_part
+
+# SYNTHESIS
+export SYNTH_NETLIST_FILES = $(TOP_BUILD)/synth.v
+export SDC_FILE ?= $(FLOW_REPO)/constraints/l0tp_top.sdc
+
+# LIBRARIES AND CORNERS
+# The partition enters as its abstract and timing views, written from its
+# placed layout.
+SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef $(PART_BUILD)/l0tp_part.lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(PART_BUILD)/l0tp_part_slow.lib
+export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(PART_BUILD)/l0tp_part_fast.lib
+export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_SLOW_LIBS)
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+export CORNERS = slow fast
+
+# FLOORPLAN
+# 3,240 x 2,160 um (1.5:1, 7.0 mm2). The four partitions stand on the south
+# edge of the core with 20 um channels, and the top's logic takes the strip
+# above them.
+export DIE_AREA = 0 0 3240 2160
+export CORE_AREA = 9.6 3.78 3230.4 2156.22
+export MAKE_TRACKS = $(FLOW_REPO)/flow/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_REPO)/flow/route_layers.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal2
+export MACRO_PLACEMENT_TCL = $(FLOW_REPO)/flow/top_floorplan.tcl
+export MACRO_PLACE_HALO = 10 10
+
+# SCAN AND GRID
+export PRE_PDN_TCL = $(FLOW_REPO)/flow/scan_insert.tcl
+export PDN_TCL = $(FLOW_REPO)/flow/top_pdn.tcl
+export SCAN_CHAINS = 8
+export SCAN_EXP_CLOCK = exp_clk
+
+# PLACEMENT
+# Link ports drive the partitions' pins straight across the south edge, so
+# the ports get no buffers, which would be placed in the strip far away.
+export DONT_BUFFER_PORTS = 1
+export PLACE_DENSITY = 0.75
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal4
+export POST_GLOBAL_PLACE_TCL = $(FLOW_REPO)/flow/scan_stitch.tcl
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(FLOW_REPO)/flow/sram_clock_detach.tcl
+export POST_CTS_TCL = $(FLOW_REPO)/flow/sram_clock_attach.tcl
+export SRAM_CLOCK_LEAD_NS = 0.8
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC = $(SDC_FILE)
+
+# REPAIR
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+export TNS_END_PERCENT = 100

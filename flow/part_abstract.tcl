@@ -1,0 +1,25 @@
+# PARTITION VIEWS
+# One corner a session, because with several corners loaded the fast view
+# takes the slow clock-to-output. The SDC is read with timing_model_view set,
+# which leaves out the driving cell that would count into every input arc.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set corner $::env(CORNER)
+set libs [dict create \
+  slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C} \
+  fast {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C}]
+foreach lib [dict get $libs $corner] {
+  read_liberty $platform/lib/$lib.lib
+}
+read_db $::env(ODB_IN)
+
+set ::timing_model_view 1
+read_sdc $::env(SDC_IN)
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# The views hold no source latency, as the top's tree drives the clock pin.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name l0tp_part_$corner $::env(OUT_DIR)/l0tp_part_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(OUT_DIR)/l0tp_part.lef
+}

@@ -1,0 +1,203 @@
+# SCAN STITCH
+# Chains are stitched by location after global placement. The flops of each
+# chain are taken in bands across the core, west to east and back, so that a
+# chain stays within one region. Chains 0 to 7 hold the core clock's flops.
+# Where SCAN_EXP_CLOCK names a clock, its flops form chain 8 of their own.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set band [expr {int(30.0 * $dbu)}]
+
+proc ::scan_q_net {block flop} {
+  set q [$flop findITerm Q]
+  set net [$q getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$flop getName]_scan_q"]
+    $q connect $net
+  }
+  return $net
+}
+
+# A synchronizer's first stage must not end a chain. It is the flop whose D
+# comes from a tie cell (a reset synchronizer), from a flop of the other
+# clock, or that stands as stage1 in a synchronizer.
+proc ::scan_first_stage {flop domain_of} {
+  if {[string match {*stage1*} [$flop getName]]} {
+    return 1
+  }
+  set net [[$flop findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    if {[string match {sg13g2_tie*} [[$driver getMaster] getName]]} {
+      return 1
+    }
+    if {[dict exists $domain_of [$driver getName]] &&
+        [dict get $domain_of [$driver getName]] ne [dict get $domain_of [$flop getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The pin at a chain's tail, walked back from a port or block pin through the
+# buffers that carry a tie cell's constant. The buffers stay in the chain, and
+# the tie is returned for removal once the chain drives them.
+proc ::scan_tail {pin} {
+  set reader $pin
+  while {1} {
+    set net [$reader getNet]
+    if {$net eq "NULL"} {
+      return [list $reader {}]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return [list $reader {}]
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match {sg13g2_tie*} $master]} {
+      return [list $reader [list $driver]]
+    }
+    if {![string match {sg13g2_buf_*} $master]} {
+      return [list $reader {}]
+    }
+    set reader [$driver findITerm A]
+  }
+}
+
+# FLOPS BY DOMAIN
+set domain_of {}
+set exp_flops {}
+if {[info exists ::env(SCAN_EXP_CLOCK)] && $::env(SCAN_EXP_CLOCK) ne ""} {
+  foreach cell [all_registers -clock [get_clocks $::env(SCAN_EXP_CLOCK)] -cells] {
+    dict set domain_of [get_full_name $cell] exp
+  }
+}
+set core_flops {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] eq "NULL"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set key [expr {$y / $band}]
+  set along [expr {$key % 2 ? -$x : $x}]
+  if {[dict exists $domain_of [$inst getName]]} {
+    lappend exp_flops [list $key $along $inst]
+  } else {
+    dict set domain_of [$inst getName] core
+    lappend core_flops [list $key $along $inst]
+  }
+}
+set core_flops [lsort -integer -index 1 $core_flops]
+set core_flops [lsort -integer -index 0 $core_flops]
+set exp_flops [lsort -integer -index 1 $exp_flops]
+set exp_flops [lsort -integer -index 0 $exp_flops]
+
+# CHAIN ENDS
+# A chain's head is its scan_in port. Its tail is the first partition's
+# scan_in pin where the level holds partitions, else its scan_out port.
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst findITerm {scan_in[0]}] ne "NULL"} {
+    lappend partitions [list [$inst getName] $inst]
+  }
+}
+set partitions [lsort -dictionary -index 0 $partitions]
+
+set chains $::env(SCAN_CHAINS)
+set segments {}
+set per_chain [expr {int(ceil([llength $core_flops] / double($chains)))}]
+for {set n 0} {$n < $chains} {incr n} {
+  set flops [lrange $core_flops [expr {$n * $per_chain}] [expr {($n + 1) * $per_chain - 1}]]
+  if {[llength $partitions] > 0} {
+    set tail [[lindex $partitions 0 1] findITerm "scan_in\[$n\]"]
+  } else {
+    set tail [$block findBTerm "scan_out\[$n\]"]
+  }
+  lappend segments [list $n $flops $tail]
+}
+if {[llength $exp_flops] > 0} {
+  lappend segments [list $chains $exp_flops [$block findBTerm "scan_out\[$chains\]"]]
+}
+
+# STITCH
+foreach segment $segments {
+  lassign $segment n entries tail
+  set flops {}
+  foreach entry $entries {
+    lappend flops [lindex $entry 2]
+  }
+  if {[llength $flops] == 0 || $tail eq "NULL"} {
+    utl::error FLW 920 "scan chain $n has no flops or no tail pin"
+  }
+
+  # Keep a first stage off the end: swap in the nearest flop that is not one.
+  set last [expr {[llength $flops] - 1}]
+  for {set i $last} {$i >= 0} {incr i -1} {
+    if {![scan_first_stage [lindex $flops $i] $domain_of]} {
+      break
+    }
+  }
+  if {$i < 0} {
+    utl::error FLW 921 "scan chain $n holds only synchronizer first stages"
+  }
+  set end [lindex $flops $i]
+  lset flops $i [lindex $flops $last]
+  lset flops $last $end
+
+  # Head
+  if {[llength $partitions] > 0 && $n < $chains} {
+    set head_net [$tail getNet]
+  } else {
+    set head_port [$block findBTerm "scan_in\[$n\]"]
+    set head_net [$head_port getNet]
+    if {$head_net eq "NULL"} {
+      set head_net [odb::dbNet_create $block "scan_in\[$n\]"]
+      $head_port connect $head_net
+    }
+  }
+  if {$head_net eq "NULL"} {
+    utl::error FLW 922 "scan chain $n has no head net"
+  }
+
+  set previous $head_net
+  foreach flop $flops {
+    [$flop findITerm SCD] connect $previous
+    set previous [scan_q_net $block $flop]
+  }
+
+  # Tail
+  # A partition's scan_in pin leaves the net that now feeds the segment's
+  # head. A scan_out port is driven through the buffers that held its tie.
+  if {[llength $partitions] > 0 && $n < $chains} {
+    set reader $tail
+    set dead {}
+  } else {
+    lassign [scan_tail $tail] reader dead
+  }
+  $reader disconnect
+  $reader connect $previous
+  foreach inst $dead {
+    set out [[lindex [$inst getITerms] 0] getNet]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set out [$iterm getNet]
+      }
+    }
+    if {$out ne "NULL" && [llength [$out getITerms]] == 1 && [llength [$out getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out
+    }
+  }
+
+  utl::info FLW 923 "scan chain $n: [llength $flops] flops, ends at [[lindex $flops end] getName]"
+}

@@ -1,0 +1,91 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set site_width 0.48
+set channel [expr {ceil(20.0 / $site_width) * $site_width}]
+set halo 10.0
+
+# PARTITIONS
+# Four in a row on the south edge, ordered by the index in their path.
+# u_part1 and u_part3 are mirrored, so that SRAM faces SRAM across each channel.
+set partitions {}
+set fifo {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq "l0tp_part"} {
+    regexp {part[^0-9]*([0-9]+)} [$inst getName] -> index
+    lappend partitions [list $index $inst]
+  } elseif {[$master isBlock]} {
+    lappend fifo $inst
+  }
+}
+set partitions [lsort -integer -index 0 $partitions]
+if {[llength $partitions] != 4 || [llength $fifo] != 1} {
+  utl::error FLW 940 "expected four partitions and one FIFO SRAM"
+}
+
+set part_master [[lindex $partitions 0 1] getMaster]
+set part_width [expr {[$part_master getWidth] / double($dbu)}]
+set part_height [expr {[$part_master getHeight] / double($dbu)}]
+foreach entry $partitions {
+  lassign $entry index inst
+  set x [expr {$core_x0 + $index * ($part_width + $channel)}]
+  set orientation [expr {$index % 2 ? "MY" : "R0"}]
+  place_macro -macro_name [$inst getName] -location [list $x $core_y0] -orientation $orientation
+  $inst setPlacementStatus FIRM
+  utl::info FLW 941 "partition $index [$inst getName] at $x $core_y0 $orientation"
+}
+set strip_y0 [expr {$core_y0 + $part_height}]
+
+# FIFO SRAM
+# In the north-east corner beside the output stage, pin edge down to the strip.
+set fifo [lindex $fifo 0]
+set fifo_width [expr {[[$fifo getMaster] getWidth] / double($dbu)}]
+set fifo_height [expr {[[$fifo getMaster] getHeight] / double($dbu)}]
+set fifo_x [expr {$core_x0 + floor(($core_x1 - $core_x0 - $fifo_width) / $site_width) * $site_width}]
+set fifo_y [expr {$core_y0 + floor(($core_y1 - $core_y0 - $fifo_height) / 3.78) * 3.78}]
+place_macro -macro_name [$fifo getName] -location [list $fifo_x $fifo_y] -orientation R0
+$fifo setPlacementStatus FIRM
+
+# KEEP-OUTS
+# The channels between partitions stay free of cells, and every macro has a
+# hard placement halo, clipped to the core.
+foreach entry [concat $partitions [list [list fifo $fifo]]] {
+  set box [[lindex $entry 1] getBBox]
+  set x0 [expr {max([$box xMin] - int($halo * $dbu), [$core xMin])}]
+  set y0 [expr {max([$box yMin] - int($halo * $dbu), [$core yMin])}]
+  set x1 [expr {min([$box xMax] + int($halo * $dbu), [$core xMax])}]
+  set y1 [expr {min([$box yMax] + int($halo * $dbu), [$core yMax])}]
+  odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+}
+
+# EXPERIMENT DOMAIN
+# Its registers are held to the west end of the strip, beside their pins.
+set exp_registers [all_registers -clock [get_clocks exp_clk] -cells]
+set region [odb::dbRegion_create $block exp_domain]
+set exp_x1 [expr {int(($core_x0 + 400.0) * $dbu)}]
+odb::dbBox_create $region [$core xMin] [expr {int(($strip_y0 + $halo) * $dbu)}] $exp_x1 [$core yMax]
+set group [odb::dbGroup_create $region exp_domain]
+foreach cell $exp_registers {
+  $group addInst [$block findInst [get_full_name $cell]]
+}
+utl::info FLW 942 "[llength $exp_registers] experiment-domain registers held to the west end"
+
+# PINS
+# Links on the south edge under their partitions, experiment inputs on the
+# west edge and the trigger output on the east edge, both in the strip,
+# and core clock, reset and test ports in the middle of the north edge.
+set strip_low [expr {int($strip_y0 + 20.0)}]
+set strip_high [expr {int($core_y1 - 20.0)}]
+set trig_high [expr {int($fifo_y - 20.0)}]
+set middle [expr {($core_x0 + $core_x1) / 2.0}]
+set_io_pin_constraint -pin_names {link_*} -region bottom:*
+set_io_pin_constraint -pin_names {exp_*} -region left:$strip_low-$strip_high
+set_io_pin_constraint -pin_names {trig_*} -region right:$strip_low-$trig_high
+set_io_pin_constraint -pin_names {core_clk core_rst_n scan_* test_mode} \
+  -region top:[expr {int($middle - 200.0)}]-[expr {int($middle + 200.0)}]
+place_pins -hor_layers Metal3 -ver_layers Metal4
