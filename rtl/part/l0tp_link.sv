@@ -91,7 +91,6 @@ module l0tp_link #(
   logic        head_valid;
   logic        head_count_zero;
   logic [31:0] word_data;
-  logic [25:0] word_frame;
   logic        tag_error;
 
   l0tp_link_parser #(
@@ -103,11 +102,9 @@ module l0tp_link #(
     .in_valid        (in_valid),
     .in_tag          (in_tag),
     .in_data         (in_data),
-    .base            (base),
     .head_valid      (head_valid),
     .head_count_zero (head_count_zero),
     .word_data       (word_data),
-    .word_frame      (word_frame),
     .tag_error       (tag_error)
   );
 
@@ -151,7 +148,6 @@ module l0tp_link #(
     .head_tag        (in_tag),
     .head_count_zero (head_count_zero),
     .word_data       (word_data),
-    .word_frame      (word_frame),
     .tag_error       (tag_error),
     .push_valid      (push_valid),
     .push_row        (push_row),

@@ -1,4 +1,4 @@
-// Link word register with tag check and frame mapping.
+// Link word register with the tag check.
 module l0tp_link_parser #(
   parameter int TRACK_SLOTS = 14
 ) (
@@ -8,11 +8,9 @@ module l0tp_link_parser #(
   input  logic        in_valid,
   input  logic [3:0]  in_tag,
   input  logic [31:0] in_data,
-  input  logic [25:0] base,
   output logic        head_valid,       // word with a tag in range, this cycle
   output logic        head_count_zero,  // header count field is zero
   output logic [31:0] word_data,
-  output logic [25:0] word_frame,
   output logic        tag_error
 );
 
@@ -34,7 +32,6 @@ module l0tp_link_parser #(
   // WORD FIELDS
   always_ff @(posedge clk) begin
     word_data <= in_data;
-    word_frame <= in_data[31:6] + base;
   end
 
 endmodule

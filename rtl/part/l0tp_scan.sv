@@ -31,19 +31,23 @@ module l0tp_scan (
   logic [31:0] limit;
   logic [31:0] pointer;        // next bin to scan
   logic [30:0] pointer_up;     // row part of the pointer plus one
+  logic [16:0] pointer_low_up; // low half of the increment, with its carry
+  logic [14:0] pointer_high;
   logic [31:0] limit_diff;
   logic        can_read;       // pointer below the limit
   logic        both_bins;      // pointer + 1 below the limit too
   logic        reference_mode;
+  logic [2:0]  mode_age;
+  logic        scan_settled;   // reference mode long enough for the flags
   logic [25:0] newest_less;
   logic        behind;
 
-  assign limit_diff = limit - pointer;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       front_less <= '0;
       limit <= '0;
+      limit_diff <= '0;
       can_read <= 1'b0;
       both_bins <= 1'b0;
       newest_less <= '0;
@@ -51,6 +55,7 @@ module l0tp_scan (
     end else begin
       front_less <= front_global - 26'd1;
       limit <= cfg_window ? {front_less, 6'h3F} : {front_global, 6'h00};
+      limit_diff <= limit - pointer;
       can_read <= !limit_diff[31] && limit_diff != 32'd0;
       both_bins <= !limit_diff[31] && limit_diff[31:1] != 31'd0;
       newest_less <= newest - 26'd12;
@@ -67,7 +72,7 @@ module l0tp_scan (
   logic        issue_behind;
   logic [2:0]  queue_count;
 
-  assign scan_valid = reference_mode && ready && phase == 2'd3 && can_read && !inflight && queue_count <= 3'd2;
+  assign scan_valid = scan_settled && ready && phase == 2'd3 && can_read && !inflight && queue_count <= 3'd2;
   assign scan_row = pointer[9:1];
   assign scan_gen = pointer[13:10];
 
@@ -93,11 +98,14 @@ module l0tp_scan (
     end
   end
 
-  // The pointer moves at most once in four cycles while scanning, and
-  // never in the cycle before reference mode begins, so the registered
-  // limit flags and the increment are always of the current pointer.
+  // The limit flags and the increment take two cycles from a pointer move.
+  // The pointer moves at most once in four cycles while scanning, and the
+  // scan starts three cycles after the pointer last followed the limit, so
+  // both are always of the current pointer when a read is issued.
   always_ff @(posedge clk) begin
-    pointer_up <= pointer[31:1] + 31'd1;
+    pointer_low_up <= {1'b0, pointer[16:1]} + 17'd1;
+    pointer_high <= pointer[31:17];
+    pointer_up <= {pointer_high + {14'd0, pointer_low_up[16]}, pointer_low_up[15:0]};
   end
 
   always_ff @(posedge clk) begin
@@ -191,6 +199,18 @@ module l0tp_scan (
   // MODE AND WATERMARK
   // A link leaves reference mode only when nothing of its scan is pending,
   // so that the watermark never falls.
+  assign scan_settled = reference_mode && mode_age == 3'd3;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mode_age <= '0;
+    end else if (!reference_mode) begin
+      mode_age <= '0;
+    end else if (mode_age != 3'd3) begin
+      mode_age <= mode_age + 3'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reference_mode <= 1'b0;

@@ -29,7 +29,6 @@ module l0tp_track_table #(
 
   // WORD ONE CYCLE LATER
   input  logic [31:0] word_data,
-  input  logic [25:0] word_frame,
   input  logic        tag_error,
 
   // WRITE QUEUE
@@ -277,7 +276,7 @@ module l0tp_track_table #(
     s2_was_due <= s1_last_due;
     s2_sop_counted <= s1_sop_counted;
     s2_frame <= s1_frame;
-    s2_word_frame <= word_frame;
+    s2_word_frame <= word_data[31:6] + base;
     s2_frame_plus <= s1_frame + 26'd1;
     s2_remaining <= remaining_next;
     s2_last_due <= last_due_next;
@@ -620,6 +619,7 @@ module l0tp_track_table #(
   logic        retire_due;
   logic        retired_last;
   logic [25:0] live_diff;
+  logic [25:0] live_count;
 
   assign retire_reached = $signed(srch_watermark - {search_next, 5'd0, cfg_window}) >= 0;
   assign live_diff = next_frame - search_frame;
@@ -632,10 +632,12 @@ module l0tp_track_table #(
       retire_due <= 1'b0;
       retired_last <= 1'b0;
       live_frames <= '0;
+      live_count <= '0;
     end else begin
       retire_due <= ready && retire_reached;
       span_limit <= search_frame + 26'd13;
-      live_frames <= live_diff[25:4] == 22'd0 ? {1'b0, live_diff[3:0]} : 5'd16;
+      live_count <= live_diff;
+      live_frames <= live_count[25:4] == 22'd0 ? {1'b0, live_count[3:0]} : 5'd16;
       retired_last <= 1'b0;
       if (start) begin
         search_frame <= start_frame;
