@@ -1,0 +1,180 @@
+// Configuration relay: link writes up to the top, broadcast writes decoded.
+module l0tp_cfg_relay
+  import l0tp_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // LINK WRITES
+  input  logic [2:0]  link_valid,
+  input  logic [15:0] link_addr [3],
+  input  logic [15:0] link_data [3],
+
+  // UP TO THE TOP
+  input  logic        up_credit,        // registered cfg_up_credit
+  output logic        up_valid,
+  output logic [15:0] up_addr,
+  output logic [15:0] up_data,
+  output logic        dropped,
+
+  // DOWN FROM THE TOP, REGISTERED
+  input  logic        dn_valid,
+  input  logic [15:0] dn_addr,
+  input  logic [11:0] dn_data,         // bits that the partition decodes
+  input  logic [1:0]  index,
+
+  // PARTITION REGISTERS
+  output logic        cfg_window,
+  output logic [3:0]  cfg_timeout,
+  output logic [2:0]  cfg_reference
+);
+
+  localparam int DEPTH = 8;
+  localparam logic [3:0] TIMEOUT_MAX = 4'd12;
+
+  // HOLD REGISTERS
+  // A link gives at most one write in four cycles and the arbiter takes one
+  // a cycle, so each hold register is always empty before its next write.
+  logic [2:0]  held;
+  logic [31:0] held_word [3];
+  logic [2:0]  take;
+
+  for (genvar l = 0; l < 3; l++) begin : g_hold
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        held[l] <= 1'b0;
+      end else begin
+        held[l] <= link_valid[l] || (held[l] && !take[l]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (link_valid[l]) begin
+        held_word[l] <= {link_addr[l], link_data[l]};
+      end
+    end
+  end
+
+  // ROUND-ROBIN ARBITER
+  logic [1:0] last;                     // link taken last
+
+  always_comb begin
+    take = 3'b000;
+    case (last)
+      2'd0: begin
+        if (held[1]) take = 3'b010;
+        else if (held[2]) take = 3'b100;
+        else if (held[0]) take = 3'b001;
+      end
+      2'd1: begin
+        if (held[2]) take = 3'b100;
+        else if (held[0]) take = 3'b001;
+        else if (held[1]) take = 3'b010;
+      end
+      default: begin
+        if (held[0]) take = 3'b001;
+        else if (held[1]) take = 3'b010;
+        else if (held[2]) take = 3'b100;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last <= 2'd2;
+    end else if (take[0]) begin
+      last <= 2'd0;
+    end else if (take[1]) begin
+      last <= 2'd1;
+    end else if (take[2]) begin
+      last <= 2'd2;
+    end
+  end
+
+  // QUEUE
+  logic [31:0] queue [DEPTH];
+  logic [2:0]  write_pointer;
+  logic [2:0]  read_pointer;
+  logic [3:0]  count;
+  logic [31:0] taken_word;
+  logic        push;
+  logic        send;
+  logic [1:0]  credits;
+
+  always_comb begin
+    if (take[0]) begin
+      taken_word = held_word[0];
+    end else if (take[1]) begin
+      taken_word = held_word[1];
+    end else begin
+      taken_word = held_word[2];
+    end
+  end
+
+  assign push = (take != 3'b000) && (count != 4'(DEPTH));
+  assign send = (count != 4'd0) && (credits != 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      queue[write_pointer] <= taken_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+      credits <= 2'd2;
+      dropped <= 1'b0;
+      up_valid <= 1'b0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 3'd1;
+      end
+      if (send) begin
+        read_pointer <= read_pointer + 3'd1;
+      end
+      count <= count + {3'd0, push} - {3'd0, send};
+      credits <= credits - {1'b0, send} + {1'b0, up_credit};
+      dropped <= (take != 3'b000) && !push;
+      up_valid <= send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send) begin
+      {up_addr, up_data} <= queue[read_pointer];
+    end
+  end
+
+  // BROADCAST DECODE
+  logic [3:0] timeout_field;
+
+  assign timeout_field = dn_data[7:4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_window <= 1'b0;
+      cfg_timeout <= TIMEOUT_MAX;
+      cfg_reference <= 3'b000;
+    end else if (dn_valid) begin
+      if (dn_addr == ADDR_CTRL) begin
+        cfg_window <= dn_data[0];
+        if ((timeout_field == 4'd0) || (timeout_field > TIMEOUT_MAX)) begin
+          cfg_timeout <= TIMEOUT_MAX;
+        end else begin
+          cfg_timeout <= timeout_field;
+        end
+      end
+      if (dn_addr == ADDR_REF_LINKS) begin
+        cfg_reference <= dn_data[3 * index +: 3];
+      end
+    end
+  end
+
+  // CHECKS
+  a_hold_free : assert property (@(posedge clk) disable iff (!rst_n) (link_valid & held & ~take) == 3'b000);
+  a_credit_range : assert property (@(posedge clk) disable iff (!rst_n) !(up_credit && (credits == 2'd2) && !send));
+
+endmodule

@@ -1,0 +1,53 @@
+// Oldest and newest frame over the partition's three links.
+module l0tp_part_frontier (
+  input  logic        clk,
+  input  logic [25:0] link_oldest [3],
+  input  logic [25:0] link_newest [3],
+  output logic [25:0] front_oldest,
+  output logic [25:0] front_newest
+);
+
+  // Modulo order: a lies below b when their difference is negative
+  function automatic logic below(input logic [25:0] a, input logic [25:0] b);
+    return $signed(a - b) < 26'sd0;
+  endfunction
+
+  // PAIRWISE COMPARES
+  // The three compares run side by side and the select follows in the same
+  // cycle, so the path holds one 26-bit subtraction and a three-way select.
+  logic older_1_0;
+  logic older_2_0;
+  logic older_2_1;
+  logic newer_1_0;
+  logic newer_2_0;
+  logic newer_2_1;
+
+  assign older_1_0 = below(link_oldest[1], link_oldest[0]);
+  assign older_2_0 = below(link_oldest[2], link_oldest[0]);
+  assign older_2_1 = below(link_oldest[2], link_oldest[1]);
+  assign newer_1_0 = below(link_newest[0], link_newest[1]);
+  assign newer_2_0 = below(link_newest[0], link_newest[2]);
+  assign newer_2_1 = below(link_newest[1], link_newest[2]);
+
+  // SELECT AND PORT REGISTERS
+  always_ff @(posedge clk) begin
+    if (!older_1_0 && !older_2_0) begin
+      front_oldest <= link_oldest[0];
+    end else if (!older_2_1) begin
+      front_oldest <= link_oldest[1];
+    end else begin
+      front_oldest <= link_oldest[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!newer_1_0 && !newer_2_0) begin
+      front_newest <= link_newest[0];
+    end else if (!newer_2_1) begin
+      front_newest <= link_newest[1];
+    end else begin
+      front_newest <= link_newest[2];
+    end
+  end
+
+endmodule
