@@ -11,12 +11,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 foreach entry $::sram_clock_pins {
-  lassign $entry inst_name pin_name net_name
-  set clock_net [$block findNet $net_name]
-  set clock [lindex [get_property [get_nets $net_name] clocks] 0]
-  if {$clock eq ""} {
-    set clock [lindex [all_clocks] 0]
-  }
+  lassign $entry inst_name pin_name net_name clock
 
   # Mean arrival at the flops of this clock
   set sum 0.0
@@ -27,16 +22,25 @@ foreach entry $::sram_clock_pins {
   }
   set target [expr {$sum / $count - $lead}]
 
-  # Tree nets by arrival, nearest the target
+  # Tree nets by arrival. Of those within 0.15 ns of the target the nearest
+  # to the SRAM wins, else the one closest in time.
+  set inst [$block findInst $inst_name]
+  set iterm [$inst findITerm $pin_name]
+  lassign [$iterm getAvgXY] ok x y
   set best ""
-  set best_error 1e9
+  set best_cost 1e18
+  set best_error 0.0
   foreach cell [get_cells -filter "ref_name=~sg13g2_buf_*" *] {
     set output [get_pins -of_objects $cell -filter "direction==output"]
     if {[get_property $output clocks] eq ""} {
       continue
     }
     set error [expr {abs([get_property $output arrival_max_rise] - $target)}]
-    if {$error < $best_error} {
+    lassign [[[$block findInst [get_full_name $cell]] findITerm X] getAvgXY] ok bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    set cost [expr {$error <= 0.15 ? $distance : 1e12 + $error}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
       set best_error $error
       set best $output
     }
@@ -47,9 +51,6 @@ foreach entry $::sram_clock_pins {
   set source_net [$block findNet [get_full_name [get_property $best net]]]
 
   # Buffer beside the SRAM clock pin
-  set inst [$block findInst $inst_name]
-  set iterm [$inst findITerm $pin_name]
-  lassign [$iterm getAvgXY] ok x y
   set driver [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "${inst_name}_early_clock"]
   set net [odb::dbNet_create $block "${inst_name}_early_clock"]
   $net setSigType CLOCK

@@ -10,7 +10,8 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name==RM_IHPSG13_1P_51
   }
   set inst [$block findInst [get_full_name [get_property $pin instance]]]
   set iterm [$inst findITerm [get_property [get_property $pin liberty_port] name]]
-  lappend ::sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
+  set clock [get_name [lindex [get_property $pin clocks] 0]]
+  lappend ::sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName] $clock]
   $iterm disconnect
 }
 utl::info FLW 930 "[llength $::sram_clock_pins] SRAM clock pins taken off the tree"
