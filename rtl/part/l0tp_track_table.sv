@@ -77,10 +77,12 @@ module l0tp_track_table #(
   logic [2:0]  slot_state [TRACK_SLOTS];
   logic        slot_held_valid [TRACK_SLOTS];
   logic        slot_touched [TRACK_SLOTS];
-  logic [25:0] slot_frame [TRACK_SLOTS];
+  logic [8:0]  slot_frame [TRACK_SLOTS];     // low frame bits, within 256 of next
   logic [15:0] slot_remaining [TRACK_SLOTS];
   logic        slot_last_due [TRACK_SLOTS];
   logic        slot_sop_counted [TRACK_SLOTS];
+  logic        slot_sop_below [TRACK_SLOTS];     // frame below next at the sop
+  logic        slot_sop_span [TRACK_SLOTS];      // frame above the span at the sop
   logic [5:0]  slot_held_bin [TRACK_SLOTS];
   logic [15:0] slot_held_id [TRACK_SLOTS];
   logic [3:0]  slot_held_hits [TRACK_SLOTS];
@@ -105,7 +107,9 @@ module l0tp_track_table #(
   logic        read_held_valid;
   logic        read_last_due;
   logic        read_sop_counted;
-  logic [25:0] read_frame;
+  logic        read_sop_below;
+  logic        read_sop_span;
+  logic [8:0]  read_frame;
   logic [15:0] read_remaining;
   logic [5:0]  read_held_bin;
   logic [15:0] read_held_id;
@@ -119,6 +123,8 @@ module l0tp_track_table #(
     read_held_valid = 1'b0;
     read_last_due = 1'b0;
     read_sop_counted = 1'b0;
+    read_sop_below = 1'b0;
+    read_sop_span = 1'b0;
     read_frame = '0;
     read_remaining = '0;
     read_held_bin = '0;
@@ -134,7 +140,9 @@ module l0tp_track_table #(
       read_held_valid = read_held_valid | (read_sel[k] & slot_held_valid[k]);
       read_last_due = read_last_due | (read_sel[k] & slot_last_due[k]);
       read_sop_counted = read_sop_counted | (read_sel[k] & slot_sop_counted[k]);
-      read_frame = read_frame | ({26{read_sel[k]}} & slot_frame[k]);
+      read_sop_below = read_sop_below | (read_sel[k] & slot_sop_below[k]);
+      read_sop_span = read_sop_span | (read_sel[k] & slot_sop_span[k]);
+      read_frame = read_frame | ({9{read_sel[k]}} & slot_frame[k]);
       read_remaining = read_remaining | ({16{read_sel[k]}} & slot_remaining[k]);
       read_held_bin = read_held_bin | ({6{read_sel[k]}} & slot_held_bin[k]);
       read_held_id = read_held_id | ({16{read_sel[k]}} & slot_held_id[k]);
@@ -161,7 +169,9 @@ module l0tp_track_table #(
   logic        s1_held_valid;
   logic        s1_last_due;
   logic        s1_sop_counted;
-  logic [25:0] s1_frame;
+  logic        s1_sop_below;
+  logic        s1_sop_span;
+  logic [8:0]  s1_frame;
   logic [15:0] s1_remaining;
   logic [5:0]  s1_held_bin;
   logic [15:0] s1_held_id;
@@ -190,6 +200,8 @@ module l0tp_track_table #(
     s1_held_valid <= read_held_valid;
     s1_last_due <= read_last_due;
     s1_sop_counted <= read_sop_counted;
+    s1_sop_below <= read_sop_below;
+    s1_sop_span <= read_sop_span;
     s1_frame <= read_frame;
     s1_remaining <= read_remaining;
     s1_held_bin <= read_held_bin;
@@ -199,18 +211,20 @@ module l0tp_track_table #(
   end
 
   // STAGE 1: CHECKS
+  logic [8:0]  frame_step;
   logic        frame_below_next;
   logic        frame_above_next;
-  logic        frame_above_span;
   logic [7:0]  word_bin;
   logic [15:0] remaining_next;
   logic        last_due_next;
   logic        is_header;
 
   assign is_header = s1_state == ST_HEADER && !s1_sop;
-  assign frame_below_next = $signed(s1_frame - next_frame) < 0;
-  assign frame_above_next = $signed(next_frame - s1_frame) < 0;
-  assign frame_above_span = $signed(span_limit - s1_frame) < 0;
+  // The sop compared its frame with next and the span limit on all bits.
+  // A frame that passed lies within 256 frames of next at its header.
+  assign frame_step = s1_frame - next_frame[8:0];
+  assign frame_below_next = s1_sop_below || $signed(frame_step) < 0;
+  assign frame_above_next = !frame_below_next && frame_step != 9'd0;
   assign word_bin = word_data[15:8];
   assign remaining_next = is_header ? word_data[15:0] : s1_remaining - 16'd1;
   assign last_due_next = is_header ? word_data[15:0] == 16'd1 : s1_remaining == 16'd2;
@@ -228,9 +242,11 @@ module l0tp_track_table #(
   logic        s2_held_valid;
   logic        s2_was_due;
   logic        s2_sop_counted;
-  logic [25:0] s2_frame;
+  logic        s2_sop_below;
+  logic        s2_sop_span;
+  logic [8:0]  s2_frame;
   logic [25:0] s2_word_frame;
-  logic [25:0] s2_frame_plus;
+  logic [8:0]  s2_frame_step;
   logic [15:0] s2_remaining;
   logic        s2_last_due;
   logic        s2_span;
@@ -275,12 +291,14 @@ module l0tp_track_table #(
     s2_held_valid <= s1_held_valid;
     s2_was_due <= s1_last_due;
     s2_sop_counted <= s1_sop_counted;
+    s2_sop_below <= s1_sop_below;
+    s2_sop_span <= s1_sop_span;
     s2_frame <= s1_frame;
     s2_word_frame <= word_data[31:6] + base;
-    s2_frame_plus <= s1_frame + 26'd1;
+    s2_frame_step <= frame_step;
     s2_remaining <= remaining_next;
     s2_last_due <= last_due_next;
-    s2_span <= frame_above_span;
+    s2_span <= s1_sop_span;
     s2_searched <= frame_below_next;
     s2_skipped <= frame_above_next;
     s2_type <= word_data[31:28];
@@ -314,7 +332,9 @@ module l0tp_track_table #(
   logic        kill_now;
   logic [2:0]  wb_state;
   logic        wb_held_valid;
-  logic [25:0] wb_frame;
+  logic [8:0]  wb_frame;
+  logic        wb_sop_below;
+  logic        wb_sop_span;
   logic        wb_sop_counted;
   logic [5:0]  wb_bin;
   logic [15:0] wb_id;
@@ -357,7 +377,9 @@ module l0tp_track_table #(
   // bin held at the close stays in the slot for the flush.
   assign write_held = s2_valid && s2_held_valid && (s2_sop || (s2_state == ST_OPEN && new_bin));
   assign wb_held_valid = !s2_sop && s2_state == ST_OPEN ? s2_held_valid || take : 1'b0;
-  assign wb_frame = s2_sop ? s2_word_frame : s2_frame;
+  assign wb_frame = s2_sop ? s2_word_frame[8:0] : s2_frame;
+  assign wb_sop_below = s2_sop ? $signed(s2_word_frame - next_frame) < 0 : s2_sop_below;
+  assign wb_sop_span = s2_sop ? $signed(span_limit - s2_word_frame) < 0 : s2_sop_span;
   assign wb_sop_counted = s2_sop ? s2_busy : s2_sop_counted;
   assign wb_bin = new_bin ? s2_bin : s2_held_bin;
   assign wb_id = !take ? s2_held_id : s2_same ? s2_merged_id : s2_id;
@@ -471,7 +493,7 @@ module l0tp_track_table #(
     check_frame_b <= '0;
     for (int k = 0; k < TRACK_SLOTS; k++) begin
       if (check_index == 4'(k)) begin
-        check_frame_b <= slot_frame[k][8:0];
+        check_frame_b <= slot_frame[k];
       end
     end
   end
@@ -539,10 +561,12 @@ module l0tp_track_table #(
       .gated_clk (slot_clk)
     );
 
-    logic [25:0] frame;
+    logic [8:0]  frame;
     logic [15:0] remaining;
     logic        last_due;
     logic        sop_counted;
+    logic        sop_below;
+    logic        sop_span;
     logic [5:0]  held_bin;
     logic [15:0] held_id;
     logic [3:0]  held_hits;
@@ -553,6 +577,8 @@ module l0tp_track_table #(
       remaining <= s2_remaining;
       last_due <= s2_last_due;
       sop_counted <= wb_sop_counted;
+      sop_below <= wb_sop_below;
+      sop_span <= wb_sop_span;
       held_bin <= wb_bin;
       held_id <= wb_id;
       held_hits <= wb_hits;
@@ -563,6 +589,8 @@ module l0tp_track_table #(
     assign slot_remaining[k] = remaining;
     assign slot_last_due[k] = last_due;
     assign slot_sop_counted[k] = sop_counted;
+    assign slot_sop_below[k] = sop_below;
+    assign slot_sop_span[k] = sop_span;
     assign slot_held_bin[k] = held_bin;
     assign slot_held_id[k] = held_id;
     assign slot_held_hits[k] = held_hits;
@@ -605,7 +633,7 @@ module l0tp_track_table #(
       if (start) begin
         next_frame <= start_frame;
       end else if (header_accept) begin
-        next_frame <= s2_frame_plus;
+        next_frame <= next_frame + {17'd0, s2_frame_step} + 26'd1;
       end else if (raise_allowed && base_pending && base_above) begin
         next_frame <= base_frame;
       end else if (raise_allowed && timeout_above) begin
@@ -678,7 +706,7 @@ module l0tp_track_table #(
     end
     for (int k = 0; k < TRACK_SLOTS; k++) begin
       tree_valid[k] = slot_state[k] == ST_OPEN || slot_held_valid[k];
-      tree_frame[k] = slot_frame[k][8:0];
+      tree_frame[k] = slot_frame[k];
     end
     tree_valid[TRACK_SLOTS] = 1'b1;
     tree_frame[TRACK_SLOTS] = next_frame[8:0];
