@@ -17,7 +17,7 @@ the partition has already registered.
      - Holds
    * - Parser
      - ``l0tp_link_parser``
-     - Tag range check, frame mapping (timestamp bits 31:6 plus ``base``)
+     - Word register and tag range check
    * - Tracking table
      - ``l0tp_track_table``
      - ``TRACK_SLOTS`` slots, frame checks, timeouts, ``next``, search frame,
@@ -62,21 +62,29 @@ again and no bypass is needed.
      - Tag decode, read of the slot, decision whether the word ends its
        packet (``eop``, count reached, or a header with a count of zero). The
        slot state is closed at the end of this cycle. The parser registers
-       the word and the mapped frame.
+       the word.
    * - 1
-     - Frame checks against ``next`` and the span limit (26-bit
-       differences), bin checks against the held bin, merge of ID, hits and
-       fine time, remaining count.
+     - Frame mapping of a ``sop`` (timestamp bits 31:6 plus ``base``), frame
+       checks of a header on nine bits, bin checks against the held bin,
+       merge of ID, hits and fine time, remaining count.
    * - 2
-     - Write-back of the slot, error pulses, ``next`` update on an accepted
-       header, configuration write, push of at most one bin write.
+     - Full-width comparison of a ``sop`` frame with ``next`` and the span
+       limit, write-back of the slot, error pulses, ``next`` update on an
+       accepted header, configuration write, push of at most one bin write.
    * - 3
      - Error counters incremented, configuration write at the outputs.
 
 Packets are checked at their header word, since only word 1 tells a
-primitive packet from a configuration packet. A slot between its ``sop`` and
-its header holds the mapped frame but does not count for the frontier, which
-``next`` already bounds. A ``sop`` that met ``sop_open`` marks the slot so
+primitive packet from a configuration packet. A slot keeps the low nine bits
+of its frame. The ``sop`` compares the full frame with ``next`` and the span
+limit ``S + 13`` and stores both results in the slot, so a frame far off,
+such as an old frame after a timestamp reset, is caught on all bits. The
+header then repeats the comparison with ``next`` on nine bits, since ``next``
+may have moved in between, and a frame that passed the ``sop`` lies within
+256 frames of ``next``. An accepted header sets ``next`` to its frame plus
+one, which is ``next`` plus the nine-bit difference plus one. ``next`` does
+not move between the check and the write-back. A slot between its ``sop`` and
+its header does not count for the frontier, which ``next`` already bounds. A ``sop`` that met ``sop_open`` marks the slot so
 that the frame checks at its header count nothing, as the order of
 conditions in the Interface specification, section Link errors, requires.
 
@@ -93,7 +101,9 @@ the slot frame, comparison with the current frame less ``T``, and the close.
 A slot that a word reaches during those three cycles is skipped until its
 next turn, so an idle late slot is closed within ``TRACK_SLOTS`` + 3 cycles of
 its timeout. ``next`` follows the current frame less ``T`` one cycle after it
-changes, while ``time_valid`` is high.
+changes, while ``time_valid`` is high. ``newest`` is ``next`` less one after
+an opening or a timeout, and keeps its value when ``next`` rises to ``base``
+after a timestamp reset, since no frame was opened or passed there.
 
 Write queue sizing
 ------------------
@@ -127,15 +137,17 @@ The link's ``oldest`` output is the minimum over the open and holding slots,
 holding the bin, and the registered ``oldest`` still counted that slot, so the
 stamp is at or below the frame of the write. Since ``oldest`` never
 decreases, stamps never decrease in queue order, and the head's stamp bounds
-every entry. The queue stores eight stamp bits a entry. The floor register
-loads the full stamp when an entry enters an empty queue and follows the
-head's stamp upward by the byte difference, applied every second cycle, so it
-lags the head and stays at or below it.
+every entry. The queue stores eight stamp bits an entry and a nine-bit
+floor. The floor loads the stamp when an entry enters an empty queue and
+follows the head's stamp upward by the byte difference, applied every second
+cycle, so it lags the head and stays at or below it.
 
 The minimum is a tree of four-way minimums over sixteen inputs, one level a
-cycle, comparing nine-bit differences, which is valid because every live
-frame lies within 256 frames of ``next``. A packet's last word in cycle 0
-closes its slot at the end of cycle 0, and ``oldest`` shows it from cycle 3.
+cycle, on the low nine frame bits, which is valid because every live frame
+lies within 256 frames of ``next``. A third cycle restores the upper bits
+from ``next``, which is never below the minimum. A packet's last word in
+cycle 0 closes its slot at the end of cycle 0, and ``oldest`` shows it from
+cycle 4.
 If the packet still holds a bin, ``oldest`` moves once the flush has pushed it
 and the port has written it, since that bin is a write still owed.
 
@@ -178,7 +190,10 @@ two cycles later.
      - Scan read, write
 
 The scan reads only in phase 3, which gives it 43 or more reads a frame
-against the 32 rows of a frame. During the clear after reset every cycle
+against the 32 rows of a frame. The limit flags and the pointer increment
+take two cycles from a pointer move. The pointer moves at most once in four
+cycles while scanning, and a link starts to scan three cycles after it
+enters reference mode, so every read uses flags of the current pointer. During the clear after reset every cycle
 writes zeros to one row, 512 cycles in all, before ``clear_done`` rises and
 before the partition can pulse ``start``.
 
@@ -237,8 +252,10 @@ Scrub
 
 Frames from ``S`` up to ``next - 1`` may be read or may still receive writes.
 Every other row index belongs to a retired frame or to a frame that has not
-been opened, and the next opening of such a frame comes at least three cycles
-after ``next`` passes it, which the scrub sees one cycle later. The scrub
+been opened. The scrub sees the count ``next - S`` two cycles late. A rise of
+``S`` then only widens the range it avoids, and after an opening the first
+bin write of the new frame is chosen four or more cycles after ``next``
+moves. The scrub
 pointer walks all 512 rows in order and writes zeros to its row whenever its
 row index is outside that range. It waits at a row whose index is inside.
 
@@ -280,8 +297,8 @@ them as follows.
   its count or the next ``sop`` on its tag.
 * A word in the cycle of ``ts_reset`` is taken as follows. A ``sop`` belongs
   to the new mapping and opens normally. Any other word finishes its old
-  packet, which is then closed. ``next`` rises to ``base`` within two cycles
-  of ``ts_reset``, before any later header is checked.
+  packet, which is then closed. ``next`` rises to ``base`` within three
+  cycles of ``ts_reset``, before any header of a later packet is checked.
 * An error in the cycle of ``stat_snap`` counts toward the new period.
 * ``stat_value`` is registered in the unit, one cycle after ``stat_sel``.
 * The span check for dropped references uses the link's own ``newest``,
