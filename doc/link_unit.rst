@@ -309,7 +309,7 @@ them as follows.
 Checks
 ------
 
-The RTL carries three assertions for simulation. The write queue never takes
+The RTL carries four assertions for simulation. The write queue never takes
 a push while full. No window or scan read meets a queued write of the same
 row and generation, and none meets a bin still held in a slot of the same
-row and generation.
+row and generation. A search arrives only in port phase 0.

@@ -283,6 +283,15 @@ module l0tp_link #(
     .clear_done   (clear_done)
   );
 
+  // CHECKS
+  // A search must meet port phase 0, where its two window reads begin.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!srch_valid || phase == 2'd0)
+        else $error("search outside port phase 0");
+    end
+  end
+
   // Reads checked against writes still in the table or the queue
   assign probe_valid = (window_read && clear_done) || scan_grant;
   assign probe_row = scan_grant ? scan_row : window_row;

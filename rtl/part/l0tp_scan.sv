@@ -33,7 +33,7 @@ module l0tp_scan (
   logic [30:0] pointer_up;     // row part of the pointer plus one
   logic [16:0] pointer_low_up; // low half of the increment, with its carry
   logic [14:0] pointer_high;
-  logic [31:0] limit_diff;
+  logic [14:0] limit_diff;     // the pointer stays within 256 frames of the limit
   logic        can_read;       // pointer below the limit
   logic        both_bins;      // pointer + 1 below the limit too
   logic        reference_mode;
@@ -55,9 +55,9 @@ module l0tp_scan (
     end else begin
       front_less <= front_global - 26'd1;
       limit <= cfg_window ? {front_less, 6'h3F} : {front_global, 6'h00};
-      limit_diff <= limit - pointer;
-      can_read <= !limit_diff[31] && limit_diff != 32'd0;
-      both_bins <= !limit_diff[31] && limit_diff[31:1] != 31'd0;
+      limit_diff <= limit[14:0] - pointer[14:0];
+      can_read <= !limit_diff[14] && limit_diff != 15'd0;
+      both_bins <= !limit_diff[14] && limit_diff[14:1] != 14'd0;
       newest_less <= newest - 26'd12;
       behind <= $signed(newest_less - pointer[31:6]) >= 0;
     end

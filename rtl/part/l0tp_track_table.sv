@@ -646,11 +646,11 @@ module l0tp_track_table #(
   logic        retire_reached;
   logic        retire_due;
   logic        retired_last;
-  logic [25:0] live_diff;
-  logic [25:0] live_count;
+  logic [8:0]  live_diff;
+  logic [8:0]  live_count;
 
   assign retire_reached = $signed(srch_watermark - {search_next, 5'd0, cfg_window}) >= 0;
-  assign live_diff = next_frame - search_frame;
+  assign live_diff = next_frame[8:0] - search_frame[8:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -665,7 +665,7 @@ module l0tp_track_table #(
       retire_due <= ready && retire_reached;
       span_limit <= search_frame + 26'd13;
       live_count <= live_diff;
-      live_frames <= live_count[25:4] == 22'd0 ? {1'b0, live_count[3:0]} : 5'd16;
+      live_frames <= live_count[8:4] == 5'd0 ? {1'b0, live_count[3:0]} : 5'd16;
       retired_last <= 1'b0;
       if (start) begin
         search_frame <= start_frame;
