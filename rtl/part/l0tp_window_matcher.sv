@@ -68,8 +68,8 @@ module l0tp_window_matcher (
   end
 
   always_ff @(posedge clk) begin
-    row0_use[0] <= {2{enable}} & {read1_low[0] || read1_window, !read1_low[0]};
-    row1_use[0] <= {2{enable && !same_row}} & {read1_high[0], 1'b1};
+    row0_use[0] <= {2{read1_valid && enable}} & {read1_low[0] || read1_window, !read1_low[0]};
+    row1_use[0] <= {2{read1_valid && enable && !same_row}} & {read1_high[0], 1'b1};
     row0_gen[0] <= read1_low[13:10];
     row1_gen[0] <= read1_high[13:10];
     row0_use[1] <= row0_use[0];
