@@ -324,6 +324,55 @@ and the output FIFO get a registered synchronous reset of their own, held
 inactive by ``test_mode``. The experiment domain takes the synchronized
 experiment reset.
 
+Trial synthesis
+---------------
+
+We synthesized the top at the slow corner (1.08 V, 125 C) against the
+functional constraints, with the four partitions as black boxes. The flat
+netlist has 34,935 cells, of which 11,304 are registers. The output FIFO takes
+1,785 of them and its SRAM one, so the top's own logic is about 33,150 cells,
+above the planned 28,000. Synthesis estimates that the layout meets 8 ns with
+0.18 ns to spare, on the merge compare from a queue head to the merge
+register. Its report before repair, which counts wires by fan-out alone and
+leaves slow adders unsized, has a worst slack of -0.99 ns on the time limit
+subtraction. These are estimates before placement. A run with the hierarchy
+kept gives this split:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - Configuration registers (7,568 flops, 593 clock gates)
+     - 9,756
+   * - Masks and downscale
+     - 9,846
+   * - Merge and broadcast
+     - 4,277
+   * - Eight credit queues
+     - 2,425
+   * - Search queue and result register
+     - 1,118
+   * - Frontier
+     - 1,017
+   * - Frame numbering
+     - 951
+   * - Burst queue
+     - 848
+   * - Trigger words
+     - 705
+   * - Experiment domain and crossing
+     - 1,334
+   * - Status sequence
+     - 662
+   * - Configuration arbiter
+     - 222
+   * - Output FIFO
+     - 1,785
+
+The mask registers and the match logic are 19,600 cells between them, and
+both follow from the register map at full size.
+
 Decisions
 ---------
 
