@@ -317,7 +317,7 @@ counters in index order.
 
 The output FIFO holds 512 words. Searches stop while it holds 352 words or
 more, which leaves room for the searches in flight, both burst words and the
-whole status set (131 words).
+whole status set (125 words).
 
 Experiment inputs
 -----------------
@@ -344,9 +344,10 @@ Frame numbering
 The core numbers frames internally with a 26-bit count that never jumps
 backwards while packets are open. External frame ``E`` (timestamp bits 31:6)
 maps to internal frame ``E + base``. A timestamp reset closes every open
-packet and sets ``base`` to 2 above the newest frame opened, or passed by
-timeout, on any link, so the next external frame 0 is an unused internal
-frame. After a core reset ``base`` is 0 and the search starts at the frame
+packet and sets ``base`` to 2 above the later of the newest frame opened, or
+passed by timeout, on any link and the current internal frame, so the next
+external frame 0 is an unused internal frame and internal time never steps
+back. After a core reset ``base`` is 0 and the search starts at the frame
 before the current experiment frame. Packets of old frames that arrive after a
 timestamp reset map beyond the span and are counted as ``frame_span``.
 
