@@ -46,6 +46,13 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
+# Sign-off takes the partition's timing views as typical-only views, which
+# need 10% each way, so the partition's arcs get that in place of 5%.
+if {[llength [get_lib_cells -quiet */l0tp_part]]} {
+  set_timing_derate -early -cell_delay 0.90 [get_lib_cells */l0tp_part]
+  set_timing_derate -late -cell_delay 1.10 [get_lib_cells */l0tp_part]
+}
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
