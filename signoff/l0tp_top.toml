@@ -1,0 +1,99 @@
+include = "signoff/l0tp_top.limits.toml"
+design = "designs/l0tp_top.json"
+
+[vars]
+part_views = "build/flow/l0tp_part"
+
+[files]
+synth = "build/flow/l0tp_top/synth.v"
+def = "build/flow/l0tp_top/final.def"
+gds = "build/flow/l0tp_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/l0tp_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/l0tp_top.shift.sdc"]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "link_*"
+modes = ["shift"]
+input_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = "exp_ts_reset"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "exp_burst_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "trig_*"
+modes = ["shift"]
+input_ns = [0.0, 5.2]
+output_ns = [0.0, 5.2]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "l0tp_part"
+lef = "$part_views/l0tp_part.lef"
+gds = "$part_views/final.gds"
+lib = { slow = "$part_views/l0tp_part_slow.lib", typical = "$part_views/l0tp_part_typ.lib", fast = "$part_views/l0tp_part_fast.lib" }
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "exp_rst_n"]
+modes = ["shift"]
+reason = "test mode holds every reset synchronizer released, so the raw resets reach no register in shift"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "exp_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through a reset synchronizer on each clock that they clear"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_exp_timer.ts_toggle", "u_exp_timer.start_toggle", "u_exp_timer.end_toggle", "u_exp_timer.time_gray"]
+reason = "event toggles and the Gray-coded experiment time, each bit into its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_exp_timer.offset", "u_exp_timer.start_time", "u_exp_timer.end_time"]
+reason = "written with their event toggle and held for at least eight experiment cycles, loaded only when the synchronized toggle changes"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[power]
+workload = "test=workload"
