@@ -118,7 +118,7 @@ module l0tp_link #(
   logic        floor_valid;
   logic [8:0]  floor_frame;
   logic [3:0]  search_index;
-  logic [4:0]  live_frames;
+  logic        live_full;
   logic        window_busy;
   logic        probe_valid;
   logic [8:0]  probe_row;
@@ -160,7 +160,7 @@ module l0tp_link #(
     .oldest          (oldest),
     .newest          (newest),
     .search_index    (search_index),
-    .live_frames     (live_frames),
+    .live_full       (live_full),
     .cfg_valid       (cfg_valid),
     .cfg_addr        (cfg_addr),
     .cfg_data        (cfg_data),
@@ -268,7 +268,7 @@ module l0tp_link #(
     .phase        (phase),
     .scrub_enable (started),
     .search_index (search_index),
-    .live_frames  (live_frames),
+    .live_full    (live_full),
     .window_valid (window_read),
     .window_row   (window_row),
     .write_valid  (write_valid),

@@ -5,7 +5,7 @@ module l0tp_time_buffer (
   input  logic [1:0]  phase,
   input  logic        scrub_enable,
   input  logic [3:0]  search_index,   // row index of the search frame
-  input  logic [4:0]  live_frames,    // frames from the search frame up to next
+  input  logic        live_full,      // frames from the search frame up to next cover every index
 
   // REQUESTS
   input  logic        window_valid,
@@ -32,17 +32,36 @@ module l0tp_time_buffer (
   logic [63:0] memory_rdata;
 
   // SCRUB AND CLEAR
-  logic [8:0]  scrub_row;
+  // The scrub works on the row index of the frame retired last, which no
+  // frame from the search frame up to next shares unless that range covers
+  // all sixteen indices. Each index keeps its own row count, so every turn
+  // continues where the index's last turn stopped. A turn ends after all
+  // 32 rows, and the reserved slots then go back to the scan.
+  logic [8:0]  clear_row;
   logic [2:0]  scan_slot;
-  logic [3:0]  scrub_offset;
+  logic [3:0]  scrub_index;
+  logic [4:0]  scrub_count [16];
+  logic [4:0]  scrub_offset;
+  logic [8:0]  scrub_row;
   logic        scrub_safe;
   logic        scrub_reserved;
+  logic [3:0]  turn_index;
+  logic [5:0]  turn_rows;
 
-  // Rows of frames from the search frame up to next may hold or receive
-  // bins; every other row index belongs to a retired or unopened frame.
-  assign scrub_offset = scrub_row[8:5] - search_index;
-  assign scrub_safe = scrub_enable && {1'b0, scrub_offset} >= live_frames;
+  assign scrub_index = search_index - 4'd1;
+  assign scrub_safe = scrub_enable && !live_full && !turn_rows[5];
   assign scrub_reserved = phase == 2'd3 && scan_slot == 3'd7;
+
+  always_comb begin
+    scrub_offset = '0;
+    for (int i = 0; i < 16; i++) begin
+      if (scrub_index == 4'(i)) begin
+        scrub_offset = scrub_count[i];
+      end
+    end
+  end
+
+  assign scrub_row = clear_done ? {scrub_index, scrub_offset} : clear_row;
 
   // SCHEDULE
   logic use_window;
@@ -93,7 +112,12 @@ module l0tp_time_buffer (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      scrub_row <= '0;
+      clear_row <= '0;
+      turn_index <= '0;
+      turn_rows <= '0;
+      for (int i = 0; i < 16; i++) begin
+        scrub_count[i] <= '0;
+      end
       scan_slot <= '0;
       clear_done <= 1'b0;
       memory_enable <= 1'b0;
@@ -102,10 +126,21 @@ module l0tp_time_buffer (
       if (phase == 2'd3) begin
         scan_slot <= scan_slot + 3'd1;
       end
-      if (!clear_done || use_scrub) begin
-        scrub_row <= scrub_row + 9'd1;
+      if (!clear_done) begin
+        clear_row <= clear_row + 9'd1;
       end
-      if (!clear_done && scrub_row == 9'd511) begin
+      turn_index <= scrub_index;
+      if (turn_index != scrub_index) begin
+        turn_rows <= '0;
+      end else if (use_scrub) begin
+        turn_rows <= turn_rows + 6'd1;
+      end
+      for (int i = 0; i < 16; i++) begin
+        if (use_scrub && scrub_index == 4'(i)) begin
+          scrub_count[i] <= scrub_offset + 5'd1;
+        end
+      end
+      if (!clear_done && clear_row == 9'd511) begin
         clear_done <= 1'b1;
       end
       memory_enable <= !clear_done || use_window || use_write || use_scan || use_scrub;

@@ -45,7 +45,7 @@ module l0tp_track_table #(
   output logic [25:0] oldest,
   output logic [25:0] newest,
   output logic [3:0]  search_index,
-  output logic [4:0]  live_frames,
+  output logic        live_full,       // next is 16 or more frames above the search frame
 
   // CONFIGURATION WRITES
   output logic        cfg_valid,
@@ -646,11 +646,9 @@ module l0tp_track_table #(
   logic        retire_reached;
   logic        retire_due;
   logic        retired_last;
-  logic [8:0]  live_diff;
-  logic [8:0]  live_count;
+  logic [4:0]  live_count;      // next less the search frame, in units of 16
 
   assign retire_reached = $signed(srch_watermark - {search_next, 5'd0, cfg_window}) >= 0;
-  assign live_diff = next_frame[8:0] - search_frame[8:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -659,13 +657,13 @@ module l0tp_track_table #(
       span_limit <= 26'd13;
       retire_due <= 1'b0;
       retired_last <= 1'b0;
-      live_frames <= '0;
+      live_full <= 1'b0;
       live_count <= '0;
     end else begin
       retire_due <= ready && retire_reached;
       span_limit <= search_frame + 26'd13;
-      live_count <= live_diff;
-      live_frames <= live_count[8:4] == 5'd0 ? {1'b0, live_count[3:0]} : 5'd16;
+      live_count <= 5'((next_frame[8:0] - search_frame[8:0]) >> 4);
+      live_full <= live_count != 5'd0;
       retired_last <= 1'b0;
       if (start) begin
         search_frame <= start_frame;
