@@ -152,11 +152,11 @@ Ports
    * - ``stat_sel``
      - in
      - 5
-     - Counter select: link ``sel / 10``, counter ``sel % 10``; 30 gives ``refs_dropped``.
+     - Counter select: link ``sel / 10``, counter ``sel % 10``. 30 gives ``refs_dropped`` and 31 ``cfg_dropped``.
    * - ``stat_value``
      - out
      - 16
-     - Snapshot of the selected counter, two cycles after ``stat_sel``.
+     - Snapshot of the selected counter, three cycles after ``stat_sel``.
    * - ``scan_en``, ``test_mode``
      - in
      - 1 each
@@ -186,6 +186,7 @@ meets port phase 0 inside the partition. Phases 0 and 1 read the window rows,
 phase 2 writes, phase 3 scans. A free phase goes to writes first, then to the
 scan and the scrub. ``res_valid`` follows ``srch_valid`` by exactly
 ``RES_LATENCY`` cycles (at the ports), a constant of the partition.
+``RES_LATENCY`` is 6.
 
 ``srch_watermark`` is the bin below which the top has broadcast every search
 and dropped nothing still owed. Frame ``F`` retires once ``srch_watermark``
@@ -218,6 +219,199 @@ After ``rst_n`` rises the partition clears all 512 rows of its three time
 buffers. It then waits for ``burst_time_valid`` and sets ``next`` of each link,
 its search frame and its watermark from ``burst_now_frame - 1``. Link words are
 ignored until then.
+
+Port registers and latency
+--------------------------
+
+Every input port goes into a register at the port, and every output port is
+driven from a flop inside the partition. The exceptions are ``core_clk``,
+``test_mode``, which goes straight to the clock gates because a register
+would lose its value during scan shift, and ``scan_en`` and ``scan_in``, which
+reach the flops only when the chains are stitched. ``rst_n`` is registered
+once more inside the partition, so the partition leaves reset one cycle after
+the port. The result ports are driven by the links' own result registers.
+
+The latencies at the ports are as follows. Cycle 0 is the cycle in which the
+named input is at the port, or for the reference and configuration paths the
+cycle in which a link offers its reference or configuration write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - From
+     - To
+     - Cycles
+   * - Reference
+     - Link reference at the merge (4 cycles after its scan read)
+     - ``ref_valid``
+     - 2
+   * - Credit
+     - ``ref_credit``
+     - First send that uses the credit
+     - 2
+   * - Watermark
+     - Change of a link's head or watermark
+     - ``ref_watermark``
+     - 3
+   * - Result
+     - ``srch_valid``
+     - ``res_valid``
+     - 6
+   * - Frontier
+     - Change of a link's oldest or newest frame
+     - ``front_oldest``, ``front_newest``
+     - 1
+   * - Global frontier
+     - ``front_global``
+     - Links
+     - 1
+   * - Configuration up
+     - Link configuration write, relay queue empty
+     - ``cfg_up_valid``
+     - 3
+   * - Configuration down
+     - ``cfg_dn_valid``
+     - ``W``, ``T`` and reference bits at the links
+     - 2
+   * - Status
+     - ``stat_sel``
+     - ``stat_value``
+     - 3
+   * - Snapshot
+     - ``stat_snap``
+     - Snapshots copied
+     - 2
+   * - Time and remap
+     - ``burst_*``
+     - Links
+     - 1
+
+The result path is the input register, the link's five cycles from its
+registered search to its result register, and no output register, because
+the link's result register drives the port. The status path is the input
+register, the link's registered snapshot select and the partition's output
+register, so it takes three cycles.
+
+The internal port phase is a second register after the ``srch_phase`` input
+register, loaded with that register plus 2. A search at the port in a cycle
+of phase 3 is therefore at the links in a cycle of phase 0.
+
+Reference merge
+---------------
+
+The merge works on one key a link: the bin of the link's offered reference,
+or the link's watermark while it offers none. Both bound every reference that
+the link has yet to send, and both only rise. The merge runs in two stages:
+
+* the compare register holds the three keys, the three pairwise bin compares
+  and equalities, and the three pairwise fine-time compares;
+* the decision stage finds the links that hold the lowest key, and sends when
+  every such link offers a reference and a credit is left. The reference
+  takes that bin, the earliest fine time among those links and the lowest
+  link number among those with that fine time. All of them are taken in the
+  same cycle, so equal bins leave as one reference.
+
+A link that offers nothing but has a watermark equal to the lowest key may
+still offer a reference of that bin, so the merge waits until its watermark
+rises above it or it offers the reference. The compare register is one cycle
+stale after a send, so the cycle after a send takes no decision. The merge
+therefore sends at most one reference every two cycles, against the one every
+four cycles that the search takes. Sent bins rise strictly.
+
+The bin compares between links use the low 16 bits of the signed difference.
+Every live bin lies within 256 frames (2^14 bins) of every other, so the
+order and equality are the same as on 32 bits, and the path from the links'
+reference queues to the compare register stays short.
+
+``ref_watermark`` is the lowest key, registered once more and then raised only,
+by a full 32-bit modulo compare. Every reference below it has been sent. For
+eight cycles after ``start`` it follows the lowest key without the compare,
+because the value before start can lie anywhere in the 32-bit range. A link
+watermark that steps back, as when ``W`` rises from 0 to 1 on a link that is
+not a reference link, therefore does not lower ``ref_watermark``.
+
+Frontier select
+---------------
+
+``front_oldest`` is the oldest of the three links' ``oldest`` frames and
+``front_newest`` the newest of their ``newest`` frames. The three pairwise
+compares use nine bits of the difference, which is exact because live frames
+lie within 256 of each other. The compares and the select take one cycle into
+the port registers.
+
+Configuration relay and registers
+---------------------------------
+
+Each link's configuration write goes into a hold register of its own. An
+arbiter takes one hold register a cycle, round-robin starting after the link
+taken last (link 0 first after reset), and writes it into the eight-entry
+queue. A link gives at most one write in four cycles, so a hold register is
+always empty when the next write of its link arrives. When the queue is full,
+the word that the arbiter takes is dropped and ``cfg_dropped`` counts it. The
+queue head goes to ``cfg_up_*`` whenever a credit is left.
+
+The partition decodes two addresses of ``cfg_dn``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Field
+     - Partition register
+     - After reset
+   * - ``CTRL``
+     - 0
+     - ``W`` to the three links
+     - 0
+   * - ``CTRL``
+     - 7:4
+     - ``T`` to the three links, 12 when the field is 0 or above 12
+     - 12
+   * - ``REF_LINKS``
+     - ``3 * cfg_index + 2`` to ``3 * cfg_index``
+     - Reference bit of local links 2, 1 and 0
+     - 0
+
+Start
+-----
+
+The partition raises ``start`` for one cycle once all three links report
+``clear_done`` and the registered ``burst_time_valid`` is high, and never
+again until the next reset. ``start_frame`` is the current internal frame less
+one, taken from ``burst_now_frame`` three cycles before ``start``. The
+decrement runs over two cycles in two halves of 13 bits.
+
+Status select
+-------------
+
+The registered ``stat_sel`` goes to all three links as ``sel % 10``, and each
+link registers the snapshot of that counter. One cycle later the output
+register takes the value of link ``sel / 10``, or the partition's own
+snapshot for 30 and 31. ``refs_dropped`` counts the links' drop pulses (up to
+three a cycle) and ``cfg_dropped`` the relay's drops. Both saturate at
+65,535. The registered ``stat_snap`` copies each counter to its snapshot and
+restarts it, and an event in that cycle counts toward the new period.
+
+Decisions
+---------
+
+The drafts leave these points open, and the partition settles them as
+follows.
+
+* ``stat_value`` takes three cycles, one more than the first draft gave,
+  because the link registers its snapshot select.
+* ``res_valid`` is taken from link 0, and an assertion checks that the three
+  links agree.
+* The merge sends at most one reference every two cycles.
+* The partition's configuration registers are eight flops with enables,
+  without clock gates.
+* ``front_oldest`` and ``front_newest`` have no reset. They follow the links'
+  reset values one cycle after reset.
+
+The RTL carries assertions for simulation: the credit counts never pass two,
+each sent bin lies at or above the watermark, one link wins each send, no
+hold register is overwritten, and the links' results stay aligned.
 
 Link unit
 ---------

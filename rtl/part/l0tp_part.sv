@@ -171,9 +171,18 @@ module l0tp_part #(
     end
   end
 
+  // The decrement runs in two halves over two cycles, which only delays
+  // the frame taken at start.
+  logic [12:0] low_less;
+  logic        low_borrow;
+  logic [12:0] high_frame;
+
   always_ff @(posedge core_clk) begin
+    low_less <= now_frame_q[12:0] - 13'd1;
+    low_borrow <= now_frame_q[12:0] == 13'd0;
+    high_frame <= now_frame_q[25:13];
     if (!started) begin
-      start_frame <= now_frame_q - 26'd1;
+      start_frame <= {high_frame - {12'd0, low_borrow}, low_less};
     end
   end
 

@@ -7,14 +7,16 @@ module l0tp_part_frontier (
   output logic [25:0] front_newest
 );
 
-  // Modulo order: a lies below b when their difference is negative
-  function automatic logic below(input logic [25:0] a, input logic [25:0] b);
-    return $signed(a - b) < 26'sd0;
+  // Modulo order: a lies below b when their difference is negative. Live
+  // frames lie within 256 of each other, so nine bits of the difference
+  // give the same order.
+  function automatic logic below(input logic [8:0] a, input logic [8:0] b);
+    return $signed(a - b) < 9'sd0;
   endfunction
 
   // PAIRWISE COMPARES
   // The three compares run side by side and the select follows in the same
-  // cycle, so the path holds one 26-bit subtraction and a three-way select.
+  // cycle, so the path holds one short subtraction and a three-way select.
   logic older_1_0;
   logic older_2_0;
   logic older_2_1;
@@ -22,12 +24,12 @@ module l0tp_part_frontier (
   logic newer_2_0;
   logic newer_2_1;
 
-  assign older_1_0 = below(link_oldest[1], link_oldest[0]);
-  assign older_2_0 = below(link_oldest[2], link_oldest[0]);
-  assign older_2_1 = below(link_oldest[2], link_oldest[1]);
-  assign newer_1_0 = below(link_newest[0], link_newest[1]);
-  assign newer_2_0 = below(link_newest[0], link_newest[2]);
-  assign newer_2_1 = below(link_newest[1], link_newest[2]);
+  assign older_1_0 = below(link_oldest[1][8:0], link_oldest[0][8:0]);
+  assign older_2_0 = below(link_oldest[2][8:0], link_oldest[0][8:0]);
+  assign older_2_1 = below(link_oldest[2][8:0], link_oldest[1][8:0]);
+  assign newer_1_0 = below(link_newest[0][8:0], link_newest[1][8:0]);
+  assign newer_2_0 = below(link_newest[0][8:0], link_newest[2][8:0]);
+  assign newer_2_1 = below(link_newest[1][8:0], link_newest[2][8:0]);
 
   // SELECT AND PORT REGISTERS
   always_ff @(posedge clk) begin

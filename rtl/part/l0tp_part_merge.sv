@@ -30,6 +30,13 @@ module l0tp_part_merge (
     return $signed(a - b) < 32'sd0;
   endfunction
 
+  // Live bins lie within 256 frames (2^14 bins) of each other, so the low
+  // 16 bits give the same order and equality as the whole bin. The link
+  // compares use them to keep the path from the links' queues short.
+  function automatic logic near_below(input logic [15:0] a, input logic [15:0] b);
+    return $signed(a - b) < 16'sd0;
+  endfunction
+
   // COMPARE STAGE
   // Each link offers its head, or its watermark while it has none. Only
   // single compares are made here, and the decision is taken from their
@@ -48,8 +55,8 @@ module l0tp_part_merge (
 
   for (genvar p = 0; p < PAIRS; p++) begin : g_pair
     always_ff @(posedge clk) begin
-      key_less_q[p] <= below(key[FIRST[p]], key[SECOND[p]]);
-      key_equal_q[p] <= key[FIRST[p]] == key[SECOND[p]];
+      key_less_q[p] <= near_below(key[FIRST[p]][15:0], key[SECOND[p]][15:0]);
+      key_equal_q[p] <= key[FIRST[p]][15:0] == key[SECOND[p]][15:0];
       fine_less_q[p] <= link_fine[FIRST[p]] < link_fine[SECOND[p]];
       fine_equal_q[p] <= link_fine[FIRST[p]] == link_fine[SECOND[p]];
     end
