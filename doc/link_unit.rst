@@ -74,19 +74,20 @@ again and no bypass is needed.
    * - 3
      - Error counters incremented, configuration write at the outputs.
 
-Packets are checked at their header word, since only word 1 tells a
-primitive packet from a configuration packet. A slot keeps the low nine bits
-of its frame. The ``sop`` compares the full frame with ``next`` and the span
-limit ``S + 13`` and stores both results in the slot, so a frame far off,
-such as an old frame after a timestamp reset, is caught on all bits. The
-header then repeats the comparison with ``next`` on nine bits, since ``next``
-may have moved in between, and a frame that passed the ``sop`` lies within
-256 frames of ``next``. An accepted header sets ``next`` to its frame plus
-one, which is ``next`` plus the nine-bit difference plus one. ``next`` does
-not move between the check and the write-back. A slot between its ``sop`` and
-its header does not count for the frontier, which ``next`` already bounds. A ``sop`` that met ``sop_open`` marks the slot so
-that the frame checks at its header count nothing, as the order of
-conditions in the Interface specification, section Link errors, requires.
+Packets are checked at their header word, since only word 1 tells a primitive
+packet from a configuration packet. A slot keeps the low nine bits of its
+frame. The ``sop`` compares the full frame with ``next`` and the span limit
+``S + 13`` and stores both results in the slot, so a frame far off, such as an
+old frame after a timestamp reset, is caught on all bits. The header then
+repeats the comparison with ``next`` on nine bits, since ``next`` may have
+moved in between, and a frame that passed the ``sop`` lies within 256 frames
+of ``next``. An accepted header sets ``next`` to its frame plus one, which is
+``next`` plus the nine-bit difference plus one. ``next`` does not move between
+the check and the write-back. A slot between its ``sop`` and its header does
+not count for the frontier, which ``next`` already bounds. A ``sop`` that met
+``sop_open`` marks the slot so that the frame checks at its header count
+nothing, as the order of conditions in the Interface specification, section
+Link errors, requires.
 
 Each slot holds one bin. A primitive in the held bin merges into it. A
 primitive in a later bin pushes the held bin to the write queue and becomes
@@ -144,10 +145,9 @@ cycle, so it lags the head and stays at or below it.
 
 The minimum is a tree of four-way minimums over sixteen inputs, one level a
 cycle, on the low nine frame bits, which is valid because every live frame
-lies within 256 frames of ``next``. A third cycle restores the upper bits
-from ``next``, which is never below the minimum. A packet's last word in
-cycle 0 closes its slot at the end of cycle 0, and ``oldest`` shows it from
-cycle 4.
+lies within 256 frames of ``next``. A third cycle restores the upper bits from
+``next``, which is never below the minimum. A packet's last word in cycle 0
+closes its slot at the end of cycle 0, and ``oldest`` shows it from cycle 4.
 If the packet still holds a bin, ``oldest`` moves once the flush has pushed it
 and the port has written it, since that bin is a write still owed.
 
@@ -190,12 +190,12 @@ two cycles later.
      - Scan read, write
 
 The scan reads only in phase 3, which gives it 43 or more reads a frame
-against the 32 rows of a frame. The limit flags and the pointer increment
-take two cycles from a pointer move. The pointer moves at most once in four
-cycles while scanning, and a link starts to scan three cycles after it
-enters reference mode, so every read uses flags of the current pointer. During the clear after reset every cycle
-writes zeros to one row, 512 cycles in all, before ``clear_done`` rises and
-before the partition can pulse ``start``.
+against the 32 rows of a frame. The limit flags and the pointer increment take
+two cycles from a pointer move. The pointer moves at most once in four cycles
+while scanning, and a link starts to scan three cycles after it enters
+reference mode, so every read uses flags of the current pointer. During the
+clear after reset every cycle writes zeros to one row, 512 cycles in all,
+before ``clear_done`` rises and before the partition can pulse ``start``.
 
 Window reads and result latency
 -------------------------------
@@ -251,25 +251,31 @@ Scrub
 -----
 
 Frames from ``S`` up to ``next - 1`` may be read or may still receive writes.
-Every other row index belongs to a retired frame or to a frame that has not
-been opened. The scrub sees the count ``next - S`` two cycles late. A rise of
-``S`` then only widens the range it avoids, and after an opening the first
-bin write of the new frame is chosen four or more cycles after ``next``
-moves. The scrub
-pointer walks all 512 rows in order and writes zeros to its row whenever its
-row index is outside that range. It waits at a row whose index is inside.
+A packet opens only for frames up to ``S + 13``, so no such frame shares the
+row index of ``S - 1``, the frame retired last, unless ``next - S`` reaches
+16. Only timeouts can bring that about, while the search lags, and the scrub
+then stops. A frame of that index can be read only after ``front_global``
+has passed it, which comes later than the flag that stops the scrub, even
+though the flag is two cycles late.
+
+The scrub writes zeros to the rows of the index of ``S - 1``, one row a slot.
+Each of the 16 indices keeps its own count of the next row, so a turn goes
+on where the last turn of that index stopped. A turn lasts while ``S`` stays
+the same and ends after 32 rows, which gives the reserved slots back to the
+scan.
 
 An entry can be mistaken for a live one only if its frame is a multiple of 256
-frames below the frame read. The scrub gets every eighth phase-3 slot, at
-least six rows a frame, and every phase that the window, the writes and the
-scan leave free. A full pass thus takes at most 82 frames of reserved slots
-plus its waits. A wait at one index lasts while a frame of that index is
-between ``S`` and ``next - 1``, at most 14 frames of search progress, and the
-range passes the pointer about once every 16 frames of search progress. In
-normal operation ``next - S`` is two or three frames and a pass ends well
-within 128 frames. If the search lags by the full span for a long time, a
-pass can take longer than 128 frames, but the search frame then advances as
-slowly, and it is the search frame's progress that ages an entry.
+frames below the frame read. The scrub has every eighth phase-3 slot, six
+rows in every 200 cycles, and every phase that the window, the writes and
+the scan leave free. When ``S`` moves by one frame in each frame time, an
+index gets a turn of about 200 cycles, six rows or more, once in every 16
+frames of search progress, and all 32 of its rows within six turns, that is
+within 96 frames of search progress. This holds when the search catches up
+at 1.04 times the frame rate too. ``S`` moves faster only when the search
+passes frames without references, up to one frame in two cycles, and such a
+turn can leave an index without a row until its next lap.
+
+The clear after reset uses its own row counter and writes every cycle.
 
 Start
 -----
@@ -285,8 +291,9 @@ Decisions
 The specification drafts leave these behaviours open, and the unit settles
 them as follows.
 
-* Frame checks and their counters are made at the header word, against
-  ``next`` and ``S`` at that time.
+* A frame is checked against the span limit at its ``sop`` and against
+  ``next`` at its ``sop`` and again at its header. The counters count at the
+  header.
 * A header of an unknown packet type counts ``count_mismatch`` once. The tag
   stays busy until the packet's ``eop`` or count, and the later words count
   nothing.
