@@ -148,8 +148,8 @@ module l0tp_time_buffer (
     end
   end
 
-  // A bin write sets one half of the row through the bit mask; a clear or
-  // scrub writes zeros to both.
+  // A bin write sets one half of the row through the bit mask. A clear or
+  // scrub writes zeros to both halves.
   always_ff @(posedge clk) begin
     memory_addr <= scrub_row;
     memory_entry <= '0;

@@ -52,7 +52,7 @@ module l0tp_window_matcher (
   assign window_busy = window_valid;
 
   // HALVES IN THE WINDOW
-  // Half enables of both rows: valid, low half, high half
+  // Half enables of both rows, high and low
   logic [1:0]  stage_valid;
   logic [1:0]  row0_use [2];
   logic [1:0]  row1_use [3];
