@@ -19,6 +19,10 @@ COMMON_RTL := rtl/common/l0tp_pkg.sv $(filter-out rtl/common/l0tp_pkg.sv,$(sort 
 PART_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/part/*.sv))
 TOP_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv)) rtl/part/l0tp_part.sv
 PART_SDC ?= constraints/l0tp_part.sdc
+# The layout builds the partition at TRACK_SLOTS = 4, the value nearest the
+# planned 26,000 cells a partition. Empty keeps the RTL's own default.
+TRACK_SLOTS ?= 4
+PART_PARAMETERS := $(if $(TRACK_SLOTS),TRACK_SLOTS=$(TRACK_SLOTS))
 TOP_SDC ?= constraints/l0tp_top.sdc
 
 # CONTENT STAMPS
@@ -37,10 +41,10 @@ endef
 .PHONY: FORCE
 FORCE:
 
-PART_FLOW := flow/l0tp_part/config.mk flow/tracks.tcl flow/route_layers.tcl flow/cell_report.py
-TOP_FLOW := flow/l0tp_top/config.mk flow/tracks.tcl flow/route_layers.tcl flow/cell_report.py
+PART_FLOW := flow/l0tp_part/config.mk flow/tracks.tcl flow/route_layers.tcl flow/cell_report.py flow/place_repair.tcl
+TOP_FLOW := flow/l0tp_top/config.mk flow/tracks.tcl flow/route_layers.tcl flow/cell_report.py flow/place_repair.tcl
 
-$(eval $(call content_stamp,$(PART_DIR)/synth.stamp,tools/synth.tcl $(PART_RTL) $(PART_SDC),$(SYNTH)))
+$(eval $(call content_stamp,$(PART_DIR)/synth.stamp,tools/synth.tcl $(PART_RTL) $(PART_SDC),$(SYNTH) $(PART_PARAMETERS)))
 $(eval $(call content_stamp,$(PART_DIR)/floorplan.stamp,$(PART_FLOW) flow/part_floorplan.tcl flow/part_pdn.tcl flow/scan_insert.tcl $(PART_SDC),floorplan))
 $(eval $(call content_stamp,$(PART_DIR)/place.stamp,$(PART_FLOW) flow/scan_stitch.tcl,place))
 $(eval $(call content_stamp,$(TOP_DIR)/synth.stamp,tools/synth.tcl $(TOP_RTL) $(TOP_SDC) $(wildcard $(PART_DIR)/l0tp_part_slow.lib),$(SYNTH)))
@@ -51,12 +55,12 @@ $(eval $(call content_stamp,$(TOP_DIR)/place.stamp,$(TOP_FLOW) flow/scan_stitch.
 # The top takes the partition as a black box, timed by the partition's own
 # view once one has been written from its layout.
 $(PART_DIR)/synth.v: $(PART_DIR)/synth.stamp
-	SYNTH_MACRO_LIBS= $(SYNTH) tools/synth.tcl l0tp_part $(@D) $(THREADS) $(PART_SDC) - $(PART_RTL) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	SYNTH_PARAMETERS="$(PART_PARAMETERS)" SYNTH_MACRO_LIBS= $(SYNTH) tools/synth.tcl l0tp_part $(@D) $(THREADS) $(PART_SDC) - $(PART_RTL) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-2]' $(@D)/synth.log | tee $(@D)/synth.summary.rpt
 	$(PYTHON) flow/cell_report.py $@ | tee $(@D)/synth.cell_report.rpt
 
 $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp
-	SYNTH_MACRO_LIBS="$(wildcard $(PART_DIR)/l0tp_part_slow.lib)" $(SYNTH) tools/synth.tcl l0tp_top $(@D) $(THREADS) $(TOP_SDC) l0tp_part $(TOP_RTL) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	SYNTH_PARAMETERS= SYNTH_MACRO_LIBS="$(wildcard $(PART_DIR)/l0tp_part_slow.lib)" $(SYNTH) tools/synth.tcl l0tp_top $(@D) $(THREADS) $(TOP_SDC) l0tp_part $(TOP_RTL) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-2]' $(@D)/synth.log | tee $(@D)/synth.summary.rpt
 	$(PYTHON) flow/cell_report.py $@ | tee $(@D)/synth.cell_report.rpt
 
@@ -127,7 +131,7 @@ $(TOP_DIR)/check_floorplan.rpt: $(TOP_DIR)/placed.def flow/check_floorplan.tcl
 # TIMING AT PLACEMENT
 # $(1) level folder, $(2) design, $(3) SDC
 define placed_timing
-	ODB_IN=$(1)/placed.odb SDC_IN=$(3) $(PNR) -exit flow/placed_timing.tcl > $(1)/placed_timing.rpt 2>&1 || { tail -20 $(1)/placed_timing.rpt; exit 1; }
+	ODB_IN=$(1)/placed.odb SDC_IN=$(3) EXTRA_LIBS="$(4)" $(PNR) -exit flow/placed_timing.tcl > $(1)/placed_timing.rpt 2>&1 || { tail -20 $(1)/placed_timing.rpt; exit 1; }
 	grep -E '^(wns|tns|worst hold)' $(1)/placed_timing.rpt
 endef
 
@@ -135,9 +139,9 @@ $(PART_DIR)/placed_timing.rpt: $(PART_DIR)/placed.def flow/placed_timing.tcl
 	$(call placed_timing,$(PART_DIR),l0tp_part,$(PART_SDC))
 
 $(TOP_DIR)/placed_timing.rpt: $(TOP_DIR)/placed.def flow/placed_timing.tcl
-	$(call placed_timing,$(TOP_DIR),l0tp_top,$(TOP_SDC))
+	$(call placed_timing,$(TOP_DIR),l0tp_top,$(TOP_SDC),$(PART_DIR)/l0tp_part_slow.lib)
 
 # PICTURES
 doc/images/%_placed.png: $(FLOW_DIR)/%/placed.def flow/picture.tcl
 	mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen DEF_IN=$< PNG_OUT=$@ $(PICTURE) -no_splash -exit flow/picture.tcl > $(<D)/picture.log 2>&1 || { tail -20 $(<D)/picture.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen DEF_IN=$< PNG_OUT=$@ EXTRA_LEFS="$(if $(findstring l0tp_top,$@),$(PART_DIR)/l0tp_part.lef)" $(PICTURE) -no_splash -exit flow/picture.tcl > $(<D)/picture.log 2>&1 || { tail -20 $(<D)/picture.log; exit 1; }

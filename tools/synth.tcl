@@ -27,11 +27,14 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # SOURCES
+set options {}
 if {$blackbox ne "-"} {
-  read_rtl -top $top -blackbox $blackbox {*}$files
-} else {
-  read_rtl -top $top {*}$files
+  lappend options -blackbox $blackbox
 }
+foreach parameter [split [string trim $::env(SYNTH_PARAMETERS)]] {
+  lappend options -parameter $parameter
+}
+read_rtl -top $top {*}$options {*}$files
 read_sdc -read_dir /opt/signoff $sdc
 
 # BUILD
