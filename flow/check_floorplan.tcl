@@ -223,14 +223,16 @@ if {$used < $low || $used > $high} {
 }
 
 # SCAN CHAINS
-# Each chain is walked from its scan_in port over scan data pins, through
-# buffers, to a scan_out port or a partition's scan_in pin.
+# Each chain is walked from its scan_in port over scan data pins to a
+# scan_out port or a partition's scan_in pin. Repair may have put buffers,
+# delay cells or pairs of inverters in between, so the walk passes through
+# them and counts the inversions.
 proc ::scan_next {net} {
   set found {}
-  set nets [list $net]
+  set nets [list [list $net 0]]
   set seen {}
   while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
+    lassign [lindex $nets 0] net parity
     set nets [lrange $nets 1 end]
     if {[dict exists $seen [$net getName]]} {
       continue
@@ -238,7 +240,7 @@ proc ::scan_next {net} {
     dict set seen [$net getName] 1
     foreach bterm [$net getBTerms] {
       if {[string match {scan_out*} [$bterm getName]]} {
-        lappend found [list port [$bterm getName]]
+        lappend found [list port [$bterm getName] $parity]
       }
     }
     foreach iterm [$net getITerms] {
@@ -247,14 +249,17 @@ proc ::scan_next {net} {
       }
       set inst [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
+      set master [[$inst getMaster] getName]
       if {$pin eq "SCD"} {
-        lappend found [list flop $inst]
+        lappend found [list flop $inst $parity]
       } elseif {[[$inst getMaster] isBlock] && [string match {scan_in*} $pin]} {
-        lappend found [list block "[$inst getName]/$pin"]
-      } elseif {[string match {sg13g2_buf_*} [[$inst getMaster] getName]]} {
-        set out [[$inst findITerm X] getNet]
-        if {$out ne "NULL"} {
-          lappend nets $out
+        lappend found [list block "[$inst getName]/$pin" $parity]
+      } elseif {[regexp {^sg13g2_(buf|dlygate|inv)} $master -> kind]} {
+        set flip [expr {$kind eq "inv" ? 1 - $parity : $parity}]
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [list [$out getNet] $flip]
+          }
         }
       }
     }
@@ -278,6 +283,7 @@ for {set n 0} {$n < $chains} {incr n} {
   }
   set net [$port getNet]
   set length 0
+  set inversions 0
   set tail ""
   while {1} {
     set next [scan_next $net]
@@ -285,7 +291,8 @@ for {set n 0} {$n < $chains} {incr n} {
       miss "chain $n forks or stops after $length flops ([llength $next] successors)"
       break
     }
-    lassign [lindex $next 0] kind object
+    lassign [lindex $next 0] kind object parity
+    incr inversions $parity
     if {$kind ne "flop"} {
       set tail $object
       break
@@ -304,7 +311,7 @@ for {set n 0} {$n < $chains} {incr n} {
   if {$tail ne ""} {
     incr chain_count
     incr stitched $length
-    puts "chain $n: $length flops to $tail"
+    puts "chain $n: $length flops to $tail, $inversions inverting links"
   }
 }
 if {$chain_count != $chains} {

@@ -17,4 +17,4 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -resolution 1.0 $::env(PNG_OUT)
+save_image -resolution 2.5 $::env(PNG_OUT)

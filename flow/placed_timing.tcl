@@ -14,5 +14,5 @@ puts "wns [format %.3f [sta::worst_slack -max]]"
 puts "tns [format %.3f [sta::total_negative_slack -max]]"
 puts "worst hold [format %.3f [sta::worst_slack -min]]"
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end
-report_checks -path_delay max -path_count 5 -fields {fanout cap slew}
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew}
 report_checks -path_delay min -group_path_count 5 -format end

@@ -29,8 +29,9 @@ foreach inst [$block getInsts] {
     utl::error FLW 911 "no scan flop for [$master getName]"
   }
 
-  # The new flop takes the old one's name and nets.
+  # The new flop takes the old one's name, nets and placement group.
   set name [$inst getName]
+  set group [$inst getGroup]
   set nets {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -44,6 +45,9 @@ foreach inst [$block getInsts] {
     [$flop findITerm $pin] connect $net
   }
   [$flop findITerm SCE] connect $enable_net
+  if {$group ne "NULL"} {
+    $group addInst $flop
+  }
 
   incr swapped
   set area_before [expr {$area_before + [$master getWidth] * [$master getHeight]}]

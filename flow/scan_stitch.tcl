@@ -79,7 +79,7 @@ set domain_of {}
 set exp_flops {}
 if {[info exists ::env(SCAN_EXP_CLOCK)] && $::env(SCAN_EXP_CLOCK) ne ""} {
   foreach cell [all_registers -clock [get_clocks $::env(SCAN_EXP_CLOCK)] -cells] {
-    dict set domain_of [get_full_name $cell] exp
+    dict set domain_of [[sta::sta_to_db_inst $cell] getName] exp
   }
 }
 set core_flops {}

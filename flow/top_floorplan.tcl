@@ -64,16 +64,26 @@ foreach entry [concat $partitions [list [list fifo $fifo]]] {
 }
 
 # EXPERIMENT DOMAIN
-# Its registers are held to the west end of the strip, beside their pins.
+# Its registers are fenced at the west end of the strip, beside their pins.
+# The fence holds twice their area, in the strip's full height.
 set exp_registers [all_registers -clock [get_clocks exp_clk] -cells]
+set exp_area 0.0
+foreach cell $exp_registers {
+  set master [[sta::sta_to_db_inst $cell] getMaster]
+  set exp_area [expr {$exp_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set fence_y0 [expr {$strip_y0 + $halo}]
+set fence_width [expr {max(40.0, ceil(2.0 * $exp_area / ($core_y1 - $fence_y0)))}]
 set region [odb::dbRegion_create $block exp_domain]
-set exp_x1 [expr {int(($core_x0 + 400.0) * $dbu)}]
-odb::dbBox_create $region [$core xMin] [expr {int(($strip_y0 + $halo) * $dbu)}] $exp_x1 [$core yMax]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [$core xMin] [expr {int($fence_y0 * $dbu)}] \
+  [expr {int(($core_x0 + $fence_width) * $dbu)}] [$core yMax]
 set group [odb::dbGroup_create $region exp_domain]
 foreach cell $exp_registers {
-  $group addInst [$block findInst [get_full_name $cell]]
+  $group addInst [sta::sta_to_db_inst $cell]
 }
-utl::info FLW 942 "[llength $exp_registers] experiment-domain registers held to the west end"
+utl::info FLW 942 [format "%d experiment-domain registers fenced in %.0f um at the west end" \
+  [llength $exp_registers] $fence_width]
 
 # PINS
 # Links on the south edge under their partitions, experiment inputs on the

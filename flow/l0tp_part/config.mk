@@ -22,8 +22,8 @@ export CORNERS = slow fast
 
 # FLOORPLAN
 # The outline is derived in part_floorplan.tcl from the area after the scan swap.
-export DIE_AREA = 0 0 790.08 1738.8
-export CORE_AREA = 4.8 3.78 785.28 1735.02
+export DIE_AREA = 0 0 790.08 2218.86
+export CORE_AREA = 4.8 3.78 785.28 2215.08
 export MAKE_TRACKS = $(FLOW_REPO)/flow/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_REPO)/flow/route_layers.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -37,13 +37,13 @@ export PDN_TCL = $(FLOW_REPO)/flow/part_pdn.tcl
 export SCAN_CHAINS = 8
 
 # PLACEMENT
-# Timing-driven global placement stays off while the scan swap rewires the flops.
 export PLACE_DENSITY = 0.68
-export GPL_TIMING_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal4
 export POST_GLOBAL_PLACE_TCL = $(FLOW_REPO)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_REPO)/flow/place_repair.tcl
 
 # CLOCK TREE
 # IHP's fanout limit of 8 binds the clock tree too.

@@ -23,11 +23,14 @@ export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 export CORNERS = slow fast
 
 # FLOORPLAN
-# 3,240 x 2,160 um (1.5:1, 7.0 mm2). The four partitions stand on the south
-# edge of the core with 20 um channels, and the top's logic takes the strip
-# above them.
-export DIE_AREA = 0 0 3240 2160
-export CORE_AREA = 9.6 3.78 3230.4 2156.22
+# The four partitions stand on the south edge of the core with 20 um
+# channels, and the top's logic takes the strip above them. The die is
+# 3,240 um wide. Its height is the partitions' 2,219 um and a strip of 575 um,
+# which holds the top's 954,000 um2 of cells after the scan swap, with 15%
+# for tree and repair, at 65% beside the FIFO SRAM. That is 9.08 mm2, over the
+# die plan's 7.0 mm2.
+export DIE_AREA = 0 0 3240 2800.98
+export CORE_AREA = 9.6 3.78 3230.4 2797.2
 export MAKE_TRACKS = $(FLOW_REPO)/flow/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_REPO)/flow/route_layers.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -46,11 +49,12 @@ export SCAN_EXP_CLOCK = exp_clk
 # the ports get no buffers, which would be placed in the strip far away.
 export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.75
-export GPL_TIMING_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal4
 export POST_GLOBAL_PLACE_TCL = $(FLOW_REPO)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_REPO)/flow/place_repair.tcl
 
 # CLOCK TREE
 export CTS_CLUSTER_SIZE = 8
