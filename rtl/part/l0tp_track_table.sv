@@ -733,7 +733,14 @@ module l0tp_track_table #(
     level_next <= next_frame;
     minimum_frame <= final_valid ? final_frame : level_next[8:0];
     minimum_next <= level_next;
-    oldest <= {minimum_next[25:9] - {16'd0, minimum_frame > minimum_next[8:0]}, minimum_frame};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      oldest <= '0;
+    end else begin
+      oldest <= {minimum_next[25:9] - {16'd0, minimum_frame > minimum_next[8:0]}, minimum_frame};
+    end
   end
 
   // CONFIGURATION WRITES
