@@ -285,6 +285,42 @@ move or the scan read, so that ``front_global`` and ``srch_watermark`` have
 come back through the partition and the top with values based on
 ``start_frame``. Link words are ignored until ``start``.
 
+Size and timing
+---------------
+
+We synthesized ``l0tp_link`` alone on the slow corner libraries (1.08 V,
+125 C, SRAM model included) with an 8 ns clock, 0.24 ns of uncertainty and
+0.5 ns at the ports. The figures come from the synthesis estimate of the
+layout, before placement, and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TRACK_SLOTS``
+     - Cells
+     - Registers
+     - Slack by the estimate
+   * - 4
+     - 8,110
+     - 2,242
+     - 0.04 ns
+   * - 10
+     - 9,517
+     - 2,684
+     - 0.06 ns
+   * - 14
+     - 10,449
+     - 2,978
+     - 0.03 ns
+
+The counts include the SRAM and 33 clock gates, and each slot adds about 235
+cells. The latest paths are single 26-bit additions (the frame mapping of a
+``sop`` and the ``next`` update), which synthesis built as ripple chains at the
+smallest area. Timed on the netlist with wires from its area instead, the same
+paths miss by up to 0.6 ns. At a 6.5 ns clock the estimate misses by
+0.02 ns, on the SRAM read into its capture flop, so the logic has room once
+synthesis sizes the adders for speed.
+
 Decisions
 ---------
 
