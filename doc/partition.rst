@@ -325,9 +325,9 @@ order and equality are the same as on 32 bits, and the path from the links'
 reference queues to the compare register stays short.
 
 ``ref_watermark`` is the lowest key, registered once more and then raised only,
-by a full 32-bit modulo compare. Every reference below it has been sent. For
-eight cycles after ``start`` it follows the lowest key without the compare,
-because the value before start can lie anywhere in the 32-bit range. A link
+by the same 16-bit compare. Every reference below it has been sent. For eight
+cycles after ``start`` it follows the lowest key without the compare, because
+the value before start lies outside the live range. A link
 watermark that steps back, as when ``W`` rises from 0 to 1 on a link that is
 not a reference link, therefore does not lower ``ref_watermark``.
 

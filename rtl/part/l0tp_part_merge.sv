@@ -31,8 +31,8 @@ module l0tp_part_merge (
   endfunction
 
   // Live bins lie within 256 frames (2^14 bins) of each other, so the low
-  // 16 bits give the same order and equality as the whole bin. The link
-  // compares use them to keep the path from the links' queues short.
+  // 16 bits give the same order and equality as the whole bin. The logic
+  // compares use them, and the checks the whole bin.
   function automatic logic near_below(input logic [15:0] a, input logic [15:0] b);
     return $signed(a - b) < 16'sd0;
   endfunction
@@ -158,7 +158,7 @@ module l0tp_part_merge (
   // Every reference below the lowest key has been sent. The port register
   // only rises, which covers a link watermark that steps back. Until the
   // links' watermarks carry the start frame, it follows the keys directly,
-  // because the value before start can lie beyond the compare range.
+  // because the value before start lies outside the live range.
   logic [31:0] candidate;
   logic [2:0]  settle_count;
   logic        tracking;
@@ -184,7 +184,7 @@ module l0tp_part_merge (
       ref_watermark <= '0;
     end else begin
       candidate <= lowest_key;
-      if (!below(candidate, ref_watermark) || !tracking) begin
+      if (!near_below(candidate[15:0], ref_watermark[15:0]) || !tracking) begin
         ref_watermark <= candidate;
       end
     end
