@@ -242,7 +242,7 @@ module l0tp_link #(
     .cfg_reference (cfg_reference),
     .cfg_window    (cfg_window),
     .front_global  (front_global),
-    .newest        (newest),
+    .newest        (newest[8:0]),
     .phase         (phase),
     .scan_valid    (scan_valid),
     .scan_row      (scan_row),

@@ -9,7 +9,7 @@ module l0tp_scan (
   input  logic        cfg_reference,
   input  logic        cfg_window,
   input  logic [25:0] front_global,
-  input  logic [25:0] newest,
+  input  logic [8:0]  newest,         // low bits of the newest opened frame
   input  logic [1:0]  phase,
   output logic        scan_valid,
   output logic [8:0]  scan_row,
@@ -39,7 +39,7 @@ module l0tp_scan (
   logic        reference_mode;
   logic [2:0]  mode_age;
   logic        scan_settled;   // reference mode long enough for the flags
-  logic [25:0] newest_less;
+  logic [8:0]  newest_lead;    // newest less the pointer frame, on nine bits
   logic        behind;
 
 
@@ -50,7 +50,7 @@ module l0tp_scan (
       limit_diff <= '0;
       can_read <= 1'b0;
       both_bins <= 1'b0;
-      newest_less <= '0;
+      newest_lead <= '0;
       behind <= 1'b0;
     end else begin
       front_less <= front_global - 26'd1;
@@ -58,8 +58,8 @@ module l0tp_scan (
       limit_diff <= limit[14:0] - pointer[14:0];
       can_read <= !limit_diff[14] && limit_diff != 15'd0;
       both_bins <= !limit_diff[14] && limit_diff[14:1] != 14'd0;
-      newest_less <= newest - 26'd12;
-      behind <= $signed(newest_less - pointer[31:6]) >= 0;
+      newest_lead <= newest[8:0] - pointer[14:6];
+      behind <= $signed(newest_lead) >= 9'sd12;
     end
   end
 
