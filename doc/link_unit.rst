@@ -301,23 +301,23 @@ layout, before placement, and are estimates.
      - Registers
      - Slack by the estimate
    * - 4
-     - 8,110
-     - 2,242
-     - 0.04 ns
+     - 8,001
+     - 2,223
+     - 0.06 ns
    * - 10
-     - 9,517
-     - 2,684
+     - 9,401
+     - 2,665
      - 0.06 ns
    * - 14
-     - 10,449
-     - 2,978
-     - 0.03 ns
+     - 10,383
+     - 2,959
+     - 0.08 ns
 
 The counts include the SRAM and 33 clock gates, and each slot adds about 235
 cells. The latest paths are single 26-bit additions (the frame mapping of a
 ``sop`` and the ``next`` update), which synthesis built as ripple chains at the
 smallest area. Timed on the netlist with wires from its area instead, the same
-paths miss by up to 0.6 ns. At a 6.5 ns clock the estimate misses by
+paths miss by up to 0.5 ns. At a 6.5 ns clock the estimate misses by
 0.02 ns, on the SRAM read into its capture flop, so the logic has room once
 synthesis sizes the adders for speed.
 
