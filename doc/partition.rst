@@ -269,7 +269,7 @@ cycle in which a link offers its reference or configuration write.
    * - Configuration up
      - Link configuration write, relay queue empty
      - ``cfg_up_valid``
-     - 3
+     - 4
    * - Configuration down
      - ``cfg_dn_valid``
      - ``W``, ``T`` and reference bits at the links
@@ -345,8 +345,8 @@ Configuration relay and registers
 
 Each link's configuration write goes into a hold register of its own. An
 arbiter takes one hold register a cycle, round-robin starting after the link
-taken last (link 0 first after reset), and writes it into the eight-entry
-queue. A link gives at most one write in four cycles, so a hold register is
+taken last (link 0 first after reset), into a register that writes the
+eight-entry queue in the next cycle. A link gives at most one write in four cycles, so a hold register is
 always empty when the next write of its link arrives. When the queue is full,
 the word that the arbiter takes is dropped and ``cfg_dropped`` counts it. The
 queue head goes to ``cfg_up_*`` whenever a credit is left.

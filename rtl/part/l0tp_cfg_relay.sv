@@ -91,27 +91,40 @@ module l0tp_cfg_relay
     end
   end
 
+  // ARBITER REGISTER
+  // The taken word is registered before the queue, so the round-robin
+  // choice does not reach the queue's write enables in the same cycle.
+  logic        taken_valid;
+  logic [31:0] taken_word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken_valid <= 1'b0;
+    end else begin
+      taken_valid <= take != 3'b000;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take[0]) begin
+      taken_word <= held_word[0];
+    end else if (take[1]) begin
+      taken_word <= held_word[1];
+    end else begin
+      taken_word <= held_word[2];
+    end
+  end
+
   // QUEUE
   logic [31:0] queue [DEPTH];
   logic [2:0]  write_pointer;
   logic [2:0]  read_pointer;
   logic [3:0]  count;
-  logic [31:0] taken_word;
   logic        push;
   logic        send;
   logic [1:0]  credits;
 
-  always_comb begin
-    if (take[0]) begin
-      taken_word = held_word[0];
-    end else if (take[1]) begin
-      taken_word = held_word[1];
-    end else begin
-      taken_word = held_word[2];
-    end
-  end
-
-  assign push = (take != 3'b000) && (count != 4'(DEPTH));
+  assign push = taken_valid && (count != 4'(DEPTH));
   assign send = (count != 4'd0) && (credits != 2'd0);
 
   always_ff @(posedge clk) begin
@@ -137,7 +150,7 @@ module l0tp_cfg_relay
       end
       count <= count + {3'd0, push} - {3'd0, send};
       credits <= credits - {1'b0, send} + {1'b0, up_credit};
-      dropped <= (take != 3'b000) && !push;
+      dropped <= taken_valid && !push;
       up_valid <= send;
     end
   end
