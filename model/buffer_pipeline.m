@@ -1,0 +1,497 @@
+-- One link's time buffer, cycle by cycle: tracking slots, write queue,
+-- four-phase SRAM port, window reads, time-ordered scan, retirement and scrub.
+--
+-- One rule firing is one core_clk cycle. A frame has two bins, so one row,
+-- and frames and bins are kept as offsets from the search frame S. Searches
+-- come from any link, so their bins are free within the limits that the
+-- merge and the scan limit give them.
+
+const
+  SLOTS: 2;              -- tracking slots (TRACK_SLOTS)
+  SPAN: 3;               -- a packet opens only at S to S + SPAN - 1
+  DEPTH: 5;              -- frames in the buffer, SPAN + 2
+  BINS: 2;               -- bins a frame, one row
+  SEARCH_BINS: 5;        -- BINS * SPAN - WINDOW, bins a search can name
+  WINDOW: 1;             -- W
+  QUEUE_DEPTH: 3;        -- write queue entries, SLOTS + 1
+  HOLD_MAX: 9;           -- cycles that queued writes may hold the frontier
+  LOWER_ROW_FIRST: true; -- window reads its lower row in phase 0
+  RETIRE_WAITS: true;    -- retirement waits for the window reads in flight
+  SCRUB_REGISTERED: true; -- scrub compares rows with last cycle's S
+  FRONTIER_QUEUE: true;  -- oldest incomplete frame counts queued writes
+
+  BIN_LIMIT: 7;          -- BINS * (SPAN + 1) - 1
+
+type
+  phase_t: 0 .. 3;
+  gap_t: 0 .. 3;
+  slot_t: 0 .. SLOTS - 1;
+  input_t: 0 .. 6 * SLOTS;          -- no word, or a word kind on a slot
+  select_t: 0 .. SEARCH_BINS + 1;   -- no search, watermark step, search at a bin
+  env_t: 0 .. 11;                   -- event, frontier hold, scan stall
+  live_t: 0 .. SPAN - 1;
+  frame_t: -2 .. SPAN;
+  abs_bin_t: -2 .. BIN_LIMIT;
+  queue_index_t: 0 .. QUEUE_DEPTH - 1;
+  queue_count_t: 0 .. QUEUE_DEPTH;
+  scrub_frame_t: -3 .. -1;
+  hold_t: 0 .. HOLD_MAX + 1;
+
+  slot_state_t: enum { IDLE, HEADER, DATA };
+  word_t: enum { NO_WORD, SOP, HEAD, PRIM_SAME, PRIM_NEW, EOP_SAME, EOP_NEW };
+  event_t: enum { NO_EVENT, TIMEOUT, TS_RESET };
+  search_t: enum { NO_SEARCH, WATERMARK_ONLY, SEARCH };
+
+  slot_rec: record
+    state: slot_state_t;
+    frame: live_t;
+    has_acc: boolean;    -- the one-bin accumulator holds a bin
+  end;
+
+var
+  phase: phase_t;
+  gap: gap_t;
+  slot: array [slot_t] of slot_rec;
+  next: frame_t;
+  queue: array [queue_index_t] of live_t;   -- frame of each queued write
+  queue_count: queue_count_t;
+  oldest_reg: frame_t;       -- registered oldest incomplete frame
+  front: frame_t;            -- global frontier at the link
+  scan_bin: abs_bin_t;       -- first bin the scan has not passed
+  watermark: abs_bin_t;      -- search watermark at the link
+  search_valid: boolean;     -- search register, phases 0 and 1
+  search_bin: abs_bin_t;
+  just_retired: boolean;     -- S moved up at the end of the last cycle
+  written: array [live_t] of boolean;  -- a write has landed in the frame's row
+  start_clean: boolean;      -- frame S - 1 is the cleared row from reset
+  hold: hold_t;              -- cycles queued writes have held one frame
+
+-- FRONTIER
+function table_oldest(): frame_t;
+var result: frame_t;
+begin
+  result := next;
+  for s: slot_t do
+    if slot[s].state != IDLE & slot[s].frame < result then
+      result := slot[s].frame;
+    endif;
+  endfor;
+  return result;
+end;
+
+function oldest(): frame_t;
+var result: frame_t;
+begin
+  result := table_oldest();
+  if FRONTIER_QUEUE then
+    for i: queue_index_t do
+      if i < queue_count & queue[i] < result then
+        result := queue[i];
+      endif;
+    endfor;
+  endif;
+  return result;
+end;
+
+function frame_pending(f: frame_t): boolean;
+begin
+  if f >= next then
+    return true;
+  endif;
+  for s: slot_t do
+    if slot[s].state != IDLE & slot[s].frame = f then
+      return true;
+    endif;
+  endfor;
+  for i: queue_index_t do
+    if i < queue_count & queue[i] = f then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+function frame_of(b: abs_bin_t): frame_t;
+begin
+  if b < 0 then
+    return (b - 1) / BINS;
+  else
+    return b / BINS;
+  endif;
+end;
+
+-- READ CHECKS
+procedure check_read(f: frame_t);
+begin
+  if f < 0 then
+    assert (f = -1 & start_clean) "read of a retired row";
+  else
+    assert !frame_pending(f) "read of a row before its last write";
+  endif;
+end;
+
+-- WRITE QUEUE
+procedure push(f: live_t);
+begin
+  assert queue_count < QUEUE_DEPTH "write queue overflow";
+  queue[queue_count] := f;
+  queue_count := queue_count + 1;
+end;
+
+procedure pop();
+begin
+  written[queue[0]] := true;
+  for i: queue_index_t do
+    if i + 1 < queue_count then
+      queue[i] := queue[i + 1];
+    endif;
+  endfor;
+  queue_count := queue_count - 1;
+  undefine queue[queue_count];
+end;
+
+procedure close(s: slot_t);
+begin
+  if slot[s].state = DATA & slot[s].has_acc then
+    push(slot[s].frame);
+  endif;
+  undefine slot[s];
+  slot[s].state := IDLE;
+  slot[s].has_acc := false;
+end;
+
+-- RETIREMENT
+-- Frame S retires: every offset moves down by one frame.
+procedure retire();
+begin
+  for s: slot_t do
+    if slot[s].state != IDLE then
+      assert slot[s].frame > 0 "retired frame still open";
+      slot[s].frame := slot[s].frame - 1;
+    endif;
+  endfor;
+  for i: queue_index_t do
+    if i < queue_count then
+      assert queue[i] > 0 "retired frame still has a queued write";
+      queue[i] := queue[i] - 1;
+    endif;
+  endfor;
+  for f: live_t do
+    if f < SPAN - 1 then
+      written[f] := written[f + 1];
+    else
+      written[f] := false;
+    endif;
+  endfor;
+  next := next - 1;
+  oldest_reg := oldest_reg - 1;
+  front := front - 1;
+  scan_bin := scan_bin - BINS;
+  watermark := watermark - BINS;
+  if search_valid then
+    search_bin := search_bin - BINS;
+  endif;
+  start_clean := false;
+end;
+
+-- SCRUB CHECK
+-- The scrub clears the row of frame index f, an offset from S. Rows of live
+-- frames S to S + SPAN - 1 share their index with no other frame in the buffer.
+procedure scrub(f: scrub_frame_t);
+var live: 0 .. DEPTH - 1;
+begin
+  live := (f + DEPTH) % DEPTH;
+  if live < SPAN then
+    assert !written[live] "scrub hits a live row";
+  endif;
+end;
+
+startstate "after reset and clear"
+begin
+  phase := 0;
+  gap := 3;
+  for s: slot_t do
+    undefine slot[s];
+    slot[s].state := IDLE;
+    slot[s].has_acc := false;
+  endfor;
+  next := 0;
+  queue_count := 0;
+  oldest_reg := 0;
+  front := 0;
+  scan_bin := 0;
+  watermark := 0;
+  search_valid := false;
+  just_retired := false;
+  for f: live_t do
+    written[f] := false;
+  endfor;
+  start_clean := true;
+  hold := 0;
+end;
+
+-- CLOCK CYCLE
+procedure cycle(word: word_t; ws: slot_t; ev: event_t; sr: search_t; rb: abs_bin_t;
+                hold_front: boolean; scan_stall: boolean);
+var
+  write_done: boolean;
+  read_done: boolean;
+  victim: scrub_frame_t;
+  first: frame_t;
+  first_slot: slot_t;
+begin
+  write_done := false;
+  read_done := false;
+
+  -- SEARCH REGISTER
+  if sr = SEARCH then
+    search_valid := true;
+    search_bin := rb;
+    watermark := rb + 1;
+  elsif sr = WATERMARK_ONLY then
+    watermark := watermark + 1;
+  endif;
+
+  -- WINDOW READS
+  if search_valid & (phase = 0 | phase = 1) then
+    if (phase = 0) = LOWER_ROW_FIRST then
+      check_read(frame_of(search_bin - WINDOW));
+    else
+      check_read(frame_of(search_bin + WINDOW));
+    endif;
+    read_done := true;
+    if phase = 1 then
+      search_valid := false;
+      undefine search_bin;
+    endif;
+  endif;
+
+  -- WRITE
+  -- Phase 2 is the write's, and a free phase goes to the writes first.
+  if !read_done & queue_count > 0 &
+     (phase != 3 | scan_stall | scan_bin + WINDOW >= BINS * front) then
+    pop();
+    write_done := true;
+  endif;
+
+  -- SCAN
+  if !read_done & !write_done & !scan_stall & scan_bin + WINDOW < BINS * front then
+    check_read(frame_of(scan_bin));
+    read_done := true;
+    -- the upper bin is held back while its window would reach the frontier
+    if scan_bin % 2 = 0 & scan_bin + 1 + WINDOW >= BINS * front then
+      scan_bin := scan_bin + 1;
+    else
+      scan_bin := scan_bin - (scan_bin % 2) + 2;
+    endif;
+  endif;
+
+  -- SCRUB
+  -- Every phase left over clears the row of S - 2, the riskier of the two.
+  if !read_done & !write_done then
+    victim := -2;
+    if SCRUB_REGISTERED & just_retired then
+      victim := -3;
+    endif;
+    scrub(victim);
+  endif;
+
+  -- TRACKING TABLE
+  -- A timeout or remap closes first, then the word of the same cycle.
+  if ev = TIMEOUT then
+    first := SPAN;
+    first_slot := 0;
+    for s: slot_t do
+      if slot[s].state != IDLE & slot[s].frame < first then
+        first := slot[s].frame;
+        first_slot := s;
+      endif;
+    endfor;
+    close(first_slot);
+  elsif ev = TS_RESET then
+    for s: slot_t do
+      if slot[s].state != IDLE then
+        close(s);
+      endif;
+    endfor;
+    if next < SPAN then
+      next := next + 1;
+    endif;
+  endif;
+
+  switch word
+  case SOP:
+    if slot[ws].state = IDLE & next < SPAN then
+      slot[ws].state := HEADER;
+      slot[ws].frame := next;
+      next := next + 1;
+    endif;
+  case HEAD:
+    if slot[ws].state = HEADER then
+      slot[ws].state := DATA;
+    endif;
+  case PRIM_SAME, PRIM_NEW, EOP_SAME, EOP_NEW:
+    if slot[ws].state = DATA then
+      if slot[ws].has_acc & (word = PRIM_NEW | word = EOP_NEW) then
+        push(slot[ws].frame);
+      endif;
+      slot[ws].has_acc := true;
+      if word = EOP_SAME | word = EOP_NEW then
+        close(ws);
+      endif;
+    endif;
+  else
+  endswitch;
+
+  if word = NO_WORD then
+    if gap < 3 then
+      gap := gap + 1;
+    endif;
+  else
+    gap := 0;
+  endif;
+
+  -- FRONTIER REGISTERS
+  if !hold_front then
+    front := oldest_reg;
+  endif;
+
+  -- cycles since the table passed the frame that queued writes still hold
+  if oldest() >= table_oldest() then
+    hold := 0;
+  elsif oldest() > oldest_reg then
+    hold := 1;
+  elsif hold <= HOLD_MAX then
+    hold := hold + 1;
+  endif;
+  oldest_reg := oldest();
+
+  -- RETIREMENT
+  just_retired := false;
+  if watermark >= BINS + WINDOW & (!RETIRE_WAITS | !search_valid) then
+    retire();
+    just_retired := true;
+  endif;
+
+  phase := (phase + 1) % 4;
+end;
+
+-- INPUTS
+-- A word may come once four cycles have passed since the last one.
+function word_of(input: input_t): word_t;
+begin
+  switch (input + SLOTS - 1) / SLOTS
+  case 0: return NO_WORD;
+  case 1: return SOP;
+  case 2: return HEAD;
+  case 3: return PRIM_SAME;
+  case 4: return PRIM_NEW;
+  case 5: return EOP_SAME;
+  else return EOP_NEW;
+  endswitch;
+end;
+
+function slot_of(input: input_t): slot_t;
+begin
+  if input = 0 then
+    return 0;
+  endif;
+  return (input - 1) % SLOTS;
+end;
+
+function input_allowed(input: input_t): boolean;
+var word: word_t; s: slot_t;
+begin
+  word := word_of(input);
+  s := slot_of(input);
+  switch word
+  case NO_WORD:
+    return true;
+  case SOP:
+    return gap = 3 & slot[s].state = IDLE & next < SPAN;
+  case HEAD:
+    return gap = 3 & slot[s].state = HEADER;
+  case PRIM_SAME, EOP_SAME:
+    return gap = 3 & slot[s].state = DATA & slot[s].has_acc;
+  else
+    return gap = 3 & slot[s].state = DATA;
+  endswitch;
+end;
+
+function event_of(env: env_t): event_t;
+begin
+  switch env / 4
+  case 0: return NO_EVENT;
+  case 1: return TIMEOUT;
+  else return TS_RESET;
+  endswitch;
+end;
+
+function env_allowed(env: env_t): boolean;
+begin
+  return (event_of(env) = NO_EVENT | exists s: slot_t do slot[s].state != IDLE endexists) &
+         (env % 2 = 0 | front < oldest_reg) &
+         ((env / 2) % 2 = 0 | scan_bin + WINDOW < BINS * front);
+end;
+
+-- Searches reach the link in phase 0, in bin order, each below this link's
+-- scan position and the scan limit.
+function select_allowed(select: select_t): boolean;
+begin
+  if select = 0 then
+    return true;
+  elsif select = 1 then
+    return watermark < scan_bin;
+  else
+    return select - 2 >= watermark & select - 2 < scan_bin &
+           select - 2 + WINDOW < BINS * front;
+  endif;
+end;
+
+ruleset input: input_t; env: env_t; select: select_t do
+  rule "cycle"
+    (phase = 0 | select = 0) &
+    input_allowed(input) & env_allowed(env) & select_allowed(select)
+  ==>
+  var sr: search_t;
+  begin
+    if select = 0 then
+      sr := NO_SEARCH;
+    elsif select = 1 then
+      sr := WATERMARK_ONLY;
+    else
+      sr := SEARCH;
+    endif;
+    cycle(word_of(input), slot_of(input), event_of(env), sr, select - 2,
+          env % 2 = 1, (env / 2) % 2 = 1);
+  end;
+endruleset;
+
+-- PROPERTIES
+
+invariant "frontier never passes an open packet or a queued write"
+  front <= oldest() & oldest_reg <= oldest();
+
+invariant "queued writes hold the frontier a bounded time"
+  hold <= HOLD_MAX;
+
+liveness "write queue drains"
+  queue_count = 0;
+
+liveness "search frame can retire"
+  watermark >= BINS + WINDOW;
+
+cover "write queue three deep"
+  queue_count >= 3;
+
+cover "queue holds the frontier"
+  hold >= 2;
+
+cover "scan holds an upper bin back"
+  scan_bin % BINS = 1;
+
+cover "two packets open"
+  forall s: slot_t do slot[s].state != IDLE endforall;
+
+cover "search frame has retired"
+  !start_clean;
