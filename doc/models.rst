@@ -209,6 +209,34 @@ and the testbench.
 * The scrub clears rows of frame index ``S - 1`` and ``S - 2`` only, and may
   compare with an ``S`` registered one cycle earlier.
 
+Against the link unit
+---------------------
+
+The Link unit document settles some of these points another way. We list
+the differences here for the RTL and the bench to close.
+
+* The link unit checks and opens a frame at its header, so ``next`` moves at
+  the header. Two packets whose ``sop`` words come in frame order but whose
+  headers come in the other order then lose the older one as
+  ``frame_searched``. The model opens at ``sop`` and keeps both. The
+  Interface specification has to say which order a link must keep.
+* The link unit keeps a packet's last bin in its slot after the close and
+  flushes it into a four-entry queue later. The writes owed by a link are
+  then the queue plus the holding slots, at most ``TRACK_SLOTS`` + 4, which
+  covers the ``TRACK_SLOTS`` + 1 that the model needs. The model has no such
+  flush.
+* In the cycle of a timestamp reset the link unit lets a non-``sop`` word
+  finish its old packet before the close. The model closes first and counts
+  the word as ``closed_tag``. Both keep every bin of a packet that ended
+  before the reset.
+* The link unit's frontier also waits for the flush and the write of a held
+  bin, so its ``oldest`` follows a packet's last word after more than four
+  cycles whenever the packet had a primitive. That agrees with the frame
+  close finding above.
+* The link unit's scrub clears only the index of ``S - 1`` and stops when
+  ``next - S`` reaches 16 through timeouts. The pipeline model keeps
+  ``next`` within the span, so it does not reach that case.
+
 What the models leave out
 -------------------------
 
@@ -293,6 +321,13 @@ Each failing case above becomes a test. The stimulus is given at full size.
        normal packet for the same frame.
      - ``count_mismatch`` is 1 and the second packet counts as
        ``frame_searched``.
+   * - Headers out of frame order
+     - errors
+     - On one link, ``sop`` of frame ``F`` on tag 0, ``sop`` of ``F + 1`` on
+       tag 1, then the header of tag 1 before the header of tag 0, each packet
+       with one primitive.
+     - Settles the open point above. With opening at ``sop``, both packets
+       are kept and no counter changes.
    * - Configuration word 0
      - config_burst
      - After a timestamp reset, a configuration packet whose word 0 is 0,
