@@ -1,0 +1,186 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+by working concrete cases through it. Each finding below gives the case that
+fails, its severity, what the design does about it, and the bench run or
+layout run that covers it. The bench runs are workload, latency, errors,
+timeouts, config_burst, fifo, resets, overload and boundary. Rows R1 to R12
+come from the first review of the plan and rows S1 to S5 from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - With 16 slots a link holds frames ``F`` to ``F + 15``. Frame
+       ``F + 15`` shares its rows with ``F - 1``, which the first windows of
+       ``F`` still read, and once ``F + 1`` closes the link may open
+       ``F + 16`` on the rows of ``F``.
+     - high
+     - A packet opens only up to ``S + 13``, ``TRACK_SLOTS`` is at most 14,
+       and the timeout at most 12 frames.
+     - errors: 14 packets open on one link and a ``sop`` 15 frames ahead on
+       another, which is dropped and counted as ``frame_span``.
+   * - R2
+     - One reference link at full rate gives up to 48 references a frame
+       against 50 search slots, and two links give about 68, so the search
+       falls behind until writes are lost.
+     - high
+     - References of equal bin merge into one search, the merged reference
+       rate of 50 a frame is a stated limit, and beyond the span references
+       are dropped and counted instead of stalling the scan.
+     - workload at the limit (no drops, a search every 4.0 cycles or
+       better); overload above it (``refs_dropped`` counts, no buffer
+       overwrite, words in time order).
+   * - R3
+     - With ``W`` = 1 a reference at bin ``64F - 1`` reads bin ``64F`` of a
+       frame still being received. In the other direction frame ``F - 1`` is
+       scrubbed or reused while the search at ``64F`` still reads bin
+       ``64F - 1``.
+     - high
+     - A reference needs ``b + W`` below the first bin of the frontier frame,
+       the upper bin of a straddling row is held back, and a frame retires
+       only after the search has passed the first ``W`` bins of the next.
+     - boundary: hits at bins ``64F - 1`` and ``64F`` on every link with one
+       late link. The pipeline model checks that no read sees a row before
+       its last write or after its retirement.
+   * - R4
+     - With one register each way the top takes reference A in cycle ``c``
+       and sees B only in ``c + 4``, so the slot in ``c + 4`` either searches
+       A again or waits to ``c + 8``.
+     - medium
+     - The reference stream is credit-based with a two-entry queue for each
+       partition in the top, which also carries the watermark.
+     - workload with every reference from one partition: a search every four
+       cycles and no duplicate.
+   * - R5
+     - The burst-end toggle reaches the core in about six cycles, while the
+       triggers of earlier bins are searched 200 or more cycles later, so the
+       burst-end word leaves first.
+     - medium
+     - Burst start and end enter the merge as pseudo-references at their own
+       timestamps.
+     - config_burst: a burst ending mid-frame, with every earlier trigger
+       ahead of the burst-end word and counted in its status words.
+   * - R6
+     - After a timestamp reset at frame 4,900 the new frame 0 is dropped as
+       already searched. If the frame state restarts instead, old frame 4,890
+       and new frame 26 share row and generation and old bins read as hits.
+     - high
+     - Frames carry an internal 26-bit number that never steps back. The
+       next external frame 0 maps above the newest frame, and frames compare
+       modulo 2^26 within the live span.
+     - resets: a timestamp reset between bursts and one inside a burst,
+       checked against the reference model.
+   * - R7
+     - A core reset after one burst start clears the last-seen toggle while
+       the experiment side still holds 1, so the core sees a burst start
+       that never happened. An experiment reset alone does the reverse.
+     - high
+     - For three cycles after a core reset the last-seen registers load the
+       synchronized toggles, and the experiment reset reaches the core one
+       stage ahead of the toggles and blocks detection.
+     - resets: each reset alone, in mid-traffic, after every kind of event,
+       with no false burst or timestamp event.
+   * - R8
+     - Clearing the Gray counter at 3,072 changes two bits at once. A torn
+       sample reads 4,095, 16 frames ahead, and every open slot times out.
+     - medium
+     - The counter never clears. The timestamp reset captures an offset that
+       crosses with the event, and the time is ignored during an experiment
+       reset.
+     - timeouts: ``exp_ts_reset`` in every phase of ``core_clk`` from a
+       random start state, and ``exp_rst_n`` in mid-traffic, with no late
+       close.
+   * - R9
+     - With ``trig_ready`` low for 20 us the FIFO fills after 2,048 cycles,
+       three issued searches still deliver words, and a burst end has no
+       room.
+     - medium
+     - Searches stop at an almost-full level that reserves the searches in
+       flight, both burst words and the status set, and the counters are
+       copied at burst end so that their words can wait.
+     - fifo: ``trig_ready`` low past FIFO full across a burst end, no word
+       lost, the stop level reached.
+   * - R10
+     - The scan swap adds 14.5 um2 to each of 3,000 to 7,000 flops, 5 to 11
+       points of utilization, so a partition sized from synthesis lands at
+       67 to 73% and the die grows past 2,160 um.
+     - medium
+     - The outline is sized from the area after the scan swap, the clock
+       tree and repair, and ``TRACK_SLOTS`` comes down if the die would
+       grow.
+     - Layout run: the floorplan check on the placed partition with its scan
+       flops, utilization measured at 62%.
+   * - R11
+     - About 0.75 ns of hold buffering on 137 inputs of each SRAM would use
+       ``sg13g2_dlygate4sd3_1``, and replacing it after the kit update takes
+       about 1,200 of the 1,300 changes that 5% of a partition allows.
+     - medium
+     - Each SRAM clock comes from an early branch about 0.8 ns ahead, which
+       meets input hold and adds read margin, and every synthesis and layout
+       reports the changes the ECO would need. Banning the three cells from
+       the first run is not adopted, since the first sign-off uses the kit as
+       installed.
+     - Layout run: routed partition with hold met at the SRAM pins, the count
+       of delay cells there, and the projected change count in the run
+       records.
+   * - R12
+     - About 1.7 ns of clock insertion counted into the 2.56 ns left at the
+       ``trig_*`` ports.
+     - rejected
+     - No change. Port budgets count from the mean clock arrival at the port
+       registers, so insertion is not part of the 2.56 ns, and the port
+       registers must lie within 300 ps of that mean.
+     - Layout run: the sign-off port-budget and clock checks at the top, at
+       the slow and fast corners.
+   * - S1
+     - After a core reset the time buffers still hold old bins. A frame
+       mapped from the current time can meet an old row with a matching
+       generation, which reads as a hit.
+     - high
+     - After every core reset the partition clears all 512 rows of each time
+       buffer before any primitive is accepted.
+     - resets: a core reset in mid-traffic, then packets of the same
+       generation with no stale hits.
+   * - S2
+     - A timestamp reset applied by each link from its own state gives the
+       links different frame numbers for the same external frame, so windows
+       of one search read different times.
+     - high
+     - The top computes one base above every frame opened or passed by
+       timeout on any link, and above the current internal frame, and
+       broadcasts it to all partitions.
+     - resets: a timestamp reset while the links stand at different frames,
+       then hits at equal external bins on all links found by one search.
+   * - S3
+     - After a core reset in mid-burst the mapping restarts at 0, so every
+       packet is dropped until the next timestamp reset.
+     - medium
+     - After a core reset the mapping and the search frame start from the
+       current experiment time.
+     - resets: a core reset mid-burst, with packets accepted again within
+       600 cycles of the release.
+   * - S4
+     - Packets that end together need two writes each, the held bin and the
+       last one, while the port gives one write slot in four cycles under
+       full search load.
+     - high
+     - The writes owed are held in the slots and a write queue that covers
+       one extra write a slot plus the phase alignment, and the frontier
+       stays at the oldest queued write.
+     - workload: ``TRACK_SLOTS`` packets ending in consecutive words with
+       searches every four cycles. The pipeline model checks the queue size.
+   * - S5
+     - The balanced clock tree seems to use up the 2.56 ns left at the
+       trigger output.
+     - rejected
+     - No change, as for R12. The port budget counts from the mean clock
+       arrival at the port registers, which must lie within 300 ps of it.
+     - Layout run: the sign-off port-budget and clock checks at the top.
