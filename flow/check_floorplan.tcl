@@ -146,6 +146,13 @@ foreach inst [$block getInsts] {
   if {![$inst isPlaced]} {
     miss "[$inst getName] is not placed"
   }
+  if {[$master isBlock]} {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      miss "macro [$inst getName] reaches outside the core"
+    }
+  }
 }
 
 proc ::orientation_of {inst} {

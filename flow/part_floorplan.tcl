@@ -4,12 +4,12 @@
 # the core less the three SRAMs, counted on the area after the scan swap,
 # the clock tree and repair:
 #
-#   synthesized cells   572,561 um2 (TRACK_SLOTS = 4, SRAMs left out)
-#   scan swap           114,567 um2 (7,893 flops, 14.5 um2 each)
-#   tree and repair     +15%, 790,197 um2 in all
-#   core less SRAMs     790,197 / 0.62 = 1,274,511 um2
-#   core                1,274,511 + 3 x 150,102 = 1,724,818 um2
-#   core height         1,724,818 / 780.48 = 2,210 um, 585 rows of 3.78 um
+#   synthesized cells   583,541 um2 (TRACK_SLOTS = 4, SRAMs left out)
+#   scan swap           117,051 um2 (8,064 flops, 14.5 um2 each)
+#   tree and repair     +15%, 805,680 um2 in all
+#   core less SRAMs     805,680 / 0.62 = 1,299,484 um2
+#   core                1,299,484 + 3 x 150,102 = 1,749,791 um2
+#   core height         1,749,791 / 780.48 = 2,242 um, 594 rows of 3.78 um
 #
 # DIE_AREA and CORE_AREA in config.mk carry the result, and the floorplan
 # check measures the utilization on the placed partition.

@@ -46,7 +46,8 @@ set strip_y0 [expr {$core_y0 + $part_height}]
 set fifo [lindex $fifo 0]
 set fifo_width [expr {[[$fifo getMaster] getWidth] / double($dbu)}]
 set fifo_height [expr {[[$fifo getMaster] getHeight] / double($dbu)}]
-set fifo_x [expr {$core_x0 + floor(($core_x1 - $core_x0 - $fifo_width) / $site_width) * $site_width}]
+# place_macro snaps the location up to its own grid, so one site is left spare.
+set fifo_x [expr {$core_x0 + (floor(($core_x1 - $core_x0 - $fifo_width) / $site_width) - 2) * $site_width}]
 set fifo_y [expr {$core_y0 + floor(($core_y1 - $core_y0 - $fifo_height) / 3.78) * 3.78}]
 place_macro -macro_name [$fifo getName] -location [list $fifo_x $fifo_y] -orientation R0
 $fifo setPlacementStatus FIRM

@@ -22,8 +22,8 @@ export CORNERS = slow fast
 
 # FLOORPLAN
 # The outline is derived in part_floorplan.tcl from the area after the scan swap.
-export DIE_AREA = 0 0 790.08 2218.86
-export CORE_AREA = 4.8 3.78 785.28 2215.08
+export DIE_AREA = 0 0 790.08 2252.88
+export CORE_AREA = 4.8 3.78 785.28 2249.1
 export MAKE_TRACKS = $(FLOW_REPO)/flow/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_REPO)/flow/route_layers.tcl
 export MIN_ROUTING_LAYER = Metal2
