@@ -396,11 +396,12 @@ restarts it, and an event in that cycle counts toward the new period.
 Decisions
 ---------
 
-The drafts leave these points open, and the partition settles them as
-follows.
+The specification leaves these points open, and the partition settles them
+as follows.
 
-* ``stat_value`` takes three cycles, one more than the first draft gave,
-  because the link registers its snapshot select.
+* ``stat_value`` takes three cycles, because the partition registers both
+  ``stat_sel`` and ``stat_value`` and the link registers its snapshot select
+  between them.
 * ``res_valid`` is taken from link 0, and an assertion checks that the three
   links agree.
 * The merge sends at most one reference every two cycles.
