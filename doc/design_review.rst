@@ -36,7 +36,7 @@ come from the first review of the plan and rows S1 to S5 from the second.
        rate of 50 a frame is a stated limit, and beyond the span references
        are dropped and counted instead of stalling the scan.
      - workload at the limit (no drops, a search every 4.0 cycles or
-       better); overload above it (``refs_dropped`` counts, no buffer
+       better), and overload above it (``refs_dropped`` counts, no buffer
        overwrite, words in time order).
    * - R3
      - With ``W`` = 1 a reference at bin ``64F - 1`` reads bin ``64F`` of a

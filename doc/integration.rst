@@ -176,10 +176,10 @@ The block has one core supply and ground. Its grid has Metal1 rails,
 TopMetal1 straps and TopMetal2 straps across the whole block, and the
 TopMetal2 straps are the block's supply pins. The chip grid connects to them
 on TopMetal2 from above. Inside, the TopMetal2 straps join the partitions'
-TopMetal1 supply pins, and the FIFO SRAM's Metal4 pins through Metal5 straps. The block's static IR drop is within 1.0% at its own level and
-2.0% inside each partition, so the chip may spend no more of the 3% rail
-budget between its pads and the block pins than its own plan allows beyond
-these. The block has no power domains, no retention and no power switches.
+TopMetal1 supply pins, and the FIFO SRAM's Metal4 pins through Metal5 straps. The block's static IR drop is held to 1.0% at its own level and
+2.0% inside each partition, which make up its 3% a rail counted from its
+supply pins. The drop in the chip grid up to those pins comes on top and
+belongs to the chip's own budget. The block has no power domains, no retention and no power switches.
 
 Test
 ----
