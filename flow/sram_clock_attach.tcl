@@ -1,36 +1,21 @@
 # EARLY SRAM CLOCKS
 # Each SRAM clock pin is driven by a buffer of its own beside the pin, fed
-# from the tree net whose arrival lies closest to SRAM_CLOCK_LEAD_NS ahead
-# of the mean arrival at the flops. That meets the SRAM inputs' hold without
-# delay cells and gives the read path the same margin.
+# from the tree net that brings the pin SRAM_CLOCK_LEAD_NS ahead of the mean
+# arrival at the flops. That meets the SRAM inputs' hold without delay cells
+# and gives the read path the same margin.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set lead $::env(SRAM_CLOCK_LEAD_NS)
 
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-foreach entry $::sram_clock_pins {
-  lassign $entry inst_name pin_name net_name clock
-
-  # Mean arrival at the flops of this clock
-  set sum 0.0
-  set count 0
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    incr count
-  }
-  set target [expr {$sum / $count - $lead}]
-
-  # Tree nets by arrival. Of those within 0.15 ns of the target the nearest
-  # to the SRAM wins, else the one closest in time.
-  set inst [$block findInst $inst_name]
-  set iterm [$inst findITerm $pin_name]
-  lassign [$iterm getAvgXY] ok x y
+# Of the clock tree buffers whose output arrives within 0.15 ns of the
+# target, the nearest to (x, y) wins, else the one closest in time.
+proc ::early_source {block target x y} {
   set best ""
   set best_cost 1e18
-  set best_error 0.0
   foreach cell [get_cells -filter "ref_name=~sg13g2_buf_*" *] {
+    if {[string match {*_early_clock} [get_full_name $cell]]} {
+      continue
+    }
     set output [get_pins -of_objects $cell -filter "direction==output"]
     if {[get_property $output clocks] eq ""} {
       continue
@@ -38,32 +23,109 @@ foreach entry $::sram_clock_pins {
     set error [expr {abs([get_property $output arrival_max_rise] - $target)}]
     lassign [[[$block findInst [get_full_name $cell]] findITerm X] getAvgXY] ok bx by
     set distance [expr {abs($bx - $x) + abs($by - $y)}]
-    set cost [expr {$error <= 0.15 ? $distance : 1e12 + $error}]
+    set cost [expr {$error <= 0.08 ? $distance : 1e12 + $error}]
     if {$cost < $best_cost} {
       set best_cost $cost
-      set best_error $error
       set best $output
     }
   }
   if {$best eq ""} {
-    utl::error FLW 931 "no clock tree buffer found for $inst_name"
+    utl::error FLW 931 "no clock tree buffer near the target of $target ns"
   }
-  set source_net [$block findNet [get_full_name [get_property $best net]]]
+  return $best
+}
 
-  # Buffer beside the SRAM clock pin
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Mean arrival at the flops of each clock
+set wanted {}
+foreach entry $::sram_clock_pins {
+  set clock [lindex $entry 3]
+  if {![dict exists $wanted $clock]} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+    dict set wanted $clock [expr {$sum / $count - $lead}]
+  }
+}
+
+# First pass: a buffer beside each SRAM clock pin, fed from the tree net
+# that arrives at the target.
+set drivers {}
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin_name net_name clock
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [$iterm getAvgXY] ok x y
+  set source [early_source $block [dict get $wanted $clock] $x $y]
+
   set driver [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "${inst_name}_early_clock"]
   set net [odb::dbNet_create $block "${inst_name}_early_clock"]
   $net setSigType CLOCK
-  [$driver findITerm A] connect $source_net
+  [$driver findITerm A] connect [$block findNet [get_full_name [get_property $source net]]]
   [$driver findITerm X] connect $net
   $iterm connect $net
-  $driver setLocation [expr {$x - 5 * $dbu}] $y
+  $driver setLocation $x $y
   $driver setPlacementStatus PLACED
-  utl::info FLW 932 [format "%s clocked from %s, %.2f ns from the target" $inst_name [get_full_name $best] $best_error]
+  lappend drivers [list $driver $iterm $clock $source]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Further passes: the buffer and the wire to it add delay, so each source
+# moves earlier by what the pin still arrives late. The wire changes with
+# the source, so each pin keeps the best of three tries.
+proc ::sram_clock_late {iterm target} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  return [expr {[get_property $pin arrival_max_rise] - $target}]
+}
+set best {}
+foreach entry $drivers {
+  lassign $entry driver iterm clock source
+  dict set best [$driver getName] [list [sram_clock_late $iterm [dict get $wanted $clock]] $source]
+}
+for {set pass 0} {$pass < 3} {incr pass} {
+  set moved {}
+  foreach entry $drivers {
+    lassign $entry driver iterm clock source
+    set late [sram_clock_late $iterm [dict get $wanted $clock]]
+    if {abs($late) < abs([lindex [dict get $best [$driver getName]] 0])} {
+      dict set best [$driver getName] [list $late $source]
+    }
+    lassign [$iterm getAvgXY] ok x y
+    set source [early_source $block [expr {[get_property $source arrival_max_rise] - $late}] $x $y]
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect [$block findNet [get_full_name [get_property $source net]]]
+    lappend moved [list $driver $iterm $clock $source]
+  }
+  set drivers $moved
+  estimate_parasitics -placement
+}
+set kept {}
+foreach entry $drivers {
+  lassign $entry driver iterm clock source
+  set late [sram_clock_late $iterm [dict get $wanted $clock]]
+  lassign [dict get $best [$driver getName]] best_late best_source
+  if {abs($late) > abs($best_late)} {
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect [$block findNet [get_full_name [get_property $best_source net]]]
+    set source $best_source
+  }
+  lappend kept [list $driver $iterm $clock $source]
+}
+set drivers $kept
+estimate_parasitics -placement
+foreach entry $drivers {
+  lassign $entry driver iterm clock source
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set ahead [expr {[dict get $wanted $clock] + $lead - [get_property $pin arrival_max_rise]}]
+  utl::info FLW 932 [format "%s clocked %.2f ns ahead of the flops" [get_full_name $pin] $ahead]
 }
 
 # REPAIR ON THE BUILT TREE
-detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
