@@ -64,7 +64,7 @@ Properties:
 * Deadlock: from every state the search frame can still retire and every
   packet can still be closed (both checked as liveness).
 
-The committed run explores 620,402 states in about 100 seconds.
+The committed run explores 465,974 states in about 70 seconds.
 
 Pipeline
 --------

@@ -1,11 +1,3 @@
--- One link's time buffer, cycle by cycle: tracking slots, write queue,
--- four-phase SRAM port, window reads, time-ordered scan, retirement and scrub.
---
--- One rule firing is one core_clk cycle. A frame has two bins, so one row,
--- and frames and bins are kept as offsets from the search frame S. Searches
--- come from any link, so their bins are free within the limits that the
--- merge and the scan limit give them.
-
 const
   SLOTS: 2;              -- tracking slots (TRACK_SLOTS)
   SPAN: 3;               -- a packet opens only at S to S + SPAN - 1
@@ -22,6 +14,7 @@ const
 
   BIN_LIMIT: 7;          -- BINS * (SPAN + 1) - 1
 
+-- Frames and bins are offsets from the search frame S and its first bin.
 type
   phase_t: 0 .. 3;
   gap_t: 0 .. 3;
@@ -231,6 +224,7 @@ begin
 end;
 
 -- CLOCK CYCLE
+-- One rule firing is one core_clk cycle.
 procedure cycle(word: word_t; ws: slot_t; ev: event_t; sr: search_t; rb: abs_bin_t;
                 hold_front: boolean; scan_stall: boolean);
 var
@@ -434,8 +428,8 @@ begin
          ((env / 2) % 2 = 0 | scan_bin + WINDOW < BINS * front);
 end;
 
--- Searches reach the link in phase 0, in bin order, each below this link's
--- scan position and the scan limit.
+-- Searches come from any link, so their bins are free within the merge's
+-- limits: phase 0, bin order, below this link's scan position and the scan limit.
 function select_allowed(select: select_t): boolean;
 begin
   if select = 0 then

@@ -1,10 +1,3 @@
--- One link's packets against its tracking table, frontier, timeouts and span.
---
--- Frames are kept as offsets from the search frame S, so every frame below 0
--- is retired and the state space stays finite. The frontier that the link
--- receives lags its own oldest incomplete frame by any amount, which covers
--- the other links and the register stages of the frontier path.
-
 const
   SLOTS: 2;              -- tracking slots (TRACK_SLOTS, 14 at full size)
   SPAN: 3;               -- a packet opens only at S to S + SPAN - 1 (14)
@@ -18,6 +11,7 @@ const
   FRONTIER_QUEUE: true;  -- oldest incomplete frame counts queued writes
   SOP_OPEN_CLOSES: true; -- sop on an open tag closes the old packet first
 
+-- Frames are offsets from the search frame S, so a frame below 0 is retired.
 type
   frame_t: -1 .. NEXT_MAX;
   live_t: 0 .. SPAN - 1;
@@ -35,18 +29,16 @@ type
     state: slot_state_t;
     claimed: boolean;    -- holds a frame
     frame: live_t;
-    verdict: verdict_t;  -- frame check at sop, counted at the header
     remaining: count_t;
-    has_bin: boolean;
+    has_acc: boolean;    -- the accumulator holds last_bin
     last_bin: bin_t;
-    has_acc: boolean;
   end;
 
 var
   slot: array [slot_t] of slot_rec;
   next: frame_t;
   now: frame_t;
-  front: frame_t;        -- frontier as received by the link
+  front: frame_t;        -- frontier at the link, lagging by any amount
   time_valid: boolean;
   cell: array [live_t] of array [bin_t] of cell_t;  -- every bin of every live frame
 
@@ -88,7 +80,6 @@ begin
   slot[s].state := FREE;
   slot[s].claimed := false;
   slot[s].has_acc := false;
-  slot[s].has_bin := false;
 end;
 
 -- Closes at eop or when the count runs out, whichever comes first.
@@ -119,7 +110,6 @@ begin
     slot[s].state := FREE;
     slot[s].claimed := false;
     slot[s].has_acc := false;
-    slot[s].has_bin := false;
   endfor;
   for f: live_t do
     for b: bin_t do
@@ -152,7 +142,6 @@ ruleset t: slot_t; f: frame_t; e: boolean do
     endif;
     slot[t].claimed := false;
     slot[t].has_acc := false;
-    slot[t].has_bin := false;
 
     if f > SPAN - 1 then
       verdict := FRAME_SPAN;
@@ -165,7 +154,6 @@ ruleset t: slot_t; f: frame_t; e: boolean do
     endif;
 
     slot[t].state := HEADER;
-    slot[t].verdict := verdict;
     if verdict = FRAME_OK | verdict = FRAME_SKIPPED then
       slot[t].claimed := true;
       slot[t].frame := f;
@@ -206,7 +194,6 @@ ruleset t: slot_t; k: packet_type_t; c: count_t; e: boolean do
       slot[t].state := DROP;
       remaining := 0;
     endswitch;
-    undefine slot[t].verdict;
     slot[t].remaining := remaining;
     end_check(t, e);
   end;
@@ -223,7 +210,7 @@ ruleset t: slot_t; b: word_bin_t; e: boolean do
     case DATA:
       if b > BIN_MAX then
         -- bin_range: primitive dropped, packet goes on
-      elsif slot[t].has_bin & b < slot[t].last_bin then
+      elsif slot[t].has_acc & b < slot[t].last_bin then
         -- bin_backwards: primitive dropped, packet goes on
       elsif slot[t].has_acc & b = slot[t].last_bin then
         -- same bin merges into the accumulator
@@ -232,7 +219,6 @@ ruleset t: slot_t; b: word_bin_t; e: boolean do
         assert cell[slot[t].frame][b] = EMPTY "bin of a frame written twice";
         cell[slot[t].frame][b] := ACCUMULATED;
         slot[t].has_acc := true;
-        slot[t].has_bin := true;
         slot[t].last_bin := b;
       endif;
       slot[t].remaining := slot[t].remaining - 1;
