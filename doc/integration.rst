@@ -50,8 +50,10 @@ Views
      - One file a mode, ``func`` and ``shift``, with the clocks, the port
        budgets and the exceptions, as given in Timing constraints.
 
-The top-level make target builds these views from a clean checkout. The run
-records in ``runs/`` give the figures that each view was built from.
+The Makefile builds these views from a clean checkout, and the run records
+in ``runs/`` give the figures that each view was built from. The flow now
+stops after placement, so of these views only the partition's LEF and
+Liberty exist, written from the placed partition.
 
 Outline and pins
 ----------------
