@@ -118,8 +118,9 @@ Packet format:
      - Register address and data.
 
 The last word carries ``eop``. A packet with a count of 0 has ``eop`` on word
-1. A configuration packet carries a frame timestamp too, but its frame is not
-checked and opens no frame.
+1. A ``sop`` word that also carries ``eop`` is a packet without word 1 and is
+counted as ``count_mismatch``. A configuration packet carries a frame
+timestamp too, but its frame is not checked and opens no frame.
 
 Primitives of one packet come in non-decreasing bin order. Primitives in the
 same bin merge into one bin entry: the OR of their IDs, a hit count that
@@ -129,7 +130,10 @@ Frames and the span
 -------------------
 
 A frame is 64 bins of 25 ns (1.6 us). Each link opens frames in increasing
-order, one packet a frame. The search frame ``S`` is the oldest frame that a
+order, one packet a frame. Only word 1 tells a primitive packet from a
+configuration packet, so the frame checks below are made when word 1
+arrives, and a link's frames must increase in the order of its packets'
+word 1. The search frame ``S`` is the oldest frame that a
 window can still read. A primitive packet for frame ``F`` is accepted only if
 ``next <= F <= S + 13``, where ``next`` is the frame after the link's last
 opened frame (it also moves up with the timeout, see below). A link's oldest
@@ -197,9 +201,11 @@ counter, which saturates at 65,535.
      - The packet is closed. Its bins are kept.
 
 A dropped packet keeps its tag busy until its ``eop`` (or the count) so that
-its later words are not counted as ``closed_tag``. Conditions 7 and 8 exclude
-each other. When a ``sop`` meets several conditions, only the first in the
-order 0, 1, 8, 7, 6 is counted.
+its later words are not counted as ``closed_tag``. After a timestamp reset
+conditions 7 and 8 can both hold. When a packet meets several conditions, only
+the first in the order 0, 1, 8, 7, 6 is counted. In the cycle of a timestamp
+reset, a ``sop`` uses the new mapping, and any other word still belongs to its
+old packet, which is then closed.
 
 Window search
 -------------

@@ -197,8 +197,11 @@ Frontier
 --------
 
 A link's oldest incomplete frame is the smallest of its open packets' frames,
-its ``next`` frame and the frame of its oldest queued write. It follows a
-packet's last word by at most four cycles. ``front_oldest`` is the minimum over
+its ``next`` frame and the frame of its oldest queued write. The tracking
+table's result follows a packet's last word by at most four cycles. The
+frontier can wait longer, for the writes that the packet still owes (about
+four cycles a queued write under full search load), because no read may see a
+row before its last write. ``front_oldest`` is the minimum over
 the three links, and the top sends the minimum over the four partitions back
 as ``front_global``.
 
