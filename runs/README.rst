@@ -1,0 +1,113 @@
+Runs
+====
+
+Each row is one run of the flow at full size. Timing is at the slow corner
+(1.08 V, 125 C) with OCV derates, from placement estimates with ideal clocks
+unless the row says otherwise. The top's figures rest on the partition's
+timing view written from its placed layout, so they are estimates. Overflow
+and DRC are not measured before global and detailed routing, which have not
+run yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+   * - `First synthesis <2026-12-23-first-synthesis.rst>`_
+     - l0tp_part, TRACK_SLOTS 14
+     - synthesis
+     - +0.34 (estimate)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 722,493 cells, 450,307 SRAMs
+     - 34,534
+   * - `First synthesis <2026-12-23-first-synthesis.rst>`_
+     - l0tp_part, TRACK_SLOTS 8
+     - synthesis
+     - +0.27 (estimate)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 631,854 cells
+     - 30,372
+   * - `First synthesis <2026-12-23-first-synthesis.rst>`_
+     - l0tp_part, TRACK_SLOTS 4
+     - synthesis
+     - +0.03 (estimate)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 579,480 cells
+     - 28,180
+   * - `First synthesis <2026-12-23-first-synthesis.rst>`_
+     - l0tp_top
+     - synthesis
+     - +0.17 (estimate)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 792,140 cells, 150,102 SRAM
+     - 35,178
+   * - `Partition placement <2026-12-23-partition-placement.rst>`_
+     - l0tp_part, first try
+     - placement
+     - -1.954
+     - -132.981
+     - -0.626
+     - not run
+     - not run
+     - 1,753,077 die
+     - 31,452
+   * - `Partition placement <2026-12-23-partition-placement.rst>`_
+     - l0tp_part
+     - placement
+     - +0.295
+     - 0.000
+     - -0.656
+     - not run
+     - not run
+     - 1,779,955 die, 56.5% used
+     - 33,169
+   * - `Partition placement <2026-12-23-partition-placement.rst>`_
+     - l0tp_part, clock tree trial
+     - clock tree
+     - +0.466
+     - 0.000
+     - +0.228 (fast +0.100)
+     - not run
+     - not run
+     - 1,779,955 die
+     - not counted
+   * - `Top placement <2026-12-23-top-placement.rst>`_
+     - l0tp_top, first try
+     - placement
+     - -1.377
+     - -61.649
+     - -0.609
+     - not run
+     - not run
+     - 9,075,175 die
+     - not counted
+   * - `Top placement <2026-12-23-top-placement.rst>`_
+     - l0tp_top
+     - placement
+     - +0.553
+     - 0.000
+     - -0.572
+     - not run
+     - not run
+     - 9,185,400 die
+     - 42,785
