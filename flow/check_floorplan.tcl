@@ -1,7 +1,3 @@
-# FLOORPLAN AND SCAN CHECK
-# Holds a placed DEF and the level's flow settings to the floorplan and scan
-# targets. Every miss is listed, and any miss, or a part that cannot be
-# measured, ends the run with an error.
 set level $::env(LEVEL)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_lef $platform/lef/sg13g2_tech.lef

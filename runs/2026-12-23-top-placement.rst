@@ -85,7 +85,7 @@ The worst paths at the slow corner:
 
 The check passed: pins by side, partitions on the south edge with
 ``u_part1`` and ``u_part3`` mirrored, keep-outs, 54.6% of the core less the
-macros (most of that free area is in the channels), nine chains (1,391 to
+macros, nine chains (1,391 to
 1,394 flops in chains 0 to 7 and 168 in chain 8, 11,317 in all) and a scan
 enable tree of fanout 8 at most.
 
