@@ -24,9 +24,7 @@ define_pdn_grid -name partitions -macro -cells l0tp_part -voltage_domains CORE
 add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
 # FIFO SRAM
-# Upright, its Metal4 supply pins run north-south, so Metal5 straps cross them.
+# Upright, its Metal4 supply pins run north-south under the TopMetal2
+# straps, and stacked vias join them where they cross.
 define_pdn_grid -name fifo -macro -cells RM_IHPSG13_1P_512x64_c2_bm_bist -voltage_domains CORE -halo {2 2 2 2}
-add_pdn_stripe -grid fifo -layer Metal5 -width 2.0 -pitch 10.08 -offset 2.0 -spacing 3.04
-add_pdn_connect -grid fifo -layers {Metal4 Metal5}
-add_pdn_connect -grid fifo -layers {Metal5 TopMetal1}
-add_pdn_connect -grid fifo -layers {Metal5 TopMetal2}
+add_pdn_connect -grid fifo -layers {Metal4 TopMetal2}
