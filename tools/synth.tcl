@@ -7,6 +7,10 @@ set_thread_count $threads
 # LIBRARIES
 # The slow corner sets the time unit, so it comes first and the macros last.
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_antennanp}
+# The kit update bans these two gates, and each takes four or five
+# instances to replace, so a netlist built from them could not take the
+# update within 5% of its instances. They stay in the kit for every later step.
+lappend dont_use sg13g2_a22oi_1 sg13g2_a221oi_1
 read_liberty -dont_use $dont_use $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 foreach lib [split [string trim $::env(SYNTH_MACRO_LIBS)]] {
