@@ -1,0 +1,175 @@
+Verification
+============
+
+The top-level testbench ``l0tp_tb`` drives ``l0tp_top`` only at its ports and checks
+every trigger word against a reference model written from the Interface specification.
+It runs in Verilator (``--binary --timing``) and in the four-state simulator with the
+same sources. The bench files are listed in ``tb/l0tp_tb.f``. The design list adds the
+SRAM kit model (``RM_IHPSG13_1P_512x64_c2_bm_bist`` with its behavioral core, defined
+``FUNCTIONAL``) where it lies in the PDK, and ``tb/models/sg13g2_slgcp_1.sv``, a
+behavioral model of the clock gate cell used in simulation only.
+
+Bench structure
+---------------
+
+* The link driver sends queued words on each link, at most one word in any four cycles,
+  and puts random values on ``link_sop``, ``link_eop``, ``link_tag`` and ``link_data``
+  in idle cycles, so that ``link_valid`` must mask them.
+* ``exp_clk`` runs at 24.95 ns with a random phase to ``core_clk`` (8 ns from
+  ``+period_ns``). Experiment pulses are one ``exp_clk`` cycle long and at least eight
+  cycles apart. The experiment time of an event is the count of ``exp_clk`` edges from
+  the edge that sampled the last ``exp_ts_reset`` to the edge that sampled the event.
+* The output monitor takes a word in every cycle with ``trig_valid`` and ``trig_ready``,
+  checks that an offered word stays unchanged until taken, that ``trig_valid`` is never
+  unknown out of reset and that it is low during a core reset.
+* The reference model (``tb/l0tp_ref_model.sv``) follows every link word: the parser and
+  error rules, the tracking of open packets, ``next``, the timeout, the span, the frame
+  mapping with ``base`` and the configuration registers. When a segment ends it builds
+  the expected stream in bin order: one search for every non-empty bin of a reference
+  link (equal bins merged, earliest fine time, lowest link), the window results, the
+  masks with downscaling restarted at burst start, the burst words at their own
+  timestamps and, after each burst end, the 125 status words.
+* The scoreboard (``tb/l0tp_scoreboard.sv``) compares the observed words in order. A
+  segment ends at a core reset, whose tail is allowed to be lost, or at the end of the
+  run, where every expected word must have arrived.
+
+Where the specification leaves a result open, the checker accepts each allowed result
+and nothing else:
+
+* A burst word and a physics word of the same bin may come in either order. The bench
+  keeps reference bins away from burst events, so this freedom is not used.
+* A register write takes effect within 64 cycles of its link word. Each search is
+  checked against every configuration version that can apply to it, and the versions
+  must be used in order.
+* Writes to one address from two links at once may leave either value. The bench runs
+  two models, one for each order, and a segment passes when one of them matches.
+* ``trig_choke`` and references dropped behind the span remove physics words that the
+  bench cannot time exactly. In the runs that use them the checker lets physics words
+  drop out, and the ``choked`` or ``refs_dropped`` status word must equal the count that
+  dropped out. ``triggers`` must equal the physics words seen.
+* The first burst number is not specified. The checker takes it from the first burst
+  word and then requires one more for each burst start, and the burst start's number on
+  the burst end.
+
+Some outcomes depend on timing that the ports do not show: the start after a core
+reset (up to 600 cycles), the experiment time as the core samples it, the search
+progress that sets the span, and the moment the merge takes a burst end and snapshots
+the counters. The model carries each of these as an interval (a frame seen up to 240 ns
+late, a search no slower than one every four cycles). If a link word's outcome differs
+within the interval, the model reports the stimulus as undecided and the run fails, so
+the bench never passes on a guess. The stimulus keeps clear of these cases: links are
+quiet around timestamp and experiment resets, no error is made within the frames
+between a burst end and its snapshot, and first packets after a start are sent a frame
+after the start window, so each counts exactly one ``frame_skipped``.
+
+Runs
+----
+
+The run list for sign-off is ``tb/runs.txt``. Every run ends with a drain of three empty
+frames on every link, so every expected word must arrive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Drives
+     - Checks
+     - Design review
+   * - ``workload``
+     - All twelve links at one word per four cycles (46 primitives a frame). Links 0
+       and 1, both in partition 0, carry 50 reference bins a frame together, the
+       operating limit. Link 11 holds one frame open for seven frames, which leaves a
+       backlog that the references keep full. Random masks with downscaling.
+     - Every word, no reference dropped, ``FIGURE search_interval_cycles`` at most 4.0.
+     - R2, R4
+   * - ``latency``
+     - One reference a frame (link 3, bin 63), and link 9 sends the word that completes
+       each frame 100 cycles into the next frame.
+     - ``FIGURE trigger_latency_cycles`` at most 22, ``FIGURE frame_close_cycles`` at
+       most 4, spread of the end-to-end latency at most 3 cycles.
+     - latency budget
+   * - ``errors``
+     - Every link error of the Interface specification's list on a link of its own,
+       then clean frames, a burst end and a second burst.
+     - Counters in the status words of both bursts (the second all zero), bins kept
+       or dropped as specified.
+     - R1
+   * - ``timeouts``
+     - A dead link for eight frames, a late link whose last words arrive two frames
+       after its timeout, then link 8 with 14 open packets while link 10 opens a packet
+       15 frames ahead.
+     - ``late_close``, ``closed_tag``, ``frame_skipped``, ``frame_span`` counts, and no
+       bin of the dropped packet in any result.
+     - R1
+   * - ``bursts``
+     - Bursts that start and end mid-frame, a timestamp reset between bursts and one
+       inside a burst followed by a packet of an old frame, further resets at random
+       phases of the core clock.
+     - Burst words after every earlier word, ``triggers`` counted per burst,
+       ``ts_reset_in_burst``, ``frame_span`` for the old frame, no ``late_close``.
+     - R5, R6, R8
+   * - ``fifo``
+     - ``trig_ready`` low for eleven frames with 46 references a frame, across a burst
+       end, then random ``trig_ready``, then ``trig_choke`` for one frame.
+     - No word lost, the words waiting when ``trig_ready`` rises (``FIGURE
+       fifo_words_released``) at least 352 and at most 514, ``choked`` equal to the
+       words that dropped out.
+     - R9
+   * - ``reset_core``
+     - Four core resets mid-packet, each 0 to 7 cycles after a burst start, burst end
+       or timestamp reset, at 16 cycles (one longer). Frames ahead are written with
+       many hits on a reference link before each reset. A link word in the first cycle
+       after each reset.
+     - No burst word raised by the reset, the first-cycle word not counted, no hit
+       written before a reset seen after it.
+     - R7
+   * - ``reset_exp``
+     - Experiment resets alone at 4 cycles mid-packet and at a random length between
+       bursts, ``exp_ts_reset`` in the first cycle after each, then both resets at their
+       minimum lengths.
+     - Open packets closed by the remap and their later words counted, no false burst
+       or timestamp event, the burst state cleared.
+     - R7, R8
+   * - ``overload``
+     - Links 0 and 3 give 64 references a frame in separate bins, after a ten-frame
+       stall of link 11.
+     - Words in bin order, every word that arrives is correct, ``refs_dropped`` equal
+       to the words that dropped out, and at least one dropped.
+     - R2
+   * - ``boundary``
+     - Hits at bins 0 and 63 of every frame on every link with ``W`` = 1, three
+       reference links, and a late link whose bin 63 arrives after its timeout.
+     - Every window across a frame boundary against the model.
+     - R3
+   * - ``config``
+     - A disabled mask written between packets on a reference link and then enabled,
+       one address written from two links at once, different addresses from two links
+       at once, all during traffic.
+     - Each search matches a configuration version that can apply, in order.
+     - configuration conflicts
+
+Measured and derived figures
+----------------------------
+
+``search_interval_cycles`` is measured at the ports. Mask 0 has no condition, so every
+search gives exactly one physics word. While the backlog lasts the figure is the time
+from the first to the last physics word after the stall ends, divided by the number of
+intervals and the clock period.
+
+Neither the scan read nor the frame close is seen at the ports. The ``latency`` run
+measures the cycles from the edge that samples the ``eop`` word completing a reference's
+frame to the first edge that sees ``trig_valid`` (``FIGURE eop_to_trigger_cycles``).
+The two figures are derived from it with the fixed latencies of the unit documents, as
+given in the next section.
+
+Results
+-------
+
+No run has been made on the RTL yet. The bench compiles in Verilator and in the
+four-state simulator against a port-only stand-in of ``l0tp_top``, and every run then
+fails for the missing words, as it must.
+
+Open faults
+-----------
+
+None recorded yet.

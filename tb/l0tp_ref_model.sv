@@ -1,0 +1,899 @@
+package l0tp_ref_model_pkg;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int LINKS = 12;
+  localparam int MASKS = 16;
+  localparam int SLOTS_MAX = 16;
+  localparam int LINK_COUNTERS = 10;
+  localparam int TOP_COUNTERS = 5;
+  localparam int STATUS_WORDS = LINKS * LINK_COUNTERS + TOP_COUNTERS;
+
+  // LINK COUNTER INDICES
+  localparam int C_TAG_RANGE = 0;
+  localparam int C_SOP_OPEN = 1;
+  localparam int C_CLOSED_TAG = 2;
+  localparam int C_COUNT_MISMATCH = 3;
+  localparam int C_BIN_RANGE = 4;
+  localparam int C_BIN_BACKWARDS = 5;
+  localparam int C_FRAME_SKIPPED = 6;
+  localparam int C_FRAME_SEARCHED = 7;
+  localparam int C_FRAME_SPAN = 8;
+  localparam int C_LATE_CLOSE = 9;
+
+  // TOP COUNTER INDICES
+  localparam int T_CHOKED = 0;
+  localparam int T_REFS_DROPPED = 1;
+  localparam int T_TS_RESET_IN_BURST = 2;
+  localparam int T_CFG_DROPPED = 3;
+  localparam int T_TRIGGERS = 4;
+
+  // TIME GUARDS IN NS
+  localparam real CORE_PERIOD = 8.0;
+  localparam real SYNC_LAG_MAX = 240.0;    // experiment time seen late in the core
+  localparam real PIPE_LEAD_MAX = 64.0;    // link word decided after its port cycle
+  localparam real CFG_EFFECT_MAX = 512.0;  // 64 cycles from link word to register
+  localparam real START_MIN = 500.0 * 8.0;
+  localparam real START_MAX = 610.0 * 8.0;
+
+  typedef struct packed {
+    logic [15:0] id;
+    logic [3:0]  hits;
+    logic [7:0]  fine;
+    logic [31:0] ext;
+  } bin_entry_t;
+
+  typedef enum int {
+    ITEM_PHYSICS,
+    ITEM_BURST_START,
+    ITEM_BURST_END,
+    ITEM_STATUS
+  } item_kind_e;
+
+  typedef enum int {
+    EV_BURST_START,
+    EV_BURST_END,
+    EV_TS_RESET
+  } event_kind_e;
+
+  // EXPECTED TRIGGER WORD
+  class l0tp_item;
+    item_kind_e  kind;
+    longint      bin;
+    logic [63:0] word[$];    // one candidate for each configuration version from vmin on
+    bit          none[$];    // the version gives no word
+    int          vmin;
+    int          top_index;  // top counter index of a status word, else -1
+    int          burst;      // burst-end count in the segment before this item
+    function new(item_kind_e kind_in, longint bin_in);
+      kind = kind_in;
+      bin = bin_in;
+      vmin = 0;
+      top_index = -1;
+      burst = 0;
+    endfunction
+  endclass
+
+  // REGISTERS
+  class l0tp_cfg;
+    bit          window;
+    int          timeout_raw;
+    bit [11:0]   ref_links;
+    bit [15:0]   enable;
+    int          downscale[MASKS];
+    bit [15:0]   req[MASKS][LINKS];
+    bit [15:0]   veto[MASKS][LINKS];
+    int          min_hits[MASKS][LINKS];
+    realtime     t_write;
+    int          last_link[int];     // link of the last write to each address
+    realtime     last_time[int];
+
+    function new();
+      window = 0;
+      timeout_raw = 0;
+      ref_links = '0;
+      enable = '0;
+      t_write = 0;
+      for (int m = 0; m < MASKS; m++) begin
+        downscale[m] = 0;
+        for (int l = 0; l < LINKS; l++) begin
+          req[m][l] = '0;
+          veto[m][l] = '0;
+          min_hits[m][l] = 0;
+        end
+      end
+    endfunction
+
+    function l0tp_cfg copy();
+      l0tp_cfg c = new();
+      c.window = window;
+      c.timeout_raw = timeout_raw;
+      c.ref_links = ref_links;
+      c.enable = enable;
+      c.t_write = t_write;
+      c.last_link = last_link;
+      c.last_time = last_time;
+      for (int m = 0; m < MASKS; m++) begin
+        c.downscale[m] = downscale[m];
+        for (int l = 0; l < LINKS; l++) begin
+          c.req[m][l] = req[m][l];
+          c.veto[m][l] = veto[m][l];
+          c.min_hits[m][l] = min_hits[m][l];
+        end
+      end
+      return c;
+    endfunction
+
+    function int timeout();
+      if (timeout_raw == 0 || timeout_raw > 12) return 12;
+      return timeout_raw;
+    endfunction
+
+    // Returns 1 when the address is a register
+    function bit write(bit [15:0] addr, bit [15:0] data);
+      int offset;
+      int m;
+      int l;
+      int k;
+      if (addr == 16'h0000) begin
+        window = data[0];
+        timeout_raw = int'(data[7:4]);
+        return 1;
+      end
+      if (addr == 16'h0001) begin
+        ref_links = data[11:0];
+        return 1;
+      end
+      if (addr == 16'h0002) begin
+        enable = data;
+        return 1;
+      end
+      if (addr >= 16'h0100 && addr < 16'h0110) begin
+        downscale[addr - 16'h0100] = int'(data);
+        return 1;
+      end
+      if (addr >= 16'h1000 && addr < 16'h1400) begin
+        offset = int'(addr) - 'h1000;
+        m = offset / 64;
+        l = (offset % 64) / 4;
+        k = offset % 4;
+        if (l >= LINKS || k == 3) return 0;
+        if (k == 0) req[m][l] = data;
+        if (k == 1) veto[m][l] = data;
+        if (k == 2) min_hits[m][l] = int'(data[5:0]);
+        return 1;
+      end
+      return 0;
+    endfunction
+
+    function bit masks_equal(l0tp_cfg other, int m);
+      if (enable[m] != other.enable[m]) return 0;
+      if (downscale[m] != other.downscale[m]) return 0;
+      for (int l = 0; l < LINKS; l++) begin
+        if (req[m][l] != other.req[m][l]) return 0;
+        if (veto[m][l] != other.veto[m][l]) return 0;
+        if (min_hits[m][l] != other.min_hits[m][l]) return 0;
+      end
+      return 1;
+    endfunction
+  endclass
+
+  // BURST AND TIMESTAMP EVENT
+  class l0tp_event;
+    event_kind_e kind;
+    realtime     t;        // experiment clock edge that sampled the pulse
+    longint      stamp;    // experiment time of that edge
+    longint      bin;      // internal bin
+    realtime     t_pass;   // latest time the core can take it in the merge
+    function new(event_kind_e kind_in, realtime t_in, longint stamp_in, longint bin_in);
+      kind = kind_in;
+      t = t_in;
+      stamp = stamp_in;
+      bin = bin_in;
+      t_pass = 0;
+    endfunction
+  endclass
+
+  class l0tp_ref_model;
+
+    // SETUP
+    int      track_slots;
+    real     exp_period;
+    int      tie_break;          // 1: of two close writes to one address the earlier stays
+    int      backlog_frames;     // search lag the current test allows
+    string   name;
+
+    // CONFIGURATION VERSIONS
+    l0tp_cfg versions[$];
+
+    // TIME
+    bit      started;
+    realtime t_release;
+    realtime t_ts;               // edge of the last timestamp reset, time 0
+    bit      time_valid;
+    longint  base;
+    bit      in_burst;
+    realtime t_remap;            // last remap as the core sees it
+    realtime t_now;
+
+    // LINKS
+    longint  next_lo[LINKS];
+    longint  next_hi[LINKS];
+    bit      s_open[LINKS][SLOTS_MAX];
+    bit      s_drop[LINKS][SLOTS_MAX];
+    bit      s_config[LINKS][SLOTS_MAX];
+    bit      s_header[LINKS][SLOTS_MAX];
+    bit      s_sop_counted[LINKS][SLOTS_MAX];
+    longint  s_frame[LINKS][SLOTS_MAX];
+    longint  s_ext[LINKS][SLOTS_MAX];
+    int      s_count[LINKS][SLOTS_MAX];
+    int      s_seen[LINKS][SLOTS_MAX];
+    int      s_prev_bin[LINKS][SLOTS_MAX];
+    realtime s_sop_time[LINKS][SLOTS_MAX];
+    bin_entry_t link_bins[LINKS][longint];
+
+    // COUNTERS, EVENTS AND FRONTIER HISTORY
+    realtime cnt_time[$];
+    int      cnt_link[$];
+    int      cnt_index[$];
+    int      top_ts_reset_time_index[$];
+    l0tp_event events[$];
+    realtime front_time[$];
+    longint  front_value[$];
+
+    // SLOWEST SEARCH THE SPECIFICATION ALLOWS
+    realtime server_time;
+    longint  served_bin;
+    longint  newest;
+    bit      ref_bins[longint];
+
+    // OUTPUT
+    l0tp_item expected[$];
+    string   issues[$];
+    int      accepted_prims;
+    int      packets_opened;
+
+    function new(string name_in, int track_slots_in, real exp_period_in, int tie_break_in);
+      name = name_in;
+      track_slots = track_slots_in;
+      exp_period = exp_period_in;
+      tie_break = tie_break_in;
+      backlog_frames = 2;
+      t_ts = 0;
+      time_valid = 1;
+      core_reset(0);
+    endfunction
+
+    function void issue(string text);
+      issues.push_back($sformatf("%s at %0.1f ns: %s", name, t_now, text));
+    endfunction
+
+    function l0tp_cfg cfg();
+      return versions[versions.size() - 1];
+    endfunction
+
+    // A core reset starts a new segment with cleared registers
+    function void core_reset(realtime t);
+      l0tp_cfg c = new();
+      versions.delete();
+      versions.push_back(c);
+      started = 0;
+      base = 0;
+      t_now = t;
+      server_time = 0;
+      served_bin = -64'sd1000000000;
+      newest = -64'sd1000000000;
+      ref_bins.delete();
+      t_remap = -1.0e9;
+      for (int l = 0; l < LINKS; l++) begin
+        for (int s = 0; s < SLOTS_MAX; s++) begin
+          s_open[l][s] = 0;
+          s_drop[l][s] = 0;
+          s_config[l][s] = 0;
+          s_header[l][s] = 0;
+          s_sop_counted[l][s] = 0;
+        end
+        link_bins[l].delete();
+        next_lo[l] = 0;
+        next_hi[l] = 0;
+      end
+      cnt_time.delete();
+      cnt_link.delete();
+      cnt_index.delete();
+      events.delete();
+      front_time.delete();
+      front_value.delete();
+      expected.delete();
+      accepted_prims = 0;
+      packets_opened = 0;
+    endfunction
+
+    // Release of the core reset: the start frame is known only within the start window
+    function void core_release(realtime t);
+      longint first_lo;
+      longint first_hi;
+      t_release = t;
+      started = 1;
+      first_lo = frame_at(t + START_MIN) - 1;
+      first_hi = frame_at(t + START_MAX) - 1;
+      for (int l = 0; l < LINKS; l++) begin
+        next_lo[l] = first_lo;
+        next_hi[l] = first_hi;
+      end
+    endfunction
+
+    // EXPERIMENT TIME
+    function longint exp_time(realtime t);
+      real cycles;
+      cycles = (t - t_ts) / exp_period;
+      return longint'($floor(cycles + 1.0e-6));
+    endfunction
+
+    function longint floor_div(longint value, longint divisor);
+      if (value >= 0) return value / divisor;
+      return -((-value + divisor - 1) / divisor);
+    endfunction
+
+    function longint frame_at(realtime t);
+      return base + floor_div(exp_time(t), 64);
+    endfunction
+
+    function longint stamp_of(realtime t_edge);
+      return longint'($floor((t_edge - t_ts) / exp_period + 0.5));
+    endfunction
+
+    // Frames the core can see for a word that meets the port at t
+    function longint frame_lo(realtime t);
+      realtime tl = t - SYNC_LAG_MAX;
+      if (tl < t_remap + SYNC_LAG_MAX) tl = t_remap + SYNC_LAG_MAX;
+      if (tl > t) tl = t;
+      return frame_at(tl);
+    endfunction
+
+    function longint frame_hi(realtime t);
+      return frame_at(t + PIPE_LEAD_MAX);
+    endfunction
+
+    // FRONTIER
+    function longint link_oldest(int l, bit high);
+      longint oldest = high ? next_hi[l] : next_lo[l];
+      for (int s = 0; s < SLOTS_MAX; s++) begin
+        if (s_open[l][s] && !s_drop[l][s] && !s_config[l][s] && s_header[l][s]) begin
+          if (s_frame[l][s] < oldest) oldest = s_frame[l][s];
+        end
+      end
+      return oldest;
+    endfunction
+
+    function longint global_front(bit high);
+      longint g = link_oldest(0, high);
+      for (int l = 1; l < LINKS; l++) begin
+        longint o = link_oldest(l, high);
+        if (o < g) g = o;
+      end
+      return g;
+    endfunction
+
+    function void note_front(realtime t);
+      longint g = global_front(0);
+      if (front_value.size() == 0 || front_value[front_value.size() - 1] != g) begin
+        front_time.push_back(t);
+        front_value.push_back(g);
+      end
+    endfunction
+
+    // First time the certain frontier reached frame f
+    function realtime front_reached(longint f);
+      for (int i = 0; i < front_value.size(); i++) begin
+        if (front_value[i] >= f) return front_time[i];
+      end
+      return -1.0;
+    endfunction
+
+    function void count(int l, int index, realtime t);
+      cnt_time.push_back(t);
+      cnt_link.push_back(l);
+      cnt_index.push_back(index);
+    endfunction
+
+    // TIMEOUTS
+    // Closes packets whose timeout is certain and raises next, at the core's earliest view of t
+    function void advance(realtime t);
+      longint f_lo;
+      longint f_hi;
+      int timeout;
+      t_now = t;
+      if (!started || !time_valid) return;
+      f_lo = frame_lo(t);
+      f_hi = frame_hi(t);
+      timeout = cfg().timeout();
+      for (int l = 0; l < LINKS; l++) begin
+        for (int s = 0; s < SLOTS_MAX; s++) begin
+          if (s_open[l][s] && s_header[l][s] && !s_drop[l][s] && !s_config[l][s]) begin
+            if (f_lo > s_frame[l][s] + timeout) begin
+              s_open[l][s] = 0;
+              count(l, C_LATE_CLOSE, t);
+            end
+          end
+        end
+        if (f_lo - timeout > next_lo[l]) next_lo[l] = f_lo - timeout;
+        if (f_hi - timeout > next_hi[l]) next_hi[l] = f_hi - timeout;
+        if (next_lo[l] > next_hi[l]) next_hi[l] = next_lo[l];
+      end
+      note_front(t);
+      serve(t);
+    endfunction
+
+    // Frontier the certain history held at time t
+    function longint front_at(realtime t);
+      longint g;
+      if (front_value.size() == 0) return global_front(0);
+      g = front_value[0];
+      for (int i = 0; i < front_value.size(); i++) begin
+        if (front_time[i] <= t) g = front_value[i];
+      end
+      return g;
+    endfunction
+
+    // Searches at one every four cycles, the slowest rate the specification allows
+    function void serve(realtime t);
+      longint key;
+      realtime te;
+      int window = cfg().window;
+      while (ref_bins.first(key)) begin
+        te = front_reached(floor_div(key + window, 64) + 1);
+        if (te < 0) break;
+        if (te > server_time) server_time = te;
+        if (server_time + 332.0 > t) break;
+        if (floor_div(key, 64) >= newest - 11) server_time += 4.0 * CORE_PERIOD;
+        served_bin = key;
+        ref_bins.delete(key);
+      end
+    endfunction
+
+    // Oldest frame that the search can still hold at time t
+    function longint search_frame_lo(realtime t);
+      longint s = front_at(t - 300.0) - cfg().window;
+      longint key;
+      if (ref_bins.first(key)) begin
+        if (floor_div(key, 64) - 1 < s) s = floor_div(key, 64) - 1;
+      end
+      return s;
+    endfunction
+
+    function bit timeout_unsure(int l, int s, realtime t);
+      int timeout = cfg().timeout();
+      if (!s_header[l][s] || s_drop[l][s] || s_config[l][s]) return 0;
+      return frame_hi(t) > s_frame[l][s] + timeout && frame_lo(t) <= s_frame[l][s] + timeout;
+    endfunction
+
+    // LINK WORD
+    function void link_word(int l, bit sop, bit eop, int tag, bit [31:0] data, realtime t);
+      advance(t);
+      if (!started) return;
+      if (t < t_release + START_MAX) begin
+        if (t >= t_release + START_MIN) issue($sformatf("link %0d word inside the start window", l));
+        return;
+      end
+      if (t < t_remap + SYNC_LAG_MAX && t > t_remap - SYNC_LAG_MAX) begin
+        issue($sformatf("link %0d word within the guard of a remap", l));
+      end
+      if (tag >= track_slots) begin
+        count(l, C_TAG_RANGE, t);
+        return;
+      end
+      if (s_open[l][tag] && timeout_unsure(l, tag, t)) begin
+        issue($sformatf("link %0d tag %0d word near its timeout", l, tag));
+      end
+      if (sop) begin
+        if (s_open[l][tag]) begin
+          count(l, C_SOP_OPEN, t);
+          s_sop_counted[l][tag] = 1;
+        end else begin
+          s_sop_counted[l][tag] = 0;
+        end
+        s_open[l][tag] = 1;
+        s_drop[l][tag] = 0;
+        s_config[l][tag] = 0;
+        s_header[l][tag] = 0;
+        s_ext[l][tag] = longint'(data[31:6]);
+        s_frame[l][tag] = longint'(data[31:6]) + base;
+        s_count[l][tag] = 0;
+        s_seen[l][tag] = 0;
+        s_prev_bin[l][tag] = 0;
+        s_sop_time[l][tag] = t;
+        if (eop) begin
+          count_once(l, tag, C_COUNT_MISMATCH, t);
+          s_open[l][tag] = 0;
+        end
+        note_front(t);
+        return;
+      end
+      if (!s_open[l][tag]) begin
+        count(l, C_CLOSED_TAG, t);
+        return;
+      end
+      if (!s_header[l][tag]) begin
+        header_word(l, tag, eop, data, t);
+        note_front(t);
+        return;
+      end
+      s_seen[l][tag]++;
+      if (!s_drop[l][tag]) begin
+        if (s_config[l][tag]) config_write(l, data[31:16], data[15:0], t);
+        else add_primitive(l, tag, data, t);
+      end
+      if (eop) begin
+        if (s_seen[l][tag] != s_count[l][tag] && !s_drop[l][tag]) count(l, C_COUNT_MISMATCH, t);
+        s_open[l][tag] = 0;
+      end else if (s_seen[l][tag] == s_count[l][tag]) begin
+        if (!s_drop[l][tag]) count(l, C_COUNT_MISMATCH, t);
+        s_open[l][tag] = 0;
+      end
+      note_front(t);
+    endfunction
+
+    // Counts an error of a packet unless its sop_open was counted
+    function void count_once(int l, int tag, int index, realtime t);
+      if (!s_sop_counted[l][tag]) count(l, index, t);
+    endfunction
+
+    function void header_word(int l, int tag, bit eop, bit [31:0] data, realtime t);
+      int kind = int'(data[31:28]);
+      longint f = s_frame[l][tag];
+      longint s_lo;
+      longint s_hi;
+      longint span_lo;
+      longint span_hi;
+      bit span_drop;
+      bit searched;
+      bit skipped;
+      s_header[l][tag] = 1;
+      s_count[l][tag] = int'(data[15:0]);
+      if (kind == 1) begin
+        s_config[l][tag] = 1;
+      end else if (kind != 0) begin
+        count_once(l, tag, C_COUNT_MISMATCH, t);
+        s_drop[l][tag] = 1;
+      end else begin
+        // Span and next are read between the sop and this word
+        s_hi = global_front(1) - cfg().window;
+        s_lo = search_frame_lo(t);
+        span_hi = s_hi + 13;
+        span_lo = s_lo + 13;
+        if (f > span_lo && f <= span_hi) issue($sformatf("link %0d frame %0d at the span limit", l, f));
+        span_drop = f > span_hi;
+        if (!span_drop && (f < next_hi[l]) != (f < next_lo[l])) issue($sformatf("link %0d frame %0d against an unsure next", l, f));
+        if (!span_drop && (f > next_hi[l]) != (f > next_lo[l])) issue($sformatf("link %0d frame %0d skip unsure", l, f));
+        searched = f < next_hi[l];
+        skipped = f > next_hi[l];
+        if (span_drop) begin
+          count_once(l, tag, C_FRAME_SPAN, t);
+          s_drop[l][tag] = 1;
+        end else if (searched) begin
+          count_once(l, tag, C_FRAME_SEARCHED, t);
+          s_drop[l][tag] = 1;
+        end else begin
+          if (skipped) count_once(l, tag, C_FRAME_SKIPPED, t);
+          next_lo[l] = f + 1;
+          next_hi[l] = f + 1;
+          if (f > newest) newest = f;
+          packets_opened++;
+        end
+      end
+      if (eop) begin
+        if (s_count[l][tag] != 0 && !s_drop[l][tag]) count(l, C_COUNT_MISMATCH, t);
+        s_open[l][tag] = 0;
+      end else if (s_count[l][tag] == 0) begin
+        if (!s_drop[l][tag]) count(l, C_COUNT_MISMATCH, t);
+        s_open[l][tag] = 0;
+      end
+    endfunction
+
+    function void add_primitive(int l, int tag, bit [31:0] data, realtime t);
+      int bin = int'(data[15:8]);
+      longint key;
+      bin_entry_t entry;
+      if (bin > 63) begin
+        count(l, C_BIN_RANGE, t);
+        return;
+      end
+      if (bin < s_prev_bin[l][tag]) begin
+        count(l, C_BIN_BACKWARDS, t);
+        return;
+      end
+      s_prev_bin[l][tag] = bin;
+      key = s_frame[l][tag] * 64 + bin;
+      if (link_bins[l].exists(key)) begin
+        entry = link_bins[l][key];
+        entry.id = entry.id | data[31:16];
+        if (entry.hits != 4'd15) entry.hits = entry.hits + 4'd1;
+        if (data[7:0] < entry.fine) entry.fine = data[7:0];
+      end else begin
+        entry.id = data[31:16];
+        entry.hits = 4'd1;
+        entry.fine = data[7:0];
+        entry.ext = 32'(s_ext[l][tag] * 64 + bin);
+      end
+      link_bins[l][key] = entry;
+      if (cfg().ref_links[l]) ref_bins[key] = 1;
+      accepted_prims++;
+    endfunction
+
+    // CONFIGURATION
+    function void config_write(int l, bit [15:0] addr, bit [15:0] data, realtime t);
+      l0tp_cfg c = cfg().copy();
+      int a = int'(addr);
+      bit keep_old = 0;
+      if (c.last_link.exists(a) && c.last_link[a] != l && t - c.last_time[a] < 2.0 * CFG_EFFECT_MAX) begin
+        keep_old = tie_break == 1;
+      end
+      if (keep_old) return;
+      if (!c.write(addr, data)) return;
+      c.t_write = t;
+      c.last_link[a] = l;
+      c.last_time[a] = t;
+      versions.push_back(c);
+    endfunction
+
+    // EXPERIMENT EVENTS
+    function void burst_event(bit start, realtime t_edge);
+      longint stamp;
+      l0tp_event e;
+      advance(t_edge);
+      if (!time_valid) return;
+      in_burst = start;
+      if (!started || t_edge < t_release + START_MAX) return;
+      stamp = stamp_of(t_edge);
+      e = new(start ? EV_BURST_START : EV_BURST_END, t_edge, stamp, base * 64 + stamp);
+      events.push_back(e);
+      in_burst = start;
+    endfunction
+
+    function longint newest_base(bit high);
+      longint b = high ? next_hi[0] : next_lo[0];
+      for (int l = 1; l < LINKS; l++) begin
+        longint n = high ? next_hi[l] : next_lo[l];
+        if (n > b) b = n;
+      end
+      return b + 1;
+    endfunction
+
+    // Remap for a timestamp reset or the end of an experiment reset
+    function void remap(realtime t_edge, bit counted);
+      longint b_lo;
+      longint b_hi;
+      l0tp_event e;
+      advance(t_edge);
+      if (started) begin
+        b_lo = newest_base(0);
+        b_hi = newest_base(1);
+        if (b_lo != b_hi) issue("remap base depends on the timeout moment");
+        for (int l = 0; l < LINKS; l++) begin
+          for (int s = 0; s < SLOTS_MAX; s++) s_open[l][s] = 0;
+          if (next_lo[l] < b_hi) next_lo[l] = b_hi;
+          if (next_hi[l] < b_hi) next_hi[l] = b_hi;
+        end
+        base = b_hi;
+      end
+      t_ts = t_edge;
+      t_remap = t_edge;
+      if (counted && in_burst) begin
+        e = new(EV_TS_RESET, t_edge, 0, base * 64);
+        events.push_back(e);
+      end
+      note_front(t_edge);
+    endfunction
+
+    function void exp_reset_assert(realtime t);
+      advance(t);
+      time_valid = 0;
+      in_burst = 0;
+    endfunction
+
+    // The experiment time restarts near the release; the bench follows with a timestamp reset
+    function void exp_reset_release(realtime t_edge);
+      time_valid = 1;
+      remap(t_edge, 0);
+    endfunction
+
+    // EXPECTED STREAM
+    function logic [63:0] status_word(int l, int index, int value);
+      logic [63:0] w = '0;
+      w[63:60] = 4'd3;
+      if (l < 0) begin
+        w[59:56] = 4'd15;
+        w[55:52] = 4'd0;
+      end else begin
+        w[59:56] = 4'(l / 3);
+        w[55:52] = 4'(l % 3);
+      end
+      w[51:48] = 4'(index);
+      w[15:0] = 16'(value);
+      return w;
+    endfunction
+
+    function int sat(int value);
+      return value > 65535 ? 65535 : value;
+    endfunction
+
+    // Searches, masks and events in bin order, run once the segment is over
+    function void build(realtime t_end);
+      int ref_fine[longint];
+      int ref_link[longint];
+      longint ref_ext[longint];
+      longint key;
+      int ev_index;
+      longint ref_keys[$];
+      int ref_index;
+      int match_count[MASKS];
+      int link_count[LINKS][LINK_COUNTERS];
+      int top_count[TOP_COUNTERS];
+      int cnt_pos;
+      int bursts;
+      l0tp_cfg c0;
+      advance(t_end);
+      expected.delete();
+      c0 = cfg();
+      for (int l = 0; l < LINKS; l++) begin
+        if (c0.ref_links[l]) begin
+          if (link_bins[l].first(key)) begin
+            do begin
+              if (!ref_fine.exists(key) || int'(link_bins[l][key].fine) < ref_fine[key]) begin
+                ref_fine[key] = int'(link_bins[l][key].fine);
+                ref_link[key] = l;
+                ref_ext[key] = longint'(link_bins[l][key].ext);
+              end
+            end while (link_bins[l].next(key));
+          end
+        end
+      end
+
+      // Latest time each event can be taken by the merge
+      foreach (events[i]) begin
+        realtime tr = front_reached(floor_div(events[i].bin + c0.window, 64) + 1);
+        if (tr < 0) tr = t_end;
+        events[i].t_pass = tr + real'(backlog_frames) * 64.0 * exp_period + 1000.0;
+      end
+
+      for (int m = 0; m < MASKS; m++) match_count[m] = 0;
+      for (int l = 0; l < LINKS; l++) for (int i = 0; i < LINK_COUNTERS; i++) link_count[l][i] = 0;
+      for (int i = 0; i < TOP_COUNTERS; i++) top_count[i] = 0;
+      cnt_pos = 0;
+      bursts = 0;
+      ev_index = 0;
+      foreach (ref_fine[k]) ref_keys.push_back(k);
+      ref_index = 0;
+      while (ref_index < ref_keys.size() || ev_index < events.size()) begin
+        bit take_event;
+        take_event = ev_index < events.size() && (ref_index >= ref_keys.size() || events[ev_index].bin <= ref_keys[ref_index]);
+        if (take_event) begin
+          l0tp_event e = events[ev_index];
+          ev_index++;
+          if (e.kind == EV_TS_RESET) begin
+            top_count[T_TS_RESET_IN_BURST]++;
+            continue;
+          end
+          if (e.kind == EV_BURST_START) begin
+            l0tp_item it = new(ITEM_BURST_START, e.bin);
+            logic [63:0] w = '0;
+            w[63:60] = 4'd1;
+            w[31:0] = 32'(e.stamp);
+            it.word.push_back(w);
+            it.none.push_back(0);
+            it.burst = bursts;
+            expected.push_back(it);
+            for (int m = 0; m < MASKS; m++) match_count[m] = 0;
+          end else begin
+            l0tp_item it = new(ITEM_BURST_END, e.bin);
+            logic [63:0] w = '0;
+            w[63:60] = 4'd2;
+            w[31:0] = 32'(e.stamp);
+            it.word.push_back(w);
+            it.none.push_back(0);
+            it.burst = bursts;
+            expected.push_back(it);
+            // Link counters up to the snapshot, which must be clear of the merge's moment
+            while (cnt_pos < cnt_time.size() && cnt_time[cnt_pos] < e.t_pass) begin
+              if (cnt_time[cnt_pos] > e.t - 200.0) begin
+                issue($sformatf("link %0d counter %0d changes at %0.1f ns, near the burst end of %0.1f ns taken by %0.1f ns",
+                                cnt_link[cnt_pos], cnt_index[cnt_pos], cnt_time[cnt_pos], e.t, e.t_pass));
+              end
+              link_count[cnt_link[cnt_pos]][cnt_index[cnt_pos]]++;
+              cnt_pos++;
+            end
+            for (int l = 0; l < LINKS; l++) begin
+              for (int i = 0; i < LINK_COUNTERS; i++) begin
+                l0tp_item s = new(ITEM_STATUS, e.bin);
+                s.word.push_back(status_word(l, i, sat(link_count[l][i])));
+                s.none.push_back(0);
+                s.burst = bursts;
+                expected.push_back(s);
+                link_count[l][i] = 0;
+              end
+            end
+            for (int i = 0; i < TOP_COUNTERS; i++) begin
+              l0tp_item s = new(ITEM_STATUS, e.bin);
+              s.word.push_back(status_word(-1, i, sat(top_count[i])));
+              s.none.push_back(0);
+              s.top_index = i;
+              s.burst = bursts;
+              expected.push_back(s);
+              top_count[i] = 0;
+            end
+            bursts++;
+          end
+          continue;
+        end
+        key = ref_keys[ref_index];
+        ref_index++;
+        search(key, ref_fine[key], ref_link[key], ref_ext[key], match_count, bursts);
+      end
+    endfunction
+
+    // One search: a candidate word for every configuration version that can apply
+    function void search(longint r, int fine, int link, longint ext, ref int match_count[MASKS], input int bursts);
+      l0tp_item it = new(ITEM_PHYSICS, r);
+      bit [15:0] id_or[LINKS];
+      int hits[LINKS];
+      int window = cfg().window;
+      realtime t_done = front_reached(floor_div(r + window, 64) + 1);
+      int vmin = 0;
+      bit [15:0] fired_first;
+      bit matched[MASKS];
+      bit matched_first[MASKS];
+      for (int l = 0; l < LINKS; l++) begin
+        id_or[l] = '0;
+        hits[l] = 0;
+        for (longint b = r - window; b <= r + window; b++) begin
+          if (link_bins[l].exists(b)) begin
+            id_or[l] = id_or[l] | link_bins[l][b].id;
+            hits[l] = hits[l] + int'(link_bins[l][b].hits);
+          end
+        end
+      end
+      // Versions in force for certain before the frame completed
+      if (t_done >= 0) begin
+        for (int v = 0; v < versions.size(); v++) begin
+          if (versions[v].t_write + CFG_EFFECT_MAX <= t_done) vmin = v;
+        end
+      end else begin
+        vmin = versions.size() - 1;
+      end
+      it.vmin = vmin;
+      it.burst = bursts;
+      for (int v = vmin; v < versions.size(); v++) begin
+        l0tp_cfg c = versions[v];
+        bit [15:0] fired = '0;
+        logic [63:0] w = '0;
+        for (int m = 0; m < MASKS; m++) begin
+          bit ok = c.enable[m];
+          for (int l = 0; l < LINKS; l++) begin
+            if ((id_or[l] & c.req[m][l]) != c.req[m][l]) ok = 0;
+            if ((id_or[l] & c.veto[m][l]) != 0) ok = 0;
+            if (hits[l] < c.min_hits[m][l]) ok = 0;
+          end
+          matched[m] = ok;
+          if (ok) begin
+            if (c.downscale[m] <= 1) fired[m] = 1;
+            else fired[m] = (match_count[m] % c.downscale[m]) == 0;
+          end
+          if (v == vmin) matched_first[m] = ok;
+          else if (matched[m] != matched_first[m] && c.downscale[m] > 1) issue($sformatf("mask %0d downscaled and unsure", m));
+        end
+        w[63:60] = 4'd0;
+        w[59:44] = fired;
+        w[43:40] = 4'(link);
+        w[39:32] = 8'(fine);
+        w[31:0] = 32'(ext);
+        it.word.push_back(w);
+        it.none.push_back(fired == 0);
+      end
+      for (int m = 0; m < MASKS; m++) if (matched_first[m]) match_count[m]++;
+      expected.push_back(it);
+    endfunction
+
+  endclass
+
+endpackage

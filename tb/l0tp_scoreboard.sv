@@ -1,0 +1,167 @@
+package l0tp_scoreboard_pkg;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import l0tp_ref_model_pkg::*;
+
+  class l0tp_scoreboard;
+
+    bit    allow_skip;       // trig_choke or overload may remove physics words
+    int    skip_index;       // top counter that must count them
+    string errors[$];
+    int    matched_physics;
+    int    skipped_physics;
+    int    matched_words;
+    int    burst_number_first;
+    int    burst_starts;
+    int    bursts_ended;
+
+    function new();
+      allow_skip = 0;
+      skip_index = T_CHOKED;
+    endfunction
+
+    function string kind_name(item_kind_e kind);
+      case (kind)
+        ITEM_PHYSICS: return "physics";
+        ITEM_BURST_START: return "burst start";
+        ITEM_BURST_END: return "burst end";
+        default: return "status";
+      endcase
+    endfunction
+
+    // Version of the item that gives this word, else -1
+    function int match(l0tp_ref_model m, l0tp_item e, logic [63:0] w, realtime t, int current,
+                       int matched[int], int skipped[int]);
+      logic [63:0] x;
+      int value;
+      if (e.kind == ITEM_PHYSICS) begin
+        for (int k = 0; k < e.word.size(); k++) begin
+          int v = e.vmin + k;
+          if (v < current) continue;
+          if (v > e.vmin && m.versions[v].t_write > t) break;
+          if (!e.none[k] && e.word[k] === w) return v;
+        end
+        return -1;
+      end
+      x = e.word[0];
+      if (e.kind == ITEM_STATUS && e.top_index >= 0) begin
+        value = 0;
+        if (e.top_index == T_TRIGGERS && matched.exists(e.burst)) value = matched[e.burst];
+        if (allow_skip && e.top_index == skip_index && skipped.exists(e.burst)) value = skipped[e.burst];
+        if (e.top_index == T_TRIGGERS || (allow_skip && e.top_index == skip_index)) x[15:0] = 16'(value > 65535 ? 65535 : value);
+      end
+      if (e.kind == ITEM_BURST_START || e.kind == ITEM_BURST_END) begin
+        // The burst number's first value is not specified, so it is learned from the first word
+        if (w[63:60] !== x[63:60] || w[31:0] !== x[31:0] || w[59:48] !== 12'd0) return -1;
+        if (burst_number_first < 0) return 0;
+        if (e.kind == ITEM_BURST_START && int'(w[47:32]) != burst_number_first + burst_starts) return -1;
+        if (e.kind == ITEM_BURST_END && int'(w[47:32]) != burst_number_first + burst_starts - 1) return -1;
+        return 0;
+      end
+      return (x === w) ? 0 : -1;
+    endfunction
+
+    function bit none_possible(l0tp_ref_model m, l0tp_item e, realtime t, int current);
+      for (int k = 0; k < e.word.size(); k++) begin
+        int v = e.vmin + k;
+        if (v < current) continue;
+        if (v > e.vmin && m.versions[v].t_write > t) break;
+        if (e.none[k]) return 1;
+      end
+      return 0;
+    endfunction
+
+    function string describe(l0tp_item e);
+      return $sformatf("%s bin %0d word %h", kind_name(e.kind), e.bin, e.word[0]);
+    endfunction
+
+    // Compares one segment; truncated means a core reset cut its tail off
+    function int compare(l0tp_ref_model m, logic [63:0] obs[$], realtime obs_t[$], bit truncated);
+      int i = 0;
+      int j = 0;
+      int current = 0;
+      int matched[int];
+      int skipped[int];
+      int v;
+      l0tp_item e;
+      errors.delete();
+      matched_physics = 0;
+      skipped_physics = 0;
+      matched_words = 0;
+      burst_number_first = -1;
+      burst_starts = 0;
+      bursts_ended = 0;
+      while (i < obs.size()) begin
+        if (j >= m.expected.size()) begin
+          errors.push_back($sformatf("word %0d %h at %0.1f ns is not expected", i, obs[i], obs_t[i]));
+          break;
+        end
+        e = m.expected[j];
+        v = match(m, e, obs[i], obs_t[i], current, matched, skipped);
+        if (v >= 0) begin
+          if (e.kind == ITEM_PHYSICS) begin
+            current = v;
+            matched_physics++;
+            if (matched.exists(e.burst)) matched[e.burst]++;
+            else matched[e.burst] = 1;
+          end
+          if (e.kind == ITEM_BURST_START) begin
+            if (burst_number_first < 0) burst_number_first = int'(obs[i][47:32]);
+            burst_starts++;
+          end
+          if (e.kind == ITEM_BURST_END) begin
+            if (burst_number_first < 0) begin
+              burst_number_first = int'(obs[i][47:32]);
+              burst_starts = 1;
+            end
+            bursts_ended++;
+          end
+          matched_words++;
+          i++;
+          j++;
+          continue;
+        end
+        // The order of a burst word and a physics word of one bin is free
+        if (j + 1 < m.expected.size() && m.expected[j + 1].bin == e.bin &&
+            (e.kind != ITEM_PHYSICS || m.expected[j + 1].kind != ITEM_PHYSICS) && e.kind != ITEM_STATUS &&
+            match(m, m.expected[j + 1], obs[i], obs_t[i], current, matched, skipped) >= 0) begin
+          m.expected[j] = m.expected[j + 1];
+          m.expected[j + 1] = e;
+          continue;
+        end
+        if (e.kind == ITEM_PHYSICS && none_possible(m, e, obs_t[i], current)) begin
+          j++;
+          continue;
+        end
+        if (e.kind == ITEM_PHYSICS && allow_skip) begin
+          skipped_physics++;
+          if (skipped.exists(e.burst)) skipped[e.burst]++;
+          else skipped[e.burst] = 1;
+          j++;
+          continue;
+        end
+        errors.push_back($sformatf("word %0d at %0.1f ns is %h, expected %s", i, obs_t[i], obs[i], describe(e)));
+        break;
+      end
+      if (errors.size() == 0) begin
+        while (j < m.expected.size()) begin
+          e = m.expected[j];
+          j++;
+          if (e.kind == ITEM_PHYSICS && none_possible(m, e, 1.0e18, current)) continue;
+          if (e.kind == ITEM_PHYSICS && allow_skip) begin
+            skipped_physics++;
+            continue;
+          end
+          if (truncated) continue;
+          errors.push_back($sformatf("missing %s, %0d words matched", describe(e), matched_words));
+          break;
+        end
+      end
+      return errors.size();
+    endfunction
+
+  endclass
+
+endpackage

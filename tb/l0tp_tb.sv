@@ -1,0 +1,1336 @@
+`timescale 1ns/1ps
+
+module l0tp_tb;
+
+  import l0tp_ref_model_pkg::*;
+  import l0tp_scoreboard_pkg::*;
+
+  localparam int TRACK_SLOTS = 14;
+  localparam real EXP_PERIOD = 24.95;
+  localparam real FRAME_NS = 64.0 * EXP_PERIOD;
+  localparam int FIFO_FULL_LEVEL = 352;
+
+  // FIXED LATENCIES STATED BY THE UNIT DOCUMENTS, IN CYCLES
+  localparam int EOP_TO_OLDEST = 4;       // link port to the link's oldest incomplete frame, at most
+  localparam int OLDEST_TO_SCAN = 6;      // oldest frame to the scan read of the held-back row
+
+  // PORTS
+  logic          core_clk;
+  logic          core_rst_n;
+  logic          exp_clk;
+  logic          exp_rst_n;
+  logic          exp_ts_reset;
+  logic          exp_burst_start;
+  logic          exp_burst_end;
+  logic [11:0]   link_valid;
+  logic [11:0]   link_sop;
+  logic [11:0]   link_eop;
+  logic [47:0]   link_tag;
+  logic [383:0]  link_data;
+  logic          trig_valid;
+  logic [63:0]   trig_data;
+  logic          trig_ready;
+  logic          trig_choke;
+  logic          scan_en;
+  logic          test_mode;
+  logic [8:0]    scan_in;
+  logic [8:0]    scan_out;
+
+  l0tp_top dut (
+    .link_valid      (link_valid),
+    .link_sop        (link_sop),
+    .link_eop        (link_eop),
+    .link_tag        (link_tag),
+    .link_data       (link_data),
+    .exp_clk         (exp_clk),
+    .exp_rst_n       (exp_rst_n),
+    .exp_ts_reset    (exp_ts_reset),
+    .exp_burst_start (exp_burst_start),
+    .exp_burst_end   (exp_burst_end),
+    .trig_valid      (trig_valid),
+    .trig_data       (trig_data),
+    .trig_ready      (trig_ready),
+    .trig_choke      (trig_choke),
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // RUN SETTINGS
+  real    core_period = 8.0;
+  string  test_name = "workload";
+  int     seed = 1;
+  bit     debug = 0;
+  real    exp_phase;
+
+  // CHECKING
+  l0tp_ref_model  models[2];
+  l0tp_scoreboard board;
+  string          failures[$];
+  logic [63:0]    obs[$];
+  realtime        obs_t[$];
+  int             segments_checked;
+  int             words_checked;
+  bit             finished;
+
+  function automatic void fail(string text);
+    failures.push_back(text);
+    if (failures.size() <= 20) $display("BENCH FAIL %s", text);
+    if (failures.size() == 200) finish_run();
+  endfunction
+
+  // CLOCKS
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    debug = $test$plusargs("debug");
+    void'($urandom(seed));
+    core_clk = 0;
+    #1;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    exp_clk = 0;
+    #2;
+    exp_phase = real'($urandom_range(0, 2400)) / 100.0;
+    #(exp_phase);
+    forever #(EXP_PERIOD / 2.0) exp_clk = ~exp_clk;
+  end
+
+  longint cycle = 0;
+  always @(posedge core_clk) cycle <= cycle + 1;
+
+  // LINK DRIVER
+  // Packed, and each queue is written by whole assignment: the simulator loses
+  // push_back on an element of an array of queues
+  typedef struct packed {
+    bit        sop;
+    bit        eop;
+    bit [3:0]  tag;
+    bit [31:0] data;
+    longint    not_before;    // ps
+  } link_word_t;
+
+  link_word_t link_q[12][$];
+  bit         link_hold[12];
+  longint     last_word_cycle[12];
+  realtime    last_eop_time[12];
+  realtime    quiet_start = -1.0;
+  realtime    quiet_end = -1.0;
+  int         words_sent;
+
+  function automatic void model_word(int l, bit sop, bit eop, int tag, bit [31:0] data, realtime t);
+    models[0].link_word(l, sop, eop, tag, data, t);
+    models[1].link_word(l, sop, eop, tag, data, t);
+  endfunction
+
+  always @(posedge core_clk) begin
+    realtime t_port;
+    t_port = $realtime + core_period;
+    for (int l = 0; l < 12; l++) begin
+      bit send;
+      send = !link_hold[l] && link_q[l].size() > 0 && cycle + 1 - last_word_cycle[l] >= 4;
+      if (send) send = link_q[l][0].not_before <= longint'($realtime * 1000.0);
+      if (send && t_port >= quiet_start && t_port <= quiet_end) send = 0;
+      if (send) begin
+        link_word_t w;
+        w = link_q[l][0];
+        if (link_q[l].size() > 1) link_q[l] = link_q[l][1:$];
+        else link_q[l] = {};
+        link_valid[l] <= 1'b1;
+        link_sop[l] <= w.sop;
+        link_eop[l] <= w.eop;
+        link_tag[4 * l +: 4] <= w.tag;
+        link_data[32 * l +: 32] <= w.data;
+        last_word_cycle[l] = cycle + 1;
+        words_sent++;
+        if (w.eop) last_eop_time[l] = t_port;
+        if (debug) $display("%0.1f link %0d sop %0d eop %0d tag %0d data %h", t_port, l, w.sop, w.eop, w.tag, w.data);
+        model_word(l, w.sop, w.eop, int'(w.tag), w.data, t_port);
+      end else begin
+        // Idle cycles carry noise that valid must mask
+        link_valid[l] <= 1'b0;
+        link_sop[l] <= 1'($urandom_range(0, 1));
+        link_eop[l] <= 1'($urandom_range(0, 1));
+        link_tag[4 * l +: 4] <= 4'($urandom_range(0, 15));
+        link_data[32 * l +: 32] <= $urandom();
+      end
+    end
+  end
+
+  // OUTPUT MONITOR
+  int      reset_cycles;
+  int      ready_mode;            // 0 always ready, 1 random, 2 held low
+  bit      held;
+  logic [63:0] held_word;
+  bit      valid_before;
+  realtime rise_time[$];
+  logic [63:0] rise_word[$];
+  bit      record_rises;
+  int      burst_run;             // longest run of words taken on consecutive cycles
+  int      current_run;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n === 1'b1) begin
+      if ($isunknown(trig_valid)) fail($sformatf("trig_valid unknown at %0.1f ns", $realtime));
+      if (held && !(trig_valid === 1'b1 && trig_data === held_word)) begin
+        fail($sformatf("offered word %h withdrawn or changed at %0.1f ns", held_word, $realtime));
+      end
+      if (trig_valid === 1'b1 && !valid_before && record_rises) begin
+        rise_time.push_back($realtime);
+        rise_word.push_back(trig_data);
+      end
+      if (trig_valid === 1'b1 && trig_ready === 1'b1) begin
+        obs.push_back(trig_data);
+        obs_t.push_back($realtime);
+        current_run++;
+        if (current_run > burst_run) burst_run = current_run;
+      end else begin
+        current_run = 0;
+      end
+      held = trig_valid === 1'b1 && trig_ready !== 1'b1;
+      held_word = trig_data;
+      valid_before = trig_valid === 1'b1 && trig_ready !== 1'b1;
+      if (trig_valid === 1'b1 && trig_ready === 1'b1) valid_before = 0;
+    end else begin
+      held = 0;
+      valid_before = 0;
+      current_run = 0;
+    end
+    case (ready_mode)
+      0: trig_ready <= 1'b1;
+      1: trig_ready <= $urandom_range(0, 3) != 0;
+      default: trig_ready <= 1'b0;
+    endcase
+  end
+
+  // trig_valid must stay low while the core is in reset
+  always @(negedge core_clk) begin
+    if (core_rst_n === 1'b0 && reset_cycles > 2 && trig_valid !== 1'b0) fail($sformatf("trig_valid not low in core reset at %0.1f ns", $realtime));
+  end
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) reset_cycles <= reset_cycles + 1;
+    else reset_cycles <= 0;
+  end
+
+  // SEGMENT CHECK
+  // A segment ends at a core reset (its tail is lost) or at the end of the run
+  task automatic check_segment(bit truncated);
+    int fails[2];
+    models[0].build($realtime);
+    models[1].build($realtime);
+    fails[0] = board.compare(models[0], obs, obs_t, truncated);
+    if (fails[0] != 0) begin
+      string first_error;
+      first_error = board.errors[0];
+      fails[1] = board.compare(models[1], obs, obs_t, truncated);
+      if (fails[1] != 0) begin
+        fail($sformatf("segment %0d: %s", segments_checked, first_error));
+        if (models[1].expected.size() != models[0].expected.size() || board.errors[0] != first_error) begin
+          fail($sformatf("segment %0d, other write order: %s", segments_checked, board.errors[0]));
+        end
+      end
+    end
+    foreach (models[k]) begin
+      foreach (models[k].issues[i]) begin
+        if (i < 10) fail($sformatf("stimulus is not decided by the specification: %s", models[k].issues[i]));
+      end
+      models[k].issues.delete();
+    end
+    if (board.allow_skip) begin
+      $display("segment %0d: %0d physics words removed, counted in top counter %0d", segments_checked, board.skipped_physics, board.skip_index);
+    end
+    $display("segment %0d: %0d words compared, %0d physics, %0d primitives accepted, %0d packets opened",
+             segments_checked, obs.size(), board.matched_physics, models[0].accepted_prims, models[0].packets_opened);
+    words_checked += obs.size();
+    segments_checked++;
+    obs.delete();
+    obs_t.delete();
+  endtask
+
+  // EXPERIMENT EVENTS
+  realtime t_ts;               // experiment clock edge of the last timestamp reset
+  realtime last_event_edge = -1.0e9;
+
+  // Pulses one experiment input for one cycle, at least eight cycles after the last
+  task automatic exp_pulse(int kind);
+    realtime t_edge;
+    while ($realtime < last_event_edge + 8.0 * EXP_PERIOD) @(posedge exp_clk);
+    @(posedge exp_clk);
+    case (kind)
+      0: exp_ts_reset <= 1'b1;
+      1: exp_burst_start <= 1'b1;
+      default: exp_burst_end <= 1'b1;
+    endcase
+    @(posedge exp_clk);
+    t_edge = $realtime;
+    exp_ts_reset <= 1'b0;
+    exp_burst_start <= 1'b0;
+    exp_burst_end <= 1'b0;
+    last_event_edge = t_edge;
+    if (kind == 0) begin
+      t_ts = t_edge;
+      models[0].remap(t_edge, 1);
+      models[1].remap(t_edge, 1);
+    end else begin
+      models[0].burst_event(kind == 1, t_edge);
+      models[1].burst_event(kind == 1, t_edge);
+    end
+  endtask
+
+  // Experiment time of the current moment
+  function automatic longint exp_now();
+    return longint'($floor(($realtime - t_ts) / EXP_PERIOD + 1.0e-6));
+  endfunction
+
+  function automatic longint ext_frame_now();
+    return exp_now() / 64;
+  endfunction
+
+  function automatic realtime frame_start(longint ext_frame);
+    return t_ts + real'(ext_frame) * FRAME_NS;
+  endfunction
+
+  task automatic wait_until(realtime t);
+    while ($realtime < t) @(posedge core_clk);
+  endtask
+
+  // Timestamp reset with the links quiet and every packet closed
+  task automatic ts_reset_quiet();
+    wait_links_idle();
+    quiet_start = $realtime;
+    quiet_end = $realtime + 8.0 * EXP_PERIOD + 2.0 * SYNC_LAG_MAX + 200.0;
+    exp_pulse(0);
+  endtask
+
+  task automatic wait_links_idle();
+    bit busy;
+    do begin
+      @(posedge core_clk);
+      busy = 0;
+      for (int l = 0; l < 12; l++) if (link_q[l].size() != 0) busy = 1;
+    end while (busy);
+    repeat (8) @(posedge core_clk);
+  endtask
+
+  // RESETS
+  task automatic core_reset_assert();
+    #($urandom_range(1, 700) / 100.0);
+    core_rst_n = 1'b0;
+    for (int l = 0; l < 12; l++) link_q[l] = {};
+    check_segment(1);
+    models[0].core_reset($realtime);
+    models[1].core_reset($realtime);
+  endtask
+
+  task automatic core_reset_release();
+    #($urandom_range(1, 700) / 100.0);
+    core_rst_n = 1'b1;
+    models[0].core_release($realtime);
+    models[1].core_release($realtime);
+  endtask
+
+  task automatic exp_reset_assert();
+    #($urandom_range(1, 2400) / 100.0);
+    exp_rst_n = 1'b0;
+    models[0].exp_reset_assert($realtime);
+    models[1].exp_reset_assert($realtime);
+  endtask
+
+  // The release edge stands in for time 0 until the timestamp reset that follows
+  task automatic exp_reset_release();
+    @(posedge exp_clk);
+    #1;
+    exp_rst_n = 1'b1;
+    @(posedge exp_clk);
+    t_ts = $realtime;
+    models[0].exp_reset_release($realtime);
+    models[1].exp_reset_release($realtime);
+  endtask
+
+  // PACKETS
+  typedef struct {
+    bit [15:0] id;
+    int        bin;
+    bit [7:0]  fine;
+  } prim_t;
+
+  int  next_tag[12];
+  bit  forbid_bin[longint];    // internal bins no reference may use, at burst events
+
+  function automatic bit [15:0] random_id();
+    bit [15:0] id;
+    id = 16'd1 << $urandom_range(0, 15);
+    if ($urandom_range(0, 2) == 0) id = id | (16'd1 << $urandom_range(0, 15));
+    return id;
+  endfunction
+
+  function automatic int take_tag(int l);
+    int tag;
+    tag = next_tag[l];
+    next_tag[l] = (next_tag[l] + 1) % TRACK_SLOTS;
+    return tag;
+  endfunction
+
+  function automatic void push_word(int l, bit sop, bit eop, int tag, bit [31:0] data, realtime not_before);
+    link_word_t w;
+    w.sop = sop;
+    w.eop = eop;
+    w.tag = 4'(tag);
+    w.data = data;
+    w.not_before = longint'(not_before * 1000.0);
+    link_q[l] = {link_q[l], w};
+  endfunction
+
+  // Primitive packet; with keep_last the last word is returned instead of queued
+  function automatic void push_packet(int l, int tag, longint ext_frame, prim_t prims[$], realtime not_before);
+    bit [31:0] header;
+    header = {4'd0, 12'd0, 16'(prims.size())};
+    push_word(l, 1'b1, 1'b0, tag, 32'(ext_frame * 64), not_before);
+    push_word(l, 1'b0, prims.size() == 0, tag, header, not_before);
+    foreach (prims[i]) begin
+      push_word(l, 1'b0, i == prims.size() - 1, tag, {prims[i].id, 8'(prims[i].bin), prims[i].fine}, not_before);
+    end
+  endfunction
+
+  function automatic void push_config(int l, bit [15:0] addr[$], bit [15:0] data[$], realtime not_before);
+    int tag;
+    tag = take_tag(l);
+    push_word(l, 1'b1, 1'b0, tag, $urandom(), not_before);
+    push_word(l, 1'b0, addr.size() == 0, tag, {4'd1, 12'd0, 16'(addr.size())}, not_before);
+    foreach (addr[i]) push_word(l, 1'b0, i == addr.size() - 1, tag, {addr[i], data[i]}, not_before);
+  endfunction
+
+  // Random primitives in sorted bins; reference links avoid the bins of burst events
+  function automatic void random_prims(int l, longint ext_frame, int count, output prim_t prims[$]);
+    int bins_list[$];
+    prims.delete();
+    for (int i = 0; i < count; i++) bins_list.push_back($urandom_range(0, 63));
+    bins_list.sort();
+    foreach (bins_list[i]) begin
+      prim_t p;
+      longint internal;
+      internal = (ext_frame + models[0].base) * 64 + bins_list[i];
+      if (models[0].cfg().ref_links[l] && forbid_bin.exists(internal)) continue;
+      p.id = random_id();
+      p.bin = bins_list[i];
+      p.fine = 8'($urandom_range(0, 255));
+      prims.push_back(p);
+    end
+  endfunction
+
+  // Distinct bins drawn from a set, in order
+  function automatic void prims_from_bins(int l, longint ext_frame, int bins_list[$], output prim_t prims[$]);
+    prims.delete();
+    bins_list.sort();
+    foreach (bins_list[i]) begin
+      prim_t p;
+      longint internal;
+      internal = (ext_frame + models[0].base) * 64 + bins_list[i];
+      if (models[0].cfg().ref_links[l] && forbid_bin.exists(internal)) continue;
+      p.id = random_id();
+      p.bin = bins_list[i];
+      p.fine = 8'($urandom_range(0, 255));
+      prims.push_back(p);
+    end
+  endfunction
+
+  // CONFIGURATION
+  bit [15:0] cfg_addr[$];
+  bit [15:0] cfg_data[$];
+
+  function automatic void cfg_add(int addr, int data);
+    cfg_addr.push_back(16'(addr));
+    cfg_data.push_back(16'(data));
+  endfunction
+
+  function automatic int mask_addr(int m, int l, int k);
+    return 'h1000 + 64 * m + 4 * l + k;
+  endfunction
+
+  // Mask 0 fires on every search; the others get random conditions
+  function automatic void random_masks(int masks_used, bit allow_downscale);
+    bit [15:0] enable;
+    enable = 16'd1;
+    for (int m = 1; m < masks_used; m++) begin
+      int l;
+      if ($urandom_range(0, 3) != 0) enable[m] = 1'b1;
+      l = $urandom_range(0, 11);
+      cfg_add(mask_addr(m, l, 0), 16'd1 << $urandom_range(0, 15));
+      if ($urandom_range(0, 1) == 0) begin
+        l = $urandom_range(0, 11);
+        cfg_add(mask_addr(m, l, 1), 16'd1 << $urandom_range(0, 15));
+      end
+      if ($urandom_range(0, 1) == 0) begin
+        l = $urandom_range(0, 11);
+        cfg_add(mask_addr(m, l, 2), $urandom_range(1, 3));
+      end
+      if (allow_downscale && $urandom_range(0, 1) == 0) cfg_add('h0100 + m, $urandom_range(2, 5));
+    end
+    cfg_add('h0002, enable);
+  endfunction
+
+  // Writes the collected registers, split over links 0 and 1 at once, and waits for them
+  task automatic write_config(bit two_links);
+    bit [15:0] a0[$];
+    bit [15:0] d0[$];
+    bit [15:0] a1[$];
+    bit [15:0] d1[$];
+    foreach (cfg_addr[i]) begin
+      // Control and reference links first, on link 0, so the masks cannot see older values
+      if (two_links && i >= 2 && i % 2 == 1 && cfg_addr[i] != 16'h0002) begin
+        a1.push_back(cfg_addr[i]);
+        d1.push_back(cfg_data[i]);
+      end else begin
+        a0.push_back(cfg_addr[i]);
+        d0.push_back(cfg_data[i]);
+      end
+    end
+    if (a0.size() > 0) push_config(0, a0, d0, $realtime);
+    if (a1.size() > 0) push_config(1, a1, d1, $realtime);
+    cfg_addr.delete();
+    cfg_data.delete();
+    wait_links_idle();
+    repeat (80) @(posedge core_clk);
+  endtask
+
+  // BRING-UP
+  longint next_ext[12];
+
+  // Both resets, then the experiment reset ends, a timestamp reset, and the core reset ends
+  task automatic power_up();
+    core_rst_n = 1'b0;
+    exp_rst_n = 1'b0;
+    exp_ts_reset = 1'b0;
+    exp_burst_start = 1'b0;
+    exp_burst_end = 1'b0;
+    trig_choke = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    link_valid = '0;
+    link_sop = '0;
+    link_eop = '0;
+    link_tag = '0;
+    link_data = '0;
+    models[0].exp_reset_assert(0);
+    models[1].exp_reset_assert(0);
+    repeat (6) @(posedge exp_clk);
+    exp_reset_release();
+    repeat (4) @(posedge exp_clk);
+    exp_pulse(0);
+    repeat (20) @(posedge core_clk);
+    core_reset_release();
+    wait_started();
+  endtask
+
+  // Waits out the start window and one more frame, then sets every link's first frame
+  task automatic wait_started();
+    realtime t_release;
+    t_release = $realtime;
+    wait_until(t_release + START_MAX + 16.0);
+    wait_until(frame_start(ext_frame_now() + 1) + 40.0);
+    for (int l = 0; l < 12; l++) next_ext[l] = ext_frame_now();
+  endtask
+
+  task automatic setup(int window, int timeout, bit [11:0] ref_links, int masks_used, bit allow_downscale);
+    cfg_add('h0000, window | (timeout << 4));
+    cfg_add('h0001, ref_links);
+    random_masks(masks_used, allow_downscale);
+    write_config(1);
+  endtask
+
+  // TRAFFIC
+  int  prims_per_packet = 8;
+  int  ref_bins_per_frame = 0;
+  bit  link_active[12];
+  int  stall_link = -1;
+  longint stall_frame = -1;
+  int  stall_frames = 0;
+  link_word_t stalled_word;
+  bit  stall_pending;
+  realtime stall_release_time;
+  bit  edge_hits;                // hits at bins 0 and 63 on every link
+
+  // Sends one packet for frame E on each active link during frame E+1
+  task automatic traffic(int frames);
+    for (int k = 0; k < frames; k++) begin
+      longint e;
+      int ref_set[$];
+      e = next_ext[0];
+      wait_until(frame_start(e + 1) + 8.0);
+      if (ref_bins_per_frame > 0) begin
+        int pool[$];
+        for (int b = 0; b < 64; b++) pool.push_back(b);
+        pool.shuffle();
+        for (int b = 0; b < ref_bins_per_frame; b++) ref_set.push_back(pool[b]);
+      end
+      for (int l = 0; l < 12; l++) begin
+        prim_t prims[$];
+        int tag;
+        if (!link_active[l]) continue;
+        e = next_ext[l];
+        if (ref_set.size() > 0 && models[0].cfg().ref_links[l]) begin
+          int mine[$];
+          int first_ref;
+          first_ref = 0;
+          for (int r = 0; r < l; r++) if (models[0].cfg().ref_links[r]) first_ref++;
+          // Two reference links share the set so that together they cover it
+          for (int b = 0; b < ref_set.size(); b++) begin
+            if (ref_set.size() <= prims_per_packet) mine.push_back(ref_set[b]);
+            else if (first_ref % 2 == 0 && b < prims_per_packet) mine.push_back(ref_set[b]);
+            else if (first_ref % 2 == 1 && b >= ref_set.size() - prims_per_packet) mine.push_back(ref_set[b]);
+          end
+          prims_from_bins(l, e, mine, prims);
+        end else begin
+          random_prims(l, e, prims_per_packet, prims);
+        end
+        if (edge_hits) begin
+          prim_t p0;
+          prim_t p63;
+          p0.id = random_id();
+          p0.bin = 0;
+          p0.fine = 8'($urandom_range(0, 255));
+          p63.id = random_id();
+          p63.bin = 63;
+          p63.fine = 8'($urandom_range(0, 255));
+          prims.push_front(p0);
+          prims.push_back(p63);
+        end
+        tag = take_tag(l);
+        push_packet(l, tag, e, prims, $realtime);
+        if (l == stall_link && e == stall_frame) begin
+          // The last word waits, so this link holds the frontier
+          stalled_word = link_q[l][link_q[l].size() - 1];
+          if (link_q[l].size() > 1) link_q[l] = link_q[l][0:$-1];
+      else link_q[l] = {};
+          stall_pending = 1;
+        end
+        if (stall_pending && l == stall_link && e == stall_frame + stall_frames) begin
+          stalled_word.not_before = longint'($realtime * 1000.0);
+          link_q[l] = {stalled_word, link_q[l]};
+          stall_pending = 0;
+          stall_release_time = $realtime;
+        end
+        next_ext[l] = e + 1;
+      end
+    end
+  endtask
+
+  // Empty packets that close the next frames on every link, so the frontier passes the present
+  task automatic flush(int frames);
+    prim_t none[$];
+    for (int k = 0; k < frames; k++) begin
+      for (int l = 0; l < 12; l++) begin
+        push_packet(l, take_tag(l), next_ext[l], none, $realtime);
+        next_ext[l]++;
+      end
+    end
+    wait_links_idle();
+  endtask
+
+  // Waits until the output has been quiet for a while
+  task automatic drain(int quiet_cycles);
+    int quiet;
+    quiet = 0;
+    while (quiet < quiet_cycles) begin
+      @(posedge core_clk);
+      if (trig_valid === 1'b1) quiet = 0;
+      else quiet++;
+    end
+  endtask
+
+  // Burst event at a time that no reference bin may share
+  task automatic burst_pulse(bit start);
+    longint stamp;
+    while ($realtime < last_event_edge + 8.0 * EXP_PERIOD) @(posedge exp_clk);
+    stamp = exp_now() + 2;
+    for (longint s = stamp - 1; s <= stamp + 2; s++) forbid_bin[models[0].base * 64 + s] = 1;
+    exp_pulse(start ? 1 : 2);
+  endtask
+
+  task automatic end_of_run_drain();
+    flush(3);
+    drain(600);
+  endtask
+
+  // TESTS
+  // Mean cycles between physics words while the search is saturated
+  real search_interval;
+  bit  expect_skips;
+
+  task automatic measure_interval(realtime t_from);
+    int first;
+    int last;
+    int count;
+    first = -1;
+    last = -1;
+    count = 0;
+    foreach (obs[i]) begin
+      if (obs_t[i] < t_from) continue;
+      if (obs[i][63:60] == 4'd2) break;
+      if (obs[i][63:60] != 4'd0) continue;
+      if (first < 0) first = i;
+      last = i;
+      count++;
+    end
+    if (count < 100) begin
+      fail($sformatf("only %0d physics words in the saturated window", count));
+      return;
+    end
+    search_interval = (obs_t[last] - obs_t[first]) / core_period / real'(count - 1);
+    $display("saturated window: %0d physics words from %0.1f to %0.1f ns", count, obs_t[first], obs_t[last]);
+    $display("FIGURE search_interval_cycles %0.3f", search_interval);
+    if (search_interval > 4.0) fail($sformatf("search interval %0.3f cycles is above 4.0", search_interval));
+  endtask
+
+  // WORKLOAD
+  // Links 0 and 1 (both in partition 0) carry the references at the operating limit of
+  // 50 a frame. Link 11 holds one frame open for seven frames, so the search then runs
+  // with a backlog that the references refill as fast as it drains.
+  task automatic test_workload();
+    setup(1, 10, 12'b0000_0000_0011, 16, 1);
+    prims_per_packet = 46;
+    ref_bins_per_frame = 50;
+    burst_pulse(1);
+    traffic(2);
+    stall_link = 11;
+    stall_frame = next_ext[11] + 2;
+    stall_frames = 7;
+    traffic(24);
+    burst_pulse(0);
+    traffic(2);
+    end_of_run_drain();
+    measure_interval(stall_release_time + 400.0);
+  endtask
+
+  // LATENCY
+  // One reference a frame at bin 63 of link 3, and link 9 completes each frame last,
+  // 100 cycles into the next frame, with nothing else in flight.
+  int latency_max;
+  int latency_min;
+
+  task automatic test_latency();
+    prim_t none[$];
+    setup(0, 4, 12'b0000_0000_1000, 1, 0);
+    burst_pulse(1);
+    record_rises = 1;
+    latency_max = 0;
+    latency_min = 1000;
+    for (int k = 0; k < 8; k++) begin
+      longint e;
+      prim_t one[$];
+      prim_t late[$];
+      prim_t p;
+      int cycles;
+      e = next_ext[0];
+      wait_until(frame_start(e + 1) + 8.0);
+      rise_time.delete();
+      rise_word.delete();
+      for (int l = 0; l < 12; l++) begin
+        if (l == 3) begin
+          p.id = random_id();
+          p.bin = 63;
+          p.fine = 8'($urandom_range(0, 255));
+          one.delete();
+          one.push_back(p);
+          push_packet(l, take_tag(l), e, one, $realtime);
+        end else if (l == 9) begin
+          p.id = random_id();
+          p.bin = $urandom_range(0, 63);
+          p.fine = 8'($urandom_range(0, 255));
+          late.delete();
+          late.push_back(p);
+          push_packet(l, take_tag(l), e, late, $realtime + 800.0 + 8.0 * real'($urandom_range(0, 3)));
+        end else begin
+          push_packet(l, take_tag(l), e, none, $realtime);
+        end
+        next_ext[l] = e + 1;
+      end
+      wait_links_idle();
+      repeat (60) @(posedge core_clk);
+      if (rise_time.size() != 1 || rise_word[0][63:60] != 4'd0) begin
+        fail($sformatf("frame %0d gave %0d trigger words instead of one", e, rise_time.size()));
+        continue;
+      end
+      cycles = int'((rise_time[0] - last_eop_time[9]) / core_period + 0.5);
+      $display("frame %0d: eop of the last link to trig_valid %0d cycles", e, cycles);
+      if (cycles > latency_max) latency_max = cycles;
+      if (cycles < latency_min) latency_min = cycles;
+    end
+    record_rises = 0;
+    burst_pulse(0);
+    end_of_run_drain();
+    $display("FIGURE eop_to_trigger_cycles %0d", latency_max);
+    $display("FIGURE trigger_latency_cycles %0d", latency_max - EOP_TO_OLDEST - OLDEST_TO_SCAN);
+    $display("FIGURE frame_close_cycles %0d", EOP_TO_OLDEST);
+    if (latency_max - EOP_TO_OLDEST - OLDEST_TO_SCAN > 22) fail("trigger latency above 22 cycles");
+    if (latency_max - latency_min > 3) fail($sformatf("latency spread %0d to %0d cycles without contention", latency_min, latency_max));
+  endtask
+
+  // LINK ERRORS
+  // Every error of the specification's list once or twice, each on a link of its own,
+  // then clean frames, a burst end and a second burst whose counters must read zero.
+  task automatic normal_packet(int l, longint e);
+    prim_t prims[$];
+    random_prims(l, e, prims_per_packet, prims);
+    push_packet(l, take_tag(l), e, prims, $realtime);
+  endtask
+
+  task automatic test_errors();
+    longint e;
+    int tag;
+    prim_t prims[$];
+    prim_t none[$];
+    setup(0, 6, 12'b0000_0000_0100, 8, 1);
+    prims_per_packet = 6;
+    burst_pulse(1);
+    traffic(3);
+    e = next_ext[0];
+    wait_until(frame_start(e + 1) + 8.0);
+    for (int l = 0; l < 12; l++) begin
+      case (l)
+        0: begin
+          // tag_range, twice
+          normal_packet(l, e);
+          push_word(l, 1'b0, 1'b0, 14, $urandom(), $realtime);
+          push_word(l, 1'b1, 1'b1, 15, 32'(e * 64), $realtime);
+        end
+        1: begin
+          // sop_open: the first packet is closed with its bins kept
+          tag = take_tag(l);
+          random_prims(l, e, 3, prims);
+          push_word(l, 1'b1, 1'b0, tag, 32'(e * 64), $realtime);
+          push_word(l, 1'b0, 1'b0, tag, 32'd5, $realtime);
+          foreach (prims[i]) push_word(l, 1'b0, 1'b0, tag, {prims[i].id, 8'(prims[i].bin), prims[i].fine}, $realtime);
+          random_prims(l, e + 1, 3, prims);
+          push_packet(l, tag, e + 1, prims, $realtime);
+          next_ext[l] = e + 1;
+        end
+        3: begin
+          // closed_tag
+          normal_packet(l, e);
+          push_word(l, 1'b0, 1'b0, 9, $urandom(), $realtime);
+        end
+        4: begin
+          // count_mismatch: eop before the count
+          tag = take_tag(l);
+          random_prims(l, e, 2, prims);
+          push_word(l, 1'b1, 1'b0, tag, 32'(e * 64), $realtime);
+          push_word(l, 1'b0, 1'b0, tag, 32'd4, $realtime);
+          foreach (prims[i]) push_word(l, 1'b0, i == prims.size() - 1, tag, {prims[i].id, 8'(prims[i].bin), prims[i].fine}, $realtime);
+        end
+        5: begin
+          // count_mismatch: count reached without eop, then closed_tag for the late eop
+          tag = take_tag(l);
+          random_prims(l, e, 3, prims);
+          push_word(l, 1'b1, 1'b0, tag, 32'(e * 64), $realtime);
+          push_word(l, 1'b0, 1'b0, tag, 32'd2, $realtime);
+          foreach (prims[i]) push_word(l, 1'b0, i == prims.size() - 1, tag, {prims[i].id, 8'(prims[i].bin), prims[i].fine}, $realtime);
+        end
+        6: begin
+          // count_mismatch: unknown packet type, dropped, its words not counted
+          tag = take_tag(l);
+          push_word(l, 1'b1, 1'b0, tag, 32'(e * 64), $realtime);
+          push_word(l, 1'b0, 1'b0, tag, {4'd5, 12'd0, 16'd2}, $realtime);
+          push_word(l, 1'b0, 1'b0, tag, $urandom(), $realtime);
+          push_word(l, 1'b0, 1'b1, tag, $urandom(), $realtime);
+          normal_packet(l, e);
+        end
+        7: begin
+          // bin_range and bin_backwards
+          tag = take_tag(l);
+          push_word(l, 1'b1, 1'b0, tag, 32'(e * 64), $realtime);
+          push_word(l, 1'b0, 1'b0, tag, 32'd4, $realtime);
+          push_word(l, 1'b0, 1'b0, tag, {random_id(), 8'd20, 8'd7}, $realtime);
+          push_word(l, 1'b0, 1'b0, tag, {random_id(), 8'd70, 8'd7}, $realtime);
+          push_word(l, 1'b0, 1'b0, tag, {random_id(), 8'd10, 8'd7}, $realtime);
+          push_word(l, 1'b0, 1'b1, tag, {random_id(), 8'd30, 8'd7}, $realtime);
+        end
+        8: begin
+          // frame_skipped: frame e is not sent
+          normal_packet(l, e + 1);
+          next_ext[l] = e + 1;
+        end
+        9: begin
+          // frame_searched, then frame_span, then the frame itself
+          push_packet(l, take_tag(l), e - 1, none, $realtime);
+          random_prims(l, e + 20, 2, prims);
+          push_packet(l, take_tag(l), e + 20, prims, $realtime);
+          normal_packet(l, e);
+        end
+        10: begin
+          // late_close: this packet never ends
+          tag = take_tag(l);
+          random_prims(l, e, 2, prims);
+          push_word(l, 1'b1, 1'b0, tag, 32'(e * 64), $realtime);
+          push_word(l, 1'b0, 1'b0, tag, 32'd6, $realtime);
+          foreach (prims[i]) push_word(l, 1'b0, 1'b0, tag, {prims[i].id, 8'(prims[i].bin), prims[i].fine}, $realtime);
+        end
+        11: begin
+          // an empty packet is no error
+          push_packet(l, take_tag(l), e, none, $realtime);
+        end
+        default: normal_packet(l, e);
+      endcase
+      next_ext[l] = next_ext[l] + 1;
+    end
+    traffic(10);
+    burst_pulse(0);
+    traffic(3);
+    burst_pulse(1);
+    traffic(3);
+    burst_pulse(0);
+    end_of_run_drain();
+  endtask
+
+  // Pushes the tail of a packet later, after its timeout
+  task automatic push_later(int l, link_word_t words[$], realtime t);
+    fork
+      begin
+        wait_until(t);
+        foreach (words[i]) begin
+          link_word_t w;
+          w = words[i];
+          w.not_before = longint'($realtime * 1000.0);
+          link_q[l] = {link_q[l], w};
+        end
+      end
+    join_none
+  endtask
+
+  // Moves the last n queued words of a link to a later time
+  task automatic hold_tail(int l, int n, realtime t);
+    link_word_t tail[$];
+    for (int i = 0; i < n; i++) begin
+      tail.push_front(link_q[l][link_q[l].size() - 1]);
+      if (link_q[l].size() > 1) link_q[l] = link_q[l][0:$-1];
+      else link_q[l] = {};
+    end
+    push_later(l, tail, t);
+  endtask
+
+  // DEAD AND LATE LINKS, R1
+  task automatic test_timeouts();
+    longint e;
+    prim_t prims[$];
+    setup(0, 5, 12'b0000_0100_0001, 8, 1);
+    prims_per_packet = 5;
+    burst_pulse(1);
+    traffic(2);
+
+    // Dead link
+    link_active[5] = 0;
+    traffic(8);
+    link_active[5] = 1;
+    next_ext[5] = next_ext[0];
+
+    // Late link: three words arrive two frames after the timeout
+    traffic(1);
+    hold_tail(7, 3, frame_start(next_ext[7] - 1 + 5 + 3));
+    traffic(10);
+    burst_pulse(0);
+    traffic(2);
+
+    // R1: link 8 holds 14 open packets and link 10 opens 15 frames ahead
+    burst_pulse(1);
+    traffic(1);
+    wait_links_idle();
+    repeat (600) @(posedge core_clk);
+    e = next_ext[0];
+    for (int k = 0; k < 14; k++) begin
+      push_word(8, 1'b1, 1'b0, k, 32'((e + k) * 64), $realtime);
+      push_word(8, 1'b0, 1'b0, k, 32'd2, $realtime);
+    end
+    next_tag[8] = 0;
+    repeat (140) @(posedge core_clk);
+    prims.delete();
+    for (int i = 0; i < 2; i++) begin
+      prim_t p;
+      p.id = 16'hffff;
+      p.bin = 10 + i;
+      p.fine = 8'd0;
+      prims.push_back(p);
+    end
+    push_packet(10, 13, e + 15, prims, $realtime);
+    repeat (40) @(posedge core_clk);
+    for (int k = 0; k < 14; k++) begin
+      random_prims(8, e + k, 2, prims);
+      while (prims.size() < 2) begin
+        prim_t p;
+        p.id = random_id();
+        p.bin = 63;
+        p.fine = 8'd1;
+        prims.push_back(p);
+      end
+      push_word(8, 1'b0, 1'b0, k, {prims[0].id, 8'(prims[0].bin), prims[0].fine}, $realtime);
+      push_word(8, 1'b0, 1'b1, k, {prims[1].id, 8'(prims[1].bin), prims[1].fine}, $realtime);
+    end
+    for (int l = 0; l < 12; l++) begin
+      int frames;
+      if (l == 8) continue;
+      frames = (l == 10) ? 16 : 14;
+      for (int k = 0; k < frames; k++) begin
+        random_prims(l, e + k, 2, prims);
+        push_packet(l, (l == 10 && k == 15) ? 0 : k % 12, e + k, prims, $realtime);
+      end
+    end
+    wait_links_idle();
+    for (int l = 0; l < 12; l++) next_ext[l] = (l == 10) ? e + 16 : e + 14;
+    repeat (400) @(posedge core_clk);
+    burst_pulse(0);
+    end_of_run_drain();
+  endtask
+
+  // BURSTS AND TIMESTAMP RESETS, R5 R6 R8
+  task automatic restart_frames();
+    for (int l = 0; l < 12; l++) next_ext[l] = 0;
+  endtask
+
+  task automatic test_bursts();
+    prim_t prims[$];
+    longint old_frame;
+    setup(1, 4, 12'b0010_0001_0000, 10, 1);
+    prims_per_packet = 8;
+    traffic(2);
+    repeat ($urandom_range(0, 190)) @(posedge core_clk);
+    burst_pulse(1);
+    traffic(5);
+    repeat ($urandom_range(0, 190)) @(posedge core_clk);
+    burst_pulse(0);
+    traffic(2);
+
+    // Between bursts
+    ts_reset_quiet();
+    restart_frames();
+    traffic(3);
+    burst_pulse(1);
+    traffic(15);
+
+    // Inside a burst, then a packet of a frame that now lies beyond the span
+    old_frame = next_ext[2] - 1;
+    repeat ($urandom_range(0, 100)) @(posedge core_clk);
+    ts_reset_quiet();
+    restart_frames();
+    wait_until(quiet_end + 50.0);
+    random_prims(2, old_frame, 3, prims);
+    push_packet(2, take_tag(2), old_frame, prims, $realtime);
+    traffic(4);
+    repeat ($urandom_range(0, 190)) @(posedge core_clk);
+    burst_pulse(0);
+    traffic(2);
+
+    // More phases of the core clock
+    for (int k = 0; k < 2; k++) begin
+      repeat ($urandom_range(0, 50)) @(posedge core_clk);
+      ts_reset_quiet();
+      restart_frames();
+      traffic(2);
+    end
+    burst_pulse(1);
+    traffic(3);
+    burst_pulse(0);
+    end_of_run_drain();
+  endtask
+
+  // OUTPUT FIFO AND CHOKE, R9
+  task automatic test_fifo();
+    setup(0, 8, 12'b0000_0100_0001, 6, 1);
+    prims_per_packet = 24;
+    ref_bins_per_frame = 46;
+    board.allow_skip = 1;
+    board.skip_index = T_CHOKED;
+    burst_pulse(1);
+    traffic(1);
+
+    // trig_ready low past FIFO full and across a burst end
+    ready_mode = 2;
+    traffic(9);
+    burst_pulse(0);
+    traffic(2);
+    burst_run = 0;
+    ready_mode = 0;
+    traffic(3);
+    $display("FIGURE fifo_words_released %0d", burst_run);
+    if (burst_run < FIFO_FULL_LEVEL) fail($sformatf("only %0d words were waiting when trig_ready rose", burst_run));
+    if (burst_run > 514) fail($sformatf("%0d words were waiting, more than the FIFO and output stage hold", burst_run));
+
+    // Random ready, then choke for one frame
+    burst_pulse(1);
+    ready_mode = 1;
+    traffic(2);
+    ready_mode = 0;
+    trig_choke = 1'b1;
+    traffic(1);
+    trig_choke = 1'b0;
+    traffic(2);
+    burst_pulse(0);
+    end_of_run_drain();
+    expect_skips = 1;
+  endtask
+
+  // CORE RESET, R7
+  // Each reset comes k core cycles after an experiment event, mid-packet, with frames
+  // ahead already written on reference link 5; after restart those frames carry fewer hits.
+  task automatic test_reset_core();
+    int phases[$];
+    prim_t prims[$];
+    for (int k = 0; k < 8; k++) phases.push_back(k);
+    phases.shuffle();
+    for (int r = 0; r < 4; r++) begin
+      longint e;
+      int length;
+      setup(0, 6, 12'b0001_0010_0010, 8, 1);
+      prims_per_packet = 6;
+      if (r == 0 || r == 2) burst_pulse(1);
+      traffic(3);
+
+      // Frames ahead with many hits on a reference link
+      e = next_ext[5];
+      for (int k = 0; k < 8; k++) begin
+        random_prims(5, e + k, 30, prims);
+        push_packet(5, take_tag(5), e + k, prims, $realtime);
+      end
+      next_ext[5] = e + 8;
+      traffic(1);
+      repeat ($urandom_range(20, 300)) @(posedge core_clk);
+
+      // Event, then the reset k cycles after its edge
+      case (r)
+        0: exp_pulse(2);
+        1: exp_pulse(1);
+        2: begin
+          quiet_start = $realtime;
+          quiet_end = $realtime + 1.0e6;
+          exp_pulse(0);
+        end
+        default: exp_pulse(2);
+      endcase
+      repeat (phases[r]) @(posedge core_clk);
+      core_reset_assert();
+      quiet_start = -1.0;
+      quiet_end = -1.0;
+      length = (r == 1) ? 16 + $urandom_range(0, 40) : 16;
+      repeat (length) @(posedge core_clk);
+      core_reset_release();
+
+      // An access in the first cycle after the reset: a word that would count as closed_tag
+      push_word(3, 1'b0, 1'b0, 2, $urandom(), $realtime);
+      ready_mode = 1;
+      wait_started();
+      ready_mode = 0;
+      for (int l = 0; l < 12; l++) next_tag[l] = 0;
+    end
+    setup(0, 6, 12'b0001_0010_0010, 8, 1);
+    traffic(3);
+    burst_pulse(0);
+    traffic(2);
+    end_of_run_drain();
+  endtask
+
+  // EXPERIMENT RESET, R7 R8
+  task automatic exp_reset_cycle(int length);
+    exp_reset_assert();
+    repeat (length) @(posedge exp_clk);
+    quiet_start = $realtime;
+    quiet_end = $realtime + 1.0e6;
+    exp_reset_release();
+    // An access in the first cycle after the reset ends
+    exp_ts_reset <= 1'b1;
+    @(posedge exp_clk);
+    exp_ts_reset <= 1'b0;
+    last_event_edge = $realtime;
+    repeat (2) @(posedge exp_clk);
+    exp_pulse(0);
+    quiet_end = $realtime + 2.0 * SYNC_LAG_MAX + 100.0;
+    restart_frames();
+  endtask
+
+  task automatic test_reset_exp();
+    setup(0, 5, 12'b0000_1000_0001, 8, 1);
+    prims_per_packet = 6;
+    burst_pulse(1);
+    traffic(3);
+
+    // Alone, mid-traffic and mid-packet, at the minimum length
+    wait_until(frame_start(next_ext[0] + 1) + 8.0);
+    traffic(1);
+    repeat ($urandom_range(10, 150)) @(posedge core_clk);
+    exp_reset_cycle(4);
+    traffic(3);
+    burst_pulse(1);
+    traffic(3);
+
+    // Alone, longer, between bursts
+    burst_pulse(0);
+    traffic(5);
+    exp_reset_cycle(4 + $urandom_range(0, 20));
+    traffic(2);
+    burst_pulse(1);
+    traffic(2);
+    burst_pulse(0);
+    traffic(5);
+
+    // Both resets together at their minimum lengths
+    repeat ($urandom_range(0, 100)) @(posedge core_clk);
+    core_reset_assert();
+    exp_reset_assert();
+    repeat (16) @(posedge core_clk);
+    exp_reset_release();
+    exp_pulse(0);
+    core_reset_release();
+    wait_started();
+    for (int l = 0; l < 12; l++) next_tag[l] = 0;
+    setup(0, 5, 12'b0000_1000_0001, 8, 1);
+    burst_pulse(1);
+    traffic(3);
+    burst_pulse(0);
+    end_of_run_drain();
+  endtask
+
+  // OVERLOAD, R2
+  // Links 0 and 3 give 64 references a frame in bins of their own, and a stall of link 11
+  // first builds a backlog near the span, so references must be dropped and counted.
+  task automatic test_overload();
+    setup(0, 12, 12'b0000_0000_1001, 1, 0);
+    prims_per_packet = 32;
+    ref_bins_per_frame = 64;
+    board.allow_skip = 1;
+    board.skip_index = T_REFS_DROPPED;
+    burst_pulse(1);
+    traffic(2);
+    stall_link = 11;
+    stall_frame = next_ext[11] + 1;
+    stall_frames = 10;
+    traffic(20);
+    burst_pulse(0);
+    traffic(2);
+    end_of_run_drain();
+    expect_skips = 1;
+  endtask
+
+  // FRAME BOUNDARY, R3
+  task automatic test_boundary();
+    setup(1, 3, 12'b0100_0010_0010, 6, 1);
+    prims_per_packet = 6;
+    edge_hits = 1;
+    burst_pulse(1);
+    traffic(3);
+    hold_tail(7, 2, frame_start(next_ext[7] - 1 + 3 + 3));
+    traffic(2);
+    hold_tail(7, 1, frame_start(next_ext[7] - 1 + 3 + 3));
+    traffic(8);
+    burst_pulse(0);
+    traffic(2);
+    end_of_run_drain();
+  endtask
+
+  // CONFIGURATION MID-TRAFFIC AND ON TWO LINKS AT ONCE
+  task automatic test_config();
+    bit [15:0] a[$];
+    bit [15:0] d[$];
+    bit [15:0] enable;
+    setup(0, 6, 12'b0001_0000_0100, 8, 0);
+    prims_per_packet = 8;
+    burst_pulse(1);
+    traffic(2);
+
+    // A disabled mask is written on a reference link between its packets, then enabled
+    a = '{16'(mask_addr(9, 3, 0)), 16'(mask_addr(9, 4, 2))};
+    d = '{16'd1 << $urandom_range(0, 15), 16'd1};
+    push_config(2, a, d, $realtime);
+    traffic(2);
+    enable = models[0].cfg().enable | 16'h0200;
+    a = '{16'h0002};
+    d = '{enable};
+    push_config(2, a, d, $realtime);
+    traffic(2);
+
+    // One address from two links at once
+    a = '{16'(mask_addr(1, 6, 1))};
+    d = '{16'h0001};
+    push_config(4, a, d, $realtime);
+    d = '{16'h0100};
+    push_config(7, a, d, $realtime);
+    traffic(2);
+
+    // Different addresses from two links at once, then the mask is enabled
+    a = '{16'(mask_addr(10, 0, 0))};
+    d = '{16'd1 << $urandom_range(0, 15)};
+    push_config(5, a, d, $realtime);
+    a = '{16'(mask_addr(10, 1, 2))};
+    d = '{16'd1};
+    push_config(6, a, d, $realtime);
+    traffic(1);
+    enable = models[0].cfg().enable | 16'h0400;
+    a = '{16'h0002};
+    d = '{enable};
+    push_config(11, a, d, $realtime);
+    traffic(3);
+    burst_pulse(0);
+    traffic(2);
+    end_of_run_drain();
+  endtask
+
+  // WATCHDOG
+  initial begin
+    real limit_us;
+    limit_us = 2000.0;
+    #(limit_us * 1000.0);
+    fail($sformatf("watchdog: run %s still going at %0.0f us", test_name, limit_us));
+    finish_run();
+  end
+
+  function automatic void finish_run();
+    if (finished) return;
+    finished = 1;
+    $display("checked %0d segments, %0d words, %0d link words sent", segments_checked, words_checked, words_sent);
+    if (failures.size() == 0 && segments_checked > 0 && words_checked > 0) begin
+      $display("BENCH PASS");
+    end else begin
+      if (words_checked == 0) $display("BENCH FAIL no trigger word was checked");
+      $display("BENCH FAIL %0d failures in run %s", failures.size(), test_name);
+    end
+    $finish;
+  endfunction
+
+  // MAIN
+  initial begin
+    board = new();
+    models[0] = new("model", TRACK_SLOTS, EXP_PERIOD, 0);
+    models[1] = new("model with the other write order", TRACK_SLOTS, EXP_PERIOD, 1);
+    for (int l = 0; l < 12; l++) begin
+      link_active[l] = 1;
+      last_word_cycle[l] = -10;
+      next_tag[l] = 0;
+    end
+    ready_mode = 0;
+    trig_ready = 1'b1;
+    #3;
+    power_up();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "errors": test_errors();
+      "timeouts": test_timeouts();
+      "bursts": test_bursts();
+      "fifo": test_fifo();
+      "reset_core": test_reset_core();
+      "reset_exp": test_reset_exp();
+      "overload": test_overload();
+      "boundary": test_boundary();
+      "config": test_config();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    check_segment(0);
+    if (expect_skips && board.skipped_physics == 0) fail("no physics word was removed, so the counted removal was not tested");
+    finish_run();
+  end
+
+endmodule
