@@ -45,10 +45,10 @@ PART_FLOW := flow/l0tp_part/config.mk flow/tracks.tcl flow/route_layers.tcl flow
 TOP_FLOW := flow/l0tp_top/config.mk flow/tracks.tcl flow/route_layers.tcl flow/cell_report.py flow/place_repair.tcl
 
 $(eval $(call content_stamp,$(PART_DIR)/synth.stamp,tools/synth.tcl $(PART_RTL) $(PART_SDC),$(SYNTH) $(PART_PARAMETERS)))
-$(eval $(call content_stamp,$(PART_DIR)/floorplan.stamp,$(PART_FLOW) flow/part_floorplan.tcl flow/part_pdn.tcl flow/scan_insert.tcl $(PART_SDC),floorplan))
+$(eval $(call content_stamp,$(PART_DIR)/floorplan.stamp,$(PART_FLOW) flow/outline.py flow/part_floorplan.tcl flow/part_pdn.tcl flow/scan_insert.tcl $(PART_SDC),floorplan))
 $(eval $(call content_stamp,$(PART_DIR)/place.stamp,$(PART_FLOW) flow/scan_stitch.tcl,place))
 $(eval $(call content_stamp,$(TOP_DIR)/synth.stamp,tools/synth.tcl $(TOP_RTL) $(TOP_SDC) $(wildcard $(PART_DIR)/l0tp_part_slow.lib),$(SYNTH)))
-$(eval $(call content_stamp,$(TOP_DIR)/floorplan.stamp,$(TOP_FLOW) flow/top_floorplan.tcl flow/top_pdn.tcl flow/scan_insert.tcl $(TOP_SDC) $(PART_DIR)/l0tp_part.lef,floorplan))
+$(eval $(call content_stamp,$(TOP_DIR)/floorplan.stamp,$(TOP_FLOW) flow/outline.py flow/top_floorplan.tcl flow/top_pdn.tcl flow/scan_insert.tcl $(TOP_SDC) $(PART_DIR)/l0tp_part.lef,floorplan))
 $(eval $(call content_stamp,$(TOP_DIR)/place.stamp,$(TOP_FLOW) flow/scan_stitch.tcl,place))
 
 # SYNTHESIS
@@ -88,7 +88,10 @@ define start_layout
 	echo 'source $(CURDIR)/$(3)' > $(call orfs_results,$(1),$(2))/1_2_yosys.sdc
 endef
 
+LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+
 $(PART_DIR)/floorplan.def: $(PART_DIR)/synth.v $(PART_DIR)/floorplan.stamp
+	$(PYTHON) flow/outline.py l0tp_part $(PART_DIR)/synth.v $(PART_DIR)/outline.mk $(LEFS)
 	$(call start_layout,$(PART_DIR),l0tp_part,$(PART_SDC))
 	SDC_FILE=$(CURDIR)/$(PART_SDC) $(call orfs_make,$(PART_DIR),l0tp_part) floorplan > $(PART_DIR)/floorplan.log 2>&1 || { tail -40 $(PART_DIR)/floorplan.log; exit 1; }
 	$(call save_views,$(PART_DIR),l0tp_part,2_floorplan.odb,floorplan)
@@ -105,6 +108,7 @@ $(PART_DIR)/l0tp_part.lef: $(PART_DIR)/placed.def flow/part_abstract.tcl
 	done
 
 $(TOP_DIR)/floorplan.def: $(TOP_DIR)/synth.v $(TOP_DIR)/floorplan.stamp $(PART_DIR)/l0tp_part.lef
+	$(PYTHON) flow/outline.py l0tp_top $(TOP_DIR)/synth.v $(TOP_DIR)/outline.mk $(LEFS) $(PART_DIR)/l0tp_part.lef
 	$(call start_layout,$(TOP_DIR),l0tp_top,$(TOP_SDC))
 	SDC_FILE=$(CURDIR)/$(TOP_SDC) $(call orfs_make,$(TOP_DIR),l0tp_top) floorplan > $(TOP_DIR)/floorplan.log 2>&1 || { tail -40 $(TOP_DIR)/floorplan.log; exit 1; }
 	$(call save_views,$(TOP_DIR),l0tp_top,2_floorplan.odb,floorplan)
