@@ -1,18 +1,11 @@
 # OUTLINE
 # The partition is 790.08 um wide, so that four of them and three 20 um
-# channels fit the 3,240 um die. Its height comes from 62% utilization of
-# the core less the three SRAMs, counted on the area after the scan swap,
-# the clock tree and repair:
-#
-#   synthesized cells   583,541 um2 (TRACK_SLOTS = 4, SRAMs left out)
-#   scan swap           117,051 um2 (8,064 flops, 14.5 um2 each)
-#   tree and repair     +15%, 805,680 um2 in all
-#   core less SRAMs     805,680 / 0.62 = 1,299,484 um2
-#   core                1,299,484 + 3 x 150,102 = 1,749,791 um2
-#   core height         1,749,791 / 780.48 = 2,242 um, 594 rows of 3.78 um
-#
-# DIE_AREA and CORE_AREA in config.mk carry the result, and the floorplan
-# check measures the utilization on the placed partition.
+# channels fit the 3,240 um die. flow/outline.py sets its height from 62%
+# utilization of the core less the three SRAMs, counted on the area after
+# the scan swap (the scan flop's area less the plain flop's, 14.5 um2 for
+# sdfrbpq_1) and 15% more for the clock tree and repair, and no less than
+# the two stacked SRAMs need. The floorplan check measures the utilization
+# on the placed partition.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

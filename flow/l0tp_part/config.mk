@@ -21,9 +21,9 @@ export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
 export CORNERS = slow fast
 
 # FLOORPLAN
-# The outline is derived in part_floorplan.tcl from the area after the scan swap.
-export DIE_AREA = 0 0 790.08 2252.88
-export CORE_AREA = 4.8 3.78 785.28 2249.1
+# DIE_AREA and CORE_AREA come from the synthesized netlist by the rule in
+# flow/outline.py, written to the build folder before the floorplan.
+include $(PART_BUILD)/outline.mk
 export MAKE_TRACKS = $(FLOW_REPO)/flow/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_REPO)/flow/route_layers.tcl
 export MIN_ROUTING_LAYER = Metal2

@@ -25,12 +25,10 @@ export CORNERS = slow fast
 # FLOORPLAN
 # The four partitions stand on the south edge of the core with 20 um
 # channels, and the top's logic takes the strip above them. The die is
-# 3,240 um wide. Its height is the partitions' 2,253 um and a strip of 575 um,
-# which holds the top's 1,000,000 um2 of cells after the scan swap, with 15%
-# for tree and repair, at 70% beside the FIFO SRAM. That is 9.19 mm2, over
-# the die plan's 7.0 mm2.
-export DIE_AREA = 0 0 3240 2835
-export CORE_AREA = 9.6 3.78 3230.4 2831.22
+# 3,240 um wide, and flow/outline.py sets its height from the partition's
+# abstract and the top's netlist, written to the build folder before the
+# floorplan.
+include $(TOP_BUILD)/outline.mk
 export MAKE_TRACKS = $(FLOW_REPO)/flow/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_REPO)/flow/route_layers.tcl
 export MIN_ROUTING_LAYER = Metal2
