@@ -102,7 +102,7 @@ set_false_path -hold -from [get_ports {core_rst_n exp_rst_n}]
 
 # EXPERIMENT TO CORE CROSSINGS
 # Toggles and the Gray time enter two-stage synchronizers, and the offset and
-# event times are captured two core cycles after their toggle is sampled.
+# the event time are captured two core cycles after their toggle is sampled.
 # One core period bounds every path. The Gray bits then settle well within
 # one experiment cycle, and the held data lands a cycle ahead of its capture.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks exp_clk] -to [get_clocks core_clk]

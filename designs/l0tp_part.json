@@ -34,6 +34,7 @@
   "bench": {
     "top": "l0tp_tb",
     "files": [
+      "rtl/top/l0tp_bin_expand.sv",
       "rtl/top/l0tp_burst_queue.sv",
       "rtl/top/l0tp_cfg_broadcast.sv",
       "rtl/top/l0tp_cfg_regs.sv",
@@ -59,7 +60,17 @@
     "seconds": 120,
     "instance": "dut.g_part[0].u_part",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=errors +seed=3",
+      "+test=timeouts +seed=4",
+      "+test=bursts +seed=5",
+      "+test=fifo +seed=6",
+      "+test=reset_core +seed=7",
+      "+test=reset_exp +seed=8",
+      "+test=overload +seed=9",
+      "+test=boundary +seed=10",
+      "+test=config +seed=11"
     ]
   },
   "spec": "doc/partition.rst",

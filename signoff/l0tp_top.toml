@@ -86,8 +86,8 @@ reason = "event toggles and the Gray-coded experiment time, each bit into its ow
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_exp_timer.offset", "u_exp_timer.start_time", "u_exp_timer.end_time"]
-reason = "written with their event toggle and held for at least eight experiment cycles, loaded only when the synchronized toggle changes"
+from = ["u_exp_timer.offset", "u_exp_timer.event_time"]
+reason = "written with their event toggle and held for at least eight experiment cycles, loaded only when a synchronized toggle changes"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -96,4 +96,4 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
