@@ -11,6 +11,9 @@ export SYNTH_NETLIST_FILES = $(TOP_BUILD)/synth.v
 export SDC_FILE ?= $(FLOW_REPO)/constraints/l0tp_top.sdc
 
 # LIBRARIES AND CORNERS
+# Synthesis maps without the two AOI gates that the kit update bans, and
+# repair must not bring them back.
+export DONT_USE_CELLS += sg13g2_a22oi_1 sg13g2_a221oi_1
 # The partition enters as its abstract and timing views, written from its
 # placed layout.
 SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
