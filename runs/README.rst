@@ -111,3 +111,33 @@ run yet.
      - not run
      - 9,185,400 die
      - 42,785
+   * - `Outline by rule <2026-12-23-outline-by-rule.rst>`_
+     - l0tp_part, old outline
+     - placement
+     - not kept
+     - not kept
+     - not kept
+     - not run
+     - not run
+     - 1,779,955 die, 45.0% used
+     - 25,345 (synthesis)
+   * - `Outline by rule <2026-12-23-outline-by-rule.rst>`_
+     - l0tp_part
+     - placement
+     - +0.396
+     - 0.000
+     - -0.654
+     - not run
+     - not run
+     - 1,493,251 die, 56.7% used
+     - 29,439
+   * - `Outline by rule <2026-12-23-outline-by-rule.rst>`_
+     - l0tp_top
+     - placement
+     - +0.528
+     - 0.000
+     - -0.601
+     - not run
+     - not run
+     - 7,740,230 die
+     - 37,937
