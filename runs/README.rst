@@ -114,9 +114,9 @@ run yet.
    * - `Outline by rule <2026-12-23-outline-by-rule.rst>`_
      - l0tp_part, old outline
      - placement
-     - not kept
-     - not kept
-     - not kept
+     - not run
+     - not run
+     - not run
      - not run
      - not run
      - 1,779,955 die, 45.0% used
