@@ -25,7 +25,11 @@ timing-top: $(TOP_DIR)/placed_timing.rpt
 synth:
 	$(MAKE) -j2 THREADS=4 synth-part synth-top
 
-place: check-part timing-part check-top timing-top
+# The top is made in a make of its own once the partition's views exist, so
+# that its synthesis reads the partition's timing view.
+place:
+	$(MAKE) check-part timing-part abstract-part
+	$(MAKE) check-top timing-top
 
 pictures: doc/images/l0tp_part_placed.png doc/images/l0tp_top_placed.png
 
@@ -38,6 +42,7 @@ model:
 # The clock tree, routing and final stages are not in the flow yet, so this
 # target builds what exists and then fails.
 .PHONY: signoff
-signoff: place
+signoff:
+	$(MAKE) place
 	@echo "signoff: clock tree, routing and final stages are missing from the flow"
 	@exit 1
