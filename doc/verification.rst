@@ -157,19 +157,140 @@ from the first to the last physics word after the stall ends, divided by the num
 intervals and the clock period.
 
 Neither the scan read nor the frame close is seen at the ports. The ``latency`` run
-measures the cycles from the edge that samples the ``eop`` word completing a reference's
-frame to the first edge that sees ``trig_valid`` (``FIGURE eop_to_trigger_cycles``).
-The two figures are derived from it with the fixed latencies of the unit documents, as
-given in the next section.
+places the reference at bin 0, so the scan already waits at its row when the frame
+completes, and measures the cycles L from the edge that samples the ``eop`` word
+completing the frame to the first edge that sees ``trig_valid`` (``FIGURE
+eop_to_trigger_cycles``, the longest of eight frames). The path from that ``eop`` to the
+scan read has these fixed latencies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Stated in
+   * - Block port to the link unit (partition input register)
+     - 1
+     - Partition interface, Port registers and latency
+   * - Last word to the link's ``oldest``
+     - 4
+     - Link unit, Frame floor
+   * - ``oldest`` to ``front_oldest``
+     - 1
+     - Partition interface, Port registers and latency
+   * - Minimum over the partitions
+     - 1
+     - Top unit, frontier
+   * - ``front_global`` into the link
+     - 1
+     - Partition interface, Port registers and latency
+   * - Scan limit flags
+     - 2
+     - Link unit, Scan
+   * - Scan read to ``trig_valid``, least
+     - 17
+     - Top unit, latency budget
+
+The derived figures are bounds:
+
+* ``trigger_latency_cycles`` is the longest L less the 10 cycles from the ``eop`` to the
+  scan read. The wait for the search slot (0 to 3 cycles) stays in it.
+* ``frame_close_cycles`` is the shortest L less the 5 cycles from ``oldest`` to the scan
+  read, the 17 cycles from the scan read to ``trig_valid`` and the input register.
+
+A larger measured L therefore raises both figures. The run also fails when L spreads by
+more than the 3 cycles of the slot wait.
 
 Results
 -------
 
-No run has been made on the RTL yet. The bench compiles in Verilator and in the
-four-state simulator against a port-only stand-in of ``l0tp_top``, and every run then
-fails for the missing words, as it must.
+Runs on the RTL of the working tree on top of commit 46aca55 (snapshot of
+23:25 UTC), in the four-state simulator with ``--seed 1`` and the plusargs of
+``tb/runs.txt``. Verilator builds the same bench and RTL in about seven minutes, and a
+Verilator run of ``workload`` and ``latency`` on the RTL of 23:05 UTC gave the same
+kinds of failure (its interval was 4.058 cycles).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - First failure
+   * - ``workload`` seed 1
+     - fail
+     - ``search_interval_cycles`` 13.96, and mask 4 fired at bin 260 without its
+       required ID on link 1
+   * - ``latency`` seed 2
+     - fail
+     - trigger words a frame or more late, L not measurable
+   * - ``errors`` seed 3
+     - fail
+     - words out of order against the model after 25 words
+   * - ``timeouts`` seed 4
+     - fail
+     - wrong physics word at bin 461
+   * - ``bursts`` seed 5
+     - fail
+     - fired masks differ at bin 451
+   * - ``fifo`` seed 6
+     - fail
+     - only 37 words waiting when ``trig_ready`` rose
+   * - ``reset_core`` seed 7
+     - fail
+     - burst end ahead of a physics word of an earlier bin after the last reset
+   * - ``reset_exp`` seed 8
+     - fail
+     - external timestamp 0xffffff19 on a word of bin 0x199 after the remaps
+   * - ``overload`` seed 9
+     - fail
+     - ``frame_skipped`` of link 0 is 2, the model has 1
+   * - ``boundary`` seed 10
+     - fail
+     - wrong physics word at bin 463
+   * - ``config`` seed 11
+     - fail
+     - wrong physics word at bin 466 under both write orders
+
+Most of these follow from the first open fault below, which loses packets on two
+links of every partition and so holds the frontier until the timeout. The runs will
+be repeated once it is mended.
 
 Open faults
 -----------
 
-None recorded yet.
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Failing run
+     - Evidence at the ports
+   * - Links 1 and 2 of every partition (block links 1, 2, 4, 5, 7, 8, 10, 11) count
+       ``tag_range`` for tags 0 to 13 and drop those words. The frontier then moves
+       only with the timeout, so searches lag by about ``T`` frames.
+     - ``latency`` seed 2 (and every run)
+     - Status words at the burst end: ``tag_range`` 20 on each of those links, 0 on
+       links 0, 3, 6 and 9, with the same traffic on all twelve.
+   * - After an experiment reset and the timestamp reset that follows it, a physics
+       word of a bin mapped before both remaps carries a negative external timestamp.
+       The Interface specification requires the external timestamp of the bin. The
+       top unit keeps two mappings, which the Interface specification does not state
+       as a limit.
+     - ``reset_exp`` seed 8
+     - Word 0x000017d9ffffff19 where the model expects 0x000017d900000199.
+   * - Link 0 counts one ``frame_skipped`` more than the model. Link 0 carries the first
+       configuration packet, whose frame must not be checked.
+     - ``overload`` seed 9, ``latency`` seed 2
+     - Status word 0x3006000000000002, expected 0x3006000000000001. Not yet
+       separated from the first fault.
+
+Specification gaps
+------------------
+
+* The link field of a link counter's status word can be read as the link within the
+  partition or the block's link number. The bench expects the block's link number,
+  as the top unit states.
+* The first burst number is not given. The bench learns it from the first burst word.
+* Whether an experiment event in the first ``exp_clk`` cycle after ``exp_rst_n``
+  rises is taken is not stated. The bench drives ``exp_ts_reset`` there, which the
+  timestamp reset that follows makes unobservable at the ports, so only the absence of
+  false events is checked.

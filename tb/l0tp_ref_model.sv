@@ -66,6 +66,7 @@ package l0tp_ref_model_pkg;
     int          vmin;
     int          top_index;  // top counter index of a status word, else -1
     int          burst;      // burst-end count in the segment before this item
+    string       note;
     function new(item_kind_e kind_in, longint bin_in);
       kind = kind_in;
       bin = bin_in;
@@ -707,7 +708,7 @@ package l0tp_ref_model_pkg;
         w[55:52] = 4'd0;
       end else begin
         w[59:56] = 4'(l / 3);
-        w[55:52] = 4'(l % 3);
+        w[55:52] = 4'(l);
       end
       w[51:48] = 4'(index);
       w[15:0] = 16'(value);
@@ -863,6 +864,8 @@ package l0tp_ref_model_pkg;
       end
       it.vmin = vmin;
       it.burst = bursts;
+      it.note = $sformatf("versions %0d to %0d, frame complete at %0.1f ns, ids and hits", vmin, versions.size() - 1, t_done);
+      for (int l = 0; l < LINKS; l++) it.note = {it.note, $sformatf(" %h/%0d", id_or[l], hits[l])};
       for (int v = vmin; v < versions.size(); v++) begin
         l0tp_cfg c = versions[v];
         bit [15:0] fired = '0;

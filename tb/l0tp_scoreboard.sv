@@ -74,7 +74,7 @@ package l0tp_scoreboard_pkg;
     endfunction
 
     function string describe(l0tp_item e);
-      return $sformatf("%s bin %0d word %h", kind_name(e.kind), e.bin, e.word[0]);
+      return $sformatf("%s bin %0d word %h %s", kind_name(e.kind), e.bin, e.word[0], e.note);
     endfunction
 
     // Compares one segment; truncated means a core reset cut its tail off

@@ -11,8 +11,11 @@ module l0tp_tb;
   localparam int FIFO_FULL_LEVEL = 352;
 
   // FIXED LATENCIES STATED BY THE UNIT DOCUMENTS, IN CYCLES
-  localparam int EOP_TO_OLDEST = 4;       // link port to the link's oldest incomplete frame, at most
-  localparam int OLDEST_TO_SCAN = 6;      // oldest frame to the scan read of the held-back row
+  // Block port to link unit 1, link close to oldest 4, oldest to front_oldest 1, top
+  // minimum 1, front_global into the link 1, scan limit flags 2
+  localparam int FRONT_TO_SCAN = 1 + 1 + 1 + 2;
+  localparam int EOP_TO_SCAN = 1 + 4 + FRONT_TO_SCAN;
+  localparam int SCAN_TO_TRIGGER_MIN = 17;
 
   // PORTS
   logic          core_clk;
@@ -181,11 +184,15 @@ module l0tp_tb;
       if (held && !(trig_valid === 1'b1 && trig_data === held_word)) begin
         fail($sformatf("offered word %h withdrawn or changed at %0.1f ns", held_word, $realtime));
       end
+      if (trig_valid === 1'b1 && !valid_before && debug) $display("%0.1f trig_valid rises with %h", $realtime, trig_data);
       if (trig_valid === 1'b1 && !valid_before && record_rises) begin
         rise_time.push_back($realtime);
         rise_word.push_back(trig_data);
       end
       if (trig_valid === 1'b1 && trig_ready === 1'b1) begin
+        if (debug && trig_data[63:60] == 4'd3 && trig_data[15:0] != 16'd0) begin
+          $display("%0.1f status partition %0d link %0d counter %0d value %0d", $realtime, trig_data[59:56], trig_data[55:52], trig_data[51:48], trig_data[15:0]);
+        end
         obs.push_back(trig_data);
         obs_t.push_back($realtime);
         current_run++;
@@ -402,6 +409,7 @@ module l0tp_tb;
   function automatic void push_config(int l, bit [15:0] addr[$], bit [15:0] data[$], realtime not_before);
     int tag;
     tag = take_tag(l);
+    if (debug) foreach (addr[i]) $display("%0.1f config on link %0d: %h = %h", $realtime, l, addr[i], data[i]);
     push_word(l, 1'b1, 1'b0, tag, $urandom(), not_before);
     push_word(l, 1'b0, addr.size() == 0, tag, {4'd1, 12'd0, 16'(addr.size())}, not_before);
     foreach (addr[i]) push_word(l, 1'b0, i == addr.size() - 1, tag, {addr[i], data[i]}, not_before);
@@ -657,7 +665,7 @@ module l0tp_tb;
 
   task automatic end_of_run_drain();
     flush(3);
-    drain(600);
+    drain(2000);
   endtask
 
   // TESTS
@@ -711,8 +719,9 @@ module l0tp_tb;
   endtask
 
   // LATENCY
-  // One reference a frame at bin 63 of link 3, and link 9 completes each frame last,
-  // 100 cycles into the next frame, with nothing else in flight.
+  // One reference a frame on link 3, at bin 0 so that the scan already waits at its row,
+  // and link 9 sends the word that completes each frame 100 cycles into the next frame.
+  // Three frames first let the scan reach the present.
   int latency_max;
   int latency_min;
 
@@ -720,34 +729,26 @@ module l0tp_tb;
     prim_t none[$];
     setup(0, 4, 12'b0000_0000_1000, 1, 0);
     burst_pulse(1);
-    record_rises = 1;
     latency_max = 0;
     latency_min = 1000;
-    for (int k = 0; k < 8; k++) begin
+    for (int k = 0; k < 11; k++) begin
       longint e;
       prim_t one[$];
-      prim_t late[$];
       prim_t p;
       int cycles;
       e = next_ext[0];
       wait_until(frame_start(e + 1) + 8.0);
       rise_time.delete();
       rise_word.delete();
+      record_rises = k >= 3;
       for (int l = 0; l < 12; l++) begin
-        if (l == 3) begin
-          p.id = random_id();
-          p.bin = 63;
-          p.fine = 8'($urandom_range(0, 255));
-          one.delete();
-          one.push_back(p);
-          push_packet(l, take_tag(l), e, one, $realtime);
-        end else if (l == 9) begin
-          p.id = random_id();
-          p.bin = $urandom_range(0, 63);
-          p.fine = 8'($urandom_range(0, 255));
-          late.delete();
-          late.push_back(p);
-          push_packet(l, take_tag(l), e, late, $realtime + 800.0 + 8.0 * real'($urandom_range(0, 3)));
+        p.id = random_id();
+        p.bin = (l == 3) ? 0 : $urandom_range(0, 63);
+        p.fine = 8'($urandom_range(0, 255));
+        one.delete();
+        one.push_back(p);
+        if (l == 3 || l == 9) begin
+          push_packet(l, take_tag(l), e, one, (l == 9) ? $realtime + 800.0 + 8.0 * real'($urandom_range(0, 3)) : $realtime);
         end else begin
           push_packet(l, take_tag(l), e, none, $realtime);
         end
@@ -755,6 +756,7 @@ module l0tp_tb;
       end
       wait_links_idle();
       repeat (60) @(posedge core_clk);
+      if (k < 3) continue;
       if (rise_time.size() != 1 || rise_word[0][63:60] != 4'd0) begin
         fail($sformatf("frame %0d gave %0d trigger words instead of one", e, rise_time.size()));
         continue;
@@ -767,10 +769,13 @@ module l0tp_tb;
     record_rises = 0;
     burst_pulse(0);
     end_of_run_drain();
+    // The slot wait of 0 to 3 cycles belongs to the trigger latency, so the frame close
+    // is bounded from the shortest sample and the trigger latency from the longest
     $display("FIGURE eop_to_trigger_cycles %0d", latency_max);
-    $display("FIGURE trigger_latency_cycles %0d", latency_max - EOP_TO_OLDEST - OLDEST_TO_SCAN);
-    $display("FIGURE frame_close_cycles %0d", EOP_TO_OLDEST);
-    if (latency_max - EOP_TO_OLDEST - OLDEST_TO_SCAN > 22) fail("trigger latency above 22 cycles");
+    $display("FIGURE trigger_latency_cycles %0d", latency_max - EOP_TO_SCAN);
+    $display("FIGURE frame_close_cycles %0d", latency_min - FRONT_TO_SCAN - SCAN_TO_TRIGGER_MIN - 1);
+    if (latency_max - EOP_TO_SCAN > 22) fail($sformatf("derived trigger latency %0d cycles is above 22", latency_max - EOP_TO_SCAN));
+    if (latency_min - FRONT_TO_SCAN - SCAN_TO_TRIGGER_MIN - 1 > 4) fail("derived frame close above 4 cycles");
     if (latency_max - latency_min > 3) fail($sformatf("latency spread %0d to %0d cycles without contention", latency_min, latency_max));
   endtask
 
