@@ -17,7 +17,7 @@ the partition has already registered.
      - Holds
    * - Parser
      - ``l0tp_link_parser``
-     - Word register and tag range check
+     - Word register, held until the next word, and tag range check
    * - Tracking table
      - ``l0tp_track_table``
      - ``TRACK_SLOTS`` slots, frame checks, timeouts, ``next``, search frame,
@@ -51,7 +51,12 @@ Word pipeline
 
 A link word takes three cycles, and the next word on the link cannot come
 before cycle 4, so every slot update is done before the slot can be read
-again and no bypass is needed.
+again and no bypass is needed. For the same reason the parser holds the word
+until the next one arrives, and stages 1 and 2 take its fields from there.
+Only the state, the held-bin flag and the last-word flag of the slot are read
+and registered in cycle 0. The other slot fields change only at the
+write-back of a word on that slot, so stages 1 and 2 read them again through
+the registered slot select.
 
 .. list-table::
    :header-rows: 1
@@ -65,12 +70,13 @@ again and no bypass is needed.
        the word.
    * - 1
      - Frame mapping of a ``sop`` (timestamp bits 31:6 plus ``base``), frame
-       checks of a header on nine bits, bin checks against the held bin,
-       merge of ID, hits and fine time, remaining count.
+       checks of a header on nine bits, bin checks and the fine time compare
+       against the held bin.
    * - 2
      - Full-width comparison of a ``sop`` frame with ``next`` and the span
-       limit, write-back of the slot, error pulses, ``next`` update on an
-       accepted header, configuration write, push of at most one bin write.
+       limit, merge of ID, hits and fine time, remaining count, write-back of
+       the slot, error pulses, ``next`` update on an accepted header,
+       configuration write, push of at most one bin write.
    * - 3
      - Error counters incremented, configuration write at the outputs.
 
@@ -93,9 +99,10 @@ Each slot holds one bin. A primitive in the held bin merges into it. A
 primitive in a later bin pushes the held bin to the write queue and becomes
 the held bin. When a packet ends, by its last word, a ``sop`` on its tag, its
 timeout or a timestamp reset, the held bin stays in the slot, which is then
-closed but still holding, and a flush writes it later. The flush shares the
-slot read multiplexer in cycles without a word and takes one slot at a time,
-lowest tag first.
+closed but still holding, and a flush writes it later. The flush uses the
+stage 2 slot read in cycles without a word in stage 2 and takes one slot at
+a time, lowest tag first. It never takes a slot that a word reads in cycle 0
+or holds in stage 1 or 2.
 
 Timeouts are checked round-robin, one slot a cycle, in three stages: read of
 the slot frame, comparison with the current frame less ``T``, and the close.
@@ -143,10 +150,11 @@ floor. The floor loads the stamp when an entry enters an empty queue and
 follows the head's stamp upward by the byte difference, applied every second
 cycle, so it lags the head and stays at or below it.
 
-The minimum is a tree of four-way minimums over sixteen inputs, one level a
-cycle, on the low nine frame bits, which is valid because every live frame
-lies within 256 frames of ``next``. A third cycle restores the upper bits from
-``next``, which is never below the minimum. A packet's last word in cycle 0
+The minimum is a tree of four-way minimums over the slots, ``next`` and the
+floor (``TRACK_SLOTS`` + 2 inputs, in groups of four), one level a cycle, on
+the low nine frame bits, which is valid because every live frame lies within
+256 frames of ``next``. A third cycle restores the upper bits from the
+current ``next``, which has not fallen since and is never below the minimum. A packet's last word in cycle 0
 closes its slot at the end of cycle 0, and ``oldest`` shows it from cycle 4.
 If the packet still holds a bin, ``oldest`` moves once the flush has pushed it
 and the port has written it, since that bin is a write still owed.
@@ -158,6 +166,16 @@ The search frame ``S`` starts at ``start_frame``. ``S`` moves up by one frame
 when ``srch_watermark`` has reached ``64(S+1) + W``, at most once in two
 cycles, and not while a window read of this link is being issued. A packet
 may open for frame ``F`` only if ``next <= F <= S + 13``.
+
+Only ``next`` and the span limit ``S + 13`` keep all 26 frame bits, because
+the frame of a ``sop`` is compared with them on all bits. The span limit
+moves with ``S``. ``S`` itself keeps ten bits, which give the row index for
+the scrub, the distance to ``next`` and the retire compare. That compare
+uses the low sixteen bits of ``srch_watermark``, since the watermark lies
+within 256 frames of ``S``. The current frame less ``T`` is kept on nine bits
+for the timeout checks and formed in full only when it loads ``next``. The
+remap takes ``base`` from its port while it is pending, because ``base``
+changes only with the remap pulse.
 
 Port schedule
 -------------
@@ -201,7 +219,9 @@ Window reads and result latency
 -------------------------------
 
 For a search at bin ``r`` the first read takes the row of ``r - W`` and the
-second the row of ``r + W``. The low half of the first row counts when
+second the row of ``r + W``. The matcher holds ``r`` and ``W`` until the next
+search, at least four cycles later, and forms both edges and the half enables
+from them again at each stage. The low half of the first row counts when
 ``r - W`` is even, its high half when ``r - W`` is odd or ``W`` is 1. The
 second row counts only when it differs from the first, its low half always
 and its high half when ``r + W`` is odd. Each half also needs a nonzero hit
@@ -231,15 +251,21 @@ Scan and references
 
 On a reference link the scan pointer ``p`` is the next bin to look at. A read
 in phase 3 is issued when ``p`` lies below the limit ``64 * front_global - W``
-and the reference queue has room for two entries. If ``p`` is even and
+and the reference queue has room for two entries. Only ``p`` keeps all 32 bin
+bits. The limit compare, the bin in flight, the queue entries and the
+watermark keep the low bits, and ``ref_bin`` and ``ref_watermark`` take their
+upper bits from ``p``, which lies within 2^15 bins of them. Queued bins lie
+below ``p``. The watermark may lie one bin above ``p`` on a link that is not a
+reference link, so its upper bits are taken with the sign of the difference. If ``p`` is even and
 ``p + 1`` is below the limit too, both bins are taken and ``p`` moves by two.
 If only ``p`` is, the upper bin is held back and ``p`` moves to it, so the row
 is read again later. A scan read chosen in cycle 0 returns in cycle 3, where
 the non-empty halves are pushed to the four-entry reference queue, and
 ``ref_valid`` rises in cycle 4. A reference is held until ``ref_ready``.
 
-A row whose frame lies more than 11 frames below ``newest`` is read as usual,
-but its references are dropped and each gives one ``ref_dropped`` pulse.
+A row whose frame lies more than 11 frames below the partition's newest
+frame (``part_newest``) is read as usual, but its references are dropped and
+each gives one ``ref_dropped`` pulse.
 
 ``ref_watermark`` is the bin of the queue head, else the bin of the scan read
 in flight, else ``p``. On a link that is not a reference link the pointer
@@ -301,25 +327,30 @@ layout, before placement, and are estimates.
      - Registers
      - Slack by the estimate
    * - 4
-     - 8,001
-     - 2,223
-     - 0.06 ns
+     - 7,347
+     - 1,528
+     - 0.02 ns
    * - 10
-     - 9,401
-     - 2,665
-     - 0.06 ns
+     - 9,373
+     - 1,964
+     - 0.00 ns
    * - 14
-     - 10,383
-     - 2,959
-     - 0.08 ns
+     - 10,694
+     - 2,258
+     - 0.02 ns
 
-The counts include the SRAM and 33 clock gates, and each slot adds about 235
-cells. The latest paths are single 26-bit additions (the frame mapping of a
-``sop`` and the ``next`` update), which synthesis built as ripple chains at the
-smallest area. Timed on the netlist with wires from its area instead, the same
-paths miss by up to 0.5 ns. At a 6.5 ns clock the estimate misses by
-0.02 ns, on the SRAM read into its capture flop, so the logic has room once
-synthesis sizes the adders for speed.
+The counts include the SRAM and one clock gate a slot, a queue entry and a
+counter (22 at ``TRACK_SLOTS`` = 4), and each slot adds about 73 registers.
+At 4 the registers are the capture and port registers of the SRAM (107), the
+scrub row counts (80), the clear, schedule and scrub control (25), the write
+queue (226), the scan (236), the window matcher (63), the parser (33), the
+start count (6) and the tracking table (752, of which 272 are the slots and
+160 the counters). The latest paths are the 26-bit additions of
+the frame mapping and the ``next`` update and the upper bits of the
+watermark, which synthesis builds as ripple chains at the smallest area.
+Timed on the netlist with wires by fan-out and an ideal clock instead, the
+same paths miss by up to 1.0 ns, as they did before the registers were
+narrowed.
 
 Decisions
 ---------
@@ -342,12 +373,12 @@ them as follows.
   to the new mapping and opens normally. Any other word finishes its old
   packet, which is then closed. ``next`` rises to ``base`` within three
   cycles of ``ts_reset``, before any header of a later packet is checked.
-* An error in the cycle of ``stat_snap`` counts toward the new period.
-* ``stat_value`` is registered in the unit, one cycle after ``stat_sel``.
-* The span check for dropped references uses the link's own ``newest``,
-  because the unit has no port for the partition's newest frame. On a
-  reference link that receives packets, its own newest frame is at most the
-  partition's, so a reference is dropped later, never earlier.
+* ``stat_value`` is registered in the unit, one cycle after ``stat_sel``. In
+  a cycle with ``stat_snap`` the selected counter is read into ``stat_value``
+  and cleared, and an error in that cycle counts toward the new period.
+* The configuration address and data stay at the outputs until the next
+  configuration write, which lets the partition relay read them without a
+  copy.
 
 Checks
 ------

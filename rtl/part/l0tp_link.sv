@@ -1,6 +1,6 @@
 // One detector link: parser, tracking table, time buffer, window and scan.
 module l0tp_link #(
-  parameter int TRACK_SLOTS = 14
+  parameter int TRACK_SLOTS = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -29,6 +29,7 @@ module l0tp_link #(
   input  logic [25:0] front_global,
   output logic [25:0] oldest,
   output logic [25:0] newest,
+  input  logic [8:0]  part_newest,    // low bits of the partition's newest frame
 
   // SEARCH
   input  logic [1:0]  phase,
@@ -140,7 +141,7 @@ module l0tp_link #(
     .time_valid      (time_valid),
     .base            (base),
     .ts_reset        (ts_reset && started),
-    .srch_watermark  (srch_watermark),
+    .srch_watermark  (srch_watermark[15:0]),
     .window_busy     (window_busy),
     .head_valid      (head_valid),
     .head_sop        (in_sop),
@@ -242,7 +243,7 @@ module l0tp_link #(
     .cfg_reference (cfg_reference),
     .cfg_window    (cfg_window),
     .front_global  (front_global),
-    .newest        (newest[8:0]),
+    .newest        (part_newest),
     .phase         (phase),
     .scan_valid    (scan_valid),
     .scan_row      (scan_row),

@@ -1,6 +1,6 @@
 // Link word register with the tag check.
 module l0tp_link_parser #(
-  parameter int TRACK_SLOTS = 14
+  parameter int TRACK_SLOTS = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -10,7 +10,7 @@ module l0tp_link_parser #(
   input  logic [31:0] in_data,
   output logic        head_valid,       // word with a tag in range, this cycle
   output logic        head_count_zero,  // header count field is zero
-  output logic [31:0] word_data,
+  output logic [31:0] word_data,        // held until the next word
   output logic        tag_error
 );
 
@@ -30,8 +30,12 @@ module l0tp_link_parser #(
   end
 
   // WORD FIELDS
+  // The word is held until the next one, so the table reads its fields in
+  // the two cycles after its arrival.
   always_ff @(posedge clk) begin
-    word_data <= in_data;
+    if (in_valid) begin
+      word_data <= in_data;
+    end
   end
 
 endmodule

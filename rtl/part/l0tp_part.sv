@@ -1,6 +1,6 @@
 // Partition of three links with reference merge, frontier and configuration relay.
 module l0tp_part #(
-  parameter int TRACK_SLOTS = 14
+  parameter int TRACK_SLOTS = 4
 ) (
   input  logic        core_clk,
   input  logic        rst_n,
@@ -171,18 +171,9 @@ module l0tp_part #(
     end
   end
 
-  // The decrement runs in two halves over two cycles, which only delays
-  // the frame taken at start.
-  logic [12:0] low_less;
-  logic        low_borrow;
-  logic [12:0] high_frame;
-
   always_ff @(posedge core_clk) begin
-    low_less <= now_frame_q[12:0] - 13'd1;
-    low_borrow <= now_frame_q[12:0] == 13'd0;
-    high_frame <= now_frame_q[25:13];
     if (!started) begin
-      start_frame <= {high_frame - {12'd0, low_borrow}, low_less};
+      start_frame <= now_frame_q - 26'd1;
     end
   end
 
@@ -226,6 +217,7 @@ module l0tp_part #(
   logic [31:0] link_ref_watermark [LINKS];
   logic [2:0]  link_ref_dropped;
   logic [3:0]  link_stat_sel;
+  logic [2:0]  link_stat_clear;
   logic [15:0] link_stat_value [LINKS];
 
   for (genvar l = 0; l < LINKS; l++) begin : g_link
@@ -253,6 +245,7 @@ module l0tp_part #(
       .front_global   (front_global_q),
       .oldest         (link_oldest[l]),
       .newest         (link_newest[l]),
+      .part_newest    (front_newest[8:0]),
       .phase          (phase),
       .srch_valid     (srch_valid_q),
       .srch_bin       (srch_bin_q),
@@ -269,7 +262,7 @@ module l0tp_part #(
       .cfg_valid      (link_cfg_valid[l]),
       .cfg_addr       (link_cfg_addr[l]),
       .cfg_data       (link_cfg_data[l]),
-      .stat_snap      (stat_snap_q),
+      .stat_snap      (link_stat_clear[l]),
       .stat_sel       (link_stat_sel),
       .stat_value     (link_stat_value[l])
     );
@@ -316,6 +309,7 @@ module l0tp_part #(
     .refs_dropped (link_ref_dropped),
     .cfg_dropped  (cfg_dropped),
     .link_sel     (link_stat_sel),
+    .link_clear   (link_stat_clear),
     .link_value   (link_stat_value),
     .value        (stat_value)
   );

@@ -9,7 +9,7 @@ module l0tp_scan (
   input  logic        cfg_reference,
   input  logic        cfg_window,
   input  logic [25:0] front_global,
-  input  logic [8:0]  newest,         // low bits of the newest opened frame
+  input  logic [8:0]  newest,         // low bits of the partition's newest frame
   input  logic [1:0]  phase,
   output logic        scan_valid,
   output logic [8:0]  scan_row,
@@ -26,13 +26,15 @@ module l0tp_scan (
 
   // SCAN LIMIT
   // A bin b is complete once b + W lies below the first bin of the global
-  // frontier, so the limit is 64 * front_global - W.
-  logic [25:0] front_less;
+  // frontier, so the limit is 64 * front_global - W. Only the pointer keeps
+  // every bin bit. Queued bins, the bin in flight and the watermark keep
+  // sixteen low bits, and the outputs take the upper bits from the pointer,
+  // which lies within 256 frames of them.
+  logic [25:0] limit_frame;
   logic [31:0] limit;
+  logic [14:0] limit_low;
   logic [31:0] pointer;        // next bin to scan
-  logic [30:0] pointer_up;     // row part of the pointer plus one
-  logic [16:0] pointer_low_up; // low half of the increment, with its carry
-  logic [14:0] pointer_high;
+  logic [15:0] pointer_step;   // row part of the low half plus one, with its carry
   logic [14:0] limit_diff;     // the pointer stays within 256 frames of the limit
   logic        can_read;       // pointer below the limit
   logic        both_bins;      // pointer + 1 below the limit too
@@ -42,20 +44,20 @@ module l0tp_scan (
   logic [8:0]  newest_lead;    // newest less the pointer frame, on nine bits
   logic        behind;
 
+  assign limit_frame = front_global - {25'd0, cfg_window};
+  assign limit = {limit_frame, {6{cfg_window}}};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      front_less <= '0;
-      limit <= '0;
+      limit_low <= '0;
       limit_diff <= '0;
       can_read <= 1'b0;
       both_bins <= 1'b0;
       newest_lead <= '0;
       behind <= 1'b0;
     end else begin
-      front_less <= front_global - 26'd1;
-      limit <= cfg_window ? {front_less, 6'h3F} : {front_global, 6'h00};
-      limit_diff <= limit[14:0] - pointer[14:0];
+      limit_low <= limit[14:0];
+      limit_diff <= limit_low - pointer[14:0];
       can_read <= !limit_diff[14] && limit_diff != 15'd0;
       both_bins <= !limit_diff[14] && limit_diff[14:1] != 14'd0;
       newest_lead <= newest[8:0] - pointer[14:6];
@@ -66,9 +68,8 @@ module l0tp_scan (
   // ISSUE
   logic        inflight;
   logic [2:0]  return_stage;
-  logic [31:0] issue_bin;
+  logic [15:0] issue_bin;
   logic [1:0]  issue_use;
-  logic [3:0]  issue_gen;
   logic        issue_behind;
   logic [2:0]  queue_count;
 
@@ -86,7 +87,7 @@ module l0tp_scan (
       if (start) begin
         pointer <= {start_frame, 6'd0};
       end else if (scan_grant) begin
-        pointer <= pointer[0] ? {pointer_up, 1'b0} : both_bins ? {pointer_up, 1'b0} : {pointer[31:1], 1'b1};
+        pointer <= pointer[0] || both_bins ? pointer_up : {pointer[31:1], 1'b1};
       end else if (!reference_mode && !cfg_reference && can_read) begin
         pointer <= limit;
       end
@@ -98,24 +99,39 @@ module l0tp_scan (
     end
   end
 
-  // The limit flags and the increment take two cycles from a pointer move.
-  // The pointer moves at most once in four cycles while scanning, and the
-  // scan starts three cycles after the pointer last followed the limit, so
-  // both are always of the current pointer when a read is issued.
+  // The limit flags take two cycles from a pointer move, and the low half
+  // of the increment one. The pointer moves at most once in four cycles
+  // while scanning, and the scan starts three cycles after the pointer last
+  // followed the limit, so both are always of the current pointer when a
+  // read is issued. The upper half adds the carry at the move.
+  logic [31:0] pointer_up;
+
   always_ff @(posedge clk) begin
-    pointer_low_up <= {1'b0, pointer[16:1]} + 17'd1;
-    pointer_high <= pointer[31:17];
-    pointer_up <= {pointer_high + {14'd0, pointer_low_up[16]}, pointer_low_up[15:0]};
+    pointer_step <= {1'b0, pointer[15:1]} + 16'd1;
   end
+
+  assign pointer_up = {pointer[31:16] + {15'd0, pointer_step[15]}, pointer_step[14:0], 1'b0};
 
   always_ff @(posedge clk) begin
     if (scan_grant) begin
-      issue_bin <= pointer;
+      issue_bin <= pointer[15:0];
       issue_use <= {pointer[0] || both_bins, !pointer[0]};
-      issue_gen <= pointer[13:10];
       issue_behind <= behind;
     end
   end
+
+  // Whole bin of sixteen low bits that lie within 2^15 bins of the pointer.
+  // The upper bits are the pointer's, stepped by one where the low bits
+  // wrap.
+  function automatic logic [31:0] full_bin(input logic [15:0] low, input logic [31:0] reference);
+    logic below;
+    logic borrow;
+    logic carry;
+    below = $signed(low - reference[15:0]) < 16'sd0;
+    borrow = below && low > reference[15:0];
+    carry = !below && low < reference[15:0];
+    return {reference[31:16] - {15'd0, borrow} + {15'd0, carry}, low};
+  endfunction
 
   // DECODE
   logic        found_low;
@@ -124,8 +140,8 @@ module l0tp_scan (
   logic        keep_high;
   logic        drop_pending;
 
-  assign found_low = return_stage[2] && issue_use[0] && read_data[15:12] != 4'd0 && read_data[3:0] == issue_gen;
-  assign found_high = return_stage[2] && issue_use[1] && read_data[47:44] != 4'd0 && read_data[35:32] == issue_gen;
+  assign found_low = return_stage[2] && issue_use[0] && read_data[15:12] != 4'd0 && read_data[3:0] == issue_bin[13:10];
+  assign found_high = return_stage[2] && issue_use[1] && read_data[47:44] != 4'd0 && read_data[35:32] == issue_bin[13:10];
   assign keep_low = found_low && !issue_behind;
   assign keep_high = found_high && !issue_behind;
 
@@ -140,7 +156,7 @@ module l0tp_scan (
   end
 
   // REFERENCE QUEUE
-  logic [31:0] queue_bin [4];
+  logic [15:0] queue_bin [4];
   logic [7:0]  queue_fine [4];
   logic [1:0]  queue_read;
   logic [1:0]  queue_write;
@@ -155,7 +171,7 @@ module l0tp_scan (
     logic entry_clk;
     logic take_low;
     logic take_high;
-    logic [31:0] bin;
+    logic [15:0] bin;
     logic [7:0]  fine;
 
     assign take_low = keep_low && queue_write == 2'(i);
@@ -169,7 +185,7 @@ module l0tp_scan (
     );
 
     always_ff @(posedge entry_clk) begin
-      bin <= {issue_bin[31:1], !take_low};
+      bin <= {issue_bin[15:1], !take_low};
       fine <= take_low ? read_data[11:4] : read_data[43:36];
     end
 
@@ -193,7 +209,14 @@ module l0tp_scan (
 
   assign ref_valid = queue_count != 3'd0;
   // Entries have no reset, so the outputs are held at zero while empty
-  assign ref_bin = {32{ref_valid}} & queue_bin[queue_read];
+  // Queued bins lie below the pointer. The upper bits stepped down are
+  // formed beside the compare, which keeps the path to the merge short.
+  logic [15:0] head_bin;
+  logic [15:0] pointer_high_down;
+
+  assign head_bin = queue_bin[queue_read];
+  assign pointer_high_down = pointer[31:16] - 16'd1;
+  assign ref_bin = {32{ref_valid}} & {head_bin > pointer[15:0] ? pointer_high_down : pointer[31:16], head_bin};
   assign ref_fine = {8{ref_valid}} & queue_fine[queue_read];
 
   // MODE AND WATERMARK
@@ -211,10 +234,12 @@ module l0tp_scan (
     end
   end
 
+  logic [15:0] watermark_low;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reference_mode <= 1'b0;
-      ref_watermark <= '0;
+      watermark_low <= '0;
     end else begin
       if (cfg_reference) begin
         reference_mode <= 1'b1;
@@ -222,13 +247,17 @@ module l0tp_scan (
         reference_mode <= 1'b0;
       end
       if (ref_valid) begin
-        ref_watermark <= ref_bin;
+        watermark_low <= head_bin;
       end else if (inflight) begin
-        ref_watermark <= issue_bin;
+        watermark_low <= issue_bin;
       end else begin
-        ref_watermark <= pointer;
+        watermark_low <= pointer[15:0];
       end
     end
   end
+
+  // The pointer of a link that is not a reference link can step back by one
+  // bin when W rises, so the upper bits are taken with the sign.
+  assign ref_watermark = full_bin(watermark_low, pointer);
 
 endmodule

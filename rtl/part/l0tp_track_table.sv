@@ -1,6 +1,6 @@
 // Tracking slots by tag, packet checks, frontier and link error counters.
 module l0tp_track_table #(
-  parameter int TRACK_SLOTS = 14
+  parameter int TRACK_SLOTS = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -17,7 +17,7 @@ module l0tp_track_table #(
   input  logic        time_valid,
   input  logic [25:0] base,
   input  logic        ts_reset,
-  input  logic [31:0] srch_watermark,
+  input  logic [15:0] srch_watermark,   // low bits
   input  logic        window_busy,
 
   // WORD IN ITS ARRIVAL CYCLE
@@ -71,7 +71,9 @@ module l0tp_track_table #(
   localparam logic [2:0] ST_CONFIG = 3'd3;
   localparam logic [2:0] ST_DROP = 3'd4;
 
-  localparam int TREE_INPUTS = 16;
+  // Slots, next and the queue floor, in groups of four
+  localparam int TREE_GROUPS = (TRACK_SLOTS + 5) / 4;
+  localparam int TREE_INPUTS = 4 * TREE_GROUPS;
 
   // SLOT STORAGE
   logic [2:0]  slot_state [TRACK_SLOTS];
@@ -89,32 +91,24 @@ module l0tp_track_table #(
   logic [7:0]  slot_held_fine [TRACK_SLOTS];
 
   // FRAME STATE
+  // Only next and the span limit keep every frame bit. The search frame
+  // and the current frame less T keep low bits, since every live frame lies
+  // within 256 frames of next.
   logic [25:0] next_frame;
-  logic [25:0] search_frame;
-  logic [25:0] search_next;
+  logic [9:0]  search_frame;
   logic [25:0] span_limit;
-  logic [25:0] now_less;
+  logic [8:0]  now_less;
   logic        base_pending;
-  logic [25:0] base_frame;
 
-  // ARRIVAL CYCLE: SLOT READ
-  // The flush of a closed slot shares the read multiplexer in cycles
-  // without a word.
+  // ARRIVAL CYCLE: SLOT STATE
+  // Only the state is read in the arrival cycle. The slot data are read
+  // again in stages 1 and 2 by the registered select, because only the
+  // write-back of a word changes them and the next word on the link comes
+  // after that write-back.
   logic [TRACK_SLOTS-1:0] head_sel;
-  logic [TRACK_SLOTS-1:0] read_sel;
-  logic [TRACK_SLOTS-1:0] flush_pick;
   logic [2:0]  read_state;
   logic        read_held_valid;
   logic        read_last_due;
-  logic        read_sop_counted;
-  logic        read_sop_below;
-  logic        read_sop_span;
-  logic [8:0]  read_frame;
-  logic [15:0] read_remaining;
-  logic [5:0]  read_held_bin;
-  logic [15:0] read_held_id;
-  logic [3:0]  read_held_hits;
-  logic [7:0]  read_held_fine;
   logic        head_busy;
   logic        head_close;
 
@@ -122,32 +116,11 @@ module l0tp_track_table #(
     read_state = ST_IDLE;
     read_held_valid = 1'b0;
     read_last_due = 1'b0;
-    read_sop_counted = 1'b0;
-    read_sop_below = 1'b0;
-    read_sop_span = 1'b0;
-    read_frame = '0;
-    read_remaining = '0;
-    read_held_bin = '0;
-    read_held_id = '0;
-    read_held_hits = '0;
-    read_held_fine = '0;
     for (int k = 0; k < TRACK_SLOTS; k++) begin
       head_sel[k] = head_valid && head_tag == 4'(k);
-    end
-    read_sel = head_valid ? head_sel : flush_pick;
-    for (int k = 0; k < TRACK_SLOTS; k++) begin
-      read_state = read_state | ({3{read_sel[k]}} & slot_state[k]);
-      read_held_valid = read_held_valid | (read_sel[k] & slot_held_valid[k]);
-      read_last_due = read_last_due | (read_sel[k] & slot_last_due[k]);
-      read_sop_counted = read_sop_counted | (read_sel[k] & slot_sop_counted[k]);
-      read_sop_below = read_sop_below | (read_sel[k] & slot_sop_below[k]);
-      read_sop_span = read_sop_span | (read_sel[k] & slot_sop_span[k]);
-      read_frame = read_frame | ({9{read_sel[k]}} & slot_frame[k]);
-      read_remaining = read_remaining | ({16{read_sel[k]}} & slot_remaining[k]);
-      read_held_bin = read_held_bin | ({6{read_sel[k]}} & slot_held_bin[k]);
-      read_held_id = read_held_id | ({16{read_sel[k]}} & slot_held_id[k]);
-      read_held_hits = read_held_hits | ({4{read_sel[k]}} & slot_held_hits[k]);
-      read_held_fine = read_held_fine | ({8{read_sel[k]}} & slot_held_fine[k]);
+      read_state = read_state | ({3{head_sel[k]}} & slot_state[k]);
+      read_held_valid = read_held_valid | (head_sel[k] & slot_held_valid[k]);
+      read_last_due = read_last_due | (head_sel[k] & slot_last_due[k]);
     end
   end
 
@@ -167,16 +140,6 @@ module l0tp_track_table #(
   logic        s1_count_zero;
   logic [2:0]  s1_state;
   logic        s1_held_valid;
-  logic        s1_last_due;
-  logic        s1_sop_counted;
-  logic        s1_sop_below;
-  logic        s1_sop_span;
-  logic [8:0]  s1_frame;
-  logic [15:0] s1_remaining;
-  logic [5:0]  s1_held_bin;
-  logic [15:0] s1_held_id;
-  logic [3:0]  s1_held_hits;
-  logic [7:0]  s1_held_fine;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -198,16 +161,28 @@ module l0tp_track_table #(
     s1_count_zero <= head_count_zero;
     s1_state <= read_state;
     s1_held_valid <= read_held_valid;
-    s1_last_due <= read_last_due;
-    s1_sop_counted <= read_sop_counted;
-    s1_sop_below <= read_sop_below;
-    s1_sop_span <= read_sop_span;
-    s1_frame <= read_frame;
-    s1_remaining <= read_remaining;
-    s1_held_bin <= read_held_bin;
-    s1_held_id <= read_held_id;
-    s1_held_hits <= read_held_hits;
-    s1_held_fine <= read_held_fine;
+  end
+
+  // STAGE 1: SLOT DATA
+  logic        s1_sop_below;
+  logic        s1_sop_span;
+  logic [8:0]  s1_frame;
+  logic [5:0]  s1_held_bin;
+  logic [7:0]  s1_held_fine;
+
+  always_comb begin
+    s1_sop_below = 1'b0;
+    s1_sop_span = 1'b0;
+    s1_frame = '0;
+    s1_held_bin = '0;
+    s1_held_fine = '0;
+    for (int k = 0; k < TRACK_SLOTS; k++) begin
+      s1_sop_below = s1_sop_below | (s1_sel[k] & slot_sop_below[k]);
+      s1_sop_span = s1_sop_span | (s1_sel[k] & slot_sop_span[k]);
+      s1_frame = s1_frame | ({9{s1_sel[k]}} & slot_frame[k]);
+      s1_held_bin = s1_held_bin | ({6{s1_sel[k]}} & slot_held_bin[k]);
+      s1_held_fine = s1_held_fine | ({8{s1_sel[k]}} & slot_held_fine[k]);
+    end
   end
 
   // STAGE 1: CHECKS
@@ -215,19 +190,13 @@ module l0tp_track_table #(
   logic        frame_below_next;
   logic        frame_above_next;
   logic [7:0]  word_bin;
-  logic [15:0] remaining_next;
-  logic        last_due_next;
-  logic        is_header;
 
-  assign is_header = s1_state == ST_HEADER && !s1_sop;
   // The sop compared its frame with next and the span limit on all bits.
   // A frame that passed lies within 256 frames of next at its header.
   assign frame_step = s1_frame - next_frame[8:0];
   assign frame_below_next = s1_sop_below || $signed(frame_step) < 0;
   assign frame_above_next = !frame_below_next && frame_step != 9'd0;
   assign word_bin = word_data[15:8];
-  assign remaining_next = is_header ? word_data[15:0] : s1_remaining - 16'd1;
-  assign last_due_next = is_header ? word_data[15:0] == 16'd1 : s1_remaining == 16'd2;
 
   // STAGE 2 REGISTERS
   logic        s2_valid;
@@ -240,34 +209,14 @@ module l0tp_track_table #(
   logic        s2_count_zero;
   logic [2:0]  s2_state;
   logic        s2_held_valid;
-  logic        s2_was_due;
-  logic        s2_sop_counted;
-  logic        s2_sop_below;
-  logic        s2_sop_span;
-  logic [8:0]  s2_frame;
   logic [25:0] s2_word_frame;
   logic [8:0]  s2_frame_step;
-  logic [15:0] s2_remaining;
-  logic        s2_last_due;
-  logic        s2_span;
   logic        s2_searched;
   logic        s2_skipped;
-  logic [3:0]  s2_type;
   logic        s2_bin_range;
   logic        s2_backwards;
   logic        s2_same;
-  logic [5:0]  s2_held_bin;
-  logic [15:0] s2_held_id;
-  logic [3:0]  s2_held_hits;
-  logic [7:0]  s2_held_fine;
-  logic [5:0]  s2_bin;
-  logic [15:0] s2_id;
-  logic [7:0]  s2_fine;
-  logic [15:0] s2_merged_id;
-  logic [3:0]  s2_merged_hits;
-  logic [7:0]  s2_merged_fine;
-  logic [15:0] s2_cfg_addr;
-  logic [15:0] s2_cfg_data;
+  logic        s2_fine_less;     // word fine time below the held one
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -289,35 +238,77 @@ module l0tp_track_table #(
     s2_count_zero <= s1_count_zero;
     s2_state <= s1_state;
     s2_held_valid <= s1_held_valid;
-    s2_was_due <= s1_last_due;
-    s2_sop_counted <= s1_sop_counted;
-    s2_sop_below <= s1_sop_below;
-    s2_sop_span <= s1_sop_span;
-    s2_frame <= s1_frame;
     s2_word_frame <= word_data[31:6] + base;
     s2_frame_step <= frame_step;
-    s2_remaining <= remaining_next;
-    s2_last_due <= last_due_next;
-    s2_span <= s1_sop_span;
     s2_searched <= frame_below_next;
     s2_skipped <= frame_above_next;
-    s2_type <= word_data[31:28];
     s2_bin_range <= word_bin[7:6] != 2'd0;
     s2_backwards <= s1_held_valid && word_bin[5:0] < s1_held_bin;
     s2_same <= s1_held_valid && word_bin[5:0] == s1_held_bin;
-    s2_held_bin <= s1_held_bin;
-    s2_held_id <= s1_held_id;
-    s2_held_hits <= s1_held_hits;
-    s2_held_fine <= s1_held_fine;
-    s2_bin <= word_bin[5:0];
-    s2_id <= word_data[31:16];
-    s2_fine <= word_data[7:0];
-    s2_merged_id <= s1_held_id | word_data[31:16];
-    s2_merged_hits <= s1_held_hits == 4'd15 ? 4'd15 : s1_held_hits + 4'd1;
-    s2_merged_fine <= word_data[7:0] < s1_held_fine ? word_data[7:0] : s1_held_fine;
-    s2_cfg_addr <= word_data[31:16];
-    s2_cfg_data <= word_data[15:0];
+    s2_fine_less <= word_data[7:0] < s1_held_fine;
   end
+
+  // STAGE 2: SLOT DATA AND WORD FIELDS
+  // The parser holds the word until the next one, so stage 2 takes its
+  // fields from there. In a cycle without a word in stage 2 the read goes
+  // to the slot picked for the flush.
+  logic [TRACK_SLOTS-1:0] flush_pick;
+  logic [TRACK_SLOTS-1:0] s2_read_sel;
+  logic        s2_was_due;
+  logic [15:0] s2_slot_remaining;
+  logic [15:0] s2_remaining;
+  logic        s2_last_due;
+  logic        s2_sop_counted;
+  logic        s2_sop_below;
+  logic        s2_sop_span;
+  logic [8:0]  s2_frame;
+  logic [5:0]  s2_held_bin;
+  logic [15:0] s2_held_id;
+  logic [3:0]  s2_held_hits;
+  logic [7:0]  s2_held_fine;
+  logic [3:0]  s2_type;
+  logic [5:0]  s2_bin;
+  logic [15:0] s2_id;
+  logic [7:0]  s2_fine;
+
+  assign s2_read_sel = s2_valid ? s2_sel : flush_pick;
+
+  always_comb begin
+    s2_was_due = 1'b0;
+    s2_slot_remaining = '0;
+    s2_sop_counted = 1'b0;
+    s2_sop_below = 1'b0;
+    s2_sop_span = 1'b0;
+    s2_frame = '0;
+    s2_held_bin = '0;
+    s2_held_id = '0;
+    s2_held_hits = '0;
+    s2_held_fine = '0;
+    for (int k = 0; k < TRACK_SLOTS; k++) begin
+      s2_was_due = s2_was_due | (s2_read_sel[k] & slot_last_due[k]);
+      s2_slot_remaining = s2_slot_remaining | ({16{s2_read_sel[k]}} & slot_remaining[k]);
+      s2_sop_counted = s2_sop_counted | (s2_read_sel[k] & slot_sop_counted[k]);
+      s2_sop_below = s2_sop_below | (s2_read_sel[k] & slot_sop_below[k]);
+      s2_sop_span = s2_sop_span | (s2_read_sel[k] & slot_sop_span[k]);
+      s2_frame = s2_frame | ({9{s2_read_sel[k]}} & slot_frame[k]);
+      s2_held_bin = s2_held_bin | ({6{s2_read_sel[k]}} & slot_held_bin[k]);
+      s2_held_id = s2_held_id | ({16{s2_read_sel[k]}} & slot_held_id[k]);
+      s2_held_hits = s2_held_hits | ({4{s2_read_sel[k]}} & slot_held_hits[k]);
+      s2_held_fine = s2_held_fine | ({8{s2_read_sel[k]}} & slot_held_fine[k]);
+    end
+  end
+
+  assign s2_type = word_data[31:28];
+  assign s2_bin = word_data[13:8];
+  assign s2_id = word_data[31:16];
+  assign s2_fine = word_data[7:0];
+
+  // Remaining count
+  logic s2_is_header;
+
+  assign s2_is_header = s2_state == ST_HEADER && !s2_sop;
+  assign s2_remaining = s2_is_header ? word_data[15:0] : s2_slot_remaining - 16'd1;
+  assign s2_last_due = s2_is_header ? word_data[15:0] == 16'd1 : s2_slot_remaining == 16'd2;
 
   // STAGE 2: DECISION
   logic        wb_enable;
@@ -347,7 +338,7 @@ module l0tp_track_table #(
   assign data_word = s2_valid && !s2_sop && (s2_state == ST_OPEN || s2_state == ST_CONFIG || s2_state == ST_DROP);
   assign header_primitives = header_word && s2_type == PKT_PRIMITIVES;
   assign header_config = header_word && s2_type == PKT_CONFIG;
-  assign header_drop = header_primitives && (s2_span || s2_searched);
+  assign header_drop = header_primitives && (s2_sop_span || s2_searched);
   assign header_accept = header_primitives && !header_drop;
   assign take = !s2_bin_range && !(s2_held_valid && s2_backwards);
   assign new_bin = take && !s2_same;
@@ -382,9 +373,9 @@ module l0tp_track_table #(
   assign wb_sop_span = s2_sop ? $signed(span_limit - s2_word_frame) < 0 : s2_sop_span;
   assign wb_sop_counted = s2_sop ? s2_busy : s2_sop_counted;
   assign wb_bin = new_bin ? s2_bin : s2_held_bin;
-  assign wb_id = !take ? s2_held_id : s2_same ? s2_merged_id : s2_id;
-  assign wb_hits = !take ? s2_held_hits : s2_same ? s2_merged_hits : 4'd1;
-  assign wb_fine = !take ? s2_held_fine : s2_same ? s2_merged_fine : s2_fine;
+  assign wb_id = !take ? s2_held_id : s2_same ? s2_held_id | s2_id : s2_id;
+  assign wb_hits = !take || (s2_same && s2_held_hits == 4'd15) ? s2_held_hits : s2_same ? s2_held_hits + 4'd1 : 4'd1;
+  assign wb_fine = !take || (s2_same && !s2_fine_less) ? s2_held_fine : s2_fine;
 
   // Count mismatch, by word kind
   always_comb begin
@@ -402,31 +393,20 @@ module l0tp_track_table #(
     end
   end
 
-  // BIN WRITE OF THE WORD
-  logic [8:0]  held_row;
-  logic [31:0] held_data;
-  logic        word_push;
-
-  assign held_row = {s2_frame[3:0], s2_held_bin[5:1]};
-  assign held_data = {s2_held_id, s2_held_hits, s2_held_fine, s2_frame[7:4]};
-  assign word_push = write_held;
-
   // FLUSH OF CLOSED SLOTS
-  // Slots closed by a timeout or a timestamp reset keep their last bin. The
-  // flush writes it in a cycle that no word uses, one slot at a time.
+  // Closed slots keep their last bin. The flush writes it through the
+  // stage 2 read in a cycle without a word there, one slot at a time, and
+  // never for a slot that a word reads or will write back.
   logic [TRACK_SLOTS-1:0] flush_pending;
   logic [TRACK_SLOTS-1:0] flush_candidates;
   logic [TRACK_SLOTS-1:0] flush_fire_sel;
   logic        flush_fire;
-  logic [8:0]  flush_row;
-  logic        flush_half;
-  logic [31:0] flush_data;
 
   always_comb begin
     for (int k = 0; k < TRACK_SLOTS; k++) begin
       flush_pending[k] = slot_state[k] == ST_IDLE && slot_held_valid[k];
     end
-    flush_candidates = flush_pending & ~s1_sel & ~s2_sel;
+    flush_candidates = flush_pending & ~head_sel & ~s1_sel & ~s2_sel;
   end
 
   always_ff @(posedge clk) begin
@@ -437,27 +417,24 @@ module l0tp_track_table #(
     end
   end
 
-  assign flush_fire_sel = flush_pick & flush_pending & ~s1_sel & ~s2_sel;
-  assign flush_fire = flush_fire_sel != '0 && !head_valid && !word_push && queue_room;
-
-  assign flush_row = {read_frame[3:0], read_held_bin[5:1]};
-  assign flush_half = read_held_bin[0];
-  assign flush_data = {read_held_id, read_held_hits, read_held_fine, read_frame[7:4]};
+  assign flush_fire_sel = flush_pick & flush_pending & ~head_sel & ~s1_sel & ~s2_sel;
+  assign flush_fire = flush_fire_sel != '0 && !s2_valid && queue_room;
 
   // QUEUE PUSH
-  // A push happens in the cycle its source slot stops holding the bin, and
-  // the stamp is the frontier of two cycles before, which still counted that
-  // slot. Stamps therefore never exceed their frames and never decrease.
-  assign push_valid = word_push || flush_fire;
-  assign push_row = word_push ? held_row : flush_row;
-  assign push_half = word_push ? s2_held_bin[0] : flush_half;
-  assign push_data = word_push ? held_data : flush_data;
+  // A word writes the bin that its slot held, the flush the bin of a closed
+  // slot, both from the stage 2 read. A push happens in the cycle its source
+  // slot stops holding the bin, and the stamp is the frontier of two cycles
+  // before, which still counted that slot. Stamps therefore never exceed
+  // their frames and never decrease.
+  assign push_valid = write_held || flush_fire;
+  assign push_row = {s2_frame[3:0], s2_held_bin[5:1]};
+  assign push_half = s2_held_bin[0];
+  assign push_data = {s2_held_id, s2_held_hits, s2_held_fine, s2_frame[7:4]};
   assign push_stamp = oldest[8:0];
 
   // TIMEOUTS
   logic [3:0]  check_index;
-  logic [3:0]  check_index_b;
-  logic [3:0]  check_index_c;
+  logic [3:0]  check_index_c;    // slot of the third stage, two steps behind
   logic        check_open_b;
   logic [8:0]  check_frame_b;
   logic        check_late_c;
@@ -468,17 +445,15 @@ module l0tp_track_table #(
   // Open frames lie within 256 frames of the current frame
   assign check_late_b = $signed(check_frame_b - now_less[8:0]) < 0;
 
+  assign check_index_c = check_index >= 4'd2 ? check_index - 4'd2 : check_index + 4'(TRACK_SLOTS - 2);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       check_index <= '0;
-      check_index_b <= '0;
-      check_index_c <= '0;
       check_open_b <= 1'b0;
       check_late_c <= 1'b0;
     end else begin
       check_index <= check_index == 4'(TRACK_SLOTS - 1) ? 4'd0 : check_index + 4'd1;
-      check_index_b <= check_index;
-      check_index_c <= check_index_b;
       check_open_b <= 1'b0;
       for (int k = 0; k < TRACK_SLOTS; k++) begin
         if (check_index == 4'(k)) begin
@@ -607,26 +582,26 @@ module l0tp_track_table #(
   // must not move in between.
   assign raise_allowed = !s1_valid;
 
-  assign base_above = $signed(next_frame - base_frame) < 0;
-  assign timeout_above = $signed(next_frame - now_less) < 0 && time_valid && started;
+  // The base changes only with the remap pulse, so the port value serves
+  // until next has reached it.
+  assign base_above = $signed(next_frame - base) < 0;
+  assign timeout_above = $signed(next_frame[8:0] - now_less) < 0 && time_valid && started;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       next_frame <= '0;
       base_pending <= 1'b0;
-      base_frame <= '0;
       newest <= '0;
       next_follow <= 1'b0;
       now_less <= '0;
     end else begin
-      now_less <= now_frame - {22'd0, cfg_timeout};
+      now_less <= now_frame[8:0] - {5'd0, cfg_timeout};
       if (next_follow) begin
         newest <= next_frame - 26'd1;
       end
       next_follow <= start || header_accept || (raise_allowed && timeout_above && !(base_pending && base_above));
       if (ts_reset) begin
         base_pending <= 1'b1;
-        base_frame <= base;
       end else if (base_pending && !base_above) begin
         base_pending <= 1'b0;
       end
@@ -635,25 +610,30 @@ module l0tp_track_table #(
       end else if (header_accept) begin
         next_frame <= next_frame + {17'd0, s2_frame_step} + 26'd1;
       end else if (raise_allowed && base_pending && base_above) begin
-        next_frame <= base_frame;
+        next_frame <= base;
       end else if (raise_allowed && timeout_above) begin
-        next_frame <= now_less;
+        next_frame <= now_frame - {22'd0, cfg_timeout};
       end
     end
   end
 
   // SEARCH FRAME
+  logic [9:0]  search_next;
   logic        retire_reached;
   logic        retire_due;
   logic        retired_last;
   logic [4:0]  live_count;      // next less the search frame, in units of 16
 
+  // The watermark lies within 512 frames of the search frame, so sixteen
+  // bits of the bin difference give its sign.
+  assign search_next = search_frame + 10'd1;
   assign retire_reached = $signed(srch_watermark - {search_next, 5'd0, cfg_window}) >= 0;
 
+  // The span limit moves with the search frame and keeps every bit,
+  // because the frame of a sop is compared with it on all bits.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       search_frame <= '0;
-      search_next <= 26'd1;
       span_limit <= 26'd13;
       retire_due <= 1'b0;
       retired_last <= 1'b0;
@@ -661,16 +641,15 @@ module l0tp_track_table #(
       live_count <= '0;
     end else begin
       retire_due <= ready && retire_reached;
-      span_limit <= search_frame + 26'd13;
       live_count <= 5'((next_frame[8:0] - search_frame[8:0]) >> 4);
       live_full <= live_count != 5'd0;
       retired_last <= 1'b0;
       if (start) begin
-        search_frame <= start_frame;
-        search_next <= start_frame + 26'd1;
+        search_frame <= start_frame[9:0];
+        span_limit <= start_frame + 26'd13;
       end else if (retire_due && !retired_last && !window_busy) begin
         search_frame <= search_next;
-        search_next <= search_next + 26'd1;
+        span_limit <= span_limit + 26'd1;
         retired_last <= 1'b1;
       end
     end
@@ -679,19 +658,18 @@ module l0tp_track_table #(
   assign search_index = search_frame[3:0];
 
   // OLDEST INCOMPLETE FRAME
-  // Sixteen inputs, a four-way minimum a cycle over two cycles, on the low
-  // nine frame bits, since every live value lies within 256 frames of next.
-  // The third cycle restores the upper bits from next, which is never below
-  // the minimum.
+  // Up to sixteen inputs, a four-way minimum a cycle over two cycles, on the
+  // low nine frame bits, since every live value lies within 256 frames of
+  // next. The third cycle restores the upper bits from next, which has not
+  // fallen since and is never below the minimum.
   logic [TREE_INPUTS-1:0] tree_valid;
   logic [8:0]  tree_frame [TREE_INPUTS];
   logic [3:0]  level_valid;
   logic [8:0]  level_frame [4];
-  logic [25:0] level_next;
+  logic [8:0]  level_next;
   logic        final_valid;
   logic [8:0]  final_frame;
   logic [8:0]  minimum_frame;
-  logic [25:0] minimum_next;
 
   function automatic logic earlier(input logic valid_a, input logic [8:0] frame_a, input logic valid_b, input logic [8:0] frame_b);
     return valid_a && (!valid_b || $signed(frame_a - frame_b) < 0);
@@ -727,23 +705,30 @@ module l0tp_track_table #(
   assign {final_valid, final_frame} = minimum4(level_valid, level_frame[0], level_frame[1], level_frame[2], level_frame[3]);
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < 4; g++) begin
+    for (int g = 0; g < TREE_GROUPS; g++) begin
       {level_valid[g], level_frame[g]} <= minimum4(tree_valid[4*g +: 4], tree_frame[4*g], tree_frame[4*g + 1], tree_frame[4*g + 2], tree_frame[4*g + 3]);
     end
-    level_next <= next_frame;
-    minimum_frame <= final_valid ? final_frame : level_next[8:0];
-    minimum_next <= level_next;
+    level_next <= next_frame[8:0];
+    minimum_frame <= final_valid ? final_frame : level_next;
+  end
+
+  // Groups beyond the inputs are empty
+  for (genvar g = TREE_GROUPS; g < 4; g++) begin : g_empty
+    assign level_valid[g] = 1'b0;
+    assign level_frame[g] = '0;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       oldest <= '0;
     end else begin
-      oldest <= {minimum_next[25:9] - {16'd0, minimum_frame > minimum_next[8:0]}, minimum_frame};
+      oldest <= {next_frame[25:9] - {16'd0, minimum_frame > next_frame[8:0]}, minimum_frame};
     end
   end
 
   // CONFIGURATION WRITES
+  // Address and data stay until the next write, at least four cycles later,
+  // so the relay reads them without a copy of its own.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_valid <= 1'b0;
@@ -751,8 +736,10 @@ module l0tp_track_table #(
       cfg_data <= '0;
     end else begin
       cfg_valid <= data_word && s2_state == ST_CONFIG;
-      cfg_addr <= {16{data_word && s2_state == ST_CONFIG}} & s2_cfg_addr;
-      cfg_data <= {16{data_word && s2_state == ST_CONFIG}} & s2_cfg_data;
+      if (data_word && s2_state == ST_CONFIG) begin
+        cfg_addr <= word_data[31:16];
+        cfg_data <= word_data[15:0];
+      end
     end
   end
 
@@ -760,7 +747,7 @@ module l0tp_track_table #(
   logic [LINK_COUNTERS-1:0] error_pulse;
   logic [LINK_COUNTERS-1:0] error_count_now;
   logic [15:0] error_count [LINK_COUNTERS];
-  logic [15:0] error_snap [LINK_COUNTERS];
+  logic [LINK_COUNTERS-1:0] error_clear;
   logic        frame_errors_counted;
 
   assign frame_errors_counted = header_primitives && !s2_sop_counted;
@@ -774,8 +761,8 @@ module l0tp_track_table #(
     error_count_now[CNT_BIN_RANGE] = data_word && s2_state == ST_OPEN && s2_bin_range;
     error_count_now[CNT_BIN_BACKWARDS] = data_word && s2_state == ST_OPEN && !s2_bin_range && s2_held_valid && s2_backwards;
     error_count_now[CNT_FRAME_SKIPPED] = frame_errors_counted && !header_drop && s2_skipped;
-    error_count_now[CNT_FRAME_SEARCHED] = frame_errors_counted && !s2_span && s2_searched;
-    error_count_now[CNT_FRAME_SPAN] = frame_errors_counted && s2_span;
+    error_count_now[CNT_FRAME_SEARCHED] = frame_errors_counted && !s2_sop_span && s2_searched;
+    error_count_now[CNT_FRAME_SPAN] = frame_errors_counted && s2_sop_span;
     error_count_now[CNT_LATE_CLOSE] = late_close;
   end
 
@@ -788,13 +775,17 @@ module l0tp_track_table #(
   end
 
   // Counters change rarely, so each sits behind a clock gate that opens for
-  // its increment, the snapshot and the reset.
+  // its increment, its read with clear and the reset. The counter read in a
+  // cycle with stat_snap restarts there, and an error of that cycle counts
+  // toward the new period.
   for (genvar i = 0; i < LINK_COUNTERS; i++) begin : g_counter
     logic count_clk;
 
+    assign error_clear[i] = stat_snap && stat_sel == 4'(i);
+
     l0tp_clock_gate u_gate (
       .clk       (clk),
-      .enable    (error_pulse[i] || stat_snap || !rst_n),
+      .enable    (error_pulse[i] || error_clear[i] || !rst_n),
       .test_mode (test_mode),
       .gated_clk (count_clk)
     );
@@ -804,7 +795,7 @@ module l0tp_track_table #(
     always_ff @(posedge count_clk) begin
       if (!rst_n) begin
         count <= '0;
-      end else if (stat_snap) begin
+      end else if (error_clear[i]) begin
         count <= {15'd0, error_pulse[i]};
       end else if (count != 16'hFFFF) begin
         count <= count + 16'd1;
@@ -814,25 +805,6 @@ module l0tp_track_table #(
     assign error_count[i] = count;
   end
 
-  logic snap_clk;
-
-  l0tp_clock_gate u_snap_gate (
-    .clk       (clk),
-    .enable    (stat_snap || !rst_n),
-    .test_mode (test_mode),
-    .gated_clk (snap_clk)
-  );
-
-  always_ff @(posedge snap_clk) begin
-    for (int i = 0; i < LINK_COUNTERS; i++) begin
-      if (!rst_n) begin
-        error_snap[i] <= '0;
-      end else begin
-        error_snap[i] <= error_count[i];
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stat_value <= '0;
@@ -840,7 +812,7 @@ module l0tp_track_table #(
       stat_value <= '0;
       for (int i = 0; i < LINK_COUNTERS; i++) begin
         if (stat_sel == 4'(i)) begin
-          stat_value <= error_snap[i];
+          stat_value <= error_count[i];
         end
       end
     end

@@ -17,18 +17,23 @@ module l0tp_window_matcher (
 );
 
   // FIRST READ
-  logic [13:0] low_bin;
-  logic [13:0] high_bin;
+  logic [13:1] low_bin;          // bin bits 13:1 of r - W
 
-  assign low_bin = srch_bin - {13'd0, cfg_window};
-  assign high_bin = srch_bin + {13'd0, cfg_window};
+  assign low_bin = srch_bin[13:1] - {12'd0, cfg_window && !srch_bin[0]};
 
   // SECOND READ
+  // The search bin and W are held until the next search, at least four
+  // cycles later, so both window edges and the half enables are formed from
+  // them again in each stage.
   logic        read1_valid;
   logic        read1_window;
+  logic [13:0] read1_bin;
   logic [13:0] read1_low;
   logic [13:0] read1_high;
   logic        same_row;
+
+  assign read1_low = read1_bin - {13'd0, read1_window};
+  assign read1_high = read1_bin + {13'd0, read1_window};
 
   assign same_row = read1_low[9:1] == read1_high[9:1];
 
@@ -41,9 +46,10 @@ module l0tp_window_matcher (
   end
 
   always_ff @(posedge clk) begin
-    read1_window <= cfg_window;
-    read1_low <= low_bin;
-    read1_high <= high_bin;
+    if (srch_valid) begin
+      read1_window <= cfg_window;
+      read1_bin <= srch_bin;
+    end
   end
 
   assign window_valid = srch_valid || read1_valid;
@@ -54,10 +60,9 @@ module l0tp_window_matcher (
   // HALVES IN THE WINDOW
   // Half enables of both rows, high and low
   logic [1:0]  stage_valid;
-  logic [1:0]  row0_use [2];
-  logic [1:0]  row1_use [3];
-  logic [3:0]  row0_gen [2];
-  logic [3:0]  row1_gen [3];
+  logic        partial_valid;
+  logic [1:0]  row0_use;
+  logic [1:0]  row1_use;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -67,18 +72,8 @@ module l0tp_window_matcher (
     end
   end
 
-  always_ff @(posedge clk) begin
-    row0_use[0] <= {2{read1_valid && enable}} & {read1_low[0] || read1_window, !read1_low[0]};
-    row1_use[0] <= {2{read1_valid && enable && !same_row}} & {read1_high[0], 1'b1};
-    row0_gen[0] <= read1_low[13:10];
-    row1_gen[0] <= read1_high[13:10];
-    row0_use[1] <= row0_use[0];
-    row0_gen[1] <= row0_gen[0];
-    for (int s = 1; s < 3; s++) begin
-      row1_use[s] <= row1_use[s - 1];
-      row1_gen[s] <= row1_gen[s - 1];
-    end
-  end
+  assign row0_use = {2{stage_valid[1] && enable}} & {read1_low[0] || read1_window, !read1_low[0]};
+  assign row1_use = {2{partial_valid && enable && !same_row}} & {read1_high[0], 1'b1};
 
   // ENTRY DECODE
   function automatic logic entry_hit(input logic [3:0] hits, input logic [3:0] entry_gen, input logic [3:0] gen, input logic use_half);
@@ -86,14 +81,13 @@ module l0tp_window_matcher (
   endfunction
 
   // FIRST ROW PARTIAL
-  logic        partial_valid;
   logic [15:0] partial_id;
   logic [4:0]  partial_hits;
   logic        hit0_low;
   logic        hit0_high;
 
-  assign hit0_low = entry_hit(read_data[15:12], read_data[3:0], row0_gen[1], row0_use[1][0]);
-  assign hit0_high = entry_hit(read_data[47:44], read_data[35:32], row0_gen[1], row0_use[1][1]);
+  assign hit0_low = entry_hit(read_data[15:12], read_data[3:0], read1_low[13:10], row0_use[0]);
+  assign hit0_high = entry_hit(read_data[47:44], read_data[35:32], read1_low[13:10], row0_use[1]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -111,8 +105,8 @@ module l0tp_window_matcher (
   logic hit1_low;
   logic hit1_high;
 
-  assign hit1_low = entry_hit(read_data[15:12], read_data[3:0], row1_gen[2], row1_use[2][0]);
-  assign hit1_high = entry_hit(read_data[47:44], read_data[35:32], row1_gen[2], row1_use[2][1]);
+  assign hit1_low = entry_hit(read_data[15:12], read_data[3:0], read1_high[13:10], row1_use[0]);
+  assign hit1_high = entry_hit(read_data[47:44], read_data[35:32], read1_high[13:10], row1_use[1]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
