@@ -18,7 +18,7 @@ and the output FIFO. Every unit sits in its own module under ``rtl/top``.
      - Asynchronous assertion, release through ``l0tp_sync``, held inactive by ``test_mode``.
    * - ``l0tp_exp_timer``
      - ``exp_clk``
-     - Input registers, free-running counter with its Gray copy, offset, event times and toggles.
+     - Input registers, free-running counter with its Gray copy, offset, event time and toggles.
    * - ``l0tp_exp_cross``
      - ``core_clk``
      - Synchronizers, event detection, qualified capture, Gray to binary, external time.
@@ -27,7 +27,7 @@ and the output FIFO. Every unit sits in its own module under ``rtl/top``.
      - Base, current internal frame, remap pulse, time limit, burst state, ``ts_reset_in_burst``.
    * - ``l0tp_frontier``
      - ``core_clk``
-     - Minimum of ``front_oldest`` and maximum of ``front_newest`` over the partitions.
+     - Minimum of ``front_oldest`` and maximum of ``front_newest`` over the partitions, in one cycle.
    * - ``l0tp_credit_queue``
      - ``core_clk``
      - Two-entry queue with a credit per freed entry, for references and configuration writes.
@@ -39,10 +39,10 @@ and the output FIFO. Every unit sits in its own module under ``rtl/top``.
      - Four-way merge, burst pseudo-references, search slot, broadcast register, ``srch_watermark``.
    * - ``l0tp_search_track``
      - ``core_clk``
-     - Four-entry in-order queue of issued searches and the top result register.
+     - Four-entry in-order queue of issued searches.
    * - ``l0tp_mask_eval``
      - ``core_clk``
-     - Mask match register, mapping select, downscale counters.
+     - Partial match register, mask match register, mapping decision, downscale counters.
    * - ``l0tp_trig_build``
      - ``core_clk``
      - Trigger word register, choke register, ``choked`` and ``triggers``.
@@ -55,9 +55,30 @@ and the output FIFO. Every unit sits in its own module under ``rtl/top``.
    * - ``l0tp_cfg_regs``
      - ``core_clk``
      - Mask, downscale and enable registers, one clock gate per register.
-   * - ``l0tp_trig_fifo``
+      * - ``l0tp_trig_fifo``
      - ``core_clk``
-     - Output FIFO with its output stage (described with the output stage).
+     - Output FIFO with its two read capture registers and two-entry output stage.
+   * - ``l0tp_bin_expand``
+     - none
+     - Full 32-bit bin from its low 16 bits and the current internal bin.
+
+Bins in the top
+---------------
+
+Every internal bin that the top holds (queued references, watermarks, burst
+events, queued searches, the time limit) keeps only its low 16 bits. Every
+live bin lies within 2^14 bins (256 frames) of the current internal bin,
+which is ``burst_now_frame`` with the low six bits of the external time, so
+the sign of a 16-bit difference orders two bins exactly. Where a port or a
+timestamp needs the whole bin (``srch_bin``, ``srch_watermark`` and the
+trigger word), ``l0tp_bin_expand`` rebuilds it from the current internal
+bin. The two top bits of the low parts decide whether the upper 16 bits of
+the current bin are taken as they are, plus one or minus one, which is exact
+while the bin lies within a quarter of the 16-bit range of the current bin.
+The partitions' ports keep their 32 bits. The frontier compares frames by
+ten bits of their difference in the same way, since live frames lie within
+256 of each other, and selects the minimum and the maximum of the four
+partitions in one cycle.
 
 Search pipeline
 ---------------
@@ -82,11 +103,11 @@ partition port.
      - Broadcast register (``srch_*`` ports)
      - Winner, readiness, slot and stop, field select, pop
    * - R
-     - Top result register
-     - None (``res_*`` ports)
+     - Partial match register, one for each partition
+     - 16 masks over the partition's three links, straight from its ``res_*`` ports
    * - R+1
      - Mask match register
-     - 16 masks over 12 links, mapping select for the timestamp
+     - AND of the four partial matches, mapping decision for the timestamp
    * - R+2
      - Trigger word register (FIFO input)
      - Downscale, word kind, choke, external timestamp
@@ -97,7 +118,11 @@ partition port.
 The broadcast register loads only in a cycle after which ``srch_phase`` is 3,
 so the wait for the slot is 0 to 3 cycles. ``res_valid`` arrives at
 ``RES_LATENCY`` after ``srch_valid``, and R is that cycle plus one. The
-block's latency budget splits as follows, and the top takes exactly its share:
+partitions drive ``res_id`` and ``res_hits`` from their result registers, so
+the top tests them at its ports and registers 64 partial matches in place of
+the 264 result bits. The partial match register of a partition sits above
+it, next to that partition's mask registers. The block's latency budget
+splits as follows, and the top takes exactly its share:
 
 .. list-table::
    :header-rows: 1
@@ -126,7 +151,7 @@ block's latency budget splits as follows, and the top takes exactly its share:
    * - OR and sum, partition result register
      - partition
      - 2
-   * - Top result register, masks, downscale
+   * - Partial and whole masks, downscale
      - top
      - 3
    * - Trigger word to the output stage
@@ -141,14 +166,16 @@ partition keeps its share of the budget (``RES_LATENCY`` of 6). A simulation
 of the top with a simple partition model of ``RES_LATENCY`` 6, which is not
 kept in the repository, measured 3 cycles from ``ref_valid`` to ``srch_valid``
 at an aligned phase and 4 cycles from ``res_valid`` to ``trig_valid``. The
-project's testbench has not yet run on the top.
+pipeline kept these counts when the result register gave way to the partial
+match register.
 
 The merge register holds only single compares, and the winner is formed after
 it, so no cycle carries more than one 32-bit compare and a few gates. The
 register is one cycle stale after a pop. Emissions are four cycles apart, so
 no decision is taken on stale terms. A valid head changes only when it is
 popped, so the winner's bin, fine time and link are read from the queue
-itself.
+itself. The same cycle writes the search, or the burst event, into the
+search queue.
 
 Merge rule
 ----------
@@ -173,17 +200,21 @@ the search queue in order. It leaves that queue as soon as every earlier
 search has its result, so its word follows every earlier physics word.
 
 ``srch_watermark`` is the minimum over the partitions of the queue head, or of
-the watermark for an empty queue, registered over three cycles. It lags the
-broadcast, so a search is always at the port before the watermark passes it.
+the watermark for an empty queue, registered over two cycles. It lags the
+broadcast by a cycle, so a search is always at the port before the watermark
+passes it.
 
 Results
 -------
 
 All four partitions return their results at the same fixed latency, so the
-search queue pops on ``res_valid`` of ``u_part0`` and an assertion checks that
-the four agree. The queue is in order and independent of the latency value,
-and with four entries it throttles searches only for a ``RES_LATENCY`` above
-12.
+search queue follows ``res_valid`` of ``u_part0`` and an assertion checks that
+the four agree. The mask stage takes the head one cycle after its result,
+together with the registered partial matches, and takes a burst event as
+soon as it is the head. The head stays for one more cycle, in which the
+trigger word register reads its fields, and then leaves. The queue is in
+order and independent of the latency value, and with four entries it
+throttles searches only for a ``RES_LATENCY`` above 10.
 
 Mask ``m`` matches when ``MASK_ENABLE`` bit ``m`` is set and every link passes
 its required, veto and minimum-hit tests. The downscale counter of a mask
@@ -199,9 +230,12 @@ Experiment time and crossings
 The experiment domain counts ``exp_clk`` cycles in a 32-bit counter that only
 ``exp_rst_n`` clears, with a Gray copy taken from a register. A timestamp reset
 captures the counter as the offset. The experiment time of a cycle is the
-counter less the offset, so the cycle of a timestamp reset has time 0. Each
-event flips its own toggle in the same cycle as its offset or time register is
-written.
+counter less the offset, so the cycle of a timestamp reset has time 0. Both
+burst events write the low 16 bits of their time into one event time
+register, which holds until the next event because events are at least eight
+cycles apart. Each event flips its own toggle in the same cycle as its offset
+or event time is written. The core rebuilds the event's 32-bit timestamp
+from its internal bin, like any other bin.
 
 .. list-table::
    :header-rows: 1
@@ -215,7 +249,7 @@ written.
    * - Event toggles
      - ``l0tp_sync``, edge against a seen register
      - 2, detect in the third
-   * - Offset and event times
+   * - Offset and event time
      - Captured on the detected toggle, stable for at least 8 ``exp_clk`` cycles
      - 3
    * - Gray time
@@ -246,17 +280,43 @@ enters ``burst_now_frame``, so the time, ``burst_base`` and the
 burst timestamps are converted when the word is built: an internal bin whose
 frame is at or above the current base uses the current base, and any other bin
 uses the previous one. Burst events carry internal bins through the merge and
-are converted alike.
+are converted alike. The mask stage registers only that decision. When the
+current frame lies within 512 frames of the base, eleven bits of the
+difference between the bin's frame and the base decide it, and otherwise the
+sign of the difference between the current frame and the base. If the base
+moves between the mask stage and the word register, the bin takes the
+previous base, which is the base it was compared with.
 
 ``ts_reset_in_burst`` counts timestamp resets detected after a burst start and
 before the next burst end, and saturates at 65,535.
+
+Output FIFO
+-----------
+
+The trigger word register writes the FIFO SRAM unless the SRAM holds no word
+and has none on its way out, in which case the word goes straight into the
+output stage if that has room. The output stage is ``trig_data`` with
+``trig_valid`` and one entry behind it. ``trig_ready`` drives only the enables
+of these flops and the register that counts taken words.
+
+Every SRAM read data bit goes into a capture flop with no logic in front of
+it. There are two capture registers, taken in turn, and each has its own
+clock gate in place of an enable, so a captured word can wait there until the
+output stage has room. The SRAM is read only while the output stage, the
+capture registers and the read on its way hold at most three words, so every
+read finds a free capture register even if ``trig_ready`` stays low. These
+four places keep one read a cycle going, and a read waits only for a cycle
+without a write. The bypass keeps the latency without contention at one
+cycle. The level given to the merge and the status sequence counts the words
+in the SRAM, the read on its way, the capture registers and the output
+stage, from registered state.
 
 Output FIFO level
 -----------------
 
 The merge stops while the FIFO level is 352 or more. A search is in flight for
 ``RES_LATENCY`` + 4 cycles after its broadcast before the FIFO counts its word,
-and the stop takes 2 more cycles through the level register and the merge's
+and the stop takes 2 more cycles through the FIFO's counters and the merge's
 own register. With one search every four cycles, at most 3 searches are in
 flight when the stop takes effect. The worst case then adds 3 physics words,
 one burst word, the burst-end word and 125 status words to 351, which gives
@@ -266,11 +326,14 @@ level is below 504, so its words never find the FIFO full.
 Status sequence
 ---------------
 
-The burst-end word, as it enters the trigger word register, copies the top
-counters to their snapshots, clears them, and pulses ``stat_snap`` to the
-partitions in the next cycle. From the burst-end emission until the last
-status word the merge emits nothing, so the status words follow the burst-end
-word directly. The sequence waits four cycles, then issues one select a cycle.
+The burst-end word, as it enters the trigger word register, copies
+``ts_reset_in_burst`` to its snapshot, clears it, and pulses ``stat_snap`` to
+the partitions in the next cycle. From the burst-end emission until the last
+status word the merge emits nothing, so no physics word is built in that time
+and the status words follow the burst-end word directly. ``choked`` and
+``triggers`` therefore need no snapshot. The status words read them as they
+stand, and they restart after the last status word, which an assertion
+checks. The sequence waits four cycles, then issues one select a cycle.
 
 .. list-table::
    :header-rows: 1
@@ -301,20 +364,32 @@ word directly. The sequence waits four cycles, then issues one select a cycle.
      - 0
      - 3
 
-The partition values are captured three cycles after the select, and the sums
-over the four partitions are formed in the next cycle and saturate at 65,535.
+The partitions answer three cycles after the select reaches their ports, from
+their own output flops. The top registers the selected partition's value and
+two pairwise sums straight from the ports in that cycle, and the sum over
+the four partitions is formed in the next cycle and saturates at 65,535.
 The set is 125 words and takes about 135 cycles when the FIFO has room.
 
 Configuration
 -------------
 
-Each partition's ``cfg_up`` writes enter a two-entry credit queue. A
+Each partition's ``cfg_up`` writes enter a two-entry credit queue. A queued
+write keeps a 2-bit address space and an offset of up to 10 bits in place of
+the 16-bit address. The spaces are the first three addresses (``CTRL``,
+``REF_LINKS``, ``MASK_ENABLE``), ``DOWNSCALE``, the mask registers, and every
+other address, which is broadcast as 0xFFFF and decoded by no register. A
 round-robin arbiter takes one write a cycle and registers it on ``cfg_dn``,
 which goes to the four partitions and to the top's registers. The top decodes
 ``MASK_ENABLE``, ``DOWNSCALE[m]`` and the mask registers. Every register has its
 own ``l0tp_clock_gate``, enabled by its address decode and held open by
-``test_mode``, so the 7,600 configuration flops need no enable multiplexers.
+``test_mode``, so the 7,568 configuration flops need no enable multiplexers.
 The core reset clears them.
+
+The mask, downscale and enable registers are all in the instance
+``u_cfg_regs``, and no other instance name contains ``u_cfg``. The flow finds
+them with the pattern ``*u_cfg*`` (the instance path ``u_cfg_regs/*``), for
+example to keep them out of the scan chains. The arbiter is
+``u_config_broadcast``.
 
 Resets
 ------
@@ -329,49 +404,78 @@ Trial synthesis
 
 We synthesized the top at the slow corner (1.08 V, 125 C) against the
 functional constraints, with the four partitions as black boxes. The flat
-netlist has 34,935 cells, of which 11,304 are registers. The output FIFO takes
-1,785 of them and its SRAM one, so the top's own logic is about 33,150 cells,
-above the planned 28,000. Synthesis estimates that the layout meets 8 ns with
-0.18 ns to spare, on the merge compare from a queue head to the merge
-register. Its report before repair, which counts wires by fan-out alone and
-leaves slow adders unsized, has a worst slack of -0.99 ns on the time limit
-subtraction. These are estimates before placement. A run with the hierarchy
-kept gives this split:
+netlist has 33,812 cells, of which 9,943 are registers, together with the
+FIFO SRAM and 595 clock gates. Of the registers, 7,568 are the configuration
+registers in ``u_cfg_regs``, which stay out of the scan chains, and 2,375
+are the top's other flops. Synthesis estimates that the layout meets 8 ns
+with 0.15 ns to spare, on the timestamp conversion from the remap flag into
+the trigger word register. Its report before repair, which counts wires by
+fan-out alone and leaves slow adders unsized, has a worst slack of -0.58 ns
+on the mapping decision of the mask stage. These are estimates before
+placement. The cell count moves by several thousand between runs with small
+changes, as synthesis maps the mask logic in different ways. The flops of
+each unit, counted by instance name in the netlist, are as follows. The
+first column is the design before the top kept bins in 16 bits and tested
+the results at the partition ports.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Cells
-   * - Configuration registers (7,568 flops, 593 clock gates)
-     - 9,756
-   * - Masks and downscale
-     - 9,846
-   * - Merge and broadcast
-     - 4,277
-   * - Eight credit queues
-     - 2,425
-   * - Search queue and result register
-     - 1,118
-   * - Frontier
-     - 1,017
-   * - Frame numbering
-     - 951
-   * - Burst queue
-     - 848
-   * - Trigger words
-     - 705
-   * - Experiment domain and crossing
-     - 1,334
-   * - Status sequence
-     - 662
-   * - Configuration arbiter
-     - 222
+     - Flops before
+     - Flops now
+   * - Configuration registers (``u_cfg_regs``)
+     - 7,568
+     - 7,568
+   * - Reference queues and watermark registers
+     - 476
+     - 284
+   * - Masks and downscale (16 counters of 16 bits)
+     - 361
+     - 338
+   * - Configuration queues and arbiter
+     - 303
+     - 271
    * - Output FIFO
-     - 1,785
+     - 429
+     - 291
+   * - Experiment crossing
+     - 243
+     - 195
+   * - Frame numbering
+     - 204
+     - 188
+   * - Merge and broadcast
+     - 379
+     - 172
+   * - Status sequence
+     - 206
+     - 125
+   * - Search queue
+     - 499
+     - 126
+   * - Experiment domain
+     - 166
+     - 118
+   * - Trigger words
+     - 146
+     - 114
+   * - Burst queue
+     - 170
+     - 90
+   * - Frontier
+     - 156
+     - 52
+   * - Reset registers and synchronizers
+     - 11
+     - 11
+   * - Total
+     - 11,317
+     - 9,943
 
-The mask registers and the match logic are 19,600 cells between them, and
-both follow from the register map at full size.
+The masks now hold 64 partial match flops in place of the 264 result flops
+of the search queue. The mask registers and the match logic follow from the
+register map at full size.
 
 Decisions
 ---------
@@ -398,7 +502,12 @@ Known limits
   together than the search lag, is lost.
 * The timestamp conversion keeps two mappings. A third remap while references
   of the oldest mapping are still searched gives those words a wrong
-  timestamp.
+  timestamp. So does a remap in the cycle in which a word of the previous
+  mapping passes from the mask stage to the word register.
+* A bin more than 2^14 bins from the current internal bin is rebuilt with
+  wrong upper bits. Before the partitions start, their watermarks are
+  arbitrary, and so is ``srch_watermark``.
+
 * A burst end stops the searches for about 135 cycles while its status words
   are queued.
 * ``srch_watermark`` can step back when a partition's watermark lags its last

@@ -1,30 +1,31 @@
 // Burst start and end events waiting to enter the merge as pseudo-references.
 module l0tp_burst_queue #(
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,
+  parameter int NEAR_W = 16
 ) (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        start_event,
-  input  logic [31:0] start_ts,
-  input  logic        end_event,
-  input  logic [31:0] end_ts,
-  input  logic [25:0] base,
-  output logic        head_valid,
-  output logic        head_end,
-  output logic [31:0] head_bin,
-  input  logic        pop
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              start_event,
+  input  logic              end_event,
+  input  logic [NEAR_W-1:0] event_ts,
+  input  logic [NEAR_W-7:0] base,
+  output logic              head_valid,
+  output logic              head_end,
+  output logic [NEAR_W-1:0] head_bin,
+  input  logic              pop
 );
 
-  logic             push;
-  logic             push_end;
-  logic [31:0]      push_bin;
-  logic [DEPTH-1:0] entry_valid;
-  logic [DEPTH-1:0] entry_end;
-  logic [31:0]      entry_bin [DEPTH];
-  logic [DEPTH-1:0] shifted_valid;
-  logic [DEPTH-1:0] write_here;
+  logic              push;
+  logic              push_end;
+  logic [NEAR_W-1:0] push_bin;
+  logic [DEPTH-1:0]  entry_valid;
+  logic [DEPTH-1:0]  entry_end;
+  logic [NEAR_W-1:0] entry_bin [DEPTH];
+  logic [DEPTH-1:0]  shifted_valid;
+  logic [DEPTH-1:0]  write_here;
 
   // INTERNAL BIN
+  // Only the low bits of the internal bin are kept, like every bin in the merge
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       push <= 1'b0;
@@ -33,10 +34,8 @@ module l0tp_burst_queue #(
     end else begin
       push <= start_event | end_event;
       push_end <= end_event;
-      if (start_event) begin
-        push_bin <= start_ts + {base, 6'd0};
-      end else if (end_event) begin
-        push_bin <= end_ts + {base, 6'd0};
+      if (start_event | end_event) begin
+        push_bin <= event_ts + {base, 6'd0};
       end
     end
   end

@@ -1,12 +1,13 @@
 // Core side of the experiment-clock crossing: time, offset and burst events.
-module l0tp_exp_cross (
+module l0tp_exp_cross #(
+  parameter int NEAR_W = 16
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        exp_ok,
   input  logic [31:0] time_gray,
   input  logic [31:0] offset,
-  input  logic [31:0] start_time,
-  input  logic [31:0] end_time,
+  input  logic [NEAR_W-1:0] event_time,
   input  logic        ts_toggle,
   input  logic        start_toggle,
   input  logic        end_toggle,
@@ -15,9 +16,8 @@ module l0tp_exp_cross (
   output logic        remap,
   output logic        ts_event,
   output logic        start_event,
-  output logic [31:0] start_ts,
   output logic        end_event,
-  output logic [31:0] end_ts
+  output logic [NEAR_W-1:0] event_ts
 );
 
   logic [2:0]  toggle_sync;
@@ -89,24 +89,20 @@ module l0tp_exp_cross (
   end
 
   // QUALIFIED DATA CAPTURE
-  // Offset and event times were written with their toggle and stay stable
+  // Offset and event time were written with their toggle and stay stable
   // for at least eight experiment cycles, so they are read only on a seen toggle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       offset_core <= '0;
-      start_ts <= '0;
-      end_ts <= '0;
+      event_ts <= '0;
     end else begin
       if (!exp_ok) begin
         offset_core <= '0;
       end else if (event_hit[0]) begin
         offset_core <= offset;
       end
-      if (event_hit[1]) begin
-        start_ts <= start_time;
-      end
-      if (event_hit[2]) begin
-        end_ts <= end_time;
+      if (event_hit[1] | event_hit[2]) begin
+        event_ts <= event_time;
       end
     end
   end

@@ -1,17 +1,18 @@
 // Experiment clock domain: time counter, timestamp offset and burst events.
-module l0tp_exp_timer (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        ts_reset,
-  input  logic        burst_start,
-  input  logic        burst_end,
-  output logic [31:0] time_gray,
-  output logic [31:0] offset,
-  output logic [31:0] start_time,
-  output logic [31:0] end_time,
-  output logic        ts_toggle,
-  output logic        start_toggle,
-  output logic        end_toggle
+module l0tp_exp_timer #(
+  parameter int NEAR_W = 16
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              ts_reset,
+  input  logic              burst_start,
+  input  logic              burst_end,
+  output logic [31:0]       time_gray,
+  output logic [31:0]       offset,
+  output logic [NEAR_W-1:0] event_time,
+  output logic              ts_toggle,
+  output logic              start_toggle,
+  output logic              end_toggle
 );
 
   logic        ts_reset_q;
@@ -19,7 +20,7 @@ module l0tp_exp_timer (
   logic        burst_end_q;
   logic [31:0] count;
   logic [31:0] count_next;
-  logic [31:0] time_now;
+  logic [NEAR_W-1:0] time_now;
 
   // INPUT REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -49,15 +50,17 @@ module l0tp_exp_timer (
     end
   end
 
-  // Time since the last timestamp reset
-  assign time_now = count - offset;
+  // Low bits of the time since the last timestamp reset
+  assign time_now = count[NEAR_W-1:0] - offset[NEAR_W-1:0];
 
   // EVENTS
+  // Events are at least eight cycles apart, so both burst events share one
+  // time register, which holds its value until the next event. The core
+  // needs only its low bits.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       offset <= '0;
-      start_time <= '0;
-      end_time <= '0;
+      event_time <= '0;
       ts_toggle <= 1'b0;
       start_toggle <= 1'b0;
       end_toggle <= 1'b0;
@@ -66,12 +69,13 @@ module l0tp_exp_timer (
         offset <= count;
         ts_toggle <= ~ts_toggle;
       end
+      if (burst_start_q || burst_end_q) begin
+        event_time <= time_now;
+      end
       if (burst_start_q) begin
-        start_time <= time_now;
         start_toggle <= ~start_toggle;
       end
       if (burst_end_q) begin
-        end_time <= time_now;
         end_toggle <= ~end_toggle;
       end
     end

@@ -1,5 +1,7 @@
 // Internal frame numbering, experiment time to the partitions and the burst state.
-module l0tp_frame_map (
+module l0tp_frame_map #(
+  parameter int NEAR_W = 16
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        exp_ok,
@@ -17,7 +19,9 @@ module l0tp_frame_map (
   output logic        burst_ts_reset,
   output logic [25:0] base,
   output logic [25:0] base_prev,
-  output logic [31:0] time_limit,
+  output logic        base_moved,
+  output logic [31:0] now_bin,
+  output logic [NEAR_W-1:0] time_limit,
   output logic [15:0] ts_reset_snap
 );
 
@@ -82,6 +86,12 @@ module l0tp_frame_map (
     end
   end
 
+  // Current internal bin, the reference for every bin kept in low bits
+  assign now_bin = {burst_now_frame, now_bin_low};
+
+  // The base changed at the start of this cycle
+  assign base_moved = remap_q;
+
   // TIME LIMIT FOR THE MERGE
   // References stay four bins behind the time, so a burst event that has
   // not crossed yet is never overtaken by a later reference.
@@ -89,7 +99,7 @@ module l0tp_frame_map (
     if (!rst_n) begin
       time_limit <= '0;
     end else if (burst_time_valid) begin
-      time_limit <= {burst_now_frame, now_bin_low} - 32'd4;
+      time_limit <= now_bin[NEAR_W-1:0] - NEAR_W'(4);
     end
   end
 

@@ -10,35 +10,57 @@ module l0tp_frontier
   output logic [FRAME_W-1:0]            newest_max
 );
 
-  logic [1:0][FRAME_W-1:0] oldest_pair;
-  logic [1:0][FRAME_W-1:0] newest_pair;
+  // Live frames lie within 256 of each other, so ten bits of the difference
+  // order them exactly
+  localparam int NEAR_FRAME_W = 10;
 
-  // Frames are compared by the sign of their difference modulo 2^26
-  function automatic logic precedes(input logic [FRAME_W-1:0] a, input logic [FRAME_W-1:0] b);
-    return 1'((a - b) >> (FRAME_W - 1));
+  logic [PARTS-1:0] oldest_pick;
+  logic [PARTS-1:0] newest_pick;
+  logic [FRAME_W-1:0] oldest_select;
+  logic [FRAME_W-1:0] newest_select;
+
+  function automatic logic precedes(input logic [NEAR_FRAME_W-1:0] a, input logic [NEAR_FRAME_W-1:0] b);
+    return 1'((a - b) >> (NEAR_FRAME_W - 1));
   endfunction
 
-  // PAIRS
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      oldest_pair <= '0;
-      newest_pair <= '0;
-    end else begin
-      for (int p = 0; p < 2; p++) begin
-        oldest_pair[p] <= precedes(oldest[2*p], oldest[2*p+1]) ? oldest[2*p] : oldest[2*p+1];
-        newest_pair[p] <= precedes(newest[2*p], newest[2*p+1]) ? newest[2*p+1] : newest[2*p];
+  // SELECT
+  // All pairs are compared at once. Partition i is picked when it is below
+  // every lower-numbered partition and at or below every higher one, so
+  // exactly one partition is picked for the minimum, and likewise for the
+  // maximum.
+  always_comb begin
+    for (int i = 0; i < PARTS; i++) begin
+      oldest_pick[i] = 1'b1;
+      newest_pick[i] = 1'b1;
+      for (int j = 0; j < PARTS; j++) begin
+        if (j < i) begin
+          oldest_pick[i] = oldest_pick[i] & precedes(oldest[i][NEAR_FRAME_W-1:0], oldest[j][NEAR_FRAME_W-1:0]);
+          newest_pick[i] = newest_pick[i] & precedes(newest[j][NEAR_FRAME_W-1:0], newest[i][NEAR_FRAME_W-1:0]);
+        end else if (j > i) begin
+          oldest_pick[i] = oldest_pick[i] & ~precedes(oldest[j][NEAR_FRAME_W-1:0], oldest[i][NEAR_FRAME_W-1:0]);
+          newest_pick[i] = newest_pick[i] & ~precedes(newest[i][NEAR_FRAME_W-1:0], newest[j][NEAR_FRAME_W-1:0]);
+        end
       end
     end
   end
 
-  // FINAL
+  always_comb begin
+    oldest_select = '0;
+    newest_select = '0;
+    for (int i = 0; i < PARTS; i++) begin
+      oldest_select = oldest_select | (oldest[i] & {FRAME_W{oldest_pick[i]}});
+      newest_select = newest_select | (newest[i] & {FRAME_W{newest_pick[i]}});
+    end
+  end
+
+  // OUTPUT REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       front_global <= '0;
       newest_max <= '0;
     end else begin
-      front_global <= precedes(oldest_pair[0], oldest_pair[1]) ? oldest_pair[0] : oldest_pair[1];
-      newest_max <= precedes(newest_pair[0], newest_pair[1]) ? newest_pair[1] : newest_pair[0];
+      front_global <= oldest_select;
+      newest_max <= newest_select;
     end
   end
 

@@ -1,60 +1,97 @@
 // Trigger mask evaluation over the twelve links and per-mask downscaling.
 module l0tp_mask_eval
   import l0tp_pkg::*;
-(
+#(
+  parameter int NEAR_W = 16
+) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic [PARTS-1:0][3*16-1:0]          res_id,
+  input  logic [PARTS-1:0][3*HITS_W-1:0]      res_hits,
   input  logic                        in_valid,
-  input  logic [1:0]                  in_kind,
-  input  logic [31:0]                 in_value,
-  input  logic [7:0]                  in_fine,
-  input  logic [3:0]                  in_link,
-  input  logic [LINKS-1:0][15:0]              in_id,
-  input  logic [LINKS-1:0][HITS_W-1:0]        in_hits,
+  input  logic [NEAR_W-1:0]           in_value,
+  input  logic [1:0]                  out_kind,
   input  logic [MASKS-1:0][LINKS-1:0][15:0]   mask_req,
   input  logic [MASKS-1:0][LINKS-1:0][15:0]   mask_veto,
   input  logic [MASKS-1:0][LINKS-1:0][5:0]    mask_min,
   input  logic [MASKS-1:0]                    mask_enable,
   input  logic [MASKS-1:0][15:0]              downscale,
+  input  logic [31:0]                         now_bin,
   input  logic [FRAME_W-1:0]                  base,
-  input  logic [FRAME_W-1:0]                  base_prev,
   output logic                        out_valid,
-  output logic [1:0]                  out_kind,
-  output logic [31:0]                 out_value,
-  output logic [7:0]                  out_fine,
-  output logic [3:0]                  out_link,
-  output logic [25:0]                 out_base,
+  output logic                        out_old,
   output logic [15:0]                 fired
 );
 
+  logic [PARTS-1:0][MASKS-1:0] partial;
+  logic [PARTS-1:0][MASKS-1:0] partial_q;
   logic [15:0]       match;
   logic [15:0]       match_q;
+  // Only the low frame bits of the full bin and the sign and range of
+  // the differences are used
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0]       value_full;
+  logic [25:0]       now_to_base;
+  logic [10:0]       frame_to_base;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic              base_near;
   logic              old_mapping;
   logic [15:0][15:0] count;
   logic [15:0]       at_zero;
   logic              physics;
   logic              restart;
 
-  // MASK MATCH
+  // PARTIAL MATCH REGISTER
+  // The partitions drive their results from flops, so each partition's
+  // three links are tested straight from its ports and the partial result
+  // of every mask is registered next to it.
   always_comb begin
-    for (int m = 0; m < MASKS; m++) begin
-      match[m] = mask_enable[m];
-      for (int l = 0; l < LINKS; l++) begin
-        match[m] = match[m]
-                 & ~(|(mask_req[m][l] & ~in_id[l]))
-                 & ~(|(mask_veto[m][l] & in_id[l]))
-                 & (in_hits[l] >= mask_min[m][l]);
+    for (int p = 0; p < PARTS; p++) begin
+      for (int m = 0; m < MASKS; m++) begin
+        partial[p][m] = 1'b1;
+        for (int k = 0; k < PART_LINKS; k++) begin
+          partial[p][m] = partial[p][m]
+                        & ~(|(mask_req[m][PART_LINKS*p+k] & ~res_id[p][16*k +: 16]))
+                        & ~(|(mask_veto[m][PART_LINKS*p+k] & res_id[p][16*k +: 16]))
+                        & (res_hits[p][HITS_W*k +: HITS_W] >= mask_min[m][PART_LINKS*p+k]);
+        end
       end
     end
   end
 
-  // Frames below the current base belong to the previous mapping. Burst
-  // events carry internal bins too and are converted alike.
-  function automatic logic precedes(input logic [25:0] a, input logic [25:0] b);
-    return 1'((a - b) >> 25);
-  endfunction
+  always_ff @(posedge clk) begin
+    partial_q <= partial;
+  end
 
-  assign old_mapping = precedes(in_value[31:6], base);
+  // MASK MATCH
+  always_comb begin
+    for (int m = 0; m < MASKS; m++) begin
+      match[m] = mask_enable[m];
+      for (int p = 0; p < PARTS; p++) begin
+        match[m] = match[m] & partial_q[p][m];
+      end
+    end
+  end
+
+  // MAPPING OF THE BIN
+  // Frames below the current base belong to the previous mapping. Burst
+  // events carry internal bins too and are converted alike. Every live
+  // frame lies within 256 of the current frame, so when the base is within
+  // 512 of the current frame eleven bits of the difference decide, and
+  // otherwise every live frame lies on the same side of the base as the
+  // current frame.
+  l0tp_bin_expand #(
+    .NEAR_W (NEAR_W)
+  ) u_value_expand (
+    .near      (in_value),
+    .reference (now_bin),
+    .full      (value_full)
+  );
+
+  assign now_to_base = now_bin[31:6] - base;
+  assign base_near = (now_to_base[25:9] == '0) || (now_to_base[25:9] == '1);
+  assign frame_to_base = value_full[16:6] - base[10:0];
+  assign old_mapping = base_near ? frame_to_base[10] : now_to_base[25];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -66,16 +103,10 @@ module l0tp_mask_eval
     end
   end
 
+  // The search queue keeps the head for the next cycle, so only the
+  // mapping decision is registered with the match
   always_ff @(posedge clk) begin
-    out_kind <= in_kind;
-    out_value <= in_value;
-    out_fine <= in_fine;
-    out_link <= in_link;
-    if (old_mapping) begin
-      out_base <= base_prev;
-    end else begin
-      out_base <= base;
-    end
+    out_old <= old_mapping;
   end
 
   // DOWNSCALE
@@ -85,22 +116,24 @@ module l0tp_mask_eval
   assign restart = out_valid & (out_kind == 2'd1);
   assign fired = match_q & at_zero & {16{physics}};
 
+  always_comb begin
+    for (int m = 0; m < MASKS; m++) begin
+      at_zero[m] = count[m] == 16'd0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
-      at_zero <= '1;
     end else begin
       for (int m = 0; m < MASKS; m++) begin
         if (restart) begin
           count[m] <= '0;
-          at_zero[m] <= 1'b1;
         end else if (physics & match_q[m]) begin
           if (at_zero[m]) begin
             count[m] <= (downscale[m] > 16'd1) ? downscale[m] - 16'd1 : 16'd0;
-            at_zero[m] <= downscale[m] <= 16'd1;
           end else begin
             count[m] <= count[m] - 16'd1;
-            at_zero[m] <= count[m] == 16'd1;
           end
         end
       end

@@ -1,18 +1,21 @@
 // Four-way reference merge, burst pseudo-references and the search broadcast.
-module l0tp_merge (
+module l0tp_merge #(
+  parameter int NEAR_W = 16
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic [3:0]       head_valid,
-  input  logic [3:0][31:0] head_bin,
+  input  logic [3:0][NEAR_W-1:0] head_bin,
   input  logic [3:0][7:0]  head_fine,
   input  logic [3:0][1:0]  head_link,
-  input  logic [3:0][31:0] watermark,
+  input  logic [3:0][NEAR_W-1:0] watermark,
   output logic [3:0]       head_pop,
   input  logic             burst_valid,
   input  logic             burst_end,
-  input  logic [31:0]      burst_bin,
+  input  logic [NEAR_W-1:0] burst_bin,
   output logic             burst_pop,
-  input  logic [31:0]      time_limit,
+  input  logic [NEAR_W-1:0] time_limit,
+  input  logic [31:0]      now_bin,
   input  logic [9:0]       fifo_level,
   input  logic             track_full,
   input  logic             status_done,
@@ -22,7 +25,7 @@ module l0tp_merge (
   output logic [31:0]      srch_watermark,
   output logic             desc_valid,
   output logic [1:0]       desc_kind,
-  output logic [31:0]      desc_value,
+  output logic [NEAR_W-1:0] desc_value,
   output logic [7:0]       desc_fine,
   output logic [3:0]       desc_link
 );
@@ -61,15 +64,20 @@ module l0tp_merge (
   logic [3:0]       pick;
   logic             emit_search;
   logic             emit_burst;
-  logic [31:0]      pick_bin;
+  logic [NEAR_W-1:0] pick_bin;
+  logic [31:0]      pick_full;
   logic [7:0]       pick_fine;
   logic [3:0]       pick_link;
-  logic [3:0][31:0] lower_bound;
-  logic [1:0][31:0] lower_pair;
+  logic [3:0][NEAR_W-1:0] lower_bound;
+  logic [1:0][NEAR_W-1:0] lower_pair;
+  logic [NEAR_W-1:0] lowest;
+  logic [31:0]      lowest_full;
 
-  // Bins are compared by the sign of their difference modulo 2^32
-  function automatic logic precedes(input logic [BIN_W-1:0] a, input logic [BIN_W-1:0] b);
-    return 1'((a - b) >> (BIN_W - 1));
+  // Bins are kept in their low bits and compared by the sign of their
+  // difference, which is exact because every live bin lies within a
+  // quarter of that range of every other.
+  function automatic logic precedes(input logic [NEAR_W-1:0] a, input logic [NEAR_W-1:0] b);
+    return 1'((a - b) >> (NEAR_W - 1));
   endfunction
 
   // PAIRWISE COMPARE
@@ -190,33 +198,36 @@ module l0tp_merge (
     end
   end
 
+  l0tp_bin_expand #(
+    .NEAR_W (NEAR_W)
+  ) u_pick_expand (
+    .near      (pick_bin),
+    .reference (now_bin),
+    .full      (pick_full)
+  );
+
   // BROADCAST REGISTER
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       srch_phase <= '0;
       srch_valid <= 1'b0;
       srch_bin <= '0;
-      desc_valid <= 1'b0;
-      desc_kind <= '0;
-      desc_value <= '0;
-      desc_fine <= '0;
-      desc_link <= '0;
     end else begin
       srch_phase <= srch_phase + 2'd1;
       srch_valid <= emit_search;
-      desc_valid <= emit_search | emit_burst;
       if (emit_search) begin
-        srch_bin <= pick_bin;
-        desc_kind <= 2'd0;
-        desc_value <= pick_bin;
-        desc_fine <= pick_fine;
-        desc_link <= pick_link;
-      end else if (emit_burst) begin
-        desc_kind <= burst_end ? 2'd2 : 2'd1;
-        desc_value <= burst_bin;
+        srch_bin <= pick_full;
       end
     end
   end
+
+  // SEARCH DESCRIPTOR
+  // The search queue takes the descriptor in the cycle of the emission
+  assign desc_valid = emit_search | emit_burst;
+  assign desc_kind = emit_search ? 2'd0 : (burst_end ? 2'd2 : 2'd1);
+  assign desc_value = emit_search ? pick_bin : burst_bin;
+  assign desc_fine = pick_fine;
+  assign desc_link = pick_link;
 
   // STATUS HOLD
   // After a burst end nothing is emitted until its status words are queued,
@@ -233,26 +244,39 @@ module l0tp_merge (
 
   // SEARCH WATERMARK
   // The lowest bin that a partition can still send is its head, or its
-  // watermark when its queue is empty.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lower_bound <= '0;
-    end else begin
-      for (int j = 0; j < 4; j++) begin
-        lower_bound[j] <= head_valid[j] ? head_bin[j] : watermark[j];
-      end
+  // watermark when its queue is empty. The minimum is registered over two
+  // cycles, so it lags the broadcast of every popped head.
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      lower_bound[j] = head_valid[j] ? head_bin[j] : watermark[j];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lower_pair <= '0;
-      srch_watermark <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
         lower_pair[p] <= precedes(lower_bound[2*p], lower_bound[2*p+1]) ? lower_bound[2*p] : lower_bound[2*p+1];
       end
-      srch_watermark <= precedes(lower_pair[0], lower_pair[1]) ? lower_pair[0] : lower_pair[1];
+    end
+  end
+
+  assign lowest = precedes(lower_pair[0], lower_pair[1]) ? lower_pair[0] : lower_pair[1];
+
+  l0tp_bin_expand #(
+    .NEAR_W (NEAR_W)
+  ) u_lowest_expand (
+    .near      (lowest),
+    .reference (now_bin),
+    .full      (lowest_full)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      srch_watermark <= '0;
+    end else begin
+      srch_watermark <= lowest_full;
     end
   end
 

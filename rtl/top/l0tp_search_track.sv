@@ -1,40 +1,54 @@
 // Searches in flight, matched in order with the partitions' results.
 module l0tp_search_track #(
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,
+  parameter int NEAR_W = 16
 ) (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              desc_valid,
   input  logic [1:0]        desc_kind,
-  input  logic [31:0]       desc_value,
+  input  logic [NEAR_W-1:0] desc_value,
   input  logic [7:0]        desc_fine,
   input  logic [3:0]        desc_link,
   output logic              track_full,
   input  logic [3:0]        res_valid,
-  input  logic [3:0][47:0]  res_id,
-  input  logic [3:0][17:0]  res_hits,
   output logic              out_valid,
   output logic [1:0]        out_kind,
-  output logic [31:0]       out_value,
+  output logic [NEAR_W-1:0] out_value,
   output logic [7:0]        out_fine,
-  output logic [3:0]        out_link,
-  output logic [11:0][15:0] out_id,
-  output logic [11:0][5:0]  out_hits
+  output logic [3:0]        out_link
 );
 
-  logic [DEPTH-1:0] entry_valid;
-  logic [1:0]       entry_kind [DEPTH];
-  logic [31:0]      entry_value [DEPTH];
-  logic [7:0]       entry_fine [DEPTH];
-  logic [3:0]       entry_link [DEPTH];
-  logic [DEPTH-1:0] shifted_valid;
-  logic [DEPTH-1:0] write_here;
-  logic             pop;
+  logic [DEPTH-1:0]  entry_valid;
+  logic [1:0]        entry_kind [DEPTH];
+  logic [NEAR_W-1:0] entry_value [DEPTH];
+  logic [7:0]        entry_fine [DEPTH];
+  logic [3:0]        entry_link [DEPTH];
+  logic [DEPTH-1:0]  shifted_valid;
+  logic [DEPTH-1:0]  write_here;
+  logic              result_seen;
+  logic              present;
+  logic              presented;
+  logic              pop;
 
   // Every partition returns its result a fixed time after the search, so
-  // the first partition's result valid stands for all four. A burst entry
-  // leaves as soon as every earlier search has its result.
-  assign pop = res_valid[0] | (entry_valid[0] & (entry_kind[0] != 2'd0));
+  // the first partition's result valid stands for all four. The mask stage
+  // takes the head one cycle after its result, when the partial matches of
+  // the result are registered, and a burst entry as soon as it is the head.
+  // The head stays for the trigger word register in the next cycle and
+  // then leaves.
+  assign present = entry_valid[0] & ~presented & (result_seen | (entry_kind[0] != 2'd0));
+  assign pop = presented;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_seen <= 1'b0;
+      presented <= 1'b0;
+    end else begin
+      result_seen <= res_valid[0];
+      presented <= present;
+    end
+  end
   assign track_full = entry_valid[DEPTH-1];
 
   // SHIFT QUEUE
@@ -93,27 +107,12 @@ module l0tp_search_track #(
     end
   end
 
-  // TOP RESULT REGISTER
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      out_valid <= 1'b0;
-    end else begin
-      out_valid <= pop & entry_valid[0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    out_kind <= entry_kind[0];
-    out_value <= entry_value[0];
-    out_fine <= entry_fine[0];
-    out_link <= entry_link[0];
-    for (int p = 0; p < 4; p++) begin
-      for (int l = 0; l < 3; l++) begin
-        out_id[3*p+l] <= res_id[p][16*l +: 16];
-        out_hits[3*p+l] <= res_hits[p][6*l +: 6];
-      end
-    end
-  end
+  // HEAD TO THE MASK STAGE AND THE WORD REGISTER
+  assign out_valid = present;
+  assign out_kind = entry_kind[0];
+  assign out_value = entry_value[0];
+  assign out_fine = entry_fine[0];
+  assign out_link = entry_link[0];
 
   // CHECKS
   // Checks start one cycle after reset, when the partitions' outputs are known
@@ -128,6 +127,7 @@ module l0tp_search_track #(
   end
 
   assert property (@(posedge clk) disable iff (!checking) res_valid[0] |-> entry_valid[0] & (entry_kind[0] == 2'd0));
+  assert property (@(posedge clk) disable iff (!checking) result_seen |-> entry_valid[0] & (entry_kind[0] == 2'd0) & ~presented);
   assert property (@(posedge clk) disable iff (!checking) (res_valid == 4'h0) | (res_valid == 4'hf));
   assert property (@(posedge clk) disable iff (!checking) !(desc_valid & track_full & ~pop));
 

@@ -4,9 +4,9 @@ module l0tp_status_seq (
   input  logic            rst_n,
   input  logic            snap,
   input  logic [9:0]      fifo_level,
-  input  logic [15:0]     choked_snap,
+  input  logic [15:0]     choked_count,
   input  logic [15:0]     ts_reset_snap,
-  input  logic [15:0]     triggers_snap,
+  input  logic [15:0]     triggers_count,
   input  logic [3:0][15:0] stat_value,
   output logic            stat_snap,
   output logic [4:0]      stat_sel,
@@ -17,11 +17,10 @@ module l0tp_status_seq (
 
   import l0tp_pkg::*;
 
+  // The partition of a link word follows from its link
   typedef struct packed {
     logic       valid;
     logic       top;
-    logic       last;
-    logic [1:0] part;
     logic [3:0] link;
     logic [3:0] index;
   } status_info_t;
@@ -32,12 +31,12 @@ module l0tp_status_seq (
   logic               issue;
   logic               top_phase;
   logic [3:0]         link_count;
-  logic [1:0]         part_count;
   logic [3:0]         index_count;
   logic [4:0]         sel_count;
   status_info_t       info [5];
   status_info_t       issue_info;
-  logic [3:0][15:0]   value_q;
+  logic [1:0]         answer_part;
+  logic [1:0]         word_part;
   logic [15:0]        link_value;
   logic [16:0]        sum_low;
   logic [16:0]        sum_high;
@@ -66,7 +65,6 @@ module l0tp_status_seq (
       stat_snap <= 1'b0;
       top_phase <= 1'b0;
       link_count <= '0;
-      part_count <= '0;
       index_count <= '0;
       sel_count <= '0;
     end else begin
@@ -76,8 +74,7 @@ module l0tp_status_seq (
         wait_count <= 3'd4;
         top_phase <= 1'b0;
         link_count <= '0;
-        part_count <= '0;
-        index_count <= '0;
+          index_count <= '0;
         sel_count <= '0;
       end else if (wait_count != 3'd0) begin
         wait_count <= wait_count - 3'd1;
@@ -92,7 +89,6 @@ module l0tp_status_seq (
           link_count <= link_count + 4'd1;
           if (sel_count == 5'(PART_LINKS * LINK_COUNTERS - 1)) begin
             sel_count <= '0;
-            part_count <= part_count + 2'd1;
           end else begin
             sel_count <= sel_count + 5'd1;
           end
@@ -109,13 +105,13 @@ module l0tp_status_seq (
   end
 
   // SELECT AND INFO PIPELINE
-  // The partitions answer two cycles after the select. The values are
-  // captured in the third cycle and summed in the fourth.
+  // The partitions answer three cycles after the select at their ports,
+  // from their own output flops, while the select's info is in the fourth
+  // stage. The value of one partition and the sums are registered straight
+  // from the ports then.
   always_comb begin
     issue_info.valid = issue;
     issue_info.top = top_phase;
-    issue_info.last = top_phase & (index_count == 4'(TOP_COUNTERS - 1));
-    issue_info.part = part_count;
     issue_info.link = top_phase ? 4'd0 : link_count;
     issue_info.index = index_count;
   end
@@ -145,11 +141,12 @@ module l0tp_status_seq (
 
   // VALUE CAPTURE
   always_ff @(posedge clk) begin
-    value_q <= stat_value;
-    link_value <= value_q[info[3].part];
-    sum_low <= {1'b0, value_q[0]} + {1'b0, value_q[1]};
-    sum_high <= {1'b0, value_q[2]} + {1'b0, value_q[3]};
+    link_value <= stat_value[answer_part];
+    sum_low <= {1'b0, stat_value[0]} + {1'b0, stat_value[1]};
+    sum_high <= {1'b0, stat_value[2]} + {1'b0, stat_value[3]};
   end
+
+  assign answer_part = 2'(info[3].link / 4'd3);
 
   // STATUS WORD
   // The sums over the four partitions saturate at the counter width.
@@ -157,18 +154,19 @@ module l0tp_status_seq (
 
   always_comb begin
     case (info[4].index)
-      4'(TOP_CHOKED):            top_value = choked_snap;
+      4'(TOP_CHOKED):            top_value = choked_count;
       4'(TOP_TS_RESET_IN_BURST): top_value = ts_reset_snap;
-      4'(TOP_TRIGGERS):          top_value = triggers_snap;
+      4'(TOP_TRIGGERS):          top_value = triggers_count;
       4'(TOP_REFS_DROPPED),
       4'(TOP_CFG_DROPPED):       top_value = (sum_all[17:16] != 2'd0) ? 16'hffff : sum_all[15:0];
       default:                   top_value = '0;
     endcase
   end
 
+  assign word_part = 2'(info[4].link / 4'd3);
   assign value = info[4].top ? top_value : link_value;
   assign word_valid = info[4].valid;
-  assign word = {KIND_STATUS, info[4].top ? 4'd15 : {2'd0, info[4].part}, info[4].link, info[4].index, 32'd0, value};
-  assign done = info[4].valid & info[4].last;
+  assign word = {KIND_STATUS, info[4].top ? 4'd15 : {2'd0, word_part}, info[4].link, info[4].index, 32'd0, value};
+  assign done = info[4].valid & info[4].top & (info[4].index == 4'(TOP_COUNTERS - 1));
 
 endmodule

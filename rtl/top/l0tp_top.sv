@@ -32,6 +32,10 @@ module l0tp_top (
 
   import l0tp_pkg::*;
 
+  // Bins in the top keep their low bits only, and the full bin is rebuilt
+  // against the current internal bin where a port or a timestamp needs it
+  localparam int NEAR_W = 16;
+
   // RESETS
   logic       core_reset_n;
   logic       exp_reset_n;
@@ -75,13 +79,14 @@ module l0tp_top (
   // EXPERIMENT DOMAIN
   logic [31:0] exp_time_gray;
   logic [31:0] exp_offset;
-  logic [31:0] exp_start_time;
-  logic [31:0] exp_end_time;
+  logic [NEAR_W-1:0] exp_event_time;
   logic        exp_ts_toggle;
   logic        exp_start_toggle;
   logic        exp_end_toggle;
 
-  l0tp_exp_timer u_exp_timer (
+  l0tp_exp_timer #(
+    .NEAR_W (NEAR_W)
+  ) u_exp_timer (
     .clk          (exp_clk),
     .rst_n        (exp_reset_n),
     .ts_reset     (exp_ts_reset),
@@ -89,8 +94,7 @@ module l0tp_top (
     .burst_end    (exp_burst_end),
     .time_gray    (exp_time_gray),
     .offset       (exp_offset),
-    .start_time   (exp_start_time),
-    .end_time     (exp_end_time),
+    .event_time   (exp_event_time),
     .ts_toggle    (exp_ts_toggle),
     .start_toggle (exp_start_toggle),
     .end_toggle   (exp_end_toggle)
@@ -102,29 +106,31 @@ module l0tp_top (
   logic        remap;
   logic        ts_event;
   logic        start_event;
-  logic [31:0] start_ts;
   logic        end_event;
-  logic [31:0] end_ts;
+  logic [NEAR_W-1:0] event_ts;
   logic        burst_time_valid;
   logic [25:0] burst_now_frame;
   logic [25:0] burst_base;
   logic        burst_ts_reset;
   logic [25:0] base;
   logic [25:0] base_prev;
-  logic [31:0] time_limit;
+  logic        base_moved;
+  logic [31:0] now_bin;
+  logic [NEAR_W-1:0] time_limit;
   logic [15:0] ts_reset_snap;
   logic [25:0] front_global;
   logic [25:0] newest_max;
   logic        snap;
 
-  l0tp_exp_cross u_exp_cross (
+  l0tp_exp_cross #(
+    .NEAR_W (NEAR_W)
+  ) u_exp_cross (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
     .exp_ok       (exp_ok),
     .time_gray    (exp_time_gray),
     .offset       (exp_offset),
-    .start_time   (exp_start_time),
-    .end_time     (exp_end_time),
+    .event_time   (exp_event_time),
     .ts_toggle    (exp_ts_toggle),
     .start_toggle (exp_start_toggle),
     .end_toggle   (exp_end_toggle),
@@ -133,12 +139,13 @@ module l0tp_top (
     .remap        (remap),
     .ts_event     (ts_event),
     .start_event  (start_event),
-    .start_ts     (start_ts),
     .end_event    (end_event),
-    .end_ts       (end_ts)
+    .event_ts     (event_ts)
   );
 
-  l0tp_frame_map u_frame_map (
+  l0tp_frame_map #(
+    .NEAR_W (NEAR_W)
+  ) u_frame_map (
     .clk              (core_clk),
     .rst_n            (core_reset_n),
     .exp_ok           (exp_ok),
@@ -156,16 +163,21 @@ module l0tp_top (
     .burst_ts_reset   (burst_ts_reset),
     .base             (base),
     .base_prev        (base_prev),
+    .base_moved       (base_moved),
+    .now_bin          (now_bin),
     .time_limit       (time_limit),
     .ts_reset_snap    (ts_reset_snap)
   );
 
   // PARTITION PORTS
+  // The top keeps the low bits of the partitions' bins
   logic [3:0]       ref_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0][31:0] ref_bin;
+  logic [3:0][31:0] ref_watermark;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0][7:0]  ref_fine;
   logic [3:0][1:0]  ref_link;
-  logic [3:0][31:0] ref_watermark;
   logic [3:0]       ref_credit;
   logic [3:0][25:0] front_oldest;
   logic [3:0][25:0] front_newest;
@@ -257,28 +269,28 @@ module l0tp_top (
 
   // REFERENCE QUEUES
   logic [3:0]       head_valid;
-  logic [3:0][41:0] head_data;
-  logic [3:0][31:0] head_bin;
+  logic [3:0][NEAR_W+9:0] head_data;
+  logic [3:0][NEAR_W-1:0] head_bin;
   logic [3:0][7:0]  head_fine;
   logic [3:0][1:0]  head_link;
   logic [3:0]       head_pop;
-  logic [3:0][31:0] watermark_q;
+  logic [3:0][NEAR_W-1:0] watermark_q;
 
   for (genvar p = 0; p < PARTS; p++) begin : g_ref
     l0tp_credit_queue #(
-      .WIDTH (42)
+      .WIDTH (NEAR_W + 10)
     ) u_queue (
       .clk        (core_clk),
       .rst_n      (core_reset_n),
       .in_valid   (ref_valid[p]),
-      .in_data    ({ref_bin[p], ref_fine[p], ref_link[p]}),
+      .in_data    ({ref_bin[p][NEAR_W-1:0], ref_fine[p], ref_link[p]}),
       .head_valid (head_valid[p]),
       .head_data  (head_data[p]),
       .pop        (head_pop[p]),
       .credit     (ref_credit[p])
     );
 
-    assign head_bin[p] = head_data[p][41:10];
+    assign head_bin[p] = head_data[p][NEAR_W+9:10];
     assign head_fine[p] = head_data[p][9:2];
     assign head_link[p] = head_data[p][1:0];
   end
@@ -288,24 +300,27 @@ module l0tp_top (
     if (!core_reset_n) begin
       watermark_q <= '0;
     end else begin
-      watermark_q <= ref_watermark;
+      for (int p = 0; p < PARTS; p++) begin
+        watermark_q[p] <= ref_watermark[p][NEAR_W-1:0];
+      end
     end
   end
 
   // BURST EVENTS
   logic        burst_valid;
   logic        burst_end;
-  logic [31:0] burst_bin;
+  logic [NEAR_W-1:0] burst_bin;
   logic        burst_pop;
 
-  l0tp_burst_queue u_burst_queue (
+  l0tp_burst_queue #(
+    .NEAR_W (NEAR_W)
+  ) u_burst_queue (
     .clk         (core_clk),
     .rst_n       (core_reset_n),
     .start_event (start_event),
-    .start_ts    (start_ts),
     .end_event   (end_event),
-    .end_ts      (end_ts),
-    .base        (base),
+    .event_ts    (event_ts),
+    .base        (base[NEAR_W-7:0]),
     .head_valid  (burst_valid),
     .head_end    (burst_end),
     .head_bin    (burst_bin),
@@ -318,11 +333,13 @@ module l0tp_top (
   logic        status_done;
   logic        desc_valid;
   logic [1:0]  desc_kind;
-  logic [31:0] desc_value;
+  logic [NEAR_W-1:0] desc_value;
   logic [7:0]  desc_fine;
   logic [3:0]  desc_link;
 
-  l0tp_merge u_merge (
+  l0tp_merge #(
+    .NEAR_W (NEAR_W)
+  ) u_merge (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
     .head_valid     (head_valid),
@@ -336,6 +353,7 @@ module l0tp_top (
     .burst_bin      (burst_bin),
     .burst_pop      (burst_pop),
     .time_limit     (time_limit),
+    .now_bin        (now_bin),
     .fifo_level     (fifo_level),
     .track_full     (track_full),
     .status_done    (status_done),
@@ -353,13 +371,13 @@ module l0tp_top (
   // RESULTS
   logic              result_valid;
   logic [1:0]        result_kind;
-  logic [31:0]       result_value;
+  logic [NEAR_W-1:0] result_value;
   logic [7:0]        result_fine;
   logic [3:0]        result_link;
-  logic [11:0][15:0] result_id;
-  logic [11:0][5:0]  result_hits;
 
-  l0tp_search_track u_search_track (
+  l0tp_search_track #(
+    .NEAR_W (NEAR_W)
+  ) u_search_track (
     .clk        (core_clk),
     .rst_n      (core_reset_n),
     .desc_valid (desc_valid),
@@ -369,15 +387,11 @@ module l0tp_top (
     .desc_link  (desc_link),
     .track_full (track_full),
     .res_valid  (res_valid),
-    .res_id     (res_id),
-    .res_hits   (res_hits),
     .out_valid  (result_valid),
     .out_kind   (result_kind),
     .out_value  (result_value),
     .out_fine   (result_fine),
-    .out_link   (result_link),
-    .out_id     (result_id),
-    .out_hits   (result_hits)
+    .out_link   (result_link)
   );
 
   // CONFIGURATION
@@ -387,7 +401,7 @@ module l0tp_top (
   logic [15:0]             mask_enable;
   logic [15:0][15:0]       downscale;
 
-  l0tp_cfg_broadcast u_cfg_broadcast (
+  l0tp_cfg_broadcast u_config_broadcast (
     .clk       (core_clk),
     .rst_n     (core_reset_n),
     .up_valid  (cfg_up_valid),
@@ -415,36 +429,28 @@ module l0tp_top (
 
   // MASKS AND DOWNSCALE
   logic        mask_valid;
-  logic [1:0]  mask_kind;
-  logic [31:0] mask_value;
-  logic [7:0]  mask_fine;
-  logic [3:0]  mask_link;
-  logic [25:0] mask_base;
+  logic        mask_old;
   logic [15:0] fired;
 
-  l0tp_mask_eval u_mask_eval (
+  l0tp_mask_eval #(
+    .NEAR_W (NEAR_W)
+  ) u_mask_eval (
     .clk         (core_clk),
     .rst_n       (core_reset_n),
+    .res_id      (res_id),
+    .res_hits    (res_hits),
     .in_valid    (result_valid),
-    .in_kind     (result_kind),
     .in_value    (result_value),
-    .in_fine     (result_fine),
-    .in_link     (result_link),
-    .in_id       (result_id),
-    .in_hits     (result_hits),
+    .out_kind    (result_kind),
     .mask_req    (mask_req),
     .mask_veto   (mask_veto),
     .mask_min    (mask_min),
     .mask_enable (mask_enable),
     .downscale   (downscale),
+    .now_bin     (now_bin),
     .base        (base),
-    .base_prev   (base_prev),
     .out_valid   (mask_valid),
-    .out_kind    (mask_kind),
-    .out_value   (mask_value),
-    .out_fine    (mask_fine),
-    .out_link    (mask_link),
-    .out_base    (mask_base),
+    .out_old     (mask_old),
     .fired       (fired)
   );
 
@@ -453,27 +459,34 @@ module l0tp_top (
   logic [63:0] status_word;
   logic        word_valid;
   logic [63:0] word;
-  logic [15:0] choked_snap;
-  logic [15:0] triggers_snap;
+  logic [15:0] choked_count;
+  logic [15:0] triggers_count;
 
-  l0tp_trig_build u_trig_build (
+  l0tp_trig_build #(
+    .NEAR_W (NEAR_W)
+  ) u_trig_build (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
     .in_valid      (mask_valid),
-    .in_kind       (mask_kind),
-    .in_value      (mask_value),
-    .in_fine       (mask_fine),
-    .in_link       (mask_link),
-    .in_base       (mask_base),
+    .in_kind       (result_kind),
+    .in_value      (result_value),
+    .in_fine       (result_fine),
+    .in_link       (result_link),
+    .in_old        (mask_old),
+    .now_bin       (now_bin),
+    .base          (base),
+    .base_prev     (base_prev),
+    .base_moved    (base_moved),
     .fired         (fired),
     .status_valid  (status_valid),
     .status_word   (status_word),
     .trig_choke    (trig_choke),
     .word_valid    (word_valid),
     .word          (word),
-    .snap          (snap),
-    .choked_snap   (choked_snap),
-    .triggers_snap (triggers_snap)
+    .snap           (snap),
+    .counters_clear (status_done),
+    .choked_count   (choked_count),
+    .triggers_count (triggers_count)
   );
 
   l0tp_status_seq u_status_seq (
@@ -481,9 +494,9 @@ module l0tp_top (
     .rst_n         (core_reset_n),
     .snap          (snap),
     .fifo_level    (fifo_level),
-    .choked_snap   (choked_snap),
-    .ts_reset_snap (ts_reset_snap),
-    .triggers_snap (triggers_snap),
+    .choked_count   (choked_count),
+    .ts_reset_snap  (ts_reset_snap),
+    .triggers_count (triggers_count),
     .stat_value    (stat_value),
     .stat_snap     (stat_snap),
     .stat_sel      (stat_sel),
@@ -496,6 +509,7 @@ module l0tp_top (
   l0tp_trig_fifo u_trig_fifo (
     .clk        (core_clk),
     .rst_n      (fifo_reset_q | test_mode),
+    .test_mode  (test_mode),
     .in_valid   (word_valid),
     .in_data    (word),
     .level      (fifo_level),

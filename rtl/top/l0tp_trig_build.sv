@@ -1,13 +1,19 @@
 // Trigger word assembly, choke suppression and the top's word counters.
-module l0tp_trig_build (
+module l0tp_trig_build #(
+  parameter int NEAR_W = 16
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        in_valid,
   input  logic [1:0]  in_kind,
-  input  logic [31:0] in_value,
+  input  logic [NEAR_W-1:0] in_value,
   input  logic [7:0]  in_fine,
   input  logic [3:0]  in_link,
-  input  logic [25:0] in_base,
+  input  logic        in_old,
+  input  logic [31:0] now_bin,
+  input  logic [25:0] base,
+  input  logic [25:0] base_prev,
+  input  logic        base_moved,
   input  logic [15:0] fired,
   input  logic        status_valid,
   input  logic [63:0] status_word,
@@ -15,8 +21,9 @@ module l0tp_trig_build (
   output logic        word_valid,
   output logic [63:0] word,
   output logic        snap,
-  output logic [15:0] choked_snap,
-  output logic [15:0] triggers_snap
+  input  logic        counters_clear,
+  output logic [15:0] choked_count,
+  output logic [15:0] triggers_count
 );
 
   import l0tp_pkg::*;
@@ -27,10 +34,10 @@ module l0tp_trig_build (
   logic        choked;
   logic        burst_start;
   logic        burst_end;
+  logic [31:0] value_full;
+  logic [25:0] word_base;
   logic [31:0] timestamp;
   logic [15:0] burst_number;
-  logic [15:0] choked_count;
-  logic [15:0] triggers_count;
 
   // CHOKE INPUT REGISTER
   always_ff @(posedge clk or negedge rst_n) begin
@@ -49,8 +56,19 @@ module l0tp_trig_build (
   assign burst_end = in_valid & (in_kind == 2'd2);
   assign snap = burst_end;
 
-  // External timestamp with the base of the frame's own mapping
-  assign timestamp = {in_value[31:6] - in_base, in_value[5:0]};
+  // EXTERNAL TIMESTAMP
+  // The base of the bin's own mapping. A base that moved after the mask
+  // stage has become the previous one.
+  l0tp_bin_expand #(
+    .NEAR_W (NEAR_W)
+  ) u_value_expand (
+    .near      (in_value),
+    .reference (now_bin),
+    .full      (value_full)
+  );
+
+  assign word_base = (in_old | base_moved) ? base_prev : base;
+  assign timestamp = {value_full[31:6] - word_base, value_full[5:0]};
 
   // WORD REGISTER
   always_ff @(posedge clk or negedge rst_n) begin
@@ -74,15 +92,14 @@ module l0tp_trig_build (
   end
 
   // COUNTERS
+  // No physics word is built from the burst end until the last status word,
+  // so the counters hold their burst values while the status words read
+  // them and restart after the last one.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       choked_count <= '0;
       triggers_count <= '0;
-      choked_snap <= '0;
-      triggers_snap <= '0;
-    end else if (burst_end) begin
-      choked_snap <= choked_count;
-      triggers_snap <= triggers_count;
+    end else if (counters_clear) begin
       choked_count <= '0;
       triggers_count <= '0;
     end else begin
@@ -109,5 +126,20 @@ module l0tp_trig_build (
 
   // The status hold keeps search results away while status words run
   assert property (@(posedge clk) disable iff (!checking) !(status_valid & in_valid));
+
+  // Between a burst end and its last status word no physics word is counted
+  logic counters_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      counters_held <= 1'b0;
+    end else if (burst_end) begin
+      counters_held <= 1'b1;
+    end else if (counters_clear) begin
+      counters_held <= 1'b0;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!checking) !(counters_held & physics));
 
 endmodule

@@ -1,7 +1,8 @@
-// Trigger word queue: 512-word SRAM FIFO, bypass, prefetch and two-entry output stage.
+// Trigger word queue: 512-word SRAM FIFO, bypass, read capture and two-entry output stage.
 module l0tp_trig_fifo (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        in_valid,
   input  logic [63:0] in_data,
   output logic [9:0]  level,
@@ -10,50 +11,48 @@ module l0tp_trig_fifo (
   input  logic        trig_ready
 );
 
-  localparam int PREFETCH = 3;
-
   // SRAM side
   logic [8:0]  write_pointer;
   logic [8:0]  read_pointer;
   logic [9:0]  stored;              // words in the SRAM
   logic        read_pending;        // SRAM output valid this cycle
-  logic        capture_valid;
-  logic [63:0] capture_data;
   logic [63:0] sram_rdata;
 
-  // Prefetch queue, entry 0 is the oldest
-  logic [63:0] prefetch_data [PREFETCH];
-  logic [1:0]  prefetch_count;
+  // Read capture, two registers taken in turn
+  logic [1:0]  capture_valid;
+  logic        capture_write;       // register that takes the next read
+  logic        capture_read;        // register that holds the oldest word
+  logic [1:0][63:0] capture_data;
 
   // Output stage
   logic        tail_valid;
   logic [63:0] tail_data;
-  logic        popped;              // registered trig_ready and trig_valid
 
   // ROUTING OF THE INPUT WORD
-  logic far_empty;
+  // A word goes straight to the output stage only while nothing is stored
+  // or on its way out of the SRAM, so the order is kept.
+  logic sram_busy;
   logic out_room;
   logic in_to_output;
-  logic in_to_prefetch;
   logic in_to_sram;
   logic accepted;
 
-  assign far_empty = (stored == 10'd0) && !read_pending && !capture_valid;
+  assign sram_busy = (stored != 10'd0) || read_pending || (capture_valid != 2'b00);
   assign out_room = !(trig_valid && tail_valid);
-  assign in_to_output = in_valid && far_empty && (prefetch_count == 2'd0) && out_room;
-  assign in_to_prefetch = in_valid && far_empty && !in_to_output && (prefetch_count != 2'd3);
-  assign in_to_sram = in_valid && !in_to_output && !in_to_prefetch && (stored != 10'd512);
-  assign accepted = in_to_output || in_to_prefetch || in_to_sram;
+  assign in_to_output = in_valid && !sram_busy && out_room;
+  assign in_to_sram = in_valid && !in_to_output && (stored != 10'd512);
+  assign accepted = in_to_output || in_to_sram;
 
   // SRAM READ
-  // The read waits for a cycle without a write. It is issued only while the
-  // prefetch queue can take every word in flight, because the capture flop
-  // has no enable.
-  logic [1:0] in_flight;
+  // A read is issued only while the output stage, the capture registers and
+  // the read on its way hold at most three words, so its word finds a free
+  // capture register even if no word is taken meanwhile. Four places keep
+  // one read a cycle going. The read also waits for a cycle without a write.
+  logic [2:0] committed;
   logic       sram_read;
 
-  assign in_flight = {1'b0, read_pending} + {1'b0, capture_valid};
-  assign sram_read = !in_to_sram && (stored != 10'd0) && ({1'b0, prefetch_count} + {1'b0, in_flight} < 3'd3);
+  assign committed = {2'd0, trig_valid} + {2'd0, tail_valid} + {2'd0, read_pending} + {2'd0, capture_valid[0]} + {2'd0, capture_valid[1]};
+  assign sram_read = !in_to_sram && (stored != 10'd0) && (committed < 3'd4);
 
   l0tp_sram_512x64 u_sram (
     .clk    (clk),
@@ -71,7 +70,6 @@ module l0tp_trig_fifo (
       read_pointer <= '0;
       stored <= '0;
       read_pending <= 1'b0;
-      capture_valid <= 1'b0;
     end else begin
       if (in_to_sram) begin
         write_pointer <= write_pointer + 9'd1;
@@ -81,75 +79,69 @@ module l0tp_trig_fifo (
       end
       stored <= stored + {9'd0, in_to_sram} - {9'd0, sram_read};
       read_pending <= sram_read;
-      capture_valid <= read_pending;
     end
   end
 
   // READ DATA CAPTURE
-  // The SRAM output arrives late in the cycle, so it goes straight into this
-  // flop with no mux or enable in front.
-  always_ff @(posedge clk) begin
-    capture_data <= sram_rdata;
-  end
+  // The SRAM output arrives late in the cycle, so it goes straight into
+  // these flops with no mux in front. Each register has its own clock gate
+  // in place of an enable.
+  logic        capture_take;
+  logic [1:0]  capture_load;
+  logic [1:0]  capture_clock;
 
-  // FEED INTO THE OUTPUT STAGE
-  logic        feed_valid;
-  logic [63:0] feed_data;
-  logic        feed_push;
+  assign capture_take = (capture_valid != 2'b00) && out_room;
+  assign capture_load = read_pending ? (capture_write ? 2'b10 : 2'b01) : 2'b00;
 
-  always_comb begin
-    if (prefetch_count != 2'd0) begin
-      feed_data = prefetch_data[0];
-    end else if (capture_valid) begin
-      feed_data = capture_data;
-    end else begin
-      feed_data = in_data;
+  for (genvar i = 0; i < 2; i++) begin : g_capture
+    l0tp_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (capture_load[i]),
+      .test_mode (test_mode),
+      .gated_clk (capture_clock[i])
+    );
+
+    logic [63:0] data;
+
+    always_ff @(posedge capture_clock[i]) begin
+      data <= sram_rdata;
     end
+
+    assign capture_data[i] = data;
   end
-
-  assign feed_valid = (prefetch_count != 2'd0) || capture_valid || in_to_output;
-  assign feed_push = feed_valid && out_room;
-
-  // PREFETCH QUEUE
-  logic        prefetch_pop;
-  logic        prefetch_push;
-  logic [63:0] push_data;
-  logic [1:0]  count_after_pop;
-
-  assign prefetch_pop = (prefetch_count != 2'd0) && out_room;
-  assign prefetch_push = (capture_valid && !((prefetch_count == 2'd0) && out_room)) || in_to_prefetch;
-  assign push_data = capture_valid ? capture_data : in_data;
-  assign count_after_pop = prefetch_count - {1'b0, prefetch_pop};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      prefetch_count <= '0;
+      capture_valid <= '0;
+      capture_write <= 1'b0;
+      capture_read <= 1'b0;
     end else begin
-      prefetch_count <= count_after_pop + {1'b0, prefetch_push};
-    end
-  end
-
-  for (genvar i = 0; i < PREFETCH; i++) begin : g_prefetch
-    logic [63:0] shifted;
-
-    if (i < PREFETCH - 1) begin : g_shift
-      assign shifted = prefetch_data[i + 1];
-    end else begin : g_last
-      assign shifted = prefetch_data[i];
-    end
-
-    always_ff @(posedge clk) begin
-      if (prefetch_push && (count_after_pop == 2'(i))) begin
-        prefetch_data[i] <= push_data;
-      end else if (prefetch_pop) begin
-        prefetch_data[i] <= shifted;
+      for (int i = 0; i < 2; i++) begin
+        if (capture_load[i]) begin
+          capture_valid[i] <= 1'b1;
+        end else if (capture_take && (capture_read == 1'(i))) begin
+          capture_valid[i] <= 1'b0;
+        end
+      end
+      if (read_pending) begin
+        capture_write <= ~capture_write;
+      end
+      if (capture_take) begin
+        capture_read <= ~capture_read;
       end
     end
   end
 
+  // FEED INTO THE OUTPUT STAGE
+  logic        feed_push;
+  logic [63:0] feed_data;
+
+  assign feed_push = capture_take || in_to_output;
+  assign feed_data = (capture_valid != 2'b00) ? capture_data[capture_read] : in_data;
+
   // OUTPUT STAGE
-  // trig_ready arrives late, so it reaches only the enables of these flops
-  // and the popped register. Every other decision uses registered state.
+  // trig_ready arrives late, so it reaches only the enables of these flops.
+  // Every other decision uses registered state.
   logic head_load;
 
   assign head_load = !trig_valid || trig_ready;
@@ -183,21 +175,11 @@ module l0tp_trig_fifo (
   end
 
   // LEVEL
-  // A taken word is counted one cycle late through the popped register, so
-  // the level can read one word high but never low.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      popped <= 1'b0;
-      level <= '0;
-    end else begin
-      popped <= trig_valid && trig_ready;
-      level <= level + {9'd0, accepted} - {9'd0, popped};
-    end
-  end
+  // Every word held anywhere in the FIFO, from registered state only
+  assign level = stored + {7'd0, committed};
 
   // CHECKS
   a_no_loss : assert property (@(posedge clk) disable iff (!rst_n) (in_valid && (level < 10'd512)) |-> accepted);
-  a_prefetch_room : assert property (@(posedge clk) disable iff (!rst_n) prefetch_push |-> (count_after_pop != 2'd3));
-  a_output_room : assert property (@(posedge clk) disable iff (!rst_n) (trig_valid && tail_valid) |-> !feed_push);
+  a_capture_room : assert property (@(posedge clk) disable iff (!rst_n) read_pending |-> !capture_valid[capture_write] || (capture_take && (capture_read == capture_write)));
 
 endmodule
