@@ -81,6 +81,8 @@ Link ``n`` (0 to 11) uses bit ``n`` of ``link_valid``, ``link_sop`` and
      - 384
      - Data word, 32 bits a link.
 
+This implementation has ``TRACK_SLOTS`` = 4, so tags 0 to 3 are valid.
+
 A link carries at most one word in any four consecutive cycles and has no
 backpressure. Words of up to ``TRACK_SLOTS`` packets, each named by its tag,
 may interleave.
@@ -294,10 +296,10 @@ Trigger word:
      - 15:0 counter value, 31:16 zero
 
 Burst start and burst end words leave after every word of an earlier bin and
-before every word of a later bin. At burst end every counter is copied to a
-snapshot and cleared. The burst-end word is followed by one status word for
-each counter: the ten link counters of each link in link order, then the top
-counters in index order.
+before every word of a later bin. After burst end each counter is read and
+cleared as its status word is built. The burst-end word is followed by one
+status word for each counter: the ten link counters of each link in link
+order, then the top counters in index order.
 
 .. list-table::
    :header-rows: 1

@@ -148,7 +148,7 @@ Ports
    * - ``stat_snap``
      - in
      - 1
-     - One-cycle pulse: copy every counter to its snapshot and clear the counter.
+     - One-cycle pulse with ``stat_sel``: the selected counter is read and cleared.
    * - ``stat_sel``
      - in
      - 5
@@ -156,7 +156,7 @@ Ports
    * - ``stat_value``
      - out
      - 16
-     - Snapshot of the selected counter, three cycles after ``stat_sel``.
+     - Value of the selected counter, three cycles after ``stat_sel``.
    * - ``scan_en``, ``test_mode``
      - in
      - 1 each
@@ -208,7 +208,7 @@ as ``front_global``.
 Configuration relay
 -------------------
 
-Configuration words from the three links enter one queue of eight entries,
+Configuration words from the three links enter one queue of four entries,
 round-robin. The partition sends a write only while it holds a credit (two
 after reset). A word that finds the queue full is dropped and counted (top
 counter ``cfg_dropped`` through ``stat_sel`` 31). Every partition register
@@ -281,10 +281,10 @@ cycle in which a link offers its reference or configuration write.
      - ``stat_sel``
      - ``stat_value``
      - 3
-   * - Snapshot
-     - ``stat_snap``
-     - Snapshots copied
-     - 2
+   * - Read and clear
+     - ``stat_snap`` with ``stat_sel``
+     - Selected counter read and cleared
+     - 1 for link counters, 2 for 30 and 31
    * - Time and remap
      - ``burst_*``
      - Links
@@ -293,7 +293,7 @@ cycle in which a link offers its reference or configuration write.
 The result path is the input register, the link's five cycles from its
 registered search to its result register, and no output register, because
 the link's result register drives the port. The status path is the input
-register, the link's registered snapshot select and the partition's output
+register, the link's registered counter select and the partition's output
 register, so it takes three cycles.
 
 The internal port phase is a second register after the ``srch_phase`` input
@@ -346,13 +346,16 @@ the port registers.
 Configuration relay and registers
 ---------------------------------
 
-Each link's configuration write goes into a hold register of its own. An
-arbiter takes one hold register a cycle, round-robin starting after the link
-taken last (link 0 first after reset), into a register that writes the
-eight-entry queue in the next cycle. A link gives at most one write in four cycles, so a hold register is
-always empty when the next write of its link arrives. When the queue is full,
-the word that the arbiter takes is dropped and ``cfg_dropped`` counts it. The
-queue head goes to ``cfg_up_*`` whenever a credit is left.
+Each link holds its last configuration address and data at its outputs
+until its next write, and the relay keeps one hold flag a link. An arbiter
+takes one held link a cycle, round-robin starting after the link taken last
+(link 0 first after reset), into a register that writes the four-entry queue
+in the next cycle. A link gives at most one write in four cycles, and a held
+write waits at most two cycles for the arbiter, so it is taken before its
+link's outputs change and its flag is always clear when the next write of
+that link arrives. When the queue is full, the word that the arbiter takes
+is dropped and ``cfg_dropped`` counts it. The queue head goes to
+``cfg_up_*`` whenever a credit is left.
 
 The partition decodes two addresses of ``cfg_dn``:
 
@@ -382,19 +385,24 @@ Start
 The partition raises ``start`` for one cycle once all three links report
 ``clear_done`` and the registered ``burst_time_valid`` is high, and never
 again until the next reset. ``start_frame`` is the current internal frame less
-one, taken from ``burst_now_frame`` three cycles before ``start``. The
-decrement runs over two cycles in two halves of 13 bits.
+one, taken from ``burst_now_frame`` two cycles before ``start``.
 
 Status select
 -------------
 
 The registered ``stat_sel`` goes to all three links as ``sel % 10``, and each
-link registers the snapshot of that counter. One cycle later the output
+link registers the value of that counter. One cycle later the output
 register takes the value of link ``sel / 10``, or the partition's own
-snapshot for 30 and 31. ``refs_dropped`` counts the links' drop pulses (up to
+counter for 30 and 31. ``refs_dropped`` counts the links' drop pulses (up to
 three a cycle) and ``cfg_dropped`` the relay's drops. Both saturate at
-65,535. The registered ``stat_snap`` copies each counter to its snapshot and
-restarts it, and an event in that cycle counts toward the new period.
+65,535.
+
+The counters are read with clear. The registered ``stat_snap`` goes only to
+link ``sel / 10``, which clears counter ``sel % 10`` in the cycle in which it
+registers its value. Counters 30 and 31 are cleared one cycle later, in the
+cycle in which the output register takes them. An event in the cycle of the
+clear counts toward the new period, so no event is lost or counted twice.
+A select without ``stat_snap`` reads the counter and leaves it.
 
 Decisions
 ---------
@@ -403,7 +411,7 @@ The specification leaves these points open, and the partition settles them
 as follows.
 
 * ``stat_value`` takes three cycles, because the partition registers both
-  ``stat_sel`` and ``stat_value`` and the link registers its snapshot select
+  ``stat_sel`` and ``stat_value`` and the link registers its counter select
   between them.
 * ``res_valid`` is taken from link 0, and an assertion checks that the three
   links agree.
@@ -415,7 +423,7 @@ as follows.
 
 The RTL carries assertions for simulation: the credit counts never pass two,
 each sent bin lies at or above the watermark, one link wins each send, no
-hold register is overwritten, and the links' results stay aligned.
+held write is overwritten, and the links' results stay aligned.
 
 Link unit
 ---------
@@ -488,6 +496,11 @@ of them. The link unit's ports:
      - out
      - 26 each
      - The link's oldest incomplete frame and newest opened frame (see Frontier).
+   * - ``part_newest``
+     - in
+     - 9
+     - Low bits of the partition's ``front_newest`` register. A scanned row
+       more than 11 frames below it has its references dropped.
    * - ``phase``
      - in
      - 2
@@ -499,7 +512,7 @@ of them. The link unit's ports:
    * - ``srch_watermark``
      - in
      - 32
-     - Registered search watermark.
+     - Registered search watermark, of which the unit uses the low 16 bits.
    * - ``res_valid``, ``res_id``, ``res_hits``
      - out
      - 1, 16, 6
@@ -523,8 +536,8 @@ of them. The link unit's ports:
    * - ``cfg_valid``, ``cfg_addr``, ``cfg_data``
      - out
      - 1, 16, 16
-     - A configuration write from a configuration packet, one cycle.
+     - A configuration write from a configuration packet. ``cfg_valid`` lasts one cycle, and address and data stay until the next write.
    * - ``stat_snap``, ``stat_sel``, ``stat_value``
      - in, in, out
      - 1, 4, 16
-     - Counter snapshot, select (0 to 9) and registered snapshot value.
+     - Read with clear of the selected counter, select (0 to 9) and registered counter value.

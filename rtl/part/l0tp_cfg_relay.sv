@@ -7,7 +7,7 @@ module l0tp_cfg_relay
 
   // LINK WRITES
   input  logic [2:0]  link_valid,
-  input  logic [15:0] link_addr [3],
+  input  logic [15:0] link_addr [3],    // held by the link until its next write
   input  logic [15:0] link_data [3],
 
   // UP TO THE TOP
@@ -29,14 +29,15 @@ module l0tp_cfg_relay
   output logic [2:0]  cfg_reference
 );
 
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 4;
   localparam logic [3:0] TIMEOUT_MAX = 4'd12;
 
-  // HOLD REGISTERS
-  // A link gives at most one write in four cycles and the arbiter takes one
-  // a cycle, so each hold register is always empty before its next write.
+  // HOLD FLAGS
+  // A link gives at most one write in four cycles and holds its address and
+  // data until the next. The arbiter takes one link a cycle, so each write
+  // is taken within three cycles of its link register, before that register
+  // changes.
   logic [2:0]  held;
-  logic [31:0] held_word [3];
   logic [2:0]  take;
 
   for (genvar l = 0; l < 3; l++) begin : g_hold
@@ -45,12 +46,6 @@ module l0tp_cfg_relay
         held[l] <= 1'b0;
       end else begin
         held[l] <= link_valid[l] || (held[l] && !take[l]);
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (link_valid[l]) begin
-        held_word[l] <= {link_addr[l], link_data[l]};
       end
     end
   end
@@ -107,25 +102,25 @@ module l0tp_cfg_relay
 
   always_ff @(posedge clk) begin
     if (take[0]) begin
-      taken_word <= held_word[0];
+      taken_word <= {link_addr[0], link_data[0]};
     end else if (take[1]) begin
-      taken_word <= held_word[1];
+      taken_word <= {link_addr[1], link_data[1]};
     end else begin
-      taken_word <= held_word[2];
+      taken_word <= {link_addr[2], link_data[2]};
     end
   end
 
   // QUEUE
   logic [31:0] queue [DEPTH];
-  logic [2:0]  write_pointer;
-  logic [2:0]  read_pointer;
-  logic [3:0]  count;
+  logic [1:0]  write_pointer;
+  logic [1:0]  read_pointer;
+  logic [2:0]  count;
   logic        push;
   logic        send;
   logic [1:0]  credits;
 
-  assign push = taken_valid && (count != 4'(DEPTH));
-  assign send = (count != 4'd0) && (credits != 2'd0);
+  assign push = taken_valid && (count != 3'(DEPTH));
+  assign send = (count != 3'd0) && (credits != 2'd0);
 
   always_ff @(posedge clk) begin
     if (push) begin
@@ -143,12 +138,12 @@ module l0tp_cfg_relay
       up_valid <= 1'b0;
     end else begin
       if (push) begin
-        write_pointer <= write_pointer + 3'd1;
+        write_pointer <= write_pointer + 2'd1;
       end
       if (send) begin
-        read_pointer <= read_pointer + 3'd1;
+        read_pointer <= read_pointer + 2'd1;
       end
-      count <= count + {3'd0, push} - {3'd0, send};
+      count <= count + {2'd0, push} - {2'd0, send};
       credits <= credits - {1'b0, send} + {1'b0, up_credit};
       dropped <= taken_valid && !push;
       up_valid <= send;

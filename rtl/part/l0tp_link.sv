@@ -35,7 +35,10 @@ module l0tp_link #(
   input  logic [1:0]  phase,
   input  logic        srch_valid,
   input  logic [31:0] srch_bin,
+  // The live range lets the retire compare use the low 16 bits
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] srch_watermark,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic        res_valid,
   output logic [15:0] res_id,
   output logic [5:0]  res_hits,
