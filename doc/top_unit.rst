@@ -477,6 +477,52 @@ The masks now hold 64 partial match flops in place of the 264 result flops
 of the search queue. The mask registers and the match logic follow from the
 register map at full size.
 
+Testbench runs
+--------------
+
+We ran the block testbench, in a version that is not yet in the repository,
+on this top with the full partitions in Verilator with assertions enabled,
+with the seeds of its run list. No assertion of the top failed. Four runs
+pass and seven fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - First failure
+   * - ``errors``, ``bursts``, ``boundary``, ``config``
+     - pass
+     -
+   * - ``workload``
+     - fail
+     - Search interval 4.058 cycles against 4.0, and mask 15 fires on the first physics word
+   * - ``latency``
+     - fail
+     - Frames with two trigger words instead of one
+   * - ``timeouts``
+     - fail
+     - A physics word that differs from the model after the timeouts
+   * - ``fifo``
+     - fail
+     - 17 words taken in a row after ``trig_ready`` rises, against 352
+   * - ``reset_core``
+     - fail
+     - A burst-end word where the model expects a physics word after the core reset
+   * - ``reset_exp``
+     - fail
+     - A timestamp 640 bins (10 frames) too low after the experiment reset
+   * - ``overload``
+     - fail
+     - ``frame_span`` of link 0 reads 1 where the model gives 0
+
+The design before these changes, run against an earlier version of the
+testbench, failed the same points of ``workload``, ``latency``, ``fifo``,
+``reset_core`` and ``reset_exp``, with 18 words in a row in ``fifo``. In the
+other runs it failed first on status words whose values belonged to the
+previous select, which the status sequence now reads in step with the
+partitions.
+
 Decisions
 ---------
 
