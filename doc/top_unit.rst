@@ -48,7 +48,7 @@ and the output FIFO. Every unit sits in its own module under ``rtl/top``.
      - Trigger word register, choke register, ``choked`` and ``triggers``.
    * - ``l0tp_status_seq``
      - ``core_clk``
-     - Snapshot pulse, counter selects and status words.
+     - Counter selects with read and clear, and status words.
    * - ``l0tp_cfg_broadcast``
      - ``core_clk``
      - Round-robin over the four configuration queues, ``cfg_dn`` register.
@@ -326,14 +326,15 @@ level is below 504, so its words never find the FIFO full.
 Status sequence
 ---------------
 
-The burst-end word, as it enters the trigger word register, copies
-``ts_reset_in_burst`` to its snapshot, clears it, and pulses ``stat_snap`` to
-the partitions in the next cycle. From the burst-end emission until the last
-status word the merge emits nothing, so no physics word is built in that time
-and the status words follow the burst-end word directly. ``choked`` and
-``triggers`` therefore need no snapshot. The status words read them as they
-stand, and they restart after the last status word, which an assertion
-checks. The sequence waits four cycles, then issues one select a cycle.
+The burst-end word, as it enters the trigger word register, starts the
+status sequence. Every counter is read and cleared as its status word is
+built. Each select goes to the partitions with ``stat_snap``, so the selected
+counter is cleared as it is read, and ``ts_reset_in_burst`` is cleared in the
+cycle of its word, where an event of that cycle counts toward the new period.
+From the burst-end emission until the last status word the merge emits
+nothing, so no physics word is built in that time and the status words
+follow the burst-end word directly. ``choked`` and ``triggers`` therefore
+restart after the last status word, which an assertion checks. The sequence waits four cycles, then issues one select a cycle.
 
 .. list-table::
    :header-rows: 1

@@ -12,7 +12,6 @@ module l0tp_frame_map #(
   input  logic        ts_event,
   input  logic        start_event,
   input  logic        end_event,
-  input  logic        snap,
   output logic        burst_time_valid,
   output logic [25:0] burst_now_frame,
   output logic [25:0] burst_base,
@@ -22,14 +21,14 @@ module l0tp_frame_map #(
   output logic        base_moved,
   output logic [31:0] now_bin,
   output logic [NEAR_W-1:0] time_limit,
-  output logic [15:0] ts_reset_snap
+  input  logic        ts_reset_clear,
+  output logic [15:0] ts_reset_count
 );
 
   logic        remap_q;
   logic [25:0] newest_frame;
   logic [5:0]  now_bin_low;
   logic        in_burst;
-  logic [15:0] ts_reset_count;
   logic        ts_reset_inc;
 
   // BASE
@@ -120,10 +119,8 @@ module l0tp_frame_map #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ts_reset_count <= '0;
-      ts_reset_snap <= '0;
-    end else if (snap) begin
+    end else if (ts_reset_clear) begin
       ts_reset_count <= {15'd0, ts_event & in_burst};
-      ts_reset_snap <= ts_reset_count;
     end else if (ts_reset_inc) begin
       ts_reset_count <= ts_reset_count + 16'd1;
     end

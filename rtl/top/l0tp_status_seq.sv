@@ -1,17 +1,18 @@
-// Counter snapshot at burst end and the status words that follow it.
+// Status words after a burst end, each counter read and cleared in turn.
 module l0tp_status_seq (
   input  logic            clk,
   input  logic            rst_n,
   input  logic            snap,
   input  logic [9:0]      fifo_level,
   input  logic [15:0]     choked_count,
-  input  logic [15:0]     ts_reset_snap,
+  input  logic [15:0]     ts_reset_count,
   input  logic [15:0]     triggers_count,
   input  logic [3:0][15:0] stat_value,
   output logic            stat_snap,
   output logic [4:0]      stat_sel,
   output logic            word_valid,
   output logic [63:0]     word,
+  output logic            ts_reset_clear,
   output logic            done
 );
 
@@ -68,7 +69,7 @@ module l0tp_status_seq (
       index_count <= '0;
       sel_count <= '0;
     end else begin
-      stat_snap <= snap;
+      stat_snap <= issue;
       if (snap) begin
         running <= 1'b1;
         wait_count <= 3'd4;
@@ -155,7 +156,7 @@ module l0tp_status_seq (
   always_comb begin
     case (info[4].index)
       4'(TOP_CHOKED):            top_value = choked_count;
-      4'(TOP_TS_RESET_IN_BURST): top_value = ts_reset_snap;
+      4'(TOP_TS_RESET_IN_BURST): top_value = ts_reset_count;
       4'(TOP_TRIGGERS):          top_value = triggers_count;
       4'(TOP_REFS_DROPPED),
       4'(TOP_CFG_DROPPED):       top_value = (sum_all[17:16] != 2'd0) ? 16'hffff : sum_all[15:0];
@@ -167,6 +168,8 @@ module l0tp_status_seq (
   assign value = info[4].top ? top_value : link_value;
   assign word_valid = info[4].valid;
   assign word = {KIND_STATUS, info[4].top ? 4'd15 : {2'd0, word_part}, info[4].link, info[4].index, 32'd0, value};
+  // Each counter is cleared as its status word is built
+  assign ts_reset_clear = info[4].valid & info[4].top & (info[4].index == 4'(TOP_TS_RESET_IN_BURST));
   assign done = info[4].valid & info[4].top & (info[4].index == 4'(TOP_COUNTERS - 1));
 
 endmodule

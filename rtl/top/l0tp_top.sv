@@ -117,7 +117,8 @@ module l0tp_top (
   logic        base_moved;
   logic [31:0] now_bin;
   logic [NEAR_W-1:0] time_limit;
-  logic [15:0] ts_reset_snap;
+  logic [15:0] ts_reset_count;
+  logic        ts_reset_clear;
   logic [25:0] front_global;
   logic [25:0] newest_max;
   logic        snap;
@@ -156,7 +157,6 @@ module l0tp_top (
     .ts_event         (ts_event),
     .start_event      (start_event),
     .end_event        (end_event),
-    .snap             (snap),
     .burst_time_valid (burst_time_valid),
     .burst_now_frame  (burst_now_frame),
     .burst_base       (burst_base),
@@ -166,7 +166,8 @@ module l0tp_top (
     .base_moved       (base_moved),
     .now_bin          (now_bin),
     .time_limit       (time_limit),
-    .ts_reset_snap    (ts_reset_snap)
+    .ts_reset_clear   (ts_reset_clear),
+    .ts_reset_count   (ts_reset_count)
   );
 
   // PARTITION PORTS
@@ -490,19 +491,20 @@ module l0tp_top (
   );
 
   l0tp_status_seq u_status_seq (
-    .clk           (core_clk),
-    .rst_n         (core_reset_n),
-    .snap          (snap),
-    .fifo_level    (fifo_level),
+    .clk            (core_clk),
+    .rst_n          (core_reset_n),
+    .snap           (snap),
+    .fifo_level     (fifo_level),
     .choked_count   (choked_count),
-    .ts_reset_snap  (ts_reset_snap),
+    .ts_reset_count (ts_reset_count),
     .triggers_count (triggers_count),
-    .stat_value    (stat_value),
-    .stat_snap     (stat_snap),
-    .stat_sel      (stat_sel),
-    .word_valid    (status_valid),
-    .word          (status_word),
-    .done          (status_done)
+    .stat_value     (stat_value),
+    .stat_snap      (stat_snap),
+    .stat_sel       (stat_sel),
+    .word_valid     (status_valid),
+    .word           (status_word),
+    .ts_reset_clear (ts_reset_clear),
+    .done           (status_done)
   );
 
   // OUTPUT FIFO
