@@ -405,14 +405,14 @@ Trial synthesis
 
 We synthesized the top at the slow corner (1.08 V, 125 C) against the
 functional constraints, with the four partitions as black boxes. The flat
-netlist has 33,812 cells, of which 9,943 are registers, together with the
+netlist has 33,762 cells, of which 9,927 are registers, together with the
 FIFO SRAM and 595 clock gates. Of the registers, 7,568 are the configuration
-registers in ``u_cfg_regs``, which stay out of the scan chains, and 2,375
+registers in ``u_cfg_regs``, which stay out of the scan chains, and 2,359
 are the top's other flops. Synthesis estimates that the layout meets 8 ns
-with 0.15 ns to spare, on the timestamp conversion from the remap flag into
-the trigger word register. Its report before repair, which counts wires by
-fan-out alone and leaves slow adders unsized, has a worst slack of -0.58 ns
-on the mapping decision of the mask stage. These are estimates before
+with 0.14 ns to spare, on the Gray to binary register of the experiment
+time. Its report before repair, which counts wires by fan-out alone and
+leaves slow adders unsized, has a worst slack of -0.70 ns on the frame
+number of ``burst_now_frame``, a path that these changes left as it was. These are estimates before
 placement. The cell count moves by several thousand between runs with small
 changes, as synthesis maps the mask logic in different ways. The flops of
 each unit, counted by instance name in the netlist, are as follows. The
@@ -443,9 +443,9 @@ the results at the partition ports.
    * - Experiment crossing
      - 243
      - 195
-   * - Frame numbering
+      * - Frame numbering
      - 204
-     - 188
+     - 172
    * - Merge and broadcast
      - 379
      - 172
@@ -470,9 +470,9 @@ the results at the partition ports.
    * - Reset registers and synchronizers
      - 11
      - 11
-   * - Total
+      * - Total
      - 11,317
-     - 9,943
+     - 9,927
 
 The masks now hold 64 partial match flops in place of the 264 result flops
 of the search queue. The mask registers and the match logic follow from the
@@ -483,7 +483,10 @@ Testbench runs
 
 We ran the block testbench, in a version that is not yet in the repository,
 on this top with the full partitions in Verilator with assertions enabled,
-with the seeds of its run list. No assertion of the top failed. Four runs
+with the seeds of its run list. These runs took the top and the partition
+before both moved to reading each counter with clear. The read with clear has
+not yet run in the testbench, because the later versions of the testbench do
+not compile in Verilator. No assertion of the top failed. Four runs
 pass and seven fail:
 
 .. list-table::
