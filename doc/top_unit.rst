@@ -55,7 +55,7 @@ and the output FIFO. Every unit sits in its own module under ``rtl/top``.
    * - ``l0tp_cfg_regs``
      - ``core_clk``
      - Mask, downscale and enable registers, one clock gate per register.
-      * - ``l0tp_trig_fifo``
+   * - ``l0tp_trig_fifo``
      - ``core_clk``
      - Output FIFO with its two read capture registers and two-entry output stage.
    * - ``l0tp_bin_expand``
@@ -443,7 +443,7 @@ the results at the partition ports.
    * - Experiment crossing
      - 243
      - 195
-      * - Frame numbering
+   * - Frame numbering
      - 204
      - 172
    * - Merge and broadcast
@@ -470,7 +470,7 @@ the results at the partition ports.
    * - Reset registers and synchronizers
      - 11
      - 11
-      * - Total
+   * - Total
      - 11,317
      - 9,927
 
