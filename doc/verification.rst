@@ -204,56 +204,61 @@ more than the 3 cycles of the slot wait.
 Results
 -------
 
-Runs on the RTL of the working tree on top of commit 46aca55 (snapshot of
-23:25 UTC), in the four-state simulator with ``--seed 1`` and the plusargs of
-``tb/runs.txt``. Verilator builds the same bench and RTL in about seven minutes, and a
-Verilator run of ``workload`` and ``latency`` on the RTL of 23:05 UTC gave the same
-kinds of failure (its interval was 4.058 cycles).
+The runs below are on the RTL of the working tree on top of commit 12a0239, copied at
+23:30 UTC, in the four-state simulator with ``--seed 1`` and the plusargs of
+``tb/runs.txt`` (about 1.5 s each). The design's ``TRACK_SLOTS`` is 4, as the
+specification sizes it, and the bench uses the same value.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Result
-     - First failure
+     - Figures and first failure
    * - ``workload`` seed 1
      - fail
-     - ``search_interval_cycles`` 13.96, and mask 4 fired at bin 260 without its
-       required ID on link 1
+     - ``search_interval_cycles`` 4.029: every word matches the model, but 9 of 1,097
+       intervals in the saturated window are 8 cycles
    * - ``latency`` seed 2
      - fail
-     - trigger words a frame or more late, L not measurable
+     - ``eop_to_trigger_cycles`` 40 (35 to 40 after a primitive, 37 to 39 after an
+       empty packet), so ``trigger_latency_cycles`` 30 and ``frame_close_cycles`` 12
    * - ``errors`` seed 3
      - fail
-     - words out of order against the model after 25 words
+     - ``tag_range`` of link 0 is 0, the two words with tags 14 and 15 are not counted
    * - ``timeouts`` seed 4
      - fail
-     - wrong physics word at bin 461
+     - every word matches, then ``frame_skipped`` of link 0 is 1 in the second burst
+       where the stimulus skips no frame
    * - ``bursts`` seed 5
      - fail
-     - fired masks differ at bin 451
+     - the same extra ``frame_skipped`` on link 0
    * - ``fifo`` seed 6
      - fail
-     - only 37 words waiting when ``trig_ready`` rose
+     - ``fifo_words_released`` 343, below 352, and the same extra ``frame_skipped``
    * - ``reset_core`` seed 7
      - fail
-     - burst end ahead of a physics word of an earlier bin after the last reset
+     - after the reset that follows a timestamp reset, every packet counts
+       ``frame_searched`` and no word comes out
    * - ``reset_exp`` seed 8
      - fail
-     - external timestamp 0xffffff19 on a word of bin 0x199 after the remaps
+     - external timestamp 0xfffffefe on a word of bin 0x17e
    * - ``overload`` seed 9
      - fail
-     - ``frame_skipped`` of link 0 is 2, the model has 1
+     - one ``frame_span`` on link 0 that the stimulus does not make
    * - ``boundary`` seed 10
-     - fail
-     - wrong physics word at bin 463
+     - pass
+     -
    * - ``config`` seed 11
      - fail
-     - wrong physics word at bin 466 under both write orders
+     - ``cfg_dropped`` 6 when two links of one partition send configuration at full rate
 
-Most of these follow from the first open fault below, which loses packets on two
-links of every partition and so holds the frontier until the timeout. The runs will
-be repeated once it is mended.
+The first runs on the RTL showed four faults of the bench, now mended: the bench used 14
+tags where the design has 4, the latency run put its reference at bin 63, so the scan
+of the frame's 32 rows entered the figure, the model did not drop references more than
+11 frames below their partition's newest frame, and a segment cut by a core reset could
+pass with no word. Seeds did not reach the stimulus, because each process of the bench
+draws its own random numbers, and the main process is now seeded from ``+seed``.
 
 Open faults
 -----------
@@ -264,24 +269,48 @@ Open faults
    * - Fault
      - Failing run
      - Evidence at the ports
-   * - Links 1 and 2 of every partition (block links 1, 2, 4, 5, 7, 8, 10, 11) count
-       ``tag_range`` for tags 0 to 13 and drop those words. The frontier then moves
-       only with the timeout, so searches lag by about ``T`` frames.
-     - ``latency`` seed 2 (and every run)
-     - Status words at the burst end: ``tag_range`` 20 on each of those links, 0 on
-       links 0, 3, 6 and 9, with the same traffic on all twelve.
+   * - Link 0 of every partition (block links 0, 3, 6 and 9) takes tags of
+       ``TRACK_SLOTS`` or more. The Interface specification requires ``tag_range``
+       and a dropped word.
+     - ``errors`` seed 3
+     - Status word 0x3000000000000000, expected 0x3000000000000002. Links 1 and 2 of
+       each partition count the same tags.
+   * - Block link 0 counts a ``frame_skipped`` (in ``overload`` a ``frame_span``) that the
+       stimulus does not make. Its frames are consecutive, as on every other link, and
+       moving the configuration packets to another link does not move the count.
+     - ``timeouts`` seed 4, ``bursts`` seed 5, ``fifo`` seed 6, ``overload`` seed 9
+     - Status word 0x3006000000000001 where the model has 0x3006000000000000.
+   * - The search does not sustain one search every four cycles with all references
+       from one partition (R4). The backlog stays above 300 searches through the window.
+     - ``workload`` seed 1
+     - 1,088 intervals of 4 cycles and 9 of 8 cycles between physics words, mean
+       4.029.
+   * - The end-to-end latency without contention is 35 to 40 cycles. The unit documents
+       add up to 27 to 33, so the derived trigger latency (30) and frame close (12)
+       exceed 22 and 4.
+     - ``latency`` seed 2
+     - ``eop`` at 25205 ns, ``trig_valid`` at 25525 ns in frame 14.
+   * - Searches stop with 343 words in the FIFO and output stage, while the Interface
+       specification stops them at 352 held words.
+     - ``fifo`` seed 6
+     - 343 words leave one or two cycles apart when ``trig_ready`` rises, then 126
+       cycles pass before the next word.
+   * - Two links of one partition writing configuration at full rate lose writes. The
+       Interface specification says both are applied.
+     - ``config`` seed 11
+     - Status word 0x3f03000000000006 (``cfg_dropped`` 6) for 48 writes in 96 cycles.
+   * - A core reset 0 to 7 cycles after ``exp_ts_reset`` leaves the core with the frame
+       mapping of before the timestamp reset. Every later packet counts
+       ``frame_searched`` until the next timestamp reset (R7, R8).
+     - ``reset_core`` seed 7
+     - No word in the segment after that reset, and ``frame_searched`` 3 on every link
+       in the next one.
    * - After an experiment reset and the timestamp reset that follows it, a physics
-       word of a bin mapped before both remaps carries a negative external timestamp.
-       The Interface specification requires the external timestamp of the bin. The
+       word of a bin mapped before both remaps carries a wrong external timestamp. The
        top unit keeps two mappings, which the Interface specification does not state
        as a limit.
      - ``reset_exp`` seed 8
-     - Word 0x000017d9ffffff19 where the model expects 0x000017d900000199.
-   * - Link 0 counts one ``frame_skipped`` more than the model. Link 0 carries the first
-       configuration packet, whose frame must not be checked.
-     - ``overload`` seed 9, ``latency`` seed 2
-     - Status word 0x3006000000000002, expected 0x3006000000000001. Not yet
-       separated from the first fault.
+     - Word 0x0000103dfffffefe where the model expects 0x0000103d0000017e.
 
 Specification gaps
 ------------------
@@ -294,3 +323,17 @@ Specification gaps
   rises is taken is not stated. The bench drives ``exp_ts_reset`` there, which the
   timestamp reset that follows makes unobservable at the ports, so only the absence of
   false events is checked.
+* The sustained configuration rate is not stated. The bench writes at the link rate on
+  two links of one partition.
+
+Known gaps
+----------
+
+* A burst word and a physics word of one bin are never made, so that freedom is
+  untested.
+* The model's slowest search does not stop for a full FIFO, so the span of the
+  ``fifo`` run rests on the margin of its stimulus.
+* ``trig_choke`` removes words that the checker cannot time, so only their count is
+  checked.
+* The ``fifo`` run's count of waiting words assumes that the FIFO empties faster than
+  one word in four cycles.

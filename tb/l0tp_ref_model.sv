@@ -67,12 +67,14 @@ package l0tp_ref_model_pkg;
     int          top_index;  // top counter index of a status word, else -1
     int          burst;      // burst-end count in the segment before this item
     string       note;
+    realtime     t_ready;    // frame complete, for a search; -1 when unknown
     function new(item_kind_e kind_in, longint bin_in);
       kind = kind_in;
       bin = bin_in;
       vmin = 0;
       top_index = -1;
       burst = 0;
+      t_ready = -1.0;
     endfunction
   endclass
 
@@ -248,6 +250,10 @@ package l0tp_ref_model_pkg;
     longint  served_bin;
     longint  newest;
     bit      ref_bins[longint];
+    bit      drops_free;         // the run lets dropped references go uncounted by the model
+    realtime newest_time[$];     // newest frame of each partition, as a history
+    int      newest_part[$];
+    longint  newest_value[$];
 
     // OUTPUT
     l0tp_item expected[$];
@@ -286,6 +292,9 @@ package l0tp_ref_model_pkg;
       served_bin = -64'sd1000000000;
       newest = -64'sd1000000000;
       ref_bins.delete();
+      newest_time.delete();
+      newest_part.delete();
+      newest_value.delete();
       t_remap = -1.0e9;
       for (int l = 0; l < LINKS; l++) begin
         for (int s = 0; s < SLOTS_MAX; s++) begin
@@ -418,12 +427,29 @@ package l0tp_ref_model_pkg;
             end
           end
         end
-        if (f_lo - timeout > next_lo[l]) next_lo[l] = f_lo - timeout;
+        if (f_lo - timeout > next_lo[l]) begin
+          next_lo[l] = f_lo - timeout;
+          note_newest(l / 3, next_lo[l] - 1, t);
+        end
         if (f_hi - timeout > next_hi[l]) next_hi[l] = f_hi - timeout;
         if (next_lo[l] > next_hi[l]) next_hi[l] = next_lo[l];
       end
       note_front(t);
       serve(t);
+    endfunction
+
+    function void note_newest(int p, longint f, realtime t);
+      newest_time.push_back(t);
+      newest_part.push_back(p);
+      newest_value.push_back(f);
+    endfunction
+
+    function longint newest_at(int p, realtime t);
+      longint n = -64'sd1000000000;
+      for (int i = 0; i < newest_time.size(); i++) begin
+        if (newest_part[i] == p && newest_time[i] <= t && newest_value[i] > n) n = newest_value[i];
+      end
+      return n;
     endfunction
 
     // Frontier the certain history held at time t
@@ -453,12 +479,14 @@ package l0tp_ref_model_pkg;
       end
     endfunction
 
-    // Oldest frame that the search can still hold at time t
+    // Oldest frame that the search can still hold at time t; references of frames at or
+    // above the frontier hold nothing back yet
     function longint search_frame_lo(realtime t);
-      longint s = front_at(t - 300.0) - cfg().window;
+      longint g = front_at(t - 300.0);
+      longint s = g - cfg().window;
       longint key;
       if (ref_bins.first(key)) begin
-        if (floor_div(key, 64) - 1 < s) s = floor_div(key, 64) - 1;
+        if (floor_div(key, 64) < g && floor_div(key, 64) - 1 < s) s = floor_div(key, 64) - 1;
       end
       return s;
     endfunction
@@ -580,6 +608,7 @@ package l0tp_ref_model_pkg;
           next_lo[l] = f + 1;
           next_hi[l] = f + 1;
           if (f > newest) newest = f;
+          note_newest(l / 3, f, t);
           packets_opened++;
         end
       end
@@ -728,6 +757,9 @@ package l0tp_ref_model_pkg;
       int ev_index;
       longint ref_keys[$];
       int ref_index;
+      int drop_at[longint];
+      longint drop_keys[$];
+      int drop_index;
       int match_count[MASKS];
       int link_count[LINKS][LINK_COUNTERS];
       int top_count[TOP_COUNTERS];
@@ -741,6 +773,20 @@ package l0tp_ref_model_pkg;
         if (c0.ref_links[l]) begin
           if (link_bins[l].first(key)) begin
             do begin
+              // A reference more than 11 frames below its partition's newest frame is dropped
+              longint fr = floor_div(key, 64);
+              realtime tc = front_reached(floor_div(key + c0.window, 64) + 1);
+              bit drop_early;
+              bit drop_late;
+              if (tc < 0) tc = t_end;
+              drop_early = newest_at(l / 3, tc) > fr + 11;
+              drop_late = newest_at(l / 3, tc + 3.0 * 64.0 * exp_period) > fr + 11;
+              if (!drops_free && drop_early != drop_late) issue($sformatf("link %0d reference at bin %0d near the span drop", l, key));
+              if (!drops_free && drop_early) begin
+                if (drop_at.exists(key)) drop_at[key]++;
+                else drop_at[key] = 1;
+                continue;
+              end
               if (!ref_fine.exists(key) || int'(link_bins[l][key].fine) < ref_fine[key]) begin
                 ref_fine[key] = int'(link_bins[l][key].fine);
                 ref_link[key] = l;
@@ -766,9 +812,17 @@ package l0tp_ref_model_pkg;
       ev_index = 0;
       foreach (ref_fine[k]) ref_keys.push_back(k);
       ref_index = 0;
+      foreach (drop_at[k]) drop_keys.push_back(k);
+      drop_index = 0;
       while (ref_index < ref_keys.size() || ev_index < events.size()) begin
         bit take_event;
+        longint position;
         take_event = ev_index < events.size() && (ref_index >= ref_keys.size() || events[ev_index].bin <= ref_keys[ref_index]);
+        position = take_event ? events[ev_index].bin - 1 : ref_keys[ref_index];
+        while (drop_index < drop_keys.size() && drop_keys[drop_index] <= position) begin
+          top_count[T_REFS_DROPPED] += drop_at[drop_keys[drop_index]];
+          drop_index++;
+        end
         if (take_event) begin
           l0tp_event e = events[ev_index];
           ev_index++;
@@ -864,6 +918,7 @@ package l0tp_ref_model_pkg;
       end
       it.vmin = vmin;
       it.burst = bursts;
+      it.t_ready = t_done;
       it.note = $sformatf("versions %0d to %0d, frame complete at %0.1f ns, ids and hits", vmin, versions.size() - 1, t_done);
       for (int l = 0; l < LINKS; l++) it.note = {it.note, $sformatf(" %h/%0d", id_or[l], hits[l])};
       for (int v = vmin; v < versions.size(); v++) begin

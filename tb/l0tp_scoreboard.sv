@@ -5,6 +5,8 @@ package l0tp_scoreboard_pkg;
 
   import l0tp_ref_model_pkg::*;
 
+  localparam real LOSS_WINDOW = 6400.0;  // ns, four frames of search lag
+
   class l0tp_scoreboard;
 
     bit    allow_skip;       // trig_choke or overload may remove physics words
@@ -78,7 +80,7 @@ package l0tp_scoreboard_pkg;
     endfunction
 
     // Compares one segment; truncated means a core reset cut its tail off
-    function int compare(l0tp_ref_model m, logic [63:0] obs[$], realtime obs_t[$], bit truncated);
+    function int compare(l0tp_ref_model m, logic [63:0] obs[$], realtime obs_t[$], bit truncated, realtime t_end);
       int i = 0;
       int j = 0;
       int current = 0;
@@ -154,7 +156,8 @@ package l0tp_scoreboard_pkg;
             skipped_physics++;
             continue;
           end
-          if (truncated) continue;
+          // A reset may lose a search only if its frame completed shortly before it
+          if (truncated && !(e.kind == ITEM_PHYSICS && e.t_ready >= 0 && e.t_ready < t_end - LOSS_WINDOW)) continue;
           errors.push_back($sformatf("missing %s, %0d words matched", describe(e), matched_words));
           break;
         end

@@ -5,7 +5,7 @@ module l0tp_tb;
   import l0tp_ref_model_pkg::*;
   import l0tp_scoreboard_pkg::*;
 
-  localparam int TRACK_SLOTS = 14;
+  localparam int TRACK_SLOTS = 4;         // the specification's present sizing
   localparam real EXP_PERIOD = 24.95;
   localparam real FRAME_NS = 64.0 * EXP_PERIOD;
   localparam int FIFO_FULL_LEVEL = 352;
@@ -91,7 +91,6 @@ module l0tp_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     debug = $test$plusargs("debug");
-    void'($urandom(seed));
     core_clk = 0;
     #1;
     forever #(core_period / 2.0) core_clk = ~core_clk;
@@ -100,6 +99,7 @@ module l0tp_tb;
   initial begin
     exp_clk = 0;
     #2;
+    process::self().srandom(seed * 7 + 3);
     exp_phase = real'($urandom_range(0, 2400)) / 100.0;
     #(exp_phase);
     forever #(EXP_PERIOD / 2.0) exp_clk = ~exp_clk;
@@ -190,6 +190,7 @@ module l0tp_tb;
         rise_word.push_back(trig_data);
       end
       if (trig_valid === 1'b1 && trig_ready === 1'b1) begin
+        if (debug) $display("%0.1f word %h", $realtime, trig_data);
         if (debug && trig_data[63:60] == 4'd3 && trig_data[15:0] != 16'd0) begin
           $display("%0.1f status partition %0d link %0d counter %0d value %0d", $realtime, trig_data[59:56], trig_data[55:52], trig_data[51:48], trig_data[15:0]);
         end
@@ -232,11 +233,11 @@ module l0tp_tb;
     int fails[2];
     models[0].build($realtime);
     models[1].build($realtime);
-    fails[0] = board.compare(models[0], obs, obs_t, truncated);
+    fails[0] = board.compare(models[0], obs, obs_t, truncated, $realtime);
     if (fails[0] != 0) begin
       string first_error;
       first_error = board.errors[0];
-      fails[1] = board.compare(models[1], obs, obs_t, truncated);
+      fails[1] = board.compare(models[1], obs, obs_t, truncated, $realtime);
       if (fails[1] != 0) begin
         fail($sformatf("segment %0d: %s", segments_checked, first_error));
         if (models[1].expected.size() != models[0].expected.size() || board.errors[0] != first_error) begin
@@ -378,8 +379,11 @@ module l0tp_tb;
     return id;
   endfunction
 
+  int  tag_reserved[12];       // tag of a packet left open on purpose, else -1
+
   function automatic int take_tag(int l);
     int tag;
+    if (next_tag[l] == tag_reserved[l]) next_tag[l] = (next_tag[l] + 1) % TRACK_SLOTS;
     tag = next_tag[l];
     next_tag[l] = (next_tag[l] + 1) % TRACK_SLOTS;
     return tag;
@@ -484,7 +488,7 @@ module l0tp_tb;
     cfg_add('h0002, enable);
   endfunction
 
-  // Writes the collected registers, split over links 0 and 1 at once, and waits for them
+  // Writes the collected registers, split over links 0 and 6 at once, and waits for them
   task automatic write_config(bit two_links);
     bit [15:0] a0[$];
     bit [15:0] d0[$];
@@ -501,7 +505,7 @@ module l0tp_tb;
       end
     end
     if (a0.size() > 0) push_config(0, a0, d0, $realtime);
-    if (a1.size() > 0) push_config(1, a1, d1, $realtime);
+    if (a1.size() > 0) push_config(6, a1, d1, $realtime);
     cfg_addr.delete();
     cfg_data.delete();
     wait_links_idle();
@@ -616,6 +620,7 @@ module l0tp_tb;
         if (l == stall_link && e == stall_frame) begin
           // The last word waits, so this link holds the frontier
           stalled_word = link_q[l][link_q[l].size() - 1];
+          tag_reserved[l] = tag;
           if (link_q[l].size() > 1) link_q[l] = link_q[l][0:$-1];
       else link_q[l] = {};
           stall_pending = 1;
@@ -623,6 +628,7 @@ module l0tp_tb;
         if (stall_pending && l == stall_link && e == stall_frame + stall_frames) begin
           stalled_word.not_before = longint'($realtime * 1000.0);
           link_q[l] = {stalled_word, link_q[l]};
+          tag_reserved[l] = -1;
           stall_pending = 0;
           stall_release_time = $realtime;
         end
@@ -720,63 +726,75 @@ module l0tp_tb;
 
   // LATENCY
   // One reference a frame on link 3, at bin 0 so that the scan already waits at its row,
-  // and link 9 sends the word that completes each frame 100 cycles into the next frame.
-  // Three frames first let the scan reach the present.
-  int latency_max;
-  int latency_min;
+  // and link 9 sends the packet that completes each frame 100 cycles into the next frame,
+  // with one primitive in odd frames and none in even ones. Eight frames first let the
+  // scan reach the present.
+  int latency_max[2];
+  int latency_min[2];
 
   task automatic test_latency();
     prim_t none[$];
+    int trigger_latency;
+    int frame_close;
     setup(0, 4, 12'b0000_0000_1000, 1, 0);
     burst_pulse(1);
-    latency_max = 0;
-    latency_min = 1000;
-    for (int k = 0; k < 11; k++) begin
+    for (int i = 0; i < 2; i++) begin
+      latency_max[i] = 0;
+      latency_min[i] = 1000;
+    end
+    for (int k = 0; k < 16; k++) begin
       longint e;
       prim_t one[$];
       prim_t p;
       int cycles;
+      int kind;
       e = next_ext[0];
+      kind = int'(e % 2);
       wait_until(frame_start(e + 1) + 8.0);
       rise_time.delete();
       rise_word.delete();
-      record_rises = k >= 3;
+      record_rises = k >= 8;
       for (int l = 0; l < 12; l++) begin
         p.id = random_id();
         p.bin = (l == 3) ? 0 : $urandom_range(0, 63);
         p.fine = 8'($urandom_range(0, 255));
         one.delete();
         one.push_back(p);
-        if (l == 3 || l == 9) begin
-          push_packet(l, take_tag(l), e, one, (l == 9) ? $realtime + 800.0 + 8.0 * real'($urandom_range(0, 3)) : $realtime);
-        end else begin
-          push_packet(l, take_tag(l), e, none, $realtime);
-        end
+        if (l == 3) push_packet(l, take_tag(l), e, one, $realtime);
+        else if (l == 9) push_packet(l, take_tag(l), e, (kind == 1) ? one : none, $realtime + 800.0 + 8.0 * real'($urandom_range(0, 3)));
+        else push_packet(l, take_tag(l), e, none, $realtime);
         next_ext[l] = e + 1;
       end
       wait_links_idle();
       repeat (60) @(posedge core_clk);
-      if (k < 3) continue;
+      if (k < 8) continue;
       if (rise_time.size() != 1 || rise_word[0][63:60] != 4'd0) begin
         fail($sformatf("frame %0d gave %0d trigger words instead of one", e, rise_time.size()));
         continue;
       end
       cycles = int'((rise_time[0] - last_eop_time[9]) / core_period + 0.5);
-      $display("frame %0d: eop of the last link to trig_valid %0d cycles", e, cycles);
-      if (cycles > latency_max) latency_max = cycles;
-      if (cycles < latency_min) latency_min = cycles;
+      $display("frame %0d: eop of the last link (%0s) to trig_valid %0d cycles", e, (kind == 1) ? "one primitive" : "empty", cycles);
+      if (cycles > latency_max[kind]) latency_max[kind] = cycles;
+      if (cycles < latency_min[kind]) latency_min[kind] = cycles;
     end
     record_rises = 0;
     burst_pulse(0);
     end_of_run_drain();
-    // The slot wait of 0 to 3 cycles belongs to the trigger latency, so the frame close
-    // is bounded from the shortest sample and the trigger latency from the longest
-    $display("FIGURE eop_to_trigger_cycles %0d", latency_max);
-    $display("FIGURE trigger_latency_cycles %0d", latency_max - EOP_TO_SCAN);
-    $display("FIGURE frame_close_cycles %0d", latency_min - FRONT_TO_SCAN - SCAN_TO_TRIGGER_MIN - 1);
-    if (latency_max - EOP_TO_SCAN > 22) fail($sformatf("derived trigger latency %0d cycles is above 22", latency_max - EOP_TO_SCAN));
-    if (latency_min - FRONT_TO_SCAN - SCAN_TO_TRIGGER_MIN - 1 > 4) fail("derived frame close above 4 cycles");
-    if (latency_max - latency_min > 3) fail($sformatf("latency spread %0d to %0d cycles without contention", latency_min, latency_max));
+    // The slot and scan waits of 0 to 3 cycles each belong to the trigger latency, so the
+    // frame close is bounded from the shortest sample and the trigger latency from the
+    // longest. A last word that is a primitive is the general case and gives the figures.
+    trigger_latency = latency_max[1] - EOP_TO_SCAN;
+    frame_close = latency_min[1] - FRONT_TO_SCAN - SCAN_TO_TRIGGER_MIN - 1;
+    $display("eop of an empty packet to trig_valid: %0d to %0d cycles", latency_min[0], latency_max[0]);
+    $display("eop of a primitive to trig_valid: %0d to %0d cycles", latency_min[1], latency_max[1]);
+    $display("FIGURE eop_to_trigger_cycles %0d", latency_max[1]);
+    $display("FIGURE trigger_latency_cycles %0d", trigger_latency);
+    $display("FIGURE frame_close_cycles %0d", frame_close);
+    if (trigger_latency > 22) fail($sformatf("derived trigger latency %0d cycles is above 22", trigger_latency));
+    if (frame_close > 4) fail($sformatf("derived frame close %0d cycles is above 4", frame_close));
+    for (int i = 0; i < 2; i++) begin
+      if (latency_max[i] - latency_min[i] > 6) fail($sformatf("latency spread %0d to %0d cycles without contention", latency_min[i], latency_max[i]));
+    end
   endtask
 
   // LINK ERRORS
@@ -819,9 +837,9 @@ module l0tp_tb;
           next_ext[l] = e + 1;
         end
         3: begin
-          // closed_tag
+          // closed_tag, on the tag after the packet's own
           normal_packet(l, e);
-          push_word(l, 1'b0, 1'b0, 9, $urandom(), $realtime);
+          push_word(l, 1'b0, 1'b0, next_tag[l], $urandom(), $realtime);
         end
         4: begin
           // count_mismatch: eop before the count
@@ -873,6 +891,7 @@ module l0tp_tb;
         10: begin
           // late_close: this packet never ends
           tag = take_tag(l);
+          tag_reserved[l] = tag;
           random_prims(l, e, 2, prims);
           push_word(l, 1'b1, 1'b0, tag, 32'(e * 64), $realtime);
           push_word(l, 1'b0, 1'b0, tag, 32'd6, $realtime);
@@ -906,6 +925,8 @@ module l0tp_tb;
           w.not_before = longint'($realtime * 1000.0);
           link_q[l] = {link_q[l], w};
         end
+        while (link_q[l].size() != 0) @(posedge core_clk);
+        tag_reserved[l] = -1;
       end
     join_none
   endtask
@@ -913,6 +934,7 @@ module l0tp_tb;
   // Moves the last n queued words of a link to a later time
   task automatic hold_tail(int l, int n, realtime t);
     link_word_t tail[$];
+    tag_reserved[l] = int'(link_q[l][link_q[l].size() - 1].tag);
     for (int i = 0; i < n; i++) begin
       tail.push_front(link_q[l][link_q[l].size() - 1]);
       if (link_q[l].size() > 1) link_q[l] = link_q[l][0:$-1];
@@ -943,18 +965,25 @@ module l0tp_tb;
     burst_pulse(0);
     traffic(2);
 
-    // R1: link 8 holds 14 open packets and link 10 opens 15 frames ahead
+    // R1: link 8 holds TRACK_SLOTS open packets, link 6 fills the span up to S + 13,
+    // and links 10 and 11 open packets 15 and 14 frames ahead, which must be dropped
     burst_pulse(1);
     traffic(1);
     wait_links_idle();
     repeat (600) @(posedge core_clk);
     e = next_ext[0];
-    for (int k = 0; k < 14; k++) begin
+    for (int k = 0; k < TRACK_SLOTS; k++) begin
       push_word(8, 1'b1, 1'b0, k, 32'((e + k) * 64), $realtime);
       push_word(8, 1'b0, 1'b0, k, 32'd2, $realtime);
     end
-    next_tag[8] = 0;
-    repeat (140) @(posedge core_clk);
+    repeat (4 * 2 * TRACK_SLOTS + 8) @(posedge core_clk);
+    // References of frames e and e + 1 would be dropped at a moment the ports do not
+    // show, so reference links send no primitives there
+    for (int k = 0; k < 14; k++) begin
+      random_prims(6, e + k, 2, prims);
+      if (k < 2) prims.delete();
+      push_packet(6, k % TRACK_SLOTS, e + k, prims, $realtime);
+    end
     prims.delete();
     for (int i = 0; i < 2; i++) begin
       prim_t p;
@@ -963,9 +992,10 @@ module l0tp_tb;
       p.fine = 8'd0;
       prims.push_back(p);
     end
-    push_packet(10, 13, e + 15, prims, $realtime);
-    repeat (40) @(posedge core_clk);
-    for (int k = 0; k < 14; k++) begin
+    push_packet(10, 0, e + 15, prims, $realtime);
+    push_packet(11, 0, e + 14, prims, $realtime);
+    wait_links_idle();
+    for (int k = 0; k < TRACK_SLOTS; k++) begin
       random_prims(8, e + k, 2, prims);
       while (prims.size() < 2) begin
         prim_t p;
@@ -977,17 +1007,23 @@ module l0tp_tb;
       push_word(8, 1'b0, 1'b0, k, {prims[0].id, 8'(prims[0].bin), prims[0].fine}, $realtime);
       push_word(8, 1'b0, 1'b1, k, {prims[1].id, 8'(prims[1].bin), prims[1].fine}, $realtime);
     end
+    wait_links_idle();
     for (int l = 0; l < 12; l++) begin
+      int first;
       int frames;
-      if (l == 8) continue;
-      frames = (l == 10) ? 16 : 14;
-      for (int k = 0; k < frames; k++) begin
+      first = (l == 8) ? TRACK_SLOTS : (l == 6) ? 14 : 0;
+      frames = (l == 10) ? 16 : (l == 11) ? 15 : 14;
+      for (int k = first; k < frames; k++) begin
         random_prims(l, e + k, 2, prims);
-        push_packet(l, (l == 10 && k == 15) ? 0 : k % 12, e + k, prims, $realtime);
+        if (k < 2 && models[0].cfg().ref_links[l]) prims.delete();
+        push_packet(l, k % TRACK_SLOTS, e + k, prims, $realtime);
       end
     end
     wait_links_idle();
-    for (int l = 0; l < 12; l++) next_ext[l] = (l == 10) ? e + 16 : e + 14;
+    for (int l = 0; l < 12; l++) begin
+      next_ext[l] = (l == 10) ? e + 16 : (l == 11) ? e + 15 : e + 14;
+      next_tag[l] = 0;
+    end
     repeat (400) @(posedge core_clk);
     burst_pulse(0);
     end_of_run_drain();
@@ -1044,6 +1080,33 @@ module l0tp_tb;
     end_of_run_drain();
   endtask
 
+  // Words that waited when trig_ready rose: they leave faster than one search in four
+  // cycles, so the count ends at the first interval of four cycles or more
+  realtime ready_rise;
+
+  task automatic waiting_words();
+    int first;
+    int count;
+    first = -1;
+    foreach (obs_t[i]) begin
+      if (obs_t[i] > ready_rise) begin
+        first = i;
+        break;
+      end
+    end
+    count = 0;
+    if (first >= 0) begin
+      count = 1;
+      for (int i = first + 1; i < obs_t.size(); i++) begin
+        if (obs_t[i] - obs_t[i - 1] >= 4.0 * core_period - 0.5) break;
+        count++;
+      end
+    end
+    $display("FIGURE fifo_words_released %0d", count);
+    if (count < FIFO_FULL_LEVEL) fail($sformatf("only %0d words were waiting when trig_ready rose, searches stop at %0d", count, FIFO_FULL_LEVEL));
+    if (count > 514) fail($sformatf("%0d words were waiting, more than the FIFO and output stage hold", count));
+  endtask
+
   // OUTPUT FIFO AND CHOKE, R9
   task automatic test_fifo();
     setup(0, 8, 12'b0000_0100_0001, 6, 1);
@@ -1059,12 +1122,10 @@ module l0tp_tb;
     traffic(9);
     burst_pulse(0);
     traffic(2);
-    burst_run = 0;
+    ready_rise = $realtime;
     ready_mode = 0;
     traffic(3);
-    $display("FIGURE fifo_words_released %0d", burst_run);
-    if (burst_run < FIFO_FULL_LEVEL) fail($sformatf("only %0d words were waiting when trig_ready rose", burst_run));
-    if (burst_run > 514) fail($sformatf("%0d words were waiting, more than the FIFO and output stage hold", burst_run));
+    waiting_words();
 
     // Random ready, then choke for one frame
     burst_pulse(1);
@@ -1094,7 +1155,7 @@ module l0tp_tb;
       setup(0, 6, 12'b0001_0010_0010, 8, 1);
       prims_per_packet = 6;
       if (r == 0 || r == 2) burst_pulse(1);
-      traffic(3);
+      traffic(6);
 
       // Frames ahead with many hits on a reference link
       e = next_ext[5];
@@ -1208,6 +1269,8 @@ module l0tp_tb;
     ref_bins_per_frame = 64;
     board.allow_skip = 1;
     board.skip_index = T_REFS_DROPPED;
+    models[0].drops_free = 1;
+    models[1].drops_free = 1;
     burst_pulse(1);
     traffic(2);
     stall_link = 11;
@@ -1277,6 +1340,17 @@ module l0tp_tb;
     a = '{16'h0002};
     d = '{enable};
     push_config(11, a, d, $realtime);
+    traffic(2);
+
+    // Two links of one partition at full rate, with every write harmless: no write may be lost
+    a.delete();
+    d.delete();
+    for (int k = 0; k < 24; k++) begin
+      a.push_back(16'(mask_addr(12 + k % 4, k / 4, 0)));
+      d.push_back(16'h0000);
+    end
+    push_config(4, a, d, $realtime);
+    push_config(5, a, d, $realtime);
     traffic(3);
     burst_pulse(0);
     traffic(2);
@@ -1307,6 +1381,8 @@ module l0tp_tb;
 
   // MAIN
   initial begin
+    #1;
+    process::self().srandom(seed);
     board = new();
     models[0] = new("model", TRACK_SLOTS, EXP_PERIOD, 0);
     models[1] = new("model with the other write order", TRACK_SLOTS, EXP_PERIOD, 1);
@@ -1314,10 +1390,11 @@ module l0tp_tb;
       link_active[l] = 1;
       last_word_cycle[l] = -10;
       next_tag[l] = 0;
+      tag_reserved[l] = -1;
     end
     ready_mode = 0;
     trig_ready = 1'b1;
-    #3;
+    #2;
     power_up();
     case (test_name)
       "workload": test_workload();
