@@ -35,6 +35,7 @@ module l0tp_scan (
   logic [14:0] limit_low;
   logic [31:0] pointer;        // next bin to scan
   logic [15:0] pointer_step;   // row part of the low half plus one, with its carry
+  logic [31:0] pointer_up;
   logic [14:0] limit_diff;     // the pointer stays within 256 frames of the limit
   logic        can_read;       // pointer below the limit
   logic        both_bins;      // pointer + 1 below the limit too
@@ -104,8 +105,6 @@ module l0tp_scan (
   // while scanning, and the scan starts three cycles after the pointer last
   // followed the limit, so both are always of the current pointer when a
   // read is issued. The upper half adds the carry at the move.
-  logic [31:0] pointer_up;
-
   always_ff @(posedge clk) begin
     pointer_step <= {1'b0, pointer[15:1]} + 16'd1;
   end
