@@ -664,8 +664,10 @@ module l0tp_track_table #(
   // fallen since and is never below the minimum.
   logic [TREE_INPUTS-1:0] tree_valid;
   logic [8:0]  tree_frame [TREE_INPUTS];
-  logic [3:0]  level_valid;
-  logic [8:0]  level_frame [4];
+  logic [TREE_GROUPS-1:0] level_valid;
+  logic [8:0]  level_frame [TREE_GROUPS];
+  logic [3:0]  final_in_valid;
+  logic [8:0]  final_in_frame [4];
   logic [8:0]  level_next;
   logic        final_valid;
   logic [8:0]  final_frame;
@@ -702,7 +704,7 @@ module l0tp_track_table #(
     return {valid != 4'd0, frame};
   endfunction
 
-  assign {final_valid, final_frame} = minimum4(level_valid, level_frame[0], level_frame[1], level_frame[2], level_frame[3]);
+  assign {final_valid, final_frame} = minimum4(final_in_valid, final_in_frame[0], final_in_frame[1], final_in_frame[2], final_in_frame[3]);
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < TREE_GROUPS; g++) begin
@@ -713,9 +715,14 @@ module l0tp_track_table #(
   end
 
   // Groups beyond the inputs are empty
-  for (genvar g = TREE_GROUPS; g < 4; g++) begin : g_empty
-    assign level_valid[g] = 1'b0;
-    assign level_frame[g] = '0;
+  for (genvar g = 0; g < 4; g++) begin : g_final
+    if (g < TREE_GROUPS) begin : g_used
+      assign final_in_valid[g] = level_valid[g];
+      assign final_in_frame[g] = level_frame[g];
+    end else begin : g_empty
+      assign final_in_valid[g] = 1'b0;
+      assign final_in_frame[g] = '0;
+    end
   end
 
   always_ff @(posedge clk) begin
