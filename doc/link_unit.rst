@@ -24,7 +24,7 @@ the partition has already registered.
        frontier, configuration writes, the ten error counters
    * - Write queue
      - ``l0tp_write_queue``
-     - Four bin writes with the frame floor that bounds them
+     - Three bin writes with the frame floor that bounds them
    * - Time buffer
      - ``l0tp_time_buffer``
      - The SRAM, its port schedule, the clear after reset and the scrub
@@ -132,9 +132,11 @@ queue has to absorb only the words.
 
 A word push can therefore find at most ``DEPTH`` - 1 entries, and the queue
 reaches ``DEPTH`` only by a word push, after which the phase-2 write comes
-before the next word push. We chose ``DEPTH`` = 4, two above the bound, so
-that flushes keep moving while a link runs at full rate. An assertion in the
-queue checks that no push meets a full queue.
+before the next word push. We chose ``DEPTH`` = 3, one above the bound, so
+that a flush can still push behind one queued write while a link runs at
+full rate. In the unit regressions at full rate the queue never held more
+than two entries. An assertion in the queue checks that no push meets a
+full queue.
 
 Frame floor
 -----------
@@ -327,23 +329,23 @@ layout, before placement, and are estimates.
      - Registers
      - Slack by the estimate
    * - 4
-     - 7,347
-     - 1,528
-     - 0.02 ns
+     - 7,246
+     - 1,478
+     - 0.10 ns
    * - 10
-     - 9,373
-     - 1,964
-     - 0.00 ns
+     - 9,192
+     - 1,914
+     - 0.11 ns
    * - 14
-     - 10,694
-     - 2,258
-     - 0.02 ns
+     - 10,600
+     - 2,208
+     - 0.09 ns
 
 The counts include the SRAM and one clock gate a slot, a queue entry and a
-counter (22 at ``TRACK_SLOTS`` = 4), and each slot adds about 73 registers.
+counter (21 at ``TRACK_SLOTS`` = 4), and each slot adds about 73 registers.
 At 4 the registers are the capture and port registers of the SRAM (107), the
 scrub row counts (80), the clear, schedule and scrub control (25), the write
-queue (226), the scan (236), the window matcher (63), the parser (33), the
+queue (176), the scan (236), the window matcher (63), the parser (33), the
 start count (6) and the tracking table (752, of which 272 are the slots and
 160 the counters). The latest paths are the 26-bit additions of
 the frame mapping and the ``next`` update and the upper bits of the

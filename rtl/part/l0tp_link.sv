@@ -64,7 +64,7 @@ module l0tp_link #(
 
   // Each slot keeps its own last bin until it is flushed, so the queue
   // only takes one write a word and the flushes that fit behind it.
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 3;
 
   // START
   // The frontier and search watermark come back through the partition and
