@@ -83,10 +83,11 @@ frames on every link, so every expected word must arrive.
      - Every word, no reference dropped, ``FIGURE search_interval_cycles`` at most 4.0.
      - R2, R4
    * - ``latency``
-     - One reference a frame (link 3, bin 63), and link 9 sends the word that completes
-       each frame 100 cycles into the next frame.
+     - One reference a frame (link 3, bin 0), and link 9 sends the packet that
+       completes each frame 100 cycles into the next frame. Eight frames first let the
+       scan reach the present, eight more are measured.
      - ``FIGURE trigger_latency_cycles`` at most 22, ``FIGURE frame_close_cycles`` at
-       most 4, spread of the end-to-end latency at most 3 cycles.
+       most 4, spread of the end-to-end latency at most 6 cycles.
      - latency budget
    * - ``errors``
      - Every link error of the Interface specification's list on a link of its own,
@@ -96,8 +97,9 @@ frames on every link, so every expected word must arrive.
      - R1
    * - ``timeouts``
      - A dead link for eight frames, a late link whose last words arrive two frames
-       after its timeout, then link 8 with 14 open packets while link 10 opens a packet
-       15 frames ahead.
+       after its timeout, then link 8 with ``TRACK_SLOTS`` open packets while link 6
+       fills the span to ``S`` + 13 and links 10 and 11 open packets 15 and 14 frames
+       ahead.
      - ``late_close``, ``closed_tag``, ``frame_skipped``, ``frame_span`` counts, and no
        bin of the dropped packet in any result.
      - R1
@@ -117,7 +119,8 @@ frames on every link, so every expected word must arrive.
      - R9
    * - ``reset_core``
      - Four core resets mid-packet, each 0 to 7 cycles after a burst start, burst end
-       or timestamp reset, at 16 cycles (one longer). Frames ahead are written with
+       or timestamp reset, at 16 cycles (one longer). A search whose frame completed
+       more than four frames before a reset must have come out. Frames ahead are written with
        many hits on a reference link before each reset. A link word in the first cycle
        after each reset.
      - No burst word raised by the reset, the first-cycle word not counted, no hit
@@ -144,8 +147,10 @@ frames on every link, so every expected word must arrive.
    * - ``config``
      - A disabled mask written between packets on a reference link and then enabled,
        one address written from two links at once, different addresses from two links
-       at once, all during traffic.
-     - Each search matches a configuration version that can apply, in order.
+       at once, then 24 writes on each of two links of one partition at the link rate,
+       all during traffic.
+     - Each search matches a configuration version that can apply, in order, and
+       ``cfg_dropped`` is 0.
      - configuration conflicts
 
 Measured and derived figures
@@ -198,16 +203,20 @@ The derived figures are bounds:
 * ``frame_close_cycles`` is the shortest L less the 5 cycles from ``oldest`` to the scan
   read, the 17 cycles from the scan read to ``trig_valid`` and the input register.
 
-A larger measured L therefore raises both figures. The run also fails when L spreads by
-more than the 3 cycles of the slot wait.
+A larger measured L therefore raises both figures. The scan reads only in phase 3 and
+the search waits for its slot, 0 to 3 cycles each, so the run also fails when L spreads
+by more than 6 cycles. Link 9 ends odd frames with a primitive and even frames with an
+empty packet, and the figures come from the primitive case, which includes the flush of
+the held bin.
 
 Results
 -------
 
-The runs below are on the RTL of the working tree on top of commit 12a0239, copied at
-23:30 UTC, in the four-state simulator with ``--seed 1`` and the plusargs of
-``tb/runs.txt`` (about 1.5 s each). The design's ``TRACK_SLOTS`` is 4, as the
-specification sizes it, and the bench uses the same value.
+The runs below are on the RTL of the working tree on top of commit 17648d7, copied at
+23:25 UTC, with the plusargs of ``tb/runs.txt``. Verilator (``--binary --timing``)
+runs all eleven in 13.3 s. The four-state simulator with ``--seed 1`` gives the same
+verdict in every run. Its random numbers differ, so its figures differ slightly and
+are given in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -217,12 +226,14 @@ specification sizes it, and the bench uses the same value.
      - Figures and first failure
    * - ``workload`` seed 1
      - fail
-     - ``search_interval_cycles`` 4.029: every word matches the model, but 9 of 1,097
-       intervals in the saturated window are 8 cycles
+     - ``search_interval_cycles`` 4.051 (4.029). Every word matches the model, but
+       some intervals in the saturated window are 8 cycles (9 of 1,097 in the
+       four-state run).
    * - ``latency`` seed 2
      - fail
-     - ``eop_to_trigger_cycles`` 40 (35 to 40 after a primitive, 37 to 39 after an
-       empty packet), so ``trigger_latency_cycles`` 30 and ``frame_close_cycles`` 12
+     - ``eop_to_trigger_cycles`` 40 (40), so ``trigger_latency_cycles`` 30 (30) and
+       ``frame_close_cycles`` 11 (12). In the four-state run an empty last packet gave
+       37 to 39 cycles and a primitive 35 to 40.
    * - ``errors`` seed 3
      - fail
      - ``tag_range`` of link 0 is 0, the two words with tags 14 and 15 are not counted
@@ -235,14 +246,15 @@ specification sizes it, and the bench uses the same value.
      - the same extra ``frame_skipped`` on link 0
    * - ``fifo`` seed 6
      - fail
-     - ``fifo_words_released`` 343, below 352, and the same extra ``frame_skipped``
+     - ``fifo_words_released`` 340 (342), below 352, and the same extra
+       ``frame_skipped``
    * - ``reset_core`` seed 7
      - fail
      - after the reset that follows a timestamp reset, every packet counts
        ``frame_searched`` and no word comes out
    * - ``reset_exp`` seed 8
      - fail
-     - external timestamp 0xfffffefe on a word of bin 0x17e
+     - external timestamp 0xfffffef6 on a word of bin 0x176
    * - ``overload`` seed 9
      - fail
      - one ``frame_span`` on link 0 that the stimulus does not make
@@ -283,18 +295,19 @@ Open faults
    * - The search does not sustain one search every four cycles with all references
        from one partition (R4). The backlog stays above 300 searches through the window.
      - ``workload`` seed 1
-     - 1,088 intervals of 4 cycles and 9 of 8 cycles between physics words, mean
-       4.029.
+     - In the four-state run 1,088 intervals of 4 cycles and 9 of 8 cycles between
+       physics words, mean 4.029, with a backlog of about eight frames.
    * - The end-to-end latency without contention is 35 to 40 cycles. The unit documents
        add up to 27 to 33, so the derived trigger latency (30) and frame close (12)
        exceed 22 and 4.
      - ``latency`` seed 2
      - ``eop`` at 25205 ns, ``trig_valid`` at 25525 ns in frame 14.
-   * - Searches stop with 343 words in the FIFO and output stage, while the Interface
-       specification stops them at 352 held words.
+   * - Searches stop with 340 to 343 words in the FIFO and output stage, while the
+       Interface specification stops them at 352 held words. The top may count the
+       searches in flight against the level, which the specification does not say.
      - ``fifo`` seed 6
-     - 343 words leave one or two cycles apart when ``trig_ready`` rises, then 126
-       cycles pass before the next word.
+     - In the four-state run 343 words leave one or two cycles apart when
+       ``trig_ready`` rises, then 126 cycles pass before the next word.
    * - Two links of one partition writing configuration at full rate lose writes. The
        Interface specification says both are applied.
      - ``config`` seed 11
@@ -310,7 +323,7 @@ Open faults
        top unit keeps two mappings, which the Interface specification does not state
        as a limit.
      - ``reset_exp`` seed 8
-     - Word 0x0000103dfffffefe where the model expects 0x0000103d0000017e.
+     - Word 0x000017d8fffffef6 where the model expects 0x000017d800000176.
 
 Specification gaps
 ------------------

@@ -99,7 +99,7 @@ module l0tp_tb;
   initial begin
     exp_clk = 0;
     #2;
-    process::self().srandom(seed * 7 + 3);
+    void'($urandom(seed * 7 + 3));
     exp_phase = real'($urandom_range(0, 2400)) / 100.0;
     #(exp_phase);
     forever #(EXP_PERIOD / 2.0) exp_clk = ~exp_clk;
@@ -132,8 +132,14 @@ module l0tp_tb;
     models[1].link_word(l, sop, eop, tag, data, t);
   endfunction
 
+  // Each process draws its own random numbers, so each is seeded from +seed
+  bit driver_seeded;
+  bit monitor_seeded;
+
   always @(posedge core_clk) begin
     realtime t_port;
+    if (!driver_seeded) void'($urandom(seed * 13 + 5));
+    driver_seeded = 1;
     t_port = $realtime + core_period;
     for (int l = 0; l < 12; l++) begin
       bit send;
@@ -179,6 +185,8 @@ module l0tp_tb;
   int      current_run;
 
   always @(posedge core_clk) begin
+    if (!monitor_seeded) void'($urandom(seed * 17 + 9));
+    monitor_seeded = 1;
     if (core_rst_n === 1'b1) begin
       if ($isunknown(trig_valid)) fail($sformatf("trig_valid unknown at %0.1f ns", $realtime));
       if (held && !(trig_valid === 1'b1 && trig_data === held_word)) begin
@@ -1360,7 +1368,7 @@ module l0tp_tb;
   // WATCHDOG
   initial begin
     real limit_us;
-    limit_us = 2000.0;
+    limit_us = 400.0;
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: run %s still going at %0.0f us", test_name, limit_us));
     finish_run();
@@ -1369,20 +1377,20 @@ module l0tp_tb;
   function automatic void finish_run();
     if (finished) return;
     finished = 1;
-    $display("checked %0d segments, %0d words, %0d link words sent", segments_checked, words_checked, words_sent);
+    $display("checked %0d segments, %0d words, %0d link words sent, run ended at %0.1f us", segments_checked, words_checked, words_sent, $realtime / 1000.0);
     if (failures.size() == 0 && segments_checked > 0 && words_checked > 0) begin
       $display("BENCH PASS");
     end else begin
       if (words_checked == 0) $display("BENCH FAIL no trigger word was checked");
       $display("BENCH FAIL %0d failures in run %s", failures.size(), test_name);
     end
-    $finish;
+    $finish(0);
   endfunction
 
   // MAIN
   initial begin
     #1;
-    process::self().srandom(seed);
+    void'($urandom(seed));
     board = new();
     models[0] = new("model", TRACK_SLOTS, EXP_PERIOD, 0);
     models[1] = new("model with the other write order", TRACK_SLOTS, EXP_PERIOD, 1);
