@@ -212,11 +212,12 @@ the held bin.
 Results
 -------
 
-The runs below are on the RTL of the working tree on top of commit 17648d7, copied at
-23:25 UTC, with the plusargs of ``tb/runs.txt``. Verilator (``--binary --timing``)
-runs all eleven in 13.3 s. The four-state simulator with ``--seed 1`` gives the same
-verdict in every run. Its random numbers differ, so its figures differ slightly and
-are given in brackets.
+The runs below are on the RTL of commit b775678 with the plusargs of ``tb/runs.txt``,
+in the four-state simulator with ``--seed 1`` (about 1.5 s a run). The same bench on
+the RTL of the working tree copied at 23:25 UTC, before the RTL's last commits, gave
+the same verdicts in Verilator (``--binary --timing``, 13.3 s for all eleven runs) and
+in the four-state simulator. The two simulators draw different random numbers, so
+their figures differ slightly.
 
 .. list-table::
    :header-rows: 1
@@ -226,54 +227,54 @@ are given in brackets.
      - Figures and first failure
    * - ``workload`` seed 1
      - fail
-     - ``search_interval_cycles`` 4.051 (4.029). Every word matches the model, but
-       some intervals in the saturated window are 8 cycles (9 of 1,097 in the
-       four-state run).
+     - ``search_interval_cycles`` 4.029 (4.051 in Verilator on the earlier RTL), then
+       the status words of partition 1
    * - ``latency`` seed 2
      - fail
-     - ``eop_to_trigger_cycles`` 40 (40), so ``trigger_latency_cycles`` 30 (30) and
-       ``frame_close_cycles`` 11 (12). In the four-state run an empty last packet gave
-       37 to 39 cycles and a primitive 35 to 40.
+     - ``eop_to_trigger_cycles`` 40, so ``trigger_latency_cycles`` 30 and
+       ``frame_close_cycles`` 12. An empty last packet gave 37 to 39 cycles and a
+       primitive 35 to 40.
    * - ``errors`` seed 3
      - fail
-     - ``tag_range`` of link 0 is 0, the two words with tags 14 and 15 are not counted
+     - every counter of links 3 to 11 reads 0, the link 3 ``closed_tag`` first
    * - ``timeouts`` seed 4
      - fail
-     - every word matches, then ``frame_skipped`` of link 0 is 1 in the second burst
-       where the stimulus skips no frame
+     - the status words of partition 1
    * - ``bursts`` seed 5
      - fail
-     - the same extra ``frame_skipped`` on link 0
+     - the status words of partition 1
    * - ``fifo`` seed 6
      - fail
-     - ``fifo_words_released`` 340 (342), below 352, and the same extra
-       ``frame_skipped``
+     - ``fifo_words_released`` 342, below 352, then the status words of partition 1
    * - ``reset_core`` seed 7
      - fail
      - after the reset that follows a timestamp reset, every packet counts
        ``frame_searched`` and no word comes out
    * - ``reset_exp`` seed 8
      - fail
-     - external timestamp 0xfffffef6 on a word of bin 0x176
+     - external timestamp 0xffffff21 on a word of bin 0x1a1
    * - ``overload`` seed 9
      - fail
      - one ``frame_span`` on link 0 that the stimulus does not make
    * - ``boundary`` seed 10
-     - pass
-     -
+     - fail
+     - the status words of partition 1 (passed on the earlier RTL)
    * - ``config`` seed 11
      - fail
-     - ``cfg_dropped`` 6 when two links of one partition send configuration at full rate
+     - the status words of partition 1. On the earlier RTL, ``cfg_dropped`` 6 when two
+       links of one partition send configuration at full rate.
 
 The first runs on the RTL showed four faults of the bench, now mended: the bench used 14
 tags where the design has 4, the latency run put its reference at bin 63, so the scan
 of the frame's 32 rows entered the figure, the model did not drop references more than
 11 frames below their partition's newest frame, and a segment cut by a core reset could
 pass with no word. Seeds did not reach the stimulus, because each process of the bench
-draws its own random numbers, and the main process is now seeded from ``+seed``.
+draws its own random numbers, and every process is now seeded from ``+seed``.
 
 Open faults
 -----------
+
+Each fault is given with the RTL it was seen on.
 
 .. list-table::
    :header-rows: 1
@@ -281,49 +282,54 @@ Open faults
    * - Fault
      - Failing run
      - Evidence at the ports
-   * - Link 0 of every partition (block links 0, 3, 6 and 9) takes tags of
-       ``TRACK_SLOTS`` or more. The Interface specification requires ``tag_range``
-       and a dropped word.
-     - ``errors`` seed 3
-     - Status word 0x3000000000000000, expected 0x3000000000000002. Links 1 and 2 of
-       each partition count the same tags.
+   * - The status words of partitions 1 to 3 read 0 for every link counter (b775678).
+     - ``errors`` seed 3, and every run that reaches a burst end
+     - Status word 0x3132000000000000 where link 3 made one ``closed_tag``
+       (0x3132000000000001). Partition 0's counters are right.
    * - Block link 0 counts a ``frame_skipped`` (in ``overload`` a ``frame_span``) that the
        stimulus does not make. Its frames are consecutive, as on every other link, and
-       moving the configuration packets to another link does not move the count.
-     - ``timeouts`` seed 4, ``bursts`` seed 5, ``fifo`` seed 6, ``overload`` seed 9
-     - Status word 0x3006000000000001 where the model has 0x3006000000000000.
+       moving the configuration packets to another link does not move the count (both
+       RTL versions).
+     - ``overload`` seed 9; on the earlier RTL also ``timeouts`` seed 4, ``bursts``
+       seed 5 and ``fifo`` seed 6
+     - Status word 0x3008000000000001 where the model has 0x3008000000000000.
    * - The search does not sustain one search every four cycles with all references
-       from one partition (R4). The backlog stays above 300 searches through the window.
+       from one partition (R4), both RTL versions.
      - ``workload`` seed 1
-     - In the four-state run 1,088 intervals of 4 cycles and 9 of 8 cycles between
-       physics words, mean 4.029, with a backlog of about eight frames.
+     - 1,088 intervals of 4 cycles and 9 of 8 cycles between physics words, mean
+       4.029, with a backlog of about eight frames.
    * - The end-to-end latency without contention is 35 to 40 cycles. The unit documents
        add up to 27 to 33, so the derived trigger latency (30) and frame close (12)
-       exceed 22 and 4.
+       exceed 22 and 4 (both RTL versions).
      - ``latency`` seed 2
      - ``eop`` at 25205 ns, ``trig_valid`` at 25525 ns in frame 14.
    * - Searches stop with 340 to 343 words in the FIFO and output stage, while the
        Interface specification stops them at 352 held words. The top may count the
        searches in flight against the level, which the specification does not say.
      - ``fifo`` seed 6
-     - In the four-state run 343 words leave one or two cycles apart when
-       ``trig_ready`` rises, then 126 cycles pass before the next word.
+     - 342 words leave one or two cycles apart when ``trig_ready`` rises, then more
+       than 100 cycles pass before the next word.
    * - Two links of one partition writing configuration at full rate lose writes. The
-       Interface specification says both are applied.
+       Interface specification says both are applied (earlier RTL; not reached on
+       b775678).
      - ``config`` seed 11
      - Status word 0x3f03000000000006 (``cfg_dropped`` 6) for 48 writes in 96 cycles.
    * - A core reset 0 to 7 cycles after ``exp_ts_reset`` leaves the core with the frame
        mapping of before the timestamp reset. Every later packet counts
-       ``frame_searched`` until the next timestamp reset (R7, R8).
+       ``frame_searched`` until the next timestamp reset (R7, R8), both RTL versions.
      - ``reset_core`` seed 7
      - No word in the segment after that reset, and ``frame_searched`` 3 on every link
        in the next one.
    * - After an experiment reset and the timestamp reset that follows it, a physics
        word of a bin mapped before both remaps carries a wrong external timestamp. The
        top unit keeps two mappings, which the Interface specification does not state
-       as a limit.
+       as a limit (both RTL versions).
      - ``reset_exp`` seed 8
-     - Word 0x000017d8fffffef6 where the model expects 0x000017d800000176.
+     - Word 0x00001001ffffff21 where the model expects 0x00001001000001a1.
+
+Mended in b775678: link 0 of every partition took tags of ``TRACK_SLOTS`` or more
+without counting ``tag_range`` (``errors`` seed 3, status word 0x3000000000000000
+where 0x3000000000000002 was expected).
 
 Specification gaps
 ------------------
