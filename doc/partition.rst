@@ -402,7 +402,11 @@ link ``sel / 10``, which clears counter ``sel % 10`` in the cycle in which it
 registers its value. Counters 30 and 31 are cleared one cycle later, in the
 cycle in which the output register takes them. An event in the cycle of the
 clear counts toward the new period, so no event is lost or counted twice.
-A select without ``stat_snap`` reads the counter and leaves it.
+A select without ``stat_snap`` reads the counter and leaves it. Every
+partition that sees ``stat_snap`` clears its selected counter, so the top
+must give ``stat_snap`` only to the partitions whose value it takes: the one
+partition it reads for selects 0 to 29, and all four for 30 and 31, whose
+values it adds.
 
 Decisions
 ---------
