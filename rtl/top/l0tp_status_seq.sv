@@ -8,7 +8,7 @@ module l0tp_status_seq (
   input  logic [15:0]     ts_reset_count,
   input  logic [15:0]     triggers_count,
   input  logic [3:0][15:0] stat_value,
-  output logic            stat_snap,
+  output logic [3:0]      stat_snap,
   output logic [4:0]      stat_sel,
   output logic            word_valid,
   output logic [63:0]     word,
@@ -34,6 +34,7 @@ module l0tp_status_seq (
   logic [3:0]         link_count;
   logic [3:0]         index_count;
   logic [4:0]         sel_count;
+  logic [1:0]         part_count;
   status_info_t       info [5];
   status_info_t       issue_info;
   logic [1:0]         answer_part;
@@ -63,20 +64,20 @@ module l0tp_status_seq (
     if (!rst_n) begin
       running <= 1'b0;
       wait_count <= '0;
-      stat_snap <= 1'b0;
       top_phase <= 1'b0;
       link_count <= '0;
       index_count <= '0;
       sel_count <= '0;
+      part_count <= '0;
     end else begin
-      stat_snap <= issue;
       if (snap) begin
         running <= 1'b1;
         wait_count <= 3'd4;
         top_phase <= 1'b0;
         link_count <= '0;
-          index_count <= '0;
+        index_count <= '0;
         sel_count <= '0;
+        part_count <= '0;
       end else if (wait_count != 3'd0) begin
         wait_count <= wait_count - 3'd1;
       end else if (issue) begin
@@ -90,6 +91,7 @@ module l0tp_status_seq (
           link_count <= link_count + 4'd1;
           if (sel_count == 5'(PART_LINKS * LINK_COUNTERS - 1)) begin
             sel_count <= '0;
+            part_count <= part_count + 2'd1;
           end else begin
             sel_count <= sel_count + 5'd1;
           end
@@ -101,6 +103,25 @@ module l0tp_status_seq (
           index_count <= index_count + 4'd1;
           sel_count <= sel_count + 5'd1;
         end
+      end
+    end
+  end
+
+  // READ AND CLEAR
+  // A partition clears the counter that it is sent stat_snap for, so a link
+  // counter's snap goes only to the partition that is read. The sums of
+  // selects 30 and 31 take every partition's counter, and the top's own
+  // counters send no snap at all.
+  logic top_snap;
+
+  assign top_snap = (index_count == 4'(TOP_REFS_DROPPED)) | (index_count == 4'(TOP_CFG_DROPPED));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stat_snap <= '0;
+    end else begin
+      for (int p = 0; p < PARTS; p++) begin
+        stat_snap[p] <= issue & (top_phase ? top_snap : (part_count == 2'(p)));
       end
     end
   end
