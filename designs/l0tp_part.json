@@ -58,7 +58,7 @@
     "inc": [],
     "data": [],
     "seconds": 120,
-    "instance": "dut.g_part[0].u_part",
+    "instance": "dut.u_part0",
     "plusargs": [
       "+test=workload +seed=1",
       "+test=latency +seed=2",
