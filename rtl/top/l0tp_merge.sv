@@ -4,6 +4,10 @@ module l0tp_merge #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic [3:0]       in_valid,
+  input  logic [3:0][NEAR_W-1:0] in_bin,
+  input  logic [3:0][7:0]  in_fine,
+  input  logic [3:0][NEAR_W-1:0] in_watermark,
   input  logic [3:0]       head_valid,
   input  logic [3:0][NEAR_W-1:0] head_bin,
   input  logic [3:0][7:0]  head_fine,
@@ -32,6 +36,9 @@ module l0tp_merge #(
 
   import l0tp_pkg::*;
 
+  logic [3:0]       next_valid;
+  logic [3:0][NEAR_W-1:0] next_bin;
+  logic [3:0][7:0]  next_fine;
   logic [3:0][3:0]  earlier;
   logic [3:0][3:0]  same;
   logic [3:0][3:0]  finer;
@@ -80,6 +87,18 @@ module l0tp_merge #(
     return 1'((a - b) >> (NEAR_W - 1));
   endfunction
 
+  // HEADS OF THE NEXT CYCLE
+  // The compares look at the head that each queue will hold in the next
+  // cycle, its present head or else the reference arriving at the port,
+  // together with the watermark at the port. A reference therefore meets
+  // the slot in the cycle after it arrives. The compares ignore a pop, so
+  // the merge register is stale in the cycle after one.
+  for (genvar i = 0; i < 4; i++) begin : g_next
+    assign next_valid[i] = head_valid[i] | in_valid[i];
+    assign next_bin[i] = head_valid[i] ? head_bin[i] : in_bin[i];
+    assign next_fine[i] = head_valid[i] ? head_fine[i] : in_fine[i];
+  end
+
   // PAIRWISE COMPARE
   // Each pair is compared once, and the mirrored entry is derived from it
   for (genvar i = 0; i < 4; i++) begin : g_row
@@ -87,9 +106,9 @@ module l0tp_merge #(
 
     for (genvar j = 0; j < 4; j++) begin : g_col
       if (i < j) begin : g_upper
-        assign earlier[i][j] = precedes(head_bin[i], head_bin[j]);
-        assign same[i][j] = head_bin[i] == head_bin[j];
-        assign finer[i][j] = head_fine[i] <= head_fine[j];
+        assign earlier[i][j] = precedes(next_bin[i], next_bin[j]);
+        assign same[i][j] = next_bin[i] == next_bin[j];
+        assign finer[i][j] = next_fine[i] <= next_fine[j];
       end else if (i > j) begin : g_lower
         assign earlier[i][j] = ~earlier[j][i] & ~same[j][i];
         assign same[i][j] = same[j][i];
@@ -99,19 +118,19 @@ module l0tp_merge #(
         assign same[i][j] = 1'b1;
         assign finer[i][j] = 1'b0;
       end
-      assign above_mark[i][j] = precedes(head_bin[i], watermark[j]);
+      assign above_mark[i][j] = precedes(next_bin[i], in_watermark[j]);
     end
 
-    assign burst_same = burst_bin == head_bin[i];
-    assign head_first[i] = ~burst_valid | precedes(head_bin[i], burst_bin) | (burst_same & burst_end);
-    assign burst_first[i] = ~head_valid[i] | precedes(burst_bin, head_bin[i]) | (burst_same & ~burst_end);
-    assign head_in_time[i] = precedes(head_bin[i], time_limit);
+    assign burst_same = burst_bin == next_bin[i];
+    assign head_first[i] = ~burst_valid | precedes(next_bin[i], burst_bin) | (burst_same & burst_end);
+    assign burst_first[i] = ~next_valid[i] | precedes(burst_bin, next_bin[i]) | (burst_same & ~burst_end);
+    assign head_in_time[i] = precedes(next_bin[i], time_limit);
   end
 
   // BURST AGAINST THE WATERMARKS
   // A burst start goes ahead of references of its own bin, a burst end after them.
   for (genvar j = 0; j < 4; j++) begin : g_burst_mark
-    assign burst_below_mark[j] = precedes(burst_bin, watermark[j]) | (~burst_end & (burst_bin == watermark[j]));
+    assign burst_below_mark[j] = precedes(burst_bin, in_watermark[j]) | (~burst_end & (burst_bin == in_watermark[j]));
   end
 
   assign burst_in_time = precedes(burst_bin, time_limit);
@@ -133,7 +152,7 @@ module l0tp_merge #(
       almost_full <= 1'b0;
       track_full_q <= 1'b0;
     end else begin
-      valid_q <= head_valid;
+      valid_q <= next_valid;
       earlier_q <= earlier;
       same_q <= same;
       finer_q <= finer;

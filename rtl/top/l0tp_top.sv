@@ -429,6 +429,15 @@ module l0tp_top (
     assign head_link[p] = head_data[p][1:0];
   end
 
+  // Low bits of the port bins for the merge's compares
+  logic [3:0][NEAR_W-1:0] ref_bin_near;
+  logic [3:0][NEAR_W-1:0] ref_watermark_near;
+
+  for (genvar p = 0; p < PARTS; p++) begin : g_near
+    assign ref_bin_near[p] = ref_bin[p][NEAR_W-1:0];
+    assign ref_watermark_near[p] = ref_watermark[p][NEAR_W-1:0];
+  end
+
   // The watermark is registered with the queue write, so both stay consistent
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -476,6 +485,10 @@ module l0tp_top (
   ) u_merge (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .in_valid       (ref_valid),
+    .in_bin         (ref_bin_near),
+    .in_fine        (ref_fine),
+    .in_watermark   (ref_watermark_near),
     .head_valid     (head_valid),
     .head_bin       (head_bin),
     .head_fine      (head_fine),
