@@ -4,6 +4,7 @@ module l0tp_status_seq (
   input  logic            rst_n,
   input  logic            snap,
   input  logic [9:0]      fifo_level,
+  input  logic            fifo_holding,
   input  logic [15:0]     choked_count,
   input  logic [15:0]     ts_reset_count,
   input  logic [15:0]     triggers_count,
@@ -49,7 +50,10 @@ module l0tp_status_seq (
   // SEQUENCE
   // The first select waits four cycles so that the partitions have copied
   // their counters. A word is issued only while the output FIFO has room for
-  // every status word in this pipeline.
+  // every status word in this pipeline. While the FIFO SRAM holds words, a
+  // select follows a select only after a free cycle, because a write a cycle
+  // would leave its reads no port cycle, and the words waiting there would
+  // stop for the whole status set.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       space <= 1'b0;
@@ -58,7 +62,7 @@ module l0tp_status_seq (
     end
   end
 
-  assign issue = running & (wait_count == 3'd0) & space;
+  assign issue = running & (wait_count == 3'd0) & space & ~(info[0].valid & fifo_holding);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -472,6 +472,7 @@ module l0tp_top (
 
   // MERGE AND BROADCAST
   logic [9:0]  fifo_level;
+  logic        fifo_holding;
   logic        track_full;
   logic        status_done;
   logic        desc_valid;
@@ -641,6 +642,7 @@ module l0tp_top (
     .rst_n          (core_reset_n),
     .snap           (snap),
     .fifo_level     (fifo_level),
+    .fifo_holding   (fifo_holding),
     .choked_count   (choked_count),
     .ts_reset_count (ts_reset_count),
     .triggers_count (triggers_count),
@@ -661,6 +663,7 @@ module l0tp_top (
     .in_valid   (word_valid),
     .in_data    (word),
     .level      (fifo_level),
+    .holding    (fifo_holding),
     .trig_valid (trig_valid),
     .trig_data  (trig_data),
     .trig_ready (trig_ready)

@@ -6,6 +6,7 @@ module l0tp_trig_fifo (
   input  logic        in_valid,
   input  logic [63:0] in_data,
   output logic [9:0]  level,
+  output logic        holding,
   output logic        trig_valid,
   output logic [63:0] trig_data,
   input  logic        trig_ready
@@ -177,6 +178,7 @@ module l0tp_trig_fifo (
   // LEVEL
   // Every word held anywhere in the FIFO, from registered state only
   assign level = stored + {7'd0, committed};
+  assign holding = stored != 10'd0;
 
   // CHECKS
   a_no_loss : assert property (@(posedge clk) disable iff (!rst_n) (in_valid && (level < 10'd512)) |-> accepted);
