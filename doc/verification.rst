@@ -213,11 +213,11 @@ Results
 -------
 
 The runs below are on the RTL of commit b775678 with the plusargs of ``tb/runs.txt``,
-in the four-state simulator with ``--seed 1`` (about 1.5 s a run). The same bench on
-the RTL of the working tree copied at 23:25 UTC, before the RTL's last commits, gave
-the same verdicts in Verilator (``--binary --timing``, 13.3 s for all eleven runs) and
-in the four-state simulator. The two simulators draw different random numbers, so
-their figures differ slightly.
+in Verilator (``--binary --timing``, 8.9 s for all eleven runs) and in the four-state
+simulator with ``--seed 1`` (about 1.5 s a run). Both give the same verdict in every
+run. They draw different random numbers, so some figures differ, and the four-state
+figure is given in brackets. The same bench on the RTL of the working tree copied at
+23:25 UTC, before the RTL's last commits, gave the results noted as the earlier RTL.
 
 .. list-table::
    :header-rows: 1
@@ -227,13 +227,12 @@ their figures differ slightly.
      - Figures and first failure
    * - ``workload`` seed 1
      - fail
-     - ``search_interval_cycles`` 4.029 (4.051 in Verilator on the earlier RTL), then
-       the status words of partition 1
+     - ``search_interval_cycles`` 4.051 (4.029), then the status words of partition 1
    * - ``latency`` seed 2
      - fail
-     - ``eop_to_trigger_cycles`` 40, so ``trigger_latency_cycles`` 30 and
-       ``frame_close_cycles`` 12. An empty last packet gave 37 to 39 cycles and a
-       primitive 35 to 40.
+     - ``eop_to_trigger_cycles`` 40 (40), so ``trigger_latency_cycles`` 30 (30) and
+       ``frame_close_cycles`` 11 (12). An empty last packet gave 36 to 39 cycles (37 to
+       39) and a primitive 34 to 40 (35 to 40).
    * - ``errors`` seed 3
      - fail
      - every counter of links 3 to 11 reads 0, the link 3 ``closed_tag`` first
@@ -245,14 +244,15 @@ their figures differ slightly.
      - the status words of partition 1
    * - ``fifo`` seed 6
      - fail
-     - ``fifo_words_released`` 342, below 352, then the status words of partition 1
+     - ``fifo_words_released`` 340 (342), below 352, then the status words of
+       partition 1
    * - ``reset_core`` seed 7
      - fail
      - after the reset that follows a timestamp reset, every packet counts
        ``frame_searched`` and no word comes out
    * - ``reset_exp`` seed 8
      - fail
-     - external timestamp 0xffffff21 on a word of bin 0x1a1
+     - external timestamp 0xfffffef6 on a word of bin 0x176 (0xffffff21 on bin 0x1a1)
    * - ``overload`` seed 9
      - fail
      - one ``frame_span`` on link 0 that the stimulus does not make
@@ -298,8 +298,8 @@ Each fault is given with the RTL it was seen on.
      - ``workload`` seed 1
      - 1,088 intervals of 4 cycles and 9 of 8 cycles between physics words, mean
        4.029, with a backlog of about eight frames.
-   * - The end-to-end latency without contention is 35 to 40 cycles. The unit documents
-       add up to 27 to 33, so the derived trigger latency (30) and frame close (12)
+   * - The end-to-end latency without contention is 34 to 40 cycles. The unit documents
+       add up to 27 to 33, so the derived trigger latency (30) and frame close (11)
        exceed 22 and 4 (both RTL versions).
      - ``latency`` seed 2
      - ``eop`` at 25205 ns, ``trig_valid`` at 25525 ns in frame 14.
