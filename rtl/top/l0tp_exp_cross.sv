@@ -91,6 +91,13 @@ module l0tp_exp_cross #(
   // QUALIFIED DATA CAPTURE
   // Offset and event time were written with their toggle and stay stable
   // for at least eight experiment cycles, so they are read only on a seen toggle.
+  // The offset outlives a core reset, so it is also read in the last settle
+  // cycle and on every toggle change, detected or not. A read that meets an
+  // offset write is followed by the change of its toggle and read again.
+  logic offset_load;
+
+  assign offset_load = (toggle_sync[0] ^ toggle_seen[0]) | (settle == 2'd2);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       offset_core <= '0;
@@ -98,7 +105,7 @@ module l0tp_exp_cross #(
     end else begin
       if (!exp_ok) begin
         offset_core <= '0;
-      end else if (event_hit[0]) begin
+      end else if (offset_load) begin
         offset_core <= offset;
       end
       if (event_hit[1] | event_hit[2]) begin
