@@ -356,3 +356,12 @@ Known gaps
   checked.
 * The ``fifo`` run's count of waiting words assumes that the FIFO empties faster than
   one word in four cycles.
+* With ``TRACK_SLOTS`` at 4 a link can hold only four open packets, so the R1 case of
+  14 open packets is run as four open packets on link 8 while link 6 opens every frame
+  up to ``S`` + 13. The drop at ``S`` + 14 and ``S`` + 15 is checked as R1 asks.
+* References in the two frames that the R1 case pushes past the span are left out,
+  because their drop depends on a moment that the ports do not show.
+* The bench always follows an experiment reset with a timestamp reset, so the
+  experiment time after a reset alone is not checked against a stated value.
+* Most runs now stop at the first open fault. The checks after it (for example the
+  ``cfg_dropped`` count in ``config``) have run only on the earlier RTL.
