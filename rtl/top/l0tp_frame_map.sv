@@ -18,7 +18,7 @@ module l0tp_frame_map #(
   output logic        burst_ts_reset,
   output logic [25:0] base,
   output logic [25:0] base_prev,
-  output logic        base_moved,
+  output logic [25:0] base_older,
   output logic [31:0] now_bin,
   output logic [NEAR_W-1:0] time_limit,
   input  logic        ts_reset_clear,
@@ -53,11 +53,13 @@ module l0tp_frame_map #(
     if (!rst_n) begin
       base <= '0;
       base_prev <= '0;
+      base_older <= '0;
       remap_q <= 1'b0;
     end else begin
       if (remap) begin
         base <= newest_frame + 26'd2;
         base_prev <= base;
+        base_older <= base_prev;
       end
       remap_q <= remap;
     end
@@ -87,9 +89,6 @@ module l0tp_frame_map #(
 
   // Current internal bin, the reference for every bin kept in low bits
   assign now_bin = {burst_now_frame, now_bin_low};
-
-  // The base changed at the start of this cycle
-  assign base_moved = remap_q;
 
   // TIME LIMIT FOR THE MERGE
   // References stay four bins behind the time, so a burst event that has

@@ -18,8 +18,10 @@ module l0tp_mask_eval
   input  logic [MASKS-1:0][15:0]              downscale,
   input  logic [31:0]                         now_bin,
   input  logic [FRAME_W-1:0]                  base,
+  input  logic [FRAME_W-1:0]                  base_prev,
+  input  logic [FRAME_W-1:0]                  base_older,
   output logic                        out_valid,
-  output logic                        out_old,
+  output logic [FRAME_W-1:0]          out_base,
   output logic [15:0]                 fired
 );
 
@@ -31,11 +33,13 @@ module l0tp_mask_eval
   // the differences are used
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0]       value_full;
-  logic [25:0]       now_to_base;
-  logic [10:0]       frame_to_base;
+  logic [1:0][25:0]  now_to_base;
+  logic [1:0][10:0]  frame_to_base;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic              base_near;
-  logic              old_mapping;
+  logic [1:0][25:0]  bases;
+  logic [1:0]        base_near;
+  logic [1:0]        at_or_above;
+  logic [25:0]       bin_base;
   logic [15:0][15:0] count;
   logic [15:0]       at_zero;
   logic              physics;
@@ -74,12 +78,13 @@ module l0tp_mask_eval
   end
 
   // MAPPING OF THE BIN
-  // Frames below the current base belong to the previous mapping. Burst
-  // events carry internal bins too and are converted alike. Every live
-  // frame lies within 256 of the current frame, so when the base is within
-  // 512 of the current frame eleven bits of the difference decide, and
-  // otherwise every live frame lies on the same side of the base as the
-  // current frame.
+  // A bin belongs to the newest mapping whose base lies at or below its
+  // frame, and no later remap moves it, since each new base lies above
+  // every live frame. Burst events carry internal bins too and are
+  // converted alike. Every live frame lies within 256 of the current frame,
+  // so when a base is within 512 of the current frame eleven bits of the
+  // difference decide, and otherwise every live frame lies on the same side
+  // of that base as the current frame.
   l0tp_bin_expand #(
     .NEAR_W (NEAR_W)
   ) u_value_expand (
@@ -88,10 +93,26 @@ module l0tp_mask_eval
     .full      (value_full)
   );
 
-  assign now_to_base = now_bin[31:6] - base;
-  assign base_near = (now_to_base[25:9] == '0) || (now_to_base[25:9] == '1);
-  assign frame_to_base = value_full[16:6] - base[10:0];
-  assign old_mapping = base_near ? frame_to_base[10] : now_to_base[25];
+  // A bin below both newer bases takes the oldest one kept
+  assign bases[0] = base;
+  assign bases[1] = base_prev;
+
+  for (genvar k = 0; k < 2; k++) begin : g_mapping
+    assign now_to_base[k] = now_bin[31:6] - bases[k];
+    assign base_near[k] = (now_to_base[k][25:9] == '0) || (now_to_base[k][25:9] == '1);
+    assign frame_to_base[k] = value_full[16:6] - bases[k][10:0];
+    assign at_or_above[k] = base_near[k] ? ~frame_to_base[k][10] : ~now_to_base[k][25];
+  end
+
+  always_comb begin
+    if (at_or_above[0]) begin
+      bin_base = base;
+    end else if (at_or_above[1]) begin
+      bin_base = base_prev;
+    end else begin
+      bin_base = base_older;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -103,10 +124,11 @@ module l0tp_mask_eval
     end
   end
 
-  // The search queue keeps the head for the next cycle, so only the
-  // mapping decision is registered with the match
+  // The search queue keeps the head for the next cycle, so only the base
+  // of the bin's mapping is registered with the match. A remap meanwhile
+  // leaves it right.
   always_ff @(posedge clk) begin
-    out_old <= old_mapping;
+    out_base <= bin_base;
   end
 
   // DOWNSCALE

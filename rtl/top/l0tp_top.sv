@@ -114,7 +114,7 @@ module l0tp_top (
   logic        burst_ts_reset;
   logic [25:0] base;
   logic [25:0] base_prev;
-  logic        base_moved;
+  logic [25:0] base_older;
   logic [31:0] now_bin;
   logic [NEAR_W-1:0] time_limit;
   logic [15:0] ts_reset_count;
@@ -163,7 +163,7 @@ module l0tp_top (
     .burst_ts_reset   (burst_ts_reset),
     .base             (base),
     .base_prev        (base_prev),
-    .base_moved       (base_moved),
+    .base_older       (base_older),
     .now_bin          (now_bin),
     .time_limit       (time_limit),
     .ts_reset_clear   (ts_reset_clear),
@@ -577,7 +577,7 @@ module l0tp_top (
 
   // MASKS AND DOWNSCALE
   logic        mask_valid;
-  logic        mask_old;
+  logic [25:0] mask_base;
   logic [15:0] fired;
 
   l0tp_mask_eval #(
@@ -597,8 +597,10 @@ module l0tp_top (
     .downscale   (downscale),
     .now_bin     (now_bin),
     .base        (base),
+    .base_prev   (base_prev),
+    .base_older  (base_older),
     .out_valid   (mask_valid),
-    .out_old     (mask_old),
+    .out_base    (mask_base),
     .fired       (fired)
   );
 
@@ -620,11 +622,8 @@ module l0tp_top (
     .in_value      (result_value),
     .in_fine       (result_fine),
     .in_link       (result_link),
-    .in_old        (mask_old),
+    .in_base       (mask_base),
     .now_bin       (now_bin),
-    .base          (base),
-    .base_prev     (base_prev),
-    .base_moved    (base_moved),
     .fired         (fired),
     .status_valid  (status_valid),
     .status_word   (status_word),

@@ -9,11 +9,8 @@ module l0tp_trig_build #(
   input  logic [NEAR_W-1:0] in_value,
   input  logic [7:0]  in_fine,
   input  logic [3:0]  in_link,
-  input  logic        in_old,
+  input  logic [25:0] in_base,
   input  logic [31:0] now_bin,
-  input  logic [25:0] base,
-  input  logic [25:0] base_prev,
-  input  logic        base_moved,
   input  logic [15:0] fired,
   input  logic        status_valid,
   input  logic [63:0] status_word,
@@ -35,7 +32,6 @@ module l0tp_trig_build #(
   logic        burst_start;
   logic        burst_end;
   logic [31:0] value_full;
-  logic [25:0] word_base;
   logic [31:0] timestamp;
   logic [15:0] burst_number;
 
@@ -57,8 +53,7 @@ module l0tp_trig_build #(
   assign snap = burst_end;
 
   // EXTERNAL TIMESTAMP
-  // The base of the bin's own mapping. A base that moved after the mask
-  // stage has become the previous one.
+  // The mask stage gives the base of the bin's own mapping
   l0tp_bin_expand #(
     .NEAR_W (NEAR_W)
   ) u_value_expand (
@@ -67,8 +62,7 @@ module l0tp_trig_build #(
     .full      (value_full)
   );
 
-  assign word_base = (in_old | base_moved) ? base_prev : base;
-  assign timestamp = {value_full[31:6] - word_base, value_full[5:0]};
+  assign timestamp = {value_full[31:6] - in_base, value_full[5:0]};
 
   // WORD REGISTER
   always_ff @(posedge clk or negedge rst_n) begin
