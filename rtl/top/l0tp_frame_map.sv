@@ -19,6 +19,7 @@ module l0tp_frame_map #(
   output logic [25:0] base,
   output logic [25:0] base_prev,
   output logic [25:0] base_older,
+  output logic [1:0]  base_far,
   output logic [31:0] now_bin,
   output logic [NEAR_W-1:0] time_limit,
   input  logic        ts_reset_clear,
@@ -84,6 +85,28 @@ module l0tp_frame_map #(
       end
       burst_base <= base;
       burst_ts_reset <= remap_q;
+    end
+  end
+
+  // BASES FAR BELOW THE TIME
+  // A base more than 511 frames from the current frame lies below every
+  // live frame. The flags are registered because they change only slowly
+  // with the time, and a remap shifts them with the bases, the new base
+  // lying next to the current frame.
+  logic [16:0] now_to_base;
+  logic [16:0] now_to_prev;
+
+  assign now_to_base = 17'((burst_now_frame - base) >> 9);
+  assign now_to_prev = 17'((burst_now_frame - base_prev) >> 9);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base_far <= '0;
+    end else if (remap) begin
+      base_far <= {base_far[0], 1'b0};
+    end else begin
+      base_far[0] <= (now_to_base != '0) && (now_to_base != '1);
+      base_far[1] <= (now_to_prev != '0) && (now_to_prev != '1);
     end
   end
 

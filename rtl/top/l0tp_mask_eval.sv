@@ -20,6 +20,7 @@ module l0tp_mask_eval
   input  logic [FRAME_W-1:0]                  base,
   input  logic [FRAME_W-1:0]                  base_prev,
   input  logic [FRAME_W-1:0]                  base_older,
+  input  logic [1:0]                          base_far,
   output logic                        out_valid,
   output logic [FRAME_W-1:0]          out_base,
   output logic [15:0]                 fired
@@ -33,11 +34,9 @@ module l0tp_mask_eval
   // the differences are used
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0]       value_full;
-  logic [1:0][25:0]  now_to_base;
   logic [1:0][10:0]  frame_to_base;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [1:0][25:0]  bases;
-  logic [1:0]        base_near;
+  logic [1:0][10:0]  base_low;
   logic [1:0]        at_or_above;
   logic [25:0]       bin_base;
   logic [15:0][15:0] count;
@@ -82,9 +81,8 @@ module l0tp_mask_eval
   // frame, and no later remap moves it, since each new base lies above
   // every live frame. Burst events carry internal bins too and are
   // converted alike. Every live frame lies within 256 of the current frame,
-  // so when a base is within 512 of the current frame eleven bits of the
-  // difference decide, and otherwise every live frame lies on the same side
-  // of that base as the current frame.
+  // so eleven bits of the difference decide against a base within 512 of
+  // the current frame, and a base further off lies below every live frame.
   l0tp_bin_expand #(
     .NEAR_W (NEAR_W)
   ) u_value_expand (
@@ -94,14 +92,12 @@ module l0tp_mask_eval
   );
 
   // A bin below both newer bases takes the oldest one kept
-  assign bases[0] = base;
-  assign bases[1] = base_prev;
+  assign base_low[0] = base[10:0];
+  assign base_low[1] = base_prev[10:0];
 
   for (genvar k = 0; k < 2; k++) begin : g_mapping
-    assign now_to_base[k] = now_bin[31:6] - bases[k];
-    assign base_near[k] = (now_to_base[k][25:9] == '0) || (now_to_base[k][25:9] == '1);
-    assign frame_to_base[k] = value_full[16:6] - bases[k][10:0];
-    assign at_or_above[k] = base_near[k] ? ~frame_to_base[k][10] : ~now_to_base[k][25];
+    assign frame_to_base[k] = value_full[16:6] - base_low[k];
+    assign at_or_above[k] = base_far[k] | ~frame_to_base[k][10];
   end
 
   always_comb begin

@@ -115,6 +115,7 @@ module l0tp_top (
   logic [25:0] base;
   logic [25:0] base_prev;
   logic [25:0] base_older;
+  logic [1:0]  base_far;
   logic [31:0] now_bin;
   logic [NEAR_W-1:0] time_limit;
   logic [15:0] ts_reset_count;
@@ -164,6 +165,7 @@ module l0tp_top (
     .base             (base),
     .base_prev        (base_prev),
     .base_older       (base_older),
+    .base_far         (base_far),
     .now_bin          (now_bin),
     .time_limit       (time_limit),
     .ts_reset_clear   (ts_reset_clear),
@@ -599,6 +601,7 @@ module l0tp_top (
     .base        (base),
     .base_prev   (base_prev),
     .base_older  (base_older),
+    .base_far    (base_far),
     .out_valid   (mask_valid),
     .out_base    (mask_base),
     .fired       (fired)
