@@ -355,7 +355,12 @@ write waits at most two cycles for the arbiter, so it is taken before its
 link's outputs change and its flag is always clear when the next write of
 that link arrives. When the queue is full, the word that the arbiter takes
 is dropped and ``cfg_dropped`` counts it. The queue head goes to
-``cfg_up_*`` whenever a credit is left.
+``cfg_up_*`` whenever a credit is left or one returns in that cycle. A
+credit spent in the cycle of its return makes the loop through the top's
+queue four cycles long (the send, the top's queue, its credit register and
+our input register), so the two credits carry one write every two cycles.
+That is the rate of two links sending configuration words at the link rate.
+Three such links exceed it, and the queue then fills and drops.
 
 The partition decodes two addresses of ``cfg_dn``:
 

@@ -119,8 +119,11 @@ module l0tp_cfg_relay
   logic        send;
   logic [1:0]  credits;
 
+  // A returned credit is spent in the cycle it arrives. The loop through the
+  // top's queue then takes four cycles, so two credits carry one write every
+  // two cycles, the rate of two links of configuration words.
   assign push = taken_valid && (count != 3'(DEPTH));
-  assign send = (count != 3'd0) && (credits != 2'd0);
+  assign send = (count != 3'd0) && (credits != 2'd0 || up_credit);
 
   always_ff @(posedge clk) begin
     if (push) begin
