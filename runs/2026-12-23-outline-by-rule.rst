@@ -139,5 +139,60 @@ Worst paths at the slow corner:
 
 The floorplan check passed at both levels: eight chains of 715 to 718 flops
 in the partition, nine at the top (1,230 flops in chains 0 to 7 and 120 in
-chain 8). What was not run: the clock tree (but for the one trial on the
-earlier partition), routing and the sign-off command.
+chain 8).
+
+Last run of the evening
+-----------------------
+
+On the committed RTL of 00:10 (``455986a``), from the same make call:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells (synthesis)
+     - Logic cells
+     - Registers
+     - Outline (um)
+     - Utilization placed
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+   * - l0tp_part
+     - 24,239
+     - 23,395
+     - 5,282
+     - 790.08 x 1,799.28
+     - 56.7%
+     - +0.386
+     - 0.000
+     - -0.627
+   * - l0tp_top
+     - 33,112
+     - 31,437
+     - 9,983
+     - 3,240.00 x 2,302.02
+     - 58.8%
+     - +0.527
+     - 0.000
+     - -0.595
+
+The block counts 130,068 cells at synthesis. The die is 7.46 mm2 at 1.41:1.
+The worst paths are an SRAM's read data to its capture flop in the
+partition (``g_link[1].u_link.u_buffer.u_sram.u_macro`` to
+``g_link[1].u_link.u_buffer.read_data[31]``, +0.39 ns) and at the top
+(``u_trig_fifo.u_sram.u_macro`` to ``u_trig_fifo.g_capture[1].data[35]``,
++0.53 ns). Between flops they are ``base_q[1]`` to
+``g_link[1].u_link.u_table.s2_word_frame[25]`` (+0.50 ns) and
+``u_exp_cross.u_time_sync.sync_out[30]`` to ``u_exp_cross.time_bin[2]``
+(+0.71 ns). The placed partition has 8 ``sg13g2_dlygate4sd3_1`` and neither
+AOI gate, a projected 16 instances to change; the top has none of the three.
+Chains hold 655 to 661 flops in the partition, and 1,232 to 1,233 and 120 at
+the top.
+
+On this RTL ``TRACK_SLOTS`` 5 gives 25,200 cells (a partition of 1,848 um)
+and 6 gives 26,260 (1,898 um), so 6 now comes nearest to the planned
+26,000 cells, and every setting still makes the die taller than 2,160 um.
+
+What was not run: the clock tree (but for two trials on earlier
+partitions), routing and the sign-off command.

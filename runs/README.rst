@@ -141,3 +141,23 @@ run yet.
      - not run
      - 7,740,230 die
      - 37,937
+   * - `Outline by rule <2026-12-23-outline-by-rule.rst>`_
+     - l0tp_part, RTL of 00:10
+     - placement
+     - +0.386
+     - 0.000
+     - -0.627
+     - not run
+     - not run
+     - 1,421,575 die, 56.7% used
+     - 27,943
+   * - `Outline by rule <2026-12-23-outline-by-rule.rst>`_
+     - l0tp_top, RTL of 00:10
+     - placement
+     - +0.527
+     - 0.000
+     - -0.595
+     - not run
+     - not run
+     - 7,458,545 die
+     - 39,875
