@@ -7,6 +7,8 @@ fails, its severity, what the design does about it, and the bench run or
 layout run that covers it. The bench runs are workload, latency, errors,
 timeouts, config_burst, fifo, resets, overload and boundary. Rows R1 to R12
 come from the first review of the plan and rows S1 to S5 from the second.
+Rows S6 to S8 come from the first synthesis and placement, which changed the
+plan, and were worked through the same way.
 
 .. list-table::
    :header-rows: 1
@@ -25,8 +27,9 @@ come from the first review of the plan and rows S1 to S5 from the second.
      - high
      - A packet opens only up to ``S + 13``, ``TRACK_SLOTS`` is at most 14,
        and the timeout at most 12 frames.
-     - errors: 14 packets open on one link and a ``sop`` 15 frames ahead on
-       another, which is dropped and counted as ``frame_span``.
+     - errors: every slot open on one link (four at ``TRACK_SLOTS`` = 4)
+       and another link filling the span to ``S + 13``, whose packets at
+       ``S + 14`` and ``S + 15`` are dropped and counted as ``frame_span``.
    * - R2
      - One reference link at full rate gives up to 48 references a frame
        against 50 search slots, and two links give about 68, so the search
@@ -125,9 +128,9 @@ come from the first review of the plan and rows S1 to S5 from the second.
      - medium
      - Each SRAM clock comes from an early branch about 0.8 ns ahead, which
        meets input hold and adds read margin, and every synthesis and layout
-       reports the changes the ECO would need. Banning the three cells from
+       reports the changes the ECO would need. Banning the delay cell from
        the first run is not adopted, since the first sign-off uses the kit as
-       installed.
+       installed. The two AOI gates are a different case (S6).
      - Layout run: routed partition with hold met at the SRAM pins, the count
        of delay cells there, and the projected change count in the run
        records.
@@ -184,3 +187,35 @@ come from the first review of the plan and rows S1 to S5 from the second.
      - No change, as for R12. The port budget counts from the mean clock
        arrival at the port registers, which must lie within 300 ps of it.
      - Layout run: the sign-off port-budget and clock checks at the top.
+   * - S6
+     - At the first synthesis ``sg13g2_a22oi_1`` and ``sg13g2_a221oi_1``
+       made up 4,471 of 28,348 partition instances. Each takes four or five
+       instances to replace, so the kit update would change 67% of the
+       instances against its 5%.
+     - high
+     - Synthesis and layout repair map without these two gates. They stay in
+       the installed kit, which the first sign-off uses unchanged. The delay
+       cell stays allowed (R11).
+     - Every synthesis and placement: the projected change count in the cell
+       report (0.06% of the placed partition).
+   * - S7
+     - In this kit a flop takes 49 um2 (63.5 um2 with scan) against about
+       8 um2 for a gate. The first netlist had 10,000 flops a partition and
+       11,300 in the top, and at ``TRACK_SLOTS`` = 4 the die came to
+       3,240 x 2,835 um, 9.19 mm2, against 7.0 mm2.
+     - high
+     - ``TRACK_SLOTS`` = 4, and the registers were narrowed to the live frame
+       range, counters are read and cleared instead of copied, and duplicate
+       copies of times and bins were removed (5,282 flops a partition and
+       9,983 in the top).
+     - Layout run: the die area goal and the floorplan check at both levels.
+   * - S8
+     - The top's 7,568 mask configuration and downscale registers alone take
+       110,000 um2 more after the scan swap, which makes the top strip about
+       50 um taller than the die plan leaves.
+     - medium
+     - These registers stay out of the scan chains. They are written by
+       configuration packets in test as in operation, and their outputs are
+       observed through the scanned mask pipeline.
+     - Layout run: the floorplan check, which fails if a configuration
+       register is swapped; the scan shift simulation through every chain.
