@@ -24,7 +24,7 @@ the partition has already registered.
        frontier, configuration writes, the ten error counters
    * - Write queue
      - ``l0tp_write_queue``
-     - Three bin writes with the frame floor that bounds them
+     - Three bin writes, and the guard that holds the scan off their rows
    * - Time buffer
      - ``l0tp_time_buffer``
      - The SRAM, its port schedule, the clear after reset and the scrub
@@ -97,9 +97,13 @@ Link errors, requires.
 
 Each slot holds one bin. A primitive in the held bin merges into it. A
 primitive in a later bin pushes the held bin to the write queue and becomes
-the held bin. When a packet ends, by its last word, a ``sop`` on its tag, its
-timeout or a timestamp reset, the held bin stays in the slot, which is then
-closed but still holding, and a flush writes it later. The flush uses the
+the held bin. A last word that leaves one bin to write pushes it at once in
+stage 2: the held bin merged with the word, the word's bin when nothing was
+held, or the held bin when the word is dropped. A last word in a new bin
+behind a held one pushes the held bin, and its own bin stays in the slot.
+When a packet ends that way, or by a ``sop`` on its tag, its timeout or a
+timestamp reset, the slot is closed but still holding, and a flush writes
+the bin later. The flush uses the
 stage 2 slot read in cycles without a word in stage 2 and takes one slot at
 a time, lowest tag first. It never takes a slot that a word reads in cycle 0
 or holds in stage 1 or 2.
@@ -119,7 +123,7 @@ Write queue sizing
 We count the writes owed by a link as the queue entries plus the slots that
 hold a bin. A word changes this count by at most one: a first primitive adds
 a held bin, a later bin pushes one write and holds one, a merge changes
-nothing, and a close moves nothing. The flush moves a held bin into the
+nothing, and a last word moves its one bin to the queue. The flush moves a held bin into the
 queue, and the port removes one entry each time it writes. The slots thus
 take the one extra write per slot that packets ending together need, and the
 queue has to absorb only the words.
@@ -138,28 +142,46 @@ full rate. In the unit regressions at full rate the queue never held more
 than two entries. An assertion in the queue checks that no push meets a
 full queue.
 
-Frame floor
------------
+Frontier
+--------
 
-The link's ``oldest`` output is the minimum over the open and holding slots,
-``next``, and a floor for the queue. Each push carries a stamp, the registered
-``oldest`` of that cycle. A push happens in the cycle its source slot stops
-holding the bin, and the registered ``oldest`` still counted that slot, so the
-stamp is at or below the frame of the write. Since ``oldest`` never
-decreases, stamps never decrease in queue order, and the head's stamp bounds
-every entry. The queue stores eight stamp bits an entry and a nine-bit
-floor. The floor loads the stamp when an entry enters an empty queue and
-follows the head's stamp upward by the byte difference, applied every second
-cycle, so it lags the head and stays at or below it.
+The link's ``oldest`` output is the minimum over the open slots, the closed
+slots that still hold a bin, and ``next``. Queued writes do not count. The
+minimum is a tree of four-way minimums (``TRACK_SLOTS`` + 1 inputs, in groups
+of four), one level a cycle, on the low nine frame bits, which is valid
+because every live frame lies within 256 frames of ``next``. The second
+cycle also restores the upper bits from the current ``next``, which has not
+fallen since and is never below the minimum. The wrap compare of each tree
+output with ``next`` runs beside the last minimum and is picked with it.
 
-The minimum is a tree of four-way minimums over the slots, ``next`` and the
-floor (``TRACK_SLOTS`` + 2 inputs, in groups of four), one level a cycle, on
-the low nine frame bits, which is valid because every live frame lies within
-256 frames of ``next``. A third cycle restores the upper bits from the
-current ``next``, which has not fallen since and is never below the minimum. A packet's last word in cycle 0
-closes its slot at the end of cycle 0, and ``oldest`` shows it from cycle 4.
-If the packet still holds a bin, ``oldest`` moves once the flush has pushed it
-and the port has written it, since that bin is a write still owed.
+A packet's last word in cycle 0 closes its slot at the end of cycle 0, and
+``oldest`` shows it from cycle 3. A bin that the word writes is pushed in
+cycle 2, so a slot never passes from holding a bin to an empty queue in
+between. A last word in a new bin behind a held one keeps the slot counted
+until the flush pushes that bin, which is the only case in which ``oldest``
+waits for a write. A header with a count of zero moves ``next`` in stage 2,
+so ``oldest`` shows the end of an empty packet from cycle 5.
+
+A row must never be read before its last write, and two rules keep that
+without holding the frontier for the queue:
+
+* The scan does not issue a read while the queue holds a write of the
+  pointer's row and generation. The queue compares its three entries with
+  the pointer's row every cycle.
+* A window read comes too late to meet a queued write. A search that reads a
+  frame needs a reference found by a scan read after ``front_global`` passed
+  that frame, and its first window read reaches the SRAM at least 15 cycles
+  after ``oldest`` moved (one cycle each for the partition's frontier
+  register, the top's minimum and the partition's input register, one for the
+  limit flags, four to the link's reference, two through the partition merge,
+  two in the top and one more partition input register, then the read). A
+  push finds at most two entries ahead, and phase 2 writes the head in every
+  four cycles, so every queued write reaches the SRAM within 13 cycles of its
+  push. A last word's push comes one cycle before ``oldest`` moves, and a
+  flush push three cycles before, which leaves two cycles to spare.
+
+The second rule rests on the latency of the top. The assertions of the
+queue and the tracking table check both rules in every simulation.
 
 Search frame
 ------------
@@ -210,10 +232,13 @@ two cycles later.
      - Scan read, write
 
 The scan reads only in phase 3, which gives it 43 or more reads a frame
-against the 32 rows of a frame. The limit flags and the pointer increment take
-two cycles from a pointer move. The pointer moves at most once in four cycles
-while scanning, and a link starts to scan three cycles after it enters
-reference mode, so every read uses flags of the current pointer. During the
+against the 32 rows of a frame. The limit difference is registered from the
+partition's ``front_global`` register and the pointer, and the flags decode
+that register, so a frontier step can meet a scan read in the next cycle.
+The flags and the pointer increment take one cycle from a pointer move. The
+pointer moves at most once in four cycles while scanning, and a link starts
+to scan three cycles after it enters reference mode, so every read uses
+flags of the current pointer. During the
 clear after reset every cycle writes zeros to one row, 512 cycles in all,
 before ``clear_done`` rises and before the partition can pulse ``start``.
 
@@ -252,8 +277,9 @@ Scan and references
 -------------------
 
 On a reference link the scan pointer ``p`` is the next bin to look at. A read
-in phase 3 is issued when ``p`` lies below the limit ``64 * front_global - W``
-and the reference queue has room for two entries. Only ``p`` keeps all 32 bin
+in phase 3 is issued when ``p`` lies below the limit ``64 * front_global - W``,
+the reference queue has room for two entries and no queued write is for the
+row of ``p`` (see Frontier). Only ``p`` keeps all 32 bin
 bits. The limit compare, the bin in flight, the queue entries and the
 watermark keep the low bits, and ``ref_bin`` and ``ref_watermark`` take their
 upper bits from ``p``, which lies within 2^15 bins of them. Queued bins lie
@@ -353,6 +379,13 @@ watermark, which synthesis builds as ripple chains at the smallest area.
 Timed on the netlist with wires by fan-out and an ideal clock instead, the
 same paths miss by up to 1.0 ns, as they did before the registers were
 narrowed.
+
+The table predates the removal of the queue's frame floor and stamps (43
+registers), the registered scan limit and flags (17) and the tree's third
+stage (18), 78 registers a link in all. The whole partition at
+``TRACK_SLOTS`` = 4 then synthesized to 5,048 registers (5,282 before), and
+the estimate met 8 ns with 6 ps to spare, its latest path from the scan
+pointer to the merge's key register.
 
 Decisions
 ---------

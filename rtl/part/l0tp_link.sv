@@ -117,10 +117,7 @@ module l0tp_link #(
   logic [8:0]  push_row;
   logic        push_half;
   logic [31:0] push_data;
-  logic [8:0]  push_stamp;
   logic        queue_room;
-  logic        floor_valid;
-  logic [8:0]  floor_frame;
   logic [3:0]  search_index;
   logic        live_full;
   logic        window_busy;
@@ -157,10 +154,7 @@ module l0tp_link #(
     .push_row        (push_row),
     .push_half       (push_half),
     .push_data       (push_data),
-    .push_stamp      (push_stamp),
     .queue_room      (queue_room),
-    .floor_valid     (floor_valid),
-    .floor_frame     (floor_frame),
     .oldest          (oldest),
     .newest          (newest),
     .search_index    (search_index),
@@ -182,29 +176,33 @@ module l0tp_link #(
   logic        write_half;
   logic [31:0] write_data;
   logic        write_pop;
+  logic        scan_valid;
+  logic [8:0]  scan_row;
+  logic [3:0]  scan_gen;
+  logic        scan_blocked;
 
   l0tp_write_queue #(
     .DEPTH (QUEUE_DEPTH)
   ) u_queue (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .test_mode   (test_mode),
-    .push_valid  (push_valid),
-    .push_row    (push_row),
-    .push_half   (push_half),
-    .push_data   (push_data),
-    .push_stamp  (push_stamp),
-    .pop         (write_pop),
-    .head_valid  (write_valid),
-    .head_row    (write_row),
-    .head_half   (write_half),
-    .head_data   (write_data),
-    .room        (queue_room),
-    .floor_valid (floor_valid),
-    .floor_frame (floor_frame),
-    .probe_valid (probe_valid),
-    .probe_row   (probe_row),
-    .probe_gen   (probe_gen)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .push_valid   (push_valid),
+    .push_row     (push_row),
+    .push_half    (push_half),
+    .push_data    (push_data),
+    .pop          (write_pop),
+    .head_valid   (write_valid),
+    .head_row     (write_row),
+    .head_half    (write_half),
+    .head_data    (write_data),
+    .room         (queue_room),
+    .scan_row     (scan_row),
+    .scan_gen     (scan_gen),
+    .scan_blocked (scan_blocked),
+    .probe_valid  (probe_valid),
+    .probe_row    (probe_row),
+    .probe_gen    (probe_gen)
   );
 
   // WINDOW MATCHER
@@ -231,9 +229,6 @@ module l0tp_link #(
   );
 
   // SCAN
-  logic        scan_valid;
-  logic [8:0]  scan_row;
-  logic [3:0]  scan_gen;
   logic        scan_grant;
 
   l0tp_scan u_scan (
@@ -248,6 +243,7 @@ module l0tp_link #(
     .front_global  (front_global),
     .newest        (part_newest),
     .phase         (phase),
+    .scan_blocked  (scan_blocked),
     .scan_valid    (scan_valid),
     .scan_row      (scan_row),
     .scan_gen      (scan_gen),

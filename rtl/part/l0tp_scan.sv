@@ -11,6 +11,7 @@ module l0tp_scan (
   input  logic [25:0] front_global,
   input  logic [8:0]  newest,         // low bits of the partition's newest frame
   input  logic [1:0]  phase,
+  input  logic        scan_blocked,   // a queued write is for the pointer's row
   output logic        scan_valid,
   output logic [8:0]  scan_row,
   output logic [3:0]  scan_gen,
@@ -32,7 +33,6 @@ module l0tp_scan (
   // which lies within 256 frames of them.
   logic [25:0] limit_frame;
   logic [31:0] limit;
-  logic [14:0] limit_low;
   logic [31:0] pointer;        // next bin to scan
   logic [15:0] pointer_step;   // row part of the low half plus one, with its carry
   logic [31:0] pointer_up;
@@ -48,19 +48,19 @@ module l0tp_scan (
   assign limit_frame = front_global - {25'd0, cfg_window};
   assign limit = {limit_frame, {6{cfg_window}}};
 
+  // The difference is taken straight from the registered front_global, and
+  // the flags decode its register, so a frontier step can meet a read in
+  // the next cycle. W enters as the borrow.
+  assign can_read = !limit_diff[14] && limit_diff != 15'd0;
+  assign both_bins = !limit_diff[14] && limit_diff[14:1] != 14'd0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      limit_low <= '0;
       limit_diff <= '0;
-      can_read <= 1'b0;
-      both_bins <= 1'b0;
       newest_lead <= '0;
       behind <= 1'b0;
     end else begin
-      limit_low <= limit[14:0];
-      limit_diff <= limit_low - pointer[14:0];
-      can_read <= !limit_diff[14] && limit_diff != 15'd0;
-      both_bins <= !limit_diff[14] && limit_diff[14:1] != 14'd0;
+      limit_diff <= {front_global[8:0], 6'd0} - pointer[14:0] - {14'd0, cfg_window};
       newest_lead <= newest[8:0] - pointer[14:6];
       behind <= $signed(newest_lead) >= 9'sd12;
     end
@@ -74,7 +74,7 @@ module l0tp_scan (
   logic        issue_behind;
   logic [2:0]  queue_count;
 
-  assign scan_valid = scan_settled && ready && phase == 2'd3 && can_read && !inflight && queue_count <= 3'd2;
+  assign scan_valid = scan_settled && ready && phase == 2'd3 && can_read && !inflight && queue_count <= 3'd2 && !scan_blocked;
   assign scan_row = pointer[9:1];
   assign scan_gen = pointer[13:10];
 
@@ -100,8 +100,8 @@ module l0tp_scan (
     end
   end
 
-  // The limit flags take two cycles from a pointer move, and the low half
-  // of the increment one. The pointer moves at most once in four cycles
+  // The limit flags and the low half of the increment take one cycle from a
+  // pointer move. The pointer moves at most once in four cycles
   // while scanning, and the scan starts three cycles after the pointer last
   // followed the limit, so both are always of the current pointer when a
   // read is issued. The upper half adds the carry at the move.

@@ -36,10 +36,7 @@ module l0tp_track_table #(
   output logic [8:0]  push_row,
   output logic        push_half,
   output logic [31:0] push_data,
-  output logic [8:0]  push_stamp,
   input  logic        queue_room,
-  input  logic        floor_valid,
-  input  logic [8:0]  floor_frame,
 
   // FRONTIER
   output logic [25:0] oldest,
@@ -71,8 +68,8 @@ module l0tp_track_table #(
   localparam logic [2:0] ST_CONFIG = 3'd3;
   localparam logic [2:0] ST_DROP = 3'd4;
 
-  // Slots, next and the queue floor, in groups of four
-  localparam int TREE_GROUPS = (TRACK_SLOTS + 5) / 4;
+  // Slots and next, in groups of four
+  localparam int TREE_GROUPS = (TRACK_SLOTS + 4) / 4;
   localparam int TREE_INPUTS = 4 * TREE_GROUPS;
 
   // SLOT STORAGE
@@ -332,6 +329,7 @@ module l0tp_track_table #(
   logic [3:0]  wb_hits;
   logic [7:0]  wb_fine;
   logic        write_held;
+  logic        write_last;
   logic        count_mismatch;
 
   assign header_word = s2_valid && s2_state == ST_HEADER && !s2_sop;
@@ -364,10 +362,14 @@ module l0tp_track_table #(
   end
 
   // Bins and primitives of the word
-  // A word writes at most one bin, the held one when it is replaced. The
-  // bin held at the close stays in the slot for the flush.
+  // A word writes at most one bin. It writes the held bin when it replaces
+  // it. A word that ends its packet with a single bin to write writes that
+  // bin at once, so its slot holds nothing after the close. Only a last word
+  // that starts a new bin behind a held one leaves its bin in the slot for
+  // the flush, and that slot has held a bin all along.
   assign write_held = s2_valid && s2_held_valid && (s2_sop || (s2_state == ST_OPEN && new_bin));
-  assign wb_held_valid = !s2_sop && s2_state == ST_OPEN ? s2_held_valid || take : 1'b0;
+  assign write_last = s2_valid && !s2_sop && s2_state == ST_OPEN && (s2_close || kill_now) && (s2_held_valid ? !new_bin : take);
+  assign wb_held_valid = !s2_sop && s2_state == ST_OPEN ? (s2_held_valid || take) && !write_last : 1'b0;
   assign wb_frame = s2_sop ? s2_word_frame[8:0] : s2_frame;
   assign wb_sop_below = s2_sop ? $signed(s2_word_frame - next_frame) < 0 : s2_sop_below;
   assign wb_sop_span = s2_sop ? $signed(span_limit - s2_word_frame) < 0 : s2_sop_span;
@@ -421,16 +423,15 @@ module l0tp_track_table #(
   assign flush_fire = flush_fire_sel != '0 && !s2_valid && queue_room;
 
   // QUEUE PUSH
-  // A word writes the bin that its slot held, the flush the bin of a closed
-  // slot, both from the stage 2 read. A push happens in the cycle its source
-  // slot stops holding the bin, and the stamp is the frontier of two cycles
-  // before, which still counted that slot. Stamps therefore never exceed
-  // their frames and never decrease.
-  assign push_valid = write_held || flush_fire;
-  assign push_row = {s2_frame[3:0], s2_held_bin[5:1]};
-  assign push_half = s2_held_bin[0];
-  assign push_data = {s2_held_id, s2_held_hits, s2_held_fine, s2_frame[7:4]};
-  assign push_stamp = oldest[8:0];
+  // A word writes the bin that its slot held or its own last bin, the flush
+  // the bin of a closed slot, all from the stage 2 read.
+  logic [5:0]  push_bin;
+
+  assign push_valid = write_held || write_last || flush_fire;
+  assign push_bin = write_last ? wb_bin : s2_held_bin;
+  assign push_row = {s2_frame[3:0], push_bin[5:1]};
+  assign push_half = push_bin[0];
+  assign push_data = write_last ? {wb_id, wb_hits, wb_fine, s2_frame[7:4]} : {s2_held_id, s2_held_hits, s2_held_fine, s2_frame[7:4]};
 
   // TIMEOUTS
   logic [3:0]  check_index;
@@ -660,18 +661,21 @@ module l0tp_track_table #(
   // OLDEST INCOMPLETE FRAME
   // Up to sixteen inputs, a four-way minimum a cycle over two cycles, on the
   // low nine frame bits, since every live value lies within 256 frames of
-  // next. The third cycle restores the upper bits from next, which has not
-  // fallen since and is never below the minimum.
+  // next. The second cycle also restores the upper bits from next, which has
+  // not fallen since and is never below the minimum. Next is always an
+  // input, so some group is always valid.
+  // Queued writes do not hold the frontier. The scan waits while the queue
+  // holds a write of its row, and a window read comes too late to meet one.
   logic [TREE_INPUTS-1:0] tree_valid;
   logic [8:0]  tree_frame [TREE_INPUTS];
   logic [TREE_GROUPS-1:0] level_valid;
   logic [8:0]  level_frame [TREE_GROUPS];
   logic [3:0]  final_in_valid;
   logic [8:0]  final_in_frame [4];
-  logic [8:0]  level_next;
-  logic        final_valid;
-  logic [8:0]  final_frame;
+  logic [3:0]  final_in_wraps;      // above next on nine bits, so a block below
+  logic [3:0]  final_pick;
   logic [8:0]  minimum_frame;
+  logic        minimum_wraps;
 
   function automatic logic earlier(input logic valid_a, input logic [8:0] frame_a, input logic valid_b, input logic [8:0] frame_b);
     return valid_a && (!valid_b || $signed(frame_a - frame_b) < 0);
@@ -688,30 +692,30 @@ module l0tp_track_table #(
     end
     tree_valid[TRACK_SLOTS] = 1'b1;
     tree_frame[TRACK_SLOTS] = next_frame[8:0];
-    tree_valid[TRACK_SLOTS + 1] = floor_valid;
-    tree_frame[TRACK_SLOTS + 1] = floor_frame;
   end
 
   // Four-way minimum, lowest index wins a tie
-  function automatic logic [9:0] minimum4(input logic [3:0] valid, input logic [8:0] f0, input logic [8:0] f1, input logic [8:0] f2, input logic [8:0] f3);
+  function automatic logic [3:0] pick4(input logic [3:0] valid, input logic [8:0] f0, input logic [8:0] f1, input logic [8:0] f2, input logic [8:0] f3);
     logic [3:0] pick;
-    logic [8:0] frame;
     pick[0] = valid[0] && !earlier(valid[1], f1, 1'b1, f0) && !earlier(valid[2], f2, 1'b1, f0) && !earlier(valid[3], f3, 1'b1, f0);
     pick[1] = valid[1] && earlier(valid[1], f1, valid[0], f0) && !earlier(valid[2], f2, 1'b1, f1) && !earlier(valid[3], f3, 1'b1, f1);
     pick[2] = valid[2] && earlier(valid[2], f2, valid[0], f0) && earlier(valid[2], f2, valid[1], f1) && !earlier(valid[3], f3, 1'b1, f2);
     pick[3] = valid[3] && earlier(valid[3], f3, valid[0], f0) && earlier(valid[3], f3, valid[1], f1) && earlier(valid[3], f3, valid[2], f2);
+    return pick;
+  endfunction
+
+  function automatic logic [9:0] minimum4(input logic [3:0] valid, input logic [8:0] f0, input logic [8:0] f1, input logic [8:0] f2, input logic [8:0] f3);
+    logic [3:0] pick;
+    logic [8:0] frame;
+    pick = pick4(valid, f0, f1, f2, f3);
     frame = ({9{pick[0]}} & f0) | ({9{pick[1]}} & f1) | ({9{pick[2]}} & f2) | ({9{pick[3]}} & f3);
     return {valid != 4'd0, frame};
   endfunction
-
-  assign {final_valid, final_frame} = minimum4(final_in_valid, final_in_frame[0], final_in_frame[1], final_in_frame[2], final_in_frame[3]);
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < TREE_GROUPS; g++) begin
       {level_valid[g], level_frame[g]} <= minimum4(tree_valid[4*g +: 4], tree_frame[4*g], tree_frame[4*g + 1], tree_frame[4*g + 2], tree_frame[4*g + 3]);
     end
-    level_next <= next_frame[8:0];
-    minimum_frame <= final_valid ? final_frame : level_next;
   end
 
   // Groups beyond the inputs are empty
@@ -723,13 +727,20 @@ module l0tp_track_table #(
       assign final_in_valid[g] = 1'b0;
       assign final_in_frame[g] = '0;
     end
+    assign final_in_wraps[g] = final_in_frame[g] > next_frame[8:0];
   end
+
+  // The wrap of each input is compared beside the minimum and picked with it,
+  // which keeps the compare with next off the path through the minimum.
+  assign final_pick = pick4(final_in_valid, final_in_frame[0], final_in_frame[1], final_in_frame[2], final_in_frame[3]);
+  assign minimum_frame = ({9{final_pick[0]}} & final_in_frame[0]) | ({9{final_pick[1]}} & final_in_frame[1]) | ({9{final_pick[2]}} & final_in_frame[2]) | ({9{final_pick[3]}} & final_in_frame[3]);
+  assign minimum_wraps = (final_pick & final_in_wraps) != 4'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       oldest <= '0;
     end else begin
-      oldest <= {next_frame[25:9] - {16'd0, minimum_frame > next_frame[8:0]}, minimum_frame};
+      oldest <= {next_frame[25:9] - {16'd0, minimum_wraps}, minimum_frame};
     end
   end
 

@@ -1,4 +1,4 @@
-// Bin writes waiting for the time buffer port, with their frame floor.
+// Bin writes waiting for the time buffer port.
 module l0tp_write_queue #(
   parameter int DEPTH = 4
 ) (
@@ -9,15 +9,15 @@ module l0tp_write_queue #(
   input  logic [8:0]  push_row,
   input  logic        push_half,
   input  logic [31:0] push_data,
-  input  logic [8:0]  push_stamp,   // low bits of the frontier at the push
   input  logic        pop,
   output logic        head_valid,
   output logic [8:0]  head_row,
   output logic        head_half,
   output logic [31:0] head_data,
   output logic        room,         // space for a flush and a word's write
-  output logic        floor_valid,
-  output logic [8:0]  floor_frame,  // low bits of the queue's frame floor
+  input  logic [8:0]  scan_row,
+  input  logic [3:0]  scan_gen,
+  output logic        scan_blocked, // a queued write is for the scan's row
   input  logic        probe_valid,
   input  logic [8:0]  probe_row,
   input  logic [3:0]  probe_gen
@@ -29,7 +29,6 @@ module l0tp_write_queue #(
   logic [8:0]  entry_row [DEPTH];
   logic        entry_half [DEPTH];
   logic [31:0] entry_data [DEPTH];
-  logic [7:0]  entry_stamp [DEPTH];
   logic [INDEX_W-1:0] write_index;
   logic [INDEX_W-1:0] read_index;
   logic [INDEX_W:0]   count;
@@ -37,14 +36,12 @@ module l0tp_write_queue #(
   logic [INDEX_W-1:0] write_step;
   logic [INDEX_W-1:0] read_step;
   logic               take;
-  logic               load_floor;
 
   assign take = pop && head_valid;
   assign write_step = write_index == INDEX_W'(DEPTH - 1) ? '0 : write_index + 1'b1;
   assign read_step = read_index == INDEX_W'(DEPTH - 1) ? '0 : read_index + 1'b1;
   assign head_valid = count != '0;
   assign room = count <= (INDEX_W + 1)'(DEPTH - 2);
-  assign load_floor = push_valid && (count == '0 || (count == (INDEX_W + 1)'(1) && take));
 
   // Each entry sits behind its own clock gate, open for a push into it
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -52,7 +49,6 @@ module l0tp_write_queue #(
     logic [8:0]  row;
     logic        half;
     logic [31:0] data;
-    logic [7:0]  stamp;
 
     l0tp_clock_gate u_gate (
       .clk       (clk),
@@ -65,13 +61,11 @@ module l0tp_write_queue #(
       row <= push_row;
       half <= push_half;
       data <= push_data;
-      stamp <= push_stamp[7:0];
     end
 
     assign entry_row[i] = row;
     assign entry_half[i] = half;
     assign entry_data[i] = data;
-    assign entry_stamp[i] = stamp;
   end
 
   always_ff @(posedge clk) begin
@@ -90,55 +84,33 @@ module l0tp_write_queue #(
     end
   end
 
-  logic [7:0]  head_stamp;
-
   always_comb begin
     head_row = '0;
     head_half = 1'b0;
     head_data = '0;
-    head_stamp = '0;
     for (int i = 0; i < DEPTH; i++) begin
       if (read_index == INDEX_W'(i)) begin
         head_row = entry_row[i];
         head_half = entry_half[i];
         head_data = entry_data[i];
-        head_stamp = entry_stamp[i];
       end
     end
   end
 
-  // FRAME FLOOR
-  // The floor is the stamp of the head entry. Each entry stores the low
-  // byte of its stamp, and the floor follows the head upward by the byte
-  // difference every second cycle, so it lags the head and stays at or below
-  // every queued frame.
-  logic        floor_phase;
-  logic        delta_valid;
-  logic [7:0]  delta;
+  // SCAN GUARD
+  // The frontier does not wait for queued writes, so the scan must not read
+  // a row while a write of that row and generation is queued.
+  logic [DEPTH-1:0] entry_used;
+  logic [DEPTH-1:0] entry_blocks;
 
-  assign floor_valid = head_valid;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      floor_frame <= '0;
-      floor_phase <= 1'b0;
-      delta_valid <= 1'b0;
-      delta <= '0;
-    end else begin
-      floor_phase <= !floor_phase;
-      if (!floor_phase) begin
-        delta <= head_stamp - floor_frame[7:0];
-        delta_valid <= head_valid && !load_floor;
-      end else if (load_floor) begin
-        delta_valid <= 1'b0;
-      end
-      if (load_floor) begin
-        floor_frame <= push_stamp;
-      end else if (floor_phase && delta_valid && head_valid) begin
-        floor_frame <= floor_frame + {1'b0, delta};
-      end
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      entry_used[i] = (INDEX_W + 1)'((i + DEPTH - int'(read_index)) % DEPTH) < count;
+      entry_blocks[i] = entry_used[i] && entry_row[i] == scan_row && entry_data[i][3:0] == scan_gen;
     end
   end
+
+  assign scan_blocked = entry_blocks != '0;
 
   // CHECKS
   always_ff @(posedge clk) begin
@@ -151,7 +123,7 @@ module l0tp_write_queue #(
   // A read must never meet a queued write of the same frame and row.
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (rst_n && probe_valid && (INDEX_W + 1)'((i + DEPTH - int'(read_index)) % DEPTH) < count) begin
+      if (rst_n && probe_valid && entry_used[i]) begin
         assert (!(entry_row[i] == probe_row && entry_data[i][3:0] == probe_gen))
           else $error("read of row %0d before its queued write", probe_row);
       end
