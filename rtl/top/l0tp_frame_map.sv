@@ -90,23 +90,27 @@ module l0tp_frame_map #(
 
   // BASES FAR BELOW THE TIME
   // A base more than 511 frames from the current frame lies below every
-  // live frame. The flags are registered because they change only slowly
-  // with the time, and a remap shifts them with the bases, the new base
-  // lying next to the current frame.
+  // live frame. That changes only slowly with the time, so the difference
+  // and the flags take a register each. A remap shifts the flags with the
+  // bases, the new base lying next to the current frame, and the flags hold
+  // in the next cycle, whose differences still belong to the old bases.
   logic [16:0] now_to_base;
   logic [16:0] now_to_prev;
 
-  assign now_to_base = 17'((burst_now_frame - base) >> 9);
-  assign now_to_prev = 17'((burst_now_frame - base_prev) >> 9);
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      now_to_base <= '0;
+      now_to_prev <= '0;
       base_far <= '0;
-    end else if (remap) begin
-      base_far <= {base_far[0], 1'b0};
     end else begin
-      base_far[0] <= (now_to_base != '0) && (now_to_base != '1);
-      base_far[1] <= (now_to_prev != '0) && (now_to_prev != '1);
+      now_to_base <= 17'((burst_now_frame - base) >> 9);
+      now_to_prev <= 17'((burst_now_frame - base_prev) >> 9);
+      if (remap) begin
+        base_far <= {base_far[0], 1'b0};
+      end else if (!remap_q) begin
+        base_far[0] <= (now_to_base != '0) && (now_to_base != '1);
+        base_far[1] <= (now_to_prev != '0) && (now_to_prev != '1);
+      end
     end
   end
 

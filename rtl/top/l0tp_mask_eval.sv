@@ -22,6 +22,7 @@ module l0tp_mask_eval
   input  logic [FRAME_W-1:0]                  base_older,
   input  logic [1:0]                          base_far,
   output logic                        out_valid,
+  output logic [FRAME_W-1:0]          out_frame,
   output logic [FRAME_W-1:0]          out_base,
   output logic [15:0]                 fired
 );
@@ -30,8 +31,7 @@ module l0tp_mask_eval
   logic [PARTS-1:0][MASKS-1:0] partial_q;
   logic [15:0]       match;
   logic [15:0]       match_q;
-  // Only the low frame bits of the full bin and the sign and range of
-  // the differences are used
+  // Only the sign of the differences is used
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0]       value_full;
   logic [1:0][10:0]  frame_to_base;
@@ -120,10 +120,11 @@ module l0tp_mask_eval
     end
   end
 
-  // The search queue keeps the head for the next cycle, so only the base
-  // of the bin's mapping is registered with the match. A remap meanwhile
-  // leaves it right.
+  // The search queue keeps the head for the next cycle, so only the bin's
+  // internal frame and the base of its mapping are registered with the
+  // match. A remap meanwhile leaves both right.
   always_ff @(posedge clk) begin
+    out_frame <= value_full[31:6];
     out_base <= bin_base;
   end
 

@@ -579,6 +579,7 @@ module l0tp_top (
 
   // MASKS AND DOWNSCALE
   logic        mask_valid;
+  logic [25:0] mask_frame;
   logic [25:0] mask_base;
   logic [15:0] fired;
 
@@ -603,6 +604,7 @@ module l0tp_top (
     .base_older  (base_older),
     .base_far    (base_far),
     .out_valid   (mask_valid),
+    .out_frame   (mask_frame),
     .out_base    (mask_base),
     .fired       (fired)
   );
@@ -615,18 +617,16 @@ module l0tp_top (
   logic [15:0] choked_count;
   logic [15:0] triggers_count;
 
-  l0tp_trig_build #(
-    .NEAR_W (NEAR_W)
-  ) u_trig_build (
+  l0tp_trig_build u_trig_build (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
     .in_valid      (mask_valid),
     .in_kind       (result_kind),
-    .in_value      (result_value),
+    .in_bin        (result_value[5:0]),
+    .in_frame      (mask_frame),
     .in_fine       (result_fine),
     .in_link       (result_link),
     .in_base       (mask_base),
-    .now_bin       (now_bin),
     .fired         (fired),
     .status_valid  (status_valid),
     .status_word   (status_word),

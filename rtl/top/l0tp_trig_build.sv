@@ -1,16 +1,14 @@
 // Trigger word assembly, choke suppression and the top's word counters.
-module l0tp_trig_build #(
-  parameter int NEAR_W = 16
-) (
+module l0tp_trig_build (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        in_valid,
   input  logic [1:0]  in_kind,
-  input  logic [NEAR_W-1:0] in_value,
+  input  logic [5:0]  in_bin,
+  input  logic [25:0] in_frame,
   input  logic [7:0]  in_fine,
   input  logic [3:0]  in_link,
   input  logic [25:0] in_base,
-  input  logic [31:0] now_bin,
   input  logic [15:0] fired,
   input  logic        status_valid,
   input  logic [63:0] status_word,
@@ -31,7 +29,6 @@ module l0tp_trig_build #(
   logic        choked;
   logic        burst_start;
   logic        burst_end;
-  logic [31:0] value_full;
   logic [31:0] timestamp;
   logic [15:0] burst_number;
 
@@ -53,16 +50,8 @@ module l0tp_trig_build #(
   assign snap = burst_end;
 
   // EXTERNAL TIMESTAMP
-  // The mask stage gives the base of the bin's own mapping
-  l0tp_bin_expand #(
-    .NEAR_W (NEAR_W)
-  ) u_value_expand (
-    .near      (in_value),
-    .reference (now_bin),
-    .full      (value_full)
-  );
-
-  assign timestamp = {value_full[31:6] - in_base, value_full[5:0]};
+  // The mask stage gives the bin's internal frame and the base of its mapping
+  assign timestamp = {in_frame - in_base, in_bin};
 
   // WORD REGISTER
   always_ff @(posedge clk or negedge rst_n) begin
