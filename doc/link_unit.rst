@@ -159,8 +159,13 @@ A packet's last word in cycle 0 closes its slot at the end of cycle 0, and
 cycle 2, so a slot never passes from holding a bin to an empty queue in
 between. A last word in a new bin behind a held one keeps the slot counted
 until the flush pushes that bin, which is the only case in which ``oldest``
-waits for a write. A header with a count of zero moves ``next`` in stage 2,
-so ``oldest`` shows the end of an empty packet from cycle 5.
+waits for a write. A header that opens and ends an empty packet moves
+``next`` in stage 2, and the tree takes that ``next`` in the same cycle, so
+``oldest`` shows the end of an empty packet from cycle 4. Only such a header
+feeds the tree early, since a header that leaves its slot open is counted
+one cycle later and the frontier would step past it and back. The upper bits
+are taken from ``next`` or from ``next`` one block of 512 frames below,
+formed beside the tree, so the wrap compare only selects between them.
 
 A row must never be read before its last write, and two rules keep that
 without holding the frontier for the queue:

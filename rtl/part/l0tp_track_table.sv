@@ -676,6 +676,9 @@ module l0tp_track_table #(
   logic [3:0]  final_pick;
   logic [8:0]  minimum_frame;
   logic        minimum_wraps;
+  logic        empty_close;
+  logic [8:0]  tree_next;
+  logic [16:0] next_block_below;
 
   function automatic logic earlier(input logic valid_a, input logic [8:0] frame_a, input logic valid_b, input logic [8:0] frame_b);
     return valid_a && (!valid_b || $signed(frame_a - frame_b) < 0);
@@ -691,8 +694,15 @@ module l0tp_track_table #(
       tree_frame[k] = slot_frame[k];
     end
     tree_valid[TRACK_SLOTS] = 1'b1;
-    tree_frame[TRACK_SLOTS] = next_frame[8:0];
+    tree_frame[TRACK_SLOTS] = tree_next;
   end
+
+  // A header that opens and ends its packet moves next in stage 2. The tree
+  // takes that value a cycle early, so an empty packet is passed as soon as
+  // one with primitives. Only such a header may do this, because a header
+  // that leaves its slot open is counted from the next cycle.
+  assign empty_close = header_accept && s2_close;
+  assign tree_next = empty_close ? next_frame[8:0] + s2_frame_step + 9'd1 : next_frame[8:0];
 
   // Four-way minimum, lowest index wins a tie
   function automatic logic [3:0] pick4(input logic [3:0] valid, input logic [8:0] f0, input logic [8:0] f1, input logic [8:0] f2, input logic [8:0] f3);
@@ -735,12 +745,13 @@ module l0tp_track_table #(
   assign final_pick = pick4(final_in_valid, final_in_frame[0], final_in_frame[1], final_in_frame[2], final_in_frame[3]);
   assign minimum_frame = ({9{final_pick[0]}} & final_in_frame[0]) | ({9{final_pick[1]}} & final_in_frame[1]) | ({9{final_pick[2]}} & final_in_frame[2]) | ({9{final_pick[3]}} & final_in_frame[3]);
   assign minimum_wraps = (final_pick & final_in_wraps) != 4'd0;
+  assign next_block_below = next_frame[25:9] - 17'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       oldest <= '0;
     end else begin
-      oldest <= {next_frame[25:9] - {16'd0, minimum_wraps}, minimum_frame};
+      oldest <= {minimum_wraps ? next_block_below : next_frame[25:9], minimum_frame};
     end
   end
 
