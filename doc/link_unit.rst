@@ -225,7 +225,7 @@ two cycles later.
      - Write, scrub
    * - 1
      - Window read of the row of ``r + W``
-     - Write, scrub
+     - Write, scan read, scrub
    * - 2
      - Write
      - Scrub
@@ -236,14 +236,17 @@ two cycles later.
      - Scrub
      - Scan read, write
 
-The scan reads only in phase 3, which gives it 43 or more reads a frame
-against the 32 rows of a frame. The limit difference is registered from the
+The scan reads in phase 3, which gives it 43 or more reads a frame against
+the 32 rows of a frame, and in phase 1 when no search and no write takes it.
+Rows without references thus pass at up to two a phase cycle while the
+search is idle, which lets the search frame catch up with the frontier after
+a gap with no references, 64 cycles for a frame. The limit difference is registered from the
 partition's ``front_global`` register and the pointer, and the flags decode
 that register, so a frontier step can meet a scan read in the next cycle.
-The flags and the pointer increment take one cycle from a pointer move. The
-pointer moves at most once in four cycles while scanning, and a link starts
-to scan three cycles after it enters reference mode, so every read uses
-flags of the current pointer. During the
+The flags, the span flag and the pointer increment take one cycle from a
+pointer move. The pointer moves at most once in two cycles while scanning,
+and a link starts to scan three cycles after it enters reference mode, so
+every read uses flags of the current pointer. During the
 clear after reset every cycle writes zeros to one row, 512 cycles in all,
 before ``clear_done`` rises and before the partition can pulse ``start``.
 
@@ -282,9 +285,14 @@ Scan and references
 -------------------
 
 On a reference link the scan pointer ``p`` is the next bin to look at. A read
-in phase 3 is issued when ``p`` lies below the limit ``64 * front_global - W``,
-the reference queue has room for two entries and no queued write is for the
-row of ``p`` (see Frontier). Only ``p`` keeps all 32 bin
+is issued when ``p`` lies below the limit ``64 * front_global - W``, the
+reference queue has room for the bins of every read in flight and of this
+one (two each), and no queued write is for the row of ``p`` (see Frontier).
+Reads come two cycles apart at least and return after three, so at most two
+are in flight, and a second read waits for an empty reference queue. The
+bin, halves and span flag of the latest read sit in one set of registers and
+move to a second set a cycle later, which the decode reads when its data
+arrive. Only ``p`` keeps all 32 bin
 bits. The limit compare, the bin in flight, the queue entries and the
 watermark keep the low bits, and ``ref_bin`` and ``ref_watermark`` take their
 upper bits from ``p``, which lies within 2^15 bins of them. Queued bins lie
@@ -300,8 +308,8 @@ A row whose frame lies more than 11 frames below the partition's newest
 frame (``part_newest``) is read as usual, but its references are dropped and
 each gives one ``ref_dropped`` pulse.
 
-``ref_watermark`` is the bin of the queue head, else the bin of the scan read
-in flight, else ``p``. On a link that is not a reference link the pointer
+``ref_watermark`` is the bin of the queue head, else the bin of the older scan
+read in flight, else ``p``. On a link that is not a reference link the pointer
 follows the limit, so the watermark is the limit, delayed by two cycles. A
 link leaves reference mode only when its queue is empty and no read is in
 flight, which keeps the watermark from falling.

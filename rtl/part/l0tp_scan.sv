@@ -42,8 +42,7 @@ module l0tp_scan (
   logic        reference_mode;
   logic [2:0]  mode_age;
   logic        scan_settled;   // reference mode long enough for the flags
-  logic [8:0]  newest_lead;    // newest less the pointer frame, on nine bits
-  logic        behind;
+  logic        behind;         // pointer frame more than 11 below newest
 
   assign limit_frame = front_global - {25'd0, cfg_window};
   assign limit = {limit_frame, {6{cfg_window}}};
@@ -57,31 +56,38 @@ module l0tp_scan (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       limit_diff <= '0;
-      newest_lead <= '0;
       behind <= 1'b0;
     end else begin
       limit_diff <= {front_global[8:0], 6'd0} - pointer[14:0] - {14'd0, cfg_window};
-      newest_lead <= newest[8:0] - pointer[14:6];
-      behind <= $signed(newest_lead) >= 9'sd12;
+      behind <= $signed(newest[8:0] - pointer[14:6]) >= 9'sd12;
     end
   end
 
   // ISSUE
+  // The scan reads in phase 3, and in phase 1 when the window and the writes
+  // leave it free. Reads are two cycles apart and return after three, so at
+  // most two are in flight. A second read waits for an empty reference
+  // queue, which then has room for the four bins of both.
   logic        inflight;
   logic [2:0]  return_stage;
   logic [15:0] issue_bin;
   logic [1:0]  issue_use;
   logic        issue_behind;
+  logic [15:0] return_bin;
+  logic [1:0]  return_use;
+  logic        return_behind;
   logic [2:0]  queue_count;
+  logic        queue_room;
 
-  assign scan_valid = scan_settled && ready && phase == 2'd3 && can_read && !inflight && queue_count <= 3'd2 && !scan_blocked;
+  assign inflight = return_stage != 3'd0;
+  assign queue_room = inflight ? queue_count == 3'd0 : queue_count <= 3'd2;
+  assign scan_valid = scan_settled && ready && (phase == 2'd1 || phase == 2'd3) && can_read && queue_room && !scan_blocked;
   assign scan_row = pointer[9:1];
   assign scan_gen = pointer[13:10];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pointer <= '0;
-      inflight <= 1'b0;
       return_stage <= '0;
     end else begin
       return_stage <= {return_stage[1:0], scan_grant};
@@ -92,31 +98,31 @@ module l0tp_scan (
       end else if (!reference_mode && !cfg_reference && can_read) begin
         pointer <= limit;
       end
-      if (scan_grant) begin
-        inflight <= 1'b1;
-      end else if (return_stage[2]) begin
-        inflight <= 1'b0;
-      end
     end
   end
 
-  // The limit flags and the low half of the increment take one cycle from a
-  // pointer move. The pointer moves at most once in four cycles
-  // while scanning, and the scan starts three cycles after the pointer last
-  // followed the limit, so both are always of the current pointer when a
-  // read is issued. The upper half adds the carry at the move.
+  // The limit flags, the behind flag and the low half of the increment take
+  // one cycle from a pointer move. The pointer moves at most once in two
+  // cycles while scanning, and the scan starts three cycles after the
+  // pointer last followed the limit, so all are of the current pointer when
+  // a read is issued. The upper half adds the carry at the move.
   always_ff @(posedge clk) begin
     pointer_step <= {1'b0, pointer[15:1]} + 16'd1;
   end
 
   assign pointer_up = {pointer[31:16] + {15'd0, pointer_step[15]}, pointer_step[14:0], 1'b0};
 
+  // The issue registers hold the latest read and the return registers the
+  // one before, which reaches the capture flop three cycles after its issue.
   always_ff @(posedge clk) begin
     if (scan_grant) begin
       issue_bin <= pointer[15:0];
       issue_use <= {pointer[0] || both_bins, !pointer[0]};
       issue_behind <= behind;
     end
+    return_bin <= issue_bin;
+    return_use <= issue_use;
+    return_behind <= issue_behind;
   end
 
   // Whole bin of sixteen low bits that lie within 2^15 bins of the pointer.
@@ -139,18 +145,18 @@ module l0tp_scan (
   logic        keep_high;
   logic        drop_pending;
 
-  assign found_low = return_stage[2] && issue_use[0] && read_data[15:12] != 4'd0 && read_data[3:0] == issue_bin[13:10];
-  assign found_high = return_stage[2] && issue_use[1] && read_data[47:44] != 4'd0 && read_data[35:32] == issue_bin[13:10];
-  assign keep_low = found_low && !issue_behind;
-  assign keep_high = found_high && !issue_behind;
+  assign found_low = return_stage[2] && return_use[0] && read_data[15:12] != 4'd0 && read_data[3:0] == return_bin[13:10];
+  assign found_high = return_stage[2] && return_use[1] && read_data[47:44] != 4'd0 && read_data[35:32] == return_bin[13:10];
+  assign keep_low = found_low && !return_behind;
+  assign keep_high = found_high && !return_behind;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ref_dropped <= 1'b0;
       drop_pending <= 1'b0;
     end else begin
-      ref_dropped <= (issue_behind && (found_low || found_high)) || drop_pending;
-      drop_pending <= issue_behind && found_low && found_high;
+      ref_dropped <= (return_behind && (found_low || found_high)) || drop_pending;
+      drop_pending <= return_behind && found_low && found_high;
     end
   end
 
@@ -184,7 +190,7 @@ module l0tp_scan (
     );
 
     always_ff @(posedge entry_clk) begin
-      bin <= {issue_bin[15:1], !take_low};
+      bin <= {return_bin[15:1], !take_low};
       fine <= take_low ? read_data[11:4] : read_data[43:36];
     end
 
@@ -247,6 +253,8 @@ module l0tp_scan (
       end
       if (ref_valid) begin
         watermark_low <= head_bin;
+      end else if (return_stage[2:1] != 2'd0) begin
+        watermark_low <= return_bin;
       end else if (inflight) begin
         watermark_low <= issue_bin;
       end else begin

@@ -76,11 +76,22 @@ module l0tp_time_buffer (
     use_scrub = 1'b0;
     if (clear_done) begin
       case (phase)
-        2'd0, 2'd1: begin
+        2'd0: begin
           if (window_valid) begin
             use_window = 1'b1;
           end else if (write_valid) begin
             use_write = 1'b1;
+          end else begin
+            use_scrub = scrub_safe;
+          end
+        end
+        2'd1: begin
+          if (window_valid) begin
+            use_window = 1'b1;
+          end else if (write_valid) begin
+            use_write = 1'b1;
+          end else if (scan_valid) begin
+            use_scan = 1'b1;
           end else begin
             use_scrub = scrub_safe;
           end
