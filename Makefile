@@ -1,4 +1,5 @@
 include tools/flow.mk
+include tools/equiv.mk
 
 .DEFAULT_GOAL := place
 
