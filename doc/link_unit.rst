@@ -289,19 +289,25 @@ is issued when ``p`` lies below the limit ``64 * front_global - W``, the
 reference queue has room for the bins of every read in flight and of this
 one (two each), and no queued write is for the row of ``p`` (see Frontier).
 Reads come two cycles apart at least and return after three, so at most two
-are in flight, and a second read waits for an empty reference queue. The
+are in flight. The queue holds six bins, so a read waits for four free
+entries while another is in flight and for two otherwise. Six entries let
+the scan run far enough ahead of a search every four cycles to cover rows
+without references: with four, the workload run saw one search interval of
+eight cycles in about a thousand, after two such rows came together. The
 bin, halves and span flag of the latest read sit in one set of registers and
 move to a second set a cycle later, which the decode reads when its data
 arrive. Only ``p`` keeps all 32 bin
 bits. The limit compare, the bin in flight, the queue entries and the
 watermark keep the low bits, and ``ref_bin`` and ``ref_watermark`` take their
 upper bits from ``p``, which lies within 2^15 bins of them. Queued bins lie
-below ``p``. The watermark may lie one bin above ``p`` on a link that is not a
+below ``p``, so a queued bin's low half lies above that of ``p`` only when
+bit 15 is set in the bin and clear in ``p``, and ``ref_bin`` then takes the
+upper bits of ``p`` less one. The watermark may lie one bin above ``p`` on a link that is not a
 reference link, so its upper bits are taken with the sign of the difference. If ``p`` is even and
 ``p + 1`` is below the limit too, both bins are taken and ``p`` moves by two.
 If only ``p`` is, the upper bin is held back and ``p`` moves to it, so the row
 is read again later. A scan read chosen in cycle 0 returns in cycle 3, where
-the non-empty halves are pushed to the four-entry reference queue, and
+the non-empty halves are pushed to the six-entry reference queue, and
 ``ref_valid`` rises in cycle 4. A reference is held until ``ref_ready``.
 
 A row whose frame lies more than 11 frames below the partition's newest
@@ -396,9 +402,10 @@ narrowed.
 The table predates the removal of the queue's frame floor and stamps (43
 registers), the registered scan limit and flags (17) and the tree's third
 stage (18), 78 registers a link in all. The whole partition at
-``TRACK_SLOTS`` = 4 then synthesized to 5,048 registers (5,282 before), and
-the estimate met 8 ns with 6 ps to spare, its latest path from the scan
-pointer to the merge's key register.
+``TRACK_SLOTS`` = 4 then synthesized to 5,048 registers (5,282 before).
+The scan's second read in flight and its six-entry reference queue then
+added 61 registers a link, which gives 5,231, and the estimate met 8 ns with
+10 ps to spare, its latest path the frame mapping of a ``sop``.
 
 Decisions
 ---------

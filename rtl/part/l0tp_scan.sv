@@ -66,8 +66,11 @@ module l0tp_scan (
   // ISSUE
   // The scan reads in phase 3, and in phase 1 when the window and the writes
   // leave it free. Reads are two cycles apart and return after three, so at
-  // most two are in flight. A second read waits for an empty reference
-  // queue, which then has room for the four bins of both.
+  // most two are in flight, and each read keeps room for two bins in the
+  // reference queue. The queue holds six, so that the scan runs far enough
+  // ahead of the search to cover rows without references at full load.
+  localparam int QUEUE_DEPTH = 6;
+
   logic        inflight;
   logic [2:0]  return_stage;
   logic [15:0] issue_bin;
@@ -80,7 +83,7 @@ module l0tp_scan (
   logic        queue_room;
 
   assign inflight = return_stage != 3'd0;
-  assign queue_room = inflight ? queue_count == 3'd0 : queue_count <= 3'd2;
+  assign queue_room = inflight ? queue_count <= 3'(QUEUE_DEPTH - 4) : queue_count <= 3'(QUEUE_DEPTH - 2);
   assign scan_valid = scan_settled && ready && (phase == 2'd1 || phase == 2'd3) && can_read && queue_room && !scan_blocked;
   assign scan_row = pointer[9:1];
   assign scan_gen = pointer[13:10];
@@ -161,26 +164,32 @@ module l0tp_scan (
   end
 
   // REFERENCE QUEUE
-  logic [15:0] queue_bin [4];
-  logic [7:0]  queue_fine [4];
-  logic [1:0]  queue_read;
-  logic [1:0]  queue_write;
+  logic [15:0] queue_bin [QUEUE_DEPTH];
+  logic [7:0]  queue_fine [QUEUE_DEPTH];
+  logic [2:0]  queue_read;
+  logic [2:0]  queue_write;
+  logic [2:0]  queue_write_next;    // entry after queue_write
   logic        queue_pop;
   logic [2:0]  queue_pushes;
 
+  function automatic logic [2:0] queue_step(input logic [2:0] index);
+    return index == 3'(QUEUE_DEPTH - 1) ? 3'd0 : index + 3'd1;
+  endfunction
+
   assign queue_pop = ref_valid && ref_ready;
   assign queue_pushes = {2'd0, keep_low} + {2'd0, keep_high};
+  assign queue_write_next = queue_step(queue_write);
 
   // Each entry sits behind its own clock gate, open for a push into it
-  for (genvar i = 0; i < 4; i++) begin : g_entry
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
     logic entry_clk;
     logic take_low;
     logic take_high;
     logic [15:0] bin;
     logic [7:0]  fine;
 
-    assign take_low = keep_low && queue_write == 2'(i);
-    assign take_high = keep_high && queue_write + {1'b0, keep_low} == 2'(i);
+    assign take_low = keep_low && queue_write == 3'(i);
+    assign take_high = keep_high && (keep_low ? queue_write_next : queue_write) == 3'(i);
 
     l0tp_clock_gate u_gate (
       .clk       (clk),
@@ -204,9 +213,13 @@ module l0tp_scan (
       queue_write <= '0;
       queue_count <= '0;
     end else begin
-      queue_write <= queue_write + queue_pushes[1:0];
+      if (queue_pushes == 3'd2) begin
+        queue_write <= queue_step(queue_write_next);
+      end else if (queue_pushes == 3'd1) begin
+        queue_write <= queue_write_next;
+      end
       if (queue_pop) begin
-        queue_read <= queue_read + 2'd1;
+        queue_read <= queue_step(queue_read);
       end
       queue_count <= queue_count + queue_pushes - {2'd0, queue_pop};
     end
@@ -214,14 +227,18 @@ module l0tp_scan (
 
   assign ref_valid = queue_count != 3'd0;
   // Entries have no reset, so the outputs are held at zero while empty
-  // Queued bins lie below the pointer. The upper bits stepped down are
-  // formed beside the compare, which keeps the path to the merge short.
+  // Queued bins lie below the pointer and within 2^15 bins of it, so their
+  // low half lies above the pointer's only when bit 15 is set in the bin and
+  // clear in the pointer. The upper bits stepped down are formed beside
+  // that test, which keeps the path to the merge short.
   logic [15:0] head_bin;
   logic [15:0] pointer_high_down;
+  logic        head_wraps;
 
   assign head_bin = queue_bin[queue_read];
   assign pointer_high_down = pointer[31:16] - 16'd1;
-  assign ref_bin = {32{ref_valid}} & {head_bin > pointer[15:0] ? pointer_high_down : pointer[31:16], head_bin};
+  assign head_wraps = head_bin[15] && !pointer[15];
+  assign ref_bin = {32{ref_valid}} & {head_wraps ? pointer_high_down : pointer[31:16], head_bin};
   assign ref_fine = {8{ref_valid}} & queue_fine[queue_read];
 
   // MODE AND WATERMARK
@@ -266,5 +283,13 @@ module l0tp_scan (
   // The pointer of a link that is not a reference link can step back by one
   // bin when W rises, so the upper bits are taken with the sign.
   assign ref_watermark = full_bin(watermark_low, pointer);
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (4'(queue_count) + 4'(queue_pushes) <= 4'(QUEUE_DEPTH))
+        else $error("reference queue overflow");
+    end
+  end
 
 endmodule
