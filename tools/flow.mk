@@ -19,9 +19,9 @@ COMMON_RTL := rtl/common/l0tp_pkg.sv $(filter-out rtl/common/l0tp_pkg.sv,$(sort 
 PART_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/part/*.sv))
 TOP_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv)) rtl/part/l0tp_part.sv
 PART_SDC ?= constraints/l0tp_part.sdc
-# The layout builds the partition at TRACK_SLOTS = 4, the value nearest the
-# planned 26,000 cells a partition. Empty keeps the RTL's own default.
-TRACK_SLOTS ?= 4
+# The partition builds at the RTL's own TRACK_SLOTS. A value given to make
+# overrides it for a trial.
+TRACK_SLOTS ?=
 PART_PARAMETERS := $(if $(TRACK_SLOTS),TRACK_SLOTS=$(TRACK_SLOTS))
 TOP_SDC ?= constraints/l0tp_top.sdc
 
@@ -47,9 +47,14 @@ TOP_FLOW := flow/l0tp_top/config.mk flow/tracks.tcl flow/route_layers.tcl flow/c
 $(eval $(call content_stamp,$(PART_DIR)/synth.stamp,tools/synth.tcl $(PART_RTL) $(PART_SDC),$(SYNTH) $(PART_PARAMETERS)))
 $(eval $(call content_stamp,$(PART_DIR)/floorplan.stamp,$(PART_FLOW) flow/outline.py flow/part_floorplan.tcl flow/part_pdn.tcl flow/scan_insert.tcl $(PART_SDC),floorplan))
 $(eval $(call content_stamp,$(PART_DIR)/place.stamp,$(PART_FLOW) flow/scan_stitch.tcl,place))
+$(eval $(call content_stamp,$(PART_DIR)/cts.stamp,$(PART_FLOW) flow/sram_clock_detach.tcl flow/sram_clock_attach.tcl flow/cts_report.tcl $(PART_SDC),cts))
+$(eval $(call content_stamp,$(PART_DIR)/grt.stamp,$(PART_FLOW),grt))
+$(eval $(call content_stamp,$(PART_DIR)/route.stamp,$(PART_FLOW),route))
 $(eval $(call content_stamp,$(TOP_DIR)/synth.stamp,tools/synth.tcl $(TOP_RTL) $(TOP_SDC) $(wildcard $(PART_DIR)/l0tp_part_slow.lib),$(SYNTH)))
 $(eval $(call content_stamp,$(TOP_DIR)/floorplan.stamp,$(TOP_FLOW) flow/outline.py flow/top_floorplan.tcl flow/top_pdn.tcl flow/scan_insert.tcl $(TOP_SDC) $(PART_DIR)/l0tp_part.lef,floorplan))
 $(eval $(call content_stamp,$(TOP_DIR)/place.stamp,$(TOP_FLOW) flow/scan_stitch.tcl,place))
+$(eval $(call content_stamp,$(TOP_DIR)/cts.stamp,$(TOP_FLOW) flow/sram_clock_detach.tcl flow/sram_clock_attach.tcl flow/cts_report.tcl $(TOP_SDC),cts))
+$(eval $(call content_stamp,$(TOP_DIR)/grt.stamp,$(TOP_FLOW),grt))
 
 # SYNTHESIS
 # The top takes the partition as a black box, timed by the partition's own
@@ -66,9 +71,10 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp
 
 # LAYOUT
 # The flow reads our netlist as its synthesis result. Naming both results
-# with -o keeps make from redoing synthesis on their dates.
+# with -o keeps make from redoing synthesis on their dates. The flow's own
+# make runs one job at a time, since its floorplan steps race under -j.
 orfs_results = $(CURDIR)/$(1)/orfs/results/ihp-sg13g2/$(2)/base
-orfs_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+orfs_make = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(2)/config.mk WORK_HOME=$(CURDIR)/$(1)/orfs \
   OPENROAD_EXE=$(PNR) NUM_CORES=$(THREADS) \
   -o $(call orfs_results,$(1),$(2))/1_2_yosys.v -o $(call orfs_results,$(1),$(2))/1_2_yosys.sdc
@@ -102,7 +108,7 @@ $(PART_DIR)/placed.def: $(PART_DIR)/floorplan.def $(PART_DIR)/place.stamp
 	$(call save_views,$(PART_DIR),l0tp_part,3_place.odb,placed)
 
 $(PART_DIR)/l0tp_part.lef: $(PART_DIR)/placed.def flow/part_abstract.tcl
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 	  CORNER=$$corner ODB_IN=$(PART_DIR)/placed.odb SDC_IN=$(PART_SDC) OUT_DIR=$(PART_DIR) \
 	    $(PNR) -exit flow/part_abstract.tcl > $(PART_DIR)/abstract_$$corner.log 2>&1 || { tail -20 $(PART_DIR)/abstract_$$corner.log; exit 1; }; \
 	done
@@ -117,6 +123,56 @@ $(TOP_DIR)/placed.def: $(TOP_DIR)/floorplan.def $(TOP_DIR)/place.stamp
 	rm -f $(call orfs_results,$(TOP_DIR),l0tp_top)/3_*
 	SDC_FILE=$(CURDIR)/$(TOP_SDC) $(call orfs_make,$(TOP_DIR),l0tp_top) place > $(TOP_DIR)/place.log 2>&1 || { tail -40 $(TOP_DIR)/place.log; exit 1; }
 	$(call save_views,$(TOP_DIR),l0tp_top,3_place.odb,placed)
+
+# CLOCK TREE, GLOBAL AND DETAILED ROUTE
+# Each stage starts from the saved result of the one before, with the flow's
+# do- targets, which check no dates: the stamps above decide when it reruns.
+# $(1) level folder, $(2) design, $(3) SDC, $(4) results removed, $(5) flow targets, $(6) log
+define layout_stage
+	rm -f $(addprefix $(call orfs_results,$(1),$(2))/,$(4))
+	SDC_FILE=$(CURDIR)/$(3) $(call orfs_make,$(1),$(2)) $(5) > $(1)/$(6).log 2>&1 || { tail -40 $(1)/$(6).log; exit 1; }
+endef
+
+# $(1) level folder, $(2) design, $(3) SDC, $(4) extra LEFs, $(5) stem of extra timing views
+define cts_report
+	for corner in slow fast; do \
+	  CORNER=$$corner ODB_IN=$(1)/cts.odb SDC_IN=$(3) EXTRA_LEFS="$(4)" EXTRA_VIEWS="$(5)" \
+	    $(PNR) -exit flow/cts_report.tcl > $(1)/cts_$$corner.rpt 2>&1 || { tail -20 $(1)/cts_$$corner.rpt; exit 1; }; \
+	  grep -E '^(corner|wns|tns|worst hold|clock|sram|partition|cells|utilization)' $(1)/cts_$$corner.rpt || exit 1; \
+	done
+endef
+
+$(PART_DIR)/cts.def: $(PART_DIR)/placed.def $(PART_DIR)/cts.stamp
+	$(call layout_stage,$(PART_DIR),l0tp_part,$(PART_SDC),4_* 5_* 6_*,do-cts,cts)
+	$(call save_views,$(PART_DIR),l0tp_part,4_cts.odb,cts)
+	$(call cts_report,$(PART_DIR),l0tp_part,$(PART_SDC))
+
+$(TOP_DIR)/cts.def: $(TOP_DIR)/placed.def $(TOP_DIR)/cts.stamp
+	$(call layout_stage,$(TOP_DIR),l0tp_top,$(TOP_SDC),4_* 5_* 6_*,do-cts,cts)
+	$(call save_views,$(TOP_DIR),l0tp_top,4_cts.odb,cts)
+	$(call cts_report,$(TOP_DIR),l0tp_top,$(TOP_SDC),$(PART_DIR)/l0tp_part.lef,$(PART_DIR)/l0tp_part)
+
+# $(1) level folder, $(2) design
+define grt_report
+	grep -iE 'overflow' $(1)/grt.log > $(1)/grt_overflow.rpt
+	tail -12 $(1)/grt_overflow.rpt
+endef
+
+$(PART_DIR)/grt.def: $(PART_DIR)/cts.def $(PART_DIR)/grt.stamp
+	$(call layout_stage,$(PART_DIR),l0tp_part,$(PART_SDC),5_* 6_*,do-5_1_grt,grt)
+	$(call save_views,$(PART_DIR),l0tp_part,5_1_grt.odb,grt)
+	$(call grt_report,$(PART_DIR),l0tp_part)
+
+$(TOP_DIR)/grt.def: $(TOP_DIR)/cts.def $(TOP_DIR)/grt.stamp
+	$(call layout_stage,$(TOP_DIR),l0tp_top,$(TOP_SDC),5_* 6_*,do-5_1_grt,grt)
+	$(call save_views,$(TOP_DIR),l0tp_top,5_1_grt.odb,grt)
+	$(call grt_report,$(TOP_DIR),l0tp_top)
+
+$(PART_DIR)/routed.def: $(PART_DIR)/grt.def $(PART_DIR)/route.stamp
+	$(call layout_stage,$(PART_DIR),l0tp_part,$(PART_SDC),5_2_* 5_3_* 5_route* 6_*,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,route)
+	$(call save_views,$(PART_DIR),l0tp_part,5_route.odb,routed)
+	grep -E 'Number of violations' $(PART_DIR)/route.log > $(PART_DIR)/route_violations.rpt
+	tail -3 $(PART_DIR)/route_violations.rpt
 
 # FLOORPLAN CHECK
 # $(1) level folder, $(2) design
