@@ -4,21 +4,26 @@ include tools/equiv.mk
 .DEFAULT_GOAL := place
 
 # PARTITION
-.PHONY: synth-part floorplan-part place-part check-part timing-part abstract-part
+.PHONY: synth-part floorplan-part place-part check-part timing-part abstract-part cts-part grt-part route-part
 synth-part: $(PART_DIR)/synth.v
 floorplan-part: $(PART_DIR)/floorplan.def
 place-part: $(PART_DIR)/placed.def
 check-part: $(PART_DIR)/check_floorplan.rpt
 timing-part: $(PART_DIR)/placed_timing.rpt
 abstract-part: $(PART_DIR)/l0tp_part.lef
+cts-part: $(PART_DIR)/cts.def
+grt-part: $(PART_DIR)/grt.def
+route-part: $(PART_DIR)/routed.def
 
 # TOP
-.PHONY: synth-top floorplan-top place-top check-top timing-top
+.PHONY: synth-top floorplan-top place-top check-top timing-top cts-top grt-top
 synth-top: $(TOP_DIR)/synth.v
 floorplan-top: $(TOP_DIR)/floorplan.def
 place-top: $(TOP_DIR)/placed.def
 check-top: $(TOP_DIR)/check_floorplan.rpt
 timing-top: $(TOP_DIR)/placed_timing.rpt
+cts-top: $(TOP_DIR)/cts.def
+grt-top: $(TOP_DIR)/grt.def
 
 # BOTH LEVELS
 # The two syntheses are independent and run side by side on four threads each.

@@ -33,6 +33,7 @@ if {$level eq "l0tp_part"} {
   set top_layer Metal5
   set supply_layer TopMetal1
   set chains 8
+  set unscanned ""
   set halo 10.0
   set utilization {50.0 62.0}
   set sides {
@@ -45,6 +46,7 @@ if {$level eq "l0tp_part"} {
   set top_layer TopMetal2
   set supply_layer TopMetal2
   set chains 9
+  set unscanned {*u_cfg*}
   set halo 10.0
   set utilization {20.0 70.0}
   set sides {
@@ -270,11 +272,39 @@ proc ::scan_next {net} {
   return $found
 }
 
+# Every flop is a scan flop but those that the level leaves out, which
+# must keep their plain flops and stay off the chains.
+set setting [expr {[dict exists $settings SCAN_EXCLUDE] ? [dict get $settings SCAN_EXCLUDE] : ""}]
+if {$setting ne $unscanned} {
+  miss "SCAN_EXCLUDE is '$setting', not '$unscanned'"
+}
 set scan_flops 0
+set plain_flops 0
+set swapped_out 0
 foreach inst $cells {
-  if {[$inst findITerm SCD] ne "NULL"} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^sg13g2_s?dfrbp} $master]} {
+    continue
+  }
+  set scan [expr {[$inst findITerm SCD] ne "NULL"}]
+  set out [expr {$unscanned ne "" && [string match $unscanned [$inst getName]]}]
+  if {$scan && $out} {
+    incr swapped_out
+    if {$swapped_out <= 5} {
+      miss "[$inst getName] is a scan flop, though $unscanned stays out of scan"
+    }
+  } elseif {!$scan && !$out} {
+    incr plain_flops
+  }
+  if {$scan} {
     incr scan_flops
   }
+}
+if {$swapped_out > 0} {
+  miss "$swapped_out flops of $unscanned swapped"
+}
+if {$plain_flops > 0} {
+  miss "$plain_flops flops not swapped"
 }
 set stitched 0
 set chain_count 0
@@ -358,6 +388,15 @@ if {$enable_fanout > 16} {
   miss "scan_en has a net of fanout $enable_fanout, no buffer tree"
 }
 puts "scan: $scan_flops flops, $chain_count chains, scan_en largest fanout $enable_fanout"
+if {$unscanned ne ""} {
+  set kept 0
+  foreach inst $cells {
+    if {[regexp {^sg13g2_dfrbp} [[$inst getMaster] getName]] && [string match $unscanned [$inst getName]]} {
+      incr kept
+    }
+  }
+  puts "scan: $kept flops of $unscanned left out"
+}
 
 if {$misses > 0} {
   puts "floorplan check: FAIL ($misses misses)"

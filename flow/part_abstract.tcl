@@ -6,6 +6,7 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set corner $::env(CORNER)
 set libs [dict create \
   slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C} \
+  typ {sg13g2_stdcell_typ_1p20V_25C RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C} \
   fast {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C}]
 foreach lib [dict get $libs $corner] {
   read_liberty $platform/lib/$lib.lib

@@ -3,8 +3,8 @@
 # channels fit the 3,240 um die. flow/outline.py sets its height from 62%
 # utilization of the core less the three SRAMs, counted on the area after
 # the scan swap (the scan flop's area less the plain flop's, 14.5 um2 for
-# sdfrbpq_1) and 15% more for the clock tree and repair, and no less than
-# the two stacked SRAMs need. The floorplan check measures the utilization
+# sdfrbpq_1) and the growth measured through the clock tree and repair,
+# and no less than the two stacked SRAMs need. The floorplan check measures the utilization
 # on the placed partition.
 
 set block [ord::get_db_block]

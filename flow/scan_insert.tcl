@@ -6,6 +6,19 @@
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+# Flops left out
+# SCAN_EXCLUDE names registers that are written functionally and need no
+# scan access. They keep their plain flops, 14.5 um2 less each.
+set excluded {}
+if {[info exists ::env(SCAN_EXCLUDE)] && $::env(SCAN_EXCLUDE) ne ""} {
+  foreach cell [get_cells -quiet $::env(SCAN_EXCLUDE)] {
+    dict set excluded [[sta::sta_to_db_inst $cell] getName] 1
+  }
+  if {[dict size $excluded] == 0} {
+    utl::error FLW 913 "SCAN_EXCLUDE $::env(SCAN_EXCLUDE) matches no cell"
+  }
+}
+
 set enable_port [$block findBTerm scan_en]
 if {$enable_port eq "NULL"} {
   utl::error FLW 910 "no scan_en port"
@@ -17,11 +30,16 @@ if {$enable_net eq "NULL"} {
 }
 
 set swapped 0
+set kept 0
 set area_before 0
 set area_after 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![regexp {^sg13g2_dfrbp(q?)_([0-9]+)$} [$master getName] -> q_only drive]} {
+    continue
+  }
+  if {[dict exists $excluded [$inst getName]]} {
+    incr kept
     continue
   }
   set scan_master [$db findMaster sg13g2_sdfrbp${q_only}_$drive]
@@ -56,4 +74,4 @@ foreach inst [$block getInsts] {
 
 set dbu [$block getDbUnitsPerMicron]
 set added [expr {($area_after - $area_before) / double($dbu * $dbu)}]
-utl::info FLW 912 [format "scan swap: %d flops, %.0f um2 added" $swapped $added]
+utl::info FLW 912 [format "scan swap: %d flops, %.0f um2 added, %d flops left out" $swapped $added $kept]

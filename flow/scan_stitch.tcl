@@ -82,9 +82,16 @@ if {[info exists ::env(SCAN_EXP_CLOCK)] && $::env(SCAN_EXP_CLOCK) ne ""} {
     dict set domain_of [[sta::sta_to_db_inst $cell] getName] exp
   }
 }
+# Registers that SCAN_EXCLUDE names stay off the chains, swapped or not.
+set excluded {}
+if {[info exists ::env(SCAN_EXCLUDE)] && $::env(SCAN_EXCLUDE) ne ""} {
+  foreach cell [get_cells -quiet $::env(SCAN_EXCLUDE)] {
+    dict set excluded [[sta::sta_to_db_inst $cell] getName] 1
+  }
+}
 set core_flops {}
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] eq "NULL"} {
+  if {[$inst findITerm SCD] eq "NULL" || [dict exists $excluded [$inst getName]]} {
     continue
   }
   lassign [$inst getLocation] x y

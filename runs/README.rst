@@ -5,8 +5,8 @@ Each row is one run of the flow at full size. Timing is at the slow corner
 (1.08 V, 125 C) with OCV derates, from placement estimates with ideal clocks
 unless the row says otherwise. The top's figures rest on the partition's
 timing view written from its placed layout, so they are estimates. Overflow
-and DRC are not measured before global and detailed routing, which have not
-run yet.
+and DRC are not measured before global and detailed routing. Rows at the
+clock tree stage time the built tree with propagated clocks.
 
 .. list-table::
    :header-rows: 1
@@ -161,3 +161,43 @@ run yet.
      - not run
      - 7,458,545 die
      - 39,875
+   * - `Clock tree and die <2026-12-24-clock-tree-and-outline.rst>`_
+     - l0tp_part, buffer distance 100 um
+     - clock tree
+     - +0.572
+     - 0.000
+     - +0.246 (fast +0.100)
+     - not run
+     - not run
+     - 1,403,656 die, 59.4% used
+     - 29,909
+   * - `Clock tree and die <2026-12-24-clock-tree-and-outline.rst>`_
+     - l0tp_top, buffer distance 100 um
+     - clock tree
+     - +0.719
+     - 0.000
+     - +0.174 (fast -0.046)
+     - not run
+     - not run
+     - 7,213,601 die
+     - 40,802
+   * - `Clock tree and die <2026-12-24-clock-tree-and-outline.rst>`_
+     - l0tp_part, measured growth
+     - clock tree
+     - +0.612
+     - 0.000
+     - +0.127 (fast +0.069)
+     - not run
+     - not run
+     - 1,382,751 die, 61.8% used
+     - 29,784
+   * - `Clock tree and die <2026-12-24-clock-tree-and-outline.rst>`_
+     - l0tp_top, measured growth
+     - clock tree
+     - +0.143
+     - 0.000
+     - +0.199 (fast 0.000)
+     - not run
+     - not run
+     - 7,091,129 die
+     - 40,393

@@ -49,9 +49,10 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_REPO)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_REPO)/flow/place_repair.tcl
 
 # CLOCK TREE
-# IHP's fanout limit of 8 binds the clock tree too.
+# IHP's fanout limit of 8 binds the clock tree too. No buffer distance is
+# set: with 100 um the tree took 22 levels and 1,406 buffers, without it 10
+# levels and 861, and the SRAM clocks then find an early enough branch.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
 export PRE_CTS_TCL = $(FLOW_REPO)/flow/sram_clock_detach.tcl
 export POST_CTS_TCL = $(FLOW_REPO)/flow/sram_clock_attach.tcl
 export SRAM_CLOCK_LEAD_NS = 0.8

@@ -44,6 +44,9 @@ export PRE_PDN_TCL = $(FLOW_REPO)/flow/scan_insert.tcl
 export PDN_TCL = $(FLOW_REPO)/flow/top_pdn.tcl
 export SCAN_CHAINS = 8
 export SCAN_EXP_CLOCK = exp_clk
+# The mask configuration and downscale registers are written by
+# configuration packets, so they need no scan access and keep plain flops.
+export SCAN_EXCLUDE = *u_cfg*
 
 # PLACEMENT
 # Link ports drive the partitions' pins straight across the south edge, so
@@ -59,7 +62,6 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_REPO)/flow/place_repair.tcl
 
 # CLOCK TREE
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
 export PRE_CTS_TCL = $(FLOW_REPO)/flow/sram_clock_detach.tcl
 export POST_CTS_TCL = $(FLOW_REPO)/flow/sram_clock_attach.tcl
 export SRAM_CLOCK_LEAD_NS = 0.8
