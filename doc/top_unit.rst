@@ -24,7 +24,7 @@ and the output FIFO. Every unit sits in its own module under ``rtl/top``.
      - Synchronizers, event detection, qualified capture, Gray to binary, external time.
    * - ``l0tp_frame_map``
      - ``core_clk``
-     - Base, current internal frame, remap pulse, time limit, burst state, ``ts_reset_in_burst``.
+     - Three bases, current internal frame, remap pulse, time limit, burst state, ``ts_reset_in_burst``.
    * - ``l0tp_frontier``
      - ``core_clk``
      - Minimum of ``front_oldest`` and maximum of ``front_newest`` over the partitions, in one cycle.
@@ -94,19 +94,17 @@ partition port.
      - Register
      - Logic before it
    * - 1
-     - Reference queue entry and watermark register
-     - Queue write only
-   * - 2
-     - Merge register
-     - Every pairwise bin, fine time, watermark and time-limit compare
-   * - 3 to 6
+     - Reference queue entry, watermark register and merge register
+     - Every pairwise bin, fine time, watermark and time-limit compare, on the
+       queue head or else the arriving reference
+   * - 2 to 5
      - Broadcast register (``srch_*`` ports)
      - Winner, readiness, slot and stop, field select, pop
    * - R
      - Partial match register, one for each partition
      - 16 masks over the partition's three links, straight from its ``res_*`` ports
    * - R+1
-     - Mask match register
+     - Mask match register, the bin's internal frame and the base of its mapping
      - AND of the four partial matches, mapping decision for the timestamp
    * - R+2
      - Trigger word register (FIFO input)
@@ -115,14 +113,19 @@ partition port.
      - FIFO output stage (``trig_valid``)
      - Bypass when the FIFO is empty
 
-The broadcast register loads only in a cycle after which ``srch_phase`` is 3,
-so the wait for the slot is 0 to 3 cycles. ``res_valid`` arrives at
-``RES_LATENCY`` after ``srch_valid``, and R is that cycle plus one. The
-partitions drive ``res_id`` and ``res_hits`` from their result registers, so
-the top tests them at its ports and registers 64 partial matches in place of
-the 264 result bits. The partial match register of a partition sits above
-it, next to that partition's mask registers. The block's latency budget
-splits as follows, and the top takes exactly its share:
+The broadcast register loads only in a cycle after which ``srch_phase`` is 3.
+``res_valid`` arrives at ``RES_LATENCY`` after ``srch_valid``, and R is that
+cycle plus one. The partitions drive ``res_id`` and ``res_hits`` from their
+result registers, so the top tests them at its ports and registers 64 partial
+matches in place of the 264 result bits. The partial match register of a
+partition sits above it, next to that partition's mask registers.
+
+The scan reads in phase 3 of the port schedule, and in phase 1 when the
+window and the writes leave it free. ``srch_valid`` is high only in phase 3
+at the port, so the wait for the slot is not random but set by the pipeline
+in front of it and by the phase of the scan read. With the partition's share
+of the budget it is two cycles after a phase-3 read and none after a phase-1
+read. The block's latency budget splits as follows:
 
 .. list-table::
    :header-rows: 1
@@ -136,12 +139,12 @@ splits as follows, and the top takes exactly its share:
    * - Partition merge and output register
      - partition
      - 2
-   * - Top queue register, four-way merge
+   * - Merge register
      - top
-     - 2
+     - 1
    * - Wait for the search slot
      - top
-     - 0 to 3
+     - 0 or 2
    * - Broadcast register, partition input register
      - top and partition
      - 2
@@ -159,23 +162,29 @@ splits as follows, and the top takes exactly its share:
      - 1
    * - Total
      -
-     - 17 to 20
+     - 16 or 18
 
-The block therefore meets the 22-cycle limit with two cycles to spare when the
-partition keeps its share of the budget (``RES_LATENCY`` of 6). A simulation
-of the top with a simple partition model of ``RES_LATENCY`` 6, which is not
-kept in the repository, measured 3 cycles from ``ref_valid`` to ``srch_valid``
-at an aligned phase and 4 cycles from ``res_valid`` to ``trig_valid``. The
-pipeline kept these counts when the result register gave way to the partial
-match register.
+The partition as built gives ``ref_valid`` six cycles after the scan read,
+so the wait is none after a phase-3 read and two cycles after a phase-1
+read, and the latency is 18 or 20 cycles, within the 22-cycle limit. In the
+block testbench's latency run we counted 18 cycles from the scan read of
+each measured reference's row, which fell in phase 3, to ``trig_valid``: 6
+from the scan read to ``ref_valid``, 2 from ``ref_valid`` to ``srch_valid``,
+``RES_LATENCY`` of 6 and 4 from ``res_valid`` to ``trig_valid``.
 
 The merge register holds only single compares, and the winner is formed after
 it, so no cycle carries more than one 32-bit compare and a few gates. The
-register is one cycle stale after a pop. Emissions are four cycles apart, so
-no decision is taken on stale terms. A valid head changes only when it is
-popped, so the winner's bin, fine time and link are read from the queue
-itself. The same cycle writes the search, or the burst event, into the
-search queue.
+compares look at the head that each queue holds in the next cycle, which is
+its present head or else the reference at the port, together with the
+watermark at the port. A reference can therefore win in the cycle after it
+arrives, and the phase-2 slot that its scan phase lines it up with is not
+missed. The compares ignore a pop, so the merge register is one cycle stale
+after one. Emissions are four cycles apart, so no decision is taken on stale
+terms. A valid head changes only when it is popped, so the winner's bin, fine
+time and link are read from the queue itself. The same cycle writes the
+search, or the burst event, into the search queue. Each queue returns its
+credit in the cycle after a pop, and the partition's next reference meets the
+next slot, so one partition alone keeps a search every four cycles.
 
 Merge rule
 ----------
@@ -198,6 +207,15 @@ its own bin and a burst end after them, so the bin of each event belongs to the
 burst. A burst event takes a search slot with ``srch_valid`` low and enters
 the search queue in order. It leaves that queue as soon as every earlier
 search has its result, so its word follows every earlier physics word.
+
+The time limit matters only for a reference whose frame completes before
+the experiment time has passed it, which takes a packet sent ahead of its
+frame. Packets that arrive after their frame has ended give references well
+below the limit, as in the latency run, where a reference at bin 0 waits
+for a packet 100 cycles into the next frame and lies about 100 bins below
+the time. A burst event enters the merge only once it has crossed, so its
+pseudo-reference alone cannot hold back a reference of a later bin that
+arrives first, and the limit stays.
 
 ``srch_watermark`` is the minimum over the partitions of the queue head, or of
 the watermark for an empty queue, registered over two cycles. It lags the
@@ -262,6 +280,15 @@ synchronizer. For three cycles after the core reset every seen register loads
 its synchronized toggle and nothing is detected, which covers the two stages
 that the core reset clears. A core reset alone therefore raises no event.
 
+The offset outlives a core reset in the experiment domain, while the core's
+copy is cleared. The core reads the offset in the last of the three settle
+cycles and on every change of the synchronized timestamp toggle, detected or
+not. A read in the cycle of an offset write can take a mixed value, but that
+write also flips the toggle, which reaches the core later and reads the
+offset again before the time is used. The time after a core reset is
+therefore counted from the last timestamp reset, also when that reset came
+a few cycles before the core reset and its event was lost.
+
 The time is valid when the core reset has settled and the experiment reset is
 not seen. While it is invalid, ``burst_now_frame`` keeps its last valid value
 and the offset is cleared. When the time becomes valid again after an
@@ -274,18 +301,22 @@ Frame numbering
 
 A remap sets ``base`` to 2 above the larger of the newest frame of the
 partitions (``front_newest``) and the current internal frame, and keeps the
-previous base. The offset enters the external time one cycle before the base
-enters ``burst_now_frame``, so the time, ``burst_base`` and the
-``burst_ts_reset`` pulse change in one cycle at the ports. The physics and
-burst timestamps are converted when the word is built: an internal bin whose
-frame is at or above the current base uses the current base, and any other bin
-uses the previous one. Burst events carry internal bins through the merge and
-are converted alike. The mask stage registers only that decision. When the
-current frame lies within 512 frames of the base, eleven bits of the
-difference between the bin's frame and the base decide it, and otherwise the
-sign of the difference between the current frame and the base. If the base
-moves between the mask stage and the word register, the bin takes the
-previous base, which is the base it was compared with.
+two previous bases. The offset enters the external time one cycle before the
+base enters ``burst_now_frame``, so the time, ``burst_base`` and the
+``burst_ts_reset`` pulse change in one cycle at the ports.
+
+Each new base lies above every live frame, so a bin belongs for good to the
+newest mapping whose base lies at or below its frame. The mask stage picks
+that base among the three and registers it with the bin's full internal
+frame, and the word register subtracts the one register from the other. A remap between the two stages therefore leaves the
+timestamp right. Burst events carry internal bins through the merge and are
+converted alike. Eleven bits of the difference between the bin's frame and a
+base decide the choice when the base lies within 512 frames of the current
+frame. A base further off lies below every live frame. Its flag is
+registered in the frame numbering from the difference between the current
+frame and the base, over two cycles, and shifts with the bases on a remap.
+An experiment reset followed at once by a timestamp reset remaps twice, and
+the bins mapped before both keep the oldest of the three bases.
 
 ``ts_reset_in_burst`` counts timestamp resets detected after a burst start and
 before the next burst end, and saturates at 65,535.
@@ -328,13 +359,24 @@ Status sequence
 
 The burst-end word, as it enters the trigger word register, starts the
 status sequence. Every counter is read and cleared as its status word is
-built. Each select goes to the partitions with ``stat_snap``, so the selected
-counter is cleared as it is read, and ``ts_reset_in_burst`` is cleared in the
-cycle of its word, where an event of that cycle counts toward the new period.
+built. ``stat_sel`` goes to all four partitions, but a partition clears the
+counter that it is sent ``stat_snap`` for. A link counter's select therefore
+carries ``stat_snap`` only to the partition of that link, and selects 30
+and 31 carry it to all four, whose values are added. The top counters 0, 2
+and 4 use no select and send no ``stat_snap``, so the selects of 30 and 31
+are the only ones that clear ``refs_dropped`` and ``cfg_dropped``.
+``ts_reset_in_burst`` is cleared in the cycle of its word, where an event of
+that cycle counts toward the new period.
 From the burst-end emission until the last status word the merge emits
 nothing, so no physics word is built in that time and the status words
 follow the burst-end word directly. ``choked`` and ``triggers`` therefore
-restart after the last status word, which an assertion checks. The sequence waits four cycles, then issues one select a cycle.
+restart after the last status word, which an assertion checks. The sequence
+waits four cycles, then issues one select a cycle while the FIFO SRAM is
+empty, and one every two cycles while it holds words. A read of the SRAM
+waits for a cycle without a write, so a status word a cycle would stop the
+words already queued for the whole set. With a free cycle after each
+select, a read follows a write by one cycle, as the Interface
+specification's conflict table states.
 
 .. list-table::
    :header-rows: 1
@@ -369,7 +411,8 @@ The partitions answer three cycles after the select reaches their ports, from
 their own output flops. The top registers the selected partition's value and
 two pairwise sums straight from the ports in that cycle, and the sum over
 the four partitions is formed in the next cycle and saturates at 65,535.
-The set is 125 words and takes about 135 cycles when the FIFO has room.
+The set is 125 words and takes about 135 cycles when the FIFO SRAM is
+empty, and about 260 cycles while it holds words.
 
 Configuration
 -------------
@@ -404,20 +447,27 @@ Trial synthesis
 ---------------
 
 We synthesized the top at the slow corner (1.08 V, 125 C) against the
-functional constraints, with the four partitions as black boxes. The flat
-netlist has 33,762 cells, of which 9,927 are registers, together with the
-FIFO SRAM and 595 clock gates. Of the registers, 7,568 are the configuration
-registers in ``u_cfg_regs``, which stay out of the scan chains, and 2,359
-are the top's other flops. Synthesis estimates that the layout meets 8 ns
-with 0.14 ns to spare, on the Gray to binary register of the experiment
-time. Its report before repair, which counts wires by fan-out alone and
-leaves slow adders unsized, has a worst slack of -0.70 ns on the frame
-number of ``burst_now_frame``, a path that these changes left as it was. These are estimates before
-placement. The cell count moves by several thousand between runs with small
-changes, as synthesis maps the mask logic in different ways. The flops of
-each unit, counted by instance name in the netlist, are as follows. The
-first column is the design before the top kept bins in 16 bits and tested
-the results at the partition ports.
+functional constraints, with the four partitions as black boxes and the
+partition's slow timing view. The flat netlist has 33,194 cells, of which
+10,045 are registers, together with the FIFO SRAM and 595 clock gates. Of
+the registers, 7,568 are the configuration registers in ``u_cfg_regs``,
+which stay out of the scan chains, and 2,477 are the top's other flops.
+Synthesis estimates that the layout meets 8 ns with 0.06 ns to spare, on the
+32-bit subtraction of the offset in the experiment crossing. The same script
+on the top before the changes of the merge, the timestamp mapping, the offset
+read and the status sequence gave 32,478 cells and 0.17 ns on the same path,
+whose logic those changes left as it was, so we take the difference for the
+variation between runs. The latest paths of the merge and the timestamp are
+not among the four that the estimate lists. Its report before repair, which
+counts wires by fan-out alone and leaves slow adders unsized, has a worst
+slack of -3.73 ns on ``srch_bin``, through the carry of the bin rebuilt from
+16 bits, which the changes also left as it was (-3.30 ns before, on the
+mapping decision of the mask stage). These are estimates before placement.
+The cell count moves by several thousand between runs with small changes, as
+synthesis maps the mask logic in different ways. The flops of each unit,
+counted by instance name in the netlist, are as follows. The first column is
+the design before the top kept bins in 16 bits and tested the results at the
+partition ports.
 
 .. list-table::
    :header-rows: 1
@@ -433,7 +483,7 @@ the results at the partition ports.
      - 284
    * - Masks and downscale (16 counters of 16 bits)
      - 361
-     - 338
+     - 389
    * - Configuration queues and arbiter
      - 303
      - 271
@@ -445,13 +495,13 @@ the results at the partition ports.
      - 195
    * - Frame numbering
      - 204
-     - 172
+     - 234
    * - Merge and broadcast
      - 379
      - 172
    * - Status sequence
      - 206
-     - 125
+     - 130
    * - Search queue
      - 499
      - 126
@@ -472,7 +522,7 @@ the results at the partition ports.
      - 11
    * - Total
      - 11,317
-     - 9,927
+     - 10,045
 
 The masks now hold 64 partial match flops in place of the 264 result flops
 of the search queue. The mask registers and the match logic follow from the
@@ -481,51 +531,74 @@ register map at full size.
 Testbench runs
 --------------
 
-We ran the block testbench, in a version that is not yet in the repository,
-on this top with the full partitions in Verilator with assertions enabled,
-with the seeds of its run list. These runs took the top and the partition
-before both moved to reading each counter with clear. The read with clear has
-not yet run in the testbench, because the later versions of the testbench do
-not compile in Verilator. No assertion of the top failed. Four runs
-pass and seven fail:
+We ran the block testbench of the repository, with the seeds and plusargs
+of its run list, on the RTL of commit 366d5f4, in the four-state simulator
+and through the sign-off command's bench check in Verilator. Ten runs pass
+and one fails in both. The two simulators draw different random numbers, so
+some figures differ:
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Result
-     - First failure
-   * - ``errors``, ``bursts``, ``boundary``, ``config``
+     - Figures and first failure
+   * - ``workload``
+     - pass
+     - ``search_interval_cycles`` 4.000
+   * - ``latency``
+     - pass
+     - ``eop_to_trigger_cycles`` 28 (30 in Verilator), ``trigger_latency_cycles``
+       18 (20), ``frame_close_cycles`` 4
+   * - ``errors``, ``timeouts``, ``bursts``, ``boundary``, ``config``
      - pass
      -
-   * - ``workload``
-     - fail
-     - Search interval 4.058 cycles against 4.0, and mask 15 fires on the first physics word
-   * - ``latency``
-     - fail
-     - Frames with two trigger words instead of one
-   * - ``timeouts``
-     - fail
-     - A physics word that differs from the model after the timeouts
    * - ``fifo``
-     - fail
-     - 17 words taken in a row after ``trig_ready`` rises, against 352
-   * - ``reset_core``
-     - fail
-     - A burst-end word where the model expects a physics word after the core reset
-   * - ``reset_exp``
-     - fail
-     - A timestamp 640 bins (10 frames) too low after the experiment reset
+     - pass
+     - ``fifo_words_released`` 416
+   * - ``reset_core``, ``reset_exp``
+     - pass
+     -
    * - ``overload``
      - fail
-     - ``frame_span`` of link 0 reads 1 where the model gives 0
+     - ``frame_span`` of block link 0 reads 1 where the model gives 0
 
-The design before these changes, run against an earlier version of the
-testbench, failed the same points of ``workload``, ``latency``, ``fifo``,
-``reset_core`` and ``reset_exp``, with 18 words in a row in ``fifo``. In the
-other runs it failed first on status words whose values belonged to the
-previous select, which the status sequence now reads in step with the
-partitions.
+The top's changes mend these earlier failures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Failure
+     - Cause in the top
+   * - ``errors``, ``bursts``, ``boundary``, ``config``, ``timeouts``, ``fifo``, ``workload``
+     - Link counters of partitions 1 to 3 read 0
+     - ``stat_snap`` went to all four partitions, so reading a link of partition 0
+       cleared the counter of the same select in the others
+   * - ``workload``
+     - ``search_interval_cycles`` 4.029
+     - A reference reached the merge one cycle after its phase-2 slot and waited
+       for the next, which also lengthened the credit round trip. The figure
+       came to 4.004 with this change alone and to 4.000 with the partition's
+       later changes.
+   * - ``latency``
+     - ``eop_to_trigger_cycles`` 35 to 40
+     - The same missed slot, four cycles on every reference. The run gave 31 to
+       36 with this change alone and passed with the partition's later changes.
+   * - ``fifo``
+     - ``fifo_words_released`` 342
+     - Status words written one a cycle kept every SRAM read out for 125 cycles
+   * - ``reset_core``
+     - No word after a core reset that follows a timestamp reset
+     - The offset was read only on a detected toggle, never after a core reset
+   * - ``reset_exp``
+     - Timestamp 0xffffff21 for bin 0x1a1
+     - Two remaps in a row, and only two mappings kept
+
+In ``overload`` the top issues a search in every slot from the end of the
+stall to the frame span count, so the search frame there follows from the
+references that the partitions supply and drop. The testbench was not run on
+synthesized netlists.
 
 Decisions
 ---------
@@ -550,15 +623,14 @@ Known limits
 
 * Four burst events can wait for the merge. A fifth, which needs events closer
   together than the search lag, is lost.
-* The timestamp conversion keeps two mappings. A third remap while references
-  of the oldest mapping are still searched gives those words a wrong
-  timestamp. So does a remap in the cycle in which a word of the previous
-  mapping passes from the mask stage to the word register.
+* The timestamp conversion keeps three mappings. A bin that waits for its
+  search across three remaps takes the oldest kept base and a wrong
+  timestamp.
 * A bin more than 2^14 bins from the current internal bin is rebuilt with
   wrong upper bits. Before the partitions start, their watermarks are
   arbitrary, and so is ``srch_watermark``.
 
 * A burst end stops the searches for about 135 cycles while its status words
-  are queued.
+  are queued, and about 260 cycles when the FIFO SRAM holds words.
 * ``srch_watermark`` can step back when a partition's watermark lags its last
   reference, which stays safe because it never passes an unbroadcast search.
