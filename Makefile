@@ -52,3 +52,50 @@ signoff:
 	$(MAKE) place
 	@echo "signoff: clock tree, routing and final stages are missing from the flow"
 	@exit 1
+
+# CONTINUOUS INTEGRATION
+# Three branches run side by side within 15 cores: the function checks of
+# each level on five cores each, and the layout branch on five. That branch
+# builds the flow as far as it goes, then runs the floorplan checks, the
+# early sign-off of each level and the equivalence proofs, two at a time on
+# two cores each. Mutants join CI_FUNCTION_CHECKS once a bench run passes.
+CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_JOBS ?= 5
+CI_FLOW_TARGET ?= place
+CI_FLOW_THREADS ?= 5
+CI_LAYOUT_JOBS ?= 2
+CI_EARLY_JOBS ?= 2
+CI_DIR := build/ci
+
+# A run passes on exit 0 with a last line of PASS, PARTIAL or OPEN. The
+# sign-off command gives these two only while every failure stands in
+# signoff/pending, and exit 1 on FAIL. A run that ends on no verdict fails.
+# $(1) configuration, $(2) output folder, $(3) options, $(4) cores
+define signoff_check
+	mkdir -p $(CI_DIR)
+	signoff run $(1) $(3) -j $(4) --out $(2) > $(2).log 2>&1; status=$$?; \
+	  verdict=$$(tail -n 1 $(2).log); echo "$(notdir $(2)): exit $$status, $$verdict"; \
+	  if [ $$status -ne 0 ] || ! echo "$$verdict" | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN) '; then tail -n 40 $(2).log; exit 1; fi
+endef
+
+.PHONY: ci ci-part-function ci-top-function ci-layout ci-part-early ci-top-early
+ci:
+	rm -rf $(CI_DIR)
+	$(MAKE) -k -j3 --output-sync=target ci-part-function ci-top-function ci-layout
+	@echo "ci: every step passed"
+
+ci-part-function:
+	$(call signoff_check,signoff/l0tp_part.toml,$(CI_DIR)/part_function,--only $(CI_FUNCTION_CHECKS),$(CI_FUNCTION_JOBS))
+
+ci-top-function:
+	$(call signoff_check,signoff/l0tp_top.toml,$(CI_DIR)/top_function,--only $(CI_FUNCTION_CHECKS),$(CI_FUNCTION_JOBS))
+
+ci-layout:
+	$(MAKE) -j1 THREADS=$(CI_FLOW_THREADS) $(CI_FLOW_TARGET)
+	$(MAKE) -k -j$(CI_LAYOUT_JOBS) THREADS=$(CI_FLOW_THREADS) check-part check-top ci-part-early ci-top-early equiv-part equiv-top
+
+ci-part-early: $(PART_DIR)/placed.def
+	$(call signoff_check,signoff/l0tp_part.toml,$(CI_DIR)/l0tp_part_early,--early $<,$(CI_EARLY_JOBS))
+
+ci-top-early: $(TOP_DIR)/placed.def
+	$(call signoff_check,signoff/l0tp_top.toml,$(CI_DIR)/l0tp_top_early,--early $<,$(CI_EARLY_JOBS))
