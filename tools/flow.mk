@@ -48,13 +48,13 @@ $(eval $(call content_stamp,$(PART_DIR)/synth.stamp,tools/synth.tcl $(PART_RTL) 
 $(eval $(call content_stamp,$(PART_DIR)/floorplan.stamp,$(PART_FLOW) flow/outline.py flow/part_floorplan.tcl flow/part_pdn.tcl flow/scan_insert.tcl $(PART_SDC),floorplan))
 $(eval $(call content_stamp,$(PART_DIR)/place.stamp,$(PART_FLOW) flow/scan_stitch.tcl,place))
 $(eval $(call content_stamp,$(PART_DIR)/cts.stamp,$(PART_FLOW) flow/sram_clock_detach.tcl flow/sram_clock_attach.tcl flow/cts_report.tcl $(PART_SDC),cts))
-$(eval $(call content_stamp,$(PART_DIR)/grt.stamp,$(PART_FLOW),grt))
+$(eval $(call content_stamp,$(PART_DIR)/grt.stamp,$(PART_FLOW) flow/grt_timing.tcl,grt))
 $(eval $(call content_stamp,$(PART_DIR)/route.stamp,$(PART_FLOW),route))
 $(eval $(call content_stamp,$(TOP_DIR)/synth.stamp,tools/synth.tcl $(TOP_RTL) $(TOP_SDC) $(wildcard $(PART_DIR)/l0tp_part_slow.lib),$(SYNTH)))
 $(eval $(call content_stamp,$(TOP_DIR)/floorplan.stamp,$(TOP_FLOW) flow/outline.py flow/top_floorplan.tcl flow/top_pdn.tcl flow/scan_insert.tcl $(TOP_SDC) $(PART_DIR)/l0tp_part.lef,floorplan))
 $(eval $(call content_stamp,$(TOP_DIR)/place.stamp,$(TOP_FLOW) flow/scan_stitch.tcl,place))
 $(eval $(call content_stamp,$(TOP_DIR)/cts.stamp,$(TOP_FLOW) flow/sram_clock_detach.tcl flow/sram_clock_attach.tcl flow/cts_report.tcl $(TOP_SDC),cts))
-$(eval $(call content_stamp,$(TOP_DIR)/grt.stamp,$(TOP_FLOW),grt))
+$(eval $(call content_stamp,$(TOP_DIR)/grt.stamp,$(TOP_FLOW) flow/grt_timing.tcl,grt))
 
 # SYNTHESIS
 # The top takes the partition as a black box, timed by the partition's own
@@ -74,6 +74,7 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp
 # with -o keeps make from redoing synthesis on their dates. The flow's own
 # make runs one job at a time, since its floorplan steps race under -j.
 orfs_results = $(CURDIR)/$(1)/orfs/results/ihp-sg13g2/$(2)/base
+orfs_reports = $(CURDIR)/$(1)/orfs/reports/ihp-sg13g2/$(2)/base
 orfs_make = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(2)/config.mk WORK_HOME=$(CURDIR)/$(1)/orfs \
   OPENROAD_EXE=$(PNR) NUM_CORES=$(THREADS) \
@@ -107,9 +108,11 @@ $(PART_DIR)/placed.def: $(PART_DIR)/floorplan.def $(PART_DIR)/place.stamp
 	SDC_FILE=$(CURDIR)/$(PART_SDC) $(call orfs_make,$(PART_DIR),l0tp_part) place > $(PART_DIR)/place.log 2>&1 || { tail -40 $(PART_DIR)/place.log; exit 1; }
 	$(call save_views,$(PART_DIR),l0tp_part,3_place.odb,placed)
 
-$(PART_DIR)/l0tp_part.lef: $(PART_DIR)/placed.def flow/part_abstract.tcl
+# The partition's views come from its layout with the clock tree, so that
+# they carry its insertion delay and the top's tree can balance it.
+$(PART_DIR)/l0tp_part.lef: $(PART_DIR)/cts.def flow/part_abstract.tcl
 	for corner in slow typ fast; do \
-	  CORNER=$$corner ODB_IN=$(PART_DIR)/placed.odb SDC_IN=$(PART_SDC) OUT_DIR=$(PART_DIR) \
+	  CORNER=$$corner ODB_IN=$(PART_DIR)/cts.odb SDC_IN=$(PART_SDC) OUT_DIR=$(PART_DIR) \
 	    $(PNR) -exit flow/part_abstract.tcl > $(PART_DIR)/abstract_$$corner.log 2>&1 || { tail -20 $(PART_DIR)/abstract_$$corner.log; exit 1; }; \
 	done
 
@@ -153,17 +156,27 @@ $(TOP_DIR)/cts.def: $(TOP_DIR)/placed.def $(TOP_DIR)/cts.stamp
 	$(call cts_report,$(TOP_DIR),l0tp_top,$(TOP_SDC),$(PART_DIR)/l0tp_part.lef,$(PART_DIR)/l0tp_part)
 
 # $(1) level folder, $(2) design
+# The flow writes a congestion report after its last incremental route
+# where edges still overflow, so a missing report counts none.
 define grt_report
-	grep -iE 'overflow' $(1)/grt.log > $(1)/grt_overflow.rpt
-	tail -12 $(1)/grt_overflow.rpt
+	sed -n '/Final congestion report/,/Total wirelength/p' $(1)/grt.log > $(1)/grt_overflow.rpt
+	grep -E 'GRT-0752|GRT-9011' $(1)/grt.log >> $(1)/grt_overflow.rpt || true
+	last=$(call orfs_reports,$(1),$(2))/congestion_post_recover_power.rpt; \
+	  edges=$$(if [ -f $$last ]; then grep -c 'violation type' $$last; else echo 0; fi); \
+	  echo "overflowing gcell edges after repair: $$edges" >> $(1)/grt_overflow.rpt
+	grep -q '^Total' $(1)/grt_overflow.rpt
+	grep -E '^grt ' $(1)/grt.log >> $(1)/grt_overflow.rpt
+	grep -E '^(grt |Total|overflowing|\[INFO GRT-9011)' $(1)/grt_overflow.rpt
 endef
 
 $(PART_DIR)/grt.def: $(PART_DIR)/cts.def $(PART_DIR)/grt.stamp
+	rm -f $(call orfs_reports,$(PART_DIR),l0tp_part)/congestion*.rpt
 	$(call layout_stage,$(PART_DIR),l0tp_part,$(PART_SDC),5_* 6_*,do-5_1_grt,grt)
 	$(call save_views,$(PART_DIR),l0tp_part,5_1_grt.odb,grt)
 	$(call grt_report,$(PART_DIR),l0tp_part)
 
 $(TOP_DIR)/grt.def: $(TOP_DIR)/cts.def $(TOP_DIR)/grt.stamp
+	rm -f $(call orfs_reports,$(TOP_DIR),l0tp_top)/congestion*.rpt
 	$(call layout_stage,$(TOP_DIR),l0tp_top,$(TOP_SDC),5_* 6_*,do-5_1_grt,grt)
 	$(call save_views,$(TOP_DIR),l0tp_top,5_1_grt.odb,grt)
 	$(call grt_report,$(TOP_DIR),l0tp_top)
