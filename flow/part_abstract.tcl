@@ -2,6 +2,8 @@
 # One corner a session, because with several corners loaded the fast view
 # takes the slow clock-to-output. The SDC is read with timing_model_view set,
 # which leaves out the driving cell that would count into every input arc.
+# The clock tree is built, so every arc counts its insertion delay, and the
+# clock pin gets the tree's path delays for the top's tree to balance.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set corner $::env(CORNER)
 set libs [dict create \
@@ -14,6 +16,7 @@ foreach lib [dict get $libs $corner] {
 read_db $::env(ODB_IN)
 
 set ::timing_model_view 1
+set ::clock_tree_built 1
 read_sdc $::env(SDC_IN)
 source $platform/setRC.tcl
 estimate_parasitics -placement

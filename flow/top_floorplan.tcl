@@ -95,6 +95,35 @@ set strip_high [expr {int($core_y1 - 20.0)}]
 set trig_high [expr {int($fifo_y - 20.0)}]
 set middle [expr {($core_x0 + $core_x1) / 2.0}]
 set_io_pin_constraint -pin_names {link_*} -region bottom:*
+
+# Only one row lies between the die edge and the partitions, so each link
+# port stands on the Metal4 track of the partition pin that it drives and
+# is joined by a straight wire. It is fixed, and place_pins leaves it.
+set die_y0 [expr {[[$block getDieArea] yMin] / double($dbu)}]
+set aligned 0
+foreach bterm [$block getBTerms] {
+  if {![string match {link_*} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] ne "l0tp_part"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set width [expr {([$box xMax] - [$box xMin]) / double($dbu)}]
+    set height [expr {([$box yMax] - [$box yMin]) / double($dbu)}]
+    place_pin -pin_name [$bterm getName] -layer Metal4 -location [list $x [expr {$die_y0 + $height / 2.0}]] \
+      -pin_size [list $width $height]
+    incr aligned
+    # No row lies under the partitions, so a repair buffer on a link net
+    # would stand in the strip and take the net up and down the die. Hold
+    # at the link pins is met by the tree's balance with the partitions.
+    [$bterm getNet] setDoNotTouch 1
+    break
+  }
+}
+utl::info FLW 943 "$aligned link ports under their partition pins"
 set_io_pin_constraint -pin_names {exp_*} -region left:$strip_low-$strip_high
 set_io_pin_constraint -pin_names {trig_*} -region right:$strip_low-$trig_high
 set_io_pin_constraint -pin_names {core_clk core_rst_n scan_* test_mode} \

@@ -24,9 +24,9 @@ Each view keeps its own corner's delays. The clock-to-output arc of
    * - l0tp_part_fast
      - 0.207
 
-The views are written from the placed partition with ideal clocks, so they
-hold no clock tree latency. Timing across the partition boundary at the top
-is an estimate until they are written from a layout with its tree.
+These views were written from the placed partition with ideal clocks, so
+they held no clock tree latency. They are now written from the layout with
+the clock tree, as the run record on global route at both levels gives.
 
 Top sign-off checks
 -------------------

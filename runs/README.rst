@@ -201,3 +201,43 @@ clock tree stage time the built tree with propagated clocks.
      - not run
      - 7,091,129 die
      - 40,393
+   * - `Global route <2026-12-24-global-route.rst>`_
+     - l0tp_part, first run
+     - global route
+     - +0.894
+     - 0.000
+     - +0.126 (fast +0.101)
+     - 40 edges, 18 after repair
+     - not run
+     - 1,382,751 die, 61.8% used
+     - 29,853
+   * - `Global route <2026-12-24-global-route.rst>`_
+     - l0tp_top, first run
+     - global route
+     - +0.293
+     - 0.000
+     - +0.101 (both corners)
+     - 379 edges, 566 after repair
+     - not run
+     - 7,091,129 die
+     - 41,672
+   * - `Global route <2026-12-24-global-route.rst>`_
+     - l0tp_part
+     - global route
+     - +0.653
+     - 0.000
+     - +0.245 (fast +0.100)
+     - 4 edges, 1 after repair
+     - not run
+     - 1,382,751 die, 61.4% used
+     - 29,691
+   * - `Global route <2026-12-24-global-route.rst>`_
+     - l0tp_top
+     - global route
+     - +0.534
+     - 0.000
+     - +0.213 (fast +0.074)
+     - 179 edges, 150 after repair
+     - not run
+     - 7,078,882 die
+     - 40,215

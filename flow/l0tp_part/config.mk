@@ -41,6 +41,9 @@ export SCAN_CHAINS = 8
 
 # PLACEMENT
 export PLACE_DENSITY = 0.68
+# Two sites a side in global placement spread the logic column, whose edges
+# beside the east SRAM overflowed at global route without them.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export IO_PLACER_H = Metal3
@@ -59,6 +62,9 @@ export SRAM_CLOCK_LEAD_NS = 0.8
 # Repair runs in the clock hook once the SRAM clocks hang on the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(SDC_FILE)
+
+# GLOBAL ROUTE
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_REPO)/flow/grt_timing.tcl
 
 # REPAIR
 export HOLD_SLACK_MARGIN = 0.1

@@ -52,7 +52,9 @@ export SCAN_EXCLUDE = *u_cfg*
 # Link ports drive the partitions' pins straight across the south edge, so
 # the ports get no buffers, which would be placed in the strip far away.
 export DONT_BUFFER_PORTS = 1
-export PLACE_DENSITY = 0.75
+# At 0.75 the strip's cells were packed into clumps, which overflowed at
+# global route, so the density stays near the strip's own.
+export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export IO_PLACER_H = Metal3
@@ -67,6 +69,9 @@ export POST_CTS_TCL = $(FLOW_REPO)/flow/sram_clock_attach.tcl
 export SRAM_CLOCK_LEAD_NS = 0.8
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(SDC_FILE)
+
+# GLOBAL ROUTE
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_REPO)/flow/grt_timing.tcl
 
 # REPAIR
 export HOLD_SLACK_MARGIN = 0.1
