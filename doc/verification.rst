@@ -163,10 +163,11 @@ intervals and the clock period.
 
 Neither the scan read nor the frame close is seen at the ports. The ``latency`` run
 places the reference at bin 0, so the scan already waits at its row when the frame
-completes, and measures the cycles L from the edge that samples the ``eop`` word
-completing the frame to the first edge that sees ``trig_valid`` (``FIGURE
-eop_to_trigger_cycles``, the longest of eight frames). The path from that ``eop`` to the
-scan read has these fixed latencies:
+completes. It measures L, the cycles from the edge that samples the ``eop`` word
+completing the frame to the first edge that sees ``trig_valid``. Both are core clock
+edges, so L is a whole number, and the bench rounds the time between them to the nearest
+cycle. ``FIGURE eop_to_trigger_cycles`` is the longest L of eight frames whose last word
+is a primitive. The path from that ``eop`` to ``trig_valid`` has these latencies:
 
 .. list-table::
    :header-rows: 1
@@ -177,37 +178,43 @@ scan read has these fixed latencies:
    * - Block port to the link unit (partition input register)
      - 1
      - Partition interface, Port registers and latency
-   * - Last word to the link's ``oldest``
-     - 4
-     - Link unit, Frame floor
+   * - Last word, a primitive, to the link's ``oldest``
+     - 3
+     - Partition interface, Frontier
    * - ``oldest`` to ``front_oldest``
      - 1
      - Partition interface, Port registers and latency
    * - Minimum over the partitions
      - 1
-     - Top unit, frontier
+     - Top unit, module table (``l0tp_frontier``)
    * - ``front_global`` into the link
      - 1
      - Partition interface, Port registers and latency
-   * - Scan limit flags
-     - 2
+   * - Scan limit register
+     - 1
      - Link unit, Scan
-   * - Scan read to ``trig_valid``, least
-     - 17
+   * - Wait for a scan phase (phase 3, or phase 1 when free)
+     - 0 to 3
+     - Link unit, Scan
+   * - Scan read to ``trig_valid``
+     - 18 after a phase-3 read, 20 after a phase-1 read
      - Top unit, latency budget
 
-The derived figures are bounds:
+The fixed steps add up to 8 cycles from the ``eop`` to the earliest scan read, 4 of
+them from ``oldest``. The derived figures are bounds:
 
-* ``trigger_latency_cycles`` is the longest L less the 10 cycles from the ``eop`` to the
-  scan read. The wait for the search slot (0 to 3 cycles) stays in it.
-* ``frame_close_cycles`` is the shortest L less the 5 cycles from ``oldest`` to the scan
-  read, the 17 cycles from the scan read to ``trig_valid`` and the input register.
+* ``trigger_latency_cycles`` is the longest L less 8. The wait for a scan phase stays in
+  it, so it can exceed the latency from the scan read by up to 3 cycles.
+* ``frame_close_cycles`` is the shortest L less the input register, the 4 cycles from
+  ``oldest`` to the scan read and the 18 cycles of the quickest scan read to
+  ``trig_valid``.
 
-A larger measured L therefore raises both figures. The scan reads only in phase 3 and
-the search waits for its slot, 0 to 3 cycles each, so the run also fails when L spreads
-by more than 6 cycles. Link 9 ends odd frames with a primitive and even frames with an
-empty packet, and the figures come from the primitive case, which includes the flush of
-the held bin.
+A larger measured L therefore raises both figures. ``srch_valid`` is high only in phase
+3 and the path after it is fixed, so the phase wait and the choice between 18 and 20
+cycles follow from the phase in which the frame completes. The run also fails when L
+spreads by more than 6 cycles. Link 9 ends odd frames with a primitive and even frames
+with an empty packet, whose header reaches ``oldest`` one cycle later. The figures come
+from the primitive case.
 
 Results
 -------

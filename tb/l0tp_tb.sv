@@ -11,11 +11,13 @@ module l0tp_tb;
   localparam int FIFO_FULL_LEVEL = 352;
 
   // FIXED LATENCIES STATED BY THE UNIT DOCUMENTS, IN CYCLES
-  // Block port to link unit 1, link close to oldest 4, oldest to front_oldest 1, top
-  // minimum 1, front_global into the link 1, scan limit flags 2
-  localparam int FRONT_TO_SCAN = 1 + 1 + 1 + 2;
-  localparam int EOP_TO_SCAN = 1 + 4 + FRONT_TO_SCAN;
-  localparam int SCAN_TO_TRIGGER_MIN = 17;
+  // Block port to link unit 1, last primitive to oldest 3, oldest to front_oldest 1,
+  // top minimum 1, front_global into the link 1, scan limit register 1
+  localparam int FRONT_TO_SCAN = 1 + 1 + 1 + 1;
+  localparam int EOP_TO_SCAN = 1 + 3 + FRONT_TO_SCAN;
+
+  // Scan read to trig_valid is 18 after a phase-3 read and 20 after a phase-1 read
+  localparam int SCAN_TO_TRIGGER_MIN = 18;
 
   // PORTS
   logic          core_clk;
@@ -780,7 +782,8 @@ module l0tp_tb;
         fail($sformatf("frame %0d gave %0d trigger words instead of one", e, rise_time.size()));
         continue;
       end
-      cycles = int'((rise_time[0] - last_eop_time[9]) / core_period + 0.5);
+      // Both times are core clock edges, and int'() rounds to the nearest cycle
+      cycles = int'((rise_time[0] - last_eop_time[9]) / core_period);
       $display("frame %0d: eop of the last link (%0s) to trig_valid %0d cycles", e, (kind == 1) ? "one primitive" : "empty", cycles);
       if (cycles > latency_max[kind]) latency_max[kind] = cycles;
       if (cycles < latency_min[kind]) latency_min[kind] = cycles;
@@ -788,9 +791,9 @@ module l0tp_tb;
     record_rises = 0;
     burst_pulse(0);
     end_of_run_drain();
-    // The slot and scan waits of 0 to 3 cycles each belong to the trigger latency, so the
-    // frame close is bounded from the shortest sample and the trigger latency from the
-    // longest. A last word that is a primitive is the general case and gives the figures.
+    // The wait for a scan phase stays in the trigger latency, which is bounded from the
+    // longest sample. The frame close is bounded from the shortest sample and the least
+    // scan read to trig_valid. A last word that is a primitive gives the figures.
     trigger_latency = latency_max[1] - EOP_TO_SCAN;
     frame_close = latency_min[1] - FRONT_TO_SCAN - SCAN_TO_TRIGGER_MIN - 1;
     $display("eop of an empty packet to trig_valid: %0d to %0d cycles", latency_min[0], latency_max[0]);
