@@ -49,7 +49,7 @@ $(eval $(call content_stamp,$(PART_DIR)/floorplan.stamp,$(PART_FLOW) flow/outlin
 $(eval $(call content_stamp,$(PART_DIR)/place.stamp,$(PART_FLOW) flow/scan_stitch.tcl,place))
 $(eval $(call content_stamp,$(PART_DIR)/cts.stamp,$(PART_FLOW) flow/sram_clock_detach.tcl flow/sram_clock_attach.tcl flow/cts_report.tcl $(PART_SDC),cts))
 $(eval $(call content_stamp,$(PART_DIR)/grt.stamp,$(PART_FLOW) flow/grt_timing.tcl,grt))
-$(eval $(call content_stamp,$(PART_DIR)/route.stamp,$(PART_FLOW),route))
+$(eval $(call content_stamp,$(PART_DIR)/route.stamp,$(PART_FLOW) flow/routed_timing.tcl,route))
 $(eval $(call content_stamp,$(TOP_DIR)/synth.stamp,tools/synth.tcl $(TOP_RTL) $(TOP_SDC) $(wildcard $(PART_DIR)/l0tp_part_slow.lib),$(SYNTH)))
 $(eval $(call content_stamp,$(TOP_DIR)/floorplan.stamp,$(TOP_FLOW) flow/outline.py flow/top_floorplan.tcl flow/top_pdn.tcl flow/scan_insert.tcl $(TOP_SDC) $(PART_DIR)/l0tp_part.lef,floorplan))
 $(eval $(call content_stamp,$(TOP_DIR)/place.stamp,$(TOP_FLOW) flow/scan_stitch.tcl,place))
@@ -186,6 +186,11 @@ $(PART_DIR)/routed.def: $(PART_DIR)/grt.def $(PART_DIR)/route.stamp
 	$(call save_views,$(PART_DIR),l0tp_part,5_route.odb,routed)
 	grep -E 'Number of violations' $(PART_DIR)/route.log > $(PART_DIR)/route_violations.rpt
 	tail -3 $(PART_DIR)/route_violations.rpt
+	for corner in slow fast; do \
+	  CORNER=$$corner ODB_IN=$(PART_DIR)/routed.odb SDC_IN=$(PART_SDC) \
+	    $(PNR) -exit flow/routed_timing.tcl > $(PART_DIR)/routed_$$corner.rpt 2>&1 || { tail -20 $(PART_DIR)/routed_$$corner.rpt; exit 1; }; \
+	  grep -E '^(corner|wns|tns|worst hold)' $(PART_DIR)/routed_$$corner.rpt || exit 1; \
+	done
 
 # FLOORPLAN CHECK
 # $(1) level folder, $(2) design
