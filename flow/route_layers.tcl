@@ -4,7 +4,7 @@
 # Metal3 than a partition does.
 set_global_routing_layer_adjustment Metal2 0.55
 set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.15
 if {$::env(MAX_ROUTING_LAYER) eq "TopMetal2"} {
   set_global_routing_layer_adjustment Metal3 0.3

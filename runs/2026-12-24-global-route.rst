@@ -33,9 +33,10 @@ Fixes
 - The partition's views are written from its layout with the clock tree,
   with propagated clocks. Every arc then counts the insertion delay, and the
   clock pin carries the tree's path delays (0.72 to 1.57 ns at the slow
-  corner), which the top's tree balances. The partition pins are now reached
-  1.61 ns before the top's flops, against a mean insertion of 1.60 ns inside.
-  The top's insertion fell from 4.15 to 2.21 ns.
+  corner), which the top's tree balances. In the last run the partition
+  pins are reached 1.79 to 1.82 ns before the top's flops, against a mean
+  insertion of 1.79 ns inside, and the top's insertion fell from 4.15 to
+  2.37 ns.
 - Each link port now stands on the Metal4 track of the partition pin that
   it drives. The pin placer had left 156 of the 468 links up to 30 um off.
 - No repair buffers go on the link nets. Only one row lies between the die
@@ -48,9 +49,10 @@ Fixes
 
   Hold at the link pins now rests on the tree's balance with the partitions.
 - The top's strip is placed at a density of 0.70 rather than 0.75.
-- Metal2 is adjusted by 0.55 at both levels, and Metal3 by 0.3 at the top.
-  The strip carries the partitions' buses east and west, and most of its
-  overflow was horizontal, on Metal3.
+- Metal2 is adjusted by 0.55 and Metal4 by 0.1 at both levels, and Metal3
+  by 0.3 at the top. The strip carries the partitions' buses east and west,
+  and most of its overflow was horizontal, on Metal3. The partition's last
+  edges were vertical.
 - The partition pads each cell by two sites in global placement. Its
   overflow sat on a few edges of the logic column near the east SRAM.
 
@@ -128,11 +130,20 @@ settings they ranged from 82 to 150 after repair.
      - Metal2 0.55, padding 2 sites
      - 4
      - 1
+   * - l0tp_part
+     - and Metal4 0.1
+     - 0
+     - 0
+   * - l0tp_top
+     - Metal2 0.55, Metal3 0.3, Metal4 0.1
+     - 93 to 125
+     - 100 to 128
 
 Result
 ------
 
-The last run, with the settings above:
+The last run, on the committed RTL of ``366d5f4`` in the partition and, at
+the top, with a change to the frame map that was not yet committed:
 
 .. list-table::
    :header-rows: 1
@@ -142,55 +153,102 @@ The last run, with the settings above:
      - l0tp_top
    * - Outline (um)
      - 790.08 x 1,750.14
-     - 3,240.00 x 2,184.84 (7.08 mm2)
-   * - Utilization after the tree
-     - 61.4%
-     - strip about 68%
+     - 3,240.00 x 2,188.62 (7.09 mm2)
+   * - Utilization placed, after the tree
+     - 59.4%, 61.4%
+     - strip about 65%, 68%
+   * - WNS placed, slow (ns)
+     - +0.367
+     - +0.476
    * - WNS after the tree, slow (ns)
-     - +0.510
-     - +0.737
+     - +0.509
+     - +0.372
    * - Hold after the tree, slow and fast (ns)
-     - +0.232, +0.078
-     - +0.231, +0.016
+     - +0.272, +0.094
+     - +0.203, -0.047
    * - WNS at global route, slow (ns)
-     - +0.653
-     - +0.534
+     - +0.655
+     - +0.531
    * - TNS at global route (ns)
      - 0.000
      - 0.000
    * - Hold at global route, slow and fast (ns)
-     - +0.245, +0.100
-     - +0.213, +0.074
+     - +0.275, +0.098
+     - +0.218, -0.034
    * - Overflowing edges, final report
-     - 4
-     - 179
+     - 0
+     - 93
    * - Overflowing edges after repair
-     - 1
-     - 150
+     - 0
+     - 100
    * - Busiest layers
-     - Metal2 59.7%, Metal4 57.2%
-     - Metal3 52.1%, Metal5 50.0%
+     - Metal2 58.5%, Metal4 53.2%
+     - Metal3 50.3%, Metal5 49.1%
 
-Repair at global route added 80 buffers and 46 hold buffers in the
-partition, 286 buffers and 124 hold buffers at the top. Antenna repair put
-25 diodes into the partition. At the top it found 296 violations and put
-in no diode, and the antenna check after it found none. These checks see
-the global routes only.
+Repair at global route added 67 buffers and 21 hold buffers in the
+partition, 262 buffers and 36 hold buffers at the top. Antenna repair put
+27 diodes into the partition. At the top it found 280 violations and put in
+one diode, and the antenna check after it found none. These checks see the
+global routes only.
 
-The partition's last overflowing edge is one track over (10 against 9)
-at the east SRAM's pin edge. The top's overflow lies along the strip's lower
-half, where the partitions' buses come up, and under the FIFO SRAM, on Metal2
-and Metal3 as much as Metal5. TopMetal1 and TopMetal2 carry under 10% of
-their capacity.
+The top's overflow lies along the strip's lower half, where the partitions'
+buses come up, and under the FIFO SRAM, on Metal2, Metal3 and Metal5 alike.
+TopMetal1 and TopMetal2 carry under 10% of their capacity.
 
-Hold at the top's fast corner is +0.016 ns after the tree, on a link pin of
-a partition. It rests on the balance of the trees alone, since the link
-nets take no repair buffers. One of the trials read -0.059 ns at
-``u_part2/link_valid[0]`` at global route, so the margin there is not held.
+The top's hold misses at the fast corner are on link pins of the
+partitions (``u_part2/link_data[37]``, -0.034 ns at global route). The link
+nets take no repair buffers, so hold there rests on the balance of the top's
+tree with the partitions' own. That balance holds at the slow corner, but at
+the fast corner the partitions' flops come about 0.1 ns after the top's.
+
+Detailed route of the partition
+-------------------------------
+
+With no overflow and setup met, the partition was routed in detail. The
+router ended with no violations (529 after its first pass). We timed the
+routed partition with parasitics extracted from its wires, one corner a
+session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM clock lead setting
+     - WNS slow (ns)
+     - TNS (ns)
+     - Hold slow (ns)
+     - Hold fast (ns)
+     - Lead on the routed wires (ns)
+   * - 0.8 ns
+     - +1.075
+     - 0.000
+     - -0.136
+     - -0.048
+     - 0.53
+   * - 1.2 ns
+     - +1.178
+     - 0.000
+     - -0.047
+     - -0.018
+     - 0.64
+
+Every hold miss is an SRAM data or mask input::
+
+    0.28 ^ g_link[0].u_link.u_buffer.u_sram.u_macro/A_CLK (RM_IHPSG13_1P_512x64_c2_bm_bist)
+    0.96    1.24   library hold time
+                  -0.05   slack (VIOLATED)
+
+Extraction gives the clock tree about half the delay that the placement
+estimates gave (0.88 ns to a flop against 1.79 ns), so the SRAM clocks'
+lead shrinks in the same ratio, and the hold repair, which ran on the
+estimates, left too little. A lead setting of 1.5 ns gave the same tree as
+1.2 ns, because the SRAM clocks already hang on the earliest branches. The
+flow keeps 1.2 ns. Closing this needs estimates that agree with extraction,
+or a hold repair on the routed wires.
 
 What was not run
 ----------------
 
-Detailed routing was not run at either level: overflow is not yet zero.
-Extraction, flat timing across the partitions and the sign-off command
-were not run. Every figure rests on global-route or placement parasitics.
+Detailed routing of the top was not run, since its overflow is not zero.
+Flat timing across the partitions and the sign-off command were not run.
+Every figure but the routed partition's rests on global-route or placement
+parasitics.

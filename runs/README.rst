@@ -224,20 +224,30 @@ clock tree stage time the built tree with propagated clocks.
    * - `Global route <2026-12-24-global-route.rst>`_
      - l0tp_part
      - global route
-     - +0.653
+     - +0.655
      - 0.000
-     - +0.245 (fast +0.100)
-     - 4 edges, 1 after repair
+     - +0.275 (fast +0.098)
+     - 0
      - not run
      - 1,382,751 die, 61.4% used
-     - 29,691
+     - 29,604
+   * - `Global route <2026-12-24-global-route.rst>`_
+     - l0tp_part, routed, extracted
+     - detailed route
+     - +1.178
+     - 0.000
+     - -0.047 (fast -0.018)
+     - 0
+     - 0 (router)
+     - 1,382,751 die, 61.4% used
+     - 29,604
    * - `Global route <2026-12-24-global-route.rst>`_
      - l0tp_top
      - global route
-     - +0.534
+     - +0.531
      - 0.000
-     - +0.213 (fast +0.074)
-     - 179 edges, 150 after repair
+     - +0.218 (fast -0.034)
+     - 93 edges, 100 after repair
      - not run
-     - 7,078,882 die
-     - 40,215
+     - 7,091,129 die
+     - 41,756

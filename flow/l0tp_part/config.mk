@@ -58,13 +58,21 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_REPO)/flow/place_repair.tcl
 export CTS_CLUSTER_SIZE = 8
 export PRE_CTS_TCL = $(FLOW_REPO)/flow/sram_clock_detach.tcl
 export POST_CTS_TCL = $(FLOW_REPO)/flow/sram_clock_attach.tcl
-export SRAM_CLOCK_LEAD_NS = 0.8
+# Placement estimates put the clock tree at about twice the delay that
+# extraction finds on the routed partition, so a lead of 0.8 ns here came
+# to 0.53 ns routed. At 1.2 ns the SRAM clocks take the earliest branches
+# that the tree has, 0.64 ns ahead once routed.
+export SRAM_CLOCK_LEAD_NS = 1.2
 # Repair runs in the clock hook once the SRAM clocks hang on the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(SDC_FILE)
 
 # GLOBAL ROUTE
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_REPO)/flow/grt_timing.tcl
+
+# DETAILED ROUTE
+# Fill cells only, since the kit's decap cells break Metal1 spacing rules.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # REPAIR
 export HOLD_SLACK_MARGIN = 0.1
