@@ -128,6 +128,24 @@ foreach entry $drivers {
 # REPAIR ON THE BUILT TREE
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+
+# Extraction finds the tree faster than these estimates do, so the SRAM
+# clocks' lead shrinks once routed. Repair keeps SRAM_HOLD_EXTRA_NS more
+# hold margin at the SRAM inputs, as extra uncertainty at their clock pins.
+if {[info exists ::env(SRAM_HOLD_EXTRA_NS)]} {
+  set pins {}
+  foreach entry $::sram_clock_pins {
+    lappend pins [get_pins [lindex $entry 0]/[lindex $entry 1]]
+  }
+  set_clock_uncertainty -hold [expr {0.05 + $::env(SRAM_HOLD_EXTRA_NS)}] $pins
+}
+
+# The top's tree balances a partition's flops with its own only to about
+# 0.1 ns at the fast corner, and the link nets at the top take no buffers.
+# Repair in the partition keeps LINK_HOLD_EXTRA_NS more hold at the links.
+if {[info exists ::env(LINK_HOLD_EXTRA_NS)]} {
+  set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$::env(LINK_HOLD_EXTRA_NS)}] [get_ports link_*]
+}
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -34,9 +34,9 @@ Fixes
   with propagated clocks. Every arc then counts the insertion delay, and the
   clock pin carries the tree's path delays (0.72 to 1.57 ns at the slow
   corner), which the top's tree balances. In the last run the partition
-  pins are reached 1.79 to 1.82 ns before the top's flops, against a mean
+  pins are reached 1.70 to 1.75 ns before the top's flops, against a mean
   insertion of 1.79 ns inside, and the top's insertion fell from 4.15 to
-  2.37 ns.
+  2.28 ns.
 - Each link port now stands on the Metal4 track of the partition pin that
   it drives. The pin placer had left 156 of the 468 links up to 30 um off.
 - No repair buffers go on the link nets. Only one row lies between the die
@@ -143,7 +143,8 @@ Result
 ------
 
 The last run, on the committed RTL of ``366d5f4`` in the partition and, at
-the top, with a change to the frame map that was not yet committed:
+the top, with a change to the frame map that was not yet committed. The
+partition carries the hold margins of the next section.
 
 .. list-table::
    :header-rows: 1
@@ -155,83 +156,52 @@ the top, with a change to the frame map that was not yet committed:
      - 790.08 x 1,750.14
      - 3,240.00 x 2,188.62 (7.09 mm2)
    * - Utilization placed, after the tree
-     - 59.4%, 61.4%
-     - strip about 65%, 68%
+     - 59.4%, 61.9%
+     - strip about 65%, 67%
    * - WNS placed, slow (ns)
      - +0.367
-     - +0.476
+     - +0.531
    * - WNS after the tree, slow (ns)
      - +0.509
-     - +0.372
+     - +0.619
    * - Hold after the tree, slow and fast (ns)
-     - +0.272, +0.094
-     - +0.203, -0.047
+     - +0.292, +0.094
+     - +0.213, +0.078
    * - WNS at global route, slow (ns)
-     - +0.655
-     - +0.531
+     - +0.701
+     - +0.640
    * - TNS at global route (ns)
      - 0.000
      - 0.000
    * - Hold at global route, slow and fast (ns)
-     - +0.275, +0.098
-     - +0.218, -0.034
+     - +0.295, +0.100
+     - +0.268, +0.100
    * - Overflowing edges, final report
      - 0
-     - 93
+     - 178
    * - Overflowing edges after repair
      - 0
-     - 100
+     - 158
    * - Busiest layers
-     - Metal2 58.5%, Metal4 53.2%
-     - Metal3 50.3%, Metal5 49.1%
+     - Metal2 59.0%, Metal4 53.3%
+     - Metal3 52.4%, Metal5 50.6%
 
-Repair at global route added 67 buffers and 21 hold buffers in the
-partition, 262 buffers and 36 hold buffers at the top. Antenna repair put
-27 diodes into the partition. At the top it found 280 violations and put in
-one diode, and the antenna check after it found none. These checks see the
-global routes only.
+Repair at global route added 65 buffers and 16 hold buffers in the
+partition, 282 buffers and 120 hold buffers at the top. Antenna repair put
+25 diodes into the partition. At the top it found 261 violations, and the
+antenna check after it found none. These checks see the global routes only.
 
 The top's overflow lies along the strip's lower half, where the partitions'
 buses come up, and under the FIFO SRAM, on Metal2, Metal3 and Metal5 alike.
 TopMetal1 and TopMetal2 carry under 10% of their capacity.
 
-The top's hold misses at the fast corner are on link pins of the
-partitions (``u_part2/link_data[37]``, -0.034 ns at global route). The link
-nets take no repair buffers, so hold there rests on the balance of the top's
-tree with the partitions' own. That balance holds at the slow corner, but at
-the fast corner the partitions' flops come about 0.1 ns after the top's.
-
 Detailed route of the partition
 -------------------------------
 
 With no overflow and setup met, the partition was routed in detail. The
-router ended with no violations (529 after its first pass). We timed the
+router ended with no violations (522 after its first pass). We timed the
 routed partition with parasitics extracted from its wires, one corner a
-session:
-
-.. list-table::
-   :header-rows: 1
-
-   * - SRAM clock lead setting
-     - WNS slow (ns)
-     - TNS (ns)
-     - Hold slow (ns)
-     - Hold fast (ns)
-     - Lead on the routed wires (ns)
-   * - 0.8 ns
-     - +1.075
-     - 0.000
-     - -0.136
-     - -0.048
-     - 0.53
-   * - 1.2 ns
-     - +1.178
-     - 0.000
-     - -0.047
-     - -0.018
-     - 0.64
-
-Every hold miss is an SRAM data or mask input::
+session. The first routing missed hold at the SRAM inputs::
 
     0.28 ^ g_link[0].u_link.u_buffer.u_sram.u_macro/A_CLK (RM_IHPSG13_1P_512x64_c2_bm_bist)
     0.96    1.24   library hold time
@@ -240,10 +210,66 @@ Every hold miss is an SRAM data or mask input::
 Extraction gives the clock tree about half the delay that the placement
 estimates gave (0.88 ns to a flop against 1.79 ns), so the SRAM clocks'
 lead shrinks in the same ratio, and the hold repair, which ran on the
-estimates, left too little. A lead setting of 1.5 ns gave the same tree as
-1.2 ns, because the SRAM clocks already hang on the earliest branches. The
-flow keeps 1.2 ns. Closing this needs estimates that agree with extraction,
-or a hold repair on the routed wires.
+estimates, left too little. We took three steps:
+
+- The lead setting went from 0.8 to 1.2 ns. A setting of 1.5 ns gave the
+  same tree, because the SRAM clocks already hang on the earliest branches.
+- Repair keeps 0.3 ns more hold at the SRAM inputs, as extra hold
+  uncertainty at the SRAM clock pins during the repair on the built tree.
+- Repair in the partition keeps 0.2 ns more hold at the link inputs. The
+  top's tree balances the partitions' flops with its own only to about
+  0.1 ns at the fast corner, and the link nets at the top take no buffers.
+  Before this margin the top missed hold at the fast corner on link pins
+  (``u_part2/link_data[37]``, -0.125 ns at global route), and after it the
+  top's worst hold there is +0.100 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition, routed
+     - WNS slow (ns)
+     - TNS (ns)
+     - Hold slow (ns)
+     - Hold fast (ns)
+     - Hold buffers, delay cells
+     - Utilization
+   * - Lead 0.8 ns
+     - +1.075
+     - 0.000
+     - -0.136
+     - -0.048
+     - 305, 202
+     - 61.4%
+   * - Lead 1.2 ns
+     - +1.178
+     - 0.000
+     - -0.047
+     - -0.018
+     - 257, 206
+     - 61.4%
+   * - and 0.3 ns more at the SRAM inputs
+     - +1.185
+     - 0.000
+     - -0.002
+     - -0.018
+     - 472, 332
+     - 61.7%
+   * - and 0.2 ns more at the links
+     - +1.185
+     - 0.000
+     - -0.002
+     - -0.018
+     - 589, 443
+     - 61.9%
+
+The remaining fast-corner miss is one scan shift path
+(``g_link[1].u_link.u_table.g_slot[0].held_id[11]$_DFF_P_/SCD``, -0.018 ns),
+which met by 0.099 ns at global route. The hold margins cost the partition
+0.5 points of utilization, which the growth margin of the outline covers
+(9.7% measured against 9.9% allowed). They also bring 229 of the delay cell
+that the kit update bans, 1.5% of the partition's instances to change
+against the 5% allowed. The top's FIFO SRAM has the same early clock, and
+its hold on routed wires was not measured.
 
 What was not run
 ----------------

@@ -222,17 +222,7 @@ clock tree stage time the built tree with propagated clocks.
      - 7,091,129 die
      - 41,672
    * - `Global route <2026-12-24-global-route.rst>`_
-     - l0tp_part
-     - global route
-     - +0.655
-     - 0.000
-     - +0.275 (fast +0.098)
-     - 0
-     - not run
-     - 1,382,751 die, 61.4% used
-     - 29,604
-   * - `Global route <2026-12-24-global-route.rst>`_
-     - l0tp_part, routed, extracted
+     - l0tp_part, lead 1.2 ns, routed, extracted
      - detailed route
      - +1.178
      - 0.000
@@ -242,12 +232,32 @@ clock tree stage time the built tree with propagated clocks.
      - 1,382,751 die, 61.4% used
      - 29,604
    * - `Global route <2026-12-24-global-route.rst>`_
+     - l0tp_part, hold margins
+     - global route
+     - +0.701
+     - 0.000
+     - +0.295 (fast +0.100)
+     - 0
+     - not run
+     - 1,382,751 die, 61.9% used
+     - 29,929
+   * - `Global route <2026-12-24-global-route.rst>`_
+     - l0tp_part, hold margins, routed, extracted
+     - detailed route
+     - +1.185
+     - 0.000
+     - -0.002 (fast -0.018)
+     - 0
+     - 0 (router)
+     - 1,382,751 die, 61.9% used
+     - 29,929
+   * - `Global route <2026-12-24-global-route.rst>`_
      - l0tp_top
      - global route
-     - +0.531
+     - +0.640
      - 0.000
-     - +0.218 (fast -0.034)
-     - 93 edges, 100 after repair
+     - +0.268 (fast +0.100)
+     - 178 edges, 158 after repair
      - not run
      - 7,091,129 die
-     - 41,756
+     - 41,230

@@ -63,6 +63,11 @@ export POST_CTS_TCL = $(FLOW_REPO)/flow/sram_clock_attach.tcl
 # to 0.53 ns routed. At 1.2 ns the SRAM clocks take the earliest branches
 # that the tree has, 0.64 ns ahead once routed.
 export SRAM_CLOCK_LEAD_NS = 1.2
+# Hold margins beyond HOLD_SLACK_MARGIN for the repair on the built tree.
+# The SRAM inputs lose about 0.3 ns of their clocks' lead once routed, and
+# the links carry the top's clock balance with the partitions.
+export SRAM_HOLD_EXTRA_NS = 0.3
+export LINK_HOLD_EXTRA_NS = 0.2
 # Repair runs in the clock hook once the SRAM clocks hang on the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(SDC_FILE)
