@@ -45,12 +45,14 @@ model:
 	$(MAKE) -C model
 
 # SIGNOFF
-# The clock tree, routing and final stages are not in the flow yet, so this
-# target builds what exists and then fails.
+# The flow ends at the partition's detailed route and the top's global route,
+# and has no final stage yet, so this target builds what exists and then
+# fails.
 .PHONY: signoff
 signoff:
 	$(MAKE) place
-	@echo "signoff: clock tree, routing and final stages are missing from the flow"
+	$(MAKE) route-part grt-top
+	@echo "signoff: the top's detailed route and the final stage of both levels are missing from the flow"
 	@exit 1
 
 # CONTINUOUS INTEGRATION
