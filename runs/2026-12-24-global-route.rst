@@ -38,7 +38,8 @@ Fixes
   insertion of 1.79 ns inside, and the top's insertion fell from 4.15 to
   2.28 ns.
 - Each link port now stands on the Metal4 track of the partition pin that
-  it drives. The pin placer had left 156 of the 468 links up to 30 um off.
+  it drives, fixed at the floorplan, rather than where the pin placer puts
+  it on the south edge.
 - No repair buffers go on the link nets. Only one row lies between the die
   edge and the partitions, so hold repair had placed 156 buffers for them in
   the strip, 1,750 um away. Each such net then ran up the die and back, and
@@ -47,7 +48,9 @@ Fixes
 
       [WARNING GRT-1285] 312 nets must cross the edge of the area from (14.4, 0.0) to (3031.2, 7.2) um, but at these settings the router counts 125 tracks across it
 
-  Hold at the link pins now rests on the tree's balance with the partitions.
+  Hold at the link pins now rests on the tree's balance with the partitions
+  and on a margin inside the partition, which the section on detailed
+  routing gives.
 - The top's strip is placed at a density of 0.70 rather than 0.75.
 - Metal2 is adjusted by 0.55 and Metal4 by 0.1 at both levels, and Metal3
   by 0.3 at the top. The strip carries the partitions' buses east and west,
