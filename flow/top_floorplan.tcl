@@ -118,7 +118,8 @@ foreach bterm [$block getBTerms] {
     incr aligned
     # No row lies under the partitions, so a repair buffer on a link net
     # would stand in the strip and take the net up and down the die. Hold
-    # at the link pins is met by the tree's balance with the partitions.
+    # at the link pins is met by the tree's balance with the partitions and
+    # by the margin that the partition's own repair keeps at its links.
     [$bterm getNet] setDoNotTouch 1
     break
   }
