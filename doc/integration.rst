@@ -204,6 +204,6 @@ What is estimated
 * The IR-drop figures are static, with the activity of the workload bench
   run.
 * The block is not signed off while misses stand in ``signoff/pending``. In
-  particular the first synthesis outline of 3,240 x 2,835 um (9.19 mm2) is
-  over the die plan's 7.0 mm2 at the smallest accepted ``TRACK_SLOTS``, so
-  the chip plan must either make room or wait for a smaller block.
+  particular the outline of 3,240 x 2,188.62 um (7.09 mm2) is over the die
+  plan's 7.0 mm2 at the smallest accepted ``TRACK_SLOTS``, so the chip plan
+  must either make room for 28 um more height or wait for a smaller block.

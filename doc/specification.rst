@@ -315,15 +315,32 @@ The die plan allows 7.0 mm2 at about 1.5:1. We plan a die of about
 * The top strip along the north edge is about 400 um high, so
   1,700 + 400 and the margins give the 2,160 um.
 
-First synthesis at ``TRACK_SLOTS`` = 4 gives more. The partition has
-583,541 um2 of cells, 117,051 um2 more after the scan swap of 8,064 flops,
-and 15% for tree and repair, 805,680 um2 in all. At 62% that needs
-805,680 / 0.62 + 3 x 150,102 = 1,749,791 um2 of core, which at a core width
-of 780.48 um is 2,242 um high. The partition outline is therefore
-790.08 x 2,252.88 um, and with a 575 um strip for the top's cells the die is
-3,240 x 2,835 um, 9.19 mm2 at 1.14:1. That is over the die plan.
-``TRACK_SLOTS`` is already at the bottom of its range, so the miss stays
-listed until the cell area comes down.
+The first synthesis gave far more. In this kit a flop takes 49 um2, or
+63.5 um2 after the scan swap, against about 8 um2 for a gate, so the flops
+set the area. At ``TRACK_SLOTS`` = 4 the first partition had 8,064 flops and
+the die came to 3,240 x 2,835 um (9.19 mm2). We then narrowed the registers
+to the live frame range, read the counters with clear instead of copying
+them, kept the top's configuration registers off the scan chains and sized
+the outline from the growth measured on the clock tree run (8.9% in the
+partition, 9.4% at the top) instead of an assumed 15%. The outline is now:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Utilization after the tree
+   * - ``l0tp_part``
+     - 790.08 x 1,750.14
+     - 61.9% (target 62%)
+   * - ``l0tp_top``
+     - 3,240 x 2,188.62 (7.09 mm2, 1.48:1)
+     - about 67% in the strip (no target)
+
+The die is still 28 um taller than the 7.0 mm2 of the die plan. Each
+partition would need about 20,000 um2 less cell area after growth, or the
+top about 90,000 um2 less. ``TRACK_SLOTS`` is at the bottom of its range,
+so the miss stays listed with this figure.
 
 Partition
 ~~~~~~~~~
@@ -497,7 +514,10 @@ Scan
 ----
 
 Flops are swapped to mux-D after the floorplan and stitched by location after
-global placement. Each partition has eight chains. Top chains 0 to 7 run
+global placement. The top's 7,568 mask configuration and downscale registers
+are the exception. They stay plain flops off the chains, because
+configuration packets write them in test as in operation, and each would
+cost 14.5 um2 more. Each partition has eight chains. Top chains 0 to 7 run
 through the top's own segment and then chain ``n`` of ``u_part0`` to
 ``u_part3`` in turn. Chain 8 holds the experiment domain. Shift runs at
 25 MHz with 10 ns of input and output delay at the scan ports.
@@ -506,15 +526,15 @@ through the top's own segment and then chain ``n`` of ``u_part0`` to
    :header-rows: 1
 
    * - Chain
-     - Flops (first synthesis)
+     - Flops (placed layout)
    * - Partition chain
-     - 8,064 / 8 = 1,008
+     - 5,231 / 8, 653 to 654
    * - Top chain 0 to 7
-     - about 1,400 of the top's own and 4 x 1,008, about 5,400
+     - 292 to 295 of the top's own and 4 x 654, about 2,910
    * - Top chain 8
-     - the experiment domain
+     - 120, the experiment domain
 
-A full load of the longest chain takes about 5,400 x 40 ns = 216 us.
+A full load of the longest chain takes about 2,910 x 40 ns = 116 us.
 
 Size
 ----
@@ -527,21 +547,21 @@ Size
      - First synthesis
    * - Partition
      - 26,000 cells
-     - about 26,000 cells at ``TRACK_SLOTS`` = 4 (8,001 a link)
+     - 24,613 cells at ``TRACK_SLOTS`` = 4 (5,231 flops)
    * - Top
      - 28,000 cells
-     - 34,935 cells with the FIFO
+     - 32,730 cells with the FIFO (10,045 flops)
    * - SRAM
      - 13 x 0.150 mm2
      - 13 x 0.150 mm2
    * - Block
      - about 132,000 cells
-     - about 139,000 cells
+     - 131,182 cells
 
-The first synthesis counts cells at ``TRACK_SLOTS`` = 14, and ``TRACK_SLOTS``
-is then set within 4 to 14 to come nearest to the planned figures. Each slot
-adds about 235 cells a link, 705 a partition, so 14 slots would add about
-7,000 cells a partition. We chose 4. At 4 a link holds four open packets at
+The first synthesis counted 34,534 partition cells at ``TRACK_SLOTS`` = 14.
+Each slot adds about 235 cells a link, 705 a partition. The die plan binds
+before the cell count does, and even 4 misses it (see Floorplan), so we chose
+4, the bottom of the range. The figures above are from the last synthesis. At 4 a link holds four open packets at
 the same search rate.
 
 Kit update
