@@ -58,12 +58,13 @@ signoff:
 # CONTINUOUS INTEGRATION
 # Three branches run side by side within 15 cores: the function checks of
 # each level on five cores each, and the layout branch on five. That branch
-# builds the flow as far as it goes, then runs the floorplan checks, the
+# builds the flow as far as it goes (the partition to detailed route, the top
+# to global route), then runs the floorplan checks, the
 # early sign-off of each level and the equivalence proofs, two at a time on
 # two cores each. Mutants join CI_FUNCTION_CHECKS once a bench run passes.
 CI_FUNCTION_CHECKS ?= lock,design,bench
 CI_FUNCTION_JOBS ?= 5
-CI_FLOW_TARGET ?= place
+CI_FLOW_TARGET ?= place route-part grt-top
 CI_FLOW_THREADS ?= 5
 CI_LAYOUT_JOBS ?= 2
 CI_EARLY_JOBS ?= 2
