@@ -206,8 +206,8 @@ plan, and were worked through the same way.
      - high
      - ``TRACK_SLOTS`` = 4, and the registers were narrowed to the live frame
        range, counters are read and cleared instead of copied, and duplicate
-       copies of times and bins were removed (5,282 flops a partition and
-       9,983 in the top).
+       copies of times and bins were removed (5,231 flops a partition and
+       10,045 in the top). The die is still 7.09 mm2, listed as a miss.
      - Layout run: the die area goal and the floorplan check at both levels.
    * - S8
      - The top's 7,568 mask configuration and downscale registers alone take
@@ -216,6 +216,9 @@ plan, and were worked through the same way.
      - medium
      - These registers stay out of the scan chains. They are written by
        configuration packets in test as in operation, and their outputs are
-       observed through the scanned mask pipeline.
+       observed through the scanned mask pipeline. Note that ``test_mode``
+       opens their clock gates too, so in scan test they load the scanned
+       broadcast bus every cycle and a pattern set must model them as one
+       stage behind it.
      - Layout run: the floorplan check, which fails if a configuration
        register is swapped; the scan shift simulation through every chain.
