@@ -50,17 +50,25 @@ and nothing else:
 * The first burst number is not specified. The checker takes it from the first burst
   word and then requires one more for each burst start, and the burst start's number on
   the burst end.
+* A link that opens frames around a timestamp reset meets the remap at a moment that
+  the ports do not show. The model takes none of its words in that window, and leaves
+  that link's ``closed_tag``, ``frame_skipped`` and ``frame_span`` counts in the next
+  status set unchecked. Every other counter and every search is checked.
+* The relay's capacity is not specified. After configuration on all twelve links, the
+  probe frame shows which writes took effect. The bench takes the others out of both
+  models, which then expect each of them in ``cfg_dropped`` of that burst.
 
-Some outcomes depend on timing that the ports do not show: the start after a core
-reset (up to 600 cycles), the experiment time as the core samples it, the search
-progress that sets the span, and the moment the merge takes a burst end and snapshots
-the counters. The model carries each of these as an interval (a frame seen up to 240 ns
-late, a search no slower than one every four cycles). If a link word's outcome differs
-within the interval, the model reports the stimulus as undecided and the run fails, so
-the bench never passes on a guess. The stimulus keeps clear of these cases: links are
-quiet around timestamp and experiment resets, no error is made within the frames
-between a burst end and its snapshot, and first packets after a start are sent a frame
-after the start window, so each counts exactly one ``frame_skipped``.
+Some outcomes depend on timing that the ports do not show: the start after a core reset
+(up to 600 cycles), the experiment time as the core samples it, the search progress that
+sets the span, and the moment the merge takes a burst end and snapshots the counters.
+The model carries each of these as an interval (a frame seen up to 240 ns late, a search
+no slower than one every four cycles). If a link word's outcome differs within the
+interval, the model reports the stimulus as undecided and the run fails, so the bench
+never passes on a guess. The stimulus keeps clear of these cases. Links are quiet around
+timestamp and experiment resets, except the link whose words the model leaves to the
+design. No error is made within the frames between a burst end and its snapshot, and
+first packets after a start are sent a frame after the start window, so each counts
+exactly one ``frame_skipped``.
 
 Runs
 ----
@@ -105,10 +113,17 @@ frames on every link, so every expected word must arrive.
      - R1
    * - ``bursts``
      - Bursts that start and end mid-frame, a timestamp reset between bursts and one
-       inside a burst followed by a packet of an old frame, further resets at random
-       phases of the core clock.
+       inside a burst followed by a packet of an old frame and packets of external
+       frames 4,864 and 4,865 on links 4 and 7, further resets at random phases of the
+       core clock. Three resets while a link opens frames n + 1 and n + 2 ahead of the
+       current frame n, its two ``sop`` words and two words 1 within a few cycles of the
+       reset, at three offsets. A reset inside a burst while link 5 holds back three
+       frames of references.
      - Burst words after every earlier word, ``triggers`` counted per burst,
-       ``ts_reset_in_burst``, ``frame_span`` for the old frame, no ``late_close``.
+       ``ts_reset_in_burst``, ``frame_span`` for the old frame and both far frames, no
+       hit of those packets in the new frames 0 and 1, whose reference bins cover every
+       bin that they carry. The held-back searches with their external timestamps
+       ahead of the burst end, and ``closed_tag`` for the held word.
      - R5, R6, R8
    * - ``fifo``
      - ``trig_ready`` low for eleven frames with 46 references a frame, across a burst
@@ -148,9 +163,11 @@ frames on every link, so every expected word must arrive.
      - A disabled mask written between packets on a reference link and then enabled,
        one address written from two links at once, different addresses from two links
        at once, then 24 writes on each of two links of one partition at the link rate,
-       all during traffic.
+       all during traffic. In a second burst, 15 writes on each of the twelve links at
+       once at the link rate, then a probe frame.
      - Each search matches a configuration version that can apply, in order, and
-       ``cfg_dropped`` is 0.
+       ``cfg_dropped`` is 0 in the first burst. In the second, every write that the
+       probe shows without effect is counted in ``cfg_dropped``, and no other.
      - configuration conflicts
 
 Measured and derived figures
@@ -219,12 +236,9 @@ from the primitive case.
 Results
 -------
 
-The runs below are on the RTL of commit b775678 with the plusargs of ``tb/runs.txt``,
-in Verilator (``--binary --timing``, 8.9 s for all eleven runs) and in the four-state
-simulator with ``--seed 1`` (about 1.5 s a run). Both give the same verdict in every
-run. They draw different random numbers, so some figures differ, and the four-state
-figure is given in brackets. The same bench on the RTL of the working tree copied at
-23:25 UTC, before the RTL's last commits, gave the results noted as the earlier RTL.
+The runs below are on the RTL of commit d4838c5, which is unchanged up to 88786bc,
+with the plusargs of ``tb/runs.txt``, in the four-state simulator with ``--seed 1``.
+This bench has not yet been run in Verilator on that RTL.
 
 .. list-table::
    :header-rows: 1
@@ -233,50 +247,66 @@ figure is given in brackets. The same bench on the RTL of the working tree copie
      - Result
      - Figures and first failure
    * - ``workload`` seed 1
-     - fail
-     - ``search_interval_cycles`` 4.051 (4.029), then the status words of partition 1
+     - pass
+     - ``search_interval_cycles`` 4.000
    * - ``latency`` seed 2
-     - fail
-     - ``eop_to_trigger_cycles`` 40 (40), so ``trigger_latency_cycles`` 30 (30) and
-       ``frame_close_cycles`` 11 (12). An empty last packet gave 36 to 39 cycles (37 to
-       39) and a primitive 34 to 40 (35 to 40).
+     - pass
+     - ``eop_to_trigger_cycles`` 27, so ``trigger_latency_cycles`` 19 and
+       ``frame_close_cycles`` 3. A primitive as the last word gave 26 to 27 cycles
+       and an empty last packet 28 to 30.
    * - ``errors`` seed 3
-     - fail
-     - every counter of links 3 to 11 reads 0, the link 3 ``closed_tag`` first
+     - pass
+     -
    * - ``timeouts`` seed 4
-     - fail
-     - the status words of partition 1
+     - pass
+     -
    * - ``bursts`` seed 5
      - fail
-     - the status words of partition 1
+     - ``frame_searched`` 1 on links 1 and 10 after the resets at which they open
+       frames ahead (first status word 0x3017000000000001). The far frames and the
+       held-back searches before it pass.
    * - ``fifo`` seed 6
-     - fail
-     - ``fifo_words_released`` 340 (342), below 352, then the status words of
-       partition 1
+     - pass
+     - ``fifo_words_released`` 416
    * - ``reset_core`` seed 7
-     - fail
-     - after the reset that follows a timestamp reset, every packet counts
-       ``frame_searched`` and no word comes out
+     - pass
+     -
    * - ``reset_exp`` seed 8
-     - fail
-     - external timestamp 0xfffffef6 on a word of bin 0x176 (0xffffff21 on bin 0x1a1)
+     - pass
+     -
    * - ``overload`` seed 9
      - fail
      - one ``frame_span`` on link 0 that the stimulus does not make
    * - ``boundary`` seed 10
-     - fail
-     - the status words of partition 1 (passed on the earlier RTL)
+     - pass
+     -
    * - ``config`` seed 11
-     - fail
-     - the status words of partition 1. On the earlier RTL, ``cfg_dropped`` 6 when two
-       links of one partition send configuration at full rate.
+     - pass
+     - 77 of the 180 writes on twelve links took effect, and ``cfg_dropped`` counts
+       the 103 others
 
-The first runs on the RTL showed four faults of the bench, now mended: the bench used 14
-tags where the design has 4, the latency run put its reference at bin 63, so the scan
-of the frame's 32 rows entered the figure, the model did not drop references more than
-11 frames below their partition's newest frame, and a segment cut by a core reset could
-pass with no word. Seeds did not reach the stimulus, because each process of the bench
-draws its own random numbers, and every process is now seeded from ``+seed``.
+Two faults of the bench raised the latency figures, and both are mended. The bench
+rounded L once more after ``int'()`` had rounded it, which added a cycle, and it took
+17 cycles from the scan read to ``trig_valid`` from an older budget. The steps from the
+last word to ``oldest`` (4, now 3) and the scan limit (2, now 1) also came from older
+unit documents. On the same edges the earlier bench read every L one cycle longer, so
+its ``trigger_latency_cycles`` came out one cycle shorter and its
+``frame_close_cycles`` one cycle longer than now.
+
+The new cases of the ``bursts`` and ``config`` runs were each seen to fail on a bad
+input, with copies of the RTL changed outside the repository. With frame checks that
+compare only the low eight frame bits, the packet of external frame 4,864 on link 4 is
+taken, and the link's own frame 0 then counts ``frame_searched`` (status word
+0x3147000000000001). With a relay that counts no dropped write, ``cfg_dropped`` reads 0
+where the probe frame shows 103 lost writes. The case of frames opened around a reset
+fails on the RTL itself.
+
+The first runs on the RTL showed four faults of the bench, also mended: the bench used
+14 tags where the design has 4, the latency run put its reference at bin 63, so the
+scan of the frame's 32 rows entered the figure, the model did not drop references more
+than 11 frames below their partition's newest frame, and a segment cut by a core reset
+could pass with no word. Seeds did not reach the stimulus, because each process of the
+bench draws its own random numbers, and every process is now seeded from ``+seed``.
 
 Open faults
 -----------
@@ -289,54 +319,31 @@ Each fault is given with the RTL it was seen on.
    * - Fault
      - Failing run
      - Evidence at the ports
-   * - The status words of partitions 1 to 3 read 0 for every link counter (b775678).
-     - ``errors`` seed 3, and every run that reaches a burst end
-     - Status word 0x3132000000000000 where link 3 made one ``closed_tag``
-       (0x3132000000000001). Partition 0's counters are right.
-   * - Block link 0 counts a ``frame_skipped`` (in ``overload`` a ``frame_span``) that the
-       stimulus does not make. Its frames are consecutive, as on every other link, and
-       moving the configuration packets to another link does not move the count (both
-       RTL versions).
-     - ``overload`` seed 9; on the earlier RTL also ``timeouts`` seed 4, ``bursts``
-       seed 5 and ``fifo`` seed 6
+   * - A link that opens frames n + 1 and n + 2 of the current frame n just around a
+       timestamp reset keeps a ``next`` above the new external frame 0, so its packet
+       of frame 0 is dropped as ``frame_searched`` (d4838c5). The Interface
+       specification, section Frame numbering, sets the base 2 above every frame
+       opened, so external frame 0 lies above every frame that a link opened.
+     - ``bursts`` seed 5, at the resets of links 1 and 10. The reset of link 7, whose
+       words 1 both come before the edge that samples ``exp_ts_reset``, passes.
+     - Status words 0x3017000000000001 and 0x33a7000000000001 (``frame_searched`` 1
+       on links 1 and 10) where the model has 0. In the four-state simulator link 1
+       sent the ``sop`` words of external frames 3 and 4 at 83,413 and 83,445 ns and
+       their words 1 at 83,477 and 83,509 ns, around the edge at 83,481.8 ns. Link 10
+       sent its words 1 at 87,429 and 87,461 ns, after the edge at 87,398.9 ns.
+   * - Block link 0 counts a ``frame_span`` that the stimulus does not make. Its frames
+       are consecutive, as on every other link (b775678 and d4838c5).
+     - ``overload`` seed 9
      - Status word 0x3008000000000001 where the model has 0x3008000000000000.
-   * - The search does not sustain one search every four cycles with all references
-       from one partition (R4), both RTL versions.
-     - ``workload`` seed 1
-     - 1,088 intervals of 4 cycles and 9 of 8 cycles between physics words, mean
-       4.029, with a backlog of about eight frames.
-   * - The end-to-end latency without contention is 34 to 40 cycles. The unit documents
-       add up to 27 to 33, so the derived trigger latency (30) and frame close (11)
-       exceed 22 and 4 (both RTL versions).
-     - ``latency`` seed 2
-     - ``eop`` at 25205 ns, ``trig_valid`` at 25525 ns in frame 14.
-   * - Searches stop with 340 to 343 words in the FIFO and output stage, while the
-       Interface specification stops them at 352 held words. The top may count the
-       searches in flight against the level, which the specification does not say.
-     - ``fifo`` seed 6
-     - 342 words leave one or two cycles apart when ``trig_ready`` rises, then more
-       than 100 cycles pass before the next word.
-   * - Two links of one partition writing configuration at full rate lose writes. The
-       Interface specification says both are applied (earlier RTL; not reached on
-       b775678).
-     - ``config`` seed 11
-     - Status word 0x3f03000000000006 (``cfg_dropped`` 6) for 48 writes in 96 cycles.
-   * - A core reset 0 to 7 cycles after ``exp_ts_reset`` leaves the core with the frame
-       mapping of before the timestamp reset. Every later packet counts
-       ``frame_searched`` until the next timestamp reset (R7, R8), both RTL versions.
-     - ``reset_core`` seed 7
-     - No word in the segment after that reset, and ``frame_searched`` 3 on every link
-       in the next one.
-   * - After an experiment reset and the timestamp reset that follows it, a physics
-       word of a bin mapped before both remaps carries a wrong external timestamp. The
-       top unit keeps two mappings, which the Interface specification does not state
-       as a limit (both RTL versions).
-     - ``reset_exp`` seed 8
-     - Word 0x00001001ffffff21 where the model expects 0x00001001000001a1.
 
-Mended in b775678: link 0 of every partition took tags of ``TRACK_SLOTS`` or more
-without counting ``tag_range`` (``errors`` seed 3, status word 0x3000000000000000
-where 0x3000000000000002 was expected).
+Mended on d4838c5, each with the run that failed before: the status words of partitions
+1 to 3 read 0 (every run that reaches a burst end), the search interval of 4.029 cycles
+(``workload``), the latency figures (``latency``, partly a fault of the bench), 342
+waiting words (``fifo``), the mapping lost by a core reset just after a timestamp reset
+(``reset_core``), the wrong timestamp after two remaps (``reset_exp``) and the
+``cfg_dropped`` count of two links at full rate (``config``). Link 0 of every partition
+took tags of ``TRACK_SLOTS`` or more without counting ``tag_range`` (``errors``), which
+was mended in b775678.
 
 Specification gaps
 ------------------
@@ -349,8 +356,10 @@ Specification gaps
   rises is taken is not stated. The bench drives ``exp_ts_reset`` there, which the
   timestamp reset that follows makes unobservable at the ports, so only the absence of
   false events is checked.
-* The sustained configuration rate is not stated. The bench writes at the link rate on
-  two links of one partition.
+* The sustained configuration rate and the relay's capacity are not stated. The bench
+  writes at the link rate on two links of one partition and expects no loss, since
+  the conflict table applies both, and on all twelve links, where it checks only that
+  each write takes effect or is counted.
 
 Known gaps
 ----------
@@ -370,5 +379,12 @@ Known gaps
   because their drop depends on a moment that the ports do not show.
 * The bench always follows an experiment reset with a timestamp reset, so the
   experiment time after a reset alone is not checked against a stated value.
-* Most runs now stop at the first open fault. The checks after it (for example the
-  ``cfg_dropped`` count in ``config``) have run only on the earlier RTL.
+* The three resets of the ``bursts`` run at which a link opens frames ahead are placed
+  by the edge that samples ``exp_ts_reset``. The cycle in which the core takes the
+  reset is not seen at the ports, so the bench cannot tell which of them meets the
+  window between the top's base and the link's remap, only that the results must hold
+  for all three.
+* A run stops comparing at its first failure. On the RTL of d4838c5 the ``overload`` run
+  therefore compares nothing after the status word of link 0, ``refs_dropped`` among
+  it, and the ``bursts`` run nothing after the status word of link 1 in its last burst.
+  The ``frame_searched`` count of link 10 there is read from the run's debug output.

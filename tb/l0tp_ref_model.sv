@@ -68,6 +68,7 @@ package l0tp_ref_model_pkg;
     int          burst;      // burst-end count in the segment before this item
     string       note;
     realtime     t_ready;    // frame complete, for a search; -1 when unknown
+    bit          value_free; // status word whose count the stimulus leaves open
     function new(item_kind_e kind_in, longint bin_in);
       kind = kind_in;
       bin = bin_in;
@@ -75,6 +76,7 @@ package l0tp_ref_model_pkg;
       top_index = -1;
       burst = 0;
       t_ready = -1.0;
+      value_free = 0;
     endfunction
   endclass
 
@@ -255,6 +257,23 @@ package l0tp_ref_model_pkg;
     int      newest_part[$];
     longint  newest_value[$];
 
+    // CONFIGURATION LOG
+    // Every write of the segment, so that writes the relay dropped can be taken out
+    int      log_link[$];
+    bit [15:0] log_addr[$];
+    bit [15:0] log_data[$];
+    realtime log_time[$];
+    bit      log_dropped[$];
+
+    // WORDS LEFT TO THE DESIGN
+    // Words of a link inside such a window meet a remap at a moment the ports do not
+    // show. The model takes no word of them, and the link's closed_tag, frame_skipped
+    // and frame_span counts of the next snapshot are left open.
+    realtime free_from[LINKS];
+    realtime free_to[LINKS];
+    int      free_link[$];
+    realtime free_end[$];
+
     // OUTPUT
     l0tp_item expected[$];
     string   issues[$];
@@ -307,7 +326,16 @@ package l0tp_ref_model_pkg;
         link_bins[l].delete();
         next_lo[l] = 0;
         next_hi[l] = 0;
+        free_from[l] = -1.0;
+        free_to[l] = -1.0;
       end
+      free_link.delete();
+      free_end.delete();
+      log_link.delete();
+      log_addr.delete();
+      log_data.delete();
+      log_time.delete();
+      log_dropped.delete();
       cnt_time.delete();
       cnt_link.delete();
       cnt_index.delete();
@@ -401,10 +429,13 @@ package l0tp_ref_model_pkg;
       return -1.0;
     endfunction
 
+    // Counts stay in time order, and link -1 stands for a top counter
     function void count(int l, int index, realtime t);
-      cnt_time.push_back(t);
-      cnt_link.push_back(l);
-      cnt_index.push_back(index);
+      int k = cnt_time.size();
+      while (k > 0 && cnt_time[k - 1] > t) k--;
+      cnt_time.insert(k, t);
+      cnt_link.insert(k, l);
+      cnt_index.insert(k, index);
     endfunction
 
     // TIMEOUTS
@@ -505,6 +536,7 @@ package l0tp_ref_model_pkg;
         if (t >= t_release + START_MIN) issue($sformatf("link %0d word inside the start window", l));
         return;
       end
+      if (t >= free_from[l] && t <= free_to[l]) return;
       if (t < t_remap + SYNC_LAG_MAX && t > t_remap - SYNC_LAG_MAX) begin
         issue($sformatf("link %0d word within the guard of a remap", l));
       end
@@ -653,6 +685,39 @@ package l0tp_ref_model_pkg;
 
     // CONFIGURATION
     function void config_write(int l, bit [15:0] addr, bit [15:0] data, realtime t);
+      log_link.push_back(l);
+      log_addr.push_back(addr);
+      log_data.push_back(data);
+      log_time.push_back(t);
+      log_dropped.push_back(0);
+      apply_write(l, addr, data, t);
+    endfunction
+
+    // Takes out a write that the relay dropped: the versions are built again without
+    // it, and cfg_dropped counts it at its link word
+    function void drop_config(int l, bit [15:0] addr, realtime t_from);
+      l0tp_cfg c = new();
+      int found = -1;
+      foreach (log_link[i]) begin
+        if (log_link[i] == l && log_addr[i] == addr && log_time[i] >= t_from && !log_dropped[i]) begin
+          found = i;
+          break;
+        end
+      end
+      if (found < 0) begin
+        issue($sformatf("no write of link %0d to %h to drop", l, addr));
+        return;
+      end
+      log_dropped[found] = 1;
+      count(-1, T_CFG_DROPPED, log_time[found]);
+      versions.delete();
+      versions.push_back(c);
+      foreach (log_link[i]) begin
+        if (!log_dropped[i]) apply_write(log_link[i], log_addr[i], log_data[i], log_time[i]);
+      end
+    endfunction
+
+    function void apply_write(int l, bit [15:0] addr, bit [15:0] data, realtime t);
       l0tp_cfg c = cfg().copy();
       int a = int'(addr);
       bit keep_old = 0;
@@ -728,6 +793,13 @@ package l0tp_ref_model_pkg;
       remap(t_edge, 0);
     endfunction
 
+    function void free_words(int l, realtime t_from, realtime t_to);
+      free_from[l] = t_from;
+      free_to[l] = t_to;
+      free_link.push_back(l);
+      free_end.push_back(t_to);
+    endfunction
+
     // EXPECTED STREAM
     function logic [63:0] status_word(int l, int index, int value);
       logic [63:0] w = '0;
@@ -765,6 +837,7 @@ package l0tp_ref_model_pkg;
       int top_count[TOP_COUNTERS];
       int cnt_pos;
       int bursts;
+      realtime last_pass;
       l0tp_cfg c0;
       advance(t_end);
       expected.delete();
@@ -809,6 +882,7 @@ package l0tp_ref_model_pkg;
       for (int i = 0; i < TOP_COUNTERS; i++) top_count[i] = 0;
       cnt_pos = 0;
       bursts = 0;
+      last_pass = -1.0e18;
       ev_index = 0;
       foreach (ref_fine[k]) ref_keys.push_back(k);
       ref_index = 0;
@@ -855,14 +929,20 @@ package l0tp_ref_model_pkg;
                 issue($sformatf("link %0d counter %0d changes at %0.1f ns, near the burst end of %0.1f ns taken by %0.1f ns",
                                 cnt_link[cnt_pos], cnt_index[cnt_pos], cnt_time[cnt_pos], e.t, e.t_pass));
               end
-              link_count[cnt_link[cnt_pos]][cnt_index[cnt_pos]]++;
+              if (cnt_link[cnt_pos] < 0) top_count[cnt_index[cnt_pos]]++;
+              else link_count[cnt_link[cnt_pos]][cnt_index[cnt_pos]]++;
               cnt_pos++;
             end
             for (int l = 0; l < LINKS; l++) begin
+              bit open_counts = 0;
+              foreach (free_link[k]) begin
+                if (free_link[k] == l && free_end[k] < e.t_pass && free_end[k] >= last_pass) open_counts = 1;
+              end
               for (int i = 0; i < LINK_COUNTERS; i++) begin
                 l0tp_item s = new(ITEM_STATUS, e.bin);
                 s.word.push_back(status_word(l, i, sat(link_count[l][i])));
                 s.none.push_back(0);
+                s.value_free = open_counts && (i == C_CLOSED_TAG || i == C_FRAME_SKIPPED || i == C_FRAME_SPAN);
                 s.burst = bursts;
                 expected.push_back(s);
                 link_count[l][i] = 0;
@@ -877,6 +957,7 @@ package l0tp_ref_model_pkg;
               expected.push_back(s);
               top_count[i] = 0;
             end
+            last_pass = e.t_pass;
             bursts++;
           end
           continue;

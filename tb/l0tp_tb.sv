@@ -127,6 +127,7 @@ module l0tp_tb;
   realtime    last_eop_time[12];
   realtime    quiet_start = -1.0;
   realtime    quiet_end = -1.0;
+  int         quiet_link = -1;     // a link that may send while the others are quiet
   int         words_sent;
 
   function automatic void model_word(int l, bit sop, bit eop, int tag, bit [31:0] data, realtime t);
@@ -147,7 +148,7 @@ module l0tp_tb;
       bit send;
       send = !link_hold[l] && link_q[l].size() > 0 && cycle + 1 - last_word_cycle[l] >= 4;
       if (send) send = link_q[l][0].not_before <= longint'($realtime * 1000.0);
-      if (send && t_port >= quiet_start && t_port <= quiet_end) send = 0;
+      if (send && l != quiet_link && t_port >= quiet_start && t_port <= quiet_end) send = 0;
       if (send) begin
         link_word_t w;
         w = link_q[l][0];
@@ -579,6 +580,8 @@ module l0tp_tb;
   bit  stall_pending;
   realtime stall_release_time;
   bit  edge_hits;                // hits at bins 0 and 63 on every link
+  int  extra_ref_bins[$];        // bins that the reference links also hit
+  int  extra_ref_frames = 0;     // frames that still get them
 
   // Sends one packet for frame E on each active link during frame E+1
   task automatic traffic(int frames);
@@ -609,6 +612,11 @@ module l0tp_tb;
             else if (first_ref % 2 == 0 && b < prims_per_packet) mine.push_back(ref_set[b]);
             else if (first_ref % 2 == 1 && b >= ref_set.size() - prims_per_packet) mine.push_back(ref_set[b]);
           end
+          prims_from_bins(l, e, mine, prims);
+        end else if (extra_ref_frames > 0 && models[0].cfg().ref_links[l]) begin
+          int mine[$];
+          for (int i = 0; i < prims_per_packet; i++) mine.push_back($urandom_range(0, 63));
+          foreach (extra_ref_bins[i]) mine.push_back(extra_ref_bins[i]);
           prims_from_bins(l, e, mine, prims);
         end else begin
           random_prims(l, e, prims_per_packet, prims);
@@ -644,6 +652,7 @@ module l0tp_tb;
         end
         next_ext[l] = e + 1;
       end
+      if (extra_ref_frames > 0) extra_ref_frames--;
     end
   endtask
 
@@ -1045,8 +1054,75 @@ module l0tp_tb;
     for (int l = 0; l < 12; l++) next_ext[l] = 0;
   endtask
 
+  // Hits with every ID bit, from bin first in steps of step
+  function automatic void marker_prims(int first, int step, output prim_t prims[$], output int bins_list[$]);
+    prims.delete();
+    bins_list.delete();
+    for (int b = first; b < 64; b += step) begin
+      prim_t p;
+      p.id = 16'hffff;
+      p.bin = b;
+      p.fine = 8'd0;
+      prims.push_back(p);
+      bins_list.push_back(b);
+    end
+  endfunction
+
+  // TIMESTAMP RESET WHILE A LINK OPENS FRAMES AHEAD
+  // Link l opens frames n + 1 and n + 2 of the current frame n, interleaved, so that both
+  // sop words and both word 1 fall within a few cycles of the reset at the offset given
+  // from the edge that samples it. Their hits must never share an internal frame with the
+  // new frames 0 and 1, where the reference links then hit every bin that they carry.
+  task automatic ts_reset_opening(int l, realtime offset);
+    realtime t_event;
+    realtime t_first;
+    longint n;
+    int tag_a;
+    int tag_b;
+    prim_t hits_a[$];
+    prim_t hits_b[$];
+    int bins_a[$];
+    int bins_b[$];
+    wait_links_idle();
+    while ($realtime < last_event_edge + 8.0 * EXP_PERIOD) @(posedge exp_clk);
+    @(posedge exp_clk);
+    // exp_pulse, called four edges later, raises the pulse at the next edge, and the
+    // edge after samples it
+    t_event = $realtime + 6.0 * EXP_PERIOD;
+    n = longint'($floor((t_event - t_ts) / EXP_PERIOD + 1.0e-6)) / 64;
+    marker_prims(10, 20, hits_a, bins_a);
+    marker_prims(20, 20, hits_b, bins_b);
+    tag_a = take_tag(l);
+    tag_b = take_tag(l);
+    t_first = t_event + offset - core_period;
+    push_word(l, 1'b1, 1'b0, tag_a, 32'((n + 1) * 64), t_first);
+    push_word(l, 1'b1, 1'b0, tag_b, 32'((n + 2) * 64), t_first);
+    push_word(l, 1'b0, 1'b0, tag_a, {4'd0, 12'd0, 16'(hits_a.size())}, t_first);
+    push_word(l, 1'b0, 1'b0, tag_b, {4'd0, 12'd0, 16'(hits_b.size())}, t_first);
+    for (int i = 0; i < hits_a.size() || i < hits_b.size(); i++) begin
+      if (i < hits_a.size()) push_word(l, 1'b0, i == hits_a.size() - 1, tag_a, {hits_a[i].id, 8'(hits_a[i].bin), hits_a[i].fine}, t_first);
+      if (i < hits_b.size()) push_word(l, 1'b0, i == hits_b.size() - 1, tag_b, {hits_b[i].id, 8'(hits_b[i].bin), hits_b[i].fine}, t_first);
+    end
+    models[0].free_words(l, t_first - 8.0, t_first + 4.0 * core_period * 12.0);
+    models[1].free_words(l, t_first - 8.0, t_first + 4.0 * core_period * 12.0);
+    quiet_link = l;
+    quiet_start = $realtime;
+    quiet_end = t_event + 8.0 * EXP_PERIOD + 2.0 * SYNC_LAG_MAX + 200.0;
+    repeat (4) @(posedge exp_clk);
+    exp_pulse(0);
+    if (t_ts > t_event + 0.01 || t_ts < t_event - 0.01) fail($sformatf("reset edge at %0.2f ns, planned at %0.2f ns", t_ts, t_event));
+    while (link_q[l].size() != 0) @(posedge core_clk);
+    quiet_link = -1;
+    restart_frames();
+    extra_ref_bins = {bins_a, bins_b};
+    extra_ref_frames = 2;
+    traffic(2);
+  endtask
+
   task automatic test_bursts();
     prim_t prims[$];
+    prim_t far_hits[$];
+    int far_bins[$];
     longint old_frame;
     setup(1, 4, 12'b0010_0001_0000, 10, 1);
     prims_per_packet = 8;
@@ -1073,6 +1149,15 @@ module l0tp_tb;
     wait_until(quiet_end + 50.0);
     random_prims(2, old_frame, 3, prims);
     push_packet(2, take_tag(2), old_frame, prims, $realtime);
+
+    // Frames 19 blocks of 256 above the new frames 0 and 1, on a reference link and on
+    // another, count frame_span and must leave no hit where the reference links then
+    // hit every bin that they carry
+    marker_prims(2, 4, far_hits, far_bins);
+    push_packet(4, take_tag(4), 4864, far_hits, $realtime);
+    push_packet(7, take_tag(7), 4865, far_hits, $realtime);
+    extra_ref_bins = far_bins;
+    extra_ref_frames = 2;
     traffic(4);
     repeat ($urandom_range(0, 190)) @(posedge core_clk);
     burst_pulse(0);
@@ -1085,8 +1170,36 @@ module l0tp_tb;
       restart_frames();
       traffic(2);
     end
+
+    // A reset inside a burst while link 5 holds three frames of references back. The
+    // words of the earlier bins keep their external timestamps and precede the burst end,
+    // and the held last word, sent after the reset, counts closed_tag.
     burst_pulse(1);
+    traffic(1);
+    stall_link = 5;
+    stall_frame = next_ext[5];
+    stall_frames = 1000;
     traffic(3);
+    ts_reset_quiet();
+    wait_until(quiet_end + 50.0);
+    stalled_word.not_before = longint'($realtime * 1000.0);
+    link_q[5] = {stalled_word};
+    while (link_q[5].size() != 0) @(posedge core_clk);
+    tag_reserved[5] = -1;
+    stall_pending = 0;
+    stall_link = -1;
+    restart_frames();
+    traffic(2);
+    burst_pulse(0);
+    traffic(1);
+
+    // Frames opened around a reset, the word 1 of the later one at three distances, then
+    // a burst whose end reads the counters
+    ts_reset_opening(7, -104.0);
+    ts_reset_opening(1, -72.0);
+    ts_reset_opening(10, -40.0);
+    burst_pulse(1);
+    traffic(2);
     burst_pulse(0);
     end_of_run_drain();
   endtask
@@ -1365,8 +1478,112 @@ module l0tp_tb;
     traffic(3);
     burst_pulse(0);
     traffic(2);
+
+    // Every link at once, in a second burst
+    burst_pulse(1);
+    config_all_links();
+    traffic(2);
+    burst_pulse(0);
     end_of_run_drain();
+    probe_results();
   endtask
+
+  // CONFIGURATION ON ALL TWELVE LINKS AT ONCE
+  // With every mask enabled and cleared, each link writes MASK_VETO[m][l] = 0x8000 for
+  // masks 1 to 15 at the link rate, 180 writes in 60 cycles. The Interface specification
+  // gives the relay no rate, so each write must take effect or be counted in cfg_dropped.
+  // A probe frame then gives one search for each link l with bit 15 on link l alone, and
+  // mask m fires there only if the write of link l to mask m was lost.
+  realtime storm_time;
+  longint  probe_frame;
+
+  task automatic config_all_links();
+    bit [15:0] a[$];
+    bit [15:0] d[$];
+    l0tp_cfg   c;
+    c = models[0].cfg();
+    for (int m = 0; m < 16; m++) begin
+      for (int l = 0; l < 12; l++) begin
+        if (c.req[m][l] != 0) cfg_add(mask_addr(m, l, 0), 0);
+        if (c.veto[m][l] != 0) cfg_add(mask_addr(m, l, 1), 0);
+        if (c.min_hits[m][l] != 0) cfg_add(mask_addr(m, l, 2), 0);
+      end
+      if (c.downscale[m] != 0) cfg_add('h0100 + m, 0);
+    end
+    cfg_add('h0002, 'hffff);
+    write_config(0);
+    traffic(1);
+    wait_links_idle();
+    repeat (200) @(posedge core_clk);
+
+    // The storm, with no search due until the probe frame
+    storm_time = $realtime;
+    for (int l = 0; l < 12; l++) begin
+      a.delete();
+      d.delete();
+      for (int m = 1; m < 16; m++) begin
+        a.push_back(16'(mask_addr(m, l, 1)));
+        d.push_back(16'h8000);
+      end
+      push_config(l, a, d, $realtime);
+    end
+    wait_links_idle();
+    repeat (200) @(posedge core_clk);
+
+    // Probe frame: reference link 2 hits bins 4 to 48, link l hits bin 4l + 4 with bit 15
+    probe_frame = next_ext[0];
+    wait_until(frame_start(probe_frame + 1) + 8.0);
+    for (int l = 0; l < 12; l++) begin
+      prim_t prims[$];
+      if (l == 2) begin
+        for (int k = 0; k < 12; k++) begin
+          prim_t p;
+          p.id = (k == 2) ? 16'h8001 : 16'h0001;
+          p.bin = 4 * k + 4;
+          p.fine = 8'($urandom_range(0, 255));
+          prims.push_back(p);
+        end
+      end else begin
+        prim_t p;
+        p.id = 16'h8000;
+        p.bin = 4 * l + 4;
+        p.fine = 8'($urandom_range(0, 255));
+        prims.push_back(p);
+      end
+      push_packet(l, take_tag(l), probe_frame, prims, $realtime);
+      next_ext[l] = probe_frame + 1;
+    end
+  endtask
+
+  // Each mask that fired in a probe search marks a write that took no effect
+  function automatic void probe_results();
+    int lost;
+    lost = 0;
+    for (int l = 0; l < 12; l++) begin
+      logic [31:0] stamp;
+      int found;
+      stamp = 32'(probe_frame * 64 + 4 * l + 4);
+      found = -1;
+      foreach (obs[i]) begin
+        if (obs[i][63:60] == 4'd0 && obs[i][31:0] == stamp) begin
+          found = i;
+          break;
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("no word of the probe search for link %0d (timestamp %h)", l, stamp));
+        continue;
+      end
+      for (int m = 1; m < 16; m++) begin
+        if (obs[found][44 + m]) begin
+          models[0].drop_config(l, 16'(mask_addr(m, l, 1)), storm_time);
+          models[1].drop_config(l, 16'(mask_addr(m, l, 1)), storm_time);
+          lost++;
+        end
+      end
+    end
+    $display("configuration on twelve links: %0d of 180 writes took effect, %0d must be counted in cfg_dropped", 180 - lost, lost);
+  endfunction
 
   // WATCHDOG
   initial begin
