@@ -74,17 +74,38 @@ firing is one ``core_clk`` cycle, whose inputs are a link word, a timeout or
 timestamp reset, a search or watermark step in phase 0, whether the other
 links hold the frontier back, and whether the merge stalls the scan. The model
 holds the tracking slots with their one-bin accumulators, the write queue in
-order, the four-phase port, the search register, the time-ordered scan with
-its held-back upper bin, the frontier registers, the search watermark,
-retirement and the scrub. The port follows the Partition interface: phases 0
-and 1 read the window rows, phase 2 writes, phase 3 scans, and a free phase
-goes to the writes first, then to the scan, then to the scrub.
+order, the flush, the four-phase port, the search register, the time-ordered
+scan with its held-back upper bin and its guard, the frontier registers, the
+search watermark, retirement and the scrub.
+
+The port follows the Link unit document, section Port schedule. Phases 0 and
+1 read the window rows, phase 2 writes and phase 3 scans. A free phase 0 or 2
+goes to a write and then the scrub, a free phase 1 to a write, then a scan
+read, then the scrub, and a free phase 3 to a write and then the scrub. The
+scan's reference queue and its reads in flight are folded into the stall
+input.
+
+A last word that leaves one bin to write pushes it at once. A last word in a
+new bin behind a held bin pushes the held bin and leaves its own in the slot,
+and a timeout or timestamp reset leaves the accumulated bin in the slot too.
+Such a slot stays closed but holding until the flush pushes its bin, in a
+cycle without a word and only while the queue is empty (at most ``DEPTH`` - 2
+entries). The link's oldest frame counts open and holding slots and ``next``,
+but not queued writes. Two rules keep reads behind writes instead:
+
+* The scan issues no read while a queued write is for the row it would read.
+* A search may read a frame only ``READ_DELAY`` cycles or more after the
+  frontier register passed that frame. This stands for the latency from the
+  frontier through the scan, the merge and the top, which the model does not
+  have.
 
 A frame has two bins in one row, so every row is the last row of its frame and
 every search window crosses a frame boundary. Searches come from any link,
 so their bins are free within the limits that the merge gives them: in bin
-order, at or above the watermark, below this link's scan position, and with
-``b + W`` below the first bin of the frontier frame.
+order, at or above the watermark, below this link's scan position, with
+``b + W`` below the first bin of the frontier frame, and with the read delay
+met. ``make -C model`` runs the model with ``W`` = 1 and again with
+``W`` = 0.
 
 .. list-table::
    :header-rows: 1
@@ -94,7 +115,7 @@ order, at or above the watermark, below this link's scan position, and with
      - Full design
    * - Tracking slots
      - 2
-     - ``TRACK_SLOTS``
+     - ``TRACK_SLOTS``, 4
    * - Span
      - 3
      - 14
@@ -105,11 +126,30 @@ order, at or above the watermark, below this link's scan position, and with
      - 2 (one row)
      - 64 (32 rows)
    * - Write queue
-     - 3 (slots + 1)
-     - ``TRACK_SLOTS`` + 1, see below
+     - 2
+     - 3
+   * - Bound on a queued write's wait (``LAND_MAX``)
+     - 8 cycles
+     - 13 cycles
+   * - Window read after a frontier step (``READ_DELAY``)
+     - 10 cycles
+     - 15 cycles
    * - ``W``
-     - 1
+     - 1 and 0
      - 0 or 1
+
+We scaled the two timing figures with the queue. A write that is pushed finds
+at most ``DEPTH`` - 1 entries ahead of it, and phase 2 writes the head in
+every four cycles. The RTL's three entries give 13 cycles from the push to the
+SRAM. The model's two entries give two turns of the schedule, 8 cycles from
+the push to the cycle that writes. The RTL keeps the read delay two cycles
+above its write bound, and so does the model, with 10 cycles. In both, a
+push comes at least one cycle before the frontier step that passes its frame.
+
+The model keeps the read delay as the number of phase-0 cycles in which the
+frame is still too young to search, set by the phase of the cycle of the step.
+Searches start only in phase 0, so this is exact, and it keeps the state count
+at a fifth of what a cycle counter gives.
 
 Properties:
 
@@ -117,13 +157,22 @@ Properties:
   the frame's retirement.
 * No write is lost: the queue never overflows, no write lands in a retired
   frame, and the scrub never clears a row that holds a write of a live frame.
-* The frontier never passes an open packet or a queued write.
-* Queued writes hold the frontier on one frame for at most ``HOLD_MAX``
-  cycles after the tracking table has passed it.
-* Deadlock: from every state the write queue can drain and the search frame
-  can retire (liveness).
+* The frontier never passes an open packet or a slot that still holds a bin.
+* Deadlock: from every state the write queue and the holding slots can
+  drain and the search frame can retire (liveness).
 
-The committed run explores 52,032 states in about 20 seconds.
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Time (two threads)
+   * - ``W`` = 1
+     - 132,188
+     - 69 seconds
+   * - ``W`` = 0
+     - 201,673
+     - 100 seconds
 
 Findings
 --------
@@ -134,17 +183,48 @@ Findings
    * - Case
      - Model
      - Result
-   * - Frontier taken as the oldest open slot or ``next``, without the queued writes
-     - both
+   * - Frontier taken as the oldest open slot or ``next``, without the queued writes and without other rules
+     - link
      - Fails. The frontier passes a frame whose last bin is still queued, and
-       the scan reads that row before the write. The frontier must count the
-       oldest queued write, as the Partition interface says.
-   * - Write queue of one entry a slot
+       the scan reads that row before the write. The first plan made the
+       frontier count the queued writes. The RTL now keeps the scan guard and
+       the read delay instead, and the pipeline model passes with them.
+   * - Scan without its guard
      - pipeline
-     - Fails with an overflow. The queue needs ``TRACK_SLOTS`` + 1 entries.
-       We also ran three slots with a span of four: three entries overflow
-       after 550,000 states, and four entries showed no safety fault in
-       1.1 million states (that run was stopped in its liveness phase).
+     - Passes with ``W`` = 1, because after a frontier step the scan first
+       reads the held-back upper bin of the row below again, and the phase-2
+       write lands in between. Fails with ``W`` = 0. A last word pushes its
+       bin in phase 1 behind a flushed bin while a search holds phases 0 and
+       1. Phase 2 writes the flushed bin, the frontier passes the frame, and
+       the phase-3 scan reads the row with its write still queued. The guard
+       is needed.
+   * - Read delay below the write wait
+     - pipeline
+     - Fails with ``W`` = 1 and a delay of 4 cycles. Two writes of one frame
+       are queued when the frontier passes it, and the search at the last bin
+       of the frame below reads the row through its window 5 cycles after the
+       step, before the second write. A delay of 5 passes, so the model's 10
+       leaves 5 to spare. With ``W`` = 0 even a delay of 1 passes, because
+       every window row then lies below the scan position, which the guard
+       protects. The delay matters only where the window reaches a row the
+       scan has not read.
+   * - Flush that ignores the queue's room
+     - pipeline
+     - Fails with an overflow. A word's push finds the flushed bin still
+       queued. The flush must push only while the queue holds at most
+       ``DEPTH`` - 2 entries.
+   * - Write queue of one entry
+     - pipeline
+     - No overflow in 133,626 states. With one entry the flush never finds
+       room, so only words push, at most once in four cycles, and phase 2
+       writes in between. A cover that was not hit stopped the run before
+       its liveness phase, which would fail, since a holding slot then waits
+       for ever. The first plan pushed both bins of a last word at
+       once and needed ``TRACK_SLOTS`` + 1 entries.
+   * - Write queue of three entries, ``W`` = 1, no scan guard
+     - pipeline
+     - No read fault in 730,594 states (216 seconds on one thread). Covers
+       that did not apply stopped the run before its liveness phase.
    * - Window reads the upper row first and retirement does not wait for reads in flight
      - pipeline
      - Fails. The phase-1 read finds its frame retired. Either rule alone
@@ -154,12 +234,10 @@ Findings
      - Fails. The accumulated bin of the old packet is lost.
    * - Frame close within four cycles of the last word
      - pipeline
-     - Fails. With a search every four cycles and the scan busy, the port
-       writes once in four cycles, and queued writes hold the frontier up to
-       9 cycles after the tracking table has passed the frame (8 fails at
-       two slots). The four-cycle limit holds for the tracking table's
-       result only. At full size the wait is bounded by the queue, about
-       four cycles an entry.
+     - Failed under the first plan, in which queued writes held the frontier
+       up to 9 cycles after the tracking table had passed the frame. Queued
+       writes no longer hold it, so the model no longer has this bound. A
+       holding slot still holds the frontier until the flush.
    * - Scrub of the row of ``S - 2`` against the ``S`` of the previous cycle
      - pipeline
      - Passes. A frame that becomes openable needs a ``sop``, a header and a
@@ -171,7 +249,7 @@ Findings
        above ``S + 13``, so a frame can be both below ``next`` and beyond the
        span. The order 0, 1, 8, 7, 6 decides the counter.
 
-With the decisions below, neither model finds a fault in the plan.
+With the decisions below, neither model finds a fault in the rules as built.
 
 Decisions
 ---------
@@ -200,9 +278,13 @@ and the testbench.
 * A header with count 0 and no ``eop`` closes the packet as
   ``count_mismatch``, and a later ``eop`` word on that tag counts as
   ``closed_tag``.
-* A slot closes in the same cycle as its accumulator and final bin enter the
-  write queue, so no cycle has a bin in neither. Pushes of a cycle enter
-  behind the entry that the port writes in that cycle.
+* A last word pushes at most one bin. A slot that still holds a bin after
+  its close counts for the frontier until the flush pushes that bin, so no
+  cycle has a bin in neither. Pushes of a cycle enter behind the entry that
+  the port writes in that cycle.
+* The read delay counts from the frontier register that sets the scan limit,
+  and it is met by the frame of the upper window row, the later of the two
+  to be passed.
 * The window reads its lower row in phase 0 and its upper row in phase 1, and
   a frame retires only at the end of a cycle with no search whose reads are
   unfinished.
@@ -220,19 +302,16 @@ the differences here for the RTL and the bench to close.
   headers come in the other order then lose the older one as
   ``frame_searched``. The model opens at ``sop`` and keeps both. The
   Interface specification has to say which order a link must keep.
-* The link unit keeps a packet's last bin in its slot after the close and
-  flushes it into a four-entry queue later. The writes owed by a link are
-  then the queue plus the holding slots, at most ``TRACK_SLOTS`` + 4, which
-  covers the ``TRACK_SLOTS`` + 1 that the model needs. The model has no such
-  flush.
+* The link unit's queue has three entries and its flush may push behind one
+  queued write. The model's queue has two entries and its flush pushes only
+  into an empty queue.
 * In the cycle of a timestamp reset the link unit lets a non-``sop`` word
   finish its old packet before the close. The model closes first and counts
   the word as ``closed_tag``. Both keep every bin of a packet that ended
   before the reset.
-* The link unit's frontier also waits for the flush and the write of a held
-  bin, so its ``oldest`` follows a packet's last word after more than four
-  cycles whenever the packet had a primitive. That agrees with the frame
-  close finding above.
+* The link unit flushes in a cycle without a word in stage 2 and never takes
+  a slot that a word is reading. The model flushes in any cycle without a
+  word, and sends no ``sop`` to a tag whose slot still holds a bin.
 * The link unit's scrub clears only the index of ``S - 1`` and stops when
   ``next - S`` reaches 16 through timeouts. The pipeline model keeps
   ``next`` within the span, so it does not reach that case.
@@ -249,15 +328,31 @@ What the models leave out
 * Timeouts may fire in any cycle, which covers more than the frame clock
   allows. A timeout closes the oldest open packet.
 * The scan's references, the merge and the top are replaced by free searches
-  within their limits. The frontier path is one register and any hold.
-* Neither model has ``W`` = 0, the clear of all 512 rows after a core reset, or
-  the generation alias that the scrub prevents over 128 frames. The bench
+  within their limits. The frontier path is one register and any hold. The
+  read delay is an assumption about those searches. In the RTL it rests on
+  the latency of the top, which the simulation assertions check.
+* The model's reads and writes are checked per frame. The guard's compare
+  of row and generation, the scan's reads in flight, its six-entry
+  reference queue and the scrub's reserved phase-3 slot are not modeled.
+* At this size too few bins are open to search to keep phases 0 and 1 busy.
+  In a run with ``W`` = 1, a read delay of 7 cycles and an age kept for each
+  queued write, no write waited more than 5 cycles, below the bound of 8, so
+  the bound itself is not reached.
+* The link model keeps the first plan, in which queued writes hold the
+  frontier. It is untimed, so it cannot check the rule the RTL keeps now.
+  Its property that no bin below the frontier waits for its write does not
+  hold in the RTL, and the pipeline model checks the reads instead.
+* The link model has no ``W`` = 0. Neither model has the clear of all 512
+  rows after a core reset, or the generation alias that the scrub prevents
+  over 128 frames. The bench
   resets run covers the clear.
 * In the link model the experiment time stays within four frames of ``S``,
   and the search stays at most one frame ahead of the experiment time.
-* The pipeline model has two slots. The three-slot run with a span of four
-  took over five minutes before its liveness phase, too slow for
-  ``make -C model``, and its liveness was not finished.
+* The pipeline model has two slots and two queue entries. The run with the
+  RTL's three entries listed above used an earlier form of the model with a
+  cycle counter for the delay and an age for each queued write, and did not
+  reach its liveness phase. We did not run three slots or three entries with
+  the committed form.
 
 Bench tests from the counterexamples
 ------------------------------------
@@ -307,9 +402,28 @@ Each failing case above becomes a test. The stimulus is given at full size.
      - A search every four cycles and the scan busy. A packet ends with a
        primitive in a new bin and ``eop`` while one write of another packet
        is queued.
-     - The tracking table's result passes the frame within four cycles of the
-       ``eop``. The partition's ``front_oldest`` follows about nine cycles
-       later.
+     - The link's ``oldest`` passes the frame three cycles after the ``eop``
+       without waiting for the queued write, and no read assertion fires.
+   * - Queued write under the scan
+     - boundary
+     - ``W`` = 0, a search every four cycles, link 0 a reference link whose
+       scan waits at bin 0 of ``F + 1``. A packet of ``F + 2`` ends with
+       ``eop`` in a new bin behind a held bin, so its last bin is flushed.
+       The one open packet, of ``F + 1``, ends with a single primitive in bin
+       0 and ``eop`` in the cycle after the flush, with the search's reads in
+       phases 0 and 1.
+     - The scan reads row 0 of ``F + 1`` only after its write, and the
+       reference at bin 0 of ``F + 1`` is sent. No read assertion fires.
+   * - Window read soon after a frontier step
+     - boundary
+     - ``W`` = 1, a search every four cycles with hits in every bin on the
+       reference link. On link 0 the packet of ``F + 1`` has primitives in
+       bins 0 and 1, then an ``eop`` primitive in bin 1, while another write
+       is queued, so two writes of row 0 of ``F + 1`` are queued when the
+       frontier passes it. Searches follow at bin 63 of ``F`` and bins 0 and
+       1 of ``F + 1``.
+     - The three searches count link 0's hits in bins 0 and 1 of ``F + 1``,
+       the merged ``eop`` primitive included. No read assertion fires.
    * - Frame error order after a remap
      - errors
      - Open frames up to ``S + 13`` on one link, send a timestamp reset, then

@@ -6,23 +6,35 @@ BUILD ?= ../build/model
 CFLAGS = -O2 -mcx16 -std=c11
 
 MODELS = link_protocol buffer_pipeline
+RUNS = $(MODELS) buffer_pipeline_w0
 
 .PHONY: all models mutants clean
 
 all: models mutants
 
-models: $(MODELS:%=$(BUILD)/%.pass)
+models: $(RUNS:%=$(BUILD)/%.pass)
 
 # MODEL RUNS
 # A run passes only if the verifier exits 0 and reports no error in time.
-$(BUILD)/%.pass: %.m
-	mkdir -p $(BUILD)
+$(BUILD)/%.pass: $(BUILD)/%.m
 	$(RUMUR) --quiet --threads $(THREADS) --output $(BUILD)/$*.c $<
 	$(CC) $(CFLAGS) -o $(BUILD)/$* $(BUILD)/$*.c -lpthread
 	timeout $(LIMIT) $(BUILD)/$* > $(BUILD)/$*.log 2>&1 || { tail -40 $(BUILD)/$*.log; exit 1; }
 	grep -q 'No error found' $(BUILD)/$*.log
 	grep 'states, ' $(BUILD)/$*.log | tail -1
 	touch $@
+
+$(BUILD)/%.m: %.m
+	mkdir -p $(BUILD)
+	cp $< $@
+
+# The pipeline runs again with W = 0, where the window stays in the
+# scanned row and the upper bin is never held back.
+$(BUILD)/buffer_pipeline_w0.m: buffer_pipeline.m
+	mkdir -p $(BUILD)
+	sed -e 's/WINDOW: 1;/WINDOW: 0;/' -e 's/SEARCH_BINS: 5;/SEARCH_BINS: 6;/' \
+	  -e '/^cover "scan holds an upper bin back"/,+1d' $< > $@
+	if grep -q 'WINDOW: 1;' $@; then echo "W = 0 copy not made"; exit 1; fi
 
 # BROKEN COPIES
 # Each line of mutants.txt breaks one rule of the plan. The copy must fail

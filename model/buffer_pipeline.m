@@ -5,12 +5,14 @@ const
   BINS: 2;               -- bins a frame, one row
   SEARCH_BINS: 5;        -- BINS * SPAN - WINDOW, bins a search can name
   WINDOW: 1;             -- W
-  QUEUE_DEPTH: 3;        -- write queue entries, SLOTS + 1
-  HOLD_MAX: 9;           -- cycles that queued writes may hold the frontier
+  QUEUE_DEPTH: 2;        -- write queue entries, 3 in the RTL
+  LAND_MAX: 8;           -- port bound on a queued write's wait, 13 in the RTL
+  READ_DELAY: LAND_MAX + 2; -- window reads after a frontier step, 15 in the RTL
   LOWER_ROW_FIRST: true; -- window reads its lower row in phase 0
   RETIRE_WAITS: true;    -- retirement waits for the window reads in flight
   SCRUB_REGISTERED: true; -- scrub compares rows with last cycle's S
-  FRONTIER_QUEUE: true;  -- oldest incomplete frame counts queued writes
+  SCAN_GUARD: true;      -- the scan waits while a write of its row is queued
+  PHASE_ONE_SCAN: true;  -- the scan may read in a free phase 1
 
   BIN_LIMIT: 7;          -- BINS * (SPAN + 1) - 1
 
@@ -28,9 +30,9 @@ type
   queue_index_t: 0 .. QUEUE_DEPTH - 1;
   queue_count_t: 0 .. QUEUE_DEPTH;
   scrub_frame_t: -3 .. -1;
-  hold_t: 0 .. HOLD_MAX + 1;
+  wait_t: 0 .. (READ_DELAY + 2) / 4;
 
-  slot_state_t: enum { IDLE, HEADER, DATA };
+  slot_state_t: enum { IDLE, HEADER, DATA, HOLDING };
   word_t: enum { NO_WORD, SOP, HEAD, PRIM_SAME, PRIM_NEW, EOP_SAME, EOP_NEW };
   event_t: enum { NO_EVENT, TIMEOUT, TS_RESET };
   search_t: enum { NO_SEARCH, WATERMARK_ONLY, SEARCH };
@@ -57,10 +59,11 @@ var
   just_retired: boolean;     -- S moved up at the end of the last cycle
   written: array [live_t] of boolean;  -- a write has landed in the frame's row
   start_clean: boolean;      -- frame S - 1 is the cleared row from reset
-  hold: hold_t;              -- cycles queued writes have held one frame
+  wait: array [live_t] of wait_t;  -- phase-0 cycles in which the frame may not be searched
 
 -- FRONTIER
-function table_oldest(): frame_t;
+-- Open slots, slots still holding a bin and next count, queued writes do not.
+function oldest(): frame_t;
 var result: frame_t;
 begin
   result := next;
@@ -72,18 +75,9 @@ begin
   return result;
 end;
 
-function oldest(): frame_t;
-var result: frame_t;
+function queued(f: frame_t): boolean;
 begin
-  result := table_oldest();
-  if FRONTIER_QUEUE then
-    for i: queue_index_t do
-      if i < queue_count & queue[i] < result then
-        result := queue[i];
-      endif;
-    endfor;
-  endif;
-  return result;
+  return exists i: queue_index_t do i < queue_count & queue[i] = f endexists;
 end;
 
 function frame_pending(f: frame_t): boolean;
@@ -96,12 +90,7 @@ begin
       return true;
     endif;
   endfor;
-  for i: queue_index_t do
-    if i < queue_count & queue[i] = f then
-      return true;
-    endif;
-  endfor;
-  return false;
+  return queued(f);
 end;
 
 function frame_of(b: abs_bin_t): frame_t;
@@ -143,14 +132,21 @@ begin
   undefine queue[queue_count];
 end;
 
-procedure close(s: slot_t);
+procedure free(s: slot_t);
 begin
-  if slot[s].state = DATA & slot[s].has_acc then
-    push(slot[s].frame);
-  endif;
   undefine slot[s];
   slot[s].state := IDLE;
   slot[s].has_acc := false;
+end;
+
+-- A timeout or remap leaves the accumulated bin in the slot for the flush.
+procedure close(s: slot_t);
+begin
+  if slot[s].state = DATA & slot[s].has_acc then
+    slot[s].state := HOLDING;
+  else
+    free(s);
+  endif;
 end;
 
 -- RETIREMENT
@@ -172,8 +168,10 @@ begin
   for f: live_t do
     if f < SPAN - 1 then
       written[f] := written[f + 1];
+      wait[f] := wait[f + 1];
     else
       written[f] := false;
+      wait[f] := 0;
     endif;
   endfor;
   next := next - 1;
@@ -218,9 +216,9 @@ begin
   just_retired := false;
   for f: live_t do
     written[f] := false;
+    wait[f] := 0;
   endfor;
   start_clean := true;
-  hold := 0;
 end;
 
 -- CLOCK CYCLE
@@ -228,14 +226,18 @@ end;
 procedure cycle(word: word_t; ws: slot_t; ev: event_t; sr: search_t; rb: abs_bin_t;
                 hold_front: boolean; scan_stall: boolean);
 var
-  write_done: boolean;
-  read_done: boolean;
+  window_read: boolean;
+  write_ready: boolean;
+  scan_ready: boolean;
+  room: boolean;
   victim: scrub_frame_t;
   first: frame_t;
   first_slot: slot_t;
+  flushed: boolean;
+  front_before: frame_t;
+  lead: 1 .. 4;
 begin
-  write_done := false;
-  read_done := false;
+  room := queue_count <= QUEUE_DEPTH - 2;
 
   -- SEARCH REGISTER
   if sr = SEARCH then
@@ -246,43 +248,37 @@ begin
     watermark := watermark + 1;
   endif;
 
-  -- WINDOW READS
-  if search_valid & (phase = 0 | phase = 1) then
+  -- PORT SCHEDULE
+  -- Phases 0 and 1 read the window, phase 2 writes, phase 3 scans. A free
+  -- phase 0 or 2 goes to a write, a free phase 1 to a write and then the scan,
+  -- and a free phase 3 to a write.
+  window_read := search_valid & (phase = 0 | phase = 1);
+  write_ready := queue_count > 0;
+  scan_ready := !scan_stall & scan_bin + WINDOW < BINS * front &
+                !(SCAN_GUARD & queued(frame_of(scan_bin)));
+
+  if window_read then
     if (phase = 0) = LOWER_ROW_FIRST then
       check_read(frame_of(search_bin - WINDOW));
     else
       check_read(frame_of(search_bin + WINDOW));
     endif;
-    read_done := true;
     if phase = 1 then
       search_valid := false;
       undefine search_bin;
     endif;
-  endif;
-
-  -- WRITE
-  -- Phase 2 is the write's, and a free phase goes to the writes first.
-  if !read_done & queue_count > 0 &
-     (phase != 3 | scan_stall | scan_bin + WINDOW >= BINS * front) then
-    pop();
-    write_done := true;
-  endif;
-
-  -- SCAN
-  if !read_done & !write_done & !scan_stall & scan_bin + WINDOW < BINS * front then
+  elsif scan_ready & (phase = 3 | (phase = 1 & PHASE_ONE_SCAN & !write_ready)) then
     check_read(frame_of(scan_bin));
-    read_done := true;
     -- the upper bin is held back while its window would reach the frontier
     if scan_bin % 2 = 0 & scan_bin + 1 + WINDOW >= BINS * front then
       scan_bin := scan_bin + 1;
     else
       scan_bin := scan_bin - (scan_bin % 2) + 2;
     endif;
-  endif;
-
-  -- SCRUB
-  -- Every phase left over clears the row of S - 2, the riskier of the two.
-  if !read_done & !write_done then
+  elsif write_ready then
+    pop();
+  else
+    -- the scrub takes the row of S - 2, the riskier of the two
     victim := -2;
     if SCRUB_REGISTERED & just_retired then
       victim := -3;
@@ -296,7 +292,7 @@ begin
     first := SPAN;
     first_slot := 0;
     for s: slot_t do
-      if slot[s].state != IDLE & slot[s].frame < first then
+      if (slot[s].state = HEADER | slot[s].state = DATA) & slot[s].frame < first then
         first := slot[s].frame;
         first_slot := s;
       endif;
@@ -304,7 +300,7 @@ begin
     close(first_slot);
   elsif ev = TS_RESET then
     for s: slot_t do
-      if slot[s].state != IDLE then
+      if slot[s].state = HEADER | slot[s].state = DATA then
         close(s);
       endif;
     endfor;
@@ -324,18 +320,39 @@ begin
     if slot[ws].state = HEADER then
       slot[ws].state := DATA;
     endif;
-  case PRIM_SAME, PRIM_NEW, EOP_SAME, EOP_NEW:
+  case PRIM_SAME, PRIM_NEW:
     if slot[ws].state = DATA then
-      if slot[ws].has_acc & (word = PRIM_NEW | word = EOP_NEW) then
+      if slot[ws].has_acc & word = PRIM_NEW then
         push(slot[ws].frame);
       endif;
       slot[ws].has_acc := true;
-      if word = EOP_SAME | word = EOP_NEW then
-        close(ws);
+    endif;
+  case EOP_SAME, EOP_NEW:
+    -- a last word behind a held bin in another bin leaves its own for the flush
+    if slot[ws].state = DATA then
+      if slot[ws].has_acc & word = EOP_NEW then
+        push(slot[ws].frame);
+        slot[ws].state := HOLDING;
+      else
+        push(slot[ws].frame);
+        free(ws);
       endif;
     endif;
   else
   endswitch;
+
+  -- FLUSH
+  -- Cycles without a word flush the lowest holding slot while the queue has room.
+  if word = NO_WORD & room then
+    flushed := false;
+    for s: slot_t do
+      if !flushed & slot[s].state = HOLDING then
+        push(slot[s].frame);
+        free(s);
+        flushed := true;
+      endif;
+    endfor;
+  endif;
 
   if word = NO_WORD then
     if gap < 3 then
@@ -346,19 +363,29 @@ begin
   endif;
 
   -- FRONTIER REGISTERS
+  front_before := front;
   if !hold_front then
     front := oldest_reg;
   endif;
-
-  -- cycles since the table passed the frame that queued writes still hold
-  if oldest() >= table_oldest() then
-    hold := 0;
-  elsif oldest() > oldest_reg then
-    hold := 1;
-  elsif hold <= HOLD_MAX then
-    hold := hold + 1;
-  endif;
   oldest_reg := oldest();
+
+  -- READ DELAY
+  -- Searches start only in phase 0, so the delay is kept as the number of
+  -- phase-0 cycles still too early, which the cycle of the step decides.
+  -- A search in cycle t may read a frame passed at the end of cycle s only if
+  -- t - s >= READ_DELAY.
+  lead := 4 - phase;
+  for f: live_t do
+    if f < front_before then
+      if phase = 0 & wait[f] > 0 then
+        wait[f] := wait[f] - 1;
+      endif;
+    elsif f < front & READ_DELAY > lead then
+      wait[f] := (READ_DELAY - lead + 3) / 4;
+    else
+      wait[f] := 0;
+    endif;
+  endfor;
 
   -- RETIREMENT
   just_retired := false;
@@ -423,13 +450,17 @@ end;
 
 function env_allowed(env: env_t): boolean;
 begin
-  return (event_of(env) = NO_EVENT | exists s: slot_t do slot[s].state != IDLE endexists) &
+  return (event_of(env) = NO_EVENT |
+          exists s: slot_t do slot[s].state = HEADER | slot[s].state = DATA endexists) &
          (env % 2 = 0 | front < oldest_reg) &
          ((env / 2) % 2 = 0 | scan_bin + WINDOW < BINS * front);
 end;
 
 -- Searches come from any link, so their bins are free within the merge's
--- limits: phase 0, bin order, below this link's scan position and the scan limit.
+-- limits: phase 0, bin order, below this link's scan position and the scan
+-- limit. A search's reference comes from a scan read after the frontier
+-- passed the frame, so its window reads come READ_DELAY cycles or more after
+-- that step. The upper row's frame is the later one to be passed.
 function select_allowed(select: select_t): boolean;
 begin
   if select = 0 then
@@ -438,7 +469,8 @@ begin
     return watermark < scan_bin;
   else
     return select - 2 >= watermark & select - 2 < scan_bin &
-           select - 2 + WINDOW < BINS * front;
+           select - 2 + WINDOW < BINS * front &
+           wait[frame_of(select - 2 + WINDOW)] = 0;
   endif;
 end;
 
@@ -463,29 +495,29 @@ endruleset;
 
 -- PROPERTIES
 
-invariant "frontier never passes an open packet or a queued write"
+invariant "frontier never passes an open packet or a held bin"
   front <= oldest() & oldest_reg <= oldest();
 
-invariant "queued writes hold the frontier a bounded time"
-  hold <= HOLD_MAX;
-
-liveness "write queue drains"
-  queue_count = 0;
+liveness "writes drain"
+  queue_count = 0 & forall s: slot_t do slot[s].state != HOLDING endforall;
 
 liveness "search frame can retire"
   watermark >= BINS + WINDOW;
 
-cover "write queue three deep"
-  queue_count >= 3;
+cover "write queue full"
+  queue_count = QUEUE_DEPTH;
 
-cover "queue holds the frontier"
-  hold >= 2;
+cover "scan waits for a queued write of its row"
+  queue_count > 0 & queued(frame_of(scan_bin)) & scan_bin + WINDOW < BINS * front;
+
+cover "slot holds a bin for the flush"
+  exists s: slot_t do slot[s].state = HOLDING endexists;
 
 cover "scan holds an upper bin back"
   scan_bin % BINS = 1;
 
 cover "two packets open"
-  forall s: slot_t do slot[s].state != IDLE endforall;
+  forall s: slot_t do slot[s].state = HEADER | slot[s].state = DATA endforall;
 
 cover "search frame has retired"
   !start_clean;
