@@ -185,9 +185,9 @@ Findings
      - Result
    * - Frontier taken as the oldest open slot or ``next``, without the queued writes and without other rules
      - link
-     - Fails. The frontier passes a frame whose last bin is still queued, and
-       the scan reads that row before the write. The first plan made the
-       frontier count the queued writes. The RTL now keeps the scan guard and
+     - Fails with a bin below the frontier still waiting for its write. In
+       the first plan's pipeline model the scan then read that row before
+       the write, so that plan made the frontier count the queued writes. The RTL now keeps the scan guard and
        the read delay instead, and the pipeline model passes with them.
    * - Scan without its guard
      - pipeline
@@ -197,7 +197,8 @@ Findings
        bin in phase 1 behind a flushed bin while a search holds phases 0 and
        1. Phase 2 writes the flushed bin, the frontier passes the frame, and
        the phase-3 scan reads the row with its write still queued. The guard
-       is needed.
+       is needed. The model's frame has one row, so it cannot show the case
+       of a later row of the frame with ``W`` = 1.
    * - Read delay below the write wait
      - pipeline
      - Fails with ``W`` = 1 and a delay of 4 cycles. Two writes of one frame
@@ -223,12 +224,13 @@ Findings
        once and needed ``TRACK_SLOTS`` + 1 entries.
    * - Write queue of three entries, ``W`` = 1, no scan guard
      - pipeline
-     - No read fault in 730,594 states (216 seconds on one thread). Covers
-       that did not apply stopped the run before its liveness phase.
+     - No read fault in 730,594 states (216 seconds on one thread), with a
+       read delay of 11 cycles. Covers that did not apply stopped the run
+       before its liveness phase.
    * - Window reads the upper row first and retirement does not wait for reads in flight
      - pipeline
-     - Fails. The phase-1 read finds its frame retired. Either rule alone
-       passes (we ran both), and the design keeps both.
+     - Fails. The phase-1 read finds its frame retired. Under the first plan
+       either rule alone passed (we ran both), and the design keeps both.
    * - ``sop`` on an open tag that reuses the slot without closing the packet
      - link
      - Fails. The accumulated bin of the old packet is lost.
