@@ -115,10 +115,10 @@ frames on every link, so every expected word must arrive.
      - Bursts that start and end mid-frame, a timestamp reset between bursts and one
        inside a burst followed by a packet of an old frame and packets of external
        frames 4,864 and 4,865 on links 4 and 7, further resets at random phases of the
-       core clock. Three resets while a link opens frames n + 1 and n + 2 ahead of the
+       core clock. A reset inside a burst while link 5 holds back three frames of
+       references. Three resets while a link opens frames n + 1 and n + 2 ahead of the
        current frame n, its two ``sop`` words and two words 1 within a few cycles of the
-       reset, at three offsets. A reset inside a burst while link 5 holds back three
-       frames of references.
+       reset, at three offsets, then a burst that reads the counters.
      - Burst words after every earlier word, ``triggers`` counted per burst,
        ``ts_reset_in_burst``, ``frame_span`` for the old frame and both far frames, no
        hit of those packets in the new frames 0 and 1, whose reference bins cover every
@@ -236,9 +236,13 @@ from the primitive case.
 Results
 -------
 
-The runs below are on the RTL of commit d4838c5, which is unchanged up to 88786bc,
-with the plusargs of ``tb/runs.txt``, in the four-state simulator with ``--seed 1``.
-This bench has not yet been run in Verilator on that RTL.
+The runs below are on the RTL of commit d4838c5, which is unchanged up to 058c5e7, and
+the bench of commit b9ea8d7, with the plusargs of ``tb/runs.txt``. They ran in
+Verilator through the sign-off command (``signoff run signoff/l0tp_top.toml --only
+bench``, 8.2 s for all eleven runs after a build of 20 minutes) and in the four-state
+simulator with ``--seed 1``. Both give the same verdict in every run. They draw
+different random numbers, so some figures differ, and the four-state figure is given in
+brackets.
 
 .. list-table::
    :header-rows: 1
@@ -248,12 +252,12 @@ This bench has not yet been run in Verilator on that RTL.
      - Figures and first failure
    * - ``workload`` seed 1
      - pass
-     - ``search_interval_cycles`` 4.000
+     - ``search_interval_cycles`` 4.000 (4.000)
    * - ``latency`` seed 2
      - pass
-     - ``eop_to_trigger_cycles`` 27, so ``trigger_latency_cycles`` 19 and
-       ``frame_close_cycles`` 3. A primitive as the last word gave 26 to 27 cycles
-       and an empty last packet 28 to 30.
+     - ``eop_to_trigger_cycles`` 29 (27), so ``trigger_latency_cycles`` 21 (19) and
+       ``frame_close_cycles`` 3 (3). A primitive as the last word gave 26 to 29 cycles
+       (26 to 27) and an empty last packet 27 to 30 (28 to 30).
    * - ``errors`` seed 3
      - pass
      -
@@ -262,12 +266,13 @@ This bench has not yet been run in Verilator on that RTL.
      -
    * - ``bursts`` seed 5
      - fail
-     - ``frame_searched`` 1 on links 1 and 10 after the resets at which they open
-       frames ahead (first status word 0x3017000000000001). The far frames and the
-       held-back searches before it pass.
+     - Link 1's packet of the new frame 0 is missing after the reset at which it
+       opens frames ahead, first seen in the search at external timestamp 0x0a (the
+       status word 0x3017000000000001 of its ``frame_searched``, and the same on link
+       10). The far frames and the held-back searches before it pass.
    * - ``fifo`` seed 6
      - pass
-     - ``fifo_words_released`` 416
+     - ``fifo_words_released`` 416 (416)
    * - ``reset_core`` seed 7
      - pass
      -
@@ -282,8 +287,8 @@ This bench has not yet been run in Verilator on that RTL.
      -
    * - ``config`` seed 11
      - pass
-     - 77 of the 180 writes on twelve links took effect, and ``cfg_dropped`` counts
-       the 103 others
+     - 77 (77) of the 180 writes on twelve links took effect, and ``cfg_dropped``
+       counts the 103 (103) others
 
 Two faults of the bench raised the latency figures, and both are mended. The bench
 rounded L once more after ``int'()`` had rounded it, which added a cycle, and it took
@@ -293,13 +298,15 @@ unit documents. On the same edges the earlier bench read every L one cycle longe
 its ``trigger_latency_cycles`` came out one cycle shorter and its
 ``frame_close_cycles`` one cycle longer than now.
 
-The new cases of the ``bursts`` and ``config`` runs were each seen to fail on a bad
-input, with copies of the RTL changed outside the repository. With frame checks that
+The new checks of the far frames and of the twelve-link configuration were seen to fail
+on a bad input in the four-state simulator, with copies of the RTL changed outside the
+repository. With frame checks that
 compare only the low eight frame bits, the packet of external frame 4,864 on link 4 is
 taken, and the link's own frame 0 then counts ``frame_searched`` (status word
 0x3147000000000001). With a relay that counts no dropped write, ``cfg_dropped`` reads 0
 where the probe frame shows 103 lost writes. The case of frames opened around a reset
-fails on the RTL itself.
+fails on the RTL itself. The held-back searches across a reset rest on the timestamp
+check that failed on b775678 after two remaps, and no bad input was made for them.
 
 The first runs on the RTL showed four faults of the bench, also mended: the bench used
 14 tags where the design has 4, the latency run put its reference at bin 63, so the
@@ -324,13 +331,18 @@ Each fault is given with the RTL it was seen on.
        of frame 0 is dropped as ``frame_searched`` (d4838c5). The Interface
        specification, section Frame numbering, sets the base 2 above every frame
        opened, so external frame 0 lies above every frame that a link opened.
-     - ``bursts`` seed 5, at the resets of links 1 and 10. The reset of link 7, whose
-       words 1 both come before the edge that samples ``exp_ts_reset``, passes.
-     - Status words 0x3017000000000001 and 0x33a7000000000001 (``frame_searched`` 1
-       on links 1 and 10) where the model has 0. In the four-state simulator link 1
-       sent the ``sop`` words of external frames 3 and 4 at 83,413 and 83,445 ns and
-       their words 1 at 83,477 and 83,509 ns, around the edge at 83,481.8 ns. Link 10
-       sent its words 1 at 87,429 and 87,461 ns, after the edge at 87,398.9 ns.
+     - ``bursts`` seed 5, at the reset of link 1 in Verilator and of links 1 and 10 in
+       the four-state simulator. The reset of link 7, whose words 1 both come before
+       the edge that samples ``exp_ts_reset``, passes in both.
+     - In Verilator, word 1059 at 86,005 ns is 0x0000192e0000000a where the model
+       has 0x0000392e0000000a. Mask 1 needs ID bit 10 on link 1, which only link 1's
+       packet of the new frame 0 carries (ID 0x0410 at bin 10, sent from 85,125 ns).
+       Link 1 had sent the ``sop`` words of external frames 3 and 4 at 83,437 and
+       83,469 ns and their words 1 at 83,501 and 83,533 ns, up to one cycle before
+       and about four cycles after the edge that samples ``exp_ts_reset``. The next
+       status set shows ``frame_searched`` 1 on link 1. In the four-state simulator
+       the status words 0x3017000000000001 and 0x33a7000000000001 (``frame_searched``
+       1 on links 1 and 10) differ first, where the model has 0.
    * - Block link 0 counts a ``frame_span`` that the stimulus does not make. Its frames
        are consecutive, as on every other link (b775678 and d4838c5).
      - ``overload`` seed 9
@@ -386,5 +398,7 @@ Known gaps
   for all three.
 * A run stops comparing at its first failure. On the RTL of d4838c5 the ``overload`` run
   therefore compares nothing after the status word of link 0, ``refs_dropped`` among
-  it, and the ``bursts`` run nothing after the status word of link 1 in its last burst.
-  The ``frame_searched`` count of link 10 there is read from the run's debug output.
+  it. The ``bursts`` run compares nothing after the search at external timestamp 0x0a
+  that follows the reset of link 1 (in Verilator) or after the status word of link 1
+  (four-state). The ``frame_searched`` counts quoted for links 1 and 10 are read from
+  the bench's ``+debug`` output.
