@@ -634,3 +634,22 @@ Known limits
   are queued, and about 260 cycles when the FIFO SRAM holds words.
 * ``srch_watermark`` can step back when a partition's watermark lags its last
   reference, which stays safe because it never passes an unbroadcast search.
+
+Open faults
+-----------
+
+* Base after a timestamp reset. The top's ``newest_frame`` covers word-1
+  headers accepted up to five cycles before the remap cycle, and the
+  partitions take the pulse three cycles after it, so a link can accept old
+  headers for ten cycles and open up to three frames above the sampled
+  newest. The base margin of 2 covers one. A margin of 4, with an assertion
+  that every old frame lies below the base, passed a scratch sweep of 24
+  header offsets, but it is not in the RTL because the bench's model still
+  uses 2 and neither was run together. A header that skips frames inside the
+  window is not covered by any margin, only by holding frame openings in the
+  partitions until the new base is in force.
+* Offset crossing. The offset's load enable also holds a core-domain settle
+  term beside the synchronized toggle, so a load can happen with no
+  synchroniser event, which the qualified scheme does not strictly allow. It
+  has not been through the crossings check, since the top has no final
+  netlist yet.
