@@ -96,7 +96,23 @@ ci-top-function:
 
 ci-layout:
 	$(MAKE) -j1 THREADS=$(CI_FLOW_THREADS) $(CI_FLOW_TARGET)
-	$(MAKE) -k -j$(CI_LAYOUT_JOBS) THREADS=$(CI_FLOW_THREADS) check-part check-top ci-part-early ci-top-early equiv-part equiv-top
+	$(MAKE) -k -j$(CI_LAYOUT_JOBS) THREADS=$(CI_FLOW_THREADS) check-part check-top gate-part gate-top ci-part-early ci-top-early equiv-part equiv-top
+
+# FLOW GATES
+# Negative slack, router violations and overflow of the last stage that CI
+# builds fail unless signoff/pending lists them under the gate's key.
+.PHONY: gate-part gate-top gate-bad-input
+gate-part:
+	$(PYTHON) flow/flow_gate.py --pending signoff/pending --level part --timing $(PART_DIR)/routed_slow.rpt $(PART_DIR)/routed_fast.rpt --router $(PART_DIR)/route_violations.rpt
+
+gate-top:
+	$(PYTHON) flow/flow_gate.py --pending signoff/pending --level top --overflow $(TOP_DIR)/grt_overflow.rpt
+
+# Must fail: the partition's routed reports against an empty pending list
+gate-bad-input:
+	mkdir -p $(CI_DIR)
+	: > $(CI_DIR)/empty_pending
+	! $(PYTHON) flow/flow_gate.py --pending $(CI_DIR)/empty_pending --level part --timing tests/cases/flow_gate_negative_slack.rpt
 
 ci-part-early: $(PART_DIR)/placed.def
 	$(call signoff_check,signoff/l0tp_part.toml,$(CI_DIR)/l0tp_part_early,--early $<,$(CI_EARLY_JOBS))
