@@ -96,7 +96,7 @@ ci-top-function:
 
 ci-layout:
 	$(MAKE) -j1 THREADS=$(CI_FLOW_THREADS) $(CI_FLOW_TARGET)
-	$(MAKE) -k -j$(CI_LAYOUT_JOBS) THREADS=$(CI_FLOW_THREADS) check-part check-top gate-part gate-top ci-part-early ci-top-early equiv-part equiv-top
+	$(MAKE) -k -j$(CI_LAYOUT_JOBS) THREADS=$(CI_FLOW_THREADS) check-part check-top gate-part gate-top gate-bad-input ci-part-early ci-top-early equiv-part equiv-top
 
 # FLOW GATES
 # Negative slack, router violations and overflow of the last stage that CI
