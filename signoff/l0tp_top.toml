@@ -87,7 +87,7 @@ reason = "event toggles and the Gray-coded experiment time, each bit into its ow
 [[crossing]]
 scheme = "qualified"
 from = ["u_exp_timer.offset", "u_exp_timer.event_time"]
-reason = "written with their event toggle and held for at least eight experiment cycles, loaded only when a synchronized toggle changes"
+reason = "written with their event toggle and held for at least eight experiment cycles; loaded when a synchronized toggle changes, and the offset once more in the last cycle of the settle count after a core reset, whose result is not used before the count ends and is loaded again with the toggle if an event wrote it meanwhile"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
