@@ -2,8 +2,9 @@
 # One corner a session, because with several corners loaded the fast view
 # takes the slow clock-to-output. The SDC is read with timing_model_view set,
 # which leaves out the driving cell that would count into every input arc.
-# The clock tree is built, so every arc counts its insertion delay, and the
-# clock pin gets the tree's path delays for the top's tree to balance.
+# The views come from the final layout with parasitics extracted from its
+# wires, so every arc counts the routed tree's insertion delay, and the clock
+# pin gets the tree's path delays for the top's tree to balance.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set corner $::env(CORNER)
 set libs [dict create \
@@ -19,7 +20,10 @@ set ::timing_model_view 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC_IN)
 source $platform/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef $::env(OUT_DIR)/l0tp_part_$corner.spef
+write_spef $spef
+read_spef $spef
 
 # The views hold no source latency, as the top's tree drives the clock pin.
 set_clock_latency -source 0 [all_clocks]

@@ -12,7 +12,11 @@ read_db $::env(ODB_IN)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_IN)
 source $platform/setRC.tcl
+# The timer takes the extracted wires only from SPEF.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef [file rootname $::env(ODB_IN)]_$corner.spef
+write_spef $spef
+read_spef $spef
 
 puts "corner $corner"
 puts "wns [format %.3f [sta::worst_slack -max]]"

@@ -58,10 +58,9 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_REPO)/flow/place_repair.tcl
 export CTS_CLUSTER_SIZE = 8
 export PRE_CTS_TCL = $(FLOW_REPO)/flow/sram_clock_detach.tcl
 export POST_CTS_TCL = $(FLOW_REPO)/flow/sram_clock_attach.tcl
-# Placement estimates put the clock tree at about twice the delay that
-# extraction finds on the routed partition, so a lead of 0.8 ns here came
-# to 0.53 ns routed. At 1.2 ns the SRAM clocks take the earliest branches
-# that the tree has, 0.64 ns ahead once routed.
+# At 1.2 ns the SRAM clocks take the earliest branches that the tree has,
+# about 1.0 ns ahead of the flops at the slow corner once routed and
+# extracted.
 export SRAM_CLOCK_LEAD_NS = 1.2
 # Hold margins beyond HOLD_SLACK_MARGIN for the repair on the built tree.
 # The SRAM inputs lose about 0.3 ns of their clocks' lead once routed, and
@@ -73,6 +72,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(SDC_FILE)
 
 # GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_REPO)/flow/port_diodes.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_REPO)/flow/grt_timing.tcl
 
 # DETAILED ROUTE
@@ -84,5 +84,6 @@ export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100
 
-# ABSTRACT
-export ABSTRACT_SOURCE = 3_place
+# FINAL
+# Hold is repaired once more on the routed wires (flow/route_hold.tcl), at
+# HOLD_SLACK_MARGIN, before the fill cells go in again.
