@@ -48,8 +48,10 @@ $(eval $(call content_stamp,$(PART_DIR)/synth.stamp,tools/synth.tcl $(PART_RTL) 
 $(eval $(call content_stamp,$(PART_DIR)/floorplan.stamp,$(PART_FLOW) flow/outline.py flow/part_floorplan.tcl flow/part_pdn.tcl flow/scan_insert.tcl $(PART_SDC),floorplan))
 $(eval $(call content_stamp,$(PART_DIR)/place.stamp,$(PART_FLOW) flow/scan_stitch.tcl,place))
 $(eval $(call content_stamp,$(PART_DIR)/cts.stamp,$(PART_FLOW) flow/sram_clock_detach.tcl flow/sram_clock_attach.tcl flow/cts_report.tcl $(PART_SDC),cts))
-$(eval $(call content_stamp,$(PART_DIR)/grt.stamp,$(PART_FLOW) flow/grt_timing.tcl,grt))
+$(eval $(call content_stamp,$(PART_DIR)/grt.stamp,$(PART_FLOW) flow/port_diodes.tcl flow/grt_timing.tcl,grt))
 $(eval $(call content_stamp,$(PART_DIR)/route.stamp,$(PART_FLOW) flow/routed_timing.tcl,route))
+$(eval $(call content_stamp,$(PART_DIR)/hold.stamp,$(PART_FLOW) flow/route_hold.tcl flow/routed_timing.tcl $(PART_SDC),hold))
+$(eval $(call content_stamp,$(PART_DIR)/final.stamp,$(PART_FLOW),final))
 $(eval $(call content_stamp,$(TOP_DIR)/synth.stamp,tools/synth.tcl $(TOP_RTL) $(TOP_SDC) $(wildcard $(PART_DIR)/l0tp_part_slow.lib),$(SYNTH)))
 $(eval $(call content_stamp,$(TOP_DIR)/floorplan.stamp,$(TOP_FLOW) flow/outline.py flow/top_floorplan.tcl flow/top_pdn.tcl flow/scan_insert.tcl $(TOP_SDC) $(PART_DIR)/l0tp_part.lef,floorplan))
 $(eval $(call content_stamp,$(TOP_DIR)/place.stamp,$(TOP_FLOW) flow/scan_stitch.tcl,place))
@@ -108,11 +110,11 @@ $(PART_DIR)/placed.def: $(PART_DIR)/floorplan.def $(PART_DIR)/place.stamp
 	SDC_FILE=$(CURDIR)/$(PART_SDC) $(call orfs_make,$(PART_DIR),l0tp_part) place > $(PART_DIR)/place.log 2>&1 || { tail -40 $(PART_DIR)/place.log; exit 1; }
 	$(call save_views,$(PART_DIR),l0tp_part,3_place.odb,placed)
 
-# The partition's views come from its layout with the clock tree, so that
-# they carry its insertion delay and the top's tree can balance it.
-$(PART_DIR)/l0tp_part.lef: $(PART_DIR)/cts.def flow/part_abstract.tcl
+# The partition's views come from its final layout, so that they carry the
+# routed tree's insertion delay and the top's tree can balance it.
+$(PART_DIR)/l0tp_part.lef: $(PART_DIR)/final.def flow/part_abstract.tcl
 	for corner in slow typ fast; do \
-	  CORNER=$$corner ODB_IN=$(PART_DIR)/cts.odb SDC_IN=$(PART_SDC) OUT_DIR=$(PART_DIR) \
+	  CORNER=$$corner ODB_IN=$(PART_DIR)/final.odb SDC_IN=$(PART_SDC) OUT_DIR=$(PART_DIR) \
 	    $(PNR) -exit flow/part_abstract.tcl > $(PART_DIR)/abstract_$$corner.log 2>&1 || { tail -20 $(PART_DIR)/abstract_$$corner.log; exit 1; }; \
 	done
 
@@ -192,6 +194,35 @@ $(PART_DIR)/routed.def: $(PART_DIR)/grt.def $(PART_DIR)/route.stamp
 	  grep -E '^(corner|wns|tns|worst hold)' $(PART_DIR)/routed_$$corner.rpt || exit 1; \
 	done
 
+# HOLD REPAIR ON THE ROUTED WIRES
+# Our repair (flow/route_hold.tcl) takes the place of the flow's fill step
+# and writes 6_1_fill.odb, with the fill cells placed again. The flow's run
+# target pipes its log, so the result file tells whether the step passed.
+$(PART_DIR)/hold.def: $(PART_DIR)/routed.def $(PART_DIR)/hold.stamp
+	rm -f $(call orfs_results,$(PART_DIR),l0tp_part)/6_*
+	SDC_FILE=$(CURDIR)/$(PART_SDC) $(call orfs_make,$(PART_DIR),l0tp_part) RUN_SCRIPT=$(CURDIR)/flow/route_hold.tcl RUN_LOG_NAME_STEM=6_0_hold run > $(PART_DIR)/hold.log 2>&1; \
+	  test -f $(call orfs_results,$(PART_DIR),l0tp_part)/6_1_fill.odb || { tail -40 $(PART_DIR)/hold.log; exit 1; }
+	grep -E '^(routed|repaired) |FLW-0960|ANT-0002|Number of violations' $(PART_DIR)/hold.log > $(PART_DIR)/hold_summary.rpt
+	cat $(PART_DIR)/hold_summary.rpt
+	$(call save_views,$(PART_DIR),l0tp_part,6_1_fill.odb,hold)
+	for corner in slow fast; do \
+	  CORNER=$$corner ODB_IN=$(PART_DIR)/hold.odb SDC_IN=$(PART_SDC) \
+	    $(PNR) -exit flow/routed_timing.tcl > $(PART_DIR)/hold_$$corner.rpt 2>&1 || { tail -20 $(PART_DIR)/hold_$$corner.rpt; exit 1; }; \
+	  grep -E '^(corner|wns|tns|worst hold)' $(PART_DIR)/hold_$$corner.rpt || exit 1; \
+	done
+
+# FINAL STAGE
+# The flow's report step writes the final database, DEF, netlist and SPEF
+# and runs its IR analysis. The GDS is streamed from that DEF with the
+# SRAM's layout merged in, so the sign-off reads that DEF beside it.
+$(PART_DIR)/final.def: $(PART_DIR)/hold.def $(PART_DIR)/final.stamp
+	$(call layout_stage,$(PART_DIR),l0tp_part,$(PART_SDC),6_1_fill.sdc 6_final.* 6_1_merged.*,do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,final)
+	cp $(call orfs_results,$(PART_DIR),l0tp_part)/6_final.odb $(PART_DIR)/final.odb
+	cp $(call orfs_results,$(PART_DIR),l0tp_part)/6_final.v $(PART_DIR)/final.v
+	cp $(call orfs_results,$(PART_DIR),l0tp_part)/6_final.gds $(PART_DIR)/final.gds
+	cp $(call orfs_results,$(PART_DIR),l0tp_part)/6_final.def $(PART_DIR)/final.def
+	$(PYTHON) flow/cell_report.py $(PART_DIR)/final.def | tee $(PART_DIR)/final.cell_report.rpt
+
 # FLOORPLAN CHECK
 # $(1) level folder, $(2) design
 define check_floorplan
@@ -220,6 +251,10 @@ $(TOP_DIR)/placed_timing.rpt: $(TOP_DIR)/placed.def flow/placed_timing.tcl
 	$(call placed_timing,$(TOP_DIR),l0tp_top,$(TOP_SDC),$(PART_DIR)/l0tp_part_slow.lib)
 
 # PICTURES
+doc/images/l0tp_part_final.png: $(PART_DIR)/final.def flow/picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF_IN=$< PNG_OUT=$@ $(PICTURE) -no_splash -exit flow/picture.tcl > $(PART_DIR)/picture_final.log 2>&1 || { tail -20 $(PART_DIR)/picture_final.log; exit 1; }
+
 doc/images/%_placed.png: $(FLOW_DIR)/%/placed.def flow/picture.tcl
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen DEF_IN=$< PNG_OUT=$@ EXTRA_LEFS="$(if $(findstring l0tp_top,$@),$(PART_DIR)/l0tp_part.lef)" $(PICTURE) -no_splash -exit flow/picture.tcl > $(<D)/picture.log 2>&1 || { tail -20 $(<D)/picture.log; exit 1; }
