@@ -5,7 +5,7 @@ include tools/sim.mk
 .DEFAULT_GOAL := place
 
 # PARTITION
-.PHONY: synth-part floorplan-part place-part check-part timing-part abstract-part cts-part grt-part route-part
+.PHONY: synth-part floorplan-part place-part check-part timing-part abstract-part cts-part grt-part route-part hold-part final-part
 synth-part: $(PART_DIR)/synth.v
 floorplan-part: $(PART_DIR)/floorplan.def
 place-part: $(PART_DIR)/placed.def
@@ -15,6 +15,8 @@ abstract-part: $(PART_DIR)/l0tp_part.lef
 cts-part: $(PART_DIR)/cts.def
 grt-part: $(PART_DIR)/grt.def
 route-part: $(PART_DIR)/routed.def
+hold-part: $(PART_DIR)/hold.def
+final-part: $(PART_DIR)/final.def
 
 # TOP
 .PHONY: synth-top floorplan-top place-top check-top timing-top cts-top grt-top
