@@ -250,6 +250,7 @@ package l0tp_ref_model_pkg;
     // SLOWEST SEARCH THE SPECIFICATION ALLOWS
     realtime server_time;
     longint  served_bin;
+    bit      served_dropped;     // the last bin passed held a dropped reference
     longint  newest;
     bit      ref_bins[longint];
     bit      drops_free;         // the run lets dropped references go uncounted by the model
@@ -309,6 +310,7 @@ package l0tp_ref_model_pkg;
       t_now = t;
       server_time = 0;
       served_bin = -64'sd1000000000;
+      served_dropped = 0;
       newest = -64'sd1000000000;
       ref_bins.delete();
       newest_time.delete();
@@ -494,18 +496,29 @@ package l0tp_ref_model_pkg;
       return g;
     endfunction
 
-    // Searches at one every four cycles, the slowest rate the specification allows
+    // Searches at one every four cycles, the slowest rate the specification allows. While
+    // it drops references the search passes two bins every four cycles, so a dropped
+    // reference, and the first kept one after it, wait for every bin since the last one.
     function void serve(realtime t);
       longint key;
+      longint gap;
       realtime te;
+      realtime step;
+      bit dropped;
       int window = cfg().window;
       while (ref_bins.first(key)) begin
         te = front_reached(floor_div(key + window, 64) + 1);
         if (te < 0) break;
         if (te > server_time) server_time = te;
-        if (server_time + 332.0 > t) break;
-        if (floor_div(key, 64) >= newest - 11) server_time += 4.0 * CORE_PERIOD;
+        dropped = floor_div(key, 64) < newest - 11;
+        gap = key - served_bin;
+        if (gap > 1024) gap = 1024;
+        step = (dropped || served_dropped) ? 2.0 * CORE_PERIOD * real'(gap) : 0.0;
+        if (server_time + step + 332.0 > t) break;
+        server_time += step;
+        if (!dropped) server_time += 4.0 * CORE_PERIOD;
         served_bin = key;
+        served_dropped = dropped;
         ref_bins.delete(key);
       end
     endfunction

@@ -1403,7 +1403,15 @@ module l0tp_tb;
     traffic(20);
     burst_pulse(0);
     traffic(2);
-    end_of_run_drain();
+
+    // While references are dropped, the search frame moves at the pace of the drops, so
+    // frames opened ahead of it at the link rate meet an open span check. The empty
+    // frames of the drain therefore come one a frame.
+    prims_per_packet = 0;
+    ref_bins_per_frame = 0;
+    traffic(3);
+    wait_links_idle();
+    drain(2000);
     expect_skips = 1;
   endtask
 
