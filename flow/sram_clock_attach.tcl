@@ -63,7 +63,8 @@ foreach entry $::sram_clock_pins {
   set source [early_source $block [dict get $wanted $clock] $x $y]
 
   set driver [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "${inst_name}_early_clock"]
-  set net [odb::dbNet_create $block "${inst_name}_early_clock"]
+  # A net may not share its buffer's name, or the netlist can't be read back.
+  set net [odb::dbNet_create $block "${inst_name}_early_clock_net"]
   $net setSigType CLOCK
   [$driver findITerm A] connect [$block findNet [get_full_name [get_property $source net]]]
   [$driver findITerm X] connect $net
