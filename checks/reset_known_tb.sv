@@ -71,9 +71,17 @@ module reset_known_tb;
   int unknown = 0;
   int samples = 0;
   int words = 0;
+  realtime last_unknown;
+  logic [9:0] unknown_outputs = '0;        // {trig_valid, scan_out}, each one ever unknown
 
   task automatic report_unknown(string where);
     unknown++;
+    last_unknown = $realtime;
+    for (int b = 0; b < 10; b++) begin
+      if ($isunknown({trig_valid, scan_out}[b])) begin
+        unknown_outputs[b] = 1'b1;
+      end
+    end
     if (unknown <= 10) begin
       $display("%t: %s: trig_valid %b scan_out %b trig_data %h", $time, where, trig_valid, scan_out,
                trig_data);
@@ -97,9 +105,14 @@ module reset_known_tb;
     end
   end
 
+  int kinds [4];
+
   always @(posedge core_clk) begin
     if (checking && trig_valid === 1'b1 && trig_ready === 1'b1) begin
       words++;
+      if (trig_data[63:60] < 4) begin
+        kinds[trig_data[63:60]]++;
+      end
     end
   end
 
@@ -236,6 +249,12 @@ module reset_known_tb;
 
     $display("%0d samples of trig_valid and scan_out, %0d words taken, %0d unknown", samples, words,
              unknown);
+    $display("words by kind: %0d physics, %0d burst start, %0d burst end, %0d status", kinds[0], kinds[1],
+             kinds[2], kinds[3]);
+    if (unknown != 0) begin
+      $display("unknown until %t, on trig_valid %b, scan_out %b", last_unknown, unknown_outputs[9],
+               unknown_outputs[8:0]);
+    end
     if (unknown != 0 || samples < CHECK_CYCLES) begin
       $error("RESET KNOWN FAIL");
     end else begin

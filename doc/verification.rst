@@ -402,3 +402,112 @@ Known gaps
   that follows the reset of link 1 (in Verilator) or after the status word of link 1
   (four-state). The ``frame_searched`` counts quoted for links 1 and 10 are read from
   the bench's ``+debug`` output.
+
+Scan shift check
+----------------
+
+``make check-scan-part`` and ``make check-scan-top`` shift a pattern through every
+scan chain of a gate-level netlist after scan stitching. Each level takes its final
+netlist once the layout has written one, and until then a netlist written from its
+latest layout database (final, detailed route, global route, clock tree, placement). At
+the top the partitions are hard macros, so the partition's own netlist stands in for
+``u_part0`` to ``u_part3``. The runs use the kit's cell models, the SRAM model and the
+bench's clock gate model, in four states and without timing.
+
+The chain tracer (``checks/scan_chains.py``) follows each chain from ``scan_in[n]``
+through buffers, inverters and partition chains to ``scan_out[n]`` and counts its scan
+flops. It fails on a chain that breaks, forks, loops or ends at another port, on a chain
+with flops of two clocks, on a scan flop that no chain holds, and at the top on a chain
+``n`` that does not pass chain ``n`` of ``u_part0`` to ``u_part3`` in that order. It
+writes the chain list and the bench's include, both marked as generated, into the build
+folder.
+
+The bench (``checks/scan_shift_tb.sv``) holds ``test_mode`` and ``scan_en`` high and
+every reset port asserted, which ``test_mode`` must override, and clocks both clock
+ports at 25 MHz. It shifts a 256-bit pseudo-random pattern into every chain at once and
+checks each bit at ``scan_out[n]`` after exactly the traced length, known and equal,
+inverted where the chain has an odd number of inverters. A chain that is one flop
+longer or shorter than traced fails on about half of its bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Netlist
+     - Chains and lengths in flops
+     - Result
+     - Time
+   * - ``l0tp_part``
+     - final netlist
+     - 0 to 6 654, 7 653
+     - pass
+     - 2 s
+   * - ``l0tp_top``
+     - written from the global route database, partition final netlist
+     - 0 to 6 2,911 (295 in the top, 654 in each partition), 7 2,904 (292 and
+       653), 8 120 (experiment clock)
+     - pass
+     - 8 s
+
+``make check-scan-bad`` must fail. It ties the scan input of the 100th flop of the
+partition's chain 3 to 0 in a copy of the netlist. The tracer reports ``net
+\g_link[2].u_link.u_table.level_frame[1][3] has no scan load``, and the shift through
+the copy with the intact netlist's chain list reports ``SCAN SHIFT FAIL: 1 of 8
+chains`` with 121 of 256 bits wrong on chain 3.
+
+The check does not cover capture, timing or hold on the shift paths (sign-off times the
+``shift`` mode), clocks in different phases, or fault coverage. The partition netlist in
+the top's run is the partition's latest one, not the one whose abstract the top was
+built with. The clock gate is the bench's model, not the kit's.
+
+Reset check
+-----------
+
+``make check-reset`` runs ``checks/reset_known_tb.sv`` on the RTL
+(``check-reset-rtl``) and on the synthesized netlists of both levels together
+(``check-reset-synth``). ``make check-reset-layout`` runs it on the stitched layout
+netlists that the scan shift check of the top uses.
+
+The bench asserts both resets together at their minimum lengths, with ``exp_clk`` at a
+random phase, and releases them. For 2,000 core cycles after the release it sends a
+configuration packet, one packet a frame on every link, a timestamp reset, a burst start
+and a burst end, with random ``trig_ready``, rare ``trig_choke``, random ``scan_in`` and
+``test_mode`` and ``scan_en`` low. From the release on, ``trig_valid`` and
+``scan_out[8:0]``, the block's one-bit and handshake outputs in the Interface
+specification, must be 0 or 1 at every change and at every falling core clock edge, and
+``trig_data`` must be known while ``trig_valid`` is high. The SRAM contents and every
+flop without a reset start unknown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Result
+     - Time
+   * - RTL
+     - pass, 133 words taken (6 physics, both burst words, 125 status)
+     - 1 s
+   * - synthesized, both levels
+     - pass, the same 133 words
+     - 3 s
+   * - layout, partition final netlist and top at global route
+     - fail, ``scan_out[0]``, ``[1]``, ``[2]`` and ``[6]`` unknown for the whole run
+     - 5 s
+
+In the RTL and the synthesized netlists ``scan_out`` is tied to 0, so only the layout
+run checks it. There each ``scan_out[n]`` comes from the last flop of its chain, and
+chains 0, 1, 2 and 6 of the partition end on flops without a reset:
+
+* ``g_link[0].u_link.u_table.g_slot[0].held_id[9]``
+* ``u_relay.up_addr[3]``
+* ``g_link[1].u_link.u_table.g_slot[3].held_id[14]``
+* ``g_link[1].u_link.u_scan.issue_bin[5]``
+
+``make check-reset-bad`` must fail. It removes the reset of ``fifo_reset_q`` in a copy
+of the synthesized top, so that the output stage is never cleared, and the run reports
+``trig_valid`` unknown from the first cycle after the release and ``RESET KNOWN FAIL``.
+
+The check does not cover each reset alone, a reset in mid-traffic or the outputs during
+reset, which the testbench's ``reset_core`` and ``reset_exp`` runs cover. The partition's
+own outputs are seen only through the top, and no run starts from random known memory
+contents.
