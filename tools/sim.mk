@@ -64,7 +64,7 @@ endef
 define checked_run
 	@start=$$(date +%s); $(3) > $(1) 2>&1; status=$$?; \
 	  seconds=$$(( $$(date +%s) - start )); \
-	  grep -v 'names an instance and a net' $(1) | grep -E '^(chain|scan|[0-9.]+ ns|[0-9]+ samples|RESET|SCAN|ERROR)' | head -40; \
+	  grep -v 'names an instance and a net' $(1) | grep -E '^(chain|scan|[0-9.]+ ns|[0-9]+ samples|words|unknown until|RESET|SCAN|ERROR)' | head -40; \
 	  last=$$(grep -E '^$(2)|FAIL' $(1) | tail -n 1); \
 	  echo "$(1): exit $$status after $$seconds s, $${last:-no verdict}"; \
 	  if [ $$status -ne 0 ] || [ "$$last" != "$(2)" ]; then exit 1; fi
@@ -72,7 +72,7 @@ endef
 
 comma := ,
 
-.PHONY: check-scan-part check-scan-top check-reset check-reset-rtl check-reset-synth
+.PHONY: check-scan-part check-scan-top check-reset check-reset-rtl check-reset-synth check-reset-layout
 .PHONY: check-scan-bad check-reset-bad
 
 check-scan-part:
@@ -104,6 +104,15 @@ check-reset-synth:
 	  if [ ! -f $$netlist ]; then echo "no synthesized netlist $$netlist"; exit 1; fi; \
 	done
 	$(call checked_run,$(CHECK_DIR)/reset/synth.log,RESET KNOWN PASS,$(GATE_SIM) $(TOP_DIR)/synth.v $(PART_DIR)/synth.v \
+	  checks/reset_known_tb.sv --top reset_known_tb --seed 1)
+
+# The stitched layout netlists, where each scan_out port is driven by the
+# last flop of its chain.
+check-reset-layout:
+	mkdir -p $(CHECK_DIR)/reset
+	$(call layout_netlist,$(PART_DIR),$(CHECK_DIR)/reset/l0tp_part.v)
+	$(call layout_netlist,$(TOP_DIR),$(CHECK_DIR)/reset/l0tp_top.v)
+	$(call checked_run,$(CHECK_DIR)/reset/layout.log,RESET KNOWN PASS,$(GATE_SIM) $(CHECK_DIR)/reset/l0tp_top.v $(CHECK_DIR)/reset/l0tp_part.v \
 	  checks/reset_known_tb.sv --top reset_known_tb --seed 1)
 
 # NEGATIVE CHECKS
