@@ -6,9 +6,11 @@ const
   WINDOW: 1;             -- W
   COUNT_MAX: 2;          -- words after the header
   BIN_MAX: 1;            -- bins 0 to BIN_MAX are valid, BIN_MAX + 1 is not
+  BINS: BIN_MAX + 1;     -- bins a frame, one buffer row here (64, 32 rows)
   NEXT_MAX: 5;           -- SPAN + 2, reached after a timestamp reset
   RESETS: true;          -- timestamp, experiment and core resets
-  FRONTIER_QUEUE: true;  -- oldest incomplete frame counts queued writes
+  SCAN_GUARD: true;      -- the scan waits while a write of its frame is queued
+  RETIRE_AFTER_SCAN: true; -- S retires once the scan has passed bin W of S + 1
   SOP_OPEN_CLOSES: true; -- sop on an open tag closes the old packet first
 
 -- Frames are offsets from the search frame S, so a frame below 0 is retired.
@@ -19,6 +21,7 @@ type
   word_bin_t: 0 .. BIN_MAX + 1;
   count_t: 0 .. COUNT_MAX;
   slot_t: 0 .. SLOTS - 1;
+  scan_t: 0 .. 2 * BINS;
 
   slot_state_t: enum { FREE, HEADER, DATA, CONFIG, DROP };
   verdict_t: enum { FRAME_OK, FRAME_SKIPPED, FRAME_SEARCHED, FRAME_SPAN };
@@ -39,10 +42,13 @@ var
   next: frame_t;
   now: frame_t;
   front: frame_t;        -- frontier at the link, lagging by any amount
+  scan: scan_t;          -- first bin the scan has not passed, from the first bin of S
   time_valid: boolean;
   cell: array [live_t] of array [bin_t] of cell_t;  -- every bin of every live frame
 
 -- FRONTIER
+-- Open packets and next count, queued writes do not. A slot holds its bin
+-- only while its packet is open, since a close pushes the bin at once.
 function oldest(): frame_t;
 var result: frame_t;
 begin
@@ -52,14 +58,17 @@ begin
       result := slot[s].frame;
     endif;
   endfor;
-  for f: live_t do
-    for b: bin_t do
-      if FRONTIER_QUEUE & cell[f][b] = QUEUED & f < result then
-        result := f;
-      endif;
-    endfor;
-  endfor;
   return result;
+end;
+
+function queued(f: live_t): boolean;
+begin
+  return exists b: bin_t do cell[f][b] = QUEUED endexists;
+end;
+
+function to_write(f: live_t): boolean;
+begin
+  return exists b: bin_t do cell[f][b] = ACCUMULATED | cell[f][b] = QUEUED endexists;
 end;
 
 -- SLOT CLOSE
@@ -118,6 +127,7 @@ begin
   endfor;
   next := 0;
   front := 0;
+  scan := 0;
   now := 1;
   time_valid := true;
 end;
@@ -244,7 +254,7 @@ ruleset f: live_t; b: bin_t do
   end;
 endruleset;
 
--- FRONTIER AND SEARCH
+-- FRONTIER, SCAN AND SEARCH
 
 ruleset v: frame_t do
   rule "frontier rises"
@@ -255,16 +265,32 @@ ruleset v: frame_t do
   end;
 endruleset;
 
--- Frame S retires once the search passes the first W bins of S + 1, which the
--- scan limit 64 * frontier - W allows only when the frontier is past S + W.
--- The model keeps the search at most one frame ahead of the experiment time.
-rule "search frame retires"
-  front >= 1 + WINDOW & (!time_valid | now >= 0)
+-- The scan reads the row of its bin while the bin lies below the limit
+-- BINS * front - W. A row whose upper bin is not yet below the limit is read
+-- again for that bin. The model stops the scan at bin W of S + 1 until S
+-- retires, which keeps the pointer within five values.
+rule "scan reads"
+  scan < BINS + WINDOW & scan + WINDOW < BINS * front &
+  !(SCAN_GUARD & queued(scan / BINS))
 ==>
 begin
-  for b: bin_t do
-    assert cell[0][b] = EMPTY | cell[0][b] = WRITTEN "retired frame still has a bin to write";
-  endfor;
+  assert !to_write(scan / BINS) "scan reads a frame with a bin still to write";
+  if scan % BINS = 0 & scan + 1 + WINDOW >= BINS * front then
+    scan := scan + 1;
+  else
+    scan := scan - scan % BINS + BINS;
+  endif;
+end;
+
+-- Frame S retires once the search passes the first W bins of S + 1, which
+-- needs the scan past them. The model keeps the search at most one frame
+-- ahead of the experiment time.
+rule "search frame retires"
+  ((RETIRE_AFTER_SCAN & scan >= BINS + WINDOW) | (!RETIRE_AFTER_SCAN & front >= 1 + WINDOW)) &
+  (!time_valid | now >= 0)
+==>
+begin
+  assert !to_write(0) "retired frame still has a bin to write";
   for s: slot_t do
     if slot[s].claimed then
       assert slot[s].frame > 0 "retired frame still open";
@@ -285,6 +311,11 @@ begin
     now := now - 1;
   endif;
   front := front - 1;
+  if scan >= BINS then
+    scan := scan - BINS;
+  else
+    scan := 0;
+  endif;
 end;
 
 -- EXPERIMENT TIME
@@ -343,14 +374,10 @@ end;
 
 -- PROPERTIES
 
-invariant "frontier never passes an open packet or a queued write"
-  front <= oldest();
-
-invariant "no bin below the frontier waits for its write"
-  forall f: live_t do
-    forall b: bin_t do
-      f >= front | cell[f][b] = EMPTY | cell[f][b] = WRITTEN
-    endforall
+invariant "frontier never passes an open packet or a held bin"
+  front <= next &
+  forall s: slot_t do
+    !slot[s].claimed | front <= slot[s].frame
   endforall;
 
 invariant "a frame belongs to one packet"
@@ -376,10 +403,13 @@ invariant "an accumulated bin belongs to an open packet"
   endforall;
 
 liveness "the search can always advance"
-  front >= 1 + WINDOW;
+  scan >= BINS + WINDOW;
 
 liveness "every packet can be closed"
   forall s: slot_t do slot[s].state = FREE endforall;
 
 cover "frame_searched and frame_span both hold"
   next > SPAN;
+
+cover "scan waits for a queued write of its frame"
+  scan < BINS + WINDOW & scan + WINDOW < BINS * front & queued(scan / BINS);
