@@ -33,9 +33,9 @@ KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 CELL_PRIMITIVES := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
 SRAM_PORTS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
-GATE_SIM = timeout $(CHECK_SECONDS) $(POPPY) sim --threads $(CHECK_THREADS) -nospecify +define+FUNCTIONAL \
+GATE_SIM = timeout $(CHECK_SECONDS) $(POPPY) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) -nospecify +define+FUNCTIONAL \
   tb/models/sg13g2_slgcp_1.sv $(CELL_PRIMITIVES) -v $(CELL_MODELS) $(SRAM_MODELS)
-RTL_SIM = timeout $(CHECK_SECONDS) $(POPPY) sim --threads $(CHECK_THREADS) +define+FUNCTIONAL \
+RTL_SIM = timeout $(CHECK_SECONDS) $(POPPY) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) +define+FUNCTIONAL \
   $(SIM_RTL) tb/models/sg13g2_slgcp_1.sv $(SRAM_MODELS)
 
 # The newest layout of a level: its final netlist, else its latest database.
@@ -73,6 +73,7 @@ endef
 comma := ,
 
 .PHONY: check-scan-part check-scan-top check-reset check-reset-rtl check-reset-synth check-reset-layout
+.PHONY: check-reset-rtl-unknown check-reset-rtl-random check-reset-synth-unknown check-reset-synth-random
 .PHONY: check-scan-bad check-reset-bad
 
 check-scan-part:
@@ -92,19 +93,28 @@ check-scan-top:
 	$(call checked_run,$(CHECK_DIR)/scan_top/sim.log,SCAN SHIFT PASS,$(GATE_SIM) +incdir+$(CHECK_DIR)/scan_top \
 	  $(CHECK_DIR)/scan_top/l0tp_top.v $(CHECK_DIR)/scan_top/l0tp_part.v checks/scan_shift_tb.sv --top scan_shift_tb --seed 1)
 
+# Each netlist runs twice, with the SRAM contents unknown and with them
+# random, which the simulator's two-state trial gives the SRAM model alone.
+RANDOM_MEMORIES := --two-state=random:1 --two-state-module SRAM_1P_behavioral_bm_bist
+SYNTH_NETLISTS := $(TOP_DIR)/synth.v $(PART_DIR)/synth.v
+
 check-reset: check-reset-rtl check-reset-synth
 
-check-reset-rtl:
-	mkdir -p $(CHECK_DIR)/reset
-	$(call checked_run,$(CHECK_DIR)/reset/rtl.log,RESET KNOWN PASS,$(RTL_SIM) checks/reset_known_tb.sv --top reset_known_tb --seed 1)
+check-reset-rtl: check-reset-rtl-unknown check-reset-rtl-random
+check-reset-synth: check-reset-synth-unknown check-reset-synth-random
 
-check-reset-synth:
+check-reset-rtl-unknown check-reset-rtl-random: check-reset-rtl-%:
 	mkdir -p $(CHECK_DIR)/reset
-	@for netlist in $(TOP_DIR)/synth.v $(PART_DIR)/synth.v; do \
+	$(call checked_run,$(CHECK_DIR)/reset/rtl_$*.log,RESET KNOWN PASS,$(RTL_SIM) $(if $(filter random,$*),$(RANDOM_MEMORIES)) \
+	  checks/reset_known_tb.sv --top reset_known_tb --seed 1)
+
+check-reset-synth-unknown check-reset-synth-random: check-reset-synth-%:
+	mkdir -p $(CHECK_DIR)/reset
+	@for netlist in $(SYNTH_NETLISTS); do \
 	  if [ ! -f $$netlist ]; then echo "no synthesized netlist $$netlist"; exit 1; fi; \
 	done
-	$(call checked_run,$(CHECK_DIR)/reset/synth.log,RESET KNOWN PASS,$(GATE_SIM) $(TOP_DIR)/synth.v $(PART_DIR)/synth.v \
-	  checks/reset_known_tb.sv --top reset_known_tb --seed 1)
+	$(call checked_run,$(CHECK_DIR)/reset/synth_$*.log,RESET KNOWN PASS,$(GATE_SIM) $(if $(filter random,$*),$(RANDOM_MEMORIES)) \
+	  $(SYNTH_NETLISTS) checks/reset_known_tb.sv --top reset_known_tb --seed 1)
 
 # The stitched layout netlists, where each scan_out port is driven by the
 # last flop of its chain.
