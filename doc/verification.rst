@@ -475,8 +475,9 @@ and a burst end, with random ``trig_ready``, rare ``trig_choke``, random ``scan_
 ``test_mode`` and ``scan_en`` low. From the release on, ``trig_valid`` and
 ``scan_out[8:0]``, the block's one-bit and handshake outputs in the Interface
 specification, must be 0 or 1 at every change and at every falling core clock edge, and
-``trig_data`` must be known while ``trig_valid`` is high. The SRAM contents and every
-flop without a reset start unknown.
+``trig_data`` must be known while ``trig_valid`` is high. Every flop without a reset
+starts unknown. Each netlist runs twice, once with the SRAM contents unknown and once
+with them random, which the simulator's two-state trial gives to the SRAM model alone.
 
 .. list-table::
    :header-rows: 1
@@ -484,13 +485,16 @@ flop without a reset start unknown.
    * - Netlist
      - Result
      - Time
-   * - RTL
+   * - RTL, SRAMs unknown and random
      - pass, 133 words taken (6 physics, both burst words, 125 status)
-     - 1 s
-   * - synthesized, both levels
+     - 1 s each
+   * - synthesized, both levels, SRAMs unknown
      - pass, the same 133 words
-     - 3 s
-   * - layout, partition final netlist and top at global route
+     - 2 s
+   * - synthesized, both levels, SRAMs random
+     - pass, the same 133 words
+     - 53 s
+   * - layout, partition final netlist and top at global route, SRAMs unknown
      - fail, ``scan_out[0]``, ``[1]``, ``[2]`` and ``[6]`` unknown for the whole run
      - 5 s
 
@@ -509,5 +513,5 @@ of the synthesized top, so that the output stage is never cleared, and the run r
 
 The check does not cover each reset alone, a reset in mid-traffic or the outputs during
 reset, which the testbench's ``reset_core`` and ``reset_exp`` runs cover. The partition's
-own outputs are seen only through the top, and no run starts from random known memory
-contents.
+own outputs are seen only through the top, and flops without a reset never start from
+random known values.
