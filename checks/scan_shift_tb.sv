@@ -46,8 +46,8 @@ module scan_shift_tb;
     $display("scan shift: %0d chains, %0d shifts at %0.1f ns", CHAINS, cycles, PERIOD_NS);
 
     // Shift cycle k: scan_in is set at the falling edge before rising edge k,
-    // and scan_out is read at the falling edge after it.
-    @(negedge shift_clk);
+    // or at time 0 for the first, and scan_out is read at the falling edge
+    // after it. Until the pattern arrives scan_out shows the unknown start.
     for (int k = 1; k <= cycles; k++) begin
       for (int c = 0; c < CHAINS; c++) begin
         state[c] = step(state[c]);
