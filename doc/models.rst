@@ -22,10 +22,23 @@ may send any word on any tag at any time: ``sop`` with any frame from below
 the search frame to beyond the span, a header of any type and count, and data
 words with valid, out-of-range and backward bins. The model also has the
 frame clock with timeouts, the timestamp reset, the experiment reset and the
-core reset. Writes land in any order. The frontier that reaches the link rises
-by any amount up to the link's own oldest incomplete frame, which covers the
-other links and the frontier registers. Frame ``S`` retires whenever the
-frontier is past ``S + W``. A word that no slot state expects stops the run.
+core reset. Writes land in any order. A word that no slot state expects
+stops the run.
+
+The link's oldest incomplete frame is its oldest open packet, else ``next``.
+Queued writes do not count. A packet's held bin is pushed to the queue when
+the packet closes, so a bin is either held by an open packet or queued. The
+frontier that reaches the link rises by any amount up to the link's oldest
+incomplete frame, which covers the other links and the frontier registers.
+
+The scan keeps a bin pointer from the first bin of ``S``. It reads the row of
+its bin while the bin lies below the scan limit (``64 * front - W`` at full
+size, with two bins a frame in the model) and no write of that row is queued
+(the scan guard). A row whose upper bin is not yet below the limit is read
+again for that bin. Frame ``S`` retires once the scan has passed bin ``W`` of
+``S + 1``, since the search must pass those bins first, and the model stops
+the scan there until ``S`` retires. A frame has two bins in one row, so the
+guard on the row is a guard on the whole frame.
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +62,7 @@ frontier is past ``S + W``. A word that no slot state expects stops the run.
      - 0 to 2
      - 0 to 65,535
    * - ``W``
-     - 1
+     - 1 (0 in one run)
      - 0 or 1
 
 Properties:
@@ -57,14 +70,17 @@ Properties:
 * Ownership: a frame belongs to at most one open packet, and every bin in an
   accumulator belongs to the open packet of that slot.
 * Order: frames open in increasing order, and the frontier never passes an
-  open packet or a queued write.
-* Data: no bin of a frame below the frontier is still waiting for its write, a
-  bin of a frame is written once, and a frame retires only after all its bins
-  are written.
+  open packet or a held bin.
+* Data: the scan never reads a frame, and no frame retires, while a bin of
+  that frame is still held or queued. A bin of a frame is written once.
 * Deadlock: from every state the search frame can still retire and every
   packet can still be closed (both checked as liveness).
 
-The committed run explores 465,974 states in about 70 seconds.
+The committed run, with ``W`` = 1, explores 1,747,052 states in 159 seconds
+on two threads. The scan pointer takes the count up from 465,974 states
+under the first plan. We also ran the model once with ``W`` = 0, which passed
+in 1,616,412 states and 154 seconds, and failed without the scan guard.
+``make -C model`` does not run that copy.
 
 Pipeline
 --------
@@ -169,10 +185,13 @@ Properties:
      - Time (two threads)
    * - ``W`` = 1
      - 132,188
-     - 69 seconds
+     - 73 seconds
    * - ``W`` = 0
      - 201,673
-     - 100 seconds
+     - 103 seconds
+
+With the link model and the broken copies, ``make -C model`` takes about
+seven minutes.
 
 Findings
 --------
@@ -185,10 +204,28 @@ Findings
      - Result
    * - Frontier taken as the oldest open slot or ``next``, without the queued writes and without other rules
      - link
-     - Fails with a bin below the frontier still waiting for its write. In
-       the first plan's pipeline model the scan then read that row before
-       the write, so that plan made the frontier count the queued writes. The RTL now keeps the scan guard and
-       the read delay instead, and the pipeline model passes with them.
+     - Failed under the first plan, with a bin below the frontier still
+       waiting for its write. In the first plan's pipeline model the scan
+       then read that row before the write, so that plan made the frontier
+       count the queued writes. The RTL now keeps the scan guard and the
+       read delay instead, and both models pass with the guard.
+   * - Frame ``S`` retires once the frontier passes ``S + W``, without
+       waiting for the scan
+     - link
+     - Fails, the first plan's case above in the current model. A packet of
+       ``S`` with one primitive closes, the frontier passes ``S + 1`` and
+       ``S`` retires with its write still queued. Retirement must follow the
+       scan.
+   * - Scan without its guard
+     - link
+     - Fails with ``W`` = 1 and with ``W`` = 0. A packet of ``S`` with one
+       primitive closes, the frontier passes ``S`` and the scan reads the row
+       with its write still queued. The bench tests Frame close under load
+       and Queued write under the scan cover it in the timed design.
+   * - Frontier that skips an open packet once it holds a bin
+     - link
+     - Fails. The frontier passes the packet's frame after its first
+       primitive. Every open packet must count.
    * - Scan without its guard
      - pipeline
      - Passes with ``W`` = 1, because after a frontier step the scan first
@@ -321,8 +358,18 @@ the differences here for the RTL and the bench to close.
 What the models leave out
 -------------------------
 
-* The link model is untimed. It has no buffer rows, no port order and no
-  configuration relay, and counter values are not kept.
+* The link model is untimed. It keeps the state of each bin but no row
+  contents, and it has no port order, no configuration relay and no counter
+  values. It checks the scan guard but not the read delay, and it has no
+  window reads. The pipeline model checks both.
+* In the link model a closed packet pushes its held bin at once, where the
+  RTL may keep it in the slot until the flush. The slot then still holds the
+  frontier, so the RTL's orders are among those the model explores.
+* The link model's scan stops at bin ``W`` of ``S + 1`` until ``S``
+  retires, and its guard covers the whole frame, which is one row at this
+  size. Rows of one frame that the scan reads in turn are not modeled.
+* In the link model the experiment time stays within four frames of ``S``,
+  and the search stays at most one frame ahead of the experiment time.
 * The pipeline model takes only legal packets. A primitive either merges into
   the accumulator or starts a new bin, so bin values, row contents and
   generations are not kept, and reads are checked against each frame's
@@ -340,16 +387,10 @@ What the models leave out
   In a run with ``W`` = 1, a read delay of 7 cycles and an age kept for each
   queued write, no write waited more than 5 cycles, below the bound of 8, so
   the bound itself is not reached.
-* The link model keeps the first plan, in which queued writes hold the
-  frontier. It is untimed, so it cannot check the rule the RTL keeps now.
-  Its property that no bin below the frontier waits for its write does not
-  hold in the RTL, and the pipeline model checks the reads instead.
-* The link model has no ``W`` = 0. Neither model has the clear of all 512
-  rows after a core reset, or the generation alias that the scrub prevents
-  over 128 frames. The bench
-  resets run covers the clear.
-* In the link model the experiment time stays within four frames of ``S``,
-  and the search stays at most one frame ahead of the experiment time.
+* ``make -C model`` runs the link model with ``W`` = 1 only. Neither model
+  has the clear of all 512 rows after a core reset, or the generation alias
+  that the scrub prevents over 128 frames. The bench resets run covers the
+  clear.
 * The pipeline model has two slots and two queue entries. The run with the
   RTL's three entries listed above used an earlier form of the model with a
   cycle counter for the delay and an age for each queued write, and did not
