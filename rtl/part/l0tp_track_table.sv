@@ -97,6 +97,45 @@ module l0tp_track_table #(
   logic [8:0]  now_less;
   logic        base_pending;
 
+  // REMAP WINDOW
+  // The remap pulse opens a window of eight cycles, in which the top takes
+  // the new base from every frame opened up to the pulse. The old mapping
+  // stays in force until the cut at the end of the window, and meanwhile a
+  // header opens only a frame below the base on the port, which the top
+  // keeps two above the newest frame that it has seen. So every frame of
+  // the old mapping lies below the new base. A pulse in the window starts
+  // it again.
+  logic        remap_window;
+  logic [2:0]  remap_wait;
+  logic        remap_cut;
+  logic [25:0] map_base;        // base of the mapping in force
+
+  assign remap_cut = remap_window && remap_wait == 3'd0 && !ts_reset;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      remap_window <= 1'b0;
+      remap_wait <= '0;
+    end else if (ts_reset) begin
+      remap_window <= 1'b1;
+      remap_wait <= 3'd7;
+    end else if (remap_cut) begin
+      remap_window <= 1'b0;
+    end else if (remap_window) begin
+      remap_wait <= remap_wait - 3'd1;
+    end
+  end
+
+  // The base on the port is the new one from the cut on, and before the
+  // start, when no pulse is taken, the port always holds the base in force.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      map_base <= '0;
+    end else if (!started || remap_cut) begin
+      map_base <= base;
+    end
+  end
+
   // ARRIVAL CYCLE: SLOT STATE
   // Only the state is read in the arrival cycle. The slot data are read
   // again in stages 1 and 2 by the registered select, because only the
@@ -146,7 +185,7 @@ module l0tp_track_table #(
     end else begin
       s1_valid <= head_valid;
       s1_sel <= head_sel;
-      s1_kill <= ts_reset && !head_sop;
+      s1_kill <= remap_cut && !head_sop;
     end
   end
 
@@ -214,6 +253,7 @@ module l0tp_track_table #(
   logic        s2_backwards;
   logic        s2_same;
   logic        s2_fine_less;     // word fine time below the held one
+  logic        s2_at_base;       // frame at or above the base on the port
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -223,7 +263,7 @@ module l0tp_track_table #(
     end else begin
       s2_valid <= s1_valid;
       s2_sel <= s1_sel;
-      s2_kill <= s1_kill || ts_reset;
+      s2_kill <= s1_kill || remap_cut;
     end
   end
 
@@ -235,7 +275,7 @@ module l0tp_track_table #(
     s2_count_zero <= s1_count_zero;
     s2_state <= s1_state;
     s2_held_valid <= s1_held_valid;
-    s2_word_frame <= word_data[31:6] + base;
+    s2_word_frame <= word_data[31:6] + map_base;
     s2_frame_step <= frame_step;
     s2_searched <= frame_below_next;
     s2_skipped <= frame_above_next;
@@ -243,6 +283,7 @@ module l0tp_track_table #(
     s2_backwards <= s1_held_valid && word_bin[5:0] < s1_held_bin;
     s2_same <= s1_held_valid && word_bin[5:0] == s1_held_bin;
     s2_fine_less <= word_data[7:0] < s1_held_fine;
+    s2_at_base <= $signed(s1_frame - base[8:0]) >= 0;
   end
 
   // STAGE 2: SLOT DATA AND WORD FIELDS
@@ -315,6 +356,7 @@ module l0tp_track_table #(
   logic        header_config;
   logic        header_accept;
   logic        header_drop;
+  logic        header_span;
   logic        take;
   logic        new_bin;
   logic        kill_now;
@@ -336,11 +378,14 @@ module l0tp_track_table #(
   assign data_word = s2_valid && !s2_sop && (s2_state == ST_OPEN || s2_state == ST_CONFIG || s2_state == ST_DROP);
   assign header_primitives = header_word && s2_type == PKT_PRIMITIVES;
   assign header_config = header_word && s2_type == PKT_CONFIG;
-  assign header_drop = header_primitives && (s2_sop_span || s2_searched);
+  // From the pulse until the words of the old mapping have left the pipeline
+  // a frame at or above the base counts as beyond the span.
+  assign header_span = s2_sop_span || ((remap_window || kill_now) && s2_at_base);
+  assign header_drop = header_primitives && (header_span || s2_searched);
   assign header_accept = header_primitives && !header_drop;
   assign take = !s2_bin_range && !(s2_held_valid && s2_backwards);
   assign new_bin = take && !s2_same;
-  assign kill_now = s2_kill || ts_reset;
+  assign kill_now = s2_kill || remap_cut;
   assign wb_enable = s2_valid && (s2_sop || s2_busy);
 
   always_comb begin
@@ -479,7 +524,7 @@ module l0tp_track_table #(
     for (int k = 0; k < TRACK_SLOTS; k++) begin
       check_sel_c[k] = check_index_c == 4'(k);
       if (check_sel_c[k] && slot_state[k] == ST_OPEN && !slot_touched[k]) begin
-        late_close = check_late_c && !ts_reset && !head_sel[k] && !(wb_enable && s2_sel[k]);
+        late_close = check_late_c && !remap_cut && !head_sel[k] && !(wb_enable && s2_sel[k]);
       end
     end
   end
@@ -500,7 +545,7 @@ module l0tp_track_table #(
           end
         end else if (wb_enable && s2_sel[k]) begin
           slot_state[k] <= wb_state;
-        end else if (ts_reset) begin
+        end else if (remap_cut) begin
           slot_state[k] <= ST_IDLE;
         end else if (late_close && check_sel_c[k]) begin
           slot_state[k] <= ST_IDLE;
@@ -576,15 +621,17 @@ module l0tp_track_table #(
   // NEXT FRAME
   logic        base_above;
   logic        timeout_above;
-  logic        next_follow;     // next moved by an opening or a timeout
+  logic        next_follow;     // next moved by an opening, a timeout or a remap
   logic        raise_allowed;
 
   // A header checked against next in stage 1 sets next in stage 2, so next
   // must not move in between.
   assign raise_allowed = !s1_valid;
 
-  // The base changes only with the remap pulse, so the port value serves
-  // until next has reached it.
+  // The base changes only in the remap window, so the port value serves
+  // until next has reached it. The newest frame follows a remap too, so
+  // that a link without packets stays within 256 frames of the others,
+  // which the frontier compares assume.
   assign base_above = $signed(next_frame - base) < 0;
   assign timeout_above = $signed(next_frame[8:0] - now_less) < 0 && time_valid && started;
 
@@ -600,8 +647,8 @@ module l0tp_track_table #(
       if (next_follow) begin
         newest <= next_frame - 26'd1;
       end
-      next_follow <= start || header_accept || (raise_allowed && timeout_above && !(base_pending && base_above));
-      if (ts_reset) begin
+      next_follow <= start || header_accept || (raise_allowed && (timeout_above || (base_pending && base_above)));
+      if (remap_cut) begin
         base_pending <= 1'b1;
       end else if (base_pending && !base_above) begin
         base_pending <= 1'b0;
@@ -790,8 +837,8 @@ module l0tp_track_table #(
     error_count_now[CNT_BIN_RANGE] = data_word && s2_state == ST_OPEN && s2_bin_range;
     error_count_now[CNT_BIN_BACKWARDS] = data_word && s2_state == ST_OPEN && !s2_bin_range && s2_held_valid && s2_backwards;
     error_count_now[CNT_FRAME_SKIPPED] = frame_errors_counted && !header_drop && s2_skipped;
-    error_count_now[CNT_FRAME_SEARCHED] = frame_errors_counted && !s2_sop_span && s2_searched;
-    error_count_now[CNT_FRAME_SPAN] = frame_errors_counted && s2_sop_span;
+    error_count_now[CNT_FRAME_SEARCHED] = frame_errors_counted && !header_span && s2_searched;
+    error_count_now[CNT_FRAME_SPAN] = frame_errors_counted && header_span;
     error_count_now[CNT_LATE_CLOSE] = late_close;
   end
 
@@ -848,6 +895,21 @@ module l0tp_track_table #(
   end
 
   // CHECKS
+  // Three cycles after the cut every word of the old mapping has left the
+  // pipeline, and no frame that it opened may lie at or above the new base.
+  logic [2:0] cut_age;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cut_age <= '0;
+    end else begin
+      cut_age <= {cut_age[1:0], remap_cut};
+    end
+  end
+
+  a_old_frames_below_base : assert property (@(posedge clk) disable iff (!rst_n) cut_age[2] |-> $signed(next_frame - base) <= 0)
+    else $error("frame %0d of the old mapping at or above the new base %0d", next_frame - 26'd1, base);
+
   // A bin still held in a slot must never be read.
   always_comb begin
     for (int k = 0; k < TRACK_SLOTS; k++) begin

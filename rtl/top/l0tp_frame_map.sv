@@ -12,6 +12,8 @@ module l0tp_frame_map #(
   input  logic        ts_event,
   input  logic        start_event,
   input  logic        end_event,
+  output logic        queue_start,
+  output logic        queue_end,
   output logic        burst_time_valid,
   output logic [25:0] burst_now_frame,
   output logic [25:0] burst_base,
@@ -27,15 +29,19 @@ module l0tp_frame_map #(
 );
 
   logic        remap_q;
+  logic        pending;
+  logic [2:0]  pending_count;
+  logic        commit;
+  logic        commit_q;
   logic [25:0] newest_frame;
+  logic [25:0] base_next;
   logic [5:0]  now_bin_low;
   logic        in_burst;
   logic        ts_reset_inc;
 
   // BASE
-  // The new base is two above the newest frame of any link or of the
-  // current time, so internal frames never step back, and a link that opens
-  // the frame after the newest meanwhile stays below the base.
+  // The base is two above the newest frame of any link or of the current
+  // time, so internal frames never step back.
   function automatic logic precedes(input logic [25:0] a, input logic [25:0] b);
     return 1'((a - b) >> 25);
   endfunction
@@ -50,26 +56,73 @@ module l0tp_frame_map #(
     end
   end
 
+  assign base_next = newest_frame + 26'd2;
+
+  // REMAP SEQUENCE
+  // A frame opened at a link shows in newest_frame five cycles later, and the
+  // remap pulse reaches the links three cycles after the remap, so the base
+  // is taken eight cycles after the remap. Meanwhile the pulse has told the
+  // links to open no frame at or above base_next on burst_base, and the
+  // links apply the new mapping eight cycles after their pulse, together
+  // with the base and the new time. A remap in the wait starts it again.
+  assign commit = pending && pending_count == 3'd0 && !remap;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+      pending_count <= '0;
+    end else if (remap) begin
+      pending <= 1'b1;
+      pending_count <= 3'd7;
+    end else if (commit) begin
+      pending <= 1'b0;
+    end else if (pending) begin
+      pending_count <= pending_count - 3'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       base <= '0;
       base_prev <= '0;
       base_older <= '0;
       remap_q <= 1'b0;
+      commit_q <= 1'b0;
     end else begin
-      if (remap) begin
-        base <= newest_frame + 26'd2;
+      if (commit) begin
+        base <= base_next;
         base_prev <= base;
         base_older <= base_prev;
       end
       remap_q <= remap;
+      commit_q <= commit;
     end
   end
 
+  // BURST EVENTS
+  // An event that the core sees while the base is pending carries a time of
+  // the new mapping, so it waits for the new base before its bin is formed.
+  logic start_held;
+  logic end_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_held <= 1'b0;
+      end_held <= 1'b0;
+    end else begin
+      start_held <= (start_event | start_held) & (remap | pending);
+      end_held <= (end_event | end_held) & (remap | pending);
+    end
+  end
+
+  assign queue_start = (start_event | start_held) & ~remap & ~pending;
+  assign queue_end = (end_event | end_held) & ~remap & ~pending;
+
   // PARTITION TIME PORTS
-  // Offset and base enter the frame number one cycle apart, so the time,
-  // the base and the remap pulse change together at the ports. The time
-  // holds its last valid value while the experiment reset is seen.
+  // The time holds its last valid value while the experiment reset is seen
+  // and while the base is pending, and is marked invalid in the wait, so
+  // the links neither time out nor start on it. The new time, the new base
+  // and the end of the wait reach the ports in one cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       burst_time_valid <= 1'b0;
@@ -78,12 +131,12 @@ module l0tp_frame_map #(
       burst_base <= '0;
       burst_ts_reset <= 1'b0;
     end else begin
-      burst_time_valid <= ext_valid;
-      if (ext_valid) begin
+      burst_time_valid <= ext_valid & ~remap & ~pending;
+      if (ext_valid & ~pending) begin
         burst_now_frame <= ext_time[31:6] + base;
         now_bin_low <= ext_time[5:0];
       end
-      burst_base <= base;
+      burst_base <= pending ? base_next : base;
       burst_ts_reset <= remap_q;
     end
   end
@@ -91,9 +144,9 @@ module l0tp_frame_map #(
   // BASES FAR BELOW THE TIME
   // A base more than 511 frames from the current frame lies below every
   // live frame. That changes only slowly with the time, so the difference
-  // and the flags take a register each. A remap shifts the flags with the
-  // bases, the new base lying next to the current frame, and the flags hold
-  // in the next cycle, whose differences still belong to the old bases.
+  // and the flags take a register each. A new base shifts the flags with
+  // the bases, the new base lying next to the current frame, and the flags
+  // hold in the next cycle, whose differences still belong to the old bases.
   logic [16:0] now_to_base;
   logic [16:0] now_to_prev;
 
@@ -105,9 +158,9 @@ module l0tp_frame_map #(
     end else begin
       now_to_base <= 17'((burst_now_frame - base) >> 9);
       now_to_prev <= 17'((burst_now_frame - base_prev) >> 9);
-      if (remap) begin
+      if (commit) begin
         base_far <= {base_far[0], 1'b0};
-      end else if (!remap_q) begin
+      end else if (!commit_q) begin
         base_far[0] <= (now_to_base != '0) && (now_to_base != '1);
         base_far[1] <= (now_to_prev != '0) && (now_to_prev != '1);
       end

@@ -107,6 +107,8 @@ module l0tp_top (
   logic        ts_event;
   logic        start_event;
   logic        end_event;
+  logic        queue_start;
+  logic        queue_end;
   logic [NEAR_W-1:0] event_ts;
   logic        burst_time_valid;
   logic [25:0] burst_now_frame;
@@ -158,6 +160,8 @@ module l0tp_top (
     .ts_event         (ts_event),
     .start_event      (start_event),
     .end_event        (end_event),
+    .queue_start      (queue_start),
+    .queue_end        (queue_end),
     .burst_time_valid (burst_time_valid),
     .burst_now_frame  (burst_now_frame),
     .burst_base       (burst_base),
@@ -462,8 +466,8 @@ module l0tp_top (
   ) u_burst_queue (
     .clk         (core_clk),
     .rst_n       (core_reset_n),
-    .start_event (start_event),
-    .end_event   (end_event),
+    .start_event (queue_start),
+    .end_event   (queue_end),
     .event_ts    (event_ts),
     .base        (base[NEAR_W-7:0]),
     .head_valid  (burst_valid),
