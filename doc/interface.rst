@@ -358,11 +358,23 @@ The core numbers frames internally with a 26-bit count that never jumps
 backwards while packets are open. External frame ``E`` (timestamp bits 31:6)
 maps to internal frame ``E + base``. A timestamp reset closes every open
 packet and sets ``base`` to 2 above the later of the newest frame opened, or
-passed by timeout, on any link and the current internal frame, so the next
-external frame 0 is an unused internal frame and internal time never steps
-back. After a core reset ``base`` is 0 and the search starts at the frame
-before the current experiment frame. Packets of old frames that arrive after a
-timestamp reset map beyond the span and are counted as ``frame_span``.
+passed by timeout, on any link before the remap window and the current
+internal frame, so the next external frame 0 is an unused internal frame and
+internal time never steps back. After a core reset ``base`` is 0 and the
+search starts at the frame before the current experiment frame. Packets of
+old frames that arrive after a timestamp reset map beyond the span and are
+counted as ``frame_span``.
+
+The remap window is the 10 cycles that end with the cycle of the timestamp
+reset, which ends 16 to 18 ``core_clk`` cycles after the ``exp_clk`` edge
+that samples ``exp_ts_reset``. A word 1 in the window opens its frame only
+if the frame lies at most 1 above the later of the current internal frame and
+the newest frame opened, or passed by timeout, on any link at least 8 cycles
+before that word 1 and before the window. Otherwise its packet is dropped and
+counted as ``frame_span``. Every frame opened before a timestamp reset
+therefore lies below the new ``base`` on every link. The current internal
+frame holds, and timeouts stop, in the window until the cycle of the
+timestamp reset.
 
 Configuration
 -------------
