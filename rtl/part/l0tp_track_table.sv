@@ -897,17 +897,7 @@ module l0tp_track_table #(
   // CHECKS
   // Three cycles after the cut every word of the old mapping has left the
   // pipeline, and no frame that it opened may lie at or above the new base.
-  logic [2:0] cut_age;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cut_age <= '0;
-    end else begin
-      cut_age <= {cut_age[1:0], remap_cut};
-    end
-  end
-
-  a_old_frames_below_base : assert property (@(posedge clk) disable iff (!rst_n) cut_age[2] |-> $signed(next_frame - base) <= 0)
+  a_old_frames_below_base : assert property (@(posedge clk) disable iff (!rst_n) $past(remap_cut, 3) |-> $signed(next_frame - base) <= 0)
     else $error("frame %0d of the old mapping at or above the new base %0d", next_frame - 26'd1, base);
 
   // A bin still held in a slot must never be read.
