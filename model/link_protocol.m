@@ -8,7 +8,7 @@ const
   BIN_MAX: 1;            -- bins 0 to BIN_MAX are valid, BIN_MAX + 1 is not
   BINS: BIN_MAX + 1;     -- bins a frame, one buffer row here (64, 32 rows)
   NEXT_MAX: 5;           -- SPAN + 2, reached after a timestamp reset
-  RESETS: true;          -- timestamp, experiment and core resets
+  RESETS: true;          -- timestamp and experiment resets
   SCAN_GUARD: true;      -- the scan waits while a write of its frame is queued
   RETIRE_AFTER_SCAN: true; -- S retires once the scan has passed bin W of S + 1
   SOP_OPEN_CLOSES: true; -- sop on an open tag closes the old packet first
@@ -365,12 +365,8 @@ ruleset k: 1 .. 2 do
   end;
 endruleset;
 
-rule "core reset"
-  RESETS
-==>
-begin
-  clear_all();
-end;
+-- A core reset returns the model to its start state, so it has no rule. A
+-- way back to the start from every state would meet every liveness property.
 
 -- PROPERTIES
 
