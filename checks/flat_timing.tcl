@@ -29,7 +29,7 @@ if {![dict exists $libs $corner]} {
   miss "no corner $corner"
   verdict
 }
-foreach path [list $::env(TOP_NETLIST) $::env(PART_NETLIST) $::env(TOP_SPEF) $::env(PART_SPEF) $sdc {*}$extra_sdc] {
+foreach path [list $::env(TOP_NETLIST) $::env(PART_NETLIST) $::env(FLAT_SPEF) $sdc {*}$extra_sdc] {
   if {![file isfile $path] || [file size $path] == 0} {
     miss "input $path is missing or empty"
   }
@@ -58,11 +58,11 @@ if {[lsort $found] ne $partitions} {
 }
 
 # PARASITICS
-# Each partition copy takes the partition's parasitics under its own path.
-read_spef $::env(TOP_SPEF)
-foreach instance $partitions {
-  read_spef -path $instance $::env(PART_SPEF)
-}
+# The top's file and the partition's, once for each copy, joined into one
+# file beforehand. Read under an instance path, a partition's file would
+# leave each net that crosses a partition pin split in two, and its driver
+# would see only its own side's wire.
+read_spef $::env(FLAT_SPEF)
 
 # CONSTRAINTS
 set ::clock_tree_built 1
@@ -76,13 +76,11 @@ puts "mode $mode"
 puts "constraints $sdc $extra_sdc"
 puts "top netlist $::env(TOP_NETLIST)"
 puts "partition netlist $::env(PART_NETLIST)"
-puts "top parasitics $::env(TOP_SPEF)"
-puts "partition parasitics $::env(PART_SPEF)"
+puts "parasitics $::env(FLAT_SPEF)"
 
 # ANNOTATION
 # A driver with no parasitics but with loads means that a level's file
-# did not apply, so its paths would be timed without wires. Nets that cross
-# a partition edge are split over two files and count as partly annotated.
+# did not apply, so its paths would be timed without wires.
 proc ::level_of {name} {
   if {[regexp {^(u_part[0-3])/} $name -> instance]} {
     return $instance
