@@ -15,10 +15,11 @@ export SDC_FILE ?= $(FLOW_REPO)/constraints/l0tp_top.sdc
 # repair must not bring them back.
 export DONT_USE_CELLS += sg13g2_a22oi_1 sg13g2_a221oi_1
 # The partition enters as its abstract and timing views, written from its
-# placed layout.
+# final layout.
 SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef $(PART_BUILD)/l0tp_part.lef
-export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
+# The GDS merge takes the partition's final layout beside the SRAM's.
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds $(PART_BUILD)/final.gds
 export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(PART_BUILD)/l0tp_part_slow.lib
 export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(PART_BUILD)/l0tp_part_fast.lib
 export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_SLOW_LIBS)
@@ -33,7 +34,7 @@ export CORNERS = slow fast
 # floorplan.
 include $(TOP_BUILD)/outline.mk
 export MAKE_TRACKS = $(FLOW_REPO)/flow/tracks.tcl
-export FASTROUTE_TCL = $(FLOW_REPO)/flow/route_layers.tcl
+export FASTROUTE_TCL = $(FLOW_REPO)/flow/top_route_layers.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal2
 export MACRO_PLACEMENT_TCL = $(FLOW_REPO)/flow/top_floorplan.tcl
@@ -71,9 +72,18 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(SDC_FILE)
 
 # GLOBAL ROUTE
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_REPO)/flow/grt_timing.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_REPO)/flow/partition_diodes.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_REPO)/flow/top_grt.tcl
+
+# DETAILED ROUTE
+# Fill cells only, since the kit's decap cells break Metal1 spacing rules.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # REPAIR
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100
+
+# FINAL
+# Hold is repaired once more on the routed wires (flow/route_hold.tcl), at
+# HOLD_SLACK_MARGIN, before the fill cells go in again.

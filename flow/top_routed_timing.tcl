@@ -1,0 +1,30 @@
+# TIMING OF THE ROUTED TOP
+# One corner a session, with parasitics extracted from the routed wires and
+# the partitions by their timing views at that corner.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set corner $::env(CORNER)
+set libs [dict create \
+  slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C} \
+  fast {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C}]
+foreach lib [dict get $libs $corner] {
+  read_liberty $platform/lib/$lib.lib
+}
+read_liberty $::env(PART_VIEWS)_$corner.lib
+read_db $::env(ODB_IN)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_IN)
+source $platform/setRC.tcl
+# The timer takes the extracted wires only from SPEF.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef [file rootname $::env(ODB_IN)]_$corner.spef
+write_spef $spef
+read_spef $spef
+
+puts "corner $corner"
+puts "wns [format %.3f [sta::worst_slack -max]]"
+puts "tns [format %.3f [sta::total_negative_slack -max]]"
+puts "worst hold [format %.3f [sta::worst_slack -min]]"
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew}
+report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew}
