@@ -42,7 +42,7 @@ endef
 FORCE:
 
 PART_FLOW := flow/l0tp_part/config.mk flow/tracks.tcl flow/route_layers.tcl flow/cell_report.py flow/place_repair.tcl
-TOP_FLOW := flow/l0tp_top/config.mk flow/tracks.tcl flow/route_layers.tcl flow/cell_report.py flow/place_repair.tcl
+TOP_FLOW := flow/l0tp_top/config.mk flow/tracks.tcl flow/route_layers.tcl flow/top_route_layers.tcl flow/cell_report.py flow/place_repair.tcl
 
 $(eval $(call content_stamp,$(PART_DIR)/synth.stamp,tools/synth.tcl $(PART_RTL) $(PART_SDC),$(SYNTH) $(PART_PARAMETERS)))
 $(eval $(call content_stamp,$(PART_DIR)/floorplan.stamp,$(PART_FLOW) flow/outline.py flow/part_floorplan.tcl flow/part_pdn.tcl flow/scan_insert.tcl $(PART_SDC),floorplan))
@@ -56,7 +56,10 @@ $(eval $(call content_stamp,$(TOP_DIR)/synth.stamp,tools/synth.tcl $(TOP_RTL) $(
 $(eval $(call content_stamp,$(TOP_DIR)/floorplan.stamp,$(TOP_FLOW) flow/outline.py flow/top_floorplan.tcl flow/top_pdn.tcl flow/scan_insert.tcl $(TOP_SDC) $(PART_DIR)/l0tp_part.lef,floorplan))
 $(eval $(call content_stamp,$(TOP_DIR)/place.stamp,$(TOP_FLOW) flow/scan_stitch.tcl,place))
 $(eval $(call content_stamp,$(TOP_DIR)/cts.stamp,$(TOP_FLOW) flow/sram_clock_detach.tcl flow/sram_clock_attach.tcl flow/cts_report.tcl $(TOP_SDC),cts))
-$(eval $(call content_stamp,$(TOP_DIR)/grt.stamp,$(TOP_FLOW) flow/grt_timing.tcl,grt))
+$(eval $(call content_stamp,$(TOP_DIR)/grt.stamp,$(TOP_FLOW) flow/partition_diodes.tcl flow/top_grt.tcl flow/grt_timing.tcl,grt))
+$(eval $(call content_stamp,$(TOP_DIR)/route.stamp,$(TOP_FLOW) flow/top_routed_timing.tcl,route))
+$(eval $(call content_stamp,$(TOP_DIR)/hold.stamp,$(TOP_FLOW) flow/route_hold.tcl flow/top_routed_timing.tcl $(TOP_SDC),hold))
+$(eval $(call content_stamp,$(TOP_DIR)/final.stamp,$(TOP_FLOW) flow/top_routed_timing.tcl $(wildcard $(PART_DIR)/final.gds),final))
 
 # SYNTHESIS
 # The top takes the partition as a black box, timed by the partition's own
@@ -157,13 +160,14 @@ $(TOP_DIR)/cts.def: $(TOP_DIR)/placed.def $(TOP_DIR)/cts.stamp
 	$(call save_views,$(TOP_DIR),l0tp_top,4_cts.odb,cts)
 	$(call cts_report,$(TOP_DIR),l0tp_top,$(TOP_SDC),$(PART_DIR)/l0tp_part.lef,$(PART_DIR)/l0tp_part)
 
-# $(1) level folder, $(2) design
+# $(1) level folder, $(2) design, $(3) last congestion report, if not the
+# flow's own
 # The flow writes a congestion report after its last incremental route
 # where edges still overflow, so a missing report counts none.
 define grt_report
 	sed -n '/Final congestion report/,/Total wirelength/p' $(1)/grt.log > $(1)/grt_overflow.rpt
 	grep -E 'GRT-0752|GRT-9011' $(1)/grt.log >> $(1)/grt_overflow.rpt || true
-	last=$(call orfs_reports,$(1),$(2))/congestion_post_recover_power.rpt; \
+	last=$(call orfs_reports,$(1),$(2))/$(or $(3),congestion_post_recover_power.rpt); \
 	  edges=$$(if [ -f $$last ]; then grep -c 'violation type' $$last; else echo 0; fi); \
 	  echo "overflowing gcell edges after repair: $$edges" >> $(1)/grt_overflow.rpt
 	grep -q '^Total' $(1)/grt_overflow.rpt
@@ -181,7 +185,7 @@ $(TOP_DIR)/grt.def: $(TOP_DIR)/cts.def $(TOP_DIR)/grt.stamp
 	rm -f $(call orfs_reports,$(TOP_DIR),l0tp_top)/congestion*.rpt
 	$(call layout_stage,$(TOP_DIR),l0tp_top,$(TOP_SDC),5_* 6_*,do-5_1_grt,grt)
 	$(call save_views,$(TOP_DIR),l0tp_top,5_1_grt.odb,grt)
-	$(call grt_report,$(TOP_DIR),l0tp_top)
+	$(call grt_report,$(TOP_DIR),l0tp_top,congestion_post_reroute.rpt)
 
 $(PART_DIR)/routed.def: $(PART_DIR)/grt.def $(PART_DIR)/route.stamp
 	$(call layout_stage,$(PART_DIR),l0tp_part,$(PART_SDC),5_2_* 5_3_* 5_route* 6_*,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,route)
@@ -222,6 +226,43 @@ $(PART_DIR)/final.def: $(PART_DIR)/hold.def $(PART_DIR)/final.stamp
 	cp $(call orfs_results,$(PART_DIR),l0tp_part)/6_final.gds $(PART_DIR)/final.gds
 	cp $(call orfs_results,$(PART_DIR),l0tp_part)/6_final.def $(PART_DIR)/final.def
 	$(PYTHON) flow/cell_report.py $(PART_DIR)/final.def | tee $(PART_DIR)/final.cell_report.rpt
+
+# TOP ROUTE, HOLD REPAIR AND FINAL STAGE
+# As in the partition, with the partitions timed by their views and their
+# final GDS merged into the top's.
+# $(1) layout stem
+define top_timing
+	for corner in slow fast; do \
+	  CORNER=$$corner ODB_IN=$(TOP_DIR)/$(1).odb SDC_IN=$(TOP_SDC) PART_VIEWS=$(PART_DIR)/l0tp_part \
+	    $(PNR) -exit flow/top_routed_timing.tcl > $(TOP_DIR)/$(1)_$$corner.rpt 2>&1 || { tail -20 $(TOP_DIR)/$(1)_$$corner.rpt; exit 1; }; \
+	  grep -E '^(corner|wns|tns|worst hold)' $(TOP_DIR)/$(1)_$$corner.rpt || exit 1; \
+	done
+endef
+
+$(TOP_DIR)/routed.def: $(TOP_DIR)/grt.def $(TOP_DIR)/route.stamp
+	$(call layout_stage,$(TOP_DIR),l0tp_top,$(TOP_SDC),5_2_* 5_3_* 5_route* 6_*,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,route)
+	$(call save_views,$(TOP_DIR),l0tp_top,5_route.odb,routed)
+	grep -E 'Number of violations' $(TOP_DIR)/route.log > $(TOP_DIR)/route_violations.rpt
+	tail -3 $(TOP_DIR)/route_violations.rpt
+	$(call top_timing,routed)
+
+$(TOP_DIR)/hold.def: $(TOP_DIR)/routed.def $(TOP_DIR)/hold.stamp
+	rm -f $(call orfs_results,$(TOP_DIR),l0tp_top)/6_*
+	SDC_FILE=$(CURDIR)/$(TOP_SDC) $(call orfs_make,$(TOP_DIR),l0tp_top) RUN_SCRIPT=$(CURDIR)/flow/route_hold.tcl RUN_LOG_NAME_STEM=6_0_hold run > $(TOP_DIR)/hold.log 2>&1; \
+	  test -f $(call orfs_results,$(TOP_DIR),l0tp_top)/6_1_fill.odb || { tail -40 $(TOP_DIR)/hold.log; exit 1; }
+	grep -E '^(routed|repaired) |FLW-0960|ANT-0002|Number of violations' $(TOP_DIR)/hold.log > $(TOP_DIR)/hold_summary.rpt
+	cat $(TOP_DIR)/hold_summary.rpt
+	$(call save_views,$(TOP_DIR),l0tp_top,6_1_fill.odb,hold)
+	$(call top_timing,hold)
+
+$(TOP_DIR)/final.def: $(TOP_DIR)/hold.def $(TOP_DIR)/final.stamp $(PART_DIR)/final.gds
+	$(call layout_stage,$(TOP_DIR),l0tp_top,$(TOP_SDC),6_1_fill.sdc 6_final.* 6_1_merged.*,do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,final)
+	cp $(call orfs_results,$(TOP_DIR),l0tp_top)/6_final.odb $(TOP_DIR)/final.odb
+	cp $(call orfs_results,$(TOP_DIR),l0tp_top)/6_final.v $(TOP_DIR)/final.v
+	cp $(call orfs_results,$(TOP_DIR),l0tp_top)/6_final.gds $(TOP_DIR)/final.gds
+	cp $(call orfs_results,$(TOP_DIR),l0tp_top)/6_final.def $(TOP_DIR)/final.def
+	$(PYTHON) flow/cell_report.py $(TOP_DIR)/final.def | tee $(TOP_DIR)/final.cell_report.rpt
+	$(call top_timing,final)
 
 # FLOORPLAN CHECK
 # $(1) level folder, $(2) design
