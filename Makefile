@@ -19,7 +19,7 @@ hold-part: $(PART_DIR)/hold.def
 final-part: $(PART_DIR)/final.def
 
 # TOP
-.PHONY: synth-top floorplan-top place-top check-top timing-top cts-top grt-top
+.PHONY: synth-top floorplan-top place-top check-top timing-top cts-top grt-top route-top hold-top final-top
 synth-top: $(TOP_DIR)/synth.v
 floorplan-top: $(TOP_DIR)/floorplan.def
 place-top: $(TOP_DIR)/placed.def
@@ -27,6 +27,9 @@ check-top: $(TOP_DIR)/check_floorplan.rpt
 timing-top: $(TOP_DIR)/placed_timing.rpt
 cts-top: $(TOP_DIR)/cts.def
 grt-top: $(TOP_DIR)/grt.def
+route-top: $(TOP_DIR)/routed.def
+hold-top: $(TOP_DIR)/hold.def
+final-top: $(TOP_DIR)/final.def
 
 # BOTH LEVELS
 # The two syntheses are independent and run side by side on four threads each.
