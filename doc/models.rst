@@ -21,9 +21,9 @@ as the Interface specification gives them, in section Link errors. The link
 may send any word on any tag at any time: ``sop`` with any frame from below
 the search frame to beyond the span, a header of any type and count, and data
 words with valid, out-of-range and backward bins. The model also has the
-frame clock with timeouts, the timestamp reset, the experiment reset and the
-core reset. Writes land in any order. A word that no slot state expects
-stops the run.
+frame clock with timeouts, the timestamp reset and the experiment reset, but
+no core reset (see What the models leave out). Writes land in any order. A
+word that no slot state expects stops the run.
 
 The link's oldest incomplete frame is its oldest open packet, else ``next``.
 Queued writes do not count. A packet's held bin is pushed to the queue when
@@ -76,11 +76,11 @@ Properties:
 * Deadlock: from every state the search frame can still retire and every
   packet can still be closed (both checked as liveness).
 
-The committed run, with ``W`` = 1, explores 1,747,052 states in 159 seconds
+The committed run, with ``W`` = 1, explores 1,747,052 states in 174 seconds
 on two threads. The scan pointer takes the count up from 465,974 states
-under the first plan. We also ran the model once with ``W`` = 0, which passed
-in 1,616,412 states and 154 seconds, and failed without the scan guard.
-``make -C model`` does not run that copy.
+under the first plan. We also ran the model once by hand with ``W`` = 0,
+which passed in 1,616,412 states and 152 seconds, and failed without the scan
+guard. ``make -C model`` does not run that copy.
 
 Pipeline
 --------
@@ -191,7 +191,7 @@ Properties:
      - 103 seconds
 
 With the link model and the broken copies, ``make -C model`` takes about
-seven minutes.
+nine and a half minutes.
 
 Findings
 --------
@@ -226,6 +226,24 @@ Findings
      - link
      - Fails. The frontier passes the packet's frame after its first
        primitive. Every open packet must count.
+   * - ``sop`` that claims a frame below ``next``, and ``sop`` that leaves
+       ``next`` on its own frame
+     - link
+     - Both fail, the first as two packets of one frame, the second as a
+       frame that is not below ``next``.
+   * - Writes that never land
+     - link
+     - Fails, since the scan then waits for ever and the search frame cannot
+       retire. The first plan's model had a rule for the core reset, which
+       only led back to the start state. With that rule this copy passed,
+       because every state could reach a retirement through the reset, so
+       the first plan's liveness results showed nothing. The current model
+       has no such rule.
+   * - Flush that takes only the lowest slot
+     - pipeline
+     - Fails both liveness properties. A bin held in the upper slot is never
+       written, and the frontier waits for it. A flush that never pushes
+       stops the run earlier, at covers that are not hit.
    * - Scan without its guard
      - pipeline
      - Passes with ``W`` = 1, because after a frontier step the scan first
@@ -370,6 +388,13 @@ What the models leave out
   size. Rows of one frame that the scan reads in turn are not modeled.
 * In the link model the experiment time stays within four frames of ``S``,
   and the search stays at most one frame ahead of the experiment time.
+* The link model has no core reset. A core reset clears the table and the
+  buffer, which is the model's start state, so it would add no state, but a
+  way back to the start from every state would meet every liveness property.
+  The bench run ``reset_core`` covers the core reset.
+* In the link model every packet can be closed by its own ``eop`` or by a
+  timestamp reset, so the liveness property that every packet can be closed
+  is weak. No broken copy fails it.
 * The pipeline model takes only legal packets. A primitive either merges into
   the accumulator or starts a new bin, so bin values, row contents and
   generations are not kept, and reads are checked against each frame's
@@ -389,8 +414,8 @@ What the models leave out
   the bound itself is not reached.
 * ``make -C model`` runs the link model with ``W`` = 1 only. Neither model
   has the clear of all 512 rows after a core reset, or the generation alias
-  that the scrub prevents over 128 frames. The bench resets run covers the
-  clear.
+  that the scrub prevents over 128 frames. The bench run ``reset_core``
+  covers the clear.
 * The pipeline model has two slots and two queue entries. The run with the
   RTL's three entries listed above used an earlier form of the model with a
   cycle counter for the delay and an age for each queued write, and did not
