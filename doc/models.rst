@@ -5,7 +5,8 @@ The link protocol and the time-buffer pipeline are model-checked in Murphi
 before their RTL is written. Both models sit in ``model/`` and run with
 ``make -C model``, which checks each model in its committed size and then
 runs broken copies listed in ``model/mutants.txt``. Each broken copy must fail
-with its own message, so every property is seen to catch its fault. The
+with its own message, so the property that it breaks is seen to catch the
+fault. The
 verifier is built with ``-O2 -mcx16`` on two threads, and a run that passes
 five minutes fails.
 
@@ -234,11 +235,11 @@ Findings
    * - Writes that never land
      - link
      - Fails, since the scan then waits for ever and the search frame cannot
-       retire. The first plan's model had a rule for the core reset, which
-       only led back to the start state. With that rule this copy passed,
-       because every state could reach a retirement through the reset, so
-       the first plan's liveness results showed nothing. The current model
-       has no such rule.
+       retire. With a rule for the core reset, which only leads back to the
+       start state, this copy passed, because every state could reach a
+       retirement through the reset. The first plan's link model had that
+       rule, so its liveness results showed nothing. The current model has
+       no such rule.
    * - Flush that takes only the lowest slot
      - pipeline
      - Fails both liveness properties. A bin held in the upper slot is never
