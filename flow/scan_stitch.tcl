@@ -208,3 +208,59 @@ foreach segment $segments {
 
   utl::info FLW 923 "scan chain $n: [llength $flops] flops, ends at [[lindex $flops end] getName]"
 }
+
+# PORT BUFFERS
+# Every scan port meets a buffer of its own beside its pin, so that no port
+# drives or loads a chain's flop directly. A scan_out port that kept the
+# buffer of its tie has one already.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+set core [$block getCoreArea]
+proc ::place_by_port {inst port core} {
+  lassign [$port getFirstPinLocation] found x y
+  set master [$inst getMaster]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+set added 0
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  if {![string match {scan_in*} $name] && ![string match {scan_out*} $name]} {
+    continue
+  }
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set stem [regsub -all {[^A-Za-z0-9_]} $name _]
+  if {[string match {scan_out*} $name]} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getMaster]
+      }
+    }
+    if {$driver ne "" && [string match {sg13g2_buf_*} [$driver getName]] && [llength [$net getITerms]] == 1} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $buffer_master "${stem}_buffer"]
+    set port_net [odb::dbNet_create $block "${stem}_port"]
+    $port disconnect
+    $port connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $port_net
+  } else {
+    set buffer [odb::dbInst_create $block $buffer_master "${stem}_buffer"]
+    set loads_net [odb::dbNet_create $block "${stem}_buffered"]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $loads_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $loads_net
+  }
+  place_by_port $buffer $port $core
+  incr added
+}
+utl::info FLW 924 "$added scan ports given a buffer"
