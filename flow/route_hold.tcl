@@ -1,6 +1,6 @@
 # HOLD REPAIR ON THE ROUTED LAYOUT
 # Both corners are loaded, with parasitics extracted from the routed wires.
-# The repair adds hold cells where an end misses HOLD_SLACK_MARGIN, the
+# The repair adds hold cells where an end misses ROUTED_HOLD_MARGIN_NS, the
 # changed nets are routed again, and the rows are filled once more. The
 # result takes the place of the flow's fill step (6_1_fill.odb).
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -29,7 +29,7 @@ proc ::report_routed_timing {stage} {
       [sta::worst_slack -min -corner $corner]]
   }
   puts "$stage hold ends under the margin: [llength [find_timing_paths -path_delay min \
-    -slack_max $::env(HOLD_SLACK_MARGIN) -group_path_count 100000 -endpoint_path_count 1]]"
+    -slack_max $::env(ROUTED_HOLD_MARGIN_NS) -group_path_count 100000 -endpoint_path_count 1]]"
 }
 
 remove_fillers
@@ -38,7 +38,7 @@ set before [llength [[ord::get_db_block] getInsts]]
 
 # REPAIR
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN_NS) -verbose
 detailed_placement
 global_route -end_incremental
 set added [expr {[llength [[ord::get_db_block] getInsts]] - $before}]

@@ -85,5 +85,8 @@ export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100
 
 # FINAL
-# Hold is repaired once more on the routed wires (flow/route_hold.tcl), at
-# HOLD_SLACK_MARGIN, before the fill cells go in again.
+# Hold is repaired once more on the routed wires (flow/route_hold.tcl)
+# before the fill cells go in again. Its margin is smaller than the one on
+# estimates, since the sign-off's RC corners moved hold by under 0.01 ns
+# against our extraction on the same layout.
+export ROUTED_HOLD_MARGIN_NS = 0.05
