@@ -24,7 +24,7 @@ and the output FIFO. Every unit sits in its own module under ``rtl/top``.
      - Synchronizers, event detection, qualified capture, Gray to binary, external time.
    * - ``l0tp_frame_map``
      - ``core_clk``
-     - Three bases, current internal frame, remap pulse, time limit, burst state, ``ts_reset_in_burst``.
+     - Three bases, remap wait with its provisional base, current internal frame, remap pulse, burst events held in the wait, time limit, burst state, ``ts_reset_in_burst``.
    * - ``l0tp_frontier``
      - ``core_clk``
      - Minimum of ``front_oldest`` and maximum of ``front_newest`` over the partitions, in one cycle.
@@ -289,9 +289,10 @@ offset again before the time is used. The time after a core reset is
 therefore counted from the last timestamp reset, also when that reset came
 a few cycles before the core reset and its event was lost.
 
-The time is valid when the core reset has settled and the experiment reset is
-not seen. While it is invalid, ``burst_now_frame`` keeps its last valid value
-and the offset is cleared. When the time becomes valid again after an
+The time is valid when the core reset has settled, the experiment reset is
+not seen and no remap is waiting (see Frame numbering). While it is invalid,
+``burst_now_frame`` keeps its last valid value. The offset is cleared while
+the experiment reset is seen. When the time becomes valid again after an
 experiment reset that interrupted a valid time, the core remaps as for a
 timestamp reset. After a core reset, with or without an experiment reset, the
 base is 0 and no remap is made.
@@ -301,9 +302,87 @@ Frame numbering
 
 A remap sets ``base`` to 2 above the larger of the newest frame of the
 partitions (``front_newest``) and the current internal frame, and keeps the
-two previous bases. The offset enters the external time one cycle before the
-base enters ``burst_now_frame``, so the time, ``burst_base`` and the
-``burst_ts_reset`` pulse change in one cycle at the ports.
+two previous bases. Every frame that a link opened under the old mapping
+must lie below the new base, on every link, or the new frame 0 of that link
+counts as ``frame_searched`` and old bins share internal frames with new
+ones. Two paths make this a race. A word 1 that opens a frame is decided in
+stage 2 of the link's tracking table, and the frame reaches the frame
+numbering five cycles later:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register
+   * - 0
+     - Stage 2 decision of the word 1 (``header_accept``)
+   * - 1
+     - ``next_frame`` of the link
+   * - 2
+     - ``newest`` of the link
+   * - 3
+     - ``front_newest``, the partition's output register
+   * - 4
+     - ``newest_max``, the frontier's register
+   * - 5
+     - ``newest_frame``, the later of ``newest_max`` and ``burst_now_frame``
+
+The remap pulse, in turn, reaches the links three cycles after the remap
+cycle R (``remap_q``, ``burst_ts_reset``, the partition's input register). A
+base taken in cycle R therefore missed every frame opened from R - 4 on, and
+the words already in a link's pipeline at its pulse opened frames up to
+R + 5. In those ten cycles one link can take three words 1, and a header
+that skips frames can open any frame up to the span limit ``S + 13``, so no
+fixed margin on the base covers them. The remap therefore takes two steps:
+
+* In cycle R the frame numbering starts a wait of eight cycles. It drives
+  ``burst_base`` with ``base_next``, two above ``newest_frame``, from
+  R + 2 with the pulse, holds ``burst_now_frame`` and drives
+  ``burst_time_valid`` low, so no link times out or starts in the wait.
+* From its pulse (R + 3) a link keeps the old mapping (``map_base``) and a
+  word 1 decided in stage 2 from R + 4 opens its frame only if the frame
+  lies below ``burst_base`` as stage 1 saw it. A higher frame is dropped
+  and counted as ``frame_span``. This holds until the old words have left
+  the pipeline, two cycles after the cut.
+* In cycle R + 8 ``base`` takes ``base_next``, which covers every frame
+  decided up to R + 3. ``burst_base`` holds the new base from R + 9, and
+  ``burst_now_frame`` the new time from R + 10.
+* Eight cycles after its pulse (R + 11), when the base and the time have
+  arrived, the link cuts over. It closes every packet, maps ``sop`` words
+  with the new base and raises ``next`` to it. Its ``newest`` follows
+  ``next``, so a link without packets stays within the 256 frames that the
+  frontier's compares assume, also across many remaps.
+
+A frame decided up to R + 3 lies at or below ``newest_frame`` at R + 8, two
+below the new base. A frame decided from R + 4 to R + 13 lies below a
+``base_next`` of the wait, and none of these is larger than the new base,
+because ``newest_frame`` does not fall while the time holds. Every
+old frame is therefore below the new base, for any number of interleaved
+packets and any skip, and ``next`` of every link equals the base after the
+cut, so the new frame 0 is never counted as ``frame_searched``. It lies
+within the span when the base is at most ``S + 13``, as the rule gives. After
+the cut the frontier reaches the base, and the search frame then passes the
+old frames as their references are searched. A remap in the wait starts
+the wait again at the top and at every link, so the two give one base. Burst events that the core sees in the wait or in the remap cycle
+carry a time of the new mapping, so they wait for the new base before the
+burst queue forms their bins.
+
+The cycle of the timestamp reset at the link ports ends 16 to 18 cycles
+after the ``exp_clk`` edge that samples ``exp_ts_reset``, eight cycles later
+than with a single step. Each link adds 26 flops for ``map_base``, four for
+the wait and one for the compare with ``burst_base``, which runs in stage 1
+beside the compare with ``next``. The frame numbering adds seven. An
+assertion in every link checks, three cycles after the cut, that ``next``
+does not exceed the new base, which holds only if no old frame reaches it.
+On the single-step design it fired at the two remaps of run ``bursts`` with
+frames opened around the reset, on block links 1 and 10. We also ran a
+scratch stress of 300 remaps with up to three interleaved packets on each of
+three links, words 1 sent from 30 cycles before to 10 cycles after the
+remap and frames skipped up to the span limit. The assertion fired 591 times
+there on the single-step design and never on this one, and no packet of a
+new frame 0 counted ``frame_searched``. In that stress, which has no
+reference links, the span limit of a link reached the new base at most 32
+cycles after the remap.
 
 Each new base lies above every live frame, so a bin belongs for good to the
 newest mapping whose base lies at or below its frame. The mask stage picks
@@ -314,9 +393,10 @@ converted alike. Eleven bits of the difference between the bin's frame and a
 base decide the choice when the base lies within 512 frames of the current
 frame. A base further off lies below every live frame. Its flag is
 registered in the frame numbering from the difference between the current
-frame and the base, over two cycles, and shifts with the bases on a remap.
-An experiment reset followed at once by a timestamp reset remaps twice, and
-the bins mapped before both keep the oldest of the three bases.
+frame and the base, over two cycles, and shifts with the bases when a new
+base is taken.
+An experiment reset followed by a timestamp reset after the wait remaps
+twice, and the bins mapped before both keep the oldest of the three bases.
 
 ``ts_reset_in_burst`` counts timestamp resets detected after a burst start and
 before the next burst end, and saturates at 65,535.
@@ -532,36 +612,35 @@ Testbench runs
 --------------
 
 We ran the block testbench of the repository, with the seeds and plusargs
-of its run list, on the RTL of commit 366d5f4, in the four-state simulator
-and through the sign-off command's bench check in Verilator. Ten runs pass
-and one fails in both. The two simulators draw different random numbers, so
-some figures differ:
+of its run list, on the RTL of commit 363fcaa, in the four-state simulator
+and through the sign-off command's bench check in Verilator. All eleven runs
+pass in both. The two simulators draw different random numbers, so some
+figures differ:
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Result
-     - Figures and first failure
+     - Figures
    * - ``workload``
      - pass
      - ``search_interval_cycles`` 4.000
    * - ``latency``
      - pass
-     - ``eop_to_trigger_cycles`` 28 (30 in Verilator), ``trigger_latency_cycles``
-       18 (20), ``frame_close_cycles`` 4
+     - ``eop_to_trigger_cycles`` 27 (29 in Verilator), ``trigger_latency_cycles``
+       19 (21), ``frame_close_cycles`` 3
    * - ``errors``, ``timeouts``, ``bursts``, ``boundary``, ``config``
      - pass
      -
    * - ``fifo``
      - pass
      - ``fifo_words_released`` 416
-   * - ``reset_core``, ``reset_exp``
+   * - ``reset_core``, ``reset_exp``, ``overload``
      - pass
      -
-   * - ``overload``
-     - fail
-     - ``frame_span`` of block link 0 reads 1 where the model gives 0
+
+The four-state figures are the same as on the RTL before the two-step remap.
 
 The top's changes mend these earlier failures:
 
@@ -594,6 +673,11 @@ The top's changes mend these earlier failures:
    * - ``reset_exp``
      - Timestamp 0xffffff21 for bin 0x1a1
      - Two remaps in a row, and only two mappings kept
+   * - ``bursts``
+     - ``frame_searched`` 1 on block link 1 (status word 0x3017000000000001), and
+       the old-frame assertion fires on block links 1 and 10
+     - The base was taken before the frames that these links opened around
+       the timestamp reset reached the top, so their ``next`` stayed above it
 
 In ``overload`` the top issues a search in every slot from the end of the
 stall to the frame span count, so the search frame there follows from the
@@ -605,9 +689,12 @@ Decisions
 
 The specification leaves these points open, and the top settles them so:
 
-* The base after a remap is 2 above the larger of the newest partition frame
-  and the current internal frame, so internal frames never step back and old
-  burst events keep bins below the new mapping.
+* The base after a remap is 2 above the larger of the newest partition frame,
+  taken eight cycles after the remap, and the current internal frame, so
+  internal frames never step back and old burst events keep bins below the
+  new mapping. The links cut over eight cycles after their pulse, the
+  shortest wait that covers the five cycles from a link's word 1 to
+  ``newest_frame`` and the three cycles of the pulse to the links.
 * The burst number counts burst starts since the core reset, the first being
   1. The burst-end word repeats the number of its burst.
 * Status words of the top counters carry partition 15 and link 0. Link counter
@@ -621,6 +708,13 @@ The specification leaves these points open, and the top settles them so:
 Known limits
 ------------
 
+* A word 1 in the ten cycles before a timestamp reset takes effect at the
+  links opens at most one frame above the newest frame that the top has
+  seen. A header that skips further is dropped and counted as
+  ``frame_span``.
+* When old frames reach ``S + 12`` or more, the new base lies beyond the
+  span, and packets of the new frame 0 count ``frame_span`` until the search
+  has passed enough old frames.
 * Four burst events can wait for the merge. A fifth, which needs events closer
   together than the search lag, is lost.
 * The timestamp conversion keeps three mappings. A bin that waits for its
@@ -638,16 +732,6 @@ Known limits
 Open faults
 -----------
 
-* Base after a timestamp reset. The top's ``newest_frame`` covers word-1
-  headers accepted up to five cycles before the remap cycle, and the
-  partitions take the pulse three cycles after it, so a link can accept old
-  headers for ten cycles and open up to three frames above the sampled
-  newest. The base margin of 2 covers one. A margin of 4, with an assertion
-  that every old frame lies below the base, passed a scratch sweep of 24
-  header offsets, but it is not in the RTL because the bench's model still
-  uses 2 and neither was run together. A header that skips frames inside the
-  window is not covered by any margin, only by holding frame openings in the
-  partitions until the new base is in force.
 * Offset crossing. The offset's load enable also holds a core-domain settle
   term beside the synchronized toggle, so a load can happen with no
   synchroniser event, which the qualified scheme does not strictly allow. It
