@@ -82,6 +82,11 @@ output_ns = [0.0, 15.0]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+[[allow]]
+what = "unread_input"
+names = ["cfg_dn_data[12]", "cfg_dn_data[13]", "cfg_dn_data[14]", "cfg_dn_data[15]", "srch_bin[14]", "srch_bin[15]", "srch_bin[16]", "srch_bin[17]", "srch_bin[18]", "srch_bin[19]", "srch_bin[20]", "srch_bin[21]", "srch_bin[22]", "srch_bin[23]", "srch_bin[24]", "srch_bin[25]", "srch_bin[26]", "srch_bin[27]", "srch_bin[28]", "srch_bin[29]", "srch_bin[30]", "srch_bin[31]", "srch_watermark[16]", "srch_watermark[17]", "srch_watermark[18]", "srch_watermark[19]", "srch_watermark[20]", "srch_watermark[21]", "srch_watermark[22]", "srch_watermark[23]", "srch_watermark[24]", "srch_watermark[25]", "srch_watermark[26]", "srch_watermark[27]", "srch_watermark[28]", "srch_watermark[29]", "srch_watermark[30]", "srch_watermark[31]"]
+reason = "the partition's configuration fields lie in cfg_dn_data[11:0], a window read takes the row and generation from srch_bin[13:0], and a link compares the low 16 bits of srch_watermark; the top drives the full interface widths"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
