@@ -582,6 +582,7 @@ module l0tp_tb;
   bit  edge_hits;                // hits at bins 0 and 63 on every link
   int  extra_ref_bins[$];        // bins that the reference links also hit
   int  extra_ref_frames = 0;     // frames that still get them
+  bit  refs_quiet;               // reference links send empty packets
 
   // Sends one packet for frame E on each active link during frame E+1
   task automatic traffic(int frames);
@@ -601,6 +602,11 @@ module l0tp_tb;
         int tag;
         if (!link_active[l]) continue;
         e = next_ext[l];
+        if (refs_quiet && models[0].cfg().ref_links[l]) begin
+          push_packet(l, take_tag(l), e, prims, $realtime);
+          next_ext[l] = e + 1;
+          continue;
+        end
         if (ref_set.size() > 0 && models[0].cfg().ref_links[l]) begin
           int mine[$];
           int first_ref;
@@ -832,6 +838,12 @@ module l0tp_tb;
     prim_t prims[$];
     prim_t none[$];
     setup(0, 6, 12'b0000_0000_0100, 8, 1);
+    // Masks 14 and 15 need 15 and 16 hits on reference link 2, so only a saturated bin
+    // fires mask 14 and none fires mask 15
+    cfg_add(mask_addr(14, 2, 2), 15);
+    cfg_add(mask_addr(15, 2, 2), 16);
+    cfg_add('h0002, models[0].cfg().enable | 16'hc000);
+    write_config(0);
     prims_per_packet = 6;
     burst_pulse(1);
     traffic(3);
@@ -839,6 +851,25 @@ module l0tp_tb;
     wait_until(frame_start(e + 1) + 8.0);
     for (int l = 0; l < 12; l++) begin
       case (l)
+        2: begin
+          // seventeen primitives in bin 40, whose hit count saturates at 15
+          random_prims(l, e, 4, prims);
+          for (int i = 0; i < prims.size(); i++) begin
+            if (prims[i].bin == 40) begin
+              prims.delete(i);
+              i--;
+            end
+          end
+          for (int i = 0; i < 17; i++) begin
+            prim_t p;
+            p.id = random_id();
+            p.bin = 40;
+            p.fine = 8'($urandom_range(0, 255));
+            prims.push_back(p);
+          end
+          prims.sort() with (item.bin);
+          push_packet(l, take_tag(l), e, prims, $realtime);
+        end
         0: begin
           // tag_range, twice
           normal_packet(l, e);
@@ -918,8 +949,9 @@ module l0tp_tb;
           foreach (prims[i]) push_word(l, 1'b0, 1'b0, tag, {prims[i].id, 8'(prims[i].bin), prims[i].fine}, $realtime);
         end
         11: begin
-          // an empty packet is no error
+          // an empty packet is no error, and a sop with eop is a packet without word 1
           push_packet(l, take_tag(l), e, none, $realtime);
+          push_word(l, 1'b1, 1'b1, take_tag(l), 32'(e * 64), $realtime);
         end
         default: normal_packet(l, e);
       endcase
@@ -984,6 +1016,25 @@ module l0tp_tb;
     traffic(10);
     burst_pulse(0);
     traffic(2);
+
+    // Timeout fields of 0 and 15 both stand for 12 frames. Link 5 is dead for 14 frames
+    // under each, so the search trails the other links by 12 frames, and a timeout of 15
+    // would drop their packets beyond the span. The reference links send no primitives
+    // meanwhile, because their references would meet the span drop.
+    for (int k = 0; k < 2; k++) begin
+      cfg_add('h0000, (k == 0) ? 'h00 : 'hf0);
+      write_config(0);
+      refs_quiet = 1;
+      link_active[5] = 0;
+      traffic(14);
+      link_active[5] = 1;
+      next_ext[5] = next_ext[0];
+      traffic(2);
+      refs_quiet = 0;
+    end
+    cfg_add('h0000, 5 << 4);
+    write_config(0);
+    traffic(1);
 
     // R1: link 8 holds TRACK_SLOTS open packets, link 6 fills the span up to S + 13,
     // and links 10 and 11 open packets 15 and 14 frames ahead, which must be dropped
@@ -1450,6 +1501,15 @@ module l0tp_tb;
     a = '{16'h0002};
     d = '{enable};
     push_config(2, a, d, $realtime);
+    traffic(2);
+
+    // Writes to addresses without a register change nothing. Each value would show in
+    // the searches if its address were taken for a nearby register.
+    a = '{16'h0003, 16'h0004, 16'h00ff, 16'h0110, 16'h0200, 16'h0fff, 16'(mask_addr(0, 0, 3)),
+          16'(mask_addr(0, 12, 0)), 16'(mask_addr(0, 15, 2)), 16'h1400, 16'h2000, 16'hffff};
+    d = '{16'h0001, 16'h0001, 16'hffff, 16'h0003, 16'h0003, 16'hffff, 16'h003f,
+          16'hffff, 16'h003f, 16'hffff, 16'hffff, 16'hffff};
+    push_config(3, a, d, $realtime);
     traffic(2);
 
     // One address from two links at once
