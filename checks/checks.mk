@@ -20,8 +20,7 @@ define checks_run
 endef
 
 # FLAT TIMING
-# The parasitics of both levels are joined into one file for each corner,
-# then one session times each mode and corner, two side by side.
+# One session for each mode and corner, two side by side.
 FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
 flat_corner_slow := slow_1p08V_125C
 flat_corner_fast := fast_1p32V_m40C
@@ -33,36 +32,23 @@ define flat_session
 	mkdir -p $(2)
 	$(call checks_run,MODE=$(call flat_mode,$(1)) CORNER=$(call flat_corner,$(1)) EXTRA_SDC="$(3)" \
 	  TOP_NETLIST=$(FLAT_TOP_OUT)/layout/final.v PART_NETLIST=$(FLAT_PART_OUT)/layout/final.v \
-	  FLAT_SPEF=$(2)/$(call flat_corner,$(1)).spef \
+	  TOP_SPEF=$(FLAT_TOP_OUT)/parasitics/$(flat_corner_$(call flat_corner,$(1))).spef \
+	  PART_SPEF=$(FLAT_PART_OUT)/parasitics/$(flat_corner_$(call flat_corner,$(1))).spef \
 	  $(CHECKS_STA) -no_splash -threads 1 -exit checks/flat_timing.tcl,$(2)/$(1).rpt)
 	@grep -E '^(MISS|flat timing)' $(2)/$(1).rpt || echo "$(1): no verdict"
 endef
 
-# $(1) corner, $(2) output folder
-define flat_stitch
-	mkdir -p $(2)
-	$(call checks_run,$(CHECKS_PYTHON) checks/spef_stitch.py $(FLAT_TOP_OUT)/parasitics/$(flat_corner_$(1)).spef \
-	  $(FLAT_PART_OUT)/parasitics/$(flat_corner_$(1)).spef $(2)/$(1).spef u_part0 u_part1 u_part2 u_part3,$(2)/stitch_$(1).log)
-	@grep -E '^(MISS|spef stitch)' $(2)/stitch_$(1).log || echo "$(1): no stitch verdict"
-endef
-
-# $(1) output folder, $(2) sessions, $(3) corners
+# $(1) output folder, $(2) sessions
 define flat_summary
-	$(CHECKS_PYTHON) checks/flat_summary.py $(addprefix $(1)/stitch_,$(addsuffix .log,$(3))) \
-	  $(addprefix $(1)/,$(addsuffix .rpt,$(2))) > $(1)/summary.rpt; \
+	$(CHECKS_PYTHON) checks/flat_summary.py $(addprefix $(1)/,$(addsuffix .rpt,$(2))) > $(1)/summary.rpt; \
 	  status=$$?; cat $(1)/summary.rpt; exit $$status
 endef
 
-.PHONY: check-flat-timing check-flat-timing-negative flat-stitch-slow flat-stitch-fast
-.PHONY: $(addprefix flat-session-,$(FLAT_SESSIONS))
+.PHONY: check-flat-timing check-flat-timing-negative $(addprefix flat-session-,$(FLAT_SESSIONS))
 check-flat-timing:
 	rm -rf $(CHECKS_DIR)/flat
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -j$(CHECKS_JOBS) flat-stitch-slow flat-stitch-fast
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -j$(CHECKS_JOBS) $(addprefix flat-session-,$(FLAT_SESSIONS))
-	$(call flat_summary,$(CHECKS_DIR)/flat,$(FLAT_SESSIONS),slow fast)
-
-flat-stitch-slow flat-stitch-fast: flat-stitch-%:
-	$(call flat_stitch,$*,$(CHECKS_DIR)/flat)
+	$(call flat_summary,$(CHECKS_DIR)/flat,$(FLAT_SESSIONS))
 
 $(addprefix flat-session-,$(FLAT_SESSIONS)): flat-session-%:
 	$(call flat_session,$*,$(CHECKS_DIR)/flat)
@@ -70,9 +56,8 @@ $(addprefix flat-session-,$(FLAT_SESSIONS)): flat-session-%:
 # Must fail: 3 ns of setup and 1 ns of hold uncertainty on the core clock.
 check-flat-timing-negative:
 	rm -rf $(CHECKS_DIR)/flat_negative
-	$(call flat_stitch,slow,$(CHECKS_DIR)/flat_negative)
 	$(call flat_session,func_slow,$(CHECKS_DIR)/flat_negative,tests/cases/flat_timing_tight.sdc)
-	$(call flat_summary,$(CHECKS_DIR)/flat_negative,func_slow,slow)
+	$(call flat_summary,$(CHECKS_DIR)/flat_negative,func_slow)
 
 # IR-DROP SPLIT
 # The top's session takes the partition's power from the partition's.

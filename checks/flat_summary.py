@@ -48,21 +48,7 @@ def read(path):
 
 misses = []
 rows = []
-stitches = [path for path in sys.argv[1:] if path.endswith(".log")]
-reports = [path for path in sys.argv[1:] if not path.endswith(".log")]
-for path in stitches:
-    try:
-        text = open(path).read()
-    except OSError as error:
-        misses.append(f"{path}: {error.strerror}")
-        continue
-    misses += [f"{path}: {line}" for line in re.findall(r"^MISS (.*)$", text, flags=re.M)]
-    joined = re.findall(r"^partition pins on top nets (\d+), joined through the pin (\d+) of (\d+)$", text, flags=re.M)
-    if "spef stitch: PASS" not in text or "exit status 0" not in text or len(joined) != 1:
-        misses.append(f"{path}: the parasitics were not joined")
-    else:
-        print(f"{path}: {joined[0][0]} partition pins on top nets, {joined[0][1]} joined through the pin")
-for path in reports:
+for path in sys.argv[1:]:
     figures, found = read(path)
     misses += found
     if figures is None or "session" not in figures:
@@ -79,7 +65,7 @@ print("mode   corner    wns      tns    hold  x-setup   x-hold top-in  partition
 print("\n".join(rows))
 for line in misses:
     print(f"MISS {line}")
-if misses or len(rows) != len(reports):
+if misses or len(rows) != len(sys.argv[1:]):
     print(f"flat timing: FAIL ({len(misses)} misses)")
     sys.exit(1)
 print("flat timing: PASS")

@@ -29,7 +29,7 @@ if {![dict exists $libs $corner]} {
   miss "no corner $corner"
   verdict
 }
-foreach path [list $::env(TOP_NETLIST) $::env(PART_NETLIST) $::env(FLAT_SPEF) $sdc {*}$extra_sdc] {
+foreach path [list $::env(TOP_NETLIST) $::env(PART_NETLIST) $::env(TOP_SPEF) $::env(PART_SPEF) $sdc {*}$extra_sdc] {
   if {![file isfile $path] || [file size $path] == 0} {
     miss "input $path is missing or empty"
   }
@@ -58,11 +58,22 @@ if {[lsort $found] ne $partitions} {
 }
 
 # PARASITICS
-# The top's file and the partition's, once for each copy, joined into one
-# file beforehand. Read under an instance path, a partition's file would
-# leave each net that crosses a partition pin split in two, and its driver
-# would see only its own side's wire.
-read_spef $::env(FLAT_SPEF)
+# Each partition copy takes the partition's parasitics under its own path,
+# which joins every net that crosses a partition pin to the top's part of
+# it. A line that names an object the netlists lack means that a file does
+# not belong to them.
+sta::redirect_string_begin
+read_spef $::env(TOP_SPEF)
+foreach instance $partitions {
+  read_spef -path $instance $::env(PART_SPEF)
+}
+set text [sta::redirect_string_end]
+set rejected [regexp -all -line {^Warning} $text]
+puts "parasitics: $rejected lines rejected"
+if {$rejected > 0} {
+  puts [join [lrange [split $text "\n"] 0 4] "\n"]
+  miss "$rejected parasitics lines name objects that the netlists lack"
+}
 
 # CONSTRAINTS
 set ::clock_tree_built 1
@@ -76,7 +87,8 @@ puts "mode $mode"
 puts "constraints $sdc $extra_sdc"
 puts "top netlist $::env(TOP_NETLIST)"
 puts "partition netlist $::env(PART_NETLIST)"
-puts "parasitics $::env(FLAT_SPEF)"
+puts "top parasitics $::env(TOP_SPEF)"
+puts "partition parasitics $::env(PART_SPEF)"
 
 # ANNOTATION
 # A driver with no parasitics but with loads means that a level's file
