@@ -60,7 +60,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal4
-export POST_GLOBAL_PLACE_TCL = $(FLOW_REPO)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_REPO)/flow/top_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_REPO)/flow/place_repair.tcl
 
 # CLOCK TREE
@@ -85,5 +85,6 @@ export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100
 
 # FINAL
-# Hold is repaired once more on the routed wires (flow/route_hold.tcl), at
-# HOLD_SLACK_MARGIN, before the fill cells go in again.
+# Hold is repaired once more on the routed wires (flow/route_hold.tcl)
+# before the fill cells go in again, with the partition's margin.
+export ROUTED_HOLD_MARGIN_NS = 0.05

@@ -1,0 +1,45 @@
+# SCAN CHAINS
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# BUFFERS AT THE PARTITION OUTPUTS
+# A partition output's view carries 0.13 pF of the partition's own wire
+# against a limit of 0.3 pF, and repair leaves the nets of a block's pins
+# alone, so the long nets to the masks and the merge broke the limit. Each
+# output net gets a buffer beside its pin, above the partition's halo, which
+# repair then sizes like any other driver.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set halo 10.0
+set outputs 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "l0tp_part"} {
+    continue
+  }
+  set top [expr {[[$inst getBBox] yMax] / double($dbu) + $halo + 1.0}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok x y
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
+      -location [list [expr {$x / double($dbu)}] $top] -buffer_name partition_output
+    incr outputs
+  }
+}
+
+# BUFFERS AT THE RESET PORTS
+# The other inputs meet flops or buffers of their own. The link ports drive
+# the partitions' pins straight up, with no row beneath the partitions.
+set resets 0
+foreach name {core_rst_n exp_rst_n} {
+  set bterm [$block findBTerm $name]
+  lassign [$bterm getFirstPinLocation] ok x y
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax]) / double($dbu)}]
+  insert_buffer -net [[$bterm getNet] getName] -buffer_cell sg13g2_buf_4 -location [list $x $y] \
+    -buffer_name reset_input
+  incr resets
+}
+utl::info FLW 972 "$outputs partition outputs and $resets reset ports buffered"
