@@ -54,7 +54,7 @@ $(eval $(call content_stamp,$(PART_DIR)/hold.stamp,$(PART_FLOW) flow/route_hold.
 $(eval $(call content_stamp,$(PART_DIR)/final.stamp,$(PART_FLOW),final))
 $(eval $(call content_stamp,$(TOP_DIR)/synth.stamp,tools/synth.tcl $(TOP_RTL) $(TOP_SDC) $(wildcard $(PART_DIR)/l0tp_part_slow.lib),$(SYNTH)))
 $(eval $(call content_stamp,$(TOP_DIR)/floorplan.stamp,$(TOP_FLOW) flow/outline.py flow/top_floorplan.tcl flow/top_pdn.tcl flow/scan_insert.tcl $(TOP_SDC) $(PART_DIR)/l0tp_part.lef,floorplan))
-$(eval $(call content_stamp,$(TOP_DIR)/place.stamp,$(TOP_FLOW) flow/scan_stitch.tcl,place))
+$(eval $(call content_stamp,$(TOP_DIR)/place.stamp,$(TOP_FLOW) flow/scan_stitch.tcl flow/top_place.tcl,place))
 $(eval $(call content_stamp,$(TOP_DIR)/cts.stamp,$(TOP_FLOW) flow/sram_clock_detach.tcl flow/sram_clock_attach.tcl flow/cts_report.tcl $(TOP_SDC),cts))
 $(eval $(call content_stamp,$(TOP_DIR)/grt.stamp,$(TOP_FLOW) flow/partition_diodes.tcl flow/top_grt.tcl flow/grt_timing.tcl,grt))
 $(eval $(call content_stamp,$(TOP_DIR)/route.stamp,$(TOP_FLOW) flow/top_routed_timing.tcl,route))
@@ -295,6 +295,10 @@ $(TOP_DIR)/placed_timing.rpt: $(TOP_DIR)/placed.def flow/placed_timing.tcl
 doc/images/l0tp_part_final.png: $(PART_DIR)/final.def flow/picture.tcl
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen DEF_IN=$< PNG_OUT=$@ $(PICTURE) -no_splash -exit flow/picture.tcl > $(PART_DIR)/picture_final.log 2>&1 || { tail -20 $(PART_DIR)/picture_final.log; exit 1; }
+
+doc/images/l0tp_top_final.png: $(TOP_DIR)/final.def flow/picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF_IN=$< PNG_OUT=$@ EXTRA_LEFS=$(PART_DIR)/l0tp_part.lef $(PICTURE) -no_splash -exit flow/picture.tcl > $(TOP_DIR)/picture_final.log 2>&1 || { tail -20 $(TOP_DIR)/picture_final.log; exit 1; }
 
 doc/images/%_placed.png: $(FLOW_DIR)/%/placed.def flow/picture.tcl
 	mkdir -p $(@D)
