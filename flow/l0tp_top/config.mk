@@ -88,3 +88,4 @@ export TNS_END_PERCENT = 100
 # Hold is repaired once more on the routed wires (flow/route_hold.tcl)
 # before the fill cells go in again, with the partition's margin.
 export ROUTED_HOLD_MARGIN_NS = 0.05
+export PRE_FINAL_REPORT_TCL = $(FLOW_REPO)/flow/top_final.tcl
