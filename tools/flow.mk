@@ -59,7 +59,7 @@ $(eval $(call content_stamp,$(TOP_DIR)/cts.stamp,$(TOP_FLOW) flow/sram_clock_det
 $(eval $(call content_stamp,$(TOP_DIR)/grt.stamp,$(TOP_FLOW) flow/partition_diodes.tcl flow/top_grt.tcl flow/grt_timing.tcl,grt))
 $(eval $(call content_stamp,$(TOP_DIR)/route.stamp,$(TOP_FLOW) flow/top_routed_timing.tcl,route))
 $(eval $(call content_stamp,$(TOP_DIR)/hold.stamp,$(TOP_FLOW) flow/route_hold.tcl flow/top_routed_timing.tcl $(TOP_SDC),hold))
-$(eval $(call content_stamp,$(TOP_DIR)/final.stamp,$(TOP_FLOW) flow/top_routed_timing.tcl $(wildcard $(PART_DIR)/final.gds),final))
+$(eval $(call content_stamp,$(TOP_DIR)/final.stamp,$(TOP_FLOW) flow/top_final.tcl flow/top_routed_timing.tcl $(wildcard $(PART_DIR)/final.gds),final))
 
 # SYNTHESIS
 # The top takes the partition as a black box, timed by the partition's own
