@@ -68,7 +68,6 @@ package l0tp_ref_model_pkg;
     int          burst;      // burst-end count in the segment before this item
     string       note;
     realtime     t_ready;    // frame complete, for a search; -1 when unknown
-    bit          value_free; // status word whose count the stimulus leaves open
     function new(item_kind_e kind_in, longint bin_in);
       kind = kind_in;
       bin = bin_in;
@@ -76,7 +75,6 @@ package l0tp_ref_model_pkg;
       top_index = -1;
       burst = 0;
       t_ready = -1.0;
-      value_free = 0;
     endfunction
   endclass
 
@@ -220,6 +218,19 @@ package l0tp_ref_model_pkg;
     longint  base;
     bit      in_burst;
     realtime t_remap;            // last remap as the core sees it
+
+    // REMAP WINDOW
+    // A timestamp reset takes effect in a core cycle 16 to 18 cycles after the edge that
+    // samples it, and the ten cycles that end there form the remap window. Words are
+    // taken at the edge that samples them at the port, so the window starts at an edge
+    // 7 to 9 cycles after the sampling edge.
+    bit      rm_pending;
+    realtime rm_edge;
+    bit      rm_counted;
+    bit      rm_in_burst;
+    bit      rm_snapped;         // base and bounds taken at the start of the window
+    longint  rm_base;
+    longint  rm_cur_lo;          // current internal frame, held in the window
     realtime t_now;
 
     // LINKS
@@ -266,15 +277,6 @@ package l0tp_ref_model_pkg;
     realtime log_time[$];
     bit      log_dropped[$];
 
-    // WORDS LEFT TO THE DESIGN
-    // Words of a link inside such a window meet a remap at a moment the ports do not
-    // show. The model takes no word of them, and the link's closed_tag, frame_skipped
-    // and frame_span counts of the next snapshot are left open.
-    realtime free_from[LINKS];
-    realtime free_to[LINKS];
-    int      free_link[$];
-    realtime free_end[$];
-
     // OUTPUT
     l0tp_item expected[$];
     string   issues[$];
@@ -317,6 +319,9 @@ package l0tp_ref_model_pkg;
       newest_part.delete();
       newest_value.delete();
       t_remap = -1.0e9;
+      // A timestamp reset still waiting restarts the experiment time all the same
+      if (rm_pending) t_ts = rm_edge;
+      rm_pending = 0;
       for (int l = 0; l < LINKS; l++) begin
         for (int s = 0; s < SLOTS_MAX; s++) begin
           s_open[l][s] = 0;
@@ -328,11 +333,7 @@ package l0tp_ref_model_pkg;
         link_bins[l].delete();
         next_lo[l] = 0;
         next_hi[l] = 0;
-        free_from[l] = -1.0;
-        free_to[l] = -1.0;
       end
-      free_link.delete();
-      free_end.delete();
       log_link.delete();
       log_addr.delete();
       log_data.delete();
@@ -353,6 +354,7 @@ package l0tp_ref_model_pkg;
     function void core_release(realtime t);
       longint first_lo;
       longint first_hi;
+      remap_step(t);
       t_release = t;
       started = 1;
       first_lo = frame_at(t + START_MIN) - 1;
@@ -446,8 +448,10 @@ package l0tp_ref_model_pkg;
       longint f_lo;
       longint f_hi;
       int timeout;
+      remap_step(t);
       t_now = t;
       if (!started || !time_valid) return;
+      if (rm_pending && t >= rm_edge + 7.0 * CORE_PERIOD) return;
       f_lo = frame_lo(t);
       f_hi = frame_hi(t);
       timeout = cfg().timeout();
@@ -549,9 +553,8 @@ package l0tp_ref_model_pkg;
         if (t >= t_release + START_MIN) issue($sformatf("link %0d word inside the start window", l));
         return;
       end
-      if (t >= free_from[l] && t <= free_to[l]) return;
-      if (t < t_remap + SYNC_LAG_MAX && t > t_remap - SYNC_LAG_MAX) begin
-        issue($sformatf("link %0d word within the guard of a remap", l));
+      if (rm_pending && t >= rm_edge + 17.0 * CORE_PERIOD && (sop || (tag < track_slots && s_open[l][tag]))) begin
+        issue($sformatf("link %0d word at the cycle of a timestamp reset", l));
       end
       if (tag >= track_slots) begin
         count(l, C_TAG_RANGE, t);
@@ -638,6 +641,9 @@ package l0tp_ref_model_pkg;
         span_lo = s_lo + 13;
         if (f > span_lo && f <= span_hi) issue($sformatf("link %0d frame %0d at the span limit", l, f));
         span_drop = f > span_hi;
+        if (rm_pending && t >= rm_edge + 7.0 * CORE_PERIOD) begin
+          window_rule(l, f, t, span_drop);
+        end
         if (!span_drop && (f < next_hi[l]) != (f < next_lo[l])) issue($sformatf("link %0d frame %0d against an unsure next", l, f));
         if (!span_drop && (f > next_hi[l]) != (f > next_lo[l])) issue($sformatf("link %0d frame %0d skip unsure", l, f));
         searched = f < next_hi[l];
@@ -759,39 +765,79 @@ package l0tp_ref_model_pkg;
       in_burst = start;
     endfunction
 
-    function longint newest_base(bit high);
-      longint b = high ? next_hi[0] : next_lo[0];
-      for (int l = 1; l < LINKS; l++) begin
-        longint n = high ? next_hi[l] : next_lo[l];
-        if (n > b) b = n;
-      end
-      return b + 1;
+    // Remap for a timestamp reset or the end of an experiment reset. It waits for its
+    // cycle, and a remap still waiting is applied first.
+    function void remap(realtime t_edge, bit counted);
+      advance(t_edge);
+      if (rm_pending) remap_apply();
+      rm_pending = 1;
+      rm_edge = t_edge;
+      rm_counted = counted;
+      rm_in_burst = in_burst;
+      rm_snapped = 0;
     endfunction
 
-    // Remap for a timestamp reset or the end of an experiment reset
-    function void remap(realtime t_edge, bit counted);
-      longint b_lo;
-      longint b_hi;
-      l0tp_event e;
-      advance(t_edge);
-      if (started) begin
-        b_lo = newest_base(0);
-        b_hi = newest_base(1);
-        if (b_lo != b_hi) issue("remap base depends on the timeout moment");
-        for (int l = 0; l < LINKS; l++) begin
-          for (int s = 0; s < SLOTS_MAX; s++) s_open[l][s] = 0;
-          if (next_lo[l] < b_hi) next_lo[l] = b_hi;
-          if (next_hi[l] < b_hi) next_hi[l] = b_hi;
-        end
-        base = b_hi;
+    function void remap_step(realtime t);
+      if (!rm_pending) return;
+      if (!rm_snapped && t >= rm_edge + 7.0 * CORE_PERIOD) remap_snap();
+      if (t > rm_edge + 18.0 * CORE_PERIOD) remap_apply();
+    endfunction
+
+    // At the start of the window: the base counts every frame opened or passed before it
+    function void remap_snap();
+      longint newest_hi = frame_hi(rm_edge + 8.0 * CORE_PERIOD);
+      rm_cur_lo = frame_lo(rm_edge + 7.0 * CORE_PERIOD);
+      for (int l = 0; l < LINKS; l++) begin
+        if (next_hi[l] - 1 > newest_hi) newest_hi = next_hi[l] - 1;
       end
-      t_ts = t_edge;
-      t_remap = t_edge;
-      if (counted && in_burst) begin
-        e = new(EV_TS_RESET, t_edge, 0, base * 64);
+      rm_base = newest_hi + 2;
+      rm_snapped = 1;
+    endfunction
+
+    // A word 1 in the window opens only a frame at most 1 above the current frame and
+    // the newest frame opened 8 cycles before it and before the window
+    function void window_rule(int l, longint f, realtime t, inout bit span_drop);
+      realtime t_ref = t - 8.0 * CORE_PERIOD;
+      longint newest_ref = -64'sd1000000000;
+      longint bound_lo;
+      longint bound_hi;
+      if (t_ref > rm_edge + 7.0 * CORE_PERIOD) t_ref = rm_edge + 7.0 * CORE_PERIOD;
+      for (int i = 0; i < newest_time.size(); i++) begin
+        if (newest_time[i] <= t_ref && newest_value[i] > newest_ref) newest_ref = newest_value[i];
+      end
+      bound_lo = (rm_cur_lo > newest_ref ? rm_cur_lo : newest_ref) + 1;
+      bound_hi = (frame_hi(t) > newest_ref ? frame_hi(t) : newest_ref) + 1;
+      if (t <= rm_edge + 8.0 * CORE_PERIOD && f > bound_lo) begin
+        issue($sformatf("link %0d word 1 of frame %0d at the start of a remap window", l, f));
+      end
+      if (f > bound_lo && f <= bound_hi) issue($sformatf("link %0d frame %0d at the bound of a remap window", l, f));
+      if (t > rm_edge + 8.0 * CORE_PERIOD && f > bound_hi) span_drop = 1;
+    endfunction
+
+    // In the cycle of the reset every open packet closes and the new mapping starts
+    function void remap_apply();
+      l0tp_event e;
+      realtime t_cut = rm_edge + 18.0 * CORE_PERIOD;
+      rm_pending = 0;
+      if (!started) begin
+        t_ts = rm_edge;
+        t_remap = rm_edge;
+        return;
+      end
+      if (!rm_snapped) remap_snap();
+      for (int l = 0; l < LINKS; l++) begin
+        for (int s = 0; s < SLOTS_MAX; s++) s_open[l][s] = 0;
+        if (next_lo[l] < rm_base) next_lo[l] = rm_base;
+        if (next_hi[l] < rm_base) next_hi[l] = rm_base;
+      end
+      base = rm_base;
+      t_ts = rm_edge;
+      t_remap = rm_edge;
+      if (rm_counted && rm_in_burst) begin
+        e = new(EV_TS_RESET, rm_edge, 0, base * 64);
         events.push_back(e);
       end
-      note_front(t_edge);
+      note_front(t_cut);
     endfunction
 
     function void exp_reset_assert(realtime t);
@@ -804,13 +850,6 @@ package l0tp_ref_model_pkg;
     function void exp_reset_release(realtime t_edge);
       time_valid = 1;
       remap(t_edge, 0);
-    endfunction
-
-    function void free_words(int l, realtime t_from, realtime t_to);
-      free_from[l] = t_from;
-      free_to[l] = t_to;
-      free_link.push_back(l);
-      free_end.push_back(t_to);
     endfunction
 
     // EXPECTED STREAM
@@ -850,7 +889,6 @@ package l0tp_ref_model_pkg;
       int top_count[TOP_COUNTERS];
       int cnt_pos;
       int bursts;
-      realtime last_pass;
       l0tp_cfg c0;
       advance(t_end);
       expected.delete();
@@ -895,7 +933,6 @@ package l0tp_ref_model_pkg;
       for (int i = 0; i < TOP_COUNTERS; i++) top_count[i] = 0;
       cnt_pos = 0;
       bursts = 0;
-      last_pass = -1.0e18;
       ev_index = 0;
       foreach (ref_fine[k]) ref_keys.push_back(k);
       ref_index = 0;
@@ -947,15 +984,10 @@ package l0tp_ref_model_pkg;
               cnt_pos++;
             end
             for (int l = 0; l < LINKS; l++) begin
-              bit open_counts = 0;
-              foreach (free_link[k]) begin
-                if (free_link[k] == l && free_end[k] < e.t_pass && free_end[k] >= last_pass) open_counts = 1;
-              end
               for (int i = 0; i < LINK_COUNTERS; i++) begin
                 l0tp_item s = new(ITEM_STATUS, e.bin);
                 s.word.push_back(status_word(l, i, sat(link_count[l][i])));
                 s.none.push_back(0);
-                s.value_free = open_counts && (i == C_CLOSED_TAG || i == C_FRAME_SKIPPED || i == C_FRAME_SPAN);
                 s.burst = bursts;
                 expected.push_back(s);
                 link_count[l][i] = 0;
@@ -970,7 +1002,6 @@ package l0tp_ref_model_pkg;
               expected.push_back(s);
               top_count[i] = 0;
             end
-            last_pass = e.t_pass;
             bursts++;
           end
           continue;

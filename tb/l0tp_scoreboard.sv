@@ -62,7 +62,6 @@ package l0tp_scoreboard_pkg;
         if (e.kind == ITEM_BURST_END && int'(w[47:32]) != burst_number_first + burst_starts - 1) return -1;
         return 0;
       end
-      if (e.kind == ITEM_STATUS && e.value_free) return (x[63:16] === w[63:16]) ? 0 : -1;
       return (x === w) ? 0 : -1;
     endfunction
 

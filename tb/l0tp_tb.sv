@@ -1120,13 +1120,17 @@ module l0tp_tb;
   endfunction
 
   // TIMESTAMP RESET WHILE A LINK OPENS FRAMES AHEAD
-  // Link l opens frames n + 1 and n + 2 of the current frame n, interleaved, so that both
-  // sop words and both word 1 fall within a few cycles of the reset at the offset given
-  // from the edge that samples it. Their hits must never share an internal frame with the
+  // Link l opens frames n + 1 and n + 2 of the current frame n, interleaved, with its
+  // first word at core edge k after the edge that samples the reset (edge 1 is the first
+  // after it) and the others every four cycles. The reset takes effect at edge 17 or 18
+  // and its remap window starts at edge 8 or 9, so no word 1 lands on edge 8 and no word
+  // on edge 18. The reset comes at least 400 ns from a frame boundary, so the current
+  // frame is known. Hits of the old packets must never share an internal frame with the
   // new frames 0 and 1, where the reference links then hit every bin that they carry.
-  task automatic ts_reset_opening(int l, realtime offset);
+  task automatic ts_reset_opening(int l, int k);
     realtime t_event;
     realtime t_first;
+    realtime edge_one;
     longint n;
     int tag_a;
     int tag_b;
@@ -1136,16 +1140,21 @@ module l0tp_tb;
     int bins_b[$];
     wait_links_idle();
     while ($realtime < last_event_edge + 8.0 * EXP_PERIOD) @(posedge exp_clk);
-    @(posedge exp_clk);
     // exp_pulse, called four edges later, raises the pulse at the next edge, and the
     // edge after samples it
-    t_event = $realtime + 6.0 * EXP_PERIOD;
+    do begin
+      @(posedge exp_clk);
+      t_event = $realtime + 6.0 * EXP_PERIOD;
+    end while (longint'($floor((t_event - t_ts) / EXP_PERIOD + 1.0e-6)) % 64 < 16 ||
+               longint'($floor((t_event - t_ts) / EXP_PERIOD + 1.0e-6)) % 64 > 48);
     n = longint'($floor((t_event - t_ts) / EXP_PERIOD + 1.0e-6)) / 64;
     marker_prims(10, 20, hits_a, bins_a);
     marker_prims(20, 20, hits_b, bins_b);
     tag_a = take_tag(l);
     tag_b = take_tag(l);
-    t_first = t_event + offset - core_period;
+    // Core rising edges lie at 1 + period / 2 + m * period
+    edge_one = 1.0 + core_period / 2.0 + core_period * ($floor((t_event - 1.0 - core_period / 2.0) / core_period) + 1.0);
+    t_first = edge_one + real'(k - 1) * core_period - core_period - 0.5;
     push_word(l, 1'b1, 1'b0, tag_a, 32'((n + 1) * 64), t_first);
     push_word(l, 1'b1, 1'b0, tag_b, 32'((n + 2) * 64), t_first);
     push_word(l, 1'b0, 1'b0, tag_a, {4'd0, 12'd0, 16'(hits_a.size())}, t_first);
@@ -1154,8 +1163,6 @@ module l0tp_tb;
       if (i < hits_a.size()) push_word(l, 1'b0, i == hits_a.size() - 1, tag_a, {hits_a[i].id, 8'(hits_a[i].bin), hits_a[i].fine}, t_first);
       if (i < hits_b.size()) push_word(l, 1'b0, i == hits_b.size() - 1, tag_b, {hits_b[i].id, 8'(hits_b[i].bin), hits_b[i].fine}, t_first);
     end
-    models[0].free_words(l, t_first - 8.0, t_first + 4.0 * core_period * 12.0);
-    models[1].free_words(l, t_first - 8.0, t_first + 4.0 * core_period * 12.0);
     quiet_link = l;
     quiet_start = $realtime;
     quiet_end = t_event + 8.0 * EXP_PERIOD + 2.0 * SYNC_LAG_MAX + 200.0;
@@ -1163,6 +1170,7 @@ module l0tp_tb;
     exp_pulse(0);
     if (t_ts > t_event + 0.01 || t_ts < t_event - 0.01) fail($sformatf("reset edge at %0.2f ns, planned at %0.2f ns", t_ts, t_event));
     while (link_q[l].size() != 0) @(posedge core_clk);
+    if (last_eop_time[l] < edge_one + real'(k + 35) * core_period - 0.5) fail($sformatf("link %0d words of the reset at %0.2f ns left early", l, t_event));
     quiet_link = -1;
     restart_frames();
     extra_ref_bins = {bins_a, bins_b};
@@ -1242,13 +1250,16 @@ module l0tp_tb;
     restart_frames();
     traffic(2);
     burst_pulse(0);
-    traffic(1);
+    // The counters are read up to three frames after a burst end
+    traffic(4);
 
-    // Frames opened around a reset, the word 1 of the later one at three distances, then
-    // a burst whose end reads the counters
-    ts_reset_opening(7, -104.0);
-    ts_reset_opening(1, -72.0);
-    ts_reset_opening(10, -40.0);
+    // Frames opened around a reset: both words 1 before the remap window, the later one
+    // in it, both in it, and both after the reset, then a burst whose end reads the
+    // counters
+    ts_reset_opening(7, -8);
+    ts_reset_opening(1, -3);
+    ts_reset_opening(10, 1);
+    ts_reset_opening(2, 11);
     burst_pulse(1);
     traffic(2);
     burst_pulse(0);
