@@ -261,3 +261,23 @@ clock tree stage time the built tree with propagated clocks.
      - not run
      - 7,091,129 die
      - 41,230
+   * - `Top detailed route <2026-12-24-top-route.rst>`_
+     - l0tp_top, strip's Metal5 reserve, full route after repair
+     - global route
+     - +0.676
+     - 0.000
+     - +0.258 (fast +0.089)
+     - 8 edges, 35 after the flow's repair, 11 after the full route
+     - not run
+     - 7,091,129 die
+     - not counted
+   * - `Top detailed route <2026-12-24-top-route.rst>`_
+     - l0tp_top, partition outputs buffered, final partition views
+     - final, routed, extracted
+     - +0.273
+     - 0.000
+     - +0.253 (fast +0.100)
+     - 5 edges, 16 after the flow's repair, 8 after the full route
+     - 0 (router), 0 antennas
+     - 7,140,118 die, 63.7% used
+     - 40,173 and 2,304 diodes
