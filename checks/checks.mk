@@ -13,6 +13,8 @@ CHECKS_PART_LEF ?= build/flow/l0tp_part/l0tp_part.lef
 CHECKS_PART_LIB ?= build/flow/l0tp_part/l0tp_part_typ.lib
 FLAT_PART_OUT ?= build/signoff/l0tp_part
 FLAT_TOP_OUT ?= build/signoff/l0tp_top
+FLAT_PART_NETLIST ?= $(FLAT_PART_OUT)/layout/final.v
+FLAT_TOP_NETLIST ?= $(FLAT_TOP_OUT)/layout/final.v
 
 # $(1) command, $(2) report; the report keeps the status of the command
 define checks_run
@@ -24,6 +26,10 @@ endef
 FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
 flat_corner_slow := slow_1p08V_125C
 flat_corner_fast := fast_1p32V_m40C
+FLAT_PART_SPEF_slow ?= $(FLAT_PART_OUT)/parasitics/$(flat_corner_slow).spef
+FLAT_PART_SPEF_fast ?= $(FLAT_PART_OUT)/parasitics/$(flat_corner_fast).spef
+FLAT_TOP_SPEF_slow ?= $(FLAT_TOP_OUT)/parasitics/$(flat_corner_slow).spef
+FLAT_TOP_SPEF_fast ?= $(FLAT_TOP_OUT)/parasitics/$(flat_corner_fast).spef
 flat_mode = $(word 1,$(subst _, ,$(1)))
 flat_corner = $(word 2,$(subst _, ,$(1)))
 
@@ -31,9 +37,8 @@ flat_corner = $(word 2,$(subst _, ,$(1)))
 define flat_session
 	mkdir -p $(2)
 	$(call checks_run,MODE=$(call flat_mode,$(1)) CORNER=$(call flat_corner,$(1)) EXTRA_SDC="$(3)" \
-	  TOP_NETLIST=$(FLAT_TOP_OUT)/layout/final.v PART_NETLIST=$(FLAT_PART_OUT)/layout/final.v \
-	  TOP_SPEF=$(FLAT_TOP_OUT)/parasitics/$(flat_corner_$(call flat_corner,$(1))).spef \
-	  PART_SPEF=$(FLAT_PART_OUT)/parasitics/$(flat_corner_$(call flat_corner,$(1))).spef \
+	  TOP_NETLIST=$(FLAT_TOP_NETLIST) PART_NETLIST=$(FLAT_PART_NETLIST) \
+	  TOP_SPEF=$(FLAT_TOP_SPEF_$(call flat_corner,$(1))) PART_SPEF=$(FLAT_PART_SPEF_$(call flat_corner,$(1))) \
 	  $(CHECKS_STA) -no_splash -threads 1 -exit checks/flat_timing.tcl,$(2)/$(1).rpt)
 	@grep -E '^(MISS|flat timing)' $(2)/$(1).rpt || echo "$(1): no verdict"
 endef
@@ -105,7 +110,7 @@ check-outline:
 	rm -rf $(CHECKS_DIR)/outline
 	$(call outline,$(CHECKS_DIR)/outline,$(CHECKS_TOP_DEF))
 
-# Must fail: the final top with u_part1 to u_part3 moved 10 um east.
+# Must fail: the final top with u_part1 moved 10 um east.
 check-outline-negative:
 	rm -rf $(CHECKS_DIR)/outline_negative
 	mkdir -p $(CHECKS_DIR)/outline_negative

@@ -22,7 +22,7 @@ for path in sys.argv[1:]:
     for key, pattern in FIGURES.items():
         for value in re.findall(pattern, text, flags=re.M):
             print(f"  {key} {value}")
-    for line in re.findall(r"^(die area .*)$", text, flags=re.M):
+    for line in re.findall(r"^(die area.*)$", text, flags=re.M):
         print(f"  {line}")
     for line in re.findall(r"^MISS (.*)$", text, flags=re.M):
         misses.append(f"{path}: {line}")
