@@ -515,3 +515,236 @@ The check does not cover each reset alone, a reset in mid-traffic or the outputs
 reset, which the testbench's ``reset_core`` and ``reset_exp`` runs cover. The partition's
 own outputs are seen only through the top, and flops without a reset never start from
 random known values.
+
+Flat timing check
+-----------------
+
+``make check-flat-timing`` times the whole block flat, with every partition path
+through the partition's own cells instead of its timing view. It runs one session for
+each mode (``func``, ``shift``) and corner (slow, fast), two at a time. Each session
+reads the corner's cell and SRAM Liberty views, the top's final netlist and the
+partition's final netlist, which defines ``u_part0`` to ``u_part3``, and links the top.
+It reads the top's parasitics and then the partition's once for each copy under that
+copy's instance path, and the top's constraints of the mode with propagated clocks. The
+netlists and parasitics are those that the sign-off command writes for each level
+(``build/signoff/NAME/layout/final.v`` and ``parasitics/CORNER.spef``), so the slow
+corner has maximum and the fast corner minimum RC, and the check runs after the
+command in ``make signoff``.
+
+A session fails on negative setup or hold slack anywhere in the block, on a missing or
+empty input, on a parasitics line that names an object the netlists lack, on a driver
+with loads but no parasitics, on an annotation line that it cannot read and when no
+path crosses a partition pin. It reports WNS, TNS and worst hold, the worst paths
+through a partition pin by where they start and end (top, partition, top-level port),
+and the late clock arrival at every flop and SRAM clock pin by level.
+``checks/flat_summary.py`` collects the four sessions and fails if one is missing,
+lacks a figure or failed.
+
+We checked the instance-path read once against a single file that joined both levels'
+parasitics at every partition pin. On the slow corner both gave the same load on a
+partition output buffer (0.281 against 0.282 pF) and a worst setup slack of 0.140
+against 0.136 ns.
+
+The run below took the partition's final layout of 03:42 and the top's final layout
+written at about 04:01, with the parasitics of the sign-off command's ``parasitics``
+check run alone on each level. It took 2 min 50 s on two threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - WNS (ns)
+     - TNS (ns)
+     - Worst hold (ns)
+     - Worst setup across a partition pin (ns)
+     - Worst hold across a partition pin (ns)
+     - Result
+   * - ``func``, slow
+     - -0.241
+     - -0.645
+     - 0.273
+     - -0.241
+     - 0.888
+     - fail
+   * - ``func``, fast
+     - 1.693
+     - 0
+     - 0.102
+     - 3.438
+     - 0.300
+     - pass
+   * - ``shift``, slow
+     - 6.821
+     - 0
+     - 0.273
+     - 26.877
+     - 0.888
+     - pass
+   * - ``shift``, fast
+     - 7.535
+     - 0
+     - 0.102
+     - 28.661
+     - 0.300
+     - pass
+
+The seven failing endpoints are all ``u_frontier.newest_max`` in the top, from
+``front_newest[3]`` and ``front_newest[5]`` of ``u_part0``. On the worst path the
+partition's register drives 0.11 pF inside the partition with a slew of 0.68 ns, its
+port buffer (``sg13g2_buf_1``) drives the top's ``sg13g2_buf_2``, which drives
+0.34 pF, and the endpoint has 0.84 ns of hold cells before it. The top's own final
+report, which times the partition by its slow view with the router's parasitics,
+gives a WNS of 0.273 ns, so the view does not show this path as it is. The partition's port budget of 2.76 ns assumes
+a 20 fF load on its outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pins of ``core_clk``
+     - Slow: mean insertion (ns)
+     - Slow: against the top's flops (ns)
+     - Fast: mean insertion (ns)
+     - Fast: against the top's flops (ns)
+   * - Top flops (9,932)
+     - 2.310
+     - 0
+     - 0.969
+     - 0
+   * - ``u_part0`` to ``u_part3`` flops (5,324 each)
+     - 2.126 to 2.238
+     - -0.184 to -0.072
+     - 0.959 to 1.015
+     - -0.010 to +0.045
+   * - ``u_part0`` to ``u_part3`` SRAMs (3 each)
+     - 1.069 to 1.181
+     - -1.241 to -1.129
+     - not split out
+     - not split out
+   * - Top FIFO SRAM
+     - 1.437
+     - -0.873
+     - 0.610
+     - -0.360
+
+Over all 31,228 flops the late arrivals spread by 0.340 ns at the slow corner and
+0.111 ns at the fast corner.
+
+``make check-flat-timing-negative`` must fail. It times ``func`` at the slow corner
+with ``tests/cases/flat_timing_tight.sdc`` read after the mode's constraints, which
+sets 3 ns of setup and 1 ns of hold uncertainty on ``core_clk``. On the same inputs it
+reported ``MISS setup slack -3.001 ns``, ``MISS hold slack -0.677 ns`` and ``flat
+timing: FAIL (2 misses)``. During development a session with no top parasitics failed
+on ``40801 loaded drivers carry no parasitics``.
+
+The check does not time the typical corner, crosstalk or the ``flow`` constraints. The
+top's constraints apply, so the partition's port budgets play no part. The scan data
+inputs are timed in ``func`` as well, as the Liberty checks them.
+
+IR-drop split check
+-------------------
+
+The specification shares the 3% of static drop a rail out as 2.0% inside a partition,
+from its TopMetal1 pins, and 1.0% at the top, from the die pins to the partition pins.
+The sign-off configuration already holds each level's worst drop to its share (its
+``ir`` check with ``ir_drop_pct`` of 2.0 and 1.0), fed at that level's own pins at the
+workload's power. ``make check-ir-split`` therefore measures how the two drops add. For
+each rail and partition copy it takes the top's drop at the copy's supply terminal and
+adds the partition's own worst drop. It fails where the top's part exceeds 1.0% or the
+sum exceeds 3.0%, and prints the partition's part against its 2.0% without judging it.
+
+``checks/ir_split.tcl`` runs the static analysis on each level's final layout, the
+partition first. The partition is fed over its TopMetal1 pins and the top over its
+TopMetal2 straps, which are the block's supply pins (Integration notes, Supply). The
+power is a vector-free estimate at the typical corner (1.20 V) with parasitics
+extracted in the session. The inputs toggle at the workload's link rate, 0.12
+transitions a cycle (a word in four cycles with half of its bits changing) and 0.48 on
+``link_valid``, with ``scan_en`` and ``test_mode`` at 0, and the timer carries the
+activity through the logic. At the top each copy draws the partition's own estimate.
+The estimate gives every copy the same power, although the workload puts both
+reference links in ``u_part0``. ``checks/ir_split.py`` reads the two sessions and the
+top's terminal voltages.
+
+On the layouts of the flat timing run above, in 2 min 50 s on one thread:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Partition, worst (own 49.84 mW)
+     - Top, worst (own 43.59 mW and 4 x 49.84 mW)
+     - Top at each copy's terminal
+     - Sum
+     - Result
+   * - VDD
+     - 0.55 mV, 0.05%
+     - 0.70 mV, 0.06%
+     - 0.046%
+     - 0.091%
+     - pass
+   * - VSS
+     - 0.63 mV, 0.05%
+     - 0.73 mV, 0.06%
+     - 0.044%
+     - 0.097%
+     - pass
+
+``make check-ir-split-negative`` must fail. It gives the top session
+``tests/cases/ir_split_heavy_partition.power``, 2.5 W a copy, and reported the top at
+2.296% (VDD) and 2.228% (VSS) at every copy's terminal, ``MISS VDD u_part0: the top
+drops 2.296% at the partition pins, over its 1.0%`` for each rail and copy, and ``ir
+split: FAIL (8 misses)``.
+
+The analysis takes each copy's supply as one terminal, so the sum adds the partition's
+worst drop to that terminal's voltage, not to its worst pin. A grid fed over every
+strap shows little drop. The drop in the chip's grid up to the block's pins belongs to
+the chip. Dynamic drop, current density and the workload's own activity are not
+covered here.
+
+Outline check
+-------------
+
+``make check-outline`` runs the floorplan check of each level (``flow/check_floorplan.tcl``:
+utilization, keep-outs, pin sides, macros, routing layers and scan chains) on its final
+layout, and ``checks/outline.tcl`` on the top's final layout for what that check leaves
+out. The die must be wider than tall with an aspect within 5% of 1.5:1 (1.425 to
+1.575), and the four partitions must stand in one row with channels wider than 0 and
+at most 25 um. The die area is printed, marked FAIL over 7.0 mm2, and judged by the
+sign-off goal ``die_area_um2``, so this check does not count it.
+``checks/outline_summary.py`` fails if a report lacks its verdict or failed.
+
+On the layouts of the flat timing run above, in 11 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Measured
+     - Result
+   * - Partition utilization, at most 62%
+     - 62.3% (575,513 um2 of cells over 924,493 um2 of core less SRAMs)
+     - fail
+   * - Top utilization, 20 to 70%
+     - 64.1%
+     - pass
+   * - Aspect, about 1.5:1
+     - 3,240.00 x 2,203.74 um, 1.470:1
+     - pass
+   * - Channels, at most 25 um
+     - 20.16 um, all three
+     - pass
+   * - Die area, at most 7.0 mm2
+     - 7.140 mm2
+     - fail, judged by the sign-off goal
+
+``make check-outline-negative`` must fail. It moves ``u_part1`` 10 um east in a copy
+of the top's final layout (``tests/cases/outline_wide_channel.tcl``), and the check
+reported ``channel u_part0 to u_part1 is 30.16 um, over 25 um`` and ``outline check
+failed``, beside the partition's utilization miss.
+
+Clock-pin slew
+--------------
+
+No constraint file sets ``set_max_transition`` on clock paths (``grep -rn
+set_max_transition constraints`` finds nothing), so the project needs no clock-slew
+script of its own. Clock pins are held to 150 ps at the typical corner by the sign-off
+command's ``clocks`` check and to the Liberty limits by its ``electrical`` check.
