@@ -618,8 +618,8 @@ a 20 fF load on its outputs.
    * - ``u_part0`` to ``u_part3`` SRAMs (3 each)
      - 1.069 to 1.181
      - -1.241 to -1.129
-     - not split out
-     - not split out
+     - 0.507 to 0.563
+     - -0.462 to -0.407
    * - Top FIFO SRAM
      - 1.437
      - -0.873
