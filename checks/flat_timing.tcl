@@ -130,6 +130,8 @@ foreach line [split $text "\n"] {
         puts "unannotated driver with loads: $name ([level_of $name])"
       }
     }
+  } elseif {$section eq "partial" && [regexp {^ (\S+)$} $line -> name]} {
+    puts "partly annotated driver: [string map {\\ {}} $name] ([level_of $name])"
   } elseif {$line ne "" && ![regexp {^ } $line]} {
     miss "unparsed annotation line: $line"
   }
