@@ -592,10 +592,11 @@ The seven failing endpoints are all ``u_frontier.newest_max`` in the top, from
 ``front_newest[3]`` and ``front_newest[5]`` of ``u_part0``. On the worst path the
 partition's register drives 0.11 pF inside the partition with a slew of 0.68 ns, its
 port buffer (``sg13g2_buf_1``) drives the top's ``sg13g2_buf_2``, which drives
-0.34 pF, and the endpoint has 0.84 ns of hold cells before it. The top's own final
-report, which times the partition by its slow view with the router's parasitics,
-gives a WNS of 0.273 ns, so the view does not show this path as it is. The partition's port budget of 2.76 ns assumes
-a 20 fF load on its outputs.
+0.34 pF, and the endpoint has 0.84 ns of hold cells before it. Timed alone with the
+partition's slow view and the same parasitics, the top misses this path by 0.191 ns,
+so flat timing adds 0.050 ns to a miss that the top's own sign-off will show. The
+flow's final report of the top gives 0.273 ns, because it reads the router's
+parasitics at nominal RC.
 
 .. list-table::
    :header-rows: 1
