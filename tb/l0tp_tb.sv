@@ -832,25 +832,19 @@ module l0tp_tb;
     push_packet(l, take_tag(l), e, prims, $realtime);
   endtask
 
-  task automatic test_errors();
+  // One frame in which every link makes the error of its own kind, shifted by six links
+  // in the second round, so that every error meets two partitions
+  task automatic error_frame(int round);
     longint e;
     int tag;
     prim_t prims[$];
     prim_t none[$];
-    setup(0, 6, 12'b0000_0000_0100, 8, 1);
-    // Masks 14 and 15 need 15 and 16 hits on reference link 2, so only a saturated bin
-    // fires mask 14 and none fires mask 15
-    cfg_add(mask_addr(14, 2, 2), 15);
-    cfg_add(mask_addr(15, 2, 2), 16);
-    cfg_add('h0002, models[0].cfg().enable | 16'hc000);
-    write_config(0);
-    prims_per_packet = 6;
-    burst_pulse(1);
-    traffic(3);
     e = next_ext[0];
     wait_until(frame_start(e + 1) + 8.0);
     for (int l = 0; l < 12; l++) begin
-      case (l)
+      // a tag of TRACK_SLOTS or more on every link, then the error of this round
+      push_word(l, 1'b0, 1'b0, 4 + (l + round) % 12, $urandom(), $realtime);
+      case ((l + 6 * round) % 12)
         2: begin
           // seventeen primitives in bin 40, whose hit count saturates at 15
           random_prims(l, e, 4, prims);
@@ -957,6 +951,26 @@ module l0tp_tb;
       endcase
       next_ext[l] = next_ext[l] + 1;
     end
+  endtask
+
+  task automatic test_errors();
+    setup(0, 6, 12'b0000_0000_0100, 8, 1);
+    // Masks 14 and 15 need 15 and 16 hits on reference link 2, so only a saturated bin
+    // fires mask 14 and none fires mask 15
+    cfg_add(mask_addr(14, 2, 2), 15);
+    cfg_add(mask_addr(15, 2, 2), 16);
+    cfg_add('h0002, models[0].cfg().enable | 16'hc000);
+    write_config(0);
+    prims_per_packet = 6;
+    burst_pulse(1);
+    traffic(3);
+    error_frame(0);
+    traffic(10);
+    burst_pulse(0);
+    traffic(3);
+    burst_pulse(1);
+    traffic(3);
+    error_frame(1);
     traffic(10);
     burst_pulse(0);
     traffic(3);
@@ -1127,7 +1141,7 @@ module l0tp_tb;
   // on edge 18. The reset comes at least 400 ns from a frame boundary, so the current
   // frame is known. Hits of the old packets must never share an internal frame with the
   // new frames 0 and 1, where the reference links then hit every bin that they carry.
-  task automatic ts_reset_opening(int l, int k);
+  task automatic ts_reset_opening(int l, int k, bit all_links);
     realtime t_event;
     realtime t_first;
     realtime edge_one;
@@ -1163,9 +1177,19 @@ module l0tp_tb;
       if (i < hits_a.size()) push_word(l, 1'b0, i == hits_a.size() - 1, tag_a, {hits_a[i].id, 8'(hits_a[i].bin), hits_a[i].fine}, t_first);
       if (i < hits_b.size()) push_word(l, 1'b0, i == hits_b.size() - 1, tag_b, {hits_b[i].id, 8'(hits_b[i].bin), hits_b[i].fine}, t_first);
     end
-    quiet_link = l;
-    quiet_start = $realtime;
-    quiet_end = t_event + 8.0 * EXP_PERIOD + 2.0 * SYNC_LAG_MAX + 200.0;
+    // Every other link may open its next frame with its word 1 in the window, at most 1
+    // above the current frame, which must be taken
+    if (all_links) begin
+      for (int m = 0; m < 12; m++) begin
+        prim_t prims[$];
+        if (m == l) continue;
+        random_prims(m, next_ext[m], 2, prims);
+        push_packet(m, take_tag(m), next_ext[m], prims, t_first + 4.0 * core_period);
+      end
+    end
+    quiet_link = all_links ? -1 : l;
+    quiet_start = all_links ? -1.0 : $realtime;
+    quiet_end = all_links ? -1.0 : t_event + 8.0 * EXP_PERIOD + 2.0 * SYNC_LAG_MAX + 200.0;
     repeat (4) @(posedge exp_clk);
     exp_pulse(0);
     if (t_ts > t_event + 0.01 || t_ts < t_event - 0.01) fail($sformatf("reset edge at %0.2f ns, planned at %0.2f ns", t_ts, t_event));
@@ -1256,10 +1280,10 @@ module l0tp_tb;
     // Frames opened around a reset: both words 1 before the remap window, the later one
     // in it, both in it, and both after the reset, then a burst whose end reads the
     // counters
-    ts_reset_opening(7, -8);
-    ts_reset_opening(1, -3);
-    ts_reset_opening(10, 1);
-    ts_reset_opening(2, 11);
+    ts_reset_opening(7, -8, 0);
+    ts_reset_opening(1, -3, 0);
+    ts_reset_opening(10, 1, 1);
+    ts_reset_opening(2, 11, 0);
     burst_pulse(1);
     traffic(2);
     burst_pulse(0);
