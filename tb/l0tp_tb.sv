@@ -1589,6 +1589,90 @@ module l0tp_tb;
     burst_pulse(0);
     end_of_run_drain();
     probe_results();
+
+    // Every condition register of every mask and link, in a third burst
+    burst_pulse(1);
+    register_probe(0, 0);
+    register_probe(1, 0);
+    register_probe(0, 1);
+    register_probe(1, 1);
+    burst_pulse(0);
+    end_of_run_drain();
+  endtask
+
+  // MASK CONDITIONS OF EVERY MASK AND LINK
+  // MASK_REQ[m][l] (kind 0) or MASK_VETO[m][l] (kind 1) holds bit (m + l) % 16 alone, or
+  // with cold set every bit but that one, and the other kind is cleared. For MASK_REQ
+  // the links other than the probed link l0 carry every bit, for MASK_VETO none, and
+  // reference link 2 then carries ID 0. Without cold, probe (l0, j) puts bits j and
+  // j + 8 on link l0, so for MASK_REQ only masks (j - l0) % 16 and (j + 8 - l0) % 16
+  // fire, and for MASK_VETO every mask but those two: 96 probes. With cold, probe
+  // (l0, j) puts every bit but j on link l0 for MASK_REQ and bit j alone for MASK_VETO,
+  // so only mask (j - l0) % 16 fires: 192 probes. Each frame carries 32 probes.
+  task automatic register_probe(int kind, bit cold);
+    l0tp_cfg c;
+    c = models[0].cfg();
+    for (int m = 0; m < 16; m++) begin
+      for (int l = 0; l < 12; l++) begin
+        bit [15:0] value;
+        value = 16'd1 << ((m + l) % 16);
+        if (cold) value = ~value;
+        if (kind == 0) begin
+          if (c.veto[m][l] != 0) cfg_add(mask_addr(m, l, 1), 0);
+          cfg_add(mask_addr(m, l, 0), value);
+        end else begin
+          if (c.req[m][l] != 0) cfg_add(mask_addr(m, l, 0), 0);
+          cfg_add(mask_addr(m, l, 1), value);
+        end
+        if (c.min_hits[m][l] != 0) cfg_add(mask_addr(m, l, 2), 0);
+      end
+      if (c.downscale[m] != 0) cfg_add('h0100 + m, 0);
+    end
+    if (c.enable != 16'hffff) cfg_add('h0002, 'hffff);
+    // In batches that two links of two partitions take at the link rate
+    while (cfg_addr.size() > 0) begin
+      bit [15:0] rest_addr[$];
+      bit [15:0] rest_data[$];
+      while (cfg_addr.size() > 48) begin
+        rest_addr.push_front(cfg_addr.pop_back());
+        rest_data.push_front(cfg_data.pop_back());
+      end
+      write_config(1);
+      cfg_addr = rest_addr;
+      cfg_data = rest_data;
+    end
+    // The writes take longer than the timeout, so every link resumes at the present
+    // frame and counts one frame_skipped
+    for (int l = 0; l < 12; l++) next_ext[l] = ext_frame_now();
+    for (int f = 0; f < (cold ? 6 : 3); f++) begin
+      longint e;
+      e = next_ext[0];
+      wait_until(frame_start(e + 1) + 8.0);
+      for (int l = 0; l < 12; l++) begin
+        prim_t prims[$];
+        for (int b = 0; b < 32; b++) begin
+          int probe;
+          int l0;
+          int j;
+          prim_t p;
+          probe = 32 * f + b;
+          l0 = cold ? probe / 16 : probe / 8;
+          j = cold ? probe % 16 : probe % 8;
+          p.bin = 2 * b;
+          p.fine = 8'($urandom_range(0, 255));
+          if (l == l0 && !cold) p.id = (16'd1 << j) | (16'd1 << (j + 8));
+          else if (l == l0 && kind == 0) p.id = ~(16'd1 << j);
+          else if (l == l0) p.id = 16'd1 << j;
+          else if (kind == 0) p.id = 16'hffff;
+          else if (l == 2) p.id = 16'h0000;
+          else continue;
+          prims.push_back(p);
+        end
+        push_packet(l, take_tag(l), e, prims, $realtime);
+        next_ext[l] = e + 1;
+      end
+    end
+    traffic(1);
   endtask
 
   // CONFIGURATION ON ALL TWELVE LINKS AT ONCE
