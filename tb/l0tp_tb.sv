@@ -1403,7 +1403,30 @@ module l0tp_tb;
       ready_mode = 0;
       for (int l = 0; l < 12; l++) next_tag[l] = 0;
     end
-    setup(0, 6, 12'b0001_0010_0010, 8, 1);
+
+    // A core reset at 16 cycles in each of the eight core cycles after the edge that
+    // samples a timestamp reset, each followed by a burst of two frames whose words
+    // must all arrive before the next reset
+    for (int k = 0; k < 8; k++) begin
+      wait_links_idle();
+      quiet_start = $realtime;
+      quiet_end = $realtime + 1.0e6;
+      exp_pulse(0);
+      repeat (k) @(posedge core_clk);
+      core_reset_assert();
+      quiet_start = -1.0;
+      quiet_end = -1.0;
+      repeat (16) @(posedge core_clk);
+      core_reset_release();
+      wait_started();
+      for (int l = 0; l < 12; l++) next_tag[l] = 0;
+      setup(0, 6, 12'b0001_0010_0010, 2, 0);
+      burst_pulse(1);
+      traffic(2);
+      burst_pulse(0);
+      flush(1);
+      drain(400);
+    end
     traffic(3);
     burst_pulse(0);
     traffic(2);
