@@ -610,11 +610,17 @@ module l0tp_tb;
         if (ref_set.size() > 0 && models[0].cfg().ref_links[l]) begin
           int mine[$];
           int first_ref;
+          int ref_count;
           first_ref = 0;
           for (int r = 0; r < l; r++) if (models[0].cfg().ref_links[r]) first_ref++;
-          // Two reference links share the set so that together they cover it
+          ref_count = $countones(models[0].cfg().ref_links);
+          // Two reference links share the set so that together they cover it, and more
+          // reference links split it into separate bins
           for (int b = 0; b < ref_set.size(); b++) begin
-            if (ref_set.size() <= prims_per_packet) mine.push_back(ref_set[b]);
+            if (ref_count > 2) begin
+              if (b * ref_count / ref_set.size() == first_ref) mine.push_back(ref_set[b]);
+            end
+            else if (ref_set.size() <= prims_per_packet) mine.push_back(ref_set[b]);
             else if (first_ref % 2 == 0 && b < prims_per_packet) mine.push_back(ref_set[b]);
             else if (first_ref % 2 == 1 && b >= ref_set.size() - prims_per_packet) mine.push_back(ref_set[b]);
           end
@@ -1494,10 +1500,11 @@ module l0tp_tb;
   endtask
 
   // OVERLOAD, R2
-  // Links 0 and 3 give 64 references a frame in bins of their own, and a stall of link 11
-  // first builds a backlog near the span, so references must be dropped and counted.
+  // Links 0, 3, 6 and 9, one in each partition, give 64 references a frame in 16 bins
+  // each, and a stall of link 11 first builds a backlog near the span, so references
+  // must be dropped and counted. A second burst ends while the drops go on.
   task automatic test_overload();
-    setup(0, 12, 12'b0000_0000_1001, 1, 0);
+    setup(0, 12, 12'b0010_0100_1001, 1, 0);
     prims_per_packet = 32;
     ref_bins_per_frame = 64;
     board.allow_skip = 1;
@@ -1510,6 +1517,10 @@ module l0tp_tb;
     stall_frame = next_ext[11] + 1;
     stall_frames = 10;
     traffic(20);
+    burst_pulse(0);
+    traffic(2);
+    burst_pulse(1);
+    traffic(14);
     burst_pulse(0);
     traffic(2);
 
