@@ -612,10 +612,11 @@ Testbench runs
 --------------
 
 We ran the block testbench of the repository, with the seeds and plusargs
-of its run list, on the RTL of commit 363fcaa, in the four-state simulator
-and through the sign-off command's bench check in Verilator. All eleven runs
-pass in both. The two simulators draw different random numbers, so some
-figures differ:
+of its run list, on the RTL of commit 363fcaa with the testbench of commit
+dc774ee, in the four-state simulator and through the sign-off command's bench
+check in Verilator. All eleven runs pass in both, and in the four-state
+simulator also with the testbench of commit de61410. The two simulators draw
+different random numbers, so some figures differ:
 
 .. list-table::
    :header-rows: 1
@@ -640,7 +641,8 @@ figures differ:
      - pass
      -
 
-The four-state figures are the same as on the RTL before the two-step remap.
+The figures of both simulators are the same as on the RTL before the
+two-step remap, where ``bursts`` failed in both.
 
 The top's changes mend these earlier failures:
 
