@@ -1056,6 +1056,23 @@ module l0tp_tb;
     write_config(0);
     traffic(1);
 
+    // Every link holds an empty open packet on each of its TRACK_SLOTS tags, frames e to
+    // e + 3, and each closes as late in its own frame
+    e = next_ext[0];
+    wait_until(frame_start(e + 1) + 8.0);
+    for (int l = 0; l < 12; l++) begin
+      for (int k = 0; k < TRACK_SLOTS; k++) begin
+        push_word(l, 1'b1, 1'b0, k, 32'((e + k) * 64), $realtime);
+        push_word(l, 1'b0, 1'b0, k, 32'd2, $realtime);
+      end
+    end
+    wait_until(frame_start(e + TRACK_SLOTS + 5 + 2) + 8.0);
+    for (int l = 0; l < 12; l++) begin
+      next_ext[l] = ext_frame_now() - 1;
+      next_tag[l] = 0;
+    end
+    traffic(2);
+
     // R1: link 8 holds TRACK_SLOTS open packets, link 6 fills the span up to S + 13,
     // and links 10 and 11 open packets 15 and 14 frames ahead, which must be dropped
     burst_pulse(1);
