@@ -545,9 +545,9 @@ parasitics at every partition pin. On the slow corner both gave the same load on
 partition output buffer (0.281 against 0.282 pF) and a worst setup slack of 0.140
 against 0.136 ns.
 
-The run below took the partition's final layout of 03:42 and the top's final layout
-written at about 04:01, with the parasitics of the sign-off command's ``parasitics``
-check run alone on each level. It took 2 min 50 s on two threads.
+The run below took the partition's final layout of 03:42 and the top's of 04:02,
+with the parasitics of the sign-off command's ``parasitics`` check run alone on each
+level. It took 3 to 4 minutes on two threads.
 
 .. list-table::
    :header-rows: 1
@@ -596,7 +596,7 @@ port buffer (``sg13g2_buf_1``) drives the top's ``sg13g2_buf_2``, which drives
 partition's slow view and the same parasitics, the top misses this path by 0.191 ns,
 so flat timing adds 0.050 ns to a miss that the top's own sign-off will show. The
 flow's final report of the top gives 0.273 ns, because it reads the router's
-parasitics at nominal RC.
+parasitics at nominal RC and the flow's constraints.
 
 .. list-table::
    :header-rows: 1
@@ -665,7 +665,7 @@ The estimate gives every copy the same power, although the workload puts both
 reference links in ``u_part0``. ``checks/ir_split.py`` reads the two sessions and the
 top's terminal voltages.
 
-On the layouts of the flat timing run above, in 2 min 50 s on one thread:
+On the layouts of the flat timing run above, in 3 to 4 minutes on one thread:
 
 .. list-table::
    :header-rows: 1
@@ -713,7 +713,7 @@ at most 25 um. The die area is printed, marked FAIL over 7.0 mm2, and judged by 
 sign-off goal ``die_area_um2``, so this check does not count it.
 ``checks/outline_summary.py`` fails if a report lacks its verdict or failed.
 
-On the layouts of the flat timing run above, in 11 s:
+On the layouts of the flat timing run above, in 11 to 22 s:
 
 .. list-table::
    :header-rows: 1
