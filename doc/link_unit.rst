@@ -114,8 +114,9 @@ A slot that a word reaches during those three cycles is skipped until its
 next turn, so an idle late slot is closed within ``TRACK_SLOTS`` + 3 cycles of
 its timeout. ``next`` follows the current frame less ``T`` one cycle after it
 changes, while ``time_valid`` is high. ``newest`` is ``next`` less one after
-an opening or a timeout, and keeps its value when ``next`` rises to ``base``
-after a timestamp reset, since no frame was opened or passed there.
+an opening, a timeout or a remap. After a timestamp reset it is therefore
+``base`` less one, so that a link without packets stays within the range of
+the frontier's nine-bit compares however many remaps pass.
 
 Write queue sizing
 ------------------
@@ -202,9 +203,9 @@ moves with ``S``. ``S`` itself keeps ten bits, which give the row index for
 the scrub, the distance to ``next`` and the retire compare. That compare
 uses the low sixteen bits of ``srch_watermark``, since the watermark lies
 within 256 frames of ``S``. The current frame less ``T`` is kept on nine bits
-for the timeout checks and formed in full only when it loads ``next``. The
-remap takes ``base`` from its port while it is pending, because ``base``
-changes only with the remap pulse.
+for the timeout checks and formed in full only when it loads ``next``. Words
+are mapped with the base in force, which is taken from the port at the cut
+that ends a remap window.
 
 Port schedule
 -------------
@@ -424,10 +425,15 @@ them as follows.
 * A timeout closes only accepted primitive packets. A configuration packet,
   a dropped packet or a packet waiting for its header ends at its ``eop``,
   its count or the next ``sop`` on its tag.
-* A word in the cycle of ``ts_reset`` is taken as follows. A ``sop`` belongs
-  to the new mapping and opens normally. Any other word finishes its old
-  packet, which is then closed. ``next`` rises to ``base`` within three
-  cycles of ``ts_reset``, before any header of a later packet is checked.
+* The ``ts_reset`` pulse opens a remap window of eight cycles. Until the cut
+  at its end the old mapping stays in force, and a header opens its frame
+  only below ``base`` on the port, which the top holds at two above the
+  newest frame that it has seen. A higher frame is dropped and counted as
+  ``frame_span``. A pulse inside the window starts it again.
+* A word in the cycle of the cut is taken as follows. A ``sop`` belongs to
+  the new mapping and opens normally. Any other word finishes its old packet,
+  which is then closed. ``next`` rises to ``base`` within three cycles of the
+  cut, before any header of a later packet is checked.
 * ``stat_value`` is registered in the unit, one cycle after ``stat_sel``. In
   a cycle with ``stat_snap`` the selected counter is read into ``stat_value``
   and cleared, and an error in that cycle counts toward the new period.

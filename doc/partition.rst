@@ -72,7 +72,7 @@ Ports
    * - ``front_newest``
      - out
      - 26
-     - Newest frame opened, or passed by timeout, on any of the three links.
+     - Newest frame opened, or passed by timeout, on any of the three links, and the new base less one after a remap.
    * - ``front_global``
      - in
      - 26
@@ -132,7 +132,7 @@ Ports
    * - ``burst_time_valid``
      - in
      - 1
-     - The experiment time is valid.
+     - The experiment time is valid. Low from the cycle before a remap pulse until seven cycles after it, while the top takes the new base.
    * - ``burst_now_frame``
      - in
      - 26
@@ -140,11 +140,11 @@ Ports
    * - ``burst_base``
      - in
      - 26
-     - Internal frame of external frame 0.
+     - Internal frame of external frame 0. For seven cycles from a remap pulse it carries a bound two above the newest frame that the top has seen, then the new base.
    * - ``burst_ts_reset``
      - in
      - 1
-     - One-cycle pulse: remap. Every open packet is closed, and ``next`` of each link rises to at least ``burst_base``, which is already the new value in that cycle.
+     - One-cycle pulse: remap. Each link keeps the old mapping for eight cycles, in which a header opens only frames below ``burst_base``. It then closes every open packet, maps later headers with the new base and raises ``next`` to at least that base.
    * - ``stat_snap``
      - in
      - 1
@@ -290,7 +290,7 @@ cycle in which a link offers its reference or configuration write.
    * - Time and remap
      - ``burst_*``
      - Links
-     - 1
+     - 1, and the remap takes effect 8 cycles after the pulse
 
 The result path is the input register, the link's five cycles from its
 registered search to its result register, and no output register, because
