@@ -2,6 +2,7 @@
 # They run after the sign-off command has judged both levels, and read the
 # final layouts, and for flat timing the netlists and parasitics that the
 # command extracted for each level at each corner. A missing input fails.
+CHECKS_MK := $(lastword $(MAKEFILE_LIST))
 CHECKS_DIR ?= build/checks
 CHECKS_JOBS ?= 2
 CHECKS_STA ?= sta
@@ -52,7 +53,7 @@ endef
 .PHONY: check-flat-timing check-flat-timing-negative $(addprefix flat-session-,$(FLAT_SESSIONS))
 check-flat-timing:
 	rm -rf $(CHECKS_DIR)/flat
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -j$(CHECKS_JOBS) $(addprefix flat-session-,$(FLAT_SESSIONS))
+	$(MAKE) -f $(CHECKS_MK) --no-print-directory -j$(CHECKS_JOBS) $(addprefix flat-session-,$(FLAT_SESSIONS))
 	$(call flat_summary,$(CHECKS_DIR)/flat,$(FLAT_SESSIONS))
 
 $(addprefix flat-session-,$(FLAT_SESSIONS)): flat-session-%:
