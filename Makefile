@@ -1,6 +1,7 @@
 include tools/flow.mk
 include tools/equiv.mk
 include tools/sim.mk
+include checks/checks.mk
 
 .DEFAULT_GOAL := place
 
