@@ -90,10 +90,10 @@ from = ["u_exp_timer.offset", "u_exp_timer.event_time"]
 reason = "written with their event toggle and held for at least eight experiment cycles; loaded when a synchronized toggle changes, and the offset once more in the last cycle of the settle count after a core reset, whose result is not used before the count ends and is loaded again with the toggle if an event wrote it meanwhile"
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_part0/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement; the stitch ends the top's chains on u_part0's scan_in pins, which reach only the partition's scan flops' scan data inputs, so with scan_en held they are held too"
 
 [power]
 workload = "test=workload,seed=1"
