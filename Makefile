@@ -52,15 +52,36 @@ model:
 	$(MAKE) -C model
 
 # SIGNOFF
-# The flow ends at the partition's detailed route and the top's global route,
-# and has no final stage yet, so this target builds what exists and then
-# fails.
-.PHONY: signoff
+# Every level from its RTL to GDS, the sign-off command on each level in
+# full, partition first, then the project's own checks. It passes only when
+# both levels give SIGNOFF PASS and every own check passes. A run that ends
+# OPEN, with all of its failures listed in signoff/pending, still fails here.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_DIR := build/signoff
+OWN_CHECKS := check-scan-part check-scan-top check-reset check-reset-layout check-flat-timing check-ir-split check-outline
+
+# $(1) level
+define signoff_level
+	mkdir -p $(SIGNOFF_DIR)
+	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_DIR)/$(1).log 2>&1; status=$$?; \
+	  verdict=$$(tail -n 1 $(SIGNOFF_DIR)/$(1).log); echo "$(1): exit $$status, $$verdict"; \
+	  echo "$$verdict" | grep -Eq '^SIGNOFF PASS'
+endef
+
+.PHONY: signoff signoff-part signoff-top
 signoff:
-	$(MAKE) place
-	$(MAKE) route-part grt-top
-	@echo "signoff: the top's detailed route and the final stage of both levels are missing from the flow"
-	@exit 1
+	$(MAKE) THREADS=$(SIGNOFF_JOBS) final-part abstract-part
+	$(MAKE) THREADS=$(SIGNOFF_JOBS) final-top
+	$(MAKE) -k signoff-part signoff-top; levels=$$?; \
+	  $(MAKE) -k $(OWN_CHECKS); own=$$?; \
+	  echo "signoff: levels exit $$levels, own checks exit $$own"; \
+	  [ $$levels -eq 0 ] && [ $$own -eq 0 ]
+
+signoff-part:
+	$(call signoff_level,l0tp_part)
+
+signoff-top:
+	$(call signoff_level,l0tp_top)
 
 # CONTINUOUS INTEGRATION
 # Three branches run side by side within 15 cores: the function checks of
