@@ -1,12 +1,12 @@
-# SCAN CHAINS
-source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] place_repair.tcl]
 
 # BUFFERS AT THE PARTITION OUTPUTS
 # A partition output's view carries 0.13 pF of the partition's own wire
 # against a limit of 0.3 pF, and repair leaves the nets of a block's pins
 # alone, so the long nets to the masks and the merge broke the limit. Each
 # output net gets a buffer beside its pin, above the partition's halo, which
-# repair then sizes like any other driver.
+# later repair sizes like any other driver. They go in after the setup repair
+# at placement, which else removes them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set halo 10.0
@@ -43,3 +43,5 @@ foreach name {core_rst_n exp_rst_n} {
   incr resets
 }
 utl::info FLW 972 "$outputs partition outputs and $resets reset ports buffered"
+detailed_placement
+estimate_parasitics -placement

@@ -60,8 +60,8 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal4
-export POST_GLOBAL_PLACE_TCL = $(FLOW_REPO)/flow/top_place.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_REPO)/flow/place_repair.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_REPO)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_REPO)/flow/top_place.tcl
 
 # CLOCK TREE
 export CTS_CLUSTER_SIZE = 8
@@ -81,8 +81,17 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # REPAIR
 export HOLD_SLACK_MARGIN = 0.1
-export SETUP_SLACK_MARGIN = 0.0
+# Sign-off times the slow corner on 1.12 times the nominal capacitance that
+# the flow's estimates and our extraction use, which cost the long nets from
+# the partitions up to 0.46 ns, and the kit update adds 10% more. Setup and
+# capacitance are repaired with margins to match.
+export SETUP_SLACK_MARGIN = 0.3
+export CAP_MARGIN = 15
 export TNS_END_PERCENT = 100
+# Setup repair on the tree and at global route keeps the buffers at the
+# partition outputs. Its timer took them for free to remove, but sign-off
+# read the long nets behind the partition pins slower without them.
+export SKIP_BUFFER_REMOVAL = 1
 
 # FINAL
 # Hold is repaired once more on the routed wires (flow/route_hold.tcl)
