@@ -281,3 +281,23 @@ clock tree stage time the built tree with propagated clocks.
      - 0 (router), 0 antennas
      - 7,140,118 die, 63.7% used
      - 40,173 and 2,304 diodes
+   * - `Partition sign-off <partition-signoff.rst>`_
+     - l0tp_part, routed database of the global route record, timed with its wires
+     - detailed route
+     - +0.804
+     - 0.000
+     - +0.244 (fast +0.062)
+     - 0
+     - 0 (router)
+     - 1,382,751 die
+     - 29,929
+   * - `Partition sign-off <partition-signoff.rst>`_
+     - l0tp_part, RTL of 363fcaa, final, sign-off's extraction
+     - GDS
+     - +0.727
+     - 0.000
+     - +0.339 (fast +0.091)
+     - 4 edges at global route, 0 routed
+     - 0 (router), 0 (deck)
+     - 1,397,683 die, 62.3% used
+     - 30,474
