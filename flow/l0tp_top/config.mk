@@ -83,10 +83,10 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export HOLD_SLACK_MARGIN = 0.1
 # Sign-off times the slow corner on 1.12 times the nominal capacitance that
 # the flow's estimates and our extraction use, which cost the long nets from
-# the partitions up to 0.46 ns, and the kit update adds 10% more. Setup and
-# capacitance are repaired with margins to match.
+# the partitions up to 0.46 ns, and the kit update adds 10% more. Setup is
+# repaired with a margin to match. A capacitance margin of 15% gave other
+# buffering, which missed setup at sign-off by 0.59 ns, so it has none.
 export SETUP_SLACK_MARGIN = 0.3
-export CAP_MARGIN = 15
 export TNS_END_PERCENT = 100
 # Setup repair on the tree and at global route keeps the buffers at the
 # partition outputs. Its timer took them for free to remove, but sign-off
