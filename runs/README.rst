@@ -274,13 +274,23 @@ clock tree stage time the built tree with propagated clocks.
    * - `Top detailed route <2026-12-24-top-route.rst>`_
      - l0tp_top, partition outputs buffered, final partition views
      - final, routed, extracted
-     - +0.273
+     - +0.273 (sign-off -0.191)
      - 0.000
      - +0.253 (fast +0.100)
      - 5 edges, 16 after the flow's repair, 8 after the full route
      - 0 (router), 0 antennas
      - 7,140,118 die, 63.7% used
      - 40,173 and 2,304 diodes
+   * - `Top detailed route <2026-12-24-top-route.rst>`_
+     - l0tp_top, output buffers kept, setup margin 0.3 ns
+     - final, routed, sign-off's extraction
+     - +0.483
+     - 0.000
+     - +0.284 (fast +0.099)
+     - 5 edges, 15 after the flow's repair, 12 after the full route
+     - 0 (router), 0 antennas
+     - 7,140,118 die, 63.7% used
+     - 41,326 and 1,008 diodes
    * - `Partition sign-off <partition-signoff.rst>`_
      - l0tp_part, routed database of the global route record, timed with its wires
      - detailed route
