@@ -34,6 +34,7 @@ package l0tp_ref_model_pkg;
   localparam real SYNC_LAG_MAX = 240.0;    // experiment time seen late in the core
   localparam real PIPE_LEAD_MAX = 64.0;    // link word decided after its port cycle
   localparam real CFG_EFFECT_MAX = 512.0;  // 64 cycles from link word to register
+  localparam real SEARCH_WAIT_MAX = 20000.0;  // frame complete to its search, bench bound
   localparam real START_MIN = 500.0 * 8.0;
   localparam real START_MAX = 610.0 * 8.0;
 
@@ -1046,10 +1047,13 @@ package l0tp_ref_model_pkg;
       it.t_ready = t_done;
       it.note = $sformatf("versions %0d to %0d, frame complete at %0.1f ns, ids and hits", vmin, versions.size() - 1, t_done);
       for (int l = 0; l < LINKS; l++) it.note = {it.note, $sformatf(" %h/%0d", id_or[l], hits[l])};
+      // A search comes within 20 us of its frame's completion in every run, so later
+      // versions are not offered, which keeps the config run's 1,600 versions cheap
       for (int v = vmin; v < versions.size(); v++) begin
         l0tp_cfg c = versions[v];
         bit [15:0] fired = '0;
         logic [63:0] w = '0;
+        if (t_done >= 0 && v > vmin && c.t_write > t_done + SEARCH_WAIT_MAX) break;
         for (int m = 0; m < MASKS; m++) begin
           bit ok = c.enable[m];
           for (int l = 0; l < LINKS; l++) begin

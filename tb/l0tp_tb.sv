@@ -279,21 +279,25 @@ module l0tp_tb;
   realtime t_ts;               // experiment clock edge of the last timestamp reset
   realtime last_event_edge = -1.0e9;
 
-  // Pulses one experiment input for one cycle, at least eight cycles after the last
+  // Pulses one experiment input for one cycle, at least eight cycles after the last.
+  // The pulse changes 1 ns after an edge: set at the edge, Verilator let the design take
+  // it at that edge while the bench took the next one as the sampling edge.
   task automatic exp_pulse(int kind);
     realtime t_edge;
     while ($realtime < last_event_edge + 8.0 * EXP_PERIOD) @(posedge exp_clk);
     @(posedge exp_clk);
+    #1;
     case (kind)
-      0: exp_ts_reset <= 1'b1;
-      1: exp_burst_start <= 1'b1;
-      default: exp_burst_end <= 1'b1;
+      0: exp_ts_reset = 1'b1;
+      1: exp_burst_start = 1'b1;
+      default: exp_burst_end = 1'b1;
     endcase
     @(posedge exp_clk);
     t_edge = $realtime;
-    exp_ts_reset <= 1'b0;
-    exp_burst_start <= 1'b0;
-    exp_burst_end <= 1'b0;
+    #1;
+    exp_ts_reset = 1'b0;
+    exp_burst_start = 1'b0;
+    exp_burst_end = 1'b0;
     last_event_edge = t_edge;
     if (kind == 0) begin
       t_ts = t_edge;
@@ -1467,10 +1471,12 @@ module l0tp_tb;
     quiet_end = $realtime + 1.0e6;
     exp_reset_release();
     // An access in the first cycle after the reset ends
-    exp_ts_reset <= 1'b1;
+    #1;
+    exp_ts_reset = 1'b1;
     @(posedge exp_clk);
-    exp_ts_reset <= 1'b0;
     last_event_edge = $realtime;
+    #1;
+    exp_ts_reset = 1'b0;
     repeat (2) @(posedge exp_clk);
     exp_pulse(0);
     quiet_end = $realtime + 2.0 * SYNC_LAG_MAX + 100.0;
