@@ -50,10 +50,16 @@ and nothing else:
 * The first burst number is not specified. The checker takes it from the first burst
   word and then requires one more for each burst start, and the burst start's number on
   the burst end.
-* A link that opens frames around a timestamp reset meets the remap at a moment that
-  the ports do not show. The model takes none of its words in that window, and leaves
-  that link's ``closed_tag``, ``frame_skipped`` and ``frame_span`` counts in the next
-  status set unchecked. Every other counter and every search is checked.
+* A timestamp reset takes effect in a core cycle 16 to 18 cycles after the edge that
+  samples it, and its remap window of ten cycles ends there (Interface specification,
+  Frame numbering). The model takes each link word at the edge that samples it. A word
+  1 in the window opens its frame only if the frame lies at most 1 above the current
+  frame and the newest frame opened 8 cycles before it and before the window, and a
+  word of an open packet after the reset cycle counts ``closed_tag``. A word 1 that can
+  fall on either side of the window's first edge and would be dropped inside it, a
+  ``sop`` or a word of an open packet that can fall on either side of the reset cycle,
+  and a frame at the window's bound while the current frame is unsure are reported as
+  undecided.
 * The relay's capacity is not specified. After configuration on all twelve links, the
   probe frame shows which writes took effect. The bench takes the others out of both
   models, which then expect each of them in ``cfg_dropped`` of that burst.
@@ -62,11 +68,14 @@ Some outcomes depend on timing that the ports do not show: the start after a cor
 (up to 600 cycles), the experiment time as the core samples it, the search progress that
 sets the span, and the moment the merge takes a burst end and snapshots the counters.
 The model carries each of these as an interval (a frame seen up to 240 ns late, a search
-no slower than one every four cycles). If a link word's outcome differs within the
+no slower than one every four cycles). While references are dropped, the model's slowest
+search passes two bins every four cycles, the pace that the Interface specification
+gives, so a frame of dropped references holds ``S`` in the model as long as the design
+may hold it. If a link word's outcome differs within the
 interval, the model reports the stimulus as undecided and the run fails, so the bench
 never passes on a guess. The stimulus keeps clear of these cases. Links are quiet around
-timestamp and experiment resets, except the link whose words the model leaves to the
-design. No error is made within the frames between a burst end and its snapshot, and
+timestamp and experiment resets, except the one link that opens frames around a reset
+on purpose. No error is made within the frames between a burst end and its snapshot, and
 first packets after a start are sent a frame after the start window, so each counts
 exactly one ``frame_skipped``.
 
@@ -74,7 +83,8 @@ Runs
 ----
 
 The run list for sign-off is ``tb/runs.txt``. Every run ends with a drain of three empty
-frames on every link, so every expected word must arrive.
+frames on every link, so every expected word must arrive. The drain sends the three
+frames at once, except in ``overload``, where it sends one a frame.
 
 .. list-table::
    :header-rows: 1
@@ -99,31 +109,41 @@ frames on every link, so every expected word must arrive.
      - latency budget
    * - ``errors``
      - Every link error of the Interface specification's list on a link of its own,
-       then clean frames, a burst end and a second burst.
-     - Counters in the status words of both bursts (the second all zero), bins kept
-       or dropped as specified.
+       with a ``sop`` that carries ``eop``, and 17 primitives in one bin, and a tag of
+       ``TRACK_SLOTS`` or more on every link. The same again in a second burst with
+       the errors shifted by six links, then clean frames and a third burst.
+     - Counters in the status words of all three bursts (the third all zero), bins
+       kept or dropped as specified. Masks 14 and 15 need 15 and 16 hits, so only mask 14
+       fires on the saturated bin.
      - R1
    * - ``timeouts``
      - A dead link for eight frames, a late link whose last words arrive two frames
-       after its timeout, then link 8 with ``TRACK_SLOTS`` open packets while link 6
+       after its timeout, a dead link for 14 frames under each of the timeout fields 0
+       and 15 with the reference links empty, an open packet on every tag of every
+       link, then link 8 with ``TRACK_SLOTS`` open packets while link 6
        fills the span to ``S`` + 13 and links 10 and 11 open packets 15 and 14 frames
        ahead.
      - ``late_close``, ``closed_tag``, ``frame_skipped``, ``frame_span`` counts, and no
-       bin of the dropped packet in any result.
+       bin of the dropped packet in any result. Under both fields the other links'
+       packets are accepted, as a timeout of 12 frames allows and 15 would not.
      - R1
    * - ``bursts``
      - Bursts that start and end mid-frame, a timestamp reset between bursts and one
        inside a burst followed by a packet of an old frame and packets of external
        frames 4,864 and 4,865 on links 4 and 7, further resets at random phases of the
        core clock. A reset inside a burst while link 5 holds back three frames of
-       references. Three resets while a link opens frames n + 1 and n + 2 ahead of the
-       current frame n, its two ``sop`` words and two words 1 within a few cycles of the
-       reset, at three offsets, then a burst that reads the counters.
+       references. Four resets while a link opens frames n + 1 and n + 2 ahead of the
+       current frame n, interleaved, with both words 1 before the remap window, the
+       later one in it, both in it, and both after the reset, then a burst that reads
+       the counters.
      - Burst words after every earlier word, ``triggers`` counted per burst,
        ``ts_reset_in_burst``, ``frame_span`` for the old frame and both far frames, no
        hit of those packets in the new frames 0 and 1, whose reference bins cover every
        bin that they carry. The held-back searches with their external timestamps
-       ahead of the burst end, and ``closed_tag`` for the held word.
+       ahead of the burst end, and ``closed_tag`` for the held word. At the four resets,
+       every count of the link that opens frames: ``frame_skipped`` for a frame opened,
+       ``frame_span`` for the second frame whenever its word 1 lies in the window, and
+       ``closed_tag`` for each word after the reset.
      - R5, R6, R8
    * - ``fifo``
      - ``trig_ready`` low for eleven frames with 46 references a frame, across a burst
@@ -137,7 +157,9 @@ frames on every link, so every expected word must arrive.
        or timestamp reset, at 16 cycles (one longer). A search whose frame completed
        more than four frames before a reset must have come out. Frames ahead are written with
        many hits on a reference link before each reset. A link word in the first cycle
-       after each reset.
+       after each reset. Then eight more resets at 16 cycles, one in each of the eight
+       core cycles after the edge that samples a timestamp reset, each followed by a
+       burst of two frames whose words all arrive before the next reset.
      - No burst word raised by the reset, the first-cycle word not counted, no hit
        written before a reset seen after it.
      - R7
@@ -149,10 +171,12 @@ frames on every link, so every expected word must arrive.
        or timestamp event, the burst state cleared.
      - R7, R8
    * - ``overload``
-     - Links 0 and 3 give 64 references a frame in separate bins, after a ten-frame
-       stall of link 11.
-     - Words in bin order, every word that arrives is correct, ``refs_dropped`` equal
-       to the words that dropped out, and at least one dropped.
+     - Links 0, 3, 6 and 9, one in each partition, give 64 references a frame in
+       separate bins, after a ten-frame stall of link 11. The search then stays 12
+       frames behind the newest frame, and each frame's packets meet the span check one
+       frame inside it. Two bursts end while references are dropped.
+     - Words in bin order, every word that arrives is correct, ``refs_dropped`` of
+       each burst equal to the words that dropped out, and at least one dropped.
      - R2
    * - ``boundary``
      - Hits at bins 0 and 63 of every frame on every link with ``W`` = 1, three
@@ -163,11 +187,17 @@ frames on every link, so every expected word must arrive.
      - A disabled mask written between packets on a reference link and then enabled,
        one address written from two links at once, different addresses from two links
        at once, then 24 writes on each of two links of one partition at the link rate,
-       all during traffic. In a second burst, 15 writes on each of the twelve links at
-       once at the link rate, then a probe frame.
-     - Each search matches a configuration version that can apply, in order, and
-       ``cfg_dropped`` is 0 in the first burst. In the second, every write that the
-       probe shows without effect is counted in ``cfg_dropped``, and no other.
+       writes to twelve addresses without a register, all during traffic. In a second
+       burst, 15 writes on each of the twelve links at once at the link rate, then a
+       probe frame. In a third burst, ``MASK_REQ`` and then ``MASK_VETO`` of every mask
+       and link hold one bit, then every bit but one, each followed by probe searches
+       with chosen bits on one link.
+     - Each search matches a configuration version that can apply, in order, the
+       writes without a register change no search, and ``cfg_dropped`` is 0 in the
+       first burst. In the second, every write that the probe shows without effect is
+       counted in ``cfg_dropped``, and no other. In the third, 576 probe searches fire
+       exactly the masks that every bit of those registers allows, and ``cfg_dropped``
+       is 0.
      - configuration conflicts
 
 Measured and derived figures
@@ -236,28 +266,23 @@ from the primitive case.
 Results
 -------
 
-The runs below are on the RTL of commit d4838c5, which is unchanged up to 058c5e7, and
-the bench of commit b9ea8d7, with the plusargs of ``tb/runs.txt``. They ran in
-Verilator through the sign-off command (``signoff run signoff/l0tp_top.toml --only
-bench``, 8.2 s for all eleven runs after a build of 20 minutes) and in the four-state
-simulator with ``--seed 1``. Both give the same verdict in every run. They draw
-different random numbers, so some figures differ, and the four-state figure is given in
-brackets.
+The runs below are on the RTL of commit 363fcaa and the bench of a66b2e8, with the
+plusargs of ``tb/runs.txt``, in the four-state simulator with ``--seed 1``. All eleven
+pass, in 1,178 us of simulated time together.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Result
-     - Figures and first failure
+     - Figures
    * - ``workload`` seed 1
      - pass
-     - ``search_interval_cycles`` 4.000 (4.000)
+     - ``search_interval_cycles`` 4.000
    * - ``latency`` seed 2
      - pass
-     - ``eop_to_trigger_cycles`` 29 (27), so ``trigger_latency_cycles`` 21 (19) and
-       ``frame_close_cycles`` 3 (3). A primitive as the last word gave 26 to 29 cycles
-       (26 to 27) and an empty last packet 27 to 30 (28 to 30).
+     - ``eop_to_trigger_cycles`` 27, so ``trigger_latency_cycles`` 19 and
+       ``frame_close_cycles`` 3
    * - ``errors`` seed 3
      - pass
      -
@@ -265,97 +290,147 @@ brackets.
      - pass
      -
    * - ``bursts`` seed 5
-     - fail
-     - Link 1's packet of the new frame 0 is missing after the reset at which it
-       opens frames ahead, first seen in the search at external timestamp 0x0a (the
-       status word 0x3017000000000001 of its ``frame_searched``, and the same on link
-       10). The far frames and the held-back searches before it pass.
+     - pass
+     - the four resets with a link opening frames ahead also pass with seeds 1 to 3,
+       21, 22 and 40 to 55, and at every experiment clock phase from 0 to 24 ns in
+       steps of 0.25 ns (``+exp_phase_ns``)
    * - ``fifo`` seed 6
      - pass
-     - ``fifo_words_released`` 416 (416)
+     - ``fifo_words_released`` 416, 50 words removed by ``trig_choke``
    * - ``reset_core`` seed 7
      - pass
-     -
+     - 13 segments
    * - ``reset_exp`` seed 8
      - pass
      -
    * - ``overload`` seed 9
-     - fail
-     - one ``frame_span`` on link 0 that the stimulus does not make
+     - pass
+     - 357 physics words dropped over two bursts, each burst's ``refs_dropped``
+       equal to its share
    * - ``boundary`` seed 10
      - pass
      -
    * - ``config`` seed 11
      - pass
-     - 77 (77) of the 180 writes on twelve links took effect, and ``cfg_dropped``
-       counts the 103 (103) others
+     - 77 of the 180 writes on twelve links took effect, ``cfg_dropped`` counts the
+       103 others, and the 576 register probes match
 
-Two faults of the bench raised the latency figures, and both are mended. The bench
-rounded L once more after ``int'()`` had rounded it, which added a cycle, and it took
-17 cycles from the scan read to ``trig_valid`` from an older budget. The steps from the
-last word to ``oldest`` (4, now 3) and the scan limit (2, now 1) also came from older
-unit documents. On the same edges the earlier bench read every L one cycle longer, so
-its ``trigger_latency_cycles`` came out one cycle shorter and its
-``frame_close_cycles`` one cycle longer than now.
+Each new check was seen to fail on a bad input, with copies of the RTL changed outside
+the repository or a signal forced in the four-state simulator: a span limit one frame
+lower (``timeouts``), a hit count that wraps (``errors``, mask 14), no
+``count_mismatch`` for a ``sop`` with ``eop`` (status word 0x33b3000000000000 where 1
+is due), a timeout field of 15 taken as 15 (``timeouts``), an address decode that
+ignores bit 10 (``config``, no word for the probe of link 2), the window bound one
+frame higher (``bursts``, ``frame_span`` of link 1 missing), the RTL of d4838c5
+(``bursts``, link 1's new frame 0 lost), the window bound forced on link 8, no
+``tag_range`` on link 7, a request register of mask 9 and link 5 never written and
+bit 2 of ``MASK_VETO[12][10]`` stuck at 0. A span limit one frame lower does not fail
+``overload``, whose packets meet the span check one frame inside it.
 
-The new checks of the far frames and of the twelve-link configuration were seen to fail
-on a bad input in the four-state simulator, with copies of the RTL changed outside the
-repository. With frame checks that
-compare only the low eight frame bits, the packet of external frame 4,864 on link 4 is
-taken, and the link's own frame 0 then counts ``frame_searched`` (status word
-0x3147000000000001). With a relay that counts no dropped write, ``cfg_dropped`` reads 0
-where the probe frame shows 103 lost writes. The case of frames opened around a reset
-fails on the RTL itself. The held-back searches across a reset rest on the timestamp
-check that failed on b775678 after two remaps, and no bad input was made for them.
+Overload verdict
+~~~~~~~~~~~~~~~~
 
-The first runs on the RTL showed four faults of the bench, also mended: the bench used
-14 tags where the design has 4, the latency run put its reference at bin 63, so the
-scan of the frame's 32 rows entered the figure, the model did not drop references more
-than 11 frames below their partition's newest frame, and a segment cut by a core reset
-could pass with no word. Seeds did not reach the stimulus, because each process of the
-bench draws its own random numbers, and every process is now seeded from ``+seed``.
+``overload`` seed 9 failed on d4838c5 with one ``frame_span`` on link 0
+(status word 0x3008000000000001). The packet was the third empty frame of the drain,
+opened two frames ahead of the present at the link rate. Its word 1 at 46,333 ns met
+a search frame of 16 and a span limit of 29 (frame 30 is above it), read inside the
+link unit. The partition's newest frame had risen to 29 at 46,317 ns, so every
+reference of frames 16 and 17 was due to be dropped, and the scan passed them at one
+row in two to four cycles: ``S`` became 17 at 46,877 ns and 18 at 47,405 ns. The model
+had passed every dropped reference in no time and took ``S`` as 17 or more. The
+Interface specification gave no pace for dropped references, so neither side broke a
+stated rule. The specification now states, in Window search, that a dropped reference
+holds ``S`` until the search passes it, at two bins or more every four cycles, and the
+model paces its slowest search so. That packet is then undecided, and the drain of
+``overload`` sends its empty frames one a frame. The RTL is not at fault.
 
-Open faults
------------
+Verilator
+~~~~~~~~~
 
-Each fault is given with the RTL it was seen on.
+In Verilator, the bench of de61410 failed ``bursts`` seed 5 where the four-state
+simulator passes: link 4's last word of frame 2, sent in the remap window at
+a timestamp reset, was lost (first failing search at external timestamp 0x99). A trace
+of that build showed the design taking ``exp_ts_reset`` one experiment edge before
+the edge that the bench recorded as the sampling edge, because the bench changed the
+pulse at an edge and Verilator let the design take the new value there. The bench now
+changes every experiment pulse 1 ns after an edge. With that, all eleven runs pass in a
+Verilator build of our own (``--binary --timing``, the kit's SRAM model, ``-O0``), with
+``search_interval_cycles`` 4.000, ``eop_to_trigger_cycles`` 29, so
+``trigger_latency_cycles`` 21 and ``frame_close_cycles`` 3, and
+``fifo_words_released`` 416. That build took 114 s for the eleven runs, 39 s of them in
+``config``. The sign-off build (``-O1``) ran ``bursts`` about 6.6 times faster than
+this one, which puts the eleven runs near 17 s, inside the 40 s that the sign-off
+command allows, but this was not measured. The sign-off command's bench, coverage and
+mutant checks were not run on this bench.
+
+Coverage and mutants
+--------------------
+
+The sign-off coverage check needs every run to pass. Its run on the bench of de61410
+stopped at the Verilator failure of ``bursts`` above, and its run on 193fc3a was
+stopped unfinished, so the command gave no figures. The Verilator build above with line coverage, on the bench before a66b2e8, which draws
+the same stimulus, counted by our own reading of its data (each module's instances as
+one), gives the figures below.
+They are estimates and not the sign-off figures.
 
 .. list-table::
    :header-rows: 1
 
-   * - Fault
-     - Failing run
-     - Evidence at the ports
-   * - A link that opens frames n + 1 and n + 2 of the current frame n just around a
-       timestamp reset keeps a ``next`` above the new external frame 0, so its packet
-       of frame 0 is dropped as ``frame_searched`` (d4838c5). The Interface
-       specification, section Frame numbering, sets the base 2 above every frame
-       opened, so external frame 0 lies above every frame that a link opened.
-     - ``bursts`` seed 5, at the reset of link 1 in Verilator and of links 1 and 10 in
-       the four-state simulator. The reset of link 7, whose words 1 both come before
-       the edge that samples ``exp_ts_reset``, passes in both.
-     - In Verilator, word 1059 at 86,005 ns is 0x0000192e0000000a where the model
-       has 0x0000392e0000000a. Mask 1 needs ID bit 10 on link 1, which only link 1's
-       packet of the new frame 0 carries (ID 0x0410 at bin 10, sent from 85,125 ns).
-       Link 1 had sent the ``sop`` words of external frames 3 and 4 at 83,437 and
-       83,469 ns and their words 1 at 83,501 and 83,533 ns, up to one cycle before
-       and about four cycles after the edge that samples ``exp_ts_reset``. The next
-       status set shows ``frame_searched`` 1 on link 1. In the four-state simulator
-       the status words 0x3017000000000001 and 0x33a7000000000001 (``frame_searched``
-       1 on links 1 and 10) differ first, where the model has 0.
-   * - Block link 0 counts a ``frame_span`` that the stimulus does not make. Its frames
-       are consecutive, as on every other link (b775678 and d4838c5).
-     - ``overload`` seed 9
-     - Status word 0x3008000000000001 where the model has 0x3008000000000000.
+   * - Level
+     - Lines
+     - Branches
+   * - top (all RTL)
+     - 1,577 of 1,586 (99.4%)
+     - 744 of 755 (98.5%)
+   * - partition (``rtl/part``, ``rtl/common``)
+     - 871 of 871 (100%)
+     - 365 of 371 (98.4%)
 
-Mended on d4838c5, each with the run that failed before: the status words of partitions
-1 to 3 read 0 (every run that reaches a burst end), the search interval of 4.029 cycles
-(``workload``), the latency figures (``latency``, partly a fault of the bench), 342
-waiting words (``fifo``), the mapping lost by a core reset just after a timestamp reset
-(``reset_core``), the wrong timestamp after two remaps (``reset_exp``) and the
-``cfg_dropped`` count of two links at full rate (``config``). Link 0 of every partition
-took tags of ``TRACK_SLOTS`` or more without counting ``tag_range`` (``errors``), which
-was mended in b775678.
+What stays unreached can be reached by some input, so no exclusion is proposed: the
+16-bit wrap of the bin in ``l0tp_bin_expand`` (after 1,024 internal frames, 1.6 ms),
+the deeper entries of ``l0tp_search_track``, the saturation of the error counters and
+of ``refs_dropped`` and ``cfg_dropped`` at 65,535, one arbitration arm of the relay,
+one arm of the partition merge and the scan leaving reference mode with reads
+pending.
+
+The mutant check ran once at the top (``signoff run signoff/l0tp_top.toml --only
+mutants -j 3``), on the RTL of 363fcaa and the bench of 01df3fa. It took 43 min 22 s of
+wall time at 200% CPU on 3 jobs, 5.6 GB at most, of which about 22 minutes built the
+bench. It caught 19 of 30 mutants over all modules (63%, the bar is 26), with 2 others
+proved equivalent, and 15 of 20 in control logic (75%, the bar is 14), with 1 proved
+equivalent. At that length the check cannot run in CI on every landing within the
+30-minute aim. The partition's mutant check was not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Answer
+   * - window bound of the remap forced on link 8
+     - every link opens a frame in the remap window at one reset; the forced copy fails
+   * - no ``tag_range`` on link 7
+     - a tag of ``TRACK_SLOTS`` or more on every link; the forced copy fails
+   * - ``MASK_REQ[9][5]`` never written, ``MASK_REQ[11][4]`` written on every other
+       write, bit 2 of ``MASK_VETO[12][10]`` stuck at 0
+     - the register probes of the config run; the forced copies of the first and last
+       fail
+   * - ``refs_dropped`` of partition 3 also cleared at the ``cfg_dropped`` snapshot
+     - drops in every partition across two bursts; the forced copy still passes
+   * - timeout scan of the tags wrapping early on link 3
+     - an open packet on every tag of every link, each closing as late; not rerun
+   * - ``ts_event`` of the crossing without reset
+     - a core reset in each of the eight cycles after a timestamp reset; not rerun
+   * - a write taken in a scan phase, a synchronizer stage inverted, a constant of the
+       search queue's shift, bit 7 of a link's newest frame, a scan limit and the
+       two-bin read of the scan, a slot's recent-write flag, one scan slot bit
+     - none; they change timing that no port shows or need more than a thousand frames
+
+Open faults
+-----------
+
+None of the runs fails on the RTL of 363fcaa in the four-state simulator or in our
+Verilator build. The sign-off bench, coverage and mutant checks are still to be run on
+this bench.
 
 Specification gaps
 ------------------
@@ -391,17 +466,22 @@ Known gaps
   because their drop depends on a moment that the ports do not show.
 * The bench always follows an experiment reset with a timestamp reset, so the
   experiment time after a reset alone is not checked against a stated value.
-* The three resets of the ``bursts`` run at which a link opens frames ahead are placed
-  by the edge that samples ``exp_ts_reset``. The cycle in which the core takes the
-  reset is not seen at the ports, so the bench cannot tell which of them meets the
-  window between the top's base and the link's remap, only that the results must hold
-  for all three.
-* A run stops comparing at its first failure. On the RTL of d4838c5 the ``overload`` run
-  therefore compares nothing after the status word of link 0, ``refs_dropped`` among
-  it. The ``bursts`` run compares nothing after the search at external timestamp 0x0a
-  that follows the reset of link 1 (in Verilator) or after the status word of link 1
-  (four-state). The ``frame_searched`` counts quoted for links 1 and 10 are read from
-  the bench's ``+debug`` output.
+* The four resets of the ``bursts`` run at which a link opens frames ahead place its
+  words by core edges after the edge that samples ``exp_ts_reset``, away from the edges
+  where the window or the reset can start. The edges where either can start are not
+  driven, so the two-cycle spread of the reset cycle is not tested.
+* A run stops comparing at its first failure, so a failing run says nothing of the
+  words after its first difference.
+* A link that opens frames ahead at the link rate while references are dropped meets a
+  span check that the Interface specification leaves open, so ``overload`` drains one
+  frame a frame and that case is not checked.
+* The model paces dropped references against the newest frame of the whole block, not
+  of each partition. In ``overload`` every link opens the same frames, so both agree.
+* The model offers a search only the configuration versions written within 20 us of
+  its frame's completion. No run holds a search back that long while the
+  configuration changes.
+* The saturation of counters at 65,535 and the 16-bit wrap of internal bins are not
+  reached, as the coverage notes list.
 
 Scan shift check
 ----------------
