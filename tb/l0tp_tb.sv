@@ -534,6 +534,11 @@ module l0tp_tb;
 
   // Both resets, then the experiment reset ends, a timestamp reset, and the core reset ends
   task automatic power_up();
+    // Both resets rise and then fall, because a random start may hold them low
+    // already, and an asynchronous reset acts only on its falling edge.
+    core_rst_n = 1'b1;
+    exp_rst_n = 1'b1;
+    #0.5;
     core_rst_n = 1'b0;
     exp_rst_n = 1'b0;
     exp_ts_reset = 1'b0;
