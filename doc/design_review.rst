@@ -159,9 +159,16 @@ plan, and were worked through the same way.
      - high
      - The top computes one base above every frame opened or passed by
        timeout on any link, and above the current internal frame, and
-       broadcasts it to all partitions.
+       broadcasts it to all partitions. Because the newest frames reach the
+       top some cycles late, the remap takes two steps: for eight cycles the
+       links keep the old mapping and open only frames below a bound two
+       above the newest frame seen, then the top's final base takes effect
+       at every link together.
      - resets: a timestamp reset while the links stand at different frames,
        then hits at equal external bins on all links found by one search.
+       bursts: links that open frames just before, inside and after the
+       remap window, checked word by word, and the assertion that no frame
+       of the old mapping reaches the new base on any link.
    * - S3
      - After a core reset in mid-burst the mapping restarts at 0, so every
        packet is dropped until the next timestamp reset.
