@@ -98,6 +98,33 @@ corner), so the margin after routing is now 0.05 ns.
      - +0.110
      - 30,474
 
+The whole flow takes about two and a half minutes at ``THREADS=3`` on the
+shared machine, each stage from the one before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Wall time (s)
+   * - ``synth-part``
+     - 4
+   * - ``floorplan-part``
+     - 14
+   * - ``place-part``
+     - 31
+   * - ``cts-part``
+     - 14
+   * - ``grt-part``
+     - 8
+   * - ``route-part``
+     - 19
+   * - ``hold-part``
+     - 20
+   * - ``final-part``
+     - 14
+   * - ``abstract-part``
+     - 22
+
 Sign-off items mended on the way
 --------------------------------
 
@@ -124,11 +151,13 @@ flow before the recorded run:
 Sign-off
 --------
 
-The recorded run started at 03:44 on the final layout of 363fcaa. Every
-check that finished passed its own items. Each of them failed only on its
-pending row, under which nothing failed any more, and those rows are now
-removed. Some lines of the report (the whole summary is in
-``partition-signoff-report.txt`` in this folder)::
+The recorded run started at 03:44 on the final layout of 363fcaa and took
+2 h 48 min on a machine shared with other runs. It ended ``SIGNOFF FAIL``,
+and every check marked failed there failed only on its pending row, under
+which nothing failed any more. Those rows are now removed. Three checks
+stay open (mutants, gatesim, record) and keep their rows with the run's
+figures. The summary as the sign-off command printed it is in
+``partition-signoff-report.txt`` in this folder. Some of its lines::
 
     FAIL  slack        30 of 31 items passed, 416 s
             fail pending/*: nothing fails under the pending row l0tp_part:slack: remove the row
@@ -179,8 +208,19 @@ run and before reset has acted::
 
 Its enable register (``checking``) powers up at 1 in such a start. The
 partition's netlist is not at fault, and the top's RTL is not ours to
-change here. The gate-level bench on the final netlist and the mutants
-were still running when this record was written.
+change here.
+
+The mutants check is open: the bench catches 19 of the 30 mutants drawn
+over all modules, against 26 needed, and 14 of the 20 in control logic,
+which meets its bar. Six of the eleven survivors lie in the tracking table.
+
+The gate-level bench on the final netlist did not run. Its build, with
+four copies of the partition's final netlist flattened into the top's
+bench, had not finished after the check's 60-minute time-out::
+
+    error final/build: make had not finished after 60 minutes (patience = 3 triples every time-out)
+
+The configuration now sets ``patience = 3``, which no run has tried yet.
 
 Cells
 -----
@@ -236,4 +276,7 @@ What was not run
 - The stricter antenna deck on the top's GDS, which would show whether the
   input diodes protect the gates behind the partition's pins.
 - A sign-off run with ``--record``, so ``runs/signoff.csv`` holds no
-  figures and the record check fails.
+  figures and the record check is open.
+- A second whole run with the pending rows brought up to date, which did
+  not fit after the first had taken 2 h 48 min.
+- The gate-level bench on the final netlist (time-out above).

@@ -1,5 +1,8 @@
 include = "signoff/l0tp_part.limits.toml"
 design = "designs/l0tp_part.json"
+# The gate-level bench holds four copies of the partition's final netlist
+# flattened into the top, and its build ran past the 60-minute time-out.
+patience = 3
 
 [files]
 synth = "build/flow/l0tp_part/synth.v"
