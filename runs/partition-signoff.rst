@@ -206,9 +206,10 @@ run and before reset has acted::
 
     [5000] %Error: l0tp_merge.sv:315: Assertion failed in l0tp_tb.dut.u_merge: 'assert' failed.
 
-Its enable register (``checking``) powers up at 1 in such a start. The
-partition's netlist is not at fault, and the top's RTL is not ours to
-change here.
+Its enable register (``checking``) powers up at 1 in such a start, so the
+partition's netlist is not at fault. The testbench of adab8ad, which came
+after this run, raises both resets before it lowers them at power-up for
+this reason.
 
 The mutants check is open: the bench catches 19 of the 30 mutants drawn
 over all modules, against 26 needed, and 14 of the 20 in control logic,
