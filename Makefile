@@ -92,7 +92,7 @@ signoff-top:
 # two cores each. Mutants join CI_FUNCTION_CHECKS once a bench run passes.
 CI_FUNCTION_CHECKS ?= lock,design,bench
 CI_FUNCTION_JOBS ?= 5
-CI_FLOW_TARGET ?= place route-part grt-top
+CI_FLOW_TARGET ?= place final-top
 CI_FLOW_THREADS ?= 5
 CI_LAYOUT_JOBS ?= 2
 CI_EARLY_JOBS ?= 2
@@ -130,10 +130,10 @@ ci-layout:
 # builds fail unless signoff/pending lists them under the gate's key.
 .PHONY: gate-part gate-top gate-bad-input
 gate-part:
-	$(PYTHON) flow/flow_gate.py --pending signoff/pending --level part --timing $(PART_DIR)/routed_slow.rpt $(PART_DIR)/routed_fast.rpt --router $(PART_DIR)/route_violations.rpt
+	$(PYTHON) flow/flow_gate.py --pending signoff/pending --level part --timing $(PART_DIR)/hold_slow.rpt $(PART_DIR)/hold_fast.rpt --router $(PART_DIR)/hold_summary.rpt
 
 gate-top:
-	$(PYTHON) flow/flow_gate.py --pending signoff/pending --level top --overflow $(TOP_DIR)/grt_overflow.rpt
+	$(PYTHON) flow/flow_gate.py --pending signoff/pending --level top --overflow $(TOP_DIR)/grt_overflow.rpt --timing $(TOP_DIR)/hold_slow.rpt $(TOP_DIR)/hold_fast.rpt --router $(TOP_DIR)/hold_summary.rpt
 
 # Must fail: the partition's routed reports against an empty pending list
 gate-bad-input:
