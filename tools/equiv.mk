@@ -1,8 +1,8 @@
 # EQUIVALENCE
 # Each level's last netlist from the flow is proved against its RTL. The
-# stage is the placed layout until the flow routes.
+# stage is the final layout of each level.
 EQUIV := eqcheck
-EQUIV_STAGE ?= placed
+EQUIV_STAGE ?= final
 EQUIV_DIR := build/equiv
 EQUIV_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 
