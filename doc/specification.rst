@@ -331,13 +331,15 @@ partition, 9.4% at the top) instead of an assumed 15%. The outline is now:
      - Outline (um)
      - Utilization after the tree
    * - ``l0tp_part``
-     - 790.08 x 1,750.14
-     - 61.9% (target 62%)
+     - 790.08 x 1,769.04
+     - 62.3% after routed hold repair (target 62%)
    * - ``l0tp_top``
-     - 3,240 x 2,188.62 (7.09 mm2, 1.48:1)
+     - 3,240 x 2,203.74 (7.14 mm2, 1.47:1)
      - about 67% in the strip (no target)
 
-The die is still 28 um taller than the 7.0 mm2 of the die plan. Each
+These are the final layouts of the first full pass. The partition grew by
+18.9 um when the two-step remap added 93 flops, so the die is now 43 um
+taller than the 7.0 mm2 of the die plan. Each
 partition would need about 20,000 um2 less cell area after growth, or the
 top about 90,000 um2 less. ``TRACK_SLOTS`` is at the bottom of its range,
 so the miss stays listed with this figure.
