@@ -291,7 +291,7 @@ clock tree stage time the built tree with propagated clocks.
      - 0 (router), 0 antennas
      - 7,140,118 die, 63.7% used
      - 41,326 and 1,008 diodes
-   * - `Partition sign-off <partition-signoff.rst>`_
+   * - `Partition sign-off <2026-12-24-partition-signoff.rst>`_
      - l0tp_part, routed database of the global route record, timed with its wires
      - detailed route
      - +0.804
@@ -301,7 +301,7 @@ clock tree stage time the built tree with propagated clocks.
      - 0 (router)
      - 1,382,751 die
      - 29,929
-   * - `Partition sign-off <partition-signoff.rst>`_
+   * - `Partition sign-off <2026-12-24-partition-signoff.rst>`_
      - l0tp_part, RTL of 363fcaa, final, sign-off's extraction
      - GDS
      - +0.727

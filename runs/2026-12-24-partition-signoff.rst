@@ -157,7 +157,7 @@ and every check marked failed there failed only on its pending row, under
 which nothing failed any more. Those rows are now removed. Three checks
 stay open (mutants, gatesim, record) and keep their rows with the run's
 figures. The summary as the sign-off command printed it is in
-``partition-signoff-report.txt`` in this folder. Some of its lines::
+``2026-12-24-partition-signoff-report.txt`` in this folder. Some of its lines::
 
     FAIL  slack        30 of 31 items passed, 416 s
             fail pending/*: nothing fails under the pending row l0tp_part:slack: remove the row
