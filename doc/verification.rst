@@ -518,16 +518,16 @@ longer or shorter than traced fails on about half of its bits.
      - Result
      - Time
    * - ``l0tp_part``
-     - final netlist
-     - 0 to 6 654, 7 653
+     - final netlist of the RTL of 363fcaa
+     - 0 to 6 666, 7 662
      - pass
-     - 2 s
+     - 1 s
    * - ``l0tp_top``
-     - written from the global route database, partition final netlist
-     - 0 to 6 2,911 (295 in the top, 654 in each partition), 7 2,904 (292 and
-       653), 8 120 (experiment clock)
+     - final netlists of both levels (top of 39da3f5)
+     - 0 to 6 2,960 (296 in the top, 666 in each partition), 7 2,940 (292 and
+       662), 8 120 (experiment clock)
      - pass
-     - 8 s
+     - 5 s
 
 ``make check-scan-bad`` must fail. It ties the scan input of the 100th flop of the
 partition's chain 3 to 0 in a copy of the netlist. The tracer reports ``net
