@@ -86,10 +86,9 @@ signoff-top:
 # CONTINUOUS INTEGRATION
 # Three branches run side by side within 15 cores: the function checks of
 # each level on five cores each, and the layout branch on five. That branch
-# builds the flow as far as it goes (the partition to detailed route, the top
-# to global route), then runs the floorplan checks, the
-# early sign-off of each level and the equivalence proofs, two at a time on
-# two cores each. Mutants join CI_FUNCTION_CHECKS once a bench run passes.
+# builds both levels to their final layouts, then runs the floorplan checks,
+# the flow gates, the four-state bench runs, the early sign-off of each level
+# and the equivalence proofs, two at a time.
 CI_FUNCTION_CHECKS ?= lock,design,bench
 CI_FUNCTION_JOBS ?= 5
 CI_FLOW_TARGET ?= place final-top
@@ -123,7 +122,7 @@ ci-top-function:
 
 ci-layout:
 	$(MAKE) -j1 THREADS=$(CI_FLOW_THREADS) $(CI_FLOW_TARGET)
-	$(MAKE) -k -j$(CI_LAYOUT_JOBS) THREADS=$(CI_FLOW_THREADS) check-part check-top gate-part gate-top gate-bad-input ci-part-early ci-top-early equiv-part equiv-top
+	$(MAKE) -k -j$(CI_LAYOUT_JOBS) THREADS=$(CI_FLOW_THREADS) check-part check-top gate-part gate-top gate-bad-input sim ci-part-early ci-top-early equiv-part equiv-top
 
 # FLOW GATES
 # Negative slack, router violations and overflow of the last stage that CI
