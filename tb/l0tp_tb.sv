@@ -979,18 +979,14 @@ module l0tp_tb;
     cfg_add('h0002, models[0].cfg().enable | 16'hc000);
     write_config(0);
     prims_per_packet = 6;
-    burst_pulse(1);
-    traffic(3);
-    error_frame(0);
-    traffic(10);
-    burst_pulse(0);
-    traffic(3);
-    burst_pulse(1);
-    traffic(3);
-    error_frame(1);
-    traffic(10);
-    burst_pulse(0);
-    traffic(3);
+    for (int error_pass = 0; error_pass < 2; error_pass++) begin
+      burst_pulse(1);
+      traffic(3);
+      error_frame(error_pass);
+      traffic(10);
+      burst_pulse(0);
+      traffic(3);
+    end
     burst_pulse(1);
     traffic(3);
     burst_pulse(0);
@@ -1176,6 +1172,11 @@ module l0tp_tb;
   // in Verilator, which is not explained, so both keep clear of it. The reset comes at least 400 ns from a frame boundary, so the current
   // frame is known. Hits of the old packets must never share an internal frame with the
   // new frames 0 and 1, where the reference links then hit every bin that they carry.
+  // Link, first edge and all-links flag of the four placements in the bursts run
+  localparam int OPENING_LINK [4] = '{7, 1, 10, 2};
+  localparam int OPENING_OFFSET [4] = '{-5, -1, 3, 11};
+  localparam bit OPENING_ALL [4] = '{1'b0, 1'b0, 1'b1, 1'b0};
+
   task automatic ts_reset_opening(int l, int k, bit all_links);
     realtime t_event;
     realtime t_first;
@@ -1315,10 +1316,9 @@ module l0tp_tb;
     // Frames opened around a reset: both words 1 before the remap window, the later one
     // in it, both in it, and both after the reset, then a burst whose end reads the
     // counters
-    ts_reset_opening(7, -5, 0);
-    ts_reset_opening(1, -1, 0);
-    ts_reset_opening(10, 3, 1);
-    ts_reset_opening(2, 11, 0);
+    for (int opening = 0; opening < 4; opening++) begin
+      ts_reset_opening(OPENING_LINK[opening], OPENING_OFFSET[opening], OPENING_ALL[opening]);
+    end
     burst_pulse(1);
     traffic(2);
     burst_pulse(0);
@@ -1656,11 +1656,11 @@ module l0tp_tb;
     probe_results();
 
     // Every condition register of every mask and link, in a third burst
+    // One call in a loop, since the bench compiler inlines a timed task at every call
     burst_pulse(1);
-    register_probe(0, 0);
-    register_probe(1, 0);
-    register_probe(0, 1);
-    register_probe(1, 1);
+    for (int probe_pass = 0; probe_pass < 4; probe_pass++) begin
+      register_probe(probe_pass % 2, probe_pass >= 2);
+    end
     burst_pulse(0);
     end_of_run_drain();
   endtask
