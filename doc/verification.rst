@@ -363,6 +363,21 @@ this one, which puts the eleven runs near 17 s, inside the 40 s that the sign-of
 command allows, but this was not measured. The sign-off command's bench, coverage and
 mutant checks were not run on this bench.
 
+Bench build size
+~~~~~~~~~~~~~~~~
+
+Verilator inlines a task with timing controls at each of its calls, into one
+function of the initial block. The bench of 363fcaa gave 11.6 MB of C++ in
+that file, and the register probes of 0386577, called four times, took it
+to 31.6 MB (32.7 MB on adab8ad). The sign-off command's bench, coverage and
+mutant builds of that bench had not finished after their hour (three such
+builds side by side on this machine). cfc752a calls the register probes, the
+two error frames and the four remap-window placements each once from a loop,
+with the same order and arguments, which gives 19.2 MB. The 77 calls of the
+traffic task are most of the rest. A single process serving every traffic
+call took the file to 11.1 MB but moved words by one cycle against other
+processes and failed ``errors``, so it was not kept.
+
 Coverage and mutants
 --------------------
 
