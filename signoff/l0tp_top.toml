@@ -68,12 +68,6 @@ gds = "$part_views/final.gds"
 lib = { slow = "$part_views/l0tp_part_slow.lib", typical = "$part_views/l0tp_part_typ.lib", fast = "$part_views/l0tp_part_fast.lib" }
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "exp_rst_n"]
-modes = ["shift"]
-reason = "test mode holds every reset synchronizer released, so the raw resets reach no register in shift"
-
-[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "exp_rst_n"]
 modes = ["func"]
