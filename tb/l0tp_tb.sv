@@ -10,6 +10,15 @@ module l0tp_tb;
   localparam real FRAME_NS = 64.0 * EXP_PERIOD;
   localparam int FIFO_FULL_LEVEL = 352;
 
+  // LOOP BOUNDS
+  // Variables, not constants, so that the bench compiler keeps each loop over
+  // links, masks or passes as a loop instead of copying its body for every pass
+  int link_count = 12;
+  int mask_count = 16;
+  int pass_count_2 = 2;
+  int pass_count_4 = 4;
+  int probe_count = 32;
+
   // FIXED LATENCIES STATED BY THE UNIT DOCUMENTS, IN CYCLES
   // Block port to link unit 1, last primitive to oldest 3, oldest to front_oldest 1,
   // top minimum 1, front_global into the link 1, scan limit register 1
@@ -146,7 +155,7 @@ module l0tp_tb;
     if (!driver_seeded) void'($urandom(seed * 13 + 5));
     driver_seeded = 1;
     t_port = $realtime + core_period;
-    for (int l = 0; l < 12; l++) begin
+    for (int l = 0; l < link_count; l++) begin
       bit send;
       send = !link_hold[l] && link_q[l].size() > 0 && cycle + 1 - last_word_cycle[l] >= 4;
       if (send) send = link_q[l][0].not_before <= longint'($realtime * 1000.0);
@@ -339,7 +348,7 @@ module l0tp_tb;
     do begin
       @(posedge core_clk);
       busy = 0;
-      for (int l = 0; l < 12; l++) if (link_q[l].size() != 0) busy = 1;
+      for (int l = 0; l < link_count; l++) if (link_q[l].size() != 0) busy = 1;
     end while (busy);
     repeat (8) @(posedge core_clk);
   endtask
@@ -348,7 +357,7 @@ module l0tp_tb;
   task automatic core_reset_assert();
     #($urandom_range(1, 700) / 100.0);
     core_rst_n = 1'b0;
-    for (int l = 0; l < 12; l++) link_q[l] = {};
+    for (int l = 0; l < link_count; l++) link_q[l] = {};
     check_segment(1);
     models[0].core_reset($realtime);
     models[1].core_reset($realtime);
@@ -417,23 +426,27 @@ module l0tp_tb;
   endfunction
 
   // Primitive packet; with keep_last the last word is returned instead of queued
+  // The words are queued by one call in a loop, since the bench compiler copies a
+  // function into every place that calls it
   function automatic void push_packet(int l, int tag, longint ext_frame, prim_t prims[$], realtime not_before);
-    bit [31:0] header;
-    header = {4'd0, 12'd0, 16'(prims.size())};
-    push_word(l, 1'b1, 1'b0, tag, 32'(ext_frame * 64), not_before);
-    push_word(l, 1'b0, prims.size() == 0, tag, header, not_before);
-    foreach (prims[i]) begin
-      push_word(l, 1'b0, i == prims.size() - 1, tag, {prims[i].id, 8'(prims[i].bin), prims[i].fine}, not_before);
-    end
+    bit [31:0] words[$];
+    words.push_back(32'(ext_frame * 64));
+    words.push_back({4'd0, 12'd0, 16'(prims.size())});
+    foreach (prims[i]) words.push_back({prims[i].id, 8'(prims[i].bin), prims[i].fine});
+    foreach (words[i]) push_word(l, i == 0, i != 0 && i == words.size() - 1, tag, words[i], not_before);
   endfunction
 
   function automatic void push_config(int l, bit [15:0] addr[$], bit [15:0] data[$], realtime not_before);
     int tag;
     tag = take_tag(l);
     if (debug) foreach (addr[i]) $display("%0.1f config on link %0d: %h = %h", $realtime, l, addr[i], data[i]);
-    push_word(l, 1'b1, 1'b0, tag, $urandom(), not_before);
-    push_word(l, 1'b0, addr.size() == 0, tag, {4'd1, 12'd0, 16'(addr.size())}, not_before);
-    foreach (addr[i]) push_word(l, 1'b0, i == addr.size() - 1, tag, {addr[i], data[i]}, not_before);
+    begin
+      bit [31:0] words[$];
+      words.push_back($urandom());
+      words.push_back({4'd1, 12'd0, 16'(addr.size())});
+      foreach (addr[i]) words.push_back({addr[i], data[i]});
+      foreach (words[i]) push_word(l, i == 0, i != 0 && i == words.size() - 1, tag, words[i], not_before);
+    end
   endfunction
 
   // Random primitives in sorted bins; reference links avoid the bins of burst events
@@ -570,7 +583,7 @@ module l0tp_tb;
     t_release = $realtime;
     wait_until(t_release + START_MAX + 16.0);
     wait_until(frame_start(ext_frame_now() + 1) + 40.0);
-    for (int l = 0; l < 12; l++) next_ext[l] = ext_frame_now();
+    for (int l = 0; l < link_count; l++) next_ext[l] = ext_frame_now();
   endtask
 
   task automatic setup(int window, int timeout, bit [11:0] ref_links, int masks_used, bit allow_downscale);
@@ -598,92 +611,97 @@ module l0tp_tb;
   // Sends one packet for frame E on each active link during frame E+1
   task automatic traffic(int frames);
     for (int k = 0; k < frames; k++) begin
-      longint e;
-      int ref_set[$];
-      e = next_ext[0];
-      wait_until(frame_start(e + 1) + 8.0);
-      if (ref_bins_per_frame > 0) begin
-        int pool[$];
-        for (int b = 0; b < 64; b++) pool.push_back(b);
-        pool.shuffle();
-        for (int b = 0; b < ref_bins_per_frame; b++) ref_set.push_back(pool[b]);
-      end
-      for (int l = 0; l < 12; l++) begin
-        prim_t prims[$];
-        int tag;
-        if (!link_active[l]) continue;
-        e = next_ext[l];
-        if (refs_quiet && models[0].cfg().ref_links[l]) begin
-          push_packet(l, take_tag(l), e, prims, $realtime);
-          next_ext[l] = e + 1;
-          continue;
-        end
-        if (ref_set.size() > 0 && models[0].cfg().ref_links[l]) begin
-          int mine[$];
-          int first_ref;
-          int ref_count;
-          first_ref = 0;
-          for (int r = 0; r < l; r++) if (models[0].cfg().ref_links[r]) first_ref++;
-          ref_count = $countones(models[0].cfg().ref_links);
-          // Two reference links share the set so that together they cover it, and more
-          // reference links split it into separate bins
-          for (int b = 0; b < ref_set.size(); b++) begin
-            if (ref_count > 2) begin
-              if (b * ref_count / ref_set.size() == first_ref) mine.push_back(ref_set[b]);
-            end
-            else if (ref_set.size() <= prims_per_packet) mine.push_back(ref_set[b]);
-            else if (first_ref % 2 == 0 && b < prims_per_packet) mine.push_back(ref_set[b]);
-            else if (first_ref % 2 == 1 && b >= ref_set.size() - prims_per_packet) mine.push_back(ref_set[b]);
-          end
-          prims_from_bins(l, e, mine, prims);
-        end else if (extra_ref_frames > 0 && models[0].cfg().ref_links[l]) begin
-          int mine[$];
-          for (int i = 0; i < prims_per_packet; i++) mine.push_back($urandom_range(0, 63));
-          foreach (extra_ref_bins[i]) mine.push_back(extra_ref_bins[i]);
-          prims_from_bins(l, e, mine, prims);
-        end else begin
-          random_prims(l, e, prims_per_packet, prims);
-        end
-        if (edge_hits) begin
-          prim_t p0;
-          prim_t p63;
-          p0.id = random_id();
-          p0.bin = 0;
-          p0.fine = 8'($urandom_range(0, 255));
-          p63.id = random_id();
-          p63.bin = 63;
-          p63.fine = 8'($urandom_range(0, 255));
-          prims.push_front(p0);
-          prims.push_back(p63);
-        end
-        tag = take_tag(l);
-        push_packet(l, tag, e, prims, $realtime);
-        if (l == stall_link && e == stall_frame) begin
-          // The last word waits, so this link holds the frontier
-          stalled_word = link_q[l][link_q[l].size() - 1];
-          tag_reserved[l] = tag;
-          if (link_q[l].size() > 1) link_q[l] = link_q[l][0:$-1];
-      else link_q[l] = {};
-          stall_pending = 1;
-        end
-        if (stall_pending && l == stall_link && e == stall_frame + stall_frames) begin
-          stalled_word.not_before = longint'($realtime * 1000.0);
-          link_q[l] = {stalled_word, link_q[l]};
-          tag_reserved[l] = -1;
-          stall_pending = 0;
-          stall_release_time = $realtime;
-        end
-        next_ext[l] = e + 1;
-      end
-      if (extra_ref_frames > 0) extra_ref_frames--;
+      wait_until(frame_start(next_ext[0] + 1) + 8.0);
+      traffic_frame();
     end
   endtask
+
+  // The packets of one frame, a function so that the bench compiler keeps
+  // one copy of it instead of one at every call of the timed task above
+  function automatic void traffic_frame();
+    longint e;
+    int ref_set[$];
+    if (ref_bins_per_frame > 0) begin
+      int pool[$];
+      for (int b = 0; b < 64; b++) pool.push_back(b);
+      pool.shuffle();
+      for (int b = 0; b < ref_bins_per_frame; b++) ref_set.push_back(pool[b]);
+    end
+    for (int l = 0; l < link_count; l++) begin
+      prim_t prims[$];
+      int tag;
+      if (!link_active[l]) continue;
+      e = next_ext[l];
+      if (refs_quiet && models[0].cfg().ref_links[l]) begin
+        push_packet(l, take_tag(l), e, prims, $realtime);
+        next_ext[l] = e + 1;
+        continue;
+      end
+      if (ref_set.size() > 0 && models[0].cfg().ref_links[l]) begin
+        int mine[$];
+        int first_ref;
+        int ref_count;
+        first_ref = 0;
+        for (int r = 0; r < l; r++) if (models[0].cfg().ref_links[r]) first_ref++;
+        ref_count = $countones(models[0].cfg().ref_links);
+        // Two reference links share the set so that together they cover it, and more
+        // reference links split it into separate bins
+        for (int b = 0; b < ref_set.size(); b++) begin
+          if (ref_count > 2) begin
+            if (b * ref_count / ref_set.size() == first_ref) mine.push_back(ref_set[b]);
+          end
+          else if (ref_set.size() <= prims_per_packet) mine.push_back(ref_set[b]);
+          else if (first_ref % 2 == 0 && b < prims_per_packet) mine.push_back(ref_set[b]);
+          else if (first_ref % 2 == 1 && b >= ref_set.size() - prims_per_packet) mine.push_back(ref_set[b]);
+        end
+        prims_from_bins(l, e, mine, prims);
+      end else if (extra_ref_frames > 0 && models[0].cfg().ref_links[l]) begin
+        int mine[$];
+        for (int i = 0; i < prims_per_packet; i++) mine.push_back($urandom_range(0, 63));
+        foreach (extra_ref_bins[i]) mine.push_back(extra_ref_bins[i]);
+        prims_from_bins(l, e, mine, prims);
+      end else begin
+        random_prims(l, e, prims_per_packet, prims);
+      end
+      if (edge_hits) begin
+        prim_t p0;
+        prim_t p63;
+        p0.id = random_id();
+        p0.bin = 0;
+        p0.fine = 8'($urandom_range(0, 255));
+        p63.id = random_id();
+        p63.bin = 63;
+        p63.fine = 8'($urandom_range(0, 255));
+        prims.push_front(p0);
+        prims.push_back(p63);
+      end
+      tag = take_tag(l);
+      push_packet(l, tag, e, prims, $realtime);
+      if (l == stall_link && e == stall_frame) begin
+        // The last word waits, so this link holds the frontier
+        stalled_word = link_q[l][link_q[l].size() - 1];
+        tag_reserved[l] = tag;
+        if (link_q[l].size() > 1) link_q[l] = link_q[l][0:$-1];
+    else link_q[l] = {};
+        stall_pending = 1;
+      end
+      if (stall_pending && l == stall_link && e == stall_frame + stall_frames) begin
+        stalled_word.not_before = longint'($realtime * 1000.0);
+        link_q[l] = {stalled_word, link_q[l]};
+        tag_reserved[l] = -1;
+        stall_pending = 0;
+        stall_release_time = $realtime;
+      end
+      next_ext[l] = e + 1;
+    end
+    if (extra_ref_frames > 0) extra_ref_frames--;
+  endfunction
 
   // Empty packets that close the next frames on every link, so the frontier passes the present
   task automatic flush(int frames);
     prim_t none[$];
     for (int k = 0; k < frames; k++) begin
-      for (int l = 0; l < 12; l++) begin
+      for (int l = 0; l < link_count; l++) begin
         push_packet(l, take_tag(l), next_ext[l], none, $realtime);
         next_ext[l]++;
       end
@@ -796,7 +814,7 @@ module l0tp_tb;
       rise_time.delete();
       rise_word.delete();
       record_rises = k >= 8;
-      for (int l = 0; l < 12; l++) begin
+      for (int l = 0; l < link_count; l++) begin
         p.id = random_id();
         p.bin = (l == 3) ? 0 : $urandom_range(0, 63);
         p.fine = 8'($urandom_range(0, 255));
@@ -858,7 +876,7 @@ module l0tp_tb;
     prim_t none[$];
     e = next_ext[0];
     wait_until(frame_start(e + 1) + 8.0);
-    for (int l = 0; l < 12; l++) begin
+    for (int l = 0; l < link_count; l++) begin
       // a tag of TRACK_SLOTS or more on every link, then the error of this round
       push_word(l, 1'b0, 1'b0, 4 + (l + round) % 12, $urandom(), $realtime);
       case ((l + 6 * round) % 12)
@@ -979,7 +997,7 @@ module l0tp_tb;
     cfg_add('h0002, models[0].cfg().enable | 16'hc000);
     write_config(0);
     prims_per_packet = 6;
-    for (int error_pass = 0; error_pass < 2; error_pass++) begin
+    for (int error_pass = 0; error_pass < pass_count_2; error_pass++) begin
       burst_pulse(1);
       traffic(3);
       error_frame(error_pass);
@@ -1067,14 +1085,14 @@ module l0tp_tb;
     // e + 3, and each closes as late in its own frame
     e = next_ext[0];
     wait_until(frame_start(e + 1) + 8.0);
-    for (int l = 0; l < 12; l++) begin
+    for (int l = 0; l < link_count; l++) begin
       for (int k = 0; k < TRACK_SLOTS; k++) begin
         push_word(l, 1'b1, 1'b0, k, 32'((e + k) * 64), $realtime);
         push_word(l, 1'b0, 1'b0, k, 32'd2, $realtime);
       end
     end
     wait_until(frame_start(e + TRACK_SLOTS + 5 + 2) + 8.0);
-    for (int l = 0; l < 12; l++) begin
+    for (int l = 0; l < link_count; l++) begin
       next_ext[l] = ext_frame_now() - 1;
       next_tag[l] = 0;
     end
@@ -1123,7 +1141,7 @@ module l0tp_tb;
       push_word(8, 1'b0, 1'b1, k, {prims[1].id, 8'(prims[1].bin), prims[1].fine}, $realtime);
     end
     wait_links_idle();
-    for (int l = 0; l < 12; l++) begin
+    for (int l = 0; l < link_count; l++) begin
       int first;
       int frames;
       first = (l == 8) ? TRACK_SLOTS : (l == 6) ? 14 : 0;
@@ -1135,7 +1153,7 @@ module l0tp_tb;
       end
     end
     wait_links_idle();
-    for (int l = 0; l < 12; l++) begin
+    for (int l = 0; l < link_count; l++) begin
       next_ext[l] = (l == 10) ? e + 16 : (l == 11) ? e + 15 : e + 14;
       next_tag[l] = 0;
     end
@@ -1146,7 +1164,7 @@ module l0tp_tb;
 
   // BURSTS AND TIMESTAMP RESETS, R5 R6 R8
   task automatic restart_frames();
-    for (int l = 0; l < 12; l++) next_ext[l] = 0;
+    for (int l = 0; l < link_count; l++) next_ext[l] = 0;
   endtask
 
   // Hits with every ID bit, from bin first in steps of step
@@ -1316,7 +1334,7 @@ module l0tp_tb;
     // Frames opened around a reset: both words 1 before the remap window, the later one
     // in it, both in it, and both after the reset, then a burst whose end reads the
     // counters
-    for (int opening = 0; opening < 4; opening++) begin
+    for (int opening = 0; opening < pass_count_4; opening++) begin
       ts_reset_opening(OPENING_LINK[opening], OPENING_OFFSET[opening], OPENING_ALL[opening]);
     end
     burst_pulse(1);
@@ -1436,7 +1454,7 @@ module l0tp_tb;
       ready_mode = 1;
       wait_started();
       ready_mode = 0;
-      for (int l = 0; l < 12; l++) next_tag[l] = 0;
+      for (int l = 0; l < link_count; l++) next_tag[l] = 0;
     end
 
     // A core reset at 16 cycles in each of the eight core cycles after the edge that
@@ -1454,7 +1472,7 @@ module l0tp_tb;
       repeat (16) @(posedge core_clk);
       core_reset_release();
       wait_started();
-      for (int l = 0; l < 12; l++) next_tag[l] = 0;
+      for (int l = 0; l < link_count; l++) next_tag[l] = 0;
       setup(0, 6, 12'b0001_0010_0010, 2, 0);
       burst_pulse(1);
       traffic(2);
@@ -1522,7 +1540,7 @@ module l0tp_tb;
     exp_pulse(0);
     core_reset_release();
     wait_started();
-    for (int l = 0; l < 12; l++) next_tag[l] = 0;
+    for (int l = 0; l < link_count; l++) next_tag[l] = 0;
     setup(0, 5, 12'b0000_1000_0001, 8, 1);
     burst_pulse(1);
     traffic(3);
@@ -1658,7 +1676,7 @@ module l0tp_tb;
     // Every condition register of every mask and link, in a third burst
     // One call in a loop, since the bench compiler inlines a timed task at every call
     burst_pulse(1);
-    for (int probe_pass = 0; probe_pass < 4; probe_pass++) begin
+    for (int probe_pass = 0; probe_pass < pass_count_4; probe_pass++) begin
       register_probe(probe_pass % 2, probe_pass >= 2);
     end
     burst_pulse(0);
@@ -1677,8 +1695,8 @@ module l0tp_tb;
   task automatic register_probe(int kind, bit cold);
     l0tp_cfg c;
     c = models[0].cfg();
-    for (int m = 0; m < 16; m++) begin
-      for (int l = 0; l < 12; l++) begin
+    for (int m = 0; m < mask_count; m++) begin
+      for (int l = 0; l < link_count; l++) begin
         bit [15:0] value;
         value = 16'd1 << ((m + l) % 16);
         if (cold) value = ~value;
@@ -1708,14 +1726,14 @@ module l0tp_tb;
     end
     // The writes take longer than the timeout, so every link resumes at the present
     // frame and counts one frame_skipped
-    for (int l = 0; l < 12; l++) next_ext[l] = ext_frame_now();
+    for (int l = 0; l < link_count; l++) next_ext[l] = ext_frame_now();
     for (int f = 0; f < (cold ? 6 : 3); f++) begin
       longint e;
       e = next_ext[0];
       wait_until(frame_start(e + 1) + 8.0);
-      for (int l = 0; l < 12; l++) begin
+      for (int l = 0; l < link_count; l++) begin
         prim_t prims[$];
-        for (int b = 0; b < 32; b++) begin
+        for (int b = 0; b < probe_count; b++) begin
           int probe;
           int l0;
           int j;
@@ -1754,8 +1772,8 @@ module l0tp_tb;
     bit [15:0] d[$];
     l0tp_cfg   c;
     c = models[0].cfg();
-    for (int m = 0; m < 16; m++) begin
-      for (int l = 0; l < 12; l++) begin
+    for (int m = 0; m < mask_count; m++) begin
+      for (int l = 0; l < link_count; l++) begin
         if (c.req[m][l] != 0) cfg_add(mask_addr(m, l, 0), 0);
         if (c.veto[m][l] != 0) cfg_add(mask_addr(m, l, 1), 0);
         if (c.min_hits[m][l] != 0) cfg_add(mask_addr(m, l, 2), 0);
@@ -1770,10 +1788,10 @@ module l0tp_tb;
 
     // The storm, with no search due until the probe frame
     storm_time = $realtime;
-    for (int l = 0; l < 12; l++) begin
+    for (int l = 0; l < link_count; l++) begin
       a.delete();
       d.delete();
-      for (int m = 1; m < 16; m++) begin
+      for (int m = 1; m < mask_count; m++) begin
         a.push_back(16'(mask_addr(m, l, 1)));
         d.push_back(16'h8000);
       end
@@ -1785,7 +1803,7 @@ module l0tp_tb;
     // Probe frame: reference link 2 hits bins 4 to 48, link l hits bin 4l + 4 with bit 15
     probe_frame = next_ext[0];
     wait_until(frame_start(probe_frame + 1) + 8.0);
-    for (int l = 0; l < 12; l++) begin
+    for (int l = 0; l < link_count; l++) begin
       prim_t prims[$];
       if (l == 2) begin
         for (int k = 0; k < 12; k++) begin
@@ -1811,7 +1829,7 @@ module l0tp_tb;
   function automatic void probe_results();
     int lost;
     lost = 0;
-    for (int l = 0; l < 12; l++) begin
+    for (int l = 0; l < link_count; l++) begin
       logic [31:0] stamp;
       int found;
       stamp = 32'(probe_frame * 64 + 4 * l + 4);
@@ -1826,7 +1844,7 @@ module l0tp_tb;
         fail($sformatf("no word of the probe search for link %0d (timestamp %h)", l, stamp));
         continue;
       end
-      for (int m = 1; m < 16; m++) begin
+      for (int m = 1; m < mask_count; m++) begin
         if (obs[found][44 + m]) begin
           models[0].drop_config(l, 16'(mask_addr(m, l, 1)), storm_time);
           models[1].drop_config(l, 16'(mask_addr(m, l, 1)), storm_time);
@@ -1866,7 +1884,7 @@ module l0tp_tb;
     board = new();
     models[0] = new("model", TRACK_SLOTS, EXP_PERIOD, 0);
     models[1] = new("model with the other write order", TRACK_SLOTS, EXP_PERIOD, 1);
-    for (int l = 0; l < 12; l++) begin
+    for (int l = 0; l < link_count; l++) begin
       link_active[l] = 1;
       last_word_cycle[l] = -10;
       next_tag[l] = 0;
