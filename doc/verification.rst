@@ -366,17 +366,20 @@ mutant checks were not run on this bench.
 Bench build size
 ~~~~~~~~~~~~~~~~
 
-Verilator inlines a task with timing controls at each of its calls, into one
-function of the initial block. The bench of 363fcaa gave 11.6 MB of C++ in
-that file, and the register probes of 0386577, called four times, took it
-to 31.6 MB (32.7 MB on adab8ad). The sign-off command's bench, coverage and
-mutant builds of that bench had not finished after their hour (three such
-builds side by side on this machine). cfc752a calls the register probes, the
-two error frames and the four remap-window placements each once from a loop,
-with the same order and arguments, which gives 19.2 MB. The 77 calls of the
-traffic task are most of the rest. A single process serving every traffic
-call took the file to 11.1 MB but moved words by one cycle against other
-processes and failed ``errors``, so it was not kept.
+Verilator copies a task or function into every place that calls it and
+unrolls every loop with constant bounds, all into one function of the
+initial block. The bench of 363fcaa gave 11.6 MB of C++ in that file, and
+the register probes of 0386577, with their loops over masks, links and bins
+around a configuration write, took it to 31.6 MB (32.7 MB on adab8ad). The
+sign-off command's bench, coverage and mutant builds of that bench had not
+finished after their hour. cfc752a ran repeated calls from loops (19.2 MB),
+and in the make ci run on it the partition's bench build finished in
+3,607 s and the top's did not finish within the hour. db2a80b gives the loops
+over links, masks, probe bins and passes variable bounds and queues a
+packet's words from one call, which brings the file to 10.3 MB with the same
+stimulus. A single process serving every traffic call, tried before, took
+the file to 11.1 MB but moved words by one cycle against other processes and
+failed ``errors``, so it was not kept.
 
 Coverage and mutants
 --------------------
