@@ -377,7 +377,9 @@ and in the make ci run on it the partition's bench build finished in
 3,607 s and the top's did not finish within the hour. db2a80b gives the loops
 over links, masks, probe bins and passes variable bounds and queues a
 packet's words from one call, which brings the file to 10.3 MB with the same
-stimulus. A single process serving every traffic call, tried before, took
+stimulus. In the make ci run on db2a80b the bench check passed all eleven
+runs at both levels, each in 965 s with its build. A single process serving
+every traffic call, tried before, took
 the file to 11.1 MB but moved words by one cycle against other processes and
 failed ``errors``, so it was not kept.
 
