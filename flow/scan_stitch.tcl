@@ -44,6 +44,32 @@ proc ::scan_first_stage {flop domain_of} {
   return 0
 }
 
+# A flop without a reset keeps an unknown value after reset until it is
+# written, and at a chain's end that unknown reaches scan_out in functional
+# mode. A flop is reset when its RESET_B is driven by more than a tie cell,
+# or when synthesis named it as a register with a synchronous reset that
+# takes priority over its enable ($_SDFF_ and $_SDFFE_).
+proc ::scan_unreset {flop} {
+  if {[regexp {\$_SDFFE?_[PN]+[01]} [$flop getName]]} {
+    return 0
+  }
+  set reset [$flop findITerm RESET_B]
+  if {$reset eq "NULL"} {
+    return 1
+  }
+  set net [$reset getNet]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] &&
+        [string match {sg13g2_tie*} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # The pin at a chain's tail, walked back from a port or block pin through the
 # buffers that carry a tie cell's constant. The buffers stay in the chain, and
 # the tie is returned for removal once the chain drives them.
@@ -147,15 +173,17 @@ foreach segment $segments {
     utl::error FLW 920 "scan chain $n has no flops or no tail pin"
   }
 
-  # Keep a first stage off the end: swap in the nearest flop that is not one.
+  # The chain ends on the nearest flop that has a reset and is no
+  # synchronizer's first stage, so that scan_out is known after reset.
   set last [expr {[llength $flops] - 1}]
   for {set i $last} {$i >= 0} {incr i -1} {
-    if {![scan_first_stage [lindex $flops $i] $domain_of]} {
+    set flop [lindex $flops $i]
+    if {![scan_first_stage $flop $domain_of] && ![scan_unreset $flop]} {
       break
     }
   }
   if {$i < 0} {
-    utl::error FLW 921 "scan chain $n holds only synchronizer first stages"
+    utl::error FLW 921 "scan chain $n holds no reset flop that may end it"
   }
   set end [lindex $flops $i]
   lset flops $i [lindex $flops $last]
