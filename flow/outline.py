@@ -6,10 +6,11 @@ from collections import Counter
 
 # The outline rule of the floorplan: cells after the scan swap, grown by
 # placement repair, the clock tree and hold repair, at a target utilization
-# of the free core. The growth is that of the last measured runs from the
-# scan netlist to the repaired tree (8.9% in the partition, 9.4% at the
-# top), with one point of margin for repair at global route.
-TREE_AND_REPAIR = {"l0tp_part": 0.089 + 0.01, "l0tp_top": 0.094 + 0.01}
+# of the free core. The partition's growth is the measured one from the scan
+# netlist to the final layout with its routed hold repair (10.1%). The top's
+# is that of the scan netlist to the repaired tree (9.4%), with one point of
+# margin for repair at global route.
+TREE_AND_REPAIR = {"l0tp_part": 0.101, "l0tp_top": 0.094 + 0.01}
 PART_UTILIZATION = 0.62
 TOP_STRIP_DENSITY = 0.70
 PART_WIDTH = 790.08

@@ -65,7 +65,7 @@ export SRAM_CLOCK_LEAD_NS = 1.2
 # Hold margins beyond HOLD_SLACK_MARGIN for the repair on the built tree.
 # The SRAM inputs lose about 0.3 ns of their clocks' lead once routed, and
 # the links carry the top's clock balance with the partitions.
-export SRAM_HOLD_EXTRA_NS = 0.3
+export SRAM_HOLD_EXTRA_NS = 0.15
 export LINK_HOLD_EXTRA_NS = 0.2
 # Repair runs in the clock hook once the SRAM clocks hang on the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
