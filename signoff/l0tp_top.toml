@@ -1,5 +1,8 @@
 include = "signoff/l0tp_top.limits.toml"
 design = "designs/l0tp_top.json"
+# The extra-rule decks on the whole top ran past two hours, and the
+# gate-level bench flattens four partition netlists into the top.
+patience = 4
 
 [vars]
 part_views = "build/flow/l0tp_part"
