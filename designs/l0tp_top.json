@@ -81,7 +81,8 @@
       "+test=reset_exp +seed=8",
       "+test=overload +seed=9",
       "+test=boundary +seed=10",
-      "+test=config +seed=11"
+      "+test=config +seed=11",
+      "+test=limits +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

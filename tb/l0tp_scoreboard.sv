@@ -10,6 +10,8 @@ package l0tp_scoreboard_pkg;
   class l0tp_scoreboard;
 
     bit    allow_skip;       // trig_choke or overload may remove physics words
+    bit    drop_split;       // drops during a counter read may fall in either burst
+    int    drop_carry;       // drops counted one burst early, still owed by the next
     int    skip_index;       // top counter that must count them
     string errors[$];
     int    matched_physics;
@@ -21,6 +23,7 @@ package l0tp_scoreboard_pkg;
 
     function new();
       allow_skip = 0;
+      drop_split = 0;
       skip_index = T_CHOKED;
     endfunction
 
@@ -53,6 +56,10 @@ package l0tp_scoreboard_pkg;
         if (e.top_index == T_TRIGGERS && matched.exists(e.burst)) value = matched[e.burst];
         if (allow_skip && e.top_index == skip_index && skipped.exists(e.burst)) value = skipped[e.burst];
         if (e.top_index == T_TRIGGERS || (allow_skip && e.top_index == skip_index)) x[15:0] = 16'(value > 65535 ? 65535 : value);
+        // A drop that meets the read of refs_dropped counts in this burst or the next
+        if (drop_split && !allow_skip && e.top_index == T_REFS_DROPPED) begin
+          return (w[63:16] === x[63:16] && int'(w[15:0]) - int'(x[15:0]) + drop_carry >= 0) ? 0 : -1;
+        end
       end
       if (e.kind == ITEM_BURST_START || e.kind == ITEM_BURST_END) begin
         // The burst number's first value is not specified, so it is learned from the first word
@@ -95,6 +102,7 @@ package l0tp_scoreboard_pkg;
       burst_number_first = -1;
       burst_starts = 0;
       bursts_ended = 0;
+      drop_carry = 0;
       while (i < obs.size()) begin
         if (j >= m.expected.size()) begin
           errors.push_back($sformatf("word %0d %h at %0.1f ns is not expected", i, obs[i], obs_t[i]));
@@ -108,6 +116,9 @@ package l0tp_scoreboard_pkg;
             matched_physics++;
             if (matched.exists(e.burst)) matched[e.burst]++;
             else matched[e.burst] = 1;
+          end
+          if (drop_split && !allow_skip && e.kind == ITEM_STATUS && e.top_index == T_REFS_DROPPED) begin
+            drop_carry += int'(obs[i][15:0]) - int'(e.word[0][15:0]);
           end
           if (e.kind == ITEM_BURST_START) begin
             if (burst_number_first < 0) burst_number_first = int'(obs[i][47:32]);
@@ -146,6 +157,9 @@ package l0tp_scoreboard_pkg;
         end
         errors.push_back($sformatf("word %0d at %0.1f ns is %h, expected %s", i, obs_t[i], obs[i], describe(e)));
         break;
+      end
+      if (errors.size() == 0 && drop_carry != 0 && !truncated) begin
+        errors.push_back($sformatf("%0d dropped references were counted in a burst but never owed to it", drop_carry));
       end
       if (errors.size() == 0) begin
         while (j < m.expected.size()) begin

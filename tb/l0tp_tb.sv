@@ -896,6 +896,20 @@ module l0tp_tb;
             p.fine = 8'($urandom_range(0, 255));
             prims.push_back(p);
           end
+          // a hit at bin 21, where the dropped primitive of bin 85 on link 7 would land
+          for (int i = 0; i < prims.size(); i++) begin
+            if (prims[i].bin == 21) begin
+              prims.delete(i);
+              i--;
+            end
+          end
+          begin
+            prim_t p;
+            p.id = random_id();
+            p.bin = 21;
+            p.fine = 8'($urandom_range(0, 255));
+            prims.push_back(p);
+          end
           prims.sort() with (item.bin);
           push_packet(l, take_tag(l), e, prims, $realtime);
         end
@@ -947,12 +961,14 @@ module l0tp_tb;
           normal_packet(l, e);
         end
         7: begin
-          // bin_range and bin_backwards
+          // bin_range and bin_backwards. Bin 85 lies above the held bin in its low six
+          // bits, so it must be dropped by its range alone.
           tag = take_tag(l);
           push_word(l, 1'b1, 1'b0, tag, 32'(e * 64), $realtime);
-          push_word(l, 1'b0, 1'b0, tag, 32'd4, $realtime);
+          push_word(l, 1'b0, 1'b0, tag, 32'd5, $realtime);
           push_word(l, 1'b0, 1'b0, tag, {random_id(), 8'd20, 8'd7}, $realtime);
           push_word(l, 1'b0, 1'b0, tag, {random_id(), 8'd70, 8'd7}, $realtime);
+          push_word(l, 1'b0, 1'b0, tag, {random_id(), 8'd85, 8'd7}, $realtime);
           push_word(l, 1'b0, 1'b0, tag, {random_id(), 8'd10, 8'd7}, $realtime);
           push_word(l, 1'b0, 1'b1, tag, {random_id(), 8'd30, 8'd7}, $realtime);
         end
@@ -994,7 +1010,9 @@ module l0tp_tb;
     // fires mask 14 and none fires mask 15
     cfg_add(mask_addr(14, 2, 2), 15);
     cfg_add(mask_addr(15, 2, 2), 16);
-    cfg_add('h0002, models[0].cfg().enable | 16'hc000);
+    // Mask 13 fires when link 7 has a hit in the window, which shows a bin that it wrote
+    cfg_add(mask_addr(13, 7, 2), 1);
+    cfg_add('h0002, models[0].cfg().enable | 16'he000);
     write_config(0);
     prims_per_packet = 6;
     for (int error_pass = 0; error_pass < pass_count_2; error_pass++) begin
@@ -1600,6 +1618,276 @@ module l0tp_tb;
     end_of_run_drain();
   endtask
 
+  // LIMITS OF THE TRACKING, THE SPAN AND THE BUFFER
+  // Reference links are all twelve and mask 0 alone is enabled, so every search gives one
+  // physics word. The run holds five cases: every buffer row written in 16 frames and read
+  // again 256 frames later, where the generation repeats; a timeout while another tag of
+  // the same link sends at the link rate; a burst word right after a run of references;
+  // references at the span drop bound; and references dropped while a burst end reads
+  // the counters.
+  int     pass_count_16 = 16;
+  longint alias_first;
+
+  // Every link hits every even bin of 16 frames, so every row of every buffer holds an entry
+  task automatic fill_rows();
+    alias_first = next_ext[0];
+    for (int k = 0; k < pass_count_16; k++) begin
+      longint e;
+      e = next_ext[0];
+      wait_until(frame_start(e + 1) + 8.0);
+      for (int l = 0; l < link_count; l++) begin
+        prim_t prims[$];
+        for (int b = 0; b < probe_count; b++) begin
+          prim_t p;
+          p.id = random_id();
+          p.bin = 2 * b;
+          p.fine = 8'($urandom_range(0, 255));
+          prims.push_back(p);
+        end
+        push_packet(l, take_tag(l), e, prims, $realtime);
+        next_ext[l] = e + 1;
+      end
+    end
+    wait_links_idle();
+  endtask
+
+  // Long waits without link words still move the models' timeouts and frontier, which
+  // otherwise follow only the link words
+  task automatic idle_until(realtime t);
+    while ($realtime < t) begin
+      repeat (100) @(posedge core_clk);
+      models[0].advance($realtime);
+      models[1].advance($realtime);
+    end
+  endtask
+
+  // Every link closes frame n - 1 at the start of frame n, so next is n on every link
+  task automatic align_links(longint n);
+    prim_t none[$];
+    wait_until(frame_start(n) + 8.0);
+    for (int l = 0; l < link_count; l++) begin
+      push_packet(l, take_tag(l), n - 1, none, $realtime);
+      next_ext[l] = n;
+    end
+  endtask
+
+  // TIMEOUT BESIDE A BUSY TAG
+  // Links 0, 3, 6 and 9 leave tag 0 open on frame f and send tag 3 words at the link
+  // rate from 1,000 ns before the timeout to 1,200 ns after it, each link one cycle later
+  // than the one before. Tag 0 must close as late all the same, so its word 600 ns after
+  // the timeout counts closed_tag.
+  task automatic late_beside_stream();
+    longint f;
+    int timeout;
+    int stream_words;
+    int late_word;
+    timeout = models[0].cfg().timeout();
+    wait_links_idle();
+    f = ext_frame_now() + 1;
+    align_links(f);
+    stream_words = 69;
+    late_word = 50;
+    for (int l = 0; l < link_count; l += 3) begin
+      realtime t_stream;
+      push_word(l, 1'b1, 1'b0, 0, 32'(f * 64), $realtime);
+      push_word(l, 1'b0, 1'b0, 0, 32'd2, $realtime);
+      push_word(l, 1'b1, 1'b0, 3, 32'((f + 1) * 64), $realtime);
+      push_word(l, 1'b0, 1'b0, 3, 32'(stream_words - 1), $realtime);
+      t_stream = frame_start(f + timeout + 1) - 1000.0 + real'(l / 3) * core_period;
+      for (int i = 0; i < stream_words; i++) begin
+        if (i == late_word) begin
+          push_word(l, 1'b0, 1'b0, 0, {random_id(), 8'd20, 8'd5}, t_stream);
+        end else begin
+          int k;
+          k = (i < late_word) ? i : i - 1;
+          push_word(l, 1'b0, i == stream_words - 1, 3, {random_id(), 8'(k * 64 / stream_words), 8'($urandom_range(0, 255))}, t_stream);
+        end
+      end
+      next_ext[l] = f + 2;
+    end
+    wait_links_idle();
+  endtask
+
+  // BURST WORD AFTER A RUN OF REFERENCES
+  // Link 1 hits the 18 bins before the burst event and 8 after it, so searches run back
+  // to back up to the burst word and go on after it.
+  task automatic packed_burst(bit start);
+    longint m;
+    longint stamp;
+    int center;
+    prim_t none[$];
+    wait_links_idle();
+    m = ext_frame_now() + 1;
+    align_links(m);
+    wait_until(frame_start(m) + 850.0);
+    exp_pulse(start ? 1 : 2);
+    stamp = models[0].stamp_of(last_event_edge);
+    center = int'(stamp - 64 * m);
+    if (center < 24 || center > 52) fail($sformatf("burst event at bin %0d of frame %0d, planned near 35", center, m));
+    wait_until(frame_start(m + 1) + 8.0);
+    for (int l = 0; l < link_count; l++) begin
+      prim_t prims[$];
+      if (l == 1) begin
+        for (int b = center - 20; b <= center + 10; b++) begin
+          prim_t p;
+          if (b > center - 3 && b < center + 3) continue;
+          p.id = random_id();
+          p.bin = b;
+          p.fine = 8'($urandom_range(0, 255));
+          prims.push_back(p);
+        end
+      end
+      push_packet(l, take_tag(l), m, prims, $realtime);
+      next_ext[l] = m + 1;
+    end
+    wait_links_idle();
+  endtask
+
+  // REFERENCES AT THE SPAN DROP
+  // Link 0 holds frame n open while link 3 (partition 1) and link 7 (partition 2) open
+  // every frame up to n + 12, and links 4 and 8 hit eight bins of frames n and n + 1.
+  // When link 0 closes n, the references of frame n lie 12 frames below their
+  // partition's newest frame and are dropped, and those of n + 1 lie 11 below and are
+  // searched. Frame n + 12 has bits 7 and 2 of its internal number set. The far frames
+  // wait 5 us, while the scans read the rows of the frames that the timeout passed, so
+  // that the search frame has reached n.
+  task automatic drop_bound();
+    longint n;
+    longint top;
+    int hold_tag;
+    prim_t none[$];
+    wait_links_idle();
+    n = ext_frame_now() + 1;
+    top = n + models[0].base + 12;
+    while (top % 256 < 128 || top % 8 < 4) begin
+      n++;
+      top++;
+    end
+    align_links(n);
+    hold_tag = take_tag(0);
+    push_word(0, 1'b1, 1'b0, hold_tag, 32'(n * 64), $realtime);
+    push_word(0, 1'b0, 1'b0, hold_tag, 32'd1, $realtime);
+    for (int l = 1; l < link_count; l++) begin
+      for (int k = 0; k < pass_count_2; k++) begin
+        prim_t prims[$];
+        if (l == 4 || l == 8) begin
+          for (int b = 0; b < 8; b++) begin
+            prim_t p;
+            p.id = random_id();
+            p.bin = 8 * b + 3;
+            p.fine = 8'($urandom_range(0, 255));
+            prims.push_back(p);
+          end
+        end
+        push_packet(l, take_tag(l), n + k, prims, $realtime);
+      end
+      next_ext[l] = n + 2;
+    end
+    wait_until($realtime + 5000.0);
+    for (int l = 3; l < link_count; l += 4) begin
+      for (int k = 2; k <= 12; k++) push_packet(l, take_tag(l), n + k, none, $realtime);
+      next_ext[l] = n + 13;
+    end
+    wait_links_idle();
+    repeat (40) @(posedge core_clk);
+    push_word(0, 1'b0, 1'b1, hold_tag, {random_id(), 8'd0, 8'd0}, $realtime);
+    push_packet(0, take_tag(0), n + 1, none, $realtime);
+    next_ext[0] = n + 2;
+    wait_links_idle();
+  endtask
+
+  // REFERENCES DROPPED DURING THE COUNTER READ
+  // Every link closes the frames up to m - 2 in frame m - 8 and the frames up to m in
+  // frame m - 5, each step within the span that the scans have reached. Link 0 then holds
+  // m + 1 open and link 10 hits 32 bins of each of m + 1 and m + 2. Early in frame m,
+  // once the search frame has reached m + 1, link 9 (partition 3) opens every frame up
+  // to m + 14, so the
+  // references of link 10 lie 13 and 12 frames below partition 3's newest frame. A burst
+  // then ends in frame m. Link 0 closes m + 1 when the 64th status word leaves, so the
+  // drops come while refs_dropped is read and cleared, and each must be counted once,
+  // in this burst's status word or the next one.
+  task automatic drops_at_snapshot();
+    longint m;
+    longint stamp;
+    int end_index;
+    int hold_tag;
+    prim_t none[$];
+    wait_links_idle();
+    m = ext_frame_now() + 9;
+    align_links(m - 8);
+    for (int l = 0; l < link_count; l++) begin
+      for (longint f = m - 8; f <= m - 2; f++) push_packet(l, take_tag(l), f, none, $realtime);
+    end
+    wait_until(frame_start(m - 5) + 8.0);
+    for (int l = 0; l < link_count; l++) begin
+      for (longint f = m - 1; f <= m; f++) push_packet(l, take_tag(l), f, none, $realtime);
+      next_ext[l] = m + 1;
+    end
+    hold_tag = take_tag(0);
+    push_word(0, 1'b1, 1'b0, hold_tag, 32'((m + 1) * 64), $realtime);
+    push_word(0, 1'b0, 1'b0, hold_tag, 32'd1, $realtime);
+    for (int l = 1; l < link_count; l++) begin
+      if (l == 9) continue;
+      for (int k = 1; k <= pass_count_2; k++) begin
+        prim_t prims[$];
+        if (l == 10) begin
+          for (int b = 0; b < probe_count; b++) begin
+            prim_t p;
+            p.id = random_id();
+            p.bin = 32 + b;
+            p.fine = 8'($urandom_range(0, 255));
+            prims.push_back(p);
+          end
+        end
+        push_packet(l, take_tag(l), m + k, prims, $realtime);
+      end
+      next_ext[l] = m + 3;
+    end
+    wait_until(frame_start(m) + 100.0);
+    for (int k = 1; k <= 14; k++) push_packet(9, take_tag(9), m + k, none, $realtime);
+    next_ext[9] = m + 15;
+    wait_links_idle();
+    wait_until(frame_start(m) + 1150.0);
+    exp_pulse(2);
+    stamp = models[0].stamp_of(last_event_edge);
+    end_index = -1;
+    while (end_index < 0) begin
+      @(posedge core_clk);
+      foreach (obs[i]) begin
+        if (obs[i][63:60] == 4'd2 && obs[i][31:0] == 32'(stamp)) end_index = i;
+      end
+    end
+    while (obs.size() < end_index + 65) @(posedge core_clk);
+    push_word(0, 1'b0, 1'b1, hold_tag, {random_id(), 8'd0, 8'd0}, $realtime);
+    next_ext[0] = m + 3;
+    wait_links_idle();
+    board.drop_split = 1;
+  endtask
+
+  task automatic test_limits();
+    setup(0, 6, 12'hfff, 1, 0);
+    prims_per_packet = 0;
+    burst_pulse(1);
+    fill_rows();
+    late_beside_stream();
+    packed_burst(0);
+    packed_burst(1);
+    // The search frame's internal number reaches 128 here
+    idle_until(frame_start(alias_first + 120));
+    drop_bound();
+    idle_until(frame_start(ext_frame_now() + 16));
+    drops_at_snapshot();
+    idle_until(frame_start(ext_frame_now() + 4));
+    burst_pulse(1);
+    idle_until(frame_start(ext_frame_now() + 2));
+    burst_pulse(0);
+    // Frames alias_first + 256 on reuse the generation of the filled rows, which must
+    // have been scrubbed. The drain waits until the search has passed them.
+    idle_until(frame_start(alias_first + 256 + pass_count_16 + 12));
+    for (int l = 0; l < link_count; l++) next_ext[l] = ext_frame_now() - 1;
+    end_of_run_drain();
+  endtask
+
   // CONFIGURATION MID-TRAFFIC AND ON TWO LINKS AT ONCE
   task automatic test_config();
     bit [15:0] a[$];
@@ -1858,7 +2146,7 @@ module l0tp_tb;
   // WATCHDOG
   initial begin
     real limit_us;
-    limit_us = 400.0;
+    limit_us = (test_name == "limits") ? 700.0 : 400.0;
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: run %s still going at %0.0f us", test_name, limit_us));
     finish_run();
@@ -1906,6 +2194,7 @@ module l0tp_tb;
       "overload": test_overload();
       "boundary": test_boundary();
       "config": test_config();
+      "limits": test_limits();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     check_segment(0);
