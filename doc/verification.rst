@@ -82,7 +82,7 @@ exactly one ``frame_skipped``.
 Runs
 ----
 
-The run list for sign-off is ``tb/runs.txt``. Every run ends with a drain of three empty
+The run list for sign-off is ``tb/runs.txt`` (twelve runs). Every run ends with a drain of three empty
 frames on every link, so every expected word must arrive. The drain sends the three
 frames at once, except in ``overload``, where it sends one a frame.
 
@@ -199,6 +199,16 @@ frames at once, except in ``overload``, where it sends one a frame.
        exactly the masks that every bit of those registers allows, and ``cfg_dropped``
        is 0.
      - configuration conflicts
+
+   * - ``limits``
+     - Every even bin of 16 frames on every link, then 256 quiet frames. A timeout on
+       tag 0 of links 0, 3, 6 and 9 while tag 3 sends at the link rate. Burst words right
+       after a run of references. References 12 and 11 frames below their partition's
+       newest frame. References dropped while a burst end reads the counters.
+     - Rows read empty when their generation repeats, ``closed_tag`` after the
+       timeout, drops at the stated bound, and every drop counted once in that burst's
+       ``refs_dropped`` or the next one's.
+     - R1, R2, R5
 
 Measured and derived figures
 ----------------------------
@@ -444,6 +454,11 @@ equivalent. At that length the check cannot run in CI on every landing within th
        search queue's shift, bit 7 of a link's newest frame, a scan limit and the
        two-bin read of the scan, a slot's recent-write flag, one scan slot bit
      - none; they change timing that no port shows or need more than a thousand frames
+
+On 2026-12-24 the mutant check ran at both levels on the bench of efb1306 (part 20 of
+30, top 24 of 30) and on the bench of 5624e2f, which adds the ``limits`` run and a
+bin-range case in ``errors`` (part 26 of 30, top 26 of 30, control logic 16 and 17 of
+20). The run record of that day lists each survivor and the test that now fails on it.
 
 Open faults
 -----------
