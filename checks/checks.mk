@@ -119,3 +119,21 @@ check-outline-negative:
 	  $(CHECKS_OPENROAD) -no_splash -threads 1 -exit tests/cases/outline_wide_channel.tcl \
 	  > $(CHECKS_DIR)/outline_negative/wide_channel.log 2>&1
 	$(call outline,$(CHECKS_DIR)/outline_negative,$(CHECKS_DIR)/outline_negative/wide_channel.def)
+
+# STRICT ANTENNA
+# The kit's antenna deck, made stricter at run time, on the final top's GDS
+# with the partitions and SRAMs merged in. About 21 minutes on one core.
+CHECKS_TOP_GDS ?= build/flow/l0tp_top/final.gds
+
+.PHONY: check-antenna-strict check-antenna-strict-negative
+check-antenna-strict:
+	rm -rf $(CHECKS_DIR)/antenna
+	$(CHECKS_PYTHON) checks/antenna_strict.py $(CHECKS_TOP_GDS) l0tp_top $(CHECKS_DIR)/antenna
+
+# Must fail: one gate under a 100 x 100 um Metal1 plate, with no diode.
+check-antenna-strict-negative:
+	rm -rf $(CHECKS_DIR)/antenna_negative
+	mkdir -p $(CHECKS_DIR)/antenna_negative
+	$(CHECKS_PYTHON) checks/antenna_bad_layout.py $(CHECKS_DIR)/antenna_negative/bad.gds antenna_bad
+	! $(CHECKS_PYTHON) checks/antenna_strict.py $(CHECKS_DIR)/antenna_negative/bad.gds antenna_bad \
+	  $(CHECKS_DIR)/antenna_negative
