@@ -214,7 +214,7 @@ plan, and were worked through the same way.
      - ``TRACK_SLOTS`` = 4, and the registers were narrowed to the live frame
        range, counters are read and cleared instead of copied, and duplicate
        copies of times and bins were removed (5,231 flops a partition and
-       10,045 in the top). The die is still 7.14 mm2 on the final layout, listed as a miss.
+       10,045 in the top). The die is still 7.15 mm2 on the final layout of 5445dde, listed as a miss.
      - Layout run: the die area goal and the floorplan check at both levels.
    * - S8
      - The top's 7,568 mask configuration and downscale registers alone take

@@ -204,6 +204,6 @@ What is estimated
 * The IR-drop figures are static, with the activity of the workload bench
   run.
 * The block is not signed off while misses stand in ``signoff/pending``. In
-  particular the outline of 3,240 x 2,203.74 um (7.14 mm2) is over the die
+  particular the outline of 3,240 x 2,207.52 um (7.15 mm2) is over the die
   plan's 7.0 mm2 at the smallest accepted ``TRACK_SLOTS``, so the chip plan
-  must either make room for 43 um more height or wait for a smaller block.
+  must either make room for 47 um more height or wait for a smaller block.

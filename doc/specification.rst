@@ -321,8 +321,9 @@ set the area. At ``TRACK_SLOTS`` = 4 the first partition had 8,064 flops and
 the die came to 3,240 x 2,835 um (9.19 mm2). We then narrowed the registers
 to the live frame range, read the counters with clear instead of copying
 them, kept the top's configuration registers off the scan chains and sized
-the outline from the growth measured on the clock tree run (8.9% in the
-partition, 9.4% at the top) instead of an assumed 15%. The outline is now:
+the outline from measured growth instead of an assumed 15%: 10.1% in the
+partition from the scan netlist to the final layout with its routed hold
+repair, and 9.4% at the top from the scan netlist to the clock tree run. The outline is now:
 
 .. list-table::
    :header-rows: 1
@@ -331,15 +332,16 @@ partition, 9.4% at the top) instead of an assumed 15%. The outline is now:
      - Outline (um)
      - Utilization after the tree
    * - ``l0tp_part``
-     - 790.08 x 1,769.04
-     - 62.3% after routed hold repair (target 62%)
+     - 790.08 x 1,772.82
+     - 62.0% after routed hold repair (target 62%)
    * - ``l0tp_top``
-     - 3,240 x 2,203.74 (7.14 mm2, 1.47:1)
+     - 3,240 x 2,207.52 (7.15 mm2, 1.47:1)
      - about 67% in the strip (no target)
 
-These are the final layouts of the first full pass. The partition grew by
-18.9 um when the two-step remap added 93 flops, so the die is now 43 um
-taller than the 7.0 mm2 of the die plan. Each
+These are the final layouts of 5445dde. The partition grew by 18.9 um when
+the two-step remap added 93 flops, and by one row of 3.78 um when the
+outline took the growth measured to the final layout, so the die is now
+47 um taller than the 7.0 mm2 of the die plan. Each
 partition would need about 20,000 um2 less cell area after growth, or the
 top about 90,000 um2 less. ``TRACK_SLOTS`` is at the bottom of its range,
 so the miss stays listed with this figure.

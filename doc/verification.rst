@@ -612,6 +612,9 @@ with them random, which the simulator's two-state trial gives to the SRAM model 
    * - layout, partition final netlist and top at global route, SRAMs unknown
      - fail, ``scan_out[0]``, ``[1]``, ``[2]`` and ``[6]`` unknown for the whole run
      - 5 s
+   * - layout, final netlists of both levels of 5445dde, SRAMs unknown
+     - pass
+     - 3 s
 
 In the RTL and the synthesized netlists ``scan_out`` is tied to 0, so only the layout
 run checks it. There each ``scan_out[n]`` comes from the last flop of its chain, and
@@ -621,6 +624,12 @@ chains 0, 1, 2 and 6 of the partition end on flops without a reset:
 * ``u_relay.up_addr[3]``
 * ``g_link[1].u_link.u_table.g_slot[3].held_id[14]``
 * ``g_link[1].u_link.u_scan.issue_bin[5]``
+
+Since 7d4f66e the scan stitch ends every chain on a flop that reset sets, either
+through its asynchronous reset or through a synchronous reset that takes priority over
+its enable (a ``$_SDFF_`` or ``$_SDFFE_`` register of synthesis), and never on a
+synchronizer's first stage. The partition's chains now end on such flops, for example
+``g_link[2].u_link.u_table.cfg_addr[7]`` on chain 0, and the layout run passes.
 
 ``make check-reset-bad`` must fail. It removes the reset of ``fifo_reset_q`` in a copy
 of the synthesized top, so that the output stage is never cleared, and the run reports
@@ -745,6 +754,48 @@ parasitics at nominal RC and the flow's constraints.
 Over all 31,228 flops the late arrivals spread by 0.340 ns at the slow corner and
 0.111 ns at the fast corner.
 
+On the final layouts of 5445dde, with the netlists and parasitics of the whole
+sign-off runs of both levels on 5624e2f (taken while those runs went on), all four
+sessions pass in 3 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - WNS (ns)
+     - Worst hold (ns)
+     - Worst setup across a partition pin (ns)
+     - Worst hold across a partition pin (ns)
+     - Result
+   * - ``func``, slow
+     - 0.272
+     - 0.261
+     - 0.272
+     - 0.749
+     - pass
+   * - ``func``, fast
+     - 1.961
+     - 0.103
+     - 3.501
+     - 0.243
+     - pass
+   * - ``shift``, slow
+     - 6.489
+     - 0.261
+     - 26.705
+     - 0.749
+     - pass
+   * - ``shift``, fast
+     - 7.441
+     - 0.103
+     - 28.548
+     - 0.243
+     - pass
+
+The partitions' flops are clocked 0.006 to 0.064 ns before the top's at the slow
+corner and 0.035 to 0.077 ns after them at the fast corner, and the late arrivals
+spread by 0.295 ns and 0.144 ns over all flops.
+
 ``make check-flat-timing-negative`` must fail. It times ``func`` at the slow corner
 with ``tests/cases/flat_timing_tight.sdc`` read after the mode's constraints, which
 sets 3 ns of setup and 1 ns of hold uncertainty on ``core_clk``. On the same inputs it
@@ -828,7 +879,7 @@ at most 25 um. The die area is printed, marked FAIL over 7.0 mm2, and judged by 
 sign-off goal ``die_area_um2``, so this check does not count it.
 ``checks/outline_summary.py`` fails if a report lacks its verdict or failed.
 
-On the layouts of the flat timing run above, in 11 to 22 s:
+On the final layouts of 5445dde:
 
 .. list-table::
    :header-rows: 1
@@ -837,25 +888,53 @@ On the layouts of the flat timing run above, in 11 to 22 s:
      - Measured
      - Result
    * - Partition utilization, at most 62%
-     - 62.3% (575,513 um2 of cells over 924,493 um2 of core less SRAMs)
-     - fail
+     - 62.0% (574,893 um2 of cells over 927,443 um2 of core less SRAMs)
+     - pass
    * - Top utilization, 20 to 70%
-     - 64.1%
+     - 63.7%
      - pass
    * - Aspect, about 1.5:1
-     - 3,240.00 x 2,203.74 um, 1.470:1
+     - 3,240.00 x 2,207.52 um, 1.468:1
      - pass
    * - Channels, at most 25 um
      - 20.16 um, all three
      - pass
    * - Die area, at most 7.0 mm2
-     - 7.140 mm2
+     - 7.152 mm2
      - fail, judged by the sign-off goal
+
+On the first full pass (partition of 363fcaa) the partition stood at 62.3% and the
+check failed. The outline now takes the growth measured from the scan netlist to the
+final layout (10.1%), one row more, and the SRAM inputs keep 0.15 ns of extra hold
+margin on the tree in place of 0.3 ns, which cut the delay cells from 240 to 138.
 
 ``make check-outline-negative`` must fail. It moves ``u_part1`` 10 um east in a copy
 of the top's final layout (``tests/cases/outline_wide_channel.tcl``), and the check
 reported ``channel u_part0 to u_part1 is 30.16 um, over 25 um`` and ``outline check
 failed``, beside the partition's utilization miss.
+
+Strict antenna check
+--------------------
+
+The kit's antenna deck takes a whole net as protected once any diode joins it, even
+where only a metal above the judged layer reaches the diode. A net that enters a
+partition is judged in the partition's run without its driver and in the top's sign-off
+run without the partition's inside, so neither sees it whole. ``make
+check-antenna-strict`` runs ``checks/antenna_strict.py`` on the final top's GDS with the
+partitions and SRAMs merged in. The script writes a copy of the kit's deck to the build
+folder in which a diode protects a gate only on the layers that already reach it, and
+in which the whole-net diode flag is cleared. It fails if a rewritten text is not found
+exactly once in the kit's deck, if the deck exits with an error, runs past three hours
+or writes no report that parses, and on any marker.
+
+On the final top of 5445dde the deck found no marker in 21 minutes on one core (a run
+by hand with the same rewrites; the make target's run is recorded in the run record of
+this change). ``make check-antenna-strict-negative`` must fail. It draws one gate of
+0.13 x 1.0 um under a 100 x 100 um Metal1 plate with no diode
+(``checks/antenna_bad_layout.py``), and the check reported markers on Ant.b for every
+metal layer and ``antenna strict: FAIL (7 misses)`` in 2 s. The check does not judge
+the partition alone, whose inputs end on their own diodes and are judged by the
+sign-off antenna check.
 
 Clock-pin slew
 --------------

@@ -311,3 +311,43 @@ clock tree stage time the built tree with propagated clocks.
      - 0 (router), 0 (deck)
      - 1,397,683 die, 62.3% used
      - 30,474
+   * - `Scan ends and outline <2026-12-24-scan-ends-and-outline.rst>`_
+     - l0tp_part, SRAM hold margin 0.1 ns, outline as before
+     - final, flow's extraction
+     - +0.767
+     - 0.000
+     - +0.335 (fast +0.101)
+     - not recorded
+     - 0 (router), 0 antennas
+     - 1,397,683 die, 62.1% used
+     - 30,393
+   * - `Scan ends and outline <2026-12-24-scan-ends-and-outline.rst>`_
+     - l0tp_part, SRAM hold margin 0.15 ns, outline as before
+     - final, flow's extraction
+     - +0.770
+     - 0.000
+     - +0.336 (fast +0.087)
+     - not recorded
+     - 0 (router)
+     - 1,397,683 die, 62.1% used
+     - not recorded
+   * - `Scan ends and outline <2026-12-24-scan-ends-and-outline.rst>`_
+     - l0tp_part, e26ba0a: outline grown 10.1%, SRAM hold margin 0.15 ns
+     - final; sign-off's timing tables of the whole run on 5624e2f
+     - +0.826 (sign-off +0.764)
+     - 0.000
+     - +0.316 (fast +0.090, sign-off +0.107)
+     - not recorded
+     - 0 (router), 0 antennas, sign-off lvs and antenna pass
+     - 1,400,667 die, 62.0% used
+     - 30,347
+   * - `Scan ends and outline <2026-12-24-scan-ends-and-outline.rst>`_
+     - l0tp_top, 5445dde, on the partition of e26ba0a
+     - final; sign-off's timing tables of the whole run on 5624e2f
+     - +0.617 (sign-off +0.307, flat +0.272)
+     - 0.000
+     - +0.218 (fast +0.093, sign-off +0.103)
+     - 7 edges after the flow's repair
+     - 0 (router), 0 antennas, strict antenna deck 0 markers (by hand)
+     - 7,152,365 die, 63.7% used
+     - 41,904
