@@ -464,8 +464,18 @@ Open faults
 -----------
 
 None of the runs fails on the RTL of 363fcaa in the four-state simulator or in our
-Verilator build. The sign-off bench, coverage and mutant checks are still to be run on
-this bench.
+Verilator build. The sign-off bench and coverage checks are still to be run on the
+bench of 5624e2f.
+
+One fault is suspected from reading the tracking table and is not yet covered by a
+run. The late check visits each of the ``TRACK_SLOTS`` = 4 slots once every four
+cycles, and it skips a slot that took a word since its last visit. A packet whose
+words arrive on its tag at the full link rate, one word every four cycles, therefore
+touches its slot before every visit, and it is not closed as late while it keeps
+sending, although the section Frames and the span of the Interface specification closes it
+once the current frame exceeds ``F + T``. A count of up to 65,535 words lets such a
+packet run for about 2.1 ms, far past a timeout of at most 12 frames (19.2 us). A
+directed run would fail on the present RTL; neither the run nor a fix has been made.
 
 Specification gaps
 ------------------
