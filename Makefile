@@ -89,7 +89,7 @@ signoff-top:
 # builds both levels to their final layouts, then runs the floorplan checks,
 # the flow gates, the four-state bench runs, the early sign-off of each level
 # and the equivalence proofs, two at a time.
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_FUNCTION_JOBS ?= 5
 CI_FLOW_TARGET ?= place final-top
 CI_FLOW_THREADS ?= 5

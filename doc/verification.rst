@@ -396,9 +396,13 @@ failed ``errors``, so it was not kept.
 Coverage and mutants
 --------------------
 
-The sign-off coverage check needs every run to pass. Its run on the bench of de61410
-stopped at the Verilator failure of ``bursts`` above, and its run on 193fc3a was
-stopped unfinished, so the command gave no figures. The Verilator build above with line coverage, on the bench before a66b2e8, which draws
+The sign-off coverage check needs every run to pass. On the bench of 5624e2f its run
+on the top (``signoff run signoff/l0tp_top.toml --only coverage``, 23 minutes on three
+cores beside two whole sign-off runs) passed lines and branches with 99.24% of lines
+and 98.34% of branches, and CI now runs the check at both levels. The partition's
+whole sign-off run of 363fcaa had given 99.42% and 97.52%. Its run on the bench of
+de61410 stopped at the Verilator failure of ``bursts`` above, and its run on 193fc3a
+was stopped unfinished. The Verilator build above with line coverage, on the bench before a66b2e8, which draws
 the same stimulus, counted by our own reading of its data (each module's instances as
 one), gives the figures below.
 They are estimates and not the sign-off figures.
