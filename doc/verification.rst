@@ -941,9 +941,8 @@ in which the whole-net diode flag is cleared. It fails if a rewritten text is no
 exactly once in the kit's deck, if the deck exits with an error, runs past three hours
 or writes no report that parses, and on any marker.
 
-On the final top of 5445dde the deck found no marker in 21 minutes on one core (a run
-by hand with the same rewrites; the make target's run is recorded in the run record of
-this change). ``make check-antenna-strict-negative`` must fail. It draws one gate of
+On the final top of 5445dde ``make check-antenna-strict`` passed with 31 rules in the
+report and no marker, in 1,601 s on one core. ``make check-antenna-strict-negative`` must fail. It draws one gate of
 0.13 x 1.0 um under a 100 x 100 um Metal1 plate with no diode
 (``checks/antenna_bad_layout.py``), and the check reported markers on Ant.b for every
 metal layer and ``antenna strict: FAIL (7 misses)`` in 2 s. The check does not judge

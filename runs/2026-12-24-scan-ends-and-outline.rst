@@ -94,8 +94,10 @@ Own checks on the new layouts
    * - ``make check-flat-timing`` (netlists and parasitics of the whole
        sign-off runs on 5624e2f, taken while they went on)
      - pass: func slow WNS +0.272 ns, func fast hold +0.103 ns
-   * - ``make check-antenna-strict``
-     - see below
+   * - ``make check-antenna-strict`` (final top GDS of 5445dde, partitions
+       and SRAMs merged in)
+     - pass: 31 rules in the report, 0 markers, 1,601 s on one core beside
+       the whole sign-off runs
 
 The sign-off timing reports of those whole runs, read from their tables
 before the runs ended: top slow setup +0.307 ns and fast hold +0.103 ns,

@@ -348,6 +348,6 @@ clock tree stage time the built tree with propagated clocks.
      - 0.000
      - +0.218 (fast +0.093, sign-off +0.103)
      - 7 edges after the flow's repair
-     - 0 (router), 0 antennas, strict antenna deck 0 markers (by hand)
+     - 0 (router), 0 antennas, strict antenna deck 0 markers
      - 7,152,365 die, 63.7% used
      - 41,904
