@@ -549,6 +549,11 @@ module l0tp_tb;
   task automatic power_up();
     // Both resets rise and then fall, because a random start may hold them low
     // already, and an asynchronous reset acts only on its falling edge.
+    // The design's assertions judge nothing until the resets have acted on
+    // clock edges: a random start can hold the core reset's synchronizer low
+    // already, so its registers see no falling edge and keep random values up
+    // to the first clock edge, where the assertions would sample them.
+    $assertoff(0, dut);
     core_rst_n = 1'b1;
     exp_rst_n = 1'b1;
     #0.5;
@@ -573,6 +578,7 @@ module l0tp_tb;
     repeat (4) @(posedge exp_clk);
     exp_pulse(0);
     repeat (20) @(posedge core_clk);
+    $asserton(0, dut);
     core_reset_release();
     wait_started();
   endtask
