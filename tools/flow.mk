@@ -206,7 +206,7 @@ $(PART_DIR)/hold.def: $(PART_DIR)/routed.def $(PART_DIR)/hold.stamp
 	rm -f $(call orfs_results,$(PART_DIR),l0tp_part)/6_*
 	SDC_FILE=$(CURDIR)/$(PART_SDC) $(call orfs_make,$(PART_DIR),l0tp_part) RUN_SCRIPT=$(CURDIR)/flow/route_hold.tcl RUN_LOG_NAME_STEM=6_0_hold run > $(PART_DIR)/hold.log 2>&1; \
 	  test -f $(call orfs_results,$(PART_DIR),l0tp_part)/6_1_fill.odb || { tail -40 $(PART_DIR)/hold.log; exit 1; }
-	grep -E '^(routed|repaired) |FLW-0960|ANT-0002|Number of violations' $(PART_DIR)/hold.log > $(PART_DIR)/hold_summary.rpt
+	grep -E '^(routed|repaired) |FLW-096[0-2]|ANT-0002|Number of violations' $(PART_DIR)/hold.log > $(PART_DIR)/hold_summary.rpt
 	cat $(PART_DIR)/hold_summary.rpt
 	$(call save_views,$(PART_DIR),l0tp_part,6_1_fill.odb,hold)
 	for corner in slow fast; do \
@@ -250,7 +250,7 @@ $(TOP_DIR)/hold.def: $(TOP_DIR)/routed.def $(TOP_DIR)/hold.stamp
 	rm -f $(call orfs_results,$(TOP_DIR),l0tp_top)/6_*
 	SDC_FILE=$(CURDIR)/$(TOP_SDC) $(call orfs_make,$(TOP_DIR),l0tp_top) RUN_SCRIPT=$(CURDIR)/flow/route_hold.tcl RUN_LOG_NAME_STEM=6_0_hold run > $(TOP_DIR)/hold.log 2>&1; \
 	  test -f $(call orfs_results,$(TOP_DIR),l0tp_top)/6_1_fill.odb || { tail -40 $(TOP_DIR)/hold.log; exit 1; }
-	grep -E '^(routed|repaired) |FLW-0960|ANT-0002|Number of violations' $(TOP_DIR)/hold.log > $(TOP_DIR)/hold_summary.rpt
+	grep -E '^(routed|repaired) |FLW-096[0-2]|ANT-0002|Number of violations' $(TOP_DIR)/hold.log > $(TOP_DIR)/hold_summary.rpt
 	cat $(TOP_DIR)/hold_summary.rpt
 	$(call save_views,$(TOP_DIR),l0tp_top,6_1_fill.odb,hold)
 	$(call top_timing,hold)
