@@ -36,8 +36,102 @@ remove_fillers
 report_routed_timing "routed"
 set before [llength [[ord::get_db_block] getInsts]]
 
+# LONG WIRES ON THE EXTRACTED NETS
+# Sign-off reads the slow corner on 1.12 times the extracted capacitance, so a
+# routed net can break a capacitance or slew limit that the estimates of the
+# global route kept. Where ROUTED_DRV_MARGIN (percent) is set, each driver or
+# load pin among the worst ROUTED_DRV_ROWS of the slow corner whose value,
+# raised by the margin, passes its limit gets one buffer halfway between the
+# net's driver and the middle of its loads. A repair of the whole design here
+# rebuffered over 4,000 routed nets, so only these nets change. Ports have no
+# instance and stay as they are.
+proc ::drv_rows {kind} {
+  sta::redirect_string_begin
+  report_check_types -$kind -corner slow -max_count $::env(ROUTED_DRV_ROWS) -digits 4
+  set text [sta::redirect_string_end]
+  set rows {}
+  set in_table 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^-+$} [string trim $line]]} {
+      set in_table 1
+      continue
+    }
+    if {!$in_table || [string trim $line] eq ""} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((VIOLATED|MET)\)$} [string trim $line] -> pin limit value slack]} {
+      utl::error FLW 963 "unread line in the $kind report: $line"
+    }
+    lappend rows [list $pin $limit $value]
+  }
+  return $rows
+}
+
+proc ::split_long_nets {} {
+  set scale [expr {1.0 + $::env(ROUTED_DRV_MARGIN) / 100.0}]
+  set block [ord::get_db_block]
+  set nets {}
+  foreach kind {max_capacitance max_slew} {
+    set rows [::drv_rows $kind]
+    lassign [lindex $rows end] pin limit value
+    if {[llength $rows] >= $::env(ROUTED_DRV_ROWS) && $value * $scale > $limit} {
+      utl::error FLW 965 "the last of $::env(ROUTED_DRV_ROWS) $kind rows is still within the margin: more rows are needed"
+    }
+    foreach row $rows {
+      lassign $row pin limit value
+      # The SRAM's and partitions' pins are judged by their own limits at
+      # sign-off, and their outputs carry a limit of zero here.
+      if {[llength [get_pins -quiet $pin]] == 0 || $limit <= 0} {
+        continue
+      }
+      set master [get_property [get_cells -of_objects [get_pins $pin]] ref_name]
+      if {[[[ord::get_db] findMaster $master] isBlock]} {
+        continue
+      }
+      if {$value * $scale > $limit} {
+        set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+        if {[lsearch -exact $nets $net] < 0} {
+          lappend nets $net
+        }
+      }
+    }
+  }
+  foreach net $nets {
+    set db_net [$block findNet $net]
+    set dx 0
+    set dy 0
+    set lx 0
+    set ly 0
+    set loads 0
+    foreach iterm [$db_net getITerms] {
+      lassign [$iterm getAvgXY] ok x y
+      if {[$iterm isOutputSignal]} {
+        set dx $x
+        set dy $y
+      } else {
+        set lx [expr {$lx + $x}]
+        set ly [expr {$ly + $y}]
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      utl::error FLW 964 "net $net over its limit has no load to buffer"
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {($dx + $lx / $loads) / 2.0 / $dbu}]
+    set y [expr {($dy + $ly / $loads) / 2.0 / $dbu}]
+    set buffer [insert_buffer -net $net -buffer_cell $::env(ROUTED_DRV_BUFFER) \
+      -location [list $x $y] -buffer_name routed_split -net_name routed_split_net]
+    utl::info FLW 962 "net $net over its limit with a margin of $::env(ROUTED_DRV_MARGIN)%: [get_full_name $buffer] at [format {%.1f %.1f} $x $y]"
+  }
+  utl::info FLW 961 "long nets split on the routed layout: [llength $nets]"
+}
+
 # REPAIR
 global_route -start_incremental
+if {[info exists ::env(ROUTED_DRV_MARGIN)]} {
+  ::split_long_nets
+}
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN_NS) -verbose
 detailed_placement
 global_route -end_incremental

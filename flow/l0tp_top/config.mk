@@ -97,4 +97,11 @@ export SKIP_BUFFER_REMOVAL = 1
 # Hold is repaired once more on the routed wires (flow/route_hold.tcl)
 # before the fill cells go in again, with the partition's margin.
 export ROUTED_HOLD_MARGIN_NS = 0.05
+# A configuration register's clock-gate enable crossed 1.7 mm of the strip
+# from its NOR gate, and read 440 fF against 300 at sign-off's slow corner.
+# Nets within 15% of a capacitance or slew limit on the extracted wires get a
+# buffer halfway (flow/route_hold.tcl).
+export ROUTED_DRV_MARGIN = 15
+export ROUTED_DRV_ROWS = 300
+export ROUTED_DRV_BUFFER = sg13g2_buf_4
 export PRE_FINAL_REPORT_TCL = $(FLOW_REPO)/flow/top_final.tcl
