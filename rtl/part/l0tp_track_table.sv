@@ -254,6 +254,7 @@ module l0tp_track_table #(
   logic        s2_same;
   logic        s2_fine_less;     // word fine time below the held one
   logic        s2_at_base;       // frame at or above the base on the port
+  logic        s2_past_timeout;  // slot frame below the current frame less T
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -284,6 +285,7 @@ module l0tp_track_table #(
     s2_same <= s1_held_valid && word_bin[5:0] == s1_held_bin;
     s2_fine_less <= word_data[7:0] < s1_held_fine;
     s2_at_base <= $signed(s1_frame - base[8:0]) >= 0;
+    s2_past_timeout <= $signed(s1_frame - now_less) < 0;
   end
 
   // STAGE 2: SLOT DATA AND WORD FIELDS
@@ -350,6 +352,9 @@ module l0tp_track_table #(
 
   // STAGE 2: DECISION
   logic        wb_enable;
+  logic        s2_late;
+  logic [2:0]  s2_live_state;
+  logic        s2_live_busy;
   logic        header_word;
   logic        data_word;
   logic        header_primitives;
@@ -374,8 +379,16 @@ module l0tp_track_table #(
   logic        write_last;
   logic        count_mismatch;
 
+  // A word on an open packet past its timeout closes the packet as late
+  // first, and is then a word on a closed tag, or a new packet's sop. The
+  // check between words cannot close a packet that keeps sending at the link
+  // rate, since its slot takes a word before every visit.
+  assign s2_late = s2_valid && s2_state == ST_OPEN && s2_past_timeout && time_valid && started && !kill_now;
+  assign s2_live_state = s2_late ? ST_IDLE : s2_state;
+  assign s2_live_busy = s2_busy && !s2_late;
+
   assign header_word = s2_valid && s2_state == ST_HEADER && !s2_sop;
-  assign data_word = s2_valid && !s2_sop && (s2_state == ST_OPEN || s2_state == ST_CONFIG || s2_state == ST_DROP);
+  assign data_word = s2_valid && !s2_sop && (s2_live_state == ST_OPEN || s2_live_state == ST_CONFIG || s2_live_state == ST_DROP);
   assign header_primitives = header_word && s2_type == PKT_PRIMITIVES;
   assign header_config = header_word && s2_type == PKT_CONFIG;
   // From the pulse until the words of the old mapping have left the pipeline
@@ -389,7 +402,7 @@ module l0tp_track_table #(
   assign wb_enable = s2_valid && (s2_sop || s2_busy);
 
   always_comb begin
-    wb_state = s2_state;
+    wb_state = s2_live_state;
     if (s2_sop) begin
       wb_state = s2_eop ? ST_IDLE : ST_HEADER;
     end else if (header_word) begin
@@ -412,13 +425,14 @@ module l0tp_track_table #(
   // bin at once, so its slot holds nothing after the close. Only a last word
   // that starts a new bin behind a held one leaves its bin in the slot for
   // the flush, and that slot has held a bin all along.
-  assign write_held = s2_valid && s2_held_valid && (s2_sop || (s2_state == ST_OPEN && new_bin));
-  assign write_last = s2_valid && !s2_sop && s2_state == ST_OPEN && (s2_close || kill_now) && (s2_held_valid ? !new_bin : take);
-  assign wb_held_valid = !s2_sop && s2_state == ST_OPEN ? (s2_held_valid || take) && !write_last : 1'b0;
+  // A late word leaves the held bin in its slot for the flush.
+  assign write_held = s2_valid && s2_held_valid && (s2_sop || (s2_live_state == ST_OPEN && new_bin));
+  assign write_last = s2_valid && !s2_sop && s2_live_state == ST_OPEN && (s2_close || kill_now) && (s2_held_valid ? !new_bin : take);
+  assign wb_held_valid = s2_sop ? 1'b0 : s2_late ? s2_held_valid : s2_state == ST_OPEN ? (s2_held_valid || take) && !write_last : 1'b0;
   assign wb_frame = s2_sop ? s2_word_frame[8:0] : s2_frame;
   assign wb_sop_below = s2_sop ? $signed(s2_word_frame - next_frame) < 0 : s2_sop_below;
   assign wb_sop_span = s2_sop ? $signed(span_limit - s2_word_frame) < 0 : s2_sop_span;
-  assign wb_sop_counted = s2_sop ? s2_busy : s2_sop_counted;
+  assign wb_sop_counted = s2_sop ? s2_live_busy : s2_sop_counted;
   assign wb_bin = new_bin ? s2_bin : s2_held_bin;
   assign wb_id = !take ? s2_held_id : s2_same ? s2_held_id | s2_id : s2_id;
   assign wb_hits = !take || (s2_same && s2_held_hits == 4'd15) ? s2_held_hits : s2_same ? s2_held_hits + 4'd1 : 4'd1;
@@ -435,7 +449,7 @@ module l0tp_track_table #(
       end else if (!header_primitives) begin
         count_mismatch = 1'b1;
       end
-    end else if (data_word && s2_state != ST_DROP && s2_close) begin
+    end else if (data_word && s2_live_state != ST_DROP && s2_close) begin
       count_mismatch = s2_eop != s2_was_due;
     end
   end
@@ -524,7 +538,7 @@ module l0tp_track_table #(
     for (int k = 0; k < TRACK_SLOTS; k++) begin
       check_sel_c[k] = check_index_c == 4'(k);
       if (check_sel_c[k] && slot_state[k] == ST_OPEN && !slot_touched[k]) begin
-        late_close = check_late_c && !remap_cut && !head_sel[k] && !(wb_enable && s2_sel[k]);
+        late_close = check_late_c && !remap_cut && !head_sel[k] && !(wb_enable && s2_sel[k]) && !s2_late;
       end
     end
   end
@@ -831,15 +845,15 @@ module l0tp_track_table #(
   always_comb begin
     error_count_now = '0;
     error_count_now[CNT_TAG_RANGE] = tag_error;
-    error_count_now[CNT_SOP_OPEN] = s2_valid && s2_sop && s2_busy;
-    error_count_now[CNT_CLOSED_TAG] = s2_valid && !s2_sop && !s2_busy;
+    error_count_now[CNT_SOP_OPEN] = s2_valid && s2_sop && s2_live_busy;
+    error_count_now[CNT_CLOSED_TAG] = s2_valid && !s2_sop && !s2_live_busy;
     error_count_now[CNT_COUNT_MISMATCH] = count_mismatch;
-    error_count_now[CNT_BIN_RANGE] = data_word && s2_state == ST_OPEN && s2_bin_range;
-    error_count_now[CNT_BIN_BACKWARDS] = data_word && s2_state == ST_OPEN && !s2_bin_range && s2_held_valid && s2_backwards;
+    error_count_now[CNT_BIN_RANGE] = data_word && s2_live_state == ST_OPEN && s2_bin_range;
+    error_count_now[CNT_BIN_BACKWARDS] = data_word && s2_live_state == ST_OPEN && !s2_bin_range && s2_held_valid && s2_backwards;
     error_count_now[CNT_FRAME_SKIPPED] = frame_errors_counted && !header_drop && s2_skipped;
     error_count_now[CNT_FRAME_SEARCHED] = frame_errors_counted && !header_span && s2_searched;
     error_count_now[CNT_FRAME_SPAN] = frame_errors_counted && header_span;
-    error_count_now[CNT_LATE_CLOSE] = late_close;
+    error_count_now[CNT_LATE_CLOSE] = late_close || s2_late;
   end
 
   always_ff @(posedge clk) begin
