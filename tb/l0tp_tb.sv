@@ -149,6 +149,7 @@ module l0tp_tb;
   // Each process draws its own random numbers, so each is seeded from +seed
   bit driver_seeded;
   bit monitor_seeded;
+  bit powered = 1'b0;             // the resets have fallen once since power-up
 
   always @(posedge core_clk) begin
     realtime t_port;
@@ -201,7 +202,7 @@ module l0tp_tb;
   always @(posedge core_clk) begin
     if (!monitor_seeded) void'($urandom(seed * 17 + 9));
     monitor_seeded = 1;
-    if (core_rst_n === 1'b1) begin
+    if (core_rst_n === 1'b1 && powered) begin
       if ($isunknown(trig_valid)) fail($sformatf("trig_valid unknown at %0.1f ns", $realtime));
       if (held && !(trig_valid === 1'b1 && trig_data === held_word)) begin
         fail($sformatf("offered word %h withdrawn or changed at %0.1f ns", held_word, $realtime));
@@ -547,18 +548,13 @@ module l0tp_tb;
 
   // Both resets, then the experiment reset ends, a timestamp reset, and the core reset ends
   task automatic power_up();
-    // Both resets rise and then fall, because a random start may hold them low
-    // already, and an asynchronous reset acts only on its falling edge.
-    // The design's assertions judge nothing until the resets have acted on
-    // clock edges: a random start can hold the core reset's synchronizer low
-    // already, so its registers see no falling edge and keep random values up
-    // to the first clock edge, where the assertions would sample them.
+    // A random start can hold the reset synchronizers' outputs low already.
+    // An asynchronous reset acts in simulation only on a falling edge, so the
+    // registers behind them would keep their random values. Both resets
+    // therefore stay inactive until the synchronizers have released, and then
+    // fall. Until then the design's assertions and the output monitor judge
+    // nothing.
     $assertoff(0, dut);
-    core_rst_n = 1'b1;
-    exp_rst_n = 1'b1;
-    #0.5;
-    core_rst_n = 1'b0;
-    exp_rst_n = 1'b0;
     exp_ts_reset = 1'b0;
     exp_burst_start = 1'b0;
     exp_burst_end = 1'b0;
@@ -571,6 +567,14 @@ module l0tp_tb;
     link_eop = '0;
     link_tag = '0;
     link_data = '0;
+    core_rst_n = 1'b1;
+    exp_rst_n = 1'b1;
+    repeat (4) @(posedge core_clk);
+    repeat (4) @(posedge exp_clk);
+    #0.5;
+    core_rst_n = 1'b0;
+    exp_rst_n = 1'b0;
+    powered = 1'b1;
     models[0].exp_reset_assert(0);
     models[1].exp_reset_assert(0);
     repeat (6) @(posedge exp_clk);
