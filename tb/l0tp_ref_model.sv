@@ -67,6 +67,7 @@ package l0tp_ref_model_pkg;
     int          vmin;
     int          top_index;  // top counter index of a status word, else -1
     int          burst;      // burst-end count in the segment before this item
+    int          slack;      // a status count may be this much higher
     string       note;
     realtime     t_ready;    // frame complete, for a search; -1 when unknown
     function new(item_kind_e kind_in, longint bin_in);
@@ -75,6 +76,7 @@ package l0tp_ref_model_pkg;
       vmin = 0;
       top_index = -1;
       burst = 0;
+      slack = 0;
       t_ready = -1.0;
     endfunction
   endclass
@@ -254,6 +256,7 @@ package l0tp_ref_model_pkg;
     realtime cnt_time[$];
     int      cnt_link[$];
     int      cnt_index[$];
+    bit      cnt_loose[$];       // a link count that may not happen
     int      top_ts_reset_time_index[$];
     l0tp_event events[$];
     realtime front_time[$];
@@ -343,6 +346,7 @@ package l0tp_ref_model_pkg;
       cnt_time.delete();
       cnt_link.delete();
       cnt_index.delete();
+      cnt_loose.delete();
       events.delete();
       front_time.delete();
       front_value.delete();
@@ -435,12 +439,13 @@ package l0tp_ref_model_pkg;
     endfunction
 
     // Counts stay in time order, and link -1 stands for a top counter
-    function void count(int l, int index, realtime t);
+    function void count(int l, int index, realtime t, bit loose = 0);
       int k = cnt_time.size();
       while (k > 0 && cnt_time[k - 1] > t) k--;
       cnt_time.insert(k, t);
       cnt_link.insert(k, l);
       cnt_index.insert(k, index);
+      cnt_loose.insert(k, loose);
     endfunction
 
     // TIMEOUTS
@@ -546,6 +551,19 @@ package l0tp_ref_model_pkg;
       return frame_hi(t) > s_frame[l][s] + timeout && frame_lo(t) <= s_frame[l][s] + timeout;
     endfunction
 
+    // A primitive that merges into a saturated bin without a new ID bit or an earlier
+    // fine time, and does not end its packet, leaves every bin as it was
+    function bit unseen_primitive(int l, int s, bit eop, bit [31:0] data);
+      int bin = int'(data[15:8]);
+      longint key = s_frame[l][s] * 64 + bin;
+      bin_entry_t entry;
+      if (eop || !s_header[l][s] || s_drop[l][s] || s_config[l][s]) return 0;
+      if (s_seen[l][s] + 1 >= s_count[l][s]) return 0;
+      if (bin > 63 || bin < s_prev_bin[l][s] || !link_bins[l].exists(key)) return 0;
+      entry = link_bins[l][key];
+      return entry.hits == 4'd15 && (entry.id | data[31:16]) == entry.id && data[7:0] >= entry.fine;
+    endfunction
+
     // LINK WORD
     function void link_word(int l, bit sop, bit eop, int tag, bit [31:0] data, realtime t);
       advance(t);
@@ -561,8 +579,13 @@ package l0tp_ref_model_pkg;
         count(l, C_TAG_RANGE, t);
         return;
       end
+      // The current frame reaches the core within an interval, so a word in that
+      // interval around its packet's timeout may come before or after the late close.
+      // The model keeps such a word when it cannot change a bin, and lets closed_tag
+      // count it or not.
       if (s_open[l][tag] && timeout_unsure(l, tag, t)) begin
-        issue($sformatf("link %0d tag %0d word near its timeout", l, tag));
+        if (!sop && unseen_primitive(l, tag, eop, data)) count(l, C_CLOSED_TAG, t, 1);
+        else issue($sformatf("link %0d tag %0d word near its timeout", l, tag));
       end
       if (sop) begin
         if (s_open[l][tag]) begin
@@ -887,6 +910,7 @@ package l0tp_ref_model_pkg;
       int drop_index;
       int match_count[MASKS];
       int link_count[LINKS][LINK_COUNTERS];
+      int link_loose[LINKS][LINK_COUNTERS];
       int top_count[TOP_COUNTERS];
       int cnt_pos;
       int bursts;
@@ -930,7 +954,12 @@ package l0tp_ref_model_pkg;
       end
 
       for (int m = 0; m < MASKS; m++) match_count[m] = 0;
-      for (int l = 0; l < LINKS; l++) for (int i = 0; i < LINK_COUNTERS; i++) link_count[l][i] = 0;
+      for (int l = 0; l < LINKS; l++) begin
+        for (int i = 0; i < LINK_COUNTERS; i++) begin
+          link_count[l][i] = 0;
+          link_loose[l][i] = 0;
+        end
+      end
       for (int i = 0; i < TOP_COUNTERS; i++) top_count[i] = 0;
       cnt_pos = 0;
       bursts = 0;
@@ -981,6 +1010,7 @@ package l0tp_ref_model_pkg;
                                 cnt_link[cnt_pos], cnt_index[cnt_pos], cnt_time[cnt_pos], e.t, e.t_pass));
               end
               if (cnt_link[cnt_pos] < 0) top_count[cnt_index[cnt_pos]]++;
+              else if (cnt_loose[cnt_pos]) link_loose[cnt_link[cnt_pos]][cnt_index[cnt_pos]]++;
               else link_count[cnt_link[cnt_pos]][cnt_index[cnt_pos]]++;
               cnt_pos++;
             end
@@ -990,8 +1020,11 @@ package l0tp_ref_model_pkg;
                 s.word.push_back(status_word(l, i, sat(link_count[l][i])));
                 s.none.push_back(0);
                 s.burst = bursts;
+                s.slack = link_loose[l][i];
+                if (s.slack > 0) s.note = $sformatf("or up to %0d more", s.slack);
                 expected.push_back(s);
                 link_count[l][i] = 0;
+                link_loose[l][i] = 0;
               end
             end
             for (int i = 0; i < TOP_COUNTERS; i++) begin

@@ -61,6 +61,12 @@ package l0tp_scoreboard_pkg;
           return (w[63:16] === x[63:16] && int'(w[15:0]) - int'(x[15:0]) + drop_carry >= 0) ? 0 : -1;
         end
       end
+      // A link count with slack may be higher by up to the slack
+      if (e.kind == ITEM_STATUS && e.slack > 0) begin
+        value = int'(x[15:0]) + e.slack;
+        if (value > 65535) value = 65535;
+        return (w[63:16] === x[63:16] && w[15:0] >= x[15:0] && int'(w[15:0]) <= value) ? 0 : -1;
+      end
       if (e.kind == ITEM_BURST_START || e.kind == ITEM_BURST_END) begin
         // The burst number's first value is not specified, so it is learned from the first word
         if (w[63:60] !== x[63:60] || w[31:0] !== x[31:0] || w[59:48] !== 12'd0) return -1;

@@ -1068,6 +1068,99 @@ module l0tp_tb;
     push_later(l, tail, t);
   endtask
 
+  // PACKET THAT SENDS PAST ITS TIMEOUT
+  // Links 0, 3, 6 and 9 each send one primitive packet of frame n at the link rate for
+  // about nine frames, under a timeout of two frames. Each must close as late once the
+  // current frame exceeds n + 2. Its later words count closed_tag, and its bins before
+  // the close stay, which mask 15 shows on all four links. The ports do not show the
+  // phase of a word against the design's cycles, so all four use tag 1 and each link
+  // starts a cycle after the one before.
+  function automatic bit [15:0] stream_id(int l);
+    return 16'h0010 << (l / 3);
+  endfunction
+
+  task automatic stream_past_timeout();
+    int timeout;
+    int prims_total;
+    int zone_first;
+    int zone_last;
+    int pre_words;
+    int tag;
+    longint n;
+    realtime word_time;
+    realtime t_start;
+    realtime t_close;
+    timeout = 2;
+    tag = 1;
+    wait_links_idle();
+    cfg_add('h0000, int'(models[0].cfg().window) | (timeout << 4));
+    for (int l = 0; l < link_count; l += 3) cfg_add(mask_addr(15, l, 0), stream_id(l));
+    cfg_add('h0002, models[0].cfg().enable | 16'h8000);
+    write_config(0);
+    burst_pulse(1);
+
+    // Every link closes frame n - 1 at the start of frame n
+    n = ext_frame_now() + 1;
+    for (int l = 0; l < link_count; l++) if (next_ext[l] >= n) n = next_ext[l] + 1;
+    idle_until(frame_start(n) - 1000.0);
+    align_links(n);
+
+    // The specification does not fix the close against a word within the interval in
+    // which the core sees the new frame. Words near it merge into bin 31, saturated by
+    // then, with the same ID and a later fine time, so that only closed_tag shows on
+    // which side of the close they fell, and the model allows either.
+    word_time = 4.0 * core_period;
+    t_start = frame_start(n) + 200.0;
+    t_close = frame_start(n + timeout + 1);
+    prims_total = int'((frame_start(n + 9) - t_start) / word_time) - 2;
+    zone_first = int'((t_close - PIPE_LEAD_MAX - 160.0 - t_start) / word_time) - 2;
+    zone_last = int'((t_close + SYNC_LAG_MAX + 160.0 - t_start) / word_time) - 2;
+    pre_words = zone_first - 16;
+    for (int l = 0; l < link_count; l += 3) begin
+      realtime t_link;
+      t_link = t_start + real'(l / 3) * core_period;
+      link_active[l] = 0;
+      push_word(l, 1'b1, 1'b0, tag, 32'(n * 64), t_link);
+      push_word(l, 1'b0, 1'b0, tag, {4'd0, 12'd0, 16'(prims_total)}, t_link);
+      for (int j = 0; j < prims_total; j++) begin
+        bit [15:0] id;
+        int bin;
+        bit [7:0] fine;
+        id = stream_id(l);
+        fine = 8'($urandom_range(0, 254));
+        if (j < pre_words) begin
+          bin = j * 31 / pre_words;
+        end else if (j <= zone_last) begin
+          bin = 31;
+        end else begin
+          bin = 32 + (j - zone_last - 1) * 32 / (prims_total - zone_last - 1);
+          id = random_id();
+        end
+        if (j >= zone_first && j <= zone_last) fine = 8'd255;
+        push_word(l, 1'b0, j == prims_total - 1, tag, {id, 8'(bin), fine}, t_link);
+      end
+    end
+
+    // The other links send a packet a frame meanwhile
+    for (longint e = n; e < n + 10; e++) begin
+      wait_until(frame_start(e + 1) + 8.0);
+      for (int l = 0; l < link_count; l++) begin
+        prim_t prims[$];
+        if (!link_active[l]) continue;
+        random_prims(l, e, prims_per_packet, prims);
+        push_packet(l, take_tag(l), e, prims, $realtime);
+        next_ext[l] = e + 1;
+      end
+    end
+    wait_links_idle();
+    for (int l = 0; l < link_count; l += 3) begin
+      link_active[l] = 1;
+      next_ext[l] = n + 10;
+    end
+    traffic(2);
+    burst_pulse(0);
+  endtask
+
   // DEAD AND LATE LINKS, R1
   task automatic test_timeouts();
     longint e;
@@ -1187,6 +1280,7 @@ module l0tp_tb;
     end
     repeat (400) @(posedge core_clk);
     burst_pulse(0);
+    stream_past_timeout();
     end_of_run_drain();
   endtask
 
