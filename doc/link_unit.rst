@@ -112,7 +112,13 @@ Timeouts are checked round-robin, one slot a cycle, in three stages: read of
 the slot frame, comparison with the current frame less ``T``, and the close.
 A slot that a word reaches during those three cycles is skipped until its
 next turn, so an idle late slot is closed within ``TRACK_SLOTS`` + 3 cycles of
-its timeout. ``next`` follows the current frame less ``T`` one cycle after it
+its timeout. A packet that keeps sending can meet the check busy at every
+turn, so each word also compares its slot's frame with the current frame less
+``T`` in stage 1. A word that finds its packet late closes it in stage 2 and
+counts ``late_close``. It is then a word on a closed tag (``closed_tag``), or a
+``sop`` that opens the new packet without ``sop_open``. Its held bin stays in
+the slot for the flush. The round-robin check yields to such a word in the
+same cycle, because the counter takes one increment a cycle. ``next`` follows the current frame less ``T`` one cycle after it
 changes, while ``time_valid`` is high. ``newest`` is ``next`` less one after
 an opening, a timeout or a remap. After a timestamp reset it is therefore
 ``base`` less one, so that a link without packets stays within the range of

@@ -122,7 +122,9 @@ frames at once, except in ``overload``, where it sends one a frame.
        and 15 with the reference links empty, an open packet on every tag of every
        link, then link 8 with ``TRACK_SLOTS`` open packets while link 6
        fills the span to ``S`` + 13 and links 10 and 11 open packets 15 and 14 frames
-       ahead.
+       ahead. Last, links 0, 3, 6 and 9 each send one packet of 441 primitives on tag
+       1 at the link rate with ``T`` = 2, one cycle apart, so that every phase of the
+       four-cycle late check is met.
      - ``late_close``, ``closed_tag``, ``frame_skipped``, ``frame_span`` counts, and no
        bin of the dropped packet in any result. Under both fields the other links'
        packets are accepted, as a timeout of 12 frames allows and 15 would not.
@@ -467,19 +469,42 @@ bin-range case in ``errors`` (part 26 of 30, top 26 of 30, control logic 16 and 
 Open faults
 -----------
 
-None of the runs fails on the RTL of 363fcaa in the four-state simulator or in our
-Verilator build. The sign-off bench and coverage checks are still to be run on the
-bench of 5624e2f.
+No run fails on the RTL of 022dd53.
 
-One fault is suspected from reading the tracking table and is not yet covered by a
-run. The late check visits each of the ``TRACK_SLOTS`` = 4 slots once every four
-cycles, and it skips a slot that took a word since its last visit. A packet whose
-words arrive on its tag at the full link rate, one word every four cycles, therefore
-touches its slot before every visit, and it is not closed as late while it keeps
-sending, although the section Frames and the span of the Interface specification closes it
-once the current frame exceeds ``F + T``. A count of up to 65,535 words lets such a
-packet run for about 2.1 ms, far past a timeout of at most 12 frames (19.2 us). A
-directed run would fail on the present RTL; neither the run nor a fix has been made.
+One fault was found by reading the tracking table and is now fixed. The late check
+visits each of the ``TRACK_SLOTS`` = 4 slots once every four cycles, and it skips a
+slot that took a word since its last visit. A packet that kept sending on its tag at
+the link rate was therefore not closed as late, although the section Frames and the
+span of the Interface specification closes it once the current frame exceeds
+``F + T``. The end of the ``timeouts`` run sends such a packet on four links, one cycle
+apart. On the tracking table of 110fda8 the run fails at the first physics word
+that counts a word sent after the close (link 0, bin 32 of the packet's frame). In a
+run with debug output, links 0, 6 and 9 counted no late close and no closed tag, and
+only link 3, at one phase of the check, was closed. Since 022dd53 every word compares
+its slot's frame with the current frame less ``T``, and a late word closes its packet,
+as the Link unit description says. All twelve runs pass there.
+
+The model leaves about 300 ns around the close undecided, so up to ten words of the
+stream may fall on either side of it. The case makes those words unable to change a
+bin, and the checker allows ``closed_tag`` up to that many words more. Only ``T`` = 2
+and one tag are run, and a ``sop`` on a tag whose packet is past its timeout, which
+must not count ``sop_open``, is not run.
+
+Random starts
+~~~~~~~~~~~~~
+
+The sign-off gate-level runs start every register and bench variable at random. On
+the partition's netlist of 5624e2f the top's merge and trigger FIFO assertions fired
+at the first clock edge, before the reset had acted. With the assertions off, the
+same runs then failed the ``latency`` run with no trigger words. A random start can
+hold a reset synchronizer's output low already, and an asynchronous reset acts in
+simulation only on a falling edge, so the registers behind it kept random values,
+the configuration registers among them. Since d635d14 the bench holds both resets
+inactive for four cycles of each clock, so that the synchronizers release, and then
+lets them fall. The assertions and the output monitor judge nothing until then. In
+our Verilator build of 022dd53 with that bench, all twelve runs pass, and
+``workload``, ``latency``, ``errors``, ``timeouts``, ``bursts`` and ``fifo`` also pass
+from random, all-zero and all-one starts.
 
 Specification gaps
 ------------------
