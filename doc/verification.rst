@@ -278,9 +278,9 @@ from the primitive case.
 Results
 -------
 
-The runs below are on the RTL of commit 363fcaa and the bench of a66b2e8, with the
-plusargs of ``tb/runs.txt``, in the four-state simulator with ``--seed 1``. All eleven
-pass, in 1,178 us of simulated time together.
+The runs below are on the RTL of 022dd53 and the bench of 53f810e (``make sim`` at
+edf8f91), with the plusargs of ``tb/runs.txt``, in the four-state simulator. All twelve
+pass, in 1,684 us of simulated time together and 64 s of wall time.
 
 .. list-table::
    :header-rows: 1
@@ -308,7 +308,7 @@ pass, in 1,178 us of simulated time together.
        steps of 0.25 ns (``+exp_phase_ns``)
    * - ``fifo`` seed 6
      - pass
-     - ``fifo_words_released`` 416, 50 words removed by ``trig_choke``
+     - ``fifo_words_released`` 416, 49 words removed by ``trig_choke``
    * - ``reset_core`` seed 7
      - pass
      - 13 segments
@@ -326,6 +326,9 @@ pass, in 1,178 us of simulated time together.
      - pass
      - 77 of the 180 writes on twelve links took effect, ``cfg_dropped`` counts the
        103 others, and the 576 register probes match
+   * - ``limits`` seed 12
+     - pass
+     - 1,018 words compared over 476.8 us
 
 Each new check was seen to fail on a bad input, with copies of the RTL changed outside
 the repository or a signal forced in the four-state simulator: a span limit one frame
