@@ -47,6 +47,10 @@ and nothing else:
   bench cannot time exactly. In the runs that use them the checker lets physics words
   drop out, and the ``choked`` or ``refs_dropped`` status word must equal the count that
   dropped out. ``triggers`` must equal the physics words seen.
+* A ``sop`` on a tag whose packet reaches its timeout while the core may or may not
+  see the new frame counts ``sop_open`` before the close or ``late_close`` after it.
+  The checker takes either, but exactly one for each such ``sop``, and the new packet
+  opens in both cases.
 * The first burst number is not specified. The checker takes it from the first burst
   word and then requires one more for each burst start, and the burst start's number on
   the burst end.
@@ -122,11 +126,14 @@ frames at once, except in ``overload``, where it sends one a frame.
        and 15 with the reference links empty, an open packet on every tag of every
        link, then link 8 with ``TRACK_SLOTS`` open packets while link 6
        fills the span to ``S`` + 13 and links 10 and 11 open packets 15 and 14 frames
-       ahead. Last, links 0, 3, 6 and 9 each send one packet of 441 primitives on tag
+       ahead. Then links 0, 3, 6 and 9 each send one packet of 441 primitives on tag
        1 at the link rate with ``T`` = 2, one cycle apart, so that every phase of the
-       four-cycle late check is met.
+       four-cycle late check is met. Last, every link leaves a packet open past its
+       timeout, under ``T`` = 3 and then 6, and sends the next packet's ``sop`` on
+       that tag.
      - ``late_close``, ``closed_tag``, ``frame_skipped``, ``frame_span`` counts, and no
-       bin of the dropped packet in any result. Under both fields the other links'
+       bin of the dropped packet in any result. No ``sop_open`` for a ``sop`` after the
+       late close, and the bins of both packets kept. Under both fields the other links'
        packets are accepted, as a timeout of 12 frames allows and 15 would not.
      - R1
    * - ``bursts``
@@ -489,9 +496,29 @@ as the Link unit description says. All twelve runs pass there.
 
 The model leaves about 300 ns around the close undecided, so up to ten words of the
 stream may fall on either side of it. The case makes those words unable to change a
-bin, and the checker allows ``closed_tag`` up to that many words more. Only ``T`` = 2
-and one tag are run, and a ``sop`` on a tag whose packet is past its timeout, which
-must not count ``sop_open``, is not run.
+bin, and the checker allows ``closed_tag`` up to that many words more. This stream is
+run only with ``T`` = 2 on tag 1.
+
+The run then ends with a ``sop`` on a tag whose packet is past its timeout. Every link
+leaves a packet of frame n open and idle, first under ``T`` = 3 on tags 2, 3 and 0,
+then under ``T`` = 6 with the tags rotated, each in a burst of its own. The next word
+on that tag is the ``sop`` of frame n + 1, which is then ``next``. Links 0, 3, 6 and 9
+send it once the close is certain, so their status words must show ``late_close`` 1
+and ``sop_open`` 0. The other eight links send it 36 ns apart across the interval in
+which the core may see the frame pass n + T (18 ns later in the second burst), and
+there the checker requires exactly one of ``sop_open`` and ``late_close`` for each
+link. The bins of both packets must stay on every link, which masks 14 and 15 show in
+the searches of links 0 and 6. With seed 4, a probe of the tracking tables outside the
+bench saw the ``sop`` of link 5 find its packet late in both bursts, links 1, 2 and 4
+count ``sop_open``, and the late check close the other packets. A copy of the tracking
+table that counts ``sop_open`` for a ``sop`` that finds its packet late fails the run
+at the ``late_close`` word of link 5 (0x3159000000000001 where 0 is due) with seeds 1
+to 9, and passes the bench without this case at seed 4. A model that counts
+``sop_open`` for a ``sop`` after a late close fails at the ``sop_open`` word of link 0.
+
+Which side of the close a ``sop`` in that interval falls on is not seen at the ports,
+so a tracking table that counted ``sop_open`` instead of ``late_close`` for a late
+``sop`` would still pass. A late ``sop`` on a packet that kept sending is not run.
 
 Random starts
 ~~~~~~~~~~~~~

@@ -68,6 +68,7 @@ package l0tp_ref_model_pkg;
     int          top_index;  // top counter index of a status word, else -1
     int          burst;      // burst-end count in the segment before this item
     int          slack;      // a status count may be this much higher
+    int          either;     // counts that fall to sop_open or to late_close of the link
     string       note;
     realtime     t_ready;    // frame complete, for a search; -1 when unknown
     function new(item_kind_e kind_in, longint bin_in);
@@ -77,6 +78,7 @@ package l0tp_ref_model_pkg;
       top_index = -1;
       burst = 0;
       slack = 0;
+      either = 0;
       t_ready = -1.0;
     endfunction
   endclass
@@ -244,6 +246,7 @@ package l0tp_ref_model_pkg;
     bit      s_config[LINKS][SLOTS_MAX];
     bit      s_header[LINKS][SLOTS_MAX];
     bit      s_sop_counted[LINKS][SLOTS_MAX];
+    bit      s_sop_either[LINKS][SLOTS_MAX];   // sop_open or late_close, unsure which
     longint  s_frame[LINKS][SLOTS_MAX];
     longint  s_ext[LINKS][SLOTS_MAX];
     int      s_count[LINKS][SLOTS_MAX];
@@ -257,6 +260,7 @@ package l0tp_ref_model_pkg;
     int      cnt_link[$];
     int      cnt_index[$];
     bit      cnt_loose[$];       // a link count that may not happen
+    bit      cnt_either[$];      // one of a sop_open and late_close pair
     int      top_ts_reset_time_index[$];
     l0tp_event events[$];
     realtime front_time[$];
@@ -333,6 +337,7 @@ package l0tp_ref_model_pkg;
           s_config[l][s] = 0;
           s_header[l][s] = 0;
           s_sop_counted[l][s] = 0;
+          s_sop_either[l][s] = 0;
         end
         link_bins[l].delete();
         next_lo[l] = 0;
@@ -347,6 +352,7 @@ package l0tp_ref_model_pkg;
       cnt_link.delete();
       cnt_index.delete();
       cnt_loose.delete();
+      cnt_either.delete();
       events.delete();
       front_time.delete();
       front_value.delete();
@@ -439,13 +445,14 @@ package l0tp_ref_model_pkg;
     endfunction
 
     // Counts stay in time order, and link -1 stands for a top counter
-    function void count(int l, int index, realtime t, bit loose = 0);
+    function void count(int l, int index, realtime t, bit loose = 0, bit either = 0);
       int k = cnt_time.size();
       while (k > 0 && cnt_time[k - 1] > t) k--;
       cnt_time.insert(k, t);
       cnt_link.insert(k, l);
       cnt_index.insert(k, index);
       cnt_loose.insert(k, loose);
+      cnt_either.insert(k, either);
     endfunction
 
     // TIMEOUTS
@@ -566,6 +573,7 @@ package l0tp_ref_model_pkg;
 
     // LINK WORD
     function void link_word(int l, bit sop, bit eop, int tag, bit [31:0] data, realtime t);
+      bit late_unsure = 0;
       advance(t);
       if (!started) return;
       if (t < t_release + START_MAX) begin
@@ -582,13 +590,20 @@ package l0tp_ref_model_pkg;
       // The current frame reaches the core within an interval, so a word in that
       // interval around its packet's timeout may come before or after the late close.
       // The model keeps such a word when it cannot change a bin, and lets closed_tag
-      // count it or not.
+      // count it or not. A sop there opens its packet either way and counts sop_open
+      // before the close or late_close after it.
       if (s_open[l][tag] && timeout_unsure(l, tag, t)) begin
-        if (!sop && unseen_primitive(l, tag, eop, data)) count(l, C_CLOSED_TAG, t, 1);
+        if (sop) late_unsure = 1;
+        else if (unseen_primitive(l, tag, eop, data)) count(l, C_CLOSED_TAG, t, 1);
         else issue($sformatf("link %0d tag %0d word near its timeout", l, tag));
       end
       if (sop) begin
-        if (s_open[l][tag]) begin
+        s_sop_either[l][tag] = late_unsure;
+        if (late_unsure) begin
+          count(l, C_SOP_OPEN, t, 0, 1);
+          count(l, C_LATE_CLOSE, t, 0, 1);
+          s_sop_counted[l][tag] = 0;
+        end else if (s_open[l][tag]) begin
           count(l, C_SOP_OPEN, t);
           s_sop_counted[l][tag] = 1;
         end else begin
@@ -637,6 +652,7 @@ package l0tp_ref_model_pkg;
 
     // Counts an error of a packet unless its sop_open was counted
     function void count_once(int l, int tag, int index, realtime t);
+      if (s_sop_either[l][tag]) issue($sformatf("link %0d tag %0d error after a sop near its timeout", l, tag));
       if (!s_sop_counted[l][tag]) count(l, index, t);
     endfunction
 
@@ -911,6 +927,7 @@ package l0tp_ref_model_pkg;
       int match_count[MASKS];
       int link_count[LINKS][LINK_COUNTERS];
       int link_loose[LINKS][LINK_COUNTERS];
+      int link_either[LINKS][LINK_COUNTERS];
       int top_count[TOP_COUNTERS];
       int cnt_pos;
       int bursts;
@@ -958,6 +975,7 @@ package l0tp_ref_model_pkg;
         for (int i = 0; i < LINK_COUNTERS; i++) begin
           link_count[l][i] = 0;
           link_loose[l][i] = 0;
+          link_either[l][i] = 0;
         end
       end
       for (int i = 0; i < TOP_COUNTERS; i++) top_count[i] = 0;
@@ -1011,6 +1029,7 @@ package l0tp_ref_model_pkg;
               end
               if (cnt_link[cnt_pos] < 0) top_count[cnt_index[cnt_pos]]++;
               else if (cnt_loose[cnt_pos]) link_loose[cnt_link[cnt_pos]][cnt_index[cnt_pos]]++;
+              else if (cnt_either[cnt_pos]) link_either[cnt_link[cnt_pos]][cnt_index[cnt_pos]]++;
               else link_count[cnt_link[cnt_pos]][cnt_index[cnt_pos]]++;
               cnt_pos++;
             end
@@ -1021,10 +1040,13 @@ package l0tp_ref_model_pkg;
                 s.none.push_back(0);
                 s.burst = bursts;
                 s.slack = link_loose[l][i];
+                s.either = link_either[l][i];
                 if (s.slack > 0) s.note = $sformatf("or up to %0d more", s.slack);
+                if (s.either > 0) s.note = {s.note, s.slack > 0 ? ", " : "", $sformatf("%0d shared by sop_open and late_close", s.either)};
                 expected.push_back(s);
                 link_count[l][i] = 0;
                 link_loose[l][i] = 0;
+                link_either[l][i] = 0;
               end
             end
             for (int i = 0; i < TOP_COUNTERS; i++) begin

@@ -20,6 +20,7 @@ package l0tp_scoreboard_pkg;
     int    burst_number_first;
     int    burst_starts;
     int    bursts_ended;
+    int    either_sop_open[int];  // shared counts that a link's sop_open took, by link
 
     function new();
       allow_skip = 0;
@@ -60,6 +61,23 @@ package l0tp_scoreboard_pkg;
         if (drop_split && !allow_skip && e.top_index == T_REFS_DROPPED) begin
           return (w[63:16] === x[63:16] && int'(w[15:0]) - int'(x[15:0]) + drop_carry >= 0) ? 0 : -1;
         end
+      end
+      // Counts shared by sop_open and late_close: sop_open comes first in the status
+      // words and takes some of them, and late_close must take the rest
+      if (e.kind == ITEM_STATUS && e.top_index < 0 && e.either > 0) begin
+        int low;
+        int link;
+        link = int'(x[55:52]);
+        low = int'(x[15:0]);
+        if (x[51:48] == 4'(C_LATE_CLOSE)) begin
+          low += e.either;
+          if (either_sop_open.exists(link)) low -= either_sop_open[link];
+          value = low + e.slack;
+        end else begin
+          value = low + e.either + e.slack;
+        end
+        if (value > 65535) value = 65535;
+        return (w[63:16] === x[63:16] && int'(w[15:0]) >= low && int'(w[15:0]) <= value) ? 0 : -1;
       end
       // A link count with slack may be higher by up to the slack
       if (e.kind == ITEM_STATUS && e.slack > 0) begin
@@ -109,6 +127,7 @@ package l0tp_scoreboard_pkg;
       burst_starts = 0;
       bursts_ended = 0;
       drop_carry = 0;
+      either_sop_open.delete();
       while (i < obs.size()) begin
         if (j >= m.expected.size()) begin
           errors.push_back($sformatf("word %0d %h at %0.1f ns is not expected", i, obs[i], obs_t[i]));
@@ -122,6 +141,11 @@ package l0tp_scoreboard_pkg;
             matched_physics++;
             if (matched.exists(e.burst)) matched[e.burst]++;
             else matched[e.burst] = 1;
+          end
+          if (e.kind == ITEM_STATUS && e.top_index < 0 && e.either > 0 && e.word[0][51:48] == 4'(C_SOP_OPEN)) begin
+            int taken;
+            taken = int'(obs[i][15:0]) - int'(e.word[0][15:0]);
+            either_sop_open[int'(e.word[0][55:52])] = taken > e.either ? e.either : taken;
           end
           if (drop_split && !allow_skip && e.kind == ITEM_STATUS && e.top_index == T_REFS_DROPPED) begin
             drop_carry += int'(obs[i][15:0]) - int'(e.word[0][15:0]);

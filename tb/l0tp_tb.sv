@@ -1161,6 +1161,81 @@ module l0tp_tb;
     burst_pulse(0);
   endtask
 
+  // SOP ON A TAG PAST ITS TIMEOUT
+  // Every link leaves a packet of frame n open and idle on a tag other than 1, and the
+  // next word on that tag is the sop of frame n + 1. Links 0, 3, 6 and 9 send it once
+  // the late close is certain, so it counts no sop_open. The other eight send it 36 ns
+  // apart across the interval in which the core may see the current frame pass n + T,
+  // where the model allows sop_open or late_close, exactly one of the two. Both packets
+  // hit the same bins on every link, and references on links 0 and 6 search them: mask
+  // 15 needs the bins of links 0, 3, 6 and 9, and mask 14 those of the other eight.
+  function automatic int late_sop_tag(int l, int pass);
+    int tags[3] = '{2, 3, 0};
+    return tags[(l + pass) % 3];
+  endfunction
+
+  function automatic bit [15:0] late_sop_id(int l);
+    return (l % 3 == 0) ? stream_id(l) : 16'h0100;
+  endfunction
+
+  task automatic sop_past_timeout(int timeout, int pass);
+    int old_bins[2] = '{4, 20};
+    int new_bins[4] = '{12, 28, 44, 60};
+    int sweep;
+    longint n;
+    realtime t_open;
+    realtime t_close;
+
+    // Clean frames first, so that the burst end before is taken without a count near it
+    traffic(3);
+    wait_links_idle();
+    cfg_add('h0000, int'(models[0].cfg().window) | (timeout << 4));
+    for (int l = 0; l < link_count; l++) if (l % 3 != 0) cfg_add(mask_addr(14, l, 0), late_sop_id(l));
+    cfg_add('h0002, models[0].cfg().enable | 16'hc000);
+    write_config(0);
+    burst_pulse(1);
+    traffic(1);
+    n = next_ext[0] + 1;
+    align_links(n);
+
+    // Old packets, left open
+    t_open = frame_start(n) + 200.0;
+    for (int l = 0; l < link_count; l++) begin
+      int tag;
+      tag = late_sop_tag(l, pass);
+      push_word(l, 1'b1, 1'b0, tag, 32'(n * 64), t_open);
+      push_word(l, 1'b0, 1'b0, tag, {4'd0, 12'd0, 16'd8}, t_open);
+      foreach (old_bins[i]) push_word(l, 1'b0, 1'b0, tag, {late_sop_id(l) | random_id(), 8'(old_bins[i]), 8'($urandom_range(0, 255))}, t_open);
+    end
+
+    // New packets of frame n + 1, which is next on every link once the old packet closes
+    t_close = frame_start(n + timeout + 1);
+    sweep = 0;
+    for (int l = 0; l < link_count; l++) begin
+      int tag;
+      realtime t_sop;
+      tag = late_sop_tag(l, pass);
+      if (l % 3 == 0) begin
+        t_sop = t_close + SYNC_LAG_MAX + 80.0 + real'(l / 3) * core_period;
+      end else begin
+        // The driver puts a word on the port one to two cycles after its time
+        t_sop = t_close - PIPE_LEAD_MAX - core_period + 4.0 + 18.0 * real'(pass) + 36.0 * real'(sweep);
+        sweep++;
+      end
+      push_word(l, 1'b1, 1'b0, tag, 32'((n + 1) * 64), t_sop);
+      push_word(l, 1'b0, 1'b0, tag, {4'd0, 12'd0, 16'd4}, t_sop);
+      foreach (new_bins[i]) push_word(l, 1'b0, i == 3, tag, {late_sop_id(l) | random_id(), 8'(new_bins[i]), 8'($urandom_range(0, 255))}, t_sop);
+    end
+    idle_until(t_close - 1000.0);
+    wait_links_idle();
+
+    // Frames n + 2 to n + T + 1 close at once, before next can pass n + 2
+    for (int l = 0; l < link_count; l++) next_ext[l] = n + 2;
+    flush(timeout);
+    traffic(2);
+    burst_pulse(0);
+  endtask
+
   // DEAD AND LATE LINKS, R1
   task automatic test_timeouts();
     longint e;
@@ -1281,6 +1356,8 @@ module l0tp_tb;
     repeat (400) @(posedge core_clk);
     burst_pulse(0);
     stream_past_timeout();
+    sop_past_timeout(3, 0);
+    sop_past_timeout(6, 1);
     end_of_run_drain();
   endtask
 
