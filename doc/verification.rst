@@ -105,11 +105,14 @@ frames at once, except in ``overload``, where it sends one a frame.
      - Every word, no reference dropped, ``FIGURE search_interval_cycles`` at most 4.0.
      - R2, R4
    * - ``latency``
-     - One reference a frame (link 3, bin 0), and link 9 sends the packet that
-       completes each frame 100 cycles into the next frame. Eight frames first let the
-       scan reach the present, eight more are measured.
+     - One reference a frame (link 3, bin 0). Links 9, 10 and 11 take turns to send
+       the packet that completes each frame 100 cycles into the next frame. Eight
+       frames first let the scan reach the present, 16 more are measured: on each of
+       the three links a primitive ``eop`` in each cycle of the four-cycle schedule,
+       then four empty packets.
      - ``FIGURE trigger_latency_cycles`` at most 22, ``FIGURE frame_close_cycles`` at
-       most 4, spread of the end-to-end latency at most 6 cycles.
+       most 4 on each of the three links, spread of the end-to-end latency at most 6
+       cycles.
      - latency budget
    * - ``errors``
      - Every link error of the Interface specification's list on a link of its own,
@@ -124,17 +127,20 @@ frames at once, except in ``overload``, where it sends one a frame.
      - A dead link for eight frames, a late link whose last words arrive two frames
        after its timeout, a dead link for 14 frames under each of the timeout fields 0
        and 15 with the reference links empty, an open packet on every tag of every
-       link, then link 8 with ``TRACK_SLOTS`` open packets while link 6
-       fills the span to ``S`` + 13 and links 10 and 11 open packets 15 and 14 frames
-       ahead. Then links 0, 3, 6 and 9 each send one packet of 441 primitives on tag
-       1 at the link rate with ``T`` = 2, one cycle apart, so that every phase of the
-       four-cycle late check is met. Last, every link leaves a packet open past its
-       timeout, under ``T`` = 3 and then 6, and sends the next packet's ``sop`` on
-       that tag.
+       link and no word on those tags for 15 frames, then link 8 with
+       ``TRACK_SLOTS`` open packets while link 6 fills the span to ``S`` + 13 and
+       links 10 and 11 open packets 15 and 14 frames ahead. Then every link sends one
+       packet of 441 primitives on tag 1 at the link rate with ``T`` = 2, each
+       partition one cycle after the one before, so that every phase of the
+       four-cycle late check is met at each link position. Last, every link leaves a
+       packet open past its timeout, under ``T`` = 3 and then 6, and sends the next
+       packet's ``sop`` on that tag.
      - ``late_close``, ``closed_tag``, ``frame_skipped``, ``frame_span`` counts, and no
        bin of the dropped packet in any result. No ``sop_open`` for a ``sop`` after the
        late close, and the bins of both packets kept. Under both fields the other links'
-       packets are accepted, as a timeout of 12 frames allows and 15 would not.
+       packets are accepted, as a timeout of 12 frames allows and 15 would not. The
+       packets after the 15 quiet frames are accepted, which they are only if the
+       late check has closed every slot.
      - R1
    * - ``bursts``
      - Bursts that start and end mid-frame, a timestamp reset between bursts and one
@@ -210,13 +216,16 @@ frames at once, except in ``overload``, where it sends one a frame.
      - configuration conflicts
 
    * - ``limits``
-     - Every even bin of 16 frames on every link, then 256 quiet frames. A timeout on
-       tag 0 of links 0, 3, 6 and 9 while tag 3 sends at the link rate. Burst words right
-       after a run of references. References 12 and 11 frames below their partition's
+     - Every even bin of 16 frames on every link, then 256 quiet frames, across which
+       every link holds a ``sop`` of the frame that it opened last and sends word 1
+       at the end. A timeout on tag 0 of links 0, 3, 6 and 9, whose packet holds one
+       primitive, while tag 3 sends at the link rate. Burst words right after a run of
+       references. References 12 and 11 frames below their partition's
        newest frame. References dropped while a burst end reads the counters.
      - Rows read empty when their generation repeats, ``closed_tag`` after the
-       timeout, drops at the stated bound, and every drop counted once in that burst's
-       ``refs_dropped`` or the next one's.
+       timeout and the held primitive's search, ``frame_searched`` for the packet
+       whose word 1 came 260 frames after its ``sop``, drops at the stated bound, and
+       every drop counted once in that burst's ``refs_dropped`` or the next one's.
      - R1, R2, R5
 
 Measured and derived figures
@@ -232,7 +241,7 @@ places the reference at bin 0, so the scan already waits at its row when the fra
 completes. It measures L, the cycles from the edge that samples the ``eop`` word
 completing the frame to the first edge that sees ``trig_valid``. Both are core clock
 edges, so L is a whole number, and the bench rounds the time between them to the nearest
-cycle. ``FIGURE eop_to_trigger_cycles`` is the longest L of eight frames whose last word
+cycle. ``FIGURE eop_to_trigger_cycles`` is the longest L of twelve frames whose last word
 is a primitive. The path from that ``eop`` to ``trig_valid`` has these latencies:
 
 .. list-table::
@@ -271,23 +280,27 @@ them from ``oldest``. The derived figures are bounds:
 
 * ``trigger_latency_cycles`` is the longest L less 8. The wait for a scan phase stays in
   it, so it can exceed the latency from the scan read by up to 3 cycles.
-* ``frame_close_cycles`` is the shortest L less the input register, the 4 cycles from
-  ``oldest`` to the scan read and the 18 cycles of the quickest scan read to
-  ``trig_valid``.
+* ``frame_close_cycles`` is the shortest L of a link less the input register, the 4
+  cycles from ``oldest`` to the scan read and the 18 cycles of the quickest scan read to
+  ``trig_valid``, taken for each of links 9, 10 and 11, and the figure is the largest.
 
 A larger measured L therefore raises both figures. ``srch_valid`` is high only in phase
 3 and the path after it is fixed, so the phase wait and the choice between 18 and 20
 cycles follow from the phase in which the frame completes. The run also fails when L
-spreads by more than 6 cycles. Link 9 ends odd frames with a primitive and even frames
-with an empty packet, whose header reaches ``oldest`` one cycle later. The figures come
-from the primitive case.
+spreads by more than 6 cycles. Each of links 9, 10 and 11 ends four frames with a
+primitive, with its ``eop`` in a different cycle of the four-cycle schedule each time,
+so both bounds include the best and the worst phase. When link 9 alone closed the frames
+at random phases, seed 2 never met the phase that gives the longest L, and the trigger
+latency read 19. Four more frames end with an empty packet, whose header reaches
+``oldest`` one cycle later. The figures come from the primitive case.
 
 Results
 -------
 
-The runs below are on the RTL of 022dd53 and the bench of 53f810e (``make sim`` at
-edf8f91), with the plusargs of ``tb/runs.txt``, in the four-state simulator. All twelve
-pass, in 1,684 us of simulated time together and 64 s of wall time.
+The runs below are on the RTL of 022dd53 and the bench with the survivor cases of
+Coverage and mutants below (``make sim``), with the plusargs of ``tb/runs.txt``, in the
+four-state simulator. All twelve pass, in 1,768 us of simulated time together (1,725 us
+before those cases) and 64 s of wall time on two cores of a loaded machine.
 
 .. list-table::
    :header-rows: 1
@@ -300,8 +313,8 @@ pass, in 1,684 us of simulated time together and 64 s of wall time.
      - ``search_interval_cycles`` 4.000
    * - ``latency`` seed 2
      - pass
-     - ``eop_to_trigger_cycles`` 27, so ``trigger_latency_cycles`` 19 and
-       ``frame_close_cycles`` 3
+     - ``eop_to_trigger_cycles`` 29, so ``trigger_latency_cycles`` 21 and
+       ``frame_close_cycles`` 3 on each of links 9, 10 and 11
    * - ``errors`` seed 3
      - pass
      -
@@ -335,7 +348,7 @@ pass, in 1,684 us of simulated time together and 64 s of wall time.
        103 others, and the 576 register probes match
    * - ``limits`` seed 12
      - pass
-     - 1,018 words compared over 476.8 us
+     - 1,149 words compared over 494.6 us
 
 Each new check was seen to fail on a bad input, with copies of the RTL changed outside
 the repository or a signal forced in the four-state simulator: a span limit one frame
@@ -476,18 +489,100 @@ On 2026-12-24 the mutant check ran at both levels on the bench of efb1306 (part 
 bin-range case in ``errors`` (part 26 of 30, top 26 of 30, control logic 16 and 17 of
 20). The run record of that day lists each survivor and the test that now fails on it.
 
+The partition's mutant check on the RTL of 022dd53 and the bench of d1d0626 caught 24
+of 30 mutants in its draw over all modules, under the bar of 26, and 15 of 22 in control
+logic with 2 proved equivalent. We rebuilt each survivor as a copy of the RTL outside
+the repository, on the named link of every partition only, and ran all twelve runs in
+the four-state simulator with the bench before the cases below, and at least the three
+runs that they change (``latency``, ``timeouts``, ``limits``) with the bench after. Where a
+survivor names no slot, every slot was tried, and for the row index of 21, index 0. A compare with zero takes
+the constant as one signed bit after width reduction, so "bit 0 of a constant
+inverted" there compares with -1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Answer
+   * - 12, bit 2 of the difference in the ``newer_2_0`` compare of the partition
+       frontier stuck at 0
+     - equivalent: a signed compare with zero reads only bit 8 of the nine-bit
+       difference; the copy passes all twelve runs
+   * - 17, the flush of a closed slot fires while a word is in stage 2 (link 0)
+     - ``limits``: the packet left open on tag 0 beside the tag 3 stream now holds one
+       primitive, which stays in its slot until the late check closes it. On the copy
+       link 3 loses it: ``expected physics bin 1353 word 000013b700000549``, no word
+       of that bin
+   * - 19, ``cfg_dropped`` of the partition saturates at 0xfdff
+     - none: it needs 65,536 lost writes in one partition within one burst, and fewer
+       than 512 in the other three, since the top sums the four and saturates. The
+       relay takes three writes in four cycles and sends one in two, so a run of its
+       own would last at least 2.1 ms, more than the twelve runs together
+   * - 21, the scrub count of one row index on link 1 starts at 16 after reset
+     - none: each turn of an index scrubs all 32 rows from where the last one stopped,
+       so the start changes only the order. A difference needs a row left unscrubbed
+       until its generation returns 256 frames (410 us) later, which only a search held
+       off for most of that time can cause. The copy for index 0 passes all twelve runs
+   * - 22, no immediate write of a packet's last bin (link 1)
+     - ``latency``: links 9, 10 and 11 now take turns to close the frames. The bin waits
+       for the flush and holds the frontier two cycles longer: ``derived frame close 5
+       cycles on link 10 is above 4``
+   * - 25, the late check reads another slot's state for one slot (link 1), and the
+       control survivor 107, a slot's recent-word flag never cleared (link 2)
+     - ``timeouts``: no word follows the open packets on every tag for 15 frames. A
+       slot that the check passes over then holds the search until the next word on
+       its tag, and the packets sent after the quiet frames lie beyond the span. The
+       copies for slots 1 and 2 of 25 and slots 0 to 2 of 107 passed the old bench,
+       and all eight now fail at the first search of those packets (``expected
+       physics bin 4993 word 0000165500001381``). The copies for slot 3, and for
+       slot 0 of 25, failed ``errors`` or ``timeouts`` before
+   * - 90, bit 29 of the scan pointer stuck at 1 (link 1)
+     - equivalent at the ports: the bit reaches only the upper half of the partition's
+       reference bin and watermark, of which the top takes the 16 low bits. The
+       partition merge's assertion ``a_bin_rises`` reads all 32 bits and fires in
+       ``workload``, so the four-state run exits with status 1 after ``BENCH PASS``
+       and ``make sim`` fails it, but a check without the assertions passes
+   * - 98, the relay's round-robin pointer not moved by a write of link 0
+     - none: only the order between links changes, which the Interface specification
+       leaves free. An exhaustive model of the arbiter with one write in four cycles
+       a link takes every write within three cycles, as before, so none is lost
+   * - 101, a word past its timeout does not close its packet (link 2)
+     - ``timeouts``: the packet that sends at the link rate past its timeout now runs on
+       every link. On the copy link 5 counts no ``closed_tag``: ``word
+       3152000000000000, expected status word 3152000000000124 or up to 10 more``
+   * - 110, the ``sop`` compare with ``next`` against -1 instead of 0 (link 0)
+     - ``limits``: only a ``sop`` of frame ``next`` - 1 loses its below flag, and word
+       1 compares the frame with ``next`` again on nine bits, which agrees unless
+       ``next`` has passed the frame by more than 256 frames. Every link now reopens
+       the frame that it opened last and sends word 1 about 260 frames later. On the
+       copy link 0 accepts the packet: ``word 3006000000000001, expected status word
+       3006000000000000`` (``frame_skipped``). The copy passed all twelve runs of the
+       old bench
+
 Open faults
 -----------
 
 No run fails on the RTL of 022dd53.
+
+One fault of 022dd53 was found while answering survivor 110 and is not fixed. The
+tracking table checks a frame against ``next`` on all bits only at the ``sop``, and
+at word 1 on the nine low bits, so it takes a frame more than 256 frames below ``next``
+for one above it. The Interface specification makes the check when word 1 arrives,
+and gives no limit on the time from the ``sop`` to word 1. A copy of the bench in which
+every link opens tag 2 on frame ``next`` itself, and sends word 1 about 260 frames
+later, fails ``limits`` on the frozen RTL (link 0 counts ``frame_skipped`` where
+``frame_searched`` is due), so the bench keeps only the case of frame ``next`` - 1,
+which the ``sop`` already marks as below. The gap needed is about 410 us, far longer
+than a detector takes over one packet.
 
 One fault was found by reading the tracking table and is now fixed. The late check
 visits each of the ``TRACK_SLOTS`` = 4 slots once every four cycles, and it skips a
 slot that took a word since its last visit. A packet that kept sending on its tag at
 the link rate was therefore not closed as late, although the section Frames and the
 span of the Interface specification closes it once the current frame exceeds
-``F + T``. The end of the ``timeouts`` run sends such a packet on four links, one cycle
-apart. On the tracking table of 110fda8 the run fails at the first physics word
+``F + T``. The end of the ``timeouts`` run sends such a packet on links 0, 3, 6 and 9,
+one cycle apart, and since the survivor cases above on every link. On the tracking
+table of 110fda8 the run (with the four links) fails at the first physics word
 that counts a word sent after the close (link 0, bin 32 of the packet's frame). In a
 run with debug output, links 0, 6 and 9 counted no late close and no closed tag, and
 only link 3, at one phase of the check, was closed. Since 022dd53 every word compares

@@ -795,31 +795,43 @@ module l0tp_tb;
   endtask
 
   // LATENCY
-  // One reference a frame on link 3, at bin 0 so that the scan already waits at its row,
-  // and link 9 sends the packet that completes each frame 100 cycles into the next frame,
-  // with one primitive in odd frames and none in even ones. Eight frames first let the
-  // scan reach the present.
-  int latency_max[2];
-  int latency_min[2];
+  // One reference a frame on link 3, at bin 0 so that the scan already waits at its row.
+  // Links 9, 10 and 11 take turns to send the packet that completes each frame, about 100
+  // cycles into the next frame. Eight frames first let the scan reach the present. Then
+  // each of the three ends four frames with one primitive, whose eop falls in each of the
+  // four cycles of the port schedule once, and the last four frames end with an empty
+  // packet. The frame close is bounded for each link on its own, because a link unit that
+  // closes late shows only in its own samples.
+  int latency_max[3][2];
+  int latency_min[3][2];
 
   task automatic test_latency();
     prim_t none[$];
     int trigger_latency;
     int frame_close;
+    int worst_close;
+    int eop_to_trigger;
+    int closer;
     setup(0, 4, 12'b0000_0000_1000, 1, 0);
     burst_pulse(1);
-    for (int i = 0; i < 2; i++) begin
-      latency_max[i] = 0;
-      latency_min[i] = 1000;
+    for (int c = 0; c < 3; c++) begin
+      for (int i = 0; i < 2; i++) begin
+        latency_max[c][i] = 0;
+        latency_min[c][i] = 1000;
+      end
     end
-    for (int k = 0; k < 16; k++) begin
+    for (int k = 0; k < 24; k++) begin
       longint e;
       prim_t one[$];
       prim_t p;
       int cycles;
       int kind;
+      int m;
+      int eop_phase;
+      m = k - 8;
       e = next_ext[0];
-      kind = int'(e % 2);
+      closer = 9 + k % 3;
+      kind = (m >= 12) ? 0 : 1;
       wait_until(frame_start(e + 1) + 8.0);
       rise_time.delete();
       rise_word.delete();
@@ -831,10 +843,17 @@ module l0tp_tb;
         one.delete();
         one.push_back(p);
         if (l == 3) push_packet(l, take_tag(l), e, one, $realtime);
-        else if (l == 9) push_packet(l, take_tag(l), e, (kind == 1) ? one : none, $realtime + 800.0 + 8.0 * real'($urandom_range(0, 3)));
-        else push_packet(l, take_tag(l), e, none, $realtime);
+        else if (l != closer) push_packet(l, take_tag(l), e, none, $realtime);
         next_ext[l] = e + 1;
       end
+
+      // The eop leaves eight cycles after the sop, which the driver sends at the next edge
+      wait_until($realtime + 800.0);
+      do begin
+        @(negedge core_clk);
+        eop_phase = int'((cycle + 9) % 4);
+      end while (m >= 0 && eop_phase != ((m < 12) ? m / 3 : m - 12));
+      push_packet(closer, take_tag(closer), e, (kind == 1) ? one : none, $realtime);
       wait_links_idle();
       repeat (60) @(posedge core_clk);
       if (k < 8) continue;
@@ -843,28 +862,43 @@ module l0tp_tb;
         continue;
       end
       // Both times are core clock edges, and int'() rounds to the nearest cycle
-      cycles = int'((rise_time[0] - last_eop_time[9]) / core_period);
-      $display("frame %0d: eop of the last link (%0s) to trig_valid %0d cycles", e, (kind == 1) ? "one primitive" : "empty", cycles);
-      if (cycles > latency_max[kind]) latency_max[kind] = cycles;
-      if (cycles < latency_min[kind]) latency_min[kind] = cycles;
+      cycles = int'((rise_time[0] - last_eop_time[closer]) / core_period);
+      $display("frame %0d: eop of link %0d (%0s) in cycle %0d of four to trig_valid %0d cycles", e, closer,
+               (kind == 1) ? "one primitive" : "empty", eop_phase, cycles);
+      if (cycles > latency_max[closer - 9][kind]) latency_max[closer - 9][kind] = cycles;
+      if (cycles < latency_min[closer - 9][kind]) latency_min[closer - 9][kind] = cycles;
     end
     record_rises = 0;
     burst_pulse(0);
     end_of_run_drain();
     // The wait for a scan phase stays in the trigger latency, which is bounded from the
-    // longest sample. The frame close is bounded from the shortest sample and the least
-    // scan read to trig_valid. A last word that is a primitive gives the figures.
-    trigger_latency = latency_max[1] - EOP_TO_SCAN;
-    frame_close = latency_min[1] - FRONT_TO_SCAN - SCAN_TO_TRIGGER_MIN - 1;
-    $display("eop of an empty packet to trig_valid: %0d to %0d cycles", latency_min[0], latency_max[0]);
-    $display("eop of a primitive to trig_valid: %0d to %0d cycles", latency_min[1], latency_max[1]);
-    $display("FIGURE eop_to_trigger_cycles %0d", latency_max[1]);
+    // longest sample. The frame close of each link is bounded from its shortest sample and
+    // the least scan read to trig_valid. A last word that is a primitive gives the figures.
+    eop_to_trigger = 0;
+    worst_close = 0;
+    for (int c = 0; c < 3; c++) begin
+      if (latency_max[c][1] > eop_to_trigger) eop_to_trigger = latency_max[c][1];
+      frame_close = latency_min[c][1] - FRONT_TO_SCAN - SCAN_TO_TRIGGER_MIN - 1;
+      $display("link %0d: eop of a primitive to trig_valid %0d to %0d cycles, frame close %0d", 9 + c, latency_min[c][1], latency_max[c][1], frame_close);
+      if (frame_close > 4) fail($sformatf("derived frame close %0d cycles on link %0d is above 4", frame_close, 9 + c));
+      if (frame_close > worst_close) worst_close = frame_close;
+    end
+    trigger_latency = eop_to_trigger - EOP_TO_SCAN;
+    $display("FIGURE eop_to_trigger_cycles %0d", eop_to_trigger);
     $display("FIGURE trigger_latency_cycles %0d", trigger_latency);
-    $display("FIGURE frame_close_cycles %0d", frame_close);
+    $display("FIGURE frame_close_cycles %0d", worst_close);
     if (trigger_latency > 22) fail($sformatf("derived trigger latency %0d cycles is above 22", trigger_latency));
-    if (frame_close > 4) fail($sformatf("derived frame close %0d cycles is above 4", frame_close));
     for (int i = 0; i < 2; i++) begin
-      if (latency_max[i] - latency_min[i] > 6) fail($sformatf("latency spread %0d to %0d cycles without contention", latency_min[i], latency_max[i]));
+      int lowest;
+      int highest;
+      lowest = 1000;
+      highest = 0;
+      for (int c = 0; c < 3; c++) begin
+        if (latency_min[c][i] < lowest) lowest = latency_min[c][i];
+        if (latency_max[c][i] > highest) highest = latency_max[c][i];
+      end
+      $display("eop of %0s to trig_valid: %0d to %0d cycles", (i == 1) ? "a primitive" : "an empty packet", lowest, highest);
+      if (highest - lowest > 6) fail($sformatf("latency spread %0d to %0d cycles without contention", lowest, highest));
     end
   endtask
 
@@ -1069,12 +1103,12 @@ module l0tp_tb;
   endtask
 
   // PACKET THAT SENDS PAST ITS TIMEOUT
-  // Links 0, 3, 6 and 9 each send one primitive packet of frame n at the link rate for
-  // about nine frames, under a timeout of two frames. Each must close as late once the
-  // current frame exceeds n + 2. Its later words count closed_tag, and its bins before
-  // the close stay, which mask 15 shows on all four links. The ports do not show the
-  // phase of a word against the design's cycles, so all four use tag 1 and each link
-  // starts a cycle after the one before.
+  // Every link sends one primitive packet of frame n at the link rate for about nine
+  // frames, under a timeout of two frames. Each must close as late once the current frame
+  // exceeds n + 2. Its later words count closed_tag, and its bins before the close stay,
+  // which mask 15 shows on links 0, 3, 6 and 9. The ports do not show the phase of a word
+  // against the design's cycles, so all links use tag 1, and each partition's links start
+  // a cycle after those of the partition before.
   function automatic bit [15:0] stream_id(int l);
     return 16'h0010 << (l / 3);
   endfunction
@@ -1116,7 +1150,7 @@ module l0tp_tb;
     zone_first = int'((t_close - PIPE_LEAD_MAX - 160.0 - t_start) / word_time) - 2;
     zone_last = int'((t_close + SYNC_LAG_MAX + 160.0 - t_start) / word_time) - 2;
     pre_words = zone_first - 16;
-    for (int l = 0; l < link_count; l += 3) begin
+    for (int l = 0; l < link_count; l++) begin
       realtime t_link;
       t_link = t_start + real'(l / 3) * core_period;
       link_active[l] = 0;
@@ -1141,19 +1175,9 @@ module l0tp_tb;
       end
     end
 
-    // The other links send a packet a frame meanwhile
-    for (longint e = n; e < n + 10; e++) begin
-      wait_until(frame_start(e + 1) + 8.0);
-      for (int l = 0; l < link_count; l++) begin
-        prim_t prims[$];
-        if (!link_active[l]) continue;
-        random_prims(l, e, prims_per_packet, prims);
-        push_packet(l, take_tag(l), e, prims, $realtime);
-        next_ext[l] = e + 1;
-      end
-    end
+    wait_until(frame_start(n + 10) + 8.0);
     wait_links_idle();
-    for (int l = 0; l < link_count; l += 3) begin
+    for (int l = 0; l < link_count; l++) begin
       link_active[l] = 1;
       next_ext[l] = n + 10;
     end
@@ -1278,7 +1302,9 @@ module l0tp_tb;
     traffic(1);
 
     // Every link holds an empty open packet on each of its TRACK_SLOTS tags, frames e to
-    // e + 3, and each closes as late in its own frame
+    // e + 3, and each closes as late in its own frame. No word follows on these tags until
+    // frame e + 19. The packets sent then lie beyond the span unless the late check has
+    // closed every slot, since only a word on its tag closes a slot that the check skips.
     e = next_ext[0];
     wait_until(frame_start(e + 1) + 8.0);
     for (int l = 0; l < link_count; l++) begin
@@ -1287,7 +1313,7 @@ module l0tp_tb;
         push_word(l, 1'b0, 1'b0, k, 32'd2, $realtime);
       end
     end
-    wait_until(frame_start(e + TRACK_SLOTS + 5 + 2) + 8.0);
+    idle_until(frame_start(e + TRACK_SLOTS + 15) + 8.0);
     for (int l = 0; l < link_count; l++) begin
       next_ext[l] = ext_frame_now() - 1;
       next_tag[l] = 0;
@@ -1853,10 +1879,12 @@ module l0tp_tb;
   endtask
 
   // TIMEOUT BESIDE A BUSY TAG
-  // Links 0, 3, 6 and 9 leave tag 0 open on frame f and send tag 3 words at the link
-  // rate from 1,000 ns before the timeout to 1,200 ns after it, each link one cycle later
-  // than the one before. Tag 0 must close as late all the same, so its word 600 ns after
-  // the timeout counts closed_tag.
+  // Links 0, 3, 6 and 9 leave tag 0 open on frame f with one primitive and send tag 3
+  // words at the link rate from 1,000 ns before the timeout to 1,200 ns after it, each
+  // link one cycle later than the one before. Tag 0 must close as late all the same, so
+  // its word 600 ns after the timeout counts closed_tag. The primitive stays in the slot
+  // until the late check closes the packet, and its bin, a reference of its own, must
+  // then be written while the stream's words pass through the table.
   task automatic late_beside_stream();
     longint f;
     int timeout;
@@ -1872,6 +1900,7 @@ module l0tp_tb;
       realtime t_stream;
       push_word(l, 1'b1, 1'b0, 0, 32'(f * 64), $realtime);
       push_word(l, 1'b0, 1'b0, 0, 32'd2, $realtime);
+      push_word(l, 1'b0, 1'b0, 0, {random_id(), 8'(8 + l / 3), 8'($urandom_range(0, 255))}, $realtime);
       push_word(l, 1'b1, 1'b0, 3, 32'((f + 1) * 64), $realtime);
       push_word(l, 1'b0, 1'b0, 3, 32'(stream_words - 1), $realtime);
       t_stream = frame_start(f + timeout + 1) - 1000.0 + real'(l / 3) * core_period;
@@ -2045,11 +2074,46 @@ module l0tp_tb;
     board.drop_split = 1;
   endtask
 
+  // WORD 1 LONG AFTER ITS SOP
+  // Every link opens tag 2 again on the frame that it opened last, and word 1 follows
+  // about 260 frames later, when next lies more than 256 frames above that frame. The
+  // frame is below next both at the sop and at word 1, so the packet must be dropped and
+  // counted as frame_searched. Word 1 alone compares the frame on its low bits, which
+  // wrap after 256 frames, so only the flag that the sop takes of its frame keeps it
+  // below.
+  longint old_frame;
+
+  task automatic reopen_last_frame();
+    old_frame = next_ext[0] - 1;
+    for (int l = 0; l < link_count; l++) begin
+      push_word(l, 1'b1, 1'b0, 2, 32'(old_frame * 64), $realtime);
+      tag_reserved[l] = 2;
+    end
+    wait_links_idle();
+  endtask
+
+  task automatic late_word_one();
+    idle_until(frame_start(old_frame + 256 + models[0].cfg().timeout() + 4));
+    burst_pulse(1);
+    for (int l = 0; l < link_count; l++) begin
+      push_word(l, 1'b0, 1'b0, 2, 32'd1, $realtime);
+      push_word(l, 1'b0, 1'b1, 2, {random_id(), 8'd20, 8'd7}, $realtime);
+      tag_reserved[l] = -1;
+    end
+    wait_links_idle();
+    idle_until(frame_start(ext_frame_now() + 2));
+    burst_pulse(0);
+
+    // With every link idle the burst end is taken only once the timeout has passed its frame
+    idle_until(frame_start(ext_frame_now() + models[0].cfg().timeout() + 6));
+  endtask
+
   task automatic test_limits();
     setup(0, 6, 12'hfff, 1, 0);
     prims_per_packet = 0;
     burst_pulse(1);
     fill_rows();
+    reopen_last_frame();
     late_beside_stream();
     packed_burst(0);
     packed_burst(1);
@@ -2064,6 +2128,7 @@ module l0tp_tb;
     burst_pulse(0);
     // Frames alias_first + 256 on reuse the generation of the filled rows, which must
     // have been scrubbed. The drain waits until the search has passed them.
+    late_word_one();
     idle_until(frame_start(alias_first + 256 + pass_count_16 + 12));
     for (int l = 0; l < link_count; l++) next_ext[l] = ext_frame_now() - 1;
     end_of_run_drain();
