@@ -7,6 +7,13 @@ SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P
                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 SIM_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/l0tp_top.json'))['files']))")
 
+# One run: plusargs and log in, rc and last out
+define bench_run
+seed=$$(echo "$$plusargs" | sed -n 's/.*+seed=\([0-9]*\).*/\1/p'); \
+	  $(POPPY) sim +define+FUNCTIONAL $(SIM_RTL) $(SRAM_MODELS) -f tb/l0tp_tb.f --top l0tp_tb --seed $${seed:-1} $$plusargs +period_ns=8 > $$log 2>&1; \
+	  rc=$$?; last=$$(grep -E 'BENCH (PASS|FAIL)' $$log | tail -n 1)
+endef
+
 .PHONY: sim
 sim:
 	mkdir -p $(SIM_DIR)
@@ -14,12 +21,34 @@ sim:
 	while read -r plusargs; do \
 	  n=$$((n + 1)); \
 	  log=$(SIM_DIR)/run$$n.log; \
-	  seed=$$(echo "$$plusargs" | sed -n 's/.*+seed=\([0-9]*\).*/\1/p'); \
-	  $(POPPY) sim +define+FUNCTIONAL $(SIM_RTL) $(SRAM_MODELS) -f tb/l0tp_tb.f --top l0tp_tb --seed $${seed:-1} $$plusargs +period_ns=8 > $$log 2>&1; \
-	  rc=$$?; last=$$(grep -E 'BENCH (PASS|FAIL)' $$log | tail -n 1); \
+	  $(bench_run); \
 	  echo "$$plusargs: exit $$rc, $${last:-no verdict}"; \
 	  if [ $$rc -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then status=1; fi; \
 	done < tb/runs.txt; \
+	exit $$status
+
+# LISTED MISSES
+# Runs that fail on the frozen RTL and stay in the bench. A listed miss that
+# still fails makes the target fail, so it is never read as a pass. Not part
+# of sim.
+MISS_LIST ?= tb/misses.txt
+
+.PHONY: sim-misses
+sim-misses:
+	mkdir -p $(SIM_DIR)
+	@if [ ! -f $(MISS_LIST) ]; then echo "no list $(MISS_LIST)"; exit 1; fi
+	status=0; n=0; \
+	while read -r plusargs; do \
+	  n=$$((n + 1)); \
+	  log=$(SIM_DIR)/miss$$n.log; \
+	  $(bench_run); \
+	  if [ $$rc -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then \
+	    echo "$$plusargs: listed miss, still fails (exit $$rc, $$(grep -m 1 'BENCH FAIL' $$log || echo no verdict))"; \
+	    status=1; \
+	  else \
+	    echo "$$plusargs: listed miss now passes"; \
+	  fi; \
+	done < $(MISS_LIST); \
 	exit $$status
 
 # SCAN SHIFT AND RESET CHECKS
