@@ -562,18 +562,21 @@ inverted" there compares with -1.
 Open faults
 -----------
 
-No run fails on the RTL of 022dd53.
+No run of ``make sim`` fails on the RTL of 022dd53. The one listed miss below does.
 
 One fault of 022dd53 was found while answering survivor 110 and is not fixed. The
 tracking table checks a frame against ``next`` on all bits only at the ``sop``, and
 at word 1 on the nine low bits, so it takes a frame more than 256 frames below ``next``
 for one above it. The Interface specification makes the check when word 1 arrives,
-and gives no limit on the time from the ``sop`` to word 1. A copy of the bench in which
-every link opens tag 2 on frame ``next`` itself, and sends word 1 about 260 frames
-later, fails ``limits`` on the frozen RTL (link 0 counts ``frame_skipped`` where
-``frame_searched`` is due), so the bench keeps only the case of frame ``next`` - 1,
-which the ``sop`` already marks as below. The gap needed is about 410 us, far longer
-than a detector takes over one packet.
+and gives no limit on the time from the ``sop`` to word 1. The sign-off runs keep the
+case of frame ``next`` - 1, which the ``sop`` already marks as below. The case of frame
+``next`` itself, on every link with word 1 about 260 frames later, stays in the bench
+as a listed miss (``+word1_gap_at_next`` in ``tb/misses.txt``, run by ``make
+sim-misses``). Until word 1 the packet is not known to carry primitives, so it is not
+closed as late, and ``frame_searched`` is due. On 022dd53 the ``limits`` run fails
+because link 0 counts ``frame_skipped`` instead: ``word 3006000000000001, expected
+status word 3006000000000000``. The gap needed is about 410 us, far longer than a
+detector takes over one packet.
 
 One fault was found by reading the tracking table and is now fixed. The late check
 visits each of the ``TRACK_SLOTS`` = 4 slots once every four cycles, and it skips a

@@ -2081,10 +2081,16 @@ module l0tp_tb;
   // counted as frame_searched. Word 1 alone compares the frame on its low bits, which
   // wrap after 256 frames, so only the flag that the sop takes of its frame keeps it
   // below.
+  //
+  // With +word1_gap_at_next the sop carries frame next itself, which is not below next
+  // until later packets open frames above it. The packet has no word 1 yet, so it is
+  // neither an open primitive packet for the timeout nor an opening, and word 1 must
+  // still count frame_searched. The RTL of 022dd53 counts frame_skipped, so the case
+  // stands in tb/misses.txt.
   longint old_frame;
 
   task automatic reopen_last_frame();
-    old_frame = next_ext[0] - 1;
+    old_frame = $test$plusargs("word1_gap_at_next") ? next_ext[0] : next_ext[0] - 1;
     for (int l = 0; l < link_count; l++) begin
       push_word(l, 1'b1, 1'b0, 2, 32'(old_frame * 64), $realtime);
       tag_reserved[l] = 2;
