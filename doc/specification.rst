@@ -17,6 +17,9 @@ Partition interface. This document is the plan: the data flow, the units, the
 clocks, resets and memories, the floorplan, the power grid, the clock trees
 and the budgets, with the main sizes derived.
 
+The RTL that this plan describes is frozen at 022dd53 (Verification, section RTL
+freeze).
+
 Data flow
 ---------
 

@@ -297,10 +297,11 @@ latency read 19. Four more frames end with an empty packet, whose header reaches
 Results
 -------
 
-The runs below are on the RTL of 022dd53 and the bench with the survivor cases of
+The runs below are on the RTL of 022dd53 and the bench of the survivor cases of
 Coverage and mutants below (``make sim``), with the plusargs of ``tb/runs.txt``, in the
-four-state simulator. All twelve pass, in 1,768 us of simulated time together (1,725 us
-before those cases) and 64 s of wall time on two cores of a loaded machine.
+four-state simulator. All twelve pass, in 1,768 us of simulated time together. The
+bench of 53f810e, which the whole sign-off runs used, also passed all twelve
+(1,684 us).
 
 .. list-table::
    :header-rows: 1
@@ -499,6 +500,12 @@ survivor names no slot, every slot was tried, and for the row index of 21, index
 the constant as one signed bit after width reduction, so "bit 0 of a constant
 inverted" there compares with -1.
 
+With these cases (bench of b1155df) the partition's mutant check (``signoff run
+signoff/l0tp_part.toml --only mutants -j 4``, 47 minutes) caught 28 of 30 in the draw
+over all modules (93%) with 1 more proved equivalent, and 18 of 20 in control logic
+(90%) with 2 proved equivalent. Survivors 19, 21, 90 and 98 remain, as the table
+answers. The top's mutant check on that bench had not ended when this was written.
+
 .. list-table::
    :header-rows: 1
 
@@ -558,6 +565,16 @@ inverted" there compares with -1.
        copy link 0 accepts the packet: ``word 3006000000000001, expected status word
        3006000000000000`` (``frame_skipped``). The copy passed all twelve runs of the
        old bench
+
+RTL freeze
+----------
+
+The RTL is frozen at 022dd53, the last commit that changed ``rtl/``. Both levels were
+built from it to GDS, the sign-off command ran in full on each level, and the own
+checks, the bench and the coverage check ran on it, as the run record First whole
+sign-off gives. From here on an RTL change needs a reason from a sign-off report, a
+review finding or a failing test, and its commit message names that reason. The bench,
+the constraints and the flow are not frozen.
 
 Open faults
 -----------

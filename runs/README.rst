@@ -351,3 +351,23 @@ clock tree stage time the built tree with propagated clocks.
      - 0 (router), 0 antennas, strict antenna deck 0 markers
      - 7,152,365 die, 63.7% used
      - 41,904
+   * - `First whole sign-off <2026-12-24-first-whole-signoff.rst>`_
+     - l0tp_part, 022dd53, flow b806e15
+     - final; sign-off's whole run (SIGNOFF FAIL on mutants alone)
+     - +0.708 (sign-off +0.772)
+     - 0.000
+     - +0.319 (fast +0.102, sign-off +0.083)
+     - not recorded
+     - 0 (router), sign-off DRC, LVS and antenna pass
+     - 1,403,656 die, 61.9% used
+     - 30,522
+   * - `First whole sign-off <2026-12-24-first-whole-signoff.rst>`_
+     - l0tp_top, 022dd53, flow b806e15
+     - final; sign-off's whole run not ended at the record
+     - +0.670 (sign-off slack check passed, flat +0.187)
+     - 0.000
+     - +0.213 (fast +0.092, flat +0.091)
+     - 4 edges after the flow's repair
+     - 0 (router), 0 antennas, strict antenna deck 0 markers, DRC not ended
+     - 7,164,612 die
+     - 42,309
