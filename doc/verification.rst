@@ -570,9 +570,10 @@ RTL freeze
 ----------
 
 The RTL is frozen at 022dd53, the last commit that changed ``rtl/``. Both levels were
-built from it to GDS, the sign-off command ran in full on each level, and the own
-checks, the bench and the coverage check ran on it, as the run record First whole
-sign-off gives. From here on an RTL change needs a reason from a sign-off report, a
+built from it to GDS, the sign-off command was started in full on each level (the
+partition's run ended, the top's was still in its DRC when the freeze was declared),
+and the own checks, the bench and the coverage check ran on it, as the run record
+First whole sign-off gives. From here on an RTL change needs a reason from a sign-off report, a
 review finding or a failing test, and its commit message names that reason. The bench,
 the constraints and the flow are not frozen.
 
