@@ -580,7 +580,7 @@ the constraints and the flow are not frozen.
 Open faults
 -----------
 
-No run of ``make sim`` fails on the RTL of 022dd53. The one listed miss below does.
+No run of ``make sim`` fails on the RTL of 022dd53. The two listed misses below do.
 
 One fault of 022dd53 was found while answering survivor 110 and is not fixed. The
 tracking table checks a frame against ``next`` on all bits only at the ``sop``, and
@@ -595,6 +595,13 @@ closed as late, and ``frame_searched`` is due. On 022dd53 the ``limits`` run fai
 because link 0 counts ``frame_skipped`` instead: ``word 3006000000000001, expected
 status word 3006000000000000``. The gap needed is about 410 us, far longer than a
 detector takes over one packet.
+
+The ``timeouts`` run with seed 24 in place of 4 fails on 022dd53 with the bench of
+cdaba48: ``word 399 at 142797.0 ns is 000010e80000163e, expected burst end bin 5694
+word 200000000000163e``, a physics word where the model has the burst end. It is not
+diagnosed, so whether the bench or the RTL is at fault is open. It stays in
+``tb/misses.txt`` as the second listed miss. Seeds 1 to 9 and 21 to 23 of that run
+pass.
 
 One fault was found by reading the tracking table and is now fixed. The late check
 visits each of the ``TRACK_SLOTS`` = 4 slots once every four cycles, and it skips a
