@@ -299,9 +299,11 @@ Results
 
 The runs below are on the RTL of 022dd53 and the bench of the survivor cases of
 Coverage and mutants below (``make sim``), with the plusargs of ``tb/runs.txt``, in the
-four-state simulator. All twelve pass, in 1,768 us of simulated time together. The
-bench of 53f810e, which the whole sign-off runs used, also passed all twelve
-(1,684 us).
+four-state simulator. All twelve pass, in 1,846 us of simulated time together (1,768 us
+before the case for the top's survivor 2 and 1,725 us before those of the partition) and
+27 s of wall time. The same twelve runs also pass in a Verilator build of that bench
+(``-O0``, our own build, not the sign-off's). The bench of 53f810e, which the whole
+sign-off runs used, also passed all twelve (1,684 us).
 
 .. list-table::
    :header-rows: 1
@@ -566,6 +568,33 @@ answers. The top's mutant check on that bench had not ended when this was writte
        3006000000000000`` (``frame_skipped``). The copy passed all twelve runs of the
        old bench
 
+The top's mutant check on the RTL of 022dd53 and the bench of b1155df caught 25 of 30,
+one under the bar. We rebuilt survivor 2 the same way, on link 1 of partition 1 only
+(link 4). It passed all twelve runs of the bench of cdaba48, and fails ``timeouts``
+with the case below, which adds 78 us to that run. The other survivors were not
+rebuilt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Answer
+   * - 2, every word in stage 2 that is not a ``sop`` taken as a data word (link 4)
+     - ``timeouts``: the extra data word reaches the ports only as a ``count_mismatch``
+       beside ``late_close`` and ``closed_tag``, when the first word past a packet's
+       timeout also ends it before its count. A packet that pauses is closed by the late
+       check first, and which word of a packet sent at the link rate comes first past
+       the timeout is open at the ports by about 20 words. Every link now sends 21 such
+       packets, two frames apart, with the ``eop`` one word later each time, and the
+       model lets its closing word count ``count_mismatch`` or ``late_close``, never
+       both. On the copy link 4 counts both once: ``word 314900000000000d, expected
+       status word 3149000000000007 9 shared with late_close``. The copy also fails
+       with seeds 21, 22, 23 and 25
+   * - 27, a constant of the search queue's shift (``entry_kind[i+1]``), 0, a scan read
+       of the time buffer not served outside the write phases (link 3), 24, a synchronizer stage of the crossing
+       inverted, and 25, ``ts_event`` of the crossing without reset
+     - not rebuilt or run. 24 and 25 are answered in the table of the top above
+
 RTL freeze
 ----------
 
@@ -596,8 +625,8 @@ because link 0 counts ``frame_skipped`` instead: ``word 3006000000000001, expect
 status word 3006000000000000``. The gap needed is about 410 us, far longer than a
 detector takes over one packet.
 
-The ``timeouts`` run with seed 24 in place of 4 fails on 022dd53 with the bench of
-cdaba48: ``word 399 at 142797.0 ns is 000010e80000163e, expected burst end bin 5694
+The ``timeouts`` run with seed 24 in place of 4 fails on 022dd53 with the benches of
+cdaba48 and of the case for the top's survivor 2: ``word 399 at 142797.0 ns is 000010e80000163e, expected burst end bin 5694
 word 200000000000163e``, a physics word where the model has the burst end. It is not
 diagnosed, so whether the bench or the RTL is at fault is open. It stays in
 ``tb/misses.txt`` as the second listed miss. Seeds 1 to 9 and 21 to 23 of that run

@@ -68,7 +68,7 @@ package l0tp_ref_model_pkg;
     int          top_index;  // top counter index of a status word, else -1
     int          burst;      // burst-end count in the segment before this item
     int          slack;      // a status count may be this much higher
-    int          either;     // counts that fall to sop_open or to late_close of the link
+    int          either;     // counts that fall to this counter or to late_close of the link
     string       note;
     realtime     t_ready;    // frame complete, for a search; -1 when unknown
     function new(item_kind_e kind_in, longint bin_in);
@@ -260,7 +260,7 @@ package l0tp_ref_model_pkg;
     int      cnt_link[$];
     int      cnt_index[$];
     bit      cnt_loose[$];       // a link count that may not happen
-    bit      cnt_either[$];      // one of a sop_open and late_close pair
+    bit      cnt_either[$];      // one of a pair with late_close
     int      top_ts_reset_time_index[$];
     l0tp_event events[$];
     realtime front_time[$];
@@ -571,6 +571,19 @@ package l0tp_ref_model_pkg;
       return entry.hits == 4'd15 && (entry.id | data[31:16]) == entry.id && data[7:0] >= entry.fine;
     endfunction
 
+    // An eop before the count that merges into a saturated bin as above counts
+    // count_mismatch before the late close and late_close after it
+    function bit unseen_close(int l, int s, bit eop, bit [31:0] data);
+      int bin = int'(data[15:8]);
+      longint key = s_frame[l][s] * 64 + bin;
+      bin_entry_t entry;
+      if (!eop || !s_header[l][s] || s_drop[l][s] || s_config[l][s]) return 0;
+      if (s_seen[l][s] + 1 >= s_count[l][s]) return 0;
+      if (bin > 63 || bin < s_prev_bin[l][s] || !link_bins[l].exists(key)) return 0;
+      entry = link_bins[l][key];
+      return entry.hits == 4'd15 && (entry.id | data[31:16]) == entry.id && data[7:0] >= entry.fine;
+    endfunction
+
     // LINK WORD
     function void link_word(int l, bit sop, bit eop, int tag, bit [31:0] data, realtime t);
       bit late_unsure = 0;
@@ -595,6 +608,14 @@ package l0tp_ref_model_pkg;
       if (s_open[l][tag] && timeout_unsure(l, tag, t)) begin
         if (sop) late_unsure = 1;
         else if (unseen_primitive(l, tag, eop, data)) count(l, C_CLOSED_TAG, t, 1);
+        else if (unseen_close(l, tag, eop, data)) begin
+          count(l, C_COUNT_MISMATCH, t, 0, 1);
+          count(l, C_LATE_CLOSE, t, 0, 1);
+          count(l, C_CLOSED_TAG, t, 1);
+          s_open[l][tag] = 0;
+          note_front(t);
+          return;
+        end
         else issue($sformatf("link %0d tag %0d word near its timeout", l, tag));
       end
       if (sop) begin
@@ -1042,7 +1063,7 @@ package l0tp_ref_model_pkg;
                 s.slack = link_loose[l][i];
                 s.either = link_either[l][i];
                 if (s.slack > 0) s.note = $sformatf("or up to %0d more", s.slack);
-                if (s.either > 0) s.note = {s.note, s.slack > 0 ? ", " : "", $sformatf("%0d shared by sop_open and late_close", s.either)};
+                if (s.either > 0) s.note = {s.note, s.slack > 0 ? ", " : "", $sformatf("%0d shared with late_close", s.either)};
                 expected.push_back(s);
                 link_count[l][i] = 0;
                 link_loose[l][i] = 0;

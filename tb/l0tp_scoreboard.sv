@@ -20,7 +20,7 @@ package l0tp_scoreboard_pkg;
     int    burst_number_first;
     int    burst_starts;
     int    bursts_ended;
-    int    either_sop_open[int];  // shared counts that a link's sop_open took, by link
+    int    either_sop_open[int];  // shared counts taken before late_close, by burst and link
 
     function new();
       allow_skip = 0;
@@ -62,8 +62,8 @@ package l0tp_scoreboard_pkg;
           return (w[63:16] === x[63:16] && int'(w[15:0]) - int'(x[15:0]) + drop_carry >= 0) ? 0 : -1;
         end
       end
-      // Counts shared by sop_open and late_close: sop_open comes first in the status
-      // words and takes some of them, and late_close must take the rest
+      // Counts shared with late_close: sop_open or count_mismatch comes first in the
+      // status words and takes some of them, and late_close must take the rest
       if (e.kind == ITEM_STATUS && e.top_index < 0 && e.either > 0) begin
         int low;
         int link;
@@ -71,6 +71,7 @@ package l0tp_scoreboard_pkg;
         low = int'(x[15:0]);
         if (x[51:48] == 4'(C_LATE_CLOSE)) begin
           low += e.either;
+          link += e.burst * 16;
           if (either_sop_open.exists(link)) low -= either_sop_open[link];
           value = low + e.slack;
         end else begin
@@ -142,10 +143,14 @@ package l0tp_scoreboard_pkg;
             if (matched.exists(e.burst)) matched[e.burst]++;
             else matched[e.burst] = 1;
           end
-          if (e.kind == ITEM_STATUS && e.top_index < 0 && e.either > 0 && e.word[0][51:48] == 4'(C_SOP_OPEN)) begin
+          if (e.kind == ITEM_STATUS && e.top_index < 0 && e.either > 0 && e.word[0][51:48] != 4'(C_LATE_CLOSE)) begin
             int taken;
+            int link;
             taken = int'(obs[i][15:0]) - int'(e.word[0][15:0]);
-            either_sop_open[int'(e.word[0][55:52])] = taken > e.either ? e.either : taken;
+            if (taken > e.either) taken = e.either;
+            link = e.burst * 16 + int'(e.word[0][55:52]);
+            if (either_sop_open.exists(link)) either_sop_open[link] += taken;
+            else either_sop_open[link] = taken;
           end
           if (drop_split && !allow_skip && e.kind == ITEM_STATUS && e.top_index == T_REFS_DROPPED) begin
             drop_carry += int'(obs[i][15:0]) - int'(e.word[0][15:0]);

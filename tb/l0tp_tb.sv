@@ -1185,6 +1185,59 @@ module l0tp_tb;
     burst_pulse(0);
   endtask
 
+  // PACKET THAT ENDS AT ITS TIMEOUT
+  // A packet sends at the link rate across its timeout and ends with an eop before its
+  // count. Its closing word counts count_mismatch before the late close, or late_close
+  // and closed_tag after it, never both. The ports do not show which word comes first
+  // past the timeout, so pass p moves the eop p words further into that interval, one
+  // pass every two frames. Words before the eop merge into a saturated bin.
+  task automatic close_past_timeout();
+    int timeout;
+    int zone_words;
+    int pre_words;
+    longint n;
+    realtime word_time;
+    timeout = 2;
+    wait_links_idle();
+    cfg_add('h0000, int'(models[0].cfg().window) | (timeout << 4));
+    write_config(0);
+    burst_pulse(1);
+
+    n = ext_frame_now() + 1;
+    for (int l = 0; l < link_count; l++) if (next_ext[l] >= n) n = next_ext[l] + 1;
+    idle_until(frame_start(n) - 1000.0);
+    align_links(n);
+    for (int l = 0; l < link_count; l++) link_active[l] = 0;
+
+    word_time = 4.0 * core_period;
+    zone_words = int'((PIPE_LEAD_MAX + SYNC_LAG_MAX + 320.0) / word_time) + 1;
+    pre_words = 18;
+    for (int p = 0; p < zone_words; p++) begin
+      longint f;
+      realtime t_start;
+      f = n + 2 * p;
+      t_start = frame_start(f + timeout + 1) - PIPE_LEAD_MAX - 160.0 - real'(pre_words) * word_time;
+      for (int l = 0; l < link_count; l++) begin
+        realtime t_link;
+        bit [31:0] data;
+        t_link = real'(l / 3) * core_period;
+        data = {16'h0001 << (p % 16), 8'd31, 8'd255};
+        push_word(l, 1'b1, 1'b0, p % 4, 32'(f * 64), frame_start(f) + 200.0 + t_link);
+        push_word(l, 1'b0, 1'b0, p % 4, 32'd100, frame_start(f) + 200.0 + t_link);
+        for (int j = 0; j <= pre_words + p; j++) push_word(l, 1'b0, j == pre_words + p, p % 4, data, t_start + t_link);
+      end
+    end
+
+    wait_until(frame_start(n + 2 * zone_words + timeout + 2) + 8.0);
+    wait_links_idle();
+    for (int l = 0; l < link_count; l++) begin
+      link_active[l] = 1;
+      next_ext[l] = n + 2 * zone_words + timeout + 2;
+    end
+    traffic(2);
+    burst_pulse(0);
+  endtask
+
   // SOP ON A TAG PAST ITS TIMEOUT
   // Every link leaves a packet of frame n open and idle on a tag other than 1, and the
   // next word on that tag is the sop of frame n + 1. Links 0, 3, 6 and 9 send it once
@@ -1382,6 +1435,7 @@ module l0tp_tb;
     repeat (400) @(posedge core_clk);
     burst_pulse(0);
     stream_past_timeout();
+    close_past_timeout();
     sop_past_timeout(3, 0);
     sop_past_timeout(6, 1);
     end_of_run_drain();
