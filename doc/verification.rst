@@ -506,7 +506,7 @@ With these cases (bench of b1155df) the partition's mutant check (``signoff run
 signoff/l0tp_part.toml --only mutants -j 4``, 47 minutes) caught 28 of 30 in the draw
 over all modules (93%) with 1 more proved equivalent, and 18 of 20 in control logic
 (90%) with 2 proved equivalent. Survivors 19, 21, 90 and 98 remain, as the table
-answers. The top's mutant check on that bench had not ended when this was written.
+answers.
 
 .. list-table::
    :header-rows: 1
