@@ -161,3 +161,8 @@ Not run
   run failed on mutants only, so these stay open.
 - The whole runs used the bench of 53f810e. The ``sop`` case added to the
   ``timeouts`` run in 5386cd1 ran only in the four-state simulator.
+- At the commit of this line two runs had given no result yet: the
+  partition's function checks (``--only lock,design,bench,coverage``) on the
+  bench of cdaba48, and the top's mutant check alone on the bench of
+  ae530dd, which adds the case for the top's survivor 2. The top's whole run
+  was still in its DRC.
