@@ -595,6 +595,14 @@ rebuilt.
        inverted, and 25, ``ts_event`` of the crossing without reset
      - not rebuilt or run. 24 and 25 are answered in the table of the top above
 
+The top's function run of CI on 1826539 (``signoff run signoff/l0tp_top.toml --only
+lock,design,bench,coverage,mutants -j 5``, the bench of 24baae6) then caught 26 of 30,
+the bar, with survivors 0, 24, 25 and 27 left, and 17 of 20 in control logic, with
+survivors 96 (``slot_touched[k]`` stuck at 0 in the late close of link 1 of partition
+0), 98 (bit 2 of ``scan_slot`` of a time buffer stuck at 0) and 100 (``!limit_diff[14]``
+stuck at 1 in the scan's read enable). The check failed only on the pending row that
+listed its miss, which is removed. Survivors 96, 98 and 100 were not rebuilt or run.
+
 RTL freeze
 ----------
 
