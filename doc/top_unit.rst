@@ -644,6 +644,11 @@ different random numbers, so some figures differ:
 The figures of both simulators are the same as on the RTL before the
 two-step remap, where ``bursts`` failed in both.
 
+These figures belong to that bench. Since the bench of b1155df the latency
+run also measures links 9 to 11 at every scan phase, and the sign-off
+command's bench check on the RTL of 022dd53 gives ``trigger_latency_cycles``
+21 and ``eop_to_trigger_cycles`` 29 (the function run of CI on 1826539).
+
 The top's changes mend these earlier failures:
 
 .. list-table::
