@@ -36,8 +36,11 @@ Bench structure
 Where the specification leaves a result open, the checker accepts each allowed result
 and nothing else:
 
-* A burst word and a physics word of the same bin may come in either order. The bench
-  keeps reference bins away from burst events, so this freedom is not used.
+* A burst word and a physics word of the same bin may come in either order where
+  they are next to each other in the expected stream. The model follows the order of
+  the Top unit description, section Merge rule (a burst start ahead of the references
+  of its bin, a burst end after them), and each burst end's ``triggers`` count holds
+  the design to it.
 * A register write takes effect within 64 cycles of its link word. Each search is
   checked against every configuration version that can apply to it, and the versions
   must be used in order.
@@ -617,7 +620,7 @@ the constraints and the flow are not frozen.
 Open faults
 -----------
 
-No run of ``make sim`` fails on the RTL of 022dd53. The two listed misses below do.
+No run of ``make sim`` fails on the RTL of 022dd53. The listed miss below does.
 
 One fault of 022dd53 was found while answering survivor 110 and is not fixed. The
 tracking table checks a frame against ``next`` on all bits only at the ``sop``, and
@@ -633,12 +636,30 @@ because link 0 counts ``frame_skipped`` instead: ``word 3006000000000001, expect
 status word 3006000000000000``. The gap needed is about 410 us, far longer than a
 detector takes over one packet.
 
-The ``timeouts`` run with seed 24 in place of 4 fails on 022dd53 with the benches of
-cdaba48 and of the case for the top's survivor 2: ``word 399 at 142797.0 ns is 000010e80000163e, expected burst end bin 5694
-word 200000000000163e``, a physics word where the model has the burst end. It is not
-diagnosed, so whether the bench or the RTL is at fault is open. It stays in
-``tb/misses.txt`` as the second listed miss. Seeds 1 to 9 and 21 to 23 of that run
-pass.
+The ``timeouts`` run with seed 24 in place of 4 failed on 022dd53 with ``word 399 at
+142797.0 ns is 000010e80000163e, expected burst end bin 5694 word 200000000000163e``.
+The fault was in the reference model. In that run's packet-ahead case the packets
+are queued before the burst end is pulsed, so the burst's bins are not kept free,
+and link 0 had a primitive at bin 62 of frame 88 (bin 5694, fine time 0xe8), the
+burst end's own bin. The merge sends a burst end after the references of its bin
+(Top unit, section Merge rule). The design sent the physics word at 142797 ns and
+the burst end at 142813 ns, and counted the word in that burst's ``triggers`` (78).
+The model put every burst event ahead of the references of its bin, and the checker
+swaps a burst word and a physics word only when they are adjacent in the expected
+stream, so it could not move the physics word across the 125 status words. The
+model now puts a burst end after the references of its own bin, and a burst start
+and a timestamp reset ahead of them.
+
+With that model, seed 24 and all twelve runs of ``tb/runs.txt`` pass in the
+four-state simulator, with the same summary lines as before, and the ``limits`` miss
+fails as before. Of seeds 1 to 40 of ``timeouts``, seeds 18 and 24 failed this way
+with the old model, and all 40 pass with the new one. A scratch copy of the merge
+that sends a burst end ahead of the references of its bin passes seeds 18 and 24
+with the old model, and fails both with the new one at the next burst's
+``triggers`` word (``3f0400000000004c`` at 180141 ns with seed 24). No run of
+``tb/runs.txt`` puts a reference on a burst end's bin, so none of them catches that
+copy. The model change was not run in Verilator, and seed 24 is no longer a listed
+miss.
 
 One fault was found by reading the tracking table and is now fixed. The late check
 visits each of the ``TRACK_SLOTS`` = 4 slots once every four cycles, and it skips a
@@ -715,8 +736,11 @@ Specification gaps
 Known gaps
 ----------
 
-* A burst word and a physics word of one bin are never made, so that freedom is
-  untested.
+* Only seeds 18 and 24 of ``timeouts``, in the four-state simulator, put a reference
+  on a burst end's bin. No run of the sign-off list does, so a merge that sends a
+  burst end ahead of its bin's references passes the sign-off bench. The model counts
+  a reference dropped at a burst end's bin after the burst end, and no run drops one
+  there.
 * The model's slowest search does not stop for a full FIFO, so the span of the
   ``fifo`` run rests on the margin of its stimulus.
 * ``trig_choke`` removes words that the checker cannot time, so only their count is
