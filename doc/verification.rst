@@ -153,7 +153,11 @@ frames at once, except in ``overload``, where it sends one a frame.
        references. Four resets while a link opens frames n + 1 and n + 2 ahead of the
        current frame n, interleaved, with both words 1 before the remap window, the
        later one in it, both in it, and both after the reset, then a burst that reads
-       the counters.
+       the counters. Last, a burst that starts and one that ends exactly on a reference
+       bin (link 4 at the event's bin and three bins either side, link 9 at the event's
+       bin), with mask 15 on every search at a downscale of 2, then three frames
+       without references and a burst that ends on the bin of a link 4 reference that
+       is dropped, since link 3 has opened frames up to 12 above it.
      - Burst words after every earlier word, ``triggers`` counted per burst,
        ``ts_reset_in_burst``, ``frame_span`` for the old frame and both far frames, no
        hit of those packets in the new frames 0 and 1, whose reference bins cover every
@@ -161,7 +165,10 @@ frames at once, except in ``overload``, where it sends one a frame.
        ahead of the burst end, and ``closed_tag`` for the held word. At the four resets,
        every count of the link that opens frames: ``frame_skipped`` for a frame opened,
        ``frame_span`` for the second frame whenever its word 1 lies in the window, and
-       ``closed_tag`` for each word after the reset.
+       ``closed_tag`` for each word after the reset. The search at a start's bin
+       follows the start word and restarts mask 15's count, the search at an end's bin
+       counts in that burst's ``triggers``, and the dropped reference in its
+       ``refs_dropped``.
      - R5, R6, R8
    * - ``fifo``
      - ``trig_ready`` low for eleven frames with 46 references a frame, across a burst
@@ -302,9 +309,10 @@ Results
 
 The runs below are on the RTL of 022dd53 and the bench of the survivor cases of
 Coverage and mutants below (``make sim``), with the plusargs of ``tb/runs.txt``, in the
-four-state simulator. All twelve pass, in 1,846 us of simulated time together (1,768 us
-before the case for the top's survivor 2 and 1,725 us before those of the partition) and
-27 s of wall time. The same twelve runs also pass in a Verilator build of that bench
+four-state simulator. All twelve pass, in 1,862 us of simulated time together (1,846 us
+before the burst cases on reference bins, 1,768 us before the case for the top's
+survivor 2 and 1,725 us before those of the partition) and 55 s of wall time beside
+the sign-off runs. The same twelve runs also pass in a Verilator build of that bench
 (``-O0``, our own build, not the sign-off's). The bench of 53f810e, which the whole
 sign-off runs used, also passed all twelve (1,684 us).
 
@@ -656,10 +664,20 @@ fails as before. Of seeds 1 to 40 of ``timeouts``, seeds 18 and 24 failed this w
 with the old model, and all 40 pass with the new one. A scratch copy of the merge
 that sends a burst end ahead of the references of its bin passes seeds 18 and 24
 with the old model, and fails both with the new one at the next burst's
-``triggers`` word (``3f0400000000004c`` at 180141 ns with seed 24). No run of
-``tb/runs.txt`` puts a reference on a burst end's bin, so none of them catches that
-copy. The model change was not run in Verilator, and seed 24 is no longer a listed
-miss.
+``triggers`` word (``3f0400000000004c`` at 180141 ns with seed 24).
+
+Since the cases at the end of ``bursts``, that copy fails ``bursts`` seed 5 at the next
+burst's ``triggers`` word (``3f04000000000003`` at 115477 ns, two words counted), and so
+it does with seeds 1, 2, 3 and 21. A copy that sends a burst start after its bin's
+references fails at the search three bins later, where mask 15 fires
+(``080014a4000000e7`` at 103413 ns). The model also counted a reference dropped at a
+burst end's bin in the next burst, while the RTL counts it in the burst that ends, as
+the Merge rule gives, since the end waits until every watermark has passed its bin.
+The model now counts it before the end. With the old count ``bursts`` fails at
+``refs_dropped`` (``3f01000000000001`` at 115453 ns, 0 expected). The twelve runs also
+pass in our own Verilator build of this bench (``-O0``), and ``bursts`` passes with
+seeds 1 to 3, 21, 22 and 40 to 55 and at every experiment clock phase from 0 to 24 ns
+in 1 ns steps in the four-state simulator. Seed 24 is no longer a listed miss.
 
 One fault was found by reading the tracking table and is now fixed. The late check
 visits each of the ``TRACK_SLOTS`` = 4 slots once every four cycles, and it skips a
@@ -736,11 +754,15 @@ Specification gaps
 Known gaps
 ----------
 
-* Only seeds 18 and 24 of ``timeouts``, in the four-state simulator, put a reference
-  on a burst end's bin. No run of the sign-off list does, so a merge that sends a
-  burst end ahead of its bin's references passes the sign-off bench. The model counts
-  a reference dropped at a burst end's bin after the burst end, and no run drops one
-  there.
+* A reference lies on a burst event's own bin only in the cases at the end of
+  ``bursts`` (one start and one end with a search at their bin, one end with a
+  dropped reference at its bin) and, by chance, in seeds 18 and 24 of ``timeouts``.
+  The checker lets a physics word of an end's bin pass through that end's status
+  words, so a merge that sends the end ahead of its bin's references fails only at
+  the next burst's ``triggers`` word. A drop at a start's bin, and a dropped and a
+  searched reference of one bin at an event, are not run.
+* A failing ``triggers`` word prints the model's 0 as the expected value, not the
+  count it compared.
 * The model's slowest search does not stop for a full FIFO, so the span of the
   ``fifo`` run rests on the margin of its stimulus.
 * ``trig_choke`` removes words that the checker cannot time, so only their count is

@@ -1013,7 +1013,10 @@ package l0tp_ref_model_pkg;
         // A burst end goes after the references of its own bin, so their words count in the burst it ends
         take_event = ev_index < events.size() && (ref_index >= ref_keys.size() || events[ev_index].bin < ref_keys[ref_index] ||
                      (events[ev_index].bin == ref_keys[ref_index] && events[ev_index].kind != EV_BURST_END));
-        position = take_event ? events[ev_index].bin - 1 : ref_keys[ref_index];
+        // A reference dropped at a burst end's own bin counts in the burst that it ends
+        if (!take_event) position = ref_keys[ref_index];
+        else if (events[ev_index].kind == EV_BURST_END) position = events[ev_index].bin;
+        else position = events[ev_index].bin - 1;
         while (drop_index < drop_keys.size() && drop_keys[drop_index] <= position) begin
           top_count[T_REFS_DROPPED] += drop_at[drop_keys[drop_index]];
           drop_index++;

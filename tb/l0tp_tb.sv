@@ -1535,12 +1535,98 @@ module l0tp_tb;
     traffic(2);
   endtask
 
+  // BURST EVENT ON A REFERENCE BIN
+  // Link 4 hits the burst event's own bin and the bins three below and above it, and
+  // link 9 (partition 3) hits the event's bin too. A burst start goes ahead of the
+  // references of its bin and a burst end after them. Mask 15 fires on every other match
+  // after a start, so the search three bins after a start shows where the restart fell,
+  // and the next burst's triggers count shows which burst took the search at an end.
+  task automatic burst_on_reference(bit start);
+    longint m;
+    longint stamp;
+    int center;
+    wait_links_idle();
+    m = ext_frame_now() + 1;
+    align_links(m);
+    wait_until(frame_start(m) + 850.0);
+    exp_pulse(start ? 1 : 2);
+    stamp = models[0].stamp_of(last_event_edge);
+    center = int'(stamp - 64 * m);
+    if (center < 24 || center > 52) fail($sformatf("burst event at bin %0d of frame %0d, planned near 35", center, m));
+    wait_until(frame_start(m + 1) + 8.0);
+    for (int l = 0; l < link_count; l++) begin
+      prim_t prims[$];
+      for (int b = center - 3; b <= center + 3; b++) begin
+        prim_t p;
+        if (!(l == 4 && (b - center) % 3 == 0) && !(l == 9 && b == center)) continue;
+        p.id = random_id();
+        p.bin = b;
+        p.fine = 8'($urandom_range(0, 255));
+        prims.push_back(p);
+      end
+      push_packet(l, take_tag(l), m, prims, $realtime);
+      next_ext[l] = m + 1;
+    end
+    wait_links_idle();
+  endtask
+
+  // REFERENCE DROPPED AT A BURST END'S BIN
+  // Link 3 opens frames m to m + 12 early in frame m, so partition 1's newest frame lies
+  // 12 above m and its references of frame m are dropped. A burst then ends in frame m,
+  // and link 4 hits exactly the end's bin, link 9 (partition 3) two bins below it. The
+  // drop belongs to the burst that the end closes, as a search of that bin would.
+  // Partition 1 must have no reference in the three frames before m, which the model
+  // could still be searching when the newest frame jumps. Link 3 stays 12 frames ahead,
+  // so the other links close three more frames and the drain waits until the model's
+  // slowest search has passed frame m, which keeps the drain's frames of link 3 inside
+  // the span.
+  task automatic drop_at_burst_end();
+    longint m;
+    longint stamp;
+    int center;
+    prim_t none[$];
+    wait_links_idle();
+    m = ext_frame_now() + 1;
+    align_links(m);
+    for (longint f = m; f <= m + 12; f++) push_packet(3, take_tag(3), f, none, $realtime);
+    next_ext[3] = m + 13;
+    wait_until(frame_start(m) + 850.0);
+    exp_pulse(2);
+    stamp = models[0].stamp_of(last_event_edge);
+    center = int'(stamp - 64 * m);
+    if (center < 24 || center > 52) fail($sformatf("burst end at bin %0d of frame %0d, planned near 35", center, m));
+    wait_until(frame_start(m + 1) + 8.0);
+    for (int l = 0; l < link_count; l++) begin
+      prim_t prims[$];
+      prim_t p;
+      if (l == 3) continue;
+      p.id = random_id();
+      p.bin = l == 4 ? center : center - 2;
+      p.fine = 8'($urandom_range(0, 255));
+      if (l == 4 || l == 9) prims.push_back(p);
+      push_packet(l, take_tag(l), m, prims, $realtime);
+      next_ext[l] = m + 1;
+    end
+    wait_links_idle();
+    for (int l = 0; l < link_count; l++) begin
+      if (l == 3) continue;
+      for (int k = 0; k < 3; k++) push_packet(l, take_tag(l), next_ext[l] + k, none, $realtime);
+      next_ext[l] += 3;
+    end
+    wait_links_idle();
+    wait_until(frame_start(m + 5));
+  endtask
+
   task automatic test_bursts();
     prim_t prims[$];
     prim_t far_hits[$];
     int far_bins[$];
     longint old_frame;
     setup(1, 4, 12'b0010_0001_0000, 10, 1);
+    // Mask 15 on every search, downscaled by 2
+    cfg_add('h010f, 2);
+    cfg_add('h0002, models[0].cfg().enable | 16'h8000);
+    write_config(0);
     prims_per_packet = 8;
     traffic(2);
     repeat ($urandom_range(0, 190)) @(posedge core_clk);
@@ -1616,9 +1702,14 @@ module l0tp_tb;
     for (int opening = 0; opening < pass_count_4; opening++) begin
       ts_reset_opening(OPENING_LINK[opening], OPENING_OFFSET[opening], OPENING_ALL[opening]);
     end
+
+    // Burst words on reference bins, then a burst that ends on a dropped reference
+    for (int k = 0; k < pass_count_2; k++) burst_on_reference(k == 0);
     burst_pulse(1);
-    traffic(2);
-    burst_pulse(0);
+    refs_quiet = 1;
+    traffic(3);
+    refs_quiet = 0;
+    drop_at_burst_end();
     end_of_run_drain();
   endtask
 
