@@ -301,7 +301,10 @@ Trigger word:
      - 15:0 counter value, 31:16 zero
 
 Burst start and burst end words leave after every word of an earlier bin and
-before every word of a later bin. After burst end each counter is read and
+before every word of a later bin. A physics word of a burst start's own bin
+leaves after the start, and one of a burst end's own bin before the end, so
+that each such word belongs to the burst that holds its bin. A reference
+dropped at a burst end's bin is counted in the burst that ends. After burst end each counter is read and
 cleared as its status word is built. The burst-end word is followed by one
 status word for each counter: the ten link counters of each link in link
 order, then the top counters in index order.

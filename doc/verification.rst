@@ -36,11 +36,13 @@ Bench structure
 Where the specification leaves a result open, the checker accepts each allowed result
 and nothing else:
 
-* A burst word and a physics word of the same bin may come in either order where
-  they are next to each other in the expected stream. The model follows the order of
-  the Top unit description, section Merge rule (a burst start ahead of the references
-  of its bin, a burst end after them), and each burst end's ``triggers`` count holds
-  the design to it.
+* A physics word of a burst start's bin may come before or after the start where
+  the two are next to each other in the expected stream. The Interface specification
+  puts it after the start, which the restart of a downscaled mask in ``bursts``
+  shows. A physics word of a burst end's bin must come before the end, since the
+  status words follow the end directly, and the checker never moves a physics word
+  into or across them. The model follows the Top unit description, section Merge
+  rule.
 * A register write takes effect within 64 cycles of its link word. Each search is
   checked against every configuration version that can apply to it, and the versions
   must be used in order.
@@ -663,21 +665,31 @@ four-state simulator, with the same summary lines as before, and the ``limits`` 
 fails as before. Of seeds 1 to 40 of ``timeouts``, seeds 18 and 24 failed this way
 with the old model, and all 40 pass with the new one. A scratch copy of the merge
 that sends a burst end ahead of the references of its bin passes seeds 18 and 24
-with the old model, and fails both with the new one at the next burst's
+with the old model, and failed both with the new one at the next burst's
 ``triggers`` word (``3f0400000000004c`` at 180141 ns with seed 24).
 
-Since the cases at the end of ``bursts``, that copy fails ``bursts`` seed 5 at the next
-burst's ``triggers`` word (``3f04000000000003`` at 115477 ns, two words counted), and so
-it does with seeds 1, 2, 3 and 21. A copy that sends a burst start after its bin's
+With the cases at the end of ``bursts``, that copy failed ``bursts`` seed 5 at the next
+burst's ``triggers`` word (``3f04000000000003`` at 115477 ns, two words counted). It
+sends the physics word of the end's bin (``000019aa00000164``, bin 5348) after the 125
+status words, and the checker let that word pass through them. The checker now keeps
+a physics word of an end's bin ahead of the end, so the copy fails at the burst-end
+word itself (word 1231, ``2000000400000164`` at 106501 ns), and so it does with
+``bursts`` seeds 1, 2, 3 and 21 and with ``timeouts`` seeds 18 and 24 (word 406 at
+142781 ns and word 399 at 142741 ns). A scratch copy of the block whose trigger
+output moves that physics word behind the third status word passed ``bursts`` seed 5
+with the old checker and fails with the new one at word 1231, and the same copy
+without the move passes. A copy that sends a burst start after its bin's
 references fails at the search three bins later, where mask 15 fires
 (``080014a4000000e7`` at 103413 ns). The model also counted a reference dropped at a
 burst end's bin in the next burst, while the RTL counts it in the burst that ends, as
 the Merge rule gives, since the end waits until every watermark has passed its bin.
 The model now counts it before the end. With the old count ``bursts`` fails at
 ``refs_dropped`` (``3f01000000000001`` at 115453 ns, 0 expected). The twelve runs also
-pass in our own Verilator build of this bench (``-O0``), and ``bursts`` passes with
+pass in our own Verilator build of this bench with the new checker (``-O0``), and in
+the four-state simulator ``timeouts`` passes with seeds 1 to 40 and ``bursts`` with
 seeds 1 to 3, 21, 22 and 40 to 55 and at every experiment clock phase from 0 to 24 ns
-in 1 ns steps in the four-state simulator. Seed 24 is no longer a listed miss.
+in 1 ns steps. Seed 24 is no longer a listed miss. The mutants, the copies above and
+the seed sweeps were not run in Verilator.
 
 One fault was found by reading the tracking table and is now fixed. The late check
 visits each of the ``TRACK_SLOTS`` = 4 slots once every four cycles, and it skips a
@@ -757,10 +769,11 @@ Known gaps
 * A reference lies on a burst event's own bin only in the cases at the end of
   ``bursts`` (one start and one end with a search at their bin, one end with a
   dropped reference at its bin) and, by chance, in seeds 18 and 24 of ``timeouts``.
-  The checker lets a physics word of an end's bin pass through that end's status
-  words, so a merge that sends the end ahead of its bin's references fails only at
-  the next burst's ``triggers`` word. A drop at a start's bin, and a dropped and a
-  searched reference of one bin at an event, are not run.
+  A drop at a start's bin, and a dropped and a searched reference of one bin at an
+  event, are not run.
+* The checker accepts a physics word of a start's bin ahead of the start, which the
+  Interface specification does not allow. Only the downscaled mask of ``bursts``
+  catches that order.
 * A failing ``triggers`` word prints the model's 0 as the expected value, not the
   count it compared.
 * The model's slowest search does not stop for a full FIFO, so the span of the

@@ -171,9 +171,11 @@ package l0tp_scoreboard_pkg;
           j++;
           continue;
         end
-        // The order of a burst word and a physics word of one bin is free
+        // A burst word and a physics word of one bin may swap. A physics word never moves
+        // behind a burst end, because the end's status words follow it directly.
         if (j + 1 < m.expected.size() && m.expected[j + 1].bin == e.bin &&
-            (e.kind != ITEM_PHYSICS || m.expected[j + 1].kind != ITEM_PHYSICS) && e.kind != ITEM_STATUS &&
+            ((e.kind == ITEM_PHYSICS && m.expected[j + 1].kind == ITEM_BURST_START) ||
+             ((e.kind == ITEM_BURST_START || e.kind == ITEM_BURST_END) && m.expected[j + 1].kind == ITEM_PHYSICS)) &&
             match(m, m.expected[j + 1], obs[i], obs_t[i], current, matched, skipped) >= 0) begin
           m.expected[j] = m.expected[j + 1];
           m.expected[j + 1] = e;
