@@ -56,7 +56,7 @@ $(eval $(call content_stamp,$(TOP_DIR)/synth.stamp,tools/synth.tcl $(TOP_RTL) $(
 $(eval $(call content_stamp,$(TOP_DIR)/floorplan.stamp,$(TOP_FLOW) flow/outline.py flow/top_floorplan.tcl flow/top_pdn.tcl flow/scan_insert.tcl $(TOP_SDC) $(PART_DIR)/l0tp_part.lef,floorplan))
 $(eval $(call content_stamp,$(TOP_DIR)/place.stamp,$(TOP_FLOW) flow/scan_stitch.tcl flow/top_place.tcl,place))
 $(eval $(call content_stamp,$(TOP_DIR)/cts.stamp,$(TOP_FLOW) flow/sram_clock_detach.tcl flow/sram_clock_attach.tcl flow/cts_report.tcl $(TOP_SDC),cts))
-$(eval $(call content_stamp,$(TOP_DIR)/grt.stamp,$(TOP_FLOW) flow/partition_diodes.tcl flow/top_grt.tcl flow/grt_timing.tcl,grt))
+$(eval $(call content_stamp,$(TOP_DIR)/grt.stamp,$(TOP_FLOW) flow/top_pre_grt.tcl flow/partition_diodes.tcl flow/top_grt.tcl flow/grt_timing.tcl,grt))
 $(eval $(call content_stamp,$(TOP_DIR)/route.stamp,$(TOP_FLOW) flow/top_routed_timing.tcl,route))
 $(eval $(call content_stamp,$(TOP_DIR)/hold.stamp,$(TOP_FLOW) flow/route_hold.tcl flow/top_routed_timing.tcl $(TOP_SDC),hold))
 $(eval $(call content_stamp,$(TOP_DIR)/final.stamp,$(TOP_FLOW) flow/top_final.tcl flow/top_routed_timing.tcl $(wildcard $(PART_DIR)/final.gds),final))
