@@ -72,7 +72,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(SDC_FILE)
 
 # GLOBAL ROUTE
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_REPO)/flow/partition_diodes.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_REPO)/flow/top_pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_REPO)/flow/top_grt.tcl
 
 # DETAILED ROUTE
