@@ -371,3 +371,34 @@ clock tree stage time the built tree with propagated clocks.
      - 0 (router), 0 antennas, strict antenna deck 0 markers, DRC not ended
      - 7,164,612 die
      - 42,309
+   * - `Second whole sign-off <2026-12-25-second-whole-signoff.rst>`_
+     - l0tp_part, 022dd53, flow b806e15
+     - final; sign-off's whole run, SIGNOFF PASS
+     - +0.708 (sign-off +0.772)
+     - 0.000
+     - +0.319 (fast +0.102, sign-off +0.083)
+     - not recorded
+     - 0 (router), sign-off DRC with the extra rules, LVS and antenna pass
+     - 1,403,656 die, 61.9% used
+     - 30,522
+   * - `Second whole sign-off <2026-12-25-second-whole-signoff.rst>`_
+     - l0tp_top, 022dd53, flow b806e15
+     - final; sign-off's whole runs not ended at the record
+     - +0.670 (sign-off slack check passed, 42 of 42 items)
+     - 0.000
+     - +0.213 (fast +0.092)
+     - 4 edges after the flow's repair
+     - sign-off main rules: 40 TM2.bR, 12,288 metal1_pin_Offgrid inside the
+       kit's SRAMs; LVS and levels pass
+     - 7,164,612 die
+     - 42,309
+   * - `Second whole sign-off <2026-12-25-second-whole-signoff.rst>`_
+     - l0tp_top, 022dd53, flow 260dc8b (TopMetal2 keepouts)
+     - final; flow's own timing, sign-off DRC running
+     - +0.698
+     - 0.000
+     - +0.213 (fast +0.092)
+     - 5 edges after the flow's repair
+     - 0 (router); sign-off DRC not ended
+     - 7,164,612 die
+     - 42,333
