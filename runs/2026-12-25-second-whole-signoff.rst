@@ -12,7 +12,7 @@ command that changed.
    signoff run signoff/l0tp_part.toml -j 5 --record                 (6003945)
    signoff run signoff/l0tp_top.toml -j 5 --record                  (6003945, stopped)
    signoff run signoff/l0tp_top_main_decks.toml -j 5 --record \
-       --out build/signoff_top_main                                 (584a048)
+       --out build/signoff_top_main                                 (584a048, stopped)
    signoff run signoff/l0tp_top.toml --only lvs,levels -j 3 \
        --out build/signoff_top_levels                               (584a048)
 
@@ -70,9 +70,15 @@ That run found the first DRC markers on the top. The back-end deck took
        the partition's run and at the top's own FIFO, but reads inside the
        SRAMs nested in a partition
 
-The well deck found nothing. Its front-end deck and the rest of the run had
-not ended at this record. The run's LVS read the partition's report before
-the partition's run had ended and so left ``inside/l0tp_part`` open.
+The well deck found nothing. We stopped this run after 3 h 4 min, once the
+flow had been changed for ``TM2.bR`` (below), to give its cores to the DRC of
+the changed layout. By then it had passed lock, design, size, placement,
+structure, grid, antenna, equiv, crossings, routing, parasitics, slack (42 of
+42 items) and corners, and electrical had failed only ``port_buffers``, which
+is listed (``runs/2026-12-25-whole-signoff-top-main-report.txt``). Its
+front-end deck, bench, gate-level, mutant, power and IR checks had not
+ended. The run's LVS read the partition's report before the partition's run
+had ended and so left ``inside/l0tp_part`` open.
 
 The run of ``lvs`` and ``levels`` after the partition's ``SIGNOFF PASS``
 passed every item of both checks. Each failed only on its pending row,
@@ -137,7 +143,7 @@ Not run
 -------
 
 - The extra-rule decks have never ended on the top.
-- The top's whole run with the default configuration did not end, and the
-  main-rule run had not ended at this record.
+- Neither of the top's whole runs ended: both were stopped, the default
+  one after 2 h 30 min and the main-rule one after 3 h 4 min.
 - The own checks were not run again. The layouts are those of the first
   record, whose own checks passed, and ``make check-pin-grid`` is new.
