@@ -47,7 +47,9 @@ and nothing else:
   checked against every configuration version that can apply to it, and the versions
   must be used in order.
 * Writes to one address from two links at once may leave either value. The bench runs
-  two models, one for each order, and a segment passes when one of them matches.
+  two models, one for each order, and a segment passes when one of them matches. For
+  two links of one partition the Partition interface fixes the order (round-robin
+  after the link taken last), and the ``config`` run expects that order once.
 * ``trig_choke`` and references dropped behind the span remove physics words that the
   bench cannot time exactly. In the runs that use them the checker lets physics words
   drop out, and the ``choked`` or ``refs_dropped`` status word must equal the count that
@@ -91,9 +93,16 @@ exactly one ``frame_skipped``.
 Runs
 ----
 
-The run list for sign-off is ``tb/runs.txt`` (twelve runs). Every run ends with a drain of three empty
-frames on every link, so every expected word must arrive. The drain sends the three
-frames at once, except in ``overload``, where it sends one a frame.
+The simulator regression (``make sim``, which CI runs) takes the thirteen runs of
+``tb/runs.txt``. The sign-off bench takes the first twelve, listed in
+``designs/l0tp_top.json`` and ``designs/l0tp_part.json``, because the sign-off command
+allows at most twelve runs and wants them under 40 s together, since its gate-level and
+mutant checks repeat them. ``saturation`` alone simulates 2.2 ms, more than the other
+twelve together, so it runs in the simulator regression only.
+
+Every run ends with a drain of three empty frames on every link, so every expected word
+must arrive. The drain sends the three frames at once, except in ``overload``, where it
+sends one a frame.
 
 .. list-table::
    :header-rows: 1
@@ -214,15 +223,18 @@ frames at once, except in ``overload``, where it sends one a frame.
      - A disabled mask written between packets on a reference link and then enabled,
        one address written from two links at once, different addresses from two links
        at once, then 24 writes on each of two links of one partition at the link rate,
-       writes to twelve addresses without a register, all during traffic. In a second
-       burst, 15 writes on each of the twelve links at once at the link rate, then a
-       probe frame. In a third burst, ``MASK_REQ`` and then ``MASK_VETO`` of every mask
+       writes to twelve addresses without a register, all during traffic. Then a write
+       of link 0 alone, and four cycles later writes of links 0 and 1 to
+       ``MASK_ENABLE`` in one cycle, where the value of link 1 would turn mask 0 off.
+       In a second burst, 15 writes on each of the twelve links at once at the link
+       rate, then a probe frame. In a third burst, ``MASK_REQ`` and then ``MASK_VETO`` of every mask
        and link hold one bit, then every bit but one, each followed by probe searches
        with chosen bits on one link.
      - Each search matches a configuration version that can apply, in order, the
-       writes without a register change no search, and ``cfg_dropped`` is 0 in the
-       first burst. In the second, every write that the probe shows without effect is
-       counted in ``cfg_dropped``, and no other. In the third, 576 probe searches fire
+       writes without a register change no search, the value of link 0 stays in
+       ``MASK_ENABLE``, since the relay takes link 1 first after link 0, and
+       ``cfg_dropped`` is 0 in the first burst. In the second, every write that the
+       probe shows without effect is counted in ``cfg_dropped``, and no other. In the third, 576 probe searches fire
        exactly the masks that every bit of those registers allows, and ``cfg_dropped``
        is 0.
      - configuration conflicts
@@ -239,6 +251,16 @@ frames at once, except in ``overload``, where it sends one a frame.
        whose word 1 came 260 frames after its ``sop``, drops at the stated bound, and
        every drop counted once in that burst's ``refs_dropped`` or the next one's.
      - R1, R2, R5
+   * - ``saturation``
+     - Links 0, 1 and 2 write an address without a register at the link rate, 280
+       packets of 240 writes each (201,600 writes in 271,045 cycles), inside one
+       burst with the other partitions quiet. Traffic on reference link 3 before and
+       after, past internal frame 1,024, where the 16 bits of a bin wrap.
+     - ``cfg_dropped`` reads 65,535. The relay sends at most one write in two
+       cycles (Partition interface, Configuration relay and registers), so at least
+       66,070 of the writes are dropped, and the bench fails if its bound falls
+       below 65,535.
+     - counter limits
 
 Measured and derived figures
 ----------------------------
@@ -311,12 +333,23 @@ Results
 
 The runs below are on the RTL of 022dd53 and the bench of the survivor cases of
 Coverage and mutants below (``make sim``), with the plusargs of ``tb/runs.txt``, in the
-four-state simulator. All twelve pass, in 1,862 us of simulated time together (1,846 us
-before the burst cases on reference bins, 1,768 us before the case for the top's
-survivor 2 and 1,725 us before those of the partition) and 55 s of wall time beside
-the sign-off runs. The same twelve runs also pass in a Verilator build of that bench
-(``-O0``, our own build, not the sign-off's). The bench of 53f810e, which the whole
-sign-off runs used, also passed all twelve (1,684 us).
+four-state simulator. All thirteen pass, in 4,071 us of simulated time together and
+80 s of wall time on two cores beside the sign-off runs. The twelve sign-off runs take
+1,865 us and 64 s of this, and ``saturation`` 2,206 us and 16 s. Before the cases for
+the partition's survivors 19 and 98 the twelve runs took 1,862 us (1,846 us before
+the burst cases on reference bins, 1,768 us before the case for the top's survivor 2
+and 1,725 us before the partition's earlier cases) and 55 s. Those twelve runs also
+passed in a Verilator build of that bench (``-O0``, our own build, not the
+sign-off's). The bench of 53f810e, which the whole sign-off runs used, also passed
+all twelve (1,684 us).
+
+All thirteen runs of this bench also pass in our own Verilator build (Verilator 5.046
+with ``--assert``, its C++ at -O0), with the same figures except
+``fifo_words_released`` at 415. The twelve sign-off runs took 215 s there on one core,
+62 s of it in ``limits`` and 50 s in ``config``, and ``saturation`` took 188 s. The same
+build with its C++ at -O1, as the sign-off's, had not compiled the bench's largest file
+after 20 minutes on two cores and was stopped. The twelve runs were therefore not timed
+in a build like the sign-off's, and whether they stay under its 40 s is not known.
 
 .. list-table::
    :header-rows: 1
@@ -365,6 +398,10 @@ sign-off runs used, also passed all twelve (1,684 us).
    * - ``limits`` seed 12
      - pass
      - 1,149 words compared over 494.6 us
+   * - ``saturation`` seed 13
+     - pass
+     - 201,600 writes in 271,045 cycles, at least 66,070 dropped, ``cfg_dropped``
+       65,535
 
 Each new check was seen to fail on a bad input, with copies of the RTL changed outside
 the repository or a signal forced in the four-state simulator: a span limit one frame
@@ -376,7 +413,10 @@ frame higher (``bursts``, ``frame_span`` of link 1 missing), the RTL of d4838c5
 (``bursts``, link 1's new frame 0 lost), the window bound forced on link 8, no
 ``tag_range`` on link 7, a request register of mask 9 and link 5 never written and
 bit 2 of ``MASK_VETO[12][10]`` stuck at 0. A span limit one frame lower does not fail
-``overload``, whose packets meet the span check one frame inside it.
+``overload``, whose packets meet the span check one frame inside it. The checks for the
+partition's survivors 19 and 98 failed on their copies (see Coverage and mutants).
+The bound of the flood failed in a scratch copy of the bench with 276 packets a link
+(``the flood drops only 65126 writes for certain``), where ``cfg_dropped`` read 0xff84.
 
 Overload verdict
 ~~~~~~~~~~~~~~~~
@@ -432,7 +472,8 @@ stimulus. In the make ci run on db2a80b the bench check passed all eleven
 runs at both levels, each in 965 s with its build. A single process serving
 every traffic call, tried before, took
 the file to 11.1 MB but moved words by one cycle against other processes and
-failed ``errors``, so it was not kept.
+failed ``errors``, so it was not kept. The bench with the cases for the partition's
+survivors 19 and 98 gives 12.9 MB (Verilator 5.046, with ``--assert``).
 
 Coverage and mutants
 --------------------
@@ -466,7 +507,10 @@ What stays unreached can be reached by some input, so no exclusion is proposed: 
 the deeper entries of ``l0tp_search_track``, the saturation of the error counters and
 of ``refs_dropped`` and ``cfg_dropped`` at 65,535, one arbitration arm of the relay,
 one arm of the partition merge and the scan leaving reference mode with reads
-pending.
+pending. The ``saturation`` run, which came later, saturates ``cfg_dropped`` and sends
+traffic after internal frame 1,024, but no coverage was measured on it. It is not one
+of the sign-off runs, so the sign-off coverage check will still list the saturation of
+``cfg_dropped`` and the wrap as unreached.
 
 The mutant check ran once at the top (``signoff run signoff/l0tp_top.toml --only
 mutants -j 3``), on the RTL of 363fcaa and the bench of 01df3fa. It took 43 min 22 s of
@@ -518,8 +562,12 @@ inverted" there compares with -1.
 With these cases (bench of b1155df) the partition's mutant check (``signoff run
 signoff/l0tp_part.toml --only mutants -j 4``, 47 minutes) caught 28 of 30 in the draw
 over all modules (93%) with 1 more proved equivalent, and 18 of 20 in control logic
-(90%) with 2 proved equivalent. Survivors 19, 21, 90 and 98 remain, as the table
-answers.
+(90%) with 2 proved equivalent. Survivors 19, 21, 90 and 98 remained. Since then
+``config`` checks the relay's order in one partition, and the ``saturation`` run of the
+simulator regression floods one partition's relay. We rebuilt 19 and 98 as copies of
+the RTL outside the repository, and each fails the run named below with the new bench.
+``saturation`` is not a sign-off run, so the sign-off's mutant check will still list
+19, and 90 and 21 stay as well. That check has not been rerun on this bench.
 
 .. list-table::
    :header-rows: 1
@@ -536,15 +584,24 @@ answers.
        link 3 loses it: ``expected physics bin 1353 word 000013b700000549``, no word
        of that bin
    * - 19, ``cfg_dropped`` of the partition saturates at 0xfdff
-     - none: it needs 65,536 lost writes in one partition within one burst, and fewer
-       than 512 in the other three, since the top sums the four and saturates. The
-       relay takes three writes in four cycles and sends one in two, so a run of its
-       own would last at least 2.1 ms, more than the twelve runs together
+     - ``saturation``, in the simulator regression only: it needs 65,536 lost writes in
+       one partition within one burst, and fewer than 512 in the other three, since the
+       top sums the four and saturates. Links 0, 1 and 2 flood the relay for 271,045
+       cycles, and at least 66,070 writes are dropped. On the copy ``word
+       3f0300000000ff36, expected status bin 87426 word 3f0300000000ffff``. The run adds
+       2.2 ms of simulated time, more than the twelve sign-off runs together, so the
+       sign-off's mutant check does not run it and will still list 19
    * - 21, the scrub count of one row index on link 1 starts at 16 after reset
-     - none: each turn of an index scrubs all 32 rows from where the last one stopped,
-       so the start changes only the order. A difference needs a row left unscrubbed
-       until its generation returns 256 frames (410 us) later, which only a search held
-       off for most of that time can cause. The copy for index 0 passes all twelve runs
+     - equivalent within the specification: the start changes only the order of an
+       index's rows, which the Link unit description leaves free. Both orders clear
+       all 32 rows in any 32 scrubs of an index in a row, so a row of one can stay
+       until its generation returns (256 frames) only where the index gets fewer than
+       32 scrubs in that time, and then the RTL leaves rows as well. A probe of link
+       4's scrub in a scratch bench (not a check), with no reference link while link
+       11 completes a frame only every 12 frames, so that the search frame jumps 12
+       frames at a time, counted 91 to 283 scrubs for each index over the 312 frames
+       of the run. The copy for index 0 passed all twelve runs of the old bench and
+       was not rerun
    * - 22, no immediate write of a packet's last bin (link 1)
      - ``latency``: links 9, 10 and 11 now take turns to close the frames. The bin waits
        for the flush and holds the frontier two cycles longer: ``derived frame close 5
@@ -559,15 +616,20 @@ answers.
        physics bin 4993 word 0000165500001381``). The copies for slot 3, and for
        slot 0 of 25, failed ``errors`` or ``timeouts`` before
    * - 90, bit 29 of the scan pointer stuck at 1 (link 1)
-     - equivalent at the ports: the bit reaches only the upper half of the partition's
-       reference bin and watermark, of which the top takes the 16 low bits. The
-       partition merge's assertion ``a_bin_rises`` reads all 32 bits and fires in
-       ``workload``, so the four-state run exits with status 1 after ``BENCH PASS``
-       and ``make sim`` fails it, but a check without the assertions passes
+     - none, not observable at the block's ports: the bit reaches only the upper half
+       of the partition's reference bin and watermark, of which the top takes the 16
+       low bits, and the partition has no bench of its own. Only the partition merge's
+       assertion ``a_bin_rises`` reads all 32 bits. It fires in ``workload``, so the
+       four-state run exits with status 1 after ``BENCH PASS`` and ``make sim`` fails
+       the copy, but the mutant check leaves assertions out
    * - 98, the relay's round-robin pointer not moved by a write of link 0
-     - none: only the order between links changes, which the Interface specification
-       leaves free. An exhaustive model of the arbiter with one write in four cycles
-       a link takes every write within three cycles, as before, so none is lost
+     - ``config``: the copy takes every write within three cycles, so none is lost, and
+       only the order between links changes. The Interface specification leaves that
+       order free, but the Partition interface fixes it. After a write of link 0 alone,
+       links 0 and 1 write ``MASK_ENABLE`` in one cycle, and the copy keeps the value of
+       link 1, which turns mask 0 off: ``word 187 at 32397.0 ns is 000802e20000046a,
+       expected physics bin 1088 word 0000182c00000440``. The copy passes ``config``
+       without the case
    * - 101, a word past its timeout does not close its packet (link 2)
      - ``timeouts``: the packet that sends at the link rate past its timeout now runs on
        every link. On the copy link 5 counts no ``closed_tag``: ``word
@@ -758,14 +820,22 @@ Specification gaps
   rises is taken is not stated. The bench drives ``exp_ts_reset`` there, which the
   timestamp reset that follows makes unobservable at the ports, so only the absence of
   false events is checked.
-* The sustained configuration rate and the relay's capacity are not stated. The bench
-  writes at the link rate on two links of one partition and expects no loss, since
-  the conflict table applies both, and on all twelve links, where it checks only that
-  each write takes effect or is counted.
+* The Interface specification states neither the sustained configuration rate nor the
+  relay's capacity. The bench writes at the link rate on two links of one partition and
+  expects no loss, since the conflict table applies both, and on all twelve links, where
+  it checks only that each write takes effect or is counted. The Partition interface
+  gives the relay's rate of one write in two cycles, which ``saturation`` takes as the
+  bound on its drops.
 
 Known gaps
 ----------
 
+* The model takes ``REF_LINKS`` and ``W`` from the configuration at the end of a
+  segment, so no run changes either while primitives are in the buffers. Runs change
+  only the timeout field of ``CTRL`` mid-run.
+* The scrub's order is checked only through rows that must read empty 256 frames
+  later (``limits``). A scrub that started each index at another row, as the
+  partition's survivor 21 does, is not seen.
 * A reference lies on a burst event's own bin only in the cases at the end of
   ``bursts`` (one start and one end with a search at their bin, one end with a
   dropped reference at its bin) and, by chance, in seeds 18 and 24 of ``timeouts``.
@@ -803,8 +873,15 @@ Known gaps
 * The model offers a search only the configuration versions written within 20 us of
   its frame's completion. No run holds a search back that long while the
   configuration changes.
-* The saturation of counters at 65,535 and the 16-bit wrap of internal bins are not
-  reached, as the coverage notes list.
+* The sign-off runs reach neither the saturation of a counter at 65,535 nor the 16-bit
+  wrap of internal bins, as the coverage notes list. ``saturation`` reaches the wrap and
+  the saturation of ``cfg_dropped``, but only in the simulator regression, so the
+  partition's survivor 19 is caught by ``make sim`` and not by the sign-off's mutant
+  check.
+* The upper 16 bits of a partition's reference bin and watermark are checked by no run,
+  because the top reads only the low 16 and the partition has no bench of its own. Only
+  the partition merge's assertion ``a_bin_rises`` sees them, and the mutant check leaves
+  assertions out, so the partition's survivor 90 stays.
 
 Scan shift check
 ----------------

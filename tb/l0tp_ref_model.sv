@@ -455,6 +455,11 @@ package l0tp_ref_model_pkg;
       cnt_either.insert(k, either);
     endfunction
 
+    // n counts at one moment, where the bench knows only that a counter saturates
+    function void count_many(int l, int index, realtime t, int n);
+      for (int i = 0; i < n; i++) count(l, index, t);
+    endfunction
+
     // TIMEOUTS
     // Closes packets whose timeout is certain and raises next, at the core's earliest view of t
     function void advance(realtime t);
@@ -774,8 +779,9 @@ package l0tp_ref_model_pkg;
     endfunction
 
     // Takes out a write that the relay dropped: the versions are built again without
-    // it, and cfg_dropped counts it at its link word
-    function void drop_config(int l, bit [15:0] addr, realtime t_from);
+    // it, and cfg_dropped counts it at its link word. Without counted the write was
+    // overwritten at once by a write that the relay's order puts after it.
+    function void drop_config(int l, bit [15:0] addr, realtime t_from, bit counted = 1);
       l0tp_cfg c = new();
       int found = -1;
       foreach (log_link[i]) begin
@@ -789,7 +795,7 @@ package l0tp_ref_model_pkg;
         return;
       end
       log_dropped[found] = 1;
-      count(-1, T_CFG_DROPPED, log_time[found]);
+      if (counted) count(-1, T_CFG_DROPPED, log_time[found]);
       versions.delete();
       versions.push_back(c);
       foreach (log_link[i]) begin

@@ -2336,6 +2336,8 @@ module l0tp_tb;
     d = '{enable};
     push_config(11, a, d, $realtime);
     traffic(2);
+    relay_order();
+    traffic(2);
 
     // Two links of one partition at full rate, with every write harmless: no write may be lost
     a.delete();
@@ -2366,6 +2368,33 @@ module l0tp_tb;
     end
     burst_pulse(0);
     end_of_run_drain();
+  endtask
+
+  // RELAY ORDER IN ONE PARTITION
+  // Link 0 writes an address without a register alone, and four cycles later links 0
+  // and 1 write MASK_ENABLE in one cycle. The relay takes them round-robin after the
+  // link taken last (Partition interface, Configuration relay and registers), so link 1
+  // goes first and the value of link 0 stays. That of link 1 would turn off mask 0,
+  // which fires on every search. No search is due while the writes land.
+  task automatic relay_order();
+    bit [15:0] a[$];
+    bit [15:0] d[$];
+    bit [15:0] enable;
+    realtime   t_pair;
+    wait_links_idle();
+    repeat (200) @(posedge core_clk);
+    enable = models[0].cfg().enable;
+    t_pair = $realtime + 2.5 * core_period;
+    a = '{16'h0003, 16'h0002};
+    d = '{16'h0000, enable};
+    push_config(0, a, d, t_pair);
+    a = '{16'h0002};
+    d = '{enable & ~16'h0001};
+    push_config(1, a, d, t_pair + 4.0 * core_period);
+    wait_links_idle();
+    repeat (200) @(posedge core_clk);
+    models[0].drop_config(1, 16'h0002, t_pair, 0);
+    models[1].drop_config(1, 16'h0002, t_pair, 0);
   endtask
 
   // MASK CONDITIONS OF EVERY MASK AND LINK
@@ -2540,10 +2569,60 @@ module l0tp_tb;
     $display("configuration on twelve links: %0d of 180 writes took effect, %0d must be counted in cfg_dropped", 180 - lost, lost);
   endfunction
 
+  // SATURATION OF CFG_DROPPED
+  // Links 0, 1 and 2 write an address without a register at the link rate, in packets of
+  // flood_writes words, while the other partitions stay quiet. The relay sends at most one
+  // write in two cycles (Partition interface, Configuration relay and registers), so of
+  // W writes in L cycles at least W - L / 2 - 8 are dropped. The flood is long enough for
+  // that to pass 65,535, where the sum over the partitions saturates.
+  int flood_packets = 280;
+  int flood_writes = 240;
+  int counter_max = 65535;
+
+  task automatic config_flood();
+    bit [15:0] a[$];
+    bit [15:0] d[$];
+    realtime   t_first;
+    longint    first_cycle;
+    longint    writes;
+    longint    dropped_min;
+    for (int k = 0; k < flood_writes; k++) begin
+      a.push_back(16'h0003);
+      d.push_back(16'(k));
+    end
+    wait_links_idle();
+    t_first = $realtime;
+    first_cycle = cycle;
+    for (int p = 0; p < flood_packets; p++) begin
+      while (link_q[0].size() > flood_writes) @(posedge core_clk);
+      for (int l = 0; l < 3; l++) push_config(l, a, d, $realtime);
+    end
+    wait_links_idle();
+    writes = 3 * longint'(flood_packets) * longint'(flood_writes);
+    dropped_min = writes - (cycle - first_cycle) / 2 - 8;
+    $display("configuration flood: %0d writes in %0d cycles, at least %0d dropped", writes, cycle - first_cycle, dropped_min);
+    if (dropped_min < longint'(counter_max)) fail($sformatf("the flood drops only %0d writes for certain", dropped_min));
+    models[0].count_many(-1, T_CFG_DROPPED, t_first, counter_max);
+    models[1].count_many(-1, T_CFG_DROPPED, t_first, counter_max);
+  endtask
+
+  task automatic test_saturation();
+    setup(0, 12, 12'b0000_0000_1000, 4, 0);
+    prims_per_packet = 8;
+    burst_pulse(1);
+    traffic(2);
+    config_flood();
+    for (int l = 0; l < link_count; l++) next_ext[l] = ext_frame_now();
+    traffic(2);
+    burst_pulse(0);
+    traffic(2);
+    end_of_run_drain();
+  endtask
+
   // WATCHDOG
   initial begin
     real limit_us;
-    limit_us = (test_name == "limits") ? 700.0 : 400.0;
+    limit_us = (test_name == "limits") ? 700.0 : (test_name == "saturation") ? 2600.0 : 400.0;
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: run %s still going at %0.0f us", test_name, limit_us));
     finish_run();
@@ -2592,6 +2671,7 @@ module l0tp_tb;
       "boundary": test_boundary();
       "config": test_config();
       "limits": test_limits();
+      "saturation": test_saturation();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     check_segment(0);
