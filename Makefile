@@ -58,7 +58,7 @@ model:
 # OPEN, with all of its failures listed in signoff/pending, still fails here.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_DIR := build/signoff
-OWN_CHECKS := check-scan-part check-scan-top check-reset check-reset-layout check-flat-timing check-ir-split check-outline check-antenna-strict check-pin-grid
+OWN_CHECKS := check-scan-part check-scan-top check-reset check-reset-layout check-flat-timing check-ir-split check-outline check-antenna-strict
 
 # $(1) level
 define signoff_level

@@ -137,17 +137,3 @@ check-antenna-strict-negative:
 	$(CHECKS_PYTHON) checks/antenna_bad_layout.py $(CHECKS_DIR)/antenna_negative/bad.gds antenna_bad
 	! $(CHECKS_PYTHON) checks/antenna_strict.py $(CHECKS_DIR)/antenna_negative/bad.gds antenna_bad \
 	  $(CHECKS_DIR)/antenna_negative
-
-# METAL1 PIN GRID
-# Stands in for the sign-off DRC's Metal1 pin grid rule on the top, whose
-# markers lie inside the kit's SRAMs within the partitions. Under a minute.
-.PHONY: check-pin-grid check-pin-grid-negative
-check-pin-grid:
-	$(CHECKS_PYTHON) checks/pin_grid.py $(CHECKS_TOP_GDS) l0tp_top
-
-# Must fail: one pin a nanometre off the grid outside the kit's cells.
-check-pin-grid-negative:
-	rm -rf $(CHECKS_DIR)/pin_grid_negative
-	mkdir -p $(CHECKS_DIR)/pin_grid_negative
-	$(CHECKS_PYTHON) checks/pin_grid_bad_layout.py $(CHECKS_DIR)/pin_grid_negative/bad.gds pin_grid_bad
-	! $(CHECKS_PYTHON) checks/pin_grid.py $(CHECKS_DIR)/pin_grid_negative/bad.gds pin_grid_bad

@@ -1303,29 +1303,15 @@ sign-off antenna check.
 Metal1 pin grid
 ---------------
 
-The sign-off DRC of the top with the kit's main rules (run record Second whole
-sign-off) reported 12,288 ``metal1_pin_Offgrid`` markers, all inside the kit's SRAM
-layout: Metal1 pin shapes of its cell ``RM_IHPSG13_1P_BLDRV`` start at x = 0.001 um,
-and the partitions place their SRAMs turned by 90 degrees, so those shapes fall a
-nanometre off the 5 nm grid. The partition's own run takes its SRAMs as the kit's
-black boxes, as the top's run does for its FIFO SRAM, but the top's run reads inside
-the twelve SRAMs that sit within the partitions. The row of this rule in
-``signoff/pending`` starts with ``tool:``.
-
-``make check-pin-grid`` stands in for that rule. It runs ``checks/pin_grid.py`` on the
-final top's GDS with the partitions and SRAMs merged in, walks every Metal1 pin shape
-(layer 8/2) through the hierarchy and fails on any shape off the 5 nm grid outside the
-kit's SRAM cells (names starting ``RM_IHPSG13_1P_``). Shapes inside them are counted
-and named, not judged. It also fails on a missing layout, cell or layer, a database
-unit other than 1 nm, and when it finds no pin shape. On the final top of 022dd53 it
-checked 4,250,219 shapes and passed, with 20,670 shapes inside the kit's
-``RM_IHPSG13_1P_512x64_c2_bm_bist`` not judged, in 41 s.
-
-``make check-pin-grid-negative`` must fail. It draws a cell with one pin on the grid
-and one a nanometre off it, beside a kit-named cell turned by 90 degrees with an
-off-grid pin (``checks/pin_grid_bad_layout.py``), and the check reported ``Metal1 pin
-of logic_cell off the 5 nm grid at (11.001,10;11.601,10.6)`` and ``pin grid: FAIL (1
-misses)``, with the kit-named cell's shape counted and not judged.
+The top's sign-off DRC with the kit's main rules on 584a048 (run record Second whole
+sign-off) reported 12,288 ``metal1_pin_Offgrid`` markers, all inside the kit's SRAMs
+within the partitions. That run had started before the partition's own run ended, so
+it found no passing partition report and read the partitions flat. We took this for a
+fault of the sign-off command, listed a ``tool:`` row and wrote ``make check-pin-grid``
+to stand in for the rule. The top's whole run on 934ac6e (run record Third
+whole sign-off), started after the partition's ``SIGNOFF PASS``, took the partition as
+a black box and found no marker of that rule, so the row and the stand-in check were
+removed.
 
 Clock-pin slew
 --------------
