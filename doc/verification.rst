@@ -123,10 +123,11 @@ sends one a frame.
        the packet that completes each frame 100 cycles into the next frame. Eight
        frames first let the scan reach the present, 16 more are measured: on each of
        the three links a primitive ``eop`` in each cycle of the four-cycle schedule,
-       then four empty packets.
+       then four empty packets. Last, ``W`` rises to 1 while the scan of link 3 waits
+       at the frontier, and three frames of traffic follow.
      - ``FIGURE trigger_latency_cycles`` at most 22, ``FIGURE frame_close_cycles`` at
        most 4 on each of the three links, spread of the end-to-end latency at most 6
-       cycles.
+       cycles. Every bin of link 3 after the rise gives its search.
      - latency budget
    * - ``errors``
      - Every link error of the Interface specification's list on a link of its own,
@@ -146,15 +147,18 @@ sends one a frame.
        links 10 and 11 open packets 15 and 14 frames ahead. Then every link sends one
        packet of 441 primitives on tag 1 at the link rate with ``T`` = 2, each
        partition one cycle after the one before, so that every phase of the
-       four-cycle late check is met at each link position. Last, every link leaves a
-       packet open past its timeout, under ``T`` = 3 and then 6, and sends the next
-       packet's ``sop`` on that tag.
+       four-cycle late check is met at each link position. Then every link sends 32
+       packets at the link rate across a timeout of one frame, one a frame, eight on
+       each tag, whose words start in each cycle of a four-cycle count twice on each
+       tag. Last, every link leaves a packet open past its timeout, under ``T`` = 3
+       and then 6, and sends the next packet's ``sop`` on that tag.
      - ``late_close``, ``closed_tag``, ``frame_skipped``, ``frame_span`` counts, and no
        bin of the dropped packet in any result. No ``sop_open`` for a ``sop`` after the
        late close, and the bins of both packets kept. Under both fields the other links'
        packets are accepted, as a timeout of 12 frames allows and 15 would not. The
        packets after the 15 quiet frames are accepted, which they are only if the
-       late check has closed every slot.
+       late check has closed every slot. Each of the 32 packets counts ``late_close``
+       once.
      - R1
    * - ``bursts``
      - Bursts that start and end mid-frame, a timestamp reset between bursts and one
@@ -333,23 +337,25 @@ Results
 
 The runs below are on the RTL of 022dd53 and the bench of the survivor cases of
 Coverage and mutants below (``make sim``), with the plusargs of ``tb/runs.txt``, in the
-four-state simulator. All thirteen pass, in 4,071 us of simulated time together and
-80 s of wall time on two cores beside the sign-off runs. The twelve sign-off runs take
-1,865 us and 64 s of this, and ``saturation`` 2,206 us and 16 s. Before the cases for
-the partition's survivors 19 and 98 the twelve runs took 1,862 us (1,846 us before
-the burst cases on reference bins, 1,768 us before the case for the top's survivor 2
-and 1,725 us before the partition's earlier cases) and 55 s. Those twelve runs also
-passed in a Verilator build of that bench (``-O0``, our own build, not the
-sign-off's). The bench of 53f810e, which the whole sign-off runs used, also passed
-all twelve (1,684 us).
+four-state simulator. All thirteen pass, in 4,136 us of simulated time together and
+68 s of wall time on two cores beside a sign-off run. The twelve sign-off runs take
+1,930 us of this (1,862 us before the cases for the top's survivors 96 and 100 and the
+partition's survivors 19 and 98, 1,846 us before the burst cases on reference bins, 1,768 us before the case for the top's survivor 2 and
+1,725 us before those of the partition), and ``saturation`` 2,206 us. The bench of
+53f810e, which the whole sign-off runs used, also passed all twelve (1,684 us).
 
-All thirteen runs of this bench also pass in our own Verilator build (Verilator 5.046
-with ``--assert``, its C++ at -O0), with the same figures except
-``fifo_words_released`` at 415. The twelve sign-off runs took 215 s there on one core,
-62 s of it in ``limits`` and 50 s in ``config``, and ``saturation`` took 188 s. The same
-build with its C++ at -O1, as the sign-off's, had not compiled the bench's largest file
-after 20 minutes on two cores and was stopped. The twelve runs were therefore not timed
-in a build like the sign-off's, and whether they stay under its 40 s is not known.
+Each set of survivor cases was first run on its own. With the cases for the top's
+survivors 96 and 100 alone the twelve runs took 1,926 us and 61 s on two cores, and
+passed in our own Verilator build (``-O0``, not the sign-off's) in 148 s, 26 s of them
+in ``timeouts`` and 35 s in ``limits``. That build was made before the watchdog of
+``timeouts`` went from 400 to 500 us, which the run's 376.5 us came close to. With the
+cases for the partition's survivors 19 and 98 alone the thirteen runs took 4,071 us
+and 80 s, and passed in our own Verilator build (Verilator 5.046 with ``--assert``,
+C++ at -O0) with the same figures except ``fifo_words_released`` at 415. The twelve
+sign-off runs took 215 s there on one core, 62 s of it in ``limits`` and 50 s in
+``config``, and ``saturation`` 188 s. A build with its C++ at -O1, as the sign-off's,
+had not compiled the bench's largest file after 20 minutes on two cores and was
+stopped, so the twelve runs were not timed in a build like the sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -678,6 +684,76 @@ survivors 96 (``slot_touched[k]`` stuck at 0 in the late close of link 1 of part
 stuck at 1 in the scan's read enable). The check failed only on the pending row that
 listed its miss, which is removed. Survivors 96, 98 and 100 were not rebuilt or run.
 
+We then rebuilt all seven survivors of that run as copies of the RTL outside the
+repository, each changed in the named instance only, and ran the twelve runs on each in
+the four-state simulator. All seven passed the bench of 934ac6e. Two now fail with the
+cases below, three are equivalent at the ports, and two stay open. In our Verilator
+build of the new bench (``-O0``), with each change switched on by a plusarg of its own,
+the copies of 100 and of 96 (each slot alone) fail ``latency`` seed 2 and ``timeouts``
+seed 4 as below, and the other five pass all twelve runs. The sign-off mutant check was
+not run on the new bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Answer
+   * - 100, ``!limit_diff[14]`` stuck at 1 in the scan's read enable (link 3)
+     - ``latency``: the scan limit lies below the pointer only when ``W`` rises while
+       the scan of a reference link waits at the frontier, and no run raised ``W`` after
+       its setup. The run now writes ``W`` = 1 after its measured frames and sends
+       three more frames. On the copy link 3 reads on past the limit into rows not yet
+       written and loses its later references: ``expected physics bin 1805 word
+       000013510000070d`` with seed 2, and seeds 1, 3, 5, 7 and 9 fail alike. The
+       case adds 3.8 us to the run
+   * - 96, ``slot_touched[k]`` stuck at 0 in the late close (link 1)
+     - ``timeouts``: the flag matters only for a word that reaches the slot in the
+       cycle after the late check has read it, when the core's current frame passed the
+       packet's timeout in the word's own cycle or the two before. The check then
+       closes the packet and the word, which also finds it late, closes it again, so
+       ``late_close`` counts twice. The 32 packets meet that cycle on every tag twice,
+       at different points of the close. Copies with the flag ignored for one slot at a
+       time, for each of the four slots, fail with seeds 1 to 6, for example ``word
+       3019000000000022, expected status word 3019000000000020`` (34 late closes on
+       link 1 where 32 are due). The case adds 60.7 us to the run
+   * - 27, bit 0 of the constant in ``entry_kind[i+1]`` of the search queue
+     - equivalent at the ports. The copies for entries 0 and 1 fail ten and eleven of
+       the twelve runs in the four-state simulator. For entry 2 the copy keeps entry
+       2's kind at a pop instead of taking entry 3's, which matters only when all four
+       entries are valid. Entries enter only in the
+       search slot, once in four cycles, a search leaves nine cycles after it enters
+       and a burst entry two cycles after, so the queue never holds more than three. A
+       probe of the queue in ``bursts`` saw three entries at most and a search life of
+       exactly nine cycles. The copy passes all twelve runs
+   * - 24, first stage of the timestamp toggle's synchronizer inverted
+     - equivalent at the ports: events and offset loads are taken from a change of the
+       synchronized toggle, and from the second cycle after the core reset both the
+       synchronizer and the last-seen register carry the inverse of their values, so
+       every change is the same. The extra change in the first cycle falls in the three
+       settle cycles without detection, and the offset that it loads is loaded again
+       before the time is valid. The copy passes all twelve runs
+   * - 25, ``ts_event`` of the crossing without reset
+     - equivalent at the ports: detection is off during a core reset, so the flop loads
+       0 at the first clock edge of the reset, and its only load, the count of
+       timestamp resets in a burst, is held clear by the same reset together with the
+       burst state that gates it. The copy passes all twelve runs, among them the core
+       resets in each of the eight cycles after a timestamp reset
+   * - 0, a free phase-3 slot never taken by the scrub (link 3), and 98, bit 2 of
+       ``scan_slot`` stuck at 0, which takes away the reserved scrub slot (link 4)
+     - open. Both only slow the scrub, which writes rows of retired frames that are not
+       reopened, so they show at the ports only as a stale entry read in an empty bin
+       256 frames after it was written. Without its free phase-3 slots the scrub still
+       has the reserved slot, six rows in 200 cycles, and without the reserved slot it
+       still has every slot that the window reads, the writes and the scan leave free.
+       A copy can leave a row until its generation returns only if the link's port
+       stays busy in the other slots through most of the 256 frames: a search every
+       four cycles under ``W`` = 1 and a write in every phase 2, for 98 also a scan read
+       in every phase 3, and for 0 a search that passes frames faster than the frame
+       rate, since the reserved slot alone clears an index within six turns at that
+       rate. Such a run would last more than 410 us at full load, about a fifth of all
+       twelve runs, and was not written. Both copies pass the twelve runs of the new
+       bench
+
 RTL freeze
 ----------
 
@@ -882,6 +958,12 @@ Known gaps
   because the top reads only the low 16 and the partition has no bench of its own. Only
   the partition merge's assertion ``a_bin_rises`` sees them, and the mutant check leaves
   assertions out, so the partition's survivor 90 stays.
+* The scrub's rate is not checked. Only ``limits`` reads rows whose generation
+  returns, and its 256 frames are quiet, so a scrub that loses its reserved slot or its
+  free phase-3 slots still passes (survivors 0 and 98 of the top).
+* The 32 packets of ``timeouts`` meet the late check's critical cycle at two points of
+  the close on each tag only because a frame is not a whole number of core cycles at
+  8 ns (199.6). Another ``+period_ns`` moves those points.
 
 Scan shift check
 ----------------

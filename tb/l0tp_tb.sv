@@ -805,6 +805,17 @@ module l0tp_tb;
   int latency_max[3][2];
   int latency_min[3][2];
 
+  // W RISES WHILE THE SCAN WAITS
+  // Link 3 has scanned up to the frontier when W = 1 takes effect, so its next bin
+  // lies one above the new scan limit. Every bin that it hits in the three frames
+  // after that must still give a search. Only mask 0 is enabled, so the wider
+  // window changes no trigger word.
+  task automatic window_rise();
+    cfg_add('h0000, 1 | (4 << 4));
+    write_config(0);
+    traffic(3);
+  endtask
+
   task automatic test_latency();
     prim_t none[$];
     int trigger_latency;
@@ -869,6 +880,7 @@ module l0tp_tb;
       if (cycles < latency_min[closer - 9][kind]) latency_min[closer - 9][kind] = cycles;
     end
     record_rises = 0;
+    window_rise();
     burst_pulse(0);
     end_of_run_drain();
     // The wait for a scan phase stays in the trigger latency, which is bounded from the
@@ -1185,6 +1197,77 @@ module l0tp_tb;
     burst_pulse(0);
   endtask
 
+  // LATE CHECK BESIDE A WORD IN FLIGHT
+  // Under a timeout of one frame every link sends a packet of frame n + j across its
+  // timeout at the link rate, one pass a frame for j = 0 to 31, on tag j / 8. The late
+  // check visits one slot a cycle and must skip a slot that a word has just reached,
+  // since that word closes the packet itself. Neither the cycle of the check nor the
+  // cycle in which the core sees the frame pass shows at the ports. Pass j therefore
+  // starts its words in cycle j mod 4 of a count of core cycles, so each tag meets the
+  // check in each cycle of its turn twice, and a frame lasts 199.6 cycles, so the two
+  // meet the close in different cycles. Each close counts late_close once.
+  task automatic stream_phases();
+    int passes;
+    int words;
+    int timeout;
+    longint n;
+    longint cycle_ref;
+    realtime edge_ref;
+    passes = 32;
+    timeout = 1;
+    wait_links_idle();
+    cfg_add('h0000, int'(models[0].cfg().window) | (timeout << 4));
+    write_config(0);
+    burst_pulse(1);
+
+    // Two clean frames keep the first close clear of the burst end before
+    traffic(2);
+    n = next_ext[0] + 1;
+    align_links(n);
+    for (int l = 0; l < link_count; l++) link_active[l] = 0;
+
+    // The driver reads cycle_ref at the edge of edge_ref, one more at each later edge
+    @(negedge core_clk);
+    cycle_ref = cycle;
+    edge_ref = $realtime + core_period / 2.0;
+
+    // Eighteen words fill bin 31 before the close may come, and the words in the interval
+    // of the close merge into it without a change, so only closed_tag shows their side
+    words = int'((PIPE_LEAD_MAX + SYNC_LAG_MAX + 320.0) / (4.0 * core_period)) + 20;
+    for (int j = 0; j < passes; j++) begin
+      longint f;
+      longint first;
+      int tag;
+      realtime t_close;
+      realtime t_open;
+      realtime t_first;
+      f = n + j;
+      t_close = frame_start(f + timeout + 1);
+      t_open = t_close - FRAME_NS + SYNC_LAG_MAX + 320.0;
+      first = cycle_ref + longint'($ceil((t_close - PIPE_LEAD_MAX - 160.0 - 18.0 * 4.0 * core_period - edge_ref) / core_period));
+      while (first % 4 != j % 4) first++;
+      t_first = edge_ref + real'(first - cycle_ref) * core_period - 1.0;
+      tag = j / 8;
+      for (int l = 0; l < link_count; l++) begin
+        push_word(l, 1'b1, 1'b0, tag, 32'(f * 64), t_open);
+        push_word(l, 1'b0, 1'b0, tag, {4'd0, 12'd0, 16'(words)}, t_open);
+        for (int i = 0; i < words; i++) push_word(l, 1'b0, i == words - 1, tag, {stream_id(l), 8'd31, 8'd255}, t_first);
+      end
+    end
+
+    // Next follows the current frame less the timeout, so the next packets wait until
+    // the core sees the frame for certain
+    idle_until(frame_start(n + passes + timeout + 1) + SYNC_LAG_MAX + 160.0);
+    wait_links_idle();
+    for (int l = 0; l < link_count; l++) begin
+      link_active[l] = 1;
+      next_ext[l] = n + passes + timeout;
+      next_tag[l] = 0;
+    end
+    traffic(2);
+    burst_pulse(0);
+  endtask
+
   // PACKET THAT ENDS AT ITS TIMEOUT
   // A packet sends at the link rate across its timeout and ends with an eop before its
   // count. Its closing word counts count_mismatch before the late close, or late_close
@@ -1435,6 +1518,7 @@ module l0tp_tb;
     repeat (400) @(posedge core_clk);
     burst_pulse(0);
     stream_past_timeout();
+    stream_phases();
     close_past_timeout();
     sop_past_timeout(3, 0);
     sop_past_timeout(6, 1);
@@ -2622,7 +2706,8 @@ module l0tp_tb;
   // WATCHDOG
   initial begin
     real limit_us;
-    limit_us = (test_name == "limits") ? 700.0 : (test_name == "saturation") ? 2600.0 : 400.0;
+    limit_us = (test_name == "limits") ? 700.0 : (test_name == "saturation") ? 2600.0 :
+               (test_name == "timeouts") ? 500.0 : 400.0;
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: run %s still going at %0.0f us", test_name, limit_us));
     finish_run();
