@@ -88,6 +88,10 @@ Signal pins are on Metal3 on the east and west edges and on Metal4 on the
 north and south edges. The chip top should route over the block on TopMetal2
 only, and there only between the block's own supply straps, because the
 partitions use Metal1 to Metal5 for signals and TopMetal1 for their grid.
+A signal wire on TopMetal2 that runs beside one of those 6 um straps needs
+5.0 um of spacing to it (rule ``TM2.bR`` of the kit's deck), well over the
+plain spacing that a router uses. Inside the block an obstruction 3.4 um
+wider than each strap on every side keeps the block's own wires there.
 
 Clocks and resets
 -----------------
@@ -204,6 +208,6 @@ What is estimated
 * The IR-drop figures are static, with the activity of the workload bench
   run.
 * The block is not signed off while misses stand in ``signoff/pending``. In
-  particular the outline of 3,240 x 2,207.52 um (7.15 mm2) is over the die
+  particular the outline of 3,240 x 2,211.30 um (7.165 mm2) is over the die
   plan's 7.0 mm2 at the smallest accepted ``TRACK_SLOTS``, so the chip plan
-  must either make room for 47 um more height or wait for a smaller block.
+  must either make room for 51 um more height or wait for a smaller block.

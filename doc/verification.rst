@@ -763,7 +763,8 @@ partition's run ended, the top's was still in its DRC when the freeze was declar
 and the own checks, the bench and the coverage check ran on it, as the run record
 First whole sign-off gives. From here on an RTL change needs a reason from a sign-off report, a
 review finding or a failing test, and its commit message names that reason. The bench,
-the constraints and the flow are not frozen.
+the constraints and the flow are not frozen. The top's first whole run to end came later,
+on the layout of the flow of 260dc8b (run record Third whole sign-off).
 
 Open faults
 -----------

@@ -402,3 +402,14 @@ clock tree stage time the built tree with propagated clocks.
      - 0 (router); sign-off DRC not ended
      - 7,164,612 die
      - 42,333
+   * - `Third whole sign-off <2026-12-25-third-whole-signoff.rst>`_
+     - l0tp_top, 022dd53, flow 260dc8b (TopMetal2 keepouts)
+     - final; sign-off's whole run with the main DRC rules, ended
+     - +0.698 (sign-off +0.293, flat +0.293)
+     - 0.000
+     - +0.213 (fast +0.092, sign-off +0.094, flat +0.091)
+     - 5 edges after the flow's repair
+     - 0 (router); sign-off DRC no marker with the main rules, LVS and
+       antenna pass
+     - 7,164,612 die, top 63.8% used
+     - 42,333
