@@ -89,13 +89,21 @@ stand-in check ``make check-pin-grid``.
 
 With the partitions as black boxes the extra-rule decks read only the top's
 own logic, and the default configuration's DRC (``--only drc``) ran them on
-the same layout. Four of its six extra-rule decks ended within 35 minutes
-without a marker, as did the main and well decks; the decks of the front-end
-extras (wells, active and fill rules) and of the latch-up rules LU.c and
-LU.c1 were still running after 70 minutes, at this record.
+the same layout, and passed 3 of 3 items after 2 h 23 min on four jobs
+(``runs/2026-12-25-third-whole-signoff-top-drc-extra-report.txt``). The
+six extra-rule decks ended without a marker, the longest, of the front-end
+extras (wells, active and fill rules), after 2 h 11 min, and that of the
+latch-up rules ``LU.c`` and ``LU.c1`` after 73 min. With the main-rule run,
+the top's DRC has now passed with the main and the extra rules.
 
-The main back-end deck's report holds two markers that the command does not
-count, ``M2.a`` and ``M2.b`` on a 5 nm step of one Metal2 shape at
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 8600 s
+           note: black boxes, not checked inside: l0tp_part (passed in build/signoff/l0tp_part/report.json)
+           note: density was not checked
+
+The main back-end deck's report holds, in both runs, two markers that the
+command does not count, ``M2.a`` and ``M2.b`` on a 5 nm step of one Metal2 shape at
 (1155.735, 1771.29) um. The shape lies inside ``u_part1``'s outline, which
 the command takes as a checked black box, and the partition's own run, which
 reads its whole layout, found no marker. We did not trace the shape further.
