@@ -690,8 +690,11 @@ the four-state simulator. All seven passed the bench of 934ac6e. Two now fail wi
 cases below, three are equivalent at the ports, and two stay open. In our Verilator
 build of the new bench (``-O0``), with each change switched on by a plusarg of its own,
 the copies of 100 and of 96 (each slot alone) fail ``latency`` seed 2 and ``timeouts``
-seed 4 as below, and the other five pass all twelve runs. The sign-off mutant check was
-not run on the new bench.
+seed 4 as below, and the other five pass all twelve runs. The top's sign-off mutant
+check on the bench of 65320bf (``--only lock,design,bench,coverage,mutants -j 5``, run
+record Third whole sign-off) then caught 26 of 30 over all modules, as before, and 19
+of 20 in control logic, against 17: survivors 96 and 100 are caught, and 0, 24, 25, 27
+and 98 remain.
 
 .. list-table::
    :header-rows: 1

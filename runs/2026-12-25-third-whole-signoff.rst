@@ -160,16 +160,37 @@ Bench after the run
 
 The bench changed after the whole run started, with cases for the
 survivors of both levels (6c0b0a7, 65320bf; Verification notes, section
-Coverage and mutants). Its sign-off bench check passed 16 of 16 items, with
-the same figures as before. The twelve runs now take 52 s together in the
-sign-off's build, against 40 s before, over the 40 s that the command
-advises for its gate-level and mutant checks. The gate-level, coverage and
-mutant checks were not run on this bench.
+Coverage and mutants). Its sign-off bench check (``--only design,bench``)
+passed 16 of 16 items with the same figures as before, and noted that the
+twelve runs took 52 s together, over the 40 s that the command advises for
+its gate-level and mutant checks. That check ran beside the whole run and
+two DRC decks. The top's function checks on the same bench
+(``signoff run signoff/l0tp_top.toml --only lock,design,bench,coverage,mutants
+-j 5``, 1 h 54 min, ``runs/2026-12-25-third-whole-signoff-top-function-report.txt``)
+ran beside one DRC deck and the partition's function checks, passed all five,
+and printed no such note.
 
-.. code-block:: text
+.. list-table::
+   :header-rows: 1
 
-   PASS  bench        16 of 16 items passed, 3520 s
-           note: the runs took 52 s in all; over 40 s makes gatesim and mutants slow
+   * - Top, sign-off check
+     - Bench of 934ac6e (whole run)
+     - Bench of 65320bf
+   * - Mutants, all modules
+     - 26 of 30 (86.7%)
+     - 26 of 30 (86.7%)
+   * - Mutants, control logic
+     - 17 of 20 (85%)
+     - 19 of 20 (95%)
+   * - Coverage, lines and branches
+     - 99.24% and 98.35%
+     - 99.24% and 98.35%
+
+Survivors 96 and 100 are caught now. Survivors 0, 24, 25, 27 and 98 stay,
+as the Verification notes answer them (three equivalent at the ports, two
+open). The gate-level check was not run on this bench.
+
+PART_FUNCTION
 
 Not run
 -------
