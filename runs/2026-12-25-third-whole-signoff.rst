@@ -190,12 +190,14 @@ Survivors 96 and 100 are caught now. Survivors 0, 24, 25, 27 and 98 stay,
 as the Verification notes answer them (three equivalent at the ports, two
 open). The gate-level check was not run on this bench.
 
-PART_FUNCTION
+The partition's function checks on the same bench (``signoff run
+signoff/l0tp_part.toml --only lock,design,bench,coverage,mutants -j 4``) had
+passed lock and design and were still in their bench runs at this commit.
 
 Not run
 -------
 
 - The partition was not run again. Its layout and sign-off report are those
   of the second record.
-- The gate-level, coverage and mutant checks of either level on the bench of
-  65320bf.
+- The gate-level check of either level on the bench of 65320bf, and the
+  partition's bench, coverage and mutant checks on it, which had not ended.
