@@ -19,6 +19,10 @@ checked black box.
        --out build/signoff_top_drc_extra                                (1317b51)
    signoff run signoff/l0tp_top.toml --only design,bench -j 2 \
        --out build/signoff_bench_s7                                     (65320bf)
+   signoff run signoff/l0tp_top.toml --only lock,design,bench,coverage,mutants \
+       -j 5 --out build/signoff_top_fn_s7                               (65320bf)
+   signoff run signoff/l0tp_part.toml --only lock,design,bench,coverage,mutants \
+       -j 4 --out build/signoff_part_fn_s7                              (65320bf, not ended)
 
 Top whole run
 -------------
