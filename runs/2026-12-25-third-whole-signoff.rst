@@ -22,7 +22,7 @@ checked black box.
    signoff run signoff/l0tp_top.toml --only lock,design,bench,coverage,mutants \
        -j 5 --out build/signoff_top_fn_s7                               (65320bf)
    signoff run signoff/l0tp_part.toml --only lock,design,bench,coverage,mutants \
-       -j 4 --out build/signoff_part_fn_s7                              (65320bf, not ended)
+       -j 4 --out build/signoff_part_fn_s7                              (65320bf, stopped)
 
 Top whole run
 -------------
@@ -195,8 +195,12 @@ as the Verification notes answer them (three equivalent at the ports, two
 open). The gate-level check was not run on this bench.
 
 The partition's function checks on the same bench (``signoff run
-signoff/l0tp_part.toml --only lock,design,bench,coverage,mutants -j 4``) had
-passed lock and design and were still in their bench runs at this commit.
+signoff/l0tp_part.toml --only lock,design,bench,coverage,mutants -j 4``)
+passed lock and design, and after 2 h 18 min their simulator builds had not
+let the bench runs end, so we stopped them before the landing of this
+session. The partition's survivors on the new bench are therefore known only
+from the copies of the RTL (Verification notes, section Coverage and
+mutants).
 
 Not run
 -------
@@ -204,4 +208,4 @@ Not run
 - The partition was not run again. Its layout and sign-off report are those
   of the second record.
 - The gate-level check of either level on the bench of 65320bf, and the
-  partition's bench, coverage and mutant checks on it, which had not ended.
+  partition's bench, coverage and mutant checks on it, which were stopped.
