@@ -186,8 +186,9 @@ if {$level eq "l0tp_part"} {
       if {[$inst getOrient] ne $want} {
         miss "partition $name is [$inst getOrient], not $want"
       }
-      if {[[$inst getBBox] yMin] != [$core yMin]} {
-        miss "partition $name does not stand on the south edge of the core"
+      # Three rows for the link ports' buffers and three under the halo.
+      if {[[$inst getBBox] yMin] != [$core yMin] + int(6 * 3.78 * $dbu)} {
+        miss "partition $name does not stand six rows above the south edge of the core"
       }
     }
   }

@@ -19,6 +19,10 @@ CORE_X = 4.8
 ROW = 3.78
 SITE = 0.48
 HALO = 10.0
+# Rows for the link ports' buffers beneath the partitions, and the rows of
+# the partitions' halo above them, which stay free of cells.
+PORT_ROWS = 3
+PORT_GAP_ROWS = 3
 SCAN_TWIN = {"sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1", "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2",
              "sg13g2_dfrbp_1": "sg13g2_sdfrbp_1", "sg13g2_dfrbp_2": "sg13g2_sdfrbp_2"}
 
@@ -113,7 +117,7 @@ else:
     strip_area = placed / TOP_STRIP_DENSITY + (fifo_width + HALO) * (fifo_height + HALO)
     strip_rows = math.ceil(strip_area / strip_width / ROW)
     part_rows = math.ceil(part_height / ROW)
-    height = (part_rows + strip_rows + 2) * ROW
+    height = (part_rows + strip_rows + PORT_ROWS + PORT_GAP_ROWS + 2) * ROW
     lines += [
         f"# strip {strip_area:,.0f} um2 at {TOP_STRIP_DENSITY:.0%} beside the FIFO SRAM, {strip_rows} rows",
         f"# above partitions of {part_height:.2f} um, die {die_width * height / 1e6:.2f} mm2",

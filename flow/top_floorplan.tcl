@@ -10,7 +10,7 @@ set channel [expr {ceil(20.0 / $site_width) * $site_width}]
 set halo 10.0
 
 # PARTITIONS
-# Four in a row on the south edge, ordered by the index in their path.
+# Four in a row above the port rows, ordered by the index in their path.
 # u_part1 and u_part3 are mirrored, so that SRAM faces SRAM across each channel.
 set partitions {}
 set fifo {}
@@ -31,15 +31,19 @@ if {[llength $partitions] != 4 || [llength $fifo] != 1} {
 set part_master [[lindex $partitions 0 1] getMaster]
 set part_width [expr {[$part_master getWidth] / double($dbu)}]
 set part_height [expr {[$part_master getHeight] / double($dbu)}]
+# Three rows for the link ports' buffers lie beneath the partitions, and
+# three more rows clear of the partitions' halo.
+set port_rows 3
+set part_y0 [expr {$core_y0 + 2 * $port_rows * 3.78}]
 foreach entry $partitions {
   lassign $entry index inst
   set x [expr {$core_x0 + $index * ($part_width + $channel)}]
   set orientation [expr {$index % 2 ? "MY" : "R0"}]
-  place_macro -macro_name [$inst getName] -location [list $x $core_y0] -orientation $orientation
+  place_macro -macro_name [$inst getName] -location [list $x $part_y0] -orientation $orientation
   $inst setPlacementStatus FIRM
-  utl::info FLW 941 "partition $index [$inst getName] at $x $core_y0 $orientation"
+  utl::info FLW 941 "partition $index [$inst getName] at $x $part_y0 $orientation"
 }
-set strip_y0 [expr {$core_y0 + $part_height}]
+set strip_y0 [expr {$part_y0 + $part_height}]
 
 # FIFO SRAM
 # In the north-east corner beside the output stage, pin edge down to the strip.
@@ -86,6 +90,16 @@ foreach cell $exp_registers {
 utl::info FLW 942 [format "%d experiment-domain registers fenced in %.0f um at the west end" \
   [llength $exp_registers] $fence_width]
 
+# PORT ROWS
+# The rows beneath the partitions hold only the link ports' buffers, which
+# join this fence at placement. Other cells there would take their nets up
+# the channels to the strip.
+set port_region [odb::dbRegion_create $block port_rows]
+$port_region setRegionType EXCLUSIVE
+odb::dbBox_create $port_region [$core xMin] [$core yMin] [$core xMax] \
+  [expr {[$core yMin] + int($port_rows * 3.78 * $dbu)}]
+odb::dbGroup_create $port_region port_rows
+
 # PINS
 # Links on the south edge under their partitions, experiment inputs on the
 # west edge and the trigger output on the east edge, both in the strip,
@@ -96,9 +110,9 @@ set trig_high [expr {int($fifo_y - 20.0)}]
 set middle [expr {($core_x0 + $core_x1) / 2.0}]
 set_io_pin_constraint -pin_names {link_*} -region bottom:*
 
-# Only one row lies between the die edge and the partitions, so each link
-# port stands on the Metal4 track of the partition pin that it drives and
-# is joined by a straight wire. It is fixed, and place_pins leaves it.
+# Each link port stands on the Metal4 track of the partition pin that it
+# drives, with its buffer in the rows between. It is fixed, and place_pins
+# leaves it.
 set die_y0 [expr {[[$block getDieArea] yMin] / double($dbu)}]
 set aligned 0
 foreach bterm [$block getBTerms] {
@@ -116,11 +130,6 @@ foreach bterm [$block getBTerms] {
     place_pin -pin_name [$bterm getName] -layer Metal4 -location [list $x [expr {$die_y0 + $height / 2.0}]] \
       -pin_size [list $width $height]
     incr aligned
-    # No row lies under the partitions, so a repair buffer on a link net
-    # would stand in the strip and take the net up and down the die. Hold
-    # at the link pins is met by the tree's balance with the partitions and
-    # by the margin that the partition's own repair keeps at its links.
-    [$bterm getNet] setDoNotTouch 1
     break
   }
 }

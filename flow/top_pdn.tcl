@@ -15,6 +15,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 3.2 -pitch 40.32 -offset 10.08 -spacing 16.96
 add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 50.4 -offset 12.6 -spacing 19.2
+# One narrow TopMetal2 pair over the link buffers' rows beneath the
+# partitions, at least 5 um from the first wide strap above it.
+add_pdn_stripe -grid core -layer TopMetal2 -width 2.0 -spacing 2.0 -pitch 100.0 -offset 0.0 -number_of_straps 1
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

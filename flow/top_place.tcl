@@ -29,8 +29,8 @@ foreach inst [$block getInsts] {
 }
 
 # BUFFERS AT THE RESET PORTS
-# The other inputs meet flops or buffers of their own. The link ports drive
-# the partitions' pins straight up, with no row beneath the partitions.
+# The other inputs meet flops or buffers of their own, and the link ports
+# get theirs below.
 set resets 0
 foreach name {core_rst_n exp_rst_n} {
   set bterm [$block findBTerm $name]
@@ -42,6 +42,29 @@ foreach name {core_rst_n exp_rst_n} {
     -buffer_name reset_input
   incr resets
 }
-utl::info FLW 972 "$outputs partition outputs and $resets reset ports buffered"
+
+# BUFFERS AT THE LINK PORTS
+# Each link port drives its partition pin through a buffer in the rows
+# beneath the partitions, straight above the port.
+set links 0
+set core [$block getCoreArea]
+set link_y [expr {[$core yMin] / double($dbu) + 3.78}]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {![string match {link_*} [$bterm getName]] || $net eq "NULL"} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] ok x y
+  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_1 \
+    -location [list [expr {$x / double($dbu)}] $link_y] -buffer_name link_input
+  incr links
+}
+set port_group [$block findGroup port_rows]
+foreach inst [$block getInsts] {
+  if {[string match link_input* [$inst getName]]} {
+    $port_group addInst $inst
+  }
+}
+utl::info FLW 972 "$outputs partition outputs, $resets reset ports and $links link ports buffered"
 detailed_placement
 estimate_parasitics -placement

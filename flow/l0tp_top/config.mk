@@ -27,11 +27,11 @@ export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 export CORNERS = slow fast
 
 # FLOORPLAN
-# The four partitions stand on the south edge of the core with 20 um
-# channels, and the top's logic takes the strip above them. The die is
-# 3,240 um wide, and flow/outline.py sets its height from the partition's
-# abstract and the top's netlist, written to the build folder before the
-# floorplan.
+# The four partitions stand in a row near the south edge of the core, above
+# three rows for the link ports' buffers, with 20 um channels, and the top's
+# logic takes the strip above them. The die is 3,240 um wide, and
+# flow/outline.py sets its height from the partition's abstract and the
+# top's netlist, written to the build folder before the floorplan.
 include $(TOP_BUILD)/outline.mk
 export MAKE_TRACKS = $(FLOW_REPO)/flow/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_REPO)/flow/top_route_layers.tcl
@@ -50,8 +50,9 @@ export SCAN_EXP_CLOCK = exp_clk
 export SCAN_EXCLUDE = *u_cfg*
 
 # PLACEMENT
-# Link ports drive the partitions' pins straight across the south edge, so
-# the ports get no buffers, which would be placed in the strip far away.
+# The flow's own port buffers would be placed anywhere. The link ports get
+# theirs in the rows beneath the partitions (flow/top_place.tcl), and the
+# other ports meet flops or buffers of their own.
 export DONT_BUFFER_PORTS = 1
 # At 0.75 the strip's cells were packed into clumps, which overflowed at
 # global route, so the density stays near the strip's own.
