@@ -29,8 +29,6 @@ foreach inst [$block getInsts] {
 }
 
 # BUFFERS AT THE RESET PORTS
-# The other inputs meet flops or buffers of their own, and the link ports
-# get theirs below.
 set resets 0
 foreach name {core_rst_n exp_rst_n} {
   set bterm [$block findBTerm $name]
@@ -41,6 +39,57 @@ foreach name {core_rst_n exp_rst_n} {
   insert_buffer -net [[$bterm getNet] getName] -buffer_cell sg13g2_buf_4 -location [list $x $y] \
     -buffer_name reset_input
   incr resets
+}
+
+# BUFFERS AT THE OTHER PORTS
+# Every port that switches meets one buffer beside its pin. The clocks meet
+# their trees, and a port whose only cell is already a buffer, such as a
+# scan input from the scan insertion, keeps it. The experiment inputs'
+# buffers join the experiment domain's fence.
+set others 0
+set exp_group [$block findGroup exp_domain]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
+      || $name in {core_clk exp_clk core_rst_n exp_rst_n} || [string match {link_*} $name]} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match {sg13g2_buf_*} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] ok x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax]) / double($dbu)}]
+  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 -location [list $x $y] \
+    -buffer_name port_buffer
+  # The buffer takes every load of the net. An output port's other loads,
+  # such as the next scan flop, go back to the buffer's input, so that the
+  # buffer drives the port alone.
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    set port_net [$bterm getNet]
+    set inner {}
+    foreach iterm [$port_net getITerms] {
+      if {[string match {port_buffer*} [[$iterm getInst] getName]] && [$iterm isOutputSignal]} {
+        set inner [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    foreach iterm [$port_net getITerms] {
+      if {$inner ne "" && [$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+    }
+  }
+  if {[string match {exp_*} $name]} {
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[string match {port_buffer*} [[$iterm getInst] getName]]} {
+        $exp_group addInst [$iterm getInst]
+      }
+    }
+  }
+  incr others
 }
 
 # BUFFERS AT THE LINK PORTS
@@ -65,6 +114,6 @@ foreach inst [$block getInsts] {
     $port_group addInst $inst
   }
 }
-utl::info FLW 972 "$outputs partition outputs, $resets reset ports and $links link ports buffered"
+utl::info FLW 972 "$outputs partition outputs, $resets reset ports, $others other ports and $links link ports buffered"
 detailed_placement
 estimate_parasitics -placement
