@@ -127,10 +127,38 @@ proc ::split_long_nets {} {
   utl::info FLW 961 "long nets split on the routed layout: [llength $nets]"
 }
 
+# RESIZED DRIVERS
+# ROUTED_RESIZE lists name:master pairs, drivers whose nets sign-off read
+# over a limit that the split above does not see on the flow's extraction.
+# Each takes the new master, and its nets lose their wires and are routed
+# again.
+proc ::resize_drivers {} {
+  set block [ord::get_db_block]
+  foreach pair $::env(ROUTED_RESIZE) {
+    lassign [split $pair :] name master_name
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      utl::error FLW 966 "cannot resize $name to $master_name: no such instance or master"
+    }
+    $inst swapMaster $master
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    utl::info FLW 967 "$name resized to $master_name"
+  }
+}
+
 # REPAIR
 global_route -start_incremental
 if {[info exists ::env(ROUTED_DRV_MARGIN)]} {
   ::split_long_nets
+}
+if {[info exists ::env(ROUTED_RESIZE)]} {
+  ::resize_drivers
 }
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN_NS) -verbose
 detailed_placement
