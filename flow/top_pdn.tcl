@@ -16,8 +16,10 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 3.2 -pitch 40.32 -offset 10.08 -spacing 16.96
 add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 50.4 -offset 12.6 -spacing 19.2
 # One narrow TopMetal2 pair over the link buffers' rows beneath the
-# partitions, at least 5 um from the first wide strap above it.
-add_pdn_stripe -grid core -layer TopMetal2 -width 2.0 -spacing 2.0 -pitch 100.0 -offset 0.0 -number_of_straps 1
+# partitions, from 2.28 to 8.28 um, 5.1 um below the first wide strap
+# (13.38 um): at offset 0 it ended at 8.78 um, and sign-off's DRC found
+# TM2.bR between the two.
+add_pdn_stripe -grid core -layer TopMetal2 -width 2.0 -spacing 2.0 -pitch 100.0 -offset -0.5 -number_of_straps 1
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
