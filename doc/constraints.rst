@@ -123,8 +123,9 @@ against data that changes at the clock edge.
      - north, west
 
 The trigger budget leaves 8.0 - 5.2 - 0.24 = 2.56 ns inside the block, so
-``trig_valid`` and ``trig_data`` come straight from flops and ``trig_ready``
-and ``trig_choke`` drive only the output stage and an input register. The
+``trig_valid`` and ``trig_data`` come from flops through one port buffer each,
+and ``trig_ready`` and ``trig_choke`` drive, through their port buffers, only
+the output stage and an input register. The
 scan ports carry no functional data in ``func``. We keep them timed there at
 the same quarter of the period that they have in ``shift``, which needs no
 exception.

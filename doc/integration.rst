@@ -71,7 +71,9 @@ on the edges that face their sources and sinks on the chip.
    * - South
      - ``link_valid``, ``link_sop``, ``link_eop``, ``link_tag``, ``link_data``
      - Link ``n`` lies under partition ``n / 3``, links 0 to 11 from west to
-       east.
+       east. Each pin drives one ``sg13g2_buf_1`` in the rows beneath the
+       partitions, within 5 um of the pin, and that buffer drives the
+       partition's pin.
    * - West
      - ``exp_clk``, ``exp_rst_n``, ``exp_ts_reset``, ``exp_burst_start``,
        ``exp_burst_end``
@@ -170,8 +172,11 @@ Every minimum delay is 0, so the block meets hold by itself against data that
 changes at the clock edge. The uncertainties are 240 ps for setup on
 ``core_clk``, 750 ps on ``exp_clk`` and 50 ps for hold. Inputs are assumed to
 be driven by ``sg13g2_buf_4`` and outputs to drive 20 fF. The trigger outputs
-come straight from flops and the trigger inputs reach only an input register
-and the output stage, which is what the 2.56 ns allow. The trigger route to
+come from flops through one buffer each and the trigger inputs reach, through
+their buffers, only an input register and the output stage, which is what the
+2.56 ns allow. Every signal port meets one buffer beside its pin (the link
+ports theirs in the rows beneath the partitions), and the clock ports meet
+their trees. The trigger route to
 the readout distribution block has no flops, so its 5.2 ns must hold on the
 chip side.
 
@@ -180,7 +185,9 @@ Supply
 
 The block has one core supply and ground. Its grid has Metal1 rails,
 TopMetal1 straps and TopMetal2 straps across the whole block, and the
-TopMetal2 straps are the block's supply pins. The chip grid connects to them
+TopMetal2 straps are the block's supply pins. They are 6 um wide at a pitch
+of 50.4 um, and one narrower pair (2 um wide, 2 um apart) runs along the
+south edge over the rows of the link ports' buffers. The chip grid connects to them
 on TopMetal2 from above. Inside, the TopMetal2 straps join the partitions'
 TopMetal1 supply pins, and the FIFO SRAM's Metal4 pins through Metal5 straps. The block's static IR drop is held to 1.0% at its own level and
 2.0% inside each partition, which make up its 3% a rail counted from its
@@ -208,6 +215,8 @@ What is estimated
 * The IR-drop figures are static, with the activity of the workload bench
   run.
 * The block is not signed off while misses stand in ``signoff/pending``. In
-  particular the outline of 3,240 x 2,211.30 um (7.165 mm2) is over the die
+  particular the outline of 3,240 x 2,233.98 um (7.238 mm2) is over the die
   plan's 7.0 mm2 at the smallest accepted ``TRACK_SLOTS``, so the chip plan
-  must either make room for 51 um more height or wait for a smaller block.
+  must either make room for 74 um more height or wait for a smaller block.
+  Of that height, 22.68 um are the rows of the link ports' buffers beneath
+  the partitions and the rows under the partitions' halo.

@@ -306,8 +306,10 @@ Floorplan
 The die plan allows 7.0 mm2 at about 1.5:1. We plan a die of about
 3,240 x 2,160 um, which is 7.0 mm2 and 1.50:1.
 
-* The four partitions stand in a row along the south edge with 20 um
-  channels, within the 25 um limit. Each is 790 um wide, so that
+* The four partitions stand in a row near the south edge with 20 um
+  channels, within the 25 um limit. Beneath them lie three rows that hold
+  only the link ports' buffers and three rows under the partitions' halo,
+  22.68 um in all, which the plan below does not count. Each is 790 um wide, so that
   4 x 790 + 3 x 20 = 3,220 um and the core margins fill the 3,240 um.
 * Utilization is standard-cell area, fill excluded, over the core less the
   macros, on the final layout. A partition's height comes from 62% of the
@@ -483,8 +485,9 @@ fast corner.
      - 40.0 - 10.0 - 0.24 = 29.76 ns
 
 The trigger ports therefore have only flops behind them: ``trig_valid`` and
-``trig_data`` come straight from flops, and ``trig_ready`` and ``trig_choke``
-drive only the output stage and an input register.
+``trig_data`` come from flops through one port buffer each, and ``trig_ready``
+and ``trig_choke`` drive, through their port buffers, only the output stage
+and an input register.
 
 Every partition port is registered inside the partition, so every path
 across the boundary runs from a register to a register with
