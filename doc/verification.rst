@@ -969,6 +969,21 @@ Known gaps
   the close on each tag only because a frame is not a whole number of core cycles at
   8 ns (199.6). Another ``+period_ns`` moves those points.
 
+Own checks on the port rows
+---------------------------
+
+The port rows of f45e147, the port buffers of 793c203, the resized driver of
+f984553 and the grid change of 2986a9b changed the top's layout; the partition
+is unchanged. On the final top of 2986a9b (RTL of 022dd53) the scan shift check
+(``make check-scan-top``), the reset check on the layout netlists
+(``make check-reset-layout``), the outline check, the strict antenna check and
+the IR split check pass, and so does the flat timing check, on the parasitics of
+the top's sign-off run on 9f0dde3 and of the partition's whole run (func slow
++0.391 ns, fast hold +0.091 ns). The run record Port rows and fourth whole
+sign-off gives their figures; the sections below give the runs on the earlier
+layouts. The floorplan check's new line (the partitions six rows above the
+core's edge) fails on the placed top of 260dc8b.
+
 Scan shift check
 ----------------
 

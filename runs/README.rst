@@ -413,3 +413,15 @@ clock tree stage time the built tree with propagated clocks.
        antenna pass
      - 7,164,612 die, top 63.8% used
      - 42,333
+   * - `Port rows and fourth whole sign-off <2026-12-25-port-rows.rst>`_
+     - l0tp_top, 022dd53, flow 2986a9b (port rows and port buffers)
+     - final; sign-off's layout and timing checks (``--only``, all but the
+       function checks)
+     - +0.898 (sign-off +0.395, flat +0.391)
+     - 0.000
+     - +0.212 (fast +0.097, sign-off +0.098, flat +0.091)
+     - 3 edges after the flow's repair
+     - 0 (router), 0 antennas, strict antenna deck 0 markers; sign-off
+       DRC (main rules) and LVS pass
+     - 7,238,095 die, top 60.8% used
+     - 42,929

@@ -21,16 +21,16 @@ l0tp_top,bench_fifo_words_released,415
 l0tp_top,bench_frame_close_cycles,3
 l0tp_top,bench_search_interval_cycles,4
 l0tp_top,bench_trigger_latency_cycles,21
-l0tp_top,cell_area_um2,850709
-l0tp_top,core_area_um2,7.09781e+06
-l0tp_top,die_area_um2,7.16461e+06
+l0tp_top,cell_area_um2,854904
+l0tp_top,core_area_um2,7.17085e+06
+l0tp_top,die_area_um2,7.2381e+06
 l0tp_top,excepted_endpoints,348
 l0tp_top,exceptions,8
-l0tp_top,hold_slack_ns,0.093737
+l0tp_top,hold_slack_ns,0.097544
 l0tp_top,max_delays_ns,8
 l0tp_top,period_ns,8
-l0tp_top,power_mw,191.822
-l0tp_top,setup_slack_ns,0.293459
+l0tp_top,power_mw,191.737
+l0tp_top,setup_slack_ns,0.395164
 l0tp_top,synth_cells,32897
 l0tp_top,timed_endpoints,37791
-l0tp_top,wire_length_um,3.17229e+06
+l0tp_top,wire_length_um,3.15943e+06
