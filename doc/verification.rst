@@ -694,7 +694,11 @@ seed 4 as below, and the other five pass all twelve runs. The top's sign-off mut
 check on the bench of 65320bf (``--only lock,design,bench,coverage,mutants -j 5``, run
 record Third whole sign-off) then caught 26 of 30 over all modules, as before, and 19
 of 20 in control logic, against 17: survivors 96 and 100 are caught, and 0, 24, 25, 27
-and 98 remain.
+and 98 remain. The partition's function checks on the same bench (``--only
+lock,design,bench,coverage,mutants,gatesim -j 6``, run record Port rows and fourth whole
+sign-off) caught 28 of 30 over all modules, with one more proved equivalent, and 19 of
+20 in control logic: the partition's survivor 98 is now caught, and 19, 21 and 90
+remain.
 
 .. list-table::
    :header-rows: 1
