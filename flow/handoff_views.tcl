@@ -34,29 +34,73 @@ if {[info exists ::env(MODE)]} {
   set sdc $::env(OUT_DIR)/$::env(LEVEL).$::env(MODE).sdc
   write_sdc -no_timestamp $sdc.raw
 
-  # Port budgets count from the clock arrival at a register near the mean.
-  # That arrival is added into each delay, so that the file names no pin
-  # inside the block.
+  # PORT DELAYS WITHOUT THE REFERENCE PIN
+  # The timer launches an input at the reference register's late clock
+  # arrival for -max and its early one for -min, and captures an output at
+  # the early arrival for setup and the late one for hold. An output path
+  # also gets the reconvergence credit of the clock path that its own
+  # register shares with the reference register. Both go into each port's
+  # plain delay: inputs d + L, outputs d - L less the credit.
+  proc port_credit {port min_max} {
+    set ends [find_timing_paths -to [get_ports $port] -path_delay $min_max -group_path_count 1]
+    if {[llength $ends] == 0} {
+      return 0.0
+    }
+    return [sta::time_sta_ui [[lindex $ends 0] check_crpr]]
+  }
+
   set in [open $sdc.raw]
   set out [open $sdc w]
   set arrivals [dict create]
+  set credits {}
   while {[gets $in line] >= 0} {
-    if {[regexp {^(set_(?:input|output)_delay) (\S+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\](.*)$} $line -> command value middle pin rest]} {
-      if {![dict exists $arrivals $pin]} {
-        dict set arrivals $pin [get_property [get_pins $pin] arrival_max_rise]
-      }
-      set line [format "%s %.4f %s%s" $command [expr {$value + [dict get $arrivals $pin]}] $middle $rest]
-    } elseif {[string match {*-reference_pin*} $line]} {
+    if {![string match {*-reference_pin*} $line]} {
+      puts $out $line
+      continue
+    }
+    if {![regexp {^set_(input|output)_delay (\S+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]$} $line -> direction value options pin port]} {
       error "unparsed reference pin in $sdc.raw: $line"
     }
-    puts $out $line
+    if {![dict exists $arrivals $pin]} {
+      set reference [get_pins $pin]
+      dict set arrivals $pin [dict create \
+        max [get_property $reference arrival_max_rise] \
+        min [get_property $reference arrival_min_rise]]
+    }
+    set options [regexp -all -inline {\S+} $options]
+    set bounds [lsearch -all -inline -regexp $options {^-(min|max)$}]
+    if {[llength $bounds] == 0} {
+      set bounds {-max -min}
+    } elseif {[llength $bounds] > 1} {
+      error "both bounds in one line of $sdc.raw: $line"
+    }
+    set plain_options [lsearch -all -inline -not -regexp $options {^-(min|max)$}]
+    if {"-add_delay" ni $plain_options} {
+      lappend plain_options -add_delay
+    }
+    foreach bound $bounds {
+      set min_max [string range $bound 1 end]
+      if {$direction eq "input"} {
+        set delay [expr {$value + [dict get $arrivals $pin $min_max]}]
+      } else {
+        set capture [expr {$min_max eq "max" ? "min" : "max"}]
+        set credit [port_credit $port $min_max]
+        set delay [expr {$value - [dict get $arrivals $pin $capture] - $credit}]
+        lappend credits [expr {abs($credit)}]
+      }
+      puts $out [format "set_%s_delay %.6f %s %s \[get_ports {%s}\]" $direction $delay [join $plain_options] $bound $port]
+    }
   }
   close $in
   close $out
   file delete $sdc.raw
   dict for {pin arrival} $arrivals {
-    puts [format "clock arrival %.3f ns at %s, added to its port delays" $arrival $pin]
+    puts [format "clock arrival early %.4f late %.4f ns at reference %s" [dict get $arrival min] [dict get $arrival max] $pin]
+  }
+  if {[llength $credits]} {
+    puts [format "output delays: %d, reconvergence credit %.4f to %.4f ns" [llength $credits] \
+      [tcl::mathfunc::min {*}$credits] [tcl::mathfunc::max {*}$credits]]
   }
   file delete ${stem}_$corner.spef
-  puts "wrote $::env(OUT_DIR)/$::env(LEVEL).$::env(MODE).sdc"
+  puts "wrote $sdc"
 }
