@@ -52,10 +52,15 @@ their checksums. The commit and run behind each figure are in the README and
        partitions enter through their own SPEF.
    * - ``sdc/LEVEL.func.sdc``, ``sdc/LEVEL.shift.sdc``
      - The constraints of each mode as the timer holds them on the final
-       layout. They read no helper file: the clock arrival of the register
-       that the port budgets count from (about the mean arrival at the
-       level's registers, taken at the slow corner) is added into every port
-       delay, and the log of ``make handoff`` prints it.
+       layout at the slow corner, with plain port delays that read no helper
+       file and name no pin inside the block. The budgets count from the
+       clock arrival L at a reference register near the level's mean
+       arrival. An input delay is the budget plus L (late L for ``-max``,
+       early L for ``-min``). An output delay is the budget less L (early L
+       for ``-max``, late L for ``-min``) and less the clock reconvergence
+       credit that the port's register shares with the reference register,
+       so each output port has its own value. The log of ``make handoff``
+       prints L for each clock.
 
 How to use them:
 
@@ -66,6 +71,11 @@ How to use them:
 * The typical view rests on the SRAM's typical model and carries no OCV. For
   a check at the typical corner, take the sign-off derate of 5% on cell and
   wire delays.
+* On the ECO database and the slow SPEF, the written SDC gives every port
+  the same worst setup and hold slack as the committed constraints with
+  their reference register. ``make handoff`` compares the two for both
+  levels and modes and fails on a difference over 1 ps
+  (``make check-handoff-sdc``).
 * The SDC port delays hold the slow corner's clock arrival. The clock
   arrives earlier at the fast corner, so a fast-corner hold check at the
   chip boundary should recompute the arrival from the netlist and SPEF, or
