@@ -373,9 +373,12 @@ Start
 -----
 
 After ``start`` the unit waits 16 cycles before it lets the search frame
-move or the scan read, so that ``front_global`` and ``srch_watermark`` have
+move, the scan read or the pointer of a link that is not a reference link
+follow the scan limit, so that ``front_global`` and ``srch_watermark`` have
 come back through the partition and the top with values based on
-``start_frame``. Link words are ignored until ``start``.
+``start_frame``. Until then the pointer, and with it the link's watermark,
+stays on the first bin of ``start_frame``. Link words are ignored until
+``start``.
 
 Size and timing
 ---------------

@@ -98,7 +98,9 @@ module l0tp_scan (
         pointer <= {start_frame, 6'd0};
       end else if (scan_grant) begin
         pointer <= pointer[0] || both_bins ? pointer_up : {pointer[31:1], 1'b1};
-      end else if (!reference_mode && !cfg_reference && can_read) begin
+      // front_global keeps its value from before the start until the start
+      // settle ends, so the pointer waits for ready before it follows the limit.
+      end else if (ready && !reference_mode && !cfg_reference && can_read) begin
         pointer <= limit;
       end
     end
