@@ -49,9 +49,12 @@ only the requirements and the changed plan.
        scrubbed or reused while the search at ``64F`` still reads bin
        ``64F - 1``.
      - high
-     - A reference needs ``b + W`` below the first bin of the frontier frame,
-       the upper bin of a straddling row is held back, and a frame retires
-       only after the search has passed the first ``W`` bins of the next.
+     - A reference needs ``b + 1`` below the first bin of the frontier
+       frame, the upper bin of a straddling row is held back, and a frame
+       retires only after the search has passed the first bin of the next.
+       Both rules take ``W`` as 1 whatever ``W`` is, so that a rise of ``W``
+       after a reference was taken or a frame retired never widens a window
+       onto an incomplete or retired row.
      - boundary: hits at bins ``64F - 1`` and ``64F`` on every link with one
        late link. The pipeline model checks that no read sees a row before
        its last write or after its retirement.

@@ -136,7 +136,8 @@ order, one packet a frame. Only word 1 tells a primitive packet from a
 configuration packet, so the frame checks below are made when word 1
 arrives, and a link's frames must increase in the order of its packets'
 word 1. The search frame ``S`` is the oldest frame that a
-window can still read. A primitive packet for frame ``F`` is accepted only if
+window can still read at either value of ``W``, so it lies below the global
+oldest incomplete frame. A primitive packet for frame ``F`` is accepted only if
 ``next <= F <= S + 13``, where ``next`` is the frame after the link's last
 opened frame (it also moves up with the timeout, see below). A link's oldest
 incomplete frame is its oldest open packet's frame, else ``next``.
@@ -213,9 +214,12 @@ Window search
 -------------
 
 Reference links are chosen by register ``REF_LINKS``. The search runs in bin
-order. On each reference link, every non-empty bin ``b`` whose window is
-complete (``b + W`` lies below the first bin of the global oldest incomplete
-frame) becomes a reference with its fine time. References of equal bin, from
+order. On each reference link, every non-empty bin ``b`` becomes a reference
+with its fine time once ``b + 1`` lies below the first bin of the global
+oldest incomplete frame. This holds for both values of ``W``, so that a
+reference taken before a change of ``W`` never has a window that reaches an
+incomplete frame. With ``W`` = 0 a reference at bin 63 of a frame therefore
+waits until the next frame is complete. References of equal bin, from
 any links, merge into one search that keeps the earliest fine time, and the
 lowest link number among those with that fine time.
 

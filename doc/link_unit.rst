@@ -211,9 +211,11 @@ Search frame
 ------------
 
 The search frame ``S`` starts at ``start_frame``. ``S`` moves up by one frame
-when ``srch_watermark`` has reached ``64(S+1) + W``, at most once in two
-cycles, and not while a window read of this link is being issued. A packet
-may open for frame ``F`` only if ``next <= F <= S + 13``.
+when ``srch_watermark`` has reached ``64(S+1) + 1``, at most once in two
+cycles, and not while a window read of this link is being issued. This
+compare and the scan limit take ``W`` as 1 for both values of ``W``, so that
+a later rise of ``W`` never sends a window into a retired or incomplete
+frame. A packet may open for frame ``F`` only if ``next <= F <= S + 13``.
 
 Only ``next`` and the span limit ``S + 13`` keep all 26 frame bits, because
 the frame of a ``sop`` is compared with them on all bits. The span limit
@@ -304,7 +306,7 @@ Scan and references
 -------------------
 
 On a reference link the scan pointer ``p`` is the next bin to look at. A read
-is issued when ``p`` lies below the limit ``64 * front_global - W``, the
+is issued when ``p`` lies below the limit ``64 * front_global - 1``, the
 reference queue has room for the bins of every read in flight and of this
 one (two each), and no queued write is for the row of ``p`` (see Frontier).
 Reads come two cycles apart at least and return after three, so at most two
@@ -321,23 +323,33 @@ watermark keep the low bits, and ``ref_bin`` and ``ref_watermark`` take their
 upper bits from ``p``, which lies within 2^15 bins of them. Queued bins lie
 below ``p``, so a queued bin's low half lies above that of ``p`` only when
 bit 15 is set in the bin and clear in ``p``, and ``ref_bin`` then takes the
-upper bits of ``p`` less one. The watermark may lie one bin above ``p`` on a link that is not a
-reference link, so its upper bits are taken with the sign of the difference. If ``p`` is even and
-``p + 1`` is below the limit too, both bins are taken and ``p`` moves by two.
-If only ``p`` is, the upper bin is held back and ``p`` moves to it, so the row
-is read again later. A scan read chosen in cycle 0 returns in cycle 3, where
-the non-empty halves are pushed to the six-entry reference queue, and
-``ref_valid`` rises in cycle 4. A reference is held until ``ref_ready``.
+upper bits of ``p`` less one. The watermark's upper bits are taken likewise,
+with the sign of its difference from ``p``. If ``p`` is even and ``p + 1`` is
+below the limit too, both bins are taken and ``p`` moves by two. A scan read
+chosen in cycle 0 returns in cycle 3, where the non-empty halves are pushed to
+the six-entry reference queue, and ``ref_valid`` rises in cycle 4. A
+reference is held until ``ref_ready``.
+
+The limit is odd, so a row with only ``p`` below it is always the last row of
+a complete frame, whose upper bin waits for the first bin of the next frame.
+The read takes that row once and ``p`` moves by two. A non-empty upper bin is
+kept in a held register, which counts as a queue entry for the room check,
+and is pushed to the queue when the limit passes ``p``, before the bins of any
+later read. If a later read is already in flight when the row returns, the
+limit has passed, and the upper bin is pushed with its row. We chose the held
+register over reading the row again, because the second read delayed the
+first reference after every frontier step by up to one scan slot.
 
 A row whose frame lies more than 11 frames below the partition's newest
 frame (``part_newest``) is read as usual, but its references are dropped and
 each gives one ``ref_dropped`` pulse.
 
 ``ref_watermark`` is the bin of the queue head, else the bin of the older scan
-read in flight, else ``p``. On a link that is not a reference link the pointer
-follows the limit, so the watermark is the limit, delayed by two cycles. A
-link leaves reference mode only when its queue is empty and no read is in
-flight, which keeps the watermark from falling.
+read in flight, else the held bin, else ``p``. On a link that is not a
+reference link the pointer follows the limit, so the watermark is the limit,
+delayed by two cycles. A link leaves reference mode only when its queue is
+empty, no read is in flight and no bin is held, which keeps the watermark from
+falling.
 
 Scrub
 -----
@@ -466,7 +478,9 @@ them as follows.
 Checks
 ------
 
-The RTL carries four assertions for simulation. The write queue never takes
+The RTL carries assertions for simulation. The write queue never takes
 a push while full. No window or scan read meets a queued write of the same
 row and generation, and none meets a bin still held in a slot of the same
-row and generation. A search arrives only in port phase 0.
+row and generation. A search arrives only in port phase 0. The scan's
+reference queue never overflows, and its held bin is never pushed in the
+cycle in which a read returns.

@@ -35,11 +35,13 @@ incomplete frame, which covers the other links and the frontier registers.
 The scan keeps a bin pointer from the first bin of ``S``. It reads the row of
 its bin while the bin lies below the scan limit (``64 * front - W`` at full
 size, with two bins a frame in the model) and no write of that row is queued
-(the scan guard). A row whose upper bin is not yet below the limit is read
-again for that bin. Frame ``S`` retires once the scan has passed bin ``W`` of
-``S + 1``, since the search must pass those bins first, and the model stops
-the scan there until ``S`` retires. A frame has two bins in one row, so the
-guard on the row is a guard on the whole frame.
+(the scan guard). The RTL sets the scan limit and retirement as for ``W`` = 1
+whatever ``W`` is, which is the committed run's case. A row whose upper bin is
+not yet below the limit is read again for that bin. Frame ``S`` retires once
+the scan has passed bin ``W`` of ``S + 1``, since the search must pass those
+bins first, and the model stops the scan there until ``S`` retires. A frame
+has two bins in one row, so the guard on the row is a guard on the whole
+frame.
 
 .. list-table::
    :header-rows: 1

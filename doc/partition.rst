@@ -190,7 +190,9 @@ scan and the scrub. ``res_valid`` follows ``srch_valid`` by exactly
 
 ``srch_watermark`` is the bin below which the top has broadcast every search
 and dropped nothing still owed. Frame ``F`` retires once ``srch_watermark``
-reaches ``64(F+1) + W`` and every search below that has had its window read.
+reaches ``64(F+1) + 1`` and every search below that has had its window read.
+Retirement takes ``W`` as 1 whatever ``W`` is, because a search at bin
+``64(F+1)`` reads the last bin of ``F`` once ``W`` has risen.
 The partition's search frame ``S`` is its oldest unretired frame.
 
 Frontier
@@ -332,9 +334,7 @@ reference queues to the compare register stays short.
 ``ref_watermark`` is the lowest key, registered once more and then raised only,
 by the same 16-bit compare. Every reference below it has been sent. For eight
 cycles after ``start`` it follows the lowest key without the compare, because
-the value before start lies outside the live range. A link
-watermark that steps back, as when ``W`` rises from 0 to 1 on a link that is
-not a reference link, therefore does not lower ``ref_watermark``.
+the value before start lies outside the live range.
 
 Frontier select
 ---------------
@@ -539,7 +539,7 @@ of them. The link unit's ports:
    * - ``ref_watermark``
      - out
      - 32
-     - Every reference of this link below this bin has been offered or dropped. A link that is not a reference link gives the scan limit ``64 * front_global - W``.
+     - Every reference of this link below this bin has been offered or dropped. A link that is not a reference link gives the scan limit ``64 * front_global - 1``.
    * - ``ref_dropped``
      - out
      - 1

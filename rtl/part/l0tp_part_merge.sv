@@ -156,9 +156,9 @@ module l0tp_part_merge (
 
   // WATERMARK
   // Every reference below the lowest key has been sent. The port register
-  // only rises, which covers a link watermark that steps back. Until the
-  // links' watermarks carry the start frame, it follows the keys directly,
-  // because the value before start lies outside the live range.
+  // only rises. Until the links' watermarks carry the start frame, it
+  // follows the keys directly, because the value before start lies outside
+  // the live range.
   logic [31:0] candidate;
   logic [2:0]  settle_count;
   logic        tracking;

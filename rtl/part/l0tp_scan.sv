@@ -7,7 +7,6 @@ module l0tp_scan (
   input  logic [25:0] start_frame,
   input  logic        ready,
   input  logic        cfg_reference,
-  input  logic        cfg_window,
   input  logic [25:0] front_global,
   input  logic [8:0]  newest,         // low bits of the partition's newest frame
   input  logic [1:0]  phase,
@@ -26,8 +25,10 @@ module l0tp_scan (
 );
 
   // SCAN LIMIT
-  // A bin b is complete once b + W lies below the first bin of the global
-  // frontier, so the limit is 64 * front_global - W. Only the pointer keeps
+  // A bin b becomes a reference once b + 1 lies below the first bin of the
+  // global frontier, so the limit is 64 * front_global - 1 whatever W is. A
+  // reference taken under W = 0 can be searched after W has risen, and its
+  // window must not reach an incomplete frame then. Only the pointer keeps
   // every bin bit. Queued bins, the bin in flight and the watermark keep
   // sixteen low bits, and the outputs take the upper bits from the pointer,
   // which lies within 256 frames of them.
@@ -44,12 +45,12 @@ module l0tp_scan (
   logic        scan_settled;   // reference mode long enough for the flags
   logic        behind;         // pointer frame more than 11 below newest
 
-  assign limit_frame = front_global - {25'd0, cfg_window};
-  assign limit = {limit_frame, {6{cfg_window}}};
+  assign limit_frame = front_global - 26'd1;
+  assign limit = {limit_frame, 6'h3f};
 
   // The difference is taken straight from the registered front_global, and
   // the flags decode its register, so a frontier step can meet a read in
-  // the next cycle. W enters as the borrow.
+  // the next cycle.
   assign can_read = !limit_diff[14] && limit_diff != 15'd0;
   assign both_bins = !limit_diff[14] && limit_diff[14:1] != 14'd0;
 
@@ -58,7 +59,7 @@ module l0tp_scan (
       limit_diff <= '0;
       behind <= 1'b0;
     end else begin
-      limit_diff <= {front_global[8:0], 6'd0} - pointer[14:0] - {14'd0, cfg_window};
+      limit_diff <= {front_global[8:0], 6'd0} - pointer[14:0] - 15'd1;
       behind <= $signed(newest[8:0] - pointer[14:6]) >= 9'sd12;
     end
   end
@@ -68,22 +69,28 @@ module l0tp_scan (
   // leave it free. Reads are two cycles apart and return after three, so at
   // most two are in flight, and each read keeps room for two bins in the
   // reference queue. The queue holds six, so that the scan runs far enough
-  // ahead of the search to cover rows without references at full load.
+  // ahead of the search to cover rows without references at full load. A
+  // held bin counts as a queue entry.
   localparam int QUEUE_DEPTH = 6;
 
   logic        inflight;
   logic [2:0]  return_stage;
   logic [15:0] issue_bin;
   logic [1:0]  issue_use;
+  logic        issue_held;     // upper bin read ahead of the limit
   logic        issue_behind;
   logic [15:0] return_bin;
   logic [1:0]  return_use;
+  logic        return_held;
   logic        return_behind;
   logic [2:0]  queue_count;
+  logic [2:0]  queue_taken;
   logic        queue_room;
+  logic        held_valid;
 
   assign inflight = return_stage != 3'd0;
-  assign queue_room = inflight ? queue_count <= 3'(QUEUE_DEPTH - 4) : queue_count <= 3'(QUEUE_DEPTH - 2);
+  assign queue_taken = queue_count + {2'd0, held_valid};
+  assign queue_room = inflight ? queue_taken <= 3'(QUEUE_DEPTH - 4) : queue_taken <= 3'(QUEUE_DEPTH - 2);
   assign scan_valid = scan_settled && ready && (phase == 2'd1 || phase == 2'd3) && can_read && queue_room && !scan_blocked;
   assign scan_row = pointer[9:1];
   assign scan_gen = pointer[13:10];
@@ -97,7 +104,7 @@ module l0tp_scan (
       if (start) begin
         pointer <= {start_frame, 6'd0};
       end else if (scan_grant) begin
-        pointer <= pointer[0] || both_bins ? pointer_up : {pointer[31:1], 1'b1};
+        pointer <= pointer_up;
       // front_global keeps its value from before the start until the start
       // settle ends, so the pointer waits for ready before it follows the limit.
       end else if (ready && !reference_mode && !cfg_reference && can_read) begin
@@ -123,10 +130,12 @@ module l0tp_scan (
     if (scan_grant) begin
       issue_bin <= pointer[15:0];
       issue_use <= {pointer[0] || both_bins, !pointer[0]};
+      issue_held <= !pointer[0] && !both_bins;
       issue_behind <= behind;
     end
     return_bin <= issue_bin;
     return_use <= issue_use;
+    return_held <= issue_held;
     return_behind <= issue_behind;
   end
 
@@ -144,24 +153,54 @@ module l0tp_scan (
   endfunction
 
   // DECODE
+  // The limit is odd, so only the last bin of a frame is ever read ahead of
+  // it. Its row is complete, and the bin is kept in the held register until
+  // the limit passes it, which spares a second read of the row at every
+  // frontier step. A later read in flight shows that the limit has passed
+  // already, and the bin is then pushed with the rest of its row.
   logic        found_low;
+  logic        found_upper;
   logic        found_high;
   logic        keep_low;
   logic        keep_high;
+  logic        hold_take;
+  logic        held_release;
+  logic [15:0] held_bin;
+  logic [7:0]  held_fine;
   logic        drop_pending;
 
   assign found_low = return_stage[2] && return_use[0] && read_data[15:12] != 4'd0 && read_data[3:0] == return_bin[13:10];
-  assign found_high = return_stage[2] && return_use[1] && read_data[47:44] != 4'd0 && read_data[35:32] == return_bin[13:10];
+  assign found_upper = return_stage[2] && (return_use[1] || return_held) && read_data[47:44] != 4'd0 && read_data[35:32] == return_bin[13:10];
+  assign found_high = found_upper && (return_use[1] || return_stage[1:0] != 2'd0);
   assign keep_low = found_low && !return_behind;
   assign keep_high = found_high && !return_behind;
+  assign hold_take = found_upper && !found_high && !return_behind;
+  assign held_release = held_valid && can_read;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else if (hold_take) begin
+      held_valid <= 1'b1;
+    end else if (held_release) begin
+      held_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hold_take) begin
+      held_bin <= {return_bin[15:1], 1'b1};
+      held_fine <= read_data[43:36];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ref_dropped <= 1'b0;
       drop_pending <= 1'b0;
     end else begin
-      ref_dropped <= (return_behind && (found_low || found_high)) || drop_pending;
-      drop_pending <= return_behind && found_low && found_high;
+      ref_dropped <= (return_behind && (found_low || found_upper)) || drop_pending;
+      drop_pending <= return_behind && found_low && found_upper;
     end
   end
 
@@ -179,7 +218,7 @@ module l0tp_scan (
   endfunction
 
   assign queue_pop = ref_valid && ref_ready;
-  assign queue_pushes = {2'd0, keep_low} + {2'd0, keep_high};
+  assign queue_pushes = {2'd0, keep_low} + {2'd0, keep_high} + {2'd0, held_release};
   assign queue_write_next = queue_step(queue_write);
 
   // Each entry sits behind its own clock gate, open for a push into it
@@ -187,22 +226,29 @@ module l0tp_scan (
     logic entry_clk;
     logic take_low;
     logic take_high;
+    logic take_held;
     logic [15:0] bin;
     logic [7:0]  fine;
 
     assign take_low = keep_low && queue_write == 3'(i);
     assign take_high = keep_high && (keep_low ? queue_write_next : queue_write) == 3'(i);
+    assign take_held = held_release && queue_write == 3'(i);
 
     l0tp_clock_gate u_gate (
       .clk       (clk),
-      .enable    (take_low || take_high),
+      .enable    (take_low || take_high || take_held),
       .test_mode (test_mode),
       .gated_clk (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      bin <= {return_bin[15:1], !take_low};
-      fine <= take_low ? read_data[11:4] : read_data[43:36];
+      if (take_held) begin
+        bin <= held_bin;
+        fine <= held_fine;
+      end else begin
+        bin <= {return_bin[15:1], !take_low};
+        fine <= take_low ? read_data[11:4] : read_data[43:36];
+      end
     end
 
     assign queue_bin[i] = bin;
@@ -267,7 +313,7 @@ module l0tp_scan (
     end else begin
       if (cfg_reference) begin
         reference_mode <= 1'b1;
-      end else if (!inflight && !ref_valid) begin
+      end else if (!inflight && !ref_valid && !held_valid) begin
         reference_mode <= 1'b0;
       end
       if (ref_valid) begin
@@ -276,14 +322,16 @@ module l0tp_scan (
         watermark_low <= return_bin;
       end else if (inflight) begin
         watermark_low <= issue_bin;
+      end else if (held_valid) begin
+        watermark_low <= held_bin;
       end else begin
         watermark_low <= pointer[15:0];
       end
     end
   end
 
-  // The pointer of a link that is not a reference link can step back by one
-  // bin when W rises, so the upper bits are taken with the sign.
+  // The watermark lies within 2^15 bins of the pointer, so its upper bits
+  // are the pointer's, stepped by the sign of the difference.
   assign ref_watermark = full_bin(watermark_low, pointer);
 
   // CHECKS
@@ -291,6 +339,8 @@ module l0tp_scan (
     if (rst_n) begin
       assert (4'(queue_count) + 4'(queue_pushes) <= 4'(QUEUE_DEPTH))
         else $error("reference queue overflow");
+      assert (!(held_release && return_stage[2]))
+        else $error("held bin released beside a read's bins");
     end
   end
 

@@ -11,7 +11,6 @@ module l0tp_track_table #(
   input  logic [25:0] start_frame,
   input  logic        started,
   input  logic        ready,
-  input  logic        cfg_window,
   input  logic [3:0]  cfg_timeout,
   input  logic [25:0] now_frame,
   input  logic        time_valid,
@@ -707,9 +706,11 @@ module l0tp_track_table #(
   logic [4:0]  live_count;      // next less the search frame, in units of 16
 
   // The watermark lies within 512 frames of the search frame, so sixteen
-  // bits of the bin difference give its sign.
+  // bits of the bin difference give its sign. A frame retires as for W = 1
+  // whatever W is, since a search at the next frame's first bin reads its
+  // last bin once W has risen.
   assign search_next = search_frame + 10'd1;
-  assign retire_reached = $signed(srch_watermark - {search_next, 5'd0, cfg_window}) >= 0;
+  assign retire_reached = $signed(srch_watermark - {search_next, 6'd1}) >= 0;
 
   // The span limit moves with the search frame and keeps every bit,
   // because the frame of a sop is compared with it on all bits.
