@@ -229,10 +229,12 @@ of the hits of its bins ``r - W`` to ``r + W``. ``W`` is 0 or 1 (register
 
 A search is issued at most every four cycles. The reference links' combined
 rate after merging must stay at or below 50 references a frame (the operating
-limit). When the search falls so far behind that the span would pass 14
-frames (a reference's frame more than 11 frames below the newest frame opened
-in its partition), the reference is dropped and counted in
-``refs_dropped``. A reference is dropped when the search reaches its bin, so
+limit). When the search falls so far behind that the span of 14 frames is
+full, references are dropped and counted in ``refs_dropped``. A reference at
+bin ``b`` is dropped when the frame of bin ``b + 1`` lies more than 12 frames
+below the newest frame opened in its partition. A dead link with the longest
+timeout of 12 frames therefore costs no reference while the other links send
+each packet after its frame has ended. A reference is dropped when the search reaches its bin, so
 ``S`` stays on the frame of a dropped reference until the search has passed
 it. While it drops references, the search passes two bins or more every four
 cycles. A link that opens frames ahead at the link rate during drops can

@@ -340,9 +340,28 @@ limit has passed, and the upper bin is pushed with its row. We chose the held
 register over reading the row again, because the second read delayed the
 first reference after every frontier step by up to one scan slot.
 
-A row whose frame lies more than 11 frames below the partition's newest
-frame (``part_newest``) is read as usual, but its references are dropped and
-each gives one ``ref_dropped`` pulse.
+A bin ``b`` whose next bin ``b + 1`` lies in a frame more than 12 frames below
+the partition's newest frame (``part_newest``) is read as usual, but its
+reference is dropped and gives one ``ref_dropped`` pulse. The flag is formed
+for each half of the row from the pointer when the read is issued, so the
+upper bin of a frame's last row, whose ``b + 1`` lies in the next frame, is
+kept one frame longer than the rest of its frame. With a dead link and the
+longest timeout of 12 frames, every frame that the timeouts complete has its
+``b + 1`` exactly 12 frames below the newest frame of links that send each
+packet after its frame has ended, so nothing is dropped.
+
+The threshold decides only how far the search may lag before references
+give way, not whether the buffer holds what a search reads. A kept reference
+is searched before its frame retires, so every frame that its window reads
+lies at or above ``S`` and below the frontier. Writes go only to frames up to
+``S + 13`` and the scrub only to the rows of ``S - 1`` (and only while
+``next - S`` is below 16), and none of these shares a row index with a frame
+from ``S`` to the frontier, while a row of an older frame of the same index
+carries another generation and reads as empty. Drops start when a link that
+opens one frame a frame has filled the span to ``S + 13``. Its next frame fits
+once the search has passed the frame of the dropped references, which it
+does at two bins or more every four cycles, so in at most 128 cycles of the
+200 before that link's next ``sop``.
 
 ``ref_watermark`` is the bin of the queue head, else the bin of the older scan
 read in flight, else the held bin, else ``p``. On a link that is not a

@@ -510,8 +510,9 @@ of them. The link unit's ports:
    * - ``part_newest``
      - in
      - 9
-     - Low bits of the partition's ``front_newest`` register. A scanned row
-       more than 11 frames below it has its references dropped.
+     - Low bits of the partition's ``front_newest`` register. A scanned bin
+       ``b`` has its reference dropped when the frame of ``b + 1`` lies more
+       than 12 frames below it.
    * - ``phase``
      - in
      - 2

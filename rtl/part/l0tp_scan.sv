@@ -43,10 +43,20 @@ module l0tp_scan (
   logic        reference_mode;
   logic [2:0]  mode_age;
   logic        scan_settled;   // reference mode long enough for the flags
-  logic        behind;         // pointer frame more than 11 below newest
+  logic [8:0]  newest_distance;
+  logic        last_row;       // bins 62 and 63 of a frame
+  logic [1:0]  behind;         // lower and upper bin of the row dropped
 
   assign limit_frame = front_global - 26'd1;
   assign limit = {limit_frame, 6'h3f};
+
+  // SPAN DROP
+  // A reference at bin b is dropped when the frame of b + 1 lies more than
+  // 12 frames below the partition's newest frame. Only the upper bin of a
+  // frame's last row has b + 1 in the next frame, and that bin waits for
+  // the next frame like the bins after it.
+  assign newest_distance = newest[8:0] - pointer[14:6];
+  assign last_row = pointer[5:1] == 5'h1f;
 
   // The difference is taken straight from the registered front_global, and
   // the flags decode its register, so a frontier step can meet a read in
@@ -57,10 +67,11 @@ module l0tp_scan (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       limit_diff <= '0;
-      behind <= 1'b0;
+      behind <= '0;
     end else begin
       limit_diff <= {front_global[8:0], 6'd0} - pointer[14:0] - 15'd1;
-      behind <= $signed(newest[8:0] - pointer[14:6]) >= 9'sd12;
+      behind[0] <= $signed(newest_distance) >= 9'sd13;
+      behind[1] <= $signed(newest_distance) >= (last_row ? 9'sd14 : 9'sd13);
     end
   end
 
@@ -78,11 +89,11 @@ module l0tp_scan (
   logic [15:0] issue_bin;
   logic [1:0]  issue_use;
   logic        issue_held;     // upper bin read ahead of the limit
-  logic        issue_behind;
+  logic [1:0]  issue_behind;
   logic [15:0] return_bin;
   logic [1:0]  return_use;
   logic        return_held;
-  logic        return_behind;
+  logic [1:0]  return_behind;
   logic [2:0]  queue_count;
   logic [2:0]  queue_taken;
   logic        queue_room;
@@ -172,9 +183,9 @@ module l0tp_scan (
   assign found_low = return_stage[2] && return_use[0] && read_data[15:12] != 4'd0 && read_data[3:0] == return_bin[13:10];
   assign found_upper = return_stage[2] && (return_use[1] || return_held) && read_data[47:44] != 4'd0 && read_data[35:32] == return_bin[13:10];
   assign found_high = found_upper && (return_use[1] || return_stage[1:0] != 2'd0);
-  assign keep_low = found_low && !return_behind;
-  assign keep_high = found_high && !return_behind;
-  assign hold_take = found_upper && !found_high && !return_behind;
+  assign keep_low = found_low && !return_behind[0];
+  assign keep_high = found_high && !return_behind[1];
+  assign hold_take = found_upper && !found_high && !return_behind[1];
   assign held_release = held_valid && can_read;
 
   always_ff @(posedge clk) begin
@@ -199,8 +210,8 @@ module l0tp_scan (
       ref_dropped <= 1'b0;
       drop_pending <= 1'b0;
     end else begin
-      ref_dropped <= (return_behind && (found_low || found_upper)) || drop_pending;
-      drop_pending <= return_behind && found_low && found_upper;
+      ref_dropped <= (return_behind[0] && found_low) || (return_behind[1] && found_upper) || drop_pending;
+      drop_pending <= return_behind[0] && found_low && return_behind[1] && found_upper;
     end
   end
 
