@@ -346,22 +346,24 @@ reference is dropped and gives one ``ref_dropped`` pulse. The flag is formed
 for each half of the row from the pointer when the read is issued, so the
 upper bin of a frame's last row, whose ``b + 1`` lies in the next frame, is
 kept one frame longer than the rest of its frame. With a dead link and the
-longest timeout of 12 frames, every frame that the timeouts complete has its
-``b + 1`` exactly 12 frames below the newest frame of links that send each
-packet after its frame has ended, so nothing is dropped.
+longest timeout of 12 frames, each frame that a timeout completes holds bins
+whose ``b + 1`` lies 12 frames below the newest frame of links that send each
+packet after its frame has ended, so nothing is dropped while the search
+keeps up.
 
 The threshold decides only how far the search may lag before references
 give way, not whether the buffer holds what a search reads. A kept reference
 is searched before its frame retires, so every frame that its window reads
 lies at or above ``S`` and below the frontier. Writes go only to frames up to
 ``S + 13`` and the scrub only to the rows of ``S - 1`` (and only while
-``next - S`` is below 16), and none of these shares a row index with a frame
-from ``S`` to the frontier, while a row of an older frame of the same index
-carries another generation and reads as empty. Drops start when a link that
-opens one frame a frame has filled the span to ``S + 13``. Its next frame fits
-once the search has passed the frame of the dropped references, which it
-does at two bins or more every four cycles, so in at most 128 cycles of the
-200 before that link's next ``sop``.
+``next - S`` is below 16), so no frame from ``S`` to the frontier shares its
+rows with another frame that is written or scrubbed, and a row left by an
+older frame of the same index carries another generation and reads as empty.
+Drops start when a link that opens one frame a frame has filled the span to
+``S + 13``. Its next frame fits once the search has passed the frame of the
+dropped references, which it does at two bins or more every four cycles,
+128 cycles or less for 64 bins, against the 200 cycles before that link's
+next ``sop``.
 
 ``ref_watermark`` is the bin of the queue head, else the bin of the older scan
 read in flight, else the held bin, else ``p``. On a link that is not a
@@ -458,7 +460,11 @@ stage (18), 78 registers a link in all. The whole partition at
 ``TRACK_SLOTS`` = 4 then synthesized to 5,048 registers (5,282 before).
 The scan's second read in flight and its six-entry reference queue then
 added 61 registers a link, which gives 5,231, and the estimate met 8 ns with
-10 ps to spare, its latest path the frame mapping of a ``sop``.
+10 ps to spare, its latest path the frame mapping of a ``sop``. The held bin
+and the drop flag of each half added 30 registers a link. The partition then
+synthesized to 25,709 cells and 5,423 registers (25,221 and 5,333 before),
+and the estimate met 8 ns with 0.15 ns to spare (0.03 ns before), its latest
+path from the scan pointer to the merge's key register.
 
 Decisions
 ---------
