@@ -124,7 +124,7 @@ module l0tp_scan (
     end
   end
 
-  // The limit flags, the behind flag and the low half of the increment take
+  // The limit flags, the behind flags and the low half of the increment take
   // one cycle from a pointer move. The pointer moves at most once in two
   // cycles while scanning, and the scan starts three cycles after the
   // pointer last followed the limit, so all are of the current pointer when
