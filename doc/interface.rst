@@ -136,7 +136,8 @@ order, one packet a frame. Only word 1 tells a primitive packet from a
 configuration packet, so the frame checks below are made when word 1
 arrives, and a link's frames must increase in the order of its packets'
 word 1. The search frame ``S`` is the oldest frame that a
-window can still read. A primitive packet for frame ``F`` is accepted only if
+window can still read at either value of ``W``, so it lies below the global
+oldest incomplete frame. A primitive packet for frame ``F`` is accepted only if
 ``next <= F <= S + 13``, where ``next`` is the frame after the link's last
 opened frame (it also moves up with the timeout, see below). A link's oldest
 incomplete frame is its oldest open packet's frame, else ``next``.
@@ -213,9 +214,12 @@ Window search
 -------------
 
 Reference links are chosen by register ``REF_LINKS``. The search runs in bin
-order. On each reference link, every non-empty bin ``b`` whose window is
-complete (``b + W`` lies below the first bin of the global oldest incomplete
-frame) becomes a reference with its fine time. References of equal bin, from
+order. On each reference link, every non-empty bin ``b`` becomes a reference
+with its fine time once ``b + 1`` lies below the first bin of the global
+oldest incomplete frame. This holds for both values of ``W``, so that a
+reference taken before a change of ``W`` never has a window that reaches an
+incomplete frame. With ``W`` = 0 a reference at bin 63 of a frame therefore
+waits until the next frame is complete. References of equal bin, from
 any links, merge into one search that keeps the earliest fine time, and the
 lowest link number among those with that fine time.
 
@@ -225,10 +229,12 @@ of the hits of its bins ``r - W`` to ``r + W``. ``W`` is 0 or 1 (register
 
 A search is issued at most every four cycles. The reference links' combined
 rate after merging must stay at or below 50 references a frame (the operating
-limit). When the search falls so far behind that the span would pass 14
-frames (a reference's frame more than 11 frames below the newest frame opened
-in its partition), the reference is dropped and counted in
-``refs_dropped``. A reference is dropped when the search reaches its bin, so
+limit). When the search falls so far behind that the span of 14 frames is
+full, references are dropped and counted in ``refs_dropped``. A reference at
+bin ``b`` is dropped when the frame of bin ``b + 1`` lies more than 12 frames
+below the newest frame opened in its partition. A dead link with the longest
+timeout of 12 frames therefore costs no reference while the other links send
+each packet after its frame has ended. A reference is dropped when the search reaches its bin, so
 ``S`` stays on the frame of a dropped reference until the search has passed
 it. While it drops references, the search passes two bins or more every four
 cycles. A link that opens frames ahead at the link rate during drops can

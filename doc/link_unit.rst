@@ -211,9 +211,11 @@ Search frame
 ------------
 
 The search frame ``S`` starts at ``start_frame``. ``S`` moves up by one frame
-when ``srch_watermark`` has reached ``64(S+1) + W``, at most once in two
-cycles, and not while a window read of this link is being issued. A packet
-may open for frame ``F`` only if ``next <= F <= S + 13``.
+when ``srch_watermark`` has reached ``64(S+1) + 1``, at most once in two
+cycles, and not while a window read of this link is being issued. This
+compare and the scan limit take ``W`` as 1 for both values of ``W``, so that
+a later rise of ``W`` never sends a window into a retired or incomplete
+frame. A packet may open for frame ``F`` only if ``next <= F <= S + 13``.
 
 Only ``next`` and the span limit ``S + 13`` keep all 26 frame bits, because
 the frame of a ``sop`` is compared with them on all bits. The span limit
@@ -304,7 +306,7 @@ Scan and references
 -------------------
 
 On a reference link the scan pointer ``p`` is the next bin to look at. A read
-is issued when ``p`` lies below the limit ``64 * front_global - W``, the
+is issued when ``p`` lies below the limit ``64 * front_global - 1``, the
 reference queue has room for the bins of every read in flight and of this
 one (two each), and no queued write is for the row of ``p`` (see Frontier).
 Reads come two cycles apart at least and return after three, so at most two
@@ -321,23 +323,54 @@ watermark keep the low bits, and ``ref_bin`` and ``ref_watermark`` take their
 upper bits from ``p``, which lies within 2^15 bins of them. Queued bins lie
 below ``p``, so a queued bin's low half lies above that of ``p`` only when
 bit 15 is set in the bin and clear in ``p``, and ``ref_bin`` then takes the
-upper bits of ``p`` less one. The watermark may lie one bin above ``p`` on a link that is not a
-reference link, so its upper bits are taken with the sign of the difference. If ``p`` is even and
-``p + 1`` is below the limit too, both bins are taken and ``p`` moves by two.
-If only ``p`` is, the upper bin is held back and ``p`` moves to it, so the row
-is read again later. A scan read chosen in cycle 0 returns in cycle 3, where
-the non-empty halves are pushed to the six-entry reference queue, and
-``ref_valid`` rises in cycle 4. A reference is held until ``ref_ready``.
+upper bits of ``p`` less one. The watermark's upper bits are taken likewise,
+with the sign of its difference from ``p``. If ``p`` is even and ``p + 1`` is
+below the limit too, both bins are taken and ``p`` moves by two. A scan read
+chosen in cycle 0 returns in cycle 3, where the non-empty halves are pushed to
+the six-entry reference queue, and ``ref_valid`` rises in cycle 4. A
+reference is held until ``ref_ready``.
 
-A row whose frame lies more than 11 frames below the partition's newest
-frame (``part_newest``) is read as usual, but its references are dropped and
-each gives one ``ref_dropped`` pulse.
+The limit is odd, so a row with only ``p`` below it is always the last row of
+a complete frame, whose upper bin waits for the first bin of the next frame.
+The read takes that row once and ``p`` moves by two. A non-empty upper bin is
+kept in a held register, which counts as a queue entry for the room check,
+and is pushed to the queue when the limit passes ``p``, before the bins of any
+later read. If a later read is already in flight when the row returns, the
+limit has passed, and the upper bin is pushed with its row. We chose the held
+register over reading the row again, because the second read delayed the
+first reference after every frontier step by up to one scan slot.
+
+A bin ``b`` whose next bin ``b + 1`` lies in a frame more than 12 frames below
+the partition's newest frame (``part_newest``) is read as usual, but its
+reference is dropped and gives one ``ref_dropped`` pulse. The flag is formed
+for each half of the row from the pointer when the read is issued, so the
+upper bin of a frame's last row, whose ``b + 1`` lies in the next frame, is
+kept one frame longer than the rest of its frame. With a dead link and the
+longest timeout of 12 frames, each frame that a timeout completes holds bins
+whose ``b + 1`` lies 12 frames below the newest frame of links that send each
+packet after its frame has ended, so nothing is dropped while the search
+keeps up.
+
+The threshold decides only how far the search may lag before references
+give way, not whether the buffer holds what a search reads. A kept reference
+is searched before its frame retires, so every frame that its window reads
+lies at or above ``S`` and below the frontier. Writes go only to frames up to
+``S + 13`` and the scrub only to the rows of ``S - 1`` (and only while
+``next - S`` is below 16), so no frame from ``S`` to the frontier shares its
+rows with another frame that is written or scrubbed, and a row left by an
+older frame of the same index carries another generation and reads as empty.
+Drops start when a link that opens one frame a frame has filled the span to
+``S + 13``. Its next frame fits once the search has passed the frame of the
+dropped references, which it does at two bins or more every four cycles,
+128 cycles or less for 64 bins, against the 200 cycles before that link's
+next ``sop``.
 
 ``ref_watermark`` is the bin of the queue head, else the bin of the older scan
-read in flight, else ``p``. On a link that is not a reference link the pointer
-follows the limit, so the watermark is the limit, delayed by two cycles. A
-link leaves reference mode only when its queue is empty and no read is in
-flight, which keeps the watermark from falling.
+read in flight, else the held bin, else ``p``. On a link that is not a
+reference link the pointer follows the limit, so the watermark is the limit,
+delayed by two cycles. A link leaves reference mode only when its queue is
+empty, no read is in flight and no bin is held, which keeps the watermark from
+falling.
 
 Scrub
 -----
@@ -373,9 +406,12 @@ Start
 -----
 
 After ``start`` the unit waits 16 cycles before it lets the search frame
-move or the scan read, so that ``front_global`` and ``srch_watermark`` have
+move, the scan read or the pointer of a link that is not a reference link
+follow the scan limit, so that ``front_global`` and ``srch_watermark`` have
 come back through the partition and the top with values based on
-``start_frame``. Link words are ignored until ``start``.
+``start_frame``. Until then the pointer, and with it the link's watermark,
+stays on the first bin of ``start_frame``. Link words are ignored until
+``start``.
 
 Size and timing
 ---------------
@@ -424,7 +460,11 @@ stage (18), 78 registers a link in all. The whole partition at
 ``TRACK_SLOTS`` = 4 then synthesized to 5,048 registers (5,282 before).
 The scan's second read in flight and its six-entry reference queue then
 added 61 registers a link, which gives 5,231, and the estimate met 8 ns with
-10 ps to spare, its latest path the frame mapping of a ``sop``.
+10 ps to spare, its latest path the frame mapping of a ``sop``. The held bin
+and the drop flag of each half added 30 registers a link. The partition then
+synthesized to 25,709 cells and 5,423 registers (25,221 and 5,333 before),
+and the estimate met 8 ns with 0.15 ns to spare (0.03 ns before), its latest
+path from the scan pointer to the merge's key register.
 
 Decisions
 ---------
@@ -463,7 +503,9 @@ them as follows.
 Checks
 ------
 
-The RTL carries four assertions for simulation. The write queue never takes
+The RTL carries assertions for simulation. The write queue never takes
 a push while full. No window or scan read meets a queued write of the same
 row and generation, and none meets a bin still held in a slot of the same
-row and generation. A search arrives only in port phase 0.
+row and generation. A search arrives only in port phase 0. The scan's
+reference queue never overflows, and its held bin is never pushed in the
+cycle in which a read returns.
