@@ -62,8 +62,6 @@ module l0tp_link #(
   output logic [15:0] stat_value
 );
 
-  // Each slot keeps its own last bin until it is flushed, so the queue
-  // only takes one write a word and the flushes that fit behind it.
   localparam int QUEUE_DEPTH = 3;
 
   // START
@@ -117,7 +115,6 @@ module l0tp_link #(
   logic [8:0]  push_row;
   logic        push_half;
   logic [31:0] push_data;
-  logic        queue_room;
   logic [3:0]  search_index;
   logic        live_full;
   logic        window_busy;
@@ -154,7 +151,6 @@ module l0tp_link #(
     .push_row        (push_row),
     .push_half       (push_half),
     .push_data       (push_data),
-    .queue_room      (queue_room),
     .oldest          (oldest),
     .newest          (newest),
     .search_index    (search_index),
@@ -196,7 +192,6 @@ module l0tp_link #(
     .head_row     (write_row),
     .head_half    (write_half),
     .head_data    (write_data),
-    .room         (queue_room),
     .scan_row     (scan_row),
     .scan_gen     (scan_gen),
     .scan_blocked (scan_blocked),

@@ -36,7 +36,6 @@ module l0tp_track_table #(
   output logic [8:0]  push_row,
   output logic        push_half,
   output logic [31:0] push_data,
-  input  logic        queue_room,
 
   // FRONTIER
   output logic [25:0] oldest,
@@ -161,7 +160,7 @@ module l0tp_track_table #(
   end
 
   // A word that ends its packet closes the slot at once, so the frontier
-  // moves within four cycles. A last bin stays in the slot until flushed.
+  // moves within four cycles.
   assign head_busy = read_state != ST_IDLE;
   assign head_close = head_busy && !head_sop && (head_eop || (read_state == ST_HEADER ? head_count_zero : read_last_due));
 
@@ -291,10 +290,7 @@ module l0tp_track_table #(
 
   // STAGE 2: SLOT DATA AND WORD FIELDS
   // The parser holds the word until the next one, so stage 2 takes its
-  // fields from there. In a cycle without a word in stage 2 the read goes
-  // to the slot picked for the flush.
-  logic [TRACK_SLOTS-1:0] flush_pick;
-  logic [TRACK_SLOTS-1:0] s2_read_sel;
+  // fields from there.
   logic        s2_was_due;
   logic [15:0] s2_slot_remaining;
   logic [15:0] s2_remaining;
@@ -311,8 +307,6 @@ module l0tp_track_table #(
   logic [15:0] s2_id;
   logic [7:0]  s2_fine;
 
-  assign s2_read_sel = s2_valid ? s2_sel : flush_pick;
-
   always_comb begin
     s2_was_due = 1'b0;
     s2_slot_remaining = '0;
@@ -324,15 +318,15 @@ module l0tp_track_table #(
     s2_held_hits = '0;
     s2_held_fine = '0;
     for (int k = 0; k < TRACK_SLOTS; k++) begin
-      s2_was_due = s2_was_due | (s2_read_sel[k] & slot_last_due[k]);
-      s2_slot_remaining = s2_slot_remaining | ({16{s2_read_sel[k]}} & slot_remaining[k]);
-      s2_sop_counted = s2_sop_counted | (s2_read_sel[k] & slot_sop_counted[k]);
-      s2_sop_span = s2_sop_span | (s2_read_sel[k] & slot_sop_span[k]);
-      s2_frame = s2_frame | ({9{s2_read_sel[k]}} & slot_frame[k]);
-      s2_held_bin = s2_held_bin | ({6{s2_read_sel[k]}} & slot_held_bin[k]);
-      s2_held_id = s2_held_id | ({16{s2_read_sel[k]}} & slot_held_id[k]);
-      s2_held_hits = s2_held_hits | ({4{s2_read_sel[k]}} & slot_held_hits[k]);
-      s2_held_fine = s2_held_fine | ({8{s2_read_sel[k]}} & slot_held_fine[k]);
+      s2_was_due = s2_was_due | (s2_sel[k] & slot_last_due[k]);
+      s2_slot_remaining = s2_slot_remaining | ({16{s2_sel[k]}} & slot_remaining[k]);
+      s2_sop_counted = s2_sop_counted | (s2_sel[k] & slot_sop_counted[k]);
+      s2_sop_span = s2_sop_span | (s2_sel[k] & slot_sop_span[k]);
+      s2_frame = s2_frame | ({9{s2_sel[k]}} & slot_frame[k]);
+      s2_held_bin = s2_held_bin | ({6{s2_sel[k]}} & slot_held_bin[k]);
+      s2_held_id = s2_held_id | ({16{s2_sel[k]}} & slot_held_id[k]);
+      s2_held_hits = s2_held_hits | ({4{s2_sel[k]}} & slot_held_hits[k]);
+      s2_held_fine = s2_held_fine | ({8{s2_sel[k]}} & slot_held_fine[k]);
     end
   end
 
@@ -373,8 +367,6 @@ module l0tp_track_table #(
   logic [15:0] wb_id;
   logic [3:0]  wb_hits;
   logic [7:0]  wb_fine;
-  logic        write_held;
-  logic        write_last;
   logic        count_mismatch;
 
   // A word on an open packet past its timeout closes the packet as late
@@ -420,15 +412,7 @@ module l0tp_track_table #(
   end
 
   // Bins and primitives of the word
-  // A word writes at most one bin. It writes the held bin when it replaces
-  // it. A word that ends its packet with a single bin to write writes that
-  // bin at once, so its slot holds nothing after the close. Only a last word
-  // that starts a new bin behind a held one leaves its bin in the slot for
-  // the flush, and that slot has held a bin all along.
-  // A late word leaves the held bin in its slot for the flush.
-  assign write_held = s2_valid && s2_held_valid && (s2_sop || (s2_live_state == ST_OPEN && new_bin));
-  assign write_last = s2_valid && !s2_sop && s2_live_state == ST_OPEN && (s2_close || kill_now) && (s2_held_valid ? !new_bin : take);
-  assign wb_held_valid = s2_sop ? 1'b0 : s2_late ? s2_held_valid : s2_state == ST_OPEN ? (s2_held_valid || take) && !write_last : 1'b0;
+  assign wb_held_valid = !s2_sop && s2_live_state == ST_OPEN && (s2_held_valid || take);
   assign wb_frame = s2_sop ? s2_word_frame[8:0] : s2_frame;
   assign wb_sop_below = $signed(s2_word_frame - next_frame) < 0;
   assign wb_sop_span = s2_sop ? $signed(span_limit - s2_word_frame) < 0 : s2_sop_span;
@@ -454,43 +438,15 @@ module l0tp_track_table #(
     end
   end
 
-  // FLUSH OF CLOSED SLOTS
-  // Closed slots keep their last bin. The flush writes it through the
-  // stage 2 read in a cycle without a word there, one slot at a time, and
-  // never for a slot that a word reads or will write back.
-  logic [TRACK_SLOTS-1:0] flush_pending;
-  logic [TRACK_SLOTS-1:0] flush_candidates;
-  logic [TRACK_SLOTS-1:0] flush_fire_sel;
-  logic        flush_fire;
-
-  always_comb begin
-    for (int k = 0; k < TRACK_SLOTS; k++) begin
-      flush_pending[k] = slot_state[k] == ST_IDLE && slot_held_valid[k];
-    end
-    flush_candidates = flush_pending & ~head_sel & ~s1_sel & ~s2_sel;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      flush_pick <= '0;
-    end else begin
-      flush_pick <= flush_candidates & (~flush_candidates + 1'b1);
-    end
-  end
-
-  assign flush_fire_sel = flush_pick & flush_pending & ~head_sel & ~s1_sel & ~s2_sel;
-  assign flush_fire = flush_fire_sel != '0 && !s2_valid && queue_room;
-
   // QUEUE PUSH
-  // A word writes the bin that its slot held or its own last bin, the flush
-  // the bin of a closed slot, all from the stage 2 read.
-  logic [5:0]  push_bin;
-
-  assign push_valid = write_held || write_last || flush_fire;
-  assign push_bin = write_last ? wb_bin : s2_held_bin;
-  assign push_row = {s2_frame[3:0], push_bin[5:1]};
-  assign push_half = push_bin[0];
-  assign push_data = write_last ? {wb_id, wb_hits, wb_fine, s2_frame[7:4]} : {s2_held_id, s2_held_hits, s2_held_fine, s2_frame[7:4]};
+  // Every primitive taken writes its bin as merged so far, and a later
+  // primitive of the same bin writes it again. A packet therefore owes no
+  // write once its last word is pushed, so a closed slot never holds the
+  // frontier.
+  assign push_valid = data_word && s2_live_state == ST_OPEN && take;
+  assign push_row = {s2_frame[3:0], s2_bin[5:1]};
+  assign push_half = s2_bin[0];
+  assign push_data = {wb_id, wb_hits, wb_fine, s2_frame[7:4]};
 
   // TIMEOUTS AND BELOW MARKS
   logic [3:0]  check_index;
@@ -583,8 +539,6 @@ module l0tp_track_table #(
 
         if (wb_enable && s2_sel[k]) begin
           slot_held_valid[k] <= wb_held_valid;
-        end else if (flush_fire && flush_fire_sel[k]) begin
-          slot_held_valid[k] <= 1'b0;
         end
 
         if (head_sel[k]) begin
@@ -771,7 +725,7 @@ module l0tp_track_table #(
       tree_frame[k] = '0;
     end
     for (int k = 0; k < TRACK_SLOTS; k++) begin
-      tree_valid[k] = slot_state[k] == ST_OPEN || slot_held_valid[k];
+      tree_valid[k] = slot_state[k] == ST_OPEN;
       tree_frame[k] = slot_frame[k];
     end
     tree_valid[TRACK_SLOTS] = 1'b1;
@@ -934,10 +888,10 @@ module l0tp_track_table #(
   a_old_frames_below_base : assert property (@(posedge clk) disable iff (!rst_n) $past(remap_cut, 3) |-> $signed(next_frame - base) <= 0)
     else $error("frame %0d of the old mapping at or above the new base %0d", next_frame - 26'd1, base);
 
-  // A bin still held in a slot must never be read.
+  // The bin that an open packet may still merge into must never be read.
   always_comb begin
     for (int k = 0; k < TRACK_SLOTS; k++) begin
-      if (rst_n && probe_valid && slot_held_valid[k]) begin
+      if (rst_n && probe_valid && slot_state[k] == ST_OPEN && slot_held_valid[k]) begin
         assert (!({slot_frame[k][3:0], slot_held_bin[k][5:1]} == probe_row && slot_frame[k][7:4] == probe_gen))
           else $error("read of row %0d before its held bin was written", probe_row);
       end

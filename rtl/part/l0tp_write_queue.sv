@@ -14,7 +14,6 @@ module l0tp_write_queue #(
   output logic [8:0]  head_row,
   output logic        head_half,
   output logic [31:0] head_data,
-  output logic        room,         // space for a flush and a word's write
   input  logic [8:0]  scan_row,
   input  logic [3:0]  scan_gen,
   output logic        scan_blocked, // a queued write is for the scan's row
@@ -41,7 +40,6 @@ module l0tp_write_queue #(
   assign write_step = write_index == INDEX_W'(DEPTH - 1) ? '0 : write_index + 1'b1;
   assign read_step = read_index == INDEX_W'(DEPTH - 1) ? '0 : read_index + 1'b1;
   assign head_valid = count != '0;
-  assign room = count <= (INDEX_W + 1)'(DEPTH - 2);
 
   // Each entry sits behind its own clock gate, open for a push into it
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
