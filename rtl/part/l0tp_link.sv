@@ -62,7 +62,7 @@ module l0tp_link #(
   output logic [15:0] stat_value
 );
 
-  localparam int QUEUE_DEPTH = 3;
+  localparam int QUEUE_DEPTH = 2;
 
   // START
   // The frontier and search watermark come back through the partition and
