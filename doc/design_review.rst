@@ -184,9 +184,10 @@ only the requirements and the changed plan.
        last one, while the port gives one write slot in four cycles under
        full search load.
      - high
-     - The writes owed are held in the slots and a write queue that covers
-       one extra write a slot plus the phase alignment, and the frontier
-       stays at the oldest queued write.
+     - Every primitive writes its bin as merged so far, so a word owes at
+       most one write and a closed packet none. The write queue covers one
+       word's write plus the phase alignment, and the frontier waits for no
+       write.
      - workload: ``TRACK_SLOTS`` packets ending in consecutive words with
        searches every four cycles. The pipeline model checks the queue size.
    * - S5

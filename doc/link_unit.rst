@@ -102,95 +102,86 @@ not count for the frontier, which ``next`` already bounds. A ``sop`` that met
 nothing, as the order of conditions in the Interface specification, section
 Link errors, requires.
 
-Each slot holds one bin. A primitive in the held bin merges into it. A
-primitive in a later bin pushes the held bin to the write queue and becomes
-the held bin. A last word that leaves one bin to write pushes it at once in
-stage 2: the held bin merged with the word, the word's bin when nothing was
-held, or the held bin when the word is dropped. A last word in a new bin
-behind a held one pushes the held bin, and its own bin stays in the slot.
-When a packet ends that way, or by a ``sop`` on its tag, its timeout or a
-timestamp reset, the slot is closed but still holding, and a flush writes
-the bin later. The flush uses the
-stage 2 slot read in cycles without a word in stage 2 and takes one slot at
-a time, lowest tag first. It never takes a slot that a word reads in cycle 0
-or holds in stage 1 or 2.
+Each slot holds one bin, the accumulator of its open packet. A primitive in
+the held bin merges into it, and a primitive in a later bin replaces it.
+Every primitive that is taken pushes its bin as merged so far in stage 2, so
+a bin with several primitives is written once for each of them and its last
+write holds all of them. A dropped primitive pushes nothing. A packet
+therefore owes no write once its last word has been pushed, however it ends
+(its last word, a ``sop`` on its tag, its timeout or a timestamp reset), and
+a closed slot holds nothing. We write on every primitive rather than once a
+bin because a last word in a new bin would otherwise owe two writes, and
+packets that end in consecutive words would then owe more writes than
+phase 2 takes under full search load.
 
 Timeouts are checked round-robin, one slot a cycle, in three stages: read of
-the slot frame, comparison with the current frame less ``T``, and the close.
-A slot that a word reaches during those three cycles is skipped until its
-next turn, so an idle late slot is closed within ``TRACK_SLOTS`` + 3 cycles of
-its timeout. The same read is compared with ``next`` on nine bits, and the
-third stage marks the slot as below ``next``. A slot that took a word since
-its last turn is not marked, because the write-back of a ``sop`` may still be
-due after the read, and a ``sop`` written back in the cycle of the mark wins.
-A slot is therefore marked within two turns and three cycles of ``next``
-passing its frame, in which ``next`` moves by far less than 256 frames. A packet that keeps sending can meet the check busy at every
-turn, so each word also compares its slot's frame with the current frame less
-``T`` in stage 1. A word that finds its packet late closes it in stage 2 and
-counts ``late_close``. It is then a word on a closed tag (``closed_tag``), or a
-``sop`` that opens the new packet without ``sop_open``. Its held bin stays in
-the slot for the flush. The round-robin check yields to such a word in the
-same cycle, because the counter takes one increment a cycle. ``next`` follows the current frame less ``T`` one cycle after it
-changes, while ``time_valid`` is high. ``newest`` is ``next`` less one after
-an opening, a timeout or a remap. After a timestamp reset it is therefore
-``base`` less one, so that a link without packets stays within the range of
-the frontier's nine-bit compares however many remaps pass.
+the slot frame, comparison with the current frame less ``T``, and the close. A
+slot that a word reaches during those three cycles is skipped until its next
+turn, so an idle late slot is closed within ``TRACK_SLOTS`` + 3 cycles of its
+timeout. The same read is compared with ``next`` on nine bits, and the third
+stage marks the slot as below ``next``. A slot that took a word since its last
+turn is not marked, because the write-back of a ``sop`` may still be due after
+the read, and a ``sop`` written back in the cycle of the mark wins. A slot is
+therefore marked within two turns and three cycles of ``next`` passing its
+frame, in which ``next`` moves by far less than 256 frames. A packet that
+keeps sending can meet the check busy at every turn, so each word also
+compares its slot's frame with the current frame less ``T`` in stage 1. A word
+that finds its packet late closes it in stage 2 and counts ``late_close``. It
+is then a word on a closed tag (``closed_tag``), or a ``sop`` that opens the
+new packet without ``sop_open``. The round-robin check yields to such a word
+in the same cycle, because the counter takes one increment a cycle. ``next``
+follows the current frame less ``T`` one cycle after it changes, while
+``time_valid`` is high. ``newest`` is ``next`` less one after an opening, a
+timeout or a remap. After a timestamp reset it is therefore ``base`` less one,
+so that a link without packets stays within the range of the frontier's
+nine-bit compares however many remaps pass.
 
 Write queue sizing
 ------------------
 
-We count the writes owed by a link as the queue entries plus the slots that
-hold a bin. A word changes this count by at most one: a first primitive adds
-a held bin, a later bin pushes one write and holds one, a merge changes
-nothing, and a last word moves its one bin to the queue. The flush moves a held bin into the
-queue, and the port removes one entry each time it writes. The slots thus
-take the one extra write per slot that packets ending together need, and the
-queue has to absorb only the words.
+The queue entries are all the writes that a link owes, since a slot holds
+none.
 
 * A word pushes at most one write, at most once in any four cycles.
 * Phase 2 of every four-cycle schedule writes the queue head whenever the
   queue is not empty, so the queue loses at least one entry in every four
   cycles that start with it non-empty.
-* The flush pushes only while the queue holds at most ``DEPTH`` - 2 entries.
 
-A word push can therefore find at most ``DEPTH`` - 1 entries, and the queue
-reaches ``DEPTH`` only by a word push, after which the phase-2 write comes
-before the next word push. We chose ``DEPTH`` = 3, one above the bound, so
-that a flush can still push behind one queued write while a link runs at
-full rate. In the unit regressions at full rate the queue never held more
-than two entries. An assertion in the queue checks that no push meets a
-full queue.
+The write that a word pushes is therefore written before the next word's
+push, or in the cycle of that push, and a push finds at most one entry. We
+chose ``DEPTH`` = 2, one above the bound, so that a push meets a full queue
+only in the cycle in which the head is written. An assertion in the queue
+checks that no push meets a full queue without that write.
 
 Frontier
 --------
 
-The link's ``oldest`` output is the minimum over the open slots, the closed
-slots that still hold a bin, and ``next``. Queued writes do not count. The
-minimum is a tree of four-way minimums (``TRACK_SLOTS`` + 1 inputs, in groups
-of four), one level a cycle, on the low nine frame bits, which is valid
-because every live frame lies within 256 frames of ``next``. The second
-cycle also restores the upper bits from the current ``next``, which has not
-fallen since and is never below the minimum. The wrap compare of each tree
-output with ``next`` runs beside the last minimum and is picked with it.
+The link's ``oldest`` output is the minimum over the open slots and ``next``.
+Queued writes do not count. The minimum is a tree of four-way minimums
+(``TRACK_SLOTS`` + 1 inputs, in groups of four), one level a cycle, on the low
+nine frame bits, which is valid because every live frame lies within 256
+frames of ``next``. The second cycle also restores the upper bits from the
+current ``next``, which has not fallen since and is never below the minimum.
+The wrap compare of each tree output with ``next`` runs beside the last
+minimum and is picked with it.
 
 A packet's last word in cycle 0 closes its slot at the end of cycle 0, and
-``oldest`` shows it from cycle 3. A bin that the word writes is pushed in
-cycle 2, so a slot never passes from holding a bin to an empty queue in
-between. A last word in a new bin behind a held one keeps the slot counted
-until the flush pushes that bin, which is the only case in which ``oldest``
-waits for a write. A header that opens and ends an empty packet moves
-``next`` in stage 2, and the tree takes that ``next`` in the same cycle, so
-``oldest`` shows the end of an empty packet from cycle 4. Only such a header
-feeds the tree early, since a header that leaves its slot open is counted
-one cycle later and the frontier would step past it and back. The upper bits
-are taken from ``next`` or from ``next`` one block of 512 frames below,
-formed beside the tree, so the wrap compare only selects between them.
+``oldest`` shows it from cycle 3, whatever bins the packet wrote. The bin that
+the word writes is pushed in cycle 2, and every earlier bin of the packet was
+pushed by its own primitive, so the frame's writes are all queued or written
+before ``oldest`` passes it. A header that opens and ends an empty packet
+moves ``next`` in stage 2, and the tree takes that ``next`` in the same cycle,
+so ``oldest`` shows the end of an empty packet from cycle 4. Only such a
+header feeds the tree early, since a header that leaves its slot open is
+counted one cycle later and the frontier would step past it and back. The
+upper bits are taken from ``next`` or from ``next`` one block of 512 frames
+below, formed beside the tree, so the wrap compare only selects between them.
 
 A row must never be read before its last write, and two rules keep that
 without holding the frontier for the queue:
 
 * The scan does not issue a read while the queue holds a write of the
-  pointer's row and generation. The queue compares its three entries with
+  pointer's row and generation. The queue compares its two entries with
   the pointer's row every cycle.
 * A window read comes too late to meet a queued write. A search that reads a
   frame needs a reference found by a scan read after ``front_global`` passed
@@ -199,10 +190,10 @@ without holding the frontier for the queue:
   register, the top's minimum and the partition's input register, one for the
   limit flags, four to the link's reference, two through the partition merge,
   two in the top and one more partition input register, then the read). A
-  push finds at most two entries ahead, and phase 2 writes the head in every
-  four cycles, so every queued write reaches the SRAM within 13 cycles of its
-  push. A last word's push comes one cycle before ``oldest`` moves, and a
-  flush push three cycles before, which leaves two cycles to spare.
+  push finds at most one entry ahead, and phase 2 writes the head in every
+  four cycles, so every queued write reaches the SRAM within 9 cycles of its
+  push. A frame's last push comes at least one cycle before ``oldest``
+  passes it, which leaves six cycles to spare.
 
 The second rule rests on the latency of the top. The assertions of the
 queue and the tracking table check both rules in every simulation.
@@ -424,7 +415,10 @@ stage (18), 78 registers a link in all. The whole partition at
 ``TRACK_SLOTS`` = 4 then synthesized to 5,048 registers (5,282 before).
 The scan's second read in flight and its six-entry reference queue then
 added 61 registers a link, which gives 5,231, and the estimate met 8 ns with
-10 ps to spare, its latest path the frame mapping of a ``sop``.
+10 ps to spare, its latest path the frame mapping of a ``sop``. Writing every
+primitive removed the flush and the queue's third entry, and the partition
+then synthesized to 24,371 cells and 5,186 registers, with 20 ps to spare by
+the estimate.
 
 Decisions
 ---------
@@ -465,5 +459,5 @@ Checks
 
 The RTL carries four assertions for simulation. The write queue never takes
 a push while full. No window or scan read meets a queued write of the same
-row and generation, and none meets a bin still held in a slot of the same
-row and generation. A search arrives only in port phase 0.
+row and generation, and none meets the bin held by an open packet, which
+may still merge. A search arrives only in port phase 0.

@@ -31,8 +31,8 @@ of 1.6 us, and has no backpressure. A word follows this path:
 * The tracking table keeps one slot for each open packet, merges primitives
   of one bin in the slot's accumulator, and gives the link's oldest
   incomplete frame.
-* Each accumulated bin is written once into the link's time buffer, a 512x64
-  SRAM with two bins a row and sixteen frames.
+* Every primitive writes its bin, as merged so far, into the link's time
+  buffer, a 512x64 SRAM with two bins a row and sixteen frames.
 * On reference links the time-ordered scan reads the buffer behind the global
   frontier and offers every non-empty bin as a reference.
 * The partition merges its three links' references by time and sends them to
@@ -180,8 +180,8 @@ A time buffer row is addressed by bin bits 9:1, so sixteen frames of 32 rows
 fill 512 rows, and bin bit 0 selects the 32-bit half. An entry holds the ID
 OR, a 4-bit hit count, the earliest fine time and a 4-bit generation (frame
 bits 7:4). An entry with a zero count or another generation reads as empty.
-Each accumulated bin is written once through the bit mask, with no
-read-modify-write.
+Each primitive writes its bin as merged so far through the bit mask, with no
+read-modify-write, so the last write of a bin holds all of its primitives.
 
 SRAM port schedule
 ------------------
@@ -216,12 +216,12 @@ reopened. With 6 or more rows a frame from its reserved slots it covers all
 512 rows well within the 128 frames (256 frames of generation less margin)
 after which a generation could alias.
 
-The writes owed by a link are the bins held in its slots plus the queue. A
-word adds at most one to that count and phase 2 removes one in every four
-cycles, so the count stays within one write a slot plus the phase alignment.
-The pipeline model finds that ``TRACK_SLOTS`` + 1 entries are needed (see
-Protocol models). The frontier stays at the oldest queued write, so no
-window or scan read meets a bin before it is written.
+The writes owed by a link are its queue entries, because no slot holds back
+a write. A word pushes at most one write and phase 2 removes one in
+every four cycles, so the queue needs two entries. The scan does not read a
+row with a queued write, and a window read of a frame comes after every
+write of it has landed (Link unit, Frontier), so no read meets a bin before
+it is written.
 
 The SRAM's clock-to-output at the slow corner is 6.4 to 6.6 ns, 6.8 ns with
 the 5% derate. Every read data bit goes into a capture flop next to the pin
@@ -273,10 +273,10 @@ of its bin, without contention.
      - 17 to 20, so 2 to 5 to spare
 
 The tracking table's oldest-frame result follows a packet's last word within
-four cycles. Its minimum over 16 inputs is a tree of four-way minimums, one
-level a cycle. The frontier that the scans use also waits for the writes
-still owed by the frame, which takes longer under full search load (see
-Protocol models).
+four cycles, counted from the cycle in which the word reaches the link unit
+(at the partition ports, two cycles more for the input register and the
+frontier select). It waits for no write, whatever bins the packet held. Its
+minimum over 16 inputs is a tree of four-way minimums, one level a cycle.
 
 Output FIFO
 -----------
@@ -697,11 +697,9 @@ Protocol models
 The link protocol and the time-buffer pipeline are model-checked (see the
 Protocol models document). They add these rules to the plan:
 
-* The frontier counts the oldest queued write, not only the open slots and
-  ``next``.
-* The writes owed by a link need room for ``TRACK_SLOTS`` + 1 writes.
+* The frontier counts the open slots and ``next`` only. The scan waits while
+  a write of its row is queued, and a window read comes after the queued
+  writes of its frame have landed.
+* A word owes at most one write, so a packet owes none after its last word.
 * A frame retires only after the window reads in flight, and the window reads
   its lower row first.
-* The four-cycle limit applies to the tracking table's result. The frontier
-  follows after the frame's last writes, up to about four cycles a queued
-  write under full search load.
