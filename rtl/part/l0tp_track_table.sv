@@ -893,7 +893,7 @@ module l0tp_track_table #(
     for (int k = 0; k < TRACK_SLOTS; k++) begin
       if (rst_n && probe_valid && slot_state[k] == ST_OPEN && slot_held_valid[k]) begin
         assert (!({slot_frame[k][3:0], slot_held_bin[k][5:1]} == probe_row && slot_frame[k][7:4] == probe_gen))
-          else $error("read of row %0d before its held bin was written", probe_row);
+          else $error("read of row %0d while an open packet may still merge into it", probe_row);
       end
     end
   end
