@@ -77,7 +77,7 @@ Properties:
 * Deadlock: from every state the search frame can still retire and every
   packet can still be closed (both checked as liveness).
 
-The committed run, with ``W`` = 1, explores 1,747,052 states in 174 seconds
+The committed run, with ``W`` = 1, explores 1,747,052 states in 147 seconds
 on two threads. The scan pointer takes the count up from 465,974 states
 under the first plan. We also ran the model once by hand with ``W`` = 0,
 which passed in 1,616,412 states and 152 seconds, and failed without the scan
@@ -91,7 +91,7 @@ firing is one ``core_clk`` cycle, whose inputs are a link word, a timeout or
 timestamp reset, a search or watermark step in phase 0, whether the other
 links hold the frontier back, and whether the merge stalls the scan. The model
 holds the tracking slots with their one-bin accumulators, the write queue in
-order, the flush, the four-phase port, the search register, the time-ordered
+order, the four-phase port, the search register, the time-ordered
 scan with its held-back upper bin and its guard, the frontier registers, the
 search watermark, retirement and the scrub.
 
@@ -102,13 +102,10 @@ read, then the scrub, and a free phase 3 to a write and then the scrub. The
 scan's reference queue and its reads in flight are folded into the stall
 input.
 
-A last word that leaves one bin to write pushes it at once. A last word in a
-new bin behind a held bin pushes the held bin and leaves its own in the slot,
-and a timeout or timestamp reset leaves the accumulated bin in the slot too.
-Such a slot stays closed but holding until the flush pushes its bin, in a
-cycle without a word and only while the queue is empty (at most ``DEPTH`` - 2
-entries). The link's oldest frame counts open and holding slots and ``next``,
-but not queued writes. Two rules keep reads behind writes instead:
+Every primitive pushes its bin as merged so far, so a packet closed by its
+last word, a timeout or a timestamp reset owes no write. The link's oldest
+frame counts open slots and ``next``, but not queued writes. Two rules keep
+reads behind writes instead:
 
 * The scan issues no read while a queued write is for the row it would read.
 * A search may read a frame only ``READ_DELAY`` cycles or more after the
@@ -144,10 +141,10 @@ met. ``make -C model`` runs the model with ``W`` = 1 and again with
      - 64 (32 rows)
    * - Write queue
      - 2
-     - 3
+     - 2
    * - Bound on a queued write's wait (``LAND_MAX``)
      - 8 cycles
-     - 13 cycles
+     - 9 cycles
    * - Window read after a frontier step (``READ_DELAY``)
      - 10 cycles
      - 15 cycles
@@ -155,13 +152,12 @@ met. ``make -C model`` runs the model with ``W`` = 1 and again with
      - 1 and 0
      - 0 or 1
 
-We scaled the two timing figures with the queue. A write that is pushed finds
-at most ``DEPTH`` - 1 entries ahead of it, and phase 2 writes the head in
-every four cycles. The RTL's three entries give 13 cycles from the push to the
-SRAM. The model's two entries give two turns of the schedule, 8 cycles from
-the push to the cycle that writes. The RTL keeps the read delay two cycles
-above its write bound, and so does the model, with 10 cycles. In both, a
-push comes at least one cycle before the frontier step that passes its frame.
+A write that is pushed finds at most one entry ahead of it, and phase 2
+writes the head in every four cycles. That gives two turns of the schedule,
+8 cycles from the push to the cycle that writes, and 9 to the SRAM in the
+RTL. The model keeps its read delay two cycles above its write bound, with
+10 cycles, where the RTL's 15 cycles lie six above. In both, a push comes at
+least one cycle before the frontier step that passes its frame.
 
 The model keeps the read delay as the number of phase-0 cycles in which the
 frame is still too young to search, set by the phase of the cycle of the step.
@@ -174,9 +170,9 @@ Properties:
   the frame's retirement.
 * No write is lost: the queue never overflows, no write lands in a retired
   frame, and the scrub never clears a row that holds a write of a live frame.
-* The frontier never passes an open packet or a slot that still holds a bin.
-* Deadlock: from every state the write queue and the holding slots can
-  drain and the search frame can retire (liveness).
+* The frontier never passes an open packet.
+* Deadlock: from every state the write queue can drain and the search frame
+  can retire (liveness).
 
 .. list-table::
    :header-rows: 1
@@ -185,14 +181,14 @@ Properties:
      - States
      - Time (two threads)
    * - ``W`` = 1
-     - 132,188
-     - 73 seconds
+     - 69,378
+     - 26 seconds
    * - ``W`` = 0
-     - 201,673
-     - 103 seconds
+     - 98,208
+     - 35 seconds
 
 With the link model and the broken copies, ``make -C model`` takes about
-nine and a half minutes.
+four and a half minutes.
 
 Findings
 --------
@@ -240,49 +236,26 @@ Findings
        retirement through the reset. The first plan's link model had that
        rule, so its liveness results showed nothing. The current model has
        no such rule.
-   * - Flush that takes only the lowest slot
+   * - Port that writes only while two writes are queued
      - pipeline
-     - Fails both liveness properties. A bin held in the upper slot is never
-       written, and the frontier waits for it. A flush that never pushes
-       stops the run earlier, at covers that are not hit.
-   * - Scan without its guard
+     - Fails. A last write stays queued, and a read of its frame follows.
+       The liveness property that the writes drain is therefore never the
+       first to fail, and no broken copy fails it alone.
+   * - Scan without its guard, and a read delay of 0 to 4 cycles
      - pipeline
-     - Passes with ``W`` = 1, because after a frontier step the scan first
-       reads the held-back upper bin of the row below again, and the phase-2
-       write lands in between. Fails with ``W`` = 0. A last word pushes its
-       bin in phase 1 behind a flushed bin while a search holds phases 0 and
-       1. Phase 2 writes the flushed bin, the frontier passes the frame, and
-       the phase-3 scan reads the row with its write still queued. The guard
-       is needed. The model's frame has one row, so it cannot show the case
-       of a later row of the frame with ``W`` = 1.
-   * - Read delay below the write wait
+     - Both pass, with ``W`` = 1 and with ``W`` = 0. A push finds at most one
+       entry, and the next phase 2 or a free phase writes it before the scan
+       or a window can read behind the frontier step that passes its frame.
+       Under the plans that queued two writes of one frame at that step, the
+       guard was needed with ``W`` = 0 and a delay of 4 cycles failed with
+       ``W`` = 1. The RTL keeps both rules, since its frontier path is longer
+       and unmodeled, and the link model still fails without the guard.
+   * - Write queue of two entries
      - pipeline
-     - Fails with ``W`` = 1 and a delay of 4 cycles. Two writes of one frame
-       are queued when the frontier passes it, and the search at the last bin
-       of the frame below reads the row through its window 5 cycles after the
-       step, before the second write. A delay of 5 passes, so the model's 10
-       leaves 5 to spare. With ``W`` = 0 even a delay of 1 passes, because
-       every window row then lies below the scan position, which the guard
-       protects. The delay matters only where the window reaches a row the
-       scan has not read.
-   * - Flush that ignores the queue's room
-     - pipeline
-     - Fails with an overflow. A word's push finds the flushed bin still
-       queued. The flush must push only while the queue holds at most
-       ``DEPTH`` - 2 entries.
-   * - Write queue of one entry
-     - pipeline
-     - No overflow in 133,626 states. With one entry the flush never finds
-       room, so only words push, at most once in four cycles, and phase 2
-       writes in between. A cover that was not hit stopped the run before
-       its liveness phase, which would fail, since a holding slot then waits
-       for ever. The first plan pushed both bins of a last word at
-       once and needed ``TRACK_SLOTS`` + 1 entries.
-   * - Write queue of three entries, ``W`` = 1, no scan guard
-     - pipeline
-     - No read fault in 730,594 states (216 seconds on one thread), with a
-       read delay of 11 cycles. Covers that did not apply stopped the run
-       before its liveness phase.
+     - Never full. A push finds at most one entry, since only words push,
+       at most once in four cycles, and phase 2 writes in between. The
+       first plan pushed both bins of a last word at once and needed
+       ``TRACK_SLOTS`` + 1 entries.
    * - Window reads the upper row first and retirement does not wait for reads in flight
      - pipeline
      - Fails. The phase-1 read finds its frame retired. Under the first plan
@@ -294,8 +267,8 @@ Findings
      - pipeline
      - Failed under the first plan, in which queued writes held the frontier
        up to 9 cycles after the tracking table had passed the frame. Queued
-       writes no longer hold it, so the model no longer has this bound. A
-       holding slot still holds the frontier until the flush.
+       writes no longer hold it, and a closed slot owes no write, so the
+       frontier steps in the cycle after the last word.
    * - Scrub of the row of ``S - 2`` against the ``S`` of the previous cycle
      - pipeline
      - Passes. A frame that becomes openable needs a ``sop``, a header and a
@@ -336,10 +309,9 @@ and the testbench.
 * A header with count 0 and no ``eop`` closes the packet as
   ``count_mismatch``, and a later ``eop`` word on that tag counts as
   ``closed_tag``.
-* A last word pushes at most one bin. A slot that still holds a bin after
-  its close counts for the frontier until the flush pushes that bin, so no
-  cycle has a bin in neither. Pushes of a cycle enter behind the entry that
-  the port writes in that cycle.
+* Every primitive pushes its bin as merged so far, so a word pushes at most
+  one write and a closed slot owes none. Pushes of a cycle enter behind the
+  entry that the port writes in that cycle.
 * The read delay counts from the frontier register that sets the scan limit,
   and it is met by the frame of the upper window row, the later of the two
   to be passed.
@@ -360,16 +332,10 @@ the differences here for the RTL and the bench to close.
   headers come in the other order then lose the older one as
   ``frame_searched``. The model opens at ``sop`` and keeps both. The
   Interface specification has to say which order a link must keep.
-* The link unit's queue has three entries and its flush may push behind one
-  queued write. The model's queue has two entries and its flush pushes only
-  into an empty queue.
 * In the cycle of a timestamp reset the link unit lets a non-``sop`` word
   finish its old packet before the close. The model closes first and counts
   the word as ``closed_tag``. Both keep every bin of a packet that ended
   before the reset.
-* The link unit flushes in a cycle without a word in stage 2 and never takes
-  a slot that a word is reading. The model flushes in any cycle without a
-  word, and sends no ``sop`` to a tag whose slot still holds a bin.
 * The link unit's scrub clears only the index of ``S - 1`` and stops when
   ``next - S`` reaches 16 through timeouts. The pipeline model keeps
   ``next`` within the span, so it does not reach that case.
@@ -381,9 +347,10 @@ What the models leave out
   contents, and it has no port order, no configuration relay and no counter
   values. It checks the scan guard but not the read delay, and it has no
   window reads. The pipeline model checks both.
-* In the link model a closed packet pushes its held bin at once, where the
-  RTL may keep it in the slot until the flush. The slot then still holds the
-  frontier, so the RTL's orders are among those the model explores.
+* In the link model a packet pushes its held bin when it moves to a later
+  bin or closes, where the RTL pushes the bin at every primitive. The RTL's
+  earlier pushes are of a frame that no read may reach yet, and its last
+  push of a bin comes where the model's does.
 * The link model's scan stops at bin ``W`` of ``S + 1`` until ``S``
   retires, and its guard covers the whole frame, which is one row at this
   size. Rows of one frame that the scan reads in turn are not modeled.
@@ -417,11 +384,8 @@ What the models leave out
   has the clear of all 512 rows after a core reset, or the generation alias
   that the scrub prevents over 128 frames. The bench run ``reset_core``
   covers the clear.
-* The pipeline model has two slots and two queue entries. The run with the
-  RTL's three entries listed above used an earlier form of the model with a
-  cycle counter for the delay and an age for each queued write, and did not
-  reach its liveness phase. We did not run three slots or three entries with
-  the committed form.
+* The pipeline model has two slots and two queue entries. We did not run
+  three slots.
 
 Bench tests from the counterexamples
 ------------------------------------
@@ -477,19 +441,18 @@ Each failing case above becomes a test. The stimulus is given at full size.
      - boundary
      - ``W`` = 0, a search every four cycles, link 0 a reference link whose
        scan waits at bin 0 of ``F + 1``. A packet of ``F + 2`` ends with
-       ``eop`` in a new bin behind a held bin, so its last bin is flushed.
+       ``eop`` in a new bin behind a held bin, so its last bin is queued.
        The one open packet, of ``F + 1``, ends with a single primitive in bin
-       0 and ``eop`` in the cycle after the flush, with the search's reads in
-       phases 0 and 1.
+       0 and ``eop`` four cycles later, with the search's reads in phases 0
+       and 1.
      - The scan reads row 0 of ``F + 1`` only after its write, and the
        reference at bin 0 of ``F + 1`` is sent. No read assertion fires.
    * - Window read soon after a frontier step
      - boundary
      - ``W`` = 1, a search every four cycles with hits in every bin on the
        reference link. On link 0 the packet of ``F + 1`` has primitives in
-       bins 0 and 1, then an ``eop`` primitive in bin 1, while another write
-       is queued, so two writes of row 0 of ``F + 1`` are queued when the
-       frontier passes it. Searches follow at bin 63 of ``F`` and bins 0 and
+       bins 0 and 1, then an ``eop`` primitive in bin 1, whose write of
+       row 0 of ``F + 1`` is still queued when the frontier passes it. Searches follow at bin 63 of ``F`` and bins 0 and
        1 of ``F + 1``.
      - The three searches count link 0's hits in bins 0 and 1 of ``F + 1``,
        the merged ``eop`` primitive included. No read assertion fires.

@@ -32,7 +32,7 @@ type
   scrub_frame_t: -3 .. -1;
   wait_t: 0 .. (READ_DELAY + 2) / 4;
 
-  slot_state_t: enum { IDLE, HEADER, DATA, HOLDING };
+  slot_state_t: enum { IDLE, HEADER, DATA };
   word_t: enum { NO_WORD, SOP, HEAD, PRIM_SAME, PRIM_NEW, EOP_SAME, EOP_NEW };
   event_t: enum { NO_EVENT, TIMEOUT, TS_RESET };
   search_t: enum { NO_SEARCH, WATERMARK_ONLY, SEARCH };
@@ -62,7 +62,7 @@ var
   wait: array [live_t] of wait_t;  -- phase-0 cycles in which the frame may not be searched
 
 -- FRONTIER
--- Open slots, slots still holding a bin and next count, queued writes do not.
+-- Open slots and next count, queued writes do not.
 function oldest(): frame_t;
 var result: frame_t;
 begin
@@ -139,14 +139,10 @@ begin
   slot[s].has_acc := false;
 end;
 
--- A timeout or remap leaves the accumulated bin in the slot for the flush.
+-- Every primitive has pushed its bin, so a timeout or remap owes no write.
 procedure close(s: slot_t);
 begin
-  if slot[s].state = DATA & slot[s].has_acc then
-    slot[s].state := HOLDING;
-  else
-    free(s);
-  endif;
+  free(s);
 end;
 
 -- RETIREMENT
@@ -229,16 +225,12 @@ var
   window_read: boolean;
   write_ready: boolean;
   scan_ready: boolean;
-  room: boolean;
   victim: scrub_frame_t;
   first: frame_t;
   first_slot: slot_t;
-  flushed: boolean;
   front_before: frame_t;
   lead: 1 .. 4;
 begin
-  room := queue_count <= QUEUE_DEPTH - 2;
-
   -- SEARCH REGISTER
   if sr = SEARCH then
     search_valid := true;
@@ -320,39 +312,19 @@ begin
     if slot[ws].state = HEADER then
       slot[ws].state := DATA;
     endif;
+  -- every primitive pushes its bin as merged so far
   case PRIM_SAME, PRIM_NEW:
     if slot[ws].state = DATA then
-      if slot[ws].has_acc & word = PRIM_NEW then
-        push(slot[ws].frame);
-      endif;
+      push(slot[ws].frame);
       slot[ws].has_acc := true;
     endif;
   case EOP_SAME, EOP_NEW:
-    -- a last word behind a held bin in another bin leaves its own for the flush
     if slot[ws].state = DATA then
-      if slot[ws].has_acc & word = EOP_NEW then
-        push(slot[ws].frame);
-        slot[ws].state := HOLDING;
-      else
-        push(slot[ws].frame);
-        free(ws);
-      endif;
+      push(slot[ws].frame);
+      free(ws);
     endif;
   else
   endswitch;
-
-  -- FLUSH
-  -- Cycles without a word flush the lowest holding slot while the queue has room.
-  if word = NO_WORD & room then
-    flushed := false;
-    for s: slot_t do
-      if !flushed & slot[s].state = HOLDING then
-        push(slot[s].frame);
-        free(s);
-        flushed := true;
-      endif;
-    endfor;
-  endif;
 
   if word = NO_WORD then
     if gap < 3 then
@@ -495,23 +467,14 @@ endruleset;
 
 -- PROPERTIES
 
-invariant "frontier never passes an open packet or a held bin"
+invariant "frontier never passes an open packet"
   front <= oldest() & oldest_reg <= oldest();
 
 liveness "writes drain"
-  queue_count = 0 & forall s: slot_t do slot[s].state != HOLDING endforall;
+  queue_count = 0;
 
 liveness "search frame can retire"
   watermark >= BINS + WINDOW;
-
-cover "write queue full"
-  queue_count = QUEUE_DEPTH;
-
-cover "scan waits for a queued write of its row"
-  queue_count > 0 & queued(frame_of(scan_bin)) & scan_bin + WINDOW < BINS * front;
-
-cover "slot holds a bin for the flush"
-  exists s: slot_t do slot[s].state = HOLDING endexists;
 
 cover "scan holds an upper bin back"
   scan_bin % BINS = 1;
