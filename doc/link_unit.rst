@@ -454,8 +454,8 @@ added 61 registers a link, which gives 5,231, and the estimate met 8 ns with
 10 ps to spare, its latest path the frame mapping of a ``sop``. Writing every
 primitive removed the flush and the queue's third entry, and the held bin and
 the drop flag of each half added 30 registers a link. The partition then
-synthesized to SYNTH_CELLS cells and SYNTH_REGS registers (25,221 and 5,333 before),
-with SYNTH_SPARE to spare by the estimate.
+synthesized to 24,895 cells and 5,276 registers (25,221 and 5,333 before),
+with 0.32 ns to spare by the estimate.
 
 Decisions
 ---------
