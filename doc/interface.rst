@@ -133,9 +133,10 @@ Frames and the span
 
 A frame is 64 bins of 25 ns (1.6 us). Each link opens frames in increasing
 order, one packet a frame. Only word 1 tells a primitive packet from a
-configuration packet, so the frame checks below are made when word 1
-arrives, and a link's frames must increase in the order of its packets'
-word 1. The search frame ``S`` is the oldest frame that a
+configuration packet, so the check against ``next`` is made, and every
+frame error counted, when word 1 arrives, while the check against ``S + 13``
+takes ``S`` as it was at the ``sop``. A link's frames must increase in the
+order of its packets' word 1. The search frame ``S`` is the oldest frame that a
 window can still read. A primitive packet for frame ``F`` is accepted only if
 ``next <= F <= S + 13``, where ``next`` is the frame after the link's last
 opened frame (it also moves up with the timeout, see below). A link's oldest
