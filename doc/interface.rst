@@ -225,7 +225,8 @@ of the hits of its bins ``r - W`` to ``r + W``. ``W`` is 0 or 1 (register
 ``CTRL``).
 
 A search is issued at most every four cycles. The reference links' combined
-rate after merging must stay at or below 50 references a frame (the operating
+rate after merging must stay at or below one reference every four
+``core_clk`` cycles on average (49 a frame, the operating
 limit). When the search falls so far behind that the span would pass 14
 frames (a reference's frame more than 11 frames below the newest frame opened
 in its partition), the reference is dropped and counted in

@@ -195,16 +195,16 @@ writes first, then to the scan or the scrub.
    :header-rows: 1
 
    * - Use
-     - Slots a frame (200 cycles)
+     - Slots a frame (199.6 cycles)
      - Demand a frame
    * - Window reads
-     - 100 (50 searches of two rows)
-     - 50 searches at most
+     - 99.8 (49.9 searches of two rows)
+     - at most 49 searches on average (the operating limit)
    * - Writes
-     - 50, plus free window and scan phases
-     - 50 words at most, at one word in four cycles
+     - 49.9, plus free window and scan phases
+     - at most 49.9 words on average, at one word in four cycles
    * - Scan reads
-     - 50
+     - 49.9, less every eighth for the scrub
      - 32 rows, plus one repeat read of a held-back row at the frontier
    * - Scrub
      - Every eighth scan slot and any slot left free
