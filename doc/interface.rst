@@ -230,9 +230,11 @@ rate after merging must stay at or below one reference every four
 limit). When the search falls so far behind that the span would pass 14
 frames (a reference's frame more than 11 frames below the newest frame opened
 in its partition), the reference is dropped and counted in
-``refs_dropped``. A reference is dropped when the search reaches its bin, so
-``S`` stays on the frame of a dropped reference until the search has passed
-it. While it drops references, the search passes two bins or more every four
+``refs_dropped``. The drop is decided when the scan of its link reads the
+reference's row (Link unit, Scan and references), which comes ahead of the
+search by the references queued in between. ``S`` stays on the frame of a
+dropped reference until the search has passed it.
+While it drops references, the search passes two bins or more every four
 cycles. A link that opens frames ahead at the link rate during drops can
 therefore meet ``frame_span`` for frames that would fit once the search has
 passed the dropped references.
