@@ -167,8 +167,10 @@ counter, which saturates at 65,535.
      - The word is dropped.
    * - 1
      - ``sop_open``
-     - ``sop`` on a tag whose packet is open.
-     - The open packet is closed (its bins are kept) and the new one is handled as a new ``sop``.
+     - ``sop`` on a busy tag, from its ``sop`` to its packet's end, whether
+       the packet waits for word 1, is open, is a configuration packet or is
+       dropped.
+     - The busy packet is closed (its bins are kept) and the new one is handled as a new ``sop``.
    * - 2
      - ``closed_tag``
      - A word without ``sop`` on a tag with no open packet.
@@ -203,8 +205,8 @@ counter, which saturates at 65,535.
      - An open packet reached its timeout.
      - The packet is closed. Its bins are kept.
 
-A dropped packet keeps its tag busy until its ``eop`` (or the count) so that
-its later words are not counted as ``closed_tag``. After a timestamp reset
+A dropped packet keeps its tag busy until its ``eop`` (or the count), and
+its later words count no error, ``closed_tag`` included. After a timestamp reset
 conditions 7 and 8 can both hold. When a packet meets several conditions, only
 the first in the order 0, 1, 8, 7, 6 is counted. In the cycle of a timestamp
 reset, a ``sop`` uses the new mapping, and any other word still belongs to its
