@@ -359,6 +359,11 @@ Experiment inputs
 Events of any kind must be at least 8 ``exp_clk`` cycles apart. The
 experiment time counts 25 ns units (``exp_clk`` cycles) from the last
 timestamp reset. Each burst event takes the experiment time of its cycle.
+After ``exp_rst_n`` rises, an event sampled at the n-th ``exp_clk`` edge
+carries time n - 2 (n - 3 when the release falls close to an edge) until the
+next timestamp reset, and events sampled at the first two edges (three) are
+lost. Within that uncertainty the order of a burst word against physics
+words is free.
 
 Frame numbering
 ---------------
