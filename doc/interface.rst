@@ -43,6 +43,11 @@ from the current experiment time (see Frame numbering). Link words are ignored
 and not counted until then, which takes at most 600 ``core_clk`` cycles after
 the synchronized release when the experiment domain is not in reset. No
 burst or timestamp event is raised by a core reset alone.
+A burst event sampled more than 10 ns before ``core_rst_n`` rises is not
+taken, and one sampled after it rises is taken, its word leaving once the
+links are accepted, in bin order with the physics words. An event sampled
+in between may be taken or not. A timestamp reset is taken or not in the
+same way, and the experiment time counts from it in either case.
 
 An experiment reset alone clears the experiment counter, the timestamp
 offset and the burst state. The core domain stops timeouts and takes no burst
