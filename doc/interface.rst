@@ -55,7 +55,9 @@ or timestamp event while the experiment reset is seen. When the experiment
 time is valid again, the core remaps frames as for a timestamp reset.
 
 With both resets together, the core reset behaviour above applies and the
-links stay ignored until the experiment reset has ended.
+links stay ignored until the experiment reset has ended. When the core's
+clearing has ended by then, the links are accepted within 9 ``core_clk``
+cycles after ``exp_rst_n`` rises.
 
 Link inputs
 -----------
