@@ -152,8 +152,11 @@ incomplete frame is its oldest open packet's frame, else ``next``.
 A packet stays open until its last word, a timestamp reset, or its timeout.
 The timeout ``T`` (register ``CTRL``) is 1 to 12 frames. An open packet of
 frame ``F`` is closed as late once the current frame exceeds ``F + T``, and
-``next`` never falls below the current frame less ``T``. A dead link therefore
-holds the search for at most ``T`` frames.
+``next`` never falls below the current frame less ``T``.
+The close takes effect within 13 ``core_clk`` cycles of the ``exp_clk`` edge
+at which the current frame passes ``F + T``, or within 15 when a word of the
+packet arrives in that time, one cycle of synchronizer uncertainty included.
+A dead link therefore holds the search for at most ``T`` frames.
 
 Link errors
 -----------

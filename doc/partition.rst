@@ -291,6 +291,10 @@ cycle in which a link offers its reference or configuration write.
      - ``burst_*``
      - Links
      - 1, and the remap takes effect 8 cycles after the pulse
+   * - Late close
+     - Change of ``burst_now_frame`` past ``F + T``
+     - Open packet of frame ``F`` closed as late
+     - 7, or 9 when a word of the packet arrives in that time
 
 The result path is the input register, the link's five cycles from its
 registered search to its result register, and no output register, because
