@@ -210,9 +210,19 @@ writes first, then to the scan or the scrub.
      - Every eighth scan slot and any slot left free
      - 4 rows (512 rows in 128 frames)
 
-The scan is limited by the search rate, not by its reads, since a reference
-needs a search slot. The scrub clears rows of retired frames that are not
-reopened. With 6 or more rows a frame from its reserved slots it covers all
+While searches run, the scan reads one row in four cycles in phase 3, less
+every eighth slot, which goes to the scrub (with ``W`` = 0 it also takes
+phase 1 when no write does). References that lie two rows apart are
+therefore searched eight cycles apart, not four. For example, 21 references
+of one frame in alternate rows (five rows of two and eleven of one), made
+final together, are searched over 104 cycles from the first search to the
+last with ``W`` = 1, and over 96 with ``W`` = 0, against 80 at one search
+every four cycles. The sustained rate holds, because a frame's 32 rows and
+one repeat read take at most 33 x 4 x 8/7 = 151 cycles, less than the 196
+cycles of its 49 searches at the operating limit.
+
+The scrub clears rows of retired frames that are not reopened. With 6 or
+more rows a frame from its reserved slots it covers all
 512 rows well within the 128 frames (256 frames of generation less margin)
 after which a generation could alias.
 
