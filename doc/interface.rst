@@ -43,6 +43,11 @@ from the current experiment time (see Frame numbering). Link words are ignored
 and not counted until then, which takes at most 600 ``core_clk`` cycles after
 the synchronized release when the experiment domain is not in reset. No
 burst or timestamp event is raised by a core reset alone.
+A burst event sampled more than 10 ns before ``core_rst_n`` rises is not
+taken, and one sampled after it rises is taken, its word leaving once the
+links are accepted, in bin order with the physics words. An event sampled
+in between may be taken or not. A timestamp reset is taken or not in the
+same way, and the experiment time counts from it in either case.
 
 An experiment reset alone clears the experiment counter, the timestamp
 offset and the burst state. The core domain stops timeouts and takes no burst
@@ -50,7 +55,9 @@ or timestamp event while the experiment reset is seen. When the experiment
 time is valid again, the core remaps frames as for a timestamp reset.
 
 With both resets together, the core reset behaviour above applies and the
-links stay ignored until the experiment reset has ended.
+links stay ignored until the experiment reset has ended. When the core's
+clearing has ended by then, the links are accepted within 9 ``core_clk``
+cycles after ``exp_rst_n`` rises.
 
 Link inputs
 -----------
@@ -133,9 +140,10 @@ Frames and the span
 
 A frame is 64 bins of 25 ns (1.6 us). Each link opens frames in increasing
 order, one packet a frame. Only word 1 tells a primitive packet from a
-configuration packet, so the frame checks below are made when word 1
-arrives, and a link's frames must increase in the order of its packets'
-word 1. The search frame ``S`` is the oldest frame that a
+configuration packet, so the check against ``next`` is made, and every
+frame error counted, when word 1 arrives, while the check against ``S + 13``
+takes ``S`` as it was at the ``sop``. A link's frames must increase in the
+order of its packets' word 1. The search frame ``S`` is the oldest frame that a
 window can still read at either value of ``W``, so it lies below the global
 oldest incomplete frame. A primitive packet for frame ``F`` is accepted only if
 ``next <= F <= S + 13``, where ``next`` is the frame after the link's last
@@ -145,8 +153,11 @@ incomplete frame is its oldest open packet's frame, else ``next``.
 A packet stays open until its last word, a timestamp reset, or its timeout.
 The timeout ``T`` (register ``CTRL``) is 1 to 12 frames. An open packet of
 frame ``F`` is closed as late once the current frame exceeds ``F + T``, and
-``next`` never falls below the current frame less ``T``. A dead link therefore
-holds the search for at most ``T`` frames.
+``next`` never falls below the current frame less ``T``.
+The close takes effect within 13 ``core_clk`` cycles of the ``exp_clk`` edge
+at which the current frame passes ``F + T``, or within 15 when a word of the
+packet arrives in that time, one cycle of synchronizer uncertainty included.
+A dead link therefore holds the search for at most ``T`` frames.
 
 Link errors
 -----------
@@ -167,8 +178,10 @@ counter, which saturates at 65,535.
      - The word is dropped.
    * - 1
      - ``sop_open``
-     - ``sop`` on a tag whose packet is open.
-     - The open packet is closed (its bins are kept) and the new one is handled as a new ``sop``.
+     - ``sop`` on a busy tag, from its ``sop`` to its packet's end, whether
+       the packet waits for word 1, is open, is a configuration packet or is
+       dropped.
+     - The busy packet is closed (its bins are kept) and the new one is handled as a new ``sop``.
    * - 2
      - ``closed_tag``
      - A word without ``sop`` on a tag with no open packet.
@@ -203,8 +216,8 @@ counter, which saturates at 65,535.
      - An open packet reached its timeout.
      - The packet is closed. Its bins are kept.
 
-A dropped packet keeps its tag busy until its ``eop`` (or the count) so that
-its later words are not counted as ``closed_tag``. After a timestamp reset
+A dropped packet keeps its tag busy until its ``eop`` (or the count), and
+its later words count no error, ``closed_tag`` included. After a timestamp reset
 conditions 7 and 8 can both hold. When a packet meets several conditions, only
 the first in the order 0, 1, 8, 7, 6 is counted. In the cycle of a timestamp
 reset, a ``sop`` uses the new mapping, and any other word still belongs to its
@@ -228,15 +241,18 @@ of the hits of its bins ``r - W`` to ``r + W``. ``W`` is 0 or 1 (register
 ``CTRL``).
 
 A search is issued at most every four cycles. The reference links' combined
-rate after merging must stay at or below 50 references a frame (the operating
-limit). When the search falls so far behind that the span of 14 frames is
-full, references are dropped and counted in ``refs_dropped``. A reference at
-bin ``b`` is dropped when the frame of bin ``b + 1`` lies more than 12 frames
-below the newest frame opened in its partition. A dead link with the longest
-timeout of 12 frames therefore costs no reference while the other links send
-each packet after its frame has ended. A reference is dropped when the search reaches its bin, so
-``S`` stays on the frame of a dropped reference until the search has passed
-it. While it drops references, the search passes two bins or more every four
+rate after merging must stay at or below one reference every four
+``core_clk`` cycles on average (49 a frame, the operating limit). When the
+search falls so far behind that the span of 14 frames is full, references are
+dropped and counted in ``refs_dropped``. A reference at bin ``b`` is dropped
+when the frame of bin ``b + 1`` lies more than 12 frames below the newest frame
+opened in its partition. A dead link with the longest timeout of 12 frames
+therefore costs no reference while the other links send each packet after its
+frame has ended. The drop is decided when the scan of its link reads the
+reference's row (Link unit, Scan and references), which comes ahead of the
+search by the references queued in between. ``S`` stays on the frame of a
+dropped reference until the search has passed it.
+While it drops references, the search passes two bins or more every four
 cycles. A link that opens frames ahead at the link rate during drops can
 therefore meet ``frame_span`` for frames that would fit once the search has
 passed the dropped references.
@@ -359,6 +375,11 @@ Experiment inputs
 Events of any kind must be at least 8 ``exp_clk`` cycles apart. The
 experiment time counts 25 ns units (``exp_clk`` cycles) from the last
 timestamp reset. Each burst event takes the experiment time of its cycle.
+After ``exp_rst_n`` rises, an event sampled at the n-th ``exp_clk`` edge
+carries time n - 2 (n - 3 when the release falls close to an edge) until the
+next timestamp reset, and events sampled at the first two edges (three) are
+lost. Within that uncertainty the order of a burst word against physics
+words is free.
 
 Frame numbering
 ---------------

@@ -195,24 +195,34 @@ writes first, then to the scan or the scrub.
    :header-rows: 1
 
    * - Use
-     - Slots a frame (200 cycles)
+     - Slots a frame (199.6 cycles)
      - Demand a frame
    * - Window reads
-     - 100 (50 searches of two rows)
-     - 50 searches at most
+     - 99.8 (49.9 searches of two rows)
+     - at most 49 searches on average (the operating limit)
    * - Writes
-     - 50, plus free window and scan phases
-     - 50 words at most, at one word in four cycles
+     - 49.9, plus free window and scan phases
+     - at most 49.9 words on average, at one word in four cycles
    * - Scan reads
-     - 50
+     - 49.9, less every eighth for the scrub
      - 32 rows, plus one repeat read of a held-back row at the frontier
    * - Scrub
      - Every eighth scan slot and any slot left free
      - 4 rows (512 rows in 128 frames)
 
-The scan is limited by the search rate, not by its reads, since a reference
-needs a search slot. The scrub clears rows of retired frames that are not
-reopened. With 6 or more rows a frame from its reserved slots it covers all
+While searches run, the scan reads one row in four cycles in phase 3, less
+every eighth slot, which goes to the scrub (with ``W`` = 0 it also takes
+phase 1 when no write does). References that lie two rows apart are
+therefore searched eight cycles apart, not four. For example, 21 references
+of one frame in alternate rows (five rows of two and eleven of one), made
+final together, are searched over 104 cycles from the first search to the
+last with ``W`` = 1, and over 96 with ``W`` = 0, against 80 at one search
+every four cycles. The sustained rate holds, because a frame's 32 rows and
+one repeat read take at most 33 x 4 x 8/7 = 151 cycles, less than the 196
+cycles of its 49 searches at the operating limit.
+
+The scrub clears rows of retired frames that are not reopened. With 6 or
+more rows a frame from its reserved slots it covers all
 512 rows well within the 128 frames (256 frames of generation less margin)
 after which a generation could alias.
 
