@@ -36,7 +36,9 @@ Minimum reset lengths:
 * ``exp_rst_n`` must stay low for at least 4 ``exp_clk`` cycles.
 
 A core reset alone clears every core-domain register, holds ``trig_valid``
-low, and ignores the links. The experiment domain keeps counting. When the core
+low, and ignores the links. ``trig_valid`` falls asynchronously with
+``core_rst_n``, so no word is taken at a clock edge while the reset is
+asserted. The experiment domain keeps counting. When the core
 reset ends, the block clears all 512 rows of each time buffer (512 cycles),
 then waits until the experiment time is valid and takes its frame mapping
 from the current experiment time (see Frame numbering). Link words are ignored

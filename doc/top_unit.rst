@@ -565,6 +565,12 @@ asynchronously. Each partition and the output FIFO get a registered
 synchronous reset of their own, held inactive by ``test_mode``. The experiment domain takes the synchronized
 experiment reset.
 
+``trig_valid`` takes the synchronized core reset asynchronously as well as
+the FIFO's registered reset (``fifo_reset_q``). The registered reset acts
+one edge after the assertion, and a receiver with ``trig_ready`` high would
+take a word at that edge. The release stays synchronous, since
+``fifo_reset_q`` holds the flop one cycle longer.
+
 Trial synthesis
 ---------------
 

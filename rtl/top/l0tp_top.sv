@@ -665,6 +665,7 @@ module l0tp_top (
   l0tp_trig_fifo u_trig_fifo (
     .clk        (core_clk),
     .rst_n      (fifo_reset_q | test_mode),
+    .clear_n    (core_reset_n),
     .test_mode  (test_mode),
     .in_valid   (word_valid),
     .in_data    (word),

@@ -2,6 +2,7 @@
 module l0tp_trig_fifo (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        clear_n,           // synchronized core reset, for trig_valid
   input  logic        test_mode,
   input  logic        in_valid,
   input  logic [63:0] in_data,
@@ -147,8 +148,13 @@ module l0tp_trig_fifo (
 
   assign head_load = !trig_valid || trig_ready;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+  // trig_valid also takes the synchronized core reset asynchronously, so the
+  // receiver sees it low from the reset assertion on, an edge before the
+  // registered reset clears the rest of the FIFO.
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
+      trig_valid <= 1'b0;
+    end else if (!rst_n) begin
       trig_valid <= 1'b0;
     end else if (head_load) begin
       trig_valid <= tail_valid || feed_push;
