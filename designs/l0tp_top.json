@@ -19,10 +19,10 @@
     "rtl/part/l0tp_write_queue.sv",
     "rtl/part/l0tp_part.sv",
     "rtl/top/l0tp_bin_expand.sv",
-    "rtl/top/l0tp_burst_queue.sv",
     "rtl/top/l0tp_cfg_broadcast.sv",
     "rtl/top/l0tp_cfg_regs.sv",
     "rtl/top/l0tp_credit_queue.sv",
+    "rtl/top/l0tp_event_store.sv",
     "rtl/top/l0tp_exp_cross.sv",
     "rtl/top/l0tp_exp_timer.sv",
     "rtl/top/l0tp_frame_map.sv",

@@ -31,9 +31,9 @@ and the output FIFO. Every unit sits in its own module under ``rtl/top``.
    * - ``l0tp_credit_queue``
      - ``core_clk``
      - Two-entry queue with a credit per freed entry, for references and configuration writes.
-   * - ``l0tp_burst_queue``
+   * - ``l0tp_event_store``
      - ``core_clk``
-     - Four pending burst events with their internal bins.
+     - Burst events by bin over 16 frames, in 128 latch words, with the scan bin and the head register.
    * - ``l0tp_merge``
      - ``core_clk``
      - Four-way merge, burst pseudo-references, search slot, broadcast register, ``srch_watermark``.
@@ -190,11 +190,12 @@ Merge rule
 ----------
 
 Each partition queue holds two references and the partition's watermark. The
-burst queue holds burst events as pseudo-references. A candidate is emitted
+event store gives burst events as pseudo-references. A candidate is emitted
 when these conditions hold:
 
-* no valid head and no pending burst event precedes it (bins compared by the
-  sign of their difference modulo 2^32);
+* no valid head and no pending burst event precedes it (bins
+  compared by the sign of their difference modulo 2^32), and without a
+  pending one its bin lies below the event store's scan bin;
 * every partition with an empty queue has a watermark above its bin;
 * its bin lies below the time limit, four bins behind the current internal
   time, so that a burst event still in the crossing is never overtaken;
@@ -216,6 +217,38 @@ for a packet 100 cycles into the next frame and lies about 100 bins below
 the time. A burst event enters the merge only once it has crossed, so its
 pseudo-reference alone cannot hold back a reference of a later bin that
 arrives first, and the limit stays.
+
+Event store
+-----------
+
+Burst events wait in the event store until the merge takes them. The store
+is indexed by the internal bin over 1,024 bins (16 frames). Events come at
+least 8 bins apart, so each aligned group of 8 bins holds one event at most,
+and the store has one word for each of the 128 groups: a valid bit, the end
+flag and the bin within the group.
+
+Each word is five ``sg13g2_dlhrq_1`` latches in an ``l0tp_latch``
+(``u_word_latch``) behind its own clock gate, written from one 5-bit
+register ``latch_data`` as in the configuration store. A cycle writes one word
+at most: the burst event of the event register, or the clear of the word that
+the head takes, which waits a cycle while an event is written.
+
+The scan bin is the lowest bin that the store has not yet searched. While the
+store is empty it follows the time limit. Otherwise it steps one group a cycle
+through groups that lie wholly below the time limit, and stops at a valid
+word, which it moves into the head register. An event still
+on its way from the crossing has a bin at or above the time limit, and the
+scan holds while one is in the event register, so no event lands behind it.
+The head goes to the merge. Without one the merge sees the scan bin, below
+which every reference must lie. While the store is empty this is the time
+limit one cycle late, which the time limit itself already covers.
+
+An event is written only if its bin lies less than 1,024 bins above the scan
+bin, and is otherwise lost without a count. The scan bin waits only at an
+event that the search has not yet passed, and otherwise catches up with the
+time limit at a group a cycle. Every burst event is therefore kept while the
+oldest bin not yet searched lies less than 14 frames behind the experiment
+time. The Interface specification states the bound.
 
 ``srch_watermark`` is the minimum over the partitions of the queue head, or of
 the watermark for an empty queue, registered over two cycles. It lags the
@@ -365,7 +398,7 @@ the cut the frontier reaches the base, and the search frame then passes the
 old frames as their references are searched. A remap in the wait starts
 the wait again at the top and at every link, so the two give one base. Burst events that the core sees in the wait or in the remap cycle
 carry a time of the new mapping, so they wait for the new base before the
-burst queue forms their bins.
+event store forms their bins.
 
 The cycle of the timestamp reset at the link ports ends 16 to 18 cycles
 after the ``exp_clk`` edge that samples ``exp_ts_reset``, eight cycles later
@@ -779,8 +812,6 @@ Known limits
 * When old frames reach ``S + 12`` or more, the new base lies beyond the
   span, and packets of the new frame 0 count ``frame_span`` until the search
   has passed enough old frames.
-* Four burst events can wait for the merge. A fifth, which needs events closer
-  together than the search lag, is lost.
 * The timestamp conversion keeps three mappings. A bin that waits for its
   search across three remaps takes the oldest kept base and a wrong
   timestamp.

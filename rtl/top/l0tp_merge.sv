@@ -15,7 +15,7 @@ module l0tp_merge #(
   input  logic [3:0][NEAR_W-1:0] watermark,
   output logic [3:0]       head_pop,
   input  logic             burst_valid,
-  input  logic             burst_end,
+  input  logic [1:0]       burst_kind,
   input  logic [NEAR_W-1:0] burst_bin,
   output logic             burst_pop,
   input  logic [NEAR_W-1:0] time_limit,
@@ -43,6 +43,7 @@ module l0tp_merge #(
   logic [3:0][3:0]  same;
   logic [3:0][3:0]  finer;
   logic [3:0][3:0]  above_mark;
+  logic             burst_end;
   logic [3:0]       head_first;
   logic [3:0]       burst_first;
   logic [3:0]       burst_below_mark;
@@ -99,6 +100,8 @@ module l0tp_merge #(
     assign next_fine[i] = head_valid[i] ? head_fine[i] : in_fine[i];
   end
 
+  assign burst_end = burst_kind == 2'd2;
+
   // PAIRWISE COMPARE
   // Each pair is compared once, and the mirrored entry is derived from it
   for (genvar i = 0; i < 4; i++) begin : g_row
@@ -122,7 +125,7 @@ module l0tp_merge #(
     end
 
     assign burst_same = burst_bin == next_bin[i];
-    assign head_first[i] = ~burst_valid | precedes(next_bin[i], burst_bin) | (burst_same & burst_end);
+    assign head_first[i] = precedes(next_bin[i], burst_bin) | (burst_valid & burst_same & burst_end);
     assign burst_first[i] = ~next_valid[i] | precedes(burst_bin, next_bin[i]) | (burst_same & ~burst_end);
     assign head_in_time[i] = precedes(next_bin[i], time_limit);
   end
@@ -170,6 +173,8 @@ module l0tp_merge #(
 
   // WINNER
   // A head wins when no valid head and no pending burst event precedes it.
+  // Without a pending event the event store gives its scan bin, below which
+  // it holds none.
   // Heads of equal bin win together, and the one with the earliest fine
   // time, then the lowest link, gives the search its fine time and link.
   // A partition with an empty queue holds the winner back until its
@@ -243,7 +248,7 @@ module l0tp_merge #(
   // SEARCH DESCRIPTOR
   // The search queue takes the descriptor in the cycle of the emission
   assign desc_valid = emit_search | emit_burst;
-  assign desc_kind = emit_search ? 2'd0 : (burst_end ? 2'd2 : 2'd1);
+  assign desc_kind = emit_search ? 2'd0 : burst_kind;
   assign desc_value = emit_search ? pick_bin : burst_bin;
   assign desc_fine = pick_fine;
   assign desc_link = pick_link;

@@ -457,21 +457,23 @@ module l0tp_top (
 
   // BURST EVENTS
   logic        burst_valid;
-  logic        burst_end;
+  logic [1:0]  burst_kind;
   logic [NEAR_W-1:0] burst_bin;
   logic        burst_pop;
 
-  l0tp_burst_queue #(
+  l0tp_event_store #(
     .NEAR_W (NEAR_W)
-  ) u_burst_queue (
+  ) u_event_store (
     .clk         (core_clk),
     .rst_n       (core_reset_n),
+    .test_mode   (test_mode),
     .start_event (queue_start),
     .end_event   (queue_end),
     .event_ts    (event_ts),
     .base        (base[NEAR_W-7:0]),
+    .time_limit  (time_limit),
     .head_valid  (burst_valid),
-    .head_end    (burst_end),
+    .head_kind   (burst_kind),
     .head_bin    (burst_bin),
     .pop         (burst_pop)
   );
@@ -503,7 +505,7 @@ module l0tp_top (
     .watermark      (watermark_q),
     .head_pop       (head_pop),
     .burst_valid    (burst_valid),
-    .burst_end      (burst_end),
+    .burst_kind     (burst_kind),
     .burst_bin      (burst_bin),
     .burst_pop      (burst_pop),
     .time_limit     (time_limit),
