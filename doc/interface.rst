@@ -356,13 +356,15 @@ Events of any kind must be at least 8 ``exp_clk`` cycles apart. The
 experiment time counts 25 ns units (``exp_clk`` cycles) from the last
 timestamp reset. Each burst event takes the experiment time of its cycle.
 
-Burst events wait in the block until the search has passed every earlier
-bin. The block keeps every burst event that comes while the oldest bin not
-yet searched lies less than 14 frames behind the experiment time. The span
-and the timeout keep the search that close unless the output stalls, the
-references exceed the operating limit, or burst ends follow each other
-faster than their status words leave. A burst event that comes further
-ahead of the search may be lost, and then gives no word.
+Burst events and timestamp resets wait in the block until the search has
+passed every earlier bin. The block keeps every event that comes while the
+oldest bin not yet searched lies less than 14 frames behind the experiment
+time. The span and the timeout keep the search that close unless the output
+stalls, the references exceed the operating limit, or burst ends follow each
+other faster than their status words leave. An event that comes further
+ahead of the search may be lost. A lost burst event gives no word, and after
+a lost timestamp reset the words of later bins may carry timestamps counted
+from the timestamp reset before it.
 
 Frame numbering
 ---------------

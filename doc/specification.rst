@@ -89,7 +89,7 @@ Units
      - Internal frame numbering and the base after each remap.
    * - Merge and broadcast
      - top
-     - Four-way merge with pseudo-references for burst events, search
+     - Four-way merge with pseudo-references for burst events and remaps, search
        broadcast every four cycles, global frontier.
    * - Masks and trigger words
      - top

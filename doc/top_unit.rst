@@ -24,7 +24,7 @@ and the output FIFO. Every unit sits in its own module under ``rtl/top``.
      - Synchronizers, event detection, qualified capture, Gray to binary, external time.
    * - ``l0tp_frame_map``
      - ``core_clk``
-     - Three bases, remap wait with its provisional base, current internal frame, remap pulse, burst events held in the wait, time limit, burst state, ``ts_reset_in_burst``.
+     - Base, remap wait with its provisional base, current internal frame, remap pulse, burst events held in the wait, time limit, burst state, ``ts_reset_in_burst``.
    * - ``l0tp_frontier``
      - ``core_clk``
      - Minimum of ``front_oldest`` and maximum of ``front_newest`` over the partitions, in one cycle.
@@ -33,16 +33,16 @@ and the output FIFO. Every unit sits in its own module under ``rtl/top``.
      - Two-entry queue with a credit per freed entry, for references and configuration writes.
    * - ``l0tp_event_store``
      - ``core_clk``
-     - Burst events by bin over 16 frames, in 128 latch words, with the scan bin and the head register.
+     - Burst events and remaps by bin over 16 frames, in 128 latch words and 16 remap flags, with the scan bin and the head register.
    * - ``l0tp_merge``
      - ``core_clk``
-     - Four-way merge, burst pseudo-references, search slot, broadcast register, ``srch_watermark``.
+     - Four-way merge, pseudo-references for burst events and remaps, search slot, broadcast register, ``srch_watermark``.
    * - ``l0tp_search_track``
      - ``core_clk``
      - Four-entry in-order queue of issued searches.
    * - ``l0tp_mask_eval``
      - ``core_clk``
-     - Partial match register, mask match register, mapping decision, downscale counters.
+     - Partial match register, mask match register, base of the last remap, downscale counters.
    * - ``l0tp_trig_build``
      - ``core_clk``
      - Trigger word register, choke register, ``choked`` and ``triggers``.
@@ -105,7 +105,7 @@ partition port.
      - 16 masks over the partition's three links, straight from its ``res_*`` ports
    * - R+1
      - Mask match register, the bin's internal frame and the base of its mapping
-     - AND of the four partial matches, mapping decision for the timestamp
+     - AND of the four partial matches
    * - R+2
      - Trigger word register (FIFO input)
      - Downscale, word kind, choke, external timestamp
@@ -190,10 +190,10 @@ Merge rule
 ----------
 
 Each partition queue holds two references and the partition's watermark. The
-event store gives burst events as pseudo-references. A candidate is emitted
+event store gives burst events and remaps as pseudo-references. A candidate is emitted
 when these conditions hold:
 
-* no valid head and no pending burst event precedes it (bins
+* no valid head and no pending burst event or remap precedes it (bins
   compared by the sign of their difference modulo 2^32), and without a
   pending one its bin lies below the event store's scan bin;
 * every partition with an empty queue has a watermark above its bin;
@@ -205,7 +205,8 @@ when these conditions hold:
 Heads of equal bin are popped together as one search, with the earliest fine
 time and then the lowest link. A burst start is ordered ahead of references of
 its own bin and a burst end after them, so the bin of each event belongs to the
-burst. A burst event takes a search slot with ``srch_valid`` low and enters
+burst. A remap goes ahead of the references of its bin like a burst start. A
+burst event or remap takes a search slot with ``srch_valid`` low and enters
 the search queue in order. It leaves that queue as soon as every earlier
 search has its result, so its word follows every earlier physics word.
 
@@ -221,34 +222,41 @@ arrives first, and the limit stays.
 Event store
 -----------
 
-Burst events wait in the event store until the merge takes them. The store
-is indexed by the internal bin over 1,024 bins (16 frames). Events come at
-least 8 bins apart, so each aligned group of 8 bins holds one event at most,
-and the store has one word for each of the 128 groups: a valid bit, the end
-flag and the bin within the group.
+Burst events and remaps wait in the event store until the merge takes them.
+The store is indexed by the internal bin over 1,024 bins (16 frames). Events
+come at least 8 bins apart, so each aligned group of 8 bins holds one event at
+most, and the store has one word for each of the 128 groups: a valid bit, the
+end flag and the bin within the group. A remap lies on the first bin of its
+new base frame, so it takes a flag for each of the 16 frames. A burst event
+and a remap of the same frame, which can follow an experiment reset, keep
+apart in this way.
 
 Each word is five ``sg13g2_dlhrq_1`` latches in an ``l0tp_latch``
 (``u_word_latch``) behind its own clock gate, written from one 5-bit
 register ``latch_data`` as in the configuration store. A cycle writes one word
 at most: the burst event of the event register, or the clear of the word that
-the head takes, which waits a cycle while an event is written.
+the head takes, which waits a cycle while an event is written. The remap flags
+are flops.
 
 The scan bin is the lowest bin that the store has not yet searched. While the
 store is empty it follows the time limit. Otherwise it steps one group a cycle
-through groups that lie wholly below the time limit, and stops at a valid
-word, which it moves into the head register. An event still
+through groups that lie wholly below the time limit, and stops at a remap
+flag or a valid word, which it moves into the head register. An event still
 on its way from the crossing has a bin at or above the time limit, and the
 scan holds while one is in the event register, so no event lands behind it.
 The head goes to the merge. Without one the merge sees the scan bin, below
 which every reference must lie. While the store is empty this is the time
 limit one cycle late, which the time limit itself already covers.
 
-An event is written only if its bin lies less than 1,024 bins above the scan
-bin, and is otherwise lost without a count. The scan bin waits only at an
-event that the search has not yet passed, and otherwise catches up with the
-time limit at a group a cycle. Every burst event is therefore kept while the
-oldest bin not yet searched lies less than 14 frames behind the experiment
-time. The Interface specification states the bound.
+An event or remap is written only if its bin lies less than 1,024 bins above
+the scan bin, and is otherwise lost without a count. The scan bin waits only
+at an event or remap that the search has not yet passed, and otherwise
+catches up with the time limit at a group a cycle. Every burst event is
+therefore kept while the oldest bin not yet searched lies less than 14 frames
+behind the experiment time. A remap's base is 2 above the later of the newest
+frame opened and the current frame, and the span keeps the newest frame
+within 13 frames of the search frame, so a remap fits as well. The Interface
+specification states the bound.
 
 ``srch_watermark`` is the minimum over the partitions of the queue head, or of
 the watermark for an empty queue, registered over two cycles. It lags the
@@ -261,8 +269,8 @@ Results
 All four partitions return their results at the same fixed latency, so the
 search queue follows ``res_valid`` of ``u_part0`` and an assertion checks that
 the four agree. The mask stage takes the head one cycle after its result,
-together with the registered partial matches, and takes a burst event as
-soon as it is the head. The head stays for one more cycle, in which the
+together with the registered partial matches, and takes a burst event or a
+remap as soon as it is the head. The head stays for one more cycle, in which the
 trigger word register reads its fields, and then leaves. The queue is in
 order and independent of the latency value, and with four entries it
 throttles searches only for a ``RES_LATENCY`` above 10.
@@ -418,18 +426,16 @@ reference links, the span limit of a link reached the new base at most 32
 cycles after the remap.
 
 Each new base lies above every live frame, so a bin belongs for good to the
-newest mapping whose base lies at or below its frame. The mask stage picks
-that base among the three and registers it with the bin's full internal
-frame, and the word register subtracts the one register from the other. A remap between the two stages therefore leaves the
-timestamp right. Burst events carry internal bins through the merge and are
-converted alike. Eleven bits of the difference between the bin's frame and a
-base decide the choice when the base lies within 512 frames of the current
-frame. A base further off lies below every live frame. Its flag is
-registered in the frame numbering from the difference between the current
-frame and the base, over two cycles, and shifts with the bases when a new
-base is taken.
-An experiment reset followed by a timestamp reset after the wait remaps
-twice, and the bins mapped before both keep the oldest of the three bases.
+newest mapping whose base lies at or below its frame. In the cycle after the
+commit the frame numbering gives the new base to the event store, which keeps
+the remap at the first bin of the base frame. The remap passes the merge ahead
+of every reference of that bin and behind every earlier one, and the search
+queue passes entries to the mask stage in bin order. The mask stage loads the
+remap's frame as the base, and every later entry takes that base with the
+bin's full internal frame. The word register subtracts the one register from
+the other. Burst events carry internal bins through the merge and are
+converted alike. Any number of remaps between a bin and its search leave its
+timestamp right, within the bound of the event store.
 
 ``ts_reset_in_burst`` counts timestamp resets detected after a burst start and
 before the next burst end, and saturates at 65,535.
@@ -698,6 +704,16 @@ so the store saves 153,700 um2 at synthesis. Synthesis estimates that the
 layout meets 8 ns with 0.35 ns to spare, and no latch path is among the 20
 worst paths of its report before repair.
 
+The event store adds 640 latches, 128 clock gates and their read and write
+logic, and the mask stage and the frame numbering lose their two older bases
+and the flags of far bases. With the partitions as black boxes without their
+timing view, the top synthesizes to 37,416 cells and 603,078 um2 of standard
+cells, against 35,457 cells and 576,540 um2 with the four-entry burst queue,
+so the store costs 26,500 um2 (4.6%) at synthesis. The store alone
+synthesizes to 41,300 um2, of which the latches and clock gates take
+21,400 um2 and the word select and the write decode most of the rest.
+Synthesis estimates that the layout meets 8 ns with 0.28 ns to spare.
+
 Testbench runs
 --------------
 
@@ -812,9 +828,6 @@ Known limits
 * When old frames reach ``S + 12`` or more, the new base lies beyond the
   span, and packets of the new frame 0 count ``frame_span`` until the search
   has passed enough old frames.
-* The timestamp conversion keeps three mappings. A bin that waits for its
-  search across three remaps takes the oldest kept base and a wrong
-  timestamp.
 * A bin more than 2^14 bins from the current internal bin is rebuilt with
   wrong upper bits. Before the partitions start, their watermarks are
   arbitrary, and so is ``srch_watermark``.

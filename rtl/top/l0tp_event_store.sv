@@ -1,4 +1,4 @@
-// Burst events stored by bin until the merge takes them in bin order.
+// Burst events and remaps stored by bin until the merge takes them in bin order.
 module l0tp_event_store #(
   parameter int NEAR_W = 16
 ) (
@@ -8,6 +8,7 @@ module l0tp_event_store #(
   input  logic              start_event,
   input  logic              end_event,
   input  logic [NEAR_W-1:0] event_ts,
+  input  logic              base_taken,
   input  logic [NEAR_W-7:0] base,
   input  logic [NEAR_W-1:0] time_limit,
   output logic              head_valid,
@@ -18,8 +19,9 @@ module l0tp_event_store #(
 
   // Each group of eight bins holds at most one burst event, since events
   // come at least eight bins apart. The store spans 1,024 bins (16 frames)
-  // above the scan bin, a word a group.
+  // above the scan bin, a group word a group and a remap flag a frame.
   localparam int GROUPS = 128;
+  localparam int FRAMES = 16;
 
   // Bins are compared by the sign of their difference, as in the merge
   function automatic logic precedes(input logic [NEAR_W-1:0] a, input logic [NEAR_W-1:0] b);
@@ -35,8 +37,10 @@ module l0tp_event_store #(
 
   logic [NEAR_W-1:0] scan_bin;      // lowest bin not yet scanned
   logic [6:0]        scan_group;
+  logic [3:0]        scan_frame;
 
   assign scan_group = scan_bin[9:3];
+  assign scan_frame = scan_bin[9:6];
 
   // EVENT REGISTER
   // Only the low bits of the internal bin are kept, like every bin in the merge
@@ -54,6 +58,28 @@ module l0tp_event_store #(
       push_end <= end_event;
       if (start_event | end_event) begin
         push_bin <= event_ts + {base, 6'd0};
+      end
+    end
+  end
+
+  // REMAP FLAGS
+  // A new base starts its mapping at the first bin of its frame
+  logic [FRAMES-1:0] remap_flag;
+  logic              remap_write;
+  logic              take_remap;
+
+  assign remap_write = base_taken & in_reach({base, 6'd0}, scan_bin);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      remap_flag <= '0;
+    end else begin
+      for (int f = 0; f < FRAMES; f++) begin
+        if (remap_write && (base[3:0] == 4'(f))) begin
+          remap_flag[f] <= 1'b1;
+        end else if (take_remap && (scan_frame == 4'(f))) begin
+          remap_flag[f] <= 1'b0;
+        end
       end
     end
   end
@@ -111,6 +137,7 @@ module l0tp_event_store #(
   // time limit. Every event still on its way has a bin at or above the time
   // limit, and the scan holds while one is in the event register.
   logic [4:0]        scan_word;
+  logic              remap_here;
   logic              stored;
   logic              held;
   logic              load;
@@ -118,16 +145,18 @@ module l0tp_event_store #(
   logic [NEAR_W-1:0] scan_next;
 
   assign scan_word = group_word[scan_group];
-  assign stored = |group_valid;
+  assign remap_here = remap_flag[scan_frame] & (scan_bin[5:0] == 6'd0);
+  assign stored = (|group_valid) | (|remap_flag);
   assign held = push | start_event | end_event;
   assign next_group_bin = {scan_bin[NEAR_W-1:3] + 1'b1, 3'd0};
 
   assign load = (!head_valid || pop) && !held;
-  assign take_event = load & scan_word[4];
+  assign take_remap = load & remap_here;
+  assign take_event = load & !remap_here & scan_word[4];
 
   always_comb begin
     scan_next = scan_bin;
-    if (load) begin
+    if (load && !remap_here) begin
       if (scan_word[4]) begin
         scan_next = next_group_bin;
       end else if (!stored) begin
@@ -147,18 +176,20 @@ module l0tp_event_store #(
   end
 
   // HEAD
-  // Kinds as in the search queue: 1 burst start, 2 burst end. Without an
-  // event the head bin is the scan bin, so the merge compares flops alike
-  // in both cases.
+  // Kinds as in the search queue: 1 burst start, 2 burst end, 3 remap.
+  // Without an event the head bin is the scan bin, so the merge compares
+  // flops alike in both cases.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
       head_kind <= '0;
       head_bin <= '0;
     end else if (pop || !head_valid) begin
-      head_valid <= take_event;
-      head_kind <= scan_word[3] ? 2'd2 : 2'd1;
-      if (take_event) begin
+      head_valid <= take_remap | take_event;
+      head_kind <= take_remap ? 2'd3 : (scan_word[3] ? 2'd2 : 2'd1);
+      if (take_remap) begin
+        head_bin <= scan_bin;
+      end else if (take_event) begin
         head_bin <= {scan_bin[NEAR_W-1:3], scan_word[2:0]};
       end else begin
         head_bin <= scan_next;

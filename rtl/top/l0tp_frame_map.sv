@@ -19,9 +19,7 @@ module l0tp_frame_map #(
   output logic [25:0] burst_base,
   output logic        burst_ts_reset,
   output logic [25:0] base,
-  output logic [25:0] base_prev,
-  output logic [25:0] base_older,
-  output logic [1:0]  base_far,
+  output logic        base_taken,
   output logic [31:0] now_bin,
   output logic [NEAR_W-1:0] time_limit,
   input  logic        ts_reset_clear,
@@ -84,20 +82,19 @@ module l0tp_frame_map #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       base <= '0;
-      base_prev <= '0;
-      base_older <= '0;
       remap_q <= 1'b0;
       commit_q <= 1'b0;
     end else begin
       if (commit) begin
         base <= base_next;
-        base_prev <= base;
-        base_older <= base_prev;
       end
       remap_q <= remap;
       commit_q <= commit;
     end
   end
+
+  // The new base goes to the event store in the cycle after the commit
+  assign base_taken = commit_q;
 
   // BURST EVENTS
   // An event that the core sees while the base is pending carries a time of
@@ -138,32 +135,6 @@ module l0tp_frame_map #(
       end
       burst_base <= pending ? base_next : base;
       burst_ts_reset <= remap_q;
-    end
-  end
-
-  // BASES FAR BELOW THE TIME
-  // A base more than 511 frames from the current frame lies below every
-  // live frame. That changes only slowly with the time, so the difference
-  // and the flags take a register each. A new base shifts the flags with
-  // the bases, the new base lying next to the current frame, and the flags
-  // hold in the next cycle, whose differences still belong to the old bases.
-  logic [16:0] now_to_base;
-  logic [16:0] now_to_prev;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      now_to_base <= '0;
-      now_to_prev <= '0;
-      base_far <= '0;
-    end else begin
-      now_to_base <= 17'((burst_now_frame - base) >> 9);
-      now_to_prev <= 17'((burst_now_frame - base_prev) >> 9);
-      if (commit) begin
-        base_far <= {base_far[0], 1'b0};
-      end else if (!commit_q) begin
-        base_far[0] <= (now_to_base != '0) && (now_to_base != '1);
-        base_far[1] <= (now_to_prev != '0) && (now_to_prev != '1);
-      end
     end
   end
 

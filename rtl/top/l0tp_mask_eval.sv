@@ -17,10 +17,6 @@ module l0tp_mask_eval
   input  logic [MASKS-1:0]                    mask_enable,
   input  logic [MASKS-1:0][15:0]              downscale,
   input  logic [31:0]                         now_bin,
-  input  logic [FRAME_W-1:0]                  base,
-  input  logic [FRAME_W-1:0]                  base_prev,
-  input  logic [FRAME_W-1:0]                  base_older,
-  input  logic [1:0]                          base_far,
   output logic                        out_valid,
   output logic [FRAME_W-1:0]          out_frame,
   output logic [FRAME_W-1:0]          out_base,
@@ -31,13 +27,10 @@ module l0tp_mask_eval
   logic [PARTS-1:0][MASKS-1:0] partial_q;
   logic [15:0]       match;
   logic [15:0]       match_q;
-  // Only the sign of the differences is used
+  // The low bits of a bin come with the search queue's head
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0]       value_full;
-  logic [1:0][10:0]  frame_to_base;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [1:0][10:0]  base_low;
-  logic [1:0]        at_or_above;
   logic [25:0]       bin_base;
   logic [15:0][15:0] count;
   logic [15:0]       at_zero;
@@ -78,11 +71,10 @@ module l0tp_mask_eval
 
   // MAPPING OF THE BIN
   // A bin belongs to the newest mapping whose base lies at or below its
-  // frame, and no later remap moves it, since each new base lies above
-  // every live frame. Burst events carry internal bins too and are
-  // converted alike. Every live frame lies within 256 of the current frame,
-  // so eleven bits of the difference decide against a base within 512 of
-  // the current frame, and a base further off lies below every live frame.
+  // frame. Each remap enters the search queue at the first bin of its base,
+  // ahead of every reference of that bin, so the entries pass here in bin
+  // order and the last remap that passed gives the base of every later one.
+  // Burst events carry internal bins too and are converted alike.
   l0tp_bin_expand #(
     .NEAR_W (NEAR_W)
   ) u_value_expand (
@@ -91,22 +83,11 @@ module l0tp_mask_eval
     .full      (value_full)
   );
 
-  // A bin below both newer bases takes the oldest one kept
-  assign base_low[0] = base[10:0];
-  assign base_low[1] = base_prev[10:0];
-
-  for (genvar k = 0; k < 2; k++) begin : g_mapping
-    assign frame_to_base[k] = value_full[16:6] - base_low[k];
-    assign at_or_above[k] = base_far[k] | ~frame_to_base[k][10];
-  end
-
-  always_comb begin
-    if (at_or_above[0]) begin
-      bin_base = base;
-    end else if (at_or_above[1]) begin
-      bin_base = base_prev;
-    end else begin
-      bin_base = base_older;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_base <= '0;
+    end else if (in_valid && (out_kind == 2'd3)) begin
+      bin_base <= value_full[31:6];
     end
   end
 
@@ -122,7 +103,7 @@ module l0tp_mask_eval
 
   // The search queue keeps the head for the next cycle, so only the bin's
   // internal frame and the base of its mapping are registered with the
-  // match. A remap meanwhile leaves both right.
+  // match.
   always_ff @(posedge clk) begin
     out_frame <= value_full[31:6];
     out_base <= bin_base;

@@ -100,6 +100,7 @@ module l0tp_merge #(
     assign next_fine[i] = head_valid[i] ? head_fine[i] : in_fine[i];
   end
 
+  // A remap goes ahead of references of its own bin, like a burst start
   assign burst_end = burst_kind == 2'd2;
 
   // PAIRWISE COMPARE

@@ -115,9 +115,7 @@ module l0tp_top (
   logic [25:0] burst_base;
   logic        burst_ts_reset;
   logic [25:0] base;
-  logic [25:0] base_prev;
-  logic [25:0] base_older;
-  logic [1:0]  base_far;
+  logic        base_taken;
   logic [31:0] now_bin;
   logic [NEAR_W-1:0] time_limit;
   logic [15:0] ts_reset_count;
@@ -167,9 +165,7 @@ module l0tp_top (
     .burst_base       (burst_base),
     .burst_ts_reset   (burst_ts_reset),
     .base             (base),
-    .base_prev        (base_prev),
-    .base_older       (base_older),
-    .base_far         (base_far),
+    .base_taken       (base_taken),
     .now_bin          (now_bin),
     .time_limit       (time_limit),
     .ts_reset_clear   (ts_reset_clear),
@@ -455,7 +451,7 @@ module l0tp_top (
     end
   end
 
-  // BURST EVENTS
+  // BURST EVENTS AND REMAPS
   logic        burst_valid;
   logic [1:0]  burst_kind;
   logic [NEAR_W-1:0] burst_bin;
@@ -470,6 +466,7 @@ module l0tp_top (
     .start_event (queue_start),
     .end_event   (queue_end),
     .event_ts    (event_ts),
+    .base_taken  (base_taken),
     .base        (base[NEAR_W-7:0]),
     .time_limit  (time_limit),
     .head_valid  (burst_valid),
@@ -605,10 +602,6 @@ module l0tp_top (
     .mask_enable (mask_enable),
     .downscale   (downscale),
     .now_bin     (now_bin),
-    .base        (base),
-    .base_prev   (base_prev),
-    .base_older  (base_older),
-    .base_far    (base_far),
     .out_valid   (mask_valid),
     .out_frame   (mask_frame),
     .out_base    (mask_base),
