@@ -707,12 +707,12 @@ worst paths of its report before repair.
 The event store adds 640 latches, 128 clock gates and their read and write
 logic, and the mask stage and the frame numbering lose their two older bases
 and the flags of far bases. With the partitions as black boxes without their
-timing view, the top synthesizes to 37,416 cells and 603,078 um2 of standard
+timing view, the top synthesizes to 37,399 cells and 603,163 um2 of standard
 cells, against 35,457 cells and 576,540 um2 with the four-entry burst queue,
-so the store costs 26,500 um2 (4.6%) at synthesis. The store alone
+so the store costs 26,600 um2 (4.6%) at synthesis. The store alone
 synthesizes to 41,300 um2, of which the latches and clock gates take
 21,400 um2 and the word select and the write decode most of the rest.
-Synthesis estimates that the layout meets 8 ns with 0.28 ns to spare.
+Synthesis estimates that the layout meets 8 ns with 0.29 ns to spare.
 
 Testbench runs
 --------------

@@ -83,11 +83,13 @@ module l0tp_mask_eval
     .full      (value_full)
   );
 
+  // The remap's frame is taken from the frame register in the cycle after
+  // it, which is still ahead of the next entry.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bin_base <= '0;
-    end else if (in_valid && (out_kind == 2'd3)) begin
-      bin_base <= value_full[31:6];
+    end else if (out_valid && (out_kind == 2'd3)) begin
+      bin_base <= out_frame;
     end
   end
 
