@@ -36,7 +36,9 @@ Minimum reset lengths:
 * ``exp_rst_n`` must stay low for at least 4 ``exp_clk`` cycles.
 
 A core reset alone clears every core-domain register, holds ``trig_valid``
-low, and ignores the links. The experiment domain keeps counting. When the core
+low, and ignores the links. ``trig_valid`` falls asynchronously with
+``core_rst_n``, so no word is taken at a clock edge while the reset is
+asserted. The experiment domain keeps counting. When the core
 reset ends, the block clears all 512 rows of each time buffer (512 cycles),
 then waits until the experiment time is valid and takes its frame mapping
 from the current experiment time (see Frame numbering). Link words are ignored
@@ -380,6 +382,16 @@ carries time n - 2 (n - 3 when the release falls close to an edge) until the
 next timestamp reset, and events sampled at the first two edges (three) are
 lost. Within that uncertainty the order of a burst word against physics
 words is free.
+
+Burst events and timestamp resets wait in the block until the search has
+passed every earlier bin. The block keeps every event that comes while the
+oldest bin not yet searched lies less than 14 frames behind the experiment
+time. The span and the timeout keep the search that close unless the output
+stalls, the references exceed the operating limit, or burst ends follow each
+other faster than their status words leave. An event that comes further
+ahead of the search may be lost. A lost burst event gives no word, and after
+a lost timestamp reset the words of later bins may carry timestamps counted
+from the timestamp reset before it.
 
 Frame numbering
 ---------------
