@@ -11,11 +11,12 @@ from collections import Counter
 # of the word-1 fix, with no extra hold margin on the tree). The top's is
 # the measured one to its final layout with the latch store and the layer
 # values fitted to sign-off's extraction (15.3%), and its strip holds the
-# grown cells at 73%. That routes without a violation, but global routing
+# grown cells at 75%, which keeps the die of 94 strip rows within 7.0 mm2
+# with the event store. That routes without a violation, but global routing
 # overflows at the mouth of the band beneath the FIFO SRAM.
 TREE_AND_REPAIR = {"l0tp_part": 0.099, "l0tp_top": 0.153}
 PART_UTILIZATION = 0.62
-TOP_STRIP_DENSITY = 0.73
+TOP_STRIP_DENSITY = 0.75
 PART_WIDTH = 790.08
 CHANNEL = 20.16
 CORE_X = 4.8
