@@ -240,7 +240,8 @@ foreach segment $segments {
 # PORT BUFFERS
 # Every scan port meets a buffer of its own beside its pin, so that no port
 # drives or loads a chain's flop directly. A scan_out port that kept the
-# buffer of its tie has one already.
+# buffer of its tie has one already. The buffers are kept from the timing
+# repair, which otherwise removes those on short chains' heads.
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 set core [$block getCoreArea]
 proc ::place_by_port {inst port core} {
@@ -289,6 +290,7 @@ foreach port [$block getBTerms] {
     [$buffer findITerm X] connect $loads_net
   }
   place_by_port $buffer $port $core
+  $buffer setDoNotTouch 1
   incr added
 }
 utl::info FLW 924 "$added scan ports given a buffer"
