@@ -1105,21 +1105,24 @@ package l0tp_ref_model_pkg;
     // One search: a candidate word for every configuration version that can apply
     function void search(longint r, int fine, int link, longint ext, ref int match_count[MASKS], input int bursts);
       l0tp_item it = new(ITEM_PHYSICS, r);
-      bit [15:0] id_or[LINKS];
-      int hits[LINKS];
+      bit [15:0] id_or[2][LINKS];
+      int hits[2][LINKS];
       int window = cfg().window;
       realtime t_done = front_reached(floor_div(r + window, 64) + 1);
       int vmin = 0;
       bit [15:0] fired_first;
       bit matched[MASKS];
       bit matched_first[MASKS];
-      for (int l = 0; l < LINKS; l++) begin
-        id_or[l] = '0;
-        hits[l] = 0;
-        for (longint b = r - window; b <= r + window; b++) begin
-          if (link_bins[l].exists(b)) begin
-            id_or[l] = id_or[l] | link_bins[l][b].id;
-            hits[l] = hits[l] + int'(link_bins[l][b].hits);
+      // Both widths, since each version searches with its own W
+      for (int w = 0; w < 2; w++) begin
+        for (int l = 0; l < LINKS; l++) begin
+          id_or[w][l] = '0;
+          hits[w][l] = 0;
+          for (longint b = r - w; b <= r + w; b++) begin
+            if (link_bins[l].exists(b)) begin
+              id_or[w][l] = id_or[w][l] | link_bins[l][b].id;
+              hits[w][l] = hits[w][l] + int'(link_bins[l][b].hits);
+            end
           end
         end
       end
@@ -1135,7 +1138,7 @@ package l0tp_ref_model_pkg;
       it.burst = bursts;
       it.t_ready = t_done;
       it.note = $sformatf("versions %0d to %0d, frame complete at %0.1f ns, ids and hits", vmin, versions.size() - 1, t_done);
-      for (int l = 0; l < LINKS; l++) it.note = {it.note, $sformatf(" %h/%0d", id_or[l], hits[l])};
+      for (int l = 0; l < LINKS; l++) it.note = {it.note, $sformatf(" %h/%0d", id_or[window][l], hits[window][l])};
       // A search comes within search_wait of its frame's completion, 20 us unless the
       // run sets less, so later versions are not offered, which keeps the config run's
       // 1,600 versions cheap
@@ -1147,9 +1150,9 @@ package l0tp_ref_model_pkg;
         for (int m = 0; m < MASKS; m++) begin
           bit ok = c.enable[m];
           for (int l = 0; l < LINKS; l++) begin
-            if ((id_or[l] & c.req[m][l]) != c.req[m][l]) ok = 0;
-            if ((id_or[l] & c.veto[m][l]) != 0) ok = 0;
-            if (hits[l] < c.min_hits[m][l]) ok = 0;
+            if ((id_or[c.window][l] & c.req[m][l]) != c.req[m][l]) ok = 0;
+            if ((id_or[c.window][l] & c.veto[m][l]) != 0) ok = 0;
+            if (hits[c.window][l] < c.min_hits[m][l]) ok = 0;
           end
           matched[m] = ok;
           if (ok) begin

@@ -3098,6 +3098,82 @@ module l0tp_tb;
     end_of_run_drain();
   endtask
 
+  // W RISES AFTER A FRAME HAS BEEN SEARCHED
+  // Link 7 hits bin 63 of frame f with ID 0x0100 and bin 1 of f + 1 with 0x0200, and
+  // every link closes f, while reference link 3 holds f + 1 open. W goes from 0 to 1,
+  // and 300 cycles later link 3 ends f + 1 with a primitive in bin 0. That search reads
+  // bins 63 of f to 1 of f + 1, so it fires masks 0, 1 and 15.
+  task automatic test_window_edge();
+    longint f;
+    int hold_tag;
+    bit [15:0] a[$];
+    bit [15:0] d[$];
+    logic [31:0] stamp;
+    int found;
+    prim_t none[$];
+    cfg_add('h0000, 6 << 4);
+    cfg_add('h0001, 1 << 3);
+    cfg_add(mask_addr(0, 7, 0), 'h0100);
+    cfg_add(mask_addr(1, 7, 0), 'h0200);
+    cfg_add('h0002, 'h8003);
+    write_config(0);
+    prims_per_packet = 4;
+    traffic(2);
+    wait_links_idle();
+
+    f = next_ext[0];
+    wait_until(frame_start(f + 1) + 8.0);
+    hold_tag = take_tag(3);
+    tag_reserved[3] = hold_tag;
+    for (int l = 0; l < link_count; l++) begin
+      prim_t hit[$];
+      prim_t p;
+      p.fine = 8'($urandom_range(0, 255));
+      if (l == 7) begin
+        p.id = 16'h0100;
+        p.bin = 63;
+        hit.push_back(p);
+      end
+      push_packet(l, take_tag(l), f, hit, $realtime);
+      if (l == 3) begin
+        push_word(3, 1'b1, 1'b0, hold_tag, 32'((f + 1) * 64), $realtime);
+        push_word(3, 1'b0, 1'b0, hold_tag, 32'd1, $realtime);
+      end else begin
+        hit.delete();
+        if (l == 7) begin
+          p.id = 16'h0200;
+          p.bin = 1;
+          hit.push_back(p);
+        end
+        push_packet(l, take_tag(l), f + 1, hit, $realtime);
+      end
+      next_ext[l] = f + 2;
+    end
+    wait_links_idle();
+    repeat (200) @(posedge core_clk);
+
+    a = '{16'h0000};
+    d = '{16'h0001 | (6 << 4)};
+    push_config(9, a, d, $realtime);
+    while (link_q[9].size() != 0) @(posedge core_clk);
+    repeat (300) @(posedge core_clk);
+    push_word(3, 1'b0, 1'b1, hold_tag, {random_id(), 8'd0, 8'($urandom_range(0, 255))}, $realtime);
+    wait_links_idle();
+    tag_reserved[3] = -1;
+    traffic(2);
+    end_of_run_drain();
+
+    stamp = 32'((f + 1) * 64);
+    found = 0;
+    foreach (obs[i]) begin
+      if (obs[i][63:60] == 4'd0 && obs[i][31:0] == stamp) begin
+        found++;
+        if (obs[i][59:44] != 16'h8003) fail($sformatf("search at bin 0 of frame %0d after W rose fired masks %h, not 8003", f + 1, obs[i][59:44]));
+      end
+    end
+    if (found != 1) fail($sformatf("%0d words for the search at bin 0 of frame %0d, not one", found, f + 1));
+  endtask
+
   // WATCHDOG
   initial begin
     real limit_us;
@@ -3153,6 +3229,7 @@ module l0tp_tb;
       "limits": test_limits();
       "saturation": test_saturation();
       "cfg_store": test_cfg_store();
+      "window_edge": test_window_edge();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     check_segment(0);
