@@ -520,6 +520,14 @@ package l0tp_ref_model_pkg;
       return g;
     endfunction
 
+    // A reference more than this many frames below its partition's newest frame is
+    // dropped. A dead link holds the search for T frames, up to 12, and must not make
+    // the references behind it be dropped, so the depth is T where T is above 11.
+    function int drop_depth();
+      int timeout = cfg().timeout();
+      return (timeout > 11) ? timeout : 11;
+    endfunction
+
     // Searches at one every four cycles, the slowest rate the specification allows. While
     // it drops references the search passes two bins every four cycles, so a dropped
     // reference, and the first kept one after it, wait for every bin since the last one.
@@ -534,7 +542,7 @@ package l0tp_ref_model_pkg;
         te = front_reached(floor_div(key + window, 64) + 1);
         if (te < 0) break;
         if (te > server_time) server_time = te;
-        dropped = floor_div(key, 64) < newest - 11;
+        dropped = floor_div(key, 64) < newest - drop_depth();
         gap = key - served_bin;
         if (gap > 1024) gap = 1024;
         step = (dropped || served_dropped) ? 2.0 * CORE_PERIOD * real'(gap) : 0.0;
@@ -968,14 +976,13 @@ package l0tp_ref_model_pkg;
         if (c0.ref_links[l]) begin
           if (link_bins[l].first(key)) begin
             do begin
-              // A reference more than 11 frames below its partition's newest frame is dropped
               longint fr = floor_div(key, 64);
               realtime tc = front_reached(floor_div(key + c0.window, 64) + 1);
               bit drop_early;
               bit drop_late;
               if (tc < 0) tc = t_end;
-              drop_early = newest_at(l / 3, tc) > fr + 11;
-              drop_late = newest_at(l / 3, tc + 3.0 * 64.0 * exp_period) > fr + 11;
+              drop_early = newest_at(l / 3, tc) > fr + drop_depth();
+              drop_late = newest_at(l / 3, tc + 3.0 * 64.0 * exp_period) > fr + drop_depth();
               if (!drops_free && drop_early != drop_late) issue($sformatf("link %0d reference at bin %0d near the span drop", l, key));
               if (!drops_free && drop_early) begin
                 if (drop_at.exists(key)) drop_at[key]++;

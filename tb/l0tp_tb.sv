@@ -2008,7 +2008,7 @@ module l0tp_tb;
   // each, and a stall of link 11 first builds a backlog near the span, so references
   // must be dropped and counted. A second burst ends while the drops go on.
   task automatic test_overload();
-    setup(0, 12, 12'b0010_0100_1001, 1, 0);
+    setup(0, 11, 12'b0010_0100_1001, 1, 0);
     prims_per_packet = 32;
     ref_bins_per_frame = 64;
     board.allow_skip = 1;
@@ -3098,6 +3098,45 @@ module l0tp_tb;
     end_of_run_drain();
   endtask
 
+  // DEAD LINK UNDER THE LONGEST TIMEOUT
+  // CTRL keeps its reset value, whose timeout reads as 12, and link 5 sends nothing for
+  // 16 frames while the other links send each frame's packet right after the frame ends.
+  // The search then runs 12 frames late and every reference of link 0 (partition 0) must
+  // still be searched, so the models expect no drop. The case repeats with T = 12 written.
+  // The models follow the time every 100 cycles, not only at link words, because the
+  // frontier passes each frame in the quiet part of a frame.
+  bit model_ticks;
+
+  always @(posedge core_clk) begin
+    if (model_ticks && cycle % 100 == 0) begin
+      models[0].advance($realtime + core_period);
+      models[1].advance($realtime + core_period);
+    end
+  end
+
+  task automatic test_dead_link();
+    models[0].drops_free = 1;
+    models[1].drops_free = 1;
+    model_ticks = 1;
+    cfg_add('h0001, 12'b0000_0000_0001);
+    cfg_add('h0002, 'h8000);
+    for (int k = 0; k < pass_count_2; k++) begin
+      if (k == 1) cfg_add('h0000, 12 << 4);
+      write_config(0);
+      prims_per_packet = 2;
+      burst_pulse(1);
+      traffic(2);
+      link_active[5] = 0;
+      traffic(16);
+      link_active[5] = 1;
+      next_ext[5] = next_ext[0];
+      traffic(2);
+      burst_pulse(0);
+      traffic(2);
+    end
+    end_of_run_drain();
+  endtask
+
   // W RISES AFTER A FRAME HAS BEEN SEARCHED
   // Link 7 hits bin 63 of frame f with ID 0x0100 and bin 1 of f + 1 with 0x0200, and
   // every link closes f, while reference link 3 holds f + 1 open. W goes from 0 to 1,
@@ -3229,6 +3268,7 @@ module l0tp_tb;
       "limits": test_limits();
       "saturation": test_saturation();
       "cfg_store": test_cfg_store();
+      "dead_link": test_dead_link();
       "window_edge": test_window_edge();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
