@@ -3098,6 +3098,36 @@ module l0tp_tb;
     end_of_run_drain();
   endtask
 
+  // START AT A FRAME WITH BIT 8 SET
+  // The core reset is released in an experiment frame of 257 to 275, then in one of
+  // 300 to 319, so each start frame has bit 8 set. Links 1 and 7 carry the references
+  // and mask 15 alone fires on every search, which must come as after any other start.
+  task automatic test_start_frame();
+    longint release_low[2] = '{257, 300};
+    longint release_high[2] = '{275, 319};
+    for (int k = 0; k < pass_count_2; k++) begin
+      longint release_frame;
+      core_reset_assert();
+      release_frame = longint'($urandom_range(int'(release_low[k]), int'(release_high[k])));
+      wait_until(frame_start(release_frame) + real'($urandom_range(0, 1500)));
+      core_reset_release();
+      wait_started();
+      $display("core reset released in experiment frame %0d", release_frame);
+      for (int l = 0; l < link_count; l++) next_tag[l] = 0;
+      cfg_add('h0000, $urandom_range(0, 1) | (6 << 4));
+      cfg_add('h0001, 12'b0000_1000_0010);
+      cfg_add('h0002, 'h8000);
+      write_config(0);
+      prims_per_packet = 6;
+      burst_pulse(1);
+      traffic(4);
+      burst_pulse(0);
+      traffic(2);
+      flush(2);
+      drain(1000);
+    end
+  endtask
+
   // DEAD LINK UNDER THE LONGEST TIMEOUT
   // CTRL keeps its reset value, whose timeout reads as 12, and link 5 sends nothing for
   // 16 frames while the other links send each frame's packet right after the frame ends.
@@ -3216,7 +3246,7 @@ module l0tp_tb;
   // WATCHDOG
   initial begin
     real limit_us;
-    limit_us = (test_name == "limits") ? 700.0 : (test_name == "saturation") ? 2600.0 :
+    limit_us = (test_name == "limits" || test_name == "start_frame") ? 700.0 : (test_name == "saturation") ? 2600.0 :
                (test_name == "timeouts") ? 500.0 : 400.0;
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: run %s still going at %0.0f us", test_name, limit_us));
@@ -3268,6 +3298,7 @@ module l0tp_tb;
       "limits": test_limits();
       "saturation": test_saturation();
       "cfg_store": test_cfg_store();
+      "start_frame": test_start_frame();
       "dead_link": test_dead_link();
       "window_edge": test_window_edge();
       default: fail($sformatf("unknown test %s", test_name));
