@@ -3243,6 +3243,29 @@ module l0tp_tb;
     if (found != 1) fail($sformatf("%0d words for the search at bin 0 of frame %0d, not one", found, f + 1));
   endtask
 
+  // FIVE BURST EVENTS BEHIND A HELD FRAME
+  // Link 11 holds its packet of frame e open for two frames, so the search waits, and
+  // start, end, start, end and start come 9 to 20 experiment cycles apart in frame e + 1.
+  // Every event must give its word in bin order, each end with its status words.
+  task automatic test_burst_events();
+    setup(0, 6, 12'b0000_0001_0010, 1, 0);
+    prims_per_packet = 6;
+    traffic(2);
+    stall_link = 11;
+    stall_frame = next_ext[11];
+    stall_frames = 2;
+    traffic(1);
+    for (int k = 0; k < 5; k++) begin
+      repeat ($urandom_range(0, 10)) @(posedge exp_clk);
+      burst_pulse(k % 2 == 0);
+    end
+    traffic(3);
+    stall_link = -1;
+    burst_pulse(0);
+    traffic(2);
+    end_of_run_drain();
+  endtask
+
   // WATCHDOG
   initial begin
     real limit_us;
@@ -3301,6 +3324,7 @@ module l0tp_tb;
       "start_frame": test_start_frame();
       "dead_link": test_dead_link();
       "window_edge": test_window_edge();
+      "burst_events": test_burst_events();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     check_segment(0);
