@@ -3266,6 +3266,29 @@ module l0tp_tb;
     end_of_run_drain();
   endtask
 
+  // THREE TIMESTAMP RESETS WHILE THE OUTPUT WAITS
+  // trig_ready stays low until the searches stop at the FIFO level with references
+  // still waiting, then three timestamp resets come about a frame apart. Every physics
+  // word must carry the external timestamp of its own bin once trig_ready rises.
+  task automatic test_ts_resets();
+    setup(0, 8, 12'b0000_0100_0001, 1, 0);
+    prims_per_packet = 24;
+    ref_bins_per_frame = 46;
+    traffic(1);
+    ready_mode = 2;
+    traffic(9);
+    for (int k = 0; k < 3; k++) begin
+      ts_reset_quiet();
+      restart_frames();
+      traffic(1);
+    end
+    ready_rise = $realtime;
+    ready_mode = 0;
+    traffic(3);
+    waiting_words();
+    end_of_run_drain();
+  endtask
+
   // WATCHDOG
   initial begin
     real limit_us;
@@ -3325,6 +3348,7 @@ module l0tp_tb;
       "dead_link": test_dead_link();
       "window_edge": test_window_edge();
       "burst_events": test_burst_events();
+      "ts_resets": test_ts_resets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     check_segment(0);
