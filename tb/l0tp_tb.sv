@@ -3289,6 +3289,44 @@ module l0tp_tb;
     end_of_run_drain();
   endtask
 
+  // CORE RESET AGAINST AN OFFERED WORD
+  // A word waits with trig_ready low, and core_rst_n falls at a falling edge of core_clk
+  // together with a rise of trig_ready. trig_valid must already be low at the next
+  // rising edge, or the receiver takes a word while the core is in reset.
+  task automatic test_reset_ready();
+    for (int k = 0; k < pass_count_2; k++) begin
+      if (k == 1) begin
+        repeat (16) @(posedge core_clk);
+        core_reset_release();
+        wait_started();
+        for (int l = 0; l < link_count; l++) next_tag[l] = 0;
+      end
+      setup(0, 6, 12'b0000_0001_0010, 1, 0);
+      prims_per_packet = 4;
+      traffic(2);
+      wait_links_idle();
+      drain(200);
+      if (k == 1) break;
+
+      ready_mode = 2;
+      traffic(1);
+      do @(posedge core_clk); while (trig_valid !== 1'b1);
+      repeat (2) @(posedge core_clk);
+      @(negedge core_clk);
+      if (trig_valid !== 1'b1 || trig_ready !== 1'b0) fail("no word waited with trig_ready low before the core reset");
+      core_rst_n = 1'b0;
+      trig_ready = 1'b1;
+      ready_mode = 0;
+      for (int l = 0; l < link_count; l++) link_q[l] = {};
+      #(core_period / 2.0 - 0.1);
+      if (trig_valid !== 1'b0) fail($sformatf("trig_valid %b with trig_ready high at the first rising edge after core_rst_n fell, %0.1f ns", trig_valid, $realtime + 0.1));
+      check_segment(1);
+      models[0].core_reset($realtime);
+      models[1].core_reset($realtime);
+    end
+    end_of_run_drain();
+  endtask
+
   // WATCHDOG
   initial begin
     real limit_us;
@@ -3349,6 +3387,7 @@ module l0tp_tb;
       "window_edge": test_window_edge();
       "burst_events": test_burst_events();
       "ts_resets": test_ts_resets();
+      "reset_ready": test_reset_ready();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     check_segment(0);
