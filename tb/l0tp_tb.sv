@@ -2008,7 +2008,7 @@ module l0tp_tb;
   // each, and a stall of link 11 first builds a backlog near the span, so references
   // must be dropped and counted. A second burst ends while the drops go on.
   task automatic test_overload();
-    setup(0, 12, 12'b0010_0100_1001, 1, 0);
+    setup(0, 11, 12'b0010_0100_1001, 1, 0);
     prims_per_packet = 32;
     ref_bins_per_frame = 64;
     board.allow_skip = 1;
@@ -3098,10 +3098,239 @@ module l0tp_tb;
     end_of_run_drain();
   endtask
 
+  // START AT A FRAME WITH BIT 8 SET
+  // The core reset is released in an experiment frame of 257 to 275, then in one of
+  // 300 to 319, so each start frame has bit 8 set. Links 1 and 7 carry the references
+  // and mask 15 alone fires on every search, which must come as after any other start.
+  task automatic test_start_frame();
+    longint release_low[2] = '{257, 300};
+    longint release_high[2] = '{275, 319};
+    for (int k = 0; k < pass_count_2; k++) begin
+      longint release_frame;
+      core_reset_assert();
+      release_frame = longint'($urandom_range(int'(release_low[k]), int'(release_high[k])));
+      wait_until(frame_start(release_frame) + real'($urandom_range(0, 1500)));
+      core_reset_release();
+      wait_started();
+      $display("core reset released in experiment frame %0d", release_frame);
+      for (int l = 0; l < link_count; l++) next_tag[l] = 0;
+      cfg_add('h0000, $urandom_range(0, 1) | (6 << 4));
+      cfg_add('h0001, 12'b0000_1000_0010);
+      cfg_add('h0002, 'h8000);
+      write_config(0);
+      prims_per_packet = 6;
+      burst_pulse(1);
+      traffic(4);
+      burst_pulse(0);
+      traffic(2);
+      flush(2);
+      drain(1000);
+    end
+  endtask
+
+  // DEAD LINK UNDER THE LONGEST TIMEOUT
+  // CTRL keeps its reset value, whose timeout reads as 12, and link 5 sends nothing for
+  // 16 frames while the other links send each frame's packet right after the frame ends.
+  // The search then runs 12 frames late and every reference of link 0 (partition 0) must
+  // still be searched, so the models expect no drop. The case repeats with T = 12 written.
+  // The models follow the time every 100 cycles, not only at link words, because the
+  // frontier passes each frame in the quiet part of a frame.
+  bit model_ticks;
+
+  always @(posedge core_clk) begin
+    if (model_ticks && cycle % 100 == 0) begin
+      models[0].advance($realtime + core_period);
+      models[1].advance($realtime + core_period);
+    end
+  end
+
+  task automatic test_dead_link();
+    models[0].drops_free = 1;
+    models[1].drops_free = 1;
+    model_ticks = 1;
+    cfg_add('h0001, 12'b0000_0000_0001);
+    cfg_add('h0002, 'h8000);
+    for (int k = 0; k < pass_count_2; k++) begin
+      if (k == 1) cfg_add('h0000, 12 << 4);
+      write_config(0);
+      prims_per_packet = 2;
+      burst_pulse(1);
+      traffic(2);
+      link_active[5] = 0;
+      traffic(16);
+      link_active[5] = 1;
+      next_ext[5] = next_ext[0];
+      traffic(2);
+      burst_pulse(0);
+      traffic(2);
+    end
+    end_of_run_drain();
+  endtask
+
+  // W RISES AFTER A FRAME HAS BEEN SEARCHED
+  // Link 7 hits bin 63 of frame f with ID 0x0100 and bin 1 of f + 1 with 0x0200, and
+  // every link closes f, while reference link 3 holds f + 1 open. W goes from 0 to 1,
+  // and 300 cycles later link 3 ends f + 1 with a primitive in bin 0. That search reads
+  // bins 63 of f to 1 of f + 1, so it fires masks 0, 1 and 15.
+  task automatic test_window_edge();
+    longint f;
+    int hold_tag;
+    bit [15:0] a[$];
+    bit [15:0] d[$];
+    logic [31:0] stamp;
+    int found;
+    prim_t none[$];
+    cfg_add('h0000, 6 << 4);
+    cfg_add('h0001, 1 << 3);
+    cfg_add(mask_addr(0, 7, 0), 'h0100);
+    cfg_add(mask_addr(1, 7, 0), 'h0200);
+    cfg_add('h0002, 'h8003);
+    write_config(0);
+    prims_per_packet = 4;
+    traffic(2);
+    wait_links_idle();
+
+    f = next_ext[0];
+    wait_until(frame_start(f + 1) + 8.0);
+    hold_tag = take_tag(3);
+    tag_reserved[3] = hold_tag;
+    for (int l = 0; l < link_count; l++) begin
+      prim_t hit[$];
+      prim_t p;
+      p.fine = 8'($urandom_range(0, 255));
+      if (l == 7) begin
+        p.id = 16'h0100;
+        p.bin = 63;
+        hit.push_back(p);
+      end
+      push_packet(l, take_tag(l), f, hit, $realtime);
+      if (l == 3) begin
+        push_word(3, 1'b1, 1'b0, hold_tag, 32'((f + 1) * 64), $realtime);
+        push_word(3, 1'b0, 1'b0, hold_tag, 32'd1, $realtime);
+      end else begin
+        hit.delete();
+        if (l == 7) begin
+          p.id = 16'h0200;
+          p.bin = 1;
+          hit.push_back(p);
+        end
+        push_packet(l, take_tag(l), f + 1, hit, $realtime);
+      end
+      next_ext[l] = f + 2;
+    end
+    wait_links_idle();
+    repeat (200) @(posedge core_clk);
+
+    a = '{16'h0000};
+    d = '{16'h0001 | (6 << 4)};
+    push_config(9, a, d, $realtime);
+    while (link_q[9].size() != 0) @(posedge core_clk);
+    repeat (300) @(posedge core_clk);
+    push_word(3, 1'b0, 1'b1, hold_tag, {random_id(), 8'd0, 8'($urandom_range(0, 255))}, $realtime);
+    wait_links_idle();
+    tag_reserved[3] = -1;
+    traffic(2);
+    end_of_run_drain();
+
+    stamp = 32'((f + 1) * 64);
+    found = 0;
+    foreach (obs[i]) begin
+      if (obs[i][63:60] == 4'd0 && obs[i][31:0] == stamp) begin
+        found++;
+        if (obs[i][59:44] != 16'h8003) fail($sformatf("search at bin 0 of frame %0d after W rose fired masks %h, not 8003", f + 1, obs[i][59:44]));
+      end
+    end
+    if (found != 1) fail($sformatf("%0d words for the search at bin 0 of frame %0d, not one", found, f + 1));
+  endtask
+
+  // FIVE BURST EVENTS BEHIND A HELD FRAME
+  // Link 11 holds its packet of frame e open for two frames, so the search waits, and
+  // start, end, start, end and start come 9 to 20 experiment cycles apart in frame e + 1.
+  // Every event must give its word in bin order, each end with its status words.
+  task automatic test_burst_events();
+    setup(0, 6, 12'b0000_0001_0010, 1, 0);
+    prims_per_packet = 6;
+    traffic(2);
+    stall_link = 11;
+    stall_frame = next_ext[11];
+    stall_frames = 2;
+    traffic(1);
+    for (int k = 0; k < 5; k++) begin
+      repeat ($urandom_range(0, 10)) @(posedge exp_clk);
+      burst_pulse(k % 2 == 0);
+    end
+    traffic(3);
+    stall_link = -1;
+    burst_pulse(0);
+    traffic(2);
+    end_of_run_drain();
+  endtask
+
+  // THREE TIMESTAMP RESETS WHILE THE OUTPUT WAITS
+  // trig_ready stays low until the searches stop at the FIFO level with references
+  // still waiting, then three timestamp resets come about a frame apart. Every physics
+  // word must carry the external timestamp of its own bin once trig_ready rises.
+  task automatic test_ts_resets();
+    setup(0, 8, 12'b0000_0100_0001, 1, 0);
+    prims_per_packet = 24;
+    ref_bins_per_frame = 46;
+    traffic(1);
+    ready_mode = 2;
+    traffic(9);
+    for (int k = 0; k < 3; k++) begin
+      ts_reset_quiet();
+      restart_frames();
+      traffic(1);
+    end
+    ready_rise = $realtime;
+    ready_mode = 0;
+    traffic(3);
+    waiting_words();
+    end_of_run_drain();
+  endtask
+
+  // CORE RESET AGAINST AN OFFERED WORD
+  // A word waits with trig_ready low, and core_rst_n falls at a falling edge of core_clk
+  // together with a rise of trig_ready. trig_valid must already be low at the next
+  // rising edge, or the receiver takes a word while the core is in reset.
+  task automatic test_reset_ready();
+    for (int k = 0; k < pass_count_2; k++) begin
+      if (k == 1) begin
+        repeat (16) @(posedge core_clk);
+        core_reset_release();
+        wait_started();
+        for (int l = 0; l < link_count; l++) next_tag[l] = 0;
+      end
+      setup(0, 6, 12'b0000_0001_0010, 1, 0);
+      prims_per_packet = 4;
+      traffic(2);
+      wait_links_idle();
+      drain(200);
+      if (k == 1) break;
+
+      ready_mode = 2;
+      traffic(1);
+      do @(posedge core_clk); while (trig_valid !== 1'b1);
+      repeat (2) @(posedge core_clk);
+      @(negedge core_clk);
+      if (trig_valid !== 1'b1 || trig_ready !== 1'b0) fail("no word waited with trig_ready low before the core reset");
+      core_rst_n = 1'b0;
+      trig_ready = 1'b1;
+      ready_mode = 0;
+      for (int l = 0; l < link_count; l++) link_q[l] = {};
+      #(core_period / 2.0 - 0.1);
+      if (trig_valid !== 1'b0) fail($sformatf("trig_valid %b with trig_ready high at the first rising edge after core_rst_n fell, %0.1f ns", trig_valid, $realtime + 0.1));
+      check_segment(1);
+      models[0].core_reset($realtime);
+      models[1].core_reset($realtime);
+    end
+    end_of_run_drain();
+  endtask
+
   // WATCHDOG
   initial begin
     real limit_us;
-    limit_us = (test_name == "limits") ? 700.0 : (test_name == "saturation") ? 2600.0 :
+    limit_us = (test_name == "limits" || test_name == "start_frame") ? 700.0 : (test_name == "saturation") ? 2600.0 :
                (test_name == "timeouts") ? 500.0 : 400.0;
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: run %s still going at %0.0f us", test_name, limit_us));
@@ -3153,6 +3382,12 @@ module l0tp_tb;
       "limits": test_limits();
       "saturation": test_saturation();
       "cfg_store": test_cfg_store();
+      "start_frame": test_start_frame();
+      "dead_link": test_dead_link();
+      "window_edge": test_window_edge();
+      "burst_events": test_burst_events();
+      "ts_resets": test_ts_resets();
+      "reset_ready": test_reset_ready();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     check_segment(0);
