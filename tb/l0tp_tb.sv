@@ -19,15 +19,6 @@ module l0tp_tb;
   int pass_count_4 = 4;
   int probe_count = 32;
 
-  // FIXED LATENCIES STATED BY THE UNIT DOCUMENTS, IN CYCLES
-  // Block port to link unit 1, last primitive to oldest 3, oldest to front_oldest 1,
-  // top minimum 1, front_global into the link 1, scan limit register 1
-  localparam int FRONT_TO_SCAN = 1 + 1 + 1 + 1;
-  localparam int EOP_TO_SCAN = 1 + 3 + FRONT_TO_SCAN;
-
-  // Scan read to trig_valid is 18 after a phase-3 read and 20 after a phase-1 read
-  localparam int SCAN_TO_TRIGGER_MIN = 18;
-
   // PORTS
   logic          core_clk;
   logic          core_rst_n;
@@ -796,15 +787,115 @@ module l0tp_tb;
   endtask
 
   // LATENCY
-  // One reference a frame on link 3, at bin 0 so that the scan already waits at its row.
-  // Links 9, 10 and 11 take turns to send the packet that completes each frame, about 100
-  // cycles into the next frame. Eight frames first let the scan reach the present. Then
-  // each of the three ends four frames with one primitive, whose eop falls in each of the
-  // four cycles of the port schedule once, and the last four frames end with an empty
-  // packet. The frame close is bounded for each link on its own, because a link unit that
-  // closes late shows only in its own samples.
-  int latency_max[3][2];
-  int latency_min[3][2];
+  // One reference a frame on link 3, at bin 0, so that the scan already waits at its row
+  // when the frame completes. Links 9, 10 and 11 of partition 3 take turns to send the last
+  // packet of each frame, about 100 cycles into the next frame, after every other link.
+  // Eight frames first let the scan reach the present. Sixteen frames then end with each
+  // closing shape, its last word once in each cycle of the four-cycle schedule. A train
+  // follows under search load: link 3 sends 40 references in one frame and then ends four
+  // packets, each holding one bin, in four consecutive words, each last word in a new bin.
+  // Last, W falls from 1 to 0 four times while the scan of link 3 holds back bin 63 of a
+  // completed frame, with the configuration word in each cycle of the schedule.
+  localparam int SHAPE_EMPTY = 0;
+  localparam int SHAPE_ONE = 1;
+  localparam int SHAPE_MERGE = 2;
+  localparam int SHAPE_NEW_BIN = 3;
+  localparam int SHAPE_TRAIN = 4;
+  localparam int SHAPE_COUNT = 5;
+  int shape_count = 4;          // the shapes without contention, as a variable loop bound
+  int close_range = 64;         // closes tried at the block's ports
+
+  // Port registers and fixed steps, in cycles, from the Partition interface
+  // Input register and front_oldest register around the link unit
+  localparam int CLOSE_PORT_CYCLES = 2;
+  // Link reference at the merge 4 cycles after its scan read, and ref_valid 2 after that
+  localparam int SCAN_TO_REF_VALID = 6;
+  // Last word after the close to the scan limit: input register, front_oldest, top
+  // minimum, front_global register, scan limit register
+  localparam int CLOSE_TO_LIMIT = 5;
+  // Configuration word to W in the scan limit: input register 1, link unit 3, relay 4,
+  // the top's queue and cfg_dn register 2, cfg_dn to W 2, scan limit register 1
+  localparam int CONFIG_TO_LIMIT = 1 + 3 + 4 + 2 + 2 + 1;
+
+  typedef struct {
+    int      shape;
+    int      link;
+    longint  frame;          // internal frame that the last word completes
+    realtime eop;            // edge that samples the last word at the block port
+    realtime trigger;        // first edge that sees its trigger word, 0 for none
+  } close_sample_t;
+
+  close_sample_t close_samples[$];
+  realtime       fall_word[$];    // configuration words that lower W
+  realtime       fall_trigger[$];
+  longint        fall_bin[$];
+
+  // Partition port events, reported only by the probe of the simulator regression,
+  // because the sign-off bench may not reach inside the design
+  bit      port_probe_attached;
+  bit      port_record;
+  realtime port_time[$];
+  int      port_part[$];
+  int      port_kind[$];       // 0 front_oldest changed, 1 ref_valid
+  longint  port_value[$];
+
+  function automatic void port_event(int part, int kind, longint value);
+    if (!port_record) return;
+    port_time.push_back($realtime);
+    port_part.push_back(part);
+    port_kind.push_back(kind);
+    port_value.push_back(value);
+  endfunction
+
+  function automatic longint edge_index(realtime t);
+    return longint'($floor(t / core_period + 0.5));
+  endfunction
+
+  // First front_oldest of the partition past the frame, at or after the last word
+  function automatic int port_close(int part, longint frame, realtime eop);
+    foreach (port_time[i]) begin
+      if (port_time[i] < eop || port_kind[i] != 0 || port_part[i] != part) continue;
+      if ($signed(26'(port_value[i] - frame)) > 0) return int'(edge_index(port_time[i]) - edge_index(eop));
+    end
+    return -1;
+  endfunction
+
+  // Scan read of a reference bin, from its ref_valid at the partition port
+  function automatic longint port_scan_read(int part, longint bin, realtime after);
+    foreach (port_time[i]) begin
+      if (port_time[i] < after || port_kind[i] != 1 || port_part[i] != part) continue;
+      if (32'(port_value[i]) == 32'(bin)) return edge_index(port_time[i]) - SCAN_TO_REF_VALID;
+    end
+    return -1;
+  endfunction
+
+  // Waits for a word that ends a packet on the link, and returns its edge
+  task automatic wait_eop(int l, output realtime t);
+    realtime seen;
+    seen = last_eop_time[l];
+    while (last_eop_time[l] == seen) @(negedge core_clk);
+    t = last_eop_time[l];
+  endtask
+
+  // Returns at a falling edge after which a packet, its words four cycles apart, ends in
+  // the given cycle of four
+  task automatic wait_phase(int phase);
+    do @(negedge core_clk);
+    while (int'((cycle + 9) % 4) != phase);
+  endtask
+
+  // First trigger word after an edge, and the count of them
+  function automatic realtime trigger_after(realtime t, output int count);
+    realtime first;
+    count = 0;
+    first = 0.0;
+    foreach (rise_time[i]) begin
+      if (rise_time[i] <= t) continue;
+      if (count == 0) first = rise_time[i];
+      count++;
+    end
+    return first;
+  endfunction
 
   // W RISES WHILE THE SCAN WAITS
   // Link 3 has scanned up to the frontier when W = 1 takes effect, so its next bin
@@ -817,37 +908,27 @@ module l0tp_tb;
     traffic(3);
   endtask
 
-  task automatic test_latency();
+  // Frames whose last packet has one of the closing shapes
+  task automatic latency_shapes();
     prim_t none[$];
-    int trigger_latency;
-    int frame_close;
-    int worst_close;
-    int eop_to_trigger;
-    int closer;
-    setup(0, 4, 12'b0000_0000_1000, 1, 0);
-    burst_pulse(1);
-    for (int c = 0; c < 3; c++) begin
-      for (int i = 0; i < 2; i++) begin
-        latency_max[c][i] = 0;
-        latency_min[c][i] = 1000;
-      end
-    end
     for (int k = 0; k < 24; k++) begin
       longint e;
       prim_t one[$];
+      prim_t last[$];
       prim_t p;
-      int cycles;
-      int kind;
       int m;
-      int eop_phase;
+      int shape;
+      int closer;
+      int count;
+      close_sample_t s;
       m = k - 8;
       e = next_ext[0];
       closer = 9 + k % 3;
-      kind = (m >= 12) ? 0 : 1;
+      shape = (m < 0) ? SHAPE_ONE : m / 4;
       wait_until(frame_start(e + 1) + 8.0);
       rise_time.delete();
       rise_word.delete();
-      record_rises = k >= 8;
+      record_rises = 1;
       for (int l = 0; l < link_count; l++) begin
         p.id = random_id();
         p.bin = (l == 3) ? 0 : $urandom_range(0, 63);
@@ -858,62 +939,302 @@ module l0tp_tb;
         else if (l != closer) push_packet(l, take_tag(l), e, none, $realtime);
         next_ext[l] = e + 1;
       end
+      last.delete();
+      p.id = random_id();
+      p.bin = $urandom_range(0, 62);
+      p.fine = 8'($urandom_range(0, 255));
+      if (shape != SHAPE_EMPTY) last.push_back(p);
+      if (shape == SHAPE_NEW_BIN) p.bin = $urandom_range(p.bin + 1, 63);
+      p.id = random_id();
+      p.fine = 8'($urandom_range(0, 255));
+      if (shape == SHAPE_MERGE || shape == SHAPE_NEW_BIN) last.push_back(p);
 
-      // The eop leaves eight cycles after the sop, which the driver sends at the next edge
+      // Every word is four cycles after the one before, so the last word falls in the cycle of four
+      // that the first would
       wait_until($realtime + 800.0);
-      do begin
-        @(negedge core_clk);
-        eop_phase = int'((cycle + 9) % 4);
-      end while (m >= 0 && eop_phase != ((m < 12) ? m / 3 : m - 12));
-      push_packet(closer, take_tag(closer), e, (kind == 1) ? one : none, $realtime);
+      if (m >= 0) wait_phase(m % 4);
+      push_packet(closer, take_tag(closer), e, last, $realtime);
+      wait_eop(closer, s.eop);
       wait_links_idle();
       repeat (60) @(posedge core_clk);
-      if (k < 8) continue;
-      if (rise_time.size() != 1 || rise_word[0][63:60] != 4'd0) begin
-        fail($sformatf("frame %0d gave %0d trigger words instead of one", e, rise_time.size()));
-        continue;
-      end
-      // Both times are core clock edges, and int'() rounds to the nearest cycle
-      cycles = int'((rise_time[0] - last_eop_time[closer]) / core_period);
-      $display("frame %0d: eop of link %0d (%0s) in cycle %0d of four to trig_valid %0d cycles", e, closer,
-               (kind == 1) ? "one primitive" : "empty", eop_phase, cycles);
-      if (cycles > latency_max[closer - 9][kind]) latency_max[closer - 9][kind] = cycles;
-      if (cycles < latency_min[closer - 9][kind]) latency_min[closer - 9][kind] = cycles;
+      if (m < 0) continue;
+      s.shape = shape;
+      s.link = closer;
+      s.frame = e + models[0].base;
+      s.trigger = trigger_after(s.eop, count);
+      if (count != 1 || rise_word[0][63:60] != 4'd0) fail($sformatf("frame %0d gave %0d trigger words instead of one", e, count));
+      close_samples.push_back(s);
     end
     record_rises = 0;
+  endtask
+
+  // Four packets of link 3 end in consecutive words while its 40 references of the frame
+  // before keep a search in every four cycles
+  task automatic latency_train();
+    prim_t none[$];
+    prim_t many[$];
+    prim_t held[4][$];
+    int    tags[4];
+    longint e;
+    int bins_list[$];
+    e = next_ext[0];
+    wait_until(frame_start(e + 1) + 8.0);
+    for (int l = 0; l < link_count; l++) begin
+      if (l == 3) continue;
+      for (int f = 0; f < 5; f++) push_packet(l, take_tag(l), e + f, none, $realtime);
+      next_ext[l] = e + 5;
+    end
+    for (int b = 0; b < 64; b++) bins_list.push_back(b);
+    bins_list.shuffle();
+    bins_list = bins_list[0:39];
+    prims_from_bins(3, e, bins_list, many);
+    push_packet(3, take_tag(3), e, many, $realtime);
+    for (int f = 0; f < 4; f++) begin
+      prim_t p;
+      bit [31:0] words[$];
+      p.id = random_id();
+      p.bin = $urandom_range(0, 31);
+      p.fine = 8'($urandom_range(0, 255));
+      tags[f] = take_tag(3);
+      push_word(3, 1, 0, tags[f], 32'((e + 1 + f) * 64), $realtime);
+      push_word(3, 0, 0, tags[f], {4'd0, 12'd0, 16'd2}, $realtime);
+      push_word(3, 0, 0, tags[f], {p.id, 8'(p.bin), p.fine}, $realtime);
+      p.id = random_id();
+      p.bin = $urandom_range(p.bin + 1, 63);
+      p.fine = 8'($urandom_range(0, 255));
+      held[f].push_back(p);
+    end
+    foreach (held[f]) push_word(3, 0, 1, tags[f], {held[f][0].id, 8'(held[f][0].bin), held[f][0].fine}, $realtime);
+    next_ext[3] = e + 5;
+    for (int f = 0; f < 5; f++) begin
+      close_sample_t s;
+      wait_eop(3, s.eop);
+      if (f == 0) continue;
+      s.shape = SHAPE_TRAIN;
+      s.link = 3;
+      s.frame = e + f + models[0].base;
+      s.trigger = 0.0;
+      close_samples.push_back(s);
+    end
+    wait_links_idle();
+    drain(100);
+  endtask
+
+  // W falls from 1 to 0 while the scan holds back bin 63 of a completed frame
+  task automatic latency_window_fall();
+    prim_t none[$];
+    cfg_add('h0000, 1 | (4 << 4));
+    write_config(0);
+    for (int k = 0; k < 4; k++) begin
+      longint e;
+      prim_t one[$];
+      prim_t p;
+      bit [15:0] addr[$];
+      bit [15:0] data[$];
+      realtime t;
+      int count;
+      e = next_ext[0];
+      wait_until(frame_start(e + 1) + 8.0);
+      p.id = random_id();
+      p.bin = 63;
+      p.fine = 8'($urandom_range(0, 255));
+      one.push_back(p);
+      for (int l = 0; l < link_count; l++) begin
+        if (l == 3) push_packet(l, take_tag(l), e, one, $realtime);
+        else push_packet(l, take_tag(l), e, none, $realtime);
+        next_ext[l] = e + 1;
+      end
+      wait_links_idle();
+      rise_time.delete();
+      rise_word.delete();
+      record_rises = 1;
+      repeat (100) @(posedge core_clk);
+      addr.push_back(16'h0000);
+      data.push_back(16'(4 << 4));
+      wait_phase(k);
+      push_config(0, addr, data, $realtime);
+      wait_eop(0, t);
+      repeat (60) @(posedge core_clk);
+      record_rises = 0;
+      fall_word.push_back(t);
+      fall_trigger.push_back(trigger_after(t, count));
+      fall_bin.push_back((e + models[0].base) * 64 + 63);
+      if (count != 1 || rise_word[0][63:60] != 4'd0 || rise_time[0] < t) begin
+        fail($sformatf("bin 63 of frame %0d gave %0d trigger words after W fell, %0d before", e, count, rise_time.size() - count));
+      end
+      if (k < 3) begin
+        cfg_add('h0000, 1 | (4 << 4));
+        write_config(0);
+      end
+    end
+  endtask
+
+  task automatic test_latency();
+    bit close_exact[SHAPE_COUNT];
+    int close_most[SHAPE_COUNT];
+    int close_least[SHAPE_COUNT];
+    int top_close[SHAPE_COUNT];
+    int limit_to_trigger[4];
+    int trigger_most;
+    int trigger_top;
+    int close_figure;
+    int close_top;
+    setup(0, 4, 12'b0000_0000_1000, 1, 0);
+    burst_pulse(1);
+    port_record = 1;
+    latency_shapes();
+    latency_train();
+    latency_window_fall();
+    port_record = 0;
     window_rise();
     burst_pulse(0);
     end_of_run_drain();
-    // The wait for a scan phase stays in the trigger latency, which is bounded from the
-    // longest sample. The frame close of each link is bounded from its shortest sample and
-    // the least scan read to trig_valid. A last word that is a primitive gives the figures.
-    eop_to_trigger = 0;
-    worst_close = 0;
-    for (int c = 0; c < 3; c++) begin
-      if (latency_max[c][1] > eop_to_trigger) eop_to_trigger = latency_max[c][1];
-      frame_close = latency_min[c][1] - FRONT_TO_SCAN - SCAN_TO_TRIGGER_MIN - 1;
-      $display("link %0d: eop of a primitive to trig_valid %0d to %0d cycles, frame close %0d", 9 + c, latency_min[c][1], latency_max[c][1], frame_close);
-      if (frame_close > 4) fail($sformatf("derived frame close %0d cycles on link %0d is above 4", frame_close, 9 + c));
-      if (frame_close > worst_close) worst_close = frame_close;
+
+    // Scan limit to trig_valid, for each cycle of four in which W reaches the limit
+    trigger_top = 0;
+    foreach (limit_to_trigger[q]) limit_to_trigger[q] = -1;
+    foreach (fall_word[i]) begin
+      longint limit_edge;
+      int cycles;
+      limit_edge = edge_index(fall_word[i]) + CONFIG_TO_LIMIT;
+      cycles = int'(edge_index(fall_trigger[i]) - limit_edge);
+      limit_to_trigger[int'(limit_edge % 4)] = cycles;
+      $display("W falls, configuration word in cycle %0d of four: scan limit to trig_valid %0d cycles", int'(edge_index(fall_word[i]) % 4), cycles);
+      if (cycles > trigger_top) trigger_top = cycles;
     end
-    trigger_latency = eop_to_trigger - EOP_TO_SCAN;
-    $display("FIGURE eop_to_trigger_cycles %0d", eop_to_trigger);
-    $display("FIGURE trigger_latency_cycles %0d", trigger_latency);
-    $display("FIGURE frame_close_cycles %0d", worst_close);
-    if (trigger_latency > 22) fail($sformatf("derived trigger latency %0d cycles is above 22", trigger_latency));
-    for (int i = 0; i < 2; i++) begin
-      int lowest;
-      int highest;
-      lowest = 1000;
-      highest = 0;
-      for (int c = 0; c < 3; c++) begin
-        if (latency_min[c][i] < lowest) lowest = latency_min[c][i];
-        if (latency_max[c][i] > highest) highest = latency_max[c][i];
+
+    // Closes at the top's ports: a close C fits a sample when the limit that it gives,
+    // 5 + C cycles after the last word, leads to trig_valid in the time seen after W fell
+    // in the same cycle of four
+    foreach (top_close[h]) top_close[h] = -1;
+    for (int h = 0; h < shape_count; h++) begin
+      bit fits[64];
+      bit any_sample;
+      int loosest;
+      any_sample = 0;
+      for (int c = 0; c < close_range; c++) fits[c] = 1;
+      loosest = -1;
+      foreach (close_samples[i]) begin
+        close_sample_t s;
+        bit fits_one[64];
+        s = close_samples[i];
+        if (s.shape != h) continue;
+        any_sample = 1;
+        for (int c = 0; c < close_range; c++) begin
+          longint limit_edge;
+          limit_edge = edge_index(s.eop) + CLOSE_TO_LIMIT + c;
+          fits_one[c] = limit_to_trigger[int'(limit_edge % 4)] >= 0 && edge_index(s.trigger) - limit_edge == limit_to_trigger[int'(limit_edge % 4)];
+          if (fits_one[c] && c > loosest) loosest = c;
+          fits[c] = fits[c] & fits_one[c];
+        end
+        $display("%0s on link %0d, last word in cycle %0d of four: trig_valid after %0d cycles", shape_text(h), s.link,
+                 int'(edge_index(s.eop) % 4), int'(edge_index(s.trigger) - edge_index(s.eop)));
       end
-      $display("eop of %0s to trig_valid: %0d to %0d cycles", (i == 1) ? "a primitive" : "an empty packet", lowest, highest);
-      if (highest - lowest > 6) fail($sformatf("latency spread %0d to %0d cycles without contention", lowest, highest));
+      if (!any_sample) continue;
+      // One close fits every sample of a shape whose close does not depend on the
+      // cycle of four. Otherwise the largest that fits any sample bounds it.
+      for (int c = 0; c < close_range; c++) if (fits[c]) top_close[h] = c;
+      close_exact[h] = top_close[h] >= 0;
+      if (top_close[h] < 0) begin
+        top_close[h] = loosest;
+        $display("%0s: no one close fits all samples, bound from each alone", shape_text(h));
+      end
+      if (top_close[h] < 0) fail($sformatf("no frame close fits the trigger times of %0s", shape_text(h)));
+      $display("%0s: frame close %0d cycles at the top's ports", shape_text(h), top_close[h]);
+    end
+    close_top = 0;
+    foreach (top_close[h]) if (top_close[h] > close_top) close_top = top_close[h];
+
+    // Closes and scan reads at the partition ports
+    close_figure = close_top;
+    trigger_most = trigger_top;
+    if (port_probe_attached) begin
+      foreach (close_most[h]) begin
+        close_most[h] = -1;
+        close_least[h] = 1000;
+      end
+      trigger_most = 0;
+      foreach (close_samples[i]) begin
+        close_sample_t s;
+        int close;
+        s = close_samples[i];
+        close = port_close(s.link / 3, s.frame, s.eop);
+        if (close < 0) begin
+          fail($sformatf("no frontier step at partition %0d after %0s on link %0d", s.link / 3, shape_text(s.shape), s.link));
+          continue;
+        end
+        close = close - CLOSE_PORT_CYCLES;
+        if (close > close_most[s.shape]) close_most[s.shape] = close;
+        if (close < close_least[s.shape]) close_least[s.shape] = close;
+        if (s.shape != SHAPE_TRAIN) begin
+          longint read;
+          read = port_scan_read(1, s.frame * 64, s.eop);
+          if (read < 0) fail($sformatf("no reference of frame %0d at partition 1", s.frame));
+          else begin
+            scan_wait_check(read - (edge_index(s.eop) + CLOSE_TO_LIMIT + close));
+            if (int'(edge_index(s.trigger) - read) > trigger_most) trigger_most = int'(edge_index(s.trigger) - read);
+          end
+        end
+      end
+      foreach (fall_word[i]) begin
+        longint read;
+        read = port_scan_read(1, fall_bin[i], fall_word[i]);
+        if (read < 0) fail($sformatf("no reference of bin %0d at partition 1", fall_bin[i]));
+        else begin
+          scan_wait_check(read - (edge_index(fall_word[i]) + CONFIG_TO_LIMIT));
+          if (int'(edge_index(fall_trigger[i]) - read) > trigger_most) trigger_most = int'(edge_index(fall_trigger[i]) - read);
+        end
+      end
+      close_figure = 0;
+      for (int h = 0; h <= shape_count; h++) begin
+        $display("%0s: frame close %0d to %0d cycles at the link unit", shape_text(h), close_least[h], close_most[h]);
+        if (close_most[h] > close_figure) close_figure = close_most[h];
+        // The two ways of counting rest on different port registers, so each checks the other
+        if (h != SHAPE_TRAIN && (close_exact[h] ? top_close[h] != close_most[h] : top_close[h] < close_most[h])) begin
+          fail($sformatf("a close of %0d cycles at the top's ports against %0d at the partition ports after %0s", top_close[h], close_most[h], shape_text(h)));
+        end
+      end
+      $display("scan read to trig_valid at most %0d cycles, scan limit to trig_valid at most %0d", trigger_most, trigger_top);
+      if (trigger_most > trigger_top) fail($sformatf("trigger latency %0d cycles from the scan read exceeds the %0d from the scan limit", trigger_most, trigger_top));
+    end
+    $display("FIGURE trigger_latency_cycles %0d", trigger_most);
+    $display("FIGURE frame_close_cycles %0d", close_figure);
+    if (trigger_most > 22) fail($sformatf("trigger latency %0d cycles is above 22", trigger_most));
+    if (close_figure > 4) fail($sformatf("frame close %0d cycles is above 4", close_figure));
+
+    // End-to-end spread of each shape without contention
+    for (int h = 0; h < shape_count; h++) begin
+      int least;
+      int most;
+      least = 1000;
+      most = 0;
+      foreach (close_samples[i]) begin
+        int cycles;
+        if (close_samples[i].shape != h) continue;
+        cycles = int'(edge_index(close_samples[i].trigger) - edge_index(close_samples[i].eop));
+        if (cycles < least) least = cycles;
+        if (cycles > most) most = cycles;
+      end
+      $display("%0s to trig_valid: %0d to %0d cycles", shape_text(h), least, most);
+      if (most - least > 3) fail($sformatf("latency spread %0d to %0d cycles after %0s without contention", least, most, shape_text(h)));
     end
   endtask
+
+  // A scan read seen at the partition ports lies within one cycle of four after the
+  // scan limit edge that the counts at the block's ports take
+  function automatic void scan_wait_check(longint wait_cycles);
+    if (wait_cycles < 0 || wait_cycles > 3) fail($sformatf("scan read %0d cycles after the scan limit edge", wait_cycles));
+  endfunction
+
+  function automatic string shape_text(int shape);
+    case (shape)
+      SHAPE_EMPTY: return "an empty packet";
+      SHAPE_ONE: return "one primitive";
+      SHAPE_MERGE: return "a last primitive into the held bin";
+      SHAPE_NEW_BIN: return "a last primitive in a new bin";
+      default: return "a train of four packets under search load";
+    endcase
+  endfunction
 
   // LINK ERRORS
   // Every error of the specification's list once or twice, each on a link of its own,
