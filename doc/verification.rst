@@ -33,6 +33,9 @@ Bench structure
 * The scoreboard (``tb/l0tp_scoreboard.sv``) compares the observed words in order. A
   segment ends at a core reset, whose tail is allowed to be lost, or at the end of the
   run, where every expected word must have arrived.
+* The probe (``tb/l0tp_part_probe.sv``) is bound to every partition and reports the
+  steps of ``front_oldest`` and each ``ref_valid`` with its bin to the ``latency`` run.
+  Like the store check below, it is built in the simulator regression only.
 * The store check (``tb/l0tp_cfg_store_check.sv``) is bound to the configuration store
   ``u_cfg_regs`` and judges its ports only. At each falling edge of ``core_clk`` the
   word written by the broadcast register in the cycle before holds the written data and
@@ -130,13 +133,20 @@ sends one a frame.
    * - ``latency``
      - One reference a frame (link 3, bin 0). Links 9, 10 and 11 take turns to send
        the packet that completes each frame 100 cycles into the next frame. Eight
-       frames first let the scan reach the present, 16 more are measured: on each of
-       the three links a primitive ``eop`` in each cycle of the four-cycle schedule,
-       then four empty packets. Last, ``W`` rises to 1 while the scan of link 3 waits
-       at the frontier, and three frames of traffic follow.
-     - ``FIGURE trigger_latency_cycles`` at most 22, ``FIGURE frame_close_cycles`` at
-       most 4 on each of the three links, spread of the end-to-end latency at most 6
-       cycles. Every bin of link 3 after the rise gives its search.
+       frames first let the scan reach the present, 16 more are measured: four
+       closing shapes (an empty packet, one primitive, a last primitive that merges
+       into the held bin, a last primitive in a new bin behind it), each with its last
+       word in every cycle of the four-cycle schedule. Then link 3 sends 40 references
+       in one frame and ends four packets of one held bin each in four consecutive
+       words, each last word in a new bin, while those references keep a search in
+       every four cycles. Then ``W`` falls from 1 to 0 four times while the scan of link
+       3 holds back bin 63 of a completed frame, with the configuration word in each
+       cycle of the schedule. Last, ``W`` rises to 1 while the scan of link 3 waits at
+       the frontier, and three frames of traffic follow.
+     - ``FIGURE trigger_latency_cycles`` at most 22 and ``FIGURE frame_close_cycles``
+       at most 4 (see Measured and derived figures), spread of the end-to-end latency
+       of each shape at most 3 cycles. Every bin of link 3 after the rise gives its
+       search.
      - latency budget
    * - ``errors``
      - Every link error of the Interface specification's list on a link of its own,
@@ -301,63 +311,81 @@ search gives exactly one physics word. While the backlog lasts the figure is the
 from the first to the last physics word after the stall ends, divided by the number of
 intervals and the clock period.
 
-Neither the scan read nor the frame close is seen at the ports. The ``latency`` run
-places the reference at bin 0, so the scan already waits at its row when the frame
-completes. It measures L, the cycles from the edge that samples the ``eop`` word
-completing the frame to the first edge that sees ``trig_valid``. Both are core clock
-edges, so L is a whole number, and the bench rounds the time between them to the nearest
-cycle. ``FIGURE eop_to_trigger_cycles`` is the longest L of twelve frames whose last word
-is a primitive. The path from that ``eop`` to ``trig_valid`` has these latencies:
+Neither the frame close nor the scan read is seen at the block's ports. Each partition
+shows both at its own ports: its oldest-frame result as ``front_oldest``, and a
+reference as ``ref_valid`` 6 cycles after the scan read of its bin (Partition interface,
+Port registers and latency). The sign-off bench may not look inside the block, so the
+``latency`` run counts the two figures at the partition ports where the probe is built
+in (simulator regression) and at the block's ports alone where it is not (sign-off
+bench). Every count is in core clock edges, from the edge that samples a word at a link
+port to the first edge that sees an output.
+
+At the partition ports, where the run takes its figures when the probe is there:
+
+* The frame close of a sample counts from the last word to the first edge that sees
+  ``front_oldest`` of its partition past the frame, less the partition's input register
+  and the ``front_oldest`` register. It is therefore counted at the link unit, where the
+  Specification's Latency section places the four cycles of the tracking table.
+  ``frame_close_cycles`` is the longest sample of all shapes, the four packets under
+  search load among them.
+* The trigger latency of a sample counts from its scan read (the edge of its
+  ``ref_valid`` less 6) to its trigger word. ``trigger_latency_cycles`` is the longest
+  sample of the closing shapes and of the falls of ``W``.
+
+At the block's ports alone, where the run takes its figures without the probe:
+
+* When ``W`` falls from 1 to 0, the held-back bin 63 becomes readable in the cycle in
+  which ``W`` reaches the scan limit register, 13 cycles after the configuration word
+  (table below), with no frame closing. The count from that edge to ``trig_valid`` holds
+  the wait for a scan phase and the path from the scan read. The run takes it once for
+  each cycle of the four-cycle schedule, and ``trigger_latency_cycles`` is its longest
+  value, so it bounds the latency from the scan read.
+* A close of C cycles moves the scan limit 5 + C cycles after the last word (input
+  register, ``front_oldest``, top minimum, ``front_global`` register, scan limit
+  register). C fits a sample when the count from that edge to ``trig_valid`` equals the
+  count that the fall of ``W`` gave in the same cycle of the schedule. A trigger word
+  leaves in one cycle of four only, so several values of C fit each sample, and the four
+  samples of a shape, one in each cycle, leave exactly one where the close does not
+  depend on the cycle. Where none fits all four, the largest
+  that fits any sample bounds the shape. ``frame_close_cycles`` is the largest over the
+  four shapes. The four packets under load are not counted here, because their
+  references wait behind the 40 searches.
 
 .. list-table::
    :header-rows: 1
 
-   * - Step
+   * - Configuration word to ``W`` in the scan limit
      - Cycles
      - Stated in
    * - Block port to the link unit (partition input register)
      - 1
      - Partition interface, Port registers and latency
-   * - Last word, a primitive, to the link's ``oldest``
+   * - Link unit to its configuration write
      - 3
-     - Partition interface, Frontier
-   * - ``oldest`` to ``front_oldest``
-     - 1
+     - Link unit, Word pipeline
+   * - Configuration write to ``cfg_up_valid``
+     - 4
      - Partition interface, Port registers and latency
-   * - Minimum over the partitions
-     - 1
-     - Top unit, module table (``l0tp_frontier``)
-   * - ``front_global`` into the link
-     - 1
+   * - Top's queue and ``cfg_dn`` register
+     - 2
+     - Top level microarchitecture, Configuration
+   * - ``cfg_dn_valid`` to ``W`` at the links
+     - 2
      - Partition interface, Port registers and latency
    * - Scan limit register
      - 1
-     - Link unit, Scan
-   * - Wait for a scan phase (phase 3, or phase 1 when free)
-     - 0 to 3
-     - Link unit, Scan
-   * - Scan read to ``trig_valid``
-     - 18 after a phase-3 read, 20 after a phase-1 read
-     - Top unit, latency budget
+     - Link unit, Scan and references
 
-The fixed steps add up to 8 cycles from the ``eop`` to the earliest scan read, 4 of
-them from ``oldest``. The derived figures are bounds:
+Where the probe is built in, the run also fails when the two counts of a simple shape
+differ (or, where no one close fits, when the bound lies below the partition count),
+when a scan read at the partition ports falls before the scan limit edge that the
+block's ports give or more than 3 cycles after it, and when the latency from the scan
+read exceeds the bound from the scan limit. The two counts rest on different constants,
+so each checks the other. With the configuration path taken one cycle longer or shorter,
+or the close path one cycle longer, the run failed these checks.
 
-* ``trigger_latency_cycles`` is the longest L less 8. The wait for a scan phase stays in
-  it, so it can exceed the latency from the scan read by up to 3 cycles.
-* ``frame_close_cycles`` is the shortest L of a link less the input register, the 4
-  cycles from ``oldest`` to the scan read and the 18 cycles of the quickest scan read to
-  ``trig_valid``, taken for each of links 9, 10 and 11, and the figure is the largest.
-
-A larger measured L therefore raises both figures. ``srch_valid`` is high only in phase
-3 and the path after it is fixed, so the phase wait and the choice between 18 and 20
-cycles follow from the phase in which the frame completes. The run also fails when L
-spreads by more than 6 cycles. Each of links 9, 10 and 11 ends four frames with a
-primitive, with its ``eop`` in a different cycle of the four-cycle schedule each time,
-so both bounds include the best and the worst phase. When link 9 alone closed the frames
-at random phases, seed 2 never met the phase that gives the longest L, and the trigger
-latency read 19. Four more frames end with an empty packet, whose header reaches
-``oldest`` one cycle later. The figures come from the primitive case.
+The run also fails when the end-to-end latency of one shape spreads by more than 3
+cycles over its four samples, the most that the wait for a search slot explains.
 
 Results
 -------
@@ -384,6 +412,39 @@ sign-off runs took 215 s there on one core, 62 s of it in ``limits`` and 50 s in
 had not compiled the bench's largest file after 20 minutes on two cores and was
 stopped, so the twelve runs were not timed in a build like the sign-off's.
 
+The ``latency`` run of the present bench fails on the RTL of cf90d53, because the
+oldest-frame result trails the last word by more than four cycles for three of the
+five shapes (Open faults). The other eleven sign-off runs pass there with this bench,
+with the figures below, and the twelve take 1,945 us. The closing shapes gave these
+counts in cycles with seed 2, the two ways of counting alike for the simple shapes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Last word
+     - Frame close at the link unit
+     - Last word to ``trig_valid``
+   * - An empty packet
+     - 4
+     - 27 to 30
+   * - One primitive
+     - 3
+     - 26 to 29
+   * - A last primitive that merges into the held bin
+     - 5
+     - 28 to 31
+   * - A last primitive in a new bin behind the held one
+     - 7
+     - 30 to 33
+   * - Four packets ending in consecutive words under search load
+     - 7 to 17 (7 to 15 with seed 1, 7 to 21 with seed 21)
+     - not counted
+
+The latency from the scan read is at most 20 cycles at the partition ports, and the
+count from the scan limit after a fall of ``W`` is 18 to 21 cycles, one value in each
+cycle of the schedule. Without the probe the run gives ``frame_close_cycles`` 7 and
+``trigger_latency_cycles`` 21.
+
 .. list-table::
    :header-rows: 1
 
@@ -394,9 +455,9 @@ stopped, so the twelve runs were not timed in a build like the sign-off's.
      - pass
      - ``search_interval_cycles`` 4.000
    * - ``latency`` seed 2
-     - pass
-     - ``eop_to_trigger_cycles`` 29, so ``trigger_latency_cycles`` 21 and
-       ``frame_close_cycles`` 3 on each of links 9, 10 and 11
+     - fail
+     - on the RTL of cf90d53: ``frame_close_cycles`` 17 and
+       ``trigger_latency_cycles`` 20 (see the table below)
    * - ``errors`` seed 3
      - pass
      -
@@ -479,9 +540,7 @@ the edge that the bench recorded as the sampling edge, because the bench changed
 pulse at an edge and Verilator let the design take the new value there. The bench now
 changes every experiment pulse 1 ns after an edge. With that, all eleven runs pass in a
 Verilator build of our own (``--binary --timing``, the kit's SRAM model, ``-O0``), with
-``search_interval_cycles`` 4.000, ``eop_to_trigger_cycles`` 29, so
-``trigger_latency_cycles`` 21 and ``frame_close_cycles`` 3, and
-``fifo_words_released`` 416. That build took 114 s for the eleven runs, 39 s of them in
+``search_interval_cycles`` 4.000 and ``fifo_words_released`` 416. That build took 114 s for the eleven runs, 39 s of them in
 ``config``. The sign-off build (``-O1``) ran ``bursts`` about 6.6 times faster than
 this one, which puts the eleven runs near 17 s, inside the 40 s that the sign-off
 command allows, but this was not measured. The sign-off command's bench, coverage and
@@ -819,7 +878,14 @@ and mutants are run again at both levels on the new RTL.
 Open faults
 -----------
 
-No run of ``make sim`` fails on the current RTL, and ``tb/misses.txt`` is empty.
+The ``latency`` run fails on the current RTL and is listed in ``tb/misses.txt``, while
+it stays in ``make sim`` and in the sign-off bench. The tracking table counts a slot for
+the oldest-frame result while it still holds a bin. A last word that merges into the
+held bin clears that only at its write-back, two cycles after the close, and a last word
+in a new bin leaves its bin for the flush, which takes one slot at a time in cycles
+without a word and with room in the write queue. The close then takes 5 and 7 cycles,
+and up to 21 cycles for the last of four packets that end in consecutive words under
+search load, against the four cycles of the Specification's Latency section.
 
 One fault of 022dd53 was found while answering survivor 110 and is fixed after the
 freeze. The tracking table checked a frame against ``next`` on all bits only at the
