@@ -442,8 +442,10 @@ counts in cycles with seed 2, the two ways of counting alike for the simple shap
 
 The latency from the scan read is at most 20 cycles at the partition ports, and the
 count from the scan limit after a fall of ``W`` is 18 to 21 cycles, one value in each
-cycle of the schedule. Without the probe the run gives ``frame_close_cycles`` 7 and
-``trigger_latency_cycles`` 21.
+cycle of the schedule. Our Verilator build (C++ at -O0), which has no probe as the
+sign-off bench has none, gives ``frame_close_cycles`` 7 and ``trigger_latency_cycles``
+21 in this run, which fails there too, and the other eleven sign-off runs pass. The
+twelve took 149 s on one core in that build, 5 s of them in ``latency``.
 
 .. list-table::
    :header-rows: 1
