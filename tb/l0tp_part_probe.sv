@@ -1,4 +1,3 @@
-// Reports frontier steps and references at the ports of each partition to the bench.
 module l0tp_part_probe (
   input logic        core_clk,
   input logic [1:0]  cfg_index,
