@@ -520,12 +520,15 @@ package l0tp_ref_model_pkg;
       return g;
     endfunction
 
-    // A reference more than this many frames below its partition's newest frame is
-    // dropped. A dead link holds the search for T frames, up to 12, and must not make
-    // the references behind it be dropped, so the depth is T where T is above 11.
-    function int drop_depth();
-      int timeout = cfg().timeout();
-      return (timeout > 11) ? timeout : 11;
+    // A reference at bin b is dropped when the frame of b + 1 lies more than 12 frames
+    // below its partition's newest frame, whatever T is
+    function bit drop_rule(longint key, longint newest_frame);
+      return newest_frame > floor_div(key + 1, 64) + 12;
+    endfunction
+
+    // A bin becomes a reference once the frontier lies above the frame of b + 1, at either W
+    function longint ref_frame(longint key);
+      return floor_div(key + 1, 64);
     endfunction
 
     // Searches at one every four cycles, the slowest rate the specification allows. While
@@ -537,12 +540,11 @@ package l0tp_ref_model_pkg;
       realtime te;
       realtime step;
       bit dropped;
-      int window = cfg().window;
       while (ref_bins.first(key)) begin
-        te = front_reached(floor_div(key + window, 64) + 1);
+        te = front_reached(ref_frame(key) + 1);
         if (te < 0) break;
         if (te > server_time) server_time = te;
-        dropped = floor_div(key, 64) < newest - drop_depth();
+        dropped = drop_rule(key, newest);
         gap = key - served_bin;
         if (gap > 1024) gap = 1024;
         step = (dropped || served_dropped) ? 2.0 * CORE_PERIOD * real'(gap) : 0.0;
@@ -555,14 +557,13 @@ package l0tp_ref_model_pkg;
       end
     endfunction
 
-    // Oldest frame that the search can still hold at time t; references of frames at or
-    // above the frontier hold nothing back yet
+    // Oldest frame that the search can still hold at time t. A window can read the frame
+    // below the frontier at either W, and the bin below a reference still to be searched.
     function longint search_frame_lo(realtime t);
-      longint g = front_at(t - 300.0);
-      longint s = g - cfg().window;
+      longint s = front_at(t - 300.0) - 1;
       longint key;
       if (ref_bins.first(key)) begin
-        if (floor_div(key, 64) < g && floor_div(key, 64) - 1 < s) s = floor_div(key, 64) - 1;
+        if (floor_div(key - 1, 64) < s) s = floor_div(key - 1, 64);
       end
       return s;
     endfunction
@@ -711,11 +712,11 @@ package l0tp_ref_model_pkg;
         s_drop[l][tag] = 1;
       end else begin
         // Span and next are read between the sop and this word
-        s_hi = global_front(1) - cfg().window;
+        s_hi = global_front(1) - 1;
         s_lo = search_frame_lo(t);
         span_hi = s_hi + 13;
         span_lo = s_lo + 13;
-        if (f > span_lo && f <= span_hi) issue($sformatf("link %0d frame %0d at the span limit", l, f));
+        if (f > span_lo && f <= span_hi) issue($sformatf("link %0d frame %0d at the span limit (S %0d to %0d, front %0d)", l, f, s_lo, s_hi, front_at(t - 300.0)));
         span_drop = f > span_hi;
         if (rm_pending && t >= rm_edge + 7.0 * CORE_PERIOD) begin
           window_rule(l, f, t, span_drop);
@@ -976,13 +977,12 @@ package l0tp_ref_model_pkg;
         if (c0.ref_links[l]) begin
           if (link_bins[l].first(key)) begin
             do begin
-              longint fr = floor_div(key, 64);
-              realtime tc = front_reached(floor_div(key + c0.window, 64) + 1);
+              realtime tc = front_reached(ref_frame(key) + 1);
               bit drop_early;
               bit drop_late;
               if (tc < 0) tc = t_end;
-              drop_early = newest_at(l / 3, tc) > fr + drop_depth();
-              drop_late = newest_at(l / 3, tc + 3.0 * 64.0 * exp_period) > fr + drop_depth();
+              drop_early = drop_rule(key, newest_at(l / 3, tc));
+              drop_late = drop_rule(key, newest_at(l / 3, tc + 3.0 * 64.0 * exp_period));
               if (!drops_free && drop_early != drop_late) issue($sformatf("link %0d reference at bin %0d near the span drop", l, key));
               if (!drops_free && drop_early) begin
                 if (drop_at.exists(key)) drop_at[key]++;
@@ -999,10 +999,11 @@ package l0tp_ref_model_pkg;
         end
       end
 
-      // Latest time each event can be taken by the merge
+      // Latest time each event can be taken by the merge, never before the event itself
       foreach (events[i]) begin
-        realtime tr = front_reached(floor_div(events[i].bin + c0.window, 64) + 1);
+        realtime tr = front_reached(ref_frame(events[i].bin) + 1);
         if (tr < 0) tr = t_end;
+        if (tr < events[i].t) tr = events[i].t;
         events[i].t_pass = tr + real'(backlog_frames) * 64.0 * exp_period + 1000.0;
       end
 
@@ -1115,7 +1116,7 @@ package l0tp_ref_model_pkg;
       bit [15:0] id_or[2][LINKS];
       int hits[2][LINKS];
       int window = cfg().window;
-      realtime t_done = front_reached(floor_div(r + window, 64) + 1);
+      realtime t_done = front_reached(ref_frame(r) + 1);
       int vmin = 0;
       bit [15:0] fired_first;
       bit matched[MASKS];

@@ -736,6 +736,19 @@ module l0tp_tb;
     drain(2000);
   endtask
 
+  // MODEL TIME
+  // With model_ticks the models follow the time every 100 cycles, not only at link words,
+  // because a timeout moves the frontier in the quiet part of a frame, and a packet that
+  // opens the frame below the current one meets the span limit of that frontier.
+  bit model_ticks;
+
+  always @(posedge core_clk) begin
+    if (model_ticks && cycle % 100 == 0) begin
+      models[0].advance($realtime + core_period);
+      models[1].advance($realtime + core_period);
+    end
+  end
+
   // TESTS
   // Mean cycles between physics words while the search is saturated
   real search_interval;
@@ -1723,6 +1736,7 @@ module l0tp_tb;
     longint e;
     prim_t prims[$];
     setup(0, 5, 12'b0000_0100_0001, 8, 1);
+    model_ticks = 1;
     prims_per_packet = 5;
     burst_pulse(1);
     traffic(2);
@@ -3014,6 +3028,7 @@ module l0tp_tb;
 
   task automatic test_saturation();
     setup(0, 12, 12'b0000_0000_1000, 4, 0);
+    model_ticks = 1;
     prims_per_packet = 8;
     burst_pulse(1);
     traffic(2);
@@ -3454,16 +3469,6 @@ module l0tp_tb;
   // 16 frames while the other links send each frame's packet right after the frame ends.
   // The search then runs 12 frames late and every reference of link 0 (partition 0) must
   // still be searched, so the models expect no drop. The case repeats with T = 12 written.
-  // The models follow the time every 100 cycles, not only at link words, because the
-  // frontier passes each frame in the quiet part of a frame.
-  bit model_ticks;
-
-  always @(posedge core_clk) begin
-    if (model_ticks && cycle % 100 == 0) begin
-      models[0].advance($realtime + core_period);
-      models[1].advance($realtime + core_period);
-    end
-  end
 
   task automatic test_dead_link();
     models[0].drops_free = 1;
