@@ -1757,7 +1757,8 @@ module l0tp_tb;
     // Timeout fields of 0 and 15 both stand for 12 frames. Link 5 is dead for 14 frames
     // under each, so the search trails the other links by 12 frames, and a timeout of 15
     // would drop their packets beyond the span. The reference links send no primitives
-    // meanwhile, because their references would meet the span drop.
+    // meanwhile, because the models know the moment of a drop decision only within three
+    // frames, in which the newest frame moves on (the dead link run checks them).
     for (int k = 0; k < 2; k++) begin
       cfg_add('h0000, (k == 0) ? 'h00 : 'hf0);
       write_config(0);
@@ -1792,8 +1793,9 @@ module l0tp_tb;
     end
     traffic(2);
 
-    // R1: link 8 holds TRACK_SLOTS open packets, link 6 fills the span up to S + 13,
-    // and links 10 and 11 open packets 15 and 14 frames ahead, which must be dropped
+    // R1: link 8 holds TRACK_SLOTS open packets from frame e, so S is e - 1. Link 6 fills
+    // the span up to S + 13, and links 10 and 11 open packets 14 and 13 frames ahead,
+    // which must be dropped
     burst_pulse(1);
     traffic(1);
     wait_links_idle();
@@ -1804,11 +1806,10 @@ module l0tp_tb;
       push_word(8, 1'b0, 1'b0, k, 32'd2, $realtime);
     end
     repeat (4 * 2 * TRACK_SLOTS + 8) @(posedge core_clk);
-    // References of frames e and e + 1 would be dropped at a moment the ports do not
-    // show, so reference links send no primitives there
-    for (int k = 0; k < 14; k++) begin
+    // References of frame e lie 12 frames below the newest frame of their partitions
+    // and must be searched
+    for (int k = 0; k < 13; k++) begin
       random_prims(6, e + k, 2, prims);
-      if (k < 2) prims.delete();
       push_packet(6, k % TRACK_SLOTS, e + k, prims, $realtime);
     end
     prims.delete();
@@ -1819,8 +1820,8 @@ module l0tp_tb;
       p.fine = 8'd0;
       prims.push_back(p);
     end
-    push_packet(10, 0, e + 15, prims, $realtime);
-    push_packet(11, 0, e + 14, prims, $realtime);
+    push_packet(10, 0, e + 14, prims, $realtime);
+    push_packet(11, 0, e + 13, prims, $realtime);
     wait_links_idle();
     for (int k = 0; k < TRACK_SLOTS; k++) begin
       random_prims(8, e + k, 2, prims);
@@ -1838,17 +1839,16 @@ module l0tp_tb;
     for (int l = 0; l < link_count; l++) begin
       int first;
       int frames;
-      first = (l == 8) ? TRACK_SLOTS : (l == 6) ? 14 : 0;
-      frames = (l == 10) ? 16 : (l == 11) ? 15 : 14;
+      first = (l == 8) ? TRACK_SLOTS : (l == 6) ? 13 : 0;
+      frames = (l == 10) ? 15 : (l == 11) ? 14 : 13;
       for (int k = first; k < frames; k++) begin
         random_prims(l, e + k, 2, prims);
-        if (k < 2 && models[0].cfg().ref_links[l]) prims.delete();
         push_packet(l, k % TRACK_SLOTS, e + k, prims, $realtime);
       end
     end
     wait_links_idle();
     for (int l = 0; l < link_count; l++) begin
-      next_ext[l] = (l == 10) ? e + 16 : (l == 11) ? e + 15 : e + 14;
+      next_ext[l] = (l == 10) ? e + 15 : (l == 11) ? e + 14 : e + 13;
       next_tag[l] = 0;
     end
     repeat (400) @(posedge core_clk);
@@ -1990,12 +1990,13 @@ module l0tp_tb;
     wait_links_idle();
   endtask
 
-  // REFERENCE DROPPED AT A BURST END'S BIN
-  // Link 3 opens frames m to m + 12 early in frame m, so partition 1's newest frame lies
-  // 12 above m and its references of frame m are dropped. A burst then ends in frame m,
-  // and link 4 hits exactly the end's bin, link 9 (partition 3) two bins below it. The
-  // drop belongs to the burst that the end closes, as a search of that bin would.
-  // Partition 1 must have no reference in the three frames before m, which the model
+  // REFERENCE 12 FRAMES BELOW THE NEWEST AT A BURST END'S BIN
+  // Link 3 opens frames m to m + 12 early in frame m, up to S + 13, so partition 1's
+  // newest frame lies 12 above m. Its references of frame m lie at the drop threshold
+  // and must be searched. A burst then ends in frame m, and link 4 hits exactly the
+  // end's bin, link 9 (partition 3) two bins below it. Both physics words belong to the
+  // burst that the end closes. Partition 1 must have no reference in the three frames
+  // before m, which the model
   // could still be searching when the newest frame jumps. Link 3 stays 12 frames ahead,
   // so the other links close three more frames and the drain waits until the model's
   // slowest search has passed frame m, which keeps the drain's frames of link 3 inside
@@ -2123,7 +2124,8 @@ module l0tp_tb;
       ts_reset_opening(OPENING_LINK[opening], OPENING_OFFSET[opening], OPENING_ALL[opening]);
     end
 
-    // Burst words on reference bins, then a burst that ends on a dropped reference
+    // Burst words on reference bins, then a burst that ends on a reference at the drop
+    // threshold
     for (int k = 0; k < pass_count_2; k++) burst_on_reference(k == 0);
     burst_pulse(1);
     refs_quiet = 1;
@@ -2395,8 +2397,8 @@ module l0tp_tb;
   // physics word. The run holds five cases: every buffer row written in 16 frames and read
   // again 256 frames later, where the generation repeats; a timeout while another tag of
   // the same link sends at the link rate; a burst word right after a run of references;
-  // references at the span drop bound; and references dropped while a burst end reads
-  // the counters.
+  // references at the span drop threshold; and a packet beyond S + 13 while a burst end
+  // reads the counters.
   int     pass_count_16 = 16;
   longint alias_first;
 
@@ -2519,13 +2521,13 @@ module l0tp_tb;
   endtask
 
   // REFERENCES AT THE SPAN DROP
-  // Link 0 holds frame n open while link 3 (partition 1) and link 7 (partition 2) open
-  // every frame up to n + 12, and links 4 and 8 hit eight bins of frames n and n + 1.
-  // When link 0 closes n, the references of frame n lie 12 frames below their
-  // partition's newest frame and are dropped, and those of n + 1 lie 11 below and are
-  // searched. Frame n + 12 has bits 7 and 2 of its internal number set. The far frames
-  // wait 5 us, while the scans read the rows of the frames that the timeout passed, so
-  // that the search frame has reached n.
+  // Link 0 holds frame n open, so S is n - 1, while link 3 (partition 1) and link 7
+  // (partition 2) open every frame up to n + 12, and links 4 and 8 hit eight bins of
+  // frames n and n + 1. When link 0 closes n, the references of frame n lie 12 frames
+  // below their partition's newest frame, the most that is kept, and those of n + 1 lie
+  // 11 below. All must be searched. Frame n + 12 has bits 7 and 2 of its internal number
+  // set. The far frames wait 5 us, while the scans read the rows of the frames that the
+  // timeout passed, so that the search frame has reached n - 1.
   task automatic drop_bound();
     longint n;
     longint top;
@@ -2571,16 +2573,15 @@ module l0tp_tb;
     wait_links_idle();
   endtask
 
-  // REFERENCES DROPPED DURING THE COUNTER READ
+  // PACKET BEYOND THE SPAN BEFORE THE COUNTER READ
   // Every link closes the frames up to m - 2 in frame m - 8 and the frames up to m in
   // frame m - 5, each step within the span that the scans have reached. Link 0 then holds
-  // m + 1 open and link 10 hits 32 bins of each of m + 1 and m + 2. Early in frame m,
-  // once the search frame has reached m + 1, link 9 (partition 3) opens every frame up
-  // to m + 14, so the
-  // references of link 10 lie 13 and 12 frames below partition 3's newest frame. A burst
-  // then ends in frame m. Link 0 closes m + 1 when the 64th status word leaves, so the
-  // drops come while refs_dropped is read and cleared, and each must be counted once,
-  // in this burst's status word or the next one.
+  // m + 1 open, so S is m, and link 10 hits 32 bins of each of m + 1 and m + 2. Early in
+  // frame m link 9 (partition 3) opens every frame up to m + 14. Frame m + 13 is S + 13
+  // and opens, m + 14 counts frame_span. The references of link 10 lie 12 and 11 frames
+  // below partition 3's newest frame and must be searched. A burst then ends in frame m,
+  // and link 0 closes m + 1 when the 64th status word leaves, so the searches come while
+  // the counters are read and cleared.
   task automatic drops_at_snapshot();
     longint m;
     longint stamp;
@@ -2636,7 +2637,6 @@ module l0tp_tb;
     push_word(0, 1'b0, 1'b1, hold_tag, {random_id(), 8'd0, 8'd0}, $realtime);
     next_ext[0] = m + 3;
     wait_links_idle();
-    board.drop_split = 1;
   endtask
 
   // WORD 1 LONG AFTER ITS SOP
