@@ -808,7 +808,8 @@ module l0tp_tb;
   // follows under search load: link 3 sends 40 references in one frame and then ends four
   // packets, each holding one bin, in four consecutive words, each last word in a new bin.
   // Last, W falls from 1 to 0 four times while the scan of link 3 holds back bin 63 of a
-  // completed frame, with the configuration word in each cycle of the schedule.
+  // completed frame, with the configuration word in each cycle of the schedule. The scan
+  // limit does not depend on W, so the bin must wait for the next frame.
   localparam int SHAPE_EMPTY = 0;
   localparam int SHAPE_ONE = 1;
   localparam int SHAPE_MERGE = 2;
@@ -823,12 +824,17 @@ module l0tp_tb;
   localparam int CLOSE_PORT_CYCLES = 2;
   // Link reference at the merge 4 cycles after its scan read, and ref_valid 2 after that
   localparam int SCAN_TO_REF_VALID = 6;
-  // Last word after the close to the scan limit: input register, front_oldest, top
-  // minimum, front_global register, scan limit register
-  localparam int CLOSE_TO_LIMIT = 5;
-  // Configuration word to W in the scan limit: input register 1, link unit 3, relay 4,
-  // the top's queue and cfg_dn register 2, cfg_dn to W 2, scan limit register 1
-  localparam int CONFIG_TO_LIMIT = 1 + 3 + 4 + 2 + 2 + 1;
+
+  // The block's ports show neither the close nor the scan read, and no input moves the
+  // scan limit but a frontier step, so the counts at the block's ports rest on two path
+  // lengths without the close. The first scan read comes in the first scan cycle at least
+  // FRONT_TO_READ cycles after front_oldest steps: top minimum, front_global register,
+  // scan limit register. Scan cycles are every other cycle, two of them in the trigger
+  // word's cycle of four. The trigger word comes in the first cycle of its own cycle of
+  // four at least READ_TO_TRIGGER cycles after the read. Where the probe is built in, the
+  // run checks both on every sample.
+  localparam int FRONT_TO_READ = 3;
+  localparam int READ_TO_TRIGGER = 18;
 
   typedef struct {
     int      shape;
@@ -839,9 +845,6 @@ module l0tp_tb;
   } close_sample_t;
 
   close_sample_t close_samples[$];
-  realtime       fall_word[$];    // configuration words that lower W
-  realtime       fall_trigger[$];
-  longint        fall_bin[$];
 
   // Partition port events, reported only by the probe of the simulator regression,
   // because the sign-off bench may not reach inside the design
@@ -1033,7 +1036,8 @@ module l0tp_tb;
     drain(100);
   endtask
 
-  // W falls from 1 to 0 while the scan holds back bin 63 of a completed frame
+  // W falls from 1 to 0 while the scan holds back bin 63 of a completed frame, and no
+  // trigger word may leave until the next frame completes
   task automatic latency_window_fall();
     prim_t none[$];
     cfg_add('h0000, 1 | (4 << 4));
@@ -1058,10 +1062,12 @@ module l0tp_tb;
         next_ext[l] = e + 1;
       end
       wait_links_idle();
+      // The word of the bin held in the round before, which this frame released
+      repeat (60) @(posedge core_clk);
       rise_time.delete();
       rise_word.delete();
       record_rises = 1;
-      repeat (100) @(posedge core_clk);
+      repeat (40) @(posedge core_clk);
       addr.push_back(16'h0000);
       data.push_back(16'(4 << 4));
       wait_phase(k);
@@ -1069,11 +1075,9 @@ module l0tp_tb;
       wait_eop(0, t);
       repeat (60) @(posedge core_clk);
       record_rises = 0;
-      fall_word.push_back(t);
-      fall_trigger.push_back(trigger_after(t, count));
-      fall_bin.push_back((e + models[0].base) * 64 + 63);
-      if (count != 1 || rise_word[0][63:60] != 4'd0 || rise_time[0] < t) begin
-        fail($sformatf("bin 63 of frame %0d gave %0d trigger words after W fell, %0d before", e, count, rise_time.size() - count));
+      void'(trigger_after(t, count));
+      if (rise_time.size() != 0) begin
+        fail($sformatf("bin 63 of frame %0d gave %0d trigger words after W fell, %0d before, with frame %0d open", e, count, rise_time.size() - count, e + 1));
       end
       if (k < 3) begin
         cfg_add('h0000, 1 | (4 << 4));
@@ -1087,7 +1091,7 @@ module l0tp_tb;
     int close_most[SHAPE_COUNT];
     int close_least[SHAPE_COUNT];
     int top_close[SHAPE_COUNT];
-    int limit_to_trigger[4];
+    int trigger_phase;
     int trigger_most;
     int trigger_top;
     int close_figure;
@@ -1103,22 +1107,18 @@ module l0tp_tb;
     burst_pulse(0);
     end_of_run_drain();
 
-    // Scan limit to trig_valid, for each cycle of four in which W reaches the limit
-    trigger_top = 0;
-    foreach (limit_to_trigger[q]) limit_to_trigger[q] = -1;
-    foreach (fall_word[i]) begin
-      longint limit_edge;
-      int cycles;
-      limit_edge = edge_index(fall_word[i]) + CONFIG_TO_LIMIT;
-      cycles = int'(edge_index(fall_trigger[i]) - limit_edge);
-      limit_to_trigger[int'(limit_edge % 4)] = cycles;
-      $display("W falls, configuration word in cycle %0d of four: scan limit to trig_valid %0d cycles", int'(edge_index(fall_word[i]) % 4), cycles);
-      if (cycles > trigger_top) trigger_top = cycles;
+    // Cycle of four of the trigger words, which every sample without contention shares
+    trigger_phase = -1;
+    foreach (close_samples[i]) begin
+      int phase;
+      if (close_samples[i].shape == SHAPE_TRAIN) continue;
+      phase = int'(edge_index(close_samples[i].trigger) % 4);
+      if (trigger_phase < 0) trigger_phase = phase;
+      else if (phase != trigger_phase) fail($sformatf("trigger words in cycles %0d and %0d of four", trigger_phase, phase));
     end
 
-    // Closes at the top's ports: a close C fits a sample when the limit that it gives,
-    // 5 + C cycles after the last word, leads to trig_valid in the time seen after W fell
-    // in the same cycle of four
+    // Closes at the block's ports: a close C fits a sample when the path lengths above
+    // give its trigger word from its last word
     foreach (top_close[h]) top_close[h] = -1;
     for (int h = 0; h < shape_count; h++) begin
       bit fits[64];
@@ -1134,9 +1134,7 @@ module l0tp_tb;
         if (s.shape != h) continue;
         any_sample = 1;
         for (int c = 0; c < close_range; c++) begin
-          longint limit_edge;
-          limit_edge = edge_index(s.eop) + CLOSE_TO_LIMIT + c;
-          fits_one[c] = limit_to_trigger[int'(limit_edge % 4)] >= 0 && edge_index(s.trigger) - limit_edge == limit_to_trigger[int'(limit_edge % 4)];
+          fits_one[c] = trigger_edge(scan_read_edge(edge_index(s.eop) + CLOSE_PORT_CYCLES + c, trigger_phase), trigger_phase) == edge_index(s.trigger);
           if (fits_one[c] && c > loosest) loosest = c;
           fits[c] = fits[c] & fits_one[c];
         end
@@ -1153,10 +1151,21 @@ module l0tp_tb;
         $display("%0s: no one close fits all samples, bound from each alone", shape_text(h));
       end
       if (top_close[h] < 0) fail($sformatf("no frame close fits the trigger times of %0s", shape_text(h)));
-      $display("%0s: frame close %0d cycles at the top's ports", shape_text(h), top_close[h]);
+      $display("%0s: frame close %0d cycles at the block's ports", shape_text(h), top_close[h]);
     end
     close_top = 0;
     foreach (top_close[h]) if (top_close[h] > close_top) close_top = top_close[h];
+
+    // Scan read to trig_valid at the block's ports, from each sample's close
+    trigger_top = 0;
+    foreach (close_samples[i]) begin
+      close_sample_t s;
+      int cycles;
+      s = close_samples[i];
+      if (s.shape == SHAPE_TRAIN || top_close[s.shape] < 0) continue;
+      cycles = int'(edge_index(s.trigger) - scan_read_edge(edge_index(s.eop) + CLOSE_PORT_CYCLES + top_close[s.shape], trigger_phase));
+      if (cycles > trigger_top) trigger_top = cycles;
+    end
 
     // Closes and scan reads at the partition ports
     close_figure = close_top;
@@ -1181,21 +1190,20 @@ module l0tp_tb;
         if (close < close_least[s.shape]) close_least[s.shape] = close;
         if (s.shape != SHAPE_TRAIN) begin
           longint read;
+          longint front;
           read = port_scan_read(1, s.frame * 64, s.eop);
+          front = edge_index(s.eop) + CLOSE_PORT_CYCLES + close;
           if (read < 0) fail($sformatf("no reference of frame %0d at partition 1", s.frame));
           else begin
-            scan_wait_check(read - (edge_index(s.eop) + CLOSE_TO_LIMIT + close));
+            // The two path lengths that the counts at the block's ports rest on
+            if (read != scan_read_edge(front, trigger_phase)) begin
+              fail($sformatf("scan read %0d cycles after the frontier step, where %0d are taken", read - front, scan_read_edge(front, trigger_phase) - front));
+            end
+            if (edge_index(s.trigger) != trigger_edge(read, trigger_phase)) begin
+              fail($sformatf("trig_valid %0d cycles after the scan read, where %0d are taken", edge_index(s.trigger) - read, trigger_edge(read, trigger_phase) - read));
+            end
             if (int'(edge_index(s.trigger) - read) > trigger_most) trigger_most = int'(edge_index(s.trigger) - read);
           end
-        end
-      end
-      foreach (fall_word[i]) begin
-        longint read;
-        read = port_scan_read(1, fall_bin[i], fall_word[i]);
-        if (read < 0) fail($sformatf("no reference of bin %0d at partition 1", fall_bin[i]));
-        else begin
-          scan_wait_check(read - (edge_index(fall_word[i]) + CONFIG_TO_LIMIT));
-          if (int'(edge_index(fall_trigger[i]) - read) > trigger_most) trigger_most = int'(edge_index(fall_trigger[i]) - read);
         end
       end
       close_figure = 0;
@@ -1204,11 +1212,11 @@ module l0tp_tb;
         if (close_most[h] > close_figure) close_figure = close_most[h];
         // The two ways of counting rest on different port registers, so each checks the other
         if (h != SHAPE_TRAIN && (close_exact[h] ? top_close[h] != close_most[h] : top_close[h] < close_most[h])) begin
-          fail($sformatf("a close of %0d cycles at the top's ports against %0d at the partition ports after %0s", top_close[h], close_most[h], shape_text(h)));
+          fail($sformatf("a close of %0d cycles at the block's ports against %0d at the partition ports after %0s", top_close[h], close_most[h], shape_text(h)));
         end
       end
-      $display("scan read to trig_valid at most %0d cycles, scan limit to trig_valid at most %0d", trigger_most, trigger_top);
-      if (trigger_most > trigger_top) fail($sformatf("trigger latency %0d cycles from the scan read exceeds the %0d from the scan limit", trigger_most, trigger_top));
+      $display("scan read to trig_valid at most %0d cycles at the partition ports, %0d at the block's ports", trigger_most, trigger_top);
+      if (trigger_most != trigger_top) fail($sformatf("trigger latency %0d cycles at the partition ports against %0d at the block's ports", trigger_most, trigger_top));
     end
     $display("FIGURE trigger_latency_cycles %0d", trigger_most);
     $display("FIGURE frame_close_cycles %0d", close_figure);
@@ -1233,10 +1241,20 @@ module l0tp_tb;
     end
   endtask
 
-  // A scan read seen at the partition ports lies within one cycle of four after the
-  // scan limit edge that the counts at the block's ports take
-  function automatic void scan_wait_check(longint wait_cycles);
-    if (wait_cycles < 0 || wait_cycles > 3) fail($sformatf("scan read %0d cycles after the scan limit edge", wait_cycles));
+  // First scan read after a frontier step at the partition ports
+  function automatic longint scan_read_edge(longint front, int phase);
+    longint read;
+    read = front + FRONT_TO_READ;
+    if ((read - phase) % 2 != 0) read++;
+    return read;
+  endfunction
+
+  // Trigger word of a scan read
+  function automatic longint trigger_edge(longint read, int phase);
+    longint t;
+    t = read + READ_TO_TRIGGER;
+    while (t % 4 != phase) t++;
+    return t;
   endfunction
 
   function automatic string shape_text(int shape);
