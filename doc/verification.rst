@@ -101,10 +101,17 @@ on purpose. No error is made within the frames between a burst end and its snaps
 first packets after a start are sent a frame after the start window, so each counts
 exactly one ``frame_skipped``.
 
+A reference is dropped only once the search has passed the first bin of its frame while
+the scan still waits to read its row behind queued references, and the ports time that
+only within a few searches. The bench therefore places only the keeping side of the drop
+threshold (references 12 frames below the newest frame in ``timeouts``, ``bursts`` and
+``limits``). Dropped references are checked in ``overload`` by their count alone, and
+no run drops a reference at a burst end's bin or while ``refs_dropped`` is read.
+
 Runs
 ----
 
-The simulator regression (``make sim``, which CI runs) takes the fourteen runs of
+The simulator regression (``make sim``, which CI runs) takes every run of
 ``tb/runs.txt``. The sign-off bench takes the first twelve, listed in
 ``designs/l0tp_top.json`` and ``designs/l0tp_part.json``, because the sign-off command
 allows at most twelve runs and wants them under 40 s together, since its gate-level and
@@ -124,10 +131,11 @@ sends one a frame.
      - Checks
      - Design review
    * - ``workload``
-     - All twelve links at one word per four cycles (46 primitives a frame). Links 0
-       and 1, both in partition 0, carry 50 reference bins a frame together, the
-       operating limit. Link 11 holds one frame open for seven frames, which leaves a
-       backlog that the references keep full. Random masks with downscaling.
+     - All twelve links at one word per four cycles (46 primitives a frame) for 28
+       frames. Links 0 and 1, both in partition 0, carry 50 reference bins a frame
+       together, a little above the operating limit of one every four cycles (49.9 a
+       frame). Link 11 holds one frame open for seven frames, which leaves a backlog
+       that the references keep full. Random masks with downscaling.
      - Every word, no reference dropped, ``FIGURE search_interval_cycles`` at most 4.0.
      - R2, R4
    * - ``latency``
@@ -145,8 +153,8 @@ sends one a frame.
        the frontier, and three frames of traffic follow.
      - ``FIGURE trigger_latency_cycles`` at most 22 and ``FIGURE frame_close_cycles``
        at most 4 (see Measured and derived figures), spread of the end-to-end latency
-       of each shape at most 3 cycles. Every bin of link 3 after the rise gives its
-       search.
+       of each shape at most 3 cycles. No trigger word after a fall of ``W`` until the
+       next frame completes. Every bin of link 3 after the rise gives its search.
      - latency budget
    * - ``errors``
      - Every link error of the Interface specification's list on a link of its own,
@@ -162,9 +170,10 @@ sends one a frame.
        after its timeout, a dead link for 14 frames under each of the timeout fields 0
        and 15 with the reference links empty, an open packet on every tag of every
        link and no word on those tags for 15 frames, then link 8 with
-       ``TRACK_SLOTS`` open packets while link 6 fills the span to ``S`` + 13 and
-       links 10 and 11 open packets 15 and 14 frames ahead. Then every link sends one
-       packet of 441 primitives on tag 1 at the link rate with ``T`` = 2, each
+       ``TRACK_SLOTS`` open packets from frame e, which holds ``S`` at e - 1, while link
+       6 fills the span to ``S`` + 13 and links 10 and 11 open packets at ``S`` + 15
+       and ``S`` + 14. The reference links hit frame e, 12 frames below the newest.
+       Then every link sends one packet of 441 primitives on tag 1 at the link rate with ``T`` = 2, each
        partition one cycle after the one before, so that every phase of the
        four-cycle late check is met at each link position. Then every link sends 32
        packets at the link rate across a timeout of one frame, one a frame, eight on
@@ -172,8 +181,8 @@ sends one a frame.
        tag. Last, every link leaves a packet open past its timeout, under ``T`` = 3
        and then 6, and sends the next packet's ``sop`` on that tag.
      - ``late_close``, ``closed_tag``, ``frame_skipped``, ``frame_span`` counts, and no
-       bin of the dropped packet in any result. No ``sop_open`` for a ``sop`` after the
-       late close, and the bins of both packets kept. Under both fields the other links'
+       bin of the dropped packet in any result. The references of frame e searched.
+       No ``sop_open`` for a ``sop`` after the late close, and the bins of both packets kept. Under both fields the other links'
        packets are accepted, as a timeout of 12 frames allows and 15 would not. The
        packets after the 15 quiet frames are accepted, which they are only if the
        late check has closed every slot. Each of the 32 packets counts ``late_close``
@@ -190,8 +199,8 @@ sends one a frame.
        the counters. Last, a burst that starts and one that ends exactly on a reference
        bin (link 4 at the event's bin and three bins either side, link 9 at the event's
        bin), with mask 15 on every search at a downscale of 2, then three frames
-       without references and a burst that ends on the bin of a link 4 reference that
-       is dropped, since link 3 has opened frames up to 12 above it.
+       without references and a burst that ends on the bin of a link 4 reference
+       while link 3 has opened frames up to 12 above it, ``S`` + 13.
      - Burst words after every earlier word, ``triggers`` counted per burst,
        ``ts_reset_in_burst``, ``frame_span`` for the old frame and both far frames, no
        hit of those packets in the new frames 0 and 1, whose reference bins cover every
@@ -201,8 +210,8 @@ sends one a frame.
        ``frame_span`` for the second frame whenever its word 1 lies in the window, and
        ``closed_tag`` for each word after the reset. The search at a start's bin
        follows the start word and restarts mask 15's count, the search at an end's bin
-       counts in that burst's ``triggers``, and the dropped reference in its
-       ``refs_dropped``.
+       counts in that burst's ``triggers``, the reference 12 frames below the newest
+       among them.
      - R5, R6, R8
    * - ``fifo``
      - ``trig_ready`` low for eleven frames with 46 references a frame, across a burst
@@ -267,12 +276,13 @@ sends one a frame.
        every link holds a ``sop`` of the frame that it opened last and sends word 1
        at the end. A timeout on tag 0 of links 0, 3, 6 and 9, whose packet holds one
        primitive, while tag 3 sends at the link rate. Burst words right after a run of
-       references. References 12 and 11 frames below their partition's
-       newest frame. References dropped while a burst end reads the counters.
+       references. References 12 and 11 frames below their partition's newest frame,
+       which link 3 and link 7 have opened up to ``S`` + 13. A packet at ``S`` + 14 on
+       link 9, then searches while a burst end reads the counters.
      - Rows read empty when their generation repeats, ``closed_tag`` after the
        timeout and the held primitive's search, ``frame_searched`` for the packet
-       whose word 1 came 260 frames after its ``sop``, drops at the stated bound, and
-       every drop counted once in that burst's ``refs_dropped`` or the next one's.
+       whose word 1 came 260 frames after its ``sop``, every reference at 12 frames
+       below the newest searched, and ``frame_span`` for the packet at ``S`` + 14.
      - R1, R2, R5
    * - ``saturation``
      - Links 0, 1 and 2 write an address without a register at the link rate, 280
@@ -330,59 +340,42 @@ At the partition ports, where the run takes its figures when the probe is there:
   search load among them.
 * The trigger latency of a sample counts from its scan read (the edge of its
   ``ref_valid`` less 6) to its trigger word. ``trigger_latency_cycles`` is the longest
-  sample of the closing shapes and of the falls of ``W``.
+  sample of the closing shapes.
 
 At the block's ports alone, where the run takes its figures without the probe:
 
-* When ``W`` falls from 1 to 0, the held-back bin 63 becomes readable in the cycle in
-  which ``W`` reaches the scan limit register, 13 cycles after the configuration word
-  (table below), with no frame closing. The count from that edge to ``trig_valid`` holds
-  the wait for a scan phase and the path from the scan read. The run takes it once for
-  each cycle of the four-cycle schedule, and ``trigger_latency_cycles`` is its longest
-  value, so it bounds the latency from the scan read.
-* A close of C cycles moves the scan limit 5 + C cycles after the last word (input
-  register, ``front_oldest``, top minimum, ``front_global`` register, scan limit
-  register). C fits a sample when the count from that edge to ``trig_valid`` equals the
-  count that the fall of ``W`` gave in the same cycle of the schedule. A trigger word
+* No input of the block moves the scan limit except a frontier step, which holds the
+  close. A link that enters reference mode starts with its pointer on the limit, the
+  start after a core reset has no stored bin to read, and a late close or a remap moves
+  the frontier through the close too. The counts at the block's ports therefore rest on
+  two path lengths without the close:
+
+  - The first scan read after a frontier step comes in the first scan cycle at least 3
+    cycles after ``front_oldest`` steps (top minimum, ``front_global`` register, scan
+    limit register). Scan cycles are every other cycle, two in each cycle of four.
+  - ``trig_valid`` rises in the first cycle of its own cycle of four at least 18 cycles
+    after the scan read, so 18 or 20 cycles after it.
+
+* A close of C cycles moves ``front_oldest`` 2 + C cycles after the last word. C fits a
+  sample when the two path lengths lead from there to its trigger word. A trigger word
   leaves in one cycle of four only, so several values of C fit each sample, and the four
   samples of a shape, one in each cycle, leave exactly one where the close does not
-  depend on the cycle. Where none fits all four, the largest
-  that fits any sample bounds the shape. ``frame_close_cycles`` is the largest over the
-  four shapes. The four packets under load are not counted here, because their
-  references wait behind the 40 searches.
+  depend on the cycle. Where none fits all four, the largest that fits any sample bounds
+  the shape. ``frame_close_cycles`` is the largest over the four shapes. The four
+  packets under load are not counted here, because their references wait behind the 40
+  searches.
+* The trigger latency of a sample counts from the scan read that the first path length
+  gives after its close to its trigger word. ``trigger_latency_cycles`` is the longest
+  sample.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Configuration word to ``W`` in the scan limit
-     - Cycles
-     - Stated in
-   * - Block port to the link unit (partition input register)
-     - 1
-     - Partition interface, Port registers and latency
-   * - Link unit to its configuration write
-     - 3
-     - Link unit, Word pipeline
-   * - Configuration write to ``cfg_up_valid``
-     - 4
-     - Partition interface, Port registers and latency
-   * - Top's queue and ``cfg_dn`` register
-     - 2
-     - Top level microarchitecture, Configuration
-   * - ``cfg_dn_valid`` to ``W`` at the links
-     - 2
-     - Partition interface, Port registers and latency
-   * - Scan limit register
-     - 1
-     - Link unit, Scan and references
-
-Where the probe is built in, the run also fails when the two counts of a simple shape
-differ (or, where no one close fits, when the bound lies below the partition count),
-when a scan read at the partition ports falls before the scan limit edge that the
-block's ports give or more than 3 cycles after it, and when the latency from the scan
-read exceeds the bound from the scan limit. The two counts rest on different constants,
-so each checks the other. With the configuration path taken one cycle longer or shorter,
-or the close path one cycle longer, the run failed these checks.
+The figures of the sign-off bench rest on these two path lengths, which only the
+simulator regression checks. Where the probe is built in, the run fails when a scan
+read or a trigger word of any sample misses them, when the two counts of a simple shape
+differ (or, where no one close fits, when the bound lies below the partition count), and
+when the two trigger latencies differ. With the first path length at 4 cycles or the
+second at 19, or with ``front_oldest`` one register later, the run failed. A second
+path length of 17 gives the same cycles as 18, because scan reads come only every other
+cycle.
 
 The run also fails when the end-to-end latency of one shape spreads by more than 3
 cycles over its four samples, the most that the wait for a search slot explains.
@@ -412,11 +405,9 @@ sign-off runs took 215 s there on one core, 62 s of it in ``limits`` and 50 s in
 had not compiled the bench's largest file after 20 minutes on two cores and was
 stopped, so the twelve runs were not timed in a build like the sign-off's.
 
-The ``latency`` run of the present bench fails on the RTL of cf90d53, because the
-oldest-frame result trails the last word by more than four cycles for three of the
-five shapes (Open faults). The other eleven sign-off runs pass there with this bench,
-with the figures below, and the twelve take 1,945 us. The closing shapes gave these
-counts in cycles with seed 2, the two ways of counting alike for the simple shapes:
+The ``latency`` run passes on the present RTL, where the frontier no longer waits for
+any write. The closing shapes gave these counts in cycles with seed 2, the two ways of
+counting alike:
 
 .. list-table::
    :header-rows: 1
@@ -431,21 +422,18 @@ counts in cycles with seed 2, the two ways of counting alike for the simple shap
      - 3
      - 26 to 29
    * - A last primitive that merges into the held bin
-     - 5
-     - 28 to 31
+     - 3
+     - 26 to 29
    * - A last primitive in a new bin behind the held one
-     - 7
-     - 30 to 33
+     - 3
+     - 26 to 29
    * - Four packets ending in consecutive words under search load
-     - 7 to 17 (7 to 15 with seed 1, 7 to 21 with seed 21)
+     - 3
      - not counted
 
-The latency from the scan read is at most 20 cycles at the partition ports, and the
-count from the scan limit after a fall of ``W`` is 18 to 21 cycles, one value in each
-cycle of the schedule. Our Verilator build (C++ at -O0), which has no probe as the
-sign-off bench has none, gives ``frame_close_cycles`` 7 and ``trigger_latency_cycles``
-21 in this run, which fails there too, and the other eleven sign-off runs pass. The
-twelve took 149 s on one core in that build, 5 s of them in ``latency``.
+The latency from the scan read is 18 or 20 cycles, at most 20 at the partition ports
+and at the block's ports alone. The same run without the probe in the file list gives
+``frame_close_cycles`` 4 and ``trigger_latency_cycles`` 20 too.
 
 .. list-table::
    :header-rows: 1
@@ -457,9 +445,9 @@ twelve took 149 s on one core in that build, 5 s of them in ``latency``.
      - pass
      - ``search_interval_cycles`` 4.000
    * - ``latency`` seed 2
-     - fail
-     - on the RTL of cf90d53: ``frame_close_cycles`` 17 and
-       ``trigger_latency_cycles`` 20 (see the table below)
+     - pass
+     - ``frame_close_cycles`` 4 and ``trigger_latency_cycles`` 20 (see the table
+       above)
    * - ``errors`` seed 3
      - pass
      -
@@ -879,15 +867,6 @@ and mutants are run again at both levels on the new RTL.
 
 Open faults
 -----------
-
-The ``latency`` run fails on the current RTL and is listed in ``tb/misses.txt``, while
-it stays in ``make sim`` and in the sign-off bench. The tracking table counts a slot for
-the oldest-frame result while it still holds a bin. A last word that merges into the
-held bin clears that only at its write-back, two cycles after the close, and a last word
-in a new bin leaves its bin for the flush, which takes one slot at a time in cycles
-without a word and with room in the write queue. The close then takes 5 and 7 cycles,
-and up to 21 cycles for the last of four packets that end in consecutive words under
-search load, against the four cycles of the Specification's Latency section.
 
 One fault of 022dd53 was found while answering survivor 110 and is fixed after the
 freeze. The tracking table checked a frame against ``next`` on all bits only at the

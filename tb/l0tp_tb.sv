@@ -780,9 +780,10 @@ module l0tp_tb;
   endtask
 
   // WORKLOAD
-  // Links 0 and 1 (both in partition 0) carry the references at the operating limit of
-  // 50 a frame. Link 11 holds one frame open for seven frames, so the search then runs
-  // with a backlog that the references refill as fast as it drains.
+  // Links 0 and 1 (both in partition 0) carry 50 references a frame together for 28
+  // frames, a little above the operating limit of one every four cycles (49.9 a frame).
+  // Link 11 holds one frame open for seven frames, so the search then runs with a
+  // backlog that the references refill a little faster than it drains.
   task automatic test_workload();
     setup(1, 10, 12'b0000_0000_0011, 16, 1);
     prims_per_packet = 46;
