@@ -104,8 +104,8 @@ exactly one ``frame_skipped``.
 A reference is dropped only once the search has passed the first bin of its frame while
 the scan still waits to read its row behind queued references, and the ports time that
 only within a few searches. The bench therefore places only the keeping side of the drop
-threshold (references 12 frames below the newest frame in ``timeouts``, ``bursts`` and
-``limits``). Dropped references are checked in ``overload`` by their count alone, and
+threshold (references 12 frames below the newest frame in ``bursts`` and ``limits``,
+and behind a dead link under the timeout of 12 frames in ``dead_link``). Dropped references are checked in ``overload`` by their count alone, and
 no run drops a reference at a burst end's bin or while ``refs_dropped`` is read.
 
 Runs
@@ -172,8 +172,7 @@ sends one a frame.
        link and no word on those tags for 15 frames, then link 8 with
        ``TRACK_SLOTS`` open packets from frame e, which holds ``S`` at e - 1, while link
        6 fills the span to ``S`` + 13 and links 10 and 11 open packets at ``S`` + 15
-       and ``S`` + 14. The reference links hit frame e, 12 frames below the newest.
-       Then every link sends one packet of 441 primitives on tag 1 at the link rate with ``T`` = 2, each
+       and ``S`` + 14. Then every link sends one packet of 441 primitives on tag 1 at the link rate with ``T`` = 2, each
        partition one cycle after the one before, so that every phase of the
        four-cycle late check is met at each link position. Then every link sends 32
        packets at the link rate across a timeout of one frame, one a frame, eight on
@@ -181,8 +180,7 @@ sends one a frame.
        tag. Last, every link leaves a packet open past its timeout, under ``T`` = 3
        and then 6, and sends the next packet's ``sop`` on that tag.
      - ``late_close``, ``closed_tag``, ``frame_skipped``, ``frame_span`` counts, and no
-       bin of the dropped packet in any result. The references of frame e searched.
-       No ``sop_open`` for a ``sop`` after the late close, and the bins of both packets kept. Under both fields the other links'
+       bin of the dropped packet in any result. No ``sop_open`` for a ``sop`` after the late close, and the bins of both packets kept. Under both fields the other links'
        packets are accepted, as a timeout of 12 frames allows and 15 would not. The
        packets after the 15 quiet frames are accepted, which they are only if the
        late check has closed every slot. Each of the 32 packets counts ``late_close``

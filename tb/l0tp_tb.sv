@@ -1776,12 +1776,14 @@ module l0tp_tb;
     // Timeout fields of 0 and 15 both stand for 12 frames. Link 5 is dead for 14 frames
     // under each, so the search trails the other links by 12 frames, and a timeout of 15
     // would drop their packets beyond the span. The reference links send no primitives
-    // meanwhile, because the models know the moment of a drop decision only within three
-    // frames, in which the newest frame moves on (the dead link run checks them).
+    // meanwhile, nor in the frame before, whose bin 63 waits for the timeout too, because
+    // the models know the moment of a drop decision only within three frames, in which
+    // the newest frame moves on (the dead link run checks them).
     for (int k = 0; k < 2; k++) begin
       cfg_add('h0000, (k == 0) ? 'h00 : 'hf0);
       write_config(0);
       refs_quiet = 1;
+      traffic(1);
       link_active[5] = 0;
       traffic(14);
       link_active[5] = 1;
@@ -1825,10 +1827,11 @@ module l0tp_tb;
       push_word(8, 1'b0, 1'b0, k, 32'd2, $realtime);
     end
     repeat (4 * 2 * TRACK_SLOTS + 8) @(posedge core_clk);
-    // References of frame e lie 12 frames below the newest frame of their partitions
-    // and must be searched
+    // The rows of frames e and e + 1 are read at a moment that the ports do not show,
+    // while the newest frame moves on, so reference links send no primitives there
     for (int k = 0; k < 13; k++) begin
       random_prims(6, e + k, 2, prims);
+      if (k < 2) prims.delete();
       push_packet(6, k % TRACK_SLOTS, e + k, prims, $realtime);
     end
     prims.delete();
@@ -1862,6 +1865,7 @@ module l0tp_tb;
       frames = (l == 10) ? 15 : (l == 11) ? 14 : 13;
       for (int k = first; k < frames; k++) begin
         random_prims(l, e + k, 2, prims);
+        if (k < 2 && models[0].cfg().ref_links[l]) prims.delete();
         push_packet(l, k % TRACK_SLOTS, e + k, prims, $realtime);
       end
     end
