@@ -33,6 +33,9 @@ Bench structure
 * The scoreboard (``tb/l0tp_scoreboard.sv``) compares the observed words in order. A
   segment ends at a core reset, whose tail is allowed to be lost, or at the end of the
   run, where every expected word must have arrived.
+* The probe (``tb/l0tp_part_probe.sv``) is bound to every partition and reports the
+  steps of ``front_oldest`` and each ``ref_valid`` with its bin to the ``latency`` run.
+  Like the store check below, it is built in the simulator regression only.
 * The store check (``tb/l0tp_cfg_store_check.sv``) is bound to the configuration store
   ``u_cfg_regs`` and judges its ports only. At each falling edge of ``core_clk`` the
   word written by the broadcast register in the cycle before holds the written data and
@@ -98,10 +101,17 @@ on purpose. No error is made within the frames between a burst end and its snaps
 first packets after a start are sent a frame after the start window, so each counts
 exactly one ``frame_skipped``.
 
+A reference is dropped only once the search has passed the first bin of its frame while
+the scan still waits to read its row behind queued references, and the ports time that
+only within a few searches. The bench therefore places only the keeping side of the drop
+threshold (references 12 frames below the newest frame in ``bursts`` and ``limits``,
+and behind a dead link under the timeout of 12 frames in ``dead_link``). Dropped references are checked in ``overload`` by their count alone, and
+no run drops a reference at a burst end's bin or while ``refs_dropped`` is read.
+
 Runs
 ----
 
-The simulator regression (``make sim``, which CI runs) takes the fourteen runs of
+The simulator regression (``make sim``, which CI runs) takes every run of
 ``tb/runs.txt``. The sign-off bench takes the first twelve, listed in
 ``designs/l0tp_top.json`` and ``designs/l0tp_part.json``, because the sign-off command
 allows at most twelve runs and wants them under 40 s together, since its gate-level and
@@ -121,22 +131,30 @@ sends one a frame.
      - Checks
      - Design review
    * - ``workload``
-     - All twelve links at one word per four cycles (46 primitives a frame). Links 0
-       and 1, both in partition 0, carry 50 reference bins a frame together, the
-       operating limit. Link 11 holds one frame open for seven frames, which leaves a
-       backlog that the references keep full. Random masks with downscaling.
+     - All twelve links at one word per four cycles (46 primitives a frame) for 28
+       frames. Links 0 and 1, both in partition 0, carry 50 reference bins a frame
+       together, a little above the operating limit of one every four cycles (49.9 a
+       frame). Link 11 holds one frame open for seven frames, which leaves a backlog
+       that the references keep full. Random masks with downscaling.
      - Every word, no reference dropped, ``FIGURE search_interval_cycles`` at most 4.0.
      - R2, R4
    * - ``latency``
      - One reference a frame (link 3, bin 0). Links 9, 10 and 11 take turns to send
        the packet that completes each frame 100 cycles into the next frame. Eight
-       frames first let the scan reach the present, 16 more are measured: on each of
-       the three links a primitive ``eop`` in each cycle of the four-cycle schedule,
-       then four empty packets. Last, ``W`` rises to 1 while the scan of link 3 waits
-       at the frontier, and three frames of traffic follow.
-     - ``FIGURE trigger_latency_cycles`` at most 22, ``FIGURE frame_close_cycles`` at
-       most 4 on each of the three links, spread of the end-to-end latency at most 6
-       cycles. Every bin of link 3 after the rise gives its search.
+       frames first let the scan reach the present, 16 more are measured: four
+       closing shapes (an empty packet, one primitive, a last primitive that merges
+       into the held bin, a last primitive in a new bin behind it), each with its last
+       word in every cycle of the four-cycle schedule. Then link 3 sends 40 references
+       in one frame and ends four packets of one held bin each in four consecutive
+       words, each last word in a new bin, while those references keep a search in
+       every four cycles. Then ``W`` falls from 1 to 0 four times while the scan of link
+       3 holds back bin 63 of a completed frame, with the configuration word in each
+       cycle of the schedule. Last, ``W`` rises to 1 while the scan of link 3 waits at
+       the frontier, and three frames of traffic follow.
+     - ``FIGURE trigger_latency_cycles`` at most 22 and ``FIGURE frame_close_cycles``
+       at most 4 (see Measured and derived figures), spread of the end-to-end latency
+       of each shape at most 3 cycles. No trigger word after a fall of ``W`` until the
+       next frame completes. Every bin of link 3 after the rise gives its search.
      - latency budget
    * - ``errors``
      - Every link error of the Interface specification's list on a link of its own,
@@ -152,9 +170,9 @@ sends one a frame.
        after its timeout, a dead link for 14 frames under each of the timeout fields 0
        and 15 with the reference links empty, an open packet on every tag of every
        link and no word on those tags for 15 frames, then link 8 with
-       ``TRACK_SLOTS`` open packets while link 6 fills the span to ``S`` + 13 and
-       links 10 and 11 open packets 15 and 14 frames ahead. Then every link sends one
-       packet of 441 primitives on tag 1 at the link rate with ``T`` = 2, each
+       ``TRACK_SLOTS`` open packets from frame e, which holds ``S`` at e - 1, while link
+       6 fills the span to ``S`` + 13 and links 10 and 11 open packets at ``S`` + 15
+       and ``S`` + 14. Then every link sends one packet of 441 primitives on tag 1 at the link rate with ``T`` = 2, each
        partition one cycle after the one before, so that every phase of the
        four-cycle late check is met at each link position. Then every link sends 32
        packets at the link rate across a timeout of one frame, one a frame, eight on
@@ -162,8 +180,7 @@ sends one a frame.
        tag. Last, every link leaves a packet open past its timeout, under ``T`` = 3
        and then 6, and sends the next packet's ``sop`` on that tag.
      - ``late_close``, ``closed_tag``, ``frame_skipped``, ``frame_span`` counts, and no
-       bin of the dropped packet in any result. No ``sop_open`` for a ``sop`` after the
-       late close, and the bins of both packets kept. Under both fields the other links'
+       bin of the dropped packet in any result. No ``sop_open`` for a ``sop`` after the late close, and the bins of both packets kept. Under both fields the other links'
        packets are accepted, as a timeout of 12 frames allows and 15 would not. The
        packets after the 15 quiet frames are accepted, which they are only if the
        late check has closed every slot. Each of the 32 packets counts ``late_close``
@@ -180,8 +197,8 @@ sends one a frame.
        the counters. Last, a burst that starts and one that ends exactly on a reference
        bin (link 4 at the event's bin and three bins either side, link 9 at the event's
        bin), with mask 15 on every search at a downscale of 2, then three frames
-       without references and a burst that ends on the bin of a link 4 reference that
-       is dropped, since link 3 has opened frames up to 12 above it.
+       without references and a burst that ends on the bin of a link 4 reference
+       while link 3 has opened frames up to 12 above it, ``S`` + 13.
      - Burst words after every earlier word, ``triggers`` counted per burst,
        ``ts_reset_in_burst``, ``frame_span`` for the old frame and both far frames, no
        hit of those packets in the new frames 0 and 1, whose reference bins cover every
@@ -191,8 +208,8 @@ sends one a frame.
        ``frame_span`` for the second frame whenever its word 1 lies in the window, and
        ``closed_tag`` for each word after the reset. The search at a start's bin
        follows the start word and restarts mask 15's count, the search at an end's bin
-       counts in that burst's ``triggers``, and the dropped reference in its
-       ``refs_dropped``.
+       counts in that burst's ``triggers``, the reference 12 frames below the newest
+       among them.
      - R5, R6, R8
    * - ``fifo``
      - ``trig_ready`` low for eleven frames with 46 references a frame, across a burst
@@ -257,12 +274,13 @@ sends one a frame.
        every link holds a ``sop`` of the frame that it opened last and sends word 1
        at the end. A timeout on tag 0 of links 0, 3, 6 and 9, whose packet holds one
        primitive, while tag 3 sends at the link rate. Burst words right after a run of
-       references. References 12 and 11 frames below their partition's
-       newest frame. References dropped while a burst end reads the counters.
+       references. References 12 and 11 frames below their partition's newest frame,
+       which link 3 and link 7 have opened up to ``S`` + 13. A packet at ``S`` + 14 on
+       link 9, then searches while a burst end reads the counters.
      - Rows read empty when their generation repeats, ``closed_tag`` after the
        timeout and the held primitive's search, ``frame_searched`` for the packet
-       whose word 1 came 260 frames after its ``sop``, drops at the stated bound, and
-       every drop counted once in that burst's ``refs_dropped`` or the next one's.
+       whose word 1 came 260 frames after its ``sop``, every reference at 12 frames
+       below the newest searched, and ``frame_span`` for the packet at ``S`` + 14.
      - R1, R2, R5
    * - ``saturation``
      - Links 0, 1 and 2 write an address without a register at the link rate, 280
@@ -301,63 +319,64 @@ search gives exactly one physics word. While the backlog lasts the figure is the
 from the first to the last physics word after the stall ends, divided by the number of
 intervals and the clock period.
 
-Neither the scan read nor the frame close is seen at the ports. The ``latency`` run
-places the reference at bin 0, so the scan already waits at its row when the frame
-completes. It measures L, the cycles from the edge that samples the ``eop`` word
-completing the frame to the first edge that sees ``trig_valid``. Both are core clock
-edges, so L is a whole number, and the bench rounds the time between them to the nearest
-cycle. ``FIGURE eop_to_trigger_cycles`` is the longest L of twelve frames whose last word
-is a primitive. The path from that ``eop`` to ``trig_valid`` has these latencies:
+Neither the frame close nor the scan read is seen at the block's ports. Each partition
+shows both at its own ports: its oldest-frame result as ``front_oldest``, and a
+reference as ``ref_valid`` 6 cycles after the scan read of its bin (Partition interface,
+Port registers and latency). The sign-off bench may not look inside the block, so the
+``latency`` run counts the two figures at the partition ports where the probe is built
+in (simulator regression) and at the block's ports alone where it is not (sign-off
+bench). Every count is in core clock edges, from the edge that samples a word at a link
+port to the first edge that sees an output.
 
-.. list-table::
-   :header-rows: 1
+At the partition ports, where the run takes its figures when the probe is there:
 
-   * - Step
-     - Cycles
-     - Stated in
-   * - Block port to the link unit (partition input register)
-     - 1
-     - Partition interface, Port registers and latency
-   * - Last word, a primitive, to the link's ``oldest``
-     - 3
-     - Partition interface, Frontier
-   * - ``oldest`` to ``front_oldest``
-     - 1
-     - Partition interface, Port registers and latency
-   * - Minimum over the partitions
-     - 1
-     - Top unit, module table (``l0tp_frontier``)
-   * - ``front_global`` into the link
-     - 1
-     - Partition interface, Port registers and latency
-   * - Scan limit register
-     - 1
-     - Link unit, Scan
-   * - Wait for a scan phase (phase 3, or phase 1 when free)
-     - 0 to 3
-     - Link unit, Scan
-   * - Scan read to ``trig_valid``
-     - 18 after a phase-3 read, 20 after a phase-1 read
-     - Top unit, latency budget
+* The frame close of a sample counts from the last word to the first edge that sees
+  ``front_oldest`` of its partition past the frame, less the partition's input register
+  and the ``front_oldest`` register. It is therefore counted at the link unit, where the
+  Specification's Latency section places the four cycles of the tracking table.
+  ``frame_close_cycles`` is the longest sample of all shapes, the four packets under
+  search load among them.
+* The trigger latency of a sample counts from its scan read (the edge of its
+  ``ref_valid`` less 6) to its trigger word. ``trigger_latency_cycles`` is the longest
+  sample of the closing shapes.
 
-The fixed steps add up to 8 cycles from the ``eop`` to the earliest scan read, 4 of
-them from ``oldest``. The derived figures are bounds:
+At the block's ports alone, where the run takes its figures without the probe:
 
-* ``trigger_latency_cycles`` is the longest L less 8. The wait for a scan phase stays in
-  it, so it can exceed the latency from the scan read by up to 3 cycles.
-* ``frame_close_cycles`` is the shortest L of a link less the input register, the 4
-  cycles from ``oldest`` to the scan read and the 18 cycles of the quickest scan read to
-  ``trig_valid``, taken for each of links 9, 10 and 11, and the figure is the largest.
+* No input of the block moves the scan limit except a frontier step, which holds the
+  close. A link that enters reference mode starts with its pointer on the limit, the
+  start after a core reset has no stored bin to read, and a late close or a remap moves
+  the frontier through the close too. The counts at the block's ports therefore rest on
+  two path lengths without the close:
 
-A larger measured L therefore raises both figures. ``srch_valid`` is high only in phase
-3 and the path after it is fixed, so the phase wait and the choice between 18 and 20
-cycles follow from the phase in which the frame completes. The run also fails when L
-spreads by more than 6 cycles. Each of links 9, 10 and 11 ends four frames with a
-primitive, with its ``eop`` in a different cycle of the four-cycle schedule each time,
-so both bounds include the best and the worst phase. When link 9 alone closed the frames
-at random phases, seed 2 never met the phase that gives the longest L, and the trigger
-latency read 19. Four more frames end with an empty packet, whose header reaches
-``oldest`` one cycle later. The figures come from the primitive case.
+  - The first scan read after a frontier step comes in the first scan cycle at least 3
+    cycles after ``front_oldest`` steps (top minimum, ``front_global`` register, scan
+    limit register). Scan cycles are every other cycle, two in each cycle of four.
+  - ``trig_valid`` rises in the first cycle of its own cycle of four at least 18 cycles
+    after the scan read, so 18 or 20 cycles after it.
+
+* A close of C cycles moves ``front_oldest`` 2 + C cycles after the last word. C fits a
+  sample when the two path lengths lead from there to its trigger word. A trigger word
+  leaves in one cycle of four only, so several values of C fit each sample, and the four
+  samples of a shape, one in each cycle, leave exactly one where the close does not
+  depend on the cycle. Where none fits all four, the largest that fits any sample bounds
+  the shape. ``frame_close_cycles`` is the largest over the four shapes. The four
+  packets under load are not counted here, because their references wait behind the 40
+  searches.
+* The trigger latency of a sample counts from the scan read that the first path length
+  gives after its close to its trigger word. ``trigger_latency_cycles`` is the longest
+  sample.
+
+The figures of the sign-off bench rest on these two path lengths, which only the
+simulator regression checks. Where the probe is built in, the run fails when a scan
+read or a trigger word of any sample misses them, when the two counts of a simple shape
+differ (or, where no one close fits, when the bound lies below the partition count), and
+when the two trigger latencies differ. With the first path length at 4 cycles or the
+second at 19, or with ``front_oldest`` one register later, the run failed. A second
+path length of 17 gives the same cycles as 18, because scan reads come only every other
+cycle.
+
+The run also fails when the end-to-end latency of one shape spreads by more than 3
+cycles over its four samples, the most that the wait for a search slot explains.
 
 Results
 -------
@@ -384,6 +403,36 @@ sign-off runs took 215 s there on one core, 62 s of it in ``limits`` and 50 s in
 had not compiled the bench's largest file after 20 minutes on two cores and was
 stopped, so the twelve runs were not timed in a build like the sign-off's.
 
+The ``latency`` run passes on the present RTL, where the frontier no longer waits for
+any write. The closing shapes gave these counts in cycles with seed 2, the two ways of
+counting alike:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Last word
+     - Frame close at the link unit
+     - Last word to ``trig_valid``
+   * - An empty packet
+     - 4
+     - 27 to 30
+   * - One primitive
+     - 3
+     - 26 to 29
+   * - A last primitive that merges into the held bin
+     - 3
+     - 26 to 29
+   * - A last primitive in a new bin behind the held one
+     - 3
+     - 26 to 29
+   * - Four packets ending in consecutive words under search load
+     - 3
+     - not counted
+
+The latency from the scan read is 18 or 20 cycles, at most 20 at the partition ports
+and at the block's ports alone. The same run without the probe in the file list gives
+``frame_close_cycles`` 4 and ``trigger_latency_cycles`` 20 too.
+
 .. list-table::
    :header-rows: 1
 
@@ -395,8 +444,8 @@ stopped, so the twelve runs were not timed in a build like the sign-off's.
      - ``search_interval_cycles`` 4.000
    * - ``latency`` seed 2
      - pass
-     - ``eop_to_trigger_cycles`` 29, so ``trigger_latency_cycles`` 21 and
-       ``frame_close_cycles`` 3 on each of links 9, 10 and 11
+     - ``frame_close_cycles`` 4 and ``trigger_latency_cycles`` 20 (see the table
+       above)
    * - ``errors`` seed 3
      - pass
      -
@@ -479,9 +528,7 @@ the edge that the bench recorded as the sampling edge, because the bench changed
 pulse at an edge and Verilator let the design take the new value there. The bench now
 changes every experiment pulse 1 ns after an edge. With that, all eleven runs pass in a
 Verilator build of our own (``--binary --timing``, the kit's SRAM model, ``-O0``), with
-``search_interval_cycles`` 4.000, ``eop_to_trigger_cycles`` 29, so
-``trigger_latency_cycles`` 21 and ``frame_close_cycles`` 3, and
-``fifo_words_released`` 416. That build took 114 s for the eleven runs, 39 s of them in
+``search_interval_cycles`` 4.000 and ``fifo_words_released`` 416. That build took 114 s for the eleven runs, 39 s of them in
 ``config``. The sign-off build (``-O1``) ran ``bursts`` about 6.6 times faster than
 this one, which puts the eleven runs near 17 s, inside the 40 s that the sign-off
 command allows, but this was not measured. The sign-off command's bench, coverage and
@@ -818,8 +865,6 @@ and mutants are run again at both levels on the new RTL.
 
 Open faults
 -----------
-
-No run of ``make sim`` fails on the current RTL, and ``tb/misses.txt`` is empty.
 
 One fault of 022dd53 was found while answering survivor 110 and is fixed after the
 freeze. The tracking table checked a frame against ``next`` on all bits only at the

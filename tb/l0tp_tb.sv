@@ -19,15 +19,6 @@ module l0tp_tb;
   int pass_count_4 = 4;
   int probe_count = 32;
 
-  // FIXED LATENCIES STATED BY THE UNIT DOCUMENTS, IN CYCLES
-  // Block port to link unit 1, last primitive to oldest 3, oldest to front_oldest 1,
-  // top minimum 1, front_global into the link 1, scan limit register 1
-  localparam int FRONT_TO_SCAN = 1 + 1 + 1 + 1;
-  localparam int EOP_TO_SCAN = 1 + 3 + FRONT_TO_SCAN;
-
-  // Scan read to trig_valid is 18 after a phase-3 read and 20 after a phase-1 read
-  localparam int SCAN_TO_TRIGGER_MIN = 18;
-
   // PORTS
   logic          core_clk;
   logic          core_rst_n;
@@ -745,6 +736,19 @@ module l0tp_tb;
     drain(2000);
   endtask
 
+  // MODEL TIME
+  // With model_ticks the models follow the time every 100 cycles, not only at link words,
+  // because a timeout moves the frontier in the quiet part of a frame, and a packet that
+  // opens the frame below the current one meets the span limit of that frontier.
+  bit model_ticks;
+
+  always @(posedge core_clk) begin
+    if (model_ticks && cycle % 100 == 0) begin
+      models[0].advance($realtime + core_period);
+      models[1].advance($realtime + core_period);
+    end
+  end
+
   // TESTS
   // Mean cycles between physics words while the search is saturated
   real search_interval;
@@ -776,9 +780,10 @@ module l0tp_tb;
   endtask
 
   // WORKLOAD
-  // Links 0 and 1 (both in partition 0) carry the references at the operating limit of
-  // 50 a frame. Link 11 holds one frame open for seven frames, so the search then runs
-  // with a backlog that the references refill as fast as it drains.
+  // Links 0 and 1 (both in partition 0) carry 50 references a frame together for 28
+  // frames, a little above the operating limit of one every four cycles (49.9 a frame).
+  // Link 11 holds one frame open for seven frames, so the search then runs with a
+  // backlog that the references refill a little faster than it drains.
   task automatic test_workload();
     setup(1, 10, 12'b0000_0000_0011, 16, 1);
     prims_per_packet = 46;
@@ -796,15 +801,118 @@ module l0tp_tb;
   endtask
 
   // LATENCY
-  // One reference a frame on link 3, at bin 0 so that the scan already waits at its row.
-  // Links 9, 10 and 11 take turns to send the packet that completes each frame, about 100
-  // cycles into the next frame. Eight frames first let the scan reach the present. Then
-  // each of the three ends four frames with one primitive, whose eop falls in each of the
-  // four cycles of the port schedule once, and the last four frames end with an empty
-  // packet. The frame close is bounded for each link on its own, because a link unit that
-  // closes late shows only in its own samples.
-  int latency_max[3][2];
-  int latency_min[3][2];
+  // One reference a frame on link 3, at bin 0, so that the scan already waits at its row
+  // when the frame completes. Links 9, 10 and 11 of partition 3 take turns to send the last
+  // packet of each frame, about 100 cycles into the next frame, after every other link.
+  // Eight frames first let the scan reach the present. Sixteen frames then end with each
+  // closing shape, its last word once in each cycle of the four-cycle schedule. A train
+  // follows under search load: link 3 sends 40 references in one frame and then ends four
+  // packets, each holding one bin, in four consecutive words, each last word in a new bin.
+  // Last, W falls from 1 to 0 four times while the scan of link 3 holds back bin 63 of a
+  // completed frame, with the configuration word in each cycle of the schedule. The scan
+  // limit does not depend on W, so the bin must wait for the next frame.
+  localparam int SHAPE_EMPTY = 0;
+  localparam int SHAPE_ONE = 1;
+  localparam int SHAPE_MERGE = 2;
+  localparam int SHAPE_NEW_BIN = 3;
+  localparam int SHAPE_TRAIN = 4;
+  localparam int SHAPE_COUNT = 5;
+  int shape_count = 4;          // the shapes without contention, as a variable loop bound
+  int close_range = 64;         // closes tried at the block's ports
+
+  // Port registers and fixed steps, in cycles, from the Partition interface
+  // Input register and front_oldest register around the link unit
+  localparam int CLOSE_PORT_CYCLES = 2;
+  // Link reference at the merge 4 cycles after its scan read, and ref_valid 2 after that
+  localparam int SCAN_TO_REF_VALID = 6;
+
+  // The block's ports show neither the close nor the scan read, and no input moves the
+  // scan limit but a frontier step, so the counts at the block's ports rest on two path
+  // lengths without the close. The first scan read comes in the first scan cycle at least
+  // FRONT_TO_READ cycles after front_oldest steps: top minimum, front_global register,
+  // scan limit register. Scan cycles are every other cycle, two of them in the trigger
+  // word's cycle of four. The trigger word comes in the first cycle of its own cycle of
+  // four at least READ_TO_TRIGGER cycles after the read. Where the probe is built in, the
+  // run checks both on every sample.
+  localparam int FRONT_TO_READ = 3;
+  localparam int READ_TO_TRIGGER = 18;
+
+  typedef struct {
+    int      shape;
+    int      link;
+    longint  frame;          // internal frame that the last word completes
+    realtime eop;            // edge that samples the last word at the block port
+    realtime trigger;        // first edge that sees its trigger word, 0 for none
+  } close_sample_t;
+
+  close_sample_t close_samples[$];
+
+  // Partition port events, reported only by the probe of the simulator regression,
+  // because the sign-off bench may not reach inside the design
+  bit      port_probe_attached;
+  bit      port_record;
+  realtime port_time[$];
+  int      port_part[$];
+  int      port_kind[$];       // 0 front_oldest changed, 1 ref_valid
+  longint  port_value[$];
+
+  function automatic void port_event(int part, int kind, longint value);
+    if (!port_record) return;
+    port_time.push_back($realtime);
+    port_part.push_back(part);
+    port_kind.push_back(kind);
+    port_value.push_back(value);
+  endfunction
+
+  function automatic longint edge_index(realtime t);
+    return longint'($floor(t / core_period + 0.5));
+  endfunction
+
+  // First front_oldest of the partition past the frame, at or after the last word
+  function automatic int port_close(int part, longint frame, realtime eop);
+    foreach (port_time[i]) begin
+      if (port_time[i] < eop || port_kind[i] != 0 || port_part[i] != part) continue;
+      if ($signed(26'(port_value[i] - frame)) > 0) return int'(edge_index(port_time[i]) - edge_index(eop));
+    end
+    return -1;
+  endfunction
+
+  // Scan read of a reference bin, from its ref_valid at the partition port
+  function automatic longint port_scan_read(int part, longint bin, realtime after);
+    foreach (port_time[i]) begin
+      if (port_time[i] < after || port_kind[i] != 1 || port_part[i] != part) continue;
+      if (32'(port_value[i]) == 32'(bin)) return edge_index(port_time[i]) - SCAN_TO_REF_VALID;
+    end
+    return -1;
+  endfunction
+
+  // Waits for a word that ends a packet on the link, and returns its edge
+  task automatic wait_eop(int l, output realtime t);
+    realtime seen;
+    seen = last_eop_time[l];
+    while (last_eop_time[l] == seen) @(negedge core_clk);
+    t = last_eop_time[l];
+  endtask
+
+  // Returns at a falling edge after which a packet, its words four cycles apart, ends in
+  // the given cycle of four
+  task automatic wait_phase(int phase);
+    do @(negedge core_clk);
+    while (int'((cycle + 9) % 4) != phase);
+  endtask
+
+  // First trigger word after an edge, and the count of them
+  function automatic realtime trigger_after(realtime t, output int count);
+    realtime first;
+    count = 0;
+    first = 0.0;
+    foreach (rise_time[i]) begin
+      if (rise_time[i] <= t) continue;
+      if (count == 0) first = rise_time[i];
+      count++;
+    end
+    return first;
+  endfunction
 
   // W RISES WHILE THE SCAN WAITS
   // Link 3 has scanned up to the frontier when W = 1 takes effect, so its next bin
@@ -817,37 +925,27 @@ module l0tp_tb;
     traffic(3);
   endtask
 
-  task automatic test_latency();
+  // Frames whose last packet has one of the closing shapes
+  task automatic latency_shapes();
     prim_t none[$];
-    int trigger_latency;
-    int frame_close;
-    int worst_close;
-    int eop_to_trigger;
-    int closer;
-    setup(0, 4, 12'b0000_0000_1000, 1, 0);
-    burst_pulse(1);
-    for (int c = 0; c < 3; c++) begin
-      for (int i = 0; i < 2; i++) begin
-        latency_max[c][i] = 0;
-        latency_min[c][i] = 1000;
-      end
-    end
     for (int k = 0; k < 24; k++) begin
       longint e;
       prim_t one[$];
+      prim_t last[$];
       prim_t p;
-      int cycles;
-      int kind;
       int m;
-      int eop_phase;
+      int shape;
+      int closer;
+      int count;
+      close_sample_t s;
       m = k - 8;
       e = next_ext[0];
       closer = 9 + k % 3;
-      kind = (m >= 12) ? 0 : 1;
+      shape = (m < 0) ? SHAPE_ONE : m / 4;
       wait_until(frame_start(e + 1) + 8.0);
       rise_time.delete();
       rise_word.delete();
-      record_rises = k >= 8;
+      record_rises = 1;
       for (int l = 0; l < link_count; l++) begin
         p.id = random_id();
         p.bin = (l == 3) ? 0 : $urandom_range(0, 63);
@@ -858,62 +956,317 @@ module l0tp_tb;
         else if (l != closer) push_packet(l, take_tag(l), e, none, $realtime);
         next_ext[l] = e + 1;
       end
+      last.delete();
+      p.id = random_id();
+      p.bin = $urandom_range(0, 62);
+      p.fine = 8'($urandom_range(0, 255));
+      if (shape != SHAPE_EMPTY) last.push_back(p);
+      if (shape == SHAPE_NEW_BIN) p.bin = $urandom_range(p.bin + 1, 63);
+      p.id = random_id();
+      p.fine = 8'($urandom_range(0, 255));
+      if (shape == SHAPE_MERGE || shape == SHAPE_NEW_BIN) last.push_back(p);
 
-      // The eop leaves eight cycles after the sop, which the driver sends at the next edge
+      // Every word is four cycles after the one before, so the last word falls in the cycle of four
+      // that the first would
       wait_until($realtime + 800.0);
-      do begin
-        @(negedge core_clk);
-        eop_phase = int'((cycle + 9) % 4);
-      end while (m >= 0 && eop_phase != ((m < 12) ? m / 3 : m - 12));
-      push_packet(closer, take_tag(closer), e, (kind == 1) ? one : none, $realtime);
+      if (m >= 0) wait_phase(m % 4);
+      push_packet(closer, take_tag(closer), e, last, $realtime);
+      wait_eop(closer, s.eop);
       wait_links_idle();
       repeat (60) @(posedge core_clk);
-      if (k < 8) continue;
-      if (rise_time.size() != 1 || rise_word[0][63:60] != 4'd0) begin
-        fail($sformatf("frame %0d gave %0d trigger words instead of one", e, rise_time.size()));
-        continue;
-      end
-      // Both times are core clock edges, and int'() rounds to the nearest cycle
-      cycles = int'((rise_time[0] - last_eop_time[closer]) / core_period);
-      $display("frame %0d: eop of link %0d (%0s) in cycle %0d of four to trig_valid %0d cycles", e, closer,
-               (kind == 1) ? "one primitive" : "empty", eop_phase, cycles);
-      if (cycles > latency_max[closer - 9][kind]) latency_max[closer - 9][kind] = cycles;
-      if (cycles < latency_min[closer - 9][kind]) latency_min[closer - 9][kind] = cycles;
+      if (m < 0) continue;
+      s.shape = shape;
+      s.link = closer;
+      s.frame = e + models[0].base;
+      s.trigger = trigger_after(s.eop, count);
+      if (count != 1 || rise_word[0][63:60] != 4'd0) fail($sformatf("frame %0d gave %0d trigger words instead of one", e, count));
+      close_samples.push_back(s);
     end
     record_rises = 0;
+  endtask
+
+  // Four packets of link 3 end in consecutive words while its 40 references of the frame
+  // before keep a search in every four cycles
+  task automatic latency_train();
+    prim_t none[$];
+    prim_t many[$];
+    prim_t held[4][$];
+    int    tags[4];
+    longint e;
+    int bins_list[$];
+    e = next_ext[0];
+    wait_until(frame_start(e + 1) + 8.0);
+    for (int l = 0; l < link_count; l++) begin
+      if (l == 3) continue;
+      for (int f = 0; f < 5; f++) push_packet(l, take_tag(l), e + f, none, $realtime);
+      next_ext[l] = e + 5;
+    end
+    for (int b = 0; b < 64; b++) bins_list.push_back(b);
+    bins_list.shuffle();
+    bins_list = bins_list[0:39];
+    prims_from_bins(3, e, bins_list, many);
+    push_packet(3, take_tag(3), e, many, $realtime);
+    for (int f = 0; f < 4; f++) begin
+      prim_t p;
+      bit [31:0] words[$];
+      p.id = random_id();
+      p.bin = $urandom_range(0, 31);
+      p.fine = 8'($urandom_range(0, 255));
+      tags[f] = take_tag(3);
+      push_word(3, 1, 0, tags[f], 32'((e + 1 + f) * 64), $realtime);
+      push_word(3, 0, 0, tags[f], {4'd0, 12'd0, 16'd2}, $realtime);
+      push_word(3, 0, 0, tags[f], {p.id, 8'(p.bin), p.fine}, $realtime);
+      p.id = random_id();
+      p.bin = $urandom_range(p.bin + 1, 63);
+      p.fine = 8'($urandom_range(0, 255));
+      held[f].push_back(p);
+    end
+    foreach (held[f]) push_word(3, 0, 1, tags[f], {held[f][0].id, 8'(held[f][0].bin), held[f][0].fine}, $realtime);
+    next_ext[3] = e + 5;
+    for (int f = 0; f < 5; f++) begin
+      close_sample_t s;
+      wait_eop(3, s.eop);
+      if (f == 0) continue;
+      s.shape = SHAPE_TRAIN;
+      s.link = 3;
+      s.frame = e + f + models[0].base;
+      s.trigger = 0.0;
+      close_samples.push_back(s);
+    end
+    wait_links_idle();
+    drain(100);
+  endtask
+
+  // W falls from 1 to 0 while the scan holds back bin 63 of a completed frame, and no
+  // trigger word may leave until the next frame completes
+  task automatic latency_window_fall();
+    prim_t none[$];
+    cfg_add('h0000, 1 | (4 << 4));
+    write_config(0);
+    for (int k = 0; k < 4; k++) begin
+      longint e;
+      prim_t one[$];
+      prim_t p;
+      bit [15:0] addr[$];
+      bit [15:0] data[$];
+      realtime t;
+      int count;
+      e = next_ext[0];
+      wait_until(frame_start(e + 1) + 8.0);
+      p.id = random_id();
+      p.bin = 63;
+      p.fine = 8'($urandom_range(0, 255));
+      one.push_back(p);
+      for (int l = 0; l < link_count; l++) begin
+        if (l == 3) push_packet(l, take_tag(l), e, one, $realtime);
+        else push_packet(l, take_tag(l), e, none, $realtime);
+        next_ext[l] = e + 1;
+      end
+      wait_links_idle();
+      // The word of the bin held in the round before, which this frame released
+      repeat (60) @(posedge core_clk);
+      rise_time.delete();
+      rise_word.delete();
+      record_rises = 1;
+      repeat (40) @(posedge core_clk);
+      addr.push_back(16'h0000);
+      data.push_back(16'(4 << 4));
+      wait_phase(k);
+      push_config(0, addr, data, $realtime);
+      wait_eop(0, t);
+      repeat (60) @(posedge core_clk);
+      record_rises = 0;
+      void'(trigger_after(t, count));
+      if (rise_time.size() != 0) begin
+        fail($sformatf("bin 63 of frame %0d gave %0d trigger words after W fell, %0d before, with frame %0d open", e, count, rise_time.size() - count, e + 1));
+      end
+      if (k < 3) begin
+        cfg_add('h0000, 1 | (4 << 4));
+        write_config(0);
+      end
+    end
+  endtask
+
+  task automatic test_latency();
+    bit close_exact[SHAPE_COUNT];
+    int close_most[SHAPE_COUNT];
+    int close_least[SHAPE_COUNT];
+    int top_close[SHAPE_COUNT];
+    int trigger_phase;
+    int trigger_most;
+    int trigger_top;
+    int close_figure;
+    int close_top;
+    setup(0, 4, 12'b0000_0000_1000, 1, 0);
+    burst_pulse(1);
+    port_record = 1;
+    latency_shapes();
+    latency_train();
+    latency_window_fall();
+    port_record = 0;
     window_rise();
     burst_pulse(0);
     end_of_run_drain();
-    // The wait for a scan phase stays in the trigger latency, which is bounded from the
-    // longest sample. The frame close of each link is bounded from its shortest sample and
-    // the least scan read to trig_valid. A last word that is a primitive gives the figures.
-    eop_to_trigger = 0;
-    worst_close = 0;
-    for (int c = 0; c < 3; c++) begin
-      if (latency_max[c][1] > eop_to_trigger) eop_to_trigger = latency_max[c][1];
-      frame_close = latency_min[c][1] - FRONT_TO_SCAN - SCAN_TO_TRIGGER_MIN - 1;
-      $display("link %0d: eop of a primitive to trig_valid %0d to %0d cycles, frame close %0d", 9 + c, latency_min[c][1], latency_max[c][1], frame_close);
-      if (frame_close > 4) fail($sformatf("derived frame close %0d cycles on link %0d is above 4", frame_close, 9 + c));
-      if (frame_close > worst_close) worst_close = frame_close;
+
+    // Cycle of four of the trigger words, which every sample without contention shares
+    trigger_phase = -1;
+    foreach (close_samples[i]) begin
+      int phase;
+      if (close_samples[i].shape == SHAPE_TRAIN) continue;
+      phase = int'(edge_index(close_samples[i].trigger) % 4);
+      if (trigger_phase < 0) trigger_phase = phase;
+      else if (phase != trigger_phase) fail($sformatf("trigger words in cycles %0d and %0d of four", trigger_phase, phase));
     end
-    trigger_latency = eop_to_trigger - EOP_TO_SCAN;
-    $display("FIGURE eop_to_trigger_cycles %0d", eop_to_trigger);
-    $display("FIGURE trigger_latency_cycles %0d", trigger_latency);
-    $display("FIGURE frame_close_cycles %0d", worst_close);
-    if (trigger_latency > 22) fail($sformatf("derived trigger latency %0d cycles is above 22", trigger_latency));
-    for (int i = 0; i < 2; i++) begin
-      int lowest;
-      int highest;
-      lowest = 1000;
-      highest = 0;
-      for (int c = 0; c < 3; c++) begin
-        if (latency_min[c][i] < lowest) lowest = latency_min[c][i];
-        if (latency_max[c][i] > highest) highest = latency_max[c][i];
+
+    // Closes at the block's ports: a close C fits a sample when the path lengths above
+    // give its trigger word from its last word
+    foreach (top_close[h]) top_close[h] = -1;
+    for (int h = 0; h < shape_count; h++) begin
+      bit fits[64];
+      bit any_sample;
+      int loosest;
+      any_sample = 0;
+      for (int c = 0; c < close_range; c++) fits[c] = 1;
+      loosest = -1;
+      foreach (close_samples[i]) begin
+        close_sample_t s;
+        bit fits_one[64];
+        s = close_samples[i];
+        if (s.shape != h) continue;
+        any_sample = 1;
+        for (int c = 0; c < close_range; c++) begin
+          fits_one[c] = trigger_edge(scan_read_edge(edge_index(s.eop) + CLOSE_PORT_CYCLES + c, trigger_phase), trigger_phase) == edge_index(s.trigger);
+          if (fits_one[c] && c > loosest) loosest = c;
+          fits[c] = fits[c] & fits_one[c];
+        end
+        $display("%0s on link %0d, last word in cycle %0d of four: trig_valid after %0d cycles", shape_text(h), s.link,
+                 int'(edge_index(s.eop) % 4), int'(edge_index(s.trigger) - edge_index(s.eop)));
       end
-      $display("eop of %0s to trig_valid: %0d to %0d cycles", (i == 1) ? "a primitive" : "an empty packet", lowest, highest);
-      if (highest - lowest > 6) fail($sformatf("latency spread %0d to %0d cycles without contention", lowest, highest));
+      if (!any_sample) continue;
+      // One close fits every sample of a shape whose close does not depend on the
+      // cycle of four. Otherwise the largest that fits any sample bounds it.
+      for (int c = 0; c < close_range; c++) if (fits[c]) top_close[h] = c;
+      close_exact[h] = top_close[h] >= 0;
+      if (top_close[h] < 0) begin
+        top_close[h] = loosest;
+        $display("%0s: no one close fits all samples, bound from each alone", shape_text(h));
+      end
+      if (top_close[h] < 0) fail($sformatf("no frame close fits the trigger times of %0s", shape_text(h)));
+      $display("%0s: frame close %0d cycles at the block's ports", shape_text(h), top_close[h]);
+    end
+    close_top = 0;
+    foreach (top_close[h]) if (top_close[h] > close_top) close_top = top_close[h];
+
+    // Scan read to trig_valid at the block's ports, from each sample's close
+    trigger_top = 0;
+    foreach (close_samples[i]) begin
+      close_sample_t s;
+      int cycles;
+      s = close_samples[i];
+      if (s.shape == SHAPE_TRAIN || top_close[s.shape] < 0) continue;
+      cycles = int'(edge_index(s.trigger) - scan_read_edge(edge_index(s.eop) + CLOSE_PORT_CYCLES + top_close[s.shape], trigger_phase));
+      if (cycles > trigger_top) trigger_top = cycles;
+    end
+
+    // Closes and scan reads at the partition ports
+    close_figure = close_top;
+    trigger_most = trigger_top;
+    if (port_probe_attached) begin
+      foreach (close_most[h]) begin
+        close_most[h] = -1;
+        close_least[h] = 1000;
+      end
+      trigger_most = 0;
+      foreach (close_samples[i]) begin
+        close_sample_t s;
+        int close;
+        s = close_samples[i];
+        close = port_close(s.link / 3, s.frame, s.eop);
+        if (close < 0) begin
+          fail($sformatf("no frontier step at partition %0d after %0s on link %0d", s.link / 3, shape_text(s.shape), s.link));
+          continue;
+        end
+        close = close - CLOSE_PORT_CYCLES;
+        if (close > close_most[s.shape]) close_most[s.shape] = close;
+        if (close < close_least[s.shape]) close_least[s.shape] = close;
+        if (s.shape != SHAPE_TRAIN) begin
+          longint read;
+          longint front;
+          read = port_scan_read(1, s.frame * 64, s.eop);
+          front = edge_index(s.eop) + CLOSE_PORT_CYCLES + close;
+          if (read < 0) fail($sformatf("no reference of frame %0d at partition 1", s.frame));
+          else begin
+            // The two path lengths that the counts at the block's ports rest on
+            if (read != scan_read_edge(front, trigger_phase)) begin
+              fail($sformatf("scan read %0d cycles after the frontier step, where %0d are taken", read - front, scan_read_edge(front, trigger_phase) - front));
+            end
+            if (edge_index(s.trigger) != trigger_edge(read, trigger_phase)) begin
+              fail($sformatf("trig_valid %0d cycles after the scan read, where %0d are taken", edge_index(s.trigger) - read, trigger_edge(read, trigger_phase) - read));
+            end
+            if (int'(edge_index(s.trigger) - read) > trigger_most) trigger_most = int'(edge_index(s.trigger) - read);
+          end
+        end
+      end
+      close_figure = 0;
+      for (int h = 0; h <= shape_count; h++) begin
+        $display("%0s: frame close %0d to %0d cycles at the link unit", shape_text(h), close_least[h], close_most[h]);
+        if (close_most[h] > close_figure) close_figure = close_most[h];
+        // The two ways of counting rest on different port registers, so each checks the other
+        if (h != SHAPE_TRAIN && (close_exact[h] ? top_close[h] != close_most[h] : top_close[h] < close_most[h])) begin
+          fail($sformatf("a close of %0d cycles at the block's ports against %0d at the partition ports after %0s", top_close[h], close_most[h], shape_text(h)));
+        end
+      end
+      $display("scan read to trig_valid at most %0d cycles at the partition ports, %0d at the block's ports", trigger_most, trigger_top);
+      if (trigger_most != trigger_top) fail($sformatf("trigger latency %0d cycles at the partition ports against %0d at the block's ports", trigger_most, trigger_top));
+    end
+    $display("FIGURE trigger_latency_cycles %0d", trigger_most);
+    $display("FIGURE frame_close_cycles %0d", close_figure);
+    if (trigger_most > 22) fail($sformatf("trigger latency %0d cycles is above 22", trigger_most));
+    if (close_figure > 4) fail($sformatf("frame close %0d cycles is above 4", close_figure));
+
+    // End-to-end spread of each shape without contention
+    for (int h = 0; h < shape_count; h++) begin
+      int least;
+      int most;
+      least = 1000;
+      most = 0;
+      foreach (close_samples[i]) begin
+        int cycles;
+        if (close_samples[i].shape != h) continue;
+        cycles = int'(edge_index(close_samples[i].trigger) - edge_index(close_samples[i].eop));
+        if (cycles < least) least = cycles;
+        if (cycles > most) most = cycles;
+      end
+      $display("%0s to trig_valid: %0d to %0d cycles", shape_text(h), least, most);
+      if (most - least > 3) fail($sformatf("latency spread %0d to %0d cycles after %0s without contention", least, most, shape_text(h)));
     end
   endtask
+
+  // First scan read after a frontier step at the partition ports
+  function automatic longint scan_read_edge(longint front, int phase);
+    longint read;
+    read = front + FRONT_TO_READ;
+    if ((read - phase) % 2 != 0) read++;
+    return read;
+  endfunction
+
+  // Trigger word of a scan read
+  function automatic longint trigger_edge(longint read, int phase);
+    longint t;
+    t = read + READ_TO_TRIGGER;
+    while (t % 4 != phase) t++;
+    return t;
+  endfunction
+
+  function automatic string shape_text(int shape);
+    case (shape)
+      SHAPE_EMPTY: return "an empty packet";
+      SHAPE_ONE: return "one primitive";
+      SHAPE_MERGE: return "a last primitive into the held bin";
+      SHAPE_NEW_BIN: return "a last primitive in a new bin";
+      default: return "a train of four packets under search load";
+    endcase
+  endfunction
 
   // LINK ERRORS
   // Every error of the specification's list once or twice, each on a link of its own,
@@ -1402,6 +1755,7 @@ module l0tp_tb;
     longint e;
     prim_t prims[$];
     setup(0, 5, 12'b0000_0100_0001, 8, 1);
+    model_ticks = 1;
     prims_per_packet = 5;
     burst_pulse(1);
     traffic(2);
@@ -1422,11 +1776,14 @@ module l0tp_tb;
     // Timeout fields of 0 and 15 both stand for 12 frames. Link 5 is dead for 14 frames
     // under each, so the search trails the other links by 12 frames, and a timeout of 15
     // would drop their packets beyond the span. The reference links send no primitives
-    // meanwhile, because their references would meet the span drop.
+    // meanwhile, nor in the frame before, whose bin 63 waits for the timeout too, because
+    // the models know the moment of a drop decision only within three frames, in which
+    // the newest frame moves on (the dead link run checks them).
     for (int k = 0; k < 2; k++) begin
       cfg_add('h0000, (k == 0) ? 'h00 : 'hf0);
       write_config(0);
       refs_quiet = 1;
+      traffic(1);
       link_active[5] = 0;
       traffic(14);
       link_active[5] = 1;
@@ -1457,8 +1814,9 @@ module l0tp_tb;
     end
     traffic(2);
 
-    // R1: link 8 holds TRACK_SLOTS open packets, link 6 fills the span up to S + 13,
-    // and links 10 and 11 open packets 15 and 14 frames ahead, which must be dropped
+    // R1: link 8 holds TRACK_SLOTS open packets from frame e, so S is e - 1. Link 6 fills
+    // the span up to S + 13, and links 10 and 11 open packets 14 and 13 frames ahead,
+    // which must be dropped
     burst_pulse(1);
     traffic(1);
     wait_links_idle();
@@ -1469,9 +1827,9 @@ module l0tp_tb;
       push_word(8, 1'b0, 1'b0, k, 32'd2, $realtime);
     end
     repeat (4 * 2 * TRACK_SLOTS + 8) @(posedge core_clk);
-    // References of frames e and e + 1 would be dropped at a moment the ports do not
-    // show, so reference links send no primitives there
-    for (int k = 0; k < 14; k++) begin
+    // The rows of frames e and e + 1 are read at a moment that the ports do not show,
+    // while the newest frame moves on, so reference links send no primitives there
+    for (int k = 0; k < 13; k++) begin
       random_prims(6, e + k, 2, prims);
       if (k < 2) prims.delete();
       push_packet(6, k % TRACK_SLOTS, e + k, prims, $realtime);
@@ -1484,8 +1842,8 @@ module l0tp_tb;
       p.fine = 8'd0;
       prims.push_back(p);
     end
-    push_packet(10, 0, e + 15, prims, $realtime);
-    push_packet(11, 0, e + 14, prims, $realtime);
+    push_packet(10, 0, e + 14, prims, $realtime);
+    push_packet(11, 0, e + 13, prims, $realtime);
     wait_links_idle();
     for (int k = 0; k < TRACK_SLOTS; k++) begin
       random_prims(8, e + k, 2, prims);
@@ -1503,8 +1861,8 @@ module l0tp_tb;
     for (int l = 0; l < link_count; l++) begin
       int first;
       int frames;
-      first = (l == 8) ? TRACK_SLOTS : (l == 6) ? 14 : 0;
-      frames = (l == 10) ? 16 : (l == 11) ? 15 : 14;
+      first = (l == 8) ? TRACK_SLOTS : (l == 6) ? 13 : 0;
+      frames = (l == 10) ? 15 : (l == 11) ? 14 : 13;
       for (int k = first; k < frames; k++) begin
         random_prims(l, e + k, 2, prims);
         if (k < 2 && models[0].cfg().ref_links[l]) prims.delete();
@@ -1513,7 +1871,7 @@ module l0tp_tb;
     end
     wait_links_idle();
     for (int l = 0; l < link_count; l++) begin
-      next_ext[l] = (l == 10) ? e + 16 : (l == 11) ? e + 15 : e + 14;
+      next_ext[l] = (l == 10) ? e + 15 : (l == 11) ? e + 14 : e + 13;
       next_tag[l] = 0;
     end
     repeat (400) @(posedge core_clk);
@@ -1655,12 +2013,13 @@ module l0tp_tb;
     wait_links_idle();
   endtask
 
-  // REFERENCE DROPPED AT A BURST END'S BIN
-  // Link 3 opens frames m to m + 12 early in frame m, so partition 1's newest frame lies
-  // 12 above m and its references of frame m are dropped. A burst then ends in frame m,
-  // and link 4 hits exactly the end's bin, link 9 (partition 3) two bins below it. The
-  // drop belongs to the burst that the end closes, as a search of that bin would.
-  // Partition 1 must have no reference in the three frames before m, which the model
+  // REFERENCE 12 FRAMES BELOW THE NEWEST AT A BURST END'S BIN
+  // Link 3 opens frames m to m + 12 early in frame m, up to S + 13, so partition 1's
+  // newest frame lies 12 above m. Its references of frame m lie at the drop threshold
+  // and must be searched. A burst then ends in frame m, and link 4 hits exactly the
+  // end's bin, link 9 (partition 3) two bins below it. Both physics words belong to the
+  // burst that the end closes. Partition 1 must have no reference in the three frames
+  // before m, which the model
   // could still be searching when the newest frame jumps. Link 3 stays 12 frames ahead,
   // so the other links close three more frames and the drain waits until the model's
   // slowest search has passed frame m, which keeps the drain's frames of link 3 inside
@@ -1788,7 +2147,8 @@ module l0tp_tb;
       ts_reset_opening(OPENING_LINK[opening], OPENING_OFFSET[opening], OPENING_ALL[opening]);
     end
 
-    // Burst words on reference bins, then a burst that ends on a dropped reference
+    // Burst words on reference bins, then a burst that ends on a reference at the drop
+    // threshold
     for (int k = 0; k < pass_count_2; k++) burst_on_reference(k == 0);
     burst_pulse(1);
     refs_quiet = 1;
@@ -2008,7 +2368,7 @@ module l0tp_tb;
   // each, and a stall of link 11 first builds a backlog near the span, so references
   // must be dropped and counted. A second burst ends while the drops go on.
   task automatic test_overload();
-    setup(0, 12, 12'b0010_0100_1001, 1, 0);
+    setup(0, 11, 12'b0010_0100_1001, 1, 0);
     prims_per_packet = 32;
     ref_bins_per_frame = 64;
     board.allow_skip = 1;
@@ -2060,8 +2420,8 @@ module l0tp_tb;
   // physics word. The run holds five cases: every buffer row written in 16 frames and read
   // again 256 frames later, where the generation repeats; a timeout while another tag of
   // the same link sends at the link rate; a burst word right after a run of references;
-  // references at the span drop bound; and references dropped while a burst end reads
-  // the counters.
+  // references at the span drop threshold; and a packet beyond S + 13 while a burst end
+  // reads the counters.
   int     pass_count_16 = 16;
   longint alias_first;
 
@@ -2184,13 +2544,13 @@ module l0tp_tb;
   endtask
 
   // REFERENCES AT THE SPAN DROP
-  // Link 0 holds frame n open while link 3 (partition 1) and link 7 (partition 2) open
-  // every frame up to n + 12, and links 4 and 8 hit eight bins of frames n and n + 1.
-  // When link 0 closes n, the references of frame n lie 12 frames below their
-  // partition's newest frame and are dropped, and those of n + 1 lie 11 below and are
-  // searched. Frame n + 12 has bits 7 and 2 of its internal number set. The far frames
-  // wait 5 us, while the scans read the rows of the frames that the timeout passed, so
-  // that the search frame has reached n.
+  // Link 0 holds frame n open, so S is n - 1, while link 3 (partition 1) and link 7
+  // (partition 2) open every frame up to n + 12, and links 4 and 8 hit eight bins of
+  // frames n and n + 1. When link 0 closes n, the references of frame n lie 12 frames
+  // below their partition's newest frame, the most that is kept, and those of n + 1 lie
+  // 11 below. All must be searched. Frame n + 12 has bits 7 and 2 of its internal number
+  // set. The far frames wait 5 us, while the scans read the rows of the frames that the
+  // timeout passed, so that the search frame has reached n - 1.
   task automatic drop_bound();
     longint n;
     longint top;
@@ -2236,16 +2596,15 @@ module l0tp_tb;
     wait_links_idle();
   endtask
 
-  // REFERENCES DROPPED DURING THE COUNTER READ
+  // PACKET BEYOND THE SPAN BEFORE THE COUNTER READ
   // Every link closes the frames up to m - 2 in frame m - 8 and the frames up to m in
   // frame m - 5, each step within the span that the scans have reached. Link 0 then holds
-  // m + 1 open and link 10 hits 32 bins of each of m + 1 and m + 2. Early in frame m,
-  // once the search frame has reached m + 1, link 9 (partition 3) opens every frame up
-  // to m + 14, so the
-  // references of link 10 lie 13 and 12 frames below partition 3's newest frame. A burst
-  // then ends in frame m. Link 0 closes m + 1 when the 64th status word leaves, so the
-  // drops come while refs_dropped is read and cleared, and each must be counted once,
-  // in this burst's status word or the next one.
+  // m + 1 open, so S is m, and link 10 hits 32 bins of each of m + 1 and m + 2. Early in
+  // frame m link 9 (partition 3) opens every frame up to m + 14. Frame m + 13 is S + 13
+  // and opens, m + 14 counts frame_span. The references of link 10 lie 12 and 11 frames
+  // below partition 3's newest frame and must be searched. A burst then ends in frame m,
+  // and link 0 closes m + 1 when the 64th status word leaves, so the searches come while
+  // the counters are read and cleared.
   task automatic drops_at_snapshot();
     longint m;
     longint stamp;
@@ -2301,7 +2660,6 @@ module l0tp_tb;
     push_word(0, 1'b0, 1'b1, hold_tag, {random_id(), 8'd0, 8'd0}, $realtime);
     next_ext[0] = m + 3;
     wait_links_idle();
-    board.drop_split = 1;
   endtask
 
   // WORD 1 LONG AFTER ITS SOP
@@ -2693,6 +3051,7 @@ module l0tp_tb;
 
   task automatic test_saturation();
     setup(0, 12, 12'b0000_0000_1000, 4, 0);
+    model_ticks = 1;
     prims_per_packet = 8;
     burst_pulse(1);
     traffic(2);
@@ -3098,10 +3457,229 @@ module l0tp_tb;
     end_of_run_drain();
   endtask
 
+  // START AT A FRAME WITH BIT 8 SET
+  // The core reset is released in an experiment frame of 257 to 275, then in one of
+  // 300 to 319, so each start frame has bit 8 set. Links 1 and 7 carry the references
+  // and mask 15 alone fires on every search, which must come as after any other start.
+  task automatic test_start_frame();
+    longint release_low[2] = '{257, 300};
+    longint release_high[2] = '{275, 319};
+    for (int k = 0; k < pass_count_2; k++) begin
+      longint release_frame;
+      core_reset_assert();
+      release_frame = longint'($urandom_range(int'(release_low[k]), int'(release_high[k])));
+      wait_until(frame_start(release_frame) + real'($urandom_range(0, 1500)));
+      core_reset_release();
+      wait_started();
+      $display("core reset released in experiment frame %0d", release_frame);
+      for (int l = 0; l < link_count; l++) next_tag[l] = 0;
+      cfg_add('h0000, $urandom_range(0, 1) | (6 << 4));
+      cfg_add('h0001, 12'b0000_1000_0010);
+      cfg_add('h0002, 'h8000);
+      write_config(0);
+      prims_per_packet = 6;
+      burst_pulse(1);
+      traffic(4);
+      burst_pulse(0);
+      traffic(2);
+      flush(2);
+      drain(1000);
+    end
+  endtask
+
+  // DEAD LINK UNDER THE LONGEST TIMEOUT
+  // CTRL keeps its reset value, whose timeout reads as 12, and link 5 sends nothing for
+  // 16 frames while the other links send each frame's packet right after the frame ends.
+  // The search then runs 12 frames late and every reference of link 0 (partition 0) must
+  // still be searched, so the models expect no drop. The case repeats with T = 12 written.
+
+  task automatic test_dead_link();
+    models[0].drops_free = 1;
+    models[1].drops_free = 1;
+    model_ticks = 1;
+    cfg_add('h0001, 12'b0000_0000_0001);
+    cfg_add('h0002, 'h8000);
+    for (int k = 0; k < pass_count_2; k++) begin
+      if (k == 1) cfg_add('h0000, 12 << 4);
+      write_config(0);
+      prims_per_packet = 2;
+      burst_pulse(1);
+      traffic(2);
+      link_active[5] = 0;
+      traffic(16);
+      link_active[5] = 1;
+      next_ext[5] = next_ext[0];
+      traffic(2);
+      burst_pulse(0);
+      traffic(2);
+    end
+    end_of_run_drain();
+  endtask
+
+  // W RISES AFTER A FRAME HAS BEEN SEARCHED
+  // Link 7 hits bin 63 of frame f with ID 0x0100 and bin 1 of f + 1 with 0x0200, and
+  // every link closes f, while reference link 3 holds f + 1 open. W goes from 0 to 1,
+  // and 300 cycles later link 3 ends f + 1 with a primitive in bin 0. That search reads
+  // bins 63 of f to 1 of f + 1, so it fires masks 0, 1 and 15.
+  task automatic test_window_edge();
+    longint f;
+    int hold_tag;
+    bit [15:0] a[$];
+    bit [15:0] d[$];
+    logic [31:0] stamp;
+    int found;
+    prim_t none[$];
+    cfg_add('h0000, 6 << 4);
+    cfg_add('h0001, 1 << 3);
+    cfg_add(mask_addr(0, 7, 0), 'h0100);
+    cfg_add(mask_addr(1, 7, 0), 'h0200);
+    cfg_add('h0002, 'h8003);
+    write_config(0);
+    prims_per_packet = 4;
+    traffic(2);
+    wait_links_idle();
+
+    f = next_ext[0];
+    wait_until(frame_start(f + 1) + 8.0);
+    hold_tag = take_tag(3);
+    tag_reserved[3] = hold_tag;
+    for (int l = 0; l < link_count; l++) begin
+      prim_t hit[$];
+      prim_t p;
+      p.fine = 8'($urandom_range(0, 255));
+      if (l == 7) begin
+        p.id = 16'h0100;
+        p.bin = 63;
+        hit.push_back(p);
+      end
+      push_packet(l, take_tag(l), f, hit, $realtime);
+      if (l == 3) begin
+        push_word(3, 1'b1, 1'b0, hold_tag, 32'((f + 1) * 64), $realtime);
+        push_word(3, 1'b0, 1'b0, hold_tag, 32'd1, $realtime);
+      end else begin
+        hit.delete();
+        if (l == 7) begin
+          p.id = 16'h0200;
+          p.bin = 1;
+          hit.push_back(p);
+        end
+        push_packet(l, take_tag(l), f + 1, hit, $realtime);
+      end
+      next_ext[l] = f + 2;
+    end
+    wait_links_idle();
+    repeat (200) @(posedge core_clk);
+
+    a = '{16'h0000};
+    d = '{16'h0001 | (6 << 4)};
+    push_config(9, a, d, $realtime);
+    while (link_q[9].size() != 0) @(posedge core_clk);
+    repeat (300) @(posedge core_clk);
+    push_word(3, 1'b0, 1'b1, hold_tag, {random_id(), 8'd0, 8'($urandom_range(0, 255))}, $realtime);
+    wait_links_idle();
+    tag_reserved[3] = -1;
+    traffic(2);
+    end_of_run_drain();
+
+    stamp = 32'((f + 1) * 64);
+    found = 0;
+    foreach (obs[i]) begin
+      if (obs[i][63:60] == 4'd0 && obs[i][31:0] == stamp) begin
+        found++;
+        if (obs[i][59:44] != 16'h8003) fail($sformatf("search at bin 0 of frame %0d after W rose fired masks %h, not 8003", f + 1, obs[i][59:44]));
+      end
+    end
+    if (found != 1) fail($sformatf("%0d words for the search at bin 0 of frame %0d, not one", found, f + 1));
+  endtask
+
+  // FIVE BURST EVENTS BEHIND A HELD FRAME
+  // Link 11 holds its packet of frame e open for two frames, so the search waits, and
+  // start, end, start, end and start come 9 to 20 experiment cycles apart in frame e + 1.
+  // Every event must give its word in bin order, each end with its status words.
+  task automatic test_burst_events();
+    setup(0, 6, 12'b0000_0001_0010, 1, 0);
+    prims_per_packet = 6;
+    traffic(2);
+    stall_link = 11;
+    stall_frame = next_ext[11];
+    stall_frames = 2;
+    traffic(1);
+    for (int k = 0; k < 5; k++) begin
+      repeat ($urandom_range(0, 10)) @(posedge exp_clk);
+      burst_pulse(k % 2 == 0);
+    end
+    traffic(3);
+    stall_link = -1;
+    burst_pulse(0);
+    traffic(2);
+    end_of_run_drain();
+  endtask
+
+  // THREE TIMESTAMP RESETS WHILE THE OUTPUT WAITS
+  // trig_ready stays low until the searches stop at the FIFO level with references
+  // still waiting, then three timestamp resets come about a frame apart. Every physics
+  // word must carry the external timestamp of its own bin once trig_ready rises.
+  task automatic test_ts_resets();
+    setup(0, 8, 12'b0000_0100_0001, 1, 0);
+    prims_per_packet = 24;
+    ref_bins_per_frame = 46;
+    traffic(1);
+    ready_mode = 2;
+    traffic(9);
+    for (int k = 0; k < 3; k++) begin
+      ts_reset_quiet();
+      restart_frames();
+      traffic(1);
+    end
+    ready_rise = $realtime;
+    ready_mode = 0;
+    traffic(3);
+    waiting_words();
+    end_of_run_drain();
+  endtask
+
+  // CORE RESET AGAINST AN OFFERED WORD
+  // A word waits with trig_ready low, and core_rst_n falls at a falling edge of core_clk
+  // together with a rise of trig_ready. trig_valid must already be low at the next
+  // rising edge, or the receiver takes a word while the core is in reset.
+  task automatic test_reset_ready();
+    for (int k = 0; k < pass_count_2; k++) begin
+      if (k == 1) begin
+        repeat (16) @(posedge core_clk);
+        core_reset_release();
+        wait_started();
+        for (int l = 0; l < link_count; l++) next_tag[l] = 0;
+      end
+      setup(0, 6, 12'b0000_0001_0010, 1, 0);
+      prims_per_packet = 4;
+      traffic(2);
+      wait_links_idle();
+      drain(200);
+      if (k == 1) break;
+
+      ready_mode = 2;
+      traffic(1);
+      do @(posedge core_clk); while (trig_valid !== 1'b1);
+      repeat (2) @(posedge core_clk);
+      @(negedge core_clk);
+      if (trig_valid !== 1'b1 || trig_ready !== 1'b0) fail("no word waited with trig_ready low before the core reset");
+      core_rst_n = 1'b0;
+      trig_ready = 1'b1;
+      ready_mode = 0;
+      for (int l = 0; l < link_count; l++) link_q[l] = {};
+      #(core_period / 2.0 - 0.1);
+      if (trig_valid !== 1'b0) fail($sformatf("trig_valid %b with trig_ready high at the first rising edge after core_rst_n fell, %0.1f ns", trig_valid, $realtime + 0.1));
+      check_segment(1);
+      models[0].core_reset($realtime);
+      models[1].core_reset($realtime);
+    end
+    end_of_run_drain();
+  endtask
+
   // WATCHDOG
   initial begin
     real limit_us;
-    limit_us = (test_name == "limits") ? 700.0 : (test_name == "saturation") ? 2600.0 :
+    limit_us = (test_name == "limits" || test_name == "start_frame") ? 700.0 : (test_name == "saturation") ? 2600.0 :
                (test_name == "timeouts") ? 500.0 : 400.0;
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: run %s still going at %0.0f us", test_name, limit_us));
@@ -3153,6 +3731,12 @@ module l0tp_tb;
       "limits": test_limits();
       "saturation": test_saturation();
       "cfg_store": test_cfg_store();
+      "start_frame": test_start_frame();
+      "dead_link": test_dead_link();
+      "window_edge": test_window_edge();
+      "burst_events": test_burst_events();
+      "ts_resets": test_ts_resets();
+      "reset_ready": test_reset_ready();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     check_segment(0);
