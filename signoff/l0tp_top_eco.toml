@@ -103,8 +103,8 @@ lib = { slow = "$part_views/l0tp_part_slow.lib", typical = "$part_views/l0tp_par
 
 [[allow]]
 what = "latch"
-names = ["u_cfg_regs.*_latch.*"]
-reason = "the configuration store is a latch array"
+names = ["u_cfg_regs.*_latch.*", "u_event_store.*_latch.*"]
+reason = "the configuration store and the event store are latch arrays"
 
 [[crossing]]
 scheme = "reset"
