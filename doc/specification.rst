@@ -205,21 +205,22 @@ writes first, then to the scan or the scrub.
      - at most 49.9 words on average, at one word in four cycles
    * - Scan reads
      - 49.9, less every eighth for the scrub
-     - 32 rows, plus one repeat read of a held-back row at the frontier
+     - 32 rows
    * - Scrub
      - Every eighth scan slot and any slot left free
      - 4 rows (512 rows in 128 frames)
 
 While searches run, the scan reads one row in four cycles in phase 3, less
-every eighth slot, which goes to the scrub (with ``W`` = 0 it also takes
-phase 1 when no write does). References that lie two rows apart are
-therefore searched eight cycles apart, not four. For example, 21 references
-of one frame in alternate rows (five rows of two and eleven of one), made
-final together, are searched over 104 cycles from the first search to the
-last with ``W`` = 1, and over 96 with ``W`` = 0, against 80 at one search
-every four cycles. The sustained rate holds, because a frame's 32 rows and
-one repeat read take at most 33 x 4 x 8/7 = 151 cycles, less than the 196
-cycles of its 49 searches at the operating limit.
+every eighth slot, which goes to the scrub. It takes phase 1 only in a cycle
+of four without a search or a write. Once its six-entry reference queue has
+run empty, references that lie two rows apart are therefore searched up to
+eight cycles apart, not four. For example, 21 references of one frame in
+alternate rows (five rows of two and eleven of one), made final together,
+are searched over 100 cycles from the first search to the last at either
+``W``, against 80 at one search every four cycles. The sustained rate holds,
+because a frame's 32 rows take at most 37 phase-3 slots (five of them the
+scrub's), 148 cycles, less than the 196 cycles of its 49 searches at the
+operating limit.
 
 The scrub clears rows of retired frames that are not reopened. With 6 or
 more rows a frame from its reserved slots it covers all
