@@ -184,16 +184,20 @@ without holding the frontier for the queue:
   pointer's row and generation. The queue compares its two entries with
   the pointer's row every cycle.
 * A window read comes too late to meet a queued write. A search that reads a
-  frame needs a reference found by a scan read after ``front_global`` passed
-  that frame, and its first window read reaches the SRAM at least 15 cycles
-  after ``oldest`` moved (one cycle each for the partition's frontier
-  register, the top's minimum and the partition's input register, one for the
-  limit flags, four to the link's reference, two through the partition merge,
-  two in the top and one more partition input register, then the read). A
-  push finds at most one entry ahead, and phase 2 writes the head in every
-  four cycles, so every queued write reaches the SRAM within 9 cycles of its
-  push. A frame's last push comes at least one cycle before ``oldest``
-  passes it, which leaves six cycles to spare.
+  frame needs a reference that the scan takes after ``front_global`` passed
+  that frame. Found by a scan read, the reference gives a first window read
+  that reaches the SRAM at least 15 cycles after ``oldest`` moved (one cycle
+  each for the partition's frontier register, the top's minimum and the
+  partition's input register, one for the limit flags, four to the link's
+  reference, two through the partition merge, two in the top and one more
+  partition input register, then the read). A held upper bin (see Scan and
+  references) reaches the link's reference one cycle after the limit flags
+  instead of four, and its search reads the newly passed frame only with its
+  second read, at least 12 cycles after ``oldest`` moved. A push finds at
+  most one entry ahead, and phase 2 writes the head in every four cycles, so
+  every queued write reaches the SRAM within 9 cycles of its push. A frame's
+  last push comes at least one cycle before ``oldest`` passes it, which
+  leaves three cycles to spare.
 
 The second rule rests on the latency of the top. The assertions of the
 queue and the tracking table check both rules in every simulation.

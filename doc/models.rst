@@ -149,7 +149,7 @@ met. ``make -C model`` runs the model with ``W`` = 1 and again with
      - 9 cycles
    * - Window read after a frontier step (``READ_DELAY``)
      - 10 cycles
-     - 15 cycles
+     - 12 cycles
    * - ``W``
      - 1 and 0
      - 0 or 1
@@ -158,7 +158,7 @@ A write that is pushed finds at most one entry ahead of it, and phase 2
 writes the head in every four cycles. That gives two turns of the schedule,
 8 cycles from the push to the cycle that writes, and 9 to the SRAM in the
 RTL. The model keeps its read delay two cycles above its write bound, with
-10 cycles, where the RTL's 15 cycles lie six above. In both, a push comes at
+10 cycles, where the RTL's 12 cycles lie three above. In both, a push comes at
 least one cycle before the frontier step that passes its frame.
 
 The model keeps the read delay as the number of phase-0 cycles in which the

@@ -202,7 +202,7 @@ A link's oldest incomplete frame is the smallest of its open packets' frames
 and its ``next`` frame. It follows a packet's last word by three cycles at
 the link unit, or four for an empty packet, whatever bins the packet wrote.
 Queued writes do not hold it back. The scan does not read a row with a
-queued write, and a window read of a frame comes at least 15 cycles after
+queued write, and a window read of a frame comes at least 12 cycles after
 the frontier passed it, later than any queued write lands (Link unit,
 Frontier). ``front_oldest`` is the minimum over the three links, and the top
 sends the minimum over the four partitions back as ``front_global``.
