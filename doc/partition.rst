@@ -248,7 +248,7 @@ cycle in which a link offers its reference or configuration write.
      - To
      - Cycles
    * - Reference
-     - Link reference at the merge (4 cycles after its scan read)
+     - Link reference at the merge (4 cycles after its scan read, 1 after the release of a held bin)
      - ``ref_valid``
      - 2
    * - Credit

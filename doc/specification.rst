@@ -255,7 +255,11 @@ Latency
 -------
 
 A reference reaches the trigger output at most 22 cycles after the scan read
-of its bin, without contention.
+of its bin, without contention. The upper bin of a frame's last row can be
+read before the next frame is complete and then waits in the scan's held
+register (Link unit, Scan and references). For such a bin the count starts
+three cycles before its release from that register, because the link's
+reference follows the release by one cycle and a scan read by four.
 
 .. list-table::
    :header-rows: 1
