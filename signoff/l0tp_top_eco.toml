@@ -95,8 +95,10 @@ output_ns = [0.0, 5.2]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The partition's whole run on its ECO layout
 [[macro]]
 name = "l0tp_part"
+report = "build/signoff/l0tp_part_eco/report.json"
 lef = "$part_views/l0tp_part.lef"
 gds = "$part_views/final.gds"
 lib = { slow = "$part_views/l0tp_part_slow.lib", typical = "$part_views/l0tp_part_typ.lib", fast = "$part_views/l0tp_part_fast.lib" }
