@@ -10,7 +10,14 @@ come from the first review of the plan and rows S1 to S5 from the second.
 Rows S6 to S8 come from the first synthesis and placement, which changed the
 plan, and were worked through the same way. Rows L1 to L4 come from a review
 of the change that made the top's configuration store a latch array, given
-only the requirements and the changed plan.
+only the requirements and the changed plan. Rows C1 to C11 come from a review
+of the RTL changes to the scan limit and held bin, the bin writes, the event
+store with its single timestamp base, and the reset of ``trig_valid``, read
+against the requirements and the documents. Where a row names a scratch
+simulation, that was a run of the block testbench with a probe or a task
+added in a copy outside the repository, and it is not part of the run list.
+A run that "fails before the change" failed in a scratch simulation of the
+present testbench on the RTL before these changes.
 
 .. list-table::
    :header-rows: 1
@@ -279,3 +286,148 @@ only the requirements and the changed plan.
        so no extra uncertainty is set.
      - Layout run: sign-off slack at the latches' closing edges and minimum
        pulse width at their gate pins.
+   * - C1
+     - After a start at a frame with bit 8 set, a link that is not a
+       reference link moved its pointer to the scan limit while
+       ``front_global`` still held its value from before the start. We
+       checked that the pointer now waits for the 16-cycle start settle, as
+       the scan reads and the frame retirement already do, and that no other
+       use of ``front_global`` or ``srch_watermark`` acts before it.
+     - none
+     - No finding. The partition watermark follows the lowest key for eight
+       cycles after ``start`` and sees only the start bin until then.
+     - start_frame (fails before the change, passes now).
+   * - C2
+     - A reference taken under ``W`` = 0 is searched after ``W`` has risen,
+       and a frame retired under ``W`` = 0 is read by the first search of the
+       next frame. We checked the scan limit ``64 * front_global - 1`` and
+       the retirement at ``64(S + 1) + 1`` for both values of ``W``.
+     - none
+     - No finding. With ``W`` = 0 a reference at bin 63 now waits for the
+       next frame, up to the timeout after the last packet of a burst, as the
+       Interface specification (Window search) states.
+     - window_edge (fails before the change, passes now), boundary.
+   * - C3
+     - The held bin releases one cycle after the limit flags pass it, so its
+       search needs no scan read after ``front_global`` moves. Link unit,
+       Frontier argues write-before-read from a scan read after that move
+       (at least 15 cycles from ``oldest``). In a scratch simulation (a
+       reference at bin 63 of ``F``, released by the last word of ``F + 1``
+       on another link, a primitive in bin 0) the window read of that row was
+       issued 14 cycles after the word's push, against 18 for the scan-read
+       path in window_edge.
+     - low
+     - The rule still holds, since a queued write reaches the SRAM within 9
+       cycles of its push, but with about four cycles less spare than the
+       argument gives. The held bin's queue room, its release never beside a
+       read's bins, the watermark order and the drop flag of the last row
+       were checked and hold. The argument in Link unit, Frontier does not yet
+       count the held bin.
+     - Not covered at its shortest: no listed run gives less than 18 cycles
+       there. The write queue assertion checks every read in every run.
+   * - C4
+     - With a dead link and the timeout of 12 frames the references were
+       dropped. We checked the drop rule on the frame of ``b + 1`` (more than
+       12 frames below the partition's newest frame) against the timeout and
+       the held bin.
+     - none
+     - No finding. A held bin is not checked again at its release, but the
+       watermark holds ``S`` at its frame, so the newest frame cannot pass
+       the threshold meanwhile.
+     - dead_link (fails before the change, passes now), overload.
+   * - C5
+     - Every primitive writes its bin as merged so far, the frontier no
+       longer waits for a write, and the write queue has two entries. We
+       checked that a link pushes at most one write in four cycles, that
+       phase 2 takes the queue head first, that a packet closed by its last
+       word, a timeout or a timestamp reset owes no write, and the scan
+       guard on queued rows.
+     - none
+     - No finding. The frontier follows a last word within three cycles
+       (four for an empty packet).
+     - latency (frame close 4 cycles, 17 before the change), workload, and
+       the queue's overflow and read assertions in every run.
+   * - C6
+     - Writing on every primitive adds SRAM writes. In a scratch count on
+       the workload run, each link that is not a reference link pushed 1,288
+       writes for 900 to 942 distinct bins (38% more bin writes, 7% more SRAM
+       accesses with reads and scrub). Reference links, with one primitive a
+       bin, are unchanged.
+     - low
+     - The power and IR figures are vector-free estimates, so they do not
+       show the added writes. The worst case stays one write a word, as
+       before the change.
+     - Not covered by any power figure.
+   * - C7
+     - A burst event sampled at the first ``exp_clk`` edge after
+       ``core_rst_n`` rises, with the experiment time at 1,024 bins or more
+       (modulo 2^16) since the last timestamp reset, can reach the event
+       register in the cycle before the store's scan bin leaves its reset
+       value 0. It then lies more than 1,024 bins above the scan bin and is
+       dropped. In a scratch simulation (core reset alone, experiment time
+       1,707 to 1,712) the burst start sampled 27.0 to 29.3 ns after the rise
+       gave no burst-start word in 3 of 17 seeds (push bin 1,712, scan bin 0,
+       time limit 1,708), and sampled one edge later it was taken. Interface
+       specification, Clocks and resets requires such an event to be taken.
+     - medium
+     - Defect, not mended. The frame numbering still marks the burst as
+       started, but no burst-start word leaves and the downscale counters do
+       not restart. The burst queue
+       before the change kept the event.
+     - Not covered. Every run waits 610 cycles after a core reset before any
+       event, and the reference model expects no word for an event in that
+       time.
+   * - C8
+     - The store spans 1,024 bins, one word for each group of 8 bins and one
+       flag a frame. We checked that events in distinct groups never share a
+       word within the span, and the 14-frame bound. In a scratch simulation
+       with a dead link at the timeout of 12 frames and a burst event every
+       frame, no event was lost and the largest distance above the scan bin
+       was 826 bins. That run's word check failed on one status count, which
+       the testbench reports as not decided by the specification for that
+       stimulus.
+     - low
+     - The bound holds. An event or remap beyond it is dropped without a
+       count, so a lost burst end and its status words leave no trace. The
+       Interface specification (Experiment inputs) states the loss.
+     - burst_events (fails before the change, passes now) and ts_resets,
+       both within the bound. No run goes beyond it.
+   * - C9
+     - The store's latches take one shared ``latch_data`` register, and a
+       word read in the cycle after its write passes through the transparent
+       latch. We checked the write and clear order (a clear waits while an
+       event is written), hold at the closing edge, the reset and test mode.
+     - low
+     - No fault found. The read after a write is a timed path through the
+       latch, and recovery to the closing edge has half a cycle, as in rows
+       L1 and L3. In ``shift`` every latch follows ``latch_data``, so the
+       store needs a core reset after test. Top level microarchitecture,
+       Event store does not say so, as Configuration store does for its own
+       latches. The store's 26,600 um2 at synthesis was not rebuilt here.
+     - Layout run: sign-off slack through the latches. cfg_store: test mode,
+       a core reset and bursts after it.
+   * - C10
+     - The mask stage keeps one timestamp base, loaded from the frame of
+       each remap as it passes. We checked that a remap enters the merge at
+       the first bin of its base ahead of every reference of that bin, that
+       the base is loaded before the next entry, and the base after a core
+       reset.
+     - none
+     - No finding. An event that an experiment reset or a remap holds back
+       takes the new base.
+     - ts_resets (fails before the change, passes now), bursts, reset_exp.
+   * - C11
+     - ``trig_valid`` now clears with the synchronized core reset
+       asynchronously, and its release stays synchronous. The assertion path
+       from ``core_rst_n`` through the synchronizer's clear and the flop's
+       clear to the port has no timing bound (clear arcs are not timed, and
+       the 8.0 ns bound ends at the synchronizer). With 5.2 ns of output
+       delay, a fall 4 ns before a rising edge, the case of reset_ready,
+       cannot reach the receiver before that edge.
+     - medium
+     - The RTL change is sound. The Interface specification (Clocks and
+       resets) promises that no word is taken at an edge while the reset is
+       asserted, which needs a minimum lead of ``core_rst_n`` before the
+       receiver's edge that it does not state.
+     - reset_ready, in zero-delay simulation only. No timed run covers the
+       assertion path.
