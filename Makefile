@@ -97,14 +97,16 @@ own-layout-checks:
 signoff-part:
 	$(call signoff_level,l0tp_part)
 
+# The tops' whole runs take the kit's main DRC rules, as a release of over
+# 10,000 cells does, and the extra rules run apart.
 signoff-top:
-	$(call signoff_level,l0tp_top)
+	$(call signoff_level,l0tp_top_main_decks)
 
 signoff-part-eco:
 	$(call signoff_level,l0tp_part_eco)
 
 signoff-top-eco:
-	$(call signoff_level,l0tp_top_eco)
+	$(call signoff_level,l0tp_top_eco_main_decks)
 
 # The top's DRC with the kit's extra rules, alone, as the whole run takes it
 # (a release of over 10,000 cells leaves the extra rules out). It ran for over
