@@ -237,6 +237,9 @@ register ``latch_data`` as in the configuration store. A cycle writes one word
 at most: the burst event of the event register, or the clear of the word that
 the head takes, which waits a cycle while an event is written. The remap flags
 are flops.
+In ``shift`` every clock gate is open, so every store latch follows
+``latch_data`` and the stored events are lost. After test the store needs a
+core reset, as the configuration store does.
 
 The scan bin is the lowest bin that the store has not yet searched. While the
 store is empty it follows the time limit. Otherwise it steps one group a cycle
@@ -247,6 +250,17 @@ scan holds while one is in the event register, so no event lands behind it.
 The head goes to the merge. Without one the merge sees the scan bin, below
 which every reference must lie. While the store is empty this is the time
 limit one cycle late, which the time limit itself already covers.
+
+After a core reset the time limit becomes valid only once the experiment time
+has crossed, and an event sampled just after the reset can reach the event
+register before that. While the store is empty, the scan bin therefore loads
+the first valid time limit even while an event is held, in the cycle after the
+time limit itself, and until then the event stays in the event register.
+Events come at least 8 bins apart, so no second event arrives in that wait. A
+remap from a timestamp reset just after the core reset can be written before
+the time limit is valid. It lies in frame 2, and the scan steps up to it from
+bin 0 as at any other remap. An experiment reset or a timestamp reset alone
+leaves the scan bin valid.
 
 An event or remap is written only if its bin lies less than 1,024 bins above
 the scan bin, and is otherwise lost without a count. The scan bin waits only

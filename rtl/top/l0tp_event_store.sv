@@ -11,6 +11,7 @@ module l0tp_event_store #(
   input  logic              base_taken,
   input  logic [NEAR_W-7:0] base,
   input  logic [NEAR_W-1:0] time_limit,
+  input  logic              time_valid,
   output logic              head_valid,
   output logic [1:0]        head_kind,
   output logic [NEAR_W-1:0] head_bin,
@@ -42,6 +43,24 @@ module l0tp_event_store #(
   assign scan_group = scan_bin[9:3];
   assign scan_frame = scan_bin[9:6];
 
+  // SCAN START
+  // After a core reset an event can reach the event register before the
+  // time limit is valid. The empty store's scan bin takes the first valid
+  // time limit even while an event is held, and the event waits in its
+  // register until then.
+  logic limit_seen;
+  logic scan_loaded;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      limit_seen <= 1'b0;
+      scan_loaded <= 1'b0;
+    end else begin
+      limit_seen <= limit_seen | time_valid;
+      scan_loaded <= scan_loaded | limit_seen;
+    end
+  end
+
   // EVENT REGISTER
   // Only the low bits of the internal bin are kept, like every bin in the merge
   logic              push;
@@ -54,9 +73,9 @@ module l0tp_event_store #(
       push_end <= 1'b0;
       push_bin <= '0;
     end else begin
-      push <= start_event | end_event;
-      push_end <= end_event;
+      push <= start_event | end_event | (push & !scan_loaded);
       if (start_event | end_event) begin
+        push_end <= end_event;
         push_bin <= event_ts + {base, 6'd0};
       end
     end
@@ -97,7 +116,7 @@ module l0tp_event_store #(
   logic [GROUPS-1:0][4:0] group_word;
   logic [GROUPS-1:0] group_valid;
 
-  assign event_write = push & in_reach(push_bin, scan_bin);
+  assign event_write = push & scan_loaded & in_reach(push_bin, scan_bin);
   assign word_write = event_write | take_event;
   assign write_group = push ? push_bin[9:3] : scan_group;
 
@@ -156,7 +175,9 @@ module l0tp_event_store #(
 
   always_comb begin
     scan_next = scan_bin;
-    if (load && !remap_here) begin
+    if (!scan_loaded && !stored) begin
+      scan_next = time_limit;
+    end else if (load && !remap_here) begin
       if (scan_word[4]) begin
         scan_next = next_group_bin;
       end else if (!stored) begin
@@ -210,6 +231,7 @@ module l0tp_event_store #(
   end
 
   assert property (@(posedge clk) disable iff (!checking) !(start_event & end_event));
+  assert property (@(posedge clk) disable iff (!checking) !(push & !scan_loaded & (start_event | end_event)));
   assert property (@(posedge clk) disable iff (!checking) !(pop & ~head_valid));
   assert property (@(posedge clk) disable iff (!checking) event_write |-> !group_valid[push_bin[9:3]]);
   assert property (@(posedge clk) disable iff (!checking) take_event |-> !precedes({scan_bin[NEAR_W-1:3], scan_word[2:0]}, scan_bin));

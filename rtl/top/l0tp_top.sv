@@ -469,6 +469,7 @@ module l0tp_top (
     .base_taken  (base_taken),
     .base        (base[NEAR_W-7:0]),
     .time_limit  (time_limit),
+    .time_valid  (burst_time_valid),
     .head_valid  (burst_valid),
     .head_kind   (burst_kind),
     .head_bin    (burst_bin),
