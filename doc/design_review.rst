@@ -370,10 +370,11 @@ present testbench on the RTL before these changes.
        time limit 1,708), and sampled one edge later it was taken. Interface
        specification, Clocks and resets requires such an event to be taken.
      - medium
-     - Defect, not mended. The frame numbering still marks the burst as
-       started, but no burst-start word leaves and the downscale counters do
-       not restart. The burst queue
-       before the change kept the event.
+     - Mended: 09e49a4. The empty store's scan bin loads the first valid
+       time limit even while an event is held, and the event waits in the
+       event register until then. In a scratch simulation of the crossing,
+       frame map and store (experiment time 1,707), 56 events sampled 0.1 to
+       12 ns after the rise, all dropped before, are all taken.
      - Not covered. Every run waits 610 cycles after a core reset before any
        event, and the reference model expects no word for an event in that
        time.
@@ -401,9 +402,9 @@ present testbench on the RTL before these changes.
      - No fault found. The read after a write is a timed path through the
        latch, and recovery to the closing edge has half a cycle, as in rows
        L1 and L3. In ``shift`` every latch follows ``latch_data``, so the
-       store needs a core reset after test. Top level microarchitecture,
-       Event store does not say so, as Configuration store does for its own
-       latches. The store's 26,600 um2 at synthesis was not rebuilt here.
+       store needs a core reset after test, as Top level microarchitecture,
+       Event store states. The store's 26,600 um2 at synthesis was not
+       rebuilt here.
      - Layout run: sign-off slack through the latches. cfg_store: test mode,
        a core reset and bursts after it.
    * - C10
