@@ -264,6 +264,18 @@ $(TOP_DIR)/final.def: $(TOP_DIR)/hold.def $(TOP_DIR)/final.stamp $(PART_DIR)/fin
 	$(PYTHON) flow/cell_report.py $(TOP_DIR)/final.def | tee $(TOP_DIR)/final.cell_report.rpt
 	$(call top_timing,final)
 
+# RESET ASSERTION PATH
+# core_rst_n to trig_valid through the clears, on the final top at each corner.
+.PHONY: reset-path-top
+reset-path-top: $(TOP_DIR)/reset_path.rpt
+
+$(TOP_DIR)/reset_path.rpt: $(TOP_DIR)/final.def flow/reset_path_timing.tcl flow/parasitics.tcl
+	for corner in slow fast; do \
+	  CORNER=$$corner ODB_IN=$(TOP_DIR)/final.odb SDC_IN=constraints/l0tp_top.func.sdc PART_VIEWS=$(PART_DIR)/l0tp_part \
+	    OUT_DIR=$(TOP_DIR)/reset_path_$$corner $(PNR) -exit flow/reset_path_timing.tcl > $(TOP_DIR)/reset_path_$$corner.rpt 2>&1 || { tail -20 $(TOP_DIR)/reset_path_$$corner.rpt; exit 1; }; \
+	done
+	grep -h -E '^(corner|reset path)' $(TOP_DIR)/reset_path_slow.rpt $(TOP_DIR)/reset_path_fast.rpt | tee $@
+
 # FLOORPLAN CHECK
 # $(1) level folder, $(2) design
 define check_floorplan
