@@ -501,3 +501,13 @@ clock tree stage time the built tree with propagated clocks.
      - partition DRC 3 of 3 and LVS 10 of 10; top DRC and LVS not run
      - 6,993,151 die
      - 30,286 and 45,382
+   * - `Reset assertion path <2026-12-26-reset-assertion-path.rst>`_
+     - l0tp_top, 6103bff, both levels rebuilt, timed with clear arcs enabled
+     - final; flow's routed timing and the reset path session only
+     - 0.000 (flow)
+     - 0.000
+     - +0.230 (fast +0.074, flow)
+     - not read
+     - not read
+     - not read
+     - 48,075 instances without fill
