@@ -426,8 +426,14 @@ present testbench on the RTL before these changes.
        cannot reach the receiver before that edge.
      - medium
      - The RTL change is sound. The Interface specification (Clocks and
-       resets) promises that no word is taken at an edge while the reset is
-       asserted, which needs a minimum lead of ``core_rst_n`` before the
-       receiver's edge that it does not state.
-     - reset_ready, in zero-delay simulation only. No timed run covers the
-       assertion path.
+       resets) now states the lead: no word is taken at an edge that comes
+       at least 10 ns after ``core_rst_n`` falls, and at a shorter lead the
+       word may be taken or not. The Integration notes (Clocks and resets)
+       derive it from the delay through both clears on the final top layout
+       and the 5.2 ns output budget. No constraint holds the delay, because
+       sign-off times no clear arcs: a ``set_max_delay`` from ``core_rst_n``
+       to ``trig_valid`` matches no path there and fails its exceptions
+       check.
+     - ``make reset-path-top`` (the timer with clear arcs enabled, final top
+       layout, both corners); reset_ready in zero-delay simulation. No timed
+       simulation covers the assertion path.

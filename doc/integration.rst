@@ -162,9 +162,24 @@ The chip needs no clock relation between ``core_clk`` and ``exp_clk``, and it
 must not balance them against each other. Each reset may be asserted alone
 and at any time. The block's constraints bound the raw reset ports to one core
 period to the synchronizers and take no hold or removal check on them, since
-the synchronizers time the release. After ``core_rst_n`` rises the block
-ignores the links for up to 600 ``core_clk`` cycles while it clears its
-buffers, and holds ``trig_valid`` low until then.
+the synchronizers time the release.
+
+``trig_valid`` falls through the clear of the core reset synchronizer and the
+clear of its own flop, so the receiver takes no word at a ``core_clk`` edge
+that comes at least 10 ns after ``core_rst_n`` falls at the block's pin. The
+lead is the longest delay through the two clears, 4.65 ns at the slow corner
+on the final layout (1.87 ns at the fast corner), plus the 5.2 ns of the
+output budget, rounded up. At an edge with a shorter lead the receiver may
+take the word on the port or not, and ``trig_valid`` can fall inside its
+setup window, so a receiver that is not reset with the block must allow for
+both. Sign-off times no clear arcs, so no constraint holds this delay as a
+whole. Its wires are bounded in parts, by the one-period reset bound, the
+recovery check at the ``trig_valid`` flop and the output budget, and ``make
+reset-path-top`` measures it on each layout.
+
+After ``core_rst_n`` rises the block ignores the links for up to 600
+``core_clk`` cycles while it clears its buffers, and holds ``trig_valid`` low
+until then.
 
 Port budgets
 ------------

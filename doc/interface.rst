@@ -37,9 +37,11 @@ Minimum reset lengths:
 
 A core reset alone clears every core-domain register, holds ``trig_valid``
 low, and ignores the links. ``trig_valid`` falls asynchronously with
-``core_rst_n``, so no word is taken at a clock edge while the reset is
-asserted. The experiment domain keeps counting. When the core
-reset ends, the block clears all 512 rows of each time buffer (512 cycles),
+``core_rst_n``, and no word is taken at a ``core_clk`` edge that comes at
+least 10 ns after ``core_rst_n`` falls at the block's pin, with the edge
+counted as the port budgets count it (Integration notes, Port budgets). At an
+edge with a shorter lead the word on the port may be taken or not. The
+experiment domain keeps counting. When the core reset ends, the block clears all 512 rows of each time buffer (512 cycles),
 then waits until the experiment time is valid and takes its frame mapping
 from the current experiment time (see Frame numbering). Link words are ignored
 and not counted until then, which takes at most 600 ``core_clk`` cycles after
