@@ -37,6 +37,7 @@ package l0tp_ref_model_pkg;
   localparam real SEARCH_WAIT_MAX = 20000.0;  // frame complete to its search, bench bound
   localparam real START_MIN = 500.0 * 8.0;
   localparam real START_MAX = 610.0 * 8.0;
+  localparam real RELEASE_EITHER = 10.0;   // an event this close before the release may be taken or not
 
   typedef struct packed {
     logic [15:0] id;
@@ -69,6 +70,7 @@ package l0tp_ref_model_pkg;
     int          burst;      // burst-end count in the segment before this item
     int          slack;      // a status count may be this much higher
     int          either;     // counts that fall to this counter or to late_close of the link
+    bit          optional;   // a burst word that may be missing
     string       note;
     realtime     t_ready;    // frame complete, for a search; -1 when unknown
     function new(item_kind_e kind_in, longint bin_in);
@@ -79,6 +81,7 @@ package l0tp_ref_model_pkg;
       burst = 0;
       slack = 0;
       either = 0;
+      optional = 0;
       t_ready = -1.0;
     endfunction
   endclass
@@ -194,8 +197,10 @@ package l0tp_ref_model_pkg;
     longint      stamp;    // experiment time of that edge
     longint      bin;      // internal bin
     realtime     t_pass;   // latest time the core can take it in the merge
+    bit          optional; // sampled just before the core reset's release
     function new(event_kind_e kind_in, realtime t_in, longint stamp_in, longint bin_in);
       kind = kind_in;
+      optional = 0;
       t = t_in;
       stamp = stamp_in;
       bin = bin_in;
@@ -235,6 +240,7 @@ package l0tp_ref_model_pkg;
     bit      rm_counted;
     bit      rm_in_burst;
     bit      rm_snapped;         // base and bounds taken at the start of the window
+    bit      rm_optional;        // sampled just before the core reset's release
     longint  rm_base;
     longint  rm_cur_lo;          // current internal frame, held in the window
     realtime t_now;
@@ -363,10 +369,21 @@ package l0tp_ref_model_pkg;
       packets_opened = 0;
     endfunction
 
-    // Release of the core reset: the start frame is known only within the start window
+    // Release of the core reset: the start frame is known only within the start window.
+    // Events sampled in the reset are dropped, or kept as optional close to the release.
     function void core_release(realtime t);
       longint first_lo;
       longint first_hi;
+      for (int i = events.size() - 1; i >= 0; i--) begin
+        if (events[i].t < t - RELEASE_EITHER) events.delete(i);
+        else events[i].optional = 1;
+      end
+      if (rm_pending && rm_edge < t - RELEASE_EITHER) begin
+        rm_pending = 0;
+        t_ts = rm_edge;
+        t_remap = rm_edge;
+      end
+      if (rm_pending) rm_optional = 1;
       remap_step(t);
       t_release = t;
       started = 1;
@@ -836,7 +853,6 @@ package l0tp_ref_model_pkg;
       advance(t_edge);
       if (!time_valid) return;
       in_burst = start;
-      if (!started || t_edge < t_release + START_MAX) return;
       stamp = stamp_of(t_edge);
       e = new(start ? EV_BURST_START : EV_BURST_END, t_edge, stamp, base * 64 + stamp);
       events.push_back(e);
@@ -853,6 +869,7 @@ package l0tp_ref_model_pkg;
       rm_counted = counted;
       rm_in_burst = in_burst;
       rm_snapped = 0;
+      rm_optional = 0;
     endfunction
 
     function void remap_step(realtime t);
@@ -913,6 +930,7 @@ package l0tp_ref_model_pkg;
       t_remap = rm_edge;
       if (rm_counted && rm_in_burst) begin
         e = new(EV_TS_RESET, rm_edge, 0, base * 64);
+        e.optional = rm_optional;
         events.push_back(e);
       end
       note_front(t_cut);
@@ -967,6 +985,7 @@ package l0tp_ref_model_pkg;
       int link_loose[LINKS][LINK_COUNTERS];
       int link_either[LINKS][LINK_COUNTERS];
       int top_count[TOP_COUNTERS];
+      int top_slack[TOP_COUNTERS];
       int cnt_pos;
       int bursts;
       l0tp_cfg c0;
@@ -1015,7 +1034,10 @@ package l0tp_ref_model_pkg;
           link_either[l][i] = 0;
         end
       end
-      for (int i = 0; i < TOP_COUNTERS; i++) top_count[i] = 0;
+      for (int i = 0; i < TOP_COUNTERS; i++) begin
+        top_count[i] = 0;
+        top_slack[i] = 0;
+      end
       cnt_pos = 0;
       bursts = 0;
       ev_index = 0;
@@ -1041,7 +1063,8 @@ package l0tp_ref_model_pkg;
           l0tp_event e = events[ev_index];
           ev_index++;
           if (e.kind == EV_TS_RESET) begin
-            top_count[T_TS_RESET_IN_BURST]++;
+            if (e.optional) top_slack[T_TS_RESET_IN_BURST]++;
+            else top_count[T_TS_RESET_IN_BURST]++;
             continue;
           end
           if (e.kind == EV_BURST_START) begin
@@ -1052,6 +1075,7 @@ package l0tp_ref_model_pkg;
             it.word.push_back(w);
             it.none.push_back(0);
             it.burst = bursts;
+            it.optional = e.optional;
             expected.push_back(it);
             for (int m = 0; m < MASKS; m++) match_count[m] = 0;
           end else begin
@@ -1062,6 +1086,7 @@ package l0tp_ref_model_pkg;
             it.word.push_back(w);
             it.none.push_back(0);
             it.burst = bursts;
+            it.optional = e.optional;
             expected.push_back(it);
             // Link counters up to the snapshot, which must be clear of the merge's moment
             while (cnt_pos < cnt_time.size() && cnt_time[cnt_pos] < e.t_pass) begin
@@ -1097,8 +1122,11 @@ package l0tp_ref_model_pkg;
               s.none.push_back(0);
               s.top_index = i;
               s.burst = bursts;
+              s.slack = top_slack[i];
+              if (s.slack > 0) s.note = $sformatf("or up to %0d more", s.slack);
               expected.push_back(s);
               top_count[i] = 0;
+              top_slack[i] = 0;
             end
             bursts++;
           end

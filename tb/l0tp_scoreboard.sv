@@ -185,6 +185,10 @@ package l0tp_scoreboard_pkg;
           j++;
           continue;
         end
+        if (e.optional) begin
+          j++;
+          continue;
+        end
         if (e.kind == ITEM_PHYSICS && allow_skip) begin
           skipped_physics++;
           if (skipped.exists(e.burst)) skipped[e.burst]++;
@@ -203,6 +207,7 @@ package l0tp_scoreboard_pkg;
           e = m.expected[j];
           j++;
           if (e.kind == ITEM_PHYSICS && none_possible(m, e, 1.0e18, current)) continue;
+          if (e.optional) continue;
           if (e.kind == ITEM_PHYSICS && allow_skip) begin
             skipped_physics++;
             continue;
