@@ -82,6 +82,11 @@ and nothing else:
   ``sop`` or a word of an open packet that can fall on either side of the reset cycle,
   and a frame at the window's bound while the current frame is unsure are reported as
   undecided.
+* A burst event or timestamp reset sampled 10 ns or less before ``core_rst_n`` rises
+  may be taken or not. The model keeps such a burst word as one that may be missing,
+  and such a timestamp reset in a burst may raise ``ts_reset_in_burst`` by one. An
+  event sampled earlier in the reset gives no word, and one sampled after the rise
+  gives its word in bin order ahead of the first searches.
 * The relay's capacity is not specified. After configuration on all twelve links, the
   probe frame shows which writes took effect. The bench takes the others out of both
   models, which then expect each of them in ``cfg_dropped`` of that burst.
@@ -310,6 +315,17 @@ sends one a frame.
        fires with ``REF_LINKS`` alone, and every mask fires on every search once
        ``MASK_ENABLE`` is written. The store check on every edge.
      - configuration store
+   * - ``release_events``
+     - Core resets alone, released with the experiment time 1,700 bins or more after
+       the last timestamp reset. A burst start is sampled 15 and 5 ns before the rise
+       of ``core_rst_n``, then 0.5 to 29.7 ns after it in steps of about 3 ns, which
+       is the first or second ``exp_clk`` edge after the rise. Then four timestamp
+       resets at 1,100 bins or more, sampled 15 and 5 ns before the rise and 2 and 27
+       ns after it. Each is followed by two frames of traffic and a burst.
+     - The burst-start word of every start sampled after the rise, ahead of the
+       physics words, and none for one sampled 15 ns before. Burst words and physics
+       words after each timestamp reset carry the new time.
+     - C7
 
 Measured and derived figures
 ----------------------------

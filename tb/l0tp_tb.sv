@@ -2673,8 +2673,7 @@ module l0tp_tb;
   // With +word1_gap_at_next the sop carries frame next itself, which is not below next
   // until later packets open frames above it. The packet has no word 1 yet, so it is
   // neither an open primitive packet for the timeout nor an opening, and word 1 must
-  // still count frame_searched. The RTL of 022dd53 counts frame_skipped, so the case
-  // stands in tb/misses.txt.
+  // still count frame_searched.
   longint old_frame;
 
   task automatic reopen_last_frame();
@@ -3676,6 +3675,81 @@ module l0tp_tb;
     end_of_run_drain();
   endtask
 
+  // EVENTS AT THE CORE RESET'S RELEASE
+  // A core reset alone is released with the experiment time at 1,024 bins or more, and
+  // an event is sampled lead ns after core_rst_n rises (before it for a negative lead),
+  // at the first or second exp_clk edge after the rise. Burst starts come first, then
+  // timestamp resets, each followed by traffic and a burst in the new time.
+  task automatic release_with_event(int kind, real lead);
+    realtime t_edge;
+    realtime t_rise;
+    realtime t_set;
+    core_reset_assert();
+    repeat (16) @(posedge core_clk);
+    @(posedge exp_clk);
+    t_rise = $realtime + 2.0 * EXP_PERIOD - lead;
+    t_set = $realtime + EXP_PERIOD + 1.0;
+    fork
+      begin
+        #(t_rise - $realtime);
+        core_rst_n = 1'b1;
+      end
+      begin
+        #(t_set - $realtime);
+        if (kind == 0) exp_ts_reset = 1'b1;
+        else exp_burst_start = 1'b1;
+        @(posedge exp_clk);
+        t_edge = $realtime;
+        #1;
+        exp_ts_reset = 1'b0;
+        exp_burst_start = 1'b0;
+      end
+    join
+    last_event_edge = t_edge;
+    $display("core_rst_n rose at %0.2f ns, %s sampled %0.2f ns after it", t_rise, kind == 0 ? "timestamp reset" : "burst start", t_edge - t_rise);
+
+    // Models in time order
+    if (t_edge >= t_rise) begin
+      models[0].core_release(t_rise);
+      models[1].core_release(t_rise);
+    end
+    if (kind == 0) begin
+      t_ts = t_edge;
+      models[0].remap(t_edge, 1);
+      models[1].remap(t_edge, 1);
+    end else begin
+      models[0].burst_event(1'b1, t_edge);
+      models[1].burst_event(1'b1, t_edge);
+    end
+    if (t_edge < t_rise) begin
+      models[0].core_release(t_rise);
+      models[1].core_release(t_rise);
+    end
+
+    wait_started();
+    for (int l = 0; l < link_count; l++) next_tag[l] = 0;
+    setup(0, 6, 12'b0000_0001_0010, 2, 0);
+    prims_per_packet = 6;
+    if (kind == 0) burst_pulse(1);
+    traffic(2);
+    burst_pulse(0);
+    traffic(1);
+    flush(1);
+    drain(400);
+  endtask
+
+  task automatic test_release_events();
+    real leads[$] = '{-15.0, -5.0, 0.5, 3.0, 6.0, 9.0, 12.0, 15.0, 18.0, 21.0, 24.0, 27.0, 28.0, 29.3};
+    real ts_leads[$] = '{-15.0, -5.0, 2.0, 27.0};
+    wait_until(t_ts + real'(1700 + $urandom_range(0, 12)) * EXP_PERIOD);
+    foreach (leads[k]) release_with_event(1, leads[k] + real'($urandom_range(0, 40)) / 100.0);
+    foreach (ts_leads[k]) begin
+      wait_until(t_ts + real'(1100 + $urandom_range(0, 12)) * EXP_PERIOD);
+      release_with_event(0, ts_leads[k] + real'($urandom_range(0, 200)) / 100.0);
+    end
+    end_of_run_drain();
+  endtask
+
   // WATCHDOG
   initial begin
     real limit_us;
@@ -3737,6 +3811,7 @@ module l0tp_tb;
       "burst_events": test_burst_events();
       "ts_resets": test_ts_resets();
       "reset_ready": test_reset_ready();
+      "release_events": test_release_events();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     check_segment(0);
