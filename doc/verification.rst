@@ -315,6 +315,44 @@ sends one a frame.
        fires with ``REF_LINKS`` alone, and every mask fires on every search once
        ``MASK_ENABLE`` is written. The store check on every edge.
      - configuration store
+   * - ``start_frame``
+     - Core resets released with the experiment time in frames 271 and 314, whose
+       bit 8 is set, with two reference links, mask 15 without conditions and a
+       packet a frame on every link.
+     - Physics words of the frames after each release, against the model, as after
+       a release at a frame with bit 8 clear.
+     - Clocks and resets
+   * - ``dead_link``
+     - ``CTRL`` at its reset value (timeout 12 frames), one link silent, the other
+       eleven sending each packet within four cycles after its frame ends, one
+       reference link in another partition, mask 15 without conditions.
+     - Every reference searched 12 frames late, ``refs_dropped`` 0, the physics
+       words against the model.
+     - Frames and the span
+   * - ``window_edge``
+     - ``W`` = 0, a primitive in bin 63 of frame F on link b, frame F closed on every
+       link, frame F + 1 held open on the reference link, a primitive in bin 1 of
+       F + 1 on link b, then ``W`` written to 1 and the reference's packet ended 300
+       cycles later with a primitive in bin 0.
+     - Masks 0x8003 on the physics word of bin 0 of F + 1, and each search against
+       the model with the ``W`` of its configuration version.
+     - Window search
+   * - ``burst_events``
+     - One link holds its frame open while five burst events come 8 to 20
+       ``exp_clk`` cycles apart (start, end, start, end, start).
+     - Every burst word, in bin order with the physics words.
+     - Experiment inputs
+   * - ``ts_resets``
+     - ``trig_ready`` low until the searches stop at the FIFO level with references
+       waiting, three timestamp resets about one frame apart, then ``trig_ready``
+       high.
+     - Every physics word with its bin's timestamp.
+     - Experiment inputs
+   * - ``reset_ready``
+     - A word offered with ``trig_ready`` low, then ``core_rst_n`` falling at a
+       falling edge of ``core_clk`` with ``trig_ready`` rising with it.
+     - ``trig_valid`` low at the next rising edge, so no word is taken in reset.
+     - Clocks and resets
    * - ``release_events``
      - Core resets alone, released with the experiment time 1,700 bins or more after
        the last timestamp reset. A burst start is sampled 15 and 5 ns before the rise
