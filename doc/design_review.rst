@@ -45,7 +45,7 @@ present testbench on the RTL before these changes.
        falls behind until writes are lost.
      - high
      - References of equal bin merge into one search, the merged reference
-       rate of 50 a frame is a stated limit, and beyond the span references
+       rate of one reference every four cycles (49 a frame) is a stated limit, and beyond the span references
        are dropped and counted instead of stalling the scan.
      - workload at the limit (no drops, a search every 4.0 cycles or
        better), and overload above it (``refs_dropped`` counts, no buffer
