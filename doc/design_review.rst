@@ -41,7 +41,7 @@ present testbench on the RTL before these changes.
        ``S + 14`` and ``S + 15`` are dropped and counted as ``frame_span``.
    * - R2
      - One reference link at full rate gives up to 48 references a frame
-       against 50 search slots, and two links give about 68, so the search
+       against 49.9 search slots, and two links give about 68, so the search
        falls behind until writes are lost.
      - high
      - References of equal bin merge into one search, the merged reference
