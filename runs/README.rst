@@ -511,3 +511,14 @@ clock tree stage time the built tree with propagated clocks.
      - not read
      - not read
      - 48,075 instances without fill
+   * - `Port defects and the second layout <2026-12-26-port-defects.rst>`_
+     - l0tp_part and l0tp_top, RTL with the port mends, second layout and
+       the kit-update ECO
+     - final and ECO; sign-off whole runs (see the record)
+     - partition +0.618 (flow), top 0.000 at latches that borrow (flow)
+     - 0.000
+     - partition +0.097, top +0.092 (fast, flow)
+     - partition 3 edges, top 104 edges (flow)
+     - 0 (router) at both levels
+     - 6,993,151 die
+     - 29,952 and 47,966
