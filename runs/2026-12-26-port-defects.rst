@@ -134,7 +134,45 @@ Kit-update ECO
 Sign-off
 --------
 
-SIGNOFF_RESULTS
+Four whole runs were started on this machine: the partition (18:10,
+``--record``, 8 jobs), the partition's ECO (18:27, 4 jobs), the top with the
+kit's main DRC rules (19:14, 6 jobs) and, on the ECO top, the checks of
+logic, timing and layout (19:51, 3 jobs, since the whole ECO top run reads
+the partition's ECO run, which had not ended). Each Verilator build of a
+bench took about an hour of one core.
+
+The partition's whole run ended ``SIGNOFF PASS`` after 3 h 52 min
+(``runs/2026-12-26-port-defects-part-report.txt``):
+
+.. code-block:: text
+
+   SIGNOFF PASS l0tp_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   bench_search_interval_cycles=4 bench_trigger_latency_cycles=20 bench_frame_close_cycles=4
+   setup_slack_ns=0.71194 hold_slack_ns=0.095249 power_mw=43.158 die_area_um2=1.4007e+06
+   IR 0.04% (VDD), 0.03% (VSS); DRC 3 of 3; LVS 10 of 10; gatesim 24 of 24
+   mutants 2 of 2, survivors 18, 19, 22, 26, 90 and 93
+
+``runs/signoff.csv`` was renewed by that run. The top's whole run had not
+ended when this record was written. Every check of it that had reported
+passed (``runs/2026-12-26-port-defects-top-report.txt``), its DRC with the
+main rules among them; that DRC took the partition as a black box on the
+report of an earlier ``--only`` probe of the partition, whose layout lacked
+the kept scan buffer, and the partition's own DRC passes in its whole run
+above. The top's LVS passes 11 of 11 in a run of its own
+(``runs/2026-12-26-port-defects-top-lvs-report.txt``). Its timing reports:
+no setup slack below 0 (latches that borrow at 0), hold +0.079 ns at the
+fast corner.
+
+On the ECO top (``runs/2026-12-26-port-defects-top-eco-report.txt``), 19
+checks passed (slack 42 of 42, no setup below 0, hold +0.050 ns fast;
+frozen 6 of 6, equiv, crossings, routing, antenna). Power and IR ended in
+ERROR because they read the partition's ECO run, which had not ended; drc,
+lvs, levels and the function checks were not in that run. The partition's
+ECO run had not ended either (lock, design, size, structure, crossings,
+antenna, equiv and frozen had passed).
+
+Not run: the top's extra-rule DRC, ``make signoff`` from a clean checkout,
+the IR split check (it reads the top's IR results).
 
 Own checks
 ----------

@@ -1,21 +1,20 @@
 name,figure,value
-l0tp_part,bench_eop_to_trigger_cycles,29
 l0tp_part,bench_fifo_words_released,415
-l0tp_part,bench_frame_close_cycles,3
+l0tp_part,bench_frame_close_cycles,4
 l0tp_part,bench_search_interval_cycles,4
-l0tp_part,bench_trigger_latency_cycles,21
-l0tp_part,cell_area_um2,572717
-l0tp_part,core_area_um2,1.3807e+06
-l0tp_part,die_area_um2,1.40366e+06
+l0tp_part,bench_trigger_latency_cycles,20
+l0tp_part,cell_area_um2,570698
+l0tp_part,core_area_um2,1.37775e+06
+l0tp_part,die_area_um2,1.40067e+06
 l0tp_part,excepted_endpoints,0
 l0tp_part,exceptions,4
-l0tp_part,hold_slack_ns,0.100222
+l0tp_part,hold_slack_ns,0.095249
 l0tp_part,period_ns,8
-l0tp_part,power_mw,42.3736
-l0tp_part,setup_slack_ns,0.64778
-l0tp_part,synth_cells,25218
-l0tp_part,timed_endpoints,22806
-l0tp_part,wire_length_um,1.72331e+06
+l0tp_part,power_mw,43.1581
+l0tp_part,setup_slack_ns,0.711944
+l0tp_part,synth_cells,24892
+l0tp_part,timed_endpoints,22572
+l0tp_part,wire_length_um,1.73629e+06
 l0tp_top,bench_eop_to_trigger_cycles,29
 l0tp_top,bench_fifo_words_released,415
 l0tp_top,bench_frame_close_cycles,3
