@@ -87,8 +87,12 @@ signoff-layouts:
 	$(MAKE) THREADS=$(SIGNOFF_JOBS) final-top
 	$(MAKE) THREADS=$(SIGNOFF_JOBS) eco-part eco-top
 
+# A top's DRC, LVS, power, IR and levels read its partition's whole run, so
+# the partitions' runs end before the tops' start.
 signoff-runs:
-	$(MAKE) -k signoff-part signoff-top signoff-part-eco signoff-top-eco
+	$(MAKE) -k -j2 signoff-part signoff-part-eco; parts=$$?; \
+	  $(MAKE) -k -j2 signoff-top signoff-top-eco; tops=$$?; \
+	  [ $$parts -eq 0 ] && [ $$tops -eq 0 ]
 
 .PHONY: own-layout-checks
 own-layout-checks:
