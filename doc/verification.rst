@@ -149,7 +149,10 @@ sends one a frame.
        frames first let the scan reach the present, 16 more are measured: four
        closing shapes (an empty packet, one primitive, a last primitive that merges
        into the held bin, a last primitive in a new bin behind it), each with its last
-       word in every cycle of the four-cycle schedule. Then link 3 sends 40 references
+       word in every cycle of the four-cycle schedule. Four more frames are completed by
+       link 3 itself, with its reference in bin 0 in the last word and, four cycles
+       later, the last word of its next packet, sent ahead, with a primitive in bin 0 of
+       the next frame. Then link 3 sends 40 references
        in one frame and ends four packets of one held bin each in four consecutive
        words, each last word in a new bin, while those references keep a search in
        every four cycles. Then ``W`` falls from 1 to 0 four times while the scan of link
@@ -158,8 +161,10 @@ sends one a frame.
        the frontier, and three frames of traffic follow.
      - ``FIGURE trigger_latency_cycles`` at most 22 and ``FIGURE frame_close_cycles``
        at most 4 (see Measured and derived figures), spread of the end-to-end latency
-       of each shape at most 3 cycles. No trigger word after a fall of ``W`` until the
-       next frame completes. Every bin of link 3 after the rise gives its search.
+       of each shape at most 3 cycles. The frames that link 3 completes give the close
+       of one primitive, since the scan waits only for a queued write of its own row.
+       No trigger word after a fall of ``W`` until the next frame completes. Every bin
+       of link 3 after the rise gives its search.
      - latency budget
    * - ``errors``
      - Every link error of the Interface specification's list on a link of its own,
@@ -413,7 +418,7 @@ At the block's ports alone, where the run takes its figures without the probe:
   leaves in one cycle of four only, so several values of C fit each sample, and the four
   samples of a shape, one in each cycle, leave exactly one where the close does not
   depend on the cycle. Where none fits all four, the largest that fits any sample bounds
-  the shape. ``frame_close_cycles`` is the largest over the four shapes. The four
+  the shape. ``frame_close_cycles`` is the largest over the five shapes. The four
   packets under load are not counted here, because their references wait behind the 40
   searches.
 * The trigger latency of a sample counts from the scan read that the first path length
@@ -422,12 +427,13 @@ At the block's ports alone, where the run takes its figures without the probe:
 
 The figures of the sign-off bench rest on these two path lengths, which only the
 simulator regression checks. Where the probe is built in, the run fails when a scan
-read or a trigger word of any sample misses them, when the two counts of a simple shape
-differ (or, where no one close fits, when the bound lies below the partition count), and
-when the two trigger latencies differ. With the first path length at 4 cycles or the
-second at 19, or with ``front_oldest`` one register later, the run failed. A second
-path length of 17 gives the same cycles as 18, because scan reads come only every other
-cycle.
+read or a trigger word of any sample misses them (a scan read of link 3's own closing
+frames may come one scan cycle later, where the write behind it takes phase 1), when
+the two counts of a simple shape differ (or, where no one close fits, when the bound
+lies below the partition count), and when the two trigger latencies differ. With the
+first path length at 4 cycles or the second at 19, or with ``front_oldest`` one
+register later, the run failed. A second path length of 17 gives the same cycles as 18,
+because scan reads come only every other cycle.
 
 The run also fails when the end-to-end latency of one shape spreads by more than 3
 cycles over its four samples, the most that the wait for a search slot explains.

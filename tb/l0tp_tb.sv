@@ -805,7 +805,8 @@ module l0tp_tb;
   // when the frame completes. Links 9, 10 and 11 of partition 3 take turns to send the last
   // packet of each frame, about 100 cycles into the next frame, after every other link.
   // Eight frames first let the scan reach the present. Sixteen frames then end with each
-  // closing shape, its last word once in each cycle of the four-cycle schedule. A train
+  // closing shape, its last word once in each cycle of the four-cycle schedule. Link 3
+  // itself then completes four frames with its reference in the last word. A train
   // follows under search load: link 3 sends 40 references in one frame and then ends four
   // packets, each holding one bin, in four consecutive words, each last word in a new bin.
   // Last, W falls from 1 to 0 four times while the scan of link 3 holds back bin 63 of a
@@ -815,9 +816,10 @@ module l0tp_tb;
   localparam int SHAPE_ONE = 1;
   localparam int SHAPE_MERGE = 2;
   localparam int SHAPE_NEW_BIN = 3;
-  localparam int SHAPE_TRAIN = 4;
-  localparam int SHAPE_COUNT = 5;
-  int shape_count = 4;          // the shapes without contention, as a variable loop bound
+  localparam int SHAPE_REFERENCE = 4;
+  localparam int SHAPE_TRAIN = 5;
+  localparam int SHAPE_COUNT = 6;
+  int shape_count = 5;          // the shapes without contention, as a variable loop bound
   int close_range = 64;         // closes tried at the block's ports
 
   // Port registers and fixed steps, in cycles, from the Partition interface
@@ -985,6 +987,52 @@ module l0tp_tb;
     record_rises = 0;
   endtask
 
+  // Link 3 completes frame e last with its reference in bin 0 in the last word, once in
+  // each cycle of the schedule. Its packet of e + 1, opened ahead, ends four cycles later
+  // with a primitive in bin 0 of e + 1. The scan then reaches the row of frame e while the
+  // write of e + 1 waits alone in the write queue, and only a queued write of its own row
+  // may hold it back.
+  task automatic latency_reference_close();
+    prim_t none[$];
+    for (int k = 0; k < pass_count_4; k++) begin
+      longint e;
+      int tags[2];
+      int count;
+      close_sample_t s;
+      e = next_ext[0];
+      wait_until(frame_start(e + 1) + 8.0);
+      rise_time.delete();
+      rise_word.delete();
+      record_rises = 1;
+      for (int l = 0; l < link_count; l++) begin
+        if (l == 3) continue;
+        push_packet(l, take_tag(l), e, none, $realtime);
+        push_packet(l, take_tag(l), e + 1, none, $realtime);
+        next_ext[l] = e + 2;
+      end
+      for (int f = 0; f < 2; f++) begin
+        tags[f] = take_tag(3);
+        push_word(3, 1, 0, tags[f], 32'((e + f) * 64), $realtime);
+        push_word(3, 0, 0, tags[f], {4'd0, 12'd0, 16'd1}, $realtime);
+      end
+      next_ext[3] = e + 2;
+
+      wait_until($realtime + 800.0);
+      wait_phase(k);
+      for (int f = 0; f < 2; f++) push_word(3, 0, 1, tags[f], {random_id(), 8'd0, 8'($urandom_range(0, 255))}, $realtime);
+      wait_eop(3, s.eop);
+      wait_links_idle();
+      repeat (100) @(posedge core_clk);
+      s.shape = SHAPE_REFERENCE;
+      s.link = 3;
+      s.frame = e + models[0].base;
+      s.trigger = trigger_after(s.eop, count);
+      if (count != 2 || rise_word[0][63:60] != 4'd0) fail($sformatf("frames %0d and %0d gave %0d trigger words instead of two", e, e + 1, count));
+      close_samples.push_back(s);
+    end
+    record_rises = 0;
+  endtask
+
   // Four packets of link 3 end in consecutive words while its 40 references of the frame
   // before keep a search in every four cycles
   task automatic latency_train();
@@ -1101,6 +1149,7 @@ module l0tp_tb;
     burst_pulse(1);
     port_record = 1;
     latency_shapes();
+    latency_reference_close();
     latency_train();
     latency_window_fall();
     port_record = 0;
@@ -1157,6 +1206,13 @@ module l0tp_tb;
     close_top = 0;
     foreach (top_close[h]) if (top_close[h] > close_top) close_top = top_close[h];
 
+    // Both shapes end with one primitive, and the scan waits only for a queued write of its
+    // own row, so the write of another row behind the last word must not change the close
+    if (!close_exact[SHAPE_REFERENCE] || top_close[SHAPE_REFERENCE] != top_close[SHAPE_ONE]) begin
+      fail($sformatf("%0s: frame close %0d cycles at the block's ports, against %0d after %0s", shape_text(SHAPE_REFERENCE),
+                     top_close[SHAPE_REFERENCE], top_close[SHAPE_ONE], shape_text(SHAPE_ONE)));
+    end
+
     // Scan read to trig_valid at the block's ports, from each sample's close
     trigger_top = 0;
     foreach (close_samples[i]) begin
@@ -1196,9 +1252,13 @@ module l0tp_tb;
           front = edge_index(s.eop) + CLOSE_PORT_CYCLES + close;
           if (read < 0) fail($sformatf("no reference of frame %0d at partition 1", s.frame));
           else begin
-            // The two path lengths that the counts at the block's ports rest on
-            if (read != scan_read_edge(front, trigger_phase)) begin
-              fail($sformatf("scan read %0d cycles after the frontier step, where %0d are taken", read - front, scan_read_edge(front, trigger_phase) - front));
+            longint first_read;
+            // The two path lengths that the counts at the block's ports rest on. The write
+            // behind a reference in the last word may take the first scan cycle where that
+            // is phase 1, in which writes go first, and the read then takes the next.
+            first_read = scan_read_edge(front, trigger_phase);
+            if (read != first_read && !(s.shape == SHAPE_REFERENCE && read == first_read + 2)) begin
+              fail($sformatf("scan read %0d cycles after the frontier step, where %0d are taken", read - front, first_read - front));
             end
             if (edge_index(s.trigger) != trigger_edge(read, trigger_phase)) begin
               fail($sformatf("trig_valid %0d cycles after the scan read, where %0d are taken", edge_index(s.trigger) - read, trigger_edge(read, trigger_phase) - read));
@@ -1264,6 +1324,7 @@ module l0tp_tb;
       SHAPE_ONE: return "one primitive";
       SHAPE_MERGE: return "a last primitive into the held bin";
       SHAPE_NEW_BIN: return "a last primitive in a new bin";
+      SHAPE_REFERENCE: return "a reference in the last word with a write behind it";
       default: return "a train of four packets under search load";
     endcase
   endfunction
