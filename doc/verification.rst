@@ -108,10 +108,17 @@ exactly one ``frame_skipped``.
 
 A reference is dropped only once the search has passed the first bin of its frame while
 the scan still waits to read its row behind queued references, and the ports time that
-only within a few searches. The bench therefore places only the keeping side of the drop
+only within a few searches. The bench therefore places the keeping side of the drop
 threshold (references 12 frames below the newest frame in ``bursts`` and ``limits``,
-and behind a dead link under the timeout of 12 frames in ``dead_link``). Dropped references are checked in ``overload`` by their count alone, and
-no run drops a reference at a burst end's bin or while ``refs_dropped`` is read.
+and behind a dead link under the timeout of 12 frames in ``dead_link``). ``limits`` also
+places the dropping side, where the bench gives the model the earliest time at which the
+scan can read each reference bin (a search at most every four cycles from the frame's
+completion, the scan at most 14 references ahead of the search, the newest frame
+reaching it within 12 cycles of word 1). The model requires the drop of every such
+reference that the newest frame at that time already drops, and lets the earlier ones be
+searched or dropped, each dropped one counted in ``refs_dropped``. Dropped references are
+checked in ``overload`` by their count alone, and no run drops a reference at a burst
+end's bin or while ``refs_dropped`` is read.
 
 Runs
 ----
@@ -280,12 +287,16 @@ sends one a frame.
        at the end. A timeout on tag 0 of links 0, 3, 6 and 9, whose packet holds one
        primitive, while tag 3 sends at the link rate. Burst words right after a run of
        references. References 12 and 11 frames below their partition's newest frame,
-       which link 3 and link 7 have opened up to ``S`` + 13. A packet at ``S`` + 14 on
+       which link 3 and link 7 have opened up to ``S`` + 13. Then 63 references of
+       link 8 in one frame, while link 7 opens the frame 13 above it, whose internal
+       number has bit 7 set, and link 6 stays at that frame. A packet at ``S`` + 14 on
        link 9, then searches while a burst end reads the counters.
      - Rows read empty when their generation repeats, ``closed_tag`` after the
        timeout and the held primitive's search, ``frame_searched`` for the packet
        whose word 1 came 260 frames after its ``sop``, every reference at 12 frames
-       below the newest searched, and ``frame_span`` for the packet at ``S`` + 14.
+       below the newest searched, the references of link 8 that the scan reads after
+       link 7's frame has opened dropped and counted in ``refs_dropped``, and
+       ``frame_span`` for the packet at ``S`` + 14.
      - R1, R2, R5
    * - ``saturation``
      - Links 0, 1 and 2 write an address without a register at the link rate, 280

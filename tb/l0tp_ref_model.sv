@@ -71,6 +71,7 @@ package l0tp_ref_model_pkg;
     int          slack;      // a status count may be this much higher
     int          either;     // counts that fall to this counter or to late_close of the link
     bit          optional;   // a burst word that may be missing
+    bit          droppable;  // a search whose reference may be dropped behind the span
     string       note;
     realtime     t_ready;    // frame complete, for a search; -1 when unknown
     function new(item_kind_e kind_in, longint bin_in);
@@ -82,6 +83,7 @@ package l0tp_ref_model_pkg;
       slack = 0;
       either = 0;
       optional = 0;
+      droppable = 0;
       t_ready = -1.0;
     endfunction
   endclass
@@ -281,6 +283,7 @@ package l0tp_ref_model_pkg;
     bit      ref_bins[longint];
     bit      drops_free;         // the run lets dropped references go uncounted by the model
     realtime newest_time[$];     // newest frame of each partition, as a history
+    realtime scan_after[LINKS][longint];   // earliest scan read of a bin, where the bench bounds it
     int      newest_part[$];
     longint  newest_value[$];
 
@@ -348,6 +351,7 @@ package l0tp_ref_model_pkg;
           s_sop_either[l][s] = 0;
         end
         link_bins[l].delete();
+        scan_after[l].delete();
         next_lo[l] = 0;
         next_hi[l] = 0;
       end
@@ -980,6 +984,10 @@ package l0tp_ref_model_pkg;
       int drop_at[longint];
       longint drop_keys[$];
       int drop_index;
+      int either_fine[longint];
+      int either_link[longint];
+      longint either_ext[longint];
+      bit droppable[longint];
       int match_count[MASKS];
       int link_count[LINKS][LINK_COUNTERS];
       int link_loose[LINKS][LINK_COUNTERS];
@@ -997,11 +1005,23 @@ package l0tp_ref_model_pkg;
           if (link_bins[l].first(key)) begin
             do begin
               realtime tc = front_reached(ref_frame(key) + 1);
+              realtime ts;
               bit drop_early;
               bit drop_late;
               if (tc < 0) tc = t_end;
-              drop_early = drop_rule(key, newest_at(l / 3, tc));
+              ts = tc;
+              if (scan_after[l].exists(key) && scan_after[l][key] > ts) ts = scan_after[l][key];
+              drop_early = drop_rule(key, newest_at(l / 3, ts));
               drop_late = drop_rule(key, newest_at(l / 3, tc + 3.0 * 64.0 * exp_period));
+              // Where the bench bounds the scan time, a reference between the bounds may
+              // go either way, and its search is marked so
+              if (!drops_free && drop_early != drop_late && scan_after[l].exists(key)) begin
+                if (either_fine.exists(key)) issue($sformatf("link %0d reference at bin %0d near the span drop beside another", l, key));
+                either_fine[key] = int'(link_bins[l][key].fine);
+                either_link[key] = l;
+                either_ext[key] = longint'(link_bins[l][key].ext);
+                continue;
+              end
               if (!drops_free && drop_early != drop_late) issue($sformatf("link %0d reference at bin %0d near the span drop", l, key));
               if (!drops_free && drop_early) begin
                 if (drop_at.exists(key)) drop_at[key]++;
@@ -1016,6 +1036,17 @@ package l0tp_ref_model_pkg;
             end while (link_bins[l].next(key));
           end
         end
+      end
+
+      foreach (either_fine[k]) begin
+        if (ref_fine.exists(k)) begin
+          issue($sformatf("reference at bin %0d near the span drop beside a kept one", k));
+          continue;
+        end
+        ref_fine[k] = either_fine[k];
+        ref_link[k] = either_link[k];
+        ref_ext[k] = either_ext[k];
+        droppable[k] = 1;
       end
 
       // Latest time each event can be taken by the merge, never before the event itself
@@ -1134,12 +1165,12 @@ package l0tp_ref_model_pkg;
         end
         key = ref_keys[ref_index];
         ref_index++;
-        search(key, ref_fine[key], ref_link[key], ref_ext[key], match_count, bursts);
+        search(key, ref_fine[key], ref_link[key], ref_ext[key], droppable.exists(key), match_count, bursts);
       end
     endfunction
 
     // One search: a candidate word for every configuration version that can apply
-    function void search(longint r, int fine, int link, longint ext, ref int match_count[MASKS], input int bursts);
+    function void search(longint r, int fine, int link, longint ext, bit droppable, ref int match_count[MASKS], input int bursts);
       l0tp_item it = new(ITEM_PHYSICS, r);
       bit [15:0] id_or[2][LINKS];
       int hits[2][LINKS];
@@ -1172,9 +1203,11 @@ package l0tp_ref_model_pkg;
       end
       it.vmin = vmin;
       it.burst = bursts;
+      it.droppable = droppable;
       it.t_ready = t_done;
       it.note = $sformatf("versions %0d to %0d, frame complete at %0.1f ns, ids and hits", vmin, versions.size() - 1, t_done);
       for (int l = 0; l < LINKS; l++) it.note = {it.note, $sformatf(" %h/%0d", id_or[window][l], hits[window][l])};
+      if (droppable) it.note = {it.note, ", may be dropped"};
       // A search comes within search_wait of its frame's completion, 20 us unless the
       // run sets less, so later versions are not offered, which keeps the config run's
       // 1,600 versions cheap
@@ -1197,6 +1230,7 @@ package l0tp_ref_model_pkg;
           end
           if (v == vmin) matched_first[m] = ok;
           else if (matched[m] != matched_first[m] && c.downscale[m] > 1) issue($sformatf("mask %0d downscaled and unsure", m));
+          if (ok && droppable && c.downscale[m] > 1) issue($sformatf("mask %0d downscaled on a search that may be dropped", m));
         end
         w[63:60] = 4'd0;
         w[59:44] = fired;

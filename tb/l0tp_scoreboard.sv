@@ -16,6 +16,9 @@ package l0tp_scoreboard_pkg;
     string errors[$];
     int    matched_physics;
     int    skipped_physics;
+    int    droppable_physics;
+    int    dropped_physics;  // searches that were allowed to drop and did
+    int    dropped_by_burst[int];
     int    matched_words;
     int    burst_number_first;
     int    burst_starts;
@@ -57,6 +60,10 @@ package l0tp_scoreboard_pkg;
         if (e.top_index == T_TRIGGERS && matched.exists(e.burst)) value = matched[e.burst];
         if (allow_skip && e.top_index == skip_index && skipped.exists(e.burst)) value = skipped[e.burst];
         if (e.top_index == T_TRIGGERS || (allow_skip && e.top_index == skip_index)) x[15:0] = 16'(value > 65535 ? 65535 : value);
+        if (e.top_index == T_REFS_DROPPED && dropped_by_burst.exists(e.burst)) begin
+          value = int'(x[15:0]) + dropped_by_burst[e.burst];
+          x[15:0] = 16'(value > 65535 ? 65535 : value);
+        end
         // A drop that meets the read of refs_dropped counts in this burst or the next
         if (drop_split && !allow_skip && e.top_index == T_REFS_DROPPED) begin
           return (w[63:16] === x[63:16] && int'(w[15:0]) - int'(x[15:0]) + drop_carry >= 0) ? 0 : -1;
@@ -123,6 +130,9 @@ package l0tp_scoreboard_pkg;
       errors.delete();
       matched_physics = 0;
       skipped_physics = 0;
+      droppable_physics = 0;
+      dropped_physics = 0;
+      dropped_by_burst.delete();
       matched_words = 0;
       burst_number_first = -1;
       burst_starts = 0;
@@ -138,6 +148,7 @@ package l0tp_scoreboard_pkg;
         v = match(m, e, obs[i], obs_t[i], current, matched, skipped);
         if (v >= 0) begin
           if (e.kind == ITEM_PHYSICS) begin
+            if (e.droppable) droppable_physics++;
             current = v;
             matched_physics++;
             if (matched.exists(e.burst)) matched[e.burst]++;
@@ -189,6 +200,15 @@ package l0tp_scoreboard_pkg;
           j++;
           continue;
         end
+        // A search that may be dropped is missing, so refs_dropped of its burst counts it
+        if (e.kind == ITEM_PHYSICS && e.droppable) begin
+          droppable_physics++;
+          dropped_physics++;
+          if (dropped_by_burst.exists(e.burst)) dropped_by_burst[e.burst]++;
+          else dropped_by_burst[e.burst] = 1;
+          j++;
+          continue;
+        end
         if (e.kind == ITEM_PHYSICS && allow_skip) begin
           skipped_physics++;
           if (skipped.exists(e.burst)) skipped[e.burst]++;
@@ -208,6 +228,11 @@ package l0tp_scoreboard_pkg;
           j++;
           if (e.kind == ITEM_PHYSICS && none_possible(m, e, 1.0e18, current)) continue;
           if (e.optional) continue;
+          if (e.kind == ITEM_PHYSICS && e.droppable) begin
+            droppable_physics++;
+            dropped_physics++;
+            continue;
+          end
           if (e.kind == ITEM_PHYSICS && allow_skip) begin
             skipped_physics++;
             continue;

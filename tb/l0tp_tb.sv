@@ -269,6 +269,9 @@ module l0tp_tb;
     if (board.allow_skip) begin
       $display("segment %0d: %0d physics words removed, counted in top counter %0d", segments_checked, board.skipped_physics, board.skip_index);
     end
+    if (board.droppable_physics > 0) begin
+      $display("segment %0d: %0d searches whose references may be dropped, %0d of them dropped", segments_checked, board.droppable_physics, board.dropped_physics);
+    end
     $display("segment %0d: %0d words compared, %0d physics, %0d primitives accepted, %0d packets opened",
              segments_checked, obs.size(), board.matched_physics, models[0].accepted_prims, models[0].packets_opened);
     words_checked += obs.size();
@@ -2420,8 +2423,8 @@ module l0tp_tb;
   // physics word. The run holds five cases: every buffer row written in 16 frames and read
   // again 256 frames later, where the generation repeats; a timeout while another tag of
   // the same link sends at the link rate; a burst word right after a run of references;
-  // references at the span drop threshold; and a packet beyond S + 13 while a burst end
-  // reads the counters.
+  // references on both sides of the span drop threshold; and a packet beyond S + 13 while
+  // a burst end reads the counters.
   int     pass_count_16 = 16;
   longint alias_first;
 
@@ -2596,6 +2599,62 @@ module l0tp_tb;
     wait_links_idle();
   endtask
 
+  // REFERENCES PAST THE SPAN DROP
+  // Follows drop_bound, which leaves links 3, 7 and 11 at n + 12, the others at n + 1 and
+  // the search frame at n + 1. With f = n + 2, every link below f opens f, and link 8 hits
+  // bins 0 to 62 of f and closes it last. Link 7 then opens f + 11 and f + 12, and 60
+  // cycles after the close f + 13, whose internal number has bit 7 set, while links 6
+  // and 8 stay at f. The search frame has moved to f after the first searches, so f + 13
+  // opens, and every reference of f that the scan reads after that lies 13 frames below
+  // partition 2's newest frame and must be dropped. The models judge the references of
+  // drop_bound against the newest frame up to three frames after they became
+  // references, so link 8 closes f only after that.
+  //
+  // The searches of f come at most one every four cycles from the close, and the scan
+  // reads a bin at most SCAN_LEAD references ahead of its search (six in the link's
+  // queue, two in the top's queue for the partition and the merge registers between).
+  // So bin b is read no earlier than 4 * (b - SCAN_LEAD) cycles after the close. The
+  // newest frame reaches the scan at most NEWEST_DELAY cycles after word 1 at the port.
+  // The models take the bins read after that as dropped for certain, and the bins
+  // before as either.
+  localparam int SCAN_LEAD = 14;
+  localparam int NEWEST_DELAY = 12;
+
+  task automatic drop_past_bound();
+    longint f;
+    int hit_bins;
+    realtime t_close;
+    prim_t none[$];
+    prim_t hits[$];
+    f = next_ext[8];
+    if (next_ext[6] != f || next_ext[7] != f + 11) fail($sformatf("drop_past_bound at frame %0d: links 6 and 7 at %0d and %0d", f, next_ext[6], next_ext[7]));
+    if ((f + 13 + models[0].base) % 256 < 128) fail($sformatf("drop_past_bound: frame %0d has bit 7 of its internal number clear", f + 13));
+    hit_bins = 63;
+    for (int b = 0; b < hit_bins; b++) begin
+      prim_t p;
+      p.id = random_id();
+      p.bin = b;
+      p.fine = 8'($urandom_range(0, 255));
+      hits.push_back(p);
+    end
+    wait_until(last_eop_time[0] + 3.0 * FRAME_NS - 1000.0);
+    for (int l = 0; l < link_count; l++) begin
+      if (next_ext[l] != f) continue;
+      push_packet(l, take_tag(l), f, l == 8 ? hits : none, $realtime);
+      next_ext[l] = f + 1;
+    end
+    wait_eop(8, t_close);
+    for (int k = 11; k <= 12; k++) push_packet(7, take_tag(7), f + k, none, $realtime);
+    push_packet(7, take_tag(7), f + 13, none, t_close + 60.0 * core_period);
+    next_ext[7] = f + 14;
+    foreach (models[k]) begin
+      for (int b = 0; b < hit_bins; b++) begin
+        models[k].scan_after[8][(f + models[k].base) * 64 + b] = t_close + real'(4 * (b - SCAN_LEAD) - NEWEST_DELAY) * core_period;
+      end
+    end
+    wait_links_idle();
+  endtask
+
   // PACKET BEYOND THE SPAN BEFORE THE COUNTER READ
   // Every link closes the frames up to m - 2 in frame m - 8 and the frames up to m in
   // frame m - 5, each step within the span that the scans have reached. Link 0 then holds
@@ -2713,6 +2772,7 @@ module l0tp_tb;
     // The search frame's internal number reaches 128 here
     idle_until(frame_start(alias_first + 120));
     drop_bound();
+    drop_past_bound();
     idle_until(frame_start(ext_frame_now() + 16));
     drops_at_snapshot();
     idle_until(frame_start(ext_frame_now() + 4));
