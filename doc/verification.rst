@@ -691,9 +691,12 @@ equivalent. At that length the check cannot run in CI on every landing within th
    * - ``ts_event`` of the crossing without reset
      - a core reset in each of the eight cycles after a timestamp reset; not rerun
    * - a write taken in a scan phase, a synchronizer stage inverted, a constant of the
-       search queue's shift, bit 7 of a link's newest frame, a scan limit and the
-       two-bin read of the scan, a slot's recent-write flag, one scan slot bit
+       search queue's shift, a scan limit and the two-bin read of the scan, a slot's
+       recent-write flag, one scan slot bit
      - none; they change timing that no port shows or need more than a thousand frames
+   * - bit 7 of a link's newest frame
+     - the dropping side of the span drop in ``limits`` (survivor 31 of the draw on
+       ef6613a below)
 
 On 2026-12-24 the mutant check ran at both levels on the bench of efb1306 (part 20 of
 30, top 24 of 30) and on the bench of 5624e2f, which adds the ``limits`` run and a
@@ -905,6 +908,62 @@ remain.
        rate. Such a run would last more than 410 us at full load, about a fifth of all
        twelve runs, and was not written. Both copies pass the twelve runs of the new
        bench
+
+The RTL of the port mends (ef6613a) moved the draw. CI's function run of the top on
+ef6613a (``--only lock,design,bench,coverage,mutants -j 5``, the bench of ef6613a)
+caught 22 of 30 over all modules, with 2 more proved equivalent, under the bar of 26,
+and passed control logic with survivors 97 and 98. The partition's function run passed.
+We rebuilt each survivor as a copy of the RTL outside the repository, changed in the
+named instance only, and ran every run of ``tb/runs.txt`` on it in the four-state
+simulator. Three of the eight change no output at the ports, one only slows the scrub,
+and one shows only for events that the Interface specification lets be lost, so at
+most 25 of this draw can be caught; ``signoff/pending`` lists the miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Answer
+   * - 12, bit 0 of the entry offset inverted in the write queue's ``entry_used``
+       (link 3)
+     - ``latency``: a queued write of the frame's last row leaves before the first scan
+       read of that frame can come, so the guard never has to hold a read, and the copy
+       cannot read a stale row. It holds the scan two cycles for the entry already
+       written instead. Link 3 now completes four frames with its reference in the last
+       word and a write of its next packet behind it, once in each cycle of the
+       schedule, and the close at the ports must equal that of one primitive. On the
+       copy: ``frame close 4 cycles at the block's ports, against 3 after one
+       primitive``; seeds 3, 5, 7, 11 and 23 fail alike
+   * - 31, bit 7 of link 7's newest frame stuck at 0 in partition 2's compare
+     - ``limits``: link 8 hits bins 0 to 62 of a frame and closes it last, and link 7
+       opens the frame 13 above it 60 cycles later, with bit 7 of its internal number
+       set. The later bins, which the scan reads after that, must be dropped and
+       counted in ``refs_dropped``. On the copy partition 2's newest frame reads as
+       link 6's and they are searched: ``word 810 at 218165.0 ns is
+       0000188a000020a2, expected burst end bin 10288 word 2000000000002830``
+   * - 10, ``refs_dropped`` of partition 3 also cleared at the ``cfg_dropped`` read
+     - open. Partition 3 must drop references in the two to four cycles between the
+       reads of selects 30 and 31. In ``overload`` it never does: the status set comes
+       about 135 cycles after the burst end, and the scan of the reference link stalls
+       while its queue is full of references that it keeps
+   * - 21, the event store's scan bin taken from the time limit while the head waits
+       with the store empty
+     - none: the scan bin then lies higher, and only an event that comes 16 frames or
+       more above the waiting head is kept where the RTL loses it. The Interface
+       specification (Experiment inputs) lets an event further than 14 frames ahead of
+       the search be lost, so no run may require the loss. The copy passes all runs
+   * - 25, first stage of the toggle synchronizer inverted; 26, ``ts_event`` without
+       reset; 28, bit 0 of the constant in ``entry_kind[i+1]`` for entry 2
+     - equivalent at the ports, as survivors 24, 25 and 27 of the top above. For 28 a
+       probe of the search queue saw three entries at most in ``latency``, ``bursts``,
+       ``burst_events`` and ``saturation``; for 26 a copy that also holds ``ts_event``
+       at 1 through the power-up reset passes all runs, since the burst state that gates
+       its only load is clear after a reset
+   * - 0, a free phase-3 slot never taken by the scrub (link 3), and the control
+       survivors 97, bit 2 of ``scan_slot`` stuck at 0 (link 4), and 98, the scan's
+       two-bin read off (link 7)
+     - open, as 0 and 98 of the top above; the two-bin read only slows the scan
+
 
 Planned size
 ------------
