@@ -111,7 +111,10 @@ the scan still waits to read its row behind queued references, and the ports tim
 only within a few searches. The bench therefore places only the keeping side of the drop
 threshold (references 12 frames below the newest frame in ``bursts`` and ``limits``,
 and behind a dead link under the timeout of 12 frames in ``dead_link``). Dropped references are checked in ``overload`` by their count alone, and
-no run drops a reference at a burst end's bin or while ``refs_dropped`` is read.
+no run drops a reference at a burst end's bin. In ``overload`` partition 3 drops 13
+references across the status words of ``refs_dropped`` and ``cfg_dropped``, and a drop
+before the read of ``refs_dropped`` counts in the burst before its words, so the bench
+carries that excess into the next burst and requires none left at the end.
 
 Runs
 ----
@@ -245,9 +248,12 @@ sends one a frame.
      - Links 0, 3, 6 and 9, one in each partition, give 64 references a frame in
        separate bins, after a ten-frame stall of link 11. The search then stays 12
        frames behind the newest frame, and each frame's packets meet the span check one
-       frame inside it. Two bursts end while references are dropped.
+       frame inside it. Two bursts end while references are dropped. Then, timed from
+       a burst-end word, link 10 opens frames 13 ahead of the search while link 1 holds
+       the next frame, which has 13 references on link 9.
      - Words in bin order, every word that arrives is correct, ``refs_dropped`` of
-       each burst equal to the words that dropped out, and at least one dropped.
+       each burst equal to the words that dropped out, with drops counted one burst
+       early carried, and at least one dropped.
      - R2
    * - ``boundary``
      - Hits at bins 0 and 63 of every frame on every link with ``W`` = 1, three

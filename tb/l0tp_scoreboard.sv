@@ -58,7 +58,7 @@ package l0tp_scoreboard_pkg;
         if (allow_skip && e.top_index == skip_index && skipped.exists(e.burst)) value = skipped[e.burst];
         if (e.top_index == T_TRIGGERS || (allow_skip && e.top_index == skip_index)) x[15:0] = 16'(value > 65535 ? 65535 : value);
         // A drop that meets the read of refs_dropped counts in this burst or the next
-        if (drop_split && !allow_skip && e.top_index == T_REFS_DROPPED) begin
+        if (drop_split && e.top_index == T_REFS_DROPPED) begin
           return (w[63:16] === x[63:16] && int'(w[15:0]) - int'(x[15:0]) + drop_carry >= 0) ? 0 : -1;
         end
       end
@@ -95,6 +95,12 @@ package l0tp_scoreboard_pkg;
         return 0;
       end
       return (x === w) ? 0 : -1;
+    endfunction
+
+    // References that a burst's refs_dropped must count
+    function int drops_owed(l0tp_item e, int skipped[int]);
+      if (allow_skip && skip_index == T_REFS_DROPPED) return skipped.exists(e.burst) ? skipped[e.burst] : 0;
+      return int'(e.word[0][15:0]);
     endfunction
 
     function bit none_possible(l0tp_ref_model m, l0tp_item e, realtime t, int current);
@@ -152,8 +158,8 @@ package l0tp_scoreboard_pkg;
             if (either_sop_open.exists(link)) either_sop_open[link] += taken;
             else either_sop_open[link] = taken;
           end
-          if (drop_split && !allow_skip && e.kind == ITEM_STATUS && e.top_index == T_REFS_DROPPED) begin
-            drop_carry += int'(obs[i][15:0]) - int'(e.word[0][15:0]);
+          if (drop_split && e.kind == ITEM_STATUS && e.top_index == T_REFS_DROPPED) begin
+            drop_carry += int'(obs[i][15:0]) - drops_owed(e, skipped);
           end
           if (e.kind == ITEM_BURST_START) begin
             if (burst_number_first < 0) burst_number_first = int'(obs[i][47:32]);
@@ -196,7 +202,12 @@ package l0tp_scoreboard_pkg;
           j++;
           continue;
         end
-        errors.push_back($sformatf("word %0d at %0.1f ns is %h, expected %s", i, obs_t[i], obs[i], describe(e)));
+        if (drop_split && e.kind == ITEM_STATUS && e.top_index == T_REFS_DROPPED) begin
+          errors.push_back($sformatf("word %0d at %0.1f ns is %h, expected refs_dropped of %0d less %0d counted early, bin %0d",
+                                     i, obs_t[i], obs[i], drops_owed(e, skipped), drop_carry, e.bin));
+        end else begin
+          errors.push_back($sformatf("word %0d at %0.1f ns is %h, expected %s", i, obs_t[i], obs[i], describe(e)));
+        end
         break;
       end
       if (errors.size() == 0 && drop_carry != 0 && !truncated) begin

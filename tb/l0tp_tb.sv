@@ -2363,6 +2363,97 @@ module l0tp_tb;
     end_of_run_drain();
   endtask
 
+  // DROPS DURING THE COUNTER READ
+  // Link 1 holds frames j and j + 1 open while link 10 opens every frame up to j + 12,
+  // and reference link 9 hits bins 50 to 62 of j + 1. A burst ends in frame j. Timed
+  // from the burst-end word at the output, link 10 opens j + 13, link 1 closes j + 1 and
+  // link 10 opens j + 14, so partition 3 drops the 13 references on nearly consecutive
+  // cycles, across the reads of refs_dropped and cfg_dropped in the status words.
+  task automatic drops_at_counter_read();
+    longint j;
+    longint stamp;
+    int seen;
+    int hold_tag[2];
+    realtime t_seen;
+    prim_t none[$];
+    prim_t prims[$];
+
+    // Links and search up to the present
+    // The model follows the timeouts of the quiet links only with its ticks on. The
+    // search passes an empty frame in about 70 cycles, so eight frames at the frame
+    // rate let it reach the newest frame before link 10 opens frames ahead.
+    model_ticks = 1;
+    wait_links_idle();
+    repeat (250) @(posedge core_clk);
+    for (int l = 0; l < link_count; l++) if (next_ext[l] < ext_frame_now() - 8) next_ext[l] = ext_frame_now() - 8;
+    flush(int'(ext_frame_now() - 1 - next_ext[0]));
+    repeat (8) begin
+      wait_until(frame_start(next_ext[0] + 1) + 8.0);
+      flush(1);
+    end
+    j = next_ext[0] + 1;
+    wait_until(frame_start(j) + 8.0);
+    flush(1);
+
+    // Frames j and j + 1, and link 10 ahead once the search has reached j - 1
+    for (int k = 0; k < 2; k++) begin
+      hold_tag[k] = take_tag(1);
+      push_word(1, 1'b1, 1'b0, hold_tag[k], 32'((j + k) * 64), $realtime);
+      push_word(1, 1'b0, 1'b0, hold_tag[k], 32'd1, $realtime);
+    end
+    for (int b = 50; b <= 62; b++) begin
+      prim_t p;
+      p.id = random_id();
+      p.bin = b;
+      p.fine = 8'($urandom_range(0, 255));
+      prims.push_back(p);
+    end
+    for (int l = 0; l < link_count; l++) begin
+      if (l == 1) continue;
+      push_packet(l, take_tag(l), j, none, $realtime);
+      push_packet(l, take_tag(l), j + 1, l == 9 ? prims : none, $realtime);
+      next_ext[l] = j + 2;
+    end
+    for (longint f = j + 2; f <= j + 12; f++) push_packet(10, take_tag(10), f, none, frame_start(j) + 1000.0);
+    next_ext[10] = j + 13;
+    next_ext[1] = j + 2;
+
+    // Burst end in frame j
+    wait_until(frame_start(j) + 600.0);
+    seen = obs.size();
+    exp_pulse(2);
+    stamp = models[0].stamp_of(last_event_edge);
+    push_word(1, 1'b0, 1'b1, hold_tag[0], {random_id(), 8'd63, 8'd0}, $realtime);
+    do begin
+      @(posedge core_clk);
+      while (seen < obs.size() && !(obs[seen][63:60] == 4'd2 && obs[seen][31:0] == 32'(stamp))) seen++;
+    end while (seen >= obs.size());
+    t_seen = $realtime;
+
+    // Drops timed from the burst-end word
+    // refs_dropped is read 126 cycles after the word. The drops then start about
+    // 5 cycles before that read, and the case still meets the read when they come
+    // 6 cycles earlier or later.
+    wait_until(t_seen + 400.0);
+    push_packet(10, take_tag(10), j + 13, none, $realtime);
+    wait_until(t_seen + 54.0 * core_period);
+    push_word(1, 1'b0, 1'b1, hold_tag[1], {random_id(), 8'd63, 8'd0}, $realtime);
+    wait_until($realtime + 320.0);
+    push_packet(10, take_tag(10), j + 14, none, $realtime);
+    next_ext[10] = j + 15;
+    wait_links_idle();
+
+    // Burst that counts the later drops, and the other links up to link 10
+    wait_until(frame_start(j + 2) + 8.0);
+    burst_pulse(1);
+    burst_pulse(0);
+    for (longint f = j + 2; f <= j + 14; f++) begin
+      for (int l = 0; l < link_count; l++) if (l != 10) push_packet(l, take_tag(l), f, none, $realtime);
+    end
+    for (int l = 0; l < link_count; l++) next_ext[l] = j + 15;
+    wait_links_idle();
+  endtask
+
   // OVERLOAD, R2
   // Links 0, 3, 6 and 9, one in each partition, give 64 references a frame in 16 bins
   // each, and a stall of link 11 first builds a backlog near the span, so references
@@ -2373,6 +2464,7 @@ module l0tp_tb;
     ref_bins_per_frame = 64;
     board.allow_skip = 1;
     board.skip_index = T_REFS_DROPPED;
+    board.drop_split = 1;
     models[0].drops_free = 1;
     models[1].drops_free = 1;
     burst_pulse(1);
@@ -2395,6 +2487,9 @@ module l0tp_tb;
     ref_bins_per_frame = 0;
     traffic(3);
     wait_links_idle();
+    drain(2000);
+    burst_pulse(1);
+    drops_at_counter_read();
     drain(2000);
     expect_skips = 1;
   endtask
