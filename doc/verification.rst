@@ -118,7 +118,10 @@ reaching it within 12 cycles of word 1). The model requires the drop of every su
 reference that the newest frame at that time already drops, and lets the earlier ones be
 searched or dropped, each dropped one counted in ``refs_dropped``. Dropped references are
 checked in ``overload`` by their count alone, and no run drops a reference at a burst
-end's bin or while ``refs_dropped`` is read.
+end's bin. In ``overload`` partition 3 drops 13 references across the status words of
+``refs_dropped`` and ``cfg_dropped``, and a drop before the read of ``refs_dropped``
+counts in the burst before its words, so the bench carries that excess into the next
+burst and requires none left at the end.
 
 Runs
 ----
@@ -257,9 +260,12 @@ sends one a frame.
      - Links 0, 3, 6 and 9, one in each partition, give 64 references a frame in
        separate bins, after a ten-frame stall of link 11. The search then stays 12
        frames behind the newest frame, and each frame's packets meet the span check one
-       frame inside it. Two bursts end while references are dropped.
+       frame inside it. Two bursts end while references are dropped. Then, timed from
+       a burst-end word, link 10 opens frames 13 ahead of the search while link 1 holds
+       the next frame, which has 13 references on link 9.
      - Words in bin order, every word that arrives is correct, ``refs_dropped`` of
-       each burst equal to the words that dropped out, and at least one dropped.
+       each burst equal to the words that dropped out, with drops counted one burst
+       early carried, and at least one dropped.
      - R2
    * - ``boundary``
      - Hits at bins 0 and 63 of every frame on every link with ``W`` = 1, three
@@ -917,7 +923,8 @@ We rebuilt each survivor as a copy of the RTL outside the repository, changed in
 named instance only, and ran every run of ``tb/runs.txt`` on it in the four-state
 simulator. Three of the eight change no output at the ports, one only slows the scrub,
 and one shows only for events that the Interface specification lets be lost, so at
-most 25 of this draw can be caught; ``signoff/pending`` lists the miss.
+most 25 of this draw can be caught; ``signoff/pending`` lists the miss. The other three
+now fail a sign-off run each with the cases below.
 
 .. list-table::
    :header-rows: 1
@@ -942,10 +949,15 @@ most 25 of this draw can be caught; ``signoff/pending`` lists the miss.
        link 6's and they are searched: ``word 810 at 218165.0 ns is
        0000188a000020a2, expected burst end bin 10288 word 2000000000002830``
    * - 10, ``refs_dropped`` of partition 3 also cleared at the ``cfg_dropped`` read
-     - open. Partition 3 must drop references in the two to four cycles between the
-       reads of selects 30 and 31. In ``overload`` it never does: the status set comes
-       about 135 cycles after the burst end, and the scan of the reference link stalls
-       while its queue is full of references that it keeps
+     - ``overload``: in steady overload partition 3 never drops between the reads of
+       selects 30 and 31, since the status set comes about 135 cycles after the burst
+       end and the scan of the reference link stalls while its queue is full of
+       references that it keeps. The run now ends with a case timed from a burst-end
+       word, in which partition 3 drops 13 references from about 5 cycles before the
+       read of select 30 to after that of select 31. On the copy: ``word 2755 at
+       133061.0 ns is 3f01000000000006, expected refs_dropped of 13 less 5 counted
+       early, bin 5260``, also in our Verilator build; closing the held frame anywhere
+       from 44 to 61 cycles after the end word fails the copy (54 is used)
    * - 21, the event store's scan bin taken from the time limit while the head waits
        with the store empty
      - none: the scan bin then lies higher, and only an event that comes 16 frames or
