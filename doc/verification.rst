@@ -294,13 +294,16 @@ sends one a frame.
        references. References 12 and 11 frames below their partition's newest frame,
        which link 3 and link 7 have opened up to ``S`` + 13. Then 63 references of
        link 8 in one frame, while link 7 opens the frame 13 above it, whose internal
-       number has bit 7 set, and link 6 stays at that frame. A packet at ``S`` + 14 on
+       number has bit 7 set, and link 6 stays at that frame. The same with 63
+       references of link 1 while link 0 opens the frame 13 above them, whose internal
+       number has bit 2 set, and link 2 stays at that frame. A packet at ``S`` + 14 on
        link 9, then searches while a burst end reads the counters.
      - Rows read empty when their generation repeats, ``closed_tag`` after the
        timeout and the held primitive's search, ``frame_searched`` for the packet
        whose word 1 came 260 frames after its ``sop``, every reference at 12 frames
-       below the newest searched, the references of link 8 that the scan reads after
-       link 7's frame has opened dropped and counted in ``refs_dropped``, and
+       below the newest searched, the references of links 8 and 1 that the scan reads
+       after the frame 13 above them has opened in their partition dropped and counted
+       in ``refs_dropped``, and
        ``frame_span`` for the packet at ``S`` + 14.
      - R1, R2, R5
    * - ``saturation``

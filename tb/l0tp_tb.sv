@@ -2716,6 +2716,67 @@ module l0tp_tb;
     wait_links_idle();
   endtask
 
+  // REFERENCES PAST THE SPAN DROP IN PARTITION 0
+  // Follows drop_past_bound, with link 0 as partition 0's newest link and link 1 as its
+  // reference link, on the first frame g above link 0's next whose g + 13 has bit 2 of
+  // its internal number set. Every link below g first closes the frames up to g - 1, and
+  // link 4 hits bin 0 of its first one. Link 0 then opens g to g + 12, link 1 hits bins
+  // 0 to 62 of g and closes it last, and 60 cycles after the close link 0 opens g + 13
+  // while link 2 stays at g. Every reference of link 1 that the scan reads after that
+  // lies 13 frames below partition 0's newest frame and must be dropped.
+  //
+  // The scans read the empty rows of the frames up to g - 1 at one row in four cycles at
+  // least, and the search frame follows them, so the wait allows 128 cycles a frame
+  // before g + 12 opens. Link 4's reference is kept, so that the searches of g do not
+  // follow the dropped ones of drop_past_bound, which the models would let pass the bins
+  // in between at two every four cycles and so hold the search frame below g.
+  task automatic drop_past_newest_link0();
+    longint g;
+    longint first_frame;
+    int hit_bins;
+    realtime t_close;
+    prim_t none[$];
+    prim_t hits[$];
+    prim_t first_hit;
+    g = next_ext[0] + 1;
+    while ((g + 13 + models[0].base) % 8 < 4) g++;
+    first_frame = next_ext[4];
+    if (first_frame >= g || next_ext[1] > g || next_ext[2] > g) fail($sformatf("drop_past_newest_link0 at frame %0d: links 1, 2 and 4 at %0d, %0d and %0d", g, next_ext[1], next_ext[2], first_frame));
+    first_hit.id = random_id();
+    first_hit.bin = 0;
+    first_hit.fine = 8'($urandom_range(0, 255));
+    for (int l = 0; l < link_count; l++) begin
+      for (longint k = next_ext[l]; k < g; k++) push_packet(l, take_tag(l), k, (l == 4 && k == first_frame) ? '{first_hit} : none, $realtime);
+      if (next_ext[l] < g) next_ext[l] = g;
+    end
+    wait_links_idle();
+    wait_until($realtime + real'(g - first_frame) * 128.0 * core_period + 1000.0);
+
+    hit_bins = 63;
+    for (int b = 0; b < hit_bins; b++) begin
+      prim_t p;
+      p.id = random_id();
+      p.bin = b;
+      p.fine = 8'($urandom_range(0, 255));
+      hits.push_back(p);
+    end
+    for (int l = 0; l < link_count; l++) begin
+      if (next_ext[l] != g) continue;
+      push_packet(l, take_tag(l), g, l == 1 ? hits : none, $realtime);
+      next_ext[l] = g + 1;
+    end
+    for (int k = 1; k <= 12; k++) push_packet(0, take_tag(0), g + k, none, $realtime);
+    wait_eop(1, t_close);
+    push_packet(0, take_tag(0), g + 13, none, t_close + 60.0 * core_period);
+    next_ext[0] = g + 14;
+    foreach (models[k]) begin
+      for (int b = 0; b < hit_bins; b++) begin
+        models[k].scan_after[1][(g + models[k].base) * 64 + b] = t_close + real'(4 * (b - SCAN_LEAD) - NEWEST_DELAY) * core_period;
+      end
+    end
+    wait_links_idle();
+  endtask
+
   // PACKET BEYOND THE SPAN BEFORE THE COUNTER READ
   // Every link closes the frames up to m - 2 in frame m - 8 and the frames up to m in
   // frame m - 5, each step within the span that the scans have reached. Link 0 then holds
@@ -2834,6 +2895,7 @@ module l0tp_tb;
     idle_until(frame_start(alias_first + 120));
     drop_bound();
     drop_past_bound();
+    drop_past_newest_link0();
     idle_until(frame_start(ext_frame_now() + 16));
     drops_at_snapshot();
     idle_until(frame_start(ext_frame_now() + 4));
