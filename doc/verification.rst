@@ -118,10 +118,10 @@ reaching it within 12 cycles of word 1). The model requires the drop of every su
 reference that the newest frame at that time already drops, and lets the earlier ones be
 searched or dropped, each dropped one counted in ``refs_dropped``. Dropped references are
 checked in ``overload`` by their count alone, and no run drops a reference at a burst
-end's bin. In ``overload`` partition 3 drops 13 references across the status words of
-``refs_dropped`` and ``cfg_dropped``, and a drop before the read of ``refs_dropped``
-counts in the burst before its words, so the bench carries that excess into the next
-burst and requires none left at the end.
+end's bin. In ``overload`` partition 3 and then partition 0 drop 13 references across
+the status words of ``refs_dropped`` and ``cfg_dropped``, and a drop before the read of
+``refs_dropped`` counts in the burst before its words, so the bench carries that excess
+into the next burst and requires none left at the end.
 
 Runs
 ----
@@ -262,7 +262,8 @@ sends one a frame.
        frames behind the newest frame, and each frame's packets meet the span check one
        frame inside it. Two bursts end while references are dropped. Then, timed from
        a burst-end word, link 10 opens frames 13 ahead of the search while link 1 holds
-       the next frame, which has 13 references on link 9.
+       the next frame, which has 13 references on link 9. A second such case has link 2
+       open frames ahead, link 4 hold the next frame and link 0 give the references.
      - Words in bin order, every word that arrives is correct, ``refs_dropped`` of
        each burst equal to the words that dropped out, with drops counted one burst
        early carried, and at least one dropped.

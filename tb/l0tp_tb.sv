@@ -2428,12 +2428,13 @@ module l0tp_tb;
   endtask
 
   // DROPS DURING THE COUNTER READ
-  // Link 1 holds frames j and j + 1 open while link 10 opens every frame up to j + 12,
-  // and reference link 9 hits bins 50 to 62 of j + 1. A burst ends in frame j. Timed
-  // from the burst-end word at the output, link 10 opens j + 13, link 1 closes j + 1 and
-  // link 10 opens j + 14, so partition 3 drops the 13 references on nearly consecutive
-  // cycles, across the reads of refs_dropped and cfg_dropped in the status words.
-  task automatic drops_at_counter_read();
+  // The hold link keeps frames j and j + 1 open while the ahead link opens every frame
+  // up to j + 12, and the reference link, in the ahead link's partition, hits bins 50 to
+  // 62 of j + 1. A burst ends in frame j. Timed from the burst-end word at the output,
+  // the ahead link opens j + 13, the hold link closes j + 1 and the ahead link opens
+  // j + 14, so the partition drops the 13 references on nearly consecutive cycles,
+  // across the reads of refs_dropped and cfg_dropped in the status words.
+  task automatic drops_at_counter_read(int hold_link, int ref_link, int ahead_link);
     longint j;
     longint stamp;
     int seen;
@@ -2445,7 +2446,7 @@ module l0tp_tb;
     // Links and search up to the present
     // The model follows the timeouts of the quiet links only with its ticks on. The
     // search passes an empty frame in about 70 cycles, so eight frames at the frame
-    // rate let it reach the newest frame before link 10 opens frames ahead.
+    // rate let it reach the newest frame before the ahead link opens frames ahead.
     model_ticks = 1;
     wait_links_idle();
     repeat (250) @(posedge core_clk);
@@ -2459,11 +2460,11 @@ module l0tp_tb;
     wait_until(frame_start(j) + 8.0);
     flush(1);
 
-    // Frames j and j + 1, and link 10 ahead once the search has reached j - 1
+    // Frames j and j + 1, and the ahead link once the search has reached j - 1
     for (int k = 0; k < 2; k++) begin
-      hold_tag[k] = take_tag(1);
-      push_word(1, 1'b1, 1'b0, hold_tag[k], 32'((j + k) * 64), $realtime);
-      push_word(1, 1'b0, 1'b0, hold_tag[k], 32'd1, $realtime);
+      hold_tag[k] = take_tag(hold_link);
+      push_word(hold_link, 1'b1, 1'b0, hold_tag[k], 32'((j + k) * 64), $realtime);
+      push_word(hold_link, 1'b0, 1'b0, hold_tag[k], 32'd1, $realtime);
     end
     for (int b = 50; b <= 62; b++) begin
       prim_t p;
@@ -2473,21 +2474,21 @@ module l0tp_tb;
       prims.push_back(p);
     end
     for (int l = 0; l < link_count; l++) begin
-      if (l == 1) continue;
+      if (l == hold_link) continue;
       push_packet(l, take_tag(l), j, none, $realtime);
-      push_packet(l, take_tag(l), j + 1, l == 9 ? prims : none, $realtime);
+      push_packet(l, take_tag(l), j + 1, l == ref_link ? prims : none, $realtime);
       next_ext[l] = j + 2;
     end
-    for (longint f = j + 2; f <= j + 12; f++) push_packet(10, take_tag(10), f, none, frame_start(j) + 1000.0);
-    next_ext[10] = j + 13;
-    next_ext[1] = j + 2;
+    for (longint f = j + 2; f <= j + 12; f++) push_packet(ahead_link, take_tag(ahead_link), f, none, frame_start(j) + 1000.0);
+    next_ext[ahead_link] = j + 13;
+    next_ext[hold_link] = j + 2;
 
     // Burst end in frame j
     wait_until(frame_start(j) + 600.0);
     seen = obs.size();
     exp_pulse(2);
     stamp = models[0].stamp_of(last_event_edge);
-    push_word(1, 1'b0, 1'b1, hold_tag[0], {random_id(), 8'd63, 8'd0}, $realtime);
+    push_word(hold_link, 1'b0, 1'b1, hold_tag[0], {random_id(), 8'd63, 8'd0}, $realtime);
     do begin
       @(posedge core_clk);
       while (seen < obs.size() && !(obs[seen][63:60] == 4'd2 && obs[seen][31:0] == 32'(stamp))) seen++;
@@ -2499,20 +2500,20 @@ module l0tp_tb;
     // 5 cycles before that read, and the case still meets the read when they come
     // 6 cycles earlier or later.
     wait_until(t_seen + 400.0);
-    push_packet(10, take_tag(10), j + 13, none, $realtime);
+    push_packet(ahead_link, take_tag(ahead_link), j + 13, none, $realtime);
     wait_until(t_seen + 54.0 * core_period);
-    push_word(1, 1'b0, 1'b1, hold_tag[1], {random_id(), 8'd63, 8'd0}, $realtime);
+    push_word(hold_link, 1'b0, 1'b1, hold_tag[1], {random_id(), 8'd63, 8'd0}, $realtime);
     wait_until($realtime + 320.0);
-    push_packet(10, take_tag(10), j + 14, none, $realtime);
-    next_ext[10] = j + 15;
+    push_packet(ahead_link, take_tag(ahead_link), j + 14, none, $realtime);
+    next_ext[ahead_link] = j + 15;
     wait_links_idle();
 
-    // Burst that counts the later drops, and the other links up to link 10
+    // Burst that counts the later drops, and the other links up to the ahead link
     wait_until(frame_start(j + 2) + 8.0);
     burst_pulse(1);
     burst_pulse(0);
     for (longint f = j + 2; f <= j + 14; f++) begin
-      for (int l = 0; l < link_count; l++) if (l != 10) push_packet(l, take_tag(l), f, none, $realtime);
+      for (int l = 0; l < link_count; l++) if (l != ahead_link) push_packet(l, take_tag(l), f, none, $realtime);
     end
     for (int l = 0; l < link_count; l++) next_ext[l] = j + 15;
     wait_links_idle();
@@ -2553,7 +2554,9 @@ module l0tp_tb;
     wait_links_idle();
     drain(2000);
     burst_pulse(1);
-    drops_at_counter_read();
+    drops_at_counter_read(1, 9, 10);
+    burst_pulse(1);
+    drops_at_counter_read(4, 0, 2);
     drain(2000);
     expect_skips = 1;
   endtask
