@@ -213,12 +213,14 @@ sends one a frame.
        core clock. A reset inside a burst while link 5 holds back three frames of
        references. Four resets while a link opens frames n + 1 and n + 2 ahead of the
        current frame n, interleaved, with both words 1 before the remap window, the
-       later one in it, both in it, and both after the reset, then a burst that reads
-       the counters. Last, a burst that starts and one that ends exactly on a reference
-       bin (link 4 at the event's bin and three bins either side, link 9 at the event's
-       bin), with mask 15 on every search at a downscale of 2, then three frames
-       without references and a burst that ends on the bin of a link 4 reference
-       while link 3 has opened frames up to 12 above it, ``S`` + 13.
+       later one in it, both in it, and both after the reset. A fifth reset at which
+       every link sends an empty packet of frame n + 2 with its word 1 four cycles or
+       more inside the remap window, then a burst that reads the counters. Last, a
+       burst that starts and one that ends exactly on a reference bin (link 4 at the
+       event's bin and three bins either side, link 9 at the event's bin), with mask 15
+       on every search at a downscale of 2, then three frames without references and a
+       burst that ends on the bin of a link 4 reference while link 3 has opened frames
+       up to 12 above it, ``S`` + 13.
      - Burst words after every earlier word, ``triggers`` counted per burst,
        ``ts_reset_in_burst``, ``frame_span`` for the old frame and both far frames, no
        hit of those packets in the new frames 0 and 1, whose reference bins cover every
@@ -226,10 +228,11 @@ sends one a frame.
        ahead of the burst end, and ``closed_tag`` for the held word. At the four resets,
        every count of the link that opens frames: ``frame_skipped`` for a frame opened,
        ``frame_span`` for the second frame whenever its word 1 lies in the window, and
-       ``closed_tag`` for each word after the reset. The search at a start's bin
-       follows the start word and restarts mask 15's count, the search at an end's bin
-       counts in that burst's ``triggers``, the reference 12 frames below the newest
-       among them.
+       ``closed_tag`` for each word after the reset. At the fifth, ``frame_span`` on
+       every link and its new frame 0 accepted. The search at a start's bin follows
+       the start word and restarts mask 15's count, the search at an end's bin counts
+       in that burst's ``triggers``, the reference 12 frames below the newest among
+       them.
      - R5, R6, R8
    * - ``fifo``
      - ``trig_ready`` low for eleven frames with 46 references a frame, across a burst

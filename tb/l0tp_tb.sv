@@ -17,6 +17,7 @@ module l0tp_tb;
   int mask_count = 16;
   int pass_count_2 = 2;
   int pass_count_4 = 4;
+  int pass_count_5 = 5;
   int probe_count = 32;
 
   // PORTS
@@ -1976,12 +1977,15 @@ module l0tp_tb;
   // in Verilator, which is not explained, so both keep clear of it. The reset comes at least 400 ns from a frame boundary, so the current
   // frame is known. Hits of the old packets must never share an internal frame with the
   // new frames 0 and 1, where the reference links then hit every bin that they carry.
-  // Link, first edge and all-links flag of the four placements in the bursts run
-  localparam int OPENING_LINK [4] = '{7, 1, 10, 2};
-  localparam int OPENING_OFFSET [4] = '{-5, -1, 3, 11};
-  localparam bit OPENING_ALL [4] = '{1'b0, 1'b0, 1'b1, 1'b0};
+  // With beyond, link l opens nothing, and every link instead sends an empty packet of
+  // frame n + 2, whose word 1 lands at edge k + 4, in the middle of the window.
+  // Link, first edge, all-links and beyond flags of the five placements in the bursts run
+  localparam int OPENING_LINK [5] = '{7, 1, 10, 2, 2};
+  localparam int OPENING_OFFSET [5] = '{-5, -1, 3, 11, 9};
+  localparam bit OPENING_ALL [5] = '{1'b0, 1'b0, 1'b1, 1'b0, 1'b1};
+  localparam bit OPENING_BEYOND [5] = '{1'b0, 1'b0, 1'b0, 1'b0, 1'b1};
 
-  task automatic ts_reset_opening(int l, int k, bit all_links);
+  task automatic ts_reset_opening(int l, int k, bit all_links, bit beyond);
     realtime t_event;
     realtime t_first;
     realtime edge_one;
@@ -2009,17 +2013,22 @@ module l0tp_tb;
     // Core rising edges lie at 1 + period / 2 + m * period
     edge_one = 1.0 + core_period / 2.0 + core_period * ($floor((t_event - 1.0 - core_period / 2.0) / core_period) + 1.0);
     t_first = edge_one + real'(k - 1) * core_period - core_period - 0.5;
-    push_word(l, 1'b1, 1'b0, tag_a, 32'((n + 1) * 64), t_first);
-    push_word(l, 1'b1, 1'b0, tag_b, 32'((n + 2) * 64), t_first);
-    push_word(l, 1'b0, 1'b0, tag_a, {4'd0, 12'd0, 16'(hits_a.size())}, t_first);
-    push_word(l, 1'b0, 1'b0, tag_b, {4'd0, 12'd0, 16'(hits_b.size())}, t_first);
-    for (int i = 0; i < hits_a.size() || i < hits_b.size(); i++) begin
-      if (i < hits_a.size()) push_word(l, 1'b0, i == hits_a.size() - 1, tag_a, {hits_a[i].id, 8'(hits_a[i].bin), hits_a[i].fine}, t_first);
-      if (i < hits_b.size()) push_word(l, 1'b0, i == hits_b.size() - 1, tag_b, {hits_b[i].id, 8'(hits_b[i].bin), hits_b[i].fine}, t_first);
+    if (beyond) begin
+      prim_t none[$];
+      for (int m = 0; m < link_count; m++) push_packet(m, take_tag(m), n + 2, none, t_first);
+    end else begin
+      push_word(l, 1'b1, 1'b0, tag_a, 32'((n + 1) * 64), t_first);
+      push_word(l, 1'b1, 1'b0, tag_b, 32'((n + 2) * 64), t_first);
+      push_word(l, 1'b0, 1'b0, tag_a, {4'd0, 12'd0, 16'(hits_a.size())}, t_first);
+      push_word(l, 1'b0, 1'b0, tag_b, {4'd0, 12'd0, 16'(hits_b.size())}, t_first);
+      for (int i = 0; i < hits_a.size() || i < hits_b.size(); i++) begin
+        if (i < hits_a.size()) push_word(l, 1'b0, i == hits_a.size() - 1, tag_a, {hits_a[i].id, 8'(hits_a[i].bin), hits_a[i].fine}, t_first);
+        if (i < hits_b.size()) push_word(l, 1'b0, i == hits_b.size() - 1, tag_b, {hits_b[i].id, 8'(hits_b[i].bin), hits_b[i].fine}, t_first);
+      end
     end
     // Every other link may open its next frame with its word 1 in the window, at most 1
     // above the current frame, which must be taken
-    if (all_links) begin
+    if (all_links && !beyond) begin
       for (int m = 0; m < 12; m++) begin
         prim_t prims[$];
         if (m == l) continue;
@@ -2034,7 +2043,7 @@ module l0tp_tb;
     exp_pulse(0);
     if (t_ts > t_event + 0.01 || t_ts < t_event - 0.01) fail($sformatf("reset edge at %0.2f ns, planned at %0.2f ns", t_ts, t_event));
     while (link_q[l].size() != 0) @(posedge core_clk);
-    if (last_eop_time[l] < edge_one + real'(k + 35) * core_period - 0.5) fail($sformatf("link %0d words of the reset at %0.2f ns left early", l, t_event));
+    if (!beyond && last_eop_time[l] < edge_one + real'(k + 35) * core_period - 0.5) fail($sformatf("link %0d words of the reset at %0.2f ns left early", l, t_event));
     quiet_link = -1;
     restart_frames();
     extra_ref_bins = {bins_a, bins_b};
@@ -2207,8 +2216,8 @@ module l0tp_tb;
     // Frames opened around a reset: both words 1 before the remap window, the later one
     // in it, both in it, and both after the reset, then a burst whose end reads the
     // counters
-    for (int opening = 0; opening < pass_count_4; opening++) begin
-      ts_reset_opening(OPENING_LINK[opening], OPENING_OFFSET[opening], OPENING_ALL[opening]);
+    for (int opening = 0; opening < pass_count_5; opening++) begin
+      ts_reset_opening(OPENING_LINK[opening], OPENING_OFFSET[opening], OPENING_ALL[opening], OPENING_BEYOND[opening]);
     end
 
     // Burst words on reference bins, then a burst that ends on a reference at the drop
