@@ -984,6 +984,45 @@ now fail a sign-off run each with the cases below.
      - open, as 0 and 98 of the top above; the two-bin read only slows the scan
 
 
+The partition's whole run on the same RTL and bench (run record Port defects and the
+second layout) passed the mutant check with 26 of 30 over all modules, with 1 more
+proved equivalent, and 17 of 20 in control logic, with 2 proved equivalent. We rebuilt
+its survivors the same way, changed in ``u_part0`` only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Answer
+   * - 18, ``top_low_q`` inverted in ``refs_clear``, so that ``refs_dropped`` clears at
+       the ``cfg_dropped`` read instead of its own
+     - ``overload``: the counter-read case runs a second time with partition 0's links
+       (link 4 holds the frame, link 0 gives 13 references, link 2 opens frames ahead).
+       On the copy: ``word 3009 at 171397.0 ns is 3f01000000000008, expected
+       refs_dropped of 13 less 4 counted early, bin 6796``. A close of the held frame
+       from 50 to 59 cycles after the end word fails the copy (54 is used)
+   * - 26, bit 2 of link 0's newest frame lost in the register's hold
+     - ``limits``: link 1 hits bins 0 to 62 of a frame and closes it last, and link 0
+       opens the frame 13 above it, with bit 2 set, 60 cycles later; the later bins must
+       be dropped. On the copy: ``word 831 at 226229.0 ns is 00001180000021e2, expected
+       burst end bin 10608 word 2000000000002970``
+   * - 19, ``cfg_dropped`` saturating at 0xfdff
+     - ``saturation``, in the simulator regression only, as above
+   * - 22, bit 4 of a constant in the write of a scrub count (link 1)
+     - equivalent within the specification, as 21 above: it changes only the order of an
+       index's rows in the scrub
+   * - 90, bit 29 of the scan pointer stuck at 1 (control)
+     - none, as above
+   * - 93, ``!frame_below_next`` inverted in the at-base flag of link 2 (control)
+     - ``bursts``: at a fifth timestamp reset every link sends an empty packet of the
+       frame two above the current one, whose word 1 comes inside the remap window, and
+       each must count ``frame_span``. The copy accepts link 2's: ``word 1299 at
+       110693.0 ns is 3026000000000001, expected status bin 5604 word
+       3026000000000000``; 13 ``exp_clk`` phases and 21 more seeds fail alike
+   * - 100, ``!limit_diff[14]`` inverted in the scan's two-bin read (link 0, control)
+     - none: with the scan limit above the pointer the scan reads one bin at a time,
+       which changes only timing, and below it no read is issued. The copy passes all runs
+
 Planned size
 ------------
 
