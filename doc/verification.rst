@@ -1248,6 +1248,27 @@ Known gaps
   the saturation of ``cfg_dropped``, but only in the simulator regression, so the
   partition's survivor 19 is caught by ``make sim`` and not by the sign-off's mutant
   check.
+* The model takes the search frame as settled 300 ns after the frontier moves. After a
+  backlog of several frames the search passes empty frames at about 70 cycles each, and
+  the scans read empty rows at one row in four cycles, so a stimulus that opens a frame
+  13 above the search frame soon after empty frames can get an expectation of
+  acceptance where the RTL counts ``frame_span``, not one of either. The cases of
+  ``overload`` and ``limits`` that open such frames first wait until the search has
+  reached the present.
+* After dropped references the model lets the first kept reference wait two cycles for
+  every bin since the last dropped one, counted from its frame's completion, which is
+  slower than the RTL. The partition-0 case of ``limits`` adds a kept reference on link 4
+  to stay clear of it.
+* The write queue's scan guard never holds a read in any run: a frame's last write
+  leaves the queue before the first scan read of that frame can come. A change that
+  only weakened the guard would not be seen; survivor 12 of the top is caught because it
+  also holds the scan for a written entry.
+* In ``overload`` a burst's ``refs_dropped`` may exceed the words dropped in it, if a
+  later burst's count is short by as much, and none may be left over at the end.
+  Before the counter-read case each burst had to match exactly. That case's catches rest
+  on one or two drops between the reads of selects 30 and 31, and on the status set
+  starting 126 cycles after the burst-end word, which holds while the output FIFO is
+  empty at the burst end.
 * The upper 16 bits of a partition's reference bin and watermark are checked by no run,
   because the top reads only the low 16 and the partition has no bench of its own. Only
   the partition merge's assertion ``a_bin_rises`` sees them, and the mutant check leaves
