@@ -522,3 +522,16 @@ clock tree stage time the built tree with propagated clocks.
      - 0 (router) at both levels
      - 6,993,151 die
      - 29,952 and 47,966
+   * - `Mutant draw of the port mends <2026-12-27-mutant-draw.rst>`_
+     - l0tp_part and l0tp_top, layouts of ``ef6613a``; bench cases for
+       mutant survivors
+     - sign-off runs on the final and ECO layouts (see the record); no new
+       layout
+     - partition ECO +0.510 (sign-off); top and ECO top no endpoint below 0
+       (sign-off)
+     - 0.000
+     - partition ECO +0.096, ECO top +0.050 (sign-off, fast)
+     - unchanged
+     - top 3 of 3 (main rules), partition ECO 3 of 3 (sign-off)
+     - unchanged
+     - unchanged
