@@ -112,8 +112,8 @@ the named commits sharing one build folder. Excerpts of the reports are in
        110 s; figures 4, 20, 4 and 415 as before
    * - the same
      - ``64fc46c`` (overload for partition 0 too)
-     - had not ended when this record was written (Verilator build of the
-       bench)
+     - ``SIGNOFF PARTIAL``, bench passed, all twelve runs ``BENCH PASS`` in
+       116 s; the same figures
    * - the same
      - ``660c9fb`` (bursts case)
      - had not ended when this record was written (Verilator build of the
