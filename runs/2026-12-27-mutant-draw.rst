@@ -116,13 +116,20 @@ the named commits sharing one build folder. Excerpts of the reports are in
        116 s; the same figures
    * - the same
      - ``660c9fb`` (bursts case)
-     - had not ended when this record was written (Verilator build of the
-       bench)
+     - ``SIGNOFF PARTIAL``, bench passed, all twelve runs ``BENCH PASS`` in
+       125 s; the same figures
    * - top, ``--only lock,design,power,ir,levels``, ``-j 3``
      - ``660c9fb``
-     - had not ended when this record was written (Verilator build of the
-       workload run for power)
+     - 5 checks passed (``runs/2026-12-27-top-power-report.txt``): power
+       195.69 mW in the workload run, each partition counted with the 43.16
+       mW of its own run; static IR drop 0.040% (0.485 mV); levels 1 of 1
+       against the partition's whole run of the previous record
 
-Not run: the sign-off mutant check on the final bench (CI runs it at both
-levels), the top's extra-rule DRC, the top ECO's DRC, LVS, power, IR and
-levels, and ``make signoff`` from a clean checkout.
+So the checks of the top have passed on the layout of ``ef6613a`` in one of
+these runs or in CI's function run, except gatesim, goals and record, which
+were not run for the top (the ECO top's gatesim passed), and the mutant
+check over all modules, which is on the pending list; none of them was a
+whole run, so the top is not signed off. Not run: the sign-off mutant check on the final
+bench (CI runs it at both levels), the top's gatesim, a whole run of the top to its end, the
+top's extra-rule DRC, the ECO top's DRC, LVS, power, IR and levels, and
+``make signoff`` from a clean checkout.
