@@ -4063,6 +4063,180 @@ module l0tp_tb;
     $finish(0);
   endfunction
 
+  // TEST PROCESSES
+  // One process for each test, because the bench compiler copies every timed
+  // task into its caller and one routine holding all tests compiled for an hour
+  bit test_started;
+  bit test_ended;
+
+  initial begin
+    wait (test_started);
+    if (test_name == "workload") begin
+      test_workload();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "latency") begin
+      test_latency();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "errors") begin
+      test_errors();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "timeouts") begin
+      test_timeouts();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "bursts") begin
+      test_bursts();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "fifo") begin
+      test_fifo();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_exp") begin
+      test_reset_exp();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "overload") begin
+      test_overload();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "boundary") begin
+      test_boundary();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "config") begin
+      test_config();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "limits") begin
+      test_limits();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "saturation") begin
+      test_saturation();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "cfg_store") begin
+      test_cfg_store();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "start_frame") begin
+      test_start_frame();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "dead_link") begin
+      test_dead_link();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "window_edge") begin
+      test_window_edge();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "burst_events") begin
+      test_burst_events();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "ts_resets") begin
+      test_ts_resets();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_ready") begin
+      test_reset_ready();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "release_events") begin
+      test_release_events();
+      test_ended = 1;
+    end
+  end
+
   // MAIN
   initial begin
     #1;
@@ -4080,30 +4254,15 @@ module l0tp_tb;
     trig_ready = 1'b1;
     #2;
     power_up();
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "errors": test_errors();
-      "timeouts": test_timeouts();
-      "bursts": test_bursts();
-      "fifo": test_fifo();
-      "reset_core": test_reset_core();
-      "reset_exp": test_reset_exp();
-      "overload": test_overload();
-      "boundary": test_boundary();
-      "config": test_config();
-      "limits": test_limits();
-      "saturation": test_saturation();
-      "cfg_store": test_cfg_store();
-      "start_frame": test_start_frame();
-      "dead_link": test_dead_link();
-      "window_edge": test_window_edge();
-      "burst_events": test_burst_events();
-      "ts_resets": test_ts_resets();
-      "reset_ready": test_reset_ready();
-      "release_events": test_release_events();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    if (test_name inside {"workload", "latency", "errors", "timeouts", "bursts", "fifo", "reset_core",
+                          "reset_exp", "overload", "boundary", "config", "limits", "saturation", "cfg_store",
+                          "start_frame", "dead_link", "window_edge", "burst_events", "ts_resets",
+                          "reset_ready", "release_events"}) begin
+      test_started = 1;
+      wait (test_ended);
+    end else begin
+      fail($sformatf("unknown test %s", test_name));
+    end
     check_segment(0);
     if (expect_skips && board.skipped_physics == 0) fail("no physics word was removed, so the counted removal was not tested");
     finish_run();
