@@ -621,23 +621,17 @@ mutant checks were not run on this bench.
 Bench build size
 ~~~~~~~~~~~~~~~~
 
-Verilator copies a task or function into every place that calls it and
-unrolls every loop with constant bounds, all into one function of the
-initial block. The bench of 363fcaa gave 11.6 MB of C++ in that file, and
-the register probes of 0386577, with their loops over masks, links and bins
-around a configuration write, took it to 31.6 MB (32.7 MB on adab8ad). The
-sign-off command's bench, coverage and mutant builds of that bench had not
-finished after their hour. cfc752a ran repeated calls from loops (19.2 MB),
-and in the make ci run on it the partition's bench build finished in
-3,607 s and the top's did not finish within the hour. db2a80b gives the loops
-over links, masks, probe bins and passes variable bounds and queues a
-packet's words from one call, which brings the file to 10.3 MB with the same
-stimulus. In the make ci run on db2a80b the bench check passed all eleven
-runs at both levels, each in 965 s with its build. A single process serving
-every traffic call, tried before, took
-the file to 11.1 MB but moved words by one cycle against other processes and
-failed ``errors``, so it was not kept. The bench with the cases for the partition's
-survivors 19 and 98 gives 12.9 MB (Verilator 5.046, with ``--assert``).
+Verilator copies a timed task into every place that calls it and unrolls loops
+with constant bounds, all into the routine of the process that runs them. Each
+test therefore runs in a process of its own (``TEST PROCESSES`` in the bench),
+and the bench keeps its loops over links, masks and probe bins on variable bounds
+and queues a packet's words from one call. On 08ca943 the largest routine holds
+47,000 lines of C++, and a build as the sign-off command makes it (Verilator
+5.046, C++ at -O1, four jobs) took 2 min 26 s on an otherwise idle machine. With
+every test called from the main process, as up to 660c9fb, that routine held
+235,750 lines in one 18 MB file. A single process serving every traffic call
+moved words by one cycle against the other processes and failed ``errors``, so
+it is not used.
 
 Coverage and mutants
 --------------------
