@@ -1017,6 +1017,15 @@ its survivors the same way, changed in ``u_part0`` only.
      - none: with the scan limit above the pointer the scan reads one bin at a time,
        which changes only timing, and below it no read is issued. The copy passes all runs
 
+The whole sign-off runs on 08ca943 (run record Bench build time and the recorded
+sign-off runs) ran the mutant check on this bench in the sign-off command's own build.
+At the top it caught 25 of 30 over all modules, with 2 more proved equivalent, and 18
+of 20 in control logic. Survivors 10, 12 and 31 are caught, and 0, 21, 25, 26 and 28
+remain for the reasons in the first table above, so the miss stands in
+``signoff/pending``. The partition's run and its ECO run each caught 28 of 30 over all
+modules, with 1 more proved equivalent, and 18 of 20 in control logic, with 2 proved
+equivalent. Survivors 18, 26 and 93 are caught, and 19, 22, 90 and 100 remain.
+
 Planned size
 ------------
 

@@ -535,3 +535,16 @@ clock tree stage time the built tree with propagated clocks.
      - top 3 of 3 (main rules), partition ECO 3 of 3 (sign-off)
      - unchanged
      - unchanged
+   * - `Bench build time and the recorded sign-off runs <2026-12-27-bench-build.rst>`_
+     - l0tp_part and l0tp_top, layouts of ``ef6613a``; bench of ``08ca943``
+     - whole sign-off runs with ``--record`` on the final and ECO layouts of
+       both levels; a clean ``make ci``; no new layout
+     - partition +0.712, partition ECO +0.510; top and ECO top no endpoint
+       below 0 (sign-off)
+     - 0.000
+     - partition +0.095, partition ECO +0.096, top +0.079, ECO top +0.050
+       (sign-off, fast)
+     - unchanged
+     - 3 of 3 at every level and ECO (main rules at the top)
+     - unchanged
+     - unchanged
