@@ -104,4 +104,33 @@ survivors 0, 21, 25, 26 and 28 cannot be caught at the ports (Verification
 notes, Coverage and mutants), so the top's row stays in ``signoff/pending``
 with the figure of this run, and the top's verdict is OPEN, not PASS.
 
+make signoff from a clean checkout
+----------------------------------
+
+``make signoff`` on a clean checkout of ``df8cc05``, which commits the rows
+above, with an empty build folder (``SIGNOFF_JOBS`` 8) ran for 4,221 s: both
+levels to GDS and through the ECO in about 20 minutes, then the four whole
+runs, now comparing their figures with ``runs/signoff.csv``, and the own
+checks. The ECO top's final DEF is the same (MD5) as that of the build in use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``l0tp_part``, ``l0tp_part_eco``
+     - SIGNOFF PASS, 30 and 31 checks with the record check
+   * - ``l0tp_top_main_decks``, ``l0tp_top_eco_main_decks``
+     - SIGNOFF OPEN, 30 and 31 passed, open: mutants (25 of 30)
+   * - scan shift at both levels, reset (RTL, synthesis, layout), outline,
+       strict antenna deck, kit update
+     - PASS
+   * - flat timing, four sessions
+     - PASS; func slow wns 0.000, hold +0.244 ns; func fast hold +0.087 ns
+   * - IR split
+     - PASS; 0.083% a copy (VDD), partition and top added
+
+``make signoff`` exits 2, because it passes only when every run ends PASS and
+the tops end OPEN on their listed mutant miss.
+
 Not run: the top's DRC with the kit's extra rules.

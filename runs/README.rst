@@ -538,7 +538,7 @@ clock tree stage time the built tree with propagated clocks.
    * - `Bench build time and the recorded sign-off runs <2026-12-27-bench-build.rst>`_
      - l0tp_part and l0tp_top, layouts of ``ef6613a``; bench of ``08ca943``
      - whole sign-off runs with ``--record`` on the final and ECO layouts of
-       both levels; a clean ``make ci``; no new layout
+       both levels; a clean ``make ci`` and ``make signoff``; no new layout
      - partition +0.712, partition ECO +0.510; top and ECO top no endpoint
        below 0 (sign-off)
      - 0.000
