@@ -294,7 +294,8 @@ cycle in which a link offers its reference or configuration write.
    * - Late close
      - Change of ``burst_now_frame`` past ``F + T``
      - Open packet of frame ``F`` closed as late
-     - 7, or 9 when a word of the packet arrives in that time
+     - ``TRACK_SLOTS`` + 3, and two more when a word of the packet arrives
+       in that time
 
 The result path is the input register, the link's five cycles from its
 registered search to its result register, and no output register, because

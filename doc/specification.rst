@@ -214,10 +214,11 @@ While searches run, the scan reads one row in four cycles in phase 3, less
 every eighth slot, which goes to the scrub. It takes phase 1 only in a cycle
 of four without a search or a write. Once its six-entry reference queue has
 run empty, references that lie two rows apart are therefore searched up to
-eight cycles apart, not four. For example, 21 references of one frame in
-alternate rows (five rows of two and eleven of one), made final together,
-are searched over 100 cycles from the first search to the last at either
-``W``, against 80 at one search every four cycles. The sustained rate holds,
+eight cycles apart, or twelve where the scrub takes the slot between them,
+not four. For example, 21 references of one frame in alternate rows, two in
+each of rows 2, 12, 16, 26 and 30 and one in each of the other eleven, made
+final together, are searched over 104 cycles from the first search to the
+last at either ``W``, against 80 at one search every four cycles. The sustained rate holds,
 because a frame's 32 rows take at most 37 phase-3 slots (five of them the
 scrub's), 148 cycles, less than the 196 cycles of its 49 searches at the
 operating limit.
