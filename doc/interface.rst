@@ -248,14 +248,38 @@ A search is issued at most every four cycles. The reference links' combined
 rate after merging must stay at or below one reference every four
 ``core_clk`` cycles on average (49 a frame, the operating limit). When the
 search falls so far behind that the span of 14 frames is full, references are
-dropped and counted in ``refs_dropped``. A reference at bin ``b`` is dropped
-when the frame of bin ``b + 1`` lies more than 12 frames below the newest frame
-opened in its partition. A dead link with the longest timeout of 12 frames
-therefore costs no reference while the other links send each packet after its
-frame has ended. The drop is decided when the scan of its link reads the
-reference's row (Link unit, Scan and references), which comes ahead of the
-search by the references queued in between. ``S`` stays on the frame of a
-dropped reference until the search has passed it.
+dropped and counted in ``refs_dropped``. Let ``F`` be the frame of bin ``b``
+and ``N`` the newest frame opened in its partition. A reference at bin ``b``
+is dropped when ``F`` lies 14 or more frames below ``N``, or when ``F`` lies
+13 frames below ``N``, ``b`` is not the last bin of ``F`` and either of these
+holds:
+
+* frames ``F + 1`` and ``F + 2`` are complete, so that the search lags by
+  whole frames;
+* ``a + 4d + 2r`` has reached 176, where ``a`` is the number of cycles since
+  ``N`` became the newest frame (counted up to 255), ``d`` the number of bins
+  from the search watermark (``srch_watermark`` of Partition interface) up to
+  ``b``, and ``r`` the number of bins of ``F`` above ``b``.
+
+The drop is decided when the scan of its link reads the reference's row (Link
+unit, Scan and references), which comes ahead of the search by the references
+queued in between. ``S`` stays on the frame of a dropped reference until the
+search has passed it.
+
+The second condition serves a frame that completes late. With the longest
+timeout of 12 frames, a dead link completes frame ``F`` about when ``N``
+reaches ``F + 12``, and ``F + 1`` a frame later, so ``F`` reaches 13 frames
+below ``N`` with ``F + 2`` still open. The sum bounds the time that the
+search needs to pass ``F`` from ``b``, at one search a bin and two bins every
+four cycles beyond, so that ``F`` has retired before the links that send each
+packet after its frame has ended open ``N + 1``, 196 cycles or more after
+``N``. A dead link with that timeout therefore costs no reference while the
+other links send so and no two consecutive frames hold more than 98
+references (49 a frame). With one reference link the scan reads up to 8 bins
+ahead of the search, and a frame of 64 references is kept whole with about
+100 cycles of searches still owed from earlier frames when it completes.
+Under that load at most 56 are owed.
+
 While it drops references, the search passes two bins or more every four
 cycles. A link that opens frames ahead at the link rate during drops can
 therefore meet ``frame_span`` for frames that would fit once the search has

@@ -335,16 +335,17 @@ limit has passed, and the upper bin is pushed with its row. We chose the held
 register over reading the row again, because the second read delayed the
 first reference after every frontier step by up to one scan slot.
 
-A bin ``b`` whose next bin ``b + 1`` lies in a frame more than 12 frames below
-the partition's newest frame (``part_newest``) is read as usual, but its
-reference is dropped and gives one ``ref_dropped`` pulse. The flag is formed
-for each half of the row from the pointer when the read is issued, so the
-upper bin of a frame's last row, whose ``b + 1`` lies in the next frame, is
-kept one frame longer than the rest of its frame. With a dead link and the
-longest timeout of 12 frames, each frame that a timeout completes holds bins
-whose ``b + 1`` lies 12 frames below the newest frame of links that send each
-packet after its frame has ended, so nothing is dropped while the search
-keeps up.
+A bin ``b`` is read as usual when its reference is to be dropped (Interface
+specification, Window search), but the reference gives one ``ref_dropped``
+pulse in place of a queue entry. The partition's frontier counts the cycles
+since ``part_newest`` took its value (``newest_age``, 0 in the cycle of the
+change, saturating at 255). The flag is formed for each half of the row from
+``p``, ``front_global``, ``newest_age`` and the low seven bits of
+``srch_watermark`` when the read is issued. At 13 frames below
+``part_newest`` the frame of ``p`` is the search frame, so ``b - w`` lies
+below 128 and seven bits give it. The upper half's sum is the lower half's
+plus two. The upper half of a frame's last row is dropped only at 14 frames
+below ``part_newest``.
 
 The threshold decides only how far the search may lag before references
 give way, not whether the buffer holds what a search reads. A kept reference
@@ -358,7 +359,10 @@ Drops start when a link that opens one frame a frame has filled the span to
 ``S + 13``. Its next frame fits once the search has passed the frame of the
 dropped references, which it does at two bins or more every four cycles,
 128 cycles or less for 64 bins, against the 200 cycles before that link's
-next ``sop``.
+next ``sop``. A frame that completed late keeps its references at 13 frames
+below the newest frame until the sum of the drop rule reaches 176, and that
+sum is the longest that the search takes from the read to the end of the
+frame, which leaves 20 of the 196 cycles for the retire latency.
 
 ``ref_watermark`` is the bin of the queue head, else the bin of the older scan
 read in flight, else the held bin, else ``p``. On a link that is not a

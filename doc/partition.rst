@@ -513,9 +513,14 @@ of them. The link unit's ports:
    * - ``part_newest``
      - in
      - 9
-     - Low bits of the partition's ``front_newest`` register. A scanned bin
-       ``b`` has its reference dropped when the frame of ``b + 1`` lies more
-       than 12 frames below it.
+     - Low bits of the partition's ``front_newest`` register, against which
+       the scan judges the span drop (Interface specification, Window
+       search).
+   * - ``newest_age``
+     - in
+     - 8
+     - Cycles since ``front_newest`` took its value, 0 in the cycle of the
+       change, saturating at 255.
    * - ``phase``
      - in
      - 2

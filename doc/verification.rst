@@ -106,22 +106,39 @@ on purpose. No error is made within the frames between a burst end and its snaps
 first packets after a start are sent a frame after the start window, so each counts
 exactly one ``frame_skipped``.
 
-A reference is dropped only once the search has passed the first bin of its frame while
-the scan still waits to read its row behind queued references, and the ports time that
-only within a few searches. The bench therefore places the keeping side of the drop
-threshold (references 12 frames below the newest frame in ``bursts`` and ``limits``,
-and behind a dead link under the timeout of 12 frames in ``dead_link``). ``limits`` also
-places the dropping side, where the bench gives the model the earliest time at which the
-scan can read each reference bin (a search at most every four cycles from the frame's
-completion, the scan at most 14 references ahead of the search, the newest frame
-reaching it within 12 cycles of word 1). The model requires the drop of every such
-reference that the newest frame at that time already drops, and lets the earlier ones be
-searched or dropped, each dropped one counted in ``refs_dropped``. Dropped references are
-checked in ``overload`` by their count alone, and no run drops a reference at a burst
-end's bin. In ``overload`` partition 3 and then partition 0 drop 13 references across
-the status words of ``refs_dropped`` and ``cfg_dropped``, and a drop before the read of
-``refs_dropped`` counts in the burst before its words, so the bench carries that excess
-into the next burst and requires none left at the end.
+A reference is dropped by the rule of the Interface specification, section Window
+search, at the scan read of its row. The ports time that read only within a few searches
+and do not show the search watermark, so the model judges each reference over a bracket
+of scan times. The earliest read is the completion of the frame of ``b + 1``, or a later
+bound that the bench gives, and the latest is three frames after the completion. The
+newest frame, its age ``a`` and the frontier are taken 12 cycles before the earliest
+read, the most that they need to reach the scan.
+
+* The drop is certain when, at that time, the newest frame lies 14 or more frames above
+  ``F``, or 13 above with ``F + 1`` and ``F + 2`` complete, or 13 above with ``a + 2r``
+  at 176 or more (``d`` taken as 0). Such a reference must be dropped and counted in
+  ``refs_dropped``.
+* The reference must be searched when the newest frame at the latest time lies less than
+  13 frames above ``F`` (14 for the last bin of ``F``).
+* Otherwise it may go either way, each drop counted, where the bench bounds the scan
+  time or where the sum can decide it (13 above, not the last bin, the frontier not past
+  ``F + 2``). Any other such reference is reported as undecided.
+
+The bench places the keeping side in ``bursts`` and ``limits`` (references 12 frames
+below the newest frame). In ``dead_link`` and ``dead_link_load`` a dead link completes
+each frame by its timeout (12 frames, and also 11 and 6 in ``dead_link_load``) while the
+other links load the search, and the model expects every reference searched. In
+``limits`` the references of links 8 and 1 lie 13 frames below the newest frame with the
+frontier one frame above theirs, and the bench bounds their scan reads (a search at most
+every four cycles from the frame's completion, the scan at most 14 references ahead of
+the search). They may go either way, except those of link 8 whose earliest read comes
+after the next case has completed the two frames above them, which must be dropped. No
+run requires a drop by the sum. Dropped references are checked in ``overload`` by their
+count alone, and no run drops a reference at a burst end's bin. In ``overload``
+partition 3 and then partition 0 drop 13 references across the status words of
+``refs_dropped`` and ``cfg_dropped``, and a drop before the read of ``refs_dropped``
+counts in the burst before its words, so the bench carries that excess into the next
+burst and requires none left at the end.
 
 Runs
 ----
@@ -261,15 +278,18 @@ sends one a frame.
      - R7, R8
    * - ``overload``
      - Links 0, 3, 6 and 9, one in each partition, give 64 references a frame in
-       separate bins, after a ten-frame stall of link 11. The search then stays 12
-       frames behind the newest frame, and each frame's packets meet the span check one
+       separate bins, after a ten-frame stall of link 11. The search then lags by whole
+       frames, so references 13 frames below the newest frame are dropped with the two
+       frames above theirs complete, and each frame's packets meet the span check one
        frame inside it. Two bursts end while references are dropped. Then, timed from
        a burst-end word, link 10 opens frames 13 ahead of the search while link 1 holds
-       the next frame, which has 13 references on link 9. A second such case has link 2
-       open frames ahead, link 4 hold the next frame and link 0 give the references.
+       the next frame, which has 13 references on link 9, and every link has completed
+       the two frames above it. A second such case has link 2 open frames ahead, link 4
+       hold the next frame and link 0 give the references.
      - Words in bin order, every word that arrives is correct, ``refs_dropped`` of
        each burst equal to the words that dropped out, with drops counted one burst
-       early carried, and at least one dropped.
+       early carried, and at least one dropped. The model's slowest search passes the
+       certain drops at their pace, and every packet's span check must be decided.
      - R2
    * - ``boundary``
      - Hits at bins 0 and 63 of every frame on every link with ``W`` = 1, three
@@ -304,16 +324,18 @@ sends one a frame.
        references. References 12 and 11 frames below their partition's newest frame,
        which link 3 and link 7 have opened up to ``S`` + 13. Then 63 references of
        link 8 in one frame, while link 7 opens the frame 13 above it, whose internal
-       number has bit 7 set, and link 6 stays at that frame. The same with 63
+       number has bit 7 set, and link 6 stays at that frame until the next case
+       completes the frames above it. The same with 63
        references of link 1 while link 0 opens the frame 13 above them, whose internal
        number has bit 2 set, and link 2 stays at that frame. A packet at ``S`` + 14 on
        link 9, then searches while a burst end reads the counters.
      - Rows read empty when their generation repeats, ``closed_tag`` after the
        timeout and the held primitive's search, ``frame_searched`` for the packet
        whose word 1 came 260 frames after its ``sop``, every reference at 12 frames
-       below the newest searched, the references of links 8 and 1 that the scan reads
-       after the frame 13 above them has opened in their partition dropped and counted
-       in ``refs_dropped``, and
+       below the newest searched, the references of links 8 and 1 at 13 frames below
+       the newest searched or dropped while the frontier stays one frame above them,
+       those of link 8 whose earliest read follows the completion of the two frames
+       above them dropped, each drop counted in ``refs_dropped``, and
        ``frame_span`` for the packet at ``S`` + 14.
      - R1, R2, R5
    * - ``saturation``
@@ -357,6 +379,17 @@ sends one a frame.
        reference link in another partition, mask 15 without conditions.
      - Every reference searched 12 frames late, ``refs_dropped`` 0, the physics
        words against the model.
+     - Frames and the span
+   * - ``dead_link_load``
+     - Link 5 silent through 24 frames of load and the timeout after them, while
+       reference link 0 alternates frames of 58 and 36 references in separate bins (94
+       in two frames) and the other ten links send six primitives a frame. Every live
+       link starts each packet within four cycles after its frame ends, and link 0 sends
+       one word in four cycles, so its packets overlap. Mask 15 without conditions. One
+       burst each at ``T`` = 12 with ``W`` = 0 and 1, at ``T`` = 12 with 64 and 34
+       references (98 in two frames), at ``T`` = 11 and at ``T`` = 6.
+     - Every reference searched, ``refs_dropped`` 0 in every burst, the physics words
+       against the model.
      - Frames and the span
    * - ``window_edge``
      - ``W`` = 0, a primitive in bin 63 of frame F on link b, frame F closed on every

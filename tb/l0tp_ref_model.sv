@@ -39,6 +39,11 @@ package l0tp_ref_model_pkg;
   localparam real START_MAX = 610.0 * 8.0;
   localparam real RELEASE_EITHER = 10.0;   // an event this close before the release may be taken or not
 
+  // SCAN BOUNDS IN CYCLES
+  localparam int SCAN_LEAD = 14;           // references read by the scan ahead of their search
+  localparam int NEWEST_DELAY = 12;        // word 1 at the port to the newest frame at the scan
+  localparam int DROP_SUM = 176;           // a + 4d + 2r at which a reference 13 frames below drops
+
   typedef struct packed {
     logic [15:0] id;
     logic [3:0]  hits;
@@ -279,11 +284,10 @@ package l0tp_ref_model_pkg;
     realtime server_time;
     longint  served_bin;
     bit      served_dropped;     // the last bin passed held a dropped reference
-    longint  newest;
-    bit      ref_bins[longint];
+    int      ref_bins[longint];  // partitions of each reference bin, one bit each
     bit      drops_free;         // the run lets dropped references go uncounted by the model
     realtime newest_time[$];     // newest frame of each partition, as a history
-    realtime scan_after[LINKS][longint];   // earliest scan read of a bin, where the bench bounds it
+    realtime scan_after[LINKS][longint];   // earliest scan read of a bin less NEWEST_DELAY, where the bench bounds it
     int      newest_part[$];
     longint  newest_value[$];
 
@@ -332,7 +336,6 @@ package l0tp_ref_model_pkg;
       server_time = 0;
       served_bin = -64'sd1000000000;
       served_dropped = 0;
-      newest = -64'sd1000000000;
       ref_bins.delete();
       newest_time.delete();
       newest_part.delete();
@@ -541,10 +544,47 @@ package l0tp_ref_model_pkg;
       return g;
     endfunction
 
-    // A reference at bin b is dropped when the frame of b + 1 lies more than 12 frames
-    // below its partition's newest frame, whatever T is
-    function bit drop_rule(longint key, longint newest_frame);
-      return newest_frame > floor_div(key + 1, 64) + 12;
+    // Time at which the partition's newest frame reached the value it holds at t
+    function realtime newest_since(int p, realtime t);
+      longint n = newest_at(p, t);
+      realtime since = t;
+      for (int i = 0; i < newest_time.size(); i++) begin
+        if (newest_part[i] == p && newest_time[i] <= t && newest_value[i] >= n && newest_time[i] < since) since = newest_time[i];
+      end
+      return since;
+    endfunction
+
+    // Certain drop of a reference at bin b of frame F, for a scan read no earlier than
+    // t + NEWEST_DELAY cycles. The design takes the newest frame and the frontier up to
+    // NEWEST_DELAY cycles after the model notes them, so both are read at t, and the age
+    // a of the newest frame is at least t less the time it was noted. The bins d from the
+    // search watermark are taken as 0, their least value.
+    function bit drop_certain(int p, longint key, realtime t);
+      longint f = floor_div(key, 64);
+      longint j = key - 64 * f;
+      longint n = newest_at(p, t);
+      real age;
+      if (n >= f + 14) return 1;
+      if (n != f + 13 || j == 63) return 0;
+      if (front_at(t) >= f + 3) return 1;
+      age = (t - newest_since(p, t)) / CORE_PERIOD;
+      return age + 2.0 * real'(63 - j) >= real'(DROP_SUM);
+    endfunction
+
+    // A drop is possible once the newest frame noted by t lies 13 frames above F, or 14
+    // for the last bin of F
+    function bit drop_possible(int p, longint key, realtime t);
+      longint f = floor_div(key, 64);
+      longint j = key - 64 * f;
+      return newest_at(p, t) >= f + (j == 63 ? 14 : 13);
+    endfunction
+
+    // The sum a + 4d + 2r may decide the reference: b is not the last bin of F, and the
+    // newest frame may stand 13 above F while the frontier has not passed F + 2
+    function bit drop_by_sum(int p, longint key, realtime t_lo, realtime t_hi);
+      longint f = floor_div(key, 64);
+      longint j = key - 64 * f;
+      return j != 63 && newest_at(p, t_lo) <= f + 13 && newest_at(p, t_hi) >= f + 13 && front_at(t_lo) <= f + 2;
     endfunction
 
     // A bin becomes a reference once the frontier lies above the frame of b + 1, at either W
@@ -555,17 +595,24 @@ package l0tp_ref_model_pkg;
     // Searches at one every four cycles, the slowest rate the specification allows. While
     // it drops references the search passes two bins every four cycles, so a dropped
     // reference, and the first kept one after it, wait for every bin since the last one.
+    // A bin counts as dropped only when every partition that holds it drops it for
+    // certain at the earliest scan that this pace allows.
     function void serve(realtime t);
       longint key;
       longint gap;
       realtime te;
+      realtime ts;
       realtime step;
       bit dropped;
       while (ref_bins.first(key)) begin
         te = front_reached(ref_frame(key) + 1);
         if (te < 0) break;
         if (te > server_time) server_time = te;
-        dropped = drop_rule(key, newest);
+        ts = server_time - real'(4 * SCAN_LEAD + NEWEST_DELAY) * CORE_PERIOD;
+        dropped = 1;
+        for (int p = 0; p < LINKS / 3; p++) begin
+          if (ref_bins[key][p] && !drop_certain(p, key, ts)) dropped = 0;
+        end
         gap = key - served_bin;
         if (gap > 1024) gap = 1024;
         step = (dropped || served_dropped) ? 2.0 * CORE_PERIOD * real'(gap) : 0.0;
@@ -756,7 +803,6 @@ package l0tp_ref_model_pkg;
           if (skipped) count_once(l, tag, C_FRAME_SKIPPED, t);
           next_lo[l] = f + 1;
           next_hi[l] = f + 1;
-          if (f > newest) newest = f;
           note_newest(l / 3, f, t);
           packets_opened++;
         end
@@ -796,7 +842,10 @@ package l0tp_ref_model_pkg;
         entry.ext = 32'(s_ext[l][tag] * 64 + bin);
       end
       link_bins[l][key] = entry;
-      if (cfg().ref_links[l]) ref_bins[key] = 1;
+      if (cfg().ref_links[l]) begin
+        if (ref_bins.exists(key)) ref_bins[key] = ref_bins[key] | (1 << (l / 3));
+        else ref_bins[key] = 1 << (l / 3);
+      end
       accepted_prims++;
     endfunction
 
@@ -913,7 +962,8 @@ package l0tp_ref_model_pkg;
       if (t > rm_edge + 8.0 * CORE_PERIOD && f > bound_hi) span_drop = 1;
     endfunction
 
-    // In the cycle of the reset every open packet closes and the new mapping starts
+    // In the cycle of the reset every open packet closes, the new mapping starts and each
+    // partition's newest frame becomes base less one
     function void remap_apply();
       l0tp_event e;
       realtime t_cut = rm_edge + 18.0 * CORE_PERIOD;
@@ -932,6 +982,7 @@ package l0tp_ref_model_pkg;
       base = rm_base;
       t_ts = rm_edge;
       t_remap = rm_edge;
+      for (int p = 0; p < LINKS / 3; p++) note_newest(p, rm_base - 1, rm_edge + 16.0 * CORE_PERIOD);
       if (rm_counted && rm_in_burst) begin
         e = new(EV_TS_RESET, rm_edge, 0, base * 64);
         e.optional = rm_optional;
@@ -1006,24 +1057,28 @@ package l0tp_ref_model_pkg;
             do begin
               realtime tc = front_reached(ref_frame(key) + 1);
               realtime ts;
-              bit drop_early;
-              bit drop_late;
+              realtime tl;
+              bit drop_sure;
+              bit drop_maybe;
+              // The scan reads the row between the frame's completion, or the bench's later
+              // bound, and three frames after it
               if (tc < 0) tc = t_end;
-              ts = tc;
+              ts = tc - real'(NEWEST_DELAY) * CORE_PERIOD;
               if (scan_after[l].exists(key) && scan_after[l][key] > ts) ts = scan_after[l][key];
-              drop_early = drop_rule(key, newest_at(l / 3, ts));
-              drop_late = drop_rule(key, newest_at(l / 3, tc + 3.0 * 64.0 * exp_period));
-              // Where the bench bounds the scan time, a reference between the bounds may
-              // go either way, and its search is marked so
-              if (!drops_free && drop_early != drop_late && scan_after[l].exists(key)) begin
+              tl = tc + 3.0 * 64.0 * exp_period;
+              drop_sure = drop_certain(l / 3, key, ts);
+              drop_maybe = drop_possible(l / 3, key, tl);
+              // A reference that the bounds do not decide may go either way, and its search
+              // is marked so, where the bench bounds the scan time or the sum may decide it
+              if (!drops_free && !drop_sure && drop_maybe && (scan_after[l].exists(key) || drop_by_sum(l / 3, key, ts, tl))) begin
                 if (either_fine.exists(key)) issue($sformatf("link %0d reference at bin %0d near the span drop beside another", l, key));
                 either_fine[key] = int'(link_bins[l][key].fine);
                 either_link[key] = l;
                 either_ext[key] = longint'(link_bins[l][key].ext);
                 continue;
               end
-              if (!drops_free && drop_early != drop_late) issue($sformatf("link %0d reference at bin %0d near the span drop", l, key));
-              if (!drops_free && drop_early) begin
+              if (!drops_free && !drop_sure && drop_maybe) issue($sformatf("link %0d reference at bin %0d near the span drop", l, key));
+              if (!drops_free && drop_sure) begin
                 if (drop_at.exists(key)) drop_at[key]++;
                 else drop_at[key] = 1;
                 continue;

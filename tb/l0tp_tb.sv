@@ -2437,12 +2437,14 @@ module l0tp_tb;
   endtask
 
   // DROPS DURING THE COUNTER READ
-  // The hold link keeps frames j and j + 1 open while the ahead link opens every frame
-  // up to j + 12, and the reference link, in the ahead link's partition, hits bins 50 to
-  // 62 of j + 1. A burst ends in frame j. Timed from the burst-end word at the output,
-  // the ahead link opens j + 13, the hold link closes j + 1 and the ahead link opens
-  // j + 14, so the partition drops the 13 references on nearly consecutive cycles,
-  // across the reads of refs_dropped and cfg_dropped in the status words.
+  // The hold link keeps frames j and j + 1 open while every link completes j + 2 and
+  // j + 3 and the ahead link opens every frame up to j + 12, and the reference link, in
+  // the ahead link's partition, hits bins 50 to 62 of j + 1. A burst ends in frame j.
+  // Timed from the burst-end word at the output, the ahead link opens j + 13, the hold
+  // link closes j + 1, which moves the frontier to j + 4, and the ahead link opens
+  // j + 14. The 13 references then lie 13 frames below the newest frame with the two
+  // frames above theirs complete, so the partition drops them on nearly consecutive
+  // cycles, across the reads of refs_dropped and cfg_dropped in the status words.
   task automatic drops_at_counter_read(int hold_link, int ref_link, int ahead_link);
     longint j;
     longint stamp;
@@ -2469,12 +2471,14 @@ module l0tp_tb;
     wait_until(frame_start(j) + 8.0);
     flush(1);
 
-    // Frames j and j + 1, and the ahead link once the search has reached j - 1
+    // Frames j to j + 3, with j and j + 1 held, and the ahead link once the search has
+    // reached j - 1
     for (int k = 0; k < 2; k++) begin
       hold_tag[k] = take_tag(hold_link);
       push_word(hold_link, 1'b1, 1'b0, hold_tag[k], 32'((j + k) * 64), $realtime);
       push_word(hold_link, 1'b0, 1'b0, hold_tag[k], 32'd1, $realtime);
     end
+    for (longint f = j + 2; f <= j + 3; f++) push_packet(hold_link, take_tag(hold_link), f, none, $realtime);
     for (int b = 50; b <= 62; b++) begin
       prim_t p;
       p.id = random_id();
@@ -2486,11 +2490,13 @@ module l0tp_tb;
       if (l == hold_link) continue;
       push_packet(l, take_tag(l), j, none, $realtime);
       push_packet(l, take_tag(l), j + 1, l == ref_link ? prims : none, $realtime);
-      next_ext[l] = j + 2;
+      push_packet(l, take_tag(l), j + 2, none, $realtime);
+      push_packet(l, take_tag(l), j + 3, none, $realtime);
+      next_ext[l] = j + 4;
     end
-    for (longint f = j + 2; f <= j + 12; f++) push_packet(ahead_link, take_tag(ahead_link), f, none, frame_start(j) + 1000.0);
+    for (longint f = j + 4; f <= j + 12; f++) push_packet(ahead_link, take_tag(ahead_link), f, none, frame_start(j) + 1000.0);
     next_ext[ahead_link] = j + 13;
-    next_ext[hold_link] = j + 2;
+    next_ext[hold_link] = j + 4;
 
     // Burst end in frame j
     wait_until(frame_start(j) + 600.0);
@@ -2521,7 +2527,7 @@ module l0tp_tb;
     wait_until(frame_start(j + 2) + 8.0);
     burst_pulse(1);
     burst_pulse(0);
-    for (longint f = j + 2; f <= j + 14; f++) begin
+    for (longint f = j + 4; f <= j + 14; f++) begin
       for (int l = 0; l < link_count; l++) if (l != ahead_link) push_packet(l, take_tag(l), f, none, $realtime);
     end
     for (int l = 0; l < link_count; l++) next_ext[l] = j + 15;
@@ -2773,21 +2779,22 @@ module l0tp_tb;
   // bins 0 to 62 of f and closes it last. Link 7 then opens f + 11 and f + 12, and 60
   // cycles after the close f + 13, whose internal number has bit 7 set, while links 6
   // and 8 stay at f. The search frame has moved to f after the first searches, so f + 13
-  // opens, and every reference of f that the scan reads after that lies 13 frames below
-  // partition 2's newest frame and must be dropped. The models judge the references of
-  // drop_bound against the newest frame up to three frames after they became
-  // references, so link 8 closes f only after that.
+  // opens, and every reference of f lies 13 frames below partition 2's newest frame.
+  // While the frontier stays at f + 1, its drop rests on the sum a + 4d + 2r of the
+  // drop rule, which the bench does not bound. drop_past_newest_link0 then closes the
+  // frames from f + 1 up to its g - 1 on every link while the scan of f still runs.
+  // Where those include f + 2, every reference that the scan reads after that is
+  // dropped. The models judge the references of drop_bound against the newest frame up
+  // to three frames after they became references, so link 8 closes f only after that.
   //
   // The searches of f come at most one every four cycles from the close, and the scan
   // reads a bin at most SCAN_LEAD references ahead of its search (six in the link's
   // queue, two in the top's queue for the partition and the merge registers between).
   // So bin b is read no earlier than 4 * (b - SCAN_LEAD) cycles after the close. The
-  // newest frame reaches the scan at most NEWEST_DELAY cycles after word 1 at the port.
-  // The models take the bins read after that as dropped for certain, and the bins
-  // before as either.
-  localparam int SCAN_LEAD = 14;
-  localparam int NEWEST_DELAY = 12;
-
+  // newest frame and the frontier reach the scan at most NEWEST_DELAY cycles after the
+  // port. The models take a bin as dropped for certain where f + 13 had opened and the
+  // frontier had passed f + 2 by that bound, and as either where f + 13 may have opened
+  // before the read.
   task automatic drop_past_bound();
     longint f;
     int hit_bins;
@@ -2829,8 +2836,9 @@ module l0tp_tb;
   // its internal number set. Every link below g first closes the frames up to g - 1, and
   // link 4 hits bin 0 of its first one. Link 0 then opens g to g + 12, link 1 hits bins
   // 0 to 62 of g and closes it last, and 60 cycles after the close link 0 opens g + 13
-  // while link 2 stays at g. Every reference of link 1 that the scan reads after that
-  // lies 13 frames below partition 0's newest frame and must be dropped.
+  // while link 2 stays at g. Every reference of link 1 then lies 13 frames below
+  // partition 0's newest frame with the frontier at g + 1, and may be searched or
+  // dropped, as in drop_past_bound before its frontier moved.
   //
   // The scans read the empty rows of the frames up to g - 1 at one row in four cycles at
   // least, and the search frame follows them, so the wait allows 128 cycles a frame
@@ -3805,6 +3813,107 @@ module l0tp_tb;
     end_of_run_drain();
   endtask
 
+  // DEAD LINK UNDER THE OPERATING LIMIT
+  // Link 5 (partition 1) sends nothing while reference link 0 (partition 0) alternates
+  // frames of 58 and 36 references in separate bins, 94 in any two frames, and the other
+  // links send six primitives a frame. Every live link starts each packet within four
+  // cycles after its frame ends. Mask 15 fires on every search, and the models expect
+  // every reference searched. Link 5 rejoins once the timeout has completed the loaded
+  // frames, so each case drains before its burst ends. The cases are T = 12 with W = 0
+  // and 1, then 64 and 34 references (98 in two frames) at T = 12, then T = 11 and T = 6.
+  localparam int LOAD_CASES = 5;
+  localparam int LOAD_WINDOW [LOAD_CASES] = '{0, 1, 0, 1, 0};
+  localparam int LOAD_TIMEOUT [LOAD_CASES] = '{0, 0, 0, 11, 6};
+  localparam int LOAD_EVEN [LOAD_CASES] = '{58, 58, 64, 58, 58};
+  localparam int LOAD_ODD [LOAD_CASES] = '{36, 36, 34, 36, 36};
+  localparam int LOAD_REF_LINK = 0;
+  localparam int LOAD_DEAD_LINK = 5;
+  int load_frames = 24;
+  int load_cases = LOAD_CASES;
+
+  // A 58-primitive packet takes about 240 cycles, longer than a frame, so the new
+  // packet's sop and word 1 go ahead of the words still owed and the rest of the two
+  // packets alternate.
+  function automatic void push_packet_ahead(int l, longint ext_frame, prim_t prims[$]);
+    link_word_t owed[$];
+    link_word_t fresh[$];
+    int i;
+    int j;
+    owed = link_q[l];
+    link_q[l] = {};
+    push_packet(l, take_tag(l), ext_frame, prims, $realtime);
+    fresh = link_q[l];
+    link_q[l] = fresh[0:1];
+    i = 2;
+    j = 0;
+    while (i < fresh.size() || j < owed.size()) begin
+      if (j < owed.size()) link_q[l] = {link_q[l], owed[j]};
+      if (i < fresh.size()) link_q[l] = {link_q[l], fresh[i]};
+      i++;
+      j++;
+    end
+  endfunction
+
+  // One frame of every live link, ref_count references on the reference link and
+  // other_count primitives on each of the others
+  function automatic void load_frame(int ref_count, int other_count);
+    for (int l = 0; l < link_count; l++) begin
+      prim_t prims[$];
+      longint e;
+      if (!link_active[l]) continue;
+      e = next_ext[l];
+      if (l == LOAD_REF_LINK) begin
+        int pool[$];
+        int chosen[$];
+        for (int b = 0; b < 64; b++) pool.push_back(b);
+        pool.shuffle();
+        for (int b = 0; b < ref_count; b++) chosen.push_back(pool[b]);
+        prims_from_bins(l, e, chosen, prims);
+        push_packet_ahead(l, e, prims);
+      end else begin
+        random_prims(l, e, other_count, prims);
+        push_packet(l, take_tag(l), e, prims, $realtime);
+      end
+      next_ext[l] = e + 1;
+    end
+  endfunction
+
+  task automatic test_dead_link_load();
+    models[0].drops_free = 1;
+    models[1].drops_free = 1;
+    model_ticks = 1;
+    cfg_add('h0001, 1 << LOAD_REF_LINK);
+    cfg_add('h0002, 'h8000);
+    write_config(0);
+    for (int c = 0; c < load_cases; c++) begin
+      int timeout;
+      cfg_add('h0000, LOAD_WINDOW[c] | (LOAD_TIMEOUT[c] << 4));
+      write_config(0);
+      timeout = models[0].cfg().timeout();
+      burst_pulse(1);
+      prims_per_packet = 6;
+      traffic(2);
+      while (next_ext[0] < ext_frame_now()) traffic(1);
+
+      // Load, then light frames until the timeout has completed every loaded frame
+      link_active[LOAD_DEAD_LINK] = 0;
+      for (int k = 0; k < load_frames + timeout + 1; k++) begin
+        wait_until(frame_start(next_ext[0] + 1) + 8.0);
+        if (k < load_frames) load_frame(k % 2 == 0 ? LOAD_EVEN[c] : LOAD_ODD[c], 6);
+        else load_frame(2, 2);
+      end
+      $display("dead link load case %0d: W = %0d, T = %0d, %0d and %0d references a frame", c, LOAD_WINDOW[c], timeout, LOAD_EVEN[c], LOAD_ODD[c]);
+
+      link_active[LOAD_DEAD_LINK] = 1;
+      next_ext[LOAD_DEAD_LINK] = next_ext[0];
+      prims_per_packet = 2;
+      traffic(2);
+      burst_pulse(0);
+      traffic(2);
+    end
+    end_of_run_drain();
+  endtask
+
   // W RISES AFTER A FRAME HAS BEEN SEARCHED
   // Link 7 hits bin 63 of frame f with ID 0x0100 and bin 1 of f + 1 with 0x0200, and
   // every link closes f, while reference link 3 holds f + 1 open. W goes from 0 to 1,
@@ -4044,7 +4153,7 @@ module l0tp_tb;
   initial begin
     real limit_us;
     limit_us = (test_name == "limits" || test_name == "start_frame") ? 700.0 : (test_name == "saturation") ? 2600.0 :
-               (test_name == "timeouts") ? 500.0 : 400.0;
+               (test_name == "timeouts" || test_name == "dead_link_load") ? 500.0 : 400.0;
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: run %s still going at %0.0f us", test_name, limit_us));
     finish_run();
@@ -4199,6 +4308,14 @@ module l0tp_tb;
 
   initial begin
     wait (test_started);
+    if (test_name == "dead_link_load") begin
+      test_dead_link_load();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
     if (test_name == "window_edge") begin
       test_window_edge();
       test_ended = 1;
@@ -4257,7 +4374,7 @@ module l0tp_tb;
     if (test_name inside {"workload", "latency", "errors", "timeouts", "bursts", "fifo", "reset_core",
                           "reset_exp", "overload", "boundary", "config", "limits", "saturation", "cfg_store",
                           "start_frame", "dead_link", "window_edge", "burst_events", "ts_resets",
-                          "reset_ready", "release_events"}) begin
+                          "reset_ready", "release_events", "dead_link_load"}) begin
       test_started = 1;
       wait (test_ended);
     end else begin

@@ -30,6 +30,7 @@ module l0tp_link #(
   output logic [25:0] oldest,
   output logic [25:0] newest,
   input  logic [8:0]  part_newest,    // low bits of the partition's newest frame
+  input  logic [7:0]  newest_age,     // cycles since it changed
 
   // SEARCH
   input  logic [1:0]  phase,
@@ -235,6 +236,8 @@ module l0tp_link #(
     .cfg_reference (cfg_reference),
     .front_global  (front_global),
     .newest        (part_newest),
+    .newest_age    (newest_age),
+    .search_low    (srch_watermark[6:0]),
     .phase         (phase),
     .scan_blocked  (scan_blocked),
     .scan_valid    (scan_valid),

@@ -216,6 +216,7 @@ module l0tp_part #(
   logic [2:0]  link_ref_ready;
   logic [31:0] link_ref_watermark [LINKS];
   logic [2:0]  link_ref_dropped;
+  logic [7:0]  newest_age;
   logic [3:0]  link_stat_sel;
   logic [2:0]  link_stat_clear;
   logic [15:0] link_stat_value [LINKS];
@@ -246,6 +247,7 @@ module l0tp_part #(
       .oldest         (link_oldest[l]),
       .newest         (link_newest[l]),
       .part_newest    (front_newest[8:0]),
+      .newest_age     (newest_age),
       .phase          (phase),
       .srch_valid     (srch_valid_q),
       .srch_bin       (srch_bin_q),
@@ -294,10 +296,12 @@ module l0tp_part #(
   // FRONTIER
   l0tp_part_frontier u_frontier (
     .clk          (core_clk),
+    .rst_n        (rst_q),
     .link_oldest  (link_oldest),
     .link_newest  (link_newest),
     .front_oldest (front_oldest),
-    .front_newest (front_newest)
+    .front_newest (front_newest),
+    .newest_age   (newest_age)
   );
 
   // STATUS

@@ -1,10 +1,12 @@
 // Oldest and newest frame over the partition's three links.
 module l0tp_part_frontier (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic [25:0] link_oldest [3],
   input  logic [25:0] link_newest [3],
   output logic [25:0] front_oldest,
-  output logic [25:0] front_newest
+  output logic [25:0] front_newest,
+  output logic [7:0]  newest_age      // cycles since front_newest last changed, saturating
 );
 
   // Modulo order: a lies below b when their difference is negative. Live
@@ -42,13 +44,30 @@ module l0tp_part_frontier (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic [25:0] newest_next;
+
+  always_comb begin
     if (!newer_1_0 && !newer_2_0) begin
-      front_newest <= link_newest[0];
+      newest_next = link_newest[0];
     end else if (!newer_2_1) begin
-      front_newest <= link_newest[1];
+      newest_next = link_newest[1];
     end else begin
-      front_newest <= link_newest[2];
+      newest_next = link_newest[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    front_newest <= newest_next;
+  end
+
+  // NEWEST FRAME AGE
+  // The age restarts in the cycle in which front_newest takes a new value,
+  // so that no scan read sees the new frame with the old frame's age.
+  always_ff @(posedge clk) begin
+    if (!rst_n || newest_next[8:0] != front_newest[8:0]) begin
+      newest_age <= '0;
+    end else if (newest_age != 8'hff) begin
+      newest_age <= newest_age + 8'd1;
     end
   end
 
