@@ -13,7 +13,10 @@ of the change that made the top's configuration store a latch array, given
 only the requirements and the changed plan. Rows C1 to C11 come from a review
 of the RTL changes to the scan limit and held bin, the bin writes, the event
 store with its single timestamp base, and the reset of ``trig_valid``, read
-against the requirements and the documents. Where a row names a scratch
+against the requirements and the documents. Rows D1 to D6 come from a review
+of the span-drop rule for frames that complete late, given only the
+requirements, the plan and the changed documents, and worked in a cycle
+model of the documented latencies outside the repository. Where a row names a scratch
 simulation, that was a run of the block testbench with a probe or a task
 added in a copy outside the repository, and it is not part of the run list.
 A run that "fails before the change" failed in a scratch simulation of the
@@ -438,3 +441,58 @@ present testbench on the RTL before these changes.
      - ``make reset-path-top`` (the timer with clear arcs enabled, final top
        layout, both corners); reset_ready in zero-delay simulation. No timed
        simulation covers the assertion path.
+   * - D1
+     - The first form of the rule counted the time from the opening of the
+       partition's newest frame ``N`` and assumed ``N + 1`` 196 cycles later.
+       Another partition's links, or a long packet that delays this
+       partition's ``sop``, open ``N + 1`` sooner: with partition 0's links
+       40 cycles late, a frame kept whole retired 6 cycles after the other
+       partitions' packets of ``F + 14``, and 8 packets met ``frame_span``.
+     - high
+     - The time is counted from the experiment frame, which every partition
+       sees alike: ``F`` must retire before experiment frame ``F + 15``,
+       when the first link that sends after its frame may open ``F + 14``.
+     - dead_link_stress, skewed partitions.
+   * - D2
+     - The sum assumed a search every four cycles. With ``trig_ready`` high
+       one cycle in eight and every search firing, searches come every eight
+       cycles, a frame kept at 13 below ``N`` retired after the next
+       ``sop``, and packets kept meeting ``frame_span`` while ``N`` stayed.
+     - high
+     - The sum takes eight cycles a bin up to ``b``, and the experiment frame
+       reaching ``F + 15`` drops the rest of ``F``, so the rule cannot hold
+       the span. A slower output still lets the search fall behind, as it
+       did under the old rule.
+     - dead_link_stress, throttled output.
+   * - D3
+     - The sum left out the search of ``b`` itself, the kept last bin, the
+       wait for the slot phase and burst pseudo-references, about 9 cycles
+       of the 20 left.
+     - low
+     - Eight cycles a bin cover ``b``'s own search at the full rate, and the
+       threshold of 160 leaves 39 cycles of the frame for the crossing of the
+       experiment time, the last bin, the retire latency and burst events.
+     - No directed run at the bound.
+   * - D4
+     - ``F`` 14 or more frames below ``N`` was taken to be impossible, since
+       ``N`` is at most ``S + 13``.
+     - low
+     - Not adopted. ``N`` also moves when a timeout passes a frame, so it can
+       run past ``S + 13`` while the links are silent, and that condition
+       stays. No run reaches it.
+     - None.
+   * - D5
+     - With the frontier read at the scan, a dead link that returns with a
+       skipped frame completes ``F + 1`` and ``F + 2`` at once, and the rest
+       of a frame of 64 references was dropped.
+     - low
+     - The frontier condition is taken when ``N`` changes.
+     - dead_link_stress, returning link.
+   * - D6
+     - The operating limit is an average without a window. Frames of 64, 64,
+       64 and 4 references (49 a frame) behind a dead link lost 85 of 848.
+     - low
+     - The guarantee is stated for no two consecutive frames above 98
+       references, and the Interface specification says that longer runs of
+       full frames may lose references.
+     - None.

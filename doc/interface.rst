@@ -250,35 +250,41 @@ rate after merging must stay at or below one reference every four
 search falls so far behind that the span of 14 frames is full, references are
 dropped and counted in ``refs_dropped``. Let ``F`` be the frame of bin ``b``
 and ``N`` the newest frame opened in its partition. A reference at bin ``b``
-is dropped when ``F`` lies 14 or more frames below ``N``, or when ``F`` lies
-13 frames below ``N``, ``b`` is not the last bin of ``F`` and either of these
-holds:
+is dropped in either of these cases:
 
-* frames ``F + 1`` and ``F + 2`` are complete, so that the search lags by
-  whole frames;
-* ``a + 4d + 2r`` has reached 176, where ``a`` is the number of cycles since
-  ``N`` became the newest frame (counted up to 255), ``d`` the number of bins
-  from the search watermark (``srch_watermark`` of Partition interface) up to
-  ``b``, and ``r`` the number of bins of ``F`` above ``b``.
+* ``F`` lies 13 or more frames below ``N`` (14 or more for the last bin of
+  ``F``), and ``F + 1`` and ``F + 2`` were complete when ``N`` became the
+  newest frame, so that the search lags by whole frames. Without that
+  condition, 14 or more frames below ``N`` suffice.
+* ``F`` lies 13 frames below ``N``, ``b`` is not the last bin of ``F``, and
+  either the experiment frame has reached ``F + 15`` or ``s + 8d + 2r`` has
+  reached 160. Here ``s`` is the number of cycles since the experiment frame
+  reached ``F + 14`` (0 before), ``d`` the number of bins from the search
+  watermark (``srch_watermark`` of Partition interface) up to ``b``, and
+  ``r`` the number of bins of ``F`` above ``b``.
 
 The drop is decided when the scan of its link reads the reference's row (Link
 unit, Scan and references), which comes ahead of the search by the references
 queued in between. ``S`` stays on the frame of a dropped reference until the
 search has passed it.
 
-The second condition serves a frame that completes late. With the longest
-timeout of 12 frames, a dead link completes frame ``F`` about when ``N``
-reaches ``F + 12``, and ``F + 1`` a frame later, so ``F`` reaches 13 frames
-below ``N`` with ``F + 2`` still open. The sum bounds the time that the
-search needs to pass ``F`` from ``b``, at one search a bin and two bins every
-four cycles beyond, so that ``F`` has retired before the links that send each
-packet after its frame has ended open ``N + 1``, 196 cycles or more after
-``N``. A dead link with that timeout therefore costs no reference while the
-other links send so and no two consecutive frames hold more than 98
+The second case serves a frame that completes late. With the longest timeout
+of 12 frames, a dead link completes frame ``F`` when the experiment frame
+reaches ``F + 13``, about when ``N`` reaches ``F + 12``, and ``F + 1`` a frame
+later, so ``F`` reaches 13 frames below ``N`` with ``F + 2`` still open. The
+sum bounds the time that the search needs to pass ``F`` from ``b``, at eight
+cycles a bin and two bins every four cycles beyond, so that ``F`` has retired
+before any link that sends each packet after its frame has ended can open
+``F + 14``, in experiment frame ``F + 15``. The 39 cycles left of the frame's
+199 cover the crossing of the experiment time, the search of ``b`` and the
+retire latency. A dead link with that timeout therefore costs no reference
+while the other links send so and no two consecutive frames hold more than 98
 references (49 a frame). With one reference link the scan reads up to 8 bins
-ahead of the search, and a frame of 64 references is kept whole with about
-100 cycles of searches still owed from earlier frames when it completes.
-Under that load at most 56 are owed.
+ahead of the search, and a frame of 64 references is kept whole with about 60
+cycles of searches still owed from earlier frames when it completes. Under
+that load none are owed when a frame of 64 completes, and at most 56 at
+others. Longer runs of full frames within the average may lose references at
+the end of the run.
 
 While it drops references, the search passes two bins or more every four
 cycles. A link that opens frames ahead at the link rate during drops can

@@ -337,15 +337,17 @@ first reference after every frontier step by up to one scan slot.
 
 A bin ``b`` is read as usual when its reference is to be dropped (Interface
 specification, Window search), but the reference gives one ``ref_dropped``
-pulse in place of a queue entry. The partition's frontier counts the cycles
-since ``part_newest`` took its value (``newest_age``, 0 in the cycle of the
-change, saturating at 255). The flag is formed for each half of the row from
-``p``, ``front_global``, ``newest_age`` and the low seven bits of
-``srch_watermark`` when the read is issued. At 13 frames below
+pulse in place of a queue entry. The partition's frontier keeps what the rule
+needs beside ``part_newest``. ``newest_lagging`` is taken in the cycle in
+which ``part_newest`` changes, and is set when ``front_global`` then lies at
+``part_newest - 10`` or above. ``frame_now`` is the experiment frame a cycle
+after the partition's input register, and ``frame_age`` counts the cycles
+since it changed (0 in the cycle of the change, saturating at 255). The flag
+is formed for each half of the row from ``p``, these and the low seven bits
+of ``srch_watermark`` when the read is issued. At 13 frames below
 ``part_newest`` the frame of ``p`` is the search frame, so ``b - w`` lies
 below 128 and seven bits give it. The upper half's sum is the lower half's
-plus two. The upper half of a frame's last row is dropped only at 14 frames
-below ``part_newest``.
+plus six.
 
 The threshold decides only how far the search may lag before references
 give way, not whether the buffer holds what a search reads. A kept reference
@@ -360,9 +362,10 @@ Drops start when a link that opens one frame a frame has filled the span to
 dropped references, which it does at two bins or more every four cycles,
 128 cycles or less for 64 bins, against the 200 cycles before that link's
 next ``sop``. A frame that completed late keeps its references at 13 frames
-below the newest frame until the sum of the drop rule reaches 176, and that
-sum is the longest that the search takes from the read to the end of the
-frame, which leaves 20 of the 196 cycles for the retire latency.
+below the newest frame until the sum of the drop rule reaches 160, and the
+sum bounds the search's time from the read to the end of the frame at up to
+eight cycles a search, so the frame retires before links that send after
+their frame open the next one.
 
 ``ref_watermark`` is the bin of the queue head, else the bin of the older scan
 read in flight, else the held bin, else ``p``. On a link that is not a

@@ -516,11 +516,13 @@ of them. The link unit's ports:
      - Low bits of the partition's ``front_newest`` register, against which
        the scan judges the span drop (Interface specification, Window
        search).
-   * - ``newest_age``
+   * - ``frame_now``, ``frame_age``, ``newest_lagging``
      - in
-     - 8
-     - Cycles since ``front_newest`` took its value, 0 in the cycle of the
-       change, saturating at 255.
+     - 9, 8, 1
+     - The partition's frontier's state for the span drop: the experiment
+       frame's low bits, the cycles since it changed, and whether the
+       frontier lay at ``front_newest - 10`` or above when ``front_newest``
+       last changed.
    * - ``phase``
      - in
      - 2

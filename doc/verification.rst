@@ -111,34 +111,47 @@ search, at the scan read of its row. The ports time that read only within a few 
 and do not show the search watermark, so the model judges each reference over a bracket
 of scan times. The earliest read is the completion of the frame of ``b + 1``, or a later
 bound that the bench gives, and the latest is three frames after the completion. The
-newest frame, its age ``a`` and the frontier are taken 12 cycles before the earliest
-read, the most that they need to reach the scan.
+newest frame and the frontier reach the scan up to 12 cycles after the port, and the
+experiment frame up to 240 ns after its edge. The frontier that the partition takes when
+its newest frame becomes ``F + 13`` counts as ``F + 3`` or above when the frontier had
+reached it 12 cycles before that frame opened, and as below when the highest frontier
+that the timeouts allow 12 cycles after the opening is still below it.
 
-* The drop is certain when, at that time, the newest frame lies 14 or more frames above
-  ``F``, or 13 above with ``F + 1`` and ``F + 2`` complete, or 13 above with ``a + 2r``
-  at 176 or more (``d`` taken as 0). Such a reference must be dropped and counted in
-  ``refs_dropped``.
-* The reference must be searched when the newest frame at the latest time lies less than
+* The drop is certain when, at the earliest read, the newest frame lies 14 or more frames
+  above ``F``, or 13 above with ``b`` not the last bin of ``F`` and either that frontier
+  at ``F + 3`` or above, the experiment frame at ``F + 15``, or ``s + 2r`` at 160 or
+  more with the least ``s`` that the crossing allows (``d`` taken as 0). Such a
+  reference must be dropped and counted in ``refs_dropped``.
+* The reference must be searched when the newest frame at the latest read lies less than
   13 frames above ``F`` (14 for the last bin of ``F``).
 * Otherwise it may go either way, each drop counted, where the bench bounds the scan
-  time or where the sum can decide it (13 above, not the last bin, the frontier not past
-  ``F + 2``). Any other such reference is reported as undecided.
+  time or where the third case of the rule can decide it (13 above, not the last bin,
+  that frontier not certainly at ``F + 3``), or where the run lets every such reference
+  go. Any other such reference is reported as undecided.
 
 The bench places the keeping side in ``bursts`` and ``limits`` (references 12 frames
-below the newest frame). In ``dead_link`` and ``dead_link_load`` a dead link completes
-each frame by its timeout (12 frames, and also 11 and 6 in ``dead_link_load``) while the
-other links load the search, and the model expects every reference searched. In
-``limits`` the references of links 8 and 1 lie 13 frames below the newest frame with the
-frontier one frame above theirs, and the bench bounds their scan reads (a search at most
-every four cycles from the frame's completion, the scan at most 14 references ahead of
-the search). They may go either way, except those of link 8 whose earliest read comes
-after the next case has completed the two frames above them, which must be dropped. No
-run requires a drop by the sum. Dropped references are checked in ``overload`` by their
-count alone, and no run drops a reference at a burst end's bin. In ``overload``
-partition 3 and then partition 0 drop 13 references across the status words of
-``refs_dropped`` and ``cfg_dropped``, and a drop before the read of ``refs_dropped``
-counts in the burst before its words, so the bench carries that excess into the next
-burst and requires none left at the end.
+below the newest frame). In ``dead_link``, ``dead_link_load`` and the comeback case of
+``dead_link_stress`` a dead link completes each frame by its timeout (12 frames, and also
+11 and 6 in ``dead_link_load``) while the other links load the search within the bound
+for which the Interface specification promises no loss. The model expects every
+reference searched there, and reports a reference that the rule drops for certain as
+undecided. In ``limits`` the references of links 8 and 1 lie 13 frames below the newest
+frame, which opens 60 cycles after the frame and the two above it have completed, and
+the bench bounds their scan reads (a search at most every four cycles from the frame's
+completion, the scan at most 14 references ahead of the search). Those whose earliest
+read follows the opening must be dropped, and the others may go either way. No run
+requires a drop by the third case. In the skewed and throttled cases of
+``dead_link_stress`` every reference 13 frames below the newest may go either way.
+Every live link there sends each packet after its frame has ended, which the rule keeps
+clear of ``frame_span``, so the model takes such a packet as accepted where its bounds on
+``S`` leave the check open (87 packets with seed 24 in the four-state simulator, all in
+the skewed case). Those bounds assume a search every four cycles, which the throttled
+case does not give, so its span checks rest on the rule alone. Dropped
+references are checked in ``overload`` by their count alone, and no run drops a
+reference at a burst end's bin. In ``overload`` partition 3 and then partition 0 drop
+13 references across the status words of ``refs_dropped`` and ``cfg_dropped``, and a
+drop before the read of ``refs_dropped`` counts in the burst before its words, so the
+bench carries that excess into the next burst and requires none left at the end.
 
 Runs
 ----
@@ -323,19 +336,19 @@ sends one a frame.
        primitive, while tag 3 sends at the link rate. Burst words right after a run of
        references. References 12 and 11 frames below their partition's newest frame,
        which link 3 and link 7 have opened up to ``S`` + 13. Then 63 references of
-       link 8 in one frame, while link 7 opens the frame 13 above it, whose internal
-       number has bit 7 set, and link 6 stays at that frame until the next case
-       completes the frames above it. The same with 63
-       references of link 1 while link 0 opens the frame 13 above them, whose internal
-       number has bit 2 set, and link 2 stays at that frame. A packet at ``S`` + 14 on
-       link 9, then searches while a burst end reads the counters.
+       link 8 in one frame, which every link at that frame follows with the two
+       frames above it, and 60 cycles after their close link 7 opens the frame 13
+       above, whose internal number has bit 7 set. The same with 63 references of
+       link 1 and link 0 opening the frame 13 above them, whose internal number has
+       bit 2 set. A packet at ``S`` + 14 on link 9, then searches while a burst end
+       reads the counters.
      - Rows read empty when their generation repeats, ``closed_tag`` after the
        timeout and the held primitive's search, ``frame_searched`` for the packet
        whose word 1 came 260 frames after its ``sop``, every reference at 12 frames
        below the newest searched, the references of links 8 and 1 at 13 frames below
-       the newest searched or dropped while the frontier stays one frame above them,
-       those of link 8 whose earliest read follows the completion of the two frames
-       above them dropped, each drop counted in ``refs_dropped``, and
+       the newest dropped where their earliest scan read follows that frame's opening,
+       and searched or dropped where it may come before, each drop counted in
+       ``refs_dropped``, and
        ``frame_span`` for the packet at ``S`` + 14.
      - R1, R2, R5
    * - ``saturation``
@@ -391,6 +404,22 @@ sends one a frame.
      - Every reference searched, ``refs_dropped`` 0 in every burst, the physics words
        against the model.
      - Frames and the span
+   * - ``dead_link_stress``
+     - Link 5 silent at ``T`` = 12 while every other link sends each frame's packet
+       after the frame has ended, ``REF_LINKS`` 0x003, mask 15 without conditions.
+       One burst each: links 0 and 1 with merged references of 64, 64, 64 and 20 in
+       separate bins over 16 frames, partition 0 starting each packet 40 cycles after
+       its frame ends and the others within four cycles. Then link 0 alone with 48
+       references a frame over 32 frames, in every bin but 0, 4, 8 and so on, and
+       ``trig_ready`` high one cycle in eight. Then link 0 alone with 34 and 64
+       references over 8 frames, the last frame ``F`` of 64, and link 5 sends a
+       packet of ``F + 13`` ten cycles after partition 0 opened that frame, which
+       completes its skipped frames at once. Light frames follow each load until
+       link 5 rejoins.
+     - ``frame_span`` 0 on every link in every burst. In the first two bursts drops
+       may come, each counted in ``refs_dropped``. In the third, ``frame_skipped``
+       once for link 5's packet, every reference searched and ``refs_dropped`` 0.
+     - D1, D2, D5
    * - ``window_edge``
      - ``W`` = 0, a primitive in bin 63 of frame F on link b, frame F closed on every
        link, frame F + 1 held open on the reference link, a primitive in bin 1 of
@@ -497,6 +526,11 @@ cycles over its four samples, the most that the wait for a search slot explains.
 
 Results
 -------
+
+On the RTL and bench of the span-drop change, all 24 runs of ``tb/runs.txt`` pass in
+the four-state simulator (run record Span drop for late frames). ``limits`` compares
+1,262 words over 494.5 us there, and the figures of ``workload`` and ``latency`` are
+those below.
 
 The runs below are on the RTL of 022dd53 and the bench of the survivor cases of
 Coverage and mutants below (``make sim``), with the plusargs of ``tb/runs.txt``, in the

@@ -42,7 +42,12 @@ package l0tp_ref_model_pkg;
   // SCAN BOUNDS IN CYCLES
   localparam int SCAN_LEAD = 14;           // references read by the scan ahead of their search
   localparam int NEWEST_DELAY = 12;        // word 1 at the port to the newest frame at the scan
-  localparam int DROP_SUM = 176;           // a + 4d + 2r at which a reference 13 frames below drops
+  localparam int DROP_SUM = 160;           // s + 8d + 2r at which a reference 13 frames below drops
+
+  // SPAN DROP MODES
+  localparam int DROPS_BY_RULE = 0;        // certain drops required, undecided references reported
+  localparam int DROPS_NONE = 1;           // the stimulus keeps every reference, a certain drop is reported
+  localparam int DROPS_LOOSE = 2;          // references the bounds leave open may go either way
 
   typedef struct packed {
     logic [15:0] id;
@@ -279,6 +284,9 @@ package l0tp_ref_model_pkg;
     l0tp_event events[$];
     realtime front_time[$];
     longint  front_value[$];
+    realtime front_hi_time[$];   // highest frontier the design can hold, and the frame_hi it assumed
+    longint  front_hi_value[$];
+    longint  front_hi_frame[$];
 
     // SLOWEST SEARCH THE SPECIFICATION ALLOWS
     realtime server_time;
@@ -286,6 +294,11 @@ package l0tp_ref_model_pkg;
     bit      served_dropped;     // the last bin passed held a dropped reference
     int      ref_bins[longint];  // partitions of each reference bin, one bit each
     bit      drops_free;         // the run lets dropped references go uncounted by the model
+    int      drop_mode;          // mode given to the references written from now on
+    int      ref_mode[longint];  // mode of each reference bin
+    bit      late_promise;       // a packet sent after its frame has ended passes the span check
+    int      span_promised;      // packets that passed the span check on that promise alone
+    int      drops_required;     // references of the segment dropped for certain
     realtime newest_time[$];     // newest frame of each partition, as a history
     realtime scan_after[LINKS][longint];   // earliest scan read of a bin less NEWEST_DELAY, where the bench bounds it
     int      newest_part[$];
@@ -312,6 +325,9 @@ package l0tp_ref_model_pkg;
       tie_break = tie_break_in;
       backlog_frames = 2;
       search_wait = SEARCH_WAIT_MAX;
+      drops_free = 0;
+      drop_mode = DROPS_BY_RULE;
+      late_promise = 0;
       t_ts = 0;
       time_valid = 1;
       core_reset(0);
@@ -371,6 +387,11 @@ package l0tp_ref_model_pkg;
       events.delete();
       front_time.delete();
       front_value.delete();
+      front_hi_time.delete();
+      front_hi_value.delete();
+      front_hi_frame.delete();
+      ref_mode.delete();
+      span_promised = 0;
       expected.delete();
       accepted_prims = 0;
       packets_opened = 0;
@@ -454,12 +475,51 @@ package l0tp_ref_model_pkg;
       return g;
     endfunction
 
+    // Highest frontier the design can hold at t: a slot that the timeout may have closed
+    // by then does not hold its link
+    function longint global_front_hi(realtime t);
+      longint g = 64'sh7fffffffffffffff;
+      longint f_hi = frame_hi(t);
+      int timeout = cfg().timeout();
+      for (int l = 0; l < LINKS; l++) begin
+        longint oldest = next_hi[l];
+        for (int s = 0; s < SLOTS_MAX; s++) begin
+          if (s_open[l][s] && !s_drop[l][s] && !s_config[l][s] && s_header[l][s] && s_frame[l][s] + timeout >= f_hi) begin
+            if (s_frame[l][s] < oldest) oldest = s_frame[l][s];
+          end
+        end
+        if (oldest < g) g = oldest;
+      end
+      return g;
+    endfunction
+
     function void note_front(realtime t);
       longint g = global_front(0);
+      longint g_hi = global_front_hi(t);
+      longint f_hi = frame_hi(t);
+      int last = front_hi_value.size() - 1;
       if (front_value.size() == 0 || front_value[front_value.size() - 1] != g) begin
         front_time.push_back(t);
         front_value.push_back(g);
       end
+      if (last < 0 || front_hi_value[last] != g_hi || front_hi_frame[last] != f_hi) begin
+        front_hi_time.push_back(t);
+        front_hi_value.push_back(g_hi);
+        front_hi_frame.push_back(f_hi);
+      end
+    endfunction
+
+    // Bound on the frontier that the design holds at t. A record holds until the next one
+    // while the current frame stays below the timeouts it assumed. Otherwise a timeout
+    // may have moved the frontier before the next record, which is taken instead.
+    function longint front_hi_at(realtime t);
+      int k = -1;
+      for (int i = 0; i < front_hi_time.size(); i++) begin
+        if (front_hi_time[i] <= t) k = i;
+      end
+      if (k >= 0 && frame_hi(t) <= front_hi_frame[k]) return front_hi_value[k];
+      if (k + 1 < front_hi_time.size()) return front_hi_value[k + 1];
+      return global_front_hi(t);
     endfunction
 
     // First time the certain frontier reached frame f
@@ -544,31 +604,53 @@ package l0tp_ref_model_pkg;
       return g;
     endfunction
 
-    // Time at which the partition's newest frame reached the value it holds at t
-    function realtime newest_since(int p, realtime t);
-      longint n = newest_at(p, t);
-      realtime since = t;
+    // First time the partition's newest frame reached f or more, else -1
+    function realtime newest_reached(int p, longint f);
+      realtime since = -1.0;
       for (int i = 0; i < newest_time.size(); i++) begin
-        if (newest_part[i] == p && newest_time[i] <= t && newest_value[i] >= n && newest_time[i] < since) since = newest_time[i];
+        if (newest_part[i] == p && newest_value[i] >= f && (since < 0 || newest_time[i] < since)) since = newest_time[i];
       end
       return since;
     endfunction
 
+    // Latest time at which the design's experiment frame can reach internal frame f. A
+    // frame below the current base was passed by the last remap at the latest.
+    function realtime exp_reached_late(longint f);
+      if (f < base) return t_remap + 18.0 * CORE_PERIOD + SYNC_LAG_MAX;
+      return t_ts + real'(f - base) * 64.0 * exp_period + SYNC_LAG_MAX;
+    endfunction
+
+    // The frontier that the partition takes when its newest frame becomes F + 13: 1 when
+    // it lies at F + 3 or above for certain, 0 when below for certain, 2 when unsure. The
+    // newest frame and the frontier reach the scan 0 to NEWEST_DELAY cycles after the port.
+    function int lag_state(int p, longint f);
+      realtime t_n = newest_reached(p, f + 13);
+      realtime delay = real'(NEWEST_DELAY) * CORE_PERIOD;
+      if (t_n < 0) return 0;
+      if (front_at(t_n - delay) >= f + 3) return 1;
+      if (front_hi_at(t_n + delay) <= f + 2) return 0;
+      return 2;
+    endfunction
+
     // Certain drop of a reference at bin b of frame F, for a scan read no earlier than
     // t + NEWEST_DELAY cycles. The design takes the newest frame and the frontier up to
-    // NEWEST_DELAY cycles after the model notes them, so both are read at t, and the age
-    // a of the newest frame is at least t less the time it was noted. The bins d from the
-    // search watermark are taken as 0, their least value.
+    // NEWEST_DELAY cycles after the model notes them, so both are read at t. At 13 frames
+    // below the newest frame the drop is certain when the frontier was at F + 3 or above
+    // for certain when that frame became the newest, or when the experiment frame can
+    // only be F + 15 or above at the read, or when s + 2r reaches DROP_SUM with the
+    // least s that the crossing of the experiment time allows (d taken as 0).
     function bit drop_certain(int p, longint key, realtime t);
       longint f = floor_div(key, 64);
       longint j = key - 64 * f;
       longint n = newest_at(p, t);
-      real age;
+      realtime t_read = t + real'(NEWEST_DELAY) * CORE_PERIOD;
+      real s;
       if (n >= f + 14) return 1;
       if (n != f + 13 || j == 63) return 0;
-      if (front_at(t) >= f + 3) return 1;
-      age = (t - newest_since(p, t)) / CORE_PERIOD;
-      return age + 2.0 * real'(63 - j) >= real'(DROP_SUM);
+      if (lag_state(p, f) == 1) return 1;
+      if (t_read >= exp_reached_late(f + 15)) return 1;
+      s = (t_read - exp_reached_late(f + 14)) / CORE_PERIOD;
+      return s + 2.0 * real'(63 - j) >= real'(DROP_SUM);
     endfunction
 
     // A drop is possible once the newest frame noted by t lies 13 frames above F, or 14
@@ -579,12 +661,13 @@ package l0tp_ref_model_pkg;
       return newest_at(p, t) >= f + (j == 63 ? 14 : 13);
     endfunction
 
-    // The sum a + 4d + 2r may decide the reference: b is not the last bin of F, and the
-    // newest frame may stand 13 above F while the frontier has not passed F + 2
+    // The third case of the rule may decide the reference: b is not the last bin of F,
+    // the newest frame may stand 13 above F in the bracket, and the frontier may have
+    // been below F + 3 when it got there
     function bit drop_by_sum(int p, longint key, realtime t_lo, realtime t_hi);
       longint f = floor_div(key, 64);
       longint j = key - 64 * f;
-      return j != 63 && newest_at(p, t_lo) <= f + 13 && newest_at(p, t_hi) >= f + 13 && front_at(t_lo) <= f + 2;
+      return j != 63 && newest_at(p, t_lo) <= f + 13 && newest_at(p, t_hi) >= f + 13 && lag_state(p, f) != 1;
     endfunction
 
     // A bin becomes a reference once the frontier lies above the frame of b + 1, at either W
@@ -784,8 +867,22 @@ package l0tp_ref_model_pkg;
         s_lo = search_frame_lo(t);
         span_hi = s_hi + 13;
         span_lo = s_lo + 13;
-        if (f > span_lo && f <= span_hi) issue($sformatf("link %0d frame %0d at the span limit (S %0d to %0d, front %0d)", l, f, s_lo, s_hi, front_at(t - 300.0)));
+        // The drop rule retires a frame before a link that sends after its frame has ended
+        // can open the frame 14 above it (Interface specification, Window search). A run
+        // with late_promise takes such a packet as accepted where the bounds on S leave
+        // the check open, and reports one that they put beyond the span.
         span_drop = f > span_hi;
+        if (f > span_lo && f <= span_hi) begin
+          if (late_promise && frame_at(s_sop_time[l][tag]) > f) begin
+            span_drop = 0;
+            span_promised++;
+          end else begin
+            issue($sformatf("link %0d frame %0d at the span limit (S %0d to %0d, front %0d)", l, f, s_lo, s_hi, front_at(t - 300.0)));
+          end
+        end
+        if (span_drop && late_promise && frame_at(s_sop_time[l][tag]) > f) begin
+          issue($sformatf("link %0d frame %0d sent after its frame beyond the span (S at most %0d)", l, f, s_hi));
+        end
         if (rm_pending && t >= rm_edge + 7.0 * CORE_PERIOD) begin
           window_rule(l, f, t, span_drop);
         end
@@ -845,6 +942,7 @@ package l0tp_ref_model_pkg;
       if (cfg().ref_links[l]) begin
         if (ref_bins.exists(key)) ref_bins[key] = ref_bins[key] | (1 << (l / 3));
         else ref_bins[key] = 1 << (l / 3);
+        ref_mode[key] = drop_mode;
       end
       accepted_prims++;
     endfunction
@@ -1060,6 +1158,7 @@ package l0tp_ref_model_pkg;
               realtime tl;
               bit drop_sure;
               bit drop_maybe;
+              int mode;
               // The scan reads the row between the frame's completion, or the bench's later
               // bound, and three frames after it
               if (tc < 0) tc = t_end;
@@ -1068,9 +1167,17 @@ package l0tp_ref_model_pkg;
               tl = tc + 3.0 * 64.0 * exp_period;
               drop_sure = drop_certain(l / 3, key, ts);
               drop_maybe = drop_possible(l / 3, key, tl);
+              mode = ref_mode.exists(key) ? ref_mode[key] : drop_mode;
+              if (!drops_free && mode == DROPS_NONE) begin
+                if (drop_sure) issue($sformatf("link %0d reference at bin %0d is dropped for certain where none may be", l, key));
+                drop_sure = 0;
+                drop_maybe = 0;
+              end
               // A reference that the bounds do not decide may go either way, and its search
-              // is marked so, where the bench bounds the scan time or the sum may decide it
-              if (!drops_free && !drop_sure && drop_maybe && (scan_after[l].exists(key) || drop_by_sum(l / 3, key, ts, tl))) begin
+              // is marked so, where the bench bounds the scan time or the third case of the
+              // rule may decide it, or where the run lets any such reference go
+              if (!drops_free && !drop_sure && drop_maybe &&
+                  (mode == DROPS_LOOSE || scan_after[l].exists(key) || drop_by_sum(l / 3, key, ts, tl))) begin
                 if (either_fine.exists(key)) issue($sformatf("link %0d reference at bin %0d near the span drop beside another", l, key));
                 either_fine[key] = int'(link_bins[l][key].fine);
                 either_link[key] = l;
@@ -1093,6 +1200,8 @@ package l0tp_ref_model_pkg;
         end
       end
 
+      drops_required = 0;
+      foreach (drop_at[k]) drops_required += drop_at[k];
       foreach (either_fine[k]) begin
         if (ref_fine.exists(k)) begin
           issue($sformatf("reference at bin %0d near the span drop beside a kept one", k));

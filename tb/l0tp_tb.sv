@@ -181,7 +181,7 @@ module l0tp_tb;
 
   // OUTPUT MONITOR
   int      reset_cycles;
-  int      ready_mode;            // 0 always ready, 1 random, 2 held low
+  int      ready_mode;            // 0 always ready, 1 random, 2 held low, 3 one cycle in eight
   bit      held;
   logic [63:0] held_word;
   bit      valid_before;
@@ -229,6 +229,7 @@ module l0tp_tb;
     case (ready_mode)
       0: trig_ready <= 1'b1;
       1: trig_ready <= $urandom_range(0, 3) != 0;
+      3: trig_ready <= cycle % 8 == 0;
       default: trig_ready <= 1'b0;
     endcase
   end
@@ -272,6 +273,10 @@ module l0tp_tb;
     end
     if (board.droppable_physics > 0) begin
       $display("segment %0d: %0d searches whose references may be dropped, %0d of them dropped", segments_checked, board.droppable_physics, board.dropped_physics);
+    end
+    if (models[0].drops_required > 0) $display("segment %0d: %0d references dropped for certain", segments_checked, models[0].drops_required);
+    if (models[0].span_promised > 0) begin
+      $display("segment %0d: %0d packets sent after their frame passed a span check that the bounds left open", segments_checked, models[0].span_promised);
     end
     $display("segment %0d: %0d words compared, %0d physics, %0d primitives accepted, %0d packets opened",
              segments_checked, obs.size(), board.matched_physics, models[0].accepted_prims, models[0].packets_opened);
@@ -2775,26 +2780,24 @@ module l0tp_tb;
 
   // REFERENCES PAST THE SPAN DROP
   // Follows drop_bound, which leaves links 3, 7 and 11 at n + 12, the others at n + 1 and
-  // the search frame at n + 1. With f = n + 2, every link below f opens f, and link 8 hits
-  // bins 0 to 62 of f and closes it last. Link 7 then opens f + 11 and f + 12, and 60
-  // cycles after the close f + 13, whose internal number has bit 7 set, while links 6
-  // and 8 stay at f. The search frame has moved to f after the first searches, so f + 13
-  // opens, and every reference of f lies 13 frames below partition 2's newest frame.
-  // While the frontier stays at f + 1, its drop rests on the sum a + 4d + 2r of the
-  // drop rule, which the bench does not bound. drop_past_newest_link0 then closes the
-  // frames from f + 1 up to its g - 1 on every link while the scan of f still runs.
-  // Where those include f + 2, every reference that the scan reads after that is
-  // dropped. The models judge the references of drop_bound against the newest frame up
-  // to three frames after they became references, so link 8 closes f only after that.
+  // the search frame at n + 1. With f = n + 2, every link below f opens f, f + 1 and
+  // f + 2, and link 8 hits bins 0 to 62 of f and closes it first. Link 7 then opens
+  // f + 11 and f + 12, and 60 cycles after the close f + 13, whose internal number has
+  // bit 7 set. The search frame has moved to f after the first searches, so f + 13
+  // opens, and every reference of f lies 13 frames below partition 2's newest frame
+  // with the frontier at f + 3 when that frame opened, so the search lags by whole
+  // frames. The references that the scan reads after the opening must be dropped, and
+  // the earlier ones may go either way. The models judge the references of drop_bound
+  // against the newest frame up to three frames after they became references, so link
+  // 8 closes f only after that.
   //
   // The searches of f come at most one every four cycles from the close, and the scan
   // reads a bin at most SCAN_LEAD references ahead of its search (six in the link's
   // queue, two in the top's queue for the partition and the merge registers between).
   // So bin b is read no earlier than 4 * (b - SCAN_LEAD) cycles after the close. The
   // newest frame and the frontier reach the scan at most NEWEST_DELAY cycles after the
-  // port. The models take a bin as dropped for certain where f + 13 had opened and the
-  // frontier had passed f + 2 by that bound, and as either where f + 13 may have opened
-  // before the read.
+  // port. The models take a bin as dropped for certain where f + 13 had opened by that
+  // bound, and as either where f + 13 may have opened before the read.
   task automatic drop_past_bound();
     longint f;
     int hit_bins;
@@ -2816,7 +2819,8 @@ module l0tp_tb;
     for (int l = 0; l < link_count; l++) begin
       if (next_ext[l] != f) continue;
       push_packet(l, take_tag(l), f, l == 8 ? hits : none, $realtime);
-      next_ext[l] = f + 1;
+      for (int k = 1; k <= 2; k++) push_packet(l, take_tag(l), f + k, none, $realtime);
+      next_ext[l] = f + 3;
     end
     wait_eop(8, t_close);
     for (int k = 11; k <= 12; k++) push_packet(7, take_tag(7), f + k, none, $realtime);
@@ -2834,11 +2838,11 @@ module l0tp_tb;
   // Follows drop_past_bound, with link 0 as partition 0's newest link and link 1 as its
   // reference link, on the first frame g above link 0's next whose g + 13 has bit 2 of
   // its internal number set. Every link below g first closes the frames up to g - 1, and
-  // link 4 hits bin 0 of its first one. Link 0 then opens g to g + 12, link 1 hits bins
-  // 0 to 62 of g and closes it last, and 60 cycles after the close link 0 opens g + 13
-  // while link 2 stays at g. Every reference of link 1 then lies 13 frames below
-  // partition 0's newest frame with the frontier at g + 1, and may be searched or
-  // dropped, as in drop_past_bound before its frontier moved.
+  // link 4 hits bin 0 of its first one. Link 0 then opens g to g + 12, the other links
+  // at g open g to g + 2, link 1 hits bins 0 to 62 of g and closes it first, and 60
+  // cycles after the close link 0 opens g + 13. Every reference of link 1 then lies 13
+  // frames below partition 0's newest frame with the frontier at g + 3 when it opened,
+  // and those read after the opening must be dropped, as in drop_past_bound.
   //
   // The scans read the empty rows of the frames up to g - 1 at one row in four cycles at
   // least, and the search frame follows them, so the wait allows 128 cycles a frame
@@ -2878,7 +2882,9 @@ module l0tp_tb;
     for (int l = 0; l < link_count; l++) begin
       if (next_ext[l] != g) continue;
       push_packet(l, take_tag(l), g, l == 1 ? hits : none, $realtime);
-      next_ext[l] = g + 1;
+      if (l == 0) continue;
+      for (int k = 1; k <= 2; k++) push_packet(l, take_tag(l), g + k, none, $realtime);
+      next_ext[l] = g + 3;
     end
     for (int k = 1; k <= 12; k++) push_packet(0, take_tag(0), g + k, none, $realtime);
     wait_eop(1, t_close);
@@ -3791,8 +3797,8 @@ module l0tp_tb;
   // still be searched, so the models expect no drop. The case repeats with T = 12 written.
 
   task automatic test_dead_link();
-    models[0].drops_free = 1;
-    models[1].drops_free = 1;
+    models[0].drop_mode = DROPS_NONE;
+    models[1].drop_mode = DROPS_NONE;
     model_ticks = 1;
     cfg_add('h0001, 12'b0000_0000_0001);
     cfg_add('h0002, 'h8000);
@@ -3879,8 +3885,8 @@ module l0tp_tb;
   endfunction
 
   task automatic test_dead_link_load();
-    models[0].drops_free = 1;
-    models[1].drops_free = 1;
+    models[0].drop_mode = DROPS_NONE;
+    models[1].drop_mode = DROPS_NONE;
     model_ticks = 1;
     cfg_add('h0001, 1 << LOAD_REF_LINK);
     cfg_add('h0002, 'h8000);
@@ -3912,6 +3918,161 @@ module l0tp_tb;
       traffic(2);
     end
     end_of_run_drain();
+  endtask
+
+  // DEAD LINK UNDER STRESS
+  // Link 5 (partition 1) is silent through each case at T = 12 while every other link
+  // sends each frame's packet after the frame has ended, so the search runs 12 frames
+  // late and every frame completes by the timeout. REF_LINKS holds links 0 and 1 in
+  // every case, and link 1 sends empty packets where a case has one reference link.
+  // Mask 15 fires on every search. The three cases, one burst each:
+  //  * skew: links 0 and 1 give merged references of 64, 64, 64 and 20 in separate bins,
+  //    partition 0 starts each packet 40 cycles after its frame ends and the others
+  //    within 4 cycles. Drops may come, each counted.
+  //  * throttle: link 0 gives 48 references a frame while trig_ready is high one cycle
+  //    in eight, so the FIFO fills and the search slows to one every eight cycles.
+  //    Drops may come, each counted. The references take every bin but bins 0, 4, 8
+  //    and so on, bin 63 among them. The place of the last kept bins decides whether a
+  //    search slower than one in four cycles still retires the frame in time, and
+  //    random bins reach the late case only with some seeds.
+  //  * comeback: link 0 alternates 34 and 64 references and the loaded frames end on a
+  //    frame F of 64. Link 5 sends a packet of F + 13 ten cycles after partition 0 opened
+  //    F + 13, which skips its frames up to F + 12 and moves the frontier past F + 2 while
+  //    the search is still in F. The frontier at the opening decides, so no reference may
+  //    be dropped.
+  // The later frames are light, so each case drains before link 5 rejoins and its burst
+  // ends. A packet sent after its frame has ended passes the span check, which the
+  // models take as given where their bounds leave it open.
+  localparam int STRESS_CASES = 3;
+  localparam int STRESS_DEAD_LINK = 5;
+  localparam int STRESS_SKEW_CYCLES = 40;
+  localparam int STRESS_COMEBACK_CYCLES = 10;
+  localparam int STRESS_LOAD [STRESS_CASES] = '{16, 32, 8};
+  localparam int STRESS_MODE [STRESS_CASES] = '{DROPS_LOOSE, DROPS_LOOSE, DROPS_NONE};
+  int stress_cases = STRESS_CASES;
+
+  function automatic int stress_refs(int c, int k);
+    int skew_refs [4] = '{64, 64, 64, 20};
+    if (c == 0) return skew_refs[k % 4];
+    if (c == 1) return 48;
+    return (STRESS_LOAD[2] - 1 - k) % 2 == 0 ? 64 : 34;
+  endfunction
+
+  // One frame of every live link: ref_count references spread over the reference links
+  // of the case in separate bins, other_count primitives on each of the others
+  function automatic void stress_frame(int c, int ref_count, int other_count);
+    int pool[$];
+    int mine[2][$];
+    for (int b = 0; b < 64; b++) begin
+      if (!(c == 1 && ref_count == 48 && b % 4 == 0)) pool.push_back(b);
+    end
+    if (c != 1 || ref_count != 48) pool.shuffle();
+    for (int b = 0; b < ref_count; b++) begin
+      if (c == 0) mine[b % 2].push_back(pool[b]);
+      else mine[0].push_back(pool[b]);
+    end
+    for (int l = 0; l < link_count; l++) begin
+      prim_t prims[$];
+      longint e;
+      realtime start;
+      if (!link_active[l]) continue;
+      e = next_ext[l];
+      start = (c == 0 && l < 3) ? frame_start(e + 1) + real'(STRESS_SKEW_CYCLES) * core_period : $realtime;
+      if (l < 2) begin
+        prims_from_bins(l, e, mine[l], prims);
+        if (c != 0 && l == 0) push_packet_ahead(l, e, prims);
+        else push_packet(l, take_tag(l), e, prims, start);
+      end else begin
+        random_prims(l, e, other_count, prims);
+        push_packet(l, take_tag(l), e, prims, start);
+      end
+      next_ext[l] = e + 1;
+    end
+  endfunction
+
+  // Link 5 comes back with a packet of the frame that partition 0 has just opened
+  task automatic stress_comeback(longint e);
+    realtime t_open;
+    prim_t prims[$];
+    while (models[0].newest_reached(0, e + models[0].base) < 0) @(posedge core_clk);
+    t_open = models[0].newest_reached(0, e + models[0].base);
+    random_prims(STRESS_DEAD_LINK, e, 2, prims);
+    push_packet(STRESS_DEAD_LINK, take_tag(STRESS_DEAD_LINK), e, prims, t_open + real'(STRESS_COMEBACK_CYCLES - 1) * core_period);
+    next_ext[STRESS_DEAD_LINK] = e + 1;
+    link_active[STRESS_DEAD_LINK] = 1;
+    $display("stress comeback: partition 0 opened frame %0d at %0.1f ns, link %0d sends it from %0.1f ns",
+             e + models[0].base, t_open, STRESS_DEAD_LINK, t_open + real'(STRESS_COMEBACK_CYCLES) * core_period);
+  endtask
+
+  // Counts of every burst's status words, for the record of the run
+  function automatic void stress_counts();
+    int burst;
+    burst = 0;
+    foreach (obs[i]) begin
+      string spans;
+      int dropped;
+      int skipped;
+      if (obs[i][63:60] != 4'd2) continue;
+      spans = "";
+      dropped = -1;
+      skipped = -1;
+      for (int k = i + 1; k < obs.size() && k <= i + STATUS_WORDS; k++) begin
+        if (obs[k][63:60] != 4'd3) break;
+        if (obs[k][59:56] == 4'd15 && obs[k][51:48] == 4'(T_REFS_DROPPED)) dropped = int'(obs[k][15:0]);
+        if (obs[k][59:56] != 4'd15 && obs[k][51:48] == 4'(C_FRAME_SPAN) && obs[k][15:0] != 16'd0) begin
+          spans = {spans, $sformatf(" link %0d: %0d", obs[k][55:52], obs[k][15:0])};
+        end
+        if (obs[k][59:56] != 4'd15 && obs[k][55:52] == 4'(STRESS_DEAD_LINK) && obs[k][51:48] == 4'(C_FRAME_SKIPPED)) skipped = int'(obs[k][15:0]);
+      end
+      $display("stress burst %0d: refs_dropped %0d, frame_span%s, frame_skipped of link %0d %0d", burst, dropped,
+               spans == "" ? " 0 on every link" : spans, STRESS_DEAD_LINK, skipped);
+      burst++;
+    end
+  endfunction
+
+  task automatic test_dead_link_stress();
+    model_ticks = 1;
+    foreach (models[k]) models[k].late_promise = 1;
+    cfg_add('h0000, 0);
+    cfg_add('h0001, 12'b0000_0000_0011);
+    cfg_add('h0002, 'h8000);
+    write_config(0);
+    for (int c = 0; c < stress_cases; c++) begin
+      int timeout;
+      int promised;
+      longint last_loaded;
+      timeout = models[0].cfg().timeout();
+      promised = models[0].span_promised;
+      foreach (models[k]) models[k].drop_mode = STRESS_MODE[c];
+      burst_pulse(1);
+      prims_per_packet = 2;
+      traffic(2);
+      while (next_ext[0] < ext_frame_now()) traffic(1);
+
+      // Load, then light frames until the search has passed every loaded frame
+      link_active[STRESS_DEAD_LINK] = 0;
+      if (c == 1) ready_mode = 3;
+      last_loaded = next_ext[0] + STRESS_LOAD[c] - 1;
+      for (int k = 0; k < STRESS_LOAD[c] + timeout + 3; k++) begin
+        wait_until(frame_start(next_ext[0] + 1) + 8.0);
+        if (k < STRESS_LOAD[c]) stress_frame(c, stress_refs(c, k), 6);
+        else stress_frame(c, 2, 2);
+        if (c == 2 && next_ext[0] == last_loaded + 14) stress_comeback(last_loaded + 13);
+      end
+      $display("stress case %0d: %0d loaded frames up to external frame %0d, T = %0d, %0d span checks passed on the promise", c,
+               STRESS_LOAD[c], last_loaded, timeout, models[0].span_promised - promised);
+      ready_mode = 0;
+
+      if (!link_active[STRESS_DEAD_LINK]) begin
+        link_active[STRESS_DEAD_LINK] = 1;
+        next_ext[STRESS_DEAD_LINK] = next_ext[0];
+      end
+      traffic(2);
+      burst_pulse(0);
+      traffic(2);
+    end
+    end_of_run_drain();
+    stress_counts();
   endtask
 
   // W RISES AFTER A FRAME HAS BEEN SEARCHED
@@ -4316,6 +4477,14 @@ module l0tp_tb;
 
   initial begin
     wait (test_started);
+    if (test_name == "dead_link_stress") begin
+      test_dead_link_stress();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
     if (test_name == "window_edge") begin
       test_window_edge();
       test_ended = 1;
@@ -4374,7 +4543,7 @@ module l0tp_tb;
     if (test_name inside {"workload", "latency", "errors", "timeouts", "bursts", "fifo", "reset_core",
                           "reset_exp", "overload", "boundary", "config", "limits", "saturation", "cfg_store",
                           "start_frame", "dead_link", "window_edge", "burst_events", "ts_resets",
-                          "reset_ready", "release_events", "dead_link_load"}) begin
+                          "reset_ready", "release_events", "dead_link_load", "dead_link_stress"}) begin
       test_started = 1;
       wait (test_ended);
     end else begin

@@ -30,7 +30,9 @@ module l0tp_link #(
   output logic [25:0] oldest,
   output logic [25:0] newest,
   input  logic [8:0]  part_newest,    // low bits of the partition's newest frame
-  input  logic [7:0]  newest_age,     // cycles since it changed
+  input  logic [8:0]  frame_now,      // low bits of the experiment frame
+  input  logic [7:0]  frame_age,      // cycles since it changed
+  input  logic        newest_lagging,
 
   // SEARCH
   input  logic [1:0]  phase,
@@ -236,7 +238,9 @@ module l0tp_link #(
     .cfg_reference (cfg_reference),
     .front_global  (front_global),
     .newest        (part_newest),
-    .newest_age    (newest_age),
+    .frame_now     (frame_now),
+    .frame_age     (frame_age),
+    .newest_lagging (newest_lagging),
     .search_low    (srch_watermark[6:0]),
     .phase         (phase),
     .scan_blocked  (scan_blocked),

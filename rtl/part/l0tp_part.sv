@@ -216,7 +216,9 @@ module l0tp_part #(
   logic [2:0]  link_ref_ready;
   logic [31:0] link_ref_watermark [LINKS];
   logic [2:0]  link_ref_dropped;
-  logic [7:0]  newest_age;
+  logic [8:0]  frame_now;
+  logic [7:0]  frame_age;
+  logic        newest_lagging;
   logic [3:0]  link_stat_sel;
   logic [2:0]  link_stat_clear;
   logic [15:0] link_stat_value [LINKS];
@@ -247,7 +249,9 @@ module l0tp_part #(
       .oldest         (link_oldest[l]),
       .newest         (link_newest[l]),
       .part_newest    (front_newest[8:0]),
-      .newest_age     (newest_age),
+      .frame_now      (frame_now),
+      .frame_age      (frame_age),
+      .newest_lagging (newest_lagging),
       .phase          (phase),
       .srch_valid     (srch_valid_q),
       .srch_bin       (srch_bin_q),
@@ -300,8 +304,12 @@ module l0tp_part #(
     .link_oldest  (link_oldest),
     .link_newest  (link_newest),
     .front_oldest (front_oldest),
-    .front_newest (front_newest),
-    .newest_age   (newest_age)
+    .now_frame      (now_frame_q[8:0]),
+    .front_global   (front_global_q[8:0]),
+    .front_newest   (front_newest),
+    .frame_now      (frame_now),
+    .frame_age      (frame_age),
+    .newest_lagging (newest_lagging)
   );
 
   // STATUS

@@ -4,9 +4,13 @@ module l0tp_part_frontier (
   input  logic        rst_n,
   input  logic [25:0] link_oldest [3],
   input  logic [25:0] link_newest [3],
+  input  logic [8:0]  now_frame,
+  input  logic [8:0]  front_global,
   output logic [25:0] front_oldest,
   output logic [25:0] front_newest,
-  output logic [7:0]  newest_age      // cycles since front_newest last changed, saturating
+  output logic [8:0]  frame_now,      // now_frame a cycle later
+  output logic [7:0]  frame_age,      // cycles since frame_now changed, saturating
+  output logic        newest_lagging  // the two frames above front_newest - 13 were complete at its change
 );
 
   // Modulo order: a lies below b when their difference is negative. Live
@@ -60,14 +64,30 @@ module l0tp_part_frontier (
     front_newest <= newest_next;
   end
 
-  // NEWEST FRAME AGE
-  // The age restarts in the cycle in which front_newest takes a new value,
-  // so that no scan read sees the new frame with the old frame's age.
+  // SPAN DROP STATE
+  // Both are taken in the cycle in which their frame changes, so that no
+  // scan read sees a new frame with the old age or flag.
+  logic [8:0] frontier_ahead;
+
+  assign frontier_ahead = front_global - newest_next[8:0];
+
   always_ff @(posedge clk) begin
-    if (!rst_n || newest_next[8:0] != front_newest[8:0]) begin
-      newest_age <= '0;
-    end else if (newest_age != 8'hff) begin
-      newest_age <= newest_age + 8'd1;
+    if (!rst_n) begin
+      newest_lagging <= 1'b0;
+    end else if (newest_next[8:0] != front_newest[8:0]) begin
+      newest_lagging <= $signed(frontier_ahead) >= -9'sd10;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    frame_now <= now_frame;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || now_frame != frame_now) begin
+      frame_age <= '0;
+    end else if (frame_age != 8'hff) begin
+      frame_age <= frame_age + 8'd1;
     end
   end
 

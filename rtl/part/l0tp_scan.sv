@@ -9,7 +9,9 @@ module l0tp_scan (
   input  logic        cfg_reference,
   input  logic [25:0] front_global,
   input  logic [8:0]  newest,         // low bits of the partition's newest frame
-  input  logic [7:0]  newest_age,     // cycles since it changed
+  input  logic [8:0]  frame_now,      // low bits of the experiment frame
+  input  logic [7:0]  frame_age,      // cycles since it changed
+  input  logic        newest_lagging, // frames newest - 12 and newest - 11 were complete at its change
   input  logic [6:0]  search_low,     // low bits of the search watermark
   input  logic [1:0]  phase,
   input  logic        scan_blocked,   // a queued write is for the pointer's row
@@ -53,31 +55,36 @@ module l0tp_scan (
   assign limit = {limit_frame, 6'h3f};
 
   // SPAN DROP
-  // A reference at bin b of frame F is dropped when F lies 14 or more frames
-  // below the partition's newest frame N, or 13 below it while F + 1 and
-  // F + 2 are complete, so that the search lags by whole frames. A frame
-  // that a timeout of 12 frames completed reaches 13 below N with F + 2
-  // still open, and keeps b until the search can no longer pass F before
-  // the links open N + 1, 196 cycles or more after N on links that send
-  // after their frame. The search reaches b from the search watermark w at
-  // one bin every four cycles, and the scan then passes the rest of F at two
-  // bins every four cycles, so b is dropped once age + 4(b - w) + 2(63 - j)
-  // reaches 176, with j its place in F. The last bin of a frame is searched
-  // with the next frame, which F waits for anyway. At 13 below N, F is the
-  // search frame, so b - w lies below 128.
-  localparam int SPAN_BUDGET = 176;
+  // A reference at bin b of frame F is dropped when F lies 13 or more frames
+  // below the partition's newest frame N (14 for a frame's last bin) and
+  // the search lags by whole frames, F + 1 and F + 2 having been complete
+  // when N opened. A frame that a timeout completed late reaches 13 below N
+  // without that, and keeps b while the search can pass F before links that
+  // send after their frame open F + 14, when the experiment frame reaches
+  // F + 15. From the read, the search takes at most eight cycles a bin from
+  // the search watermark w to b, and the scan passes the rest of F at two
+  // bins every four cycles, so b is dropped once frame_age + 8(b - w)
+  // + 2(63 - j) reaches 160, with j its place in F and frame_age counted
+  // only in frame F + 14. The 39 cycles left cover the crossing of the
+  // experiment time, the search of b and the retire latency. At 13 below N,
+  // F is the search frame, so b - w lies below 128.
+  localparam int SPAN_BUDGET = 160;
 
-  logic [8:0]  frontier_distance;
+  logic [8:0]  now_distance;
   logic [6:0]  search_spread;  // b - w for the lower bin
-  logic [9:0]  span_cost;      // cycles to pass F from the lower bin on
-  logic        span_late;      // at 13 below N with the search on time
+  logic [7:0]  span_base;
+  logic [10:0] span_cost;      // cycles to pass F from the lower bin on
+  logic        span_late;      // 13 below N with the search on time
+  logic        span_gone;      // links may open F + 14
 
   assign newest_distance = newest[8:0] - pointer[14:6];
-  assign frontier_distance = front_global[8:0] - pointer[14:6];
+  assign now_distance = frame_now - pointer[14:6];
   assign last_row = pointer[5:1] == 5'h1f;
   assign search_spread = pointer[6:0] - search_low;
-  assign span_cost = {2'd0, newest_age} + {1'b0, search_spread, 2'b00} + {3'd0, ~pointer[5:0], 1'b0};
-  assign span_late = newest_distance == 9'd13 && $signed(frontier_distance) <= 9'sd2;
+  assign span_base = now_distance == 9'd14 ? frame_age : 8'd0;
+  assign span_cost = {3'd0, span_base} + {1'b0, search_spread, 3'b000} + {4'd0, ~pointer[5:0], 1'b0};
+  assign span_late = newest_distance == 9'd13 && !newest_lagging;
+  assign span_gone = $signed(now_distance) >= 9'sd15;
 
   // The difference is taken straight from the registered front_global, and
   // the flags decode its register, so a frontier step can meet a read in
@@ -92,8 +99,8 @@ module l0tp_scan (
     end else begin
       limit_diff <= {front_global[8:0], 6'd0} - pointer[14:0] - 15'd1;
       if (span_late) begin
-        behind[0] <= span_cost >= 10'(SPAN_BUDGET);
-        behind[1] <= !last_row && span_cost + 10'd2 >= 10'(SPAN_BUDGET);
+        behind[0] <= span_gone || span_cost >= 11'(SPAN_BUDGET);
+        behind[1] <= !last_row && (span_gone || span_cost + 11'd6 >= 11'(SPAN_BUDGET));
       end else begin
         behind[0] <= $signed(newest_distance) >= 9'sd13;
         behind[1] <= $signed(newest_distance) >= (last_row ? 9'sd14 : 9'sd13);
