@@ -26,6 +26,5 @@ TOP_ECO_SETUP_MARGIN_NS := 0.05
 ECO_DRV_MARGIN := 10
 
 # Nets that sign-off reads over a limit that this timer misses get a
-# buffer halfway, as name:master pairs. The layout of the latch store needs
-# none so far; the layout before it needed net2464:sg13g2_buf_4.
+# buffer halfway, as name:master pairs. The present layout needs none.
 TOP_ECO_SPLIT :=

@@ -6,17 +6,22 @@ from collections import Counter
 
 # The outline rule of the floorplan: cells after the scan swap, grown by
 # placement repair, the clock tree and hold repair, at a target utilization
-# of the free core. The partition's growth is the measured one from the scan
-# netlist to the final layout with its routed hold repair (9.85% on the RTL
-# of the word-1 fix, with no extra hold margin on the tree). The top's is
-# the measured one to its final layout with the latch store and the layer
-# values fitted to sign-off's extraction (15.3%), and its strip holds the
-# grown cells at 75%, which keeps the die of 94 strip rows within 7.0 mm2
-# with the event store. That routes without a violation, but global routing
-# overflows at the mouth of the band beneath the FIFO SRAM.
-TREE_AND_REPAIR = {"l0tp_part": 0.099, "l0tp_top": 0.153}
+# of the free core, within the die goals of the partition (1.404 mm2) and of
+# the die (7.0 mm2). The partition's growth is the measured one from the scan
+# netlist to the final layout with its routed hold repair (9.7% on the
+# layout of the span-drop RTL), which asks for two rows more than the
+# partition's goal allows, so the partition takes 468 rows and comes out
+# above 62%. The top's growth is the measured one to its final layout with
+# the latch store and the layer values fitted to sign-off's extraction
+# (15.3%). Its strip would hold the grown cells at 75%, and takes the rows
+# that the die goal leaves above the partitions where that is fewer. Global
+# routing overflows at the mouth of the band beneath the FIFO SRAM, and
+# detailed routing ends clean.
+TREE_AND_REPAIR = {"l0tp_part": 0.097, "l0tp_top": 0.153}
 PART_UTILIZATION = 0.62
 TOP_STRIP_DENSITY = 0.75
+PART_DIE_GOAL = 1404000.0
+DIE_GOAL = 7000000.0
 PART_WIDTH = 790.08
 CHANNEL = 20.16
 CORE_X = 4.8
@@ -103,11 +108,13 @@ if level == "l0tp_part":
     core_area = placed / PART_UTILIZATION + macro_area
     # Two SRAMs stack on the west edge with a halo between them.
     least = 2 * sram_width + HALO + ROW
-    rows = math.ceil(max(core_area / core_width, least) / ROW)
+    wanted = math.ceil(max(core_area / core_width, least) / ROW)
+    rows = min(wanted, math.floor(PART_DIE_GOAL / PART_WIDTH / ROW + 1e-6) - 2)
     height = (rows + 2) * ROW
+    utilization = placed / (rows * ROW * core_width - macro_area)
     lines += [
         f"# core {core_area:,.0f} um2 at {PART_UTILIZATION:.0%} beside {macro_area:,.0f} um2 of SRAMs,",
-        f"# {rows} rows of {ROW} um",
+        f"# {wanted} rows wanted, {rows} rows of {ROW} um within the goal, {utilization:.1%} when grown",
         f"export DIE_AREA = 0 0 {PART_WIDTH:.2f} {height:.2f}",
         f"export CORE_AREA = {CORE_X:.2f} {ROW:.2f} {PART_WIDTH - CORE_X:.2f} {height - ROW:.2f}",
     ]
@@ -119,11 +126,15 @@ else:
     core_x = math.floor(core_x / SITE + 1e-6) * SITE
     strip_width = die_width - 2 * core_x
     strip_area = placed / TOP_STRIP_DENSITY + (fifo_width + HALO) * (fifo_height + HALO)
-    strip_rows = math.ceil(strip_area / strip_width / ROW)
-    part_rows = math.ceil(part_height / ROW)
-    height = (part_rows + strip_rows + PORT_ROWS + PORT_GAP_ROWS + 2) * ROW
+    wanted = math.ceil(strip_area / strip_width / ROW)
+    part_rows = math.ceil(part_height / ROW - 1e-6)
+    other_rows = part_rows + PORT_ROWS + PORT_GAP_ROWS + 2
+    strip_rows = min(wanted, math.floor(DIE_GOAL / die_width / ROW + 1e-6) - other_rows)
+    height = (other_rows + strip_rows) * ROW
+    density = TOP_STRIP_DENSITY * wanted / strip_rows
     lines += [
-        f"# strip {strip_area:,.0f} um2 at {TOP_STRIP_DENSITY:.0%} beside the FIFO SRAM, {strip_rows} rows",
+        f"# strip {strip_area:,.0f} um2 at {TOP_STRIP_DENSITY:.0%} beside the FIFO SRAM, {wanted} rows wanted,",
+        f"# {strip_rows} rows within the die goal, at about {density:.1%}",
         f"# above partitions of {part_height:.2f} um, die {die_width * height / 1e6:.2f} mm2",
         f"export DIE_AREA = 0 0 {die_width:.2f} {height:.2f}",
         f"export CORE_AREA = {core_x:.2f} {ROW:.2f} {die_width - core_x:.2f} {height - ROW:.2f}",
