@@ -135,7 +135,8 @@ below the newest frame). In ``dead_link``, ``dead_link_load`` and the comeback c
 11 and 6 in ``dead_link_load``) while the other links load the search within the bound
 for which the Interface specification promises no loss. The model expects every
 reference searched there, and reports a reference that the rule drops for certain as
-undecided. In ``limits`` the references of links 8 and 1 lie 13 frames below the newest
+undecided. In ``limits`` the references of links 8, 1, 4 and 10, one in each partition,
+lie 13 frames below the newest
 frame, which opens 60 cycles after the frame and the two above it have completed, and
 the bench bounds their scan reads (a search at most every four cycles from the frame's
 completion, the scan at most 14 references ahead of the search). Those whose earliest
@@ -338,16 +339,18 @@ sends one a frame.
        which link 3 and link 7 have opened up to ``S`` + 13. Then 63 references of
        link 8 in one frame, which every link at that frame follows with the two
        frames above it, and 60 cycles after their close link 7 opens the frame 13
-       above, whose internal number has bit 7 set. The same with 63 references of
-       link 1 and link 0 opening the frame 13 above them, whose internal number has
-       bit 2 set. A packet at ``S`` + 14 on link 9, then searches while a burst end
-       reads the counters.
+       above, whose internal number has bit 7 set. The same in partitions 0, 1 and 3
+       in turn, with 63 references of links 1, 4 and 10 and links 0, 3 and 9 opening
+       the frame 13 above them, whose internal number has bit 2 set, each frame sent
+       no earlier than its own start. A packet at ``S`` + 14 on link 9, then searches
+       while a burst end reads the counters.
      - Rows read empty when their generation repeats, ``closed_tag`` after the
        timeout and the held primitive's search, ``frame_searched`` for the packet
        whose word 1 came 260 frames after its ``sop``, every reference at 12 frames
-       below the newest searched, the references of links 8 and 1 at 13 frames below
-       the newest dropped where their earliest scan read follows that frame's opening,
-       and searched or dropped where it may come before, each drop counted in
+       below the newest searched, the references of links 8, 1, 4 and 10 (one in each
+       partition) at 13 frames below the newest dropped where their earliest scan read
+       follows that frame's opening, by the first case of the drop rule alone (116 with
+       seed 12), and searched or dropped where it may come before, each drop counted in
        ``refs_dropped``, and
        ``frame_span`` for the packet at ``S`` + 14.
      - R1, R2, R5
@@ -529,7 +532,7 @@ Results
 
 On the RTL and bench of the span-drop change, all 24 runs of ``tb/runs.txt`` pass in
 the four-state simulator (run record Span drop for late frames). ``limits`` compares
-1,262 words over 494.5 us there, and the figures of ``workload`` and ``latency`` are
+1,304 words over 494.5 us there, and the figures of ``workload`` and ``latency`` are
 those below.
 
 The runs below are on the RTL of 022dd53 and the bench of the survivor cases of
@@ -1092,6 +1095,16 @@ remain for the reasons in the first table above, so the miss stands in
 ``signoff/pending``. The partition's run and its ECO run each caught 28 of 30 over all
 modules, with 1 more proved equivalent, and 18 of 20 in control logic, with 2 proved
 equivalent. Survivors 18, 26 and 93 are caught, and 19, 22, 90 and 100 remain.
+
+Survivor 22 of the top's draw on the span-drop RTL, ``newest_lagging`` of the partition
+frontier never set in ``u_part3``, is caught by ``limits``, which requires drops by the
+first case of the rule in every partition. Copies of the RTL outside the repository with
+the flag never set in every partition, in ``u_part3`` alone and in ``u_part1`` alone each
+fail both ``limits`` lines of ``tb/runs.txt``, the last two with seeds 1 to 9 as well.
+The copies for ``u_part3`` and ``u_part1`` search every bin of their frame: ``word 873 at
+244981.0 ns is 00001ae0000025e2, expected burst end bin 11568 word 2000000000002d30``
+and ``word 852 at 233205.0 ns is 00001467000023e2, expected physics bin 9344 word
+0000112600002480``. The sign-off mutant check has not been rerun on this bench.
 
 Planned size
 ------------

@@ -2834,22 +2834,35 @@ module l0tp_tb;
     wait_links_idle();
   endtask
 
-  // REFERENCES PAST THE SPAN DROP IN PARTITION 0
-  // Follows drop_past_bound, with link 0 as partition 0's newest link and link 1 as its
-  // reference link, on the first frame g above link 0's next whose g + 13 has bit 2 of
-  // its internal number set. Every link below g first closes the frames up to g - 1, and
-  // link 4 hits bin 0 of its first one. Link 0 then opens g to g + 12, the other links
-  // at g open g to g + 2, link 1 hits bins 0 to 62 of g and closes it first, and 60
-  // cycles after the close link 0 opens g + 13. Every reference of link 1 then lies 13
-  // frames below partition 0's newest frame with the frontier at g + 3 when it opened,
-  // and those read after the opening must be dropped, as in drop_past_bound.
+  // REFERENCES PAST THE SPAN DROP IN PARTITIONS 0, 1 AND 3
+  // Follows drop_past_bound, which covers partition 2, once for each of these
+  // partitions, with link 3p as the partition's newest link and link 3p + 1 as its
+  // reference link, on the first frame g above the newest link's next whose g + 13 has
+  // bit 2 of its internal number set. Every link below g first closes the frames up to
+  // g - 1, and the kept link (link 4, or link 1 after partition 0) hits bin 0 of its
+  // first one. The newest link then opens g to g + 12, every other link below g + 3
+  // closes the frames up to g + 2, the reference link hits bins 0 to 62 of g and closes
+  // it after every other link, and 60 cycles after the close the newest link opens
+  // g + 13. Every reference of g then lies 13 frames below the partition's newest frame
+  // with the frontier at g + 3 when it opened, and those read after the opening must be
+  // dropped, as in drop_past_bound. The experiment frame lies far below g + 14 and the
+  // scan at most 14 bins ahead of the search, so the second case of the rule would keep
+  // the upper bins, and only the first drops them.
   //
   // The scans read the empty rows of the frames up to g - 1 at one row in four cycles at
   // least, and the search frame follows them, so the wait allows 128 cycles a frame
-  // before g + 12 opens. Link 4's reference is kept, so that the searches of g do not
-  // follow the dropped ones of drop_past_bound, which the models would let pass the bins
-  // in between at two every four cycles and so hold the search frame below g.
-  task automatic drop_past_newest_link0();
+  // before g + 12 opens. The kept reference follows the dropped ones of the step before,
+  // which the models would let pass the bins in between at two every four cycles and so
+  // hold the search frame below g.
+  //
+  // Frame g is sent no earlier than its own start. The merge takes a reference only four
+  // bins behind the experiment time (Top level microarchitecture, Merge rule), so a frame
+  // sent ahead would hold the search frame at g - 1 past the opening of g + 13, which
+  // would then count frame_span.
+  task automatic drop_past_newest(int part);
+    int newest_link;
+    int ref_link;
+    int kept_link;
     longint g;
     longint first_frame;
     int hit_bins;
@@ -2857,19 +2870,26 @@ module l0tp_tb;
     prim_t none[$];
     prim_t hits[$];
     prim_t first_hit;
-    g = next_ext[0] + 1;
+    newest_link = 3 * part;
+    ref_link = newest_link + 1;
+    kept_link = (part == 0) ? 4 : 1;
+    g = next_ext[newest_link] + 1;
     while ((g + 13 + models[0].base) % 8 < 4) g++;
-    first_frame = next_ext[4];
-    if (first_frame >= g || next_ext[1] > g || next_ext[2] > g) fail($sformatf("drop_past_newest_link0 at frame %0d: links 1, 2 and 4 at %0d, %0d and %0d", g, next_ext[1], next_ext[2], first_frame));
+    first_frame = next_ext[kept_link];
+    if (first_frame >= g || next_ext[ref_link] > g || next_ext[ref_link + 1] > g) begin
+      fail($sformatf("drop_past_newest in partition %0d at frame %0d: links %0d, %0d and %0d at %0d, %0d and %0d", part, g,
+                     ref_link, ref_link + 1, kept_link, next_ext[ref_link], next_ext[ref_link + 1], first_frame));
+    end
     first_hit.id = random_id();
     first_hit.bin = 0;
     first_hit.fine = 8'($urandom_range(0, 255));
     for (int l = 0; l < link_count; l++) begin
-      for (longint k = next_ext[l]; k < g; k++) push_packet(l, take_tag(l), k, (l == 4 && k == first_frame) ? '{first_hit} : none, $realtime);
+      for (longint k = next_ext[l]; k < g; k++) push_packet(l, take_tag(l), k, (l == kept_link && k == first_frame) ? '{first_hit} : none, $realtime);
       if (next_ext[l] < g) next_ext[l] = g;
     end
     wait_links_idle();
     wait_until($realtime + real'(g - first_frame) * 128.0 * core_period + 1000.0);
+    wait_until(frame_start(g) + 8.0);
 
     hit_bins = 63;
     for (int b = 0; b < hit_bins; b++) begin
@@ -2880,23 +2900,29 @@ module l0tp_tb;
       hits.push_back(p);
     end
     for (int l = 0; l < link_count; l++) begin
-      if (next_ext[l] != g) continue;
-      push_packet(l, take_tag(l), g, l == 1 ? hits : none, $realtime);
-      if (l == 0) continue;
-      for (int k = 1; k <= 2; k++) push_packet(l, take_tag(l), g + k, none, $realtime);
+      if (l == newest_link || next_ext[l] > g + 2) continue;
+      for (longint k = next_ext[l]; k <= g + 2; k++) push_packet(l, take_tag(l), k, (l == ref_link && k == g) ? hits : none, $realtime);
       next_ext[l] = g + 3;
     end
-    for (int k = 1; k <= 12; k++) push_packet(0, take_tag(0), g + k, none, $realtime);
-    wait_eop(1, t_close);
-    push_packet(0, take_tag(0), g + 13, none, t_close + 60.0 * core_period);
-    next_ext[0] = g + 14;
+    for (int k = 0; k <= 12; k++) push_packet(newest_link, take_tag(newest_link), g + k, none, $realtime);
+    wait_eop(ref_link, t_close);
+    push_packet(newest_link, take_tag(newest_link), g + 13, none, t_close + 60.0 * core_period);
+    next_ext[newest_link] = g + 14;
     foreach (models[k]) begin
       for (int b = 0; b < hit_bins; b++) begin
-        models[k].scan_after[1][(g + models[k].base) * 64 + b] = t_close + real'(4 * (b - SCAN_LEAD) - NEWEST_DELAY) * core_period;
+        models[k].scan_after[ref_link][(g + models[k].base) * 64 + b] = t_close + real'(4 * (b - SCAN_LEAD) - NEWEST_DELAY) * core_period;
       end
     end
     wait_links_idle();
   endtask
+
+  // Highest next over the links, which the experiment frame passes before they align
+  function automatic longint highest_next();
+    longint n;
+    n = next_ext[0];
+    for (int l = 1; l < link_count; l++) if (next_ext[l] > n) n = next_ext[l];
+    return n;
+  endfunction
 
   // PACKET BEYOND THE SPAN BEFORE THE COUNTER READ
   // Every link closes the frames up to m - 2 in frame m - 8 and the frames up to m in
@@ -3016,8 +3042,10 @@ module l0tp_tb;
     idle_until(frame_start(alias_first + 120));
     drop_bound();
     drop_past_bound();
-    drop_past_newest_link0();
-    idle_until(frame_start(ext_frame_now() + 16));
+    for (int part = 0; part < pass_count_4; part++) begin
+      if (part != 2) drop_past_newest(part);
+    end
+    idle_until(frame_start(highest_next() + 6));
     drops_at_snapshot();
     idle_until(frame_start(ext_frame_now() + 4));
     burst_pulse(1);
