@@ -348,10 +348,13 @@ the die 0.24 mm2 over, so the top's configuration store became a latch array
 27.2 um2 against 49.0 um2 for the flop, and the 7,568 bits take about
 154,000 um2 less after the buffers of the store's shared data register. The
 hold margins on the partition's tree were also dropped, since the routed hold
-repair covers them. The outline rule (``flow/outline.py``) now takes 9.9% of
+repair covers them. The outline rule (``flow/outline.py``) takes 9.7% of
 growth in the partition, from the scan netlist to the final layout, and 15.3%
-at the top, with the strip's grown cells at 73% of its free area. The outline
-is now:
+at the top, with the strip's grown cells at 75% of its free area, within the
+die goals of 1.404 mm2 for a partition and 7.0 mm2 for the die. On the RTL of
+the span drop for late frames the partition asks for 470 rows and the goal
+allows 468, and the strip then takes the 93 rows that the die goal leaves.
+The outline on that layout (run record Span drop for late frames):
 
 .. list-table::
    :header-rows: 1
@@ -361,13 +364,12 @@ is now:
      - Utilization on the final layout
    * - ``l0tp_part``
      - 790.08 x 1,776.60
-     - 61.6% (target 62%)
+     - 62.3% (target 62%), 62.0% after the clock tree
    * - ``l0tp_top``
      - 3,240 x 2,158.38 (6.993 mm2, 1.50:1)
-     - 75.2% of the strip's free area (no target)
+     - 79.0% of the strip's free area (no target)
 
-The die's area by use on these layouts (``flow/area_ledger.py``, run record
-Die area):
+The die's area by use on that layout (``flow/area_ledger.py``):
 
 .. list-table::
    :header-rows: 1
@@ -378,12 +380,12 @@ Die area):
    * - Partitions' SRAMs (12)
      - 1,801,229
      - 25.8%
-   * - Partitions' standard cells, at 62% of their free core
-     - 2,290,869
-     - 32.8%
+   * - Partitions' standard cells
+     - 2,319,181
+     - 33.2%
    * - Partitions' free core and core margins
-     - 1,522,527
-     - 21.8%
+     - 1,494,215
+     - 21.4%
    * - Channels and the halo above the partitions
      - 139,657
      - 2.0%
@@ -394,11 +396,11 @@ Die area):
      - 170,018
      - 2.4%
    * - Strip's standard cells
-     - 713,453
-     - 10.2%
+     - 749,516
+     - 10.7%
    * - Strip's free area
-     - 235,365
-     - 3.4%
+     - 199,302
+     - 2.8%
    * - Die margins beside the partitions
      - 34,303
      - 0.5%

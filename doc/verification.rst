@@ -1104,7 +1104,9 @@ fail both ``limits`` lines of ``tb/runs.txt``, the last two with seeds 1 to 9 as
 The copies for ``u_part3`` and ``u_part1`` search every bin of their frame: ``word 873 at
 244981.0 ns is 00001ae0000025e2, expected burst end bin 11568 word 2000000000002d30``
 and ``word 852 at 233205.0 ns is 00001467000023e2, expected physics bin 9344 word
-0000112600002480``. The sign-off mutant check has not been rerun on this bench.
+0000112600002480``. The top's function runs on this bench then catch 25 of 30, and the
+survivors are 0, 21, 26, 27 and 29, the five of the draw on ef6613a below under new
+numbers (0, 21, 25, 26 and 28 there).
 
 Planned size
 ------------

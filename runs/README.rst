@@ -548,3 +548,17 @@ clock tree stage time the built tree with propagated clocks.
      - 3 of 3 at every level and ECO (main rules at the top)
      - unchanged
      - unchanged
+   * - `Span drop for late frames <2026-12-27-span-drop.rst>`_
+     - l0tp_part and l0tp_top, RTL of ``3d36f27``, layout settings of
+       ``499a860``; bench of ``46f685f`` for the function checks
+     - final and ECO; whole sign-off runs with ``--record`` at every level,
+       function checks again on the later bench (see the record)
+     - partition +0.683, partition ECO +0.463; top and ECO top no endpoint
+       below 0 (sign-off)
+     - 0.000
+     - partition +0.097, partition ECO +0.101, top +0.084, ECO top +0.080
+       (sign-off, fast)
+     - partition 1 edge, top 424 edges (flow)
+     - 0 (router); DRC 3 of 3 at every level and ECO (main rules at the top)
+     - 6,993,151 die
+     - 31,026 and 48,658 placed
