@@ -185,6 +185,15 @@ copy on ``VDD``, partition and top added) pass. The outline check fails on
 the partition's 62.3% against its 62%, which ``signoff/pending`` lists; the
 die (6.993 mm2, 1.501:1) and the channels (20.16 um) pass.
 
+``make signoff`` from a clean checkout of ``39b12f2`` (build folder empty,
+eight jobs a run) took 68 min 43 s. It rebuilt the final and ECO DEFs of
+both levels with the same MD5 as the build above, and gave
+``l0tp_part: SIGNOFF PASS`` (30 checks) and ``l0tp_part_eco: SIGNOFF PASS``
+(31), the record check passing against ``runs/signoff.csv``, and
+``SIGNOFF OPEN`` at the top and ECO top (30 and 31 passed, the mutant check
+open at 25 of 30). Every own check passed but the outline check, and the
+target exits 2.
+
 What this leaves
 ----------------
 
@@ -204,8 +213,7 @@ What this leaves
 - The partition's utilization of 62.3% fails the own outline check, and the
   top's global route overflows on 424 edges. Both stand in
   ``signoff/pending``.
-- ``make signoff`` from a clean checkout was not run on these commits, nor
-  the top's DRC with the kit's extra rules.
+- The top's DRC with the kit's extra rules was not run on these layouts.
 - Verilator builds of the bench made outside the sign-off command (``-O0``
   and ``-O1``) failed the sign-off runs (missing burst events, the watchdog
   in ``limits``) on this bench and on that of ``3d36f27``, while the sign-off
